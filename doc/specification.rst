@@ -1,0 +1,503 @@
+================================
+Catalina-RAL design specification
+================================
+
+Catalina-RAL removes the leakage of eight co-sited transmitters from one uplink
+receive stream. Each transmitter's own copy arrives on a SerDes lane as 64b/66b
+blocks of 16-bit I/Q samples at 245.76 Msps. Every lane is moved into the
+frequency domain with an N-point overlap-save transform, and each bin gets the
+lane's delay and carrier-offset phase ramp and the lane's complex gain. The sum
+of the lane spectra is subtracted from the transformed main stream, the
+residual is transformed back and leaves on an AXI4-Stream port. The residual
+spectrum also returns to the lanes, which correlate it against their own
+spectra, and a tracking loop turns the accumulated correlations into new gain,
+phase and delay parameters.
+
+This document is the reference for the RTL, the reference model (``model/``)
+and the testbench. Ports and registers are listed in the interface
+specification (``doc/interface.rst``). Every arithmetic step below is exact:
+the model and the RTL agree to the bit.
+
+Rates and cadence
+=================
+
+=========================================  =====================================
+Quantity                                   Value
+=========================================  =====================================
+Sample rate, main stream and every lane    245.76 Msps
+Core clock ``core_clk``                    1.125 GHz (888.9 ps)
+Core cycles per sample                     4.578
+Block length N (``BLOCK_POINTS``)          32, a power of two from 16 to 64
+Hop                                        N/2 new samples a block
+Block period                               N/2 samples, 73.24 cycles at N = 32
+Lane transform rate                        one sample every two core cycles
+Bin cadence                                one bin every two core cycles
+=========================================  =====================================
+
+A lane moves N samples through its transform in a burst of 2N cycles, so a
+lane needs one transform sample every 73.24/32 = 2.29 cycles on average, which
+is the sustained figure that the workload run measures. The top's shared
+transform engine runs at one sample a cycle and does the forward transform of
+the main block and the inverse transform of the residual, N cycles each.
+
+The lanes set the block timing. A block starts when every joined lane holds
+N/2 new samples, the main window is in the alignment buffer, and at least
+2N + 4 cycles have passed since the previous start (``MIN_START_SPACING``).
+The top then broadcasts ``frm_start`` and all joined lanes run in lockstep.
+Because starts are at least 2N + 4 cycles apart, the bin bursts of two blocks
+never overlap, and the accumulator SRAMs see exactly one read and one write a
+bin.
+
+Number formats
+==============
+
+Every value is a two's complement integer. ``asr(x, s)`` is the arithmetic
+shift right, that is floor(x / 2^s). ``sat_w(x)`` clamps x to
+[-2^(w-1), 2^(w-1) - 1]. ``wrap_w(x)`` keeps the low w bits, read as signed.
+A complex value has an I (real) and a Q (imaginary) part of the same width.
+
+========================  ======  ===========================================
+Quantity                  Width   Notes
+========================  ======  ===========================================
+Sample (lane, main, out)  16      I in bits 15:0, Q in bits 31:16 of a word
+Spectrum X, Z, Y, D, R    18      per part
+Correlation P             24      per part
+Accumulator C             32      per part
+Gain g                    16      per part, 16384 is 1.0
+Phase phi, slope sigma    32      2^32 is one turn
+========================  ======  ===========================================
+
+Lane input
+==========
+
+``rx_data[65:0]`` carries one 66-bit word for each cycle of ``rclk`` in which
+``rx_valid`` is 1. Words are in transmission order, bit 0 first. A cycle with
+``rx_valid`` at 0 is a SerDes idle slot and carries nothing.
+
+Block lock
+----------
+
+The lane keeps the previous and the current word. The bit stream
+``{current, previous}`` holds 132 bits with the previous word in bits 65:0.
+The block at slip offset s (0 to 65) is bits s+65:s of that stream. Its sync
+header is block bits 1:0. Bit 0 = 0 and bit 1 = 1 is a data block, bit 0 = 1
+and bit 1 = 0 is a control block, and equal bits are an invalid header.
+
+One header is tested for each valid word after the first one following a reset
+or a slip. The lock state machine works as follows:
+
+* Out of lock, 64 valid headers in a row give lock. An invalid header moves
+  the slip offset by one (65 wraps to 0) and clears the count. The word after
+  a slip is not tested.
+* In lock, headers are counted in windows of 64. 16 invalid headers within
+  one window lose lock, and the slip offset moves by one.
+
+Blocks are written to the elastic buffer only in lock, starting with the
+block whose header completed the lock count.
+
+Descrambler
+-----------
+
+The 64 payload bits (block bits 65:2) of a data block are descrambled with
+the self-synchronizing polynomial x^58 + x^39 + 1, payload bit 0 first::
+
+    out[i] = in[i] ^ s[38] ^ s[57]
+    s      = {s[56:0], in[i]}       (s[0] is the newest received bit)
+
+The state s advances only over data blocks. A control block is not
+descrambled and does not move the state. Every control block is an alignment
+marker, and its payload is ignored. The state is cleared by ``rrst_n`` and
+needs 58 bits, one data block, to synchronize.
+
+A descrambled data payload carries two samples: sample 0 in bits 31:0 and
+sample 1 in bits 63:32. Each sample has I in its bits 15:0 and Q in bits
+31:16. Sample 0 is the earlier one.
+
+Elastic buffer and deskew
+=========================
+
+Each lane writes 65-bit entries into its elastic buffer on ``rclk``: a data
+block gives ``{1'b0, sample1, sample0}``, a marker gives ``{1'b1, 64'b0}``.
+The buffer is a flop array of ``ELASTIC_DEPTH`` entries (32 at N = 16 and 32,
+64 at N = 64) with Gray-coded write and read pointers, each crossing through
+a two-flop synchronizer.
+
+A write into a full buffer is an overflow. The lane then raises a sticky
+error, leaves the joined set, flushes the buffer and searches for the next
+marker. The core-side reader works as follows:
+
+* A lane that is not joined discards entries until a marker reaches the head.
+  It then stops with the marker at the head and raises ``sts_marker``.
+* A joined lane takes samples into its hop register (below) while the hop is
+  not full. When a marker reaches the head, it stops and raises
+  ``sts_marker``.
+* ``frm_release`` pops the marker. With ``frm_join`` the lane becomes a
+  member. ``frm_drop`` pops the marker, and the lane leaves the joined set if
+  it was a member.
+* A waiting lane whose buffer fills while it waits at a marker drops the
+  marker on its own, and waits for the next one.
+
+Joined set and release
+----------------------
+
+The top keeps the joined set J and the waiting set, the lanes that are locked,
+enabled by ``LANE_ENABLE`` and not joined. ``top_deskew`` opens a deskew
+window of ``DESKEW_CYCLES`` core cycles (110 by default, 24 samples) as
+follows:
+
+* While J is not empty, only the flag of a joined lane opens the window.
+* While J is empty, the flag of any waiting lane opens it.
+
+The release fires in the cycle in which every lane of J and of the waiting
+set shows its flag, or when the window has run for ``DESKEW_CYCLES`` cycles,
+whichever is first. At the release:
+
+* every flagged lane of J is released;
+* a joined lane without a flag leaves J (``frm_drop``);
+* a flagged waiting lane joins (``frm_release`` with ``frm_join``), except
+  that while J is not empty a waiting lane that has shown its flag for more
+  than ``DESKEW_CYCLES`` cycles is dropped instead. Such a lane is dropped as
+  soon as that age is reached, without waiting for a window;
+* the hop position sent with ``frm_join`` is the position reported by the
+  flagged joined lanes (``sts_hop_pos``), or 0 when J was empty.
+
+After a release the top ignores the flags for eight cycles, so a flag that has
+not yet fallen is not counted twice. A lane without lock, in reset, disabled
+by ``LANE_ENABLE`` or with an elastic-buffer fault leaves J at once. Its
+spectrum then counts as zero.
+
+Release latency
+---------------
+
+The marker flags leave lane flops in cycle 0. ``top_deskew`` forms the
+release combinationally from the flags and its own state, and registers it in
+one central register in cycle 1. The lane registers it at its input in cycle
+2 and pops the marker by cycle 4. ``sts_marker``, ``frm_release``,
+``frm_join``, ``frm_drop`` and ``frm_hop_pos`` are the only lane signals that
+skip the band registers.
+
+Framer and block windows
+========================
+
+The framer keeps a hop register of N/2 samples and the previous hop. It
+counts the samples of the current hop (its hop position, 0 to N/2). The hop
+is full at N/2, and the lane then reports ``sts_ready``. At ``frm_start`` a
+member lane feeds the N-sample window, the previous hop followed by the
+current hop, to its transform at one sample every two cycles, keeps the
+current hop as the previous one, and starts a new hop at position 0.
+
+A joining lane clears both hops to zero and starts at the hop position sent
+with ``frm_join``, so that its first sample after the marker takes the same
+window position as the joined lanes' first sample after it. The window
+positions before it are zero.
+
+At the transaction level each lane therefore presents a sample stream u[t],
+t = 0, 1, 2, ..., where t = 0 is the first sample after the marker at which
+the joined set was formed from empty. Samples before a lane's join are zero.
+Block b uses the window u[b*N/2 - N/2 .. b*N/2 + N/2 - 1], with u[t] = 0
+for t < 0.
+
+Transforms
+==========
+
+Forward transform F
+-------------------
+
+The lane transform and the forward mode of the top engine compute the same
+function F of N complex 16-bit samples x[0..N-1]. It is a decimation-in-
+frequency radix-2^2 transform, written here on an array a[0..N-1] of 18-bit
+complex values. Each step is applied to every element of the array.
+
+1. Input: a[n] = 4 * x[n].
+2. For each stage pair over segments of length L = N, N/4, N/16, ... while
+   L >= 4, and for each segment starting at o and each n in 0..L/4-1, with
+   p0..p3 = a[o+n], a[o+n+L/4], a[o+n+L/2], a[o+n+3L/4]:
+
+   * BF2I: b0 = asr(p0 + p2, 1), b1 = asr(p1 + p3, 1), b2 = asr(p0 - p2, 1),
+     b3 = asr(p1 - p3, 1).
+   * BF2II, with -j*v = (v.q, -v.i) computed exactly in a wider word:
+     c0 = asr(b0 + b1, 1), c1 = asr(b0 - b1, 1),
+     c2 = asr(b2 + (-j)*b3, 1), c3 = asr(b2 - (-j)*b3, 1).
+   * Twiddle, unless L = 4: c_q = T(c_q, W_L^(n*m_q)) with m = (0, 2, 1, 3)
+     for q = 0..3.
+   * Write back a[o+n+q*L/4] = c_q.
+
+3. If log2 N is odd, a final radix-2 stage on pairs: a[2i] = asr(a[2i] +
+   a[2i+1], 1), a[2i+1] = asr(a[2i] - a[2i+1], 1), with both taken from the
+   old values.
+4. The output at position p is the bin k = bitrev(p) over log2 N bits.
+
+The twiddle step T(z, W) with W = (w.i, w.q):
+
+* w.i = floor(16384 * cos(2 pi e / L) + 0.5),
+  w.q = floor(-16384 * sin(2 pi e / L) + 0.5) for the exponent e;
+* T.i = sat_18(asr(z.i * w.i - z.q * w.q + 8192, 14)),
+  T.q = sat_18(asr(z.i * w.q + z.q * w.i + 8192, 14)).
+
+The step is applied for every exponent, trivial ones included. For e = 0 it is
+the identity, and for W = -j it gives (z.q, sat_18(-z.i)), so an RTL may
+replace those two by wiring as long as it keeps the saturation. Each halving
+keeps the range, so no other step can overflow, and the output is the DFT
+scaled by 4/N.
+
+Inverse transform G
+-------------------
+
+The inverse mode of the top engine computes G with the same structure on an
+18-bit spectrum R in natural bin order, with three changes: the butterflies do
+not halve (each sum and difference is ``sat_18`` of the exact value), BF2II
+uses +j*v = (-v.q, v.i) in place of -j*v, and the twiddles are conjugated
+(w.q = floor(+16384 * sin(2 pi e / L) + 0.5)). The output at position p is the
+time index n = bitrev(p). The output sample is
+y16[n] = sat_16(asr(y[n] + 2, 2)).
+
+Ramp
+====
+
+Each lane holds the active parameters g (gain), phi (phase) and sigma (delay
+slope). For the bin at output position p, with k(p) = bitrev(p) read as a
+signed bin index (k - N when k >= N/2):
+
+1. theta = wrap_32(phi + k(p) * sigma), and a = theta[31:16].
+2. Quadrant: q = ((a + 8192) mod 65536) >> 14, r = wrap_16(a - 16384*q).
+   v = X, j*X = (-X.q, X.i), -X or -j*X = (X.q, -X.i) for q = 0, 1, 2, 3,
+   held in 20 bits.
+3. Twelve CORDIC micro-rotations, i = 0..11, starting with z = r::
+
+       d = +1 if z >= 0 else -1
+       v.i' = v.i - d * asr(v.q, i)
+       v.q' = v.q + d * asr(v.i, i)
+       z'   = z - d * ATAN[i]
+
+   with ATAN[i] = floor(atan(2^-i) * 65536 / (2 pi) + 0.5), that is
+   8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5.
+4. Z = (sat_18(asr(v.i + 1, 1)), sat_18(asr(v.q + 1, 1))). The CORDIC gain
+   is 1.6468, so Z is X turned by theta and scaled by 0.8234.
+5. Y = g * Z: Y.i = sat_18(asr(Z.i*g.i - Z.q*g.q + 8192, 14)), Y.q =
+   sat_18(asr(Z.i*g.q + Z.q*g.i + 8192, 14)).
+
+The lane sends Y to the top and keeps Z for the correlator. Because the
+correlation uses Z and not Y, a lane whose gain is zero still sees its
+leakage in the correlation and the loop can raise the gain again.
+
+Correlator
+==========
+
+The lane holds Z(p) in a FIFO until R(p) returns from the top in the same
+bit-reversed order, then forms P = R * conj(Z)::
+
+    P.i = asr(R.i*Z.i + R.q*Z.q + 32768, 16)
+    P.q = asr(R.q*Z.i - R.i*Z.q + 32768, 16)
+
+Both fit in 24 bits (at most 2^19 in magnitude). A lane sends P(p) for every
+bin of every block it is a member of.
+
+Combiner
+========
+
+For each bin position p the top forms
+R(p) = sat_18(D(p) - sum of Y_i(p) over the member lanes), where D is the
+forward transform of the main window and a non-member's Y counts as zero. R
+goes back to every lane in position order, and is written at address bitrev(p)
+of the residual buffer, from which the inverse transform reads it in natural
+order.
+
+Accumulators
+============
+
+For each lane i and bin position p the accumulator holds a complex 32-bit
+C_i(p), zero after a core reset. When P_i(p) of a block is known::
+
+    C_i(p) = sat_32(C_i(p) - asr(C_i(p), s) + P_i(p))
+
+per part, where s is ``LEAK_SHIFT`` (0 to 15). A non-member lane's P counts as
+zero. With s = 0 the accumulator holds the last block's P. The real parts of
+all eight lanes are one 256-bit word of one SRAM at address p, the imaginary
+parts one word of the other, lane i in bits 32i+31:32i.
+
+Tracking loop
+=============
+
+After the last bin of block b, ``top_track`` has, for each lane, the sums over
+p of the new accumulator values::
+
+    S0 = sum C(p)
+    S1 = sum k(p) * C(p)
+
+(complex, exact). For each lane whose bit in ``TRACK_ENABLE`` is 1 it updates
+its copy of the lane's parameters, in this order and with the old g in both
+products::
+
+    eg   = (asr(S0.i, GAIN_SHIFT), asr(S0.q, GAIN_SHIFT))
+    ephi = g.i * S0.q - g.q * S0.i
+    esig = g.i * S1.q - g.q * S1.i
+    g     = (sat_16(g.i + eg.i), sat_16(g.q + eg.q))
+    phi   = wrap_32(phi + asr(ephi, PHASE_SHIFT))
+    sigma = wrap_32(sigma + asr(esig, SLOPE_SHIFT))
+
+The shifts are fields of ``LOOP_SHIFT`` (0 to 63). A lane whose bit is 0
+keeps its parameters. The parameters measured on block b become the lane's
+active parameters for every bin of block b + ``UPDATE_LAG``, that is b + 2
+for N >= 32 and b + 4 for N = 16, about 146 cycles after the block's own
+bins at N = 16 and 32.
+
+Ramp update schedule
+--------------------
+
+Each lane keeps shadow copies of g, phi and sigma, written by the top over
+``ramp_wr``. The lane copies the shadow registers to the active ones when the
+first bin of a block enters its ramp stage, about 2N + 13 cycles after it
+registers ``frm_start``. The update measured on block b is written to the
+shadows after the block's last accumulation and before the first bin of block
+b + ``UPDATE_LAG`` enters the ramp stage, and never before the first bin of
+block b + ``UPDATE_LAG`` - 1 has entered it. At N = 32 and the shortest block
+spacing, the last P of block b reaches the accumulator about 170 cycles after
+the block's ``frm_start`` at the top, the loop needs at most 16 more cycles
+for all eight lanes, and the writes reach the lanes by about cycle 195. The
+first bin of block b+2 enters the ramp stage at about cycle 2*68 + 2N + 13 =
+213.
+
+A parameter write over AHB changes ``top_track``'s copy at once. The copy is
+sent to the lane with the next update, that is after the next block's last
+accumulation. Before the first release and while blocks are not running, the
+top sends a written parameter at once.
+
+Main stream and alignment
+=========================
+
+``top_main_in`` accepts one sample a beat and packs two samples into a 64-bit
+word of the alignment buffer, 1024 samples (4.17 us) in two 256x64 SRAMs,
+circular. The write count w counts accepted samples from 0 after a core reset.
+
+* When J changes from empty to not empty (a release from an empty set), the
+  top captures W0 = w and sets the block count b to 0. Later releases keep W0
+  and b.
+* While J is not empty, block b's window ends at E_b = W0 - ``BULK_DELAY`` +
+  (b+1)*N/2 (exclusive), so the window is main samples E_b - N .. E_b - 1, and
+  the main sample W0 - ``BULK_DELAY`` + t lines up with lane sample t. A block
+  cannot start before w >= E_b.
+* While J is empty, blocks are free-running. The window end advances by N/2
+  a block from the last one (or from E = N after a core reset), and a block
+  starts when w >= E + ``BULK_DELAY``. The lane spectra are then zero and the
+  residual is the main stream itself.
+
+At the switch from free-running to lane timing, the window jumps to the new
+E_b, and main samples between the two are skipped or repeated. The switch back
+to free-running is seamless. ``main_tready`` is low in reset and when a write
+would overwrite a sample of a window that has not been read yet
+(w - E_b >= 1024 - N). A main stream that falls more than ``BULK_DELAY`` - N/2
+samples behind the lanes holds block starts back, and the lanes' elastic
+buffers then overflow and flush.
+
+Residual output
+===============
+
+The inverse transform of block b gives N samples in bit-reversed order. The
+last N/2 (time indices N/2 to N-1) are the block's residual samples. An
+N/2-word buffer puts them in time order, and they enter an output FIFO of two
+blocks (N words) that drives the AXI4-Stream output, one sample a beat. If
+the FIFO has no room for a whole block, that block is dropped and
+``DROP_COUNT`` counts it, so the output is always a sequence of whole blocks.
+
+Schedule at the top
+===================
+
+Counting cycles from the ``frm_start`` of block b at the top:
+
+* cycles 0 to N-1: the window of block b enters the engine in forward mode,
+  read from the alignment buffer one sample a cycle. D(p) is written into the
+  D buffer of parity b mod 2.
+* cycles N+4 to 2N+3: the residual spectrum of block b - ``INVERSE_LAG``
+  enters the engine in inverse mode, read from its R buffer in natural bin
+  order. ``INVERSE_LAG`` is 2 for N >= 32 and 3 for N = 16.
+* The lane spectra of block b are at the lane ports from cycle
+  ``LANE_Y_LATENCY`` = 2N + 32 after the lanes saw ``frm_start`` at their
+  ports, one bin every two cycles in position order. R(p) is written into the
+  R buffer of block b (index b mod ``INVERSE_LAG``) at address bitrev(p) and
+  sent to the lanes.
+
+The D buffer is two N-word buffers, one for each block parity, because the
+forward transform of block b+1 can finish before the last lane bin of block b
+arrives. The R buffer is ``INVERSE_LAG`` N-word buffers, because the last R of
+block b is known only after the engine slot of block b+1 has passed. The
+residual of block b therefore leaves after block b + ``INVERSE_LAG`` has
+started.
+
+At N = 32 and the shortest block spacing (68 cycles), the last R of block b is
+known about 165 cycles after its start, and the inverse slot of block b+2
+opens at 2*68 + 36 = 172.
+Clocks and resets
+=================
+
+===========  ==========================  ==========  ===========
+Clock        Source                      func        shift
+===========  ==========================  ==========  ===========
+core_clk     hub PLL, north edge         888.9 ps    10 ns
+rclk0..7     lane N's SerDes, south      7.999 ns    10 ns
+hclk         fabric, north edge          4.0 ns      10 ns
+===========  ==========================  ==========  ===========
+
+The three kinds of clock are asynchronous to one another. Each domain has its
+own active-low reset port (``core_rst_n``, ``rrst0_n`` to ``rrst7_n``,
+``hrst_n``), asserted asynchronously and released through a two-flop reset
+synchronizer in its domain (``ral_reset_sync``). All other flops reset
+synchronously. The lanes get the core reset from the top as the registered
+signal ``core_rst``.
+
+=============  ==================  ============================================
+Reset          Minimum length      What it does alone
+=============  ==================  ============================================
+core_rst_n     40 core_clk cycles  Clears the core domain of top and lanes,
+                                   the accumulators and the alignment count.
+                                   Flushes every elastic buffer, empties J.
+                                   ``main_tready`` and ``resid_tvalid`` fall
+                                   at once. AHB accesses end with ERROR.
+rrstN_n        4 rclkN cycles      Clears lane N's lock and write side; the
+                                   lane leaves J and its buffer is flushed.
+                                   Other lanes run on.
+hrst_n         4 hclk cycles       Clears the AHB interface. A core access in
+                                   flight may or may not take effect. Core
+                                   registers keep their values.
+=============  ==================  ============================================
+
+The 40-cycle minimum of ``core_rst_n`` covers four hclk cycles, so the AHB
+side always sees a core reset and aborts its request before the core leaves
+reset. A flush is a request and acknowledge pair through synchronizers
+between the two sides of a lane's elastic buffer. The reader stays empty until
+the flush handshake completes, and the lane then searches for a marker and
+joins again at a later one.
+
+Crossings
+---------
+
+* Elastic buffer pointers: Gray code, two-flop synchronizers, bounded by
+  ``set_max_delay`` 0.8 ns with bit-to-bit skew of 200 ps or less. A Gray
+  pointer never changes more than one bit a step, flush included.
+* Elastic buffer entries: read only behind the synchronized write pointer.
+* Flush request and acknowledge, lane lock and lane error status: two-flop
+  synchronizers.
+* AHB: a four-phase request and acknowledge, idle at both low, with the
+  address, write data and read data held stable while qualified.
+* Resets: ``ral_reset_sync`` in each domain.
+
+Modes
+=====
+
+``func`` is normal operation. In ``shift``, ``test_mode`` and ``scan_en`` are
+1 and every clock runs at 100 MHz. Clock gates are open whenever ``scan_en``
+is 1. Scan chains hold one clock domain each, at most 1,200 flops, and leave
+out the synchronizer flops.
+
+Floorplan
+=========
+
+The lanes are hardened once and placed eight times, abutted in one row along
+the south edge, ``u_lane0`` in the west. Lane pins for SerDes data are on the
+lane's south edge and every other lane pin is on its north edge. Above the
+lane row the top band holds the top's own logic: the main input and the two
+alignment SRAMs in the west, the engine, the combiner root, the two
+accumulator SRAMs against the north edge, ``top_track`` and ``top_deskew`` in
+the centre, the residual output in the east, and the two DFE register columns
+at about x = 120 um and x = 520 um. The band's lowest 12 um holds the top-side
+register of each lane bus directly above its lane. Sizes and margins follow
+from trial synthesis and are recorded with the runs.
