@@ -203,6 +203,14 @@ Transforms
 Forward transform F
 -------------------
 
+Both engines are pipelines of delay-feedback stages. A block enters as a
+burst of N samples (one every two cycles in a lane, one a cycle at the top)
+and leaves as a burst of N bins at the same rate, a fixed number of cycles
+later (``LANE_FFT_LATENCY`` = 2N + 16 from the first input to the first
+output in a lane, ``TOP_FFT_LATENCY`` = N + 16 at the top). Bursts may be
+separated by any gap of at least four cycles, and a stage drains the
+differences that it holds without waiting for the next burst.
+
 The lane transform and the forward mode of the top engine compute the same
 function F of N complex 16-bit samples x[0..N-1]. It is a decimation-in-
 frequency radix-2^2 transform, written here on an array a[0..N-1] of 18-bit
@@ -346,16 +354,16 @@ Ramp update schedule
 
 Each lane keeps shadow copies of g, phi and sigma, written by the top over
 ``ramp_wr``. The lane copies the shadow registers to the active ones when the
-first bin of a block enters its ramp stage, about 2N + 13 cycles after it
+first bin of a block enters its ramp stage, about 2N + 20 cycles after it
 registers ``frm_start``. The update measured on block b is written to the
 shadows after the block's last accumulation and before the first bin of block
 b + ``UPDATE_LAG`` enters the ramp stage, and never before the first bin of
 block b + ``UPDATE_LAG`` - 1 has entered it. At N = 32 and the shortest block
-spacing, the last P of block b reaches the accumulator about 170 cycles after
+spacing, the last P of block b reaches the accumulator about 175 cycles after
 the block's ``frm_start`` at the top, the loop needs at most 16 more cycles
-for all eight lanes, and the writes reach the lanes by about cycle 195. The
-first bin of block b+2 enters the ramp stage at about cycle 2*68 + 2N + 13 =
-213.
+for all eight lanes, and the writes reach the lanes by about cycle 200. The
+first bin of block b+2 enters the ramp stage at about cycle 2*68 + 2N + 22 =
+222.
 
 A parameter write over AHB changes ``top_track``'s copy at once. The copy is
 sent to the lane with the next update, that is after the next block's last
@@ -404,14 +412,15 @@ Schedule at the top
 
 Counting cycles from the ``frm_start`` of block b at the top:
 
-* cycles 0 to N-1: the window of block b enters the engine in forward mode,
-  read from the alignment buffer one sample a cycle. D(p) is written into the
+* cycles 0 to N+3: the window of block b enters the engine in forward mode,
+  read from the alignment buffer one sample a cycle, starting within four
+  cycles of ``frm_start``. D(p) is written into the
   D buffer of parity b mod 2.
 * cycles N+4 to 2N+3: the residual spectrum of block b - ``INVERSE_LAG``
   enters the engine in inverse mode, read from its R buffer in natural bin
   order. ``INVERSE_LAG`` is 2 for N >= 32 and 3 for N = 16.
 * The lane spectra of block b are at the lane ports from cycle
-  ``LANE_Y_LATENCY`` = 2N + 32 after the lanes saw ``frm_start`` at their
+  ``LANE_Y_LATENCY`` = 2N + 36 after the lanes saw ``frm_start`` at their
   ports, one bin every two cycles in position order. R(p) is written into the
   R buffer of block b (index b mod ``INVERSE_LAG``) at address bitrev(p) and
   sent to the lanes.
@@ -424,7 +433,7 @@ residual of block b therefore leaves after block b + ``INVERSE_LAG`` has
 started.
 
 At N = 32 and the shortest block spacing (68 cycles), the last R of block b is
-known about 165 cycles after its start, and the inverse slot of block b+2
+known about 169 cycles after its start, and the inverse slot of block b+2
 opens at 2*68 + 36 = 172.
 Clocks and resets
 =================

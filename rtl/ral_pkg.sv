@@ -30,8 +30,12 @@ package ral_pkg;
   localparam int UPDATE_LAG = (N >= 32) ? 2 : 4;
   localparam int INVERSE_LAG = (N >= 32) ? 2 : 3;
 
+  // transform latencies, first input of a block to its first output
+  localparam int LANE_FFT_LATENCY = 2 * N + 16;
+  localparam int TOP_FFT_LATENCY = N + 16;
+
   // frm_start at the lane port to the first spec_valid at the lane port
-  localparam int LANE_Y_LATENCY = 2 * N + 32;
+  localparam int LANE_Y_LATENCY = 2 * N + 36;
 
   // register defaults
   localparam int DESKEW_CYCLES_DEFAULT = 110;
