@@ -313,6 +313,10 @@ order.
 Accumulators
 ============
 
+The accumulators run for every block, free-running ones included, on a fixed
+schedule after ``frm_start``. Bin p of every lane is updated in the same
+cycle, with P taken as zero for a lane that sent no ``xsp_valid`` for it.
+
 For each lane i and bin position p the accumulator holds a complex 32-bit
 C_i(p), zero after a core reset. When P_i(p) of a block is known::
 
@@ -364,6 +368,11 @@ the block's ``frm_start`` at the top, the loop needs at most 16 more cycles
 for all eight lanes, and the writes reach the lanes by about cycle 200. The
 first bin of block b+2 enters the ramp stage at about cycle 2*68 + 2N + 22 =
 222.
+
+Updates count in the order of all blocks, free-running ones included. The
+top writes the update of block b only after the first bin of block
+b + ``UPDATE_LAG`` - 1 has entered the lanes' ramp stage, which it knows from
+``LANE_RAMP_ENTRY``, so a late block start never brings an update forward.
 
 A parameter write over AHB changes ``top_track``'s copy at once. The copy is
 sent to the lane with the next update, that is after the next block's last

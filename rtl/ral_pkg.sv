@@ -37,6 +37,16 @@ package ral_pkg;
   // frm_start at the lane port to the first spec_valid at the lane port
   localparam int LANE_Y_LATENCY = 2 * N + 36;
 
+  // frm_start at the lane port to the first bin entering the ramp stage,
+  // where the lane copies its shadow parameters
+  localparam int LANE_RAMP_ENTRY = 2 + LANE_FFT_LATENCY;
+
+  // lane spectra at the top's combiner input to R at its output
+  localparam int TOP_COMBINE_DELAY = 4;
+
+  // res_* at the lane port to xsp_* at the lane port, for the same bin
+  localparam int LANE_XSP_DELAY = 8;
+
   // register defaults
   localparam int DESKEW_CYCLES_DEFAULT = 110;
   localparam int BULK_DELAY_DEFAULT = 64;
