@@ -87,7 +87,7 @@ Offset  Name             Type  Fields                                 Reset
 0x004   LANE_ENABLE      RW    7:0 lane enable                        0x00
 0x008   TRACK_ENABLE     RW    7:0 tracking loop enable per lane      0x00
 0x00C   BULK_DELAY       RW    9:0 main delay in samples              64
-0x010   DESKEW_CYCLES    RW    8:0 deskew window in core cycles       110
+0x010   DESKEW_CYCLES    RW    8:0 deskew window in core cycles       120
 0x014   LEAK_SHIFT       RW    3:0 accumulator leak shift s           0
 0x018   LOOP_SHIFT       RW    5:0 GAIN_SHIFT, 13:8 PHASE_SHIFT,      0x00202020
                                21:16 SLOPE_SHIFT

@@ -142,7 +142,8 @@ Joined set and release
 
 The top keeps the joined set J and the waiting set, the lanes that are locked,
 enabled by ``LANE_ENABLE`` and not joined. ``top_deskew`` opens a deskew
-window of ``DESKEW_CYCLES`` core cycles (110 by default, 24 samples) as
+window of ``DESKEW_CYCLES`` core cycles (120 by default: 24 samples, one rclk
+slot and a synchronizer cycle) as
 follows:
 
 * While J is not empty, only the flag of a joined lane opens the window.
@@ -245,8 +246,9 @@ The twiddle step T(z, W) with W = (w.i, w.q):
 The step is applied for every exponent, trivial ones included. For e = 0 it is
 the identity, and for W = -j it gives (z.q, sat_18(-z.i)), so an RTL may
 replace those two by wiring as long as it keeps the saturation. Each halving
-keeps the range, so no other step can overflow, and the output is the DFT
-scaled by 4/N.
+keeps the butterflies in range. The twiddle step saturates only a value whose
+modulus exceeds 2^17, which inputs of modulus below 2^15 never reach, and for
+those the output is the DFT scaled by 4/N within 3 LSB.
 
 Inverse transform G
 -------------------
@@ -268,8 +270,8 @@ signed bin index (k - N when k >= N/2):
 
 1. theta = wrap_32(phi + k(p) * sigma), and a = theta[31:16].
 2. Quadrant: q = ((a + 8192) mod 65536) >> 14, r = wrap_16(a - 16384*q).
-   v = X, j*X = (-X.q, X.i), -X or -j*X = (X.q, -X.i) for q = 0, 1, 2, 3,
-   held in 20 bits.
+   v is X, j*X = (-X.q, X.i), -X = (-X.i, -X.q) or -j*X = (X.q, -X.i) for
+   q = 0, 1, 2, 3, held in 20 bits. a is read as unsigned.
 3. Twelve CORDIC micro-rotations, i = 0..11, starting with z = r::
 
        d = +1 if z >= 0 else -1
@@ -348,7 +350,21 @@ products::
     sigma = wrap_32(sigma + asr(esig, SLOPE_SHIFT))
 
 The shifts are fields of ``LOOP_SHIFT`` (0 to 63). A lane whose bit is 0
-keeps its parameters. The parameters measured on block b become the lane's
+keeps its parameters.
+
+The gain loop moves g by about sum|Z|^2 / 2^(30 + GAIN_SHIFT) of the error
+each block. With the two-block update lag it is stable while that factor is
+below 1 and does not ring below 0.25. For lanes at about 4,000 rms per part,
+GAIN_SHIFT = 2 with PHASE_SHIFT = SLOPE_SHIFT = 0 settles in a few tens of
+blocks, and every 3 dB more lane power needs one more step of GAIN_SHIFT.
+
+Note that the correlation covers the whole window, including the half that
+overlap-save discards. A lane whose delay after ``BULK_DELAY`` is d samples
+therefore settles at a gain of about (N - d)/N of its path, and the
+cancellation is then limited to about 20 to 26 dB for d of one or two samples,
+against about 50 dB at d = 0 (reference model, closed-loop self-test).
+``BULK_DELAY`` and the preset slope should leave every lane within a fraction
+of a sample. The parameters measured on block b become the lane's
 active parameters for every bin of block b + ``UPDATE_LAG``, that is b + 2
 for N >= 32 and b + 4 for N = 16, about 146 cycles after the block's own
 bins at N = 16 and 32.
@@ -389,6 +405,8 @@ circular. The write count w counts accepted samples from 0 after a core reset.
 * When J changes from empty to not empty (a release from an empty set), the
   top captures W0 = w and sets the block count b to 0. Later releases keep W0
   and b.
+* A window position before main sample 0 reads whatever the buffer holds, so
+  W0 must be at least ``BULK_DELAY`` + N/2.
 * While J is not empty, block b's window ends at E_b = W0 - ``BULK_DELAY`` +
   (b+1)*N/2 (exclusive), so the window is main samples E_b - N .. E_b - 1, and
   the main sample W0 - ``BULK_DELAY`` + t lines up with lane sample t. A block

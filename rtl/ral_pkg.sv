@@ -48,7 +48,7 @@ package ral_pkg;
   localparam int LANE_XSP_DELAY = 8;
 
   // register defaults
-  localparam int DESKEW_CYCLES_DEFAULT = 110;
+  localparam int DESKEW_CYCLES_DEFAULT = 120;
   localparam int BULK_DELAY_DEFAULT = 64;
 
   // scan chains per level

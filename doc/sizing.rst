@@ -1,0 +1,261 @@
+=================
+Sizes and margins
+=================
+
+Almost every size in Catalina-RAL follows from three numbers: the sample rate
+of 245.76 Msps, the core clock of 1.125 GHz and the block length N. We work
+each figure at the planned N = 32 and give N = 16 and 64 where they differ.
+Figures marked open come from a run that has not been made yet.
+
+Cadence
+=======
+
+A sample lasts 1125 / 245.76 = 4.578 core cycles. A block adds a hop of N/2
+new samples, so the block period is 16 x 4.578 = 73.24 cycles (65.1 ns) at
+N = 32. Every bin-domain unit moves one bin every two cycles, so a block's N
+bins take a burst of 2N = 64 cycles. That is 87.4% of the block period at
+every N, because both scale with N. The single-port accumulator SRAMs get one
+read and one write per bin, so they are busy on the same 87% of cycles.
+
+A lane transform takes its N samples in the same 2N-cycle burst, one every
+two cycles, but over a whole block it averages one sample every
+73.24 / 32 = 2.29 cycles.
+
+Block starts are at least ``MIN_START_SPACING`` = 2N + 4 cycles apart, so two
+bursts never overlap, with four cycles for the engine to change mode. The
+spacing is shorter than the block period, and the difference is the rate at
+which a backlog in the elastic buffers drains after a start has been held.
+
+====  =============  ============  ==============  ===================
+N     Block period   Burst (2N)    Start spacing   Catch-up per block
+====  =============  ============  ==============  ===================
+16    36.62 cycles   32 cycles     36 cycles       0.62 cycles
+32    73.24 cycles   64 cycles     68 cycles       5.24 cycles
+64    146.48 cycles  128 cycles    132 cycles      14.48 cycles
+====  =============  ============  ==============  ===================
+
+Note that at N = 16 a held start is paid back very slowly. One entry of
+backlog (9.16 cycles) takes about 15 blocks to drain, so the backlog of a
+full deskew wait (110 cycles) takes about 177 blocks, 5.8 us, to clear.
+
+The 9.24 free cycles of each block at N = 32 serve the accumulator read
+window on AHB, which can wait up to 2N + 8 cycles for a free slot.
+
+Elastic buffer
+==============
+
+An entry holds two samples, so one entry lasts 9.16 core cycles (8.14 ns).
+The depth is the sum of what a lane can hold at once, rounded up to a power
+of two because the pointers are Gray coded.
+
+* One block (N/4 entries). The lane keeps writing while its hop register is
+  full and the block waits to start. We allow one whole hop of such waiting,
+  which covers a start held for a block period by the start spacing or by a
+  late main window.
+* The framer's lead (1 entry). The last lane's full hop reaches the start
+  logic, and ``frm_start`` comes back through the band registers in a few
+  core cycles (four in the reference model), less than one entry.
+* Pointer synchronization (4 entries). The write pointer reaches the reader
+  after at most 0.8 ns on the Gray bus and two core cycles, 2.6 ns in all,
+  which is under one entry. The read pointer reaches the writer after 0.8 ns
+  and two rclk cycles, 16.8 ns, in which up to three words can be written, so
+  the full test can see three entries too many.
+* SerDes idle and marker slots (2 entries). A marker takes an entry of its
+  own. The link carries 122.88 M words/s in 125 MHz slots, so 1.7% of the
+  slots are idle, and a word that waits for a slot shifts the occupancy by at
+  most one entry.
+* Deskew window (12 entries). The earliest joined lane may run 24 samples
+  ahead of the latest, and at a marker the joined lanes wait up to the same
+  window for a lane that is joining. The window opens at the first joined
+  flag, so the skew and the wait share the same 24 samples.
+
+====================================  =====  =====  =====
+Term, in entries                      N=16   N=32   N=64
+====================================  =====  =====  =====
+One block, N/4                        4      8      16
+Framer's lead                         1      1      1
+Pointer synchronization               4      4      4
+Idle and marker slots                 2      2      2
+Deskew window, 24 samples             12     12     12
+Sum                                   23     27     35
+``ELASTIC_DEPTH``                     32     32     64
+Simulated worst occupancy             open   open   open
+====================================  =====  =====  =====
+
+At N = 32 the buffer has five entries to spare, and at N = 64 it has 29. The
+last row comes from ``model/elastic.py``, which runs the earliest and the
+latest lane at rclk of +100 and -100 ppm with the full 24-sample skew. Its
+worst occupancy, true and as the writer sees it, will be entered here once it
+has run.
+
+Deskew window
+-------------
+
+The window is 24 samples, 24 x 4.578 = 109.9 cycles, so ``DESKEW_CYCLES``
+resets to 110. This is the lane skew that the block accepts (97.7 ns). It is
+independent of the delay spread that the transform covers, which is N/2
+samples (65.1 ns at N = 32).
+
+Alignment buffer
+================
+
+The two 256x64 SRAMs hold 2 x 256 words of two samples, 1024 samples or
+4.17 us of main stream. The buffer holds the window of the next block
+(main samples E_b - N to E_b - 1) and everything that has arrived since.
+A write of sample w would overwrite the oldest sample of that window when
+w - E_b reaches 1024 - N, so ``main_tready`` falls there.
+
+The main sample that lines up with lane sample t is W0 - ``BULK_DELAY`` + t.
+A main stream that keeps pace with the lanes is therefore ``BULK_DELAY``
+samples ahead of the window it needs. ``BULK_DELAY`` must exceed N/2,
+because a main stream that lags by more than ``BULK_DELAY`` - N/2 samples
+holds block starts back. It must also stay below 1024 - N, less whatever
+burst the main source may send ahead, or ``main_tready`` falls in normal
+operation.
+
+For example, at the default of 64 and N = 32 the main stream can fall 48
+samples (195 ns) behind before it holds a block, and it can run
+1024 - 32 - 64 = 928 samples (3.78 us) ahead before ``main_tready`` falls.
+
+Top buffers
+===========
+
+D and R buffers
+---------------
+
+Counting from ``frm_start`` of block b at the shortest spacing, the last
+residual bin R of block b is known about 4N + 41 cycles later (169 at
+N = 32). That is the last lane bin at 2N + 36 + 2(N - 1) cycles after the
+lanes see the start, plus the start's path down to the lanes, the band
+register and ``TOP_COMBINE_DELAY``. The
+inverse slot of block b + L opens at L(2N + 4) + N + 4, and R of block b must
+be complete by then. ``INVERSE_LAG`` is the smallest L that fits, and it is
+also the number of N-word R buffers.
+
+====  =============  =========  =========  =========  ===============
+N     Last R known   Slot, L=1  Slot, L=2  Slot, L=3  ``INVERSE_LAG``
+====  =============  =========  =========  =========  ===============
+16    105            56         92         128        3
+32    169            104        172        240        2
+64    297            200        332        464        2
+====  =============  =========  =========  =========  ===============
+
+At N = 32 the margin is only three cycles, so an extra register on the
+residual path needs ``INVERSE_LAG`` of 3.
+
+D of block b leaves the engine from about N + 20 to 2N + 20 cycles and is
+read until about 4N + 41. D of block b + 1 is written from 3N + 24, before that, and
+D of block b + 2 from 5N + 28, after it. Two N-word D buffers, one for each
+block parity, are therefore enough at every N.
+
+Output FIFO
+-----------
+
+A block gives N/2 residual samples. The N/2-word reorder buffer puts them in
+time order, and the output FIFO holds two blocks, N words. ``resid_tready``
+can therefore stay low for two block periods (146 cycles, 130 ns at N = 32)
+before a block is dropped.
+
+Correlator FIFO
+---------------
+
+Each lane holds Z(p) from its ramp output until R(p) comes back. Y(p) leaves
+through the lane's output register and passes the band register (1 cycle)
+and the combiner (``TOP_COMBINE_DELAY``, 4 cycles). R(p) comes down through
+the band register above the lane (1 cycle) into the lane input register
+(1 cycle). That is about 8 cycles from the ramp output, so at one bin every
+two cycles four bins wait and a fifth is being read. ``LANE_XSP_DELAY`` (8) is
+the multiplier pipeline after R arrives. Z leaves the FIFO as R enters that
+pipeline, so the delay adds nothing to the depth. The FIFO needs at least
+five entries, and eight leave room for one more register stage each way.
+
+Ramp update timing
+==================
+
+The update measured on block b must reach the lane's shadow registers after
+the block's last accumulation and before the first bin of block
+b + ``UPDATE_LAG`` enters the ramp stage. The last P of block b reaches the
+accumulators about 4N + 51 cycles after the block's start (the last R,
+one band register, ``LANE_XSP_DELAY`` and the band register back). The loop
+needs up to 16 more cycles for the eight lanes, and the writes reach the
+lanes about 9 cycles after that. The top writes no earlier than the entry of
+block b + L - 1 and no later than the entry of block b + L, where L is
+``UPDATE_LAG``. At the shortest spacing the first bin of block b + L enters
+the ramp stage at L(2N + 4) + 2N + 22.
+
+====  ==============  ===============  =============  ===========  ===========
+N     ``UPDATE_LAG``  Update at lanes  Entry, b+L-1   Entry, b+L   Lag, cycles
+====  ==============  ===============  =============  ===========  ===========
+16    4               140              162            198          146
+32    2               204              154            222          146
+64    2               332              282            414          293
+====  ==============  ===============  =============  ===========  ===========
+
+The last column is ``UPDATE_LAG`` block periods, the time from block b to the
+block that first uses its update. At N = 16 the update misses block b + 2,
+whose first bin enters at 126. Block b + 3 would also fit at the shortest
+spacing, and the specification takes b + 4, the latest that the 146-cycle
+limit allows. At N = 64 no update can take effect within 146 cycles because the
+block's own bins take longer, so the limit there is read as two blocks. At
+N = 32 the margin is 18 cycles.
+
+Floorplan
+=========
+
+Lane outline
+------------
+
+The lane is placed at 58% utilization, so its outline area is its cell area
+divided by 0.58. The cell area comes from trial synthesis and is open here.
+The first estimate put the lane at about 7,800 um2 of outline, that is about
+4,520 um2 of cells. We keep the lane about 84 um wide, so that eight lanes in
+a row make a die near 4:1, and that leaves 7,800 / 84 = 93 um for its height.
+When trial synthesis gives the cell area, the height becomes
+cell area / (0.58 x 84), and the width is adjusted if the die moves far from
+4:1.
+
+Top band
+--------
+
+The band's height is set by the accumulator SRAMs. A fakeram7_64x256 is
+46.8 um tall and sits against the north edge of the band, where the 2 um die
+inset serves as its north halo. Below it come its 2 um halo and at least 12 um
+of rows for the lane-bus registers and the east-west traffic:
+
+    46.8 + 2 + 12 = 60.8 um, so the band is 61 um.
+
+Die outline
+-----------
+
+=====================  ====================================  ==========
+Direction              Parts                                 Size
+=====================  ====================================  ==========
+Width                  2 + 8 x 84 + 2                        676 um
+Height                 2 + 8 (south strip) + 93 + 61 + 2     166 um
+=====================  ====================================  ==========
+
+The die is then about 676 x 166 um, 4.07:1. Half its width, 338 um, bounds
+the longest hop of the release path.
+
+Routing over the accumulator SRAMs
+----------------------------------
+
+About 790 wires cross each accumulator SRAM from east to west: the DFE bus,
+the lane buses of the far half, R(k), the partial sums and the streams. The
+SRAM's obstructions stop at M4, and M5 and M7 are vertical, so over the SRAM
+only M6 runs east-west. M6 has a pitch of 0.064 um in the ASAP7 technology
+LEF, which gives 46.8 / 0.064 = 731 tracks. The 790 wires would fill them to
+108% before any global-route derating. The row region below adds the rest:
+
+=====================  ==========  ============  ======
+Region and layer       Height      Pitch         Tracks
+=====================  ==========  ============  ======
+Over the SRAM, M6      46.8 um     0.064 um      731
+Below the SRAM, M6     14.2 um     0.064 um      221
+Below the SRAM, M4     14.2 um     0.048 um      295
+=====================  ==========  ============  ======
+
+The 14.2 um below the SRAM is the halo and the rows, since wires may pass
+over the halo. M6 and M4 together offer 1,247 tracks for 790 wires, 63%,
+with M2 in the rows left for local wiring. The global route of the top
+shows whether this holds once the lane-bus registers are placed.
