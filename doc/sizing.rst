@@ -36,7 +36,7 @@ N     Block period   Burst (2N)    Start spacing   Catch-up per block
 
 Note that at N = 16 a held start is paid back very slowly. One entry of
 backlog (9.16 cycles) takes about 15 blocks to drain, so the backlog of a
-full deskew wait (110 cycles) takes about 177 blocks, 5.8 us, to clear.
+full deskew wait (120 cycles) takes about 193 blocks, 6.3 us, to clear.
 
 The 9.24 free cycles of each block at N = 32 serve the accumulator read
 window on AHB, which can wait up to 2N + 8 cycles for a free slot.
@@ -84,17 +84,20 @@ Simulated worst occupancy             open   open   open
 
 At N = 32 the buffer has five entries to spare, and at N = 64 it has 29. The
 last row comes from ``model/elastic.py``, which runs the earliest and the
-latest lane at rclk of +100 and -100 ppm with the full 24-sample skew. Its
-worst occupancy, true and as the writer sees it, will be entered here once it
-has run.
+latest lane at rclk of +100 and -100 ppm with up to the full 24-sample
+skew. Its worst occupancy, true and as the writer sees it, will be entered
+here once it has run.
 
 Deskew window
 -------------
 
-The window is 24 samples, 24 x 4.578 = 109.9 cycles, so ``DESKEW_CYCLES``
-resets to 110. This is the lane skew that the block accepts (97.7 ns). It is
-independent of the delay spread that the transform covers, which is N/2
-samples (65.1 ns at N = 32).
+The block accepts a lane skew of 24 samples (97.7 ns), which is
+24 x 4.578 = 109.9 cycles. Two lanes with the same data timing can still
+flag one rclk slot (7.1 cycles) and one synchronizer cycle apart, so
+``DESKEW_CYCLES`` resets to 120. Those extra cycles are already counted in
+the synchronization and slot terms of the depth. The skew is independent of
+the delay spread that the transform covers, which is N/2 samples (65.1 ns
+at N = 32).
 
 Alignment buffer
 ================
@@ -113,6 +116,10 @@ holds block starts back. It must also stay below 1024 - N, less whatever
 burst the main source may send ahead, or ``main_tready`` falls in normal
 operation.
 
+A window that reaches back before main sample 0 reads whatever the buffer
+holds, so a release from an empty set needs W0 of at least ``BULK_DELAY`` +
+N/2, which is 80 samples (326 ns) at the defaults.
+
 For example, at the default of 64 and N = 32 the main stream can fall 48
 samples (195 ns) behind before it holds a block, and it can run
 1024 - 32 - 64 = 928 samples (3.78 us) ahead before ``main_tready`` falls.
@@ -127,10 +134,10 @@ Counting from ``frm_start`` of block b at the shortest spacing, the last
 residual bin R of block b is known about 4N + 41 cycles later (169 at
 N = 32). That is the last lane bin at 2N + 36 + 2(N - 1) cycles after the
 lanes see the start, plus the start's path down to the lanes, the band
-register and ``TOP_COMBINE_DELAY``. The
-inverse slot of block b + L opens at L(2N + 4) + N + 4, and R of block b must
-be complete by then. ``INVERSE_LAG`` is the smallest L that fits, and it is
-also the number of N-word R buffers.
+register and ``TOP_COMBINE_DELAY``. The inverse slot of block b + L opens at
+L(2N + 4) + N + 4, and R of block b must be complete by then.
+``INVERSE_LAG`` is the smallest L that fits, and it is also the number of
+N-word R buffers.
 
 ====  =============  =========  =========  =========  ===============
 N     Last R known   Slot, L=1  Slot, L=2  Slot, L=3  ``INVERSE_LAG``
@@ -144,9 +151,9 @@ At N = 32 the margin is only three cycles, so an extra register on the
 residual path needs ``INVERSE_LAG`` of 3.
 
 D of block b leaves the engine from about N + 20 to 2N + 20 cycles and is
-read until about 4N + 41. D of block b + 1 is written from 3N + 24, before that, and
-D of block b + 2 from 5N + 28, after it. Two N-word D buffers, one for each
-block parity, are therefore enough at every N.
+read until about 4N + 41. D of block b + 1 is written from 3N + 24, before
+that, and D of block b + 2 from 5N + 28, after it. Two N-word D buffers, one
+for each block parity, are therefore enough at every N.
 
 Output FIFO
 -----------
@@ -159,15 +166,21 @@ before a block is dropped.
 Correlator FIFO
 ---------------
 
-Each lane holds Z(p) from its ramp output until R(p) comes back. Y(p) leaves
-through the lane's output register and passes the band register (1 cycle)
-and the combiner (``TOP_COMBINE_DELAY``, 4 cycles). R(p) comes down through
-the band register above the lane (1 cycle) into the lane input register
-(1 cycle). That is about 8 cycles from the ramp output, so at one bin every
-two cycles four bins wait and a fifth is being read. ``LANE_XSP_DELAY`` (8) is
-the multiplier pipeline after R arrives. Z leaves the FIFO as R enters that
-pipeline, so the delay adds nothing to the depth. The FIFO needs at least
-five entries, and eight leave room for one more register stage each way.
+Each lane holds Z(p) from its ramp output until R(p) meets it at the
+multiplier. The wait has three parts:
+
+* The rest of the ramp stage and the output register take a few cycles
+  until Y(p) is at the lane port.
+* The top takes 6 cycles from port to port (the band register, the
+  combiner's ``TOP_COMBINE_DELAY`` of 4 and the band register above the
+  lane).
+* In the lane, R passes the input register and the residual delay ahead of
+  the multiplier, which is ``LANE_XSP_DELAY`` less the multiplier pipeline
+  and the two port registers.
+
+That adds up to about 14 cycles, or seven bins at one bin every two cycles.
+The FIFO holds 16 entries, so the top's latency can grow by several cycles
+before the FIFO needs to be deeper.
 
 Ramp update timing
 ==================
@@ -195,9 +208,9 @@ The last column is ``UPDATE_LAG`` block periods, the time from block b to the
 block that first uses its update. At N = 16 the update misses block b + 2,
 whose first bin enters at 126. Block b + 3 would also fit at the shortest
 spacing, and the specification takes b + 4, the latest that the 146-cycle
-limit allows. At N = 64 no update can take effect within 146 cycles because the
-block's own bins take longer, so the limit there is read as two blocks. At
-N = 32 the margin is 18 cycles.
+limit allows. At N = 64 no update can take effect within 146 cycles, because
+the block's own bins take longer, so the limit there is read as two blocks.
+At N = 32 the margin is 18 cycles.
 
 Floorplan
 =========

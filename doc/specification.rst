@@ -374,16 +374,16 @@ Ramp update schedule
 
 Each lane keeps shadow copies of g, phi and sigma, written by the top over
 ``ramp_wr``. The lane copies the shadow registers to the active ones when the
-first bin of a block enters its ramp stage, about 2N + 20 cycles after it
-registers ``frm_start``. The update measured on block b is written to the
-shadows after the block's last accumulation and before the first bin of block
-b + ``UPDATE_LAG`` enters the ramp stage, and never before the first bin of
-block b + ``UPDATE_LAG`` - 1 has entered it. At N = 32 and the shortest block
-spacing, the last P of block b reaches the accumulator about 175 cycles after
-the block's ``frm_start`` at the top, the loop needs at most 16 more cycles
-for all eight lanes, and the writes reach the lanes by about cycle 200. The
-first bin of block b+2 enters the ramp stage at about cycle 2*68 + 2N + 22 =
-222.
+first bin of a block enters its ramp stage, ``LANE_RAMP_ENTRY`` (2N + 18)
+cycles after ``frm_start`` at its port. The update measured on block b is
+written to the shadows after the block's last accumulation and before the
+first bin of block b + ``UPDATE_LAG`` enters the ramp stage, and never before
+the first bin of block b + ``UPDATE_LAG`` - 1 has entered it. At N = 32 and
+the shortest block spacing, the last P of block b reaches the accumulator
+about 180 cycles after the block's ``frm_start`` at the top, the loop needs at
+most 16 more cycles for all eight lanes, and the writes reach the lanes by
+about cycle 205. The first bin of block b+2 enters the ramp stage at about
+cycle 2*68 + 1 + 2N + 18 = 219.
 
 Updates count in the order of all blocks, free-running ones included. The
 top writes the update of block b only after the first bin of block
@@ -516,6 +516,13 @@ Crossings
   address, write data and read data held stable while qualified.
 * Resets: ``ral_reset_sync`` in each domain.
 
+DFE pass-through
+================
+
+``dfe_in`` reaches ``dfe_out`` through two register stages on ``core_clk``.
+The stages have no reset, so ``dfe_out`` follows ``dfe_in`` two cycles later
+in every state of the core domain, reset included.
+
 Modes
 =====
 
@@ -537,3 +544,8 @@ the centre, the residual output in the east, and the two DFE register columns
 at about x = 120 um and x = 520 um. The band's lowest 12 um holds the top-side
 register of each lane bus directly above its lane. Sizes and margins follow
 from trial synthesis and are recorded with the runs.
+
+The top is fed at points on its M7 supply straps that stand for the hub's
+grid. The points are set in the top's sign-off configuration and listed in
+the integration notes. The main sizes and margins are derived in the sizing
+notes.
