@@ -1,0 +1,359 @@
+// Combiner: R(p) = D(p) - sum of the lane spectra Y_i(p), for every bin
+// position p of every block. The main spectrum D leaves the engine long before
+// the lane bins arrive, so it waits in one of two N-word buffers chosen by
+// block parity. R goes back to the lanes and is kept at bit-reversed addresses
+// in one of INVERSE_LAG N-word buffers, which the engine's inverse slot of a
+// later block reads in natural bin order.
+
+module top_combiner
+  import ral_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   blk_start,
+
+  // lane spectra
+  input  logic [LANES-1:0]       y_valid,
+  input  logic [LANES*FFT_W-1:0] y_re,
+  input  logic [LANES*FFT_W-1:0] y_im,
+
+  // residual spectrum to the lanes
+  output logic                   r_valid,
+  output logic [FFT_W-1:0]       r_re,
+  output logic [FFT_W-1:0]       r_im,
+
+  // engine output
+  input  logic                   fft_valid,
+  input  logic                   fft_first,
+  input  logic                   fft_inverse,
+  input  logic [FFT_W-1:0]       fft_re,
+  input  logic [FFT_W-1:0]       fft_im,
+
+  // inverse input
+  output logic                   inv_valid,
+  output logic                   inv_first,
+  output logic [FFT_W-1:0]       inv_re,
+  output logic [FFT_W-1:0]       inv_im
+);
+
+  localparam int WORD_W = 2 * FFT_W;
+  localparam int LAG_W = $clog2(INVERSE_LAG);
+
+  // Y(0) is at the port in cycle LANE_Y_LATENCY + 2 after the start. Its D
+  // is read two cycles later, when the partial sums are two levels up.
+  localparam int BIN_GO = LANE_Y_LATENCY + 2 + 1;
+  localparam int TIMER_W = $clog2(BIN_GO + 1);
+
+  // The inverse reads its R buffer one cycle before the samples enter the
+  // engine in cycles N+4 to 2N+3.
+  localparam int INVERSE_GO = N + 2;
+  localparam int SLOT_W = $clog2(INVERSE_GO + 2);
+
+  function automatic logic [LOG_N-1:0] bit_reverse(input logic [LOG_N-1:0] value);
+    for (int i = 0; i < LOG_N; i++) begin
+      bit_reverse[i] = value[LOG_N-1-i];
+    end
+  endfunction
+
+  // Block bookkeeping
+  logic             next_parity;
+  logic [LAG_W-1:0] next_lag_index;
+  logic [LAG_W-1:0] lag_index;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_parity <= 1'b0;
+      next_lag_index <= '0;
+    end else if (blk_start) begin
+      next_parity <= !next_parity;
+      next_lag_index <= (next_lag_index == LAG_W'(INVERSE_LAG - 1)) ? '0 : next_lag_index + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (blk_start) begin
+      lag_index <= next_lag_index;
+    end
+  end
+
+  // Bin timers, one per block parity
+  // A block's lane bins arrive more than one start spacing after its start,
+  // so two blocks can be waiting for their bins at once.
+  logic [1:0]         timer_run;
+  logic [TIMER_W-1:0] timer_count [2];
+  logic [LAG_W-1:0]   timer_lag [2];
+  logic [1:0]         timer_go;
+  logic [LAG_W-1:0]   go_lag;
+
+  for (genvar parity = 0; parity < 2; parity++) begin : g_timer
+    assign timer_go[parity] = timer_run[parity] && (timer_count[parity] == TIMER_W'(BIN_GO));
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        timer_run[parity] <= 1'b0;
+      end else if (blk_start && (next_parity == 1'(parity))) begin
+        timer_run[parity] <= 1'b1;
+      end else if (timer_go[parity]) begin
+        timer_run[parity] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (blk_start && (next_parity == 1'(parity))) begin
+        timer_count[parity] <= TIMER_W'(1);
+        timer_lag[parity] <= next_lag_index;
+      end else if (timer_run[parity]) begin
+        timer_count[parity] <= timer_count[parity] + 1'b1;
+      end
+    end
+  end
+
+  assign go_lag = timer_go[1] ? timer_lag[1] : timer_lag[0];
+
+  // Bin sequence
+  logic             bin_run;
+  logic [LOG_N:0]   bin_cycle;
+  logic             bin_parity;
+  logic [LAG_W-1:0] bin_lag;
+  logic             bin_read;
+  logic             subtract_valid;
+  logic [LOG_N-1:0] subtract_address;
+  logic [LAG_W-1:0] subtract_lag;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bin_run <= 1'b0;
+    end else if (|timer_go) begin
+      bin_run <= 1'b1;
+    end else if (bin_cycle == (LOG_N + 1)'(2 * N - 1)) begin
+      bin_run <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|timer_go) begin
+      bin_cycle <= '0;
+      bin_parity <= timer_go[1];
+      bin_lag <= go_lag;
+    end else if (bin_run) begin
+      bin_cycle <= bin_cycle + 1'b1;
+    end
+  end
+
+  assign bin_read = bin_run && !bin_cycle[0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      subtract_valid <= 1'b0;
+    end else begin
+      subtract_valid <= bin_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    subtract_address <= bit_reverse(bin_cycle[LOG_N:1]);
+    subtract_lag <= bin_lag;
+  end
+
+  // Lane sum tree
+  logic signed [FFT_W:0]   level1_re [4];
+  logic signed [FFT_W:0]   level1_im [4];
+  logic signed [FFT_W+1:0] level2_re [2];
+  logic signed [FFT_W+1:0] level2_im [2];
+  logic signed [FFT_W+2:0] lane_sum_re;
+  logic signed [FFT_W+2:0] lane_sum_im;
+
+  for (genvar pair = 0; pair < 4; pair++) begin : g_level1
+    logic signed [FFT_W-1:0] even_re;
+    logic signed [FFT_W-1:0] even_im;
+    logic signed [FFT_W-1:0] odd_re;
+    logic signed [FFT_W-1:0] odd_im;
+
+    assign even_re = y_valid[2*pair] ? y_re[FFT_W*(2*pair)+:FFT_W] : '0;
+    assign even_im = y_valid[2*pair] ? y_im[FFT_W*(2*pair)+:FFT_W] : '0;
+    assign odd_re = y_valid[2*pair+1] ? y_re[FFT_W*(2*pair+1)+:FFT_W] : '0;
+    assign odd_im = y_valid[2*pair+1] ? y_im[FFT_W*(2*pair+1)+:FFT_W] : '0;
+
+    always_ff @(posedge clk) begin
+      level1_re[pair] <= even_re + odd_re;
+      level1_im[pair] <= even_im + odd_im;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    level2_re[0] <= level1_re[0] + level1_re[1];
+    level2_im[0] <= level1_im[0] + level1_im[1];
+    level2_re[1] <= level1_re[2] + level1_re[3];
+    level2_im[1] <= level1_im[2] + level1_im[3];
+  end
+
+  always_ff @(posedge clk) begin
+    lane_sum_re <= level2_re[0] + level2_re[1];
+    lane_sum_im <= level2_im[0] + level2_im[1];
+  end
+
+  // D buffers
+  // Each word has its own clock gate because it is loaded once a block.
+  logic             d_parity;
+  logic             d_write_parity;
+  logic [LOG_N-1:0] d_count;
+  logic [LOG_N-1:0] d_address;
+  logic             d_write;
+  logic [WORD_W-1:0] d_word [2][N];
+  logic [WORD_W-1:0] d_read;
+
+  assign d_write = fft_valid && !fft_inverse;
+  assign d_address = fft_first ? '0 : d_count;
+  assign d_write_parity = fft_first ? !next_parity : d_parity;
+
+  always_ff @(posedge clk) begin
+    if (d_write) begin
+      d_count <= d_address + 1'b1;
+      d_parity <= d_write_parity;
+    end
+  end
+
+  for (genvar parity = 0; parity < 2; parity++) begin : g_d_buffer
+    for (genvar word = 0; word < N; word++) begin : g_word
+      logic word_clk;
+
+      ral_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (d_write && (d_write_parity == 1'(parity)) && (d_address == LOG_N'(word))),
+        .scan_en   (1'b0),
+        .gated_clk (word_clk)
+      );
+
+      logic [WORD_W-1:0] value;
+
+      always_ff @(posedge word_clk) begin
+        value <= {fft_im, fft_re};
+      end
+
+      assign d_word[parity][word] = value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    d_read <= d_word[bin_parity][bin_cycle[LOG_N:1]];
+  end
+
+  // Residual spectrum
+  logic signed [FFT_W+3:0] difference_re;
+  logic signed [FFT_W+3:0] difference_im;
+  logic [FFT_W-1:0]        residual_re;
+  logic [FFT_W-1:0]        residual_im;
+
+  function automatic logic [FFT_W-1:0] saturate(input logic signed [FFT_W+3:0] value);
+    if (value[FFT_W+3:FFT_W-1] == '0 || value[FFT_W+3:FFT_W-1] == '1) begin
+      saturate = value[FFT_W-1:0];
+    end else begin
+      saturate = {value[FFT_W+3], {(FFT_W-1){!value[FFT_W+3]}}};
+    end
+  endfunction
+
+  assign difference_re = (FFT_W+4)'($signed(d_read[FFT_W-1:0])) - lane_sum_re;
+  assign difference_im = (FFT_W+4)'($signed(d_read[WORD_W-1:FFT_W])) - lane_sum_im;
+  assign residual_re = saturate(difference_re);
+  assign residual_im = saturate(difference_im);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r_valid <= 1'b0;
+    end else begin
+      r_valid <= subtract_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r_re <= residual_re;
+    r_im <= residual_im;
+  end
+
+  // R buffers
+  logic [INVERSE_LAG-1:0] r_full;
+  logic [WORD_W-1:0]      r_word [INVERSE_LAG][N];
+  logic [SLOT_W-1:0]      slot_count;
+  logic                   inverse_go;
+  logic                   inverse_read;
+  logic [LOG_N-1:0]       inverse_index;
+
+  for (genvar lag = 0; lag < INVERSE_LAG; lag++) begin : g_r_buffer
+    for (genvar word = 0; word < N; word++) begin : g_word
+      logic word_clk;
+
+      ral_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (subtract_valid && (subtract_lag == LAG_W'(lag)) && (subtract_address == LOG_N'(word))),
+        .scan_en   (1'b0),
+        .gated_clk (word_clk)
+      );
+
+      logic [WORD_W-1:0] value;
+
+      always_ff @(posedge word_clk) begin
+        value <= {residual_im, residual_re};
+      end
+
+      assign r_word[lag][word] = value;
+    end
+
+    // A buffer is full from its block's bins to the inverse slot that reads
+    // it. The first INVERSE_LAG slots after reset find their buffer empty and
+    // leave the engine idle.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        r_full[lag] <= 1'b0;
+      end else if (|timer_go && (go_lag == LAG_W'(lag))) begin
+        r_full[lag] <= 1'b1;
+      end else if (inverse_go && (lag_index == LAG_W'(lag))) begin
+        r_full[lag] <= 1'b0;
+      end
+    end
+  end
+
+  // Inverse slot
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_count <= '0;
+    end else if (blk_start) begin
+      slot_count <= SLOT_W'(1);
+    end else if (slot_count != '0 && slot_count != SLOT_W'(INVERSE_GO + 1)) begin
+      slot_count <= slot_count + 1'b1;
+    end
+  end
+
+  assign inverse_go = slot_count == SLOT_W'(INVERSE_GO);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inverse_read <= 1'b0;
+    end else if (inverse_go) begin
+      inverse_read <= r_full[lag_index];
+    end else if (inverse_index == LOG_N'(N - 1)) begin
+      inverse_read <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (inverse_go) begin
+      inverse_index <= '0;
+    end else if (inverse_read) begin
+      inverse_index <= inverse_index + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inv_valid <= 1'b0;
+    end else begin
+      inv_valid <= inverse_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    inv_first <= inverse_read && (inverse_index == '0);
+    {inv_im, inv_re} <= r_word[lag_index][inverse_index];
+  end
+
+endmodule

@@ -1,0 +1,86 @@
+// Main stream input: accepts one sample a beat and packs two samples into
+// each alignment buffer word. The write count w numbers accepted samples from
+// 0 after reset. A finished word waits in a one-word write buffer for a cycle
+// in which its SRAM is not being read.
+
+module top_main_in
+  import ral_pkg::*;
+#(
+  parameter int COUNT_W = ALIGN_PTR_W + 3
+) (
+  input  logic               clk,
+  input  logic               rst,
+
+  input  logic [31:0]        main_tdata,
+  input  logic               main_tvalid,
+  output logic               main_tready,
+
+  // room in the alignment buffer, without and with a sample taken this cycle
+  input  logic               room_idle,
+  input  logic               room_accept,
+
+  output logic [COUNT_W-1:0] write_count,
+  output logic [31:0]        first_half,
+
+  output logic               word_valid,
+  output logic [8:0]         word_address,
+  output logic [63:0]        word_data,
+  input  logic               word_taken
+);
+
+  logic ready;
+  logic accept;
+  logic word_done;
+
+  // Handshake
+  // Reset forces ready low at once, so no beat moves at the first edge of a
+  // reset even though the flop itself is cleared only at that edge.
+  assign main_tready = ready & ~rst;
+  assign accept = main_tvalid & main_tready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready <= 1'b0;
+    end else if (accept) begin
+      ready <= room_accept;
+    end else begin
+      ready <= room_idle;
+    end
+  end
+
+  // Write count and packing
+  assign word_done = accept & write_count[0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_count <= '0;
+    end else if (accept) begin
+      write_count <= write_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && !write_count[0]) begin
+      first_half <= main_tdata;
+    end
+  end
+
+  // Write buffer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_valid <= 1'b0;
+    end else if (word_done) begin
+      word_valid <= 1'b1;
+    end else if (word_taken) begin
+      word_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_done) begin
+      word_data <= {main_tdata, first_half};
+      word_address <= write_count[ALIGN_PTR_W-1:1];
+    end
+  end
+
+endmodule
