@@ -208,9 +208,9 @@ Both engines are pipelines of delay-feedback stages. A block enters as a
 burst of N samples (one every two cycles in a lane, one a cycle at the top)
 and leaves as a burst of N bins at the same rate, a fixed number of cycles
 later (``LANE_FFT_LATENCY`` = 2N + 16 from the first input to the first
-output in a lane, ``TOP_FFT_LATENCY`` = N + 16 at the top). Bursts may be
-separated by any gap of at least four cycles, and a stage drains the
-differences that it holds without waiting for the next burst.
+output in a lane, ``TOP_FFT_LATENCY`` = N + 16 at the top). Bursts may follow
+one another with any gap, including none, and a stage drains the differences
+that it holds without waiting for the next burst.
 
 The lane transform and the forward mode of the top engine compute the same
 function F of N complex 16-bit samples x[0..N-1]. It is a decimation-in-
@@ -403,10 +403,10 @@ word of the alignment buffer, 1024 samples (4.17 us) in two 256x64 SRAMs,
 circular. The write count w counts accepted samples from 0 after a core reset.
 
 * When J changes from empty to not empty (a release from an empty set), the
-  top captures W0 = w and sets the block count b to 0. Later releases keep W0
+  top captures W0, the number of samples accepted before that cycle, and
+  sets the block count b to 0. Later releases keep W0
   and b.
-* A window position before main sample 0 reads whatever the buffer holds, so
-  W0 must be at least ``BULK_DELAY`` + N/2.
+* A window position before main sample 0 reads as zero.
 * While J is not empty, block b's window ends at E_b = W0 - ``BULK_DELAY`` +
   (b+1)*N/2 (exclusive), so the window is main samples E_b - N .. E_b - 1, and
   the main sample W0 - ``BULK_DELAY`` + t lines up with lane sample t. A block
@@ -418,9 +418,11 @@ circular. The write count w counts accepted samples from 0 after a core reset.
 
 At the switch from free-running to lane timing, the window jumps to the new
 E_b, and main samples between the two are skipped or repeated. The switch back
-to free-running is seamless. ``main_tready`` is low in reset and when a write
-would overwrite a sample of a window that has not been read yet
-(w - E_b >= 1024 - N). A main stream that falls more than ``BULK_DELAY`` - N/2
+to free-running is seamless. ``main_tready`` is low in reset and when writing
+sample w would overwrite a sample of the window being read or of the next
+window, that is w - (E - N) >= 1024 for either window end E. It is
+registered, so it can only err towards stalling. ``BULK_DELAY`` must not
+exceed 1024 - N (992 at N = 32), or free-running blocks could never start. A main stream that falls more than ``BULK_DELAY`` - N/2
 samples behind the lanes holds block starts back, and the lanes' elastic
 buffers then overflow and flush.
 
@@ -428,20 +430,24 @@ Residual output
 ===============
 
 The inverse transform of block b gives N samples in bit-reversed order. The
-last N/2 (time indices N/2 to N-1) are the block's residual samples. An
-N/2-word buffer puts them in time order, and they enter an output FIFO of two
-blocks (N words) that drives the AXI4-Stream output, one sample a beat. If
-the FIFO has no room for a whole block, that block is dropped and
-``DROP_COUNT`` counts it, so the output is always a sequence of whole blocks.
+last N/2 (time indices N/2 to N-1) are the block's residual samples. They are
+put in time order in one of three N/2-word slots, which serve as the reorder
+buffer and as an output FIFO of two blocks that drives the AXI4-Stream
+output, one sample a beat. A block enters the FIFO in the cycle after its last
+kept sample and is dropped if the FIFO then holds two blocks, counting a
+block whose last sample has not left the port. ``DROP_COUNT`` counts the
+drops, so the output is always a sequence of whole blocks. After a core reset
+the inverse slots of the first ``INVERSE_LAG`` blocks are idle, and the
+residual of the last ``INVERSE_LAG`` blocks stays in the R buffers until
+later blocks start.
 
 Schedule at the top
 ===================
 
 Counting cycles from the ``frm_start`` of block b at the top:
 
-* cycles 0 to N+3: the window of block b enters the engine in forward mode,
-  read from the alignment buffer one sample a cycle, starting within four
-  cycles of ``frm_start``. D(p) is written into the
+* cycles 3 to N+2: the window of block b enters the engine in forward mode,
+  read from the alignment buffer one sample a cycle. D(p) is written into the
   D buffer of parity b mod 2.
 * cycles N+4 to 2N+3: the residual spectrum of block b - ``INVERSE_LAG``
   enters the engine in inverse mode, read from its R buffer in natural bin
