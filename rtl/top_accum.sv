@@ -1,0 +1,299 @@
+// Cross-spectrum accumulators. Two 64x256 SRAMs hold C for all lanes, real
+// parts in one and imaginary parts in the other, one bin position a word. Each
+// block start arms a timer, and when the lanes' P(0) is due the burst reads
+// bin p, applies the leak, adds P and writes it back, one read and one write
+// per bin on alternate cycles. The register window reads between bursts.
+
+module top_accum
+  import ral_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+
+  input  logic                   blk_start,
+  input  logic [3:0]             leak_shift,
+
+  // correlations from the lanes
+  input  logic [LANES-1:0]       xsp_valid,
+  input  logic [LANES*XSP_W-1:0] xsp_re,
+  input  logic [LANES*XSP_W-1:0] xsp_im,
+
+  // register window
+  input  logic                   window_req,
+  input  logic [2:0]             window_lane,
+  input  logic                   window_part,
+  input  logic [5:0]             window_bin,
+  output logic                   window_ack,
+  output logic [ACC_W-1:0]       window_data,
+
+  // new accumulator values, held for two cycles
+  output logic                   c_valid,
+  output logic [LOG_N-1:0]       c_bin,
+  output logic [LANES*ACC_W-1:0] c_re,
+  output logic [LANES*ACC_W-1:0] c_im
+);
+
+  // P(0) reaches this module at this cycle after blk_start: band register to
+  // the lanes, the lane's spectrum latency, band register, combiner, band
+  // register, the lane's correlator and the band register back.
+  localparam int P_ARRIVAL = 4 + LANE_Y_LATENCY + TOP_COMBINE_DELAY + LANE_XSP_DELAY;
+  localparam int READ_OFFSET = P_ARRIVAL - 2;
+  localparam int WRITE_DELAY = 5;
+  localparam int BURST_LENGTH = 2 * N + WRITE_DELAY - 2;
+  localparam int TIMERS = (READ_OFFSET + MIN_START_SPACING - 1) / MIN_START_SPACING;
+  localparam int TIMER_W = $clog2(READ_OFFSET + 1);
+  localparam int PHASE_COUNT_W = $clog2(BURST_LENGTH + 1);
+  localparam int TIMER_INDEX_W = (TIMERS > 1) ? $clog2(TIMERS) : 1;
+
+  logic [TIMER_W-1:0]       timer [TIMERS];
+  logic [TIMERS-1:0]        timer_busy;
+  logic [TIMER_INDEX_W-1:0] timer_next;
+  logic [TIMERS-1:0]        timer_done;
+  logic                     burst_go;
+  logic                     burst_active;
+  logic [PHASE_COUNT_W-1:0]       phase;
+  logic                     clearing;
+  logic [5:0]               clear_address;
+
+  logic                     sram_enable;
+  logic                     sram_write;
+  logic [5:0]               sram_address;
+  logic [255:0]             sram_re_wdata;
+  logic [255:0]             sram_im_wdata;
+  logic                     sram_re_enable;
+  logic                     sram_im_enable;
+  logic [255:0]             read_re;
+  logic [255:0]             read_im;
+
+  logic                     rmw_read;
+  logic                     rmw_write;
+  logic [LOG_N-1:0]         read_bin;
+  logic [LOG_N-1:0]         write_bin;
+  logic [LOG_N-1:0]         read_bin_q;
+  logic [LOG_N-1:0]         leak_bin_q;
+  logic                     load_read;
+  logic                     load_leak;
+  logic                     load_sum;
+  logic [LANES*ACC_W-1:0]   held_re;
+  logic [LANES*ACC_W-1:0]   held_im;
+  logic [LANES*ACC_W-1:0]   leak_re;
+  logic [LANES*ACC_W-1:0]   leak_im;
+  logic [LANES*XSP_W-1:0]   p_re;
+  logic [LANES*XSP_W-1:0]   p_im;
+
+  logic                     window_grant;
+  logic                     window_pending;
+  logic                     window_part_q;
+  logic [2:0]               window_lane_q;
+
+  // block timers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      timer_busy <= '0;
+      timer_next <= '0;
+      for (int t = 0; t < TIMERS; t++) begin
+        timer[t] <= '0;
+      end
+    end else begin
+      for (int t = 0; t < TIMERS; t++) begin
+        if (blk_start && timer_next == TIMER_INDEX_W'(t)) begin
+          timer_busy[t] <= 1'b1;
+          timer[t] <= TIMER_W'(READ_OFFSET - 1);
+        end else if (timer_busy[t]) begin
+          timer[t] <= timer[t] - TIMER_W'(1);
+          if (timer_done[t]) begin
+            timer_busy[t] <= 1'b0;
+          end
+        end
+      end
+      if (blk_start) begin
+        timer_next <= (timer_next == TIMER_INDEX_W'(TIMERS - 1)) ? '0 : timer_next + TIMER_INDEX_W'(1);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < TIMERS; t++) begin
+      timer_done[t] = timer_busy[t] && (timer[t] == TIMER_W'(1));
+    end
+  end
+
+  // burst phase: reads at even phases, writes WRITE_DELAY later
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      burst_go <= 1'b0;
+      burst_active <= 1'b0;
+      phase <= '0;
+    end else begin
+      burst_go <= (timer_done != '0);
+      if (burst_go) begin
+        burst_active <= 1'b1;
+        phase <= PHASE_COUNT_W'(1);
+      end else if (burst_active) begin
+        phase <= phase + PHASE_COUNT_W'(1);
+        if (phase == PHASE_COUNT_W'(BURST_LENGTH)) begin
+          burst_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign rmw_read = burst_go || (burst_active && !phase[0] && phase < PHASE_COUNT_W'(2 * N));
+  assign read_bin = burst_go ? '0 : phase[LOG_N:1];
+  assign rmw_write = burst_active && phase[0] && phase >= PHASE_COUNT_W'(WRITE_DELAY);
+  assign write_bin = LOG_N'((phase - PHASE_COUNT_W'(WRITE_DELAY)) >> 1);
+
+  // clear after reset, because the SRAMs keep their contents
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clearing <= 1'b1;
+      clear_address <= '0;
+    end else if (clearing) begin
+      clear_address <= clear_address + 6'd1;
+      if (clear_address == 6'(N - 1)) begin
+        clearing <= 1'b0;
+      end
+    end
+  end
+
+  // window reads only outside a burst
+  assign window_grant = window_req && !window_pending && !window_ack && !clearing && !burst_active && !burst_go && (timer_done == '0);
+
+  // SRAM port
+  always_comb begin
+    sram_enable = 1'b0;
+    sram_write = 1'b0;
+    sram_address = '0;
+    if (clearing) begin
+      sram_enable = 1'b1;
+      sram_write = 1'b1;
+      sram_address = clear_address;
+    end else if (rmw_read) begin
+      sram_enable = 1'b1;
+      sram_address = 6'(read_bin);
+    end else if (rmw_write) begin
+      sram_enable = 1'b1;
+      sram_write = 1'b1;
+      sram_address = 6'(write_bin);
+    end else if (window_grant) begin
+      sram_enable = 1'b1;
+      sram_address = window_bin;
+    end
+  end
+
+  assign sram_re_enable = sram_enable && !(window_grant && window_part);
+  assign sram_im_enable = sram_enable && !(window_grant && !window_part);
+  assign sram_re_wdata = clearing ? '0 : c_re;
+  assign sram_im_wdata = clearing ? '0 : c_im;
+
+  ral_sram_64x256 u_sram_re (
+    .clk        (clk),
+    .enable     (sram_re_enable),
+    .write      (sram_write),
+    .address    (sram_address),
+    .write_data (sram_re_wdata),
+    .read_data  (read_re)
+  );
+
+  ral_sram_64x256 u_sram_im (
+    .clk        (clk),
+    .enable     (sram_im_enable),
+    .write      (sram_write),
+    .address    (sram_address),
+    .write_data (sram_im_wdata),
+    .read_data  (read_im)
+  );
+
+  // read-modify-write pipeline, one stage a cycle after each read
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_read <= 1'b0;
+      load_leak <= 1'b0;
+      load_sum <= 1'b0;
+      c_valid <= 1'b0;
+      read_bin_q <= '0;
+      leak_bin_q <= '0;
+      c_bin <= '0;
+    end else begin
+      load_read <= rmw_read;
+      load_leak <= load_read;
+      load_sum <= load_leak;
+      c_valid <= load_sum;
+      if (rmw_read) begin
+        read_bin_q <= read_bin;
+      end
+      if (load_read) begin
+        leak_bin_q <= read_bin_q;
+      end
+      if (load_sum) begin
+        c_bin <= leak_bin_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_read) begin
+      held_re <= read_re;
+      held_im <= read_im;
+    end
+  end
+
+  // correlations, zero for a lane that sent none
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      p_re[i*XSP_W +: XSP_W] <= xsp_valid[i] ? xsp_re[i*XSP_W +: XSP_W] : '0;
+      p_im[i*XSP_W +: XSP_W] <= xsp_valid[i] ? xsp_im[i*XSP_W +: XSP_W] : '0;
+    end
+  end
+
+  // C - asr(C, s) stays within 32 bits for every s.
+  always_ff @(posedge clk) begin
+    if (load_leak) begin
+      for (int i = 0; i < LANES; i++) begin
+        leak_re[i*ACC_W +: ACC_W] <= $signed(held_re[i*ACC_W +: ACC_W]) - ($signed(held_re[i*ACC_W +: ACC_W]) >>> leak_shift);
+        leak_im[i*ACC_W +: ACC_W] <= $signed(held_im[i*ACC_W +: ACC_W]) - ($signed(held_im[i*ACC_W +: ACC_W]) >>> leak_shift);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_sum) begin
+      for (int i = 0; i < LANES; i++) begin
+        c_re[i*ACC_W +: ACC_W] <= saturate(leak_re[i*ACC_W +: ACC_W], p_re[i*XSP_W +: XSP_W]);
+        c_im[i*ACC_W +: ACC_W] <= saturate(leak_im[i*ACC_W +: ACC_W], p_im[i*XSP_W +: XSP_W]);
+      end
+    end
+  end
+
+  function automatic logic [ACC_W-1:0] saturate(input logic [ACC_W-1:0] leak, input logic [XSP_W-1:0] p);
+    logic signed [ACC_W:0] total;
+    total = $signed({leak[ACC_W-1], leak}) + $signed({{(ACC_W + 1 - XSP_W){p[XSP_W-1]}}, p});
+    if (total[ACC_W] != total[ACC_W-1]) begin
+      saturate = total[ACC_W] ? {1'b1, {(ACC_W - 1){1'b0}}} : {1'b0, {(ACC_W - 1){1'b1}}};
+    end else begin
+      saturate = total[ACC_W-1:0];
+    end
+  endfunction
+
+  // window read
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_pending <= 1'b0;
+      window_ack <= 1'b0;
+      window_part_q <= 1'b0;
+      window_lane_q <= '0;
+      window_data <= '0;
+    end else begin
+      window_pending <= window_grant;
+      window_ack <= window_pending;
+      if (window_grant) begin
+        window_part_q <= window_part;
+        window_lane_q <= window_lane;
+      end
+      if (window_pending) begin
+        window_data <= window_part_q ? read_im[window_lane_q*ACC_W +: ACC_W] : read_re[window_lane_q*ACC_W +: ACC_W];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,554 @@
+// Tracking loop. As the accumulator writes each bin we add C and k*C into
+// per-lane sums S0 and S1, and after the last bin a copy of the sums feeds a
+// loop that updates our copy of each lane's gain, phase and slope, one lane
+// every two cycles on six shared 18x16 multipliers. The copy goes out to the
+// lanes' shadow registers once the lanes have taken the previous parameters
+// at the ramp entry of block b + UPDATE_LAG - 1.
+
+module top_track
+  import ral_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst,
+
+  input  logic                     blk_start,
+  input  logic                     capture_w0,
+
+  // new accumulator values, held for two cycles
+  input  logic                     c_valid,
+  input  logic [LOG_N-1:0]         c_bin,
+  input  logic [LANES*ACC_W-1:0]   c_re,
+  input  logic [LANES*ACC_W-1:0]   c_im,
+
+  // registers
+  input  logic [LANES-1:0]         track_enable,
+  input  logic [5:0]               gain_shift,
+  input  logic [5:0]               phase_shift,
+  input  logic [5:0]               slope_shift,
+  input  logic                     param_write,
+  input  logic [2:0]               param_lane,
+  input  logic [1:0]               param_sel,
+  input  logic [31:0]              param_data,
+  input  logic [2:0]               param_read_lane,
+  input  logic [1:0]               param_read_sel,
+  output logic [31:0]              param_read_data,
+
+  // shadow parameter writes to the lanes
+  output logic [LANES-1:0]         ramp_wr,
+  output logic [LANES*2-1:0]       ramp_sel,
+  output logic [LANES*32-1:0]      ramp_data
+);
+
+  localparam int S0_W = ACC_W + LOG_N;
+  localparam int S1_W = ACC_W + 2 * LOG_N - 1;
+  localparam int KC_W = ACC_W + LOG_N;
+  localparam int TOP_CHUNK_W = S1_W - 34;
+  localparam int PRODUCT_W = 34;
+  localparam int ERROR_W = S1_W + GAIN_W + 1;
+  localparam int ISSUES = 2 * LANES;
+  localparam int LOOP_DEPTH = 7;
+  localparam int LOOP_CYCLES = ISSUES + LOOP_DEPTH;
+  localparam int ENTRY_DELAY = 1 + LANE_RAMP_ENTRY;
+  localparam int ENTRY_TIMERS = (ENTRY_DELAY + MIN_START_SPACING - 1) / MIN_START_SPACING;
+  localparam int ENTRY_W = $clog2(ENTRY_DELAY + 1);
+  localparam int QUEUE_DEPTH = UPDATE_LAG - 2;
+  localparam int SELECTS = 3;
+
+  typedef logic [31:0] lane_words_t [LANES];
+
+  // parameter copy, gain as {g.q, g.i}
+  lane_words_t gain;
+  lane_words_t phase;
+  lane_words_t slope;
+
+  // sums
+  logic signed [KC_W-1:0] weighted [LANES];
+  logic signed [ACC_W-1:0] part_value [LANES];
+  logic signed [KC_W-1:0] weighted_q [LANES];
+  logic signed [ACC_W-1:0] value_q [LANES];
+  logic signed [S0_W-1:0] s0_re [LANES];
+  logic signed [S0_W-1:0] s0_im [LANES];
+  logic signed [S1_W-1:0] s1_re [LANES];
+  logic signed [S1_W-1:0] s1_im [LANES];
+  logic signed [S0_W-1:0] snap_s0_re [LANES];
+  logic signed [S0_W-1:0] snap_s0_im [LANES];
+  logic signed [S1_W-1:0] snap_s1_re [LANES];
+  logic signed [S1_W-1:0] snap_s1_im [LANES];
+  logic                   second_part;
+  logic                   sum_valid;
+  logic                   sum_part;
+  logic                   sum_first;
+  logic                   sum_last;
+  logic [LOG_N-1:0]       bin_index;
+  logic                   sums_done;
+
+  // loop
+  logic                   loop_active;
+  logic [4:0]             issue_count;
+  logic [4:0]             loop_count;
+  logic [2:0]             issue_lane;
+  logic                   issue_slope;
+  logic signed [S1_W-1:0] operand_q;
+  logic signed [S1_W-1:0] operand_i;
+  logic [17:0]            chunk_q [3];
+  logic [17:0]            chunk_i [3];
+  logic signed [GAIN_W-1:0] g_re_q;
+  logic signed [GAIN_W-1:0] g_im_q;
+  logic [6:0]             stage_valid;
+  logic [2:0]             stage_lane [7];
+  logic [6:0]             stage_slope;
+  logic signed [25:0]     low_q [3];
+  logic signed [25:0]     high_q [3];
+  logic signed [25:0]     low_i [3];
+  logic signed [25:0]     high_i [3];
+  logic signed [PRODUCT_W-1:0] product_q [3];
+  logic signed [PRODUCT_W-1:0] product_i [3];
+  logic signed [PRODUCT_W:0]   difference [3];
+  logic signed [ERROR_W-1:0]   loop_error;
+  logic [31:0]            scaled_error;
+  logic signed [S0_W-1:0] gain_sum_re;
+  logic signed [S0_W-1:0] gain_sum_im;
+  logic signed [S0_W-1:0] gain_step_re;
+  logic signed [S0_W-1:0] gain_step_im;
+  logic                   gain_step_valid;
+  logic [2:0]             gain_step_lane;
+
+  // update bookkeeping
+  logic [3:0]             started;
+  logic [3:0]             computed;
+  logic [3:0]             written;
+  logic [3:0]             entries;
+  logic [ENTRY_W-1:0]     entry_timer [ENTRY_TIMERS];
+  logic [ENTRY_TIMERS-1:0] entry_busy;
+  logic [ENTRY_TIMERS-1:0] entry_done;
+  logic [$clog2(ENTRY_TIMERS + 1)-1:0] entry_next;
+  logic                   entry_event;
+  logic                   released_once;
+  logic                   immediate;
+  logic                   send_active;
+  logic [1:0]             send_sel;
+  logic                   send_start;
+  logic                   send_last;
+  logic [SELECTS-1:0]     dirty [LANES];
+  logic                   queue_used;
+  lane_words_t            source_gain;
+  lane_words_t            source_phase;
+  lane_words_t            source_slope;
+
+  // part select and k*C
+  assign bin_index = c_bin;
+
+  always_comb begin
+    logic [LOG_N-1:0] k;
+    for (int b = 0; b < LOG_N; b++) begin
+      k[b] = bin_index[LOG_N-1-b];
+    end
+    for (int i = 0; i < LANES; i++) begin
+      part_value[i] = second_part ? $signed(c_im[i*ACC_W +: ACC_W]) : $signed(c_re[i*ACC_W +: ACC_W]);
+      weighted[i] = '0;
+      for (int b = 0; b < LOG_N - 1; b++) begin
+        if (k[b]) begin
+          weighted[i] = weighted[i] + (KC_W'(part_value[i]) <<< b);
+        end
+      end
+      if (k[LOG_N-1]) begin
+        weighted[i] = weighted[i] - (KC_W'(part_value[i]) <<< (LOG_N - 1));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      second_part <= 1'b0;
+      sum_valid <= 1'b0;
+      sum_part <= 1'b0;
+      sum_first <= 1'b0;
+      sum_last <= 1'b0;
+      sums_done <= 1'b0;
+    end else begin
+      second_part <= c_valid;
+      sum_valid <= c_valid | second_part;
+      sum_part <= second_part;
+      sum_first <= (bin_index == '0);
+      sum_last <= (bin_index == LOG_N'(N - 1));
+      sums_done <= sum_valid & sum_part & sum_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      if (c_valid || second_part) begin
+        weighted_q[i] <= weighted[i];
+        value_q[i] <= part_value[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_valid) begin
+      for (int i = 0; i < LANES; i++) begin
+        if (!sum_part) begin
+          s0_re[i] <= (sum_first ? '0 : s0_re[i]) + S0_W'(value_q[i]);
+          s1_re[i] <= (sum_first ? '0 : s1_re[i]) + S1_W'(weighted_q[i]);
+        end else begin
+          s0_im[i] <= (sum_first ? '0 : s0_im[i]) + S0_W'(value_q[i]);
+          s1_im[i] <= (sum_first ? '0 : s1_im[i]) + S1_W'(weighted_q[i]);
+        end
+      end
+    end
+  end
+
+  // Take a copy of the sums, because the next block's first bin can arrive
+  // four cycles after this block's last one.
+  always_ff @(posedge clk) begin
+    if (sums_done) begin
+      snap_s0_re <= s0_re;
+      snap_s0_im <= s0_im;
+      snap_s1_re <= s1_re;
+      snap_s1_im <= s1_im;
+    end
+  end
+
+  // loop issue: lane l's phase term in cycle 2l, its slope term in 2l+1
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      loop_active <= 1'b0;
+      issue_count <= '0;
+      loop_count <= '0;
+    end else if (sums_done) begin
+      loop_active <= 1'b1;
+      issue_count <= '0;
+      loop_count <= '0;
+    end else if (loop_active) begin
+      if (issue_count != 5'(ISSUES)) begin
+        issue_count <= issue_count + 5'd1;
+      end
+      loop_count <= loop_count + 5'd1;
+      if (loop_count == 5'(LOOP_CYCLES - 1)) begin
+        loop_active <= 1'b0;
+      end
+    end
+  end
+
+  assign issue_lane = issue_count[3:1];
+  assign issue_slope = issue_count[0];
+
+  always_ff @(posedge clk) begin
+    if (issue_slope) begin
+      operand_q <= snap_s1_im[issue_lane];
+      operand_i <= snap_s1_re[issue_lane];
+    end else begin
+      operand_q <= S1_W'(snap_s0_im[issue_lane]);
+      operand_i <= S1_W'(snap_s0_re[issue_lane]);
+    end
+    if (!issue_slope) begin
+      g_re_q <= gain[issue_lane][15:0];
+      g_im_q <= gain[issue_lane][31:16];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[5:0], loop_active && issue_count != 5'(ISSUES)};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_lane[0] <= issue_lane;
+    stage_slope[0] <= issue_slope;
+    for (int s = 1; s < 7; s++) begin
+      stage_lane[s] <= stage_lane[s-1];
+      stage_slope[s] <= stage_slope[s-1];
+    end
+  end
+
+  // 17-bit unsigned chunks and a signed top chunk
+  always_comb begin
+    chunk_q[0] = {1'b0, operand_q[16:0]};
+    chunk_q[1] = {1'b0, operand_q[33:17]};
+    chunk_q[2] = 18'($signed(operand_q[S1_W-1:34]));
+    chunk_i[0] = {1'b0, operand_i[16:0]};
+    chunk_i[1] = {1'b0, operand_i[33:17]};
+    chunk_i[2] = 18'($signed(operand_i[S1_W-1:34]));
+  end
+
+  // 18x16 products over two cycles, the gain split into two bytes
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 3; c++) begin
+      low_q[c] <= $signed(chunk_q[c]) * $signed({1'b0, g_re_q[7:0]});
+      high_q[c] <= $signed(chunk_q[c]) * $signed(g_re_q[15:8]);
+      low_i[c] <= $signed(chunk_i[c]) * $signed({1'b0, g_im_q[7:0]});
+      high_i[c] <= $signed(chunk_i[c]) * $signed(g_im_q[15:8]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 3; c++) begin
+      product_q[c] <= (PRODUCT_W'(high_q[c]) <<< 8) + PRODUCT_W'(low_q[c]);
+      product_i[c] <= (PRODUCT_W'(high_i[c]) <<< 8) + PRODUCT_W'(low_i[c]);
+    end
+  end
+
+  // g.i * S.q - g.q * S.i, chunk by chunk, then the chunks combined
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 3; c++) begin
+      difference[c] <= (PRODUCT_W + 1)'(product_q[c]) - (PRODUCT_W + 1)'(product_i[c]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    loop_error <= ERROR_W'(difference[0]) + (ERROR_W'(difference[1]) <<< 17) + (ERROR_W'(difference[2]) <<< 34);
+  end
+
+  always_ff @(posedge clk) begin
+    scaled_error <= 32'(loop_error >>> (stage_slope[4] ? slope_shift : phase_shift));
+  end
+
+  // gain step, from the slope issue so that both products took the old g
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gain_step_valid <= 1'b0;
+    end else begin
+      gain_step_valid <= loop_active && issue_slope && issue_count != 5'(ISSUES);
+    end
+    gain_step_lane <= issue_lane;
+    gain_sum_re <= snap_s0_re[issue_lane];
+    gain_sum_im <= snap_s0_im[issue_lane];
+    gain_step_re <= snap_s0_re[issue_lane] >>> gain_shift;
+    gain_step_im <= snap_s0_im[issue_lane] >>> gain_shift;
+  end
+
+  // parameter copy
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < LANES; i++) begin
+        gain[i] <= '0;
+        phase[i] <= '0;
+        slope[i] <= '0;
+      end
+    end else begin
+      if (param_write) begin
+        case (param_sel)
+          2'd0: gain[param_lane] <= param_data;
+          2'd1: phase[param_lane] <= param_data;
+          default: slope[param_lane] <= param_data;
+        endcase
+      end
+      if (gain_step_valid && track_enable[gain_step_lane]) begin
+        gain[gain_step_lane] <= {add_gain(gain[gain_step_lane][31:16], gain_step_im), add_gain(gain[gain_step_lane][15:0], gain_step_re)};
+      end
+      if (stage_valid[5] && track_enable[stage_lane[5]]) begin
+        if (stage_slope[5]) begin
+          slope[stage_lane[5]] <= slope[stage_lane[5]] + scaled_error;
+        end else begin
+          phase[stage_lane[5]] <= phase[stage_lane[5]] + scaled_error;
+        end
+      end
+    end
+  end
+
+  function automatic logic [GAIN_W-1:0] add_gain(input logic [GAIN_W-1:0] g, input logic signed [S0_W-1:0] step);
+    logic signed [S0_W:0] total;
+    total = (S0_W + 1)'($signed(g)) + (S0_W + 1)'(step);
+    if (total > (S0_W + 1)'(32767)) begin
+      add_gain = 16'h7fff;
+    end else if (total < -(S0_W + 1)'(32768)) begin
+      add_gain = 16'h8000;
+    end else begin
+      add_gain = total[GAIN_W-1:0];
+    end
+  endfunction
+
+  always_comb begin
+    case (param_read_sel)
+      2'd0: param_read_data = gain[param_read_lane];
+      2'd1: param_read_data = phase[param_read_lane];
+      default: param_read_data = slope[param_read_lane];
+    endcase
+  end
+
+  // ramp entry of every block at the lanes
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_busy <= '0;
+      entry_next <= '0;
+      for (int t = 0; t < ENTRY_TIMERS; t++) begin
+        entry_timer[t] <= '0;
+      end
+    end else begin
+      for (int t = 0; t < ENTRY_TIMERS; t++) begin
+        if (blk_start && 32'(entry_next) == t) begin
+          entry_busy[t] <= 1'b1;
+          entry_timer[t] <= ENTRY_W'(ENTRY_DELAY - 1);
+        end else if (entry_busy[t]) begin
+          entry_timer[t] <= entry_timer[t] - ENTRY_W'(1);
+          if (entry_done[t]) begin
+            entry_busy[t] <= 1'b0;
+          end
+        end
+      end
+      if (blk_start) begin
+        entry_next <= (32'(entry_next) == ENTRY_TIMERS - 1) ? '0 : entry_next + 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < ENTRY_TIMERS; t++) begin
+      entry_done[t] = entry_busy[t] && (entry_timer[t] == ENTRY_W'(1));
+    end
+  end
+
+  // Counts of blocks started, updates computed, updates written and ramp
+  // entries seen. They run modulo 16 and never drift more than a few apart.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      started <= '0;
+      computed <= '0;
+      written <= '0;
+      entries <= '0;
+      entry_event <= 1'b0;
+      released_once <= 1'b0;
+    end else begin
+      if (blk_start) begin
+        started <= started + 4'd1;
+      end
+      if (loop_active && loop_count == 5'(LOOP_CYCLES - 1)) begin
+        computed <= computed + 4'd1;
+      end
+      if (send_last) begin
+        written <= written + 4'd1;
+      end
+      entry_event <= (entry_done != '0);
+      if (entry_event) begin
+        entries <= entries + 4'd1;
+      end
+      if (capture_w0) begin
+        released_once <= 1'b1;
+      end
+    end
+  end
+
+  // update write: gain, phase and slope to every lane on three cycles
+  assign send_start = !send_active && (computed != written) && (4'(entries - written) >= 4'(UPDATE_LAG));
+  assign send_last = send_active && (send_sel == 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      send_active <= 1'b0;
+      send_sel <= '0;
+    end else if (send_start) begin
+      send_active <= 1'b1;
+      send_sel <= '0;
+    end else if (send_active) begin
+      send_sel <= send_sel + 2'd1;
+      if (send_last) begin
+        send_active <= 1'b0;
+      end
+    end
+  end
+
+  // Older updates wait in a queue when UPDATE_LAG lets several be pending.
+  generate
+    if (QUEUE_DEPTH > 0) begin : g_queue
+      lane_words_t queue_gain [QUEUE_DEPTH];
+      lane_words_t queue_phase [QUEUE_DEPTH];
+      lane_words_t queue_slope [QUEUE_DEPTH];
+      logic [$clog2(QUEUE_DEPTH + 1)-1:0] queue_count;
+      logic push;
+      logic pop;
+
+      assign push = sums_done && (computed != written);
+      assign pop = send_last && (queue_count != '0);
+      assign queue_used = (queue_count != '0);
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          queue_count <= '0;
+        end else begin
+          queue_count <= queue_count + push - pop;
+        end
+        if (pop) begin
+          for (int e = 0; e < QUEUE_DEPTH - 1; e++) begin
+            queue_gain[e] <= queue_gain[e+1];
+            queue_phase[e] <= queue_phase[e+1];
+            queue_slope[e] <= queue_slope[e+1];
+          end
+        end
+        if (push) begin
+          queue_gain[queue_count - pop] <= gain;
+          queue_phase[queue_count - pop] <= phase;
+          queue_slope[queue_count - pop] <= slope;
+        end
+      end
+
+      assign source_gain = queue_used ? queue_gain[0] : gain;
+      assign source_phase = queue_used ? queue_phase[0] : phase;
+      assign source_slope = queue_used ? queue_slope[0] : slope;
+    end else begin : g_no_queue
+      assign queue_used = 1'b0;
+      assign source_gain = gain;
+      assign source_phase = phase;
+      assign source_slope = slope;
+    end
+  endgenerate
+
+  // Before the first release and while no block is in flight, a parameter
+  // written over AHB goes to its lane at once.
+  assign immediate = !released_once || (started == written);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < LANES; i++) begin
+        dirty[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < LANES; i++) begin
+        if (send_active) begin
+          dirty[i] <= '0;
+        end else if (dirty[i] != '0) begin
+          dirty[i] <= dirty[i] & (dirty[i] - 1'b1);
+        end
+        if (param_write && immediate && param_lane == 3'(i)) begin
+          dirty[i][param_sel] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ramp_wr <= '0;
+      ramp_sel <= '0;
+      ramp_data <= '0;
+    end else begin
+      for (int i = 0; i < LANES; i++) begin
+        ramp_wr[i] <= 1'b0;
+        if (send_active) begin
+          ramp_wr[i] <= 1'b1;
+          ramp_sel[i*2 +: 2] <= send_sel;
+          case (send_sel)
+            2'd0: ramp_data[i*32 +: 32] <= source_gain[i];
+            2'd1: ramp_data[i*32 +: 32] <= source_phase[i];
+            default: ramp_data[i*32 +: 32] <= source_slope[i];
+          endcase
+        end else if (dirty[i] != '0) begin
+          ramp_wr[i] <= 1'b1;
+          if (dirty[i][0]) begin
+            ramp_sel[i*2 +: 2] <= 2'd0;
+            ramp_data[i*32 +: 32] <= gain[i];
+          end else if (dirty[i][1]) begin
+            ramp_sel[i*2 +: 2] <= 2'd1;
+            ramp_data[i*32 +: 32] <= phase[i];
+          end else begin
+            ramp_sel[i*2 +: 2] <= 2'd2;
+            ramp_data[i*32 +: 32] <= slope[i];
+          end
+        end
+      end
+    end
+  end
+
+endmodule
