@@ -72,7 +72,13 @@ crosses into the core domain and the acknowledge returns, about 3 hclk and 3
 core cycles each way. While the core domain is in reset, every access ends
 with ERROR, and an access in flight when the core reset begins ends with
 ERROR. While ``hrst_n`` is low, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is
-OKAY, and no transfer is taken.
+OKAY, and no transfer is taken. From the rise of ``hrst_n`` until the reset
+synchronizer releases, ``ahb_hreadyout`` is 0, so a transfer started in the
+first cycle is held rather than lost. Accesses that begin within two hclk
+cycles after ``core_rst_n`` rises still end with ERROR. If ``hrst_n`` drops a
+request that the core has not yet acknowledged, the core finishes the access,
+so a write may have taken effect. Writes to read-only registers are ignored
+with OKAY.
 
 Registers
 =========
@@ -106,8 +112,9 @@ Offset  Name             Type  Fields                                 Reset
 ======  ===============  ====  =====================================  ==========
 
 The accumulator window is read at 0x800 + 4*(512*r + 64*i + p), with r = 0
-for the real part and 1 for the imaginary part and p < N. A write to it is an
-ERROR. A read is served in a cycle in which the accumulator SRAM is free,
+for the real part and 1 for the imaginary part. A read with p >= N, a write to
+the window and any address from 0x1800 up end with ERROR. The block decodes
+``ahb_haddr[12:0]``. A read is served in a cycle in which the accumulator SRAM is free,
 outside a block's bin burst, so it can wait up to 2N + 8 core cycles.
 
 A lane disabled in ``LANE_ENABLE`` leaves the joined set at once and does not
@@ -177,7 +184,7 @@ sts_ready      out    1      core_clk   hop full, member
 sts_member     out    1      core_clk   lane is in the joined set
 sts_locked     out    1      core_clk   block lock, synchronized
 sts_overflow   out    1      core_clk   one-cycle pulse per overflow
-sts_hop_pos    out    5      core_clk   current hop position
+sts_hop_pos    out    5      core_clk   current hop position, unregistered at the top
 scan_en        in     1      \-         scan shift enable
 test_mode      in     1      \-         test mode
 scan_in        in     8      \-         scan chain inputs

@@ -163,7 +163,12 @@ whichever is first. At the release:
   flagged joined lanes (``sts_hop_pos``), or 0 when J was empty.
 
 After a release the top ignores the flags for eight cycles, so a flag that has
-not yet fallen is not counted twice. A lane without lock, in reset, disabled
+not yet fallen is not counted twice, and a lane's own flag is also ignored for
+eight cycles after a ``frm_drop``. The release fires at the latest
+``DESKEW_CYCLES`` cycles after the window opens, and a waiting lane whose flag
+first showed in cycle F is dropped in cycle F + ``DESKEW_CYCLES`` + 1. A block
+does not start in the cycle of a release, in the eight cycles after it, or in
+a cycle in which a member leaves J. A lane without lock, in reset, disabled
 by ``LANE_ENABLE`` or with an elastic-buffer fault leaves J at once. Its
 spectrum then counts as zero.
 
@@ -173,9 +178,11 @@ Release latency
 The marker flags leave lane flops in cycle 0. ``top_deskew`` forms the
 release combinationally from the flags and its own state, and registers it in
 one central register in cycle 1. The lane registers it at its input in cycle
-2 and pops the marker by cycle 4. ``sts_marker``, ``frm_release``,
-``frm_join``, ``frm_drop`` and ``frm_hop_pos`` are the only lane signals that
-skip the band registers.
+2 and pops the marker by cycle 4. ``sts_marker``, ``sts_hop_pos``,
+``frm_release``, ``frm_join``, ``frm_drop`` and ``frm_hop_pos`` are the only
+lane signals that skip the band registers. ``sts_hop_pos`` skips them because
+it changes in the same cycle as the flag, so a band register would report a
+position one sample short when the release fires on the last flag.
 
 Framer and block windows
 ========================
@@ -381,8 +388,9 @@ first bin of block b + ``UPDATE_LAG`` enters the ramp stage, and never before
 the first bin of block b + ``UPDATE_LAG`` - 1 has entered it. At N = 32 and
 the shortest block spacing, the last P of block b reaches the accumulator
 about 180 cycles after the block's ``frm_start`` at the top, the loop needs at
-most 16 more cycles for all eight lanes, and the writes reach the lanes by
-about cycle 205. The first bin of block b+2 enters the ramp stage at about
+most 24 more cycles for all eight lanes (one lane every two cycles on six
+shared multipliers, then a seven-stage pipeline), and the writes reach the
+lanes by about cycle 212. The first bin of block b+2 enters the ramp stage at about
 cycle 2*68 + 1 + 2N + 18 = 219.
 
 Updates count in the order of all blocks, free-running ones included. The
@@ -390,10 +398,16 @@ top writes the update of block b only after the first bin of block
 b + ``UPDATE_LAG`` - 1 has entered the lanes' ramp stage, which it knows from
 ``LANE_RAMP_ENTRY``, so a late block start never brings an update forward.
 
-A parameter write over AHB changes ``top_track``'s copy at once. The copy is
+Every update writes gain, phase and slope of all eight lanes from
+``top_track``'s copy, including lanes whose ``TRACK_ENABLE`` bit is 0. At N = 16
+computed updates wait in a queue of ``UPDATE_LAG`` - 2 copies. A parameter
+write over AHB changes ``top_track``'s copy at once. The copy is
 sent to the lane with the next update, that is after the next block's last
-accumulation. Before the first release and while blocks are not running, the
-top sends a written parameter at once.
+accumulation. While no block has started whose update is still unsent, or before the
+first release after a core reset, the top sends a written parameter at once.
+If an AHB write lands while the loop computes that lane, the loop update
+wins. The accumulators are cleared by an N-cycle write sweep after a core
+reset.
 
 Main stream and alignment
 =========================
