@@ -491,17 +491,16 @@ module ral_top
   logic [31:0]          drop_count;
   logic [LANES-1:0]     joined;
   logic [31:0]          block_count;
-  logic                 datapath_tready;
-  logic                 datapath_tvalid;
 
   top_datapath u_datapath (
     .clk               (core_clk),
     .rst               (core_rst),
+    .scan_en           (scan_en),
     .main_tdata        (main_tdata),
     .main_tvalid       (main_tvalid),
-    .main_tready       (datapath_tready),
+    .main_tready       (main_tready),
     .resid_tdata       (resid_tdata),
-    .resid_tvalid      (datapath_tvalid),
+    .resid_tvalid      (resid_tvalid),
     .resid_tready      (resid_tready),
     .blk_start         (blk_start),
     .blk_lane_timing   (blk_lane_timing),
@@ -518,10 +517,6 @@ module ral_top
     .r_re              (r_re),
     .r_im              (r_im)
   );
-
-  // core_rst asserts with core_rst_n, so no beat moves at the first edge.
-  assign main_tready = datapath_tready & !core_rst;
-  assign resid_tvalid = datapath_tvalid & !core_rst;
 
   top_deskew u_deskew (
     .clk               (core_clk),

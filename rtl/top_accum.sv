@@ -76,10 +76,10 @@ module top_accum
   logic                     load_sum;
   logic [LANES*ACC_W-1:0]   held_re;
   logic [LANES*ACC_W-1:0]   held_im;
-  logic [LANES*ACC_W-1:0]   leak_re;
-  logic [LANES*ACC_W-1:0]   leak_im;
-  logic [LANES*XSP_W-1:0]   p_re;
-  logic [LANES*XSP_W-1:0]   p_im;
+  logic [3:0]               leak_shift_q;
+  logic [LANES*XSP_W-1:0]   p_im_q;
+  logic [LANES*ACC_W-1:0]   update_re;
+  logic [LANES*ACC_W-1:0]   update;
 
   logic                     window_grant;
   logic                     window_pending;
@@ -238,40 +238,65 @@ module top_accum
     end
   end
 
-  // correlations, zero for a lane that sent none
-  always_ff @(posedge clk) begin
+  // Both parts of a bin share one set of leak and sum units. The real parts
+  // pass in the load_leak cycle and wait in update_re, and the imaginary parts
+  // pass in the load_sum cycle with the shift and P sampled a cycle earlier.
+  always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      p_re[i*XSP_W +: XSP_W] <= xsp_valid[i] ? xsp_re[i*XSP_W +: XSP_W] : '0;
-      p_im[i*XSP_W +: XSP_W] <= xsp_valid[i] ? xsp_im[i*XSP_W +: XSP_W] : '0;
+      logic [ACC_W-1:0] c;
+      logic [XSP_W-1:0] p;
+      logic [3:0]       s;
+      if (load_leak) begin
+        c = held_re[i*ACC_W +: ACC_W];
+        p = xsp_valid[i] ? xsp_re[i*XSP_W +: XSP_W] : '0;
+        s = leak_shift;
+      end else begin
+        c = held_im[i*ACC_W +: ACC_W];
+        p = p_im_q[i*XSP_W +: XSP_W];
+        s = leak_shift_q;
+      end
+      update[i*ACC_W +: ACC_W] = accumulate(c, p, s);
     end
   end
 
-  // C - asr(C, s) stays within 32 bits for every s.
   always_ff @(posedge clk) begin
     if (load_leak) begin
+      leak_shift_q <= leak_shift;
+      update_re <= update;
       for (int i = 0; i < LANES; i++) begin
-        leak_re[i*ACC_W +: ACC_W] <= $signed(held_re[i*ACC_W +: ACC_W]) - ($signed(held_re[i*ACC_W +: ACC_W]) >>> leak_shift);
-        leak_im[i*ACC_W +: ACC_W] <= $signed(held_im[i*ACC_W +: ACC_W]) - ($signed(held_im[i*ACC_W +: ACC_W]) >>> leak_shift);
+        p_im_q[i*XSP_W +: XSP_W] <= xsp_valid[i] ? xsp_im[i*XSP_W +: XSP_W] : '0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (load_sum) begin
-      for (int i = 0; i < LANES; i++) begin
-        c_re[i*ACC_W +: ACC_W] <= saturate(leak_re[i*ACC_W +: ACC_W], p_re[i*XSP_W +: XSP_W]);
-        c_im[i*ACC_W +: ACC_W] <= saturate(leak_im[i*ACC_W +: ACC_W], p_im[i*XSP_W +: XSP_W]);
-      end
+      c_re <= update_re;
+      c_im <= update;
     end
   end
 
-  function automatic logic [ACC_W-1:0] saturate(input logic [ACC_W-1:0] leak, input logic [XSP_W-1:0] p);
+  // C - asr(C, s) stays within 32 bits for every s, so one more bit holds
+  // the sum with P ahead of the clamp. The three terms go through one row of
+  // full adders, with the +1 of the negation in the free carry bit, so that
+  // only one carry chain is left.
+  function automatic logic [ACC_W-1:0] accumulate(input logic [ACC_W-1:0] c, input logic [XSP_W-1:0] p, input logic [3:0] s);
+    logic [ACC_W:0]        wide;
+    logic [ACC_W:0]        leak;
+    logic [ACC_W:0]        extended;
+    logic [ACC_W:0]        partial;
+    logic [ACC_W+1:0]      carry;
     logic signed [ACC_W:0] total;
-    total = $signed({leak[ACC_W-1], leak}) + $signed({{(ACC_W + 1 - XSP_W){p[XSP_W-1]}}, p});
+    wide = {c[ACC_W-1], c};
+    leak = ~($signed(wide) >>> s);
+    extended = (ACC_W + 1)'($signed(p));
+    partial = wide ^ leak ^ extended;
+    carry = {(wide & leak) | (wide & extended) | (leak & extended), 1'b1};
+    total = $signed(partial + carry[ACC_W:0]);
     if (total[ACC_W] != total[ACC_W-1]) begin
-      saturate = total[ACC_W] ? {1'b1, {(ACC_W - 1){1'b0}}} : {1'b0, {(ACC_W - 1){1'b1}}};
+      accumulate = total[ACC_W] ? {1'b1, {(ACC_W - 1){1'b0}}} : {1'b0, {(ACC_W - 1){1'b1}}};
     end else begin
-      saturate = total[ACC_W-1:0];
+      accumulate = total[ACC_W-1:0];
     end
   endfunction
 

@@ -10,6 +10,7 @@ module top_combiner
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
   input  logic                   blk_start,
 
   // lane spectra
@@ -220,7 +221,7 @@ module top_combiner
       ral_clock_gate u_gate (
         .clk       (clk),
         .enable    (d_write && (d_write_parity == 1'(parity)) && (d_address == LOG_N'(word))),
-        .scan_en   (1'b0),
+        .scan_en   (scan_en),
         .gated_clk (word_clk)
       );
 
@@ -285,7 +286,7 @@ module top_combiner
       ral_clock_gate u_gate (
         .clk       (clk),
         .enable    (subtract_valid && (subtract_lag == LAG_W'(lag)) && (subtract_address == LOG_N'(word))),
-        .scan_en   (1'b0),
+        .scan_en   (scan_en),
         .gated_clk (word_clk)
       );
 

@@ -6,6 +6,7 @@ module top_datapath
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   // main stream in
   input  logic [31:0]            main_tdata,
@@ -129,6 +130,7 @@ module top_datapath
   top_combiner u_combiner (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .blk_start   (blk_start),
     .y_valid     (y_valid),
     .y_re        (y_re),
@@ -150,6 +152,7 @@ module top_datapath
   top_resid_out u_resid_out (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .fft_valid    (fft_valid),
     .fft_first    (fft_first),
     .fft_inverse  (fft_inverse),

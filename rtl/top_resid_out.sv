@@ -10,6 +10,7 @@ module top_resid_out
 (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   // engine output
   input  logic             fft_valid,
@@ -87,7 +88,7 @@ module top_resid_out
       ral_clock_gate u_gate (
         .clk       (clk),
         .enable    (kept && (write_slot == 2'(slot)) && (kept_address == WORD_BITS'(word))),
-        .scan_en   (1'b0),
+        .scan_en   (scan_en),
         .gated_clk (word_clk)
       );
 

@@ -1,9 +1,10 @@
-// Tracking loop. As the accumulator writes each bin we add C and k*C into
-// per-lane sums S0 and S1, and after the last bin a copy of the sums feeds a
-// loop that updates our copy of each lane's gain, phase and slope, one lane
-// every two cycles on six shared 18x16 multipliers. The copy goes out to the
-// lanes' shadow registers once the lanes have taken the previous parameters
-// at the ramp entry of block b + UPDATE_LAG - 1.
+// Tracking loop. As the accumulator writes each bin we add C into per-lane
+// sums S0 and, from the running S0, the bin-weighted sum S1. After the last
+// bin the sums are loaded into a shift chain that feeds a loop updating our
+// copy of each lane's gain, phase and slope, one lane every two cycles on six
+// shared 18x16 multipliers. The copy goes out to the lanes' shadow registers
+// once the lanes have taken the previous parameters at the ramp entry of block
+// b + UPDATE_LAG - 1.
 
 module top_track
   import ral_pkg::*;
@@ -41,8 +42,6 @@ module top_track
 
   localparam int S0_W = ACC_W + LOG_N;
   localparam int S1_W = ACC_W + 2 * LOG_N - 1;
-  localparam int KC_W = ACC_W + LOG_N;
-  localparam int TOP_CHUNK_W = S1_W - 34;
   localparam int PRODUCT_W = 34;
   localparam int ERROR_W = S1_W + GAIN_W + 1;
   localparam int ISSUES = 2 * LANES;
@@ -53,8 +52,10 @@ module top_track
   localparam int ENTRY_W = $clog2(ENTRY_DELAY + 1);
   localparam int QUEUE_DEPTH = UPDATE_LAG - 2;
   localparam int SELECTS = 3;
+  localparam int STEPS = LOG_N - 1;
 
   typedef logic [31:0] lane_words_t [LANES];
+  typedef logic signed [S1_W-1:0] pair_t [2];
 
   // parameter copy, gain as {g.q, g.i}
   lane_words_t gain;
@@ -62,25 +63,21 @@ module top_track
   lane_words_t slope;
 
   // sums
-  logic signed [KC_W-1:0] weighted [LANES];
-  logic signed [ACC_W-1:0] part_value [LANES];
-  logic signed [KC_W-1:0] weighted_q [LANES];
-  logic signed [ACC_W-1:0] value_q [LANES];
-  logic signed [S0_W-1:0] s0_re [LANES];
-  logic signed [S0_W-1:0] s0_im [LANES];
-  logic signed [S1_W-1:0] s1_re [LANES];
-  logic signed [S1_W-1:0] s1_im [LANES];
-  logic signed [S0_W-1:0] snap_s0_re [LANES];
-  logic signed [S0_W-1:0] snap_s0_im [LANES];
-  logic signed [S1_W-1:0] snap_s1_re [LANES];
-  logic signed [S1_W-1:0] snap_s1_im [LANES];
   logic                   second_part;
   logic                   sum_valid;
-  logic                   sum_part;
   logic                   sum_first;
-  logic                   sum_last;
-  logic [LOG_N-1:0]       bin_index;
+  logic                   weight_valid;
+  logic                   weight_first;
+  logic                   weight_even;
+  logic                   weight_last;
+  logic [STEPS-1:0]       weight_step;
+  logic [2:0]             last_delay;
   logic                   sums_done;
+  logic signed [S0_W-1:0] s0_front [LANES];
+  logic signed [S0_W-1:0] s0_back [LANES];
+  logic signed [S1_W-1:0] s1_front [LANES];
+  logic signed [S1_W-1:0] s1_back [LANES];
+  pair_t                  chain [ISSUES];
 
   // loop
   logic                   loop_active;
@@ -106,8 +103,6 @@ module top_track
   logic signed [PRODUCT_W:0]   difference [3];
   logic signed [ERROR_W-1:0]   loop_error;
   logic [31:0]            scaled_error;
-  logic signed [S0_W-1:0] gain_sum_re;
-  logic signed [S0_W-1:0] gain_sum_im;
   logic signed [S0_W-1:0] gain_step_re;
   logic signed [S0_W-1:0] gain_step_im;
   logic                   gain_step_valid;
@@ -135,77 +130,98 @@ module top_track
   lane_words_t            source_phase;
   lane_words_t            source_slope;
 
-  // part select and k*C
-  assign bin_index = c_bin;
-
-  always_comb begin
-    logic [LOG_N-1:0] k;
-    for (int b = 0; b < LOG_N; b++) begin
-      k[b] = bin_index[LOG_N-1-b];
-    end
-    for (int i = 0; i < LANES; i++) begin
-      part_value[i] = second_part ? $signed(c_im[i*ACC_W +: ACC_W]) : $signed(c_re[i*ACC_W +: ACC_W]);
-      weighted[i] = '0;
-      for (int b = 0; b < LOG_N - 1; b++) begin
-        if (k[b]) begin
-          weighted[i] = weighted[i] + (KC_W'(part_value[i]) <<< b);
-        end
-      end
-      if (k[LOG_N-1]) begin
-        weighted[i] = weighted[i] - (KC_W'(part_value[i]) <<< (LOG_N - 1));
-      end
-    end
-  end
-
+  // S0 and S1 live in two-register rings per lane that turn every cycle, so
+  // the adder always takes the front register and writes the back one. A bin
+  // is added as its real part and then its imaginary part in the next cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       second_part <= 1'b0;
-      sum_valid <= 1'b0;
-      sum_part <= 1'b0;
-      sum_first <= 1'b0;
-      sum_last <= 1'b0;
-      sums_done <= 1'b0;
+      weight_valid <= 1'b0;
+      last_delay <= '0;
     end else begin
       second_part <= c_valid;
-      sum_valid <= c_valid | second_part;
-      sum_part <= second_part;
-      sum_first <= (bin_index == '0);
-      sum_last <= (bin_index == LOG_N'(N - 1));
-      sums_done <= sum_valid & sum_part & sum_last;
+      weight_valid <= sum_valid;
+      last_delay <= {last_delay[1:0], c_valid && c_bin == LOG_N'(N - 1)};
+    end
+  end
+
+  assign sum_valid = c_valid || second_part;
+  assign sum_first = (c_bin == '0);
+  assign sums_done = last_delay[2];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      logic signed [ACC_W-1:0] value;
+      value = '0;
+      if (c_valid) begin
+        value = $signed(c_re[i*ACC_W +: ACC_W]);
+      end else if (second_part) begin
+        value = $signed(c_im[i*ACC_W +: ACC_W]);
+      end
+      s0_back[i] <= ((sum_valid && sum_first) ? '0 : s0_front[i]) + S0_W'(value);
+      s0_front[i] <= s0_back[i];
+    end
+  end
+
+  // Bin weights. We form S1 = sum k(p) C(p) from the running sum R(p) of C
+  // by summation by parts, S1 = -sum d(p) R(p) with d(p) = k(p+1) - k(p) and
+  // d(N-1) = 1. The ring holds -S1, which costs nothing at the loop because
+  // the slope difference is taken the other way round. For even p, d(p) is
+  // -N/2, for odd p with t trailing ones it is 3 * 2^(LOG_N-1-t), so every
+  // bin adds at most two shifted copies of R.
+  always_ff @(posedge clk) begin
+    weight_first <= sum_first;
+    weight_even <= sum_valid && !c_bin[0];
+    weight_last <= sum_valid && c_bin == LOG_N'(N - 1);
+    for (int m = 0; m < STEPS; m++) begin
+      weight_step[m] <= sum_valid && (c_bin & LOG_N'((2 << (STEPS - m)) - 1)) == LOG_N'((1 << (STEPS - m)) - 1);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
-      if (c_valid || second_part) begin
-        weighted_q[i] <= weighted[i];
-        value_q[i] <= part_value[i];
+      logic signed [S1_W-1:0] running;
+      logic signed [S1_W-1:0] single;
+      logic signed [S1_W-1:0] double;
+      logic [S1_W-1:0]        base;
+      logic [S1_W-1:0]        partial;
+      logic [S1_W:0]          carry;
+      running = S1_W'(s0_back[i]);
+      single = '0;
+      for (int m = 0; m < STEPS; m++) begin
+        single = single | (weight_step[m] ? running <<< m : '0);
       end
+      if (weight_even) begin
+        double = ~(running <<< STEPS);
+      end else if (weight_last) begin
+        double = running;
+      end else begin
+        double = single <<< 1;
+      end
+      // one row of full adders, the +1 of the even-bin negation in the free carry bit
+      base = (weight_valid && weight_first) ? '0 : s1_front[i];
+      partial = base ^ double ^ single;
+      carry = {S1_W'((base & double) | (base & single) | (double & single)), weight_even};
+      s1_back[i] <= partial + carry[S1_W-1:0];
+      s1_front[i] <= s1_back[i];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      for (int i = 0; i < LANES; i++) begin
-        if (!sum_part) begin
-          s0_re[i] <= (sum_first ? '0 : s0_re[i]) + S0_W'(value_q[i]);
-          s1_re[i] <= (sum_first ? '0 : s1_re[i]) + S1_W'(weighted_q[i]);
-        end else begin
-          s0_im[i] <= (sum_first ? '0 : s0_im[i]) + S0_W'(value_q[i]);
-          s1_im[i] <= (sum_first ? '0 : s1_im[i]) + S1_W'(weighted_q[i]);
-        end
-      end
-    end
-  end
-
-  // Take a copy of the sums, because the next block's first bin can arrive
-  // four cycles after this block's last one.
+  // Load the chain with the sums after the last bin, because the next
+  // block's first bin can arrive four cycles later. Entry 2l holds lane l's
+  // S0 and entry 2l+1 its -S1, and the chain moves one entry a cycle.
   always_ff @(posedge clk) begin
     if (sums_done) begin
-      snap_s0_re <= s0_re;
-      snap_s0_im <= s0_im;
-      snap_s1_re <= s1_re;
-      snap_s1_im <= s1_im;
+      for (int i = 0; i < LANES; i++) begin
+        chain[2*i][0] <= S1_W'(s0_front[i]);
+        chain[2*i][1] <= S1_W'(s0_back[i]);
+        chain[2*i+1][0] <= s1_back[i];
+        chain[2*i+1][1] <= s1_front[i];
+      end
+    end else begin
+      for (int e = 0; e < ISSUES - 1; e++) begin
+        chain[e] <= chain[e+1];
+      end
     end
   end
 
@@ -234,13 +250,8 @@ module top_track
   assign issue_slope = issue_count[0];
 
   always_ff @(posedge clk) begin
-    if (issue_slope) begin
-      operand_q <= snap_s1_im[issue_lane];
-      operand_i <= snap_s1_re[issue_lane];
-    end else begin
-      operand_q <= S1_W'(snap_s0_im[issue_lane]);
-      operand_i <= S1_W'(snap_s0_re[issue_lane]);
-    end
+    operand_q <= chain[0][0];
+    operand_i <= chain[0][1];
     if (!issue_slope) begin
       g_re_q <= gain[issue_lane][15:0];
       g_im_q <= gain[issue_lane][31:16];
@@ -291,10 +302,14 @@ module top_track
     end
   end
 
-  // g.i * S.q - g.q * S.i, chunk by chunk, then the chunks combined
+  // g.i * S.q - g.q * S.i chunk by chunk, reversed for the slope term
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
-      difference[c] <= (PRODUCT_W + 1)'(product_q[c]) - (PRODUCT_W + 1)'(product_i[c]);
+      if (stage_slope[2]) begin
+        difference[c] <= (PRODUCT_W + 1)'(product_i[c]) - (PRODUCT_W + 1)'(product_q[c]);
+      end else begin
+        difference[c] <= (PRODUCT_W + 1)'(product_q[c]) - (PRODUCT_W + 1)'(product_i[c]);
+      end
     end
   end
 
@@ -306,7 +321,8 @@ module top_track
     scaled_error <= 32'(loop_error >>> (stage_slope[4] ? slope_shift : phase_shift));
   end
 
-  // gain step, from the slope issue so that both products took the old g
+  // Gain step, on the slope issue so that both products took the old g. The
+  // operands still hold the lane's S0 in that cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       gain_step_valid <= 1'b0;
@@ -314,10 +330,8 @@ module top_track
       gain_step_valid <= loop_active && issue_slope && issue_count != 5'(ISSUES);
     end
     gain_step_lane <= issue_lane;
-    gain_sum_re <= snap_s0_re[issue_lane];
-    gain_sum_im <= snap_s0_im[issue_lane];
-    gain_step_re <= snap_s0_re[issue_lane] >>> gain_shift;
-    gain_step_im <= snap_s0_im[issue_lane] >>> gain_shift;
+    gain_step_re <= $signed(operand_i[S0_W-1:0]) >>> gain_shift;
+    gain_step_im <= $signed(operand_q[S0_W-1:0]) >>> gain_shift;
   end
 
   // parameter copy
