@@ -1,0 +1,729 @@
+#!/usr/bin/env python3
+"""Builds the stimulus and expected results of the ral_top testbench runs."""
+
+import argparse
+import cmath
+import math
+import os
+import re
+import sys
+
+import numpy as np
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import ral_arith as arith  # noqa: E402
+import ral_model as model  # noqa: E402
+
+OUT_DIR = os.path.join(ROOT, "tests", "cases", "bench")
+HEADER = "// made by tests/gen_cases.py, do not edit"
+
+LANES = 8
+RCLK_FS = 7_999_000
+CORE_NS = 0.8889
+SAMPLE_RATE = 245.76e6
+WORDS_PER_SLOT = SAMPLE_RATE / 2 * RCLK_FS * 1e-15
+CORDIC_SCALE = 0.8234
+
+# file layout, shared with tb/ral_tb.sv
+CFG_WORDS = 2048
+CFG_MODE = 128
+CFG_ACC = 640
+RESID_B = 8192
+LANE_SLOTS_MAX = 4096
+MAIN_MAX = 8192
+BLOCKS_MAX = 512
+
+# config word indices
+C_K = 0
+C_MAIN_COUNT = 1
+C_RESID_BLOCKS = 2
+C_SLOTS = 3
+C_LANE_ENABLE = 4
+C_TRACK_ENABLE = 5
+C_BULK_DELAY = 6
+C_DESKEW = 7
+C_LEAK = 8
+C_LOOP = 9
+C_FORM_SLOT = 10
+C_BLOCKS = 11
+C_FREE_MAX = 12
+C_FLAGS = 13
+C_STATUS = 14
+C_W0 = 15
+C_PARAMS = 16
+C_FINAL = 40
+C_PHASE_PS = 64
+C_PERIOD_FS = 72
+C_RRST_SLOT = 80
+C_RRST_CYCLES = 88
+C_MEASURE_FROM = 96
+C_POINTS = 98
+C_BULK_DEFAULT = 99
+C_DESKEW_DEFAULT = 100
+
+F_ACC = 1
+F_PARAMS = 2
+F_FREE_FLEX = 4
+F_ERROR = 8
+F_STATUS = 16
+F_COUNT = 32
+
+# A lane passes a block on only when the next word arrives, so two data words
+# follow the last block's hop. They do not fill another hop.
+TAIL_WORDS = 2
+
+MODE_EXACT = 0
+MODE_EITHER = 1
+MODE_OPEN = 2
+
+
+def package_value(name):
+    text = open(os.path.join(ROOT, "rtl", "ral_pkg.sv")).read()
+    return int(re.search(r"param\w*\s+int\s+" + name + r"\s*=\s*(\d+)", text).group(1))
+
+
+N = package_value("BLOCK_POINTS")
+DESKEW_DEFAULT = package_value("DESKEW_CYCLES_DEFAULT")
+BULK_DEFAULT = package_value("BULK_DELAY_DEFAULT")
+HOP = N // 2
+INVERSE_LAG = model.inverse_lag(N)
+
+
+# signals
+
+def band_limited(rng, count, rms, cutoff=0.35):
+    taps = 31
+    k = np.arange(taps) - (taps - 1) / 2
+    fir = np.sinc(2 * cutoff * k) * np.hamming(taps)
+    noise = rng.standard_normal(count + taps - 1) + 1j * rng.standard_normal(count + taps - 1)
+    signal = np.convolve(noise, fir, mode="valid")[:count]
+    return signal * rms / math.sqrt(np.mean(np.abs(signal) ** 2) / 2)
+
+
+def to_samples(values):
+    return [(arith.sat(int(round(v.real)), 16), arith.sat(int(round(v.imag)), 16)) for v in values]
+
+
+def ideal_params(gain, delay):
+    """Ramp parameters that reproduce main = gain * lane delayed by delay samples."""
+    g = gain / CORDIC_SCALE * 16384
+    sigma = arith.wrap(-delay * (1 << 32) // N, 32)
+    return (int(round(g.real)), int(round(g.imag)), 0, sigma)
+
+
+def u32(x):
+    return x & 0xFFFFFFFF
+
+
+def gain_word(g_re, g_im):
+    return (g_re & 0xFFFF) | ((g_im & 0xFFFF) << 16)
+
+
+# block lock, as the specification states it
+
+def lock_trace(words):
+    """Runs the lock state machine over the valid words of one lane after a reset.
+    Returns, per word, whether the lane is in lock after it."""
+    mask = (1 << 66) - 1
+    offset = 0
+    count = 0
+    window = 0
+    bad = 0
+    locked = False
+    skip = True
+    previous = 0
+    trace = []
+    for word in words:
+        if skip:
+            skip = False
+            previous = word
+            trace.append(locked)
+            continue
+        block = (((word << 66) | previous) >> offset) & mask
+        valid = (block & 3) in (1, 2)
+        if not locked:
+            if valid:
+                count += 1
+                if count == 64:
+                    locked = True
+                    window = 0
+                    bad = 0
+            else:
+                offset = (offset + 1) % 66
+                count = 0
+                skip = True
+        else:
+            window += 1
+            bad += 0 if valid else 1
+            if bad == 16:
+                locked = False
+                offset = (offset + 1) % 66
+                count = 0
+                skip = True
+            elif window == 64:
+                window = 0
+                bad = 0
+        previous = word
+        trace.append(locked)
+    return trace
+
+
+# one run
+
+class Case:
+    def __init__(self, name, seed, lane_blocks, preamble=80, marker_period=100, k=128):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.lane_blocks = lane_blocks
+        self.preamble = preamble
+        self.marker_period = marker_period
+        self.k = k
+        self.cfg = [0] * CFG_WORDS
+        self.bulk_delay = BULK_DEFAULT
+        self.deskew = DESKEW_DEFAULT
+        self.leak_shift = 0
+        self.loop = (32, 32, 32)
+        self.track_enable = 0
+        self.lane_enable = 0xFF
+        self.flags = F_ERROR | F_STATUS | F_COUNT
+        self.status = 0x1FFFF
+        self.start_slot = [0] * LANES
+        self.skew = [0] * LANES
+        self.phase_ps = [0] * LANES
+        self.period_fs = [RCLK_FS] * LANES
+        self.rrst = {}
+        self.markers = [None] * LANES
+        self.corrupt = [set() for _ in range(LANES)]
+        self.dead = [False] * LANES
+        self.bad_headers = [False] * LANES
+        self.gain = [0j] * LANES
+        self.delay = [0] * LANES
+        self.noise = 30.0
+        self.params = [(0, 0, 0, 0)] * LANES
+        self.measure_from = 0
+        self.extra_words = 0
+
+    @property
+    def words(self):
+        return self.preamble + HOP // 2 * self.lane_blocks + self.extra_words + TAIL_WORDS
+
+    def marker_words(self, lane):
+        if self.markers[lane] is not None:
+            return sorted(self.markers[lane])
+        return list(range(self.preamble, self.words, self.marker_period))
+
+    def leakage(self, lane, gain, delay, params=None):
+        self.gain[lane] = gain
+        self.delay[lane] = delay
+        self.params[lane] = ideal_params(gain, delay) if params is None else params
+
+    # transmitted samples and the main stream
+
+    def build_signals(self):
+        count = 2 * self.words
+        self.tx = [band_limited(self.rng, count, 4000) for _ in range(LANES)]
+        self.tx_samples = [to_samples(v) for v in self.tx]
+        origin = self.k - self.bulk_delay
+        self.main_count = origin + HOP * self.lane_blocks + 8
+        main = []
+        noise = band_limited(self.rng, self.main_count, self.noise)
+        for m in range(self.main_count):
+            t = m - origin
+            value = noise[m]
+            for i in range(LANES):
+                index = 2 * self.preamble + t - self.delay[i]
+                if self.gain[i] != 0 and 0 <= index < count:
+                    sample = self.tx_samples[i][index]
+                    value += self.gain[i] * complex(sample[0], sample[1])
+            main.append(value)
+        self.main = to_samples(main)
+
+    def lane_samples(self, lane):
+        """Lane samples by lane time t (t = 0 after the marker that forms the set)."""
+        return self.tx_samples[lane][2 * self.preamble:]
+
+    # 64b/66b slot streams
+
+    def build_streams(self):
+        self.streams = []
+        self.valid_words = []
+        for i in range(LANES):
+            markers = set(self.marker_words(i))
+            slots = [(0, 0)] * self.skew[i]
+            word_slot = {}
+            credit = 0.5
+            w = 0
+            state = int(self.rng.integers(0, 1 << 58))
+            pending_marker = w in markers
+            while w < self.words:
+                credit += WORDS_PER_SLOT
+                if pending_marker:
+                    slots.append((1, arith.marker_block()))
+                    pending_marker = False
+                    continue
+                if credit < 1.0:
+                    slots.append((0, 0))
+                    continue
+                credit -= 1.0
+                s0 = self.tx_samples[i][2 * w]
+                s1 = self.tx_samples[i][2 * w + 1]
+                word, state = arith.data_block(s0, s1, state)
+                if w in self.corrupt[i]:
+                    word = (word & ~3) | (3 if w % 2 else 0)
+                word_slot[w] = len(slots)
+                slots.append((1, word))
+                w += 1
+                pending_marker = w in markers
+            slots += [(0, 0)] * 24
+            for s in range(len(slots)):
+                if s < self.start_slot[i] or self.dead[i]:
+                    slots[s] = (0, 0)
+                elif self.bad_headers[i] and slots[s][0]:
+                    value = slots[s][1]
+                    slots[s] = (1, (value & ~3) | (3 * (s & 1)))
+            self.streams.append(slots)
+            self.word_slot = word_slot if i == 0 else self.word_slot
+            if i == 0:
+                self.form_slot = word_slot[self.preamble] - 1
+        self.slots = max(len(s) for s in self.streams)
+        for s in self.streams:
+            s += [(0, 0)] * (self.slots - len(s))
+
+    def lock_slots(self, lane, after_slot=0):
+        """Slots at which lane gains lock, counting valid words from after_slot."""
+        slots = [s for s in range(after_slot, self.slots) if self.streams[lane][s][0]]
+        trace = lock_trace([self.streams[lane][s][1] for s in slots])
+        gains = []
+        for index in range(1, len(trace)):
+            if trace[index] and not trace[index - 1]:
+                gains.append(slots[index])
+        return gains
+
+    # model
+
+    def scenario(self, member, lanes):
+        return model.Scenario(
+            n=N, bulk_delay=self.bulk_delay, leak_shift=self.leak_shift,
+            gain_shift=self.loop[0], phase_shift=self.loop[1], slope_shift=self.loop[2],
+            track_enable=self.track_enable, params=list(self.params), main=self.main,
+            w0=self.k, lanes=lanes, member=member, lane_blocks=self.lane_blocks)
+
+    def run_model(self, member, lanes):
+        return model.run(self.scenario(member, lanes), record_spectra=False)
+
+    def joined_lanes(self, join_time):
+        """Model lanes and membership from the lane time at which each lane joins."""
+        member = []
+        lanes = []
+        for i in range(LANES):
+            samples = self.lane_samples(i)[:HOP * self.lane_blocks + HOP]
+            if join_time[i] is None:
+                member.append([False] * self.lane_blocks)
+                lanes.append([(0, 0)] * len(samples))
+                continue
+            first = join_time[i] // HOP
+            member.append([b >= first for b in range(self.lane_blocks)])
+            lanes.append([s if t >= join_time[i] else (0, 0) for t, s in enumerate(samples)])
+        return member, lanes
+
+    # output
+
+    def finish(self, result, alternative=None, modes=None):
+        blocks = len(result.residual_blocks)
+        out = blocks - INVERSE_LAG
+        self.result = result
+        cfg = self.cfg
+        cfg[C_K] = self.k
+        cfg[C_MAIN_COUNT] = self.main_count
+        cfg[C_RESID_BLOCKS] = out
+        cfg[C_SLOTS] = self.slots
+        cfg[C_LANE_ENABLE] = self.lane_enable
+        cfg[C_TRACK_ENABLE] = self.track_enable
+        cfg[C_BULK_DELAY] = self.bulk_delay
+        cfg[C_DESKEW] = self.deskew
+        cfg[C_LEAK] = self.leak_shift
+        cfg[C_LOOP] = self.loop[0] | (self.loop[1] << 8) | (self.loop[2] << 16)
+        cfg[C_FORM_SLOT] = self.form_slot
+        cfg[C_BLOCKS] = blocks
+        cfg[C_FREE_MAX] = result.free_run_blocks
+        cfg[C_FLAGS] = self.flags
+        cfg[C_STATUS] = self.status
+        cfg[C_W0] = self.k
+        for i in range(LANES):
+            g_re, g_im, phi, sigma = self.params[i]
+            cfg[C_PARAMS + 3 * i:C_PARAMS + 3 * i + 3] = [gain_word(g_re, g_im), u32(phi), u32(sigma)]
+            g_re, g_im, phi, sigma = result.track_params[i]
+            cfg[C_FINAL + 3 * i:C_FINAL + 3 * i + 3] = [gain_word(g_re, g_im), u32(phi), u32(sigma)]
+            cfg[C_PHASE_PS + i] = self.phase_ps[i]
+            cfg[C_PERIOD_FS + i] = self.period_fs[i]
+            slot, cycles = self.rrst.get(i, (0, 0))
+            cfg[C_RRST_SLOT + i] = slot
+            cfg[C_RRST_CYCLES + i] = cycles
+        cfg[C_MEASURE_FROM] = self.measure_from
+        cfg[C_POINTS] = N
+        cfg[C_BULK_DEFAULT] = BULK_DEFAULT
+        cfg[C_DESKEW_DEFAULT] = DESKEW_DEFAULT
+        for b in range(out):
+            cfg[CFG_MODE + b] = modes[b] if modes else MODE_EXACT
+        for r in range(2):
+            for i in range(LANES):
+                for p in range(N):
+                    cfg[CFG_ACC + 256 * r + 32 * i + p] = u32(result.acc[i][p][r])
+
+        assert out <= BLOCKS_MAX and self.slots <= LANE_SLOTS_MAX and self.main_count <= MAIN_MAX
+        self.expected = [s for block in result.residual_blocks[:out] for s in block]
+        other = alternative if alternative is not None else result
+        self.expected_b = [s for block in other.residual_blocks[:out] for s in block]
+        self.write()
+
+    def write(self):
+        os.makedirs(OUT_DIR, exist_ok=True)
+        base = os.path.join(OUT_DIR, self.name)
+        with open(base + ".cfg.hex", "w") as f:
+            f.write(HEADER + "\n")
+            f.writelines(f"{u32(v):08x}\n" for v in self.cfg)
+        with open(base + ".lanes.hex", "w") as f:
+            f.write(HEADER + "\n")
+            for s in range(self.slots):
+                for i in range(LANES):
+                    valid, word = self.streams[i][s]
+                    f.write(f"{(valid << 66) | word:017x}\n")
+        with open(base + ".main.hex", "w") as f:
+            f.write(HEADER + "\n")
+            f.writelines(f"{arith.pack_sample(s):08x}\n" for s in self.main)
+        with open(base + ".resid.hex", "w") as f:
+            f.write(HEADER + "\n")
+            f.writelines(f"{arith.pack_sample(s):08x}\n" for s in self.expected)
+            f.write(f"@{RESID_B:x}\n")
+            f.writelines(f"{arith.pack_sample(s):08x}\n" for s in self.expected_b)
+
+
+def residual_db(result, first, last):
+    samples = [s for block in result.residual_blocks[first:last] for s in block]
+    if not samples:
+        return float("nan")
+    return 10 * math.log10(max(np.mean([a * a + b * b for a, b in samples]), 1e-3))
+
+
+def main_db(case):
+    samples = case.main[case.k - case.bulk_delay:]
+    return 10 * math.log10(np.mean([a * a + b * b for a, b in samples]))
+
+
+def random_leakage(case, lanes=range(LANES), delays=(0, 12), magnitude=(0.15, 0.4)):
+    for i in lanes:
+        a = case.rng.uniform(*magnitude)
+        gain = a * cmath.exp(1j * case.rng.uniform(-math.pi, math.pi))
+        delay = int(case.rng.integers(delays[0], delays[1] + 1))
+        case.leakage(i, gain, delay)
+
+
+def detune(case, lane, gain_error=0.9, phase=300_000_000, slope=0):
+    g_re, g_im, phi, sigma = case.params[lane]
+    case.params[lane] = (int(g_re * gain_error), int(g_im * gain_error),
+                         arith.wrap(phi + phase, 32), arith.wrap(sigma + slope, 32))
+
+
+def report(case, note=""):
+    r = case.result
+    first = r.free_run_blocks
+    last = len(r.residual_blocks)
+    print(f"{case.name:13s} blocks {last:3d} (free {first}), slots {case.slots}, main {case.main_count}, "
+          f"main {main_db(case):.1f} dB, residual first {residual_db(r, first, first + 4):.1f} dB, "
+          f"last {residual_db(r, last - 6, last - INVERSE_LAG):.1f} dB {note}")
+
+
+# runs
+
+def all_joined(case):
+    member, lanes = case.joined_lanes([0] * LANES)
+    return case.run_model(member, lanes)
+
+
+def case_workload():
+    case = Case("workload", 101, lane_blocks=100, marker_period=100)
+    random_leakage(case, delays=(0, 2))
+    for i in range(LANES):
+        detune(case, i, gain_error=0.85 + 0.02 * i, phase=int(case.rng.integers(-3, 4)) * 50_000_000)
+    case.track_enable = 0xFF
+    case.loop = (4, 2, 5)
+    case.leak_shift = 1
+    case.phase_ps = [0] + [int(case.rng.integers(0, 7999)) for _ in range(LANES - 1)]
+    case.period_fs = [RCLK_FS + int(case.rng.integers(-800, 801)) for _ in range(LANES)]
+    case.skew = [int(case.rng.integers(0, 4)) for _ in range(LANES)]
+    case.flags |= F_ACC | F_PARAMS
+    case.measure_from = 8
+    case.build_signals()
+    case.build_streams()
+    case.finish(all_joined(case))
+    report(case)
+
+
+def case_deskew_phase():
+    case = Case("deskew_phase", 102, lane_blocks=14, marker_period=100, k=400)
+    random_leakage(case, delays=(0, 0))
+    case.phase_ps = [0, 3100, 6200, 1700, 4800, 7900, 2500, 5600]
+    case.skew = [0, 1, 0, 2, 1, 0, 3, 1]
+    case.flags |= F_FREE_FLEX
+    case.build_signals()
+    case.build_streams()
+    case.finish(all_joined(case))
+    report(case)
+
+
+def case_join_stagger():
+    case = Case("join_stagger", 103, lane_blocks=40, marker_period=37)
+    random_leakage(case, delays=(0, 2))
+    case.track_enable = 0xFF
+    case.loop = (4, 2, 5)
+    case.leak_shift = 1
+    case.phase_ps = [0, 900, 1800, 2700, 3600, 4500, 5400, 6300]
+    case.flags |= F_PARAMS
+    period = case.marker_period
+    m0, m1, m2 = case.preamble, case.preamble + period, case.preamble + 2 * period
+    # lane 7's second marker comes 15 words (30 samples) early
+    case.markers[7] = [m0, m1 - 15] + list(range(m2, case.words, period))
+    case.build_signals()
+    case.build_streams()
+
+    # late lanes start so that they lock a few words after the first marker,
+    # lane 7 first so that it sees its early marker
+    m0_slot = case.word_slot[m0]
+    for i, lead in ((4, 10), (5, 12), (6, 14), (7, 8)):
+        case.start_slot[i] = m0_slot + lead - 66
+    case.build_streams()
+    for i in range(LANES):
+        lock = case.lock_slots(i)[0]
+        if i < 4:
+            assert lock < m0_slot - 6, (i, lock)
+        else:
+            end = case.word_slot[m1 - 15] - 8 if i == 7 else case.word_slot[m1] - 10
+            assert m0_slot + 6 < lock < end, (i, lock)
+
+    join = [0] * 4 + [2 * period] * 3 + [4 * period]
+    member, lanes = case.joined_lanes(join)
+    case.finish(case.run_model(member, lanes))
+    report(case, f"joins at lane time {join}")
+
+
+def case_lane_reset():
+    case = Case("lane_reset", 104, lane_blocks=70, marker_period=45)
+    random_leakage(case)
+    case.phase_ps = [0, 1000, 2000, 3000, 4000, 5000, 6000, 7000]
+    case.build_signals()
+
+    # lane 5 gets 31 bad headers in a row, later than lane 3's reset; both are
+    # moved until the relock from the lock state machine falls well between markers
+    marker_slots = None
+    for shift in range(40):
+        bad_from = case.preamble + 4 * case.marker_period + 9 + shift
+        case.corrupt[5] = set(range(bad_from, bad_from + 31))
+        case.build_streams()
+        reset_word = case.preamble + 2 * case.marker_period + shift % 8
+        reset_slot = case.word_slot[reset_word] + 1
+        lock3 = case.lock_slots(3, reset_slot + 5)[0]
+        lock5 = [s for s in case.lock_slots(5) if s > case.word_slot[bad_from]][0]
+        marker_slots = [case.word_slot[w] - 1 for w in case.marker_words(0)]
+        join3 = next(j for j, s in enumerate(marker_slots) if s > lock3)
+        join5 = next(j for j, s in enumerate(marker_slots) if s > lock5)
+        if all(marker_slots[j] - lock > 12 and lock - marker_slots[j - 1] > 12
+               for lock, j in ((lock3, join3), (lock5, join5))):
+            break
+    else:
+        raise RuntimeError("no placement of the lane 3 reset and lane 5 break")
+    case.rrst[3] = (reset_slot, 4)
+
+    def t_of(word):
+        return 2 * (word - case.preamble)
+
+    # lane 3 leaves between its last surely full hop and the first hop it cannot fill
+    leave3 = (t_of(reset_word) - 2 * HOP) // HOP, (t_of(reset_word) + HOP) // HOP
+    leave5 = (t_of(bad_from) - 2 * HOP) // HOP, (t_of(bad_from + 31) + HOP) // HOP
+    rejoin = {3: t_of(case.marker_words(0)[join3]), 5: t_of(case.marker_words(0)[join5])}
+
+    def variant(early):
+        member = []
+        lanes = []
+        for i in range(LANES):
+            samples = case.lane_samples(i)[:HOP * case.lane_blocks + HOP]
+            flags = [True] * case.lane_blocks
+            kept = list(samples)
+            if i in (3, 5):
+                window = leave3 if i == 3 else leave5
+                leave = window[0] if early else window[1]
+                first_back = rejoin[i] // HOP
+                for b in range(leave, first_back):
+                    flags[b] = False
+                for t in range(HOP * leave + HOP, rejoin[i]):
+                    if t < len(kept):
+                        kept[t] = (0, 0)
+            member.append(flags)
+            lanes.append(kept)
+        return case.run_model(member, lanes)
+
+    early = variant(True)
+    late = variant(False)
+    free = early.free_run_blocks
+    modes = [MODE_EXACT] * (len(early.residual_blocks) - INVERSE_LAG)
+    for window in (leave3, leave5):
+        for b in range(window[0], window[1] + 1):
+            modes[free + b] = MODE_OPEN
+    case.finish(early, late, modes)
+    report(case, f"lane 3 leaves in blocks {leave3}, rejoins at t {rejoin[3]}; "
+                 f"lane 5 leaves in {leave5}, rejoins at t {rejoin[5]}")
+
+
+def case_short_episode(name, seed, blocks=24, track=True):
+    case = Case(name, seed, lane_blocks=blocks, marker_period=100)
+    random_leakage(case, delays=(0, 2) if track else (0, 12))
+    if track:
+        case.track_enable = 0xFF
+        case.loop = (4, 2, 5)
+        for i in range(LANES):
+            detune(case, i, gain_error=0.9)
+    case.phase_ps = [int(case.rng.integers(0, 7999)) if i else 0 for i in range(LANES)]
+    case.flags |= F_PARAMS
+    case.build_signals()
+    case.build_streams()
+    case.finish(all_joined(case))
+    report(case)
+    return case
+
+
+def case_ahb_reset():
+    case = Case("ahb_reset", 106, lane_blocks=4)
+    case.lane_enable = 0
+    case.flags = 0
+    case.build_signals()
+    case.build_streams()
+    member, lanes = case.joined_lanes([None] * LANES)
+    case.finish(case.run_model(member, lanes))
+
+
+def case_main_gaps():
+    case = Case("main_gaps", 108, lane_blocks=60, marker_period=100)
+    case.bulk_delay = 24
+    random_leakage(case, delays=(0, 2))
+    case.track_enable = 0xFF
+    case.loop = (4, 2, 5)
+    for i in range(LANES):
+        detune(case, i, gain_error=0.9)
+    case.phase_ps = [int(case.rng.integers(0, 7999)) if i else 0 for i in range(LANES)]
+    case.flags |= F_PARAMS
+    case.build_signals()
+    case.build_streams()
+    case.finish(all_joined(case))
+    report(case)
+
+
+def case_skew_ppm():
+    case = Case("skew_ppm", 109, lane_blocks=56, preamble=96, marker_period=64)
+    random_leakage(case, delays=(0, 2))
+    case.track_enable = 0xFF
+    case.loop = (4, 2, 5)
+    for i in range(LANES):
+        detune(case, i, gain_error=0.92)
+    # four lanes are 12 words (24 samples) and 7.5 ns late and run 100 ppm
+    # fast, the other four run 100 ppm slow
+    late = (1, 3, 6, 7)
+    case.skew = [12 if i in late else 0 for i in range(LANES)]
+    case.phase_ps = [7500 if i in late else 150 * (i % 3) for i in range(LANES)]
+    case.period_fs = [RCLK_FS - 800 if i in late else RCLK_FS + 800 for i in range(LANES)]
+    case.flags |= F_PARAMS
+    case.build_signals()
+    case.build_streams()
+    case.finish(all_joined(case))
+    report(case)
+
+
+def case_no_lanes():
+    case = Case("no_lanes", 111, lane_blocks=29, preamble=8, marker_period=64, k=64)
+    case.lane_enable = 0xF0
+    case.status = 0x0000F
+    case.flags = F_STATUS | F_COUNT
+    case.dead[4] = case.dead[5] = True
+    case.bad_headers[6] = case.bad_headers[7] = True
+    case.build_signals()
+
+    # the whole main stream is free-running
+    case.main_count = 720
+    case.main = to_samples(band_limited(case.rng, case.main_count, 4000))
+    case.k = case.main_count
+    case.extra_words = HOP // 2 * case.lane_blocks
+    case.lane_blocks = 0
+    case.build_streams()
+    member, lanes = case.joined_lanes([None] * LANES)
+    result = case.run_model(member, lanes)
+    case.k = 0
+    case.finish(result)
+    worst = 0
+    for b, end in enumerate(result.window_ends[:len(result.residual_blocks)]):
+        for j, s in enumerate(result.residual_blocks[b]):
+            m = case.main[end - HOP + j]
+            worst = max(worst, abs(s[0] - m[0]), abs(s[1] - m[1]))
+    assert worst <= 8, worst
+    report(case, f"residual against main delayed: worst {worst} LSB")
+
+
+def case_zero_gain():
+    case = Case("zero_gain", 112, lane_blocks=110, marker_period=100)
+    random_leakage(case, magnitude=(0.05, 0.1))
+    case.leakage(2, 0.4 * cmath.exp(1.1j), 3)
+    g_re, g_im, phi, sigma = case.params[2]
+    case.params[2] = (0, 0, 0, sigma)
+    case.track_enable = 0x04
+    case.loop = (2, 0, 0)
+    case.phase_ps = [int(case.rng.integers(0, 7999)) if i else 0 for i in range(LANES)]
+    case.flags |= F_PARAMS | F_ACC
+    case.build_signals()
+    case.build_streams()
+    result = all_joined(case)
+    case.finish(result)
+    final = result.track_params[2]
+    ratio = abs(complex(final[0], final[1])) / abs(complex(g_re, g_im))
+    first = result.free_run_blocks
+    last = len(result.residual_blocks)
+    drop = residual_db(result, first, first + 8) - residual_db(result, last - 10, last - INVERSE_LAG)
+    assert 0.8 < ratio < 1.2 and drop > 10, (ratio, drop)
+    report(case, f"lane 2 |g| at {ratio:.3f} of the leakage path, residual down {drop:.1f} dB")
+
+
+def case_registers():
+    case = Case("registers", 113, lane_blocks=40, marker_period=40)
+    random_leakage(case, lanes=(0, 1))
+    case.lane_enable = 0x03
+    case.flags = 0
+    case.dead = [i > 1 for i in range(LANES)]
+    case.build_signals()
+    case.build_streams()
+    member, lanes = case.joined_lanes([0, 0] + [None] * 6)
+    case.finish(case.run_model(member, lanes))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="*", help="runs to build (default: all)")
+    args = parser.parse_args()
+
+    runs = {
+        "workload": case_workload,
+        "deskew_phase": case_deskew_phase,
+        "join_stagger": case_join_stagger,
+        "lane_reset": case_lane_reset,
+        "ahb_reset": case_ahb_reset,
+        "core_reset": lambda: case_short_episode("core_reset", 107),
+        "main_gaps": case_main_gaps,
+        "skew_ppm": case_skew_ppm,
+        "reset_min": lambda: case_short_episode("reset_min", 110, blocks=16),
+        "no_lanes": case_no_lanes,
+        "zero_gain": case_zero_gain,
+        "registers": case_registers,
+    }
+    for name in args.runs or runs:
+        runs[name]()
+
+
+if __name__ == "__main__":
+    main()
