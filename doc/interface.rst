@@ -71,7 +71,9 @@ access to the registers waits (``ahb_hreadyout`` = 0) while the request
 crosses into the core domain and the acknowledge returns, about 3 hclk and 3
 core cycles each way. While the core domain is in reset, every access ends
 with ERROR, and an access in flight when the core reset begins ends with
-ERROR. While ``hrst_n`` is low, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is
+ERROR, unless its OKAY response is already on the bus (``ahb_hreadyout`` at
+1), in which case it completes with OKAY and its write has taken effect
+before the reset. While ``hrst_n`` is low, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is
 OKAY, and no transfer is taken. From the rise of ``hrst_n`` until the reset
 synchronizer releases, ``ahb_hreadyout`` is 0, so a transfer started in the
 first cycle is held rather than lost. Accesses that begin within two hclk

@@ -93,7 +93,9 @@ or a slip. The lock state machine works as follows:
   one window lose lock, and the slip offset moves by one.
 
 Blocks are written to the elastic buffer only in lock, starting with the
-block whose header completed the lock count.
+block whose header completed the lock count. In lock, a block with an invalid
+header is written as a data block, so the lane keeps its sample count. A
+block leaves block lock when the next valid word arrives.
 
 Descrambler
 -----------
@@ -135,7 +137,8 @@ marker. The core-side reader works as follows:
   member. ``frm_drop`` pops the marker, and the lane leaves the joined set if
   it was a member.
 * A waiting lane whose buffer fills while it waits at a marker drops the
-  marker on its own, and waits for the next one.
+  marker on its own, and waits for the next one. This is not an overflow and
+  leaves ``ERROR`` unchanged.
 
 Joined set and release
 ----------------------
@@ -169,8 +172,9 @@ eight cycles after a ``frm_drop``. The release fires at the latest
 first showed in cycle F is dropped in cycle F + ``DESKEW_CYCLES`` + 1. A block
 does not start in the cycle of a release, in the eight cycles after it, or in
 a cycle in which a member leaves J. A lane without lock, in reset, disabled
-by ``LANE_ENABLE`` or with an elastic-buffer fault leaves J at once. Its
-spectrum then counts as zero.
+by ``LANE_ENABLE`` or with an elastic-buffer fault leaves J at once. It counts
+as a member of every block that started while it was in J, and its spectrum
+counts as zero from the next block start.
 
 Release latency
 ---------------

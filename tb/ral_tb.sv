@@ -991,8 +991,8 @@ module ral_tb;
         core_fall_ps = now_ps();
       end
     join
-    // an OKAY must have been decided at an edge before the reset began
-    if (!error && complete_time > core_fall_ps)
+    // an OKAY must already have been on the bus when the reset began
+    if (!error && complete_time > core_fall_ps && !ready_at_fall)
       okay_late = 1'b1;
     wait_ps(core_fall_ps + longint'(length) * core_period_fs / 1000 - now_ps());
     core_rst_n = 1'b1;
