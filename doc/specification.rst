@@ -94,8 +94,11 @@ or a slip. The lock state machine works as follows:
 
 Blocks are written to the elastic buffer only in lock, starting with the
 block whose header completed the lock count. In lock, a block with an invalid
-header is written as a data block, so the lane keeps its sample count. A
-block leaves block lock when the next valid word arrives.
+header is descrambled and written as a data block, so the lane keeps its
+sample count. A block leaves block lock when the next valid word arrives. The
+first window of 64 starts with the header after the one that completed the
+lock count. A lane without lock discards every entry, markers included, and
+raises no ``sts_marker``.
 
 Descrambler
 -----------
@@ -106,7 +109,8 @@ the self-synchronizing polynomial x^58 + x^39 + 1, payload bit 0 first::
     out[i] = in[i] ^ s[38] ^ s[57]
     s      = {s[56:0], in[i]}       (s[0] is the newest received bit)
 
-The state s advances only over data blocks. A control block is not
+The state s advances over every tested block that is not a control block, in
+lock or not. A control block is not
 descrambled and does not move the state. Every control block is an alignment
 marker, and its payload is ignored. The state is cleared by ``rrst_n`` and
 needs 58 bits, one data block, to synchronize.
@@ -136,8 +140,17 @@ marker. The core-side reader works as follows:
 * ``frm_release`` pops the marker. With ``frm_join`` the lane becomes a
   member. ``frm_drop`` pops the marker, and the lane leaves the joined set if
   it was a member.
-* A waiting lane whose buffer fills while it waits at a marker drops the
-  marker on its own, and waits for the next one. This is not an overflow and
+* A waiting lane drops its marker on its own when its buffer, as the reader
+  sees it, holds ``ELASTIC_DEPTH`` - 4 entries or more, and waits for the next
+  one. This comes before an overflow. A member never drops a marker on its
+  own.
+* ``frm_drop`` makes the lane leave the joined set at any time and pops a
+  marker only if one is at the head, so the top also uses it for
+  ``LANE_ENABLE``. ``frm_release`` with no marker at the head is ignored, and
+  so is ``frm_join`` of a lane without lock. ``sts_member`` shows the outcome.
+* A lane that gets ``frm_join`` with ``frm_hop_pos`` = N/2 while ``frm_start``
+  was at its port in that cycle or one of the eight before starts at position
+  0, because the joined lanes have begun a new hop. This is not an overflow and
   leaves ``ERROR`` unchanged.
 
 Joined set and release
@@ -311,7 +324,12 @@ bit-reversed order, then forms P = R * conj(Z)::
     P.q = asr(R.q*Z.i - R.i*Z.q + 32768, 16)
 
 Both fit in 24 bits (at most 2^19 in magnitude). A lane sends P(p) for every
-bin of every block it is a member of.
+bin of every block it is a member of at ``frm_start``, also when it leaves
+during the block. The top sends ``res_*`` for all N bins of every started
+block, in start order, one every two cycles, and R(p) reaches the lane port
+no more than 20 cycles after Y(p) left it, the limit of the lane's 16-entry Z
+FIFO. A member started with its hop not full feeds the window as it stands
+and begins a new hop at 0.
 
 Combiner
 ========
@@ -386,7 +404,9 @@ Ramp update schedule
 Each lane keeps shadow copies of g, phi and sigma, written by the top over
 ``ramp_wr``. The lane copies the shadow registers to the active ones when the
 first bin of a block enters its ramp stage, ``LANE_RAMP_ENTRY`` (2N + 18)
-cycles after ``frm_start`` at its port. The update measured on block b is
+cycles after ``frm_start`` at its port. A ``ramp_wr`` at the lane port before
+that cycle is used for every bin of that block, and one in that cycle or
+later from the next block. The update measured on block b is
 written to the shadows after the block's last accumulation and before the
 first bin of block b + ``UPDATE_LAG`` enters the ramp stage, and never before
 the first bin of block b + ``UPDATE_LAG`` - 1 has entered it. At N = 32 and
@@ -523,7 +543,13 @@ hrst_n         4 hclk cycles       Clears the AHB interface. A core access in
 The 40-cycle minimum of ``core_rst_n`` covers four hclk cycles, so the AHB
 side always sees a core reset and aborts its request before the core leaves
 reset. A flush is a request and acknowledge pair through synchronizers
-between the two sides of a lane's elastic buffer. The reader stays empty until
+between the two sides of a lane's elastic buffer. The writer stops and raises
+the request, the reader steps its pointer to the synchronized write pointer
+one Gray step a cycle and acknowledges, the writer drops the request and the
+reader drops the acknowledge. The reader is empty from the request until its
+acknowledge is low again. A core reset asks the writer for a flush through a
+synchronized level. A reset of one side never clears a pointer, so both are
+cleared only while both sides are in reset, as at power-up. The reader stays empty until
 the flush handshake completes, and the lane then searches for a marker and
 joins again at a later one.
 
