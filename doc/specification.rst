@@ -27,12 +27,19 @@ Quantity                                   Value
 Sample rate, main stream and every lane    245.76 Msps
 Core clock ``core_clk``                    1.125 GHz (888.9 ps)
 Core cycles per sample                     4.578
-Block length N (``BLOCK_POINTS``)          32, a power of two from 16 to 64
+Block length N (``BLOCK_POINTS``)          16, a power of two from 16 to 64
 Hop                                        N/2 new samples a block
 Block period                               N/2 samples, 73.24 cycles at N = 32
 Lane transform rate                        one sample every two core cycles
 Bin cadence                                one bin every two core cycles
 =========================================  =====================================
+
+The block length is set to 16 by trial synthesis, which put both levels
+well above their planned sizes at N = 32 (run records, trial synthesis), and
+N = 16 is the nearest to plan. It also leaves the engines seven spare
+pipeline cycles and the top schedule about 20 cycles of margin. The delay
+spread covered is then N/2 samples, 32.5 ns. Worked figures below are given
+at N = 32 where the plan gave them, and hold in proportion.
 
 A lane moves N samples through its transform in a burst of 2N cycles, so a
 lane needs one transform sample every 73.24/32 = 2.29 cycles on average, which

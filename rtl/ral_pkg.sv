@@ -1,7 +1,7 @@
 package ral_pkg;
 
   // block length, a power of two from 16 to 64
-  parameter int BLOCK_POINTS = 32;
+  parameter int BLOCK_POINTS = 16;
 
   localparam int N = BLOCK_POINTS;
   localparam int LOG_N = $clog2(N);
