@@ -884,7 +884,7 @@ module ral_tb;
     drop_ok = 1'b1;
     wait (got_blocks >= 12);
     ready_mode = 3;
-    core_cycles(6 * 73);
+    core_cycles(6 * 73 * points / 32);
     ready_mode = 0;
     wait_residual(40_000);
     tready_watch = 1'b0;

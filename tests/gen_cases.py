@@ -412,7 +412,8 @@ def main_db(case):
     return 10 * math.log10(np.mean([a * a + b * b for a, b in samples]))
 
 
-def random_leakage(case, lanes=range(LANES), delays=(0, 12), magnitude=(0.15, 0.4)):
+# path delays stay within the N/2 samples that overlap-save covers
+def random_leakage(case, lanes=range(LANES), delays=(0, 3 * HOP // 4), magnitude=(0.15, 0.4)):
     for i in lanes:
         a = case.rng.uniform(*magnitude)
         gain = a * cmath.exp(1j * case.rng.uniform(-math.pi, math.pi))
@@ -509,7 +510,8 @@ def case_join_stagger():
 
 
 def case_lane_reset():
-    case = Case("lane_reset", 104, lane_blocks=70, marker_period=45)
+    # the lane events are placed in words, so the run covers the same lane time at every N
+    case = Case("lane_reset", 104, lane_blocks=1120 // HOP, marker_period=45)
     random_leakage(case)
     case.phase_ps = [0, 1000, 2000, 3000, 4000, 5000, 6000, 7000]
     case.build_signals()
@@ -577,7 +579,7 @@ def case_lane_reset():
 
 def case_short_episode(name, seed, blocks=24, track=True):
     case = Case(name, seed, lane_blocks=blocks, marker_period=100)
-    random_leakage(case, delays=(0, 2) if track else (0, 12))
+    random_leakage(case, delays=(0, 2) if track else (0, 3 * HOP // 4))
     if track:
         case.track_enable = 0xFF
         case.loop = (4, 2, 5)
@@ -639,7 +641,8 @@ def case_skew_ppm():
 
 
 def case_no_lanes():
-    case = Case("no_lanes", 111, lane_blocks=29, preamble=8, marker_period=64, k=64)
+    # lane traffic covers the same time at every N, against a main stream of fixed length
+    case = Case("no_lanes", 111, lane_blocks=464 // HOP, preamble=8, marker_period=64, k=64)
     case.lane_enable = 0xF0
     case.status = 0x0000F
     case.flags = F_STATUS | F_COUNT
@@ -668,13 +671,21 @@ def case_no_lanes():
 
 
 def case_zero_gain():
-    case = Case("zero_gain", 112, lane_blocks=110, marker_period=100)
+    # The gain step per block hardly depends on N, but a shorter block gives a
+    # noisier correlation. Each halving of N doubles the blocks and adds one step
+    # of GAIN_SHIFT, so the loop keeps its bandwidth and the run its length in
+    # lane time. The loop settles at (N - d)/N of the path for a delay of d
+    # samples, so d keeps at least its share of the window (3 samples at N = 32).
+    # The slope loop's gain grows with N squared, so above N = 32 SLOPE_SHIFT
+    # takes two steps for each doubling.
+    case = Case("zero_gain", 112, lane_blocks=1760 // HOP, marker_period=100)
     random_leakage(case, magnitude=(0.05, 0.1))
-    case.leakage(2, 0.4 * cmath.exp(1.1j), 3)
+    case.leakage(2, 0.4 * cmath.exp(1.1j), (3 * N + 31) // 32)
     g_re, g_im, phi, sigma = case.params[2]
     case.params[2] = (0, 0, 0, sigma)
     case.track_enable = 0x04
-    case.loop = (2, 0, 0)
+    log_n = int(math.log2(N))
+    case.loop = (7 - log_n, 0, max(0, 2 * (log_n - 5)))
     case.phase_ps = [int(case.rng.integers(0, 7999)) if i else 0 for i in range(LANES)]
     case.flags |= F_PARAMS | F_ACC
     case.build_signals()
@@ -684,8 +695,8 @@ def case_zero_gain():
     final = result.track_params[2]
     ratio = abs(complex(final[0], final[1])) / abs(complex(g_re, g_im))
     first = result.free_run_blocks
-    last = len(result.residual_blocks)
-    drop = residual_db(result, first, first + 8) - residual_db(result, last - 10, last - INVERSE_LAG)
+    last = len(result.residual_blocks) - INVERSE_LAG
+    drop = residual_db(result, first, first + 8) - residual_db(result, last - 8, last)
     assert 0.8 < ratio < 1.2 and drop > 10, (ratio, drop)
     report(case, f"lane 2 |g| at {ratio:.3f} of the leakage path, residual down {drop:.1f} dB")
 

@@ -1,0 +1,109 @@
+# Catalina-RAL implementation
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 6
+SIGNOFF ?= signoff
+OPENROAD ?= openroad
+
+export TMPDIR = /tmp
+
+LEVELS = ral_lane ral_top
+
+# Yosys maps plain flops to DFFHQx4, which has no scan twin. The platform
+# overwrites DONT_USE_CELLS, so the full list goes on the command line.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Synthesis reads the RTL of design.json with the clock gate's cell view in
+# place of its latch model, and leaves the SRAM models to their Liberty.
+synth_files = $(shell python3 -c 'import json, sys; \
+  files = json.load(open("designs/$(1).json"))["files"]; \
+  files = ["flow/synth/ral_clock_gate.sv" if f == "rtl/ral_clock_gate.sv" else f for f in files]; \
+  print(" ".join("$(CURDIR)/" + f for f in files if not f.startswith("rtl/macros/")))')
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(CURDIR)/build/$(1) \
+  RESULTS_DIR=$(CURDIR)/build/$(1)/results \
+  LOG_DIR=$(CURDIR)/build/$(1)/logs \
+  REPORTS_DIR=$(CURDIR)/build/$(1)/reports \
+  OBJECTS_DIR=$(CURDIR)/build/$(1)/objects \
+  VERILOG_FILES='$(call synth_files,$(1))' \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: all synth floorplan place ci-place signoff-early check-floorplan \
+  check-floorplan-bad check-flow-stops-bad clean rebuild lane-abstract \
+  $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place)
+
+all: place
+
+synth: $(foreach level,$(LEVELS),$(level)-synth)
+floorplan: $(foreach level,$(LEVELS),$(level)-floorplan)
+place: $(foreach level,$(LEVELS),$(level)-place)
+
+# Per level
+ral_lane-synth:
+	$(call orfs,ral_lane) synth
+ral_lane-floorplan:
+	$(call orfs,ral_lane) floorplan
+ral_lane-place:
+	$(call orfs,ral_lane) place
+
+# The top reads the lane as a macro through an abstract of its latest
+# placed database until the routed views exist.
+LANE_ABSTRACT = build/ral_lane/abstract
+lane-abstract: ral_lane-place
+	for corner in slow fast; do \
+	  DATABASE=build/ral_lane/results/3_place.odb OUTPUT=$(LANE_ABSTRACT) CORNER=$$corner \
+	    $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/scripts/write_abstract.tcl \
+	    > build/ral_lane/logs/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+
+ral_top-synth:
+	$(call orfs,ral_top) $(CURDIR)/build/ral_top/results/1_2_yosys.v
+ral_top-floorplan: lane-abstract
+	$(call orfs,ral_top) floorplan
+ral_top-place: lane-abstract
+	$(call orfs,ral_top) place
+
+# Lane through global placement, as in CI
+ci-place:
+	$(call orfs,ral_lane) 3_3_place_gp
+
+# Constraints and taps before routing: the lane on its placed database and
+# the top on its netlist
+signoff-early:
+	$(SIGNOFF) run signoff/ral_lane.toml --early build/ral_lane/results/3_3_place_gp.odb
+	$(SIGNOFF) run signoff/ral_top.toml --early build/ral_top/results/1_synth.v
+
+# Floorplan and scan plan of the placed lane
+check-floorplan:
+	LEVEL=ral_lane DATABASE=build/ral_lane/results/3_3_place_gp.odb CONFIG=flow/ral_lane/config.mk \
+	  $(OPENROAD) -no_init -exit -threads 1 scripts/check_floorplan.tcl
+
+# The same check must reject a lane whose pins were moved off their edges
+check-floorplan-bad:
+	mkdir -p build/flow_scratch
+	DATABASE=build/ral_lane/results/3_3_place_gp.odb OUTPUT=build/flow_scratch/ral_lane_bad_pins.odb \
+	  $(OPENROAD) -no_init -exit -threads 1 tests/cases/floorplan/move_pins.tcl
+	! LEVEL=ral_lane DATABASE=build/flow_scratch/ral_lane_bad_pins.odb CONFIG=flow/ral_lane/config.mk \
+	  $(OPENROAD) -no_init -exit -threads 1 scripts/check_floorplan.tcl
+
+# The stops at global placement must reject each planted fault
+check-flow-stops-bad:
+	mkdir -p build/flow_scratch
+	for fault in unmatched unconstrained supply; do \
+	  if FAULT=$$fault DATABASE=build/ral_lane/results/3_3_place_gp.odb \
+	    $(OPENROAD) -no_init -exit -threads 1 tests/cases/flow/stop_cases.tcl \
+	    > build/flow_scratch/stop_$$fault.log 2>&1; then \
+	    echo "stop missed fault $$fault"; exit 1; \
+	  fi; \
+	  grep -h "FAILED" build/flow_scratch/stop_$$fault.log | head -3; \
+	done
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),build/$(level)) build/flow_scratch
+
+rebuild: clean
+	$(MAKE) place

@@ -1,0 +1,36 @@
+# Settings shared by both levels, by stage of the flow
+
+export PLATFORM = asap7
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 888.9
+
+# Timing corners for repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 10
+export RAL_SCAN_FREE = 1
+
+# Floorplan
+# Timing repair at the floorplan spent minutes a run on ideal-clock paths
+# without moving the worst slack, so buffers from synthesis are removed
+# instead and timing is repaired on the placed design.
+export REMOVE_ABC_BUFFERS = 1
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+
+# Placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_checks.tcl
+export SKIP_REPORT_METRICS = 1
+
+# Clock tree: port budgets follow the tree, so the SDC is read again after it
+export SKIP_CTS_REPAIR_TIMING = 1

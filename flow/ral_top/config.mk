@@ -1,0 +1,50 @@
+# Top level, with eight lane instances, four SRAMs and the band logic
+
+export DESIGN_NAME = ral_top
+export DESIGN_NICKNAME = ral_top
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export SDC_FILE = $(FLOW_DIR)/sdc/ral_top.func.sdc
+
+# Macros, the kit's SRAMs and the lane's abstract
+PLATFORM_VIEWS = /opt/orfs/flow/platforms/asap7
+LANE_VIEWS = $(FLOW_DIR)/../build/ral_lane/abstract
+export SYNTH_BLACKBOXES = ral_lane
+export ADDITIONAL_LEFS = $(PLATFORM_VIEWS)/lef/fakeram_256x64.lef \
+  $(PLATFORM_VIEWS)/lef/fakeram7_64x256.lef \
+  $(LANE_VIEWS)/ral_lane.lef
+SRAM_LIBS = $(PLATFORM_VIEWS)/lib/NLDM/fakeram_256x64.lib \
+  $(PLATFORM_VIEWS)/lib/NLDM/fakeram7_64x256.lib
+# Synthesis leaves the lane a black box, so only the timing corners read
+# its views and a new lane abstract does not start the top's synthesis again.
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/ral_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/ral_lane_fast.lib
+
+# Outline from the lane's, with eight lanes abutted in a row above an 8.1 um
+# south strip, a 60.21 um band above them, and 2.16 um insets, all on the
+# row and M5 grids
+LANE_OUTLINE := $(shell sed -n 's/^export DIE_AREA = //p' $(FLOW_DIR)/ral_lane/config.mk)
+LANE_WIDTH := $(word 3,$(LANE_OUTLINE))
+LANE_HEIGHT := $(word 4,$(LANE_OUTLINE))
+DIE_WIDTH := $(shell python3 -c 'print(round(2 * 2.16 + 8 * $(LANE_WIDTH), 3))')
+DIE_HEIGHT := $(shell python3 -c 'print(round(2 * 2.16 + 8.1 + $(LANE_HEIGHT) + 60.21, 3))')
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 2.16 2.16 $(shell python3 -c 'print(round($(DIE_WIDTH) - 2.16, 3), round($(DIE_HEIGHT) - 2.16, 3))')
+export RAL_SOUTH_STRIP = 8.1
+
+# Floorplan
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/ral_top/macro_place.tcl
+export PDN_TCL = $(FLOW_DIR)/ral_top/pdn.tcl
+
+# Pins by edge, with the streams and the DFE bus on M4 and M6
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/ral_top/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+
+# Placement
+export PLACE_DENSITY = 0.60
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

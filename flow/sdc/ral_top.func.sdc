@@ -1,0 +1,124 @@
+# ral_top, functional mode (ps, fF)
+
+source /opt/signoff/sdc.tcl
+
+# Clocks
+create_clock -name core_clk -period 888.9 [get_ports core_clk]
+create_clock -name hclk -period 4000 [get_ports hclk]
+foreach lane {0 1 2 3 4 5 6 7} {
+  create_clock -name rclk$lane -period 7999 [get_ports rclk$lane]
+}
+set_clock_uncertainty -setup 26.7 [get_clocks core_clk]
+set_clock_uncertainty -setup 120 [get_clocks hclk]
+set_clock_uncertainty -setup 240 [get_clocks rclk*]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAMs have only a typical view, so they get twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+
+# Test pins
+# Scan enable and test mode are held low in functional mode. The
+# implementation flow sets RAL_SCAN_FREE to leave them free, so that the
+# shift paths are repaired for hold as well.
+if {![info exists ::env(RAL_SCAN_FREE)]} {
+  # no scan shift in functional mode
+  set_case_analysis 0 [get_ports scan_en]
+  # no test mode in functional mode
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+# SerDes lanes, against each rclk pin
+foreach lane {0 1 2 3 4 5 6 7} {
+  set serdes [get_ports [list lane${lane}_data* lane${lane}_valid]]
+  set_input_delay -clock rclk$lane -max 4000 $serdes
+  set_input_delay -clock rclk$lane -min 500 $serdes
+}
+
+# Main stream in, residual out and the DFE bus
+set core [at_mean_arrival core_clk]
+set stream_inputs [get_ports {main_tdata* main_tvalid resid_tready}]
+set_input_delay {*}$core -max 400 $stream_inputs
+set_input_delay {*}$core -min 0 $stream_inputs
+set stream_outputs [get_ports {main_tready resid_tdata* resid_tvalid}]
+set_output_delay {*}$core -max 360 $stream_outputs
+set_output_delay {*}$core -min 0 $stream_outputs
+set_input_delay {*}$core -max 400 [get_ports dfe_in*]
+set_input_delay {*}$core -min 0 [get_ports dfe_in*]
+set_output_delay {*}$core -max 400 [get_ports dfe_out*]
+set_output_delay {*}$core -min 0 [get_ports dfe_out*]
+
+# AHB-Lite
+set bus [at_mean_arrival hclk]
+set ahb_inputs [get_ports {ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hsel ahb_hready}]
+set_input_delay {*}$bus -max 2000 $ahb_inputs
+set_input_delay {*}$bus -min 0 $ahb_inputs
+set ahb_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
+set_output_delay {*}$bus -max 2000 $ahb_outputs
+set_output_delay {*}$bus -min 0 $ahb_outputs
+
+# Scan chains
+# Top chains 0 to 11 hold core_clk flops. Lane i's chains 0 to 2 hold its
+# rclk flops and 3 to 7 its core_clk flops, at scan ports 12 + 8i onwards.
+set core_scan_in {}
+set core_scan_out {}
+for {set bit 0} {$bit < 12} {incr bit} {
+  lappend core_scan_in "scan_in\[$bit\]"
+  lappend core_scan_out "scan_out\[$bit\]"
+}
+foreach lane {0 1 2 3 4 5 6 7} {
+  set rclk_scan_in {}
+  set rclk_scan_out {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set bit [expr {12 + 8 * $lane + $chain}]
+    if {$chain < 3} {
+      lappend rclk_scan_in "scan_in\[$bit\]"
+      lappend rclk_scan_out "scan_out\[$bit\]"
+    } else {
+      lappend core_scan_in "scan_in\[$bit\]"
+      lappend core_scan_out "scan_out\[$bit\]"
+    }
+  }
+  set_input_delay -clock rclk$lane -max 1600 [get_ports $rclk_scan_in]
+  set_input_delay -clock rclk$lane -min 0 [get_ports $rclk_scan_in]
+  set_output_delay -clock rclk$lane -max 1600 [get_ports $rclk_scan_out]
+  set_output_delay -clock rclk$lane -min 0 [get_ports $rclk_scan_out]
+}
+set_input_delay {*}$core -max 177.8 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max 177.8 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+
+# Test pins, timed from core_clk
+# They are static in every mode, so their paths into the hclk domain fall
+# under the crossing bound below and need no delay of their own.
+set test_inputs [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max 177.8 $test_inputs
+set_input_delay {*}$core -min 0 $test_inputs
+
+# Crossings between hclk and core_clk
+# The AHB request and acknowledge cross through two-flop synchronizers, and
+# address and data are held stable while they are qualified. Each path is
+# bounded to 800 ps, and hold between the clocks is void.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+# same, core_clk to hclk (acknowledge and read data)
+set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+# no hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+# no hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+
+# Resets
+# Each reset pin is asserted asynchronously and released through a reset
+# synchronizer in its own domain, so it has no clock. Each is bounded like
+# the crossings.
+set_max_delay 800 -ignore_clock_latency -from [get_ports {core_rst_n hrst_n rrst*_n}]
+# asynchronous inputs, no hold relation
+set_false_path -hold -from [get_ports {core_rst_n hrst_n rrst*_n}]

@@ -1,0 +1,62 @@
+include = "signoff/ral_top.limits.toml"
+design = "designs/ral_top.json"
+
+[files]
+synth = "build/ral_top/results/1_2_yosys.v"
+odb = "build/ral_top/results/6_final.odb"
+gds = "build/ral_top/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/ral_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/ral_top.shift.sdc"]
+
+# The kit's SRAMs with the project's own models, which replace a word on a
+# write where fakeram's own model ORs it
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+# The lane, hardened once and placed eight times
+[[macro]]
+name = "ral_lane"
+lef = "build/ral_lane/views/ral_lane.lef"
+gds = "build/ral_lane/views/ral_lane.gds"
+lib = { slow = "build/ral_lane/views/ral_lane_slow.lib", typical = "build/ral_lane/views/ral_lane_typical.lib", fast = "build/ral_lane/views/ral_lane_fast.lib" }
+
+# Crossings between hclk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request*", "u_ahb.acknowledge*"]
+reason = "four-phase AHB request and acknowledge, idle at both low"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.bus_write*", "u_ahb.bus_address*", "u_ahb.bus_wdata*", "u_ahb.core_rdata*"]
+reason = "AHB address, write data and read data, held stable while the handshake qualifies them"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hrst_n", "rrst*_n"]
+modes = ["func"]
+reason = "reset pins, each released through a reset synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "hrst_n", "rrst*_n"]
+modes = ["shift"]
+reason = "in test mode the reset pins drive the resets directly, under scan control"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and chains are stitched after placement"
