@@ -173,7 +173,8 @@
   "model": "model/ral_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "ral_lane"
   ],
   "platform": "asap7",
   "flow": {

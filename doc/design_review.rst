@@ -7,7 +7,10 @@ the requirements and the architecture. They worked concrete cases through it
 and reported the faults that they could show. Rows O, L and B came from that
 review, and rows C from a second reading of the fixed architecture. Runs are
 named by the plusarg of the top-level testbench. A row stays open until its
-run passes.
+run passes. The status is that of the bench run of ``signoff run
+signoff/ral_top.toml --only lock,design,bench`` at N = 16 (all twelve runs
+pass), of the unit tests named in the row, and of the flow runs recorded in
+``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +32,7 @@ run passes.
        window advances exactly N/2 samples a block.
      - deskew_phase, and the elastic-buffer occupancy of ``model/elastic.py``
        for N = 16, 32 and 64
-     - open
+     - passes
    * - O2
      - Registering ``sts_marker`` and ``frm_release`` in the band makes the
        release path five cycles (lane, band, centre, band, lane) against the
@@ -39,7 +42,7 @@ run passes.
        flop, lane flop, with each hop at most about 340 um.
      - testbench assertion that the release is registered at every lane input
        within four cycles of the last flag, and both hops in flat timing
-     - open
+     - open: no port-level check; flat timing not run
    * - O3
      - Residual bins arrive bit-reversed at one every two cycles, but the
        shared engine reads natural order at one a cycle, and D leaves the
@@ -50,7 +53,7 @@ run passes.
        schedule. The top estimate rises to about 24,000 cells.
      - workload (throughput and residual against the model), and the cell
        count of trial synthesis
-     - open
+     - passes; cells counted
    * - O4
      - Seven lanes lock and wait at a marker while the eighth locks 1 us
        later. The waiting buffers fill in 260 ns, and a lane left out of the
@@ -60,7 +63,7 @@ run passes.
        deskew window for lanes that are joining, and a waiting lane whose
        buffer fills drops its marker and searches again.
      - join_stagger
-     - open
+     - passes
    * - L1
      - A 32-entry elastic buffer overflows at N = 64, and at N = 32 it leaves
        11 entries for skew and main-stream gaps with nothing budgeted.
@@ -69,7 +72,7 @@ run passes.
        margins: 32 entries at N = 32, 64 at N = 64.
      - skew_ppm (24-sample skew, rclk at +100 and -100 ppm, no overflow), and
        the occupancy of ``model/elastic.py``
-     - open
+     - passes
    * - L2
      - ``rrst3_n`` pulses in mid-traffic. Lane 3 stays in the running set, no
        block can start, and the other seven buffers overflow within 130 ns.
@@ -80,7 +83,7 @@ run passes.
        The lane joins again at a later marker.
      - lane_reset, with the assertion that a Gray pointer changes at most one
        bit a step
-     - open
+     - passes
    * - L3
      - With a toggle handshake, ``hrst_n`` alone makes a phantom core access
        and ``core_rst_n`` alone replays or loses one. AHB also takes
@@ -90,7 +93,7 @@ run passes.
        A reset on either side returns both ends to idle, and an access during
        a core reset ends with ERROR.
      - ahb_reset, core_reset, reset_min
-     - open
+     - passes
    * - L4
      - "Two blocks" and "146 cycles" agree only at N = 32. At N = 16 two
        blocks leave 43 cycles for a loop of 41 to 48, and at N = 64 two
@@ -100,7 +103,7 @@ run passes.
        (146 cycles) at N = 16.
      - workload, which checks the loop schedule bit-exactly with
        ``UPDATE_LAG``
-     - open
+     - passes
    * - L5
      - ``core_rst_n`` falls just after an edge. The synchronously reset
        handshakes let a beat move at the next edge into logic in reset, and
@@ -109,7 +112,7 @@ run passes.
      - The port handshakes are gated by the reset synchronizer output, which
        asserts at once.
      - core_reset, reset_min
-     - open
+     - passes
    * - B1
      - In a 48 um band each 46.8 um accumulator SRAM blocks M1 to M4, and
        about 790 east-west wires must pass it on M6 alone, 108% of its tracks
@@ -120,7 +123,7 @@ run passes.
        M2, M4 and M6 below.
      - global route of the top with no overflow, and its congestion map
        committed
-     - open
+     - open: top not routed
    * - B2
      - Eight 78 um lanes make 624 um against a 622 um die, and a 46.8 um SRAM
        with its 2 um halo does not fit a 48 um band.
@@ -129,7 +132,7 @@ run passes.
        the taller band and 2 um insets, to be redone from trial synthesis.
      - top floorplan with every macro legal, checked by the floorplan script
        in CI
-     - open
+     - open: check runs on the lane only
    * - B3
      - After a 130 ns gap in ``main_tvalid`` the source sends 32 samples back
        to back, two blocks start 16 cycles apart, and their bin bursts
@@ -141,7 +144,7 @@ run passes.
        late holds blocks back, and a lane that overflows flushes, sets a
        sticky error and deskews again.
      - main_gaps, with the assertion of one accumulator access a slot
-     - open
+     - passes
    * - C1
      - A lane whose gain reaches zero sends Y = 0. Because it correlated the
        residual against Y = g*Z, its correlation stayed zero and the loop
@@ -150,7 +153,7 @@ run passes.
      - The lane correlates against Z, the rotated spectrum before the gain
        (design specification, Ramp and Correlator).
      - zero_gain
-     - open
+     - passes
    * - C2
      - A waiting lane that reached its marker early opened the deskew window,
        which ran out before the joined lanes flagged and dropped every one of
@@ -160,7 +163,7 @@ run passes.
        lane flagged for longer than the window is dropped (design
        specification, Joined set and release).
      - join_stagger
-     - open
+     - passes
    * - C3
      - With no lane joined no block could start, so the uplink either stalled
        or, passed around the engine, lost its bulk delay.
@@ -169,7 +172,7 @@ run passes.
        ``BULK_DELAY`` behind the write count (design specification, Main
        stream and alignment).
      - no_lanes
-     - open
+     - passes
    * - C4
      - A lane that joined in mid-hop began its own hop at position 0 and was
        framed at another sample offset than the running lanes.
@@ -178,7 +181,7 @@ run passes.
        lane starts there with zero history (design specification, Framer and
        block windows).
      - join_stagger
-     - open
+     - passes
    * - C5
      - Capturing W0 at every release moved the main stream against the lanes
        already running each time another lane joined.
@@ -186,4 +189,4 @@ run passes.
      - W0 is captured only at a release from an empty set (design
        specification, Main stream and alignment).
      - join_stagger
-     - open
+     - passes
