@@ -32,7 +32,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth floorplan place ci-place signoff-early check-floorplan \
+.PHONY: all synth floorplan place ci-place signoff-early check-floorplan pictures \
   check-floorplan-bad check-flow-stops-bad clean rebuild lane-abstract \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place)
 
@@ -107,3 +107,11 @@ clean:
 
 rebuild: clean
 	$(MAKE) place
+
+# Layout pictures for the documents, from the newest placed databases
+pictures:
+	mkdir -p doc/images
+	DATABASE=build/ral_lane/results/3_5_place_dp.odb IMAGE=doc/images/ral_lane_placed.png PIXELS=500 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_picture.tcl
+	DATABASE=build/ral_top/results/3_5_place_dp.odb IMAGE=doc/images/ral_top_placed.png PIXELS=900 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_picture.tcl
