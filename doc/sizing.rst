@@ -79,14 +79,16 @@ Idle and marker slots                 2      2      2
 Deskew window, 24 samples             12     12     12
 Sum                                   23     27     35
 ``ELASTIC_DEPTH``                     32     32     64
-Simulated worst occupancy             open   open   open
+Simulated worst occupancy             16     16     16
 ====================================  =====  =====  =====
 
 At N = 32 the buffer has five entries to spare, and at N = 64 it has 29. The
 last row comes from ``model/elastic.py``, which runs the earliest and the
 latest lane at rclk of +100 and -100 ppm with up to the full 24-sample
-skew. Its worst occupancy, true and as the writer sees it, will be entered
-here once it has run.
+skew. Its worst occupancy is 14 entries, 16 as the writer sees them, at a
+23 to 24-sample skew, and it does not depend on N because the hop register
+takes entries as they arrive. The sum above is therefore a bound with room,
+and N = 16, the chosen length, keeps 32 entries.
 
 Deskew window
 -------------

@@ -1,6 +1,6 @@
-=====================================
+=======================================
 Lane placement at N = 32, first outline
-=====================================
+=======================================
 
 The lane was placed on its own floorplan (``make ral_lane-place``, NUM_CORES
 6), after two outline corrections that took utilization at global placement

@@ -1,0 +1,74 @@
+====
+Runs
+====
+
+Every flow run that decided something, in order. WNS, TNS and hold are at
+the slow corner (hold at the fast one) with ideal clocks and placement
+parasitics unless the stage says otherwise. Area is standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level, N
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - trial synthesis
+     - lane, 32
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 6,896
+     - `trial_synthesis_n32.rst`_
+   * - trial synthesis
+     - top, 32
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 16,214
+     - `trial_synthesis_n32.rst`_
+   * - lane outline 3
+     - lane, 32
+     - detailed placement
+     - -223.9
+     - -122.6
+     - +8.4
+     - 0.40 in 10 tiles
+     - \-
+     - 8,158
+     - `lane_place_n32.rst`_
+   * - top floorplan
+     - top, 32
+     - floorplan
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `lane_place_n32.rst`_
+
+.. _trial_synthesis_n32.rst: trial_synthesis_n32.rst
+.. _lane_place_n32.rst: lane_place_n32.rst
+
+Runs that failed on the way are described in their records: the lane's
+first floorplan (timing repair ran for minutes on a scan-enable path that
+the SDC timed against rclk), the first scan swap (``swapMaster`` refuses a
+flop with more pins, so the flop is now replaced under its name), the first
+tap placement (unknown placement status), the first global placement (the
+flow's own stop on port buffers without a supply connection) and the top's
+first floorplan (PDN-0179, a sliver channel between an SRAM halo and the
+core edge, fixed by placing the SRAMs flush with the core's north and west
+edges).
