@@ -39,7 +39,12 @@ well above their planned sizes at N = 32 (run records, trial synthesis), and
 N = 16 is the nearest to plan. It also leaves the engines seven spare
 pipeline cycles and the top schedule about 20 cycles of margin. The delay
 spread covered is then N/2 samples, 32.5 ns. Worked figures below are given
-at N = 32 where the plan gave them, and hold in proportion.
+at N = 32 where the plan gave them, and hold in proportion. The RTL elaborates for N = 16
+to 64, but only N = 16 is verified at the top level with the present
+latencies. At N = 32 the bench last passed with ``LANE_Y_LATENCY`` = 2N + 36,
+and the four cycles that the lane's deeper ramp adds there eat the three-cycle
+margin of the inverse slot, so N = 32 needs ``INVERSE_LAG`` = 3 before it is
+used again.
 
 A lane moves N samples through its transform in a burst of 2N cycles, so a
 lane needs one transform sample every 73.24/32 = 2.29 cycles on average, which
@@ -238,8 +243,8 @@ Forward transform F
 Both engines are pipelines of delay-feedback stages. A block enters as a
 burst of N samples (one every two cycles in a lane, one a cycle at the top)
 and leaves as a burst of N bins at the same rate, a fixed number of cycles
-later (``LANE_FFT_LATENCY`` = 2N + 16 from the first input to the first
-output in a lane, ``TOP_FFT_LATENCY`` = N + 16 at the top). Bursts may follow
+later (``LANE_FFT_LATENCY`` = 2N + 4 log2 N - 6 from the first input to the
+first output in a lane, 2N + 10 at N = 16, ``TOP_FFT_LATENCY`` = N + 16 at the top). Bursts may follow
 one another with any gap, including none, and a stage drains the differences
 that it holds without waiting for the next burst.
 
@@ -410,7 +415,7 @@ Ramp update schedule
 
 Each lane keeps shadow copies of g, phi and sigma, written by the top over
 ``ramp_wr``. The lane copies the shadow registers to the active ones when the
-first bin of a block enters its ramp stage, ``LANE_RAMP_ENTRY`` (2N + 18)
+first bin of a block enters its ramp stage, ``LANE_RAMP_ENTRY`` (``LANE_FFT_LATENCY`` + 2)
 cycles after ``frm_start`` at its port. A ``ramp_wr`` at the lane port before
 that cycle is used for every bin of that block, and one in that cycle or
 later from the next block. The update measured on block b is
@@ -419,10 +424,10 @@ first bin of block b + ``UPDATE_LAG`` enters the ramp stage, and never before
 the first bin of block b + ``UPDATE_LAG`` - 1 has entered it. At N = 32 and
 the shortest block spacing, the last P of block b reaches the accumulator
 about 180 cycles after the block's ``frm_start`` at the top, the loop needs at
-most 24 more cycles for all eight lanes (one lane every two cycles on six
+most 24 more cycles for all eight lanes (one lane every two cycles on two
 shared multipliers, then a seven-stage pipeline), and the writes reach the
 lanes by about cycle 212. The first bin of block b+2 enters the ramp stage at about
-cycle 2*68 + 1 + 2N + 18 = 219.
+cycle 2*68 + 1 + 2N + 16 = 217.
 
 Updates count in the order of all blocks, free-running ones included. The
 top writes the update of block b only after the first bin of block
@@ -498,7 +503,7 @@ Counting cycles from the ``frm_start`` of block b at the top:
   enters the engine in inverse mode, read from its R buffer in natural bin
   order. ``INVERSE_LAG`` is 2 for N >= 32 and 3 for N = 16.
 * The lane spectra of block b are at the lane ports from cycle
-  ``LANE_Y_LATENCY`` = 2N + 36 after the lanes saw ``frm_start`` at their
+  ``LANE_Y_LATENCY`` = 2N + 4 log2 N + 20 (2N + 36 at N = 16) after the lanes saw ``frm_start`` at their
   ports, one bin every two cycles in position order. R(p) is written into the
   R buffer of block b (index b mod ``INVERSE_LAG``) at address bitrev(p) and
   sent to the lanes.

@@ -1,28 +1,96 @@
-// Signed 18x16 multiplier over two cycles: three partial products on slices of
-// the factor in the first cycle, their sum in the second.
+// Signed multiplier that stops at carry-save form.
+// The partial products are Baugh-Wooley rows, so that none needs sign
+// extension, and a tree of full adders reduces them and one row of constants
+// to two rows in a single cycle. The two rows add up to the product modulo
+// 2^PRODUCT_W. The carry-propagate add is left to the user, who merges it
+// with the sum that follows the multiplier.
+
 module fft_multiplier
   import ral_pkg::*;
-(
-  input  logic                     clk,
-  input  logic signed [FFT_W-1:0]  sample,
-  input  logic signed [15:0]       factor,
-  output logic signed [FFT_W+15:0] product
+#(
+  parameter int SAMPLE_W  = FFT_W,
+  parameter int FACTOR_W  = 16,
+  parameter int PRODUCT_W = SAMPLE_W + FACTOR_W
+)(
+  input  logic                       clk,
+  input  logic signed [SAMPLE_W-1:0] sample,
+  input  logic signed [FACTOR_W-1:0] factor,
+  output logic [PRODUCT_W-1:0]       product_sum,
+  output logic [PRODUCT_W-1:0]       product_carry
 );
 
-  // The factor is cut into thirds rather than halves, because an 18x8 signed
-  // array does not fit one cycle at the slow corner.
-  logic signed [FFT_W+6:0] partial_low;
-  logic signed [FFT_W+6:0] partial_middle;
-  logic signed [FFT_W+3:0] partial_high;
+  localparam int ROWS = FACTOR_W + 1;
 
-  always_ff @(posedge clk) begin
-    partial_low <= sample * $signed({1'b0, factor[5:0]});
-    partial_middle <= sample * $signed({1'b0, factor[11:6]});
-    partial_high <= sample * $signed(factor[15:12]);
+  // rows left after some rounds of 3:2 counters
+  function automatic int rows_after(int rounds);
+    int count;
+    count = ROWS;
+    for (int round = 0; round < rounds; round++) begin
+      count = count - count / 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int rounds_to_two();
+    int rounds;
+    rounds = 0;
+    while (rows_after(rounds) > 2) begin
+      rounds++;
+    end
+    return rounds;
+  endfunction
+
+  localparam int ROUNDS = rounds_to_two();
+
+  // The row of constants corrects the inverted bits of the Baugh-Wooley rows:
+  // 2^(S-1) + 2^(F-1) - 2^(S+F-1), taken modulo 2^PRODUCT_W.
+  localparam longint CORRECTION = (longint'(1) << (SAMPLE_W - 1)) + (longint'(1) << (FACTOR_W - 1))
+                                - (longint'(1) << (SAMPLE_W + FACTOR_W - 1));
+
+  logic [PRODUCT_W-1:0] tree [ROUNDS + 1][ROWS];
+
+  // partial products
+  for (genvar i = 0; i < FACTOR_W; i++) begin : g_row
+    logic [SAMPLE_W-2:0] low;
+    logic                high;
+
+    assign low = sample[SAMPLE_W-2:0] & {(SAMPLE_W - 1){factor[i]}};
+    assign high = sample[SAMPLE_W-1] & factor[i];
+
+    if (i < FACTOR_W - 1) begin : g_plain
+      assign tree[0][i] = PRODUCT_W'({!high, low}) << i;
+    end else begin : g_sign
+      assign tree[0][i] = PRODUCT_W'({high, ~low}) << i;
+    end
+  end
+
+  assign tree[0][FACTOR_W] = PRODUCT_W'(CORRECTION);
+
+  // full-adder tree, three rows into two a round
+  for (genvar round = 0; round < ROUNDS; round++) begin : g_round
+    localparam int IN = rows_after(round);
+    localparam int GROUPS = IN / 3;
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_counter
+      logic [PRODUCT_W-1:0] a;
+      logic [PRODUCT_W-1:0] b;
+      logic [PRODUCT_W-1:0] c;
+
+      assign a = tree[round][3*g];
+      assign b = tree[round][3*g+1];
+      assign c = tree[round][3*g+2];
+      assign tree[round+1][2*g] = a ^ b ^ c;
+      assign tree[round+1][2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
+    end
+
+    for (genvar k = 0; k < IN - 3 * GROUPS; k++) begin : g_pass
+      assign tree[round+1][2*GROUPS+k] = tree[round][3*GROUPS+k];
+    end
   end
 
   always_ff @(posedge clk) begin
-    product <= ((FFT_W+16)'(partial_high) <<< 12) + ((FFT_W+16)'(partial_middle) <<< 6) + (FFT_W+16)'(partial_low);
+    product_sum <= tree[ROUNDS][0];
+    product_carry <= tree[ROUNDS][1];
   end
 
 endmodule

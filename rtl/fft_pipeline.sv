@@ -28,7 +28,7 @@ module fft_pipeline
   localparam int RADIX2 = LOG_N % 2;
   localparam int BUTTERFLIES = 2 * PAIRS + RADIX2;
   localparam int TWIDDLES = PAIRS - 1 + RADIX2;
-  localparam int TWIDDLE_LATENCY = 5;
+  localparam int TWIDDLE_LATENCY = (STEP == 2) ? 5 : 4;
   localparam int CORE_LATENCY = 1 + STEP * (N - 1) + BUTTERFLIES + TWIDDLES * TWIDDLE_LATENCY;
   localparam int PAD = LATENCY - CORE_LATENCY;
   localparam int LINKS = 3 * PAIRS + 2;

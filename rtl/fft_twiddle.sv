@@ -1,7 +1,7 @@
 // Twiddle multiplier for one sample a cycle, after the stage pair of a segment
-// of POINTS samples. The factor is looked up, the four products take two
-// cycles, and the two products of each part are then combined with rounding,
-// shifted and saturated.
+// of POINTS samples. The factor is looked up, the four products are formed in
+// carry-save form in one cycle, and the two products of each part are then
+// combined with rounding, shifted and saturated.
 module fft_twiddle
   import ral_pkg::*;
 #(
@@ -23,7 +23,7 @@ module fft_twiddle
   output logic [FFT_W-1:0] out_im
 );
 
-  localparam int STAGES = 5;
+  localparam int STAGES = 4;
   localparam int INDEX_W = $clog2(POINTS);
   localparam int FACTOR_W = 16;
   localparam int PRODUCT_W = FFT_W + FACTOR_W;
@@ -67,38 +67,62 @@ module fft_twiddle
     w_im <= factor_im;
   end
 
-  // products, two cycles
-  logic signed [PRODUCT_W-1:0] re_re;
-  logic signed [PRODUCT_W-1:0] im_im;
-  logic signed [PRODUCT_W-1:0] re_im;
-  logic signed [PRODUCT_W-1:0] im_re;
+  // products in carry-save form
+  logic [SUM_W-1:0] re_re_sum;
+  logic [SUM_W-1:0] re_re_carry;
+  logic [SUM_W-1:0] im_im_sum;
+  logic [SUM_W-1:0] im_im_carry;
+  logic [SUM_W-1:0] re_im_sum;
+  logic [SUM_W-1:0] re_im_carry;
+  logic [SUM_W-1:0] im_re_sum;
+  logic [SUM_W-1:0] im_re_carry;
 
-  fft_multiplier u_re_re (
-    .clk     (clk),
-    .sample  (z_re),
-    .factor  (w_re),
-    .product (re_re)
+  fft_multiplier #(
+    .SAMPLE_W  (FFT_W),
+    .FACTOR_W  (FACTOR_W),
+    .PRODUCT_W (SUM_W)
+  ) u_re_re (
+    .clk           (clk),
+    .sample        (z_re),
+    .factor        (w_re),
+    .product_sum   (re_re_sum),
+    .product_carry (re_re_carry)
   );
 
-  fft_multiplier u_im_im (
-    .clk     (clk),
-    .sample  (z_im),
-    .factor  (w_im),
-    .product (im_im)
+  fft_multiplier #(
+    .SAMPLE_W  (FFT_W),
+    .FACTOR_W  (FACTOR_W),
+    .PRODUCT_W (SUM_W)
+  ) u_im_im (
+    .clk           (clk),
+    .sample        (z_im),
+    .factor        (w_im),
+    .product_sum   (im_im_sum),
+    .product_carry (im_im_carry)
   );
 
-  fft_multiplier u_re_im (
-    .clk     (clk),
-    .sample  (z_re),
-    .factor  (w_im),
-    .product (re_im)
+  fft_multiplier #(
+    .SAMPLE_W  (FFT_W),
+    .FACTOR_W  (FACTOR_W),
+    .PRODUCT_W (SUM_W)
+  ) u_re_im (
+    .clk           (clk),
+    .sample        (z_re),
+    .factor        (w_im),
+    .product_sum   (re_im_sum),
+    .product_carry (re_im_carry)
   );
 
-  fft_multiplier u_im_re (
-    .clk     (clk),
-    .sample  (z_im),
-    .factor  (w_re),
-    .product (im_re)
+  fft_multiplier #(
+    .SAMPLE_W  (FFT_W),
+    .FACTOR_W  (FACTOR_W),
+    .PRODUCT_W (SUM_W)
+  ) u_im_re (
+    .clk           (clk),
+    .sample        (z_im),
+    .factor        (w_re),
+    .product_sum   (im_re_sum),
+    .product_carry (im_re_carry)
   );
 
   // complex sum with rounding
@@ -106,8 +130,8 @@ module fft_twiddle
   logic signed [SUM_W-1:0] acc_im;
 
   always_ff @(posedge clk) begin
-    acc_re <= SUM_W'(re_re) - SUM_W'(im_im) + SUM_W'(8192);
-    acc_im <= SUM_W'(re_im) + SUM_W'(im_re) + SUM_W'(8192);
+    acc_re <= re_re_sum + re_re_carry - im_im_sum - im_im_carry + SUM_W'(8192);
+    acc_im <= re_im_sum + re_im_carry + im_re_sum + im_re_carry + SUM_W'(8192);
   end
 
   // shift and saturate

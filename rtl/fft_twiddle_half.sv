@@ -65,64 +65,61 @@ module fft_twiddle_half
     end
   end
 
-  // z.i * w.i and z.q * w.q in the first cycle, z.i * w.q and z.q * w.i in
-  // the second. The factors swap in their registers so that no multiplexer
-  // sits in front of the multipliers.
+  // z.i * w.i and z.q * -w.q in the first cycle, z.i * w.q and z.q * w.i in
+  // the second. The factors swap in their registers, and the one on z.q is
+  // negated on the way, so that no multiplexer sits in front of the
+  // multipliers and both parts are a plain sum after them.
   logic signed [FACTOR_W-1:0] factor_a;
   logic signed [FACTOR_W-1:0] factor_b;
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
       factor_a <= factor_re;
-      factor_b <= factor_im;
+      factor_b <= -factor_im;
     end else begin
-      factor_a <= factor_b;
+      factor_a <= -factor_b;
       factor_b <= factor_a;
     end
   end
 
-  // real part first
-  logic partial_real;
-  logic product_real;
-  logic real_turn;
+  // products in carry-save form
+  logic [SUM_W-1:0] sum_a;
+  logic [SUM_W-1:0] carry_a;
+  logic [SUM_W-1:0] sum_b;
+  logic [SUM_W-1:0] carry_b;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      real_turn <= 1'b0;
-      partial_real <= 1'b0;
-      product_real <= 1'b0;
-    end else begin
-      real_turn <= in_valid;
-      partial_real <= real_turn;
-      product_real <= partial_real;
-    end
-  end
-
-  // products, two cycles
-  logic signed [PRODUCT_W-1:0] product_a;
-  logic signed [PRODUCT_W-1:0] product_b;
-
-  fft_multiplier u_multiplier_a (
-    .clk     (clk),
-    .sample  (z_re),
-    .factor  (factor_a),
-    .product (product_a)
+  fft_multiplier #(
+    .SAMPLE_W  (FFT_W),
+    .FACTOR_W  (FACTOR_W),
+    .PRODUCT_W (SUM_W)
+  ) u_multiplier_a (
+    .clk           (clk),
+    .sample        (z_re),
+    .factor        (factor_a),
+    .product_sum   (sum_a),
+    .product_carry (carry_a)
   );
 
-  fft_multiplier u_multiplier_b (
-    .clk     (clk),
-    .sample  (z_im),
-    .factor  (factor_b),
-    .product (product_b)
+  fft_multiplier #(
+    .SAMPLE_W  (FFT_W),
+    .FACTOR_W  (FACTOR_W),
+    .PRODUCT_W (SUM_W)
+  ) u_multiplier_b (
+    .clk           (clk),
+    .sample        (z_im),
+    .factor        (factor_b),
+    .product_sum   (sum_b),
+    .product_carry (carry_b)
   );
 
-  // difference for the real part, sum for the imaginary part, with rounding
+  // sum with rounding, then shift and saturate, real part first
   logic signed [SUM_W-1:0] sum;
   logic [FFT_W-1:0]        result;
   logic [FFT_W-1:0]        result_re;
 
-  assign sum = product_real ? SUM_W'(product_a) - SUM_W'(product_b) + SUM_W'(8192)
-                            : SUM_W'(product_a) + SUM_W'(product_b) + SUM_W'(8192);
+  always_ff @(posedge clk) begin
+    sum <= sum_a + carry_a + sum_b + carry_b + SUM_W'(8192);
+  end
 
   always_ff @(posedge clk) begin
     if (sum[SUM_W-1:FFT_W+13] != {(SUM_W-FFT_W-13){sum[SUM_W-1]}}) begin

@@ -1,7 +1,8 @@
-// Twelve-step CORDIC rotation, two micro-rotations a cycle. The directions
+// Twelve-step CORDIC rotation, one micro-rotation a cycle. The directions
 // depend on the angle alone, so the angle track runs one cycle ahead and
-// hands each vector stage its two directions in a register. A vector stage
-// then holds two adds in series and no angle add.
+// hands each vector stage its direction in a register. A vector stage then
+// holds a single add and no angle add, because two adds in series do not fit
+// one cycle at the slow corner.
 
 module lane_cordic #(
   parameter int TAG_W = 1
@@ -20,7 +21,7 @@ module lane_cordic #(
 );
 
   localparam int STEPS = 12;
-  localparam int STEPS_PER_STAGE = 2;
+  localparam int STEPS_PER_STAGE = 1;
   localparam int STAGES = STEPS / STEPS_PER_STAGE;
 
   // atan(2^-i) in units of 2^-16 turn

@@ -163,20 +163,28 @@ module lane_correlator
     assign z_rows[row] = row_entry;
   end
 
-  // Operands are held for the two cycles of a bin: the real part of P is
-  // formed in the first and the imaginary part in the second.
-  logic                    valid_a;
-  logic                    imaginary_a;
-  logic signed [FFT_W-1:0] r_re;
-  logic signed [FFT_W-1:0] r_im;
+  // Operands are held for the two cycles of a bin. P.i = R.i*Z.i + R.q*Z.q
+  // is formed in the first cycle and P.q = R.q*Z.i - R.i*Z.q in the second.
+  // The R factors trade places between the two cycles and the one on Z.q is
+  // negated a cycle ahead, so that no multiplexer sits in front of the
+  // multipliers and no subtraction after them.
+  logic                  valid_a;
+  logic                  imaginary_a;
+  logic signed [FFT_W:0] factor_i;
+  logic signed [FFT_W:0] factor_q;
+  logic signed [FFT_W:0] negated_re;
   logic signed [FFT_W-1:0] s_re;
   logic signed [FFT_W-1:0] s_im;
 
   always_ff @(posedge clk) begin
     if (pair) begin
-      r_re <= bin_re;
-      r_im <= bin_im;
+      factor_i <= (FFT_W + 1)'($signed(bin_re));
+      factor_q <= (FFT_W + 1)'($signed(bin_im));
+      negated_re <= -(FFT_W + 1)'($signed(bin_re));
       {s_im, s_re} <= z_rows[z_read];
+    end else if (valid_a && !imaginary_a) begin
+      factor_i <= factor_q;
+      factor_q <= negated_re;
     end
     if (rst) begin
       valid_a <= 1'b0;
@@ -187,25 +195,39 @@ module lane_correlator
     end
   end
 
-  // R.i*Z.i + R.q*Z.q, then R.q*Z.i - R.i*Z.q, with Z split at bit 9
-  logic signed [FFT_W-1:0] re_factor;
-  logic signed [FFT_W-1:0] im_factor;
+  // products in carry-save form
+  logic [36:0] i_sum;
+  logic [36:0] i_carry;
+  logic [36:0] q_sum;
+  logic [36:0] q_carry;
+  logic        valid_b;
+  logic        imaginary_b;
 
-  assign re_factor = imaginary_a ? r_im : r_re;
-  assign im_factor = imaginary_a ? r_re : r_im;
+  fft_multiplier #(
+    .SAMPLE_W  (FFT_W + 1),
+    .FACTOR_W  (FFT_W),
+    .PRODUCT_W (37)
+  ) u_multiplier_i (
+    .clk           (clk),
+    .sample        (factor_i),
+    .factor        (s_re),
+    .product_sum   (i_sum),
+    .product_carry (i_carry)
+  );
 
-  logic signed [26:0] re_high;
-  logic signed [27:0] re_low;
-  logic signed [26:0] im_high;
-  logic signed [27:0] im_low;
-  logic               valid_b;
-  logic               imaginary_b;
+  fft_multiplier #(
+    .SAMPLE_W  (FFT_W + 1),
+    .FACTOR_W  (FFT_W),
+    .PRODUCT_W (37)
+  ) u_multiplier_q (
+    .clk           (clk),
+    .sample        (factor_q),
+    .factor        (s_im),
+    .product_sum   (q_sum),
+    .product_carry (q_carry)
+  );
 
   always_ff @(posedge clk) begin
-    re_high <= re_factor * $signed(s_re[17:9]);
-    re_low <= re_factor * $signed({1'b0, s_re[8:0]});
-    im_high <= im_factor * $signed(s_im[17:9]);
-    im_low <= im_factor * $signed({1'b0, s_im[8:0]});
     if (rst) begin
       valid_b <= 1'b0;
       imaginary_b <= 1'b0;
@@ -215,14 +237,10 @@ module lane_correlator
     end
   end
 
-  // sums with rounding, P is the top bits
-  logic signed [36:0] re_product;
-  logic signed [36:0] im_product;
-  logic signed [36:0] sum;
+  // sum with rounding, P is the top bits
+  logic [36:0] sum;
 
-  assign re_product = (37'(re_high) <<< 9) + 37'(re_low);
-  assign im_product = (37'(im_high) <<< 9) + 37'(im_low);
-  assign sum = imaginary_b ? re_product - im_product + 37'sd32768 : re_product + im_product + 37'sd32768;
+  assign sum = i_sum + i_carry + q_sum + q_carry + 37'd32768;
 
   always_ff @(posedge clk) begin
     if (valid_b && !imaginary_b) begin

@@ -38,7 +38,7 @@ module lane_ramp
   // Y leaves this many cycles after its bin arrives. The stages after the
   // pipeline are plain delay because the port latency is fixed.
   localparam int Y_DELAY = LANE_Y_LATENCY - LANE_RAMP_ENTRY - 1;
-  localparam int PIPE_DEPTH = 17;
+  localparam int PIPE_DEPTH = 23;
   localparam int Y_PAD = Y_DELAY - PIPE_DEPTH;
 
   if (Y_PAD < 0) begin : g_latency_check
@@ -267,11 +267,11 @@ module lane_ramp
     end
   end
 
-  // CORDIC, seven stages
-  logic               valid12;
-  logic               first12;
-  logic signed [19:0] re12;
-  logic signed [19:0] im12;
+  // CORDIC, thirteen stages
+  logic               valid18;
+  logic               first18;
+  logic signed [19:0] re18;
+  logic signed [19:0] im18;
 
   lane_cordic #(.TAG_W(1)) u_cordic (
     .clk       (clk),
@@ -281,10 +281,10 @@ module lane_ramp
     .in_re     (re5),
     .in_im     (im5),
     .in_angle  (residual5),
-    .out_valid (valid12),
-    .out_tag   (first12),
-    .out_re    (re12),
-    .out_im    (im12)
+    .out_valid (valid18),
+    .out_tag   (first18),
+    .out_re    (re18),
+    .out_im    (im18)
   );
 
   // Z, halved and rounded
@@ -302,92 +302,114 @@ module lane_ramp
     end
   endfunction
 
-  logic                    valid13;
-  logic signed [FFT_W-1:0] zre13;
-  logic signed [FFT_W-1:0] zim13;
+  logic                    valid19;
+  logic signed [FFT_W-1:0] zre19;
+  logic signed [FFT_W-1:0] zim19;
 
   // Z is held between bins, which arrive every other cycle.
   always_ff @(posedge clk) begin
-    if (valid12) begin
-      zre13 <= halve(re12);
-      zim13 <= halve(im12);
+    if (valid18) begin
+      zre19 <= halve(re18);
+      zim19 <= halve(im18);
     end
     if (rst) begin
-      valid13 <= 1'b0;
+      valid19 <= 1'b0;
     end else begin
-      valid13 <= valid12;
+      valid19 <= valid18;
     end
   end
 
-  assign z_valid = valid13;
-  assign z_re = zre13;
-  assign z_im = zim13;
+  assign z_valid = valid19;
+  assign z_re = zre19;
+  assign z_im = zim19;
 
   // The previous block's last bins can still be in the multiplier when the
   // next block's parameters become active, so the gain is taken again here.
-  assign gain_load = valid12 && first12;
+  assign gain_load = valid18 && first18;
 
-  // Gain, the real part in the bin's first cycle and the imaginary part in
-  // its second. Each 18x16 product is two registered 18x8 halves.
-  logic signed [15:0] gain_re;
-  logic signed [15:0] gain_im;
-  logic               imaginary13;
-  logic signed [15:0] re_factor;
-  logic signed [15:0] im_factor;
+  // Y.i = Z.i*g.i - Z.q*g.q in the bin's first cycle and Y.q = Z.i*g.q +
+  // Z.q*g.i in its second. The factors are registered beside Z, with g.q
+  // already negated for the first cycle, so the products need neither a
+  // multiplexer in front nor a subtraction after them. The first bin of a
+  // block takes its gain from the active copy, which gain_in_use holds only
+  // from the next cycle.
+  logic [31:0]        gain_now;
+  logic               imaginary19;
+  logic signed [16:0] factor_i;
+  logic signed [16:0] factor_q;
 
-  assign gain_re = gain_in_use[15:0];
-  assign gain_im = gain_in_use[31:16];
+  assign gain_now = gain_load ? active_gain : gain_in_use;
 
   always_ff @(posedge clk) begin
+    if (valid18) begin
+      factor_i <= 17'($signed(gain_now[15:0]));
+      factor_q <= -17'($signed(gain_now[31:16]));
+    end else if (imaginary19 == 1'b0 && valid19) begin
+      factor_i <= 17'($signed(gain_in_use[31:16]));
+      factor_q <= 17'($signed(gain_in_use[15:0]));
+    end
     if (rst) begin
-      imaginary13 <= 1'b0;
+      imaginary19 <= 1'b0;
     end else begin
-      imaginary13 <= valid13 && !imaginary13;
+      imaginary19 <= valid19 && !imaginary19;
     end
   end
 
-  assign re_factor = imaginary13 ? gain_im : gain_re;
-  assign im_factor = imaginary13 ? gain_re : gain_im;
+  // products in carry-save form
+  logic [34:0] i_sum;
+  logic [34:0] i_carry;
+  logic [34:0] q_sum;
+  logic [34:0] q_carry;
+  logic        valid20;
+  logic        imaginary20;
 
-  logic signed [25:0] re_high;
-  logic signed [26:0] re_low;
-  logic signed [25:0] im_high;
-  logic signed [26:0] im_low;
-  logic               valid14;
-  logic               imaginary14;
+  fft_multiplier #(
+    .SAMPLE_W  (FFT_W),
+    .FACTOR_W  (17),
+    .PRODUCT_W (35)
+  ) u_multiplier_i (
+    .clk           (clk),
+    .sample        (zre19),
+    .factor        (factor_i),
+    .product_sum   (i_sum),
+    .product_carry (i_carry)
+  );
+
+  fft_multiplier #(
+    .SAMPLE_W  (FFT_W),
+    .FACTOR_W  (17),
+    .PRODUCT_W (35)
+  ) u_multiplier_q (
+    .clk           (clk),
+    .sample        (zim19),
+    .factor        (factor_q),
+    .product_sum   (q_sum),
+    .product_carry (q_carry)
+  );
 
   always_ff @(posedge clk) begin
-    re_high <= zre13 * $signed(re_factor[15:8]);
-    re_low <= zre13 * $signed({1'b0, re_factor[7:0]});
-    im_high <= zim13 * $signed(im_factor[15:8]);
-    im_low <= zim13 * $signed({1'b0, im_factor[7:0]});
     if (rst) begin
-      valid14 <= 1'b0;
-      imaginary14 <= 1'b0;
+      valid20 <= 1'b0;
+      imaginary20 <= 1'b0;
     end else begin
-      valid14 <= valid13 || imaginary13;
-      imaginary14 <= imaginary13;
+      valid20 <= valid19 || imaginary19;
+      imaginary20 <= imaginary19;
     end
   end
 
-  // sum with rounding, Z.i*g.i - Z.q*g.q then Z.i*g.q + Z.q*g.i
-  logic signed [34:0] re_product;
-  logic signed [34:0] im_product;
-  logic signed [34:0] sum15;
-  logic               valid15;
-  logic               imaginary15;
-
-  assign re_product = (35'(re_high) <<< 8) + 35'(re_low);
-  assign im_product = (35'(im_high) <<< 8) + 35'(im_low);
+  // sum with rounding
+  logic signed [34:0] sum21;
+  logic               valid21;
+  logic               imaginary21;
 
   always_ff @(posedge clk) begin
-    sum15 <= imaginary14 ? re_product + im_product + 35'sd8192 : re_product - im_product + 35'sd8192;
+    sum21 <= i_sum + i_carry + q_sum + q_carry + 35'd8192;
     if (rst) begin
-      valid15 <= 1'b0;
-      imaginary15 <= 1'b0;
+      valid21 <= 1'b0;
+      imaginary21 <= 1'b0;
     end else begin
-      valid15 <= valid14;
-      imaginary15 <= imaginary14;
+      valid21 <= valid20;
+      imaginary21 <= imaginary20;
     end
   end
 
@@ -409,16 +431,16 @@ module lane_ramp
   logic signed [FFT_W-1:0] y_im_pipe [Y_PAD + 1];
 
   always_ff @(posedge clk) begin
-    if (valid15 && !imaginary15) begin
-      y_re_pipe[0] <= scale(sum15);
+    if (valid21 && !imaginary21) begin
+      y_re_pipe[0] <= scale(sum21);
     end
-    if (valid15 && imaginary15) begin
-      y_im_pipe[0] <= scale(sum15);
+    if (valid21 && imaginary21) begin
+      y_im_pipe[0] <= scale(sum21);
     end
     if (rst) begin
       y_valid_pipe[0] <= 1'b0;
     end else begin
-      y_valid_pipe[0] <= valid15 && imaginary15;
+      y_valid_pipe[0] <= valid21 && imaginary21;
     end
   end
 

@@ -31,11 +31,12 @@ package ral_pkg;
   localparam int INVERSE_LAG = (N >= 32) ? 2 : 3;
 
   // transform latencies, first input of a block to its first output
-  localparam int LANE_FFT_LATENCY = 2 * N + 16;
+  localparam int LANE_FFT_LATENCY = 2 * N + 4 * LOG_N - 6;
   localparam int TOP_FFT_LATENCY = N + 16;
 
-  // frm_start at the lane port to the first spec_valid at the lane port
-  localparam int LANE_Y_LATENCY = 2 * N + 36;
+  // frm_start at the lane port to the first spec_valid at the lane port,
+  // 2N + 36 at N = 16
+  localparam int LANE_Y_LATENCY = 2 * N + 4 * LOG_N + 20;
 
   // frm_start at the lane port to the first bin entering the ramp stage,
   // where the lane copies its shadow parameters

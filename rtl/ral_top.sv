@@ -562,6 +562,7 @@ module ral_top
   top_accum u_accum (
     .clk         (core_clk),
     .rst         (core_rst),
+    .scan_en     (scan_en),
     .blk_start   (blk_start),
     .leak_shift  (leak_shift),
     .xsp_valid   (xsp_valid),
@@ -582,6 +583,7 @@ module ral_top
   top_track u_track (
     .clk             (core_clk),
     .rst             (core_rst),
+    .scan_en         (scan_en),
     .blk_start       (blk_start),
     .capture_w0      (capture_w0),
     .c_valid         (c_valid),

@@ -9,6 +9,7 @@ module top_accum
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   input  logic                   blk_start,
   input  logic [3:0]             leak_shift,
@@ -231,11 +232,36 @@ module top_accum
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_read) begin
-      held_re <= read_re;
-      held_im <= read_im;
-    end
+  // The wide pipeline registers load on one cycle in two, so they sit
+  // behind clock gates instead of holding through a multiplexer.
+  logic read_clk;
+  logic leak_clk;
+  logic sum_clk;
+
+  ral_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (load_read),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  ral_clock_gate u_leak_gate (
+    .clk       (clk),
+    .enable    (load_leak),
+    .scan_en   (scan_en),
+    .gated_clk (leak_clk)
+  );
+
+  ral_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (load_sum),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    held_re <= read_re;
+    held_im <= read_im;
   end
 
   // Both parts of a bin share one set of leak and sum units. The real parts
@@ -259,21 +285,17 @@ module top_accum
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_leak) begin
-      leak_shift_q <= leak_shift;
-      update_re <= update;
-      for (int i = 0; i < LANES; i++) begin
-        p_im_q[i*XSP_W +: XSP_W] <= xsp_valid[i] ? xsp_im[i*XSP_W +: XSP_W] : '0;
-      end
+  always_ff @(posedge leak_clk) begin
+    leak_shift_q <= leak_shift;
+    update_re <= update;
+    for (int i = 0; i < LANES; i++) begin
+      p_im_q[i*XSP_W +: XSP_W] <= xsp_valid[i] ? xsp_im[i*XSP_W +: XSP_W] : '0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_sum) begin
-      c_re <= update_re;
-      c_im <= update;
-    end
+  always_ff @(posedge sum_clk) begin
+    c_re <= update_re;
+    c_im <= update;
   end
 
   // C - asr(C, s) stays within 32 bits for every s, so one more bit holds

@@ -1,8 +1,8 @@
 // Tracking loop. As the accumulator writes each bin we add C into per-lane
 // sums S0 and, from the running S0, the bin-weighted sum S1. After the last
-// bin the sums are loaded into a shift chain that feeds a loop updating our
-// copy of each lane's gain, phase and slope, one lane every two cycles on six
-// shared 18x16 multipliers. The copy goes out to the lanes' shadow registers
+// bin the sums are copied into a held set that feeds a loop updating our
+// copy of each lane's gain, phase and slope, one lane every two cycles on two
+// shared multipliers. The copy goes out to the lanes' shadow registers
 // once the lanes have taken the previous parameters at the ramp entry of block
 // b + UPDATE_LAG - 1.
 
@@ -11,6 +11,7 @@ module top_track
 (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     scan_en,
 
   input  logic                     blk_start,
   input  logic                     capture_w0,
@@ -42,8 +43,9 @@ module top_track
 
   localparam int S0_W = ACC_W + LOG_N;
   localparam int S1_W = ACC_W + 2 * LOG_N - 1;
-  localparam int PRODUCT_W = 34;
-  localparam int ERROR_W = S1_W + GAIN_W + 1;
+  localparam int PRODUCT_W = S1_W + GAIN_W;
+  localparam int ERROR_W = PRODUCT_W + 1;
+  localparam int COARSE_W = 32 + 7;
   localparam int ISSUES = 2 * LANES;
   localparam int LOOP_DEPTH = 7;
   localparam int LOOP_CYCLES = ISSUES + LOOP_DEPTH;
@@ -77,7 +79,8 @@ module top_track
   logic signed [S0_W-1:0] s0_back [LANES];
   logic signed [S1_W-1:0] s1_front [LANES];
   logic signed [S1_W-1:0] s1_back [LANES];
-  pair_t                  chain [ISSUES];
+  pair_t                  held [ISSUES];
+  logic                   held_clk;
 
   // loop
   logic                   loop_active;
@@ -87,21 +90,20 @@ module top_track
   logic                   issue_slope;
   logic signed [S1_W-1:0] operand_q;
   logic signed [S1_W-1:0] operand_i;
-  logic [17:0]            chunk_q [3];
-  logic [17:0]            chunk_i [3];
   logic signed [GAIN_W-1:0] g_re_q;
   logic signed [GAIN_W-1:0] g_im_q;
   logic [6:0]             stage_valid;
   logic [2:0]             stage_lane [7];
   logic [6:0]             stage_slope;
-  logic signed [25:0]     low_q [3];
-  logic signed [25:0]     high_q [3];
-  logic signed [25:0]     low_i [3];
-  logic signed [25:0]     high_i [3];
-  logic signed [PRODUCT_W-1:0] product_q [3];
-  logic signed [PRODUCT_W-1:0] product_i [3];
-  logic signed [PRODUCT_W:0]   difference [3];
-  logic signed [ERROR_W-1:0]   loop_error;
+  logic signed [S1_W+8:0] low_q;
+  logic signed [S1_W+7:0] high_q;
+  logic signed [S1_W+8:0] low_i;
+  logic signed [S1_W+7:0] high_i;
+  logic signed [PRODUCT_W-1:0] product_q;
+  logic signed [PRODUCT_W-1:0] product_i;
+  logic signed [ERROR_W-1:0]   difference;
+  logic signed [COARSE_W-1:0]  loop_error;
+  logic [2:0]             fine_shift;
   logic [31:0]            scaled_error;
   logic signed [S0_W-1:0] gain_step_re;
   logic signed [S0_W-1:0] gain_step_im;
@@ -207,21 +209,22 @@ module top_track
     end
   end
 
-  // Load the chain with the sums after the last bin, because the next
-  // block's first bin can arrive four cycles later. Entry 2l holds lane l's
-  // S0 and entry 2l+1 its -S1, and the chain moves one entry a cycle.
-  always_ff @(posedge clk) begin
-    if (sums_done) begin
-      for (int i = 0; i < LANES; i++) begin
-        chain[2*i][0] <= S1_W'(s0_front[i]);
-        chain[2*i][1] <= S1_W'(s0_back[i]);
-        chain[2*i+1][0] <= s1_back[i];
-        chain[2*i+1][1] <= s1_front[i];
-      end
-    end else begin
-      for (int e = 0; e < ISSUES - 1; e++) begin
-        chain[e] <= chain[e+1];
-      end
+  // Hold the sums from the last bin, because the next block's first bin can
+  // arrive four cycles later. Entry 2l holds lane l's S0 and entry 2l+1 its
+  // -S1, and the loop reads entry issue_count.
+  ral_clock_gate u_held_gate (
+    .clk       (clk),
+    .enable    (sums_done),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      held[2*i][0] <= S1_W'(s0_front[i]);
+      held[2*i][1] <= S1_W'(s0_back[i]);
+      held[2*i+1][0] <= s1_back[i];
+      held[2*i+1][1] <= s1_front[i];
     end
   end
 
@@ -250,8 +253,8 @@ module top_track
   assign issue_slope = issue_count[0];
 
   always_ff @(posedge clk) begin
-    operand_q <= chain[0][0];
-    operand_i <= chain[0][1];
+    operand_q <= held[issue_count[3:0]][0];
+    operand_i <= held[issue_count[3:0]][1];
     if (!issue_slope) begin
       g_re_q <= gain[issue_lane][15:0];
       g_im_q <= gain[issue_lane][31:16];
@@ -275,50 +278,39 @@ module top_track
     end
   end
 
-  // 17-bit unsigned chunks and a signed top chunk
-  always_comb begin
-    chunk_q[0] = {1'b0, operand_q[16:0]};
-    chunk_q[1] = {1'b0, operand_q[33:17]};
-    chunk_q[2] = 18'($signed(operand_q[S1_W-1:34]));
-    chunk_i[0] = {1'b0, operand_i[16:0]};
-    chunk_i[1] = {1'b0, operand_i[33:17]};
-    chunk_i[2] = 18'($signed(operand_i[S1_W-1:34]));
+  // S x g as two byte products, summed a cycle later
+  always_ff @(posedge clk) begin
+    low_q <= operand_q * $signed({1'b0, g_re_q[7:0]});
+    high_q <= operand_q * $signed(g_re_q[15:8]);
+    low_i <= operand_i * $signed({1'b0, g_im_q[7:0]});
+    high_i <= operand_i * $signed(g_im_q[15:8]);
   end
 
-  // 18x16 products over two cycles, the gain split into two bytes
   always_ff @(posedge clk) begin
-    for (int c = 0; c < 3; c++) begin
-      low_q[c] <= $signed(chunk_q[c]) * $signed({1'b0, g_re_q[7:0]});
-      high_q[c] <= $signed(chunk_q[c]) * $signed(g_re_q[15:8]);
-      low_i[c] <= $signed(chunk_i[c]) * $signed({1'b0, g_im_q[7:0]});
-      high_i[c] <= $signed(chunk_i[c]) * $signed(g_im_q[15:8]);
+    product_q <= (PRODUCT_W'(high_q) <<< 8) + PRODUCT_W'(low_q);
+    product_i <= (PRODUCT_W'(high_i) <<< 8) + PRODUCT_W'(low_i);
+  end
+
+  // g.i * S.q - g.q * S.i, reversed for the slope term
+  always_ff @(posedge clk) begin
+    if (stage_slope[2]) begin
+      difference <= ERROR_W'(product_i) - ERROR_W'(product_q);
+    end else begin
+      difference <= ERROR_W'(product_q) - ERROR_W'(product_i);
     end
   end
 
+  // The shift is split into whole bytes and a remainder over two cycles.
+  // Only 32 bits are kept, so the byte-shifted error needs 7 bits more.
   always_ff @(posedge clk) begin
-    for (int c = 0; c < 3; c++) begin
-      product_q[c] <= (PRODUCT_W'(high_q[c]) <<< 8) + PRODUCT_W'(low_q[c]);
-      product_i[c] <= (PRODUCT_W'(high_i[c]) <<< 8) + PRODUCT_W'(low_i[c]);
-    end
-  end
-
-  // g.i * S.q - g.q * S.i chunk by chunk, reversed for the slope term
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 3; c++) begin
-      if (stage_slope[2]) begin
-        difference[c] <= (PRODUCT_W + 1)'(product_i[c]) - (PRODUCT_W + 1)'(product_q[c]);
-      end else begin
-        difference[c] <= (PRODUCT_W + 1)'(product_q[c]) - (PRODUCT_W + 1)'(product_i[c]);
-      end
-    end
+    logic [5:0] shift;
+    shift = stage_slope[3] ? slope_shift : phase_shift;
+    loop_error <= COARSE_W'(difference >>> {shift[5:3], 3'b000});
+    fine_shift <= shift[2:0];
   end
 
   always_ff @(posedge clk) begin
-    loop_error <= ERROR_W'(difference[0]) + (ERROR_W'(difference[1]) <<< 17) + (ERROR_W'(difference[2]) <<< 34);
-  end
-
-  always_ff @(posedge clk) begin
-    scaled_error <= 32'(loop_error >>> (stage_slope[4] ? slope_shift : phase_shift));
+    scaled_error <= 32'(loop_error >>> fine_shift);
   end
 
   // Gain step, on the slope issue so that both products took the old g. The
@@ -465,12 +457,18 @@ module top_track
   end
 
   // Older updates wait in a queue when UPDATE_LAG lets several be pending.
+  // The entries are a ring, each on its own clock gate, because an entry is
+  // only ever loaded from the copy.
   generate
     if (QUEUE_DEPTH > 0) begin : g_queue
+      localparam int INDEX_W = (QUEUE_DEPTH > 1) ? $clog2(QUEUE_DEPTH) : 1;
+
       lane_words_t queue_gain [QUEUE_DEPTH];
       lane_words_t queue_phase [QUEUE_DEPTH];
       lane_words_t queue_slope [QUEUE_DEPTH];
       logic [$clog2(QUEUE_DEPTH + 1)-1:0] queue_count;
+      logic [INDEX_W-1:0] head;
+      logic [INDEX_W-1:0] tail;
       logic push;
       logic pop;
 
@@ -481,26 +479,47 @@ module top_track
       always_ff @(posedge clk) begin
         if (rst) begin
           queue_count <= '0;
+          head <= '0;
+          tail <= '0;
         end else begin
           queue_count <= queue_count + push - pop;
-        end
-        if (pop) begin
-          for (int e = 0; e < QUEUE_DEPTH - 1; e++) begin
-            queue_gain[e] <= queue_gain[e+1];
-            queue_phase[e] <= queue_phase[e+1];
-            queue_slope[e] <= queue_slope[e+1];
+          if (pop) begin
+            head <= (32'(head) == QUEUE_DEPTH - 1) ? '0 : head + 1'b1;
           end
-        end
-        if (push) begin
-          queue_gain[queue_count - pop] <= gain;
-          queue_phase[queue_count - pop] <= phase;
-          queue_slope[queue_count - pop] <= slope;
+          if (push) begin
+            tail <= (32'(tail) == QUEUE_DEPTH - 1) ? '0 : tail + 1'b1;
+          end
         end
       end
 
-      assign source_gain = queue_used ? queue_gain[0] : gain;
-      assign source_phase = queue_used ? queue_phase[0] : phase;
-      assign source_slope = queue_used ? queue_slope[0] : slope;
+      for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+        logic entry_clk;
+
+        ral_clock_gate u_gate (
+          .clk       (clk),
+          .enable    (push && (32'(tail) == entry)),
+          .scan_en   (scan_en),
+          .gated_clk (entry_clk)
+        );
+
+        lane_words_t entry_gain;
+        lane_words_t entry_phase;
+        lane_words_t entry_slope;
+
+        always_ff @(posedge entry_clk) begin
+          entry_gain <= gain;
+          entry_phase <= phase;
+          entry_slope <= slope;
+        end
+
+        assign queue_gain[entry] = entry_gain;
+        assign queue_phase[entry] = entry_phase;
+        assign queue_slope[entry] = entry_slope;
+      end
+
+      assign source_gain = queue_used ? queue_gain[head] : gain;
+      assign source_phase = queue_used ? queue_phase[head] : phase;
+      assign source_slope = queue_used ? queue_slope[head] : slope;
     end else begin : g_no_queue
       assign queue_used = 1'b0;
       assign source_gain = gain;

@@ -22,6 +22,19 @@ proc place_at {inst x y orient} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
 }
 
+# place_macro snaps the origin to the M4 track grid of the macro's pins,
+# which can lift a macro placed flush with the north edge past the core. We
+# aim one track lower, so the snap leaves it below the edge by less than a
+# row, a sliver that holds no cells.
+proc place_north {inst x core_top orient} {
+  set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+  set pitch [ord::dbu_to_microns [[[[ord::get_db] getTech] findLayer M4] getPitch]]
+  place_at $inst $x [expr {$core_top - $height - $pitch}] $orient
+  if {[ord::dbu_to_microns [[$inst getBBox] yMax]] > $core_top} {
+    utl::error FLW 21 "[$inst getName] lies past the core's north edge."
+  }
+}
+
 # Lanes abut in one row above the south strip, u_lane0 in the west
 set lane_y [expr {$core_bottom + $::env(RAL_SOUTH_STRIP)}]
 set lane_top $lane_y
@@ -38,10 +51,8 @@ foreach lane [instances_of ral_lane] {
 # the centre, and a 12 um channel east of each takes its pin escapes.
 set x $core_left
 foreach sram [instances_of fakeram_256x64] {
-  set master [$sram getMaster]
-  set width [ord::dbu_to_microns [$master getWidth]]
-  set height [ord::dbu_to_microns [$master getHeight]]
-  place_at $sram $x [expr {$core_top - $height}] MY
+  set width [ord::dbu_to_microns [[$sram getMaster] getWidth]]
+  place_north $sram $x $core_top MY
   set x [expr {$x + $width + 12.096}]
 }
 
@@ -52,9 +63,7 @@ set accumulators [instances_of fakeram7_64x256]
 set west [lindex $accumulators 0]
 set east [lindex $accumulators 1]
 set width [ord::dbu_to_microns [[$west getMaster] getWidth]]
-set height [ord::dbu_to_microns [[$west getMaster] getHeight]]
-set y [expr {$core_top - $height}]
-place_at $west [expr {$centre - $gap / 2.0 - $width}] $y MY
-place_at $east [expr {$centre + $gap / 2.0}] $y R0
+place_north $west [expr {$centre - $gap / 2.0 - $width}] $core_top MY
+place_north $east [expr {$centre + $gap / 2.0}] $core_top R0
 
 utl::info FLW 20 "Lanes end at y = $lane_top um, leaving a band of [format %.2f [expr {$core_top - $lane_top}]] um."

@@ -10,6 +10,12 @@ build=${3:-$repo/build/fft/unit}
 points=$(sed -n 's/.*parameter int BLOCK_POINTS = \([0-9]*\);.*/\1/p' "$rtl/ral_pkg.sv")
 mkdir -p "$build"
 
+# vectors for a block length without committed cases come from the model
+if [ ! -f "$vectors/lane_fft_n$points.vec" ] || [ ! -f "$vectors/top_fft_n$points.vec" ]; then
+  vectors=$build/vectors
+  python3 "$repo/tests/unit/fft/make_vectors.py" --points "$points" --out "$vectors"
+fi
+
 verilator --binary --timing -j 2 -Wno-fatal -Wno-PINCONNECTEMPTY -Wno-INITIALDLY \
   --top-module fft_tb -Mdir "$build/obj_n$points" -o fft_tb \
   "$rtl/ral_pkg.sv" \

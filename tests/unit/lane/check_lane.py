@@ -6,13 +6,15 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "model"))
 import ral_arith as arith  # noqa: E402
+from gen_vectors import package_values  # noqa: E402
 
-N = 32
+PACKAGE = package_values()
+N = PACKAGE["BLOCK_POINTS"]
 HOP = N // 2
-LANE_FFT_LATENCY = 2 * N + 16
-LANE_Y_LATENCY = 2 * N + 36
-LANE_RAMP_ENTRY = 2 + LANE_FFT_LATENCY
-LANE_XSP_DELAY = 8
+LANE_FFT_LATENCY = PACKAGE["LANE_FFT_LATENCY"]
+LANE_Y_LATENCY = PACKAGE["LANE_Y_LATENCY"]
+LANE_RAMP_ENTRY = PACKAGE["LANE_RAMP_ENTRY"]
+LANE_XSP_DELAY = PACKAGE["LANE_XSP_DELAY"]
 
 
 def signed(text, bits):

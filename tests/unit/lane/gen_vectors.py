@@ -4,12 +4,27 @@
 import argparse
 import os
 import random
+import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "model"))
 import ral_arith as arith  # noqa: E402
 
-N = 32
+PACKAGE = os.path.join(os.path.dirname(__file__), "..", "..", "..", "rtl", "ral_pkg.sv")
+
+
+def package_values(path=PACKAGE):
+    """Integer constants of the package whose values are plain arithmetic."""
+    values = {}
+    for name, expression in re.findall(r"(?:parameter|localparam)\s+int\s+(\w+)\s*=\s*([^;]+);", open(path).read()):
+        try:
+            values[name] = int(eval(expression, {"__builtins__": {}}, dict(values)))
+        except (NameError, SyntaxError, TypeError):
+            pass
+    return values
+
+
+N = package_values()["BLOCK_POINTS"]
 
 
 def hex_word(value, bits):

@@ -66,7 +66,7 @@ check framer "$BUILD/framer/run.log"
 # ramp against ramp_bin
 python3 "$TESTS/gen_vectors.py" ramp "$BUILD/ramp" --cases "$CASES/ramp_params.txt"
 if build ramp tb_lane_ramp "$RTL/ral_pkg.sv" "$RTL/ral_clock_gate.sv" "$RTL/lane_cordic.sv" \
-    "$RTL/lane_ramp.sv" "$TESTS/tb_lane_ramp.sv"; then
+    "$RTL/fft_multiplier.sv" "$RTL/lane_ramp.sv" "$TESTS/tb_lane_ramp.sv"; then
   (cd "$BUILD/ramp" && ./obj_dir/tb > run.log 2>&1)
 fi
 check ramp "$BUILD/ramp/run.log"
@@ -74,7 +74,7 @@ check ramp "$BUILD/ramp/run.log"
 # correlator against correlate
 python3 "$TESTS/gen_vectors.py" correlator "$BUILD/correlator"
 if build correlator tb_lane_correlator "$RTL/ral_pkg.sv" "$RTL/ral_clock_gate.sv" \
-    "$RTL/lane_correlator.sv" "$TESTS/tb_lane_correlator.sv"; then
+    "$RTL/fft_multiplier.sv" "$RTL/lane_correlator.sv" "$TESTS/tb_lane_correlator.sv"; then
   (cd "$BUILD/correlator" && ./obj_dir/tb > run.log 2>&1)
 fi
 check correlator "$BUILD/correlator/run.log"

@@ -7,7 +7,7 @@ module tb_lane_ramp;
   import ral_pkg::*;
 
   localparam int Y_LATENCY = LANE_Y_LATENCY - LANE_RAMP_ENTRY - 1;
-  localparam int Z_LATENCY = 13;
+  localparam int Z_LATENCY = 19;
 
   logic             clk = 1'b0;
   logic             rst = 1'b1;

@@ -13,6 +13,7 @@ module tb_top_datapath;
 
   logic                   clk = 1'b0;
   logic                   rst = 1'b1;
+  logic                   scan_en = 1'b0;
   logic [31:0]            main_tdata = '0;
   logic                   main_tvalid = 1'b0;
   logic                   main_tready;

@@ -5,6 +5,7 @@ checks its log against the reference model."""
 import json
 import os
 import random
+import re
 import subprocess
 import sys
 
@@ -23,7 +24,9 @@ from ral_arith import (  # noqa: E402
     wrap,
 )
 
-N = 32
+# block length as the RTL's package sets it
+with open(os.path.join(ROOT, "rtl", "ral_pkg.sv")) as package:
+    N = int(re.search(r"parameter int BLOCK_POINTS = (\d+);", package.read()).group(1))
 HOP = N // 2
 LANES = 8
 LANE_Y_LATENCY = 2 * N + 36

@@ -9,6 +9,7 @@ module tb_accum_track;
 
   logic clk = 0;
   logic rst = 1;
+  logic scan_en = 0;
   always #1 clk = !clk;
 
   logic                   blk_start;
