@@ -914,6 +914,19 @@ module ral_tb;
       fail("the zero-gain lane did not cut the residual by 10 dB");
   endtask
 
+  // Parameter reads while the loop runs must leave the lanes' schedule alone.
+  // The last read stays on the bus address until the final checks.
+  task automatic run_join_stagger();
+    logic [31:0] value;
+    start_episode(0, MAIN_PACED);
+    wait (got_blocks >= int'(cfg[C_FREE_MAX]) + 8);
+    for (int i = 0; i < 8; i++)
+      read_reg(gain_addr(i, i % 3), value);
+    read_reg(gain_addr(2, 1), value);
+    wait_residual(40_000);
+    final_checks();
+  endtask
+
   // lane 3 reset and lane 5 lock loss come from the case file
   task automatic run_lane_reset();
     run_standard(MAIN_PACED);
@@ -1073,6 +1086,7 @@ module ral_tb;
     logic [31:0] unmapped [9] = '{32'h030, 32'h0FC, 32'h10C, 32'h17C, 32'h180, 32'h7FC, 32'h1800, 32'h1FFC,
                                   32'h3800};
     logic [31:0] pattern;
+    logic [31:0] overflowed;
     bit error;
 
     pulse_resets(1'b1, 1'b1, 1'b1);
@@ -1161,12 +1175,13 @@ module ral_tb;
     core_cycles(40);
     expect_reg(A_LEAK, 32'h0, "LEAK_SHIFT after IDLE, unselected and not-ready transfers");
 
-    // lanes 0 and 1 join and overflow when the main stream stops
+    // the enabled lanes join and overflow when the main stream stops
     configure();
     main_sent = 0;
     main_limit = int'(cfg[C_K]);
     main_mode = MAIN_FULL;
     start_lanes();
+    overflowed = cfg[C_LANE_ENABLE];
     begin
       int polls;
       polls = 0;
@@ -1174,20 +1189,24 @@ module ral_tb;
         core_cycles(100);
         read_reg(A_ERROR, value);
         polls++;
-      end while (value[1:0] != 2'b11 && polls < 60);
+      end while (value != overflowed && polls < 60);
     end
-    if (value[1:0] != 2'b11)
-      fail($sformatf("ERROR shows %h, lanes 0 and 1 should have overflowed", value));
+    if (value != overflowed)
+      fail($sformatf("ERROR shows %h, lanes %h should have overflowed", value, overflowed));
     write_reg(A_LANE_ENABLE, 32'h0);
     core_cycles(300);
-    expect_reg(A_ERROR, 32'h3, "ERROR after the overflow of lanes 0 and 1");
+    expect_reg(A_ERROR, overflowed, "ERROR after the overflow of the enabled lanes");
     expect_reg(A_W0, cfg[C_K], "W0 after the first release");
     write_reg(A_ERROR, 32'h0);
-    expect_reg(A_ERROR, 32'h3, "ERROR after a write of 0");
+    expect_reg(A_ERROR, overflowed, "ERROR after a write of 0");
     write_reg(A_ERROR, 32'h1);
-    expect_reg(A_ERROR, 32'h2, "ERROR after a write of 1 to bit 0");
+    expect_reg(A_ERROR, overflowed & ~32'h1, "ERROR after a write of 1 to bit 0");
     write_reg(A_ERROR, 32'hFFFF_FFFE);
-    expect_reg(A_ERROR, 32'h0, "ERROR after a write of 1 to bit 1");
+    expect_reg(A_ERROR, 32'h0, "ERROR after a write of 1 to the other bits");
+
+    // disabled lanes that keep their traffic raise no new overflow
+    core_cycles(3000);
+    expect_reg(A_ERROR, 32'h0, "ERROR 3000 cycles after it was cleared");
     stop_lanes();
   endtask
 
@@ -1213,6 +1232,11 @@ module ral_tb;
     lane_junk = '{default: 1'b0};
     ready_mode = 0;
     core_cycles(8);
+
+    // an access within two hclk cycles of the core reset's end may end with ERROR
+    ahb_transfer(1'b0, A_ID, 32'h0, 3'd2, value, error);
+    if (!error && value !== ID_VALUE)
+      fail($sformatf("ID read just after the resets: %h", value));
     expect_reg(A_ID, ID_VALUE, "ID after the resets");
     expect_reg(A_BLOCK_COUNT, 32'h0, "BLOCK_COUNT after the resets");
 
@@ -1252,6 +1276,32 @@ module ral_tb;
       rrst_n[i] = 1'b0;
       wait_ps(4 * rclk_period_fs[i] / 1000);
       rrst_n[i] = 1'b1;
+    end
+    stop_lanes();
+
+    // each lane reset alone in lock: its lock bit falls in STATUS, the others stay
+    start_lanes();
+    begin
+      int polls;
+      polls = 0;
+      do begin
+        core_cycles(50);
+        read_reg(A_STATUS, value);
+        polls++;
+      end while (value[7:0] != 8'hFF && polls < 100);
+      if (value[7:0] != 8'hFF)
+        fail($sformatf("STATUS %h, every lane should have block lock", value));
+    end
+    for (int i = 0; i < 8; i++) begin
+      @(posedge rclk[i]);
+      #1.7;
+      rrst_n[i] = 1'b0;
+      wait_ps(4 * rclk_period_fs[i] / 1000);
+      rrst_n[i] = 1'b1;
+      core_cycles(4);
+      read_reg(A_STATUS, value);
+      if ((value[7:0] & (8'hFF << i)) !== (8'hFE << i))
+        fail($sformatf("STATUS %h after the reset of lane %0d alone in lock", value, i));
     end
     stop_lanes();
 
@@ -1341,7 +1391,7 @@ module ral_tb;
     case (test_name)
       "workload":     run_workload();
       "deskew_phase": run_deskew_phase();
-      "join_stagger": run_standard(MAIN_PACED);
+      "join_stagger": run_join_stagger();
       "lane_reset":   run_lane_reset();
       "ahb_reset":    run_ahb_reset();
       "core_reset":   run_core_reset();

@@ -123,9 +123,10 @@ def gain_word(g_re, g_im):
 
 # block lock, as the specification states it
 
-def lock_trace(words):
+def lock_trace(words, windows=None):
     """Runs the lock state machine over the valid words of one lane after a reset.
-    Returns, per word, whether the lane is in lock after it."""
+    Returns, per word, whether the lane is in lock after it. windows, if given,
+    gets per word the count of the window that its test fell in (0 out of lock)."""
     mask = (1 << 66) - 1
     offset = 0
     count = 0
@@ -136,6 +137,8 @@ def lock_trace(words):
     previous = 0
     trace = []
     for word in words:
+        if windows is not None:
+            windows.append(0)
         if skip:
             skip = False
             previous = word
@@ -156,6 +159,8 @@ def lock_trace(words):
                 skip = True
         else:
             window += 1
+            if windows is not None:
+                windows[-1] = window
             bad += 0 if valid else 1
             if bad == 16:
                 locked = False
@@ -462,16 +467,49 @@ def case_workload():
     report(case)
 
 
+def saturate_residual(case, lane, blocks):
+    """Full-scale DC of opposite signs on the main stream and on one lane over the
+    window of each block, so that R saturates, positive first, then negative."""
+    origin = case.k - case.bulk_delay
+    for index, b in enumerate(blocks):
+        level = 30000 if index % 2 == 0 else -30000
+        for t in range(b * HOP - HOP, b * HOP + HOP):
+            case.main[origin + t] = (level, level)
+            case.tx_samples[lane][2 * case.preamble + t] = (-level, -level)
+
+
 def case_deskew_phase():
     case = Case("deskew_phase", 102, lane_blocks=14, marker_period=100, k=400)
     random_leakage(case, delays=(0, 0))
+    # lane 0 at unit gain, so that its bursts drive R past full scale
+    case.leakage(0, 1.0, 0)
     case.phase_ps = [0, 3100, 6200, 1700, 4800, 7900, 2500, 5600]
     case.skew = [0, 1, 0, 2, 1, 0, 3, 1]
     case.flags |= F_FREE_FLEX
     case.build_signals()
+    saturate_residual(case, 0, (5, 10))
+
+    # Lane 4 gets lock on the first data block after the first marker, so the
+    # marker is never written. It has no later marker and never joins.
+    m0 = case.preamble
     case.build_streams()
-    case.finish(all_joined(case))
-    report(case)
+    for shift in range(-80, 0):
+        case.start_slot[4] = case.word_slot[m0] + shift
+        case.build_streams()
+        if case.lock_slots(4)[0] == case.word_slot[m0 + 1] + case.skew[4]:
+            break
+    else:
+        raise RuntimeError("no start of lane 4 that locks just after the first marker")
+    assert case.marker_words(4)[1:] == [] or case.marker_words(4)[1] >= case.words
+    case.status = 0x1FFFF & ~(1 << (8 + 4))
+    member, lanes = case.joined_lanes([None if i == 4 else 0 for i in range(LANES)])
+    result = model.run(case.scenario(member, lanes))
+    full = 1 << (arith.FFT_W - 1)
+    for part in range(2):
+        values = [v[part] for spectrum in result.residual_spectra for v in spectrum]
+        assert max(values) == full - 1 and min(values) == -full, (part, max(values), min(values))
+    case.finish(result)
+    report(case, "R saturates in both directions")
 
 
 def case_join_stagger():
@@ -516,6 +554,23 @@ def case_lane_reset():
     case.phase_ps = [0, 1000, 2000, 3000, 4000, 5000, 6000, 7000]
     case.build_signals()
 
+    # lane 4 gets 15 bad headers inside one window of a later count; it keeps
+    # lock, stays joined, and its data is still written. Lane 4's lock does not
+    # depend on the scrambled payload, so later stream builds keep this placement.
+    case.build_streams()
+    slots4 = [s for s in range(case.slots) if case.streams[4][s][0]]
+    for start in range(case.preamble + 8 * case.marker_period, case.words - 40):
+        case.corrupt[4] = set(range(start, start + 15))
+        case.build_streams()
+        windows = []
+        trace = lock_trace([case.streams[4][s][1] for s in slots4], windows)
+        tested = [windows[slots4.index(case.word_slot[w]) + 1] for w in sorted(case.corrupt[4])]
+        if all(trace[trace.index(True):]) and tested[0] > 1 and \
+                tested == list(range(tested[0], tested[0] + 15)):
+            break
+    else:
+        raise RuntimeError("no window for the bad headers of lane 4")
+
     # lane 5 gets 31 bad headers in a row, later than lane 3's reset; both are
     # moved until the relock from the lock state machine falls well between markers
     marker_slots = None
@@ -536,6 +591,7 @@ def case_lane_reset():
     else:
         raise RuntimeError("no placement of the lane 3 reset and lane 5 break")
     case.rrst[3] = (reset_slot, 4)
+
 
     def t_of(word):
         return 2 * (word - case.preamble)
@@ -702,14 +758,16 @@ def case_zero_gain():
 
 
 def case_registers():
+    # lanes 0, 1 and 5 join and then overflow
+    alive = (0, 1, 5)
     case = Case("registers", 113, lane_blocks=40, marker_period=40)
-    random_leakage(case, lanes=(0, 1))
-    case.lane_enable = 0x03
+    random_leakage(case, lanes=alive)
+    case.lane_enable = sum(1 << i for i in alive)
     case.flags = 0
-    case.dead = [i > 1 for i in range(LANES)]
+    case.dead = [i not in alive for i in range(LANES)]
     case.build_signals()
     case.build_streams()
-    member, lanes = case.joined_lanes([0, 0] + [None] * 6)
+    member, lanes = case.joined_lanes([0 if i in alive else None for i in range(LANES)])
     case.finish(case.run_model(member, lanes))
 
 
