@@ -47,7 +47,9 @@ module fft_multiplier
   localparam longint CORRECTION = (longint'(1) << (SAMPLE_W - 1)) + (longint'(1) << (FACTOR_W - 1))
                                 - (longint'(1) << (SAMPLE_W + FACTOR_W - 1));
 
-  logic [PRODUCT_W-1:0] tree [ROUNDS + 1][ROWS];
+  logic [PRODUCT_W-1:0] rows [ROWS];
+  logic [PRODUCT_W-1:0] reduced_sum;
+  logic [PRODUCT_W-1:0] reduced_carry;
 
   // partial products
   for (genvar i = 0; i < FACTOR_W; i++) begin : g_row
@@ -58,39 +60,49 @@ module fft_multiplier
     assign high = sample[SAMPLE_W-1] & factor[i];
 
     if (i < FACTOR_W - 1) begin : g_plain
-      assign tree[0][i] = PRODUCT_W'({!high, low}) << i;
+      assign rows[i] = PRODUCT_W'({!high, low}) << i;
     end else begin : g_sign
-      assign tree[0][i] = PRODUCT_W'({high, ~low}) << i;
+      assign rows[i] = PRODUCT_W'({high, ~low}) << i;
     end
   end
 
-  assign tree[0][FACTOR_W] = PRODUCT_W'(CORRECTION);
+  assign rows[FACTOR_W] = PRODUCT_W'(CORRECTION);
 
-  // full-adder tree, three rows into two a round
-  for (genvar round = 0; round < ROUNDS; round++) begin : g_round
-    localparam int IN = rows_after(round);
-    localparam int GROUPS = IN / 3;
+  // Full-adder tree, three rows into two a round. It is written as one
+  // procedure so that simulators see no loop through a shared array.
+  always_comb begin
+    logic [PRODUCT_W-1:0] level [ROWS];
+    logic [PRODUCT_W-1:0] next_level [ROWS];
+    logic [PRODUCT_W-1:0] a;
+    logic [PRODUCT_W-1:0] b;
+    logic [PRODUCT_W-1:0] c;
 
-    for (genvar g = 0; g < GROUPS; g++) begin : g_counter
-      logic [PRODUCT_W-1:0] a;
-      logic [PRODUCT_W-1:0] b;
-      logic [PRODUCT_W-1:0] c;
-
-      assign a = tree[round][3*g];
-      assign b = tree[round][3*g+1];
-      assign c = tree[round][3*g+2];
-      assign tree[round+1][2*g] = a ^ b ^ c;
-      assign tree[round+1][2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
+    level = rows;
+    next_level = rows;
+    for (int round = 0; round < ROUNDS; round++) begin
+      for (int g = 0; g < ROWS / 3; g++) begin
+        if (g < rows_after(round) / 3) begin
+          a = level[3*g];
+          b = level[3*g+1];
+          c = level[3*g+2];
+          next_level[2*g] = a ^ b ^ c;
+          next_level[2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
+        end
+      end
+      for (int k = 0; k < 3; k++) begin
+        if (k < rows_after(round) - 3 * (rows_after(round) / 3)) begin
+          next_level[2 * (rows_after(round) / 3) + k] = level[3 * (rows_after(round) / 3) + k];
+        end
+      end
+      level = next_level;
     end
-
-    for (genvar k = 0; k < IN - 3 * GROUPS; k++) begin : g_pass
-      assign tree[round+1][2*GROUPS+k] = tree[round][3*GROUPS+k];
-    end
+    reduced_sum = level[0];
+    reduced_carry = level[1];
   end
 
   always_ff @(posedge clk) begin
-    product_sum <= tree[ROUNDS][0];
-    product_carry <= tree[ROUNDS][1];
+    product_sum <= reduced_sum;
+    product_carry <= reduced_carry;
   end
 
 endmodule

@@ -107,7 +107,7 @@ class Schedule:
 
 
 def lane_vectors(rng, n):
-    schedule = Schedule(2 * n + 16, 2, n)
+    schedule = Schedule(2 * n + 4 * n.bit_length() - 10, 2, n)
     schedule.reset(0, 4)
     blocks = block_patterns(rng, n, SAMPLE_MIN, SAMPLE_MAX)
 
