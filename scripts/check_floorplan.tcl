@@ -273,6 +273,7 @@ set scan_flops 0
 set plain_flops 0
 set synchronizer_scan 0
 set unstitched 0
+set stray 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match "SDFH*" $master]} {
@@ -280,8 +281,11 @@ foreach inst [$block getInsts] {
     if {[regexp {_sync\.(stage1|q)(\\?\[|\$)} [$inst getName]]} {
       incr synchronizer_scan
     }
-    if {![on_chain [[$inst findITerm SI] getNet]]} {
+    set scan_in [[$inst findITerm SI] getNet]
+    if {$scan_in eq [[$inst findITerm D] getNet]} {
       incr unstitched
+    } elseif {![on_chain $scan_in]} {
+      incr stray
     }
   } elseif {[string match "DFFHQN*" $master]} {
     if {![regexp {_sync\.(stage1|q)(\\?\[|\$)} [$inst getName]]} {
@@ -299,10 +303,11 @@ if {$plain_flops} {
 if {$synchronizer_scan} {
   fail "$synchronizer_scan synchronizer stages are scan flops"
 }
+# SI on the flop's own D net marks a flop that is not stitched yet
 if {$unstitched == $scan_flops} {
   puts "note chains are not stitched yet, so chain length and domains are not checked"
-} elseif {$unstitched} {
-  fail "$unstitched scan flops are outside every chain"
+} elseif {$unstitched || $stray} {
+  fail "[expr {$unstitched + $stray}] scan flops are outside every chain"
 }
 
 if {$failures} {
