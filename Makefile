@@ -74,8 +74,8 @@ ci-place:
 # Constraints and taps before routing: the lane on its placed database and
 # the top on its netlist
 signoff-early:
-	$(SIGNOFF) run signoff/ral_lane.toml --early build/ral_lane/results/3_3_place_gp.odb
-	$(SIGNOFF) run signoff/ral_top.toml --early build/ral_top/results/1_synth.v
+	$(SIGNOFF) run signoff/ral_lane.toml --early build/ral_lane/results/3_3_place_gp.odb --out build/signoff/early_lane
+	$(SIGNOFF) run signoff/ral_top.toml --early build/ral_top/results/1_2_yosys.v --out build/signoff/early_top
 
 # Floorplan and scan plan of the placed lane
 check-floorplan:

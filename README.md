@@ -1,0 +1,97 @@
+# Catalina-RAL
+
+Catalina-RAL is an eight-lane frequency-domain reference aligner and
+canceller for a hub baseband chip. It takes the copies of eight co-sited
+transmitters from their SerDes lanes (64b/66b, 16-bit I/Q at 245.76 Msps),
+aligns each to the uplink receive stream in an overlap-save transform, and
+subtracts their leakage from it. A tracking loop keeps each lane's gain, phase
+and delay slope. It is built in ASAP7 at a 1.125 GHz core clock, as eight
+hardened lane partitions (`ral_lane`) under a top (`ral_top`) with four SRAMs.
+
+![placed lane](doc/images/ral_lane_placed.png)
+
+The design is described in [doc/specification.rst](doc/specification.rst),
+its ports and registers in [doc/interface.rst](doc/interface.rst), the sizes in
+[doc/sizing.rst](doc/sizing.rst), the review of the plan in
+[doc/design_review.rst](doc/design_review.rst) and the hand-off in
+[doc/integration.rst](doc/integration.rst). Runs are recorded in
+[runs/](runs/README.rst).
+
+## Status
+
+The design is **not signed off**. Both levels are synthesized at full size
+and the lane is placed; routing, clock trees, scan stitching and the views
+for hand-off are not done yet. The figures below come from commit
+`FIGURES_COMMIT` unless a row names another run.
+
+| Target | Goal | Measured | Run |
+|---|---|---|---|
+| Transform interval (workload) | 2.29 cycles or less | 2.2884 | bench, `signoff --only lock,design,bench,mutants` |
+| Bench against the reference model | 12 runs pass | 12 of 12 pass, 8.5 s | bench at N = 16 |
+| Mutants, all modules / control | 85% / 70% | 76.7% / passed at both levels | same signoff runs |
+| Block length | 16 to 64 | 16 | [trial synthesis](runs/trial_synthesis_n32.rst) |
+| Lane cells | 27,000 planned, 81,000 size limit | 41,755 (5,671 um2) | lane run 6 synthesis |
+| Top own logic cells | 18,000 planned, 54,000 size limit | 80,606 (86,519 with buffers) | [top run 3](runs/top_n16.rst) |
+| Lane placed WNS, slow corner | -45 ps or better | 0 (worst +87.6 ps), hold +8.6 ps | [lane run 5](runs/lane_timing_n16.rst) |
+| Top placed WNS, slow corner | -45 ps or better | -4,779 ps, not yet a measure (stale lane abstract, no scan_en tree) | [top run 4](runs/top_n16.rst) |
+| Lane utilization | 58% | LANE_UTIL | lane run 6 |
+| Worst lane crossing (Gray bound) | 800 ps | 600 ps at placement | lane run 5 |
+| core_clk insertion and skew | 600 ps, 100 ps | not measured, no clock tree yet | |
+| rclk insertion and skew | 350 ps, 80 ps | not measured, no clock tree yet | |
+| Gray pointer delay and skew on the routed database | 800 ps, 200 ps | not measured, not routed | |
+| Static IR drop | 1% lane, 2% top | not measured | |
+| SLVT share | 35% or less | 10.9% (lane, N = 32); not measured at N = 16 | [lane at N = 32](runs/lane_place_n32.rst) |
+
+Open items, each also in `signoff/pending` where the command judges it:
+
+- The top's own logic is 80,606 cells against a size limit of 54,000. The
+  tracking loop's sums and the combiner's flop D and R buffers are the place
+  to cut next.
+- The top's placed timing is not yet measured in earnest: the lane abstract
+  must be written from a placed lane, and the scan-enable net needs its tree.
+  Timing-driven global placement of the top stops with RSZ-2008, and the
+  flow's stop after global placement fires on 72 endpoints that the abstract
+  leaves unconstrained (the lanes' scan outputs and `rrst_n`).
+- Mutants: 23 of 30 caught at each level (26 needed); the survivors are
+  listed in `signoff/pending`. Four of the top's earlier survivors cannot be
+  reached from the ports (the bench's README says why).
+- Scan chains are not stitched; scan flops are swapped in.
+- No clock tree, routing, GDS, hand-off views or sign-off run yet.
+- O2 of the design review (release within four cycles) has no port-level
+  check and no flat timing yet; B1 and B2 wait for the top's routing and the
+  top floorplan check.
+- The loop's answer is biased by a residual delay after BULK_DELAY (about
+  20 to 26 dB of cancellation for one or two samples, 50 dB at zero), as the
+  specification notes.
+- The unit test of the top datapath (`tests/unit/top/`) fails at N = 16 on
+  its first R check since its checker took N from the package; the same
+  behaviour passes in the top-level bench, and the cause is not found yet.
+
+## Building and testing
+
+The project needs the `signoff` command (the project's sign-off; only its
+SIGNOFF PASS counts), OpenROAD-flow-scripts with its asap7 platform in
+`$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus 13,
+python3 with numpy, and KLayout for the pictures.
+
+The test command, which CI runs on a clean checkout:
+
+    .ci/run
+
+It runs `signoff run --only lock,design,bench` (and mutants) at both levels,
+the lane through global placement with the flow's stops, the floorplan check
+and its bad case, and `signoff run --early` on both levels.
+
+Main make targets:
+
+| Target | What it does |
+|---|---|
+| `make ral_lane-place`, `make ral_top-place` | synthesis, floorplan and placement of a level |
+| `make ci-place` | the lane through global placement |
+| `make signoff-early` | early sign-off of both levels |
+| `make check-floorplan`, `make check-floorplan-bad` | floorplan and scan plan check, and its planted failure |
+| `make rebuild` | everything from a clean build folder |
+
+`build/` holds every generated file and is not committed. The reference
+model's self-test is `python3 model/selftest.py`, and the unit tests are
+under `tests/unit/`.
