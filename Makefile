@@ -111,7 +111,7 @@ rebuild: clean
 # Layout pictures for the documents, from the newest placed databases
 pictures:
 	mkdir -p doc/images
-	DATABASE=build/ral_lane/results/3_5_place_dp.odb IMAGE=doc/images/ral_lane_placed.png PIXELS=500 \
+	DATABASE=build/ral_lane/results/3_3_place_gp.odb IMAGE=doc/images/ral_lane_placed.png PIXELS=500 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_picture.tcl
 	DATABASE=build/ral_top/results/3_5_place_dp.odb IMAGE=doc/images/ral_top_placed.png PIXELS=900 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_picture.tcl

@@ -58,10 +58,72 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - \-
      - \-
      - \-
-     - `lane_place_n32.rst`_
+     - below
+   * - lane run 1
+     - lane, 16
+     - detailed placement
+     - -169.8
+     - -81.3
+     - \-
+     - \-
+     - \-
+     - 7,463
+     - `lane_timing_n16.rst`_
+   * - lane run 4
+     - lane, 16
+     - detailed placement
+     - +73.6
+     - 0
+     - \-
+     - \-
+     - \-
+     - 6,615
+     - `lane_timing_n16.rst`_
+   * - lane run 5
+     - lane, 16
+     - detailed placement
+     - 0 (+87.6)
+     - 0
+     - +8.6
+     - \-
+     - \-
+     - 53.4% util.
+     - `lane_timing_n16.rst`_
+   * - lane run 6
+     - lane, 16
+     - global placement
+     - 0 (+70.5)
+     - 0
+     - +8.6
+     - target met
+     - \-
+     - 6,134
+     - `lane_timing_n16.rst`_
+   * - top run 3
+     - top, 16
+     - global placement, RSZ-2008
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `top_n16.rst`_
+   * - top run 4
+     - top, 16
+     - detailed placement
+     - -4,779
+     - -42,175
+     - \-
+     - 399 at GP
+     - \-
+     - \-
+     - `top_n16.rst`_
 
 .. _trial_synthesis_n32.rst: trial_synthesis_n32.rst
 .. _lane_place_n32.rst: lane_place_n32.rst
+.. _lane_timing_n16.rst: lane_timing_n16.rst
+.. _top_n16.rst: top_n16.rst
 
 Runs that failed on the way are described in their records: the lane's
 first floorplan (timing repair ran for minutes on a scan-enable path that

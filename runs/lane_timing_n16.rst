@@ -65,3 +65,10 @@ came to 53.4%, since the pads and the rewrite took cells out. The floorplan
 check failed it against 58 +/- 2 points, and the outline was derived again
 (6,113 um2 / 0.58 = 10,540 um2 of core, a die of 92.016 x 115.56 um) for
 run 6, whose figures are in the runs table.
+
+Run 6 (``make ci-place``, then ``make check-floorplan``) took the lane
+through global placement in the new outline: 41,755 cells synthesized
+(5,671 um2, 15.3% of them SLVT), 6,134 um2 of cells at global placement,
+58.2% utilization, routability target met. Setup met everywhere (WNS 0,
+worst core_clk slack +70.5 ps, worst bounded crossing 618 ps of 800), worst
+hold +8.6 ps.

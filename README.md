@@ -10,6 +10,10 @@ hardened lane partitions (`ral_lane`) under a top (`ral_top`) with four SRAMs.
 
 ![placed lane](doc/images/ral_lane_placed.png)
 
+The lane at global placement (run 6, 92.016 x 115.56 um). The top with its
+eight lanes and four SRAMs, placed in run 4 on the previous lane outline, is
+in [doc/images/ral_top_placed.png](doc/images/ral_top_placed.png).
+
 The design is described in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), the sizes in
 [doc/sizing.rst](doc/sizing.rst), the review of the plan in
@@ -32,15 +36,15 @@ for hand-off are not done yet. The figures below come from commit
 | Block length | 16 to 64 | 16 | [trial synthesis](runs/trial_synthesis_n32.rst) |
 | Lane cells | 27,000 planned, 81,000 size limit | 41,755 (5,671 um2) | lane run 6 synthesis |
 | Top own logic cells | 18,000 planned, 54,000 size limit | 80,606 (86,519 with buffers) | [top run 3](runs/top_n16.rst) |
-| Lane placed WNS, slow corner | -45 ps or better | 0 (worst +87.6 ps), hold +8.6 ps | [lane run 5](runs/lane_timing_n16.rst) |
+| Lane placed WNS, slow corner | -45 ps or better | 0 (worst +70.5 ps), hold +8.6 ps, at global placement | [lane run 6](runs/lane_timing_n16.rst) |
 | Top placed WNS, slow corner | -45 ps or better | -4,779 ps, not yet a measure (stale lane abstract, no scan_en tree) | [top run 4](runs/top_n16.rst) |
-| Lane utilization | 58% | LANE_UTIL | lane run 6 |
-| Worst lane crossing (Gray bound) | 800 ps | 600 ps at placement | lane run 5 |
+| Lane utilization | 58% | 58.2% (6,134 um2 in 10,534 um2 of core) | lane run 6, `make check-floorplan` |
+| Worst lane crossing (Gray bound) | 800 ps | 618 ps at placement | lane run 6 |
 | core_clk insertion and skew | 600 ps, 100 ps | not measured, no clock tree yet | |
 | rclk insertion and skew | 350 ps, 80 ps | not measured, no clock tree yet | |
 | Gray pointer delay and skew on the routed database | 800 ps, 200 ps | not measured, not routed | |
 | Static IR drop | 1% lane, 2% top | not measured | |
-| SLVT share | 35% or less | 10.9% (lane, N = 32); not measured at N = 16 | [lane at N = 32](runs/lane_place_n32.rst) |
+| SLVT share | 35% or less | 15.3% of the lane's synthesized cells | lane run 6 synthesis |
 
 Open items, each also in `signoff/pending` where the command judges it:
 
