@@ -26,7 +26,7 @@ its ports and registers in [doc/interface.rst](doc/interface.rst), the sizes in
 The design is **not signed off**. Both levels are synthesized at full size
 and the lane is placed; routing, clock trees, scan stitching and the views
 for hand-off are not done yet. The figures below come from commit
-`FIGURES_COMMIT` unless a row names another run.
+`31db9cc` unless a row names another run.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
