@@ -34,7 +34,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all synth floorplan place ci-place signoff-early check-floorplan pictures \
   check-floorplan-bad check-flow-stops-bad clean rebuild lane-abstract \
-  $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place)
+  $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place) \
+  ral_lane-cts ral_lane-route ral_lane-finish
 
 all: place
 
@@ -49,6 +50,12 @@ ral_lane-floorplan:
 	$(call orfs,ral_lane) floorplan
 ral_lane-place:
 	$(call orfs,ral_lane) place
+ral_lane-cts:
+	$(call orfs,ral_lane) cts
+ral_lane-route:
+	$(call orfs,ral_lane) route
+ral_lane-finish:
+	$(call orfs,ral_lane) finish
 
 # The top reads the lane as a macro through an abstract of its latest
 # placed database until the routed views exist.

@@ -220,14 +220,24 @@ Floorplan
 Lane outline
 ------------
 
-The lane is placed at 58% utilization, so its outline area is its cell area
-divided by 0.58. The cell area comes from trial synthesis and is open here.
-The first estimate put the lane at about 7,800 um2 of outline, that is about
-4,520 um2 of cells. We keep the lane about 84 um wide, so that eight lanes in
-a row make a die near 4:1, and that leaves 7,800 / 84 = 93 um for its height.
-When trial synthesis gives the cell area, the height becomes
-cell area / (0.58 x 84), and the width is adjusted if the die moves far from
-4:1.
+The lane is placed at 58% utilization, so its core area is its cell area at
+global placement divided by 0.58. The plan's first estimate was about
+7,800 um2 of outline, 84 x 93 um. Trial synthesis at N = 16 and global
+placement (run 6 in runs/) hold 6,113 um2 of cells, which needs 10,540 um2 of
+core. We keep the width near 92 um so that eight lanes in a row make a die
+near 4:1, and put the outline on the site and M5 grids (0.432 um) and the row
+grid (0.27 um), with one row and four sites of inset:
+
+=====================  ====================  =================
+Item                   Size                  Area
+=====================  ====================  =================
+Core                   91.584 x 115.02 um    10,534 um2
+Die                    92.016 x 115.56 um    10,633 um2
+=====================  ====================  =================
+
+The figure is measured at global placement. Scan stitching, the clock tree
+and repair add cells after it, so the utilization of the routed lane is
+measured again at freeze.
 
 Top band
 --------
@@ -237,20 +247,21 @@ The band's height is set by the accumulator SRAMs. A fakeram7_64x256 is
 inset serves as its north halo. Below it come its 2 um halo and at least 12 um
 of rows for the lane-bus registers and the east-west traffic:
 
-    46.8 + 2 + 12 = 60.8 um, so the band is 61 um.
+    46.8 + 2 + 12 = 60.8 um, so the band is 61 um (60.21 um on the row grid).
 
 Die outline
 -----------
 
-=====================  ====================================  ==========
-Direction              Parts                                 Size
-=====================  ====================================  ==========
-Width                  2 + 8 x 84 + 2                        676 um
-Height                 2 + 8 (south strip) + 93 + 61 + 2     166 um
-=====================  ====================================  ==========
+=====================  ========================================  ==========
+Direction              Parts                                     Size
+=====================  ========================================  ==========
+Width                  2.16 + 8 x 92.016 + 2.16                  740.4 um
+Height                 2.16 + 8.1 (south strip) + 115.56
+                       + 60.21 + 2.16                            188.2 um
+=====================  ========================================  ==========
 
-The die is then about 676 x 166 um, 4.07:1. Half its width, 338 um, bounds
-the longest hop of the release path.
+The die is then about 740.4 x 188.2 um, 3.9:1. Half its width, 370 um, bounds
+the longest hop of the release path, 30 um more than the plan's 340 um.
 
 Routing over the accumulator SRAMs
 ----------------------------------

@@ -32,5 +32,20 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_checks.tcl
 export SKIP_REPORT_METRICS = 1
 
-# Clock tree: port budgets follow the tree, so the SDC is read again after it
+# Clock tree
+# LVT BUFx12 and smaller drive the tree, with clusters small enough that the
+# leaf slew stays under 60 ps at the typical corner. Clock nets route on M4 to
+# the top layer, where the resistance is about a third of M2's.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_setup.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -buf_list "BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L" \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+  -distance_between_buffers 60
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Port budgets follow the tree, so the SDC is read again after it and timing
+# is repaired then, not inside the tree step.
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
+export RAL_SDC_FILE = $(SDC_FILE)
