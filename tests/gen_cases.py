@@ -206,6 +206,7 @@ class Case:
         self.gain = [0j] * LANES
         self.delay = [0] * LANES
         self.noise = 30.0
+        self.lane_rms = [4000.0] * LANES
         self.params = [(0, 0, 0, 0)] * LANES
         self.measure_from = 0
         self.extra_words = 0
@@ -228,7 +229,7 @@ class Case:
 
     def build_signals(self):
         count = 2 * self.words
-        self.tx = [band_limited(self.rng, count, 4000) for _ in range(LANES)]
+        self.tx = [band_limited(self.rng, count, self.lane_rms[i]) for i in range(LANES)]
         self.tx_samples = [to_samples(v) for v in self.tx]
         origin = self.k - self.bulk_delay
         self.main_count = origin + HOP * self.lane_blocks + 8
@@ -478,20 +479,74 @@ def saturate_residual(case, lane, blocks):
             case.tx_samples[lane][2 * case.preamble + t] = (-level, -level)
 
 
+def saturate_lane(case, lane, blocks, level=32000):
+    """Full-scale DC on the real part of one lane over the window of each block,
+    positive first, then negative. Both parts of the lane's gain are above
+    1.25, so both parts of Y pass full scale. The main stream holds a DC of
+    16000 with the sign of Y in each part, so R stays inside its range and
+    shows Y at its limit."""
+    origin = case.k - case.bulk_delay
+    g_re, g_im = case.params[lane][:2]
+    for index, b in enumerate(blocks):
+        sign = 1 if index % 2 == 0 else -1
+        main = (16000 * sign * (1 if g_re > 0 else -1), 16000 * sign * (1 if g_im > 0 else -1))
+        for t in range(b * HOP - HOP, b * HOP + HOP):
+            case.main[origin + t] = main
+            case.tx_samples[lane][2 * case.preamble + t] = (sign * level, 0)
+
+
+def large_gain(case, lane, g_re, g_im, delay=0):
+    """A path whose ramp gain has both parts above 1.25 (20,480)."""
+    case.leakage(lane, complex(g_re, g_im) * CORDIC_SCALE / 16384, delay)
+
+
+def check_lane_saturation(case, result, lanes, blocks):
+    """Y of every lane reaches both limits in both parts in its burst blocks,
+    while R there stays inside its range."""
+    full = 1 << (arith.FFT_W - 1)
+    free = result.free_run_blocks
+    for lane in lanes:
+        seen = set()
+        for b in blocks[lane]:
+            y = result.lane_spectra[free + b][lane][0]
+            r = result.residual_spectra[free + b][0]
+            for part in range(2):
+                assert -full < r[part] < full - 1, (lane, b, r)
+                if y[part] in (full - 1, -full):
+                    seen.add((part, y[part]))
+        assert len(seen) == 4, (lane, seen)
+
+
 def case_deskew_phase():
-    case = Case("deskew_phase", 102, lane_blocks=14, marker_period=100, k=400)
+    case = Case("deskew_phase", 102, lane_blocks=50, marker_period=100, k=400)
     random_leakage(case, delays=(0, 0))
-    # lane 0 at unit gain, so that its bursts drive R past full scale
-    case.leakage(0, 1.0, 0)
+    # lane 0 above unit gain, so that its bursts drive R past full scale and
+    # its own Y to its limits
+    case.leakage(0, 1.2, 0)
+    # the other joined lanes at gains near 1.9 with both parts above 1.25, so
+    # that their own bursts take Y to its limits; quieter, so that the main
+    # stream stays in range
+    burst_lanes = (1, 2, 3, 5, 6, 7)
+    for index, i in enumerate(burst_lanes):
+        g_re = (22000 + 300 * index) * (1 if index % 2 else -1)
+        g_im = (23800 - 250 * index) * (1 if index % 3 else -1)
+        large_gain(case, i, g_re, g_im)
+        case.lane_rms[i] = 1200.0
     case.phase_ps = [0, 3100, 6200, 1700, 4800, 7900, 2500, 5600]
     case.skew = [0, 1, 0, 2, 1, 0, 3, 1]
     case.flags |= F_FREE_FLEX
     case.build_signals()
     saturate_residual(case, 0, (5, 10))
+    bursts = {}
+    for index, i in enumerate(burst_lanes):
+        bursts[i] = (14 + 6 * index, 17 + 6 * index)
+        saturate_lane(case, i, bursts[i])
+    bursts[0] = (5, 10)
 
     # Lane 4 gets lock on the first data block after the first marker, so the
     # marker is never written. It has no later marker and never joins.
     m0 = case.preamble
+    case.markers[4] = [m0]
     case.build_streams()
     for shift in range(-80, 0):
         case.start_slot[4] = case.word_slot[m0] + shift
@@ -500,7 +555,6 @@ def case_deskew_phase():
             break
     else:
         raise RuntimeError("no start of lane 4 that locks just after the first marker")
-    assert case.marker_words(4)[1:] == [] or case.marker_words(4)[1] >= case.words
     case.status = 0x1FFFF & ~(1 << (8 + 4))
     member, lanes = case.joined_lanes([None if i == 4 else 0 for i in range(LANES)])
     result = model.run(case.scenario(member, lanes))
@@ -508,8 +562,12 @@ def case_deskew_phase():
     for part in range(2):
         values = [v[part] for spectrum in result.residual_spectra for v in spectrum]
         assert max(values) == full - 1 and min(values) == -full, (part, max(values), min(values))
+    for part in range(2):
+        values = [result.lane_spectra[result.free_run_blocks + b][0][0][part] for b in bursts[0]]
+        assert max(values) == full - 1 and min(values) == -full, (part, values)
+    check_lane_saturation(case, result, burst_lanes, bursts)
     case.finish(result)
-    report(case, "R saturates in both directions")
+    report(case, "R and Y saturate in both directions")
 
 
 def case_join_stagger():
@@ -551,8 +609,12 @@ def case_lane_reset():
     # the lane events are placed in words, so the run covers the same lane time at every N
     case = Case("lane_reset", 104, lane_blocks=1120 // HOP, marker_period=45)
     random_leakage(case)
+    # lane 4, which never leaves, takes its Y to both limits in blocks 3 and 6
+    large_gain(case, 4, -22700, 23300, case.delay[4])
+    case.lane_rms[4] = 1200.0
     case.phase_ps = [0, 1000, 2000, 3000, 4000, 5000, 6000, 7000]
     case.build_signals()
+    saturate_lane(case, 4, (3, 6))
 
     # lane 4 gets 15 bad headers inside one window of a later count; it keeps
     # lock, stays joined, and its data is still written. Lane 4's lock does not
@@ -619,10 +681,11 @@ def case_lane_reset():
                         kept[t] = (0, 0)
             member.append(flags)
             lanes.append(kept)
-        return case.run_model(member, lanes)
+        return model.run(case.scenario(member, lanes))
 
     early = variant(True)
     late = variant(False)
+    check_lane_saturation(case, early, (4,), {4: (3, 6)})
     free = early.free_run_blocks
     modes = [MODE_EXACT] * (len(early.residual_blocks) - INVERSE_LAG)
     for window in (leave3, leave5):
