@@ -837,19 +837,50 @@ module ral_tb;
     end
   endtask
 
+  // registers and status right after a core reset alone, with the lanes
+  // still locked and the main stream stopped
+  task automatic expect_core_reset_values(string what);
+    expect_reg(A_STATUS, 32'h0000_00FF, {"STATUS ", what});
+    expect_reg(A_BLOCK_COUNT, 32'h0, {"BLOCK_COUNT ", what});
+    expect_reg(A_W0, 32'h0, {"W0 ", what});
+    expect_reg(A_ERROR, 32'h0, {"ERROR ", what});
+    expect_reg(A_DROP_COUNT, 32'h0, {"DROP_COUNT ", what});
+    expect_reg(A_LANE_ENABLE, 32'h0, {"LANE_ENABLE ", what});
+    expect_reg(A_TRACK_ENABLE, 32'h0, {"TRACK_ENABLE ", what});
+    for (int i = 0; i < 8; i++)
+      expect_reg(gain_addr(i, i % 3), 32'h0, $sformatf("lane %0d parameter %0d %s", i, i % 3, what));
+  endtask
+
+  // Each episode after the first starts from the reset that ended the one
+  // before, with no other reset, so whatever that reset left behind shows
+  // in its residual and parameters. The first two resets fall while beats
+  // move on both streams, and the last two fall later in a block's cycle,
+  // while the lanes take residual bins.
   task automatic run_core_reset();
-    real offsets [3] = '{0.05, 0.45, 0.85};
-    for (int e = 0; e < 3; e++) begin
+    real offsets [4] = '{0.05, 0.45, 0.85, 0.25};
+    int  delays [4] = '{0, 1, 15, 22};
+    string after_what [4] = '{"a beat on both streams", "a beat on both streams", "a residual block's first beat",
+                              "a residual block's first beat"};
+    for (int e = 0; e < 4; e++) begin
       start_episode(0, MAIN_PACED);
-      wait (got_blocks >= 8 + 2 * e);
-      // mid-burst: both streams moving
-      do @(posedge core_clk); while (!(resid_tvalid && resid_tready && main_tvalid));
+      wait (got_blocks >= ((e < 2) ? 10 + 2 * e : 20));
+      if (e < 2) begin
+        do @(posedge core_clk); while (!(resid_tvalid && resid_tready && main_tvalid));
+      end else begin
+        do @(posedge core_clk); while (!(resid_tvalid && resid_tready && beat_in_block == 0));
+      end
+      core_cycles(delays[e]);
       wait_ps(longint'(offsets[e] * real'(core_period_ps())));
-      $display("%0.3f ns: core_rst_n falls %0.2f of a cycle after the edge, mid-burst", $realtime, offsets[e]);
+      $display("%0.3f ns: core_rst_n falls %0d cycles and %0.2f of a cycle after %s", $realtime, delays[e],
+               offsets[e], after_what[e]);
       check_on = 1'b0;
       core_rst_n = 1'b0;
+      main_mode = MAIN_OFF;
       core_cycles(50);
       core_rst_n = 1'b1;
+      core_cycles(80);
+      expect_core_reset_values($sformatf("after core reset %0d", e));
+      episode_reset = 1'b0;
     end
     start_episode(0, MAIN_PACED);
     wait_residual(40_000);
