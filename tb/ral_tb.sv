@@ -37,6 +37,13 @@ module ral_tb;
   localparam int C_POINTS = 98;
   localparam int C_BULK_DEFAULT = 99;
   localparam int C_DESKEW_DEFAULT = 100;
+  localparam int C_SCRIPT_SLOT = 101;
+  localparam int C_STEPS = 102;
+  localparam int CFG_STEPS = 1200;
+
+  localparam int STEP_READ = 0;
+  localparam int STEP_WRITE = 1;
+  localparam int STEP_RESET = 2;
 
   // the bench takes N and the register defaults from the case files, which
   // read them from the package, so it builds against a netlist as well
@@ -260,6 +267,8 @@ module ral_tb;
   // lane drivers
   bit     lanes_go;
   int     lane_slot [8];
+  int     lane_from;
+  int     lane_end;
   int     lane0_words;
   bit     lane_junk [8];
 
@@ -267,7 +276,7 @@ module ral_tb;
     logic [67:0] entry;
 
     always @(posedge rclk[i]) begin
-      if (lanes_go && lane_slot[i] < int'(cfg[C_SLOTS])) begin
+      if (lanes_go && lane_slot[i] < lane_end) begin
         entry = lane_mem[lane_slot[i] * 8 + i];
         lane_valid[i] <= entry[66];
         lane_data[i] <= entry[66] ? entry[65:0] : {2'b00, $urandom(), $urandom()};
@@ -282,7 +291,7 @@ module ral_tb;
         lane_data[i] <= {2'b00, $urandom(), $urandom()};
       end
       if (!lanes_go)
-        lane_slot[i] <= 0;
+        lane_slot[i] <= lane_from;
     end
 
     // lane reset pulse from the case file, 2 ns after the edge of its slot
@@ -298,9 +307,11 @@ module ral_tb;
   end
 
   // start every lane at its first edge after lane 0's, so that the
-  // phases of the case file hold
+  // phases of the case file hold. A scripted segment after the case's own
+  // slots is played on its own.
   task automatic start_lanes();
     lanes_go = 1'b0;
+    lane_end = (cfg[C_STEPS] != 0) ? int'(cfg[C_SCRIPT_SLOT]) : int'(cfg[C_SLOTS]);
     lane0_words = 0;
     @(posedge rclk[0]);
     wait_ps(rclk_period_fs[0] / 1000 - 3);
@@ -349,7 +360,7 @@ module ral_tb;
           gap_sending = 1'b1;
           gap_high = 8 + int'($urandom_range(32));
         end
-        send = gap_sending || lane_slot[0] >= int'(cfg[C_SLOTS]);
+        send = gap_sending || lane_slot[0] >= lane_end;
       end
       default:
         send = 1'b0;
@@ -1239,6 +1250,52 @@ module ral_tb;
     core_cycles(3000);
     expect_reg(A_ERROR, 32'h0, "ERROR 3000 cycles after it was cleared");
     stop_lanes();
+
+    // lock windows, waiting lanes at the drop level and the buffer's fill
+    run_script();
+  endtask
+
+  // Scripted segment: lane traffic from the case file, and register steps
+  // that run when lane 0 reaches their slot
+  task automatic run_script();
+    logic [31:0] value;
+    int at;
+
+    lanes_go = 1'b0;
+    lane_from = int'(cfg[C_SCRIPT_SLOT]);
+    lane_end = int'(cfg[C_SLOTS]);
+    @(posedge rclk[0]);
+    wait_ps(rclk_period_fs[0] / 1000 - 3);
+    lanes_go = 1'b1;
+    for (int k = 0; k < int'(cfg[C_STEPS]); k++) begin
+      at = CFG_STEPS + 5 * k;
+      wait (lane_slot[0] >= int'(cfg[at]));
+      if (lane_slot[0] > int'(cfg[at]) + 20)
+        $display("%0.3f ns: step %0d starts at slot %0d, %0d slots late", $realtime, k, lane_slot[0],
+                 lane_slot[0] - int'(cfg[at]));
+      case (int'(cfg[at + 1]))
+        STEP_READ: begin
+          read_reg(cfg[at + 2], value);
+          if ((value & cfg[at + 3]) !== cfg[at + 4])
+            fail($sformatf("step %0d (slot %0d): register %h reads %h, expected %h in the bits %h",
+                           k, cfg[at], cfg[at + 2], value, cfg[at + 4], cfg[at + 3]));
+        end
+        STEP_WRITE:
+          write_reg(cfg[at + 2], cfg[at + 4]);
+        default: begin
+          main_mode = MAIN_OFF;
+          pulse_resets(1'b1, 1'b0, 1'b1);
+          core_cycles(80);
+          main_sent = 0;
+          main_limit = int'(cfg[at + 4]);
+          main_mode = (main_limit != 0) ? MAIN_FULL : MAIN_OFF;
+        end
+      endcase
+    end
+    wait (lane_slot[0] >= lane_end);
+    stop_lanes();
+    lane_from = 0;
+    $display("%0.3f ns: %0d scripted steps done", $realtime, cfg[C_STEPS]);
   endtask
 
   // the resets at their minimum lengths
@@ -1359,6 +1416,7 @@ module ral_tb;
     episode_reset = 1'b1;
     reset_seen = 1'b0;
     lanes_go = 1'b0;
+    lane_from = 0;
     lane_junk = '{default: 1'b0};
     lane0_words = 0;
     main_mode = MAIN_OFF;

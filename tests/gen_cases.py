@@ -62,6 +62,21 @@ C_MEASURE_FROM = 96
 C_POINTS = 98
 C_BULK_DEFAULT = 99
 C_DESKEW_DEFAULT = 100
+C_SCRIPT_SLOT = 101
+C_STEPS = 102
+
+# register steps of a scripted segment, five words each
+CFG_STEPS = 1200
+STEPS_MAX = 160
+STEP_READ = 0
+STEP_WRITE = 1
+STEP_RESET = 2
+
+A_LANE_ENABLE = 0x004
+A_DESKEW = 0x010
+A_STATUS = 0x01C
+A_ERROR = 0x020
+A_W0 = 0x024
 
 F_ACC = 1
 F_PARAMS = 2
@@ -85,6 +100,7 @@ def package_value(name):
 
 
 N = package_value("BLOCK_POINTS")
+ELASTIC_DEPTH = 64 if N >= 64 else 32
 DESKEW_DEFAULT = package_value("DESKEW_CYCLES_DEFAULT")
 BULK_DEFAULT = package_value("BULK_DELAY_DEFAULT")
 HOP = N // 2
@@ -820,6 +836,188 @@ def case_zero_gain():
     report(case, f"lane 2 |g| at {ratio:.3f} of the leakage path, residual down {drop:.1f} dB")
 
 
+class Script:
+    """Lane traffic after a case's own slots, with register steps that the
+    bench takes when lane 0 reaches their slot. Every lane runs at the nominal
+    rclk and phase 0, so a slot is the same instant on all of them, and a lane
+    sends one word a slot."""
+
+    def __init__(self, case):
+        assert all(p == 0 for p in case.phase_ps) and all(f == RCLK_FS for f in case.period_fs)
+        self.case = case
+        self.first = case.slots
+        self.lanes = [[] for _ in range(LANES)]
+        self.state = [int(case.rng.integers(0, 1 << 58)) for _ in range(LANES)]
+        self.since_reset = [[] for _ in range(LANES)]
+        self.steps = []
+
+    @property
+    def slot(self):
+        return self.first + len(self.lanes[0])
+
+    def step(self, op, address=0, mask=0, value=0, after=0):
+        self.steps.append((self.slot + after, op, address, mask, value))
+
+    def reset(self, main_limit=0):
+        """Core and lane resets together at their minimum lengths, then the
+        main stream sends main_limit samples from the start."""
+        self.step(STEP_RESET, value=main_limit)
+        self.since_reset = [[] for _ in range(LANES)]
+
+    def idle(self, count):
+        for i in range(LANES):
+            self.lanes[i] += [(0, 0)] * count
+
+    def send(self, kinds):
+        """kinds[i] holds one character a slot for lane i: d a data word, b a
+        data word with an invalid header, m a marker, . an idle slot."""
+        assert len(set(len(k) for k in kinds)) == 1
+        for i in range(LANES):
+            for kind in kinds[i]:
+                if kind == ".":
+                    self.lanes[i].append((0, 0))
+                    continue
+                if kind == "m":
+                    word = arith.marker_block()
+                else:
+                    s0, s1 = to_samples(self.case.rng.normal(0, 3000, 2) + 1j * self.case.rng.normal(0, 3000, 2))
+                    word, self.state[i] = arith.data_block(s0, s1, self.state[i])
+                    if kind == "b":
+                        word = (word & ~3) | (3 * (len(self.lanes[i]) & 1))
+                self.lanes[i].append((1, word))
+                self.since_reset[i].append(word)
+
+    def locked(self, lane):
+        trace = lock_trace(self.since_reset[lane])
+        return bool(trace and trace[-1])
+
+    def lock_bits(self):
+        return sum(1 << i for i in range(LANES) if self.locked(i))
+
+    def finish(self):
+        """Appends the script to the case's streams and its steps to the
+        configuration."""
+        case = self.case
+        assert len(self.steps) <= STEPS_MAX
+        for i in range(LANES):
+            case.streams[i] += self.lanes[i]
+        case.slots = len(case.streams[0])
+        case.cfg[C_SCRIPT_SLOT] = self.first
+        case.cfg[C_STEPS] = len(self.steps)
+        for index, step in enumerate(self.steps):
+            case.cfg[CFG_STEPS + 5 * index:CFG_STEPS + 5 * index + 5] = list(step)
+
+
+LOCK_WORDS = 72
+RESET_IDLE = 80
+
+
+def script_lock_windows(script):
+    """The first window after lock starts with the header after the one that
+    completed the lock count. 15 invalid headers at its start keep lock, 16
+    at its end lose it. The header of word w is tested when word w + 1
+    arrives, so words 64 to 127 carry the first window's headers."""
+    script.reset()
+    script.idle(RESET_IDLE)
+    first = "d" * 64 + "b" * 15 + "d" * 60
+    script.send([first] * LANES)
+    assert script.lock_bits() == 0xFF
+    script.idle(40)
+    script.step(STEP_READ, A_STATUS, 0xFF, 0xFF, after=-30)
+
+    script.reset()
+    script.idle(RESET_IDLE)
+    last = "d" * 112 + "b" * 16 + "d"
+    script.send([last[:-1]] * LANES)
+    assert script.lock_bits() == 0xFF
+    script.send(["d"] * LANES)
+    assert script.lock_bits() == 0x00
+    script.idle(40)
+    script.step(STEP_READ, A_STATUS, 0xFF, 0x00, after=-30)
+
+
+# A waiting lane drops its marker at ELASTIC_DEPTH - 4 entries. The window
+# runs DESKEW_CYCLES from the first flag, because a locked lane without a
+# marker never shows its flag. It is set so that the opener ends about 2.5
+# entries above the drop level, and a lane whose marker follows by four words
+# about 1.5 below it (265 cycles at a depth of 32).
+DROP_LEVEL = ELASTIC_DEPTH - 4
+DESKEW_WINDOW = int(round((DROP_LEVEL + 1.45) * RCLK_FS * 1e-6 / CORE_NS))
+DESKEW_MAX = 511
+
+
+def script_self_drop(script, opener, silent, offsets):
+    """offsets[i] is the number of words by which lane i's marker follows the
+    opener's. The expected joined set takes the level that each lane reaches
+    before the release, one entry a word from its marker on."""
+    assert DESKEW_WINDOW <= DESKEW_MAX
+    script.reset()
+    script.step(STEP_WRITE, A_DESKEW, value=DESKEW_WINDOW)
+    script.step(STEP_WRITE, A_LANE_ENABLE, value=0xFF)
+    script.idle(RESET_IDLE)
+    entries = DESKEW_WINDOW * CORE_NS / (RCLK_FS * 1e-6)
+    joined = 0
+    kinds = []
+    # The opener gets words enough to pass the drop level before the release,
+    # and no lane gets more than the words that the blocks up to the main
+    # stream's end and a full hop take, so the joined lanes never overflow.
+    after = HOP // 2 * (BULK_DEFAULT // HOP + 1)
+    assert after > DROP_LEVEL + 4
+    for i in range(LANES):
+        if i == silent:
+            kinds.append("d" * (101 + after))
+            continue
+        offset = 0 if i == opener else offsets[i]
+        level = entries - offset + 1
+        # one entry of margin each way for the flag and level latencies
+        assert abs(level - DROP_LEVEL) > 1.2, (i, level)
+        if level < DROP_LEVEL:
+            joined |= 1 << i
+        kinds.append("d" * (100 + offset) + "m" + "d" * (after - offset))
+    script.send(kinds)
+    script.idle(40)
+    script.step(STEP_READ, A_STATUS, 0x1FF00, 0x10000 | (joined << 8), after=-30)
+    script.step(STEP_READ, A_ERROR, 0xFF, 0, after=-30)
+    return joined
+
+
+FILL_EPISODES = 4
+
+
+def script_fill(script, k):
+    """Members stop with a full hop when the main stream stops: W0 = K lets
+    the blocks whose window ends by BULK_DELAY start (0 to 7 at N = 16), and
+    the next hop fills (data words 32 to 35 after the marker). The buffer then
+    holds every later word. ELASTIC_DEPTH entries (words 36 to 67, written
+    when word 68 arrives) raise no overflow, and two words more must have
+    raised one. The entry in between is not judged, because the
+    specification does not say whether the framer holds an entry outside
+    the buffer. Markers are 75 words apart, so the buffer fills at another
+    pointer position in each episode, and a full test that is one entry off
+    at some position meets it within the four episodes."""
+    script.reset(main_limit=k)
+    script.step(STEP_WRITE, A_LANE_ENABLE, value=0xFF)
+    script.idle(RESET_IDLE)
+    script.send(["d" * LOCK_WORDS] * LANES)
+    consumed = HOP // 2 * (BULK_DEFAULT // HOP + 1)
+    filled = consumed + ELASTIC_DEPTH + 1
+    tail = (3 - (1 + filled + 2)) % 4 or 4
+    assert (1 + filled + 2 + tail) % 4 == 3
+    for episode in range(FILL_EPISODES):
+        script.send(["m" + "d" * filled] * LANES)
+        script.idle(60)
+        script.step(STEP_READ, A_ERROR, 0xFF, 0x00, after=-40)
+        script.step(STEP_READ, A_STATUS, 0x1FF00, 0x1FF00, after=-40)
+        script.step(STEP_READ, A_W0, 0x3FF, k, after=-40)
+        script.send(["dd"] * LANES)
+        script.idle(120)
+        script.step(STEP_READ, A_ERROR, 0xFF, 0xFF, after=-80)
+        script.step(STEP_WRITE, A_ERROR, value=0xFF, after=-80)
+        script.step(STEP_READ, A_ERROR, 0xFF, 0x00, after=-80)
+        # the lanes discard up to the next marker
+        script.send(["d" * tail] * LANES)
+
+
 def case_registers():
     # lanes 0, 1 and 5 join and then overflow
     alive = (0, 1, 5)
@@ -830,8 +1028,20 @@ def case_registers():
     case.dead = [i not in alive for i in range(LANES)]
     case.build_signals()
     case.build_streams()
+
+    # scripted limits of the lanes, seen through STATUS and ERROR
+    script = Script(case)
+    script_lock_windows(script)
+    first = script_self_drop(script, 1, 7, {0: 4, 2: 4, 3: 5, 4: 4, 5: 5, 6: 0})
+    second = script_self_drop(script, 0, 5, {1: 4, 2: 12, 3: 5, 4: 12, 6: 4, 7: 4})
+    script_fill(script, case.k)
+    script.idle(20)
+    script.finish()
+
     member, lanes = case.joined_lanes([0 if i in alive else None for i in range(LANES)])
     case.finish(case.run_model(member, lanes))
+    print(f"{case.name:13s} slots {case.slots}, script from slot {script.first}, {len(script.steps)} steps, "
+          f"self-drop rounds join {first:02x} and {second:02x}")
 
 
 def main():
