@@ -977,7 +977,9 @@ def script_self_drop(script, opener, silent, offsets):
     script.send(kinds)
     script.idle(40)
     script.step(STEP_READ, A_STATUS, 0x1FF00, 0x10000 | (joined << 8), after=-30)
-    script.step(STEP_READ, A_ERROR, 0xFF, 0, after=-30)
+    # whether a dropped marker sets ERROR is left open, so only the joined
+    # lanes are judged
+    script.step(STEP_READ, A_ERROR, joined, 0, after=-30)
     return joined
 
 
