@@ -37,6 +37,13 @@ module ral_tb;
   localparam int C_POINTS = 98;
   localparam int C_BULK_DEFAULT = 99;
   localparam int C_DESKEW_DEFAULT = 100;
+  localparam int C_SCRIPT_SLOT = 101;
+  localparam int C_STEPS = 102;
+  localparam int CFG_STEPS = 1200;
+
+  localparam int STEP_READ = 0;
+  localparam int STEP_WRITE = 1;
+  localparam int STEP_RESET = 2;
 
   // the bench takes N and the register defaults from the case files, which
   // read them from the package, so it builds against a netlist as well
@@ -260,6 +267,8 @@ module ral_tb;
   // lane drivers
   bit     lanes_go;
   int     lane_slot [8];
+  int     lane_from;
+  int     lane_end;
   int     lane0_words;
   bit     lane_junk [8];
 
@@ -267,7 +276,7 @@ module ral_tb;
     logic [67:0] entry;
 
     always @(posedge rclk[i]) begin
-      if (lanes_go && lane_slot[i] < int'(cfg[C_SLOTS])) begin
+      if (lanes_go && lane_slot[i] < lane_end) begin
         entry = lane_mem[lane_slot[i] * 8 + i];
         lane_valid[i] <= entry[66];
         lane_data[i] <= entry[66] ? entry[65:0] : {2'b00, $urandom(), $urandom()};
@@ -282,7 +291,7 @@ module ral_tb;
         lane_data[i] <= {2'b00, $urandom(), $urandom()};
       end
       if (!lanes_go)
-        lane_slot[i] <= 0;
+        lane_slot[i] <= lane_from;
     end
 
     // lane reset pulse from the case file, 2 ns after the edge of its slot
@@ -298,9 +307,11 @@ module ral_tb;
   end
 
   // start every lane at its first edge after lane 0's, so that the
-  // phases of the case file hold
+  // phases of the case file hold. A scripted segment after the case's own
+  // slots is played on its own.
   task automatic start_lanes();
     lanes_go = 1'b0;
+    lane_end = (cfg[C_STEPS] != 0) ? int'(cfg[C_SCRIPT_SLOT]) : int'(cfg[C_SLOTS]);
     lane0_words = 0;
     @(posedge rclk[0]);
     wait_ps(rclk_period_fs[0] / 1000 - 3);
@@ -349,7 +360,7 @@ module ral_tb;
           gap_sending = 1'b1;
           gap_high = 8 + int'($urandom_range(32));
         end
-        send = gap_sending || lane_slot[0] >= int'(cfg[C_SLOTS]);
+        send = gap_sending || lane_slot[0] >= lane_end;
       end
       default:
         send = 1'b0;
@@ -837,19 +848,50 @@ module ral_tb;
     end
   endtask
 
+  // registers and status right after a core reset alone, with the lanes
+  // still locked and the main stream stopped
+  task automatic expect_core_reset_values(string what);
+    expect_reg(A_STATUS, 32'h0000_00FF, {"STATUS ", what});
+    expect_reg(A_BLOCK_COUNT, 32'h0, {"BLOCK_COUNT ", what});
+    expect_reg(A_W0, 32'h0, {"W0 ", what});
+    expect_reg(A_ERROR, 32'h0, {"ERROR ", what});
+    expect_reg(A_DROP_COUNT, 32'h0, {"DROP_COUNT ", what});
+    expect_reg(A_LANE_ENABLE, 32'h0, {"LANE_ENABLE ", what});
+    expect_reg(A_TRACK_ENABLE, 32'h0, {"TRACK_ENABLE ", what});
+    for (int i = 0; i < 8; i++)
+      expect_reg(gain_addr(i, i % 3), 32'h0, $sformatf("lane %0d parameter %0d %s", i, i % 3, what));
+  endtask
+
+  // Each episode after the first starts from the reset that ended the one
+  // before, with no other reset, so whatever that reset left behind shows
+  // in its residual and parameters. The first two resets fall while beats
+  // move on both streams, and the last two fall later in a block's cycle,
+  // while the lanes take residual bins.
   task automatic run_core_reset();
-    real offsets [3] = '{0.05, 0.45, 0.85};
-    for (int e = 0; e < 3; e++) begin
+    real offsets [4] = '{0.05, 0.45, 0.85, 0.25};
+    int  delays [4] = '{0, 1, 15, 22};
+    string after_what [4] = '{"a beat on both streams", "a beat on both streams", "a residual block's first beat",
+                              "a residual block's first beat"};
+    for (int e = 0; e < 4; e++) begin
       start_episode(0, MAIN_PACED);
-      wait (got_blocks >= 8 + 2 * e);
-      // mid-burst: both streams moving
-      do @(posedge core_clk); while (!(resid_tvalid && resid_tready && main_tvalid));
+      wait (got_blocks >= ((e < 2) ? 10 + 2 * e : 20));
+      if (e < 2) begin
+        do @(posedge core_clk); while (!(resid_tvalid && resid_tready && main_tvalid));
+      end else begin
+        do @(posedge core_clk); while (!(resid_tvalid && resid_tready && beat_in_block == 0));
+      end
+      core_cycles(delays[e]);
       wait_ps(longint'(offsets[e] * real'(core_period_ps())));
-      $display("%0.3f ns: core_rst_n falls %0.2f of a cycle after the edge, mid-burst", $realtime, offsets[e]);
+      $display("%0.3f ns: core_rst_n falls %0d cycles and %0.2f of a cycle after %s", $realtime, delays[e],
+               offsets[e], after_what[e]);
       check_on = 1'b0;
       core_rst_n = 1'b0;
+      main_mode = MAIN_OFF;
       core_cycles(50);
       core_rst_n = 1'b1;
+      core_cycles(80);
+      expect_core_reset_values($sformatf("after core reset %0d", e));
+      episode_reset = 1'b0;
     end
     start_episode(0, MAIN_PACED);
     wait_residual(40_000);
@@ -1208,6 +1250,52 @@ module ral_tb;
     core_cycles(3000);
     expect_reg(A_ERROR, 32'h0, "ERROR 3000 cycles after it was cleared");
     stop_lanes();
+
+    // lock windows, waiting lanes at the drop level and the buffer's fill
+    run_script();
+  endtask
+
+  // Scripted segment: lane traffic from the case file, and register steps
+  // that run when lane 0 reaches their slot
+  task automatic run_script();
+    logic [31:0] value;
+    int at;
+
+    lanes_go = 1'b0;
+    lane_from = int'(cfg[C_SCRIPT_SLOT]);
+    lane_end = int'(cfg[C_SLOTS]);
+    @(posedge rclk[0]);
+    wait_ps(rclk_period_fs[0] / 1000 - 3);
+    lanes_go = 1'b1;
+    for (int k = 0; k < int'(cfg[C_STEPS]); k++) begin
+      at = CFG_STEPS + 5 * k;
+      wait (lane_slot[0] >= int'(cfg[at]));
+      if (lane_slot[0] > int'(cfg[at]) + 20)
+        $display("%0.3f ns: step %0d starts at slot %0d, %0d slots late", $realtime, k, lane_slot[0],
+                 lane_slot[0] - int'(cfg[at]));
+      case (int'(cfg[at + 1]))
+        STEP_READ: begin
+          read_reg(cfg[at + 2], value);
+          if ((value & cfg[at + 3]) !== cfg[at + 4])
+            fail($sformatf("step %0d (slot %0d): register %h reads %h, expected %h in the bits %h",
+                           k, cfg[at], cfg[at + 2], value, cfg[at + 4], cfg[at + 3]));
+        end
+        STEP_WRITE:
+          write_reg(cfg[at + 2], cfg[at + 4]);
+        default: begin
+          main_mode = MAIN_OFF;
+          pulse_resets(1'b1, 1'b0, 1'b1);
+          core_cycles(80);
+          main_sent = 0;
+          main_limit = int'(cfg[at + 4]);
+          main_mode = (main_limit != 0) ? MAIN_FULL : MAIN_OFF;
+        end
+      endcase
+    end
+    wait (lane_slot[0] >= lane_end);
+    stop_lanes();
+    lane_from = 0;
+    $display("%0.3f ns: %0d scripted steps done", $realtime, cfg[C_STEPS]);
   endtask
 
   // the resets at their minimum lengths
@@ -1328,6 +1416,7 @@ module ral_tb;
     episode_reset = 1'b1;
     reset_seen = 1'b0;
     lanes_go = 1'b0;
+    lane_from = 0;
     lane_junk = '{default: 1'b0};
     lane0_words = 0;
     main_mode = MAIN_OFF;
