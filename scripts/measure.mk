@@ -27,7 +27,7 @@ MEASURE_MODES = func shift
 
 .PHONY: measure measure-bad measure-slvt measure-utilization measure-gray measure-clocks \
   measure-flat measure-xcheck measure-slvt-bad measure-utilization-bad measure-gray-bad \
-  measure-clocks-bad measure-flat-bad measure-xcheck-bad
+  measure-clocks-bad measure-flat-bad measure-xcheck-bad measure-flat-views
 
 measure: measure-slvt measure-utilization measure-gray measure-clocks measure-flat measure-xcheck
 measure-bad: measure-slvt-bad measure-utilization-bad measure-gray-bad measure-clocks-bad \
@@ -98,7 +98,7 @@ measure-clocks-bad:
 
 # Flat timing, each mode and corner in a session of its own
 measure_flat = MODE=$(1) CORNER=$(2) TOP_NETLIST=$(3) LANE_NETLIST=$(4) TOP_SPEF=$(5) LANE_SPEF=$(6) \
-  PARASITICS=$(PARASITICS) CLOCKS=$(CLOCKS) $(STA) -no_init -no_splash -exit -threads $(MEASURE_THREADS) \
+  PARASITICS=$(or $(7),$(PARASITICS)) CLOCKS=$(CLOCKS) $(STA) -no_init -no_splash -exit -threads $(MEASURE_THREADS) \
   scripts/measure/flat_timing.tcl
 
 # Before routing, the lane's netlist and estimated parasitics come from its
@@ -114,16 +114,17 @@ measure-flat:
 	  $(call measure_run,flat_$(mode)_$(corner),\
 	    $(call measure_flat,$(mode),$(corner),$(TOP_NETLIST),$(LANE_NETLIST),$(TOP_SPEF),$(LANE_SPEF))) &&)) true
 
-# A late lane flop makes setup slack negative, and a run without the lane's
-# SPEF cannot time and so fails.
+# A lane flop behind 120 buffers must become the worst setup endpoint and
+# fail, and a run without the lane's SPEF cannot time and so fails.
 measure-flat-bad:
 	$(call plant,buffer_chain.tcl,DATABASE=$(LANE_DB) OUTPUT=$(MEASURE_DIR)/cases/flat_late_flop.odb \
-	  INSTANCE='u_framer.*sample*' PIN=D BUFFERS=40)
+	  INSTANCE='u_framer.*sample*' PIN=D BUFFERS=120)
 	DATABASE=$(MEASURE_DIR)/cases/flat_late_flop.odb NETLIST=$(MEASURE_DIR)/cases/flat_late_flop.v \
 	  SPEF=$(MEASURE_DIR)/cases/flat_late_flop.spef $(measure_openroad) scripts/measure/lane_views.tcl \
 	  > $(MEASURE_DIR)/cases/flat_late_flop_views.log 2>&1
-	$(call measure_planted,flat_bad_slack,PARASITICS=estimated \
-	  $(call measure_flat,func,slow,$(TOP_NETLIST),$(MEASURE_DIR)/cases/flat_late_flop.v,,$(MEASURE_DIR)/cases/flat_late_flop.spef))
+	$(call measure_planted,flat_bad_slack,\
+	  $(call measure_flat,func,slow,$(TOP_NETLIST),$(MEASURE_DIR)/cases/flat_late_flop.v,,$(MEASURE_DIR)/cases/flat_late_flop.spef,estimated)) \
+	  && grep -q '^FIGURE flat setup_endpoint u_lane[0-7]/u_framer.*sample.*/D' $(MEASURE_DIR)/flat_bad_slack.log
 	$(call measure_planted,flat_bad_spef,\
 	  $(call measure_flat,func,slow,$(TOP_NETLIST),$(LANE_NETLIST),$(TOP_SPEF),$(MEASURE_DIR)/cases/no_such.spef))
 

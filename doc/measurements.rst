@@ -1,0 +1,174 @@
+============
+Measurements
+============
+
+Sign-off judges most of what the requirements ask of Catalina-RAL, level by
+level. A few targets fall outside it: the SLVT share, the lane's utilization,
+the skew of the elastic buffer's Gray pointers, clock insertion and skew
+across the lanes and the top, timing of both levels as one flat design, and
+unknown values at the top's control outputs after reset. We measure each with
+a short script of our own. ``make measure`` runs them all on the final
+databases and is part of ``make signoff``, and ``make measure-bad`` runs the
+planted case of each, which must fail.
+
+Every script prints its figures as lines that start with ``FIGURE``, each
+miss as a line that starts with ``MISS``, and ends with ``MEASURE name PASS``
+or ``MEASURE name FAIL`` (the simulation prints ``XCHECK PASS`` or ``XCHECK
+FAIL``). It exits non-zero on a miss and on any missing input, so a
+measurement that cannot run fails. The logs are written to ``build/measure/``.
+
+=====================  ========================  ============================  ==================================
+Target                 Make target               Bound                         Database
+=====================  ========================  ============================  ==================================
+SLVT share             ``measure-slvt``          35% of cells or less          each level's final database
+Lane utilization       ``measure-utilization``   58% (57.5% to 58.5%)          the lane's final database
+Gray pointer skew      ``measure-gray``          200 ps or less                the lane's, with its SPEF, slow
+Clock insertion, skew  ``measure-clocks``        core_clk 600 and 100 ps,      both levels with their SPEF,
+                                                 rclk 350 and 80 ps            slow and fast
+Flat timing            ``measure-flat``          no negative setup or hold     both final netlists and SPEF,
+                                                 slack                         each mode at slow and fast
+Reset X check          ``measure-xcheck``        no unknown control output     the top's RTL
+=====================  ========================  ============================  ==================================
+
+The make variables ``LANE_DB``, ``TOP_DB``, ``LANE_SPEF``, ``TOP_SPEF``,
+``LANE_NETLIST`` and ``TOP_NETLIST`` name the inputs and default to the final
+views under ``build/ral_lane/results`` and ``build/ral_top/results``. Before
+routing, ``PARASITICS=estimated`` estimates parasitics from placement and
+``CLOCKS=ideal`` leaves the clocks ideal. Both are for development only, and a
+run that uses them says so in a ``NOTE`` line and in its ``FIGURE ...
+parasitics`` and ``FIGURE ... clocks`` lines.
+
+SLVT share
+==========
+
+The requirements (Targets) cap SLVT at 35% of cells, and the plan applies the
+cap at each level. ``scripts/measure/slvt.tcl`` counts the standard cells of
+one level's database and those whose master ends in ``_SL``, ASAP7's SLVT
+flavour. Taps, fill and decap (LEF classes CORE WELLTAP, CORE SPACER, CORE
+ANTENNACELL and ENDCAP) carry no logic and are left out of both counts. So are
+macros, so the top's share is that of its own cells, and each lane is counted
+at its own level. The planted case swaps lane cells to their SLVT twins until
+36% are SLVT.
+
+Lane utilization
+================
+
+The requirements (Targets) set partition utilization at 58%. The figure is
+given to whole percent, so we read it as 57.5% up to 58.5%, and the script
+fails outside that range. ``scripts/measure/utilization.tcl`` divides the
+area of the lane's logic cells by its core area, with taps, fill and decap
+left out as above, so that filling the rows after routing does not move the
+figure. Note that the floorplan check in CI holds the placed lane to 58%
+within two points, which is looser, because cell area still grows after
+placement. The planted case adds unconnected buffers worth one point of the
+core area.
+
+Gray pointer skew
+=================
+
+The requirements (Targets) bound every Gray pointer bus to a delay of 800 ps
+and a bit-to-bit skew of 200 ps, in the routed database, and the
+specification (Crossings) names the buses: the elastic buffer's write and
+read pointers, each captured by a ``ral_sync`` two-flop synchronizer.
+``scripts/measure/gray.tcl`` finds the first stages of every synchronizer
+whose name holds ``gray_sync`` and takes the worst path into each D pin at
+the slow corner. The launching flop is whatever the path starts from, because
+synthesis merges the pointer's top bit with the binary count's. A bit's delay
+is its arrival from the launch clock pin with clock latency left out, as the
+SDC's ``set_max_delay -ignore_clock_latency 800`` counts it. The delay is
+printed but not judged here, because sign-off's slack check already holds
+every crossing to that bound. The bus's skew is the spread of the bits as the
+synchronizer samples them: each bit's arrival with its launch clock's latency
+in, less its capture clock's latency. A tree that clocks the bits apart thus
+counts toward the skew. The planted case puts twelve buffers in front of one
+bit of the write pointer.
+
+Clock insertion and skew
+========================
+
+The requirements (Targets) allow core_clk 600 ps of insertion from the pin to
+any flop, partitions included, with 100 ps of skew across all instances and
+the top, and rclk 350 ps from the partition pin with 80 ps of skew.
+``scripts/measure/clocks.tcl`` reads a level's database with its SPEF and
+propagated clocks, one corner a session, and takes the latest rising arrival
+at every edge-triggered register's clock pin, so the SDC's 5% late derate is
+included. Insertion is the latest arrival, and skew is the latest less the
+earliest. On the lane, core_clk and rclk are measured from the lane's own
+pins. At the top, each lane's flops stand at its ``core_clk`` pin's arrival
+plus the lane's own earliest and latest insertion from the lane run of the
+same corner, and these join the top's own flops for one insertion and one
+skew. ``make measure-clocks`` runs the lane first and the top second, at the
+slow and fast corners. The planted case puts fourteen buffers in front of one
+core_clk flop of the lane.
+
+Flat timing
+===========
+
+The requirements (Verification and sign-off) ask for flat timing across the
+hierarchy, which sign-off leaves out because it times the top with the lane's
+Liberty abstract. ``scripts/measure/flat_timing.tcl`` runs in OpenSTA
+(``sta``), one mode and corner a session. It reads the lane's and the top's
+netlists, links the top with its eight lanes flat, reads the lane's SPEF
+under each lane instance and the top's SPEF, and reads the mode's SDC of the
+top. The lane's crossings between its rclk and core_clk are bounded in the
+lane's own SDC, which the top's cannot name, so the script adds the same
+``set_max_delay -ignore_clock_latency 800`` and hold false paths for each
+lane, with that lane's rclk taken from the clock that reaches its ``rclk``
+net. It prints the worst setup and hold slack and their endpoints and fails
+on either below zero. A missing SPEF fails the run. Before routing,
+``make measure-flat-views`` writes the lane's netlist and an estimated SPEF
+from its placed database, and ``PARASITICS=estimated`` then lets the top go
+without parasitics. The planted cases put 120 buffers in front of one lane
+flop, which must become the worst setup endpoint and fail, and run without
+the lane's SPEF, which must fail.
+
+Reset X check
+=============
+
+The requirements (Verification and sign-off) ask for a short four-state
+simulation in which no control output is unknown after reset.
+``tb/xcheck_tb.sv`` holds every reset for its minimum length from the
+specification (Clocks and resets): 40 core_clk cycles for ``core_rst_n``,
+four hclk cycles for ``hrst_n`` and four rclk cycles for each ``rrstN_n``. It
+runs all clocks, each rclk at its own phase, keeps valids, selects and scan
+enables idle, and leaves every data input unknown. From the last reset's
+release it samples the control outputs of the interface (``main_tready``,
+``resid_tvalid``, ``ahb_hreadyout`` and ``ahb_hresp``) in the middle of each
+of 2,000 core cycles and fails on any X or Z. Icarus Verilog cannot read some
+forms in our RTL (whole unpacked arrays assigned at once, and arrays driven
+both by ``assign`` and by a process), so Yosys elaborates the RTL first with
+``proc`` alone and writes it out for Icarus. Note that the elaborated RTL
+turns each ``if`` into a multiplexer, which passes an unknown select on where
+the RTL's ``if`` would pick the else branch, so it is the more pessimistic of
+the two. The planted case leaves ``core_rst_n`` unknown throughout.
+
+Results so far
+==============
+
+No database is routed yet, so these figures come from development runs and
+none stands for the final design. The lane figures are from its database
+after the clock tree (``4_1_cts.odb``) with parasitics estimated from
+placement, unless the row says otherwise.
+
+======================================  =====================================  =======
+Measure                                 Figure                                 Verdict
+======================================  =====================================  =======
+SLVT, lane after the clock tree         11.53% (4,852 of 42,081 cells)         pass
+SLVT, top at detailed placement         8.13% (7,470 of 91,882 cells)          pass
+Lane utilization, global placement      58.23% (6,134 of 10,534 um2)           pass
+Lane utilization, after the clock tree  61.23% (6,450 of 10,534 um2)           fail
+Gray skew, write pointer, slow          26.5 ps (delay 97.4 ps)                pass
+Gray skew, read pointer, slow           7.7 ps (delay 93.3 ps)                 pass
+Lane core_clk, slow / fast              333.4 / 218.7 ps, skew 37.4 / 35.3 ps  pass
+Lane rclk, slow / fast                  271.2 / 162.6 ps, skew 34.9 / 30.5 ps  pass
+Top core_clk                            not a measure, the top has no tree     \-
+Flat timing, func, slow                 setup -1,260.6 ps, hold -12.4 ps       fail
+Reset X check                           0 unknown in 2,000 samples             pass
+======================================  =====================================  =======
+
+The flat run used the top's synthesized netlist without parasitics, the
+lane's netlist and estimated SPEF from global placement, and ideal clocks.
+Its worst setup path runs from ``hrst_n`` to ``ahb_hresp``, where the reset's
+800 ps bound meets the port's 2,000 ps output delay, and its worst hold path
+runs from ``dfe_in`` straight into the first DFE stage, which has no port
+buffer before placement.
