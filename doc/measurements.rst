@@ -33,8 +33,9 @@ Reset X check          ``measure-xcheck``        no unknown control output     t
 The make variables ``LANE_DB``, ``TOP_DB``, ``LANE_SPEF``, ``TOP_SPEF``,
 ``LANE_NETLIST`` and ``TOP_NETLIST`` name the inputs and default to the final
 views under ``build/ral_lane/results`` and ``build/ral_top/results``. Before
-routing, ``PARASITICS=estimated`` estimates parasitics from placement and
-``CLOCKS=ideal`` leaves the clocks ideal. Both are for development only, and a
+routing, ``MEASURE_PARASITICS=estimated`` estimates parasitics from
+placement, and before the clock tree ``MEASURE_CLOCKS=ideal`` leaves the
+clocks ideal. Both are for development only, and a
 run that uses them says so in a ``NOTE`` line and in its ``FIGURE ...
 parasitics`` and ``FIGURE ... clocks`` lines.
 
@@ -58,7 +59,8 @@ given to whole percent, so we read it as 57.5% up to 58.5%, and the script
 fails outside that range. ``scripts/measure/utilization.tcl`` divides the
 area of the lane's logic cells by its core area, with taps, fill and decap
 left out as above, so that filling the rows after routing does not move the
-figure. Note that the floorplan check in CI holds the placed lane to 58%
+figure. Sign-off's placement check reports a utilization with taps counted
+and holds it to no bound. Note that the floorplan check in CI holds the placed lane to 58%
 within two points, which is looser, because cell area still grows after
 placement. The planted case adds unconnected buffers worth one point of the
 core area.
@@ -97,7 +99,9 @@ earliest. On the lane, core_clk and rclk are measured from the lane's own
 pins. At the top, each lane's flops stand at its ``core_clk`` pin's arrival
 plus the lane's own earliest and latest insertion from the lane run of the
 same corner, and these join the top's own flops for one insertion and one
-skew. ``make measure-clocks`` runs the lane first and the top second, at the
+skew. The lane's own figures include the driving cell that its SDC puts on
+``core_clk``, which the top's arrival at the pin already covers, so the sum is
+pessimistic by that cell's delay. ``make measure-clocks`` runs the lane first and the top second, at the
 slow and fast corners. The planted case puts fourteen buffers in front of one
 core_clk flop of the lane.
 
@@ -117,7 +121,7 @@ lane, with that lane's rclk taken from the clock that reaches its ``rclk``
 net. It prints the worst setup and hold slack and their endpoints and fails
 on either below zero. A missing SPEF fails the run. Before routing,
 ``make measure-flat-views`` writes the lane's netlist and an estimated SPEF
-from its placed database, and ``PARASITICS=estimated`` then lets the top go
+from its placed database, and ``MEASURE_PARASITICS=estimated`` then lets the top go
 without parasitics. The planted cases put 120 buffers in front of one lane
 flop, which must become the worst setup endpoint and fail, and run without
 the lane's SPEF, which must fail.

@@ -18,9 +18,10 @@ LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
 TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 LANE_VIEWS ?= build/ral_lane/abstract
 
-# Development runs before routing: PARASITICS=estimated, CLOCKS=ideal
-PARASITICS ?= spef
-CLOCKS ?= propagated
+# Development runs before routing: MEASURE_PARASITICS=estimated, and
+# MEASURE_CLOCKS=ideal before the clock tree
+MEASURE_PARASITICS ?= spef
+MEASURE_CLOCKS ?= propagated
 
 MEASURE_CORNERS = slow fast
 MEASURE_MODES = func shift
@@ -43,8 +44,8 @@ measure_planted = mkdir -p $(MEASURE_DIR) && { $(2) > $(MEASURE_DIR)/$(1).log 2>
   [ $$status -ne 0 ] && grep -qE '^(MEASURE \S+|XCHECK) FAIL' $(MEASURE_DIR)/$(1).log \
   && echo "planted case $(1) failed, as it must"; }
 measure_openroad = $(OPENROAD) -no_init -exit -threads $(MEASURE_THREADS)
-plant = mkdir -p $(MEASURE_DIR)/cases && $(2) $(measure_openroad) tests/cases/measure/$(1) \
-  > $(MEASURE_DIR)/cases/$(basename $(1)).log 2>&1
+plant = mkdir -p $(MEASURE_DIR)/cases && $(3) OUTPUT=$(MEASURE_DIR)/cases/$(2).odb \
+  $(measure_openroad) tests/cases/measure/$(1) > $(MEASURE_DIR)/cases/$(2).log 2>&1
 
 # SLVT share at each level
 measure-slvt:
@@ -52,7 +53,7 @@ measure-slvt:
 	$(call measure_run,slvt_ral_top,DATABASE=$(TOP_DB) $(measure_openroad) scripts/measure/slvt.tcl)
 
 measure-slvt-bad:
-	$(call plant,slvt_swap.tcl,DATABASE=$(LANE_DB) OUTPUT=$(MEASURE_DIR)/cases/slvt_swap.odb)
+	$(call plant,slvt_swap.tcl,slvt_swap,DATABASE=$(LANE_DB))
 	$(call measure_planted,slvt_bad,DATABASE=$(MEASURE_DIR)/cases/slvt_swap.odb $(measure_openroad) scripts/measure/slvt.tcl)
 
 # Lane utilization
@@ -60,11 +61,11 @@ measure-utilization:
 	$(call measure_run,utilization,DATABASE=$(LANE_DB) $(measure_openroad) scripts/measure/utilization.tcl)
 
 measure-utilization-bad:
-	$(call plant,utilization_extra.tcl,DATABASE=$(LANE_DB) OUTPUT=$(MEASURE_DIR)/cases/utilization_extra.odb)
+	$(call plant,utilization_extra.tcl,utilization_extra,DATABASE=$(LANE_DB))
 	$(call measure_planted,utilization_bad,DATABASE=$(MEASURE_DIR)/cases/utilization_extra.odb $(measure_openroad) scripts/measure/utilization.tcl)
 
 # Gray pointer skew, slow corner
-measure_timing = LEVEL=$(1) DATABASE=$(2) CORNER=$(3) SPEF=$(4) PARASITICS=$(PARASITICS) CLOCKS=$(CLOCKS) \
+measure_timing = LEVEL=$(1) DATABASE=$(2) CORNER=$(3) SPEF=$(4) PARASITICS=$(MEASURE_PARASITICS) CLOCKS=$(MEASURE_CLOCKS) \
   LANE_VIEWS=$(LANE_VIEWS)
 
 measure-gray:
@@ -74,7 +75,7 @@ measure-gray:
 # One bit of the write pointer behind twelve buffers. The planted cells have
 # no extracted parasitics, so this case estimates them from placement.
 measure-gray-bad:
-	$(call plant,buffer_chain.tcl,DATABASE=$(LANE_DB) OUTPUT=$(MEASURE_DIR)/cases/gray_slow_bit.odb \
+	$(call plant,buffer_chain.tcl,gray_slow_bit,DATABASE=$(LANE_DB) \
 	  INSTANCE='u_elastic.u_write_gray_sync.stage1*0*' PIN=D BUFFERS=12)
 	$(call measure_planted,gray_bad,$(call measure_timing,ral_lane,$(MEASURE_DIR)/cases/gray_slow_bit.odb,slow,) \
 	  PARASITICS=estimated $(measure_openroad) scripts/measure/gray.tcl)
@@ -91,14 +92,14 @@ measure-clocks:
 
 # One core_clk flop behind fourteen buffers
 measure-clocks-bad:
-	$(call plant,buffer_chain.tcl,DATABASE=$(LANE_DB) OUTPUT=$(MEASURE_DIR)/cases/clock_late_flop.odb \
+	$(call plant,buffer_chain.tcl,clock_late_flop,DATABASE=$(LANE_DB) \
 	  INSTANCE='u_framer.*sample*' PIN=CLK BUFFERS=14)
 	$(call measure_planted,clocks_bad,$(call measure_timing,ral_lane,$(MEASURE_DIR)/cases/clock_late_flop.odb,slow,) \
 	  PARASITICS=estimated $(measure_openroad) scripts/measure/clocks.tcl)
 
 # Flat timing, each mode and corner in a session of its own
 measure_flat = MODE=$(1) CORNER=$(2) TOP_NETLIST=$(3) LANE_NETLIST=$(4) TOP_SPEF=$(5) LANE_SPEF=$(6) \
-  PARASITICS=$(or $(7),$(PARASITICS)) CLOCKS=$(CLOCKS) $(STA) -no_init -no_splash -exit -threads $(MEASURE_THREADS) \
+  PARASITICS=$(or $(7),$(MEASURE_PARASITICS)) CLOCKS=$(MEASURE_CLOCKS) $(STA) -no_init -no_splash -exit -threads $(MEASURE_THREADS) \
   scripts/measure/flat_timing.tcl
 
 # Before routing, the lane's netlist and estimated parasitics come from its
@@ -117,7 +118,7 @@ measure-flat:
 # A lane flop behind 120 buffers must become the worst setup endpoint and
 # fail, and a run without the lane's SPEF cannot time and so fails.
 measure-flat-bad:
-	$(call plant,buffer_chain.tcl,DATABASE=$(LANE_DB) OUTPUT=$(MEASURE_DIR)/cases/flat_late_flop.odb \
+	$(call plant,buffer_chain.tcl,flat_late_flop,DATABASE=$(LANE_DB) \
 	  INSTANCE='u_framer.*sample*' PIN=D BUFFERS=120)
 	DATABASE=$(MEASURE_DIR)/cases/flat_late_flop.odb NETLIST=$(MEASURE_DIR)/cases/flat_late_flop.v \
 	  SPEF=$(MEASURE_DIR)/cases/flat_late_flop.spef $(measure_openroad) scripts/measure/lane_views.tcl \

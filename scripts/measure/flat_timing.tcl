@@ -107,7 +107,7 @@ puts "FIGURE flat instances [llength [get_cells -hierarchical *]]"
 set failures 0
 foreach {check delay} {setup max hold min} {
   set slack [worst_slack -$delay]
-  set worst [find_timing_paths -path_delay $delay]
+  set worst [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0]
   puts [format "FIGURE flat %s_slack_ps %.1f" $check $slack]
   puts "FIGURE flat ${check}_endpoint [get_full_name [get_property $worst endpoint]]"
   report_checks -path_delay $delay -group_path_count 3 -format end

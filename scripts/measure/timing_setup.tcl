@@ -29,6 +29,9 @@ if {![dict exists {slow SS fast FF} $corner]} {
 set flavour [dict get {slow SS fast FF} $corner]
 set libraries [glob -nocomplain $flow_home/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_${flavour}_nldm_2*.lib*]
 if {$level eq "ral_top"} {
+  if {![info exists ::env(LANE_VIEWS)]} {
+    measure_fail "LANE_VIEWS is not set"
+  }
   lappend libraries $flow_home/platforms/asap7/lib/NLDM/fakeram_256x64.lib
   lappend libraries $flow_home/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
   lappend libraries $::env(LANE_VIEWS)/ral_lane_$corner.lib

@@ -13,8 +13,8 @@ proc microns {dbu} {
   return [ord::dbu_to_microns $dbu]
 }
 
-# Logic cells only: taps, fill and decap are left out, as in the plan's
-# figure, so the measure does not move when the flow fills the rows.
+# Logic cells only: taps, fill and decap are left out, so the measure does
+# not move when the flow fills the rows.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
