@@ -16,6 +16,8 @@ miss as a line that starts with ``MISS``, and ends with ``MEASURE name PASS``
 or ``MEASURE name FAIL`` (the simulation prints ``XCHECK PASS`` or ``XCHECK
 FAIL``). It exits non-zero on a miss and on any missing input, so a
 measurement that cannot run fails. The logs are written to ``build/measure/``.
+A planted case counts as seen failing only when its run fails and its log
+shows the planted cause, such as the ``MISS`` line of the bound it breaks.
 
 =====================  ========================  ============================  ==================================
 Target                 Make target               Bound                         Database

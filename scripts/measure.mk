@@ -35,14 +35,15 @@ measure-bad: measure-slvt-bad measure-utilization-bad measure-gray-bad measure-c
   measure-flat-bad measure-xcheck-bad
 
 # A run writes its log, prints the log's figures and passes only on its own
-# PASS line. A planted case must end on its own FAIL line instead.
+# PASS line. A planted case must fail, and its log must show the expected
+# cause (a MISS line for a bound), so that a crash does not count.
 measure_run = mkdir -p $(MEASURE_DIR) && { $(2) > $(MEASURE_DIR)/$(1).log 2>&1; status=$$?; \
   grep -E '^(FIGURE|NOTE|MISS|MEASURE|XCHECK|xcheck)' $(MEASURE_DIR)/$(1).log; \
   [ $$status -eq 0 ] && grep -qE '^(MEASURE \S+|XCHECK) PASS' $(MEASURE_DIR)/$(1).log; }
 measure_planted = mkdir -p $(MEASURE_DIR) && { $(2) > $(MEASURE_DIR)/$(1).log 2>&1; status=$$?; \
   grep -E '^(FIGURE|NOTE|MISS|MEASURE|XCHECK|xcheck)' $(MEASURE_DIR)/$(1).log; \
   [ $$status -ne 0 ] && grep -qE '^(MEASURE \S+|XCHECK) FAIL' $(MEASURE_DIR)/$(1).log \
-  && echo "planted case $(1) failed, as it must"; }
+  && grep -qE '$(strip $(3))' $(MEASURE_DIR)/$(1).log && echo "planted case $(1) failed, as it must"; }
 measure_openroad = $(OPENROAD) -no_init -exit -threads $(MEASURE_THREADS)
 plant = mkdir -p $(MEASURE_DIR)/cases && $(3) OUTPUT=$(MEASURE_DIR)/cases/$(2).odb \
   $(measure_openroad) tests/cases/measure/$(1) > $(MEASURE_DIR)/cases/$(2).log 2>&1
@@ -54,7 +55,7 @@ measure-slvt:
 
 measure-slvt-bad:
 	$(call plant,slvt_swap.tcl,slvt_swap,DATABASE=$(LANE_DB))
-	$(call measure_planted,slvt_bad,DATABASE=$(MEASURE_DIR)/cases/slvt_swap.odb $(measure_openroad) scripts/measure/slvt.tcl)
+	$(call measure_planted,slvt_bad,DATABASE=$(MEASURE_DIR)/cases/slvt_swap.odb $(measure_openroad) scripts/measure/slvt.tcl,^MISS slvt)
 
 # Lane utilization
 measure-utilization:
@@ -62,7 +63,7 @@ measure-utilization:
 
 measure-utilization-bad:
 	$(call plant,utilization_extra.tcl,utilization_extra,DATABASE=$(LANE_DB))
-	$(call measure_planted,utilization_bad,DATABASE=$(MEASURE_DIR)/cases/utilization_extra.odb $(measure_openroad) scripts/measure/utilization.tcl)
+	$(call measure_planted,utilization_bad,DATABASE=$(MEASURE_DIR)/cases/utilization_extra.odb $(measure_openroad) scripts/measure/utilization.tcl,^MISS utilization)
 
 # Gray pointer skew, slow corner
 measure_timing = LEVEL=$(1) DATABASE=$(2) CORNER=$(3) SPEF=$(4) PARASITICS=$(MEASURE_PARASITICS) CLOCKS=$(MEASURE_CLOCKS) \
@@ -78,7 +79,7 @@ measure-gray-bad:
 	$(call plant,buffer_chain.tcl,gray_slow_bit,DATABASE=$(LANE_DB) \
 	  INSTANCE='u_elastic.u_write_gray_sync.stage1*0*' PIN=D BUFFERS=12)
 	$(call measure_planted,gray_bad,$(call measure_timing,ral_lane,$(MEASURE_DIR)/cases/gray_slow_bit.odb,slow,) \
-	  PARASITICS=estimated $(measure_openroad) scripts/measure/gray.tcl)
+	  PARASITICS=estimated $(measure_openroad) scripts/measure/gray.tcl,^MISS gray .*write_gray_sync skew)
 
 # Clock insertion and skew, the lane alone and then the top with the lane's
 # figures of the same corner
@@ -95,7 +96,7 @@ measure-clocks-bad:
 	$(call plant,buffer_chain.tcl,clock_late_flop,DATABASE=$(LANE_DB) \
 	  INSTANCE='u_framer.*sample*' PIN=CLK BUFFERS=14)
 	$(call measure_planted,clocks_bad,$(call measure_timing,ral_lane,$(MEASURE_DIR)/cases/clock_late_flop.odb,slow,) \
-	  PARASITICS=estimated $(measure_openroad) scripts/measure/clocks.tcl)
+	  PARASITICS=estimated CLOCKS=propagated $(measure_openroad) scripts/measure/clocks.tcl,^MISS clocks core_clk)
 
 # Flat timing, each mode and corner in a session of its own
 measure_flat = MODE=$(1) CORNER=$(2) TOP_NETLIST=$(3) LANE_NETLIST=$(4) TOP_SPEF=$(5) LANE_SPEF=$(6) \
@@ -124,10 +125,11 @@ measure-flat-bad:
 	  SPEF=$(MEASURE_DIR)/cases/flat_late_flop.spef $(measure_openroad) scripts/measure/lane_views.tcl \
 	  > $(MEASURE_DIR)/cases/flat_late_flop_views.log 2>&1
 	$(call measure_planted,flat_bad_slack,\
-	  $(call measure_flat,func,slow,$(TOP_NETLIST),$(MEASURE_DIR)/cases/flat_late_flop.v,,$(MEASURE_DIR)/cases/flat_late_flop.spef,estimated)) \
-	  && grep -q '^FIGURE flat setup_endpoint u_lane[0-7]/u_framer.*sample.*/D' $(MEASURE_DIR)/flat_bad_slack.log
+	  $(call measure_flat,func,slow,$(TOP_NETLIST),$(MEASURE_DIR)/cases/flat_late_flop.v,,$(MEASURE_DIR)/cases/flat_late_flop.spef,estimated),\
+	  ^FIGURE flat setup_endpoint u_lane[0-7]/u_framer.*sample.*/D)
 	$(call measure_planted,flat_bad_spef,\
-	  $(call measure_flat,func,slow,$(TOP_NETLIST),$(LANE_NETLIST),$(TOP_SPEF),$(MEASURE_DIR)/cases/no_such.spef))
+	  $(call measure_flat,func,slow,$(TOP_NETLIST),$(LANE_NETLIST),$(TOP_SPEF),$(MEASURE_DIR)/cases/no_such.spef),\
+	  FAIL: no file .*no_such.spef)
 
 # Four-state reset check of the top's RTL. Icarus cannot read every form in
 # the RTL, so Yosys elaborates it first, without optimization.
@@ -145,4 +147,4 @@ measure-xcheck: $(XCHECK_DIR)/ral_top_rtl.v
 
 measure-xcheck-bad: $(XCHECK_DIR)/ral_top_rtl.v
 	$(IVERILOG) -g2012 -s xcheck_tb -o $(XCHECK_DIR)/xcheck_bad.vvp tests/cases/xcheck/core_reset_x.sv tb/xcheck_tb.sv $<
-	$(call measure_planted,xcheck_bad,$(VVP) -n $(XCHECK_DIR)/xcheck_bad.vvp)
+	$(call measure_planted,xcheck_bad,$(VVP) -n $(XCHECK_DIR)/xcheck_bad.vvp,^XCHECK unknown)

@@ -36,7 +36,8 @@ puts "FIGURE slvt slvt_cells $slvt"
 puts [format "FIGURE slvt share_pct %.2f" $share]
 puts "FIGURE slvt limit_pct 35"
 if {$share > 35.0} {
-  puts "MEASURE slvt FAIL: [format %.2f $share]% of cells are SLVT, over 35%"
+  puts "MISS slvt share [format %.2f $share]% over 35%"
+  puts "MEASURE slvt FAIL: 1 bound missed"
   exit 1
 }
 puts "MEASURE slvt PASS"

@@ -36,7 +36,8 @@ puts [format "FIGURE utilization utilization_pct %.2f" $utilization]
 puts "FIGURE utilization lower_pct 57.5"
 puts "FIGURE utilization upper_pct 58.5"
 if {$utilization < 57.5 || $utilization >= 58.5} {
-  puts "MEASURE utilization FAIL: [format %.2f $utilization]% against 58%"
+  puts "MISS utilization [format %.2f $utilization]% outside 57.5% to 58.5%"
+  puts "MEASURE utilization FAIL: 1 bound missed"
   exit 1
 }
 puts "MEASURE utilization PASS"
