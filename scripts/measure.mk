@@ -82,14 +82,17 @@ measure-gray-bad:
 	  PARASITICS=estimated $(measure_openroad) scripts/measure/gray.tcl,^MISS gray .*write_gray_sync skew)
 
 # Clock insertion and skew, the lane alone and then the top with the lane's
-# figures of the same corner
+# figures of the same corner. Every run goes ahead, and the target fails at
+# the end if any missed.
 measure-clocks:
+	failed=; \
 	$(foreach corner,$(MEASURE_CORNERS),\
 	  $(call measure_run,clocks_ral_lane_$(corner),$(call measure_timing,ral_lane,$(LANE_DB),$(corner),$(LANE_SPEF)) \
-	    $(measure_openroad) scripts/measure/clocks.tcl) &&) true
+	    $(measure_openroad) scripts/measure/clocks.tcl) || failed=1;) \
 	$(foreach corner,$(MEASURE_CORNERS),\
 	  $(call measure_run,clocks_ral_top_$(corner),$(call measure_timing,ral_top,$(TOP_DB),$(corner),$(TOP_SPEF)) \
-	    LANE_FIGURES=$(MEASURE_DIR)/clocks_ral_lane_$(corner).log $(measure_openroad) scripts/measure/clocks.tcl) &&) true
+	    LANE_FIGURES=$(MEASURE_DIR)/clocks_ral_lane_$(corner).log $(measure_openroad) scripts/measure/clocks.tcl) || failed=1;) \
+	[ -z "$$failed" ]
 
 # One core_clk flop behind fourteen buffers
 measure-clocks-bad:
@@ -98,7 +101,8 @@ measure-clocks-bad:
 	$(call measure_planted,clocks_bad,$(call measure_timing,ral_lane,$(MEASURE_DIR)/cases/clock_late_flop.odb,slow,) \
 	  PARASITICS=estimated CLOCKS=propagated $(measure_openroad) scripts/measure/clocks.tcl,^MISS clocks core_clk)
 
-# Flat timing, each mode and corner in a session of its own
+# Flat timing, each mode and corner in a session of its own, all of them
+# run before the target fails
 measure_flat = MODE=$(1) CORNER=$(2) TOP_NETLIST=$(3) LANE_NETLIST=$(4) TOP_SPEF=$(5) LANE_SPEF=$(6) \
   PARASITICS=$(or $(7),$(MEASURE_PARASITICS)) CLOCKS=$(MEASURE_CLOCKS) $(STA) -no_init -no_splash -exit -threads $(MEASURE_THREADS) \
   scripts/measure/flat_timing.tcl
@@ -112,9 +116,11 @@ measure-flat-views:
 	  $(measure_openroad) scripts/measure/lane_views.tcl > $(FLAT_VIEWS)/lane_views.log 2>&1
 
 measure-flat:
+	failed=; \
 	$(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS),\
 	  $(call measure_run,flat_$(mode)_$(corner),\
-	    $(call measure_flat,$(mode),$(corner),$(TOP_NETLIST),$(LANE_NETLIST),$(TOP_SPEF),$(LANE_SPEF))) &&)) true
+	    $(call measure_flat,$(mode),$(corner),$(TOP_NETLIST),$(LANE_NETLIST),$(TOP_SPEF),$(LANE_SPEF))) || failed=1;)) \
+	[ -z "$$failed" ]
 
 # A lane flop behind 120 buffers must become the worst setup endpoint and
 # fail, and a run without the lane's SPEF cannot time and so fails.

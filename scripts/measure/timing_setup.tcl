@@ -55,10 +55,11 @@ read_db $database
 # Parasitics from the SPEF are read ahead of the SDC, whose port budgets
 # count from the clock arrivals.
 if {$parasitics eq "spef"} {
-  if {![info exists ::env(SPEF)] || ![file exists $::env(SPEF)]} {
-    measure_fail "no SPEF (set SPEF, or PARASITICS=estimated for a development run)"
+  set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+  if {$spef eq "" || ![file exists $spef]} {
+    measure_fail "no SPEF '$spef' (a development run may estimate parasitics instead)"
   }
-  read_spef $::env(SPEF)
+  read_spef $spef
 } elseif {$parasitics ne "estimated"} {
   measure_fail "unknown parasitics $parasitics"
 }
