@@ -151,30 +151,59 @@ the two. The planted case leaves ``core_rst_n`` unknown throughout.
 Results so far
 ==============
 
-No database is routed yet, so these figures come from development runs and
-none stands for the final design. The lane figures are from its database
-after the clock tree (``4_1_cts.odb``) with parasitics estimated from
-placement, unless the row says otherwise.
+No database is routed yet, so these figures come from development runs with
+``make measure-*`` and none stands for the final design. The lane figures are
+from its database after the clock tree (``4_1_cts.odb``) with parasitics
+estimated from placement, unless the row says otherwise. The top's figures
+are from its placed database and its synthesized netlist, built on an earlier
+lane abstract and without a clock tree.
 
-======================================  =====================================  =======
-Measure                                 Figure                                 Verdict
-======================================  =====================================  =======
-SLVT, lane after the clock tree         11.53% (4,852 of 42,081 cells)         pass
-SLVT, top at detailed placement         8.13% (7,470 of 91,882 cells)          pass
-Lane utilization, global placement      58.23% (6,134 of 10,534 um2)           pass
-Lane utilization, after the clock tree  61.23% (6,450 of 10,534 um2)           fail
-Gray skew, write pointer, slow          26.5 ps (delay 97.4 ps)                pass
-Gray skew, read pointer, slow           7.7 ps (delay 93.3 ps)                 pass
-Lane core_clk, slow / fast              333.4 / 218.7 ps, skew 37.4 / 35.3 ps  pass
-Lane rclk, slow / fast                  271.2 / 162.6 ps, skew 34.9 / 30.5 ps  pass
-Top core_clk                            not a measure, the top has no tree     \-
-Flat timing, func, slow                 setup -1,260.6 ps, hold -12.4 ps       fail
-Reset X check                           0 unknown in 2,000 samples             pass
-======================================  =====================================  =======
+==================================  =====================================  =======
+Measure                             Figure                                 Verdict
+==================================  =====================================  =======
+SLVT, lane                          11.31% (4,757 of 42,058 cells)         pass
+SLVT, top                           8.13% (7,470 of 91,882 cells)          pass
+Lane utilization, global placement  58.23% (6,134 of 10,534 um2)           pass
+Lane utilization                    61.09% (6,435 of 10,534 um2)           fail
+Gray skew, write pointer, slow      18.5 ps (delay 96.6 ps)                pass
+Gray skew, read pointer, slow       7.9 ps (delay 93.7 ps)                 pass
+Lane core_clk, slow / fast          336.5 / 223.0 ps, skew 39.5 / 38.5 ps  pass
+Lane rclk, slow / fast              274.4 / 164.6 ps, skew 39.8 / 34.4 ps  pass
+Top core_clk                        not a measure, the top has no tree     fail
+Flat, func, slow / fast             setup -1,260.6 / -1,229.0 ps           fail
+                                    hold -12.4 / -15.2 ps
+Flat, shift, slow / fast            setup -1,528.1 / -1,366.2 ps           fail
+                                    hold -23.3 / -20.2 ps
+Reset X check                       0 unknown in 2,000 samples             pass
+==================================  =====================================  =======
 
-The flat run used the top's synthesized netlist without parasitics, the
-lane's netlist and estimated SPEF from global placement, and ideal clocks.
-Its worst setup path runs from ``hrst_n`` to ``ahb_hresp``, where the reset's
-800 ps bound meets the port's 2,000 ps output delay, and its worst hold path
-runs from ``dfe_in`` straight into the first DFE stage, which has no port
-buffer before placement.
+The lane's utilization grows from 58.2% at global placement to 61.1% after
+the clock tree and its repairs, so the lane misses the plan's figure. The
+flat runs used the lane's netlist and estimated SPEF from the same database,
+the top's synthesized netlist without parasitics, and ideal clocks. Their
+worst setup paths are crossings bounded by a reset's ``set_max_delay 800``
+that meet a port budget of 2,000 ps: ``hrst_n`` to the output ``ahb_hresp``
+in ``func``, and ``core_rst_n``, whose ``shift`` input delay is 2,000 ps, to
+the AHB read-data registers. Both lie in the top's own logic, so the top's
+sign-off will see them too. The worst hold paths run from ports into
+registers with no port buffer yet (``dfe_in`` to the first DFE stage, and
+``hrst_n`` to its synchronizer in ``shift``).
+
+Planted cases
+=============
+
+``make measure-bad`` was run on the same lane database and netlists, and
+every planted case failed with its planted cause. The utilization case was
+also run on the placed lane, where the measure itself passes.
+
+==========================  ===================================================
+Case                        Result
+==========================  ===================================================
+SLVT swap                   36.00%, over 35%
+Utilization, placed lane    59.23%, outside 57.5% to 58.5%
+Gray, slow write bit        write pointer skew 338.0 ps, over 200 ps
+Clock, late lane flop       core_clk insertion 668.0 ps, skew 372.1 ps
+Flat, late lane flop        setup -2,887.3 ps at that flop
+Flat, no lane SPEF          fails, no file
+Reset X check, core reset   2,000 of 2,000 samples unknown
+==========================  ===================================================
