@@ -201,9 +201,9 @@ Case                        Result
 ==========================  ===================================================
 SLVT swap                   36.00%, over 35%
 Utilization, placed lane    59.23%, outside 57.5% to 58.5%
-Gray, slow write bit        write pointer skew 338.0 ps, over 200 ps
-Clock, late lane flop       core_clk insertion 668.0 ps, skew 372.1 ps
-Flat, late lane flop        setup -2,887.3 ps at that flop
+Gray, slow write bit        write pointer skew 338.8 ps, over 200 ps
+Clock, late lane flop       core_clk insertion 670.2 ps, skew 373.2 ps
+Flat, late lane flop        setup -2,873.0 ps at that flop
 Flat, no lane SPEF          fails, no file
 Reset X check, core reset   2,000 of 2,000 samples unknown
 ==========================  ===================================================
