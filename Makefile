@@ -122,3 +122,6 @@ pictures:
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_picture.tcl
 	DATABASE=build/ral_top/results/3_5_place_dp.odb IMAGE=doc/images/ral_top_placed.png PIXELS=900 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_picture.tcl
+
+# Measurements that sign-off does not make
+include scripts/measure.mk

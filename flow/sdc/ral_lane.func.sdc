@@ -22,6 +22,13 @@ if {![info exists ::env(RAL_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
   # no test mode in functional mode
   set_case_analysis 0 [get_ports test_mode]
+} else {
+  # Flow only. scan_en changes between shift and capture of a 100 MHz scan
+  # clock, so its tree needs to settle within a fraction of that cycle, not
+  # within a core_clk cycle or the crossing bound.
+  set_max_delay 2000 -from [get_ports scan_en]
+  # static between shifts, no hold relation
+  set_false_path -hold -from [get_ports scan_en]
 }
 
 # Drivers and loads
