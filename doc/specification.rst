@@ -593,6 +593,13 @@ Modes
 is 1. Scan chains hold one clock domain each, at most 1,200 flops, and leave
 out the synchronizer flops.
 
+``test_mode`` bypasses every reset synchronizer, so that the tester controls
+the resets directly. With ``test_mode`` at 1 a domain's reset follows its
+pin: it is asserted while the pin is low and released in the same cycle that
+the pin rises, without the two-flop delay. Nothing else depends on
+``test_mode``, so with ``scan_en`` at 0 the design otherwise behaves as in
+``func``.
+
 Floorplan
 =========
 
