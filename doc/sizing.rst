@@ -220,24 +220,24 @@ Floorplan
 Lane outline
 ------------
 
-The lane is placed at 58% utilization, so its core area is its cell area at
-global placement divided by 0.58. The plan's first estimate was about
-7,800 um2 of outline, 84 x 93 um. Trial synthesis at N = 16 and global
-placement (run 6 in runs/) hold 6,113 um2 of cells, which needs 10,540 um2 of
+The lane is held to 58% utilization once routed, so its core area is its
+routed cell area divided by 0.58. The plan's first estimate was about
+7,800 um2 of outline, 84 x 93 um. Trial synthesis at N = 16 gave 6,113 um2 of
+cells at global placement, and the clock tree, hold buffers and repair took
+that to 6,436 um2 at global route (run 7 in runs/), which needs 11,097 um2 of
 core. We keep the width near 92 um so that eight lanes in a row make a die
-near 4:1, and put the outline on the site and M5 grids (0.432 um) and the row
-grid (0.27 um), with one row and four sites of inset:
+near 4:1, and put the outline on the site and M5 grids (0.432 um) across and
+the row grid (0.27 um) up, with one row and four sites of inset:
 
 =====================  ====================  =================
 Item                   Size                  Area
 =====================  ====================  =================
-Core                   91.584 x 115.02 um    10,534 um2
-Die                    92.016 x 115.56 um    10,633 um2
+Core                   91.584 x 121.23 um    11,103 um2
+Die                    92.016 x 121.77 um    11,205 um2
 =====================  ====================  =================
 
-The figure is measured at global placement. Scan stitching, the clock tree
-and repair add cells after it, so the utilization of the routed lane is
-measured again at freeze.
+At global placement the same cells fill 55.1% of this core, and the floorplan
+check holds the placed lane to that share.
 
 Top band
 --------
@@ -256,11 +256,11 @@ Die outline
 Direction              Parts                                     Size
 =====================  ========================================  ==========
 Width                  2.16 + 8 x 92.016 + 2.16                  740.4 um
-Height                 2.16 + 8.1 (south strip) + 115.56
-                       + 60.21 + 2.16                            188.2 um
+Height                 2.16 + 8.1 (south strip) + 121.77
+                       + 60.21 + 2.16                            194.4 um
 =====================  ========================================  ==========
 
-The die is then about 740.4 x 188.2 um, 3.9:1. Half its width, 370 um, bounds
+The die is then about 740.4 x 194.4 um, 3.8:1. Half its width, 370 um, bounds
 the longest hop of the release path, 30 um more than the plan's 340 um.
 
 Routing over the accumulator SRAMs

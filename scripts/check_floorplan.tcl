@@ -160,13 +160,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+# The routed lane is held to 58%. At global placement the clock tree and
+# repair are still to come, so the placed lane is held to the share that
+# leads to 58%, which the config gives.
 if {$level eq "ral_lane"} {
+  set planned [setting $config RAL_PLACED_UTILIZATION]
   set utilization [expr {100.0 * $cell_area / $core_area}]
   set line [format "lane utilization %.1f%% (%.0f um2 of cells in %.0f um2 of core)" $utilization $cell_area $core_area]
-  if {abs($utilization - 58.0) <= 2.0} {
-    pass $line
+  if {$planned ne "" && abs($utilization - $planned) <= 2.0} {
+    pass "$line, placed target $planned%"
   } else {
-    fail "$line, the plan says 58% within 2 points"
+    fail "$line, the placed target is $planned% within 2 points"
   }
 }
 
