@@ -30,6 +30,11 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_checks.tcl
+
+# Scan chains are stitched by location once the cells have first been
+# placed, so that port buffering and timing-driven placement see them
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export SCAN_CHAIN_LIMIT = 1200
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree: port budgets follow the tree, so the SDC is read again after it

@@ -250,23 +250,65 @@ if {$level eq "ral_top"} {
 }
 
 # Scan plan
-# A scan input is on a chain when a scan flop's QN or a scan_in port
-# drives its net.
-proc on_chain {net} {
-  if {$net eq "NULL"} {
-    return 0
+# Chains are traced back from each scan_out through the buffers and
+# inverters that timing repair adds.
+proc source_of {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return {none ""}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match "SDFH*" $master] && [[$driver getMTerm] getName] eq "QN"} {
+      return [list flop $inst]
+    }
+    if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      return [list cell $inst]
+    }
+    set net [[$inst findITerm A] getNet]
   }
-  foreach bterm [$net getBTerms] {
-    if {[string match "scan_in*" [$bterm getName]]} {
-      return 1
+  return {none ""}
+}
+
+proc clock_of {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set iterm [$driver findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$driver findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
     }
   }
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "QN" && [string match "SDFH*" [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
+  return ""
 }
 
 set scan_flops 0
@@ -281,7 +323,7 @@ foreach inst [$block getInsts] {
       incr synchronizer_scan
     }
     set scan_in [[$inst findITerm SI] getNet]
-    if {$scan_in eq [[$inst findITerm D] getNet] || ![on_chain $scan_in]} {
+    if {$scan_in eq [[$inst findITerm D] getNet] || [lindex [source_of $scan_in] 0] ni {flop port}} {
       incr unstitched
     }
   } elseif {[string match "DFFHQN*" $master]} {
@@ -303,9 +345,52 @@ if {$synchronizer_scan} {
 # A flop whose SI is its own D net, even one that a flop's QN drives, is
 # not stitched yet
 if {$unstitched == $scan_flops} {
-  puts "note chains are not stitched yet, so chain length and domains are not checked"
+  fail "chains are not stitched"
 } elseif {$unstitched} {
   fail "$unstitched scan flops are outside every chain"
+}
+
+# Each chain from its scan_out back to the scan_in of the same index: one
+# clock domain, at most 1,200 flops, and every scan flop on exactly one
+set chained 0
+set lengths {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} {
+    continue
+  }
+  lassign [source_of [$bterm getNet]] kind object
+  if {$kind ne "flop"} {
+    continue
+  }
+  set length 0
+  set domains {}
+  while {$kind eq "flop"} {
+    if {[info exists visited($object)]} {
+      fail "scan_out\[$index\] reaches [$object getName] a second time"
+      break
+    }
+    set visited($object) $index
+    incr length
+    lappend domains [clock_of $object]
+    lassign [source_of [[$object findITerm SI] getNet]] kind object
+  }
+  incr chained $length
+  set domains [lsort -unique $domains]
+  lappend lengths "$index:$length"
+  if {$kind ne "port" || $object ne "scan_in\[$index\]"} {
+    fail "scan_out\[$index\] leads back to [expr {$kind eq "port" ? $object : "a $kind"}], not to scan_in\[$index\]"
+  }
+  if {$length > 1200} {
+    fail "scan chain $index holds $length flops, the plan allows 1,200"
+  }
+  if {[llength $domains] != 1 || [lindex $domains 0] eq ""} {
+    fail "scan chain $index mixes clocks: [join $domains {, }]"
+  }
+}
+if {$scan_flops && $chained == $scan_flops} {
+  pass "[llength $lengths] scan chains hold every scan flop (index:flops [join [lsort -dictionary $lengths] { }])"
+} elseif {$scan_flops} {
+  fail "the scan chains hold $chained of $scan_flops scan flops"
 }
 
 if {$failures} {

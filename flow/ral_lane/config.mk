@@ -25,6 +25,9 @@ export IO_PLACER_V = M5
 # Placement
 export PLACE_DENSITY = 0.66
 
+# Scan chains 0 to 2 on rclk and 3 to 7 on core_clk, as in the SDC
+export SCAN_CHAINS = rclk 3 core_clk 5
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,237 @@
+# Scan chain stitching by location
+
+# ORFS sources this file inside a procedure, so the procedures below take
+# everything they need as arguments.
+
+# Port behind a pin, through clock gates, buffers and inverters
+proc scan_port_source {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || [regexp {^(DFF|SDF|DHL|DLL)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set iterm [$driver findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$driver findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# A flop that captures another domain's flop, or whose output leaves the
+# level, must not end a chain
+proc scan_bad_tail {inst domain} {
+  if {[llength [[[$inst findITerm QN] getNet] getBTerms]]} {
+    return 1
+  }
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(DFF|SDF)} $master]} {
+      return [expr {[scan_port_source [$driver findITerm CLK]] ne $domain}]
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Serpentine through bands of rows, from the north edge down or from the
+# south edge up. The band height balances the east-west runs against the
+# zigzag inside a band.
+proc scan_serpentine {flops down row} {
+  if {![llength $flops]} {
+    return {}
+  }
+  set xs [lmap flop $flops {lindex $flop 1}]
+  set ys [lmap flop $flops {lindex $flop 2}]
+  set west [tcl::mathfunc::min {*}$xs]
+  set south [tcl::mathfunc::min {*}$ys]
+  set north [tcl::mathfunc::max {*}$ys]
+  set width [expr {max([tcl::mathfunc::max {*}$xs] - $west, $row)}]
+  set height [expr {max($north - $south, $row)}]
+  set band [expr {max($row, sqrt(3.0 * $width * $height / [llength $flops]))}]
+
+  set bands [dict create]
+  foreach flop $flops {
+    set y [lindex $flop 2]
+    set index [expr {int(($down ? $north - $y : $y - $south) / $band)}]
+    dict lappend bands $index $flop
+  }
+  set order {}
+  set eastward 1
+  foreach index [lsort -integer [dict keys $bands]] {
+    set sorted [lsort -real -index 1 [dict get $bands $index]]
+    if {!$eastward} {
+      set sorted [lreverse $sorted]
+    }
+    lappend order {*}$sorted
+    set eastward [expr {!$eastward}]
+  }
+  return $order
+}
+
+set block [ord::get_db_block]
+set row [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set limit $::env(SCAN_CHAIN_LIMIT)
+
+# Scan enable at every scan flop and clock gate
+set stray {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(SDFH|ICG)} $master] && [scan_port_source [$inst findITerm SE]] ne "scan_en"} {
+    lappend stray [$inst getName]
+  }
+}
+if {[llength $stray]} {
+  utl::error FLW 20 "[llength $stray] scan flops or clock gates are not opened by scan_en, such as [lindex $stray 0]."
+}
+
+# Scan flops by clock port
+set domains [dict create]
+set sources [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[regexp {_sync\.(stage1|q)\M} $name]} {
+    utl::error FLW 21 "Synchronizer stage $name is a scan flop."
+  }
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    utl::error FLW 22 "Scan flop $name is not placed, so the chains cannot follow the placement."
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  if {![dict exists $sources $clock]} {
+    dict set sources $clock [scan_port_source [$inst findITerm CLK]]
+  }
+  set domain [dict get $sources $clock]
+  if {$domain eq ""} {
+    utl::error FLW 23 "Scan flop $name has no clock from a port."
+  }
+  set box [$inst getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  dict lappend domains $domain [list $inst $x $y]
+}
+
+# Chains per domain, in port order, as the level's config and SDC give them
+set plan $::env(SCAN_CHAINS)
+foreach domain [dict keys $domains] {
+  if {![dict exists $plan $domain]} {
+    utl::error FLW 24 "Scan flops on $domain, which SCAN_CHAINS gives no chain."
+  }
+}
+
+set port 0
+set record {}
+foreach {domain chains} $plan {
+  set flops [lsort -real -index 1 [dict get $domains $domain]]
+  set count [llength $flops]
+  set longest [expr {($count + $chains - 1) / $chains}]
+  if {$longest > $limit} {
+    utl::error FLW 25 "$count $domain flops in $chains chains make chains of $longest, over $limit: $domain needs [expr {($count + $limit - 1) / $limit}] chains."
+  }
+
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    # West-to-east strip, down its west half and up its east half, so that
+    # both ends face the north edge
+    set first [expr {$chain * $count / $chains}]
+    set last [expr {($chain + 1) * $count / $chains - 1}]
+    set strip [lrange $flops $first $last]
+    set half [expr {[llength $strip] / 2}]
+    set order [concat \
+      [scan_serpentine [lrange $strip 0 [expr {$half - 1}]] 1 $row] \
+      [scan_serpentine [lrange $strip $half end] 0 $row]]
+
+    # Tail on a flop of this domain's own logic
+    for {set tail [expr {[llength $order] - 1}]} {$tail >= 0} {incr tail -1} {
+      if {![scan_bad_tail [lindex [lindex $order $tail] 0] $domain]} {
+        break
+      }
+    }
+    if {$tail < 0} {
+      utl::error FLW 26 "Chain $port has no flop that may end it."
+    }
+    set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
+
+    # Stitch, each SI from the previous QN
+    set scan_in [$block findBTerm "scan_in\[$port\]"]
+    set scan_out [$block findBTerm "scan_out\[$port\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+      utl::error FLW 27 "The level has no scan port $port."
+    }
+    set previous [$scan_in getNet]
+    if {[llength [$previous getITerms]]} {
+      utl::error FLW 28 "scan_in\[$port\] is already connected."
+    }
+    set length 0.0
+    set x0 ""
+    foreach flop $order {
+      lassign $flop inst x y
+      set scan_data [$inst findITerm SI]
+      $scan_data disconnect
+      $scan_data connect $previous
+      set output [$inst findITerm QN]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_chain${port}_[$inst getId]"]
+        $output connect $previous
+      }
+      if {$x0 ne ""} {
+        set length [expr {$length + abs($x - $x0) + abs($y - $y0)}]
+      }
+      set x0 $x
+      set y0 $y
+    }
+
+    # The RTL ties scan_out low until the chain drives it
+    set tied [$scan_out getNet]
+    foreach iterm [$tied getITerms] {
+      set tie [$iterm getInst]
+      if {![string match TIELO* [[$tie getMaster] getName]]} {
+        utl::error FLW 29 "scan_out\[$port\] is driven by [$tie getName]."
+      }
+      odb::dbInst_destroy $tie
+    }
+    $scan_out disconnect
+    odb::dbNet_destroy $tied
+    $scan_out connect $previous
+
+    utl::info FLW 30 [format "Scan chain %d: %d %s flops, %.0f um from flop to flop." \
+      $port [llength $order] $domain $length]
+    lappend record "$port $domain [llength $order]"
+    incr port
+  }
+}
+
+# Chain plan for the shift simulation
+set file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $file [join $record "\n"]
+close $file
