@@ -34,6 +34,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all synth floorplan place ci-place signoff-early check-floorplan pictures \
   check-floorplan-bad check-flow-stops-bad clean rebuild lane-abstract \
+  scan-shift-ral_lane scan-shift-bad \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place)
 
 all: place
@@ -82,13 +83,32 @@ check-floorplan:
 	LEVEL=ral_lane DATABASE=build/ral_lane/results/3_3_place_gp.odb CONFIG=flow/ral_lane/config.mk \
 	  $(OPENROAD) -no_init -exit -threads 1 scripts/check_floorplan.tcl
 
-# The same check must reject a lane whose pins were moved off their edges
+# The same check must reject a lane whose pins were moved off their edges,
+# and one with a broken scan chain
 check-floorplan-bad:
 	mkdir -p build/flow_scratch
 	DATABASE=build/ral_lane/results/3_3_place_gp.odb OUTPUT=build/flow_scratch/ral_lane_bad_pins.odb \
 	  $(OPENROAD) -no_init -exit -threads 1 tests/cases/floorplan/move_pins.tcl
 	! LEVEL=ral_lane DATABASE=build/flow_scratch/ral_lane_bad_pins.odb CONFIG=flow/ral_lane/config.mk \
 	  $(OPENROAD) -no_init -exit -threads 1 scripts/check_floorplan.tcl
+	DATABASE=build/ral_lane/results/3_3_place_gp.odb OUTPUT=build/flow_scratch/ral_lane_broken_chain_gp.odb \
+	  $(OPENROAD) -no_init -exit -threads 1 tests/cases/scan/break_link.tcl
+	! LEVEL=ral_lane DATABASE=build/flow_scratch/ral_lane_broken_chain_gp.odb CONFIG=flow/ral_lane/config.mk \
+	  $(OPENROAD) -no_init -exit -threads 1 scripts/check_floorplan.tcl
+
+# Scan shift through every chain of the placed lane, about four minutes
+scan-shift-ral_lane:
+	LEVEL=ral_lane DATABASE=build/ral_lane/results/3_place.odb PLAN=build/ral_lane/results/scan_chains.txt \
+	  OUT=build/scan_shift/ral_lane scripts/scan_shift.sh
+
+# The shift must fail on chain 3 once one of its links is broken
+scan-shift-bad:
+	mkdir -p build/flow_scratch
+	DATABASE=build/ral_lane/results/3_place.odb OUTPUT=build/flow_scratch/ral_lane_broken_chain.odb \
+	  $(OPENROAD) -no_init -exit -threads 1 tests/cases/scan/break_link.tcl
+	! LEVEL=ral_lane DATABASE=build/flow_scratch/ral_lane_broken_chain.odb PLAN=build/ral_lane/results/scan_chains.txt \
+	  OUT=build/scan_shift/ral_lane_broken scripts/scan_shift.sh
+	grep -q "^chain 3 (core_clk): .*, [1-9][0-9]* mismatches$$" build/scan_shift/ral_lane_broken/scan_shift.log
 
 # The stops at global placement must reject each planted fault
 check-flow-stops-bad:
