@@ -590,8 +590,45 @@ Modes
 
 ``func`` is normal operation. In ``shift``, ``test_mode`` and ``scan_en`` are
 1 and every clock runs at 100 MHz. Clock gates are open whenever ``scan_en``
-is 1. Scan chains hold one clock domain each, at most 1,200 flops, and leave
-out the synchronizer flops.
+is 1.
+
+Scan chains
+===========
+
+Every flop outside the synchronizers (``ral_sync``, ``ral_reset_sync``) is an
+SDFH scan flop on exactly one chain. A chain holds the flops of one clock
+domain, at most 1,200 of them, and since the synchronizer stages are on no
+chain, no chain ends on one. Each domain has a fixed set of scan ports, and
+its flops are shared out evenly between them:
+
+========  =====  ========  ==============  ================================
+Level     Ports  Domain    Flops           Flops a chain
+========  =====  ========  ==============  ================================
+ral_lane  0-2    rclk      2,448           816
+ral_lane  3-7    core_clk  4,966           993 or 994
+========  =====  ========  ==============  ================================
+
+The flop counts are those of the placed lane at N = 16. A domain needs
+another port once its flops exceed 1,200 times its ports, and the flow stops
+with a message that names the number of chains it needs.
+
+The flow swaps the flops for scan flops after the floorplan and stitches the
+chains once global placement has ended, so that they follow the final
+positions, with a buffer of their own on each scan port. Each domain's flops
+are cut by x into as many strips of equal count as the domain has chains,
+and the strips take the domain's ports in order from west to east. A chain
+runs through the western half of its strip from the north edge down and
+through the eastern half back up, in a serpentine across bands of rows, so
+that both of its ends face the scan pins on the north edge. For a half of
+width w and height h holding n flops the band is sqrt(3wh/n) high, which
+balances the east-west runs against the zigzag inside a band. The lane's
+chains take 1.4 um of wire a flop after detailed placement. A flop whose D
+input comes straight from a flop of another domain is never the last of a
+chain.
+
+The SDFH has only an inverting output, so each flop passes its scan input
+inverted. A chain of L flops returns at ``scan_out`` the bit that entered
+``scan_in`` L clock edges earlier, inverted when L is odd.
 
 Floorplan
 =========

@@ -29,13 +29,13 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 # Placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_checks.tcl
-
-# Scan chains are stitched by location once the cells have first been
-# placed, so that port buffering and timing-driven placement see them
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
-export SCAN_CHAIN_LIMIT = 1200
 export SKIP_REPORT_METRICS = 1
+
+# Scan chains are stitched by location once global placement has ended,
+# ahead of the stops. Stitched after the first placement they took twice the
+# wire, because the timing-driven placement starts again from the centre.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_post.tcl
+export SCAN_CHAIN_LIMIT = 1200
 
 # Clock tree: port budgets follow the tree, so the SDC is read again after it
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -99,6 +99,26 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - \-
      - 6,134
      - `lane_timing_n16.rst`_
+   * - lane run 7, scan
+     - lane, 16
+     - detailed placement
+     - +43.6 at GP
+     - 0
+     - -0.7 at GP
+     - \-
+     - \-
+     - 6,139 at GP
+     - `lane_scan_n16.rst`_
+   * - lane run 8, scan
+     - lane, 16
+     - detailed placement
+     - +64.6 at GP
+     - 0
+     - -0.6 at GP
+     - \-
+     - \-
+     - 6,138 at GP
+     - `lane_scan_n16.rst`_
    * - top run 3
      - top, 16
      - global placement, RSZ-2008
@@ -124,6 +144,7 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
 .. _lane_place_n32.rst: lane_place_n32.rst
 .. _lane_timing_n16.rst: lane_timing_n16.rst
 .. _top_n16.rst: top_n16.rst
+.. _lane_scan_n16.rst: lane_scan_n16.rst
 
 Runs that failed on the way are described in their records: the lane's
 first floorplan (timing repair ran for minutes on a scan-enable path that

@@ -3,6 +3,19 @@
 # ORFS sources this file inside a procedure, so the procedures below take
 # everything they need as arguments.
 
+# Port buffer on a scan port, which buffer_ports passed over while the port
+# was open or tied. It is placed at the pin and legalized with the rest.
+proc scan_port_buffer {block master bterm name} {
+  set buffer [odb::dbInst_create $block $master $name]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # Port behind a pin, through clock gates, buffers and inverters
 proc scan_port_source {iterm} {
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -33,12 +46,8 @@ proc scan_port_source {iterm} {
   return ""
 }
 
-# A flop that captures another domain's flop, or whose output leaves the
-# level, must not end a chain
+# A flop that captures another domain's flop must not end a chain
 proc scan_bad_tail {inst domain} {
-  if {[llength [[[$inst findITerm QN] getNet] getBTerms]]} {
-    return 1
-  }
   set net [[$inst findITerm D] getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
     set driver ""
@@ -100,6 +109,18 @@ proc scan_serpentine {flops down row} {
 set block [ord::get_db_block]
 set row [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set limit $::env(SCAN_CHAIN_LIMIT)
+
+# Port buffers like those on scan_en
+set buffer_master ""
+foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[string match BUF* [$master getName]]} {
+    set buffer_master $master
+  }
+}
+if {$buffer_master eq ""} {
+  utl::error FLW 31 "scan_en has no port buffer, so the chains would be stitched before port buffering."
+}
 
 # Scan enable at every scan flop and clock gate
 set stray {}
@@ -187,10 +208,14 @@ foreach {domain chains} $plan {
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
       utl::error FLW 27 "The level has no scan port $port."
     }
-    set previous [$scan_in getNet]
-    if {[llength [$previous getITerms]]} {
+    set input [$scan_in getNet]
+    if {[llength [$input getITerms]]} {
       utl::error FLW 28 "scan_in\[$port\] is already connected."
     }
+    set buffer [scan_port_buffer $block $buffer_master $scan_in "scan_in_buffer$port"]
+    [$buffer findITerm A] connect $input
+    set previous [odb::dbNet_create $block "scan_in_buffered$port"]
+    [$buffer findITerm Y] connect $previous
     set length 0.0
     set x0 ""
     foreach flop $order {
@@ -198,11 +223,11 @@ foreach {domain chains} $plan {
       set scan_data [$inst findITerm SI]
       $scan_data disconnect
       $scan_data connect $previous
-      set output [$inst findITerm QN]
-      set previous [$output getNet]
+      set flop_output [$inst findITerm QN]
+      set previous [$flop_output getNet]
       if {$previous eq "NULL"} {
         set previous [odb::dbNet_create $block "scan_chain${port}_[$inst getId]"]
-        $output connect $previous
+        $flop_output connect $previous
       }
       if {$x0 ne ""} {
         set length [expr {$length + abs($x - $x0) + abs($y - $y0)}]
@@ -212,17 +237,17 @@ foreach {domain chains} $plan {
     }
 
     # The RTL ties scan_out low until the chain drives it
-    set tied [$scan_out getNet]
-    foreach iterm [$tied getITerms] {
+    set output [$scan_out getNet]
+    foreach iterm [$output getITerms] {
       set tie [$iterm getInst]
       if {![string match TIELO* [[$tie getMaster] getName]]} {
         utl::error FLW 29 "scan_out\[$port\] is driven by [$tie getName]."
       }
       odb::dbInst_destroy $tie
     }
-    $scan_out disconnect
-    odb::dbNet_destroy $tied
-    $scan_out connect $previous
+    set buffer [scan_port_buffer $block $buffer_master $scan_out "scan_out_buffer$port"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $output
 
     utl::info FLW 30 [format "Scan chain %d: %d %s flops, %.0f um from flop to flop." \
       $port [llength $order] $domain $length]

@@ -24,7 +24,7 @@ its ports and registers in [doc/interface.rst](doc/interface.rst), the sizes in
 ## Status
 
 The design is **not signed off**. Both levels are synthesized at full size
-and the lane is placed; routing, clock trees, scan stitching and the views
+and the lane is placed with its scan chains; routing, clock trees and the views
 for hand-off are not done yet. The figures below come from commit
 `31db9cc` unless a row names another run.
 
@@ -59,7 +59,9 @@ Open items, each also in `signoff/pending` where the command judges it:
 - Mutants: 23 of 30 caught at each level (26 needed); the survivors are
   listed in `signoff/pending`. Four of the top's earlier survivors cannot be
   reached from the ports (the bench's README says why).
-- Scan chains are not stitched; scan flops are swapped in.
+- Scan chains are stitched in both levels' flows, and the lane's pass the
+  shift simulation on its placed netlist. The shift has not been run on a
+  routed netlist.
 - No clock tree, routing, GDS, hand-off views or sign-off run yet.
 - O2 of the design review (release within four cycles) has no port-level
   check and no flat timing yet; B1 and B2 wait for the top's routing and the
@@ -93,7 +95,8 @@ Main make targets:
 | `make ral_lane-place`, `make ral_top-place` | synthesis, floorplan and placement of a level |
 | `make ci-place` | the lane through global placement |
 | `make signoff-early` | early sign-off of both levels |
-| `make check-floorplan`, `make check-floorplan-bad` | floorplan and scan plan check, and its planted failure |
+| `make check-floorplan`, `make check-floorplan-bad` | floorplan and scan plan check, and its planted failures |
+| `make scan-shift-ral_lane`, `make scan-shift-bad` | scan shift through every chain of the placed lane, and its planted failure |
 | `make rebuild` | everything from a clean build folder |
 
 `build/` holds every generated file and is not committed. The reference
