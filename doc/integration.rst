@@ -146,14 +146,16 @@ out the synchronizer flops.
 =========  ======  =====================  ==========================
 Level      Chains  Top ports              Lane ports
 =========  ======  =====================  ==========================
-ral_top    12      ``scan_in[11:0]``,     \-
-                   ``scan_out[11:0]``
-ral_lane   8       bits 12 + 8i to        ``scan_in[7:0]``,
-           each    19 + 8i for lane i     ``scan_out[7:0]``
+ral_top    14      ``scan_in[13:0]``,     \-
+                   ``scan_out[13:0]``
+ral_lane   8       bits 14 + 8i to        ``scan_in[7:0]``,
+           each    21 + 8i for lane i     ``scan_out[7:0]``
 =========  ======  =====================  ==========================
 
-The top has 108 scan inputs and 108 scan outputs. In shift mode
+The top has 78 scan inputs and 78 scan outputs. In shift mode
 ``test_mode`` and ``scan_en`` are held at 1 and every clock (core_clk,
 rclk0 to rclk7 and hclk) runs at 100 MHz. Clock gates are open while
-``scan_en`` is 1. The chain lengths will be listed here from the scan
-insertion run.
+``scan_en`` is 1. The clock domain and length of each chain are listed under
+Scan chains in the design specification. Every scan flop is an SDFH, which
+has only an inverting output, so a chain of L flops returns each bit L
+shifts later, inverted when L is odd.

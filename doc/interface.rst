@@ -41,12 +41,13 @@ ahb_hreadyout            out    1      hclk       ready out
 ahb_hresp                out    1      hclk       0 OKAY, 1 ERROR
 scan_en                  in     1      \-         scan shift enable
 test_mode                in     1      \-         test mode, 1 in shift
-scan_in                  in     108    \-         scan chain inputs
-scan_out                 out    108    \-         scan chain outputs
+scan_in                  in     78     \-         scan chain inputs
+scan_out                 out    78     \-         scan chain outputs
 =======================  =====  =====  =========  ==============================
 
-``scan_in[11:0]`` and ``scan_out[11:0]`` serve the top's own chains, and bits
-12 + 8i to 19 + 8i serve the chains of lane i. The scan outputs are 0 in the
+``scan_in[13:0]`` and ``scan_out[13:0]`` serve the top's own chains (bit 0 on
+``hclk``, bits 1 to 13 on ``core_clk``), and bits 14 + 8i to 21 + 8i serve the
+chains of lane i. The scan outputs are 0 in the
 RTL and are driven by the chains that the flow stitches.
 
 AXI4-Stream
@@ -189,8 +190,8 @@ sts_overflow   out    1      core_clk   one-cycle pulse per overflow
 sts_hop_pos    out    5      core_clk   current hop position, unregistered at the top
 scan_en        in     1      \-         scan shift enable
 test_mode      in     1      \-         test mode
-scan_in        in     8      \-         scan chain inputs
-scan_out       out    8      \-         scan chain outputs
+scan_in        in     8      \-         scan chain inputs, 2:0 rclk, 7:3 core_clk
+scan_out       out    8      \-         scan chain outputs, as scan_in
 =============  =====  =====  =========  =====================================
 
 ``frm_hop_pos`` and ``sts_hop_pos`` are ``HOP_POS_W`` bits wide (5 at N = 32).

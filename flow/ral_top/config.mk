@@ -45,6 +45,9 @@ export IO_PLACER_V = M5
 # Placement
 export PLACE_DENSITY = 0.60
 
+# Scan chain 0 on hclk and 1 to 13 on core_clk, as in the SDC
+export SCAN_CHAINS = hclk 1 core_clk 13
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

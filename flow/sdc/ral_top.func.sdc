@@ -65,19 +65,26 @@ set_output_delay {*}$bus -max 2000 $ahb_outputs
 set_output_delay {*}$bus -min 0 $ahb_outputs
 
 # Scan chains
-# Top chains 0 to 11 hold core_clk flops. Lane i's chains 0 to 2 hold its
-# rclk flops and 3 to 7 its core_clk flops, at scan ports 12 + 8i onwards.
+# Top chain 0 holds the hclk flops and chains 1 to 13 the core_clk flops.
+# Lane i's chains 0 to 2 hold its rclk flops and 3 to 7 its core_clk flops,
+# at scan ports 14 + 8i onwards.
+set top_chains 14
+set lane_chains 8
+set_input_delay {*}$bus -max 800 [get_ports {scan_in[0]}]
+set_input_delay {*}$bus -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$bus -max 800 [get_ports {scan_out[0]}]
+set_output_delay {*}$bus -min 0 [get_ports {scan_out[0]}]
 set core_scan_in {}
 set core_scan_out {}
-for {set bit 0} {$bit < 12} {incr bit} {
+for {set bit 1} {$bit < $top_chains} {incr bit} {
   lappend core_scan_in "scan_in\[$bit\]"
   lappend core_scan_out "scan_out\[$bit\]"
 }
 foreach lane {0 1 2 3 4 5 6 7} {
   set rclk_scan_in {}
   set rclk_scan_out {}
-  for {set chain 0} {$chain < 8} {incr chain} {
-    set bit [expr {12 + 8 * $lane + $chain}]
+  for {set chain 0} {$chain < $lane_chains} {incr chain} {
+    set bit [expr {$top_chains + $lane_chains * $lane + $chain}]
     if {$chain < 3} {
       lappend rclk_scan_in "scan_in\[$bit\]"
       lappend rclk_scan_out "scan_out\[$bit\]"

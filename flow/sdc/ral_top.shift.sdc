@@ -33,17 +33,21 @@ set core [at_mean_arrival core_clk]
 set bus [at_mean_arrival hclk]
 set core_inputs [get_ports {main_tdata* main_tvalid resid_tready dfe_in* core_rst_n}]
 set core_outputs [get_ports {main_tready resid_tdata* resid_tvalid dfe_out*}]
+# Top chain 0 is on hclk, top chains 1 to 13 on core_clk, and lane i's
+# chains from port 14 + 8i, 0 to 2 on rclk and 3 to 7 on core_clk
+set top_chains 14
+set lane_chains 8
 set core_scan_in {}
 set core_scan_out {}
-for {set bit 0} {$bit < 12} {incr bit} {
+for {set bit 1} {$bit < $top_chains} {incr bit} {
   lappend core_scan_in "scan_in\[$bit\]"
   lappend core_scan_out "scan_out\[$bit\]"
 }
 foreach lane {0 1 2 3 4 5 6 7} {
   set rclk_inputs [get_ports [list lane${lane}_data* lane${lane}_valid rrst${lane}_n]]
   set rclk_outputs {}
-  for {set chain 0} {$chain < 8} {incr chain} {
-    set bit [expr {12 + 8 * $lane + $chain}]
+  for {set chain 0} {$chain < $lane_chains} {incr chain} {
+    set bit [expr {$top_chains + $lane_chains * $lane + $chain}]
     if {$chain < 3} {
       lappend rclk_inputs [get_ports "scan_in\[$bit\]"]
       lappend rclk_outputs [get_ports "scan_out\[$bit\]"]
@@ -62,8 +66,8 @@ set_input_delay {*}$core -min 0 [concat $core_inputs [get_ports $core_scan_in]]
 set_output_delay {*}$core -max 2000 [concat $core_outputs [get_ports $core_scan_out]]
 set_output_delay {*}$core -min 0 [concat $core_outputs [get_ports $core_scan_out]]
 
-set ahb_inputs [get_ports {ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hsel ahb_hready hrst_n}]
-set ahb_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
+set ahb_inputs [get_ports {ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hsel ahb_hready hrst_n scan_in[0]}]
+set ahb_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp scan_out[0]}]
 set_input_delay {*}$bus -max 2000 $ahb_inputs
 set_input_delay {*}$bus -min 0 $ahb_inputs
 set_output_delay {*}$bus -max 2000 $ahb_outputs
