@@ -29,15 +29,20 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 # Placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_checks.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Scan chains are stitched by location once global placement has ended,
+# ahead of the stops. Stitched after the first placement they took twice the
+# wire, because the timing-driven placement starts again from the centre.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_post.tcl
+export SCAN_CHAIN_LIMIT = 1200
 
 # Clock tree
 # LVT BUFx12 and smaller drive the tree, with clusters small enough that the
 # leaf slew stays under 60 ps at the typical corner. Clock nets route on M4 to
 # the top layer, where the resistance is about a third of M2's.
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_setup.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list "BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L" \
   -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
