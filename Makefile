@@ -7,6 +7,9 @@ OPENROAD ?= openroad
 
 export TMPDIR = /tmp
 
+# Generated files, one folder a level
+BUILD ?= build
+
 LEVELS = ral_lane ral_top
 
 # Yosys maps plain flops to DFFHQx4, which has no scan twin. The platform
@@ -23,11 +26,11 @@ synth_files = $(shell python3 -c 'import json, sys; \
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-  WORK_HOME=$(CURDIR)/build/$(1) \
-  RESULTS_DIR=$(CURDIR)/build/$(1)/results \
-  LOG_DIR=$(CURDIR)/build/$(1)/logs \
-  REPORTS_DIR=$(CURDIR)/build/$(1)/reports \
-  OBJECTS_DIR=$(CURDIR)/build/$(1)/objects \
+  WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
+  RESULTS_DIR=$(CURDIR)/$(BUILD)/$(1)/results \
+  LOG_DIR=$(CURDIR)/$(BUILD)/$(1)/logs \
+  REPORTS_DIR=$(CURDIR)/$(BUILD)/$(1)/reports \
+  OBJECTS_DIR=$(CURDIR)/$(BUILD)/$(1)/objects \
   VERILOG_FILES='$(call synth_files,$(1))' \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(DONT_USE)'
