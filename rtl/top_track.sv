@@ -1,10 +1,10 @@
 // Tracking loop. As the accumulator writes each bin we add C into per-lane
 // sums S0 and, from the running S0, the bin-weighted sum S1. After the last
 // bin the sums are copied into a held set that feeds a loop updating our
-// copy of each lane's gain, phase and slope, one lane every two cycles on two
-// shared multipliers. The copy goes out to the lanes' shadow registers
-// once the lanes have taken the previous parameters at the ramp entry of block
-// b + UPDATE_LAG - 1.
+// copy of each lane's gain, phase and slope on one shared multiplier, one
+// product a cycle and four cycles a lane. The copy goes out to the lanes'
+// shadow registers once the lanes have taken the previous parameters at the
+// ramp entry of block b + UPDATE_LAG - 1.
 
 module top_track
   import ral_pkg::*;
@@ -46,9 +46,8 @@ module top_track
   localparam int PRODUCT_W = S1_W + GAIN_W;
   localparam int ERROR_W = PRODUCT_W + 1;
   localparam int COARSE_W = 32 + 7;
-  localparam int ISSUES = 2 * LANES;
-  localparam int LOOP_DEPTH = 7;
-  localparam int LOOP_CYCLES = ISSUES + LOOP_DEPTH;
+  localparam int STEP_W = GAIN_W + 2;
+  localparam int ISSUES = 4 * LANES;
   localparam int ENTRY_DELAY = 1 + LANE_RAMP_ENTRY;
   localparam int ENTRY_TIMERS = (ENTRY_DELAY + MIN_START_SPACING - 1) / MIN_START_SPACING;
   localparam int ENTRY_W = $clog2(ENTRY_DELAY + 1);
@@ -56,8 +55,12 @@ module top_track
   localparam int SELECTS = 3;
   localparam int STEPS = LOG_N - 1;
 
+  // tag stages after the issue cycle at which a lane's gain, and its phase
+  // or slope, are written
+  localparam int WRITE_STAGE = 5;
+  localparam int GAIN_STAGE = 1;
+
   typedef logic [31:0] lane_words_t [LANES];
-  typedef logic signed [S1_W-1:0] pair_t [2];
 
   // parameter copy, gain as {g.q, g.i}
   lane_words_t gain;
@@ -79,36 +82,42 @@ module top_track
   logic signed [S0_W-1:0] s0_back [LANES];
   logic signed [S1_W-1:0] s1_front [LANES];
   logic signed [S1_W-1:0] s1_back [LANES];
-  pair_t                  held [ISSUES];
+  logic [S1_W-1:0]        held [ISSUES];
   logic                   held_clk;
 
   // loop
   logic                   loop_active;
-  logic [4:0]             issue_count;
-  logic [4:0]             loop_count;
+  logic [5:0]             issue_count;
   logic [2:0]             issue_lane;
-  logic                   issue_slope;
-  logic signed [S1_W-1:0] operand_q;
-  logic signed [S1_W-1:0] operand_i;
-  logic signed [GAIN_W-1:0] g_re_q;
-  logic signed [GAIN_W-1:0] g_im_q;
-  logic [6:0]             stage_valid;
-  logic [2:0]             stage_lane [7];
-  logic [6:0]             stage_slope;
-  logic signed [S1_W+8:0] low_q;
-  logic signed [S1_W+7:0] high_q;
-  logic signed [S1_W+8:0] low_i;
-  logic signed [S1_W+7:0] high_i;
-  logic signed [PRODUCT_W-1:0] product_q;
-  logic signed [PRODUCT_W-1:0] product_i;
+  logic [1:0]             issue_step;
+  logic [WRITE_STAGE:0]   stage_valid;
+  logic [2:0]             stage_lane [WRITE_STAGE+1];
+  logic [1:0]             stage_step [WRITE_STAGE+1];
+  logic [31:0]            issue_gain;
+  logic [31:0]            old_gain;
+  logic signed [S1_W-1:0] operand;
+  logic signed [GAIN_W-1:0] factor;
+  logic signed [S1_W+8:0] low;
+  logic signed [S1_W+7:0] high;
+  logic signed [PRODUCT_W-1:0] product;
+  logic signed [PRODUCT_W-1:0] first_product;
   logic signed [ERROR_W-1:0]   difference;
   logic signed [COARSE_W-1:0]  loop_error;
   logic [2:0]             fine_shift;
   logic [31:0]            scaled_error;
-  logic signed [S0_W-1:0] gain_step_re;
-  logic signed [S0_W-1:0] gain_step_im;
-  logic                   gain_step_valid;
-  logic [2:0]             gain_step_lane;
+  logic signed [STEP_W-1:0] gain_step;
+  logic signed [STEP_W-1:0] gain_step_q;
+
+  // copy writes
+  logic                   gain_loop_write;
+  logic [2:0]             gain_loop_lane;
+  logic [31:0]            gain_loop_value;
+  logic                   term_loop_write;
+  logic [2:0]             term_loop_lane;
+  logic                   term_loop_slope;
+  logic [31:0]            term_loop_value;
+  logic [31:0]            term_old;
+  logic [31:0]            param_value;
 
   // update bookkeeping
   logic [3:0]             started;
@@ -120,6 +129,8 @@ module top_track
   logic [ENTRY_TIMERS-1:0] entry_done;
   logic [$clog2(ENTRY_TIMERS + 1)-1:0] entry_next;
   logic                   entry_event;
+  logic                   loop_done;
+  logic                   loop_first_write;
   logic                   released_once;
   logic                   immediate;
   logic                   send_active;
@@ -210,8 +221,8 @@ module top_track
   end
 
   // Hold the sums from the last bin, because the next block's first bin can
-  // arrive four cycles later. Entry 2l holds lane l's S0 and entry 2l+1 its
-  // -S1, and the loop reads entry issue_count.
+  // arrive four cycles later. The words are kept in the order that the loop
+  // reads them: lane l's S0.q, S0.i, -S1.i and -S1.q at 4l to 4l+3.
   ral_clock_gate u_held_gate (
     .clk       (clk),
     .enable    (sums_done),
@@ -221,90 +232,85 @@ module top_track
 
   always_ff @(posedge held_clk) begin
     for (int i = 0; i < LANES; i++) begin
-      held[2*i][0] <= S1_W'(s0_front[i]);
-      held[2*i][1] <= S1_W'(s0_back[i]);
-      held[2*i+1][0] <= s1_back[i];
-      held[2*i+1][1] <= s1_front[i];
+      held[4*i] <= S1_W'(s0_front[i]);
+      held[4*i+1] <= S1_W'(s0_back[i]);
+      held[4*i+2] <= s1_front[i];
+      held[4*i+3] <= s1_back[i];
     end
   end
 
-  // loop issue: lane l's phase term in cycle 2l, its slope term in 2l+1
+  // Loop issue. Each lane takes four cycles: g.i * S0.q, g.q * S0.i for the
+  // phase term, then g.q * (-S1).i, g.i * (-S1).q for the slope term, so the
+  // second product of a term is always subtracted from the first.
   always_ff @(posedge clk) begin
     if (rst) begin
       loop_active <= 1'b0;
       issue_count <= '0;
-      loop_count <= '0;
     end else if (sums_done) begin
       loop_active <= 1'b1;
       issue_count <= '0;
-      loop_count <= '0;
     end else if (loop_active) begin
-      if (issue_count != 5'(ISSUES)) begin
-        issue_count <= issue_count + 5'd1;
-      end
-      loop_count <= loop_count + 5'd1;
-      if (loop_count == 5'(LOOP_CYCLES - 1)) begin
+      issue_count <= issue_count + 6'd1;
+      if (issue_count == 6'(ISSUES - 1)) begin
         loop_active <= 1'b0;
       end
     end
   end
 
-  assign issue_lane = issue_count[3:1];
-  assign issue_slope = issue_count[0];
-
-  always_ff @(posedge clk) begin
-    operand_q <= held[issue_count[3:0]][0];
-    operand_i <= held[issue_count[3:0]][1];
-    if (!issue_slope) begin
-      g_re_q <= gain[issue_lane][15:0];
-      g_im_q <= gain[issue_lane][31:16];
-    end
-  end
+  assign issue_lane = issue_count[4:2];
+  assign issue_step = issue_count[1:0];
+  assign issue_gain = gain[issue_lane];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[5:0], loop_active && issue_count != 5'(ISSUES)};
+      stage_valid <= {stage_valid[WRITE_STAGE-1:0], loop_active};
     end
   end
 
   always_ff @(posedge clk) begin
     stage_lane[0] <= issue_lane;
-    stage_slope[0] <= issue_slope;
-    for (int s = 1; s < 7; s++) begin
+    stage_step[0] <= issue_step;
+    for (int s = 1; s <= WRITE_STAGE; s++) begin
       stage_lane[s] <= stage_lane[s-1];
-      stage_slope[s] <= stage_slope[s-1];
+      stage_step[s] <= stage_step[s-1];
     end
+  end
+
+  // Both products of a lane take the g of its first issue cycle.
+  always_ff @(posedge clk) begin
+    operand <= held[issue_count[4:0]];
+    if (issue_step == 2'd0) begin
+      old_gain <= issue_gain;
+    end
+    case (issue_step)
+      2'd0: factor <= issue_gain[15:0];
+      2'd3: factor <= old_gain[15:0];
+      default: factor <= old_gain[31:16];
+    endcase
   end
 
   // S x g as two byte products, summed a cycle later
   always_ff @(posedge clk) begin
-    low_q <= operand_q * $signed({1'b0, g_re_q[7:0]});
-    high_q <= operand_q * $signed(g_re_q[15:8]);
-    low_i <= operand_i * $signed({1'b0, g_im_q[7:0]});
-    high_i <= operand_i * $signed(g_im_q[15:8]);
+    low <= operand * $signed({1'b0, factor[7:0]});
+    high <= operand * $signed(factor[15:8]);
   end
 
   always_ff @(posedge clk) begin
-    product_q <= (PRODUCT_W'(high_q) <<< 8) + PRODUCT_W'(low_q);
-    product_i <= (PRODUCT_W'(high_i) <<< 8) + PRODUCT_W'(low_i);
+    product <= (PRODUCT_W'(high) <<< 8) + PRODUCT_W'(low);
+    first_product <= product;
   end
 
-  // g.i * S.q - g.q * S.i, reversed for the slope term
   always_ff @(posedge clk) begin
-    if (stage_slope[2]) begin
-      difference <= ERROR_W'(product_i) - ERROR_W'(product_q);
-    end else begin
-      difference <= ERROR_W'(product_q) - ERROR_W'(product_i);
-    end
+    difference <= ERROR_W'(first_product) - ERROR_W'(product);
   end
 
   // The shift is split into whole bytes and a remainder over two cycles.
   // Only 32 bits are kept, so the byte-shifted error needs 7 bits more.
   always_ff @(posedge clk) begin
     logic [5:0] shift;
-    shift = stage_slope[3] ? slope_shift : phase_shift;
+    shift = stage_step[3][1] ? slope_shift : phase_shift;
     loop_error <= COARSE_W'(difference >>> {shift[5:3], 3'b000});
     fine_shift <= shift[2:0];
   end
@@ -313,59 +319,95 @@ module top_track
     scaled_error <= 32'(loop_error >>> fine_shift);
   end
 
-  // Gain step, on the slope issue so that both products took the old g. The
-  // operands still hold the lane's S0 in that cycle.
+  // Gain step from S0.q and then S0.i as they pass the operand register. A
+  // step beyond 18 bits saturates the gain all the same, so it is clamped.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      gain_step_valid <= 1'b0;
-    end else begin
-      gain_step_valid <= loop_active && issue_slope && issue_count != 5'(ISSUES);
-    end
-    gain_step_lane <= issue_lane;
-    gain_step_re <= $signed(operand_i[S0_W-1:0]) >>> gain_shift;
-    gain_step_im <= $signed(operand_q[S0_W-1:0]) >>> gain_shift;
+    gain_step <= clamp_step($signed(operand[S0_W-1:0]) >>> gain_shift);
+    gain_step_q <= gain_step;
   end
 
-  // parameter copy
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int i = 0; i < LANES; i++) begin
-        gain[i] <= '0;
-        phase[i] <= '0;
-        slope[i] <= '0;
-      end
+  function automatic logic signed [STEP_W-1:0] clamp_step(input logic signed [S0_W-1:0] value);
+    if (value > S0_W'((1 << (STEP_W - 1)) - 1)) begin
+      clamp_step = {1'b0, {(STEP_W - 1){1'b1}}};
+    end else if (value < -S0_W'(1 << (STEP_W - 1))) begin
+      clamp_step = {1'b1, {(STEP_W - 1){1'b0}}};
     end else begin
-      if (param_write) begin
-        case (param_sel)
-          2'd0: gain[param_lane] <= param_data;
-          2'd1: phase[param_lane] <= param_data;
-          default: slope[param_lane] <= param_data;
-        endcase
-      end
-      if (gain_step_valid && track_enable[gain_step_lane]) begin
-        gain[gain_step_lane] <= {add_gain(gain[gain_step_lane][31:16], gain_step_im), add_gain(gain[gain_step_lane][15:0], gain_step_re)};
-      end
-      if (stage_valid[5] && track_enable[stage_lane[5]]) begin
-        if (stage_slope[5]) begin
-          slope[stage_lane[5]] <= slope[stage_lane[5]] + scaled_error;
-        end else begin
-          phase[stage_lane[5]] <= phase[stage_lane[5]] + scaled_error;
-        end
-      end
+      clamp_step = value[STEP_W-1:0];
     end
-  end
+  endfunction
 
-  function automatic logic [GAIN_W-1:0] add_gain(input logic [GAIN_W-1:0] g, input logic signed [S0_W-1:0] step);
-    logic signed [S0_W:0] total;
-    total = (S0_W + 1)'($signed(g)) + (S0_W + 1)'(step);
-    if (total > (S0_W + 1)'(32767)) begin
+  function automatic logic [GAIN_W-1:0] add_gain(input logic [GAIN_W-1:0] g, input logic signed [STEP_W-1:0] step);
+    logic signed [STEP_W:0] total;
+    total = (STEP_W + 1)'($signed(g)) + (STEP_W + 1)'(step);
+    if (total > (STEP_W + 1)'(32767)) begin
       add_gain = 16'h7fff;
-    end else if (total < -(S0_W + 1)'(32768)) begin
+    end else if (total < -(STEP_W + 1)'(32768)) begin
       add_gain = 16'h8000;
     end else begin
       add_gain = total[GAIN_W-1:0];
     end
   endfunction
+
+  // loop writes to the copy
+  assign gain_loop_write = stage_valid[GAIN_STAGE] && (stage_step[GAIN_STAGE] == 2'd1) && track_enable[stage_lane[GAIN_STAGE]];
+  assign gain_loop_lane = stage_lane[GAIN_STAGE];
+  assign gain_loop_value = {add_gain(gain[gain_loop_lane][31:16], gain_step_q), add_gain(gain[gain_loop_lane][15:0], gain_step)};
+
+  assign term_loop_write = stage_valid[WRITE_STAGE] && stage_step[WRITE_STAGE][0] && track_enable[stage_lane[WRITE_STAGE]];
+  assign term_loop_lane = stage_lane[WRITE_STAGE];
+  assign term_loop_slope = stage_step[WRITE_STAGE][1];
+  assign term_old = term_loop_slope ? slope[term_loop_lane] : phase[term_loop_lane];
+  assign term_loop_value = term_old + scaled_error;
+
+  // Parameter copy. Every word sits behind its own clock gate and takes the
+  // loop's value or the register write, and the loop wins when both land.
+  assign param_value = rst ? '0 : param_data;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_copy
+    logic gain_loop;
+    logic phase_loop;
+    logic slope_loop;
+    logic gain_clk;
+    logic phase_clk;
+    logic slope_clk;
+
+    assign gain_loop = !rst && gain_loop_write && (gain_loop_lane == 3'(lane));
+    assign phase_loop = !rst && term_loop_write && !term_loop_slope && (term_loop_lane == 3'(lane));
+    assign slope_loop = !rst && term_loop_write && term_loop_slope && (term_loop_lane == 3'(lane));
+
+    ral_clock_gate u_gain_gate (
+      .clk       (clk),
+      .enable    (rst || gain_loop || (param_write && param_lane == 3'(lane) && param_sel == 2'd0)),
+      .scan_en   (scan_en),
+      .gated_clk (gain_clk)
+    );
+
+    ral_clock_gate u_phase_gate (
+      .clk       (clk),
+      .enable    (rst || phase_loop || (param_write && param_lane == 3'(lane) && param_sel == 2'd1)),
+      .scan_en   (scan_en),
+      .gated_clk (phase_clk)
+    );
+
+    ral_clock_gate u_slope_gate (
+      .clk       (clk),
+      .enable    (rst || slope_loop || (param_write && param_lane == 3'(lane) && param_sel[1])),
+      .scan_en   (scan_en),
+      .gated_clk (slope_clk)
+    );
+
+    always_ff @(posedge gain_clk) begin
+      gain[lane] <= gain_loop ? gain_loop_value : param_value;
+    end
+
+    always_ff @(posedge phase_clk) begin
+      phase[lane] <= phase_loop ? term_loop_value : param_value;
+    end
+
+    always_ff @(posedge slope_clk) begin
+      slope[lane] <= slope_loop ? term_loop_value : param_value;
+    end
+  end
 
   always_comb begin
     case (param_read_sel)
@@ -407,6 +449,12 @@ module top_track
     end
   end
 
+  // An update is computed when the last lane's slope term reaches the write
+  // stage. At the shortest block spacing the next loop has then already
+  // begun, but it first changes the copy with lane 0's gain, two cycles later.
+  assign loop_done = stage_valid[WRITE_STAGE] && (stage_lane[WRITE_STAGE] == 3'(LANES - 1)) && (stage_step[WRITE_STAGE] == 2'd3);
+  assign loop_first_write = stage_valid[GAIN_STAGE] && (stage_lane[GAIN_STAGE] == '0) && (stage_step[GAIN_STAGE] == 2'd1);
+
   // Counts of blocks started, updates computed, updates written and ramp
   // entries seen. They run modulo 16 and never drift more than a few apart.
   always_ff @(posedge clk) begin
@@ -421,7 +469,7 @@ module top_track
       if (blk_start) begin
         started <= started + 4'd1;
       end
-      if (loop_active && loop_count == 5'(LOOP_CYCLES - 1)) begin
+      if (loop_done) begin
         computed <= computed + 4'd1;
       end
       if (send_last) begin
@@ -457,8 +505,9 @@ module top_track
   end
 
   // Older updates wait in a queue when UPDATE_LAG lets several be pending.
-  // The entries are a ring, each on its own clock gate, because an entry is
-  // only ever loaded from the copy.
+  // An update still unsent when the next loop first writes the copy is
+  // pushed in that cycle. The entries are a ring, each on its own clock
+  // gate, because an entry is only ever loaded from the copy.
   generate
     if (QUEUE_DEPTH > 0) begin : g_queue
       localparam int INDEX_W = (QUEUE_DEPTH > 1) ? $clog2(QUEUE_DEPTH) : 1;
@@ -472,7 +521,7 @@ module top_track
       logic push;
       logic pop;
 
-      assign push = sums_done && (computed != written);
+      assign push = loop_first_write && (computed != written);
       assign pop = send_last && (queue_count != '0);
       assign queue_used = (queue_count != '0);
 
@@ -551,36 +600,45 @@ module top_track
     end
   end
 
+  // Shadow writes. The data only matters with ramp_wr, so it is neither
+  // reset nor held.
   always_ff @(posedge clk) begin
     if (rst) begin
       ramp_wr <= '0;
       ramp_sel <= '0;
-      ramp_data <= '0;
     end else begin
       for (int i = 0; i < LANES; i++) begin
-        ramp_wr[i] <= 1'b0;
+        ramp_wr[i] <= send_active || (dirty[i] != '0);
         if (send_active) begin
-          ramp_wr[i] <= 1'b1;
           ramp_sel[i*2 +: 2] <= send_sel;
-          case (send_sel)
-            2'd0: ramp_data[i*32 +: 32] <= source_gain[i];
-            2'd1: ramp_data[i*32 +: 32] <= source_phase[i];
-            default: ramp_data[i*32 +: 32] <= source_slope[i];
-          endcase
-        end else if (dirty[i] != '0) begin
-          ramp_wr[i] <= 1'b1;
-          if (dirty[i][0]) begin
-            ramp_sel[i*2 +: 2] <= 2'd0;
-            ramp_data[i*32 +: 32] <= gain[i];
-          end else if (dirty[i][1]) begin
-            ramp_sel[i*2 +: 2] <= 2'd1;
-            ramp_data[i*32 +: 32] <= phase[i];
-          end else begin
-            ramp_sel[i*2 +: 2] <= 2'd2;
-            ramp_data[i*32 +: 32] <= slope[i];
-          end
+        end else if (dirty[i][0]) begin
+          ramp_sel[i*2 +: 2] <= 2'd0;
+        end else if (dirty[i][1]) begin
+          ramp_sel[i*2 +: 2] <= 2'd1;
+        end else if (dirty[i][2]) begin
+          ramp_sel[i*2 +: 2] <= 2'd2;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      logic [1:0] select;
+      if (send_active) begin
+        select = send_sel;
+      end else if (dirty[i][0]) begin
+        select = 2'd0;
+      end else if (dirty[i][1]) begin
+        select = 2'd1;
+      end else begin
+        select = 2'd2;
+      end
+      case (select)
+        2'd0: ramp_data[i*32 +: 32] <= send_active ? source_gain[i] : gain[i];
+        2'd1: ramp_data[i*32 +: 32] <= send_active ? source_phase[i] : phase[i];
+        default: ramp_data[i*32 +: 32] <= send_active ? source_slope[i] : slope[i];
+      endcase
     end
   end
 
