@@ -194,49 +194,47 @@ module top_combiner
   end
 
   // D buffers
-  // Each word has its own clock gate because it is loaded once a block.
-  logic             d_parity;
-  logic             d_write_parity;
-  logic [LOG_N-1:0] d_count;
-  logic [LOG_N-1:0] d_address;
-  logic             d_write;
-  logic [WORD_W-1:0] d_word [2][N];
+  // Each parity's buffer is a shift line on one clock gate. It moves with
+  // every write and every read, and a block's N writes are all done before
+  // its first read, so D leaves the head in the order it came in.
+  logic              d_parity;
+  logic              d_write_parity;
+  logic              d_write;
+  logic [WORD_W-1:0] d_head [2];
   logic [WORD_W-1:0] d_read;
 
   assign d_write = fft_valid && !fft_inverse;
-  assign d_address = fft_first ? '0 : d_count;
   assign d_write_parity = fft_first ? !next_parity : d_parity;
 
   always_ff @(posedge clk) begin
     if (d_write) begin
-      d_count <= d_address + 1'b1;
       d_parity <= d_write_parity;
     end
   end
 
   for (genvar parity = 0; parity < 2; parity++) begin : g_d_buffer
-    for (genvar word = 0; word < N; word++) begin : g_word
-      logic word_clk;
+    logic              line_clk;
+    logic [WORD_W-1:0] line [N];
 
-      ral_clock_gate u_gate (
-        .clk       (clk),
-        .enable    (d_write && (d_write_parity == 1'(parity)) && (d_address == LOG_N'(word))),
-        .scan_en   (scan_en),
-        .gated_clk (word_clk)
-      );
+    ral_clock_gate u_gate (
+      .clk       (clk),
+      .enable    ((d_write && (d_write_parity == 1'(parity))) || (bin_read && (bin_parity == 1'(parity)))),
+      .scan_en   (scan_en),
+      .gated_clk (line_clk)
+    );
 
-      logic [WORD_W-1:0] value;
-
-      always_ff @(posedge word_clk) begin
-        value <= {fft_im, fft_re};
+    always_ff @(posedge line_clk) begin
+      line[N-1] <= {fft_im, fft_re};
+      for (int word = 0; word < N - 1; word++) begin
+        line[word] <= line[word+1];
       end
-
-      assign d_word[parity][word] = value;
     end
+
+    assign d_head[parity] = line[0];
   end
 
   always_ff @(posedge clk) begin
-    d_read <= d_word[bin_parity][bin_cycle[LOG_N:1]];
+    d_read <= d_head[bin_parity];
   end
 
   // Residual spectrum
