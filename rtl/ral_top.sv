@@ -545,8 +545,7 @@ module ral_top
   // accumulators and tracking loop
   logic                   c_valid;
   logic [LOG_N-1:0]       c_bin;
-  logic [LANES*ACC_W-1:0] c_re;
-  logic [LANES*ACC_W-1:0] c_im;
+  logic [LANES*ACC_W-1:0] c_value;
   logic                   window_req;
   logic [2:0]             window_lane;
   logic                   window_part;
@@ -576,8 +575,7 @@ module ral_top
     .window_data (window_data),
     .c_valid     (c_valid),
     .c_bin       (c_bin),
-    .c_re        (c_re),
-    .c_im        (c_im)
+    .c_value     (c_value)
   );
 
   top_track u_track (
@@ -588,8 +586,7 @@ module ral_top
     .capture_w0      (capture_w0),
     .c_valid         (c_valid),
     .c_bin           (c_bin),
-    .c_re            (c_re),
-    .c_im            (c_im),
+    .c_value         (c_value),
     .track_enable    (track_enable),
     .gain_shift      (gain_shift),
     .phase_shift     (phase_shift),

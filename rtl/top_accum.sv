@@ -2,7 +2,9 @@
 // parts in one and imaginary parts in the other, one bin position a word. Each
 // block start arms a timer, and when the lanes' P(0) is due the burst reads
 // bin p, applies the leak, adds P and writes it back, one read and one write
-// per bin on alternate cycles. The register window reads between bursts.
+// per bin on alternate cycles. The imaginary SRAM runs one cycle behind the
+// real one, so both parts share one read register, one set of leak units and
+// one result register. The register window reads between bursts.
 
 module top_accum
   import ral_pkg::*;
@@ -27,11 +29,11 @@ module top_accum
   output logic                   window_ack,
   output logic [ACC_W-1:0]       window_data,
 
-  // new accumulator values, held for two cycles
+  // new accumulator values, real parts in the c_valid cycle and imaginary
+  // parts in the next
   output logic                   c_valid,
   output logic [LOG_N-1:0]       c_bin,
-  output logic [LANES*ACC_W-1:0] c_re,
-  output logic [LANES*ACC_W-1:0] c_im
+  output logic [LANES*ACC_W-1:0] c_value
 );
 
   // P(0) reaches this module at this cycle after blk_start: band register to
@@ -39,8 +41,8 @@ module top_accum
   // register, the lane's correlator and the band register back.
   localparam int P_ARRIVAL = 4 + LANE_Y_LATENCY + TOP_COMBINE_DELAY + LANE_XSP_DELAY;
   localparam int READ_OFFSET = P_ARRIVAL - 2;
-  localparam int WRITE_DELAY = 5;
-  localparam int BURST_LENGTH = 2 * N + WRITE_DELAY - 2;
+  localparam int WRITE_DELAY = 3;
+  localparam int BURST_LENGTH = 2 * N + WRITE_DELAY - 1;
   localparam int TIMERS = (READ_OFFSET + MIN_START_SPACING - 1) / MIN_START_SPACING;
   localparam int TIMER_W = $clog2(READ_OFFSET + 1);
   localparam int PHASE_COUNT_W = $clog2(BURST_LENGTH + 1);
@@ -56,30 +58,32 @@ module top_accum
   logic                     clearing;
   logic [5:0]               clear_address;
 
-  logic                     sram_enable;
-  logic                     sram_write;
-  logic [5:0]               sram_address;
-  logic [255:0]             sram_re_wdata;
-  logic [255:0]             sram_im_wdata;
   logic                     sram_re_enable;
+  logic                     sram_re_write;
+  logic [5:0]               sram_re_address;
   logic                     sram_im_enable;
+  logic                     sram_im_write;
+  logic [5:0]               sram_im_address;
+  logic [255:0]             sram_wdata;
   logic [255:0]             read_re;
   logic [255:0]             read_im;
 
   logic                     rmw_read;
   logic                     rmw_write;
+  logic                     rmw_read_im;
+  logic                     rmw_write_im;
   logic [LOG_N-1:0]         read_bin;
   logic [LOG_N-1:0]         write_bin;
+  logic [LOG_N-1:0]         read_bin_im;
+  logic [LOG_N-1:0]         write_bin_im;
   logic [LOG_N-1:0]         read_bin_q;
   logic [LOG_N-1:0]         leak_bin_q;
   logic                     load_read;
   logic                     load_leak;
   logic                     load_sum;
-  logic [LANES*ACC_W-1:0]   held_re;
-  logic [LANES*ACC_W-1:0]   held_im;
+  logic [LANES*ACC_W-1:0]   held;
   logic [3:0]               leak_shift_q;
   logic [LANES*XSP_W-1:0]   p_im_q;
-  logic [LANES*ACC_W-1:0]   update_re;
   logic [LANES*ACC_W-1:0]   update;
 
   logic                     window_grant;
@@ -144,6 +148,22 @@ module top_accum
   assign rmw_write = burst_active && phase[0] && phase >= PHASE_COUNT_W'(WRITE_DELAY);
   assign write_bin = LOG_N'((phase - PHASE_COUNT_W'(WRITE_DELAY)) >> 1);
 
+  // the imaginary SRAM follows a cycle later
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rmw_read_im <= 1'b0;
+      rmw_write_im <= 1'b0;
+    end else begin
+      rmw_read_im <= rmw_read;
+      rmw_write_im <= rmw_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_bin_im <= read_bin;
+    write_bin_im <= write_bin;
+  end
+
   // clear after reset, because the SRAMs keep their contents
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -160,52 +180,72 @@ module top_accum
   // window reads only outside a burst
   assign window_grant = window_req && !window_pending && !window_ack && !clearing && !burst_active && !burst_go && (timer_done == '0);
 
-  // SRAM port
+  // SRAM ports
   always_comb begin
-    sram_enable = 1'b0;
-    sram_write = 1'b0;
-    sram_address = '0;
+    sram_re_enable = 1'b0;
+    sram_re_write = 1'b0;
+    sram_re_address = '0;
     if (clearing) begin
-      sram_enable = 1'b1;
-      sram_write = 1'b1;
-      sram_address = clear_address;
+      sram_re_enable = 1'b1;
+      sram_re_write = 1'b1;
+      sram_re_address = clear_address;
     end else if (rmw_read) begin
-      sram_enable = 1'b1;
-      sram_address = 6'(read_bin);
+      sram_re_enable = 1'b1;
+      sram_re_address = 6'(read_bin);
     end else if (rmw_write) begin
-      sram_enable = 1'b1;
-      sram_write = 1'b1;
-      sram_address = 6'(write_bin);
-    end else if (window_grant) begin
-      sram_enable = 1'b1;
-      sram_address = window_bin;
+      sram_re_enable = 1'b1;
+      sram_re_write = 1'b1;
+      sram_re_address = 6'(write_bin);
+    end else if (window_grant && !window_part) begin
+      sram_re_enable = 1'b1;
+      sram_re_address = window_bin;
     end
   end
 
-  assign sram_re_enable = sram_enable && !(window_grant && window_part);
-  assign sram_im_enable = sram_enable && !(window_grant && !window_part);
-  assign sram_re_wdata = clearing ? '0 : c_re;
-  assign sram_im_wdata = clearing ? '0 : c_im;
+  always_comb begin
+    sram_im_enable = 1'b0;
+    sram_im_write = 1'b0;
+    sram_im_address = '0;
+    if (clearing) begin
+      sram_im_enable = 1'b1;
+      sram_im_write = 1'b1;
+      sram_im_address = clear_address;
+    end else if (rmw_read_im) begin
+      sram_im_enable = 1'b1;
+      sram_im_address = 6'(read_bin_im);
+    end else if (rmw_write_im) begin
+      sram_im_enable = 1'b1;
+      sram_im_write = 1'b1;
+      sram_im_address = 6'(write_bin_im);
+    end else if (window_grant && window_part) begin
+      sram_im_enable = 1'b1;
+      sram_im_address = window_bin;
+    end
+  end
+
+  assign sram_wdata = clearing ? '0 : c_value;
 
   ral_sram_64x256 u_sram_re (
     .clk        (clk),
     .enable     (sram_re_enable),
-    .write      (sram_write),
-    .address    (sram_address),
-    .write_data (sram_re_wdata),
+    .write      (sram_re_write),
+    .address    (sram_re_address),
+    .write_data (sram_wdata),
     .read_data  (read_re)
   );
 
   ral_sram_64x256 u_sram_im (
     .clk        (clk),
     .enable     (sram_im_enable),
-    .write      (sram_write),
-    .address    (sram_address),
-    .write_data (sram_im_wdata),
+    .write      (sram_im_write),
+    .address    (sram_im_address),
+    .write_data (sram_wdata),
     .read_data  (read_im)
   );
 
-  // read-modify-write pipeline, one stage a cycle after each read
+  // Read-modify-write pipeline. The real part of bin p is read in cycle R,
+  // its imaginary part in R+1, the leak units take them in R+2 and R+3, and
+  // each part goes back to its SRAM from the result register a cycle later.
   always_ff @(posedge clk) begin
     if (rst) begin
       load_read <= 1'b0;
@@ -219,28 +259,28 @@ module top_accum
       load_read <= rmw_read;
       load_leak <= load_read;
       load_sum <= load_leak;
-      c_valid <= load_sum;
+      c_valid <= load_leak;
       if (rmw_read) begin
         read_bin_q <= read_bin;
       end
       if (load_read) begin
         leak_bin_q <= read_bin_q;
       end
-      if (load_sum) begin
+      if (load_leak) begin
         c_bin <= leak_bin_q;
       end
     end
   end
 
-  // The wide pipeline registers load on one cycle in two, so they sit
-  // behind clock gates instead of holding through a multiplexer.
+  // The wide registers load only during a burst, so they sit behind clock
+  // gates instead of holding through a multiplexer.
   logic read_clk;
   logic leak_clk;
   logic sum_clk;
 
   ral_clock_gate u_read_gate (
     .clk       (clk),
-    .enable    (load_read),
+    .enable    (load_read || load_leak),
     .scan_en   (scan_en),
     .gated_clk (read_clk)
   );
@@ -254,48 +294,41 @@ module top_accum
 
   ral_clock_gate u_sum_gate (
     .clk       (clk),
-    .enable    (load_sum),
+    .enable    (load_leak || load_sum),
     .scan_en   (scan_en),
     .gated_clk (sum_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    held_re <= read_re;
-    held_im <= read_im;
+    held <= load_read ? read_re : read_im;
   end
 
-  // Both parts of a bin share one set of leak and sum units. The real parts
-  // pass in the load_leak cycle and wait in update_re, and the imaginary parts
-  // pass in the load_sum cycle with the shift and P sampled a cycle earlier.
+  // Both parts of a bin share one set of leak and sum units, the imaginary
+  // parts a cycle after the real ones with the shift and P sampled then.
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      logic [ACC_W-1:0] c;
       logic [XSP_W-1:0] p;
       logic [3:0]       s;
       if (load_leak) begin
-        c = held_re[i*ACC_W +: ACC_W];
         p = xsp_valid[i] ? xsp_re[i*XSP_W +: XSP_W] : '0;
         s = leak_shift;
       end else begin
-        c = held_im[i*ACC_W +: ACC_W];
         p = p_im_q[i*XSP_W +: XSP_W];
         s = leak_shift_q;
       end
-      update[i*ACC_W +: ACC_W] = accumulate(c, p, s);
+      update[i*ACC_W +: ACC_W] = accumulate(held[i*ACC_W +: ACC_W], p, s);
     end
   end
 
   always_ff @(posedge leak_clk) begin
     leak_shift_q <= leak_shift;
-    update_re <= update;
     for (int i = 0; i < LANES; i++) begin
       p_im_q[i*XSP_W +: XSP_W] <= xsp_valid[i] ? xsp_im[i*XSP_W +: XSP_W] : '0;
     end
   end
 
   always_ff @(posedge sum_clk) begin
-    c_re <= update_re;
-    c_im <= update;
+    c_value <= update;
   end
 
   // C - asr(C, s) stays within 32 bits for every s, so one more bit holds

@@ -16,11 +16,11 @@ module top_track
   input  logic                     blk_start,
   input  logic                     capture_w0,
 
-  // new accumulator values, held for two cycles
+  // new accumulator values, real parts in the c_valid cycle and imaginary
+  // parts in the next
   input  logic                     c_valid,
   input  logic [LOG_N-1:0]         c_bin,
-  input  logic [LANES*ACC_W-1:0]   c_re,
-  input  logic [LANES*ACC_W-1:0]   c_im,
+  input  logic [LANES*ACC_W-1:0]   c_value,
 
   // registers
   input  logic [LANES-1:0]         track_enable,
@@ -164,14 +164,7 @@ module top_track
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
-      logic signed [ACC_W-1:0] value;
-      value = '0;
-      if (c_valid) begin
-        value = $signed(c_re[i*ACC_W +: ACC_W]);
-      end else if (second_part) begin
-        value = $signed(c_im[i*ACC_W +: ACC_W]);
-      end
-      s0_back[i] <= ((sum_valid && sum_first) ? '0 : s0_front[i]) + S0_W'(value);
+      s0_back[i] <= ((sum_valid && sum_first) ? '0 : s0_front[i]) + S0_W'($signed(sum_valid ? c_value[i*ACC_W +: ACC_W] : '0));
       s0_front[i] <= s0_back[i];
     end
   end

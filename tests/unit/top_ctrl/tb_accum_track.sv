@@ -25,8 +25,7 @@ module tb_accum_track;
   logic [ACC_W-1:0]       window_data;
   logic                   c_valid;
   logic [LOG_N-1:0]       c_bin;
-  logic [LANES*ACC_W-1:0] c_re;
-  logic [LANES*ACC_W-1:0] c_im;
+  logic [LANES*ACC_W-1:0] c_value;
   logic [LANES-1:0]       track_enable;
   logic [5:0]             gain_shift;
   logic [5:0]             phase_shift;
@@ -124,17 +123,31 @@ module tb_accum_track;
     end
   end
 
-  // accumulator outputs
-  int c_block = 0;
+  // accumulator outputs, the real parts with c_valid and the imaginary parts a cycle later
+  int         c_block = 0;
+  logic       c_second = 1'b0;
+  logic [LOG_N-1:0] c_second_bin;
+  int         c_second_block;
   always @(posedge clk) begin
+    c_second <= c_valid;
     if (c_valid) begin
       for (int i = 0; i < LANES; i++) begin
-        if (c_re[i*ACC_W +: ACC_W] !== cr[c_block][c_bin][i] || c_im[i*ACC_W +: ACC_W] !== ci[c_block][c_bin][i]) begin
-          if (errors < 10) $display("ERROR C block %0d bin %0d lane %0d: %h %h, expected %h %h", c_block, c_bin, i, c_re[i*ACC_W +: ACC_W], c_im[i*ACC_W +: ACC_W], cr[c_block][c_bin][i], ci[c_block][c_bin][i]);
+        if (c_value[i*ACC_W +: ACC_W] !== cr[c_block][c_bin][i]) begin
+          if (errors < 10) $display("ERROR C.re block %0d bin %0d lane %0d: %h, expected %h", c_block, c_bin, i, c_value[i*ACC_W +: ACC_W], cr[c_block][c_bin][i]);
           errors++;
         end
       end
+      c_second_bin <= c_bin;
+      c_second_block <= c_block;
       if (c_bin == LOG_N'(N - 1)) c_block++;
+    end
+    if (c_second) begin
+      for (int i = 0; i < LANES; i++) begin
+        if (c_value[i*ACC_W +: ACC_W] !== ci[c_second_block][c_second_bin][i]) begin
+          if (errors < 10) $display("ERROR C.im block %0d bin %0d lane %0d: %h, expected %h", c_second_block, c_second_bin, i, c_value[i*ACC_W +: ACC_W], ci[c_second_block][c_second_bin][i]);
+          errors++;
+        end
+      end
     end
   end
 

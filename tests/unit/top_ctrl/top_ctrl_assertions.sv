@@ -3,20 +3,30 @@
 module accum_assertions (
   input logic clk,
   input logic rst,
-  input logic sram_enable,
-  input logic sram_write,
+  input logic sram_re_enable,
+  input logic sram_re_write,
+  input logic sram_im_enable,
+  input logic sram_im_write,
   input logic burst_active,
   input logic window_grant
 );
 
-  logic read_now;
-  logic write_now;
-  assign read_now = sram_enable && !sram_write;
-  assign write_now = sram_enable && sram_write;
+  // each SRAM alternates reads and writes through a burst
+  logic re_read;
+  logic re_write;
+  logic im_read;
+  logic im_write;
+  assign re_read = sram_re_enable && !sram_re_write;
+  assign re_write = sram_re_enable && sram_re_write;
+  assign im_read = sram_im_enable && !sram_im_write;
+  assign im_write = sram_im_enable && sram_im_write;
 
-  no_two_reads: assert property (@(posedge clk) disable iff (rst) burst_active && read_now |=> !read_now);
-  no_two_writes: assert property (@(posedge clk) disable iff (rst) burst_active && write_now |=> !write_now);
-  window_outside_burst: assert property (@(posedge clk) disable iff (rst) window_grant |-> !burst_active);
+  no_two_reads_re: assert property (@(posedge clk) disable iff (rst) burst_active && re_read |=> !re_read);
+  no_two_writes_re: assert property (@(posedge clk) disable iff (rst) burst_active && re_write |=> !re_write);
+  no_two_reads_im: assert property (@(posedge clk) disable iff (rst) burst_active && im_read |=> !im_read);
+  no_two_writes_im: assert property (@(posedge clk) disable iff (rst) burst_active && im_write |=> !im_write);
+  im_follows_re: assert property (@(posedge clk) disable iff (rst) burst_active && re_read |=> im_read);
+  window_outside_burst: assert property (@(posedge clk) disable iff (rst) window_grant |-> !burst_active && !im_read && !im_write);
 
 endmodule
 
