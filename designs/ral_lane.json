@@ -56,6 +56,7 @@
       "rtl/top_main_in.sv",
       "rtl/top_align_buf.sv",
       "rtl/top_fft.sv",
+      "rtl/top_bit_reverse.sv",
       "rtl/top_combiner.sv",
       "rtl/top_resid_out.sv",
       "rtl/top_datapath.sv",

@@ -126,9 +126,12 @@ module ral_top
   logic [LANES-1:0]           lane_ramp_wr;
   logic [1:0]                 lane_ramp_sel [LANES];
   logic [31:0]                lane_ramp_data [LANES];
+  logic [31:0]                lane_ramp_data_n [LANES];
   logic [LANES-1:0]           lane_res_valid;
   logic [FFT_W-1:0]           lane_res_re [LANES];
   logic [FFT_W-1:0]           lane_res_im [LANES];
+  logic [FFT_W-1:0]           lane_res_re_n [LANES];
+  logic [FFT_W-1:0]           lane_res_im_n [LANES];
   logic [LANES-1:0]           lane_spec_valid;
   logic [FFT_W-1:0]           lane_spec_re [LANES];
   logic [FFT_W-1:0]           lane_spec_im [LANES];
@@ -171,16 +174,27 @@ module ral_top
     end
   end
 
+  // The wide copies hold their data inverted and the lane pins take the
+  // inverse again, because the kit's flop has only an inverted output and a
+  // plain copy would need an inverter a bit on each side.
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < LANES; i++) begin
       lane_ramp_sel[i] <= ramp_sel[i*2 +: 2];
-      lane_ramp_data[i] <= ramp_data[i*32 +: 32];
-      lane_res_re[i] <= r_re;
-      lane_res_im[i] <= r_im;
+      lane_ramp_data_n[i] <= ~ramp_data[i*32 +: 32];
+      lane_res_re_n[i] <= ~r_re;
+      lane_res_im_n[i] <= ~r_im;
       y_re[i*FFT_W +: FFT_W] <= lane_spec_re[i];
       y_im[i*FFT_W +: FFT_W] <= lane_spec_im[i];
       xsp_re[i*XSP_W +: XSP_W] <= lane_xsp_re[i];
       xsp_im[i*XSP_W +: XSP_W] <= lane_xsp_im[i];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      lane_ramp_data[i] = ~lane_ramp_data_n[i];
+      lane_res_re[i] = ~lane_res_re_n[i];
+      lane_res_im[i] = ~lane_res_im_n[i];
     end
   end
 

@@ -1,9 +1,10 @@
 // Combiner: R(p) = D(p) - sum of the lane spectra Y_i(p), for every bin
 // position p of every block. The main spectrum D leaves the engine long before
-// the lane bins arrive, so it waits in one of two N-word buffers chosen by
-// block parity. R goes back to the lanes and is kept at bit-reversed addresses
-// in one of INVERSE_LAG N-word buffers, which the engine's inverse slot of a
-// later block reads in natural bin order.
+// the lane bins arrive, so it waits in one of two N-word lines chosen by
+// block parity. R goes back to the lanes and is kept in position order in one
+// of INVERSE_LAG N-word lines. The engine's inverse slot of a later block
+// reads a line through a bit-reversed reorder, so it gets R in natural bin
+// order.
 
 module top_combiner
   import ral_pkg::*;
@@ -45,15 +46,21 @@ module top_combiner
   localparam int BIN_GO = LANE_Y_LATENCY + 2 + 1;
   localparam int TIMER_W = $clog2(BIN_GO + 1);
 
-  // The inverse reads its R buffer one cycle before the samples enter the
-  // engine in cycles N+4 to 2N+3.
-  localparam int INVERSE_GO = N + 2;
+  // The inverse reads its R line one cycle and the reorder's latency before
+  // the samples enter the engine in cycles N+4 to 2N+3.
+  localparam int REORDER_LATENCY = reorder_latency();
+  localparam int INVERSE_GO = N + 2 - REORDER_LATENCY;
   localparam int SLOT_W = $clog2(INVERSE_GO + 2);
 
-  function automatic logic [LOG_N-1:0] bit_reverse(input logic [LOG_N-1:0] value);
-    for (int i = 0; i < LOG_N; i++) begin
-      bit_reverse[i] = value[LOG_N-1-i];
+  // delay lines of the reorder, whose output register takes the place of the
+  // read register
+  function automatic int reorder_latency();
+    int total;
+    total = 0;
+    for (int swap = 0; swap < LOG_N / 2; swap++) begin
+      total += (1 << (LOG_N - 1 - swap)) - (1 << swap);
     end
+    return total;
   endfunction
 
   // Block bookkeeping
@@ -118,7 +125,6 @@ module top_combiner
   logic [LAG_W-1:0] bin_lag;
   logic             bin_read;
   logic             subtract_valid;
-  logic [LOG_N-1:0] subtract_address;
   logic [LAG_W-1:0] subtract_lag;
 
   always_ff @(posedge clk) begin
@@ -152,7 +158,6 @@ module top_combiner
   end
 
   always_ff @(posedge clk) begin
-    subtract_address <= bit_reverse(bin_cycle[LOG_N:1]);
     subtract_lag <= bin_lag;
   end
 
@@ -196,7 +201,10 @@ module top_combiner
   // D buffers
   // Each parity's buffer is a shift line on one clock gate. It moves with
   // every write and every read, and a block's N writes are all done before
-  // its first read, so D leaves the head in the order it came in.
+  // its first read, so D leaves the head in the order it came in. Every word
+  // of a line holds the inverse of the word behind it, because the kit's flop
+  // has only an inverted output and a plain copy would need an inverter a
+  // bit. With N even the head holds D as it came.
   logic              d_parity;
   logic              d_write_parity;
   logic              d_write;
@@ -224,9 +232,9 @@ module top_combiner
     );
 
     always_ff @(posedge line_clk) begin
-      line[N-1] <= {fft_im, fft_re};
+      line[N-1] <= ~{fft_im, fft_re};
       for (int word = 0; word < N - 1; word++) begin
-        line[word] <= line[word+1];
+        line[word] <= ~line[word+1];
       end
     end
 
@@ -269,36 +277,39 @@ module top_combiner
     r_im <= residual_im;
   end
 
-  // R buffers
+  // R lines
+  // Like the D lines, each moves with its block's writes and later with the
+  // inverse reads, which come after all N writes, and alternate words are
+  // inverted.
   logic [INVERSE_LAG-1:0] r_full;
-  logic [WORD_W-1:0]      r_word [INVERSE_LAG][N];
+  logic [WORD_W-1:0]      r_head [INVERSE_LAG];
   logic [SLOT_W-1:0]      slot_count;
   logic                   inverse_go;
   logic                   inverse_read;
   logic [LOG_N-1:0]       inverse_index;
 
   for (genvar lag = 0; lag < INVERSE_LAG; lag++) begin : g_r_buffer
-    for (genvar word = 0; word < N; word++) begin : g_word
-      logic word_clk;
+    logic              line_clk;
+    logic [WORD_W-1:0] line [N];
 
-      ral_clock_gate u_gate (
-        .clk       (clk),
-        .enable    (subtract_valid && (subtract_lag == LAG_W'(lag)) && (subtract_address == LOG_N'(word))),
-        .scan_en   (scan_en),
-        .gated_clk (word_clk)
-      );
+    ral_clock_gate u_gate (
+      .clk       (clk),
+      .enable    ((subtract_valid && (subtract_lag == LAG_W'(lag))) || (inverse_read && (lag_index == LAG_W'(lag)))),
+      .scan_en   (scan_en),
+      .gated_clk (line_clk)
+    );
 
-      logic [WORD_W-1:0] value;
-
-      always_ff @(posedge word_clk) begin
-        value <= {residual_im, residual_re};
+    always_ff @(posedge line_clk) begin
+      line[N-1] <= ~{residual_im, residual_re};
+      for (int word = 0; word < N - 1; word++) begin
+        line[word] <= ~line[word+1];
       end
-
-      assign r_word[lag][word] = value;
     end
 
-    // A buffer is full from its block's bins to the inverse slot that reads
-    // it. The first INVERSE_LAG slots after reset find their buffer empty and
+    assign r_head[lag] = line[0];
+
+    // A line is full from its block's bins to the inverse slot that reads
+    // it. The first INVERSE_LAG slots after reset find their line empty and
     // leave the engine idle.
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -342,17 +353,18 @@ module top_combiner
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      inv_valid <= 1'b0;
-    end else begin
-      inv_valid <= inverse_read;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    inv_first <= inverse_read && (inverse_index == '0);
-    {inv_im, inv_re} <= r_word[lag_index][inverse_index];
-  end
+  top_bit_reverse #(
+    .BITS  (LOG_N),
+    .WIDTH (WORD_W)
+  ) u_reorder (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (inverse_read),
+    .in_first  (inverse_index == '0),
+    .in_data   (r_head[lag_index]),
+    .out_valid (inv_valid),
+    .out_first (inv_first),
+    .out_data  ({inv_im, inv_re})
+  );
 
 endmodule

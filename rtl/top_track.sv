@@ -78,9 +78,9 @@ module top_track
   logic [STEPS-1:0]       weight_step;
   logic [2:0]             last_delay;
   logic                   sums_done;
-  logic signed [S0_W-1:0] s0_front [LANES];
+  logic signed [S0_W-1:0] s0_front_n [LANES];
   logic signed [S0_W-1:0] s0_back [LANES];
-  logic signed [S1_W-1:0] s1_front [LANES];
+  logic signed [S1_W-1:0] s1_front_n [LANES];
   logic signed [S1_W-1:0] s1_back [LANES];
   logic [S1_W-1:0]        held [ISSUES];
   logic                   held_clk;
@@ -100,13 +100,13 @@ module top_track
   logic signed [S1_W+8:0] low;
   logic signed [S1_W+7:0] high;
   logic signed [PRODUCT_W-1:0] product;
-  logic signed [PRODUCT_W-1:0] first_product;
+  logic signed [PRODUCT_W-1:0] first_product_n;
   logic signed [ERROR_W-1:0]   difference;
   logic signed [COARSE_W-1:0]  loop_error;
   logic [2:0]             fine_shift;
   logic [31:0]            scaled_error;
   logic signed [STEP_W-1:0] gain_step;
-  logic signed [STEP_W-1:0] gain_step_q;
+  logic signed [STEP_W-1:0] gain_step_q_n;
 
   // copy writes
   logic                   gain_loop_write;
@@ -146,6 +146,9 @@ module top_track
   // S0 and S1 live in two-register rings per lane that turn every cycle, so
   // the adder always takes the front register and writes the back one. A bin
   // is added as its real part and then its imaginary part in the next cycle.
+  // The front register holds the inverse, because the kit's flop has only an
+  // inverted output and a plain copy between flops would need an inverter a
+  // bit. Held words and queue entries follow the same rule.
   always_ff @(posedge clk) begin
     if (rst) begin
       second_part <= 1'b0;
@@ -164,8 +167,8 @@ module top_track
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
-      s0_back[i] <= ((sum_valid && sum_first) ? '0 : s0_front[i]) + S0_W'($signed(sum_valid ? c_value[i*ACC_W +: ACC_W] : '0));
-      s0_front[i] <= s0_back[i];
+      s0_back[i] <= ((sum_valid && sum_first) ? '0 : ~s0_front_n[i]) + S0_W'($signed(sum_valid ? c_value[i*ACC_W +: ACC_W] : '0));
+      s0_front_n[i] <= ~s0_back[i];
     end
   end
 
@@ -205,17 +208,18 @@ module top_track
         double = single <<< 1;
       end
       // one row of full adders, the +1 of the even-bin negation in the free carry bit
-      base = (weight_valid && weight_first) ? '0 : s1_front[i];
+      base = (weight_valid && weight_first) ? '0 : ~s1_front_n[i];
       partial = base ^ double ^ single;
       carry = {S1_W'((base & double) | (base & single) | (double & single)), weight_even};
       s1_back[i] <= partial + carry[S1_W-1:0];
-      s1_front[i] <= s1_back[i];
+      s1_front_n[i] <= ~s1_back[i];
     end
   end
 
   // Hold the sums from the last bin, because the next block's first bin can
   // arrive four cycles later. The words are kept in the order that the loop
-  // reads them: lane l's S0.q, S0.i, -S1.i and -S1.q at 4l to 4l+3.
+  // reads them: lane l's S0.q, S0.i, -S1.i and -S1.q at 4l to 4l+3, the odd
+  // ones inverted.
   ral_clock_gate u_held_gate (
     .clk       (clk),
     .enable    (sums_done),
@@ -225,10 +229,10 @@ module top_track
 
   always_ff @(posedge held_clk) begin
     for (int i = 0; i < LANES; i++) begin
-      held[4*i] <= S1_W'(s0_front[i]);
-      held[4*i+1] <= S1_W'(s0_back[i]);
-      held[4*i+2] <= s1_front[i];
-      held[4*i+3] <= s1_back[i];
+      held[4*i] <= ~S1_W'(s0_front_n[i]);
+      held[4*i+1] <= ~S1_W'(s0_back[i]);
+      held[4*i+2] <= ~s1_front_n[i];
+      held[4*i+3] <= ~s1_back[i];
     end
   end
 
@@ -273,7 +277,7 @@ module top_track
 
   // Both products of a lane take the g of its first issue cycle.
   always_ff @(posedge clk) begin
-    operand <= held[issue_count[4:0]];
+    operand <= held[issue_count[4:0]] ^ {S1_W{issue_count[0]}};
     if (issue_step == 2'd0) begin
       old_gain <= issue_gain;
     end
@@ -292,11 +296,11 @@ module top_track
 
   always_ff @(posedge clk) begin
     product <= (PRODUCT_W'(high) <<< 8) + PRODUCT_W'(low);
-    first_product <= product;
+    first_product_n <= ~product;
   end
 
   always_ff @(posedge clk) begin
-    difference <= ERROR_W'(first_product) - ERROR_W'(product);
+    difference <= ERROR_W'(~first_product_n) - ERROR_W'(product);
   end
 
   // The shift is split into whole bytes and a remainder over two cycles.
@@ -316,7 +320,7 @@ module top_track
   // step beyond 18 bits saturates the gain all the same, so it is clamped.
   always_ff @(posedge clk) begin
     gain_step <= clamp_step($signed(operand[S0_W-1:0]) >>> gain_shift);
-    gain_step_q <= gain_step;
+    gain_step_q_n <= ~gain_step;
   end
 
   function automatic logic signed [STEP_W-1:0] clamp_step(input logic signed [S0_W-1:0] value);
@@ -344,7 +348,7 @@ module top_track
   // loop writes to the copy
   assign gain_loop_write = stage_valid[GAIN_STAGE] && (stage_step[GAIN_STAGE] == 2'd1) && track_enable[stage_lane[GAIN_STAGE]];
   assign gain_loop_lane = stage_lane[GAIN_STAGE];
-  assign gain_loop_value = {add_gain(gain[gain_loop_lane][31:16], gain_step_q), add_gain(gain[gain_loop_lane][15:0], gain_step)};
+  assign gain_loop_value = {add_gain(gain[gain_loop_lane][31:16], ~gain_step_q_n), add_gain(gain[gain_loop_lane][15:0], gain_step)};
 
   assign term_loop_write = stage_valid[WRITE_STAGE] && stage_step[WRITE_STAGE][0] && track_enable[stage_lane[WRITE_STAGE]];
   assign term_loop_lane = stage_lane[WRITE_STAGE];
@@ -500,7 +504,8 @@ module top_track
   // Older updates wait in a queue when UPDATE_LAG lets several be pending.
   // An update still unsent when the next loop first writes the copy is
   // pushed in that cycle. The entries are a ring, each on its own clock
-  // gate, because an entry is only ever loaded from the copy.
+  // gate, because an entry is only ever loaded from the copy, and it holds
+  // the copy inverted.
   generate
     if (QUEUE_DEPTH > 0) begin : g_queue
       localparam int INDEX_W = (QUEUE_DEPTH > 1) ? $clog2(QUEUE_DEPTH) : 1;
@@ -549,9 +554,11 @@ module top_track
         lane_words_t entry_slope;
 
         always_ff @(posedge entry_clk) begin
-          entry_gain <= gain;
-          entry_phase <= phase;
-          entry_slope <= slope;
+          for (int i = 0; i < LANES; i++) begin
+            entry_gain[i] <= ~gain[i];
+            entry_phase[i] <= ~phase[i];
+            entry_slope[i] <= ~slope[i];
+          end
         end
 
         assign queue_gain[entry] = entry_gain;
@@ -559,9 +566,13 @@ module top_track
         assign queue_slope[entry] = entry_slope;
       end
 
-      assign source_gain = queue_used ? queue_gain[head] : gain;
-      assign source_phase = queue_used ? queue_phase[head] : phase;
-      assign source_slope = queue_used ? queue_slope[head] : slope;
+      always_comb begin
+        for (int i = 0; i < LANES; i++) begin
+          source_gain[i] = queue_used ? ~queue_gain[head][i] : gain[i];
+          source_phase[i] = queue_used ? ~queue_phase[head][i] : phase[i];
+          source_slope[i] = queue_used ? ~queue_slope[head][i] : slope[i];
+        end
+      end
     end else begin : g_no_queue
       assign queue_used = 1'b0;
       assign source_gain = gain;

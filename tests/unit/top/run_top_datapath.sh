@@ -20,6 +20,7 @@ verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-TIMESCALEMO
   "$fft" \
   "$root/rtl/top_main_in.sv" \
   "$root/rtl/top_align_buf.sv" \
+  "$root/rtl/top_bit_reverse.sv" \
   "$root/rtl/top_combiner.sv" \
   "$root/rtl/top_resid_out.sv" \
   "$root/rtl/top_datapath.sv" \
