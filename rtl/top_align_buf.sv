@@ -182,22 +182,27 @@ module top_align_buf
 
   assign word_taken = |bank_write;
 
-  // Bypass for the unfinished word
+  // Bypass for the unfinished word and the write buffer
   // When the stream stops after the first half of a word, the last window
-  // sample is only in the packing register. A finished word is always in the
-  // SRAM before the read starts, because window_ready is registered and the
-  // start follows it. The compare uses the whole count, since the oldest
-  // window sample can share its SRAM word with the unfinished one.
+  // sample is only in the packing register. A finished word is in the SRAM
+  // before the read starts, because window_ready is registered and the start
+  // follows it, but a slow stream can finish the window's last word during
+  // the read. The word then waits in the write buffer while the read of its
+  // SRAM takes the cycle, so that read takes the word from the buffer. The
+  // compares use the whole count, since the oldest window sample can share
+  // its SRAM word with the newest.
   logic        partial_hit;
+  logic        buffer_hit;
   logic        bypass;
-  logic [31:0] bypass_sample;
+  logic [63:0] bypass_word;
 
   assign partial_hit = write_count[0] && (read_sample[COUNT_W-1:1] == write_count[COUNT_W-1:1]);
+  assign buffer_hit = word_valid && (read_sample[COUNT_W-1:1] == write_count[COUNT_W-1:1] - 1'b1);
 
   always_ff @(posedge clk) begin
     if (read_issue) begin
-      bypass <= partial_hit;
-      bypass_sample <= first_half;
+      bypass <= partial_hit || buffer_hit;
+      bypass_word <= buffer_hit ? word_data : {32'b0, first_half};
     end
   end
 
@@ -245,7 +250,7 @@ module top_align_buf
     if (before_stream) begin
       sample = '0;
     end else if (bypass) begin
-      sample = bypass_sample;
+      sample = select_position[0] ? bypass_word[63:32] : bypass_word[31:0];
     end else if (select_position[0]) begin
       sample = select_word[63:32];
     end else begin
