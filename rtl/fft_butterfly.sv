@@ -2,11 +2,14 @@
 // set, as BF2II. The line is a shift register of SPAN * STEP cycles that moves
 // in every cycle, so the differences of a burst leave on their own after its
 // last input, and the flags travel beside the data in a line of the same length.
+// With INVERT set, alternate words of the line are held inverted, which saves
+// an inverter a bit with the kit's flop.
 module fft_butterfly
   import ral_pkg::*;
 #(
   parameter int SPAN   = 1,
   parameter int STEP   = 1,
+  parameter bit INVERT = 1'b0,
   parameter bit ROTATE = 1'b0
 )(
   input  logic             clk,
@@ -60,8 +63,8 @@ module fft_butterfly
     line_re[0] <= head_re;
     line_im[0] <= head_im;
     for (int i = 1; i < DEPTH; i++) begin
-      line_re[i] <= line_re[i-1];
-      line_im[i] <= line_im[i-1];
+      line_re[i] <= INVERT ? ~line_re[i-1] : line_re[i-1];
+      line_im[i] <= INVERT ? ~line_im[i-1] : line_im[i-1];
     end
   end
 
@@ -90,8 +93,8 @@ module fft_butterfly
   logic signed [FFT_W-1:0] late_re;
   logic signed [FFT_W-1:0] late_im;
 
-  assign early_re = line_re[DEPTH-1];
-  assign early_im = line_im[DEPTH-1];
+  assign early_re = line_re[DEPTH-1] ^ {FFT_W{INVERT && ((DEPTH - 1) % 2 == 1)}};
+  assign early_im = line_im[DEPTH-1] ^ {FFT_W{INVERT && ((DEPTH - 1) % 2 == 1)}};
   assign late_re = turn ? in_im : in_re;
   assign late_im = turn ? in_re : in_im;
 

@@ -6,7 +6,8 @@ module fft_pipeline
   import ral_pkg::*;
 #(
   parameter int STEP    = 1,
-  parameter int LATENCY = 0
+  parameter int LATENCY = 0,
+  parameter bit INVERT  = 1'b0
 )(
   input  logic             clk,
   input  logic             rst,
@@ -81,6 +82,7 @@ module fft_pipeline
     fft_butterfly #(
       .SPAN   (SEGMENT / 2),
       .STEP   (STEP),
+      .INVERT (INVERT),
       .ROTATE (1'b0)
     ) u_bf2i (
       .clk         (clk),
@@ -100,6 +102,7 @@ module fft_pipeline
     fft_butterfly #(
       .SPAN   (SEGMENT / 4),
       .STEP   (STEP),
+      .INVERT (INVERT),
       .ROTATE (1'b1)
     ) u_bf2ii (
       .clk         (clk),
@@ -165,6 +168,7 @@ module fft_pipeline
     fft_butterfly #(
       .SPAN   (1),
       .STEP   (STEP),
+      .INVERT (INVERT),
       .ROTATE (1'b0)
     ) u_bf2 (
       .clk         (clk),
@@ -225,16 +229,16 @@ module fft_pipeline
       pad_re[0] <= link_re[LINKS-1];
       pad_im[0] <= link_im[LINKS-1];
       for (int i = 1; i < PAD; i++) begin
-        pad_re[i] <= pad_re[i-1];
-        pad_im[i] <= pad_im[i-1];
+        pad_re[i] <= INVERT ? ~pad_re[i-1] : pad_re[i-1];
+        pad_im[i] <= INVERT ? ~pad_im[i-1] : pad_im[i-1];
       end
     end
 
     assign out_valid = pad_valid[PAD-1];
     assign out_first = pad_first[PAD-1];
     assign out_inverse = pad_inverse[PAD-1];
-    assign out_re = pad_re[PAD-1];
-    assign out_im = pad_im[PAD-1];
+    assign out_re = pad_re[PAD-1] ^ {FFT_W{INVERT && ((PAD - 1) % 2 == 1)}};
+    assign out_im = pad_im[PAD-1] ^ {FFT_W{INVERT && ((PAD - 1) % 2 == 1)}};
   end
 
 endmodule

@@ -20,7 +20,8 @@ module top_fft
 
   fft_pipeline #(
     .STEP    (1),
-    .LATENCY (TOP_FFT_LATENCY)
+    .LATENCY (TOP_FFT_LATENCY),
+    .INVERT  (1'b1)
   ) u_pipeline (
     .clk         (clk),
     .rst         (rst),

@@ -97,8 +97,8 @@ module top_track
   logic [31:0]            old_gain;
   logic signed [S1_W-1:0] operand;
   logic signed [GAIN_W-1:0] factor;
-  logic signed [S1_W+8:0] low;
-  logic signed [S1_W+7:0] high;
+  logic [PRODUCT_W-1:0]   product_sum;
+  logic [PRODUCT_W-1:0]   product_carry;
   logic signed [PRODUCT_W-1:0] product;
   logic signed [PRODUCT_W-1:0] first_product_n;
   logic signed [ERROR_W-1:0]   difference;
@@ -288,14 +288,21 @@ module top_track
     endcase
   end
 
-  // S x g as two byte products, summed a cycle later
-  always_ff @(posedge clk) begin
-    low <= operand * $signed({1'b0, factor[7:0]});
-    high <= operand * $signed(factor[15:8]);
-  end
+  // S x g in carry-save form, summed a cycle later
+  fft_multiplier #(
+    .SAMPLE_W  (S1_W),
+    .FACTOR_W  (GAIN_W),
+    .PRODUCT_W (PRODUCT_W)
+  ) u_multiplier (
+    .clk           (clk),
+    .sample        (operand),
+    .factor        (factor),
+    .product_sum   (product_sum),
+    .product_carry (product_carry)
+  );
 
   always_ff @(posedge clk) begin
-    product <= (PRODUCT_W'(high) <<< 8) + PRODUCT_W'(low);
+    product <= $signed(product_sum + product_carry);
     first_product_n <= ~product;
   end
 
@@ -393,17 +400,25 @@ module top_track
       .gated_clk (slope_clk)
     );
 
+    logic [31:0] gain_word;
+    logic [31:0] phase_word;
+    logic [31:0] slope_word;
+
     always_ff @(posedge gain_clk) begin
-      gain[lane] <= gain_loop ? gain_loop_value : param_value;
+      gain_word <= gain_loop ? gain_loop_value : param_value;
     end
 
     always_ff @(posedge phase_clk) begin
-      phase[lane] <= phase_loop ? term_loop_value : param_value;
+      phase_word <= phase_loop ? term_loop_value : param_value;
     end
 
     always_ff @(posedge slope_clk) begin
-      slope[lane] <= slope_loop ? term_loop_value : param_value;
+      slope_word <= slope_loop ? term_loop_value : param_value;
     end
+
+    assign gain[lane] = gain_word;
+    assign phase[lane] = phase_word;
+    assign slope[lane] = slope_word;
   end
 
   always_comb begin

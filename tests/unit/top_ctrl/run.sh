@@ -15,7 +15,7 @@ python3 "$TESTS/accum_track_vectors.py" "$CASES/accum_saturate.json" accum_satur
 
 verilator $FLAGS --top-module tb_accum_track -Mdir obj_accum_track \
   "$RTL/ral_pkg.sv" "$RTL/macros/fakeram7_64x256.sv" "$RTL/ral_sram_64x256.sv" \
-  "$RTL/ral_clock_gate.sv" "$RTL/top_accum.sv" "$RTL/top_track.sv" "$TESTS/tb_accum_track.sv" "$TESTS/top_ctrl_assertions.sv"
+  "$RTL/ral_clock_gate.sv" "$RTL/fft_multiplier.sv" "$RTL/top_accum.sv" "$RTL/top_track.sv" "$TESTS/tb_accum_track.sv" "$TESTS/top_ctrl_assertions.sv"
 verilator $FLAGS --top-module tb_deskew -Mdir obj_deskew \
   "$RTL/ral_pkg.sv" "$RTL/top_deskew.sv" "$TESTS/tb_deskew.sv" "$TESTS/top_ctrl_assertions.sv"
 verilator $FLAGS --top-module tb_ahb_regs -Mdir obj_ahb \
