@@ -88,6 +88,7 @@ module top_accum
 
   logic                     window_grant;
   logic                     window_pending;
+  logic                     window_held;
   logic                     window_part_q;
   logic [2:0]               window_lane_q;
 
@@ -178,7 +179,7 @@ module top_accum
   end
 
   // window reads only outside a burst
-  assign window_grant = window_req && !window_pending && !window_ack && !clearing && !burst_active && !burst_go && (timer_done == '0);
+  assign window_grant = window_req && !window_pending && !window_held && !window_ack && !clearing && !burst_active && !burst_go && (timer_done == '0);
 
   // SRAM ports
   always_comb begin
@@ -280,7 +281,7 @@ module top_accum
 
   ral_clock_gate u_read_gate (
     .clk       (clk),
-    .enable    (load_read || load_leak),
+    .enable    (load_read || load_leak || window_pending),
     .scan_en   (scan_en),
     .gated_clk (read_clk)
   );
@@ -299,8 +300,9 @@ module top_accum
     .gated_clk (sum_clk)
   );
 
+  // A window read passes the same register a cycle after its SRAM read.
   always_ff @(posedge read_clk) begin
-    held <= load_read ? read_re : read_im;
+    held <= (load_read || (window_pending && !window_part_q)) ? read_re : read_im;
   end
 
   // Both parts of a bin share one set of leak and sum units, the imaginary
@@ -359,19 +361,21 @@ module top_accum
   always_ff @(posedge clk) begin
     if (rst) begin
       window_pending <= 1'b0;
+      window_held <= 1'b0;
       window_ack <= 1'b0;
       window_part_q <= 1'b0;
       window_lane_q <= '0;
       window_data <= '0;
     end else begin
       window_pending <= window_grant;
-      window_ack <= window_pending;
+      window_held <= window_pending;
+      window_ack <= window_held;
       if (window_grant) begin
         window_part_q <= window_part;
         window_lane_q <= window_lane;
       end
-      if (window_pending) begin
-        window_data <= window_part_q ? read_im[window_lane_q*ACC_W +: ACC_W] : read_re[window_lane_q*ACC_W +: ACC_W];
+      if (window_held) begin
+        window_data <= held[window_lane_q*ACC_W +: ACC_W];
       end
     end
   end
