@@ -137,25 +137,31 @@ residual bin R of block b is known about 4N + 41 cycles later (169 at
 N = 32). That is the last lane bin at 2N + 36 + 2(N - 1) cycles after the
 lanes see the start, plus the start's path down to the lanes, the band
 register and ``TOP_COMBINE_DELAY``. The inverse slot of block b + L opens at
-L(2N + 4) + N + 4, and R of block b must be complete by then.
-``INVERSE_LAG`` is the smallest L that fits, and it is also the number of
-N-word R buffers.
+L(2N + 4) + N + 4. The R buffers are lines kept in position order, and the
+slot reads its line through a bit-reversed reorder whose delay lines are
+S = sum of 2^(log2 N - 1 - i) - 2^i over i < (log2 N)/2 words deep, so R of
+block b must be complete when the read starts, S + 1 cycles before the
+slot opens. ``INVERSE_LAG`` is
+the smallest L that fits, and it is also the number of N-word R lines.
 
-====  =============  =========  =========  =========  ===============
-N     Last R known   Slot, L=1  Slot, L=2  Slot, L=3  ``INVERSE_LAG``
-====  =============  =========  =========  =========  ===============
-16    105            56         92         128        3
-32    169            104        172        240        2
-64    297            200        332        464        2
-====  =============  =========  =========  =========  ===============
+====  =============  ==  =========  =========  =========  ============
+N     Last R known   S   Read, L=1  Read, L=2  Read, L=3  Smallest L
+====  =============  ==  =========  =========  =========  ============
+16    105            9   46         82         118        3
+32    169            21  82         150        218        3
+64    297            49  150        282        414        3
+====  =============  ==  =========  =========  =========  ============
 
-At N = 32 the margin is only three cycles, so an extra register on the
-residual path needs ``INVERSE_LAG`` of 3.
+At N = 16 the margin is 13 cycles. The package still sets ``INVERSE_LAG``
+to 2 for N of 32 and up, which no longer fits with the reorder, so those
+lengths need 3 before they are used.
 
 D of block b leaves the engine from about N + 20 to 2N + 20 cycles and is
 read until about 4N + 41. D of block b + 1 is written from 3N + 24, before
-that, and D of block b + 2 from 5N + 28, after it. Two N-word D buffers, one
-for each block parity, are therefore enough at every N.
+that, and D of block b + 2 from 5N + 28, after it. Two N-word D lines, one
+for each block parity, are therefore enough at every N. Because a line moves
+with every write and every read, D of block b + 2 must also start after the
+last read of block b, which it does by about five cycles at N = 16.
 
 Output FIFO
 -----------
@@ -192,8 +198,9 @@ the block's last accumulation and before the first bin of block
 b + ``UPDATE_LAG`` enters the ramp stage. The last P of block b reaches the
 accumulators about 4N + 51 cycles after the block's start (the last R,
 one band register, ``LANE_XSP_DELAY`` and the band register back). The loop
-needs up to 16 more cycles for the eight lanes, and the writes reach the
-lanes about 9 cycles after that. The top writes no earlier than the entry of
+runs one product a cycle on one multiplier and needs up to 38 more cycles
+for the eight lanes, and the writes reach the lanes about 8 cycles after
+that. The top writes no earlier than the entry of
 block b + L - 1 and no later than the entry of block b + L, where L is
 ``UPDATE_LAG``. At the shortest spacing the first bin of block b + L enters
 the ramp stage at L(2N + 4) + 2N + 22.
@@ -201,9 +208,9 @@ the ramp stage at L(2N + 4) + 2N + 22.
 ====  ==============  ===============  =============  ===========  ===========
 N     ``UPDATE_LAG``  Update at lanes  Entry, b+L-1   Entry, b+L   Lag, cycles
 ====  ==============  ===============  =============  ===========  ===========
-16    4               140              162            198          146
-32    2               204              154            222          146
-64    2               332              282            414          293
+16    4               161              162            198          146
+32    2               225              154            222          146
+64    2               353              282            414          293
 ====  ==============  ===============  =============  ===========  ===========
 
 The last column is ``UPDATE_LAG`` block periods, the time from block b to the
@@ -212,7 +219,8 @@ whose first bin enters at 126. Block b + 3 would also fit at the shortest
 spacing, and the specification takes b + 4, the latest that the 146-cycle
 limit allows. At N = 64 no update can take effect within 146 cycles, because
 the block's own bins take longer, so the limit there is read as two blocks.
-At N = 32 the margin is 18 cycles.
+At N = 32 the one-multiplier loop misses block b + 2 by about three cycles,
+so that length needs two products a cycle again.
 
 Floorplan
 =========

@@ -37,14 +37,16 @@ Bin cadence                                one bin every two core cycles
 The block length is set to 16 by trial synthesis, which put both levels
 well above their planned sizes at N = 32 (run records, trial synthesis), and
 N = 16 is the nearest to plan. It also leaves the engines seven spare
-pipeline cycles and the top schedule about 20 cycles of margin. The delay
+pipeline cycles and the top schedule about 13 cycles of margin. The delay
 spread covered is then N/2 samples, 32.5 ns. Worked figures below are given
 at N = 32 where the plan gave them, and hold in proportion. The RTL elaborates for N = 16
 to 64, but only N = 16 is verified at the top level with the present
 latencies. At N = 32 the bench last passed with ``LANE_Y_LATENCY`` = 2N + 36,
 and the four cycles that the lane's deeper ramp adds there eat the three-cycle
 margin of the inverse slot, so N = 32 needs ``INVERSE_LAG`` = 3 before it is
-used again.
+used again. The residual reorder and the one-multiplier tracking loop
+described below also need ``INVERSE_LAG`` = 3 at N = 64 and two products a
+cycle in the loop at N = 32.
 
 A lane moves N samples through its transform in a burst of 2N cycles, so a
 lane needs one transform sample every 73.24/32 = 2.29 cycles on average, which
@@ -349,16 +351,17 @@ Combiner
 For each bin position p the top forms
 R(p) = sat_18(D(p) - sum of Y_i(p) over the member lanes), where D is the
 forward transform of the main window and a non-member's Y counts as zero. R
-goes back to every lane in position order, and is written at address bitrev(p)
-of the residual buffer, from which the inverse transform reads it in natural
-order.
+goes back to every lane in position order and is kept in that order in a
+residual line. The inverse transform's slot reads the line through a
+bit-reversed reorder, so the engine gets R in natural bin order.
 
 Accumulators
 ============
 
 The accumulators run for every block, free-running ones included, on a fixed
-schedule after ``frm_start``. Bin p of every lane is updated in the same
-cycle, with P taken as zero for a lane that sent no ``xsp_valid`` for it.
+schedule after ``frm_start``. The real parts of bin p of every lane are
+updated in the same cycle and the imaginary parts in the next, with P taken
+as zero for a lane that sent no ``xsp_valid`` for it.
 
 For each lane i and bin position p the accumulator holds a complex 32-bit
 C_i(p), zero after a core reset. When P_i(p) of a block is known::
@@ -421,13 +424,22 @@ that cycle is used for every bin of that block, and one in that cycle or
 later from the next block. The update measured on block b is
 written to the shadows after the block's last accumulation and before the
 first bin of block b + ``UPDATE_LAG`` enters the ramp stage, and never before
-the first bin of block b + ``UPDATE_LAG`` - 1 has entered it. At N = 32 and
-the shortest block spacing, the last P of block b reaches the accumulator
-about 180 cycles after the block's ``frm_start`` at the top, the loop needs at
-most 24 more cycles for all eight lanes (one lane every two cycles on two
-shared multipliers, then a seven-stage pipeline), and the writes reach the
-lanes by about cycle 212. The first bin of block b+2 enters the ramp stage at about
-cycle 2*68 + 1 + 2N + 16 = 217.
+the first bin of block b + ``UPDATE_LAG`` - 1 has entered it. The loop runs
+on one shared multiplier, one product a cycle and four cycles a lane, so it
+issues for 32 cycles and writes the last lane's slope six cycles after its
+last issue, 38 cycles after the sums are complete. At N = 16 and the shortest
+block spacing, the sums of block b are complete about 118 cycles after its
+``frm_start`` at the top and the loop is done at about 157. The writes then
+go out at once, because the ramp entry of block b+3 has passed at about 154,
+and they reach the lanes well before block b+4 enters at about 190. At
+N = 32 the writes would reach the lanes a few cycles after the first bin of
+block b+2 enters the ramp stage (Sizes and margins, Ramp update timing), so
+N = 32 needs two products a cycle in the loop again before it is used.
+
+At the shortest spacing the loop of block b+1 starts three cycles before the
+loop of block b has written its last lane. An update that is still unsent when
+the next loop first writes the copy (lane 0's gain, four cycles after that
+loop starts) is put in the queue in that cycle.
 
 Updates count in the order of all blocks, free-running ones included. The
 top writes the update of block b only after the first bin of block
@@ -497,27 +509,33 @@ Schedule at the top
 Counting cycles from the ``frm_start`` of block b at the top:
 
 * cycles 3 to N+2: the window of block b enters the engine in forward mode,
-  read from the alignment buffer one sample a cycle. D(p) is written into the
-  D buffer of parity b mod 2.
+  read from the alignment buffer one sample a cycle. D(p) is appended to the
+  D line of parity b mod 2.
 * cycles N+4 to 2N+3: the residual spectrum of block b - ``INVERSE_LAG``
-  enters the engine in inverse mode, read from its R buffer in natural bin
-  order. ``INVERSE_LAG`` is 2 for N >= 32 and 3 for N = 16.
+  enters the engine in inverse mode in natural bin order. Its R line is read
+  in position order from cycle N+3-S, where S = sum of 2^(log2 N - 1 - i) -
+  2^i over i < (log2 N)/2 is the depth of the bit-reversed reorder (9 at
+  N = 16, 21 at N = 32). ``INVERSE_LAG`` is 2 for N >= 32 and 3 for N = 16.
 * The lane spectra of block b are at the lane ports from cycle
   ``LANE_Y_LATENCY`` = 2N + 4 log2 N + 20 (2N + 36 at N = 16) after the lanes saw ``frm_start`` at their
-  ports, one bin every two cycles in position order. R(p) is written into the
-  R buffer of block b (index b mod ``INVERSE_LAG``) at address bitrev(p) and
-  sent to the lanes.
+  ports, one bin every two cycles in position order. R(p) is appended to the
+  R line of block b (index b mod ``INVERSE_LAG``) and sent to the lanes.
 
-The D buffer is two N-word buffers, one for each block parity, because the
+The D buffer is two N-word lines, one for each block parity, because the
 forward transform of block b+1 can finish before the last lane bin of block b
-arrives. The R buffer is ``INVERSE_LAG`` N-word buffers, because the last R of
-block b is known only after the engine slot of block b+1 has passed. The
-residual of block b therefore leaves after block b + ``INVERSE_LAG`` has
-started.
+arrives. A line moves with each write and each read, so the forward output of
+block b+2 must not start before the last D read of block b, which it follows
+by about five cycles at N = 16 and the shortest spacing. The R buffer is
+``INVERSE_LAG`` N-word lines, because the last R of block b is known only
+after the engine slot of block b+1 has passed. The residual of block b
+therefore leaves after block b + ``INVERSE_LAG`` has started.
 
-At N = 32 and the shortest block spacing (68 cycles), the last R of block b is
-known about 169 cycles after its start, and the inverse slot of block b+2
-opens at 2*68 + 36 = 172.
+At N = 16 and the shortest block spacing (36 cycles), the last R of block b is
+known about 105 cycles after its start, and its line is read from
+3*36 + 10 = 118. At N = 32 the last R is known about 169 cycles after the
+start, but the read for the inverse slot of block b+2 would begin at
+2*68 + 35 - 21 = 150, so N = 32 and N = 64 need ``INVERSE_LAG`` = 3 before
+they are used.
 Clocks and resets
 =================
 
