@@ -222,6 +222,33 @@ the block's own bins take longer, so the limit there is read as two blocks.
 At N = 32 the one-multiplier loop misses block b + 2 by about three cycles,
 so that length needs two products a cycle again.
 
+Top size
+========
+
+The top's own logic, with the lanes and SRAMs as macros, synthesizes to
+67,370 cells and 14,005 um2 of cells with the flow (``make ral_top-synth``,
+commit ``05e28bb``), against a limit of 54,000 cells, the 36,000 of the top's
+limits times its size ratio of 1.5. Flops are 14,750 of those cells, inverters 5,038
+and buffers 4,594. The largest modules, each synthesized alone with the
+flow's cell set, are:
+
+=================  ======  ==================================================
+Module             Cells   Largest parts
+=================  ======  ==================================================
+``top_track``      33,611  16 sum adders, held sums, update queue, multiplier
+``top_accum``      9,933   eight leak units (shift, add, clamp)
+``top_fft``        9,385   four butterflies with delay lines, twiddle
+``top_combiner``   8,020   D and R lines (2,880 flops), reorder, lane sum tree
+``top_resid_out``  2,673   three slots and their read multiplexer
+``top_dfe_pipe``   512     two stages of 256 flops
+=================  ======  ==================================================
+
+The top is therefore still about 25% over its limit. Every flop counts as a
+cell, and the kit's flop has only an inverted output, so a flop whose value
+goes on to another flop without logic costs a second cell unless one of the
+two holds its value inverted. The run record (Top at N = 16: size of its own
+logic) gives the figures before the rework.
+
 Floorplan
 =========
 

@@ -119,11 +119,22 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - \-
      - \-
      - `top_n16.rst`_
+   * - top size
+     - top, 16
+     - synthesis, 67,370 cells
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 14,005
+     - `top_size_n16.rst`_
 
 .. _trial_synthesis_n32.rst: trial_synthesis_n32.rst
 .. _lane_place_n32.rst: lane_place_n32.rst
 .. _lane_timing_n16.rst: lane_timing_n16.rst
 .. _top_n16.rst: top_n16.rst
+.. _top_size_n16.rst: top_size_n16.rst
 
 Runs that failed on the way are described in their records: the lane's
 first floorplan (timing repair ran for minutes on a scan-enable path that

@@ -35,7 +35,7 @@ for hand-off are not done yet. The figures below come from commit
 | Mutants, all modules / control | 85% / 70% | 76.7% / passed at both levels | same signoff runs |
 | Block length | 16 to 64 | 16 | [trial synthesis](runs/trial_synthesis_n32.rst) |
 | Lane cells | 27,000 planned, 81,000 size limit | 41,755 (5,671 um2) | lane run 6 synthesis |
-| Top own logic cells | 18,000 planned, 54,000 size limit | 80,606 (86,519 with buffers) | [top run 3](runs/top_n16.rst) |
+| Top own logic cells | 18,000 planned, 54,000 size limit | 67,370 with buffers (86,132 before) | [top size](runs/top_size_n16.rst), commit `05e28bb` |
 | Lane placed WNS, slow corner | -45 ps or better | 0 (worst +70.5 ps), hold +8.6 ps, at global placement | [lane run 6](runs/lane_timing_n16.rst) |
 | Top placed WNS, slow corner | -45 ps or better | -4,779 ps, not yet a measure (stale lane abstract, no scan_en tree) | [top run 4](runs/top_n16.rst) |
 | Lane utilization | 58% | 58.2% (6,134 um2 in 10,534 um2 of core) | lane run 6, `make check-floorplan` |
@@ -48,9 +48,10 @@ for hand-off are not done yet. The figures below come from commit
 
 Open items, each also in `signoff/pending` where the command judges it:
 
-- The top's own logic is 80,606 cells against a size limit of 54,000. The
-  tracking loop's sums and the combiner's flop D and R buffers are the place
-  to cut next.
+- The top's own logic is 67,370 cells against a size limit of 54,000. The
+  tracking loop (33,600 cells synthesized alone, of which its update queue is
+  about 4,600 and its 16 sum adders about 5,800) and the accumulator's eight
+  leak units (about 7,000) are the largest parts left.
 - The top's placed timing is not yet measured in earnest: the lane abstract
   must be written from a placed lane, and the scan-enable net needs its tree.
   Timing-driven global placement of the top stops with RSZ-2008, and the
@@ -67,9 +68,9 @@ Open items, each also in `signoff/pending` where the command judges it:
 - The loop's answer is biased by a residual delay after BULK_DELAY (about
   20 to 26 dB of cancellation for one or two samples, 50 dB at zero), as the
   specification notes.
-- The unit test of the top datapath (`tests/unit/top/`) fails at N = 16 on
-  its first R check since its checker took N from the package; the same
-  behaviour passes in the top-level bench, and the cause is not found yet.
+- N = 32 and 64 need `INVERSE_LAG` = 3, and N = 32 two products a cycle
+  in the tracking loop, before they are used; only N = 16 is built and
+  verified.
 
 ## Building and testing
 
