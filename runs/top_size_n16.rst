@@ -60,12 +60,15 @@ update still lands at block b + 4 and every top-level schedule seen at the
 ports is unchanged; the specification and the sizing notes give the new
 figures, and say that N = 32 and 64 need further changes before use.
 
-Two attempts were taken back. A reorder in the residual output, which would
+Three attempts were taken back. A reorder in the residual output, which would
 have dropped its 24-word read multiplexer, made the top bench's main_gaps run
 fail, because a block then entered the output FIFO four cycles later and the
 bench's checks follow the residual timing. Cutting the top engine's padding
 (``TOP_FFT_LATENCY`` of N + 8) made the forward output of block b + 2 overlap
-the last D reads of block b in the D lines.
+the last D reads of block b in the D lines. Letting a loop wait for room in
+a one-entry update queue, in place of the two entries, left our copy of the
+parameters a block behind once blocks stop, which the accumulator and loop
+unit test caught.
 
 The top datapath unit test's slow_stream case had failed since it was
 written. The alignment buffer read a window word that was finished one cycle
