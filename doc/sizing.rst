@@ -257,21 +257,23 @@ Lane outline
 
 The lane is held to 58% utilization once routed, so its core area is its
 routed cell area divided by 0.58. The plan's first estimate was about
-7,800 um2 of outline, 84 x 93 um. Trial synthesis at N = 16 gave 6,113 um2 of
-cells at global placement, and the clock tree, hold buffers and repair took
-that to 6,436 um2 at global route (run 7 in runs/), which needs 11,097 um2 of
-core. We keep the width near 92 um so that eight lanes in a row make a die
-near 4:1, and put the outline on the site and M5 grids (0.432 um) across and
-the row grid (0.27 um) up, with one row and four sites of inset:
+7,800 um2 of outline, 84 x 93 um. Trial synthesis at N = 16 gives about
+6,130 um2 of cells at global placement. The clock tree, repair and the hold
+buffers of the stitched scan chains (about 4,000 of them, since neighbouring
+chain flops sit on different clock leaves) take that to 6,705 um2 at global
+route (run 10 in runs/), which needs 11,561 um2 of core. We keep the width
+near 92 um so that eight lanes in a row make a die near 4:1, and put the
+outline on the site and M5 grids (0.432 um) across and the row grid
+(0.27 um) up, with one row and four sites of inset:
 
 =====================  ====================  =================
 Item                   Size                  Area
 =====================  ====================  =================
-Core                   91.584 x 121.23 um    11,103 um2
-Die                    92.016 x 121.77 um    11,205 um2
+Core                   91.584 x 126.36 um    11,572 um2
+Die                    92.016 x 126.9 um     11,677 um2
 =====================  ====================  =================
 
-At global placement the same cells fill 55.1% of this core, and the floorplan
+At global placement the same cells fill 53.0% of this core, and the floorplan
 check holds the placed lane to that share.
 
 Top band
@@ -291,11 +293,11 @@ Die outline
 Direction              Parts                                     Size
 =====================  ========================================  ==========
 Width                  2.16 + 8 x 92.016 + 2.16                  740.4 um
-Height                 2.16 + 8.1 (south strip) + 121.77
-                       + 60.21 + 2.16                            194.4 um
+Height                 2.16 + 8.1 (south strip) + 126.9
+                       + 60.21 + 2.16                            199.5 um
 =====================  ========================================  ==========
 
-The die is then about 740.4 x 194.4 um, 3.8:1. Half its width, 370 um, bounds
+The die is then about 740.4 x 199.5 um, 3.7:1. Half its width, 370 um, bounds
 the longest hop of the release path, 30 um more than the plan's 340 um.
 
 Routing over the accumulator SRAMs

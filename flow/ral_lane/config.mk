@@ -7,18 +7,19 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 export SDC_FILE = $(FLOW_DIR)/sdc/ral_lane.func.sdc
 
 # Outline at 58% utilization of the routed lane. Global placement at N = 16
-# held 6,113 um2 of cells, but the clock tree, hold buffers and repair took
-# the lane to 6,436 um2 at global route (run 7), 61.1% of the first outline.
-# 6,436 um2 needs 11,097 um2 of core. The die is on the site and M5 grids
-# (0.432 um) across and on the row grid (0.27 um) up, with one row and four
-# sites of inset: 91.584 x 121.23 um of core (449 rows). With eight lanes,
-# the 8.1 um south strip, the 60.21 um band and 2.16 um insets the top is
-# about 740.4 x 194.4 um (3.8:1).
-export DIE_AREA = 0 0 92.016 121.77
-export CORE_AREA = 0.216 0.27 91.8 121.5
+# holds about 6,130 um2 of cells. The clock tree, the hold buffers of the
+# stitched scan chains (about 4,000) and repair took the lane to 6,705 um2
+# at global route (run 10), which needs 11,561 um2 of core. The die is on the
+# site and M5 grids (0.432 um) across and on the row grid (0.27 um) up, with
+# one row and four sites of inset: 91.584 x 126.36 um of core (468 rows).
+# With eight lanes, the 8.1 um south strip, the 60.21 um band and 2.16 um
+# insets the top is about 740.4 x 199.5 um (3.7:1).
+export DIE_AREA = 0 0 92.016 126.9
+export CORE_AREA = 0.216 0.27 91.8 126.63
+
 # The check at global placement holds the lane to the share of this core
-# that its cells take there: 6,113 of 11,103 um2
-export RAL_PLACED_UTILIZATION = 55.1
+# that its cells take there: 6,130 of 11,572 um2
+export RAL_PLACED_UTILIZATION = 53.0
 export PDN_TCL = $(FLOW_DIR)/ral_lane/pdn.tcl
 
 # Pins on M5, SerDes on the south edge and the rest on the north edge
