@@ -34,7 +34,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all synth floorplan place ci-place signoff-early check-floorplan pictures \
   check-floorplan-bad check-flow-stops-bad clean rebuild lane-abstract \
-  scan-shift-ral_lane scan-shift-bad \
+  scan-shift-ral_lane scan-shift-ral_top scan-shift-bad \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place)
 
 all: place
@@ -100,6 +100,13 @@ check-floorplan-bad:
 scan-shift-ral_lane:
 	LEVEL=ral_lane DATABASE=build/ral_lane/results/3_place.odb PLAN=build/ral_lane/results/scan_chains.txt \
 	  OUT=build/scan_shift/ral_lane scripts/scan_shift.sh
+
+# The top's own chains and every lane's through the lane netlists, about an
+# hour in Icarus
+scan-shift-ral_top:
+	LEVEL=ral_top DATABASE=build/ral_top/results/3_place.odb PLAN=build/ral_top/results/scan_chains.txt \
+	  LANE_DATABASE=build/ral_lane/results/3_place.odb LANE_PLAN=build/ral_lane/results/scan_chains.txt \
+	  OUT=build/scan_shift/ral_top scripts/scan_shift.sh
 
 # The shift must fail on chain 3 once one of its links is broken
 scan-shift-bad:

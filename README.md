@@ -60,8 +60,11 @@ Open items, each also in `signoff/pending` where the command judges it:
   listed in `signoff/pending`. Four of the top's earlier survivors cannot be
   reached from the ports (the bench's README says why).
 - Scan chains are stitched in both levels' flows, and the lane's pass the
-  shift simulation on its placed netlist. The shift has not been run on a
-  routed netlist.
+  shift simulation on its placed netlist. The top's flow stops at global
+  placement on the lanes' `rrst_n` pins before it writes a database, so its
+  78 chains were shifted (all pass) on a copy stitched by hand from its
+  pin-placed database, in Verilator, not yet through `make scan-shift-ral_top`.
+  No shift has been run through a clock tree or a routed netlist.
 - No clock tree, routing, GDS, hand-off views or sign-off run yet.
 - O2 of the design review (release within four cycles) has no port-level
   check and no flat timing yet; B1 and B2 wait for the top's routing and the
@@ -96,7 +99,7 @@ Main make targets:
 | `make ci-place` | the lane through global placement |
 | `make signoff-early` | early sign-off of both levels |
 | `make check-floorplan`, `make check-floorplan-bad` | floorplan and scan plan check, and its planted failures |
-| `make scan-shift-ral_lane`, `make scan-shift-bad` | scan shift through every chain of the placed lane, and its planted failure |
+| `make scan-shift-ral_lane`, `make scan-shift-ral_top`, `make scan-shift-bad` | scan shift through every chain of a placed level, and its planted failure |
 | `make rebuild` | everything from a clean build folder |
 
 `build/` holds every generated file and is not committed. The reference
