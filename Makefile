@@ -101,8 +101,8 @@ scan-shift-ral_lane:
 	LEVEL=ral_lane DATABASE=build/ral_lane/results/3_place.odb PLAN=build/ral_lane/results/scan_chains.txt \
 	  OUT=build/scan_shift/ral_lane scripts/scan_shift.sh
 
-# The top's own chains and every lane's through the lane netlists, about an
-# hour in Icarus
+# The top's own chains and every lane's through the lane netlists, about 75
+# minutes and 6 GB in Icarus
 scan-shift-ral_top:
 	LEVEL=ral_top DATABASE=build/ral_top/results/3_place.odb PLAN=build/ral_top/results/scan_chains.txt \
 	  LANE_DATABASE=build/ral_lane/results/3_place.odb LANE_PLAN=build/ral_lane/results/scan_chains.txt \

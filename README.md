@@ -62,8 +62,9 @@ Open items, each also in `signoff/pending` where the command judges it:
 - Scan chains are stitched in both levels' flows, and the lane's pass the
   shift simulation on its placed netlist. The top's flow stops at global
   placement on the lanes' `rrst_n` pins before it writes a database, so its
-  78 chains were shifted (all pass) on a copy stitched by hand from its
-  pin-placed database, in Verilator, not yet through `make scan-shift-ral_top`.
+  78 chains were shifted on a copy stitched by hand from its pin-placed
+  database with `scripts/scan_shift.sh`, as `make scan-shift-ral_top` runs it:
+  all pass, in 75 minutes and 6.1 GB in Icarus (in Verilator too).
   No shift has been run through a clock tree or a routed netlist.
 - No clock tree, routing, GDS, hand-off views or sign-off run yet.
 - O2 of the design review (release within four cycles) has no port-level
