@@ -119,6 +119,36 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - \-
      - 6,138 at GP
      - `lane_scan_n16.rst`_
+   * - lane run 9
+     - lane, 16
+     - global route, stopped
+     - -22.5 (scan_en)
+     - \-
+     - \-
+     - 0
+     - \-
+     - 6,436
+     - `lane_route_n16.rst`_
+   * - lane run 10
+     - lane, 16
+     - detailed route, stopped
+     - +1.4 at GRT
+     - 0
+     - +10.0
+     - 0
+     - 8,000 (iter. 2)
+     - 6,705 (60.4%)
+     - `lane_route_n16.rst`_
+   * - lane run 11
+     - lane, 16
+     - global route
+     - +13.7 at GRT
+     - 0
+     - +10.0
+     - 0
+     - \-
+     - 6,657 (57.5%)
+     - `lane_route_n16.rst`_
    * - top run 3
      - top, 16
      - global placement, RSZ-2008
@@ -156,6 +186,7 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
 .. _top_n16.rst: top_n16.rst
 .. _lane_scan_n16.rst: lane_scan_n16.rst
 .. _top_size_n16.rst: top_size_n16.rst
+.. _lane_route_n16.rst: lane_route_n16.rst
 
 Runs that failed on the way are described in their records: the lane's
 first floorplan (timing repair ran for minutes on a scan-enable path that

@@ -1,0 +1,72 @@
+=================================================
+Lane clock tree and routing at N = 16, runs 9 to 11
+=================================================
+
+These runs took the lane past placement for the first time, with the
+project's own clock-tree settings (``flow/common.mk``, ``cts_setup.tcl``,
+``cts_repair.tcl``): LVT BUFx12, BUFx8 and BUFx4 with a BUFx16f root,
+clusters of 16 sinks within 30 um, clock nets routed on M4 to M6 and
+estimated at M5's resistance, and timing repaired only after the SDC is read
+again with the tree built, so that port budgets count from the tree's mean
+arrival. Timing below is at the slow corner (hold at the fast one) with the
+flow's two corners loaded and global-route parasitics.
+
+Run 9: scan-enable repair
+=========================
+
+Run 9 started from run 6's placement, without scan chains. After the tree,
+repair reported 2,601 setup endpoints, all on scan-enable pins::
+
+   0* | ... | -145.862 | ... | 2601 | u_blocklock.window_count\[2\]$_SDFFE_PP0P_/SE
+
+The flow leaves ``scan_en`` free so that shift paths get hold repair, and the
+SDC then timed ``scan_en`` as a core_clk input with 177.8 ps of input delay,
+and into rclk flops under the 800 ps crossing bound. Repair fixed the
+core_clk side, but at global route it stalled at -22.5 ps on 2,142 rclk
+scan-enable endpoints of the elastic buffer for over a thousand iterations.
+Neither bound is real: signoff holds ``scan_en`` constant in both modes, and
+it only has to settle within a 100 MHz shift cycle. The flow's branch of the
+SDC now bounds ``scan_en`` at 2 ns and gives it no hold check. Run 9 was
+stopped in global route.
+
+Run 10: chains in, utilization over
+===================================
+
+Run 10 is the first with the chains stitched after global placement (3 rclk
+chains of 816 flops, 5 core_clk chains of 993 or 994, ``runs/lane_scan_n16.rst``)
+and with the 121.77 um outline sized from run 9's 6,436 um2. Setup met after
+the tree (+0.6 ps) and at global route (+1.4 ps), with no overflow (19.3% of
+the routing resource). Hold repair after the tree inserted 3,961 buffers,
+almost all on chain links, where two neighbouring flops sit on different
+clock leaves. The lane grew to 6,705 um2, 60.4% of the core, against the
+58% that the specification asks. Run 10 was stopped in detailed routing,
+since the outline had to change. Its first detailed-route iteration took
+45 minutes at five threads and left 17,343 violations, the second went down
+to about 8,000.
+
+Run 11: outline for the routed lane
+===================================
+
+Run 11 uses the 126.9 um outline sized from run 10's 6,705 um2 (53.0% at
+global placement). It has fewer hold buffers, since the flops are spread
+wider:
+
+=============================  ===========  ===========
+Lane                           Run 10       Run 11
+=============================  ===========  ===========
+Die (um)                       92.0 x 121.8 92.0 x 126.9
+Cells at GP (um2)              6,136        \-
+Hold buffers after the tree    3,961        3,977
+Setup after the tree (ps)      +0.6         +6.3
+Setup at global route (ps)     +1.4         +13.7
+Hold at global route (ps)      +10.0        +10.0
+Routing use, overflow          19.3%, 0     18.6%, 0
+Cells at global route (um2)    6,705        6,657
+Utilization at global route    60.4%        57.5%
+=============================  ===========  ===========
+
+Clock figures of run 11 at global route, from ``scripts/measure/clocks.tcl``
+with estimated parasitics: core_clk 332.7 ps of insertion and 47.3 ps of
+skew at the slow corner (219.6 and 42.6 at the fast one), rclk 264.7 and
+43.2 ps (156.4 and 29.3). The Gray pointer bits arrive within 8.2 ps of each
+other (``scripts/measure/gray.tcl``), and 9.3% of the cells are SLVT.
