@@ -121,13 +121,13 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - `lane_scan_n16.rst`_
    * - lane run 9
      - lane, 16
-     - global route, stopped
-     - -22.5 (scan_en)
-     - \-
-     - \-
+     - detailed route, stopped
+     - +18.2 at GRT
      - 0
-     - \-
-     - 6,436
+     - +10.2
+     - 0
+     - 8,350 (iter. 2)
+     - 6,436 (61.1%)
      - `lane_route_n16.rst`_
    * - lane run 10
      - lane, 16
@@ -136,7 +136,7 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - 0
      - +10.0
      - 0
-     - 8,000 (iter. 2)
+     - \-
      - 6,705 (60.4%)
      - `lane_route_n16.rst`_
    * - lane run 11

@@ -26,8 +26,15 @@ core_clk side, but at global route it stalled at -22.5 ps on 2,142 rclk
 scan-enable endpoints of the elastic buffer for over a thousand iterations.
 Neither bound is real: signoff holds ``scan_en`` constant in both modes, and
 it only has to settle within a 100 MHz shift cycle. The flow's branch of the
-SDC now bounds ``scan_en`` at 2 ns and gives it no hold check. Run 9 was
-stopped in global route.
+SDC now bounds ``scan_en`` at 2 ns and gives it no hold check.
+
+Run 9 was then started again from synthesis with that SDC. Setup met after
+the tree (+6.0 ps) and at global route (+18.2 ps), with hold at +10.2 ps and
+no overflow (18.6% of the routing resource, M4 to M6 almost empty). The tree
+and repair took the lane from 6,113 to 6,436 um2, 61.1% of run 6's outline.
+Its first detailed-route iteration took 45 minutes at four threads and left
+17,343 violations, and the second was at 8,350 when the run was stopped for
+the outline and the chains.
 
 Run 10: chains in, utilization over
 ===================================
@@ -39,10 +46,9 @@ the tree (+0.6 ps) and at global route (+1.4 ps), with no overflow (19.3% of
 the routing resource). Hold repair after the tree inserted 3,961 buffers,
 almost all on chain links, where two neighbouring flops sit on different
 clock leaves. The lane grew to 6,705 um2, 60.4% of the core, against the
-58% that the specification asks. Run 10 was stopped in detailed routing,
-since the outline had to change. Its first detailed-route iteration took
-45 minutes at five threads and left 17,343 violations, the second went down
-to about 8,000.
+58% that the specification asks. Run 10 was stopped in its first
+detailed-route iteration (5,340 violations at 90%, after 40 minutes at five
+threads), since the outline had to change.
 
 Run 11: outline for the routed lane
 ===================================
