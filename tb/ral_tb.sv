@@ -39,6 +39,7 @@ module ral_tb;
   localparam int C_DESKEW_DEFAULT = 100;
   localparam int C_SCRIPT_SLOT = 101;
   localparam int C_STEPS = 102;
+  localparam int C_SLOW_FROM = 103;
   localparam int CFG_STEPS = 1200;
 
   localparam int STEP_READ = 0;
@@ -83,6 +84,7 @@ module ral_tb;
   localparam int MAIN_FULL = 1;
   localparam int MAIN_PACED = 2;
   localparam int MAIN_GAPPED = 3;
+  localparam int MAIN_SLOW = 4;
 
   localparam longint RCLK_FS = 7_999_000;
   localparam longint HCLK_FS = 4_000_000;
@@ -90,6 +92,7 @@ module ral_tb;
   // ports
   logic         core_clk;
   logic         core_rst_n;
+  logic         test_mode;
   logic         hclk;
   logic         hrst_n;
   logic [7:0]   rclk;
@@ -180,7 +183,7 @@ module ral_tb;
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       ('0),
     .scan_out      (scan_out)
   );
@@ -331,9 +334,17 @@ module ral_tb;
   int  gap_low;
   int  gap_high;
   bit  gap_sending;
+  int  slow_block;
+  int  slow_end;
+  int  slow_wait;
 
   function automatic int main_lead();
     return main_sent - (int'(cfg[C_K]) - int'(cfg[C_BULK_DELAY]) + 2 * lane0_words);
+  endfunction
+
+  // end of lane-timed block b's window in main samples
+  function automatic int window_end(int b);
+    return int'(cfg[C_K]) - int'(cfg[C_BULK_DELAY]) + (b + 1) * hop;
   endfunction
 
   always @(posedge core_clk) begin
@@ -361,6 +372,31 @@ module ral_tb;
           gap_high = 8 + int'($urandom_range(32));
         end
         send = gap_sending || lane_slot[0] >= lane_end;
+        if (cfg[C_SLOW_FROM] != 0 && 2 * lane0_words >= int'(cfg[C_SLOW_FROM]) * hop) begin
+          main_mode = MAIN_SLOW;
+          slow_block = 0;
+          while (window_end(slow_block) - 1 < main_sent)
+            slow_block++;
+          slow_wait = 0;
+        end
+      end
+      // The window's last sample waits until lane 0 has sent its hop and six
+      // words more, so the block start waits for the main stream. The next
+      // sample, which shares its word with it, follows after a gap swept over
+      // 0 to 2N - 1 cycles, so the word is finished at every point of the read.
+      MAIN_SLOW: begin
+        slow_end = window_end(slow_block);
+        if (main_sent > slow_end) begin
+          slow_block++;
+          slow_end = window_end(slow_block);
+        end
+        slow_wait = (main_sent == slow_end) ? slow_wait + 1 : 0;
+        if (lane_slot[0] >= lane_end || main_sent < slow_end - 1)
+          send = 1'b1;
+        else if (main_sent == slow_end - 1)
+          send = 2 * lane0_words >= (slow_block + 1) * hop + 12;
+        else
+          send = slow_wait > slow_block % (2 * points);
       end
       default:
         send = 1'b0;
@@ -862,6 +898,18 @@ module ral_tb;
       expect_reg(gain_addr(i, i % 3), 32'h0, $sformatf("lane %0d parameter %0d %s", i, i % 3, what));
   endtask
 
+  // In test mode the core domain leaves reset as core_rst_n rises, so a write
+  // in the next hclk cycle is taken. It is put back before the episode.
+  task automatic test_mode_write(int e);
+    logic [31:0] data;
+    bit error;
+    ahb_transfer(1'b1, A_DESKEW, 32'(200 + e), 3'd2, data, error);
+    if (error)
+      fail("write in the first hclk cycle after core_rst_n rose in test mode ended with ERROR");
+    expect_reg(A_DESKEW, 32'(200 + e), "DESKEW_CYCLES written in the first hclk cycle after core_rst_n rose");
+    write_reg(A_DESKEW, cfg[C_DESKEW_DEFAULT]);
+  endtask
+
   // Each episode after the first starts from the reset that ended the one
   // before, with no other reset, so whatever that reset left behind shows
   // in its residual and parameters. The first two resets fall while beats
@@ -888,7 +936,10 @@ module ral_tb;
       core_rst_n = 1'b0;
       main_mode = MAIN_OFF;
       core_cycles(50);
+      @(posedge hclk);
+      #0.2;
       core_rst_n = 1'b1;
+      test_mode_write(e);
       core_cycles(80);
       expect_core_reset_values($sformatf("after core reset %0d", e));
       episode_reset = 1'b0;
@@ -1413,6 +1464,8 @@ module ral_tb;
     core_rst_n = test_name == "reset_min";
     hrst_n = test_name == "reset_min";
     rrst_n = {8{test_name == "reset_min"}};
+    // core_reset runs with the reset synchronizers bypassed
+    test_mode = test_name == "core_reset";
     episode_reset = 1'b1;
     reset_seen = 1'b0;
     lanes_go = 1'b0;

@@ -64,6 +64,7 @@ C_BULK_DEFAULT = 99
 C_DESKEW_DEFAULT = 100
 C_SCRIPT_SLOT = 101
 C_STEPS = 102
+C_SLOW_FROM = 103
 
 # register steps of a scripted segment, five words each
 CFG_STEPS = 1200
@@ -226,6 +227,7 @@ class Case:
         self.params = [(0, 0, 0, 0)] * LANES
         self.measure_from = 0
         self.extra_words = 0
+        self.slow_from = 0
 
     @property
     def words(self):
@@ -387,6 +389,7 @@ class Case:
         cfg[C_POINTS] = N
         cfg[C_BULK_DEFAULT] = BULK_DEFAULT
         cfg[C_DESKEW_DEFAULT] = DESKEW_DEFAULT
+        cfg[C_SLOW_FROM] = self.slow_from
         for b in range(out):
             cfg[CFG_MODE + b] = modes[b] if modes else MODE_EXACT
         for r in range(2):
@@ -740,8 +743,11 @@ def case_ahb_reset():
 
 
 def case_main_gaps():
-    case = Case("main_gaps", 108, lane_blocks=60, marker_period=100)
-    case.bulk_delay = 24
+    # An odd K - BULK_DELAY puts every window end in the middle of a main word,
+    # so the slow part finishes the window's last word during its read.
+    case = Case("main_gaps", 108, lane_blocks=90, marker_period=100)
+    case.bulk_delay = 25
+    case.slow_from = 30
     random_leakage(case, delays=(0, 2))
     case.track_enable = 0xFF
     case.loop = (4, 2, 5)
