@@ -898,16 +898,24 @@ module ral_tb;
       expect_reg(gain_addr(i, i % 3), 32'h0, $sformatf("lane %0d parameter %0d %s", i, i % 3, what));
   endtask
 
-  // In test mode the core domain leaves reset as core_rst_n rises, so a write
-  // in the next hclk cycle is taken. It is put back before the episode.
-  task automatic test_mode_write(int e);
+  // A write in the first hclk cycle after core_rst_n rises. The AHB side
+  // still sees the core in reset in func, so it ends with ERROR. In test mode
+  // the core domain is already out of reset and the write is taken; it is put
+  // back before the next episode.
+  task automatic first_cycle_after_core_reset(int e);
     logic [31:0] data;
     bit error;
     ahb_transfer(1'b1, A_DESKEW, 32'(200 + e), 3'd2, data, error);
-    if (error)
-      fail("write in the first hclk cycle after core_rst_n rose in test mode ended with ERROR");
-    expect_reg(A_DESKEW, 32'(200 + e), "DESKEW_CYCLES written in the first hclk cycle after core_rst_n rose");
-    write_reg(A_DESKEW, cfg[C_DESKEW_DEFAULT]);
+    if (test_mode) begin
+      if (error)
+        fail("write in the first hclk cycle after core_rst_n rose in test mode ended with ERROR");
+      expect_reg(A_DESKEW, 32'(200 + e), "DESKEW_CYCLES written in the first hclk cycle after core_rst_n rose");
+      write_reg(A_DESKEW, cfg[C_DESKEW_DEFAULT]);
+    end else begin
+      if (!error)
+        fail("write in the first hclk cycle after core_rst_n rose ended OKAY");
+      expect_reg(A_DESKEW, cfg[C_DESKEW_DEFAULT], "DESKEW_CYCLES after a write that ended with ERROR");
+    end
   endtask
 
   // Each episode after the first starts from the reset that ended the one
@@ -921,6 +929,12 @@ module ral_tb;
     string after_what [4] = '{"a beat on both streams", "a beat on both streams", "a residual block's first beat",
                               "a residual block's first beat"};
     for (int e = 0; e < 4; e++) begin
+      // The last two resets and the full episode run in test mode. It is set
+      // while every reset pin is high, so no domain sees a reset from it.
+      if (e == 2) begin
+        test_mode = 1'b1;
+        $display("%0.3f ns: test_mode rises", $realtime);
+      end
       start_episode(0, MAIN_PACED);
       wait (got_blocks >= ((e < 2) ? 10 + 2 * e : 20));
       if (e < 2) begin
@@ -939,7 +953,7 @@ module ral_tb;
       @(posedge hclk);
       #0.2;
       core_rst_n = 1'b1;
-      test_mode_write(e);
+      first_cycle_after_core_reset(e);
       core_cycles(80);
       expect_core_reset_values($sformatf("after core reset %0d", e));
       episode_reset = 1'b0;
@@ -1464,8 +1478,7 @@ module ral_tb;
     core_rst_n = test_name == "reset_min";
     hrst_n = test_name == "reset_min";
     rrst_n = {8{test_name == "reset_min"}};
-    // core_reset runs with the reset synchronizers bypassed
-    test_mode = test_name == "core_reset";
+    test_mode = 1'b0;
     episode_reset = 1'b1;
     reset_seen = 1'b0;
     lanes_go = 1'b0;
