@@ -78,7 +78,9 @@ module top_track
   logic [STEPS-1:0]       weight_step;
   logic [2:0]             last_delay;
   logic                   sums_done;
-  logic signed [S0_W-1:0] s0_front_n [LANES];
+  logic                   s0_clear;
+  logic                   s0_clk;
+  logic signed [S0_W-1:0] s0_front [LANES];
   logic signed [S0_W-1:0] s0_back [LANES];
   logic signed [S1_W-1:0] s1_front_n [LANES];
   logic signed [S1_W-1:0] s1_back [LANES];
@@ -143,12 +145,14 @@ module top_track
   lane_words_t            source_phase;
   lane_words_t            source_slope;
 
-  // S0 and S1 live in two-register rings per lane that turn every cycle, so
-  // the adder always takes the front register and writes the back one. A bin
-  // is added as its real part and then its imaginary part in the next cycle.
-  // The front register holds the inverse, because the kit's flop has only an
-  // inverted output and a plain copy between flops would need an inverter a
-  // bit. Held words and queue entries follow the same rule.
+  // S0 and S1 live in two-register rings per lane, so the adder always takes
+  // the front register and writes the back one. A bin is added as its real
+  // part and then its imaginary part in the next cycle. The S0 ring turns
+  // only with a part, on its own clock gate, and is cleared once the held set
+  // has taken it, so its adder needs neither a valid nor a first-bin select.
+  // The S1 ring turns every cycle and holds its front inverted, because the
+  // kit's flop has only an inverted output. Held words and queue entries
+  // follow the same rule.
   always_ff @(posedge clk) begin
     if (rst) begin
       second_part <= 1'b0;
@@ -164,11 +168,19 @@ module top_track
   assign sum_valid = c_valid || second_part;
   assign sum_first = (c_bin == '0);
   assign sums_done = last_delay[2];
+  assign s0_clear = rst || sums_done;
 
-  always_ff @(posedge clk) begin
+  ral_clock_gate u_s0_gate (
+    .clk       (clk),
+    .enable    (sum_valid || s0_clear),
+    .scan_en   (scan_en),
+    .gated_clk (s0_clk)
+  );
+
+  always_ff @(posedge s0_clk) begin
     for (int i = 0; i < LANES; i++) begin
-      s0_back[i] <= ((sum_valid && sum_first) ? '0 : ~s0_front_n[i]) + S0_W'($signed(sum_valid ? c_value[i*ACC_W +: ACC_W] : '0));
-      s0_front_n[i] <= ~s0_back[i];
+      s0_back[i] <= s0_clear ? '0 : s0_front[i] + S0_W'($signed(c_value[i*ACC_W +: ACC_W]));
+      s0_front[i] <= s0_clear ? '0 : s0_back[i];
     end
   end
 
@@ -219,7 +231,8 @@ module top_track
   // Hold the sums from the last bin, because the next block's first bin can
   // arrive four cycles later. The words are kept in the order that the loop
   // reads them: lane l's S0.q, S0.i, -S1.i and -S1.q at 4l to 4l+3, the odd
-  // ones inverted.
+  // ones inverted. The S0 ring stopped after the last imaginary part, so its
+  // back register holds S0.q.
   ral_clock_gate u_held_gate (
     .clk       (clk),
     .enable    (sums_done),
@@ -229,8 +242,8 @@ module top_track
 
   always_ff @(posedge held_clk) begin
     for (int i = 0; i < LANES; i++) begin
-      held[4*i] <= ~S1_W'(s0_front_n[i]);
-      held[4*i+1] <= ~S1_W'(s0_back[i]);
+      held[4*i] <= S1_W'(s0_back[i]);
+      held[4*i+1] <= ~S1_W'(s0_front[i]);
       held[4*i+2] <= ~s1_front_n[i];
       held[4*i+3] <= ~s1_back[i];
     end
