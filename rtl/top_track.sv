@@ -301,18 +301,108 @@ module top_track
     endcase
   end
 
-  // S x g in carry-save form, summed a cycle later
-  fft_multiplier #(
-    .SAMPLE_W  (S1_W),
-    .FACTOR_W  (GAIN_W),
-    .PRODUCT_W (PRODUCT_W)
-  ) u_multiplier (
-    .clk           (clk),
-    .sample        (operand),
-    .factor        (factor),
-    .product_sum   (product_sum),
-    .product_carry (product_carry)
-  );
+  // S x g in carry-save form, summed a cycle later. The multiplier recodes
+  // g in radix 4, so it reduces nine rows instead of seventeen. Each row
+  // holds its sign bit inverted, and one row of constants makes up for all
+  // of them.
+  localparam int DIGITS = GAIN_W / 2;
+  localparam int ROWS = DIGITS + 1;
+  localparam int ROW_W = S1_W + 1;
+  localparam longint ROW_SIGNS = row_signs();
+
+  function automatic longint row_signs();
+    longint total;
+    total = 0;
+    for (int j = 0; j < DIGITS; j++) begin
+      total -= longint'(1) << (ROW_W - 1 + 2 * j);
+    end
+    return total;
+  endfunction
+
+  function automatic int rows_after(int rounds);
+    int count;
+    count = ROWS;
+    for (int round = 0; round < rounds; round++) begin
+      count = count - count / 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int rounds_to_two();
+    int rounds;
+    rounds = 0;
+    while (rows_after(rounds) > 2) begin
+      rounds++;
+    end
+    return rounds;
+  endfunction
+
+  localparam int ROUNDS = rounds_to_two();
+
+  logic [PRODUCT_W-1:0] rows [ROWS];
+  logic [DIGITS-1:0]    negative;
+
+  // A digit's row is -2, -1, 0, 1 or 2 times S. A negative row is the
+  // inverse of the positive one, and its +1 sits in the next row's free
+  // low bits.
+  for (genvar j = 0; j < DIGITS; j++) begin : g_digit
+    logic             below;
+    logic             one;
+    logic             two;
+    logic [ROW_W-1:0] magnitude;
+    logic [ROW_W-1:0] row;
+
+    if (j == 0) begin : g_first
+      assign below = 1'b0;
+    end else begin : g_next
+      assign below = factor[2*j-1];
+    end
+
+    assign negative[j] = factor[2*j+1];
+    assign one = factor[2*j] ^ below;
+    assign two = (factor[2*j+1] && !factor[2*j] && !below) || (!factor[2*j+1] && factor[2*j] && below);
+    assign magnitude = (one ? ROW_W'(operand) : '0) | (two ? ROW_W'(operand) << 1 : '0);
+    assign row = magnitude ^ {ROW_W{negative[j]}};
+
+    if (j == 0) begin : g_row_first
+      assign rows[j] = PRODUCT_W'({!row[ROW_W-1], row[ROW_W-2:0]});
+    end else begin : g_row_next
+      assign rows[j] = (PRODUCT_W'({!row[ROW_W-1], row[ROW_W-2:0]}) << (2 * j)) | (PRODUCT_W'(negative[j-1]) << (2 * j - 2));
+    end
+  end
+
+  assign rows[DIGITS] = PRODUCT_W'(ROW_SIGNS) | (PRODUCT_W'(negative[DIGITS-1]) << (2 * DIGITS - 2));
+
+  // full-adder tree, three rows into two a round
+  always_ff @(posedge clk) begin
+    logic [PRODUCT_W-1:0] level [ROWS];
+    logic [PRODUCT_W-1:0] next_level [ROWS];
+    logic [PRODUCT_W-1:0] a;
+    logic [PRODUCT_W-1:0] b;
+    logic [PRODUCT_W-1:0] c;
+
+    level = rows;
+    next_level = rows;
+    for (int round = 0; round < ROUNDS; round++) begin
+      for (int g = 0; g < ROWS / 3; g++) begin
+        if (g < rows_after(round) / 3) begin
+          a = level[3*g];
+          b = level[3*g+1];
+          c = level[3*g+2];
+          next_level[2*g] = a ^ b ^ c;
+          next_level[2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
+        end
+      end
+      for (int k = 0; k < 3; k++) begin
+        if (k < rows_after(round) - 3 * (rows_after(round) / 3)) begin
+          next_level[2 * (rows_after(round) / 3) + k] = level[3 * (rows_after(round) / 3) + k];
+        end
+      end
+      level = next_level;
+    end
+    product_sum <= level[0];
+    product_carry <= level[1];
+  end
 
   always_ff @(posedge clk) begin
     product <= $signed(product_sum + product_carry);
@@ -368,7 +458,7 @@ module top_track
   // loop writes to the copy
   assign gain_loop_write = stage_valid[GAIN_STAGE] && (stage_step[GAIN_STAGE] == 2'd1) && track_enable[stage_lane[GAIN_STAGE]];
   assign gain_loop_lane = stage_lane[GAIN_STAGE];
-  assign gain_loop_value = {add_gain(gain[gain_loop_lane][31:16], ~gain_step_q_n), add_gain(gain[gain_loop_lane][15:0], gain_step)};
+  assign gain_loop_value = {add_gain(old_gain[31:16], ~gain_step_q_n), add_gain(old_gain[15:0], gain_step)};
 
   assign term_loop_write = stage_valid[WRITE_STAGE] && stage_step[WRITE_STAGE][0] && track_enable[stage_lane[WRITE_STAGE]];
   assign term_loop_lane = stage_lane[WRITE_STAGE];
@@ -596,9 +686,9 @@ module top_track
 
       always_comb begin
         for (int i = 0; i < LANES; i++) begin
-          source_gain[i] = queue_used ? ~queue_gain[head][i] : gain[i];
-          source_phase[i] = queue_used ? ~queue_phase[head][i] : phase[i];
-          source_slope[i] = queue_used ? ~queue_slope[head][i] : slope[i];
+          source_gain[i] = ~queue_gain[head][i];
+          source_phase[i] = ~queue_phase[head][i];
+          source_slope[i] = ~queue_slope[head][i];
         end
       end
     end else begin : g_no_queue
@@ -608,6 +698,14 @@ module top_track
       assign source_slope = slope;
     end
   endgenerate
+
+  function automatic logic [31:0] queue_word(input logic [1:0] select, input int lane);
+    case (select)
+      2'd0: queue_word = source_gain[lane];
+      2'd1: queue_word = source_phase[lane];
+      default: queue_word = source_slope[lane];
+    endcase
+  endfunction
 
   // Before the first release and while no block is in flight, a parameter
   // written over AHB goes to its lane at once.
@@ -666,11 +764,15 @@ module top_track
       end else begin
         select = 2'd2;
       end
-      case (select)
-        2'd0: ramp_data[i*32 +: 32] <= send_active ? source_gain[i] : gain[i];
-        2'd1: ramp_data[i*32 +: 32] <= send_active ? source_phase[i] : phase[i];
-        default: ramp_data[i*32 +: 32] <= send_active ? source_slope[i] : slope[i];
-      endcase
+      if (send_active && queue_used) begin
+        ramp_data[i*32 +: 32] <= queue_word(select, i);
+      end else begin
+        case (select)
+          2'd0: ramp_data[i*32 +: 32] <= gain[i];
+          2'd1: ramp_data[i*32 +: 32] <= phase[i];
+          default: ramp_data[i*32 +: 32] <= slope[i];
+        endcase
+      end
     end
   end
 
