@@ -466,9 +466,83 @@ module top_track
   assign term_old = term_loop_slope ? slope[term_loop_lane] : phase[term_loop_lane];
   assign term_loop_value = term_old + scaled_error;
 
-  // Parameter copy. Every word sits behind its own clock gate and takes the
-  // loop's value or the register write, and the loop wins when both land.
-  assign param_value = rst ? '0 : param_data;
+  // Parameter copy. Every word sits behind its own clock gate. The loop and
+  // the register writes share one data bus for the gains and one for the
+  // phases and slopes, so a word needs no select of its own. A register
+  // write that meets a loop write on its bus waits one cycle, when the bus is
+  // free, because the loop writes a gain every four cycles and a phase or
+  // slope every other cycle. One aimed at the very word that the loop writes
+  // is dropped, so the loop wins. Register writes come through top_ahb's
+  // handshake, many cycles apart, so one waiting slot is enough.
+  logic        gain_bus_loop;
+  logic        term_bus_loop;
+  logic        param_busy;
+  logic        param_same;
+  logic        slot_full;
+  logic [2:0]  slot_lane;
+  logic [1:0]  slot_sel;
+  logic [31:0] slot_data;
+  logic        slot_immediate;
+  logic        slot_busy;
+  logic        slot_same;
+  logic        slot_load;
+  logic        register_write;
+  logic [2:0]  register_lane;
+  logic [1:0]  register_sel;
+  logic        register_immediate;
+  logic        dirty_write;
+  logic [31:0] gain_bus;
+  logic [31:0] term_bus;
+
+  assign gain_bus_loop = !rst && gain_loop_write;
+  assign term_bus_loop = !rst && term_loop_write;
+
+  function automatic logic bus_taken(input logic [1:0] sel);
+    bus_taken = (sel == 2'd0) ? gain_bus_loop : term_bus_loop;
+  endfunction
+
+  function automatic logic word_taken(input logic [2:0] lane, input logic [1:0] sel);
+    if (sel == 2'd0) begin
+      word_taken = gain_bus_loop && gain_loop_lane == lane;
+    end else begin
+      word_taken = term_bus_loop && term_loop_lane == lane && term_loop_slope == sel[1];
+    end
+  endfunction
+
+  assign param_busy = bus_taken(param_sel);
+  assign param_same = word_taken(param_lane, param_sel);
+  assign slot_busy = bus_taken(slot_sel);
+  assign slot_same = word_taken(slot_lane, slot_sel);
+  assign slot_load = param_write && !param_same && (param_busy || slot_full);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_full <= 1'b0;
+    end else begin
+      slot_full <= slot_load || (slot_full && slot_busy && !slot_same);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_load) begin
+      slot_lane <= param_lane;
+      slot_sel <= param_sel;
+      slot_data <= param_data;
+      slot_immediate <= immediate;
+    end
+  end
+
+  assign register_write = slot_full ? !slot_busy : (param_write && !param_busy);
+  assign register_lane = slot_full ? slot_lane : param_lane;
+  assign register_sel = slot_full ? slot_sel : param_sel;
+  assign register_immediate = slot_full ? slot_immediate : immediate;
+  assign param_value = rst ? '0 : (slot_full ? slot_data : param_data);
+
+  // A dropped write still sends the copy to the lane, as an applied one does.
+  assign dirty_write = slot_full ? !slot_busy : (param_write && !slot_load);
+
+  assign gain_bus = gain_bus_loop ? gain_loop_value : param_value;
+  assign term_bus = term_bus_loop ? term_loop_value : param_value;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_copy
     logic gain_loop;
@@ -478,27 +552,27 @@ module top_track
     logic phase_clk;
     logic slope_clk;
 
-    assign gain_loop = !rst && gain_loop_write && (gain_loop_lane == 3'(lane));
-    assign phase_loop = !rst && term_loop_write && !term_loop_slope && (term_loop_lane == 3'(lane));
-    assign slope_loop = !rst && term_loop_write && term_loop_slope && (term_loop_lane == 3'(lane));
+    assign gain_loop = gain_bus_loop && (gain_loop_lane == 3'(lane));
+    assign phase_loop = term_bus_loop && !term_loop_slope && (term_loop_lane == 3'(lane));
+    assign slope_loop = term_bus_loop && term_loop_slope && (term_loop_lane == 3'(lane));
 
     ral_clock_gate u_gain_gate (
       .clk       (clk),
-      .enable    (rst || gain_loop || (param_write && param_lane == 3'(lane) && param_sel == 2'd0)),
+      .enable    (rst || gain_loop || (register_write && register_lane == 3'(lane) && register_sel == 2'd0)),
       .scan_en   (scan_en),
       .gated_clk (gain_clk)
     );
 
     ral_clock_gate u_phase_gate (
       .clk       (clk),
-      .enable    (rst || phase_loop || (param_write && param_lane == 3'(lane) && param_sel == 2'd1)),
+      .enable    (rst || phase_loop || (register_write && register_lane == 3'(lane) && register_sel == 2'd1)),
       .scan_en   (scan_en),
       .gated_clk (phase_clk)
     );
 
     ral_clock_gate u_slope_gate (
       .clk       (clk),
-      .enable    (rst || slope_loop || (param_write && param_lane == 3'(lane) && param_sel[1])),
+      .enable    (rst || slope_loop || (register_write && register_lane == 3'(lane) && register_sel[1])),
       .scan_en   (scan_en),
       .gated_clk (slope_clk)
     );
@@ -508,15 +582,15 @@ module top_track
     logic [31:0] slope_word;
 
     always_ff @(posedge gain_clk) begin
-      gain_word <= gain_loop ? gain_loop_value : param_value;
+      gain_word <= gain_bus;
     end
 
     always_ff @(posedge phase_clk) begin
-      phase_word <= phase_loop ? term_loop_value : param_value;
+      phase_word <= term_bus;
     end
 
     always_ff @(posedge slope_clk) begin
-      slope_word <= slope_loop ? term_loop_value : param_value;
+      slope_word <= term_bus;
     end
 
     assign gain[lane] = gain_word;
@@ -723,8 +797,8 @@ module top_track
         end else if (dirty[i] != '0) begin
           dirty[i] <= dirty[i] & (dirty[i] - 1'b1);
         end
-        if (param_write && immediate && param_lane == 3'(i)) begin
-          dirty[i][param_sel] <= 1'b1;
+        if (dirty_write && register_immediate && register_lane == 3'(i)) begin
+          dirty[i][register_sel] <= 1'b1;
         end
       end
     end
