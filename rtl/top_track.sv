@@ -463,7 +463,13 @@ module top_track
   assign term_loop_write = stage_valid[WRITE_STAGE] && stage_step[WRITE_STAGE][0] && track_enable[stage_lane[WRITE_STAGE]];
   assign term_loop_lane = stage_lane[WRITE_STAGE];
   assign term_loop_slope = stage_step[WRITE_STAGE][1];
-  assign term_old = term_loop_slope ? slope[term_loop_lane] : phase[term_loop_lane];
+  // The old phase or slope is read a stage ahead of its write, so that the
+  // lane select and the add take a cycle each. A register write that lands
+  // in between is overwritten, as the loop wins.
+  always_ff @(posedge clk) begin
+    term_old <= stage_step[WRITE_STAGE-1][1] ? slope[stage_lane[WRITE_STAGE-1]] : phase[stage_lane[WRITE_STAGE-1]];
+  end
+
   assign term_loop_value = term_old + scaled_error;
 
   // Parameter copy. Every word sits behind its own clock gate. The loop and
