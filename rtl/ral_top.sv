@@ -108,7 +108,6 @@ module ral_top
   logic                       r_valid;
   logic [FFT_W-1:0]           r_re;
   logic [FFT_W-1:0]           r_im;
-  logic [LANES-1:0]           y_valid;
   logic [LANES*FFT_W-1:0]     y_re;
   logic [LANES*FFT_W-1:0]     y_im;
   logic [LANES-1:0]           xsp_valid;
@@ -155,7 +154,6 @@ module ral_top
       lane_frm_start <= '0;
       lane_ramp_wr <= '0;
       lane_res_valid <= '0;
-      y_valid <= '0;
       xsp_valid <= '0;
       sts_ready <= '0;
       sts_member <= '0;
@@ -165,7 +163,6 @@ module ral_top
       lane_frm_start <= {LANES{blk_start}};
       lane_ramp_wr <= ramp_wr;
       lane_res_valid <= {LANES{r_valid}};
-      y_valid <= lane_spec_valid;
       xsp_valid <= lane_xsp_valid;
       sts_ready <= lane_ready;
       sts_member <= lane_member;
@@ -176,15 +173,17 @@ module ral_top
 
   // The wide copies hold their data inverted and the lane pins take the
   // inverse again, because the kit's flop has only an inverted output and a
-  // plain copy would need an inverter a bit on each side.
+  // plain copy would need an inverter a bit on each side. A lane spectrum
+  // bin without spec_valid is taken as zero here, so the combiner's sum
+  // tree needs no select.
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < LANES; i++) begin
       lane_ramp_sel[i] <= ramp_sel[i*2 +: 2];
       lane_ramp_data_n[i] <= ~ramp_data[i*32 +: 32];
       lane_res_re_n[i] <= ~r_re;
       lane_res_im_n[i] <= ~r_im;
-      y_re[i*FFT_W +: FFT_W] <= lane_spec_re[i];
-      y_im[i*FFT_W +: FFT_W] <= lane_spec_im[i];
+      y_re[i*FFT_W +: FFT_W] <= lane_spec_valid[i] ? lane_spec_re[i] : '0;
+      y_im[i*FFT_W +: FFT_W] <= lane_spec_valid[i] ? lane_spec_im[i] : '0;
       xsp_re[i*XSP_W +: XSP_W] <= lane_xsp_re[i];
       xsp_im[i*XSP_W +: XSP_W] <= lane_xsp_im[i];
     end
@@ -524,7 +523,6 @@ module ral_top
     .window_ready_free (window_ready_free),
     .w0                (w0),
     .drop_count        (drop_count),
-    .y_valid           (y_valid),
     .y_re              (y_re),
     .y_im              (y_im),
     .r_valid           (r_valid),

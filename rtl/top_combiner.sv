@@ -14,8 +14,7 @@ module top_combiner
   input  logic                   scan_en,
   input  logic                   blk_start,
 
-  // lane spectra
-  input  logic [LANES-1:0]       y_valid,
+  // lane spectra, zero for a lane that sent no bin
   input  logic [LANES*FFT_W-1:0] y_re,
   input  logic [LANES*FFT_W-1:0] y_im,
 
@@ -175,10 +174,10 @@ module top_combiner
     logic signed [FFT_W-1:0] odd_re;
     logic signed [FFT_W-1:0] odd_im;
 
-    assign even_re = y_valid[2*pair] ? y_re[FFT_W*(2*pair)+:FFT_W] : '0;
-    assign even_im = y_valid[2*pair] ? y_im[FFT_W*(2*pair)+:FFT_W] : '0;
-    assign odd_re = y_valid[2*pair+1] ? y_re[FFT_W*(2*pair+1)+:FFT_W] : '0;
-    assign odd_im = y_valid[2*pair+1] ? y_im[FFT_W*(2*pair+1)+:FFT_W] : '0;
+    assign even_re = y_re[FFT_W*(2*pair)+:FFT_W];
+    assign even_im = y_im[FFT_W*(2*pair)+:FFT_W];
+    assign odd_re = y_re[FFT_W*(2*pair+1)+:FFT_W];
+    assign odd_im = y_im[FFT_W*(2*pair+1)+:FFT_W];
 
     always_ff @(posedge clk) begin
       level1_re[pair] <= even_re + odd_re;

@@ -28,8 +28,7 @@ module top_datapath
   output logic [9:0]             w0,
   output logic [31:0]            drop_count,
 
-  // lane spectra in, residual spectrum out
-  input  logic [LANES-1:0]       y_valid,
+  // lane spectra in (zero for a lane that sent no bin), residual spectrum out
   input  logic [LANES*FFT_W-1:0] y_re,
   input  logic [LANES*FFT_W-1:0] y_im,
   output logic                   r_valid,
@@ -132,7 +131,6 @@ module top_datapath
     .rst         (rst),
     .scan_en     (scan_en),
     .blk_start   (blk_start),
-    .y_valid     (y_valid),
     .y_re        (y_re),
     .y_im        (y_im),
     .r_valid     (r_valid),
