@@ -110,6 +110,7 @@ module ral_top
   logic [FFT_W-1:0]           r_im;
   logic [LANES*FFT_W-1:0]     y_re;
   logic [LANES*FFT_W-1:0]     y_im;
+  logic [LANES-1:0]           xsp_valid;
   logic [LANES*XSP_W-1:0]     xsp_re;
   logic [LANES*XSP_W-1:0]     xsp_im;
   logic [LANES-1:0]           sts_marker;
@@ -153,6 +154,7 @@ module ral_top
       lane_frm_start <= '0;
       lane_ramp_wr <= '0;
       lane_res_valid <= '0;
+      xsp_valid <= '0;
       sts_ready <= '0;
       sts_member <= '0;
       sts_locked <= '0;
@@ -161,6 +163,7 @@ module ral_top
       lane_frm_start <= {LANES{blk_start}};
       lane_ramp_wr <= ramp_wr;
       lane_res_valid <= {LANES{r_valid}};
+      xsp_valid <= lane_xsp_valid;
       sts_ready <= lane_ready;
       sts_member <= lane_member;
       sts_locked <= lane_locked;
@@ -171,8 +174,8 @@ module ral_top
   // The wide copies hold their data inverted and the lane pins take the
   // inverse again, because the kit's flop has only an inverted output and a
   // plain copy would need an inverter a bit on each side. A lane spectrum
-  // bin without spec_valid, or a correlation without xsp_valid, is taken as
-  // zero here, so the sums behind need no select.
+  // bin without spec_valid is taken as zero here, so the combiner's sum
+  // tree needs no select.
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < LANES; i++) begin
       lane_ramp_sel[i] <= ramp_sel[i*2 +: 2];
@@ -181,8 +184,8 @@ module ral_top
       lane_res_im_n[i] <= ~r_im;
       y_re[i*FFT_W +: FFT_W] <= lane_spec_valid[i] ? lane_spec_re[i] : '0;
       y_im[i*FFT_W +: FFT_W] <= lane_spec_valid[i] ? lane_spec_im[i] : '0;
-      xsp_re[i*XSP_W +: XSP_W] <= lane_xsp_valid[i] ? lane_xsp_re[i] : '0;
-      xsp_im[i*XSP_W +: XSP_W] <= lane_xsp_valid[i] ? lane_xsp_im[i] : '0;
+      xsp_re[i*XSP_W +: XSP_W] <= lane_xsp_re[i];
+      xsp_im[i*XSP_W +: XSP_W] <= lane_xsp_im[i];
     end
   end
 
@@ -573,6 +576,7 @@ module ral_top
     .scan_en     (scan_en),
     .blk_start   (blk_start),
     .leak_shift  (leak_shift),
+    .xsp_valid   (xsp_valid),
     .xsp_re      (xsp_re),
     .xsp_im      (xsp_im),
     .window_req  (window_req),

@@ -16,7 +16,8 @@ module top_accum
   input  logic                   blk_start,
   input  logic [3:0]             leak_shift,
 
-  // correlations from the lanes, zero for a lane that sent none
+  // correlations from the lanes
+  input  logic [LANES-1:0]       xsp_valid,
   input  logic [LANES*XSP_W-1:0] xsp_re,
   input  logic [LANES*XSP_W-1:0] xsp_im,
 
@@ -311,7 +312,7 @@ module top_accum
       logic [XSP_W-1:0] p;
       logic [3:0]       s;
       if (load_leak) begin
-        p = xsp_re[i*XSP_W +: XSP_W];
+        p = xsp_valid[i] ? xsp_re[i*XSP_W +: XSP_W] : '0;
         s = leak_shift;
       end else begin
         p = p_im_q[i*XSP_W +: XSP_W];
@@ -324,7 +325,7 @@ module top_accum
   always_ff @(posedge leak_clk) begin
     leak_shift_q <= leak_shift;
     for (int i = 0; i < LANES; i++) begin
-      p_im_q[i*XSP_W +: XSP_W] <= xsp_im[i*XSP_W +: XSP_W];
+      p_im_q[i*XSP_W +: XSP_W] <= xsp_valid[i] ? xsp_im[i*XSP_W +: XSP_W] : '0;
     end
   end
 

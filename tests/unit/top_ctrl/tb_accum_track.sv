@@ -14,6 +14,7 @@ module tb_accum_track;
 
   logic                   blk_start;
   logic [3:0]             leak_shift;
+  logic [LANES-1:0]       xsp_valid;
   logic [LANES*XSP_W-1:0] xsp_re;
   logic [LANES*XSP_W-1:0] xsp_im;
   logic                   window_req;
@@ -100,6 +101,7 @@ module tb_accum_track;
   // stimulus on a fixed schedule from each block start
   always @(posedge clk) begin
     blk_start <= 1'b0;
+    xsp_valid <= '0;
     xsp_re <= '0;
     xsp_im <= '0;
     for (int b = 0; b < blocks; b++) begin
@@ -112,8 +114,9 @@ module tb_accum_track;
       for (int p = 0; p < N; p++) begin
         if (cycle + 1 == start_cycle[b] + P_ARRIVAL + 2 * p) begin
           for (int i = 0; i < LANES; i++) begin
-            xsp_re[i*XSP_W +: XSP_W] <= xv[b][p][i] ? xr[b][p][i] : '0;
-            xsp_im[i*XSP_W +: XSP_W] <= xv[b][p][i] ? xi[b][p][i] : '0;
+            xsp_valid[i] <= xv[b][p][i];
+            xsp_re[i*XSP_W +: XSP_W] <= xv[b][p][i] ? xr[b][p][i] : 24'h5a5a5a;
+            xsp_im[i*XSP_W +: XSP_W] <= xv[b][p][i] ? xi[b][p][i] : 24'ha5a5a5;
           end
         end
       end
