@@ -226,28 +226,34 @@ Top size
 ========
 
 The top's own logic, with the lanes and SRAMs as macros, synthesizes to
-67,370 cells and 14,005 um2 of cells with the flow (``make ral_top-synth``,
-commit ``05e28bb``), against a limit of 54,000 cells, the 36,000 of the top's
-limits times its size ratio of 1.5. Flops are 14,750 of those cells, inverters 5,038
-and buffers 4,594. The largest modules, each synthesized alone with the
-flow's cell set, are:
+61,821 cells and 13,536 um2 of cells with the flow (``make ral_top-synth``,
+commit ``93efadc``), against a limit of 54,000 cells, the 36,000 of the
+top's limits times its size ratio of 1.5. Flops are 14,756 of those cells,
+inverters 4,456 and buffers 4,122. The buffers are the fanout trees that
+ABC builds on select lines, about one buffer per nine loads, so they shrink
+with the multiplexers they drive. The largest modules, each synthesized
+alone with the flow's cell set, are:
 
 =================  ======  ==================================================
 Module             Cells   Largest parts
 =================  ======  ==================================================
-``top_track``      33,611  16 sum adders, held sums, update queue, multiplier
+``top_track``      29,386  16 sum rings, held sums, update queue and shadow
+                           data selects, multiplier
 ``top_accum``      9,933   eight leak units (shift, add, clamp)
 ``top_fft``        9,385   four butterflies with delay lines, twiddle
-``top_combiner``   8,020   D and R lines (2,880 flops), reorder, lane sum tree
+``top_combiner``   6,186   D and R lines (2,880 flops), reorder, lane sum tree
 ``top_resid_out``  2,673   three slots and their read multiplexer
 ``top_dfe_pipe``   512     two stages of 256 flops
 =================  ======  ==================================================
 
-The top is therefore still about 25% over its limit. Every flop counts as a
+The top is therefore still about 14% over its limit. Every flop counts as a
 cell, and the kit's flop has only an inverted output, so a flop whose value
 goes on to another flop without logic costs a second cell unless one of the
-two holds its value inverted. The run record (Top at N = 16: size of its own
-logic) gives the figures before the rework.
+two holds its value inverted. A select in front of an adder costs far more
+than its own gates, because ABC merges it into the adder's carry tree, so we
+clear sums and zero invalid lane bins in registers ahead of the adders
+instead. The run record (Top at N = 16: size of its own logic) gives the
+figures of the earlier rounds.
 
 Floorplan
 =========

@@ -449,13 +449,17 @@ b + ``UPDATE_LAG`` - 1 has entered the lanes' ramp stage, which it knows from
 Every update writes gain, phase and slope of all eight lanes from
 ``top_track``'s copy, including lanes whose ``TRACK_ENABLE`` bit is 0. At N = 16
 computed updates wait in a queue of ``UPDATE_LAG`` - 2 copies. A parameter
-write over AHB changes ``top_track``'s copy at once. The copy is
+write over AHB changes ``top_track``'s copy at once, or one core cycle later
+when the loop writes a word of the same kind (a gain, or a phase or slope)
+in that cycle. The copy is
 sent to the lane with the next update, that is after the next block's last
 accumulation. While no block has started whose update is still unsent, or before the
 first release after a core reset, the top sends a written parameter at once.
 If an AHB write lands while the loop computes that lane, the loop update
-wins. The accumulators are cleared by an N-cycle write sweep after a core
-reset.
+wins. The loop adds the gain step to the g that it read at the lane's first
+issue and the phase or slope step to the value that it read a cycle before
+the write, so an AHB write to that word in between is lost. The accumulators
+are cleared by an N-cycle write sweep after a core reset.
 
 Main stream and alignment
 =========================
