@@ -110,6 +110,8 @@ module ral_top
   logic [FFT_W-1:0]           r_im;
   logic [LANES*FFT_W-1:0]     y_re;
   logic [LANES*FFT_W-1:0]     y_im;
+  logic [LANES*FFT_W-1:0]     y_re_n;
+  logic [LANES*FFT_W-1:0]     y_im_n;
   logic [LANES-1:0]           xsp_valid;
   logic [LANES*XSP_W-1:0]     xsp_re;
   logic [LANES*XSP_W-1:0]     xsp_im;
@@ -182,12 +184,15 @@ module ral_top
       lane_ramp_data_n[i] <= ~ramp_data[i*32 +: 32];
       lane_res_re_n[i] <= ~r_re;
       lane_res_im_n[i] <= ~r_im;
-      y_re[i*FFT_W +: FFT_W] <= lane_spec_valid[i] ? lane_spec_re[i] : '0;
-      y_im[i*FFT_W +: FFT_W] <= lane_spec_valid[i] ? lane_spec_im[i] : '0;
+      y_re_n[i*FFT_W +: FFT_W] <= ~(lane_spec_valid[i] ? lane_spec_re[i] : '0);
+      y_im_n[i*FFT_W +: FFT_W] <= ~(lane_spec_valid[i] ? lane_spec_im[i] : '0);
       xsp_re[i*XSP_W +: XSP_W] <= lane_xsp_re[i];
       xsp_im[i*XSP_W +: XSP_W] <= lane_xsp_im[i];
     end
   end
+
+  assign y_re = ~y_re_n;
+  assign y_im = ~y_im_n;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
