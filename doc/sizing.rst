@@ -226,10 +226,10 @@ Top size
 ========
 
 The top's own logic, with the lanes and SRAMs as macros, synthesizes to
-61,821 cells and 13,536 um2 of cells with the flow (``make ral_top-synth``,
-commit ``93efadc``), against a limit of 54,000 cells, the 36,000 of the
+61,798 cells and 13,508 um2 of cells with the flow (``make ral_top-synth``,
+commit ``164eb90``), against a limit of 54,000 cells, the 36,000 of the
 top's limits times its size ratio of 1.5. Flops are 14,756 of those cells,
-inverters 4,456 and buffers 4,122. The buffers are the fanout trees that
+inverters 4,599 and buffers 4,100. The buffers are the fanout trees that
 ABC builds on select lines, about one buffer per nine loads, so they shrink
 with the multiplexers they drive. The largest modules, each synthesized
 alone with the flow's cell set, are:

@@ -145,8 +145,9 @@ Module             Before  After   Change
 
 The band register gains 288 gates for the zeroing. Counts after each step
 were 63,847 (multiplier, gain step, send select and S0 ring), 62,687
-(shared buses) and 61,821. The top is still 7,821 cells, 14%, over its
-limit.
+(shared buses) and 61,821. Holding the zeroed lane spectra inverted in the
+band register (``164eb90``) then gave 61,798 cells, with 4,599 inverters and
+4,100 buffers. The top is still 7,798 cells, 14%, over its limit.
 
 Several tries were taken back because the cells went up. Putting the S1
 ring on a clock gate like S0, with or without its front held inverted,
@@ -161,7 +162,7 @@ so only the whole-top count decides.
 Checks at ``93efadc``: the top bench passed 12 of 12 runs
 (``signoff run signoff/ral_top.toml --only bench``, 24 of 24 items,
 transform interval 2.2884 cycles), and the top_ctrl and top datapath unit
-tests pass. A pre-placement STA of the synthesized netlist (888.9 ps, 26.7
+tests pass. The bench passed again at ``164eb90``. A pre-placement STA of the synthesized netlist (888.9 ps, 26.7
 ps setup uncertainty, 5% late derate, ideal clocks) has -64 ps on
 ``load_leak`` to ``c_value`` in the accumulator, against -117 ps before,
 and -62 ps on the S1 ring, against -106 ps. It has 401 failing endpoints
