@@ -78,7 +78,9 @@ module top_track
   logic [STEPS-1:0]       weight_step;
   logic [2:0]             last_delay;
   logic                   sums_done;
-  logic signed [S0_W-1:0] s0_front_n [LANES];
+  logic                   s0_clear;
+  logic                   s0_clk;
+  logic signed [S0_W-1:0] s0_front [LANES];
   logic signed [S0_W-1:0] s0_back [LANES];
   logic signed [S1_W-1:0] s1_front_n [LANES];
   logic signed [S1_W-1:0] s1_back [LANES];
@@ -143,12 +145,14 @@ module top_track
   lane_words_t            source_phase;
   lane_words_t            source_slope;
 
-  // S0 and S1 live in two-register rings per lane that turn every cycle, so
-  // the adder always takes the front register and writes the back one. A bin
-  // is added as its real part and then its imaginary part in the next cycle.
-  // The front register holds the inverse, because the kit's flop has only an
-  // inverted output and a plain copy between flops would need an inverter a
-  // bit. Held words and queue entries follow the same rule.
+  // S0 and S1 live in two-register rings per lane, so the adder always takes
+  // the front register and writes the back one. A bin is added as its real
+  // part and then its imaginary part in the next cycle. The S0 ring turns
+  // only with a part, on its own clock gate, and is cleared once the held set
+  // has taken it, so its adder needs neither a valid nor a first-bin select.
+  // The S1 ring turns every cycle and holds its front inverted, because the
+  // kit's flop has only an inverted output. Held words and queue entries
+  // follow the same rule.
   always_ff @(posedge clk) begin
     if (rst) begin
       second_part <= 1'b0;
@@ -164,11 +168,19 @@ module top_track
   assign sum_valid = c_valid || second_part;
   assign sum_first = (c_bin == '0);
   assign sums_done = last_delay[2];
+  assign s0_clear = rst || sums_done;
 
-  always_ff @(posedge clk) begin
+  ral_clock_gate u_s0_gate (
+    .clk       (clk),
+    .enable    (sum_valid || s0_clear),
+    .scan_en   (scan_en),
+    .gated_clk (s0_clk)
+  );
+
+  always_ff @(posedge s0_clk) begin
     for (int i = 0; i < LANES; i++) begin
-      s0_back[i] <= ((sum_valid && sum_first) ? '0 : ~s0_front_n[i]) + S0_W'($signed(sum_valid ? c_value[i*ACC_W +: ACC_W] : '0));
-      s0_front_n[i] <= ~s0_back[i];
+      s0_back[i] <= s0_clear ? '0 : s0_front[i] + S0_W'($signed(c_value[i*ACC_W +: ACC_W]));
+      s0_front[i] <= s0_clear ? '0 : s0_back[i];
     end
   end
 
@@ -219,7 +231,8 @@ module top_track
   // Hold the sums from the last bin, because the next block's first bin can
   // arrive four cycles later. The words are kept in the order that the loop
   // reads them: lane l's S0.q, S0.i, -S1.i and -S1.q at 4l to 4l+3, the odd
-  // ones inverted.
+  // ones inverted. The S0 ring stopped after the last imaginary part, so its
+  // back register holds S0.q.
   ral_clock_gate u_held_gate (
     .clk       (clk),
     .enable    (sums_done),
@@ -229,8 +242,8 @@ module top_track
 
   always_ff @(posedge held_clk) begin
     for (int i = 0; i < LANES; i++) begin
-      held[4*i] <= ~S1_W'(s0_front_n[i]);
-      held[4*i+1] <= ~S1_W'(s0_back[i]);
+      held[4*i] <= S1_W'(s0_back[i]);
+      held[4*i+1] <= ~S1_W'(s0_front[i]);
       held[4*i+2] <= ~s1_front_n[i];
       held[4*i+3] <= ~s1_back[i];
     end
@@ -288,18 +301,108 @@ module top_track
     endcase
   end
 
-  // S x g in carry-save form, summed a cycle later
-  fft_multiplier #(
-    .SAMPLE_W  (S1_W),
-    .FACTOR_W  (GAIN_W),
-    .PRODUCT_W (PRODUCT_W)
-  ) u_multiplier (
-    .clk           (clk),
-    .sample        (operand),
-    .factor        (factor),
-    .product_sum   (product_sum),
-    .product_carry (product_carry)
-  );
+  // S x g in carry-save form, summed a cycle later. The multiplier recodes
+  // g in radix 4, so it reduces nine rows instead of seventeen. Each row
+  // holds its sign bit inverted, and one row of constants makes up for all
+  // of them.
+  localparam int DIGITS = GAIN_W / 2;
+  localparam int ROWS = DIGITS + 1;
+  localparam int ROW_W = S1_W + 1;
+  localparam longint ROW_SIGNS = row_signs();
+
+  function automatic longint row_signs();
+    longint total;
+    total = 0;
+    for (int j = 0; j < DIGITS; j++) begin
+      total -= longint'(1) << (ROW_W - 1 + 2 * j);
+    end
+    return total;
+  endfunction
+
+  function automatic int rows_after(int rounds);
+    int count;
+    count = ROWS;
+    for (int round = 0; round < rounds; round++) begin
+      count = count - count / 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int rounds_to_two();
+    int rounds;
+    rounds = 0;
+    while (rows_after(rounds) > 2) begin
+      rounds++;
+    end
+    return rounds;
+  endfunction
+
+  localparam int ROUNDS = rounds_to_two();
+
+  logic [PRODUCT_W-1:0] rows [ROWS];
+  logic [DIGITS-1:0]    negative;
+
+  // A digit's row is -2, -1, 0, 1 or 2 times S. A negative row is the
+  // inverse of the positive one, and its +1 sits in the next row's free
+  // low bits.
+  for (genvar j = 0; j < DIGITS; j++) begin : g_digit
+    logic             below;
+    logic             one;
+    logic             two;
+    logic [ROW_W-1:0] magnitude;
+    logic [ROW_W-1:0] row;
+
+    if (j == 0) begin : g_first
+      assign below = 1'b0;
+    end else begin : g_next
+      assign below = factor[2*j-1];
+    end
+
+    assign negative[j] = factor[2*j+1];
+    assign one = factor[2*j] ^ below;
+    assign two = (factor[2*j+1] && !factor[2*j] && !below) || (!factor[2*j+1] && factor[2*j] && below);
+    assign magnitude = (one ? ROW_W'(operand) : '0) | (two ? ROW_W'(operand) << 1 : '0);
+    assign row = magnitude ^ {ROW_W{negative[j]}};
+
+    if (j == 0) begin : g_row_first
+      assign rows[j] = PRODUCT_W'({!row[ROW_W-1], row[ROW_W-2:0]});
+    end else begin : g_row_next
+      assign rows[j] = (PRODUCT_W'({!row[ROW_W-1], row[ROW_W-2:0]}) << (2 * j)) | (PRODUCT_W'(negative[j-1]) << (2 * j - 2));
+    end
+  end
+
+  assign rows[DIGITS] = PRODUCT_W'(ROW_SIGNS) | (PRODUCT_W'(negative[DIGITS-1]) << (2 * DIGITS - 2));
+
+  // full-adder tree, three rows into two a round
+  always_ff @(posedge clk) begin
+    logic [PRODUCT_W-1:0] level [ROWS];
+    logic [PRODUCT_W-1:0] next_level [ROWS];
+    logic [PRODUCT_W-1:0] a;
+    logic [PRODUCT_W-1:0] b;
+    logic [PRODUCT_W-1:0] c;
+
+    level = rows;
+    next_level = rows;
+    for (int round = 0; round < ROUNDS; round++) begin
+      for (int g = 0; g < ROWS / 3; g++) begin
+        if (g < rows_after(round) / 3) begin
+          a = level[3*g];
+          b = level[3*g+1];
+          c = level[3*g+2];
+          next_level[2*g] = a ^ b ^ c;
+          next_level[2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
+        end
+      end
+      for (int k = 0; k < 3; k++) begin
+        if (k < rows_after(round) - 3 * (rows_after(round) / 3)) begin
+          next_level[2 * (rows_after(round) / 3) + k] = level[3 * (rows_after(round) / 3) + k];
+        end
+      end
+      level = next_level;
+    end
+    product_sum <= level[0];
+    product_carry <= level[1];
+  end
 
   always_ff @(posedge clk) begin
     product <= $signed(product_sum + product_carry);
@@ -355,17 +458,97 @@ module top_track
   // loop writes to the copy
   assign gain_loop_write = stage_valid[GAIN_STAGE] && (stage_step[GAIN_STAGE] == 2'd1) && track_enable[stage_lane[GAIN_STAGE]];
   assign gain_loop_lane = stage_lane[GAIN_STAGE];
-  assign gain_loop_value = {add_gain(gain[gain_loop_lane][31:16], ~gain_step_q_n), add_gain(gain[gain_loop_lane][15:0], gain_step)};
+  assign gain_loop_value = {add_gain(old_gain[31:16], ~gain_step_q_n), add_gain(old_gain[15:0], gain_step)};
 
   assign term_loop_write = stage_valid[WRITE_STAGE] && stage_step[WRITE_STAGE][0] && track_enable[stage_lane[WRITE_STAGE]];
   assign term_loop_lane = stage_lane[WRITE_STAGE];
   assign term_loop_slope = stage_step[WRITE_STAGE][1];
-  assign term_old = term_loop_slope ? slope[term_loop_lane] : phase[term_loop_lane];
+  // The old phase or slope is read a stage ahead of its write, so that the
+  // lane select and the add take a cycle each. A register write that lands
+  // in between is overwritten, as the loop wins.
+  always_ff @(posedge clk) begin
+    term_old <= stage_step[WRITE_STAGE-1][1] ? slope[stage_lane[WRITE_STAGE-1]] : phase[stage_lane[WRITE_STAGE-1]];
+  end
+
   assign term_loop_value = term_old + scaled_error;
 
-  // Parameter copy. Every word sits behind its own clock gate and takes the
-  // loop's value or the register write, and the loop wins when both land.
-  assign param_value = rst ? '0 : param_data;
+  // Parameter copy. Every word sits behind its own clock gate. The loop and
+  // the register writes share one data bus for the gains and one for the
+  // phases and slopes, so a word needs no select of its own. A register
+  // write that meets a loop write on its bus waits one cycle, when the bus is
+  // free, because the loop writes a gain every four cycles and a phase or
+  // slope every other cycle. One aimed at the very word that the loop writes
+  // is dropped, so the loop wins. Register writes come through top_ahb's
+  // handshake, many cycles apart, so one waiting slot is enough.
+  logic        gain_bus_loop;
+  logic        term_bus_loop;
+  logic        param_busy;
+  logic        param_same;
+  logic        slot_full;
+  logic [2:0]  slot_lane;
+  logic [1:0]  slot_sel;
+  logic [31:0] slot_data;
+  logic        slot_immediate;
+  logic        slot_busy;
+  logic        slot_same;
+  logic        slot_load;
+  logic        register_write;
+  logic [2:0]  register_lane;
+  logic [1:0]  register_sel;
+  logic        register_immediate;
+  logic        dirty_write;
+  logic [31:0] gain_bus;
+  logic [31:0] term_bus;
+
+  assign gain_bus_loop = !rst && gain_loop_write;
+  assign term_bus_loop = !rst && term_loop_write;
+
+  function automatic logic bus_taken(input logic [1:0] sel);
+    bus_taken = (sel == 2'd0) ? gain_bus_loop : term_bus_loop;
+  endfunction
+
+  function automatic logic word_taken(input logic [2:0] lane, input logic [1:0] sel);
+    if (sel == 2'd0) begin
+      word_taken = gain_bus_loop && gain_loop_lane == lane;
+    end else begin
+      word_taken = term_bus_loop && term_loop_lane == lane && term_loop_slope == sel[1];
+    end
+  endfunction
+
+  assign param_busy = bus_taken(param_sel);
+  assign param_same = word_taken(param_lane, param_sel);
+  assign slot_busy = bus_taken(slot_sel);
+  assign slot_same = word_taken(slot_lane, slot_sel);
+  assign slot_load = param_write && !param_same && (param_busy || slot_full);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_full <= 1'b0;
+    end else begin
+      slot_full <= slot_load || (slot_full && slot_busy && !slot_same);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_load) begin
+      slot_lane <= param_lane;
+      slot_sel <= param_sel;
+      slot_data <= param_data;
+      slot_immediate <= immediate;
+    end
+  end
+
+  assign register_write = slot_full ? !slot_busy : (param_write && !param_busy);
+  assign register_lane = slot_full ? slot_lane : param_lane;
+  assign register_sel = slot_full ? slot_sel : param_sel;
+  assign register_immediate = slot_full ? slot_immediate : immediate;
+  assign param_value = rst ? '0 : (slot_full ? slot_data : param_data);
+
+  // A dropped write still sends the copy to the lane, as an applied one does.
+  assign dirty_write = slot_full ? !slot_busy : (param_write && !slot_load);
+
+  assign gain_bus = gain_bus_loop ? gain_loop_value : param_value;
+  assign term_bus = term_bus_loop ? term_loop_value : param_value;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_copy
     logic gain_loop;
@@ -375,27 +558,27 @@ module top_track
     logic phase_clk;
     logic slope_clk;
 
-    assign gain_loop = !rst && gain_loop_write && (gain_loop_lane == 3'(lane));
-    assign phase_loop = !rst && term_loop_write && !term_loop_slope && (term_loop_lane == 3'(lane));
-    assign slope_loop = !rst && term_loop_write && term_loop_slope && (term_loop_lane == 3'(lane));
+    assign gain_loop = gain_bus_loop && (gain_loop_lane == 3'(lane));
+    assign phase_loop = term_bus_loop && !term_loop_slope && (term_loop_lane == 3'(lane));
+    assign slope_loop = term_bus_loop && term_loop_slope && (term_loop_lane == 3'(lane));
 
     ral_clock_gate u_gain_gate (
       .clk       (clk),
-      .enable    (rst || gain_loop || (param_write && param_lane == 3'(lane) && param_sel == 2'd0)),
+      .enable    (rst || gain_loop || (register_write && register_lane == 3'(lane) && register_sel == 2'd0)),
       .scan_en   (scan_en),
       .gated_clk (gain_clk)
     );
 
     ral_clock_gate u_phase_gate (
       .clk       (clk),
-      .enable    (rst || phase_loop || (param_write && param_lane == 3'(lane) && param_sel == 2'd1)),
+      .enable    (rst || phase_loop || (register_write && register_lane == 3'(lane) && register_sel == 2'd1)),
       .scan_en   (scan_en),
       .gated_clk (phase_clk)
     );
 
     ral_clock_gate u_slope_gate (
       .clk       (clk),
-      .enable    (rst || slope_loop || (param_write && param_lane == 3'(lane) && param_sel[1])),
+      .enable    (rst || slope_loop || (register_write && register_lane == 3'(lane) && register_sel[1])),
       .scan_en   (scan_en),
       .gated_clk (slope_clk)
     );
@@ -405,15 +588,15 @@ module top_track
     logic [31:0] slope_word;
 
     always_ff @(posedge gain_clk) begin
-      gain_word <= gain_loop ? gain_loop_value : param_value;
+      gain_word <= gain_bus;
     end
 
     always_ff @(posedge phase_clk) begin
-      phase_word <= phase_loop ? term_loop_value : param_value;
+      phase_word <= term_bus;
     end
 
     always_ff @(posedge slope_clk) begin
-      slope_word <= slope_loop ? term_loop_value : param_value;
+      slope_word <= term_bus;
     end
 
     assign gain[lane] = gain_word;
@@ -583,9 +766,9 @@ module top_track
 
       always_comb begin
         for (int i = 0; i < LANES; i++) begin
-          source_gain[i] = queue_used ? ~queue_gain[head][i] : gain[i];
-          source_phase[i] = queue_used ? ~queue_phase[head][i] : phase[i];
-          source_slope[i] = queue_used ? ~queue_slope[head][i] : slope[i];
+          source_gain[i] = ~queue_gain[head][i];
+          source_phase[i] = ~queue_phase[head][i];
+          source_slope[i] = ~queue_slope[head][i];
         end
       end
     end else begin : g_no_queue
@@ -595,6 +778,14 @@ module top_track
       assign source_slope = slope;
     end
   endgenerate
+
+  function automatic logic [31:0] queue_word(input logic [1:0] select, input int lane);
+    case (select)
+      2'd0: queue_word = source_gain[lane];
+      2'd1: queue_word = source_phase[lane];
+      default: queue_word = source_slope[lane];
+    endcase
+  endfunction
 
   // Before the first release and while no block is in flight, a parameter
   // written over AHB goes to its lane at once.
@@ -612,8 +803,8 @@ module top_track
         end else if (dirty[i] != '0) begin
           dirty[i] <= dirty[i] & (dirty[i] - 1'b1);
         end
-        if (param_write && immediate && param_lane == 3'(i)) begin
-          dirty[i][param_sel] <= 1'b1;
+        if (dirty_write && register_immediate && register_lane == 3'(i)) begin
+          dirty[i][register_sel] <= 1'b1;
         end
       end
     end
@@ -653,11 +844,15 @@ module top_track
       end else begin
         select = 2'd2;
       end
-      case (select)
-        2'd0: ramp_data[i*32 +: 32] <= send_active ? source_gain[i] : gain[i];
-        2'd1: ramp_data[i*32 +: 32] <= send_active ? source_phase[i] : phase[i];
-        default: ramp_data[i*32 +: 32] <= send_active ? source_slope[i] : slope[i];
-      endcase
+      if (send_active && queue_used) begin
+        ramp_data[i*32 +: 32] <= queue_word(select, i);
+      end else begin
+        case (select)
+          2'd0: ramp_data[i*32 +: 32] <= gain[i];
+          2'd1: ramp_data[i*32 +: 32] <= phase[i];
+          default: ramp_data[i*32 +: 32] <= slope[i];
+        endcase
+      end
     end
   end
 
