@@ -7,6 +7,9 @@ OPENROAD ?= openroad
 
 export TMPDIR = /tmp
 
+# Generated files, one folder a level
+BUILD ?= build
+
 LEVELS = ral_lane ral_top
 
 # Yosys maps plain flops to DFFHQx4, which has no scan twin. The platform
@@ -23,11 +26,12 @@ synth_files = $(shell python3 -c 'import json, sys; \
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-  WORK_HOME=$(CURDIR)/build/$(1) \
-  RESULTS_DIR=$(CURDIR)/build/$(1)/results \
-  LOG_DIR=$(CURDIR)/build/$(1)/logs \
-  REPORTS_DIR=$(CURDIR)/build/$(1)/reports \
-  OBJECTS_DIR=$(CURDIR)/build/$(1)/objects \
+  WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
+  RESULTS_DIR=$(CURDIR)/$(BUILD)/$(1)/results \
+  LOG_DIR=$(CURDIR)/$(BUILD)/$(1)/logs \
+  REPORTS_DIR=$(CURDIR)/$(BUILD)/$(1)/reports \
+  OBJECTS_DIR=$(CURDIR)/$(BUILD)/$(1)/objects \
+  LANE_VIEWS=$(CURDIR)/$(LANE_ABSTRACT) \
   VERILOG_FILES='$(call synth_files,$(1))' \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(DONT_USE)'
@@ -50,18 +54,26 @@ ral_lane-floorplan:
 ral_lane-place:
 	$(call orfs,ral_lane) place
 
-# The top reads the lane as a macro through an abstract of its latest
-# placed database until the routed views exist.
-LANE_ABSTRACT = build/ral_lane/abstract
-lane-abstract: ral_lane-place
+# The top reads the lane as a macro through views written from the lane's
+# most advanced database, until the routed views exist.
+LANE_ABSTRACT = $(BUILD)/ral_lane/abstract
+LANE_STAGES = 6_final 5_route 4_cts 3_place 3_3_place_gp
+LANE_DATABASE = $(firstword $(wildcard $(foreach stage,$(LANE_STAGES),$(BUILD)/ral_lane/results/$(stage).odb)) \
+  $(BUILD)/ral_lane/results/3_place.odb)
+$(BUILD)/ral_lane/results/3_place.odb:
+	$(call orfs,ral_lane) place
+
+lane-abstract: $(LANE_ABSTRACT)/ral_lane.lef
+$(LANE_ABSTRACT)/ral_lane.lef: $(LANE_DATABASE) flow/scripts/write_abstract.tcl flow/sdc/ral_lane.func.sdc
+	mkdir -p $(BUILD)/ral_lane/logs
 	for corner in slow fast; do \
-	  DATABASE=build/ral_lane/results/3_place.odb OUTPUT=$(LANE_ABSTRACT) CORNER=$$corner \
+	  DATABASE=$(LANE_DATABASE) OUTPUT=$(LANE_ABSTRACT) CORNER=$$corner RAL_SCAN_FREE=1 \
 	    $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/scripts/write_abstract.tcl \
-	    > build/ral_lane/logs/abstract_$$corner.log 2>&1 || exit 1; \
+	    > $(BUILD)/ral_lane/logs/abstract_$$corner.log 2>&1 || exit 1; \
 	done
 
 ral_top-synth:
-	$(call orfs,ral_top) $(CURDIR)/build/ral_top/results/1_2_yosys.v
+	$(call orfs,ral_top) $(CURDIR)/$(BUILD)/ral_top/results/1_2_yosys.v
 ral_top-floorplan: lane-abstract
 	$(call orfs,ral_top) floorplan
 ral_top-place: lane-abstract
@@ -74,36 +86,36 @@ ci-place:
 # Constraints and taps before routing: the lane on its placed database and
 # the top on its netlist
 signoff-early:
-	$(SIGNOFF) run signoff/ral_lane.toml --early build/ral_lane/results/3_3_place_gp.odb --out build/signoff/early_lane
-	$(SIGNOFF) run signoff/ral_top.toml --early build/ral_top/results/1_2_yosys.v --out build/signoff/early_top
+	$(SIGNOFF) run signoff/ral_lane.toml --early $(BUILD)/ral_lane/results/3_3_place_gp.odb --out build/signoff/early_lane
+	$(SIGNOFF) run signoff/ral_top.toml --early $(BUILD)/ral_top/results/1_2_yosys.v --out build/signoff/early_top
 
 # Floorplan and scan plan of the placed lane
 check-floorplan:
-	LEVEL=ral_lane DATABASE=build/ral_lane/results/3_3_place_gp.odb CONFIG=flow/ral_lane/config.mk \
+	LEVEL=ral_lane DATABASE=$(BUILD)/ral_lane/results/3_3_place_gp.odb CONFIG=flow/ral_lane/config.mk \
 	  $(OPENROAD) -no_init -exit -threads 1 scripts/check_floorplan.tcl
 
 # The same check must reject a lane whose pins were moved off their edges
 check-floorplan-bad:
-	mkdir -p build/flow_scratch
-	DATABASE=build/ral_lane/results/3_3_place_gp.odb OUTPUT=build/flow_scratch/ral_lane_bad_pins.odb \
+	mkdir -p $(BUILD)/flow_scratch
+	DATABASE=$(BUILD)/ral_lane/results/3_3_place_gp.odb OUTPUT=$(BUILD)/flow_scratch/ral_lane_bad_pins.odb \
 	  $(OPENROAD) -no_init -exit -threads 1 tests/cases/floorplan/move_pins.tcl
-	! LEVEL=ral_lane DATABASE=build/flow_scratch/ral_lane_bad_pins.odb CONFIG=flow/ral_lane/config.mk \
+	! LEVEL=ral_lane DATABASE=$(BUILD)/flow_scratch/ral_lane_bad_pins.odb CONFIG=flow/ral_lane/config.mk \
 	  $(OPENROAD) -no_init -exit -threads 1 scripts/check_floorplan.tcl
 
 # The stops at global placement must reject each planted fault
 check-flow-stops-bad:
-	mkdir -p build/flow_scratch
+	mkdir -p $(BUILD)/flow_scratch
 	for fault in unmatched unconstrained supply; do \
-	  if FAULT=$$fault DATABASE=build/ral_lane/results/3_3_place_gp.odb \
+	  if FAULT=$$fault DATABASE=$(BUILD)/ral_lane/results/3_3_place_gp.odb SCRATCH=$(BUILD)/flow_scratch \
 	    $(OPENROAD) -no_init -exit -threads 1 tests/cases/flow/stop_cases.tcl \
-	    > build/flow_scratch/stop_$$fault.log 2>&1; then \
+	    > $(BUILD)/flow_scratch/stop_$$fault.log 2>&1; then \
 	    echo "stop missed fault $$fault"; exit 1; \
 	  fi; \
-	  grep -h "FAILED" build/flow_scratch/stop_$$fault.log | head -3; \
+	  grep -h "FAILED" $(BUILD)/flow_scratch/stop_$$fault.log | head -3; \
 	done
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),build/$(level)) build/flow_scratch
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/flow_scratch
 
 rebuild: clean
 	$(MAKE) place
@@ -111,7 +123,7 @@ rebuild: clean
 # Layout pictures for the documents, from the newest placed databases
 pictures:
 	mkdir -p doc/images
-	DATABASE=build/ral_lane/results/3_3_place_gp.odb IMAGE=doc/images/ral_lane_placed.png PIXELS=500 \
+	DATABASE=$(BUILD)/ral_lane/results/3_3_place_gp.odb IMAGE=doc/images/ral_lane_placed.png PIXELS=500 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_picture.tcl
-	DATABASE=build/ral_top/results/3_5_place_dp.odb IMAGE=doc/images/ral_top_placed.png PIXELS=900 \
+	DATABASE=$(BUILD)/ral_top/results/3_5_place_dp.odb IMAGE=doc/images/ral_top_placed.png PIXELS=900 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_picture.tcl

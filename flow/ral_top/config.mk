@@ -8,7 +8,7 @@ export SDC_FILE = $(FLOW_DIR)/sdc/ral_top.func.sdc
 
 # Macros, the kit's SRAMs and the lane's abstract
 PLATFORM_VIEWS = /opt/orfs/flow/platforms/asap7
-LANE_VIEWS = $(FLOW_DIR)/../build/ral_lane/abstract
+LANE_VIEWS ?= $(FLOW_DIR)/../build/ral_lane/abstract
 export SYNTH_BLACKBOXES = ral_lane
 export ADDITIONAL_LEFS = $(PLATFORM_VIEWS)/lef/fakeram_256x64.lef \
   $(PLATFORM_VIEWS)/lef/fakeram7_64x256.lef \
@@ -44,6 +44,8 @@ export IO_PLACER_V = M5
 
 # Placement
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/ral_top/global_place_pre.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/ral_top/global_place_post.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = M2

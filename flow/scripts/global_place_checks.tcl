@@ -16,14 +16,41 @@ foreach line [split [read $log] "\n"] {
 close $log
 
 # Endpoints without a constraint
+# OpenSTA counts an endpoint that only a path delay bound reaches (a lane's
+# rrst_n, from its port under set_max_delay) as unconstrained. Such an
+# endpoint has a finite slack, so it passes, and is counted in the log.
 utl::redirectStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock
 set report [utl::redirectStringEnd]
+set kind ""
+set bounded 0
+set unconstrained 0
 foreach line [split $report "\n"] {
-  if {[regexp {^Warning: There (is|are) (\d+) (unconstrained endpoint|unclocked register)} $line -> verb count]} {
-    lappend failures "timing: [string trim $line]"
+  if {[regexp {^Warning: There (?:is|are) \d+ (unconstrained endpoint|unclocked register)} $line -> kind]} {
+    continue
+  }
+  if {![regexp {^\s+(\S+)$} $line -> name] || $kind eq ""} {
+    set kind ""
+    continue
+  }
+  if {$kind eq "unconstrained endpoint"} {
+    set object [get_pins -quiet $name]
+    if {$object eq ""} {
+      set object [get_ports -quiet $name]
+    }
+    if {$object ne "" && [string is double -strict [get_property $object slack_max]]} {
+      incr bounded
+      continue
+    }
+  }
+  if {[incr unconstrained] <= 20} {
+    lappend failures "timing: $kind $name"
   }
 }
+if {$unconstrained > 20} {
+  lappend failures "timing: [expr {$unconstrained - 20}] more endpoints without a constraint"
+}
+utl::info FLW 12 "$bounded endpoints are bounded by a path delay alone."
 
 # Macros inside the core, on the manufacturing grid and apart
 set core [$block getCoreArea]

@@ -1,25 +1,76 @@
-# Interim lane views for the top: LEF and one Liberty view a corner
-# DATABASE=placed.odb OUTPUT=folder CORNER=slow openroad -exit write_abstract.tcl
-# The views come from the placed lane with ideal clocks, so the top's
-# floorplan and placement can start before the lane is routed. Each corner
-# is written in a session of its own, since a session with several corners
-# gives every view the slow clock-to-output.
+# Lane views for the top: LEF and one Liberty view a corner
+# DATABASE=lane.odb OUTPUT=folder CORNER=slow openroad -exit write_abstract.tcl
 
+# One corner a session, because with several corners loaded the fast view
+# gets the slow corner's clock-to-output.
 set database $::env(DATABASE)
 set output $::env(OUTPUT)
 set corner $::env(CORNER)
 set flavour [dict get {slow SS fast FF} $corner]
-set libraries [glob /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_${flavour}_nldm_2*.lib*]
-foreach library $libraries {
+foreach library [glob /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_${flavour}_nldm_2*.lib*] {
   read_liberty $library
 }
 read_db $database
-read_sdc [file dirname [info script]]/../sdc/ral_lane.func.sdc
 source /opt/orfs/flow/platforms/asap7/setRC.tcl
+
+# Constraints without driving cells
+# write_timing_model adds the clock port's driver to every arc, so the SDC
+# is read without set_driving_cell. The top's own drivers then count once.
+set tree [regexp {/[456]_[^/]*\.odb$} $database]
+file mkdir $output
+set source [open [file dirname [info script]]/../sdc/ral_lane.func.sdc]
+set text [read $source]
+close $source
+regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
+set sdc $output/ral_lane_$corner.sdc
+set copy [open $sdc w]
+puts $copy $text
+close $copy
+if {$tree} {
+  set ::clock_tree_built 1
+}
+read_sdc $sdc
+if {$tree} {
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 
-file mkdir $output
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $output/ral_lane.lef
 }
 write_timing_model -library_name ral_lane_$corner $output/ral_lane_$corner.lib
+
+# Tied outputs
+# An output driven by a tie cell (the scan outputs until the chains are
+# stitched) gets no arc from write_timing_model, so the top would see an
+# output without a path. Its constant is written into the view instead.
+set constants {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^TIE(LO|HI)} [[[$iterm getInst] getMaster] getName] -> level]} {
+      dict set constants [$bterm getName] [expr {$level eq "HI" ? 1 : 0}]
+    }
+  }
+}
+set view $output/ral_lane_$corner.lib
+set file [open $view]
+set text [read $file]
+close $file
+dict for {pin value} $constants {
+  set start [string first "pin(\"$pin\")" $text]
+  set end [string first "direction : output;" $text $start]
+  if {$start < 0 || $end < 0} {
+    utl::error FLW 31 "Output $pin is missing from $view."
+  }
+  set end [expr {$end + [string length "direction : output;"] - 1}]
+  set text [string replace $text $end $end ";\n      function : \"$value\";"]
+}
+set file [open $view w]
+puts -nonewline $file $text
+close $file
+utl::info FLW 32 "[dict size $constants] tied outputs written as constants."
+utl::info FLW 30 "Lane $corner view from [file tail $database], clocks [expr {$tree ? {propagated} : {ideal}}]."

@@ -102,6 +102,12 @@ set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -max 177.8 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
+if {[info exists ::env(RAL_SCAN_FREE)]} {
+  # Left free in the flow, the two pins still switch only between shift and
+  # capture at the shift clock's pace, so their own paths get the shift
+  # period as a bound. They keep their hold check.
+  set_max_delay 10000 -from $test_inputs
+}
 
 # Crossings between hclk and core_clk
 # The AHB request and acknowledge cross through two-flop synchronizers, and

@@ -1,5 +1,5 @@
 # Faults for the stops at global placement
-# FAULT=unmatched|unconstrained|supply DATABASE=placed.odb openroad -exit stop_cases.tcl
+# FAULT=unmatched|unconstrained|supply DATABASE=placed.odb SCRATCH=folder openroad -exit stop_cases.tcl
 # Each case must make flow/scripts/global_place_checks.tcl fail.
 
 set fault $::env(FAULT)
@@ -7,7 +7,7 @@ foreach library [glob /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS
   read_liberty $library
 }
 read_db $::env(DATABASE)
-set ::env(LOG_DIR) build/flow_scratch/stop_$fault
+set ::env(LOG_DIR) $::env(SCRATCH)/stop_$fault
 file mkdir $::env(LOG_DIR)
 
 set sdc flow/sdc/ral_lane.func.sdc
