@@ -1,7 +1,9 @@
 # Scan enable released after global placement
 
-# Port buffer now, tree from repair_design in the next step
+unset_disable_timing [get_ports scan_en]
 unset_dont_touch [get_nets scan_en]
+
+# Port buffer now, tree from repair_design in the next step
 set box [[[ord::get_db_block] findBTerm scan_en] getBBox]
 set x [ord::dbu_to_microns [$box xCenter]]
 set y [expr {[ord::dbu_to_microns [$box yMin]] - 1.0}]

@@ -29,6 +29,11 @@ if {![info exists ::env(RAL_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
   # no test mode in functional mode
   set_case_analysis 0 [get_ports test_mode]
+} else {
+  # test_mode only selects the reset bypass, whose paths shift mode times
+  # at its 10 ns period. Left free here, the bypass would put each reset
+  # port's 800 ps bound on its whole reset tree, so the flow holds it low.
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # Drivers and loads
@@ -103,10 +108,10 @@ set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -max 177.8 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
 if {[info exists ::env(RAL_SCAN_FREE)]} {
-  # Left free in the flow, the two pins still switch only between shift and
-  # capture at the shift clock's pace, so their own paths get the shift
-  # period as a bound. They keep their hold check.
-  set_max_delay 10000 -from $test_inputs
+  # Left free in the flow, scan_en still switches only between shift and
+  # capture at the shift clock's pace, so its own paths get the shift period
+  # as a bound. They keep their hold check.
+  set_max_delay 10000 -from [get_ports scan_en]
 }
 
 # Crossings between hclk and core_clk
