@@ -133,3 +133,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 set_max_delay 800 -ignore_clock_latency -from [get_ports {core_rst_n hrst_n rrst*_n}]
 # asynchronous inputs, no hold relation
 set_false_path -hold -from [get_ports {core_rst_n hrst_n rrst*_n}]
+# hrst_n also forces HREADYOUT high and HRESP low through a gate, so that
+# the slave answers at once in reset. It is the bus's own reset, so the
+# master does not sample these forced values against hclk, and the bus's
+# 2 ns output delay does not apply to them.
+set_false_path -from [get_ports hrst_n] -to [get_ports {ahb_hreadyout ahb_hresp}]
