@@ -36,7 +36,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth floorplan place ci-place signoff-early check-floorplan pictures \
+.PHONY: all synth floorplan place ci-place signoff-early check-floorplan check-floorplan-top pictures \
   check-floorplan-bad check-flow-stops-bad clean rebuild lane-abstract \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place)
 
@@ -92,6 +92,10 @@ signoff-early:
 # Floorplan and scan plan of the placed lane
 check-floorplan:
 	LEVEL=ral_lane DATABASE=$(BUILD)/ral_lane/results/3_3_place_gp.odb CONFIG=flow/ral_lane/config.mk \
+	  $(OPENROAD) -no_init -exit -threads 1 scripts/check_floorplan.tcl
+
+check-floorplan-top:
+	LEVEL=ral_top DATABASE=$(BUILD)/ral_top/results/3_place.odb CONFIG=flow/ral_top/config.mk \
 	  $(OPENROAD) -no_init -exit -threads 1 scripts/check_floorplan.tcl
 
 # The same check must reject a lane whose pins were moved off their edges

@@ -233,24 +233,35 @@ Top band
 --------
 
 The band's height is set by the accumulator SRAMs. A fakeram7_64x256 is
-46.8 um tall and sits against the north edge of the band, where the 2 um die
-inset serves as its north halo. Below it come its 2 um halo and at least 12 um
-of rows for the lane-bus registers and the east-west traffic:
+46.8 um tall and sits against the north edge of the band, where the 2.16 um
+die inset serves as its north halo. Below it come its 2 um halo and at least
+12 um of rows for the lane-bus registers and the east-west traffic:
 
-    46.8 + 2 + 12 = 60.8 um, so the band is 61 um.
+    46.8 + 2 + 12 = 60.8 um
+
+The macro placer snaps the SRAM's origin to the M4 grid of its pins, so the
+SRAM is aimed one M4 pitch (0.048 um) low and lands 0.024 um below the
+core's north edge. On the 0.27 um row grid that makes the band 226 rows,
+61.02 um, and leaves 12.2 um of rows below the SRAM's halo (the SRAM's
+south edge is at y = 140.016 um, the lanes end at 125.82 um).
 
 Die outline
 -----------
 
-=====================  ====================================  ==========
-Direction              Parts                                 Size
-=====================  ====================================  ==========
-Width                  2 + 8 x 84 + 2                        676 um
-Height                 2 + 8 (south strip) + 93 + 61 + 2     166 um
-=====================  ====================================  ==========
+The lane outline comes from the lane's own placement (92.016 x 115.56 um in
+the lane's configuration), and the top's outline follows from it:
 
-The die is then about 676 x 166 um, 4.07:1. Half its width, 338 um, bounds
-the longest hop of the release path.
+=====================  ==========================================  ==========
+Direction              Parts                                       Size
+=====================  ==========================================  ==========
+Width                  2.16 + 8 x 92.016 + 2.16                    740.448 um
+Height                 2.16 + 8.1 (south strip) + 115.56 + 61.02   189.0 um
+                       + 2.16
+=====================  ==========================================  ==========
+
+The die is 740.448 x 189.0 um, 3.92:1. Half its width, 370 um, bounds the
+longest hop of the release path. The first estimate, with an 84 x 93 um
+lane, was 676 x 166 um.
 
 Routing over the accumulator SRAMs
 ----------------------------------

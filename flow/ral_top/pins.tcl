@@ -34,9 +34,18 @@ foreach lane [lsort [array names serdes]] {
   set_io_pin_constraint -pin_names $serdes($lane) -region bottom:$left-$right
 }
 
-# Streams and the DFE bus run west to east
-set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $east -region right:*
+# Streams and the DFE bus run west to east, within the band's span of the
+# west and east edges. Pins beside the lane row would pull their buffers and
+# registers into the south strip, whose wires can only cross the lanes on M7.
+set band_bottom 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ral_lane"} {
+    set band_bottom [expr {max($band_bottom, [ord::dbu_to_microns [[$inst getBBox] yMax]])}]
+  }
+}
+set band [expr {$band_bottom + 1.0}]-[expr {[ord::dbu_to_microns [$die yMax]] - 1.0}]
+set_io_pin_constraint -pin_names $west -region left:$band
+set_io_pin_constraint -pin_names $east -region right:$band
 
 # core_clk at the centre of the north edge, the rest of the north side
 set_io_pin_constraint -pin_names core_clk -region top:[expr {$centre - 2.0}]-[expr {$centre + 2.0}]
