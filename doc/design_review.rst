@@ -132,7 +132,9 @@ pass), of the unit tests named in the row, and of the flow runs recorded in
        the taller band and 2 um insets, to be redone from trial synthesis.
      - top floorplan with every macro legal, checked by the floorplan script
        in CI
-     - open: check runs on the lane only
+     - open: the top's macros are legal at its global placement (the
+       flow's stop, top run 7), and the check's macro and lane items pass on
+       top run 6, but the top check is not in CI yet
    * - B3
      - After a 130 ns gap in ``main_tvalid`` the source sends 32 samples back
        to back, two blocks start 16 cycles apart, and their bin bursts

@@ -119,11 +119,42 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - \-
      - \-
      - `top_n16.rst`_
+   * - top run 5
+     - top, 16
+     - detailed placement
+     - -1,333.3
+     - -3,506
+     - \-
+     - 1,984 at GP
+     - \-
+     - 16,251 at GP
+     - `top_place_n16.rst`_
+   * - top run 6
+     - top, 16
+     - detailed placement
+     - -1,297.7
+     - -3,044
+     - \-
+     - 2,115 at GP
+     - \-
+     - 16,629 at GP
+     - `top_place_n16.rst`_
+   * - top run 7
+     - top, 16
+     - detailed placement
+     - -696.3
+     - -2,974
+     - -13.1
+     - 876 at GP, 71,991 at GR
+     - \-
+     - 17,253 at GP
+     - `top_place_n16.rst`_
 
 .. _trial_synthesis_n32.rst: trial_synthesis_n32.rst
 .. _lane_place_n32.rst: lane_place_n32.rst
 .. _lane_timing_n16.rst: lane_timing_n16.rst
 .. _top_n16.rst: top_n16.rst
+.. _top_place_n16.rst: top_place_n16.rst
 
 Runs that failed on the way are described in their records: the lane's
 first floorplan (timing repair ran for minutes on a scan-enable path that

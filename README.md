@@ -11,7 +11,7 @@ hardened lane partitions (`ral_lane`) under a top (`ral_top`) with four SRAMs.
 ![placed lane](doc/images/ral_lane_placed.png)
 
 The lane at global placement (run 6, 92.016 x 115.56 um). The top with its
-eight lanes and four SRAMs, placed in run 4 on the previous lane outline, is
+eight lanes and four SRAMs, placed in run 7 (740.448 x 189.0 um), is
 in [doc/images/ral_top_placed.png](doc/images/ral_top_placed.png).
 
 The design is described in [doc/specification.rst](doc/specification.rst),
@@ -37,7 +37,7 @@ for hand-off are not done yet. The figures below come from commit
 | Lane cells | 27,000 planned, 81,000 size limit | 41,755 (5,671 um2) | lane run 6 synthesis |
 | Top own logic cells | 18,000 planned, 54,000 size limit | 80,606 (86,519 with buffers) | [top run 3](runs/top_n16.rst) |
 | Lane placed WNS, slow corner | -45 ps or better | 0 (worst +70.5 ps), hold +8.6 ps, at global placement | [lane run 6](runs/lane_timing_n16.rst) |
-| Top placed WNS, slow corner | -45 ps or better | -4,779 ps, not yet a measure (stale lane abstract, no scan_en tree) | [top run 4](runs/top_n16.rst) |
+| Top placed WNS, slow corner | -45 ps or better | -696.3 ps, TNS -2,974 ns, an estimate on the lane's views; the misses are in the top's own logic | [top run 7](runs/top_place_n16.rst) |
 | Lane utilization | 58% | 58.2% (6,134 um2 in 10,534 um2 of core) | lane run 6, `make check-floorplan` |
 | Worst lane crossing (Gray bound) | 800 ps | 618 ps at placement | lane run 6 |
 | core_clk insertion and skew | 600 ps, 100 ps | not measured, no clock tree yet | |
@@ -51,11 +51,12 @@ Open items, each also in `signoff/pending` where the command judges it:
 - The top's own logic is 80,606 cells against a size limit of 54,000. The
   tracking loop's sums and the combiner's flop D and R buffers are the place
   to cut next.
-- The top's placed timing is not yet measured in earnest: the lane abstract
-  must be written from a placed lane, and the scan-enable net needs its tree.
-  Timing-driven global placement of the top stops with RSZ-2008, and the
-  flow's stop after global placement fires on 72 endpoints that the abstract
-  leaves unconstrained (the lanes' scan outputs and `rrst_n`).
+- The top's placement misses setup by 696 ps at 9,167 endpoints, all in its
+  own logic: a ripple-carry drop counter behind `resid_tready`, wide data
+  selected by single flops (`load_leak`, `d_read`), the tracking loop's
+  products, and the release hop from lane 7 into `u_deskew`'s counters. They
+  wait for the RTL reduction; the flow runs through on the committed
+  netlist.
 - Mutants: 23 of 30 caught at each level (26 needed); the survivors are
   listed in `signoff/pending`. Four of the top's earlier survivors cannot be
   reached from the ports (the bench's README says why).
