@@ -149,6 +149,16 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - \-
      - 17,253 at GP
      - `top_place_n16.rst`_
+   * - top run 8
+     - top, 16
+     - detailed placement
+     - -812.0
+     - -3,432
+     - \-
+     - 1,003 at GP, 84,069 at GR
+     - \-
+     - 16,284 at GP
+     - `top_place_n16.rst`_
 
 .. _trial_synthesis_n32.rst: trial_synthesis_n32.rst
 .. _lane_place_n32.rst: lane_place_n32.rst
@@ -161,7 +171,8 @@ first floorplan (timing repair ran for minutes on a scan-enable path that
 the SDC timed against rclk), the first scan swap (``swapMaster`` refuses a
 flop with more pins, so the flop is now replaced under its name), the first
 tap placement (unknown placement status), the first global placement (the
-flow's own stop on port buffers without a supply connection) and the top's
+flow's own stop on port buffers without a supply connection), the top's
 first floorplan (PDN-0179, a sliver channel between an SRAM halo and the
 core edge, fixed by placing the SRAMs flush with the core's north and west
-edges).
+edges), and the top's first try at fencing the south strip (RSZ-3006 on
+a port buffer held with ``dont_touch``).

@@ -1,5 +1,5 @@
 =====================================================
-Top placement on the lane's own outline, runs 5 to 7
+Top placement on the lane's own outline, runs 5 to 8
 =====================================================
 
 These runs take the top through floorplan, global and detailed placement on
@@ -21,8 +21,9 @@ without its ``set_driving_cell`` line, with clocks propagated once the lane
 has a tree. Two faults of the old views are gone with that:
 
 * The lane's inputs had a setup of -3.3 ns, from a database with pins only.
-  They now need 90 to 112 ps at the slow corner, ``scan_en`` 533 ps, and
-  outputs switch 12 to 537 ps after the clock, depending on load.
+  They now need at most 112 ps at the slow corner (``scan_en`` 533 ps), and
+  the outputs' clock-to-output tables run from 12 to 537 ps over their slew
+  and load range.
 * The eight scan outputs, tied low until the chains are stitched, had no
   arc, so the top's ``scan_out[12..75]`` were unconstrained endpoints. The
   view now gives each tied output its constant (``function : "0"``).
@@ -94,6 +95,16 @@ Run 7: floorplan corrections
   detailed placement.
 * The ``hrst_n`` false path above.
 
+A first attempt at run 7 fenced the lane port buffers into the south strip
+instead (an exclusive region, with the buffers made in the hook before
+placement and held with ``dont_touch`` so that the placer's buffer removal
+would keep them). It stopped in the first timing-driven iteration::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'input909/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net resid_tready
+
+The fence was dropped for the pin constraints, which remove the cause.
+
 Results
 =======
 
@@ -106,6 +117,7 @@ Run    WNS (ps)    core_clk     TNS (ns)  Failing     GP overflow,
 5      -1,333.3    -849.3       -3,506    \-          1,984, 1.118
 6      -1,297.7    -746.8       -3,044    9,706       2,115, 1.131
 7      -696.3      -696.3       -2,974    9,167       876, 1.210
+8      -812.0      -812.0       -3,432    9,998       1,003, 1.228
 =====  ==========  ===========  ========  ==========  ==================
 
 Run 7's hold at the fast corner is -13.1 ps (TNS -0.28 ns), all of it at the
@@ -118,17 +130,17 @@ Worst paths
 The misses in run 7 are in the top's own logic, not in the placement. The
 register families with the worst slack:
 
-===============================================  =========  =========
-Start and end                                    Slack (ps) Endpoints
-===============================================  =========  =========
-``resid_tready`` to ``u_resid_out.drop_count``   -696.3     64
-``u_track.g_im_q`` to ``u_track.high_i``         -681.4     80
-``u_accum.load_leak`` to ``c_im``, ``update_re`` -648.3     1,018
-``u_combiner.d_read`` to the R buffer words      -499.1     3,456
-``u_lane7/sts_marker`` to ``u_deskew``           -461.5     88
-``u_accum.c_valid`` to ``u_track.s0_back``       -443.8     349
-``u_track.stage_lane`` to gain, phase, slope     -350.8     1,166
-===============================================  =========  =========
+================================================  ==========  =========
+Start and end                                     Slack (ps)  Endpoints
+================================================  ==========  =========
+``resid_tready`` to ``u_resid_out.drop_count``    -696.3      64
+``u_track.g_im_q`` to ``u_track.high_i``          -681.4      80
+``u_accum.load_leak`` to ``c_im``, ``update_re``  -648.3      1,018
+``u_combiner.d_read`` to the R buffer words       -499.1      3,456
+``u_lane7/sts_marker`` to ``u_deskew``            -461.5      88
+``u_accum.c_valid`` to ``u_track.s0_back``        -443.8      349
+``u_track.stage_lane`` to gain, phase, slope      -350.8      1,166
+================================================  ==========  =========
 
 * ``drop_count`` is a 32-bit counter whose increment is a ripple chain of
   eleven OR3 cells (about 580 ps) behind the ``resid_tready`` input (400 ps
@@ -142,8 +154,12 @@ Start and end                                    Slack (ps) Endpoints
   This is the release hop of the architecture, and it needs the deskew
   logic behind the central register to be shallow.
 
-None of these is met by placement alone. They belong to the RTL's reduction
-that is under way, and the flow keeps working for it.
+None of these is met by placement alone. A trial ``repair_timing -setup
+-repair_tns 0 -max_passes 3`` on run 7, in a session of its own, took
+677 s, resized 596 cells (569 of them to a faster threshold) and moved WNS
+from -696.3 to -622.0 ps and TNS from -2,974 to -2,902 ns after
+legalization, still with 9,127 failing endpoints. The misses belong to the
+RTL's reduction that is under way, and the flow keeps working for it.
 
 Congestion
 ==========
@@ -169,6 +185,21 @@ density of 0.60 from x = 140 to 620 um, and the gap between the accumulator
 SRAMs to about 50%. The south strip now holds only the lane port buffers and
 taps (under 4% in every 20 um bin), against up to 33% in run 6.
 
+Run 8: lower density
+====================
+
+Run 8 repeated run 7 from global placement with ``PLACE_DENSITY`` 0.45, the
+value that run 7's placer gave for using 90% of the free area
+(``GPL-1007 For 90% usage of free space: 0.4554``), to take the pressure
+off the centre. The timing-driven steps raised the target to 0.50 again.
+Setup got worse (WNS -812.0 ps, TNS -3,432 ns, 9,998 failing endpoints),
+since the reset tree (-520 ps against -253 ps at ``write_count``), the
+``d_read`` select (-547 against -499) and the release hop (-551 against
+-462) grew longer. The global route was no better either: an overflow of
+84,069 against 71,991, with 5% more wire (1,478,463 um), still all around
+the accumulator SRAMs. Spreading the band does not relieve the centre,
+where the lane buses meet, so the flow stays at 0.60.
+
 Not checked
 ===========
 
@@ -177,3 +208,8 @@ Not checked
   keep-out item, which loops over every cell and macro in Tcl.
 * No ``repair_timing`` runs before the clock tree, so these are placement
   figures with the placer's own repair only.
+* The reduced top netlist has not been placed yet, and nothing after
+  detailed placement (clock tree, hold repair, routing) was run.
+* The lane's own flow through global placement (``make ci-place``) was not
+  rerun with the changed stop; ``make check-flow-stops-bad`` was, and every
+  planted fault still stops the flow.
