@@ -123,7 +123,8 @@ pass), of the unit tests named in the row, and of the flow runs recorded in
        M2, M4 and M6 below.
      - global route of the top with no overflow, and its congestion map
        committed
-     - open: top not routed
+     - open: the global route of top run 7 (committed RTL, 86,132 cells)
+       overflows by 71,991 around the accumulator SRAMs
    * - B2
      - Eight 78 um lanes make 624 um against a 622 um die, and a 46.8 um SRAM
        with its 2 um halo does not fit a 48 um band.
