@@ -22,7 +22,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 
 # Test pins
 # Scan enable and test mode are held low in functional mode. The
-# implementation flow sets RAL_SCAN_FREE to leave them free, so that the
+# implementation flow sets RAL_SCAN_FREE to leave scan_en free, so that the
 # shift paths are repaired for hold as well.
 if {![info exists ::env(RAL_SCAN_FREE)]} {
   # no scan shift in functional mode
