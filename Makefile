@@ -31,11 +31,12 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LOG_DIR=$(CURDIR)/$(BUILD)/$(1)/logs \
   REPORTS_DIR=$(CURDIR)/$(BUILD)/$(1)/reports \
   OBJECTS_DIR=$(CURDIR)/$(BUILD)/$(1)/objects \
+  LANE_VIEWS=$(CURDIR)/$(LANE_ABSTRACT) \
   VERILOG_FILES='$(call synth_files,$(1))' \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth floorplan place ci-place signoff-early check-floorplan pictures \
+.PHONY: all synth floorplan place ci-place signoff-early check-floorplan check-floorplan-top pictures \
   check-floorplan-bad check-flow-stops-bad clean rebuild lane-abstract \
   scan-shift-ral_lane scan-shift-ral_top scan-shift-bad \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place) \
@@ -61,18 +62,26 @@ ral_lane-route:
 ral_lane-finish:
 	$(call orfs,ral_lane) finish
 
-# The top reads the lane as a macro through an abstract of its latest
-# placed database until the routed views exist.
-LANE_ABSTRACT = build/ral_lane/abstract
-lane-abstract: ral_lane-place
+# The top reads the lane as a macro through views written from the lane's
+# most advanced database, until the routed views exist.
+LANE_ABSTRACT = $(BUILD)/ral_lane/abstract
+LANE_STAGES = 6_final 5_route 4_cts 3_place 3_3_place_gp
+LANE_DATABASE = $(firstword $(wildcard $(foreach stage,$(LANE_STAGES),$(BUILD)/ral_lane/results/$(stage).odb)) \
+  $(BUILD)/ral_lane/results/3_place.odb)
+$(BUILD)/ral_lane/results/3_place.odb:
+	$(call orfs,ral_lane) place
+
+lane-abstract: $(LANE_ABSTRACT)/ral_lane.lef
+$(LANE_ABSTRACT)/ral_lane.lef: $(LANE_DATABASE) flow/scripts/write_abstract.tcl flow/sdc/ral_lane.func.sdc
+	mkdir -p $(BUILD)/ral_lane/logs
 	for corner in slow fast; do \
-	  DATABASE=build/ral_lane/results/3_place.odb OUTPUT=$(LANE_ABSTRACT) CORNER=$$corner \
+	  DATABASE=$(LANE_DATABASE) OUTPUT=$(LANE_ABSTRACT) CORNER=$$corner RAL_SCAN_FREE=1 \
 	    $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/scripts/write_abstract.tcl \
-	    > build/ral_lane/logs/abstract_$$corner.log 2>&1 || exit 1; \
+	    > $(BUILD)/ral_lane/logs/abstract_$$corner.log 2>&1 || exit 1; \
 	done
 
 ral_top-synth:
-	$(call orfs,ral_top) $(CURDIR)/build/ral_top/results/1_2_yosys.v
+	$(call orfs,ral_top) $(CURDIR)/$(BUILD)/ral_top/results/1_2_yosys.v
 ral_top-floorplan: lane-abstract
 	$(call orfs,ral_top) floorplan
 ral_top-place: lane-abstract
@@ -85,62 +94,66 @@ ci-place:
 # Constraints and taps before routing: the lane on its placed database and
 # the top on its netlist
 signoff-early:
-	$(SIGNOFF) run signoff/ral_lane.toml --early build/ral_lane/results/3_3_place_gp.odb --out build/signoff/early_lane
-	$(SIGNOFF) run signoff/ral_top.toml --early build/ral_top/results/1_2_yosys.v --out build/signoff/early_top
+	$(SIGNOFF) run signoff/ral_lane.toml --early $(BUILD)/ral_lane/results/3_3_place_gp.odb --out build/signoff/early_lane
+	$(SIGNOFF) run signoff/ral_top.toml --early $(BUILD)/ral_top/results/1_2_yosys.v --out build/signoff/early_top
 
 # Floorplan and scan plan of the placed lane
 check-floorplan:
-	LEVEL=ral_lane DATABASE=build/ral_lane/results/3_3_place_gp.odb CONFIG=flow/ral_lane/config.mk \
+	LEVEL=ral_lane DATABASE=$(BUILD)/ral_lane/results/3_3_place_gp.odb CONFIG=flow/ral_lane/config.mk \
+	  $(OPENROAD) -no_init -exit -threads 1 scripts/check_floorplan.tcl
+
+check-floorplan-top:
+	LEVEL=ral_top DATABASE=$(BUILD)/ral_top/results/3_place.odb CONFIG=flow/ral_top/config.mk \
 	  $(OPENROAD) -no_init -exit -threads 1 scripts/check_floorplan.tcl
 
 # The same check must reject a lane whose pins were moved off their edges,
 # and one with a broken scan chain
 check-floorplan-bad:
-	mkdir -p build/flow_scratch
-	DATABASE=build/ral_lane/results/3_3_place_gp.odb OUTPUT=build/flow_scratch/ral_lane_bad_pins.odb \
+	mkdir -p $(BUILD)/flow_scratch
+	DATABASE=$(BUILD)/ral_lane/results/3_3_place_gp.odb OUTPUT=$(BUILD)/flow_scratch/ral_lane_bad_pins.odb \
 	  $(OPENROAD) -no_init -exit -threads 1 tests/cases/floorplan/move_pins.tcl
-	! LEVEL=ral_lane DATABASE=build/flow_scratch/ral_lane_bad_pins.odb CONFIG=flow/ral_lane/config.mk \
+	! LEVEL=ral_lane DATABASE=$(BUILD)/flow_scratch/ral_lane_bad_pins.odb CONFIG=flow/ral_lane/config.mk \
 	  $(OPENROAD) -no_init -exit -threads 1 scripts/check_floorplan.tcl
-	DATABASE=build/ral_lane/results/3_3_place_gp.odb OUTPUT=build/flow_scratch/ral_lane_broken_chain_gp.odb \
+	DATABASE=$(BUILD)/ral_lane/results/3_3_place_gp.odb OUTPUT=$(BUILD)/flow_scratch/ral_lane_broken_chain_gp.odb \
 	  $(OPENROAD) -no_init -exit -threads 1 tests/cases/scan/break_link.tcl
-	! LEVEL=ral_lane DATABASE=build/flow_scratch/ral_lane_broken_chain_gp.odb CONFIG=flow/ral_lane/config.mk \
+	! LEVEL=ral_lane DATABASE=$(BUILD)/flow_scratch/ral_lane_broken_chain_gp.odb CONFIG=flow/ral_lane/config.mk \
 	  $(OPENROAD) -no_init -exit -threads 1 scripts/check_floorplan.tcl
 
 # Scan shift through every chain of the placed lane, about four minutes
 scan-shift-ral_lane:
-	LEVEL=ral_lane DATABASE=build/ral_lane/results/3_place.odb PLAN=build/ral_lane/results/scan_chains.txt \
-	  OUT=build/scan_shift/ral_lane scripts/scan_shift.sh
+	LEVEL=ral_lane DATABASE=$(BUILD)/ral_lane/results/3_place.odb PLAN=$(BUILD)/ral_lane/results/scan_chains.txt \
+	  OUT=$(BUILD)/scan_shift/ral_lane scripts/scan_shift.sh
 
 # The top's own chains and every lane's through the lane netlists, about 75
 # minutes and 6 GB in Icarus
 scan-shift-ral_top:
-	LEVEL=ral_top DATABASE=build/ral_top/results/3_place.odb PLAN=build/ral_top/results/scan_chains.txt \
-	  LANE_DATABASE=build/ral_lane/results/3_place.odb LANE_PLAN=build/ral_lane/results/scan_chains.txt \
-	  OUT=build/scan_shift/ral_top scripts/scan_shift.sh
+	LEVEL=ral_top DATABASE=$(BUILD)/ral_top/results/3_place.odb PLAN=$(BUILD)/ral_top/results/scan_chains.txt \
+	  LANE_DATABASE=$(BUILD)/ral_lane/results/3_place.odb LANE_PLAN=$(BUILD)/ral_lane/results/scan_chains.txt \
+	  OUT=$(BUILD)/scan_shift/ral_top scripts/scan_shift.sh
 
 # The shift must fail on chain 3 once one of its links is broken
 scan-shift-bad:
-	mkdir -p build/flow_scratch
-	DATABASE=build/ral_lane/results/3_place.odb OUTPUT=build/flow_scratch/ral_lane_broken_chain.odb \
+	mkdir -p $(BUILD)/flow_scratch
+	DATABASE=$(BUILD)/ral_lane/results/3_place.odb OUTPUT=$(BUILD)/flow_scratch/ral_lane_broken_chain.odb \
 	  $(OPENROAD) -no_init -exit -threads 1 tests/cases/scan/break_link.tcl
-	! LEVEL=ral_lane DATABASE=build/flow_scratch/ral_lane_broken_chain.odb PLAN=build/ral_lane/results/scan_chains.txt \
-	  OUT=build/scan_shift/ral_lane_broken scripts/scan_shift.sh
-	grep -q "^chain 3 (core_clk): .*, [1-9][0-9]* mismatches$$" build/scan_shift/ral_lane_broken/scan_shift.log
+	! LEVEL=ral_lane DATABASE=$(BUILD)/flow_scratch/ral_lane_broken_chain.odb PLAN=$(BUILD)/ral_lane/results/scan_chains.txt \
+	  OUT=$(BUILD)/scan_shift/ral_lane_broken scripts/scan_shift.sh
+	grep -q "^chain 3 (core_clk): .*, [1-9][0-9]* mismatches$$" $(BUILD)/scan_shift/ral_lane_broken/scan_shift.log
 
 # The stops at global placement must reject each planted fault
 check-flow-stops-bad:
-	mkdir -p build/flow_scratch
+	mkdir -p $(BUILD)/flow_scratch
 	for fault in unmatched unconstrained supply; do \
-	  if FAULT=$$fault DATABASE=build/ral_lane/results/3_3_place_gp.odb \
+	  if FAULT=$$fault DATABASE=$(BUILD)/ral_lane/results/3_3_place_gp.odb SCRATCH=$(BUILD)/flow_scratch \
 	    $(OPENROAD) -no_init -exit -threads 1 tests/cases/flow/stop_cases.tcl \
-	    > build/flow_scratch/stop_$$fault.log 2>&1; then \
+	    > $(BUILD)/flow_scratch/stop_$$fault.log 2>&1; then \
 	    echo "stop missed fault $$fault"; exit 1; \
 	  fi; \
-	  grep -h "FAILED" build/flow_scratch/stop_$$fault.log | head -3; \
+	  grep -h "FAILED" $(BUILD)/flow_scratch/stop_$$fault.log | head -3; \
 	done
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),build/$(level)) build/flow_scratch
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/flow_scratch
 
 rebuild: clean
 	$(MAKE) place
@@ -148,9 +161,9 @@ rebuild: clean
 # Layout pictures for the documents, from the newest placed databases
 pictures:
 	mkdir -p doc/images
-	DATABASE=build/ral_lane/results/3_3_place_gp.odb IMAGE=doc/images/ral_lane_placed.png PIXELS=500 \
+	DATABASE=$(BUILD)/ral_lane/results/3_3_place_gp.odb IMAGE=doc/images/ral_lane_placed.png PIXELS=500 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_picture.tcl
-	DATABASE=build/ral_top/results/3_5_place_dp.odb IMAGE=doc/images/ral_top_placed.png PIXELS=900 \
+	DATABASE=$(BUILD)/ral_top/results/3_5_place_dp.odb IMAGE=doc/images/ral_top_placed.png PIXELS=900 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_picture.tcl
 
 # Measurements that sign-off does not make

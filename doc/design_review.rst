@@ -123,7 +123,8 @@ pass), of the unit tests named in the row, and of the flow runs recorded in
        M2, M4 and M6 below.
      - global route of the top with no overflow, and its congestion map
        committed
-     - open: top not routed
+     - open: the global route of top run 7 (committed RTL, 86,132 cells)
+       overflows by 71,991 around the accumulator SRAMs
    * - B2
      - Eight 78 um lanes make 624 um against a 622 um die, and a 46.8 um SRAM
        with its 2 um halo does not fit a 48 um band.
@@ -132,7 +133,9 @@ pass), of the unit tests named in the row, and of the flow runs recorded in
        the taller band and 2 um insets, to be redone from trial synthesis.
      - top floorplan with every macro legal, checked by the floorplan script
        in CI
-     - open: check runs on the lane only
+     - open: the top's macros are legal at its global placement (the
+       flow's stop, top run 7), and the check's macro and lane items pass on
+       top run 6, but the top check is not in CI yet
    * - B3
      - After a 130 ns gap in ``main_tvalid`` the source sends 32 samples back
        to back, two blocks start 16 cycles apart, and their bin bursts

@@ -286,25 +286,33 @@ Top band
 --------
 
 The band's height is set by the accumulator SRAMs. A fakeram7_64x256 is
-46.8 um tall and sits against the north edge of the band, where the 2 um die
-inset serves as its north halo. Below it come its 2 um halo and at least 12 um
-of rows for the lane-bus registers and the east-west traffic:
+46.8 um tall and sits against the north edge of the band, where the 2.16 um
+die inset serves as its north halo. Below it come its 2 um halo and at least
+12 um of rows for the lane-bus registers and the east-west traffic:
 
-    46.8 + 2 + 12 = 60.8 um, so the band is 61 um (60.21 um on the row grid).
+    46.8 + 2 + 12 = 60.8 um
+
+The macro placer snaps the SRAM's origin to the M4 grid of its pins, so the
+SRAM is aimed one M4 pitch (0.048 um) low and lands 0.024 um below the
+core's north edge. On the 0.27 um row grid that makes the band 226 rows,
+61.02 um, and leaves 12.2 um of rows below the SRAM's halo.
 
 Die outline
 -----------
 
-=====================  ========================================  ==========
-Direction              Parts                                     Size
-=====================  ========================================  ==========
-Width                  2.16 + 8 x 92.016 + 2.16                  740.4 um
-Height                 2.16 + 8.1 (south strip) + 126.9
-                       + 60.21 + 2.16                            199.5 um
-=====================  ========================================  ==========
+The top's outline follows from the lane's:
 
-The die is then about 740.4 x 199.5 um, 3.7:1. Half its width, 370 um, bounds
-the longest hop of the release path, 30 um more than the plan's 340 um.
+=====================  ==========================================  ==========
+Direction              Parts                                       Size
+=====================  ==========================================  ==========
+Width                  2.16 + 8 x 92.016 + 2.16                    740.448 um
+Height                 2.16 + 8.1 (south strip) + 126.9 + 61.02    200.34 um
+                       + 2.16
+=====================  ==========================================  ==========
+
+The die is 740.448 x 200.34 um, 3.7:1. Half its width, 370 um, bounds the
+longest hop of the release path, 30 um more than the plan's 340 um. The
+first estimate, with an 84 x 93 um lane, was 676 x 166 um.
 
 Routing over the accumulator SRAMs
 ----------------------------------

@@ -22,12 +22,17 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 
 # Test pins
 # Scan enable and test mode are held low in functional mode. The
-# implementation flow sets RAL_SCAN_FREE to leave them free, so that the
+# implementation flow sets RAL_SCAN_FREE to leave scan_en free, so that the
 # shift paths are repaired for hold as well.
 if {![info exists ::env(RAL_SCAN_FREE)]} {
   # no scan shift in functional mode
   set_case_analysis 0 [get_ports scan_en]
   # no test mode in functional mode
+  set_case_analysis 0 [get_ports test_mode]
+} else {
+  # test_mode only selects the reset bypass, whose paths shift mode times
+  # at its 10 ns period. Left free here, the bypass would put each reset
+  # port's 800 ps bound on its whole reset tree, so the flow holds it low.
   set_case_analysis 0 [get_ports test_mode]
 }
 
@@ -109,6 +114,12 @@ set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -max 177.8 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
+if {[info exists ::env(RAL_SCAN_FREE)]} {
+  # Left free in the flow, scan_en still switches only between shift and
+  # capture at the shift clock's pace, so its own paths get the shift period
+  # as a bound. They keep their hold check.
+  set_max_delay 10000 -from [get_ports scan_en]
+}
 
 # Crossings between hclk and core_clk
 # The AHB request and acknowledge cross through two-flop synchronizers, and
@@ -129,3 +140,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 set_max_delay 800 -ignore_clock_latency -from [get_ports {core_rst_n hrst_n rrst*_n}]
 # asynchronous inputs, no hold relation
 set_false_path -hold -from [get_ports {core_rst_n hrst_n rrst*_n}]
+# hrst_n also forces HREADYOUT high and HRESP low through a gate, so that
+# the slave answers at once in reset. It is the bus's own reset, so the
+# master does not sample these forced values against hclk, and the bus's
+# 2 ns output delay does not apply to them.
+set_false_path -from [get_ports hrst_n] -to [get_ports {ahb_hreadyout ahb_hresp}]
