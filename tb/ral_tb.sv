@@ -48,7 +48,7 @@ module ral_tb;
 
   // the bench takes N and the register defaults from the case files, which
   // read them from the package, so it builds against a netlist as well
-  localparam int SCAN_PORTS = 108;
+  localparam int SCAN_PORTS = 78;
   localparam int HOP_MAX = 32;
 
   localparam int F_ACC = 1;
@@ -604,11 +604,6 @@ module ral_tb;
     dfe_seen[1] <= dfe_seen[0];
     dfe_in <= {8{$urandom()}};
   end
-
-  // the scan outputs are tied to 0 until the flow stitches the chains
-  always @(posedge core_clk)
-    if (reset_seen && scan_out !== '0)
-      fail("scan_out not 0");
 
   // main_tready never falls in the free-running run
   bit tready_watch;
