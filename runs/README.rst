@@ -219,6 +219,16 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - \-
      - 16,284 at GP
      - `top_place_n16.rst`_
+   * - top run 9
+     - top, 16
+     - detailed placement
+     - -707.5
+     - -1,587
+     - +33.3 (slow)
+     - congestion 1.10 at GP
+     - \-
+     - 11,441
+     - `top_place_n16.rst`_
 
 .. _trial_synthesis_n32.rst: trial_synthesis_n32.rst
 .. _lane_place_n32.rst: lane_place_n32.rst

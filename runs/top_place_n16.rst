@@ -200,6 +200,27 @@ since the reset tree (-520 ps against -253 ps at ``write_count``), the
 the accumulator SRAMs. Spreading the band does not relieve the centre,
 where the lane buses meet, so the flow stays at 0.60.
 
+Run 9: the reduced netlist
+==========================
+
+Run 9 placed the top's third-round netlist (61,798 cells) on the 126.9 um
+lane, so the die is 740.448 x 200.34 um, with lane views written from run
+11's lane after its clock tree (``make ral_top-place BUILD=build/lane_r11``).
+Timing below is from OpenSTA on ``3_place.odb`` with the slow views and
+placement parasitics, ideal top clocks::
+
+   worst slack max -707.48
+   tns max -1586963.50
+   worst slack min 33.30    (hold at the slow corner; the fast views were not read)
+
+   u_datapath.u_resid_out.drop_count[30]$_SDFFE_PP0P_/D  833.20 1540.67 -707.48 (VIOLATED)
+
+The smaller netlist did not move the worst path, which is the same
+ripple-carry drop counter behind ``resid_tready`` as in run 7, and global
+placement ended at a weighted congestion of 1.10 with 11,441 um2 of cells.
+These misses are RTL structure (the counter, wide selects from single flops,
+the loop's products), so the next step is in the RTL, not the flow.
+
 Not checked
 ===========
 
@@ -208,7 +229,7 @@ Not checked
   keep-out item, which loops over every cell and macro in Tcl.
 * No ``repair_timing`` runs before the clock tree, so these are placement
   figures with the placer's own repair only.
-* The reduced top netlist has not been placed yet, and nothing after
+* Nothing after
   detailed placement (clock tree, hold repair, routing) was run.
 * The lane's own flow through global placement (``make ci-place``) was not
   rerun with the changed stop; ``make check-flow-stops-bad`` was, and every
