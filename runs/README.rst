@@ -141,12 +141,12 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - `lane_route_n16.rst`_
    * - lane run 11
      - lane, 16
-     - global route
+     - detailed route
      - +13.7 at GRT
      - 0
      - +10.0
      - 0
-     - \-
+     - 0
      - 6,657 (57.5%)
      - `lane_route_n16.rst`_
    * - top run 3

@@ -76,3 +76,13 @@ with estimated parasitics: core_clk 332.7 ps of insertion and 47.3 ps of
 skew at the slow corner (219.6 and 42.6 at the fast one), rclk 264.7 and
 43.2 ps (156.4 and 29.3). The Gray pointer bits arrive within 8.2 ps of each
 other (``scripts/measure/gray.tcl``), and 9.3% of the cells are SLVT.
+
+Detailed routing of run 11 took 1 h 54 min at eight threads (13.4 h of CPU,
+17 GB peak) and ended clean after seven iterations, with 153,328 um of wire
+and 407,951 vias::
+
+   iteration   0      1     2    3   4   5   6
+   violations  12119  1160  859  26  3   3   0
+
+The first iteration alone took about 40 minutes, most of it on M1 and M2
+pin access, while M4 to M6 carry under 11% of their resource.
