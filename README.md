@@ -8,9 +8,9 @@ subtracts their leakage from it. A tracking loop keeps each lane's gain, phase
 and delay slope. It is built in ASAP7 at a 1.125 GHz core clock, as eight
 hardened lane partitions (`ral_lane`) under a top (`ral_top`) with four SRAMs.
 
-![lane at global route](doc/images/ral_lane_placed.png)
+![routed lane](doc/images/ral_lane_placed.png)
 
-The lane at global route (run 11, 92.016 x 126.9 um). The top with its
+The lane routed (run 11, 92.016 x 126.9 um). The top with its
 eight lanes and four SRAMs, placed in run 9 (740.448 x 200.34 um), is in
 [doc/images/ral_top_placed.png](doc/images/ral_top_placed.png).
 
@@ -25,9 +25,9 @@ scripts in [doc/measurements.rst](doc/measurements.rst) and the hand-off in
 ## Status
 
 The design is **not signed off**. Both levels are synthesized at full size
-with scan chains stitched by location. The lane has its clock trees and is
-globally routed with setup and hold met; its detailed routing, GDS, views
-and sign-off run are not done yet. The top is placed on the lanes' views but
+with scan chains stitched by location. The lane has its clock trees, is
+routed with no detailed-route violation and has a GDS; its views for the top
+and its full sign-off run are not done yet. The top is placed on the lanes' views but
 misses setup by 707 ps and is 14% over its size limit. The bench, mutant and
 top figures come from commit `f47c085`; the lane's flow figures come from run
 11, started at `eb8bb5c`, whose lane RTL and flow settings are those of
@@ -41,13 +41,13 @@ top figures come from commit `f47c085`; the lane's flow figures come from run
 | Block length | 16 to 64 | 16 | [trial synthesis](runs/trial_synthesis_n32.rst) |
 | Lane cells | 27,000 planned, 81,000 size limit | 41,233 synthesized (5,611 um2) | lane run 11 |
 | Top own cells | 18,000 planned, 54,000 size limit | 61,798 synthesized (86,132 at first) | [top size](runs/top_size_n16.rst) |
-| Lane WNS, slow corner | -45 ps or better | +13.7 ps at global route, hold +10.0 ps | [lane run 11](runs/lane_route_n16.rst) |
+| Lane WNS, slow corner | -45 ps or better | +13.7 ps at global route, hold +10.0 ps; routed with 0 violations | [lane run 11](runs/lane_route_n16.rst) |
 | Top placed WNS, slow corner | -45 ps or better | -707.5 ps (TNS -1,587 ns), an estimate on the lanes' views | [top run 9](runs/top_place_n16.rst) |
-| Lane utilization | 58% | 57.5% at global route (6,657 um2 in 11,573 um2 of core) | lane run 11, `scripts/measure/utilization.tcl` |
-| core_clk insertion and skew in the lane | within the 600 ps and 100 ps of the whole | 332.7 ps, skew 47.3 ps at the slow corner, estimated parasitics | lane run 11, `scripts/measure/clocks.tcl` |
-| rclk insertion and skew | 350 ps, 80 ps | 264.7 ps, skew 43.2 ps at the slow corner, estimated parasitics | same |
+| Lane utilization | 58% | 57.5% routed (6,657 um2 in 11,573 um2 of core) | lane run 11, `scripts/measure/utilization.tcl` |
+| core_clk insertion and skew in the lane | within the 600 ps and 100 ps of the whole | 260.4 ps, skew 30.2 ps at the slow corner, extracted | routed lane run 11, `scripts/measure/clocks.tcl` |
+| rclk insertion and skew | 350 ps, 80 ps | 256.4 ps, skew 53.1 ps at the slow corner, extracted | same |
 | core_clk insertion and skew over the top | 600 ps, 100 ps | not measured, the top has no clock tree yet | |
-| Gray pointer bit-to-bit skew | 200 ps | 8.2 ps (delays 93 to 101 ps), estimated parasitics | lane run 11, `scripts/measure/gray.tcl` |
+| Gray pointer bit-to-bit skew | 200 ps | 22.2 ps write pointer, 9.7 ps read pointer (delays up to 103 ps), extracted | routed lane run 11, `scripts/measure/gray.tcl` |
 | Static IR drop | 1% lane, 2% top | not measured | |
 | SLVT share | 35% or less | 9.3% of the lane's cells | lane run 11, `scripts/measure/slvt.tcl` |
 
@@ -66,9 +66,9 @@ Open items, each also in `signoff/pending` where the command judges it:
   nothing at any port, as the bench's README works out; a better test is
   still owed for each. Two control survivors in the tracking loop's
   register-write slot show that no run makes an AHB write meet a loop write.
-- The lane's detailed routing (run 11) is in progress at this commit, so
-  there is no lane GDS, hand-off view or full sign-off run yet, and its
-  clock and Gray figures rest on estimated parasitics. The top has no clock
+- The routed lane (run 11) has no hand-off views and no full sign-off run
+  yet; the slow-corner clock, Gray and utilization figures above are the
+  project's own scripts on its extracted database. The top has no clock
   tree; `flow/ral_top/clock_trunk.tcl` builds the planned trunk to the eight
   lane pins but has not run in the flow yet.
 - The top's flow SDC takes `hrst_n` to `ahb_hresp` and `ahb_hreadyout` out of
