@@ -86,3 +86,19 @@ and 407,951 vias::
 
 The first iteration alone took about 40 minutes, most of it on M1 and M2
 pin access, while M4 to M6 carry under 11% of their resource.
+
+On the routed database with its extracted parasitics (``6_final.spef``) at
+the slow corner, the project's own scripts read:
+
+=============================  ======================================
+Measure                        Routed run 11
+=============================  ======================================
+core_clk insertion, skew       260.4 ps, 30.2 ps (4,986 sinks)
+rclk insertion, skew           256.4 ps, 53.1 ps (2,468 sinks)
+Gray write pointer             delay 103.2 ps, skew 22.2 ps
+Gray read pointer              delay 100.4 ps, skew 9.7 ps
+Utilization                    57.52% (6,656.5 um2 in 11,573 um2)
+=============================  ======================================
+
+The fast corner, the shift mode and the sign-off command have not been run
+on the routed lane yet.
