@@ -100,5 +100,16 @@ Gray read pointer              delay 100.4 ps, skew 9.7 ps
 Utilization                    57.52% (6,656.5 um2 in 11,573 um2)
 =============================  ======================================
 
-The fast corner, the shift mode and the sign-off command have not been run
-on the routed lane yet.
+``signoff run signoff/ral_lane.toml --only slack,clocks,routing -D
+results=build/lane_r11/ral_lane/results`` on the routed lane passed clocks
+and routing, and every functional item of slack (worst setup +26.0 ps). The
+shift mode fails hold and removal at every corner::
+
+   fail removal/shift/SS: -0.21944 ns, rrst_n to u_lane_reset.stage2$_DFF_PN0_/RESETN; 2 of 2 endpoints miss
+   fail hold/shift/SS: -0.20368 ns, rx_data[56] to u_blocklock.word[56]$_DFF_P_/D; 171 of 14910 endpoints miss
+
+The flow repairs hold with the functional SDC only, where the SerDes inputs
+have 400 ps of minimum input delay against 0 in shift, and the reset pin
+reaches the synchronizer's second stage only through the test-mode bypass.
+Both need a shift-mode hold pass in the flow. The other checks of the
+command have not been run on the routed lane.

@@ -41,7 +41,7 @@ top figures come from commit `f47c085`; the lane's flow figures come from run
 | Block length | 16 to 64 | 16 | [trial synthesis](runs/trial_synthesis_n32.rst) |
 | Lane cells | 27,000 planned, 81,000 size limit | 41,233 synthesized (5,611 um2) | lane run 11 |
 | Top own cells | 18,000 planned, 54,000 size limit | 61,798 synthesized (86,132 at first) | [top size](runs/top_size_n16.rst) |
-| Lane WNS, slow corner | -45 ps or better | +13.7 ps at global route, hold +10.0 ps; routed with 0 violations | [lane run 11](runs/lane_route_n16.rst) |
+| Lane WNS, slow corner | -45 ps or better | routed: +26.0 ps setup, functional hold met (signoff slack); shift mode misses hold by 204 ps and removal by 219 ps | [lane run 11](runs/lane_route_n16.rst) |
 | Top placed WNS, slow corner | -45 ps or better | -707.5 ps (TNS -1,587 ns), an estimate on the lanes' views | [top run 9](runs/top_place_n16.rst) |
 | Lane utilization | 58% | 57.5% routed (6,657 um2 in 11,573 um2 of core) | lane run 11, `scripts/measure/utilization.tcl` |
 | core_clk insertion and skew in the lane | within the 600 ps and 100 ps of the whole | 260.4 ps, skew 30.2 ps at the slow corner, extracted | routed lane run 11, `scripts/measure/clocks.tcl` |
@@ -66,8 +66,10 @@ Open items, each also in `signoff/pending` where the command judges it:
   nothing at any port, as the bench's README works out; a better test is
   still owed for each. Two control survivors in the tracking loop's
   register-write slot show that no run makes an AHB write meet a loop write.
-- The routed lane (run 11) has no hand-off views and no full sign-off run
-  yet; the slow-corner clock, Gray and utilization figures above are the
+- The routed lane (run 11) misses hold (171 endpoints, -204 ps, SerDes
+  inputs) and removal (-219 ps, the reset bypass) in the shift mode, since
+  the flow repairs hold with the functional SDC only. It has no hand-off
+  views and no full sign-off run yet (slack, clocks and routing were run); the slow-corner clock, Gray and utilization figures above are the
   project's own scripts on its extracted database. The top has no clock
   tree; `flow/ral_top/clock_trunk.tcl` builds the planned trunk to the eight
   lane pins but has not run in the flow yet.
