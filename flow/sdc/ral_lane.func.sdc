@@ -91,5 +91,15 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rclk]
 # rrst_n is asserted asynchronously and released through the reset
 # synchronizer, so it has no clock. It is bounded like the crossings.
 set_max_delay 800 -ignore_clock_latency -from [get_ports rrst_n]
-# asynchronous input, no hold relation
-set_false_path -hold -from [get_ports rrst_n]
+if {![info exists ::env(RAL_SCAN_FREE)]} {
+  # asynchronous input, no hold relation
+  set_false_path -hold -from [get_ports rrst_n]
+} else {
+  # Flow only. Scan shift times the SerDes inputs and the lane reset from a
+  # zero minimum input delay against rclk, and test mode takes rrst_n
+  # straight to the reset synchronizer's flops and the rclk reset tree. The
+  # flow repairs hold and removal against the lower of the two modes'
+  # minimums, since it reads one SDC.
+  set_input_delay -clock rclk -min 0 [get_ports {rx_data* rx_valid}]
+  set_input_delay -clock rclk 0 [get_ports rrst_n]
+}
