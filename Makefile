@@ -37,7 +37,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(DONT_USE)'
 
 .PHONY: all synth floorplan place ci-place signoff-early check-floorplan check-floorplan-top pictures \
-  check-floorplan-bad check-flow-stops-bad clean rebuild lane-abstract \
+  check-floorplan-bad check-flow-stops-bad clean rebuild lane-abstract lane-views \
   scan-shift-ral_lane scan-shift-ral_top scan-shift-bad \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place) \
   ral_lane-cts ral_lane-route ral_lane-finish
@@ -76,9 +76,24 @@ $(LANE_ABSTRACT)/ral_lane.lef: $(LANE_DATABASE) flow/scripts/write_abstract.tcl 
 	mkdir -p $(BUILD)/ral_lane/logs
 	for corner in slow fast; do \
 	  DATABASE=$(LANE_DATABASE) OUTPUT=$(LANE_ABSTRACT) CORNER=$$corner RAL_SCAN_FREE=1 \
+	    $(if $(findstring 6_final,$(LANE_DATABASE)),SPEF=$(BUILD)/ral_lane/results/6_final.spef) \
 	    $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/scripts/write_abstract.tcl \
 	    > $(BUILD)/ral_lane/logs/abstract_$$corner.log 2>&1 || exit 1; \
 	done
+
+# Views of the routed lane for the top's sign-off: LEF, GDS and a Liberty
+# view for each corner, from the extracted parasitics
+LANE_ROUTED_VIEWS = $(BUILD)/ral_lane/views
+lane-views: $(LANE_ROUTED_VIEWS)/ral_lane.lef
+$(LANE_ROUTED_VIEWS)/ral_lane.lef: $(BUILD)/ral_lane/results/6_final.odb flow/scripts/write_abstract.tcl flow/sdc/ral_lane.func.sdc
+	mkdir -p $(BUILD)/ral_lane/logs
+	for corner in slow typical fast; do \
+	  DATABASE=$(BUILD)/ral_lane/results/6_final.odb SPEF=$(BUILD)/ral_lane/results/6_final.spef \
+	    OUTPUT=$(LANE_ROUTED_VIEWS) CORNER=$$corner RAL_SCAN_FREE=1 \
+	    $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/scripts/write_abstract.tcl \
+	    > $(BUILD)/ral_lane/logs/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(BUILD)/ral_lane/results/6_final.gds $(LANE_ROUTED_VIEWS)/ral_lane.gds
 
 ral_top-synth:
 	$(call orfs,ral_top) $(CURDIR)/$(BUILD)/ral_top/results/1_2_yosys.v

@@ -1,17 +1,28 @@
 # Lane views for the top: LEF and one Liberty view a corner
-# DATABASE=lane.odb OUTPUT=folder CORNER=slow openroad -exit write_abstract.tcl
+# DATABASE=lane.odb [SPEF=lane.spef] OUTPUT=folder CORNER=slow openroad -exit write_abstract.tcl
 
 # One corner a session, because with several corners loaded the fast view
 # gets the slow corner's clock-to-output.
 set database $::env(DATABASE)
 set output $::env(OUTPUT)
 set corner $::env(CORNER)
-set flavour [dict get {slow SS fast FF} $corner]
-foreach library [glob /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_${flavour}_nldm_2*.lib*] {
+set flavour [dict get {slow SS typical TT fast FF} $corner]
+
+# The flow's releases of the kit's Liberty (a later SIMPLE_RVT_FF is left out)
+foreach library [glob /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_${flavour}_nldm_2\[12\]*.lib*] {
   read_liberty $library
 }
 read_db $database
 source /opt/orfs/flow/platforms/asap7/setRC.tcl
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+
+# Parasitics ahead of the SDC, whose port budgets count from the clock
+# arrivals
+if {$spef ne ""} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Constraints without driving cells
 # write_timing_model adds the clock port's driver to every arc, so the SDC
@@ -33,7 +44,6 @@ read_sdc $sdc
 if {$tree} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $output/ral_lane.lef
@@ -73,4 +83,5 @@ set file [open $view w]
 puts -nonewline $file $text
 close $file
 utl::info FLW 32 "[dict size $constants] tied outputs written as constants."
-utl::info FLW 30 "Lane $corner view from [file tail $database], clocks [expr {$tree ? {propagated} : {ideal}}]."
+utl::info FLW 30 "Lane $corner view from [file tail $database], clocks [expr {$tree ? {propagated} : {ideal}}],\
+  parasitics [expr {$spef ne {} ? {extracted} : {estimated}}]."
