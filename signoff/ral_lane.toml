@@ -98,8 +98,8 @@ load_ff = 4.0
 # Crossings between rclk and core_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_elastic.write_gray*", "u_elastic.read_gray*"]
-reason = "Gray pointers of the elastic buffer, one bit a step"
+from = ["u_elastic.write_gray*", "u_elastic.read_gray*", "u_elastic.write_binary[5]", "u_elastic.read_binary[5]"]
+reason = "Gray pointers of the elastic buffer, one bit a step; a pointer's top Gray bit equals its binary bit, so synthesis keeps one register for both"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -108,8 +108,8 @@ reason = "four-phase flush handshake between the two sides of the elastic buffer
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_elastic.write_in_reset", "u_elastic.read_in_reset", "u_elastic.write_overflow", "u_blocklock.locked"]
-reason = "level status: each side's reset, the overflow flag and block lock"
+from = ["u_elastic.write_state[0]", "u_elastic.read_in_reset", "u_elastic.write_overflow", "u_blocklock.locked"]
+reason = "level status: each side's reset, the overflow flag and block lock; synthesis merges the write side's write_in_reset into the equal state bit write_state[0]"
 
 [[crossing]]
 scheme = "qualified"
