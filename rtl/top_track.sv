@@ -717,7 +717,10 @@ module top_track
       logic push;
       logic pop;
 
-      assign push = loop_first_write && (computed != written);
+      // An update whose slope goes out in this cycle is already sent. Pushing
+      // it would leave a stale entry that no send pops, and every later
+      // update would then reach the lanes a block late.
+      assign push = loop_first_write && (computed != written + 4'(send_last));
       assign pop = send_last && (queue_count != '0);
       assign queue_used = (queue_count != '0);
 

@@ -12,6 +12,7 @@ cd "$BUILD"
 
 python3 "$TESTS/accum_track_vectors.py" "$CASES/accum_track.json" accum_track
 python3 "$TESTS/accum_track_vectors.py" "$CASES/accum_saturate.json" accum_saturate
+python3 "$TESTS/accum_track_vectors.py" "$CASES/track_spacing.json" track_spacing
 
 verilator $FLAGS --top-module tb_accum_track -Mdir obj_accum_track \
   "$RTL/ral_pkg.sv" "$RTL/macros/fakeram7_64x256.sv" "$RTL/ral_sram_64x256.sv" \
@@ -25,6 +26,7 @@ verilator $FLAGS --top-module tb_ahb_regs -Mdir obj_ahb \
 status=0
 for run in "obj_accum_track/Vtb_accum_track +vectors=accum_track" \
            "obj_accum_track/Vtb_accum_track +vectors=accum_saturate" \
+           "obj_accum_track/Vtb_accum_track +vectors=track_spacing" \
            "obj_deskew/Vtb_deskew" \
            "obj_ahb/Vtb_ahb_regs"; do
   ./$run > "$(echo "$run" | tr ' /+=' '____').log" 2>&1 || true
