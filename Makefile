@@ -37,7 +37,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(DONT_USE)'
 
 .PHONY: all synth floorplan place ci-place signoff-early check-floorplan check-floorplan-top pictures \
-  check-floorplan-bad check-flow-stops-bad clean rebuild lane-abstract lane-views \
+  check-floorplan-bad check-flow-stops-bad clean rebuild lane-abstract lane-views handoff signoff \
   scan-shift-ral_lane scan-shift-ral_top scan-shift-bad \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place) \
   ral_lane-cts ral_lane-route ral_lane-finish
@@ -95,6 +95,26 @@ $(LANE_ROUTED_VIEWS)/ral_lane.lef: $(BUILD)/ral_lane/results/6_final.odb flow/sc
 	done
 	cp $(BUILD)/ral_lane/results/6_final.gds $(LANE_ROUTED_VIEWS)/ral_lane.gds
 
+# Hand-off views of both levels from their routed databases: GDS, LEF,
+# Liberty for each corner, netlist, SPEF and the SDC of each mode
+HANDOFF = $(BUILD)/handoff
+handoff: lane-views $(BUILD)/ral_top/results/6_final.odb
+	mkdir -p $(HANDOFF)/ral_lane $(HANDOFF)/ral_top $(BUILD)/ral_top/logs
+	cp $(LANE_ROUTED_VIEWS)/ral_lane.lef $(LANE_ROUTED_VIEWS)/ral_lane.gds $(LANE_ROUTED_VIEWS)/ral_lane_*.lib $(HANDOFF)/ral_lane/
+	for corner in slow typical fast; do \
+	  LEVEL=ral_top DATABASE=$(BUILD)/ral_top/results/6_final.odb SPEF=$(BUILD)/ral_top/results/6_final.spef \
+	    MACRO_VIEWS=$(LANE_ROUTED_VIEWS) OUTPUT=$(HANDOFF)/ral_top CORNER=$$corner \
+	    $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/scripts/write_abstract.tcl \
+	    > $(BUILD)/ral_top/logs/handoff_$$corner.log 2>&1 || exit 1; \
+	done
+	for level in ral_lane ral_top; do \
+	  cp $(BUILD)/$$level/results/6_final.v $(HANDOFF)/$$level/$$level.v && \
+	  cp $(BUILD)/$$level/results/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
+	  cp flow/sdc/$$level.func.sdc flow/sdc/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	cp $(BUILD)/ral_top/results/6_final.gds $(HANDOFF)/ral_top/ral_top.gds
+	rm -f $(HANDOFF)/*/*_slow.sdc $(HANDOFF)/*/*_typical.sdc $(HANDOFF)/*/*_fast.sdc
+
 ral_top-synth:
 	$(call orfs,ral_top) $(CURDIR)/$(BUILD)/ral_top/results/1_2_yosys.v
 ral_top-floorplan: lane-abstract
@@ -134,16 +154,18 @@ check-floorplan-bad:
 	! LEVEL=ral_lane DATABASE=$(BUILD)/flow_scratch/ral_lane_broken_chain_gp.odb CONFIG=flow/ral_lane/config.mk \
 	  $(OPENROAD) -no_init -exit -threads 1 scripts/check_floorplan.tcl
 
-# Scan shift through every chain of the placed lane, about four minutes
+# Scan shift through every chain of the final lane netlist (SCAN_STAGE=3_place
+# for the placed one), about four minutes
+SCAN_STAGE ?= 6_final
 scan-shift-ral_lane:
-	LEVEL=ral_lane DATABASE=$(BUILD)/ral_lane/results/3_place.odb PLAN=$(BUILD)/ral_lane/results/scan_chains.txt \
+	LEVEL=ral_lane DATABASE=$(BUILD)/ral_lane/results/$(SCAN_STAGE).odb PLAN=$(BUILD)/ral_lane/results/scan_chains.txt \
 	  OUT=$(BUILD)/scan_shift/ral_lane scripts/scan_shift.sh
 
 # The top's own chains and every lane's through the lane netlists, about 75
 # minutes and 6 GB in Icarus
 scan-shift-ral_top:
-	LEVEL=ral_top DATABASE=$(BUILD)/ral_top/results/3_place.odb PLAN=$(BUILD)/ral_top/results/scan_chains.txt \
-	  LANE_DATABASE=$(BUILD)/ral_lane/results/3_place.odb LANE_PLAN=$(BUILD)/ral_lane/results/scan_chains.txt \
+	LEVEL=ral_top DATABASE=$(BUILD)/ral_top/results/$(SCAN_STAGE).odb PLAN=$(BUILD)/ral_top/results/scan_chains.txt \
+	  LANE_DATABASE=$(BUILD)/ral_lane/results/$(SCAN_STAGE).odb LANE_PLAN=$(BUILD)/ral_lane/results/scan_chains.txt \
 	  OUT=$(BUILD)/scan_shift/ral_top scripts/scan_shift.sh
 
 # The shift must fail on chain 3 once one of its links is broken
@@ -166,6 +188,24 @@ check-flow-stops-bad:
 	  fi; \
 	  grep -h "FAILED" $(BUILD)/flow_scratch/stop_$$fault.log | head -3; \
 	done
+
+# Both levels from a clean build folder to GDS, then sign-off of each level
+# and the project's own measurements and scan shifts. Every step after the
+# builds runs before the target fails; the sign-off reports stand in
+# build/signoff/ral_lane and build/signoff/ral_top.
+signoff:
+	$(MAKE) ral_lane-finish
+	$(MAKE) lane-views
+	$(MAKE) ral_top-finish
+	failed=; \
+	$(SIGNOFF) run signoff/ral_lane.toml -j $(NUM_CORES) || failed="$$failed ral_lane"; \
+	$(SIGNOFF) run signoff/ral_top.toml -j $(NUM_CORES) || failed="$$failed ral_top"; \
+	$(MAKE) measure || failed="$$failed measure"; \
+	$(MAKE) measure-bad || failed="$$failed measure-bad"; \
+	$(MAKE) scan-shift-ral_lane || failed="$$failed scan-shift-ral_lane"; \
+	$(MAKE) scan-shift-ral_top || failed="$$failed scan-shift-ral_top"; \
+	$(MAKE) scan-shift-bad || failed="$$failed scan-shift-bad"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/flow_scratch

@@ -1,16 +1,25 @@
-# Lane views for the top: LEF and one Liberty view a corner
-# DATABASE=lane.odb [SPEF=lane.spef] OUTPUT=folder CORNER=slow openroad -exit write_abstract.tcl
+# Views of a level: LEF and one Liberty view a corner
+# DATABASE=level.odb [SPEF=level.spef] [LEVEL=ral_lane] [MACRO_VIEWS=folder] OUTPUT=folder CORNER=slow
+#   openroad -exit write_abstract.tcl
 
 # One corner a session, because with several corners loaded the fast view
 # gets the slow corner's clock-to-output.
 set database $::env(DATABASE)
 set output $::env(OUTPUT)
 set corner $::env(CORNER)
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "ral_lane"}]
 set flavour [dict get {slow SS typical TT fast FF} $corner]
 
 # The flow's releases of the kit's Liberty (a later SIMPLE_RVT_FF is left out)
 foreach library [glob /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_${flavour}_nldm_2\[12\]*.lib*] {
   read_liberty $library
+}
+
+# The top's SRAMs and lane views
+if {$level eq "ral_top"} {
+  read_liberty /opt/orfs/flow/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+  read_liberty /opt/orfs/flow/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
+  read_liberty $::env(MACRO_VIEWS)/ral_lane_$corner.lib
 }
 read_db $database
 source /opt/orfs/flow/platforms/asap7/setRC.tcl
@@ -29,11 +38,11 @@ if {$spef ne ""} {
 # is read without set_driving_cell. The top's own drivers then count once.
 set tree [regexp {/[456]_[^/]*\.odb$} $database]
 file mkdir $output
-set source [open [file dirname [info script]]/../sdc/ral_lane.func.sdc]
+set source [open [file dirname [info script]]/../sdc/$level.func.sdc]
 set text [read $source]
 close $source
 regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
-set sdc $output/ral_lane_$corner.sdc
+set sdc $output/${level}_$corner.sdc
 set copy [open $sdc w]
 puts $copy $text
 close $copy
@@ -46,9 +55,9 @@ if {$tree} {
 }
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $output/ral_lane.lef
+  write_abstract_lef -bloat_occupied_layers $output/$level.lef
 }
-write_timing_model -library_name ral_lane_$corner $output/ral_lane_$corner.lib
+write_timing_model -library_name ${level}_$corner $output/${level}_$corner.lib
 
 # Tied outputs
 # An output driven by a tie cell (the scan outputs until the chains are
@@ -61,12 +70,12 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     continue
   }
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {^TIE(LO|HI)} [[[$iterm getInst] getMaster] getName] -> level]} {
-      dict set constants [$bterm getName] [expr {$level eq "HI" ? 1 : 0}]
+    if {[$iterm isOutputSignal] && [regexp {^TIE(LO|HI)} [[[$iterm getInst] getMaster] getName] -> tie]} {
+      dict set constants [$bterm getName] [expr {$tie eq "HI" ? 1 : 0}]
     }
   }
 }
-set view $output/ral_lane_$corner.lib
+set view $output/${level}_$corner.lib
 set file [open $view]
 set text [read $file]
 close $file
@@ -83,5 +92,5 @@ set file [open $view w]
 puts -nonewline $file $text
 close $file
 utl::info FLW 32 "[dict size $constants] tied outputs written as constants."
-utl::info FLW 30 "Lane $corner view from [file tail $database], clocks [expr {$tree ? {propagated} : {ideal}}],\
+utl::info FLW 30 "$level $corner view from [file tail $database], clocks [expr {$tree ? {propagated} : {ideal}}],\
   parasitics [expr {$spef ne {} ? {extracted} : {estimated}}]."

@@ -56,10 +56,13 @@ set_input_delay -clock rclk -max 4200 [get_ports {rx_data* rx_valid}]
 set_input_delay -clock rclk -min 400 [get_ports {rx_data* rx_valid}]
 
 # Scan chains 0 to 2 hold rclk flops, 3 to 7 core_clk flops
-set_input_delay -clock rclk -max 1600 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
-set_input_delay -clock rclk -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
-set_output_delay -clock rclk -max 1600 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_output_delay -clock rclk -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set recovered [at_mean_arrival rclk]
+set rclk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay {*}$recovered -max 1600 $rclk_scan_in
+set_input_delay {*}$recovered -min 0 $rclk_scan_in
+set rclk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$recovered -max 1600 $rclk_scan_out
+set_output_delay {*}$recovered -min 0 $rclk_scan_out
 set core_scan_in [get_ports {scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core -max 177.8 $core_scan_in

@@ -31,12 +31,13 @@ set core_outputs [get_ports {spec_* xsp_* sts_* scan_out[3] scan_out[4] scan_out
 set_output_delay {*}$core -max 2000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
+set recovered [at_mean_arrival rclk]
 set serdes_inputs [get_ports {rx_data* rx_valid rrst_n scan_in[0] scan_in[1] scan_in[2]}]
-set_input_delay -clock rclk -max 2000 $serdes_inputs
-set_input_delay -clock rclk -min 0 $serdes_inputs
+set_input_delay {*}$recovered -max 2000 $serdes_inputs
+set_input_delay {*}$recovered -min 0 $serdes_inputs
 set serdes_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_output_delay -clock rclk -max 2000 $serdes_outputs
-set_output_delay -clock rclk -min 0 $serdes_outputs
+set_output_delay {*}$recovered -max 2000 $serdes_outputs
+set_output_delay {*}$recovered -min 0 $serdes_outputs
 
 # Crossings between rclk and core_clk
 # The two clocks stay asynchronous in shift. Chains never mix the domains,
