@@ -40,11 +40,14 @@ module ral_tb;
   localparam int C_SCRIPT_SLOT = 101;
   localparam int C_STEPS = 102;
   localparam int C_SLOW_FROM = 103;
+  localparam int C_PARAM_LANE = 104;
+  localparam int C_PARAM_ROUNDS = 105;
   localparam int CFG_STEPS = 1200;
 
   localparam int STEP_READ = 0;
   localparam int STEP_WRITE = 1;
   localparam int STEP_RESET = 2;
+  localparam int STEP_MAIN = 3;
 
   // the bench takes N and the register defaults from the case files, which
   // read them from the package, so it builds against a netlist as well
@@ -969,6 +972,34 @@ module ral_tb;
     final_checks();
   endtask
 
+  // Writes to the words of one untracked lane while the loop writes the
+  // other lanes' words. Each must read back at once, wherever it lands
+  // against a loop write on its bus, and no other word may change.
+  bit params_done;
+
+  task automatic untracked_writes(int lane, int rounds);
+    logic [31:0] value;
+    logic [31:0] last [3];
+    longint from;
+
+    params_done = 1'b0;
+    from = cycle;
+    for (int k = 0; k < rounds; k++)
+      for (int f = 0; f < 3; f++) begin
+        value = 32'h9E37_79B9 * 32'(3 * k + f + 1);
+        write_reg(gain_addr(lane, f), value);
+        expect_reg(gain_addr(lane, f), value, $sformatf("lane %0d parameter %0d while the loop writes", lane, f));
+        last[f] = value;
+      end
+    $display("%0.3f ns: %0d parameter writes to lane %0d over %0d core cycles", $realtime, 3 * rounds, lane,
+             cycle - from);
+    for (int i = 0; i < 8; i++)
+      for (int f = 0; f < 3; f++)
+        expect_reg(gain_addr(i, f), (i == lane) ? last[f] : 32'h0,
+                   $sformatf("lane %0d parameter %0d after the writes to lane %0d", i, f, lane));
+    params_done = 1'b1;
+  endtask
+
   task automatic run_no_lanes();
     stop_lanes();
     reset_checker();
@@ -982,6 +1013,14 @@ module ral_tb;
     main_limit = int'(cfg[C_MAIN_COUNT]);
     main_mode = MAIN_PACED;
 
+    params_done = 1'b1;
+    if (cfg[C_PARAM_LANE] != 0) begin
+      wait (got_blocks >= 1);
+      fork
+        untracked_writes(int'(cfg[C_PARAM_LANE]) - 1, int'(cfg[C_PARAM_ROUNDS]));
+      join_none
+    end
+
     // a residual stall of six block periods drops blocks, the main stream goes on
     drop_ok = 1'b1;
     wait (got_blocks >= 12);
@@ -992,6 +1031,7 @@ module ral_tb;
     tready_watch = 1'b0;
     if (dropped == 0)
       fail("a residual stall of six block periods dropped no block");
+    wait (params_done);
     final_checks();
   endtask
 
@@ -1342,6 +1382,12 @@ module ral_tb;
         end
         STEP_WRITE:
           write_reg(cfg[at + 2], cfg[at + 4]);
+        // the main stream goes on to a new limit some core cycles after the slot
+        STEP_MAIN: begin
+          core_cycles(int'(cfg[at + 4]));
+          main_limit = int'(cfg[at + 2]);
+          main_mode = MAIN_FULL;
+        end
         default: begin
           main_mode = MAIN_OFF;
           pulse_resets(1'b1, 1'b0, 1'b1);

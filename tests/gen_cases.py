@@ -65,6 +65,8 @@ C_DESKEW_DEFAULT = 100
 C_SCRIPT_SLOT = 101
 C_STEPS = 102
 C_SLOW_FROM = 103
+C_PARAM_LANE = 104
+C_PARAM_ROUNDS = 105
 
 # register steps of a scripted segment, five words each
 CFG_STEPS = 1200
@@ -72,6 +74,7 @@ STEPS_MAX = 160
 STEP_READ = 0
 STEP_WRITE = 1
 STEP_RESET = 2
+STEP_MAIN = 3
 
 A_LANE_ENABLE = 0x004
 A_DESKEW = 0x010
@@ -781,12 +784,22 @@ def case_skew_ppm():
     report(case)
 
 
+PARAM_LANE = 3
+PARAM_ROUNDS = 12
+
+
 def case_no_lanes():
     # lane traffic covers the same time at every N, against a main stream of fixed length
     case = Case("no_lanes", 111, lane_blocks=464 // HOP, preamble=8, marker_period=64, k=64)
     case.lane_enable = 0xF0
     case.status = 0x0000F
     case.flags = F_STATUS | F_COUNT
+    # No lane is a member, so every C stays 0 and the loop writes the tracked
+    # lanes' words unchanged. The bench writes and reads back the words of the
+    # one untracked lane while those loop writes hold the buses.
+    case.track_enable = 0xFF & ~(1 << PARAM_LANE)
+    case.cfg[C_PARAM_LANE] = PARAM_LANE + 1
+    case.cfg[C_PARAM_ROUNDS] = PARAM_ROUNDS
     case.dead[4] = case.dead[5] = True
     case.bad_headers[6] = case.bad_headers[7] = True
     case.build_signals()
@@ -800,6 +813,7 @@ def case_no_lanes():
     case.build_streams()
     member, lanes = case.joined_lanes([None] * LANES)
     result = case.run_model(member, lanes)
+    assert all(tuple(p) == (0, 0, 0, 0) for p in result.track_params), result.track_params
     case.k = 0
     case.finish(result)
     worst = 0
@@ -1026,6 +1040,67 @@ def script_fill(script, k):
         script.send(["d" * tail] * LANES)
 
 
+# Each lane joins at a marker that ends a hop, while the block that the hop
+# completes waits for its last main sample. The joined lanes then report a
+# full hop until that block starts, so a release in the first cycles after
+# the start sends the old position N/2. The main sample is released at
+# another delay after the marker in each of the seven joins, so that the
+# start falls on both sides of the release.
+JOIN_PERIOD = 12 * HOP // 2
+JOIN_ENABLE_LEAD = 20
+JOIN_DELAYS = (41, 42, 43, 44, 45, 46, 47)
+
+
+def script_full_hop_join(script, k):
+    """Lane 0 forms the joined set alone, and lane j joins at marker j,
+    JOIN_PERIOD words later each. A lane sends no marker before its own and
+    is enabled shortly before it, so it never waits at an earlier one. After
+    the last join the main stream stops, and every lane must then hold
+    exactly ELASTIC_DEPTH entries beyond its full hop without an overflow, as
+    in script_fill. A lane that joined one hop out of step holds a hop more
+    and overflows first."""
+    words_per_hop = HOP // 2
+
+    def window_end(b):
+        return k - BULK_DEFAULT + (b + 1) * HOP
+
+    script.reset(main_limit=k)
+    script.step(STEP_WRITE, A_LANE_ENABLE, value=0x01)
+    script.idle(RESET_IDLE)
+    script.send(["d" * LOCK_WORDS] * LANES)
+    assert script.lock_bits() == 0xFF
+    for j in range(LANES):
+        if j > 0:
+            script.step(STEP_WRITE, A_LANE_ENABLE, value=(2 << j) - 1, after=-JOIN_ENABLE_LEAD)
+        script.send(["m" if i <= j else "d" for i in range(LANES)])
+        # the block of the hop that ends at the next marker waits for its last sample
+        held = (j + 1) * JOIN_PERIOD // words_per_hop - 1
+        if j + 1 < LANES:
+            limit = window_end(held) - 1
+        else:
+            held = LANES * JOIN_PERIOD // words_per_hop
+            limit = window_end(held)
+        if j == 0:
+            # after the release, so that W0 = K
+            script.step(STEP_MAIN, address=limit, after=8)
+        else:
+            script.step(STEP_MAIN, address=limit, value=JOIN_DELAYS[j - 1])
+        if j + 1 < LANES:
+            script.send(["d" * JOIN_PERIOD] * LANES)
+
+    # After block `held` the next hop fills, ELASTIC_DEPTH entries follow it,
+    # and the word after them passes the last one on.
+    data = (held + 2) * words_per_hop + ELASTIC_DEPTH + 1 - (LANES - 1) * JOIN_PERIOD
+    script.send(["d" * data] * LANES)
+    script.idle(60)
+    script.step(STEP_READ, A_STATUS, 0x1FF00, 0x1FF00, after=-40)
+    script.step(STEP_READ, A_W0, 0x3FF, k, after=-40)
+    script.step(STEP_READ, A_ERROR, 0xFF, 0x00, after=-40)
+    script.send(["dd"] * LANES)
+    script.idle(120)
+    script.step(STEP_READ, A_ERROR, 0xFF, 0xFF, after=-80)
+
+
 def case_registers():
     # lanes 0, 1 and 5 join and then overflow
     alive = (0, 1, 5)
@@ -1043,6 +1118,7 @@ def case_registers():
     first = script_self_drop(script, 1, 7, {0: 4, 2: 4, 3: 5, 4: 4, 5: 5, 6: 0})
     second = script_self_drop(script, 0, 5, {1: 4, 2: 12, 3: 5, 4: 12, 6: 4, 7: 4})
     script_fill(script, case.k)
+    script_full_hop_join(script, case.k)
     script.idle(20)
     script.finish()
 
