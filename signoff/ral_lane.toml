@@ -134,3 +134,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and chains are stitched after placement"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "fft_twiddle"
+reason = "the top engine's full-rate twiddle; the lane's half-rate engine uses fft_twiddle_half, so ral_lane holds no instance of it"
+
+[[coverage.exclude]]
+module = "fft_twiddle_rom"
+text = ["inverse ? SINE_INVERSE"]
+reason = "the ROM serves only the lanes' half-rate twiddles, and lane_fft ties in_inverse to 0"

@@ -60,3 +60,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and chains are stitched after placement"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "fft_twiddle_rom"
+text = ["inverse ? SINE_INVERSE"]
+reason = "the ROM serves only the lanes' half-rate twiddles, and lane_fft ties in_inverse to 0"

@@ -517,6 +517,33 @@ def saturate_lane(case, lane, blocks, level=32000):
             case.tx_samples[lane][2 * case.preamble + t] = (sign * level, 0)
 
 
+def saturate_twiddle(case, lane, block):
+    """Four full-scale samples in one window of a lane that take the first
+    twiddle of bin group 2 at n = N/8 past 2^17, so that the lane transform's
+    twiddle step saturates. Asserted against the model's transform."""
+    origin = 2 * case.preamble + block * HOP - HOP
+    pattern = {0: (32767, 32767), N // 4: (-32768, 32767), N // 2: (-32768, -32768), 3 * N // 4: (32767, -32768)}
+    for offset, value in pattern.items():
+        case.tx_samples[lane][origin + N // 8 + offset] = value
+    window = case.tx_samples[lane][origin:origin + N]
+    limit = 1 << (arith.FFT_W - 1)
+    hits = []
+    multiply = arith.twiddle_multiply
+
+    def probe(z, w):
+        raw = arith.asr(z[0] * w[0] - z[1] * w[1] + 8192, 14), arith.asr(z[0] * w[1] + z[1] * w[0] + 8192, 14)
+        if any(not -limit <= v < limit for v in raw):
+            hits.append(raw)
+        return multiply(z, w)
+
+    arith.twiddle_multiply = probe
+    try:
+        arith.fft_forward(window, N)
+    finally:
+        arith.twiddle_multiply = multiply
+    assert hits, "no twiddle step saturates"
+
+
 def large_gain(case, lane, g_re, g_im, delay=0):
     """A path whose ramp gain has both parts above 1.25 (20,480)."""
     case.leakage(lane, complex(g_re, g_im) * CORDIC_SCALE / 16384, delay)
@@ -559,6 +586,7 @@ def case_deskew_phase():
     case.flags |= F_FREE_FLEX
     case.build_signals()
     saturate_residual(case, 0, (5, 10))
+    saturate_twiddle(case, 0, 2)
     bursts = {}
     for index, i in enumerate(burst_lanes):
         bursts[i] = (14 + 6 * index, 17 + 6 * index)
