@@ -1570,6 +1570,13 @@ module ral_tb;
     $readmemh({case_path, ".resid.hex"}, resid_mem);
     points = int'(cfg[C_POINTS]);
     hop = points / 2;
+
+    // A missing case file leaves the clock periods unset, and the clocks
+    // would then stop simulated time before the watchdog.
+    if (!(points inside {16, 32, 64})) begin
+      $display("BENCH FAIL: no case for run %s in %s.*.hex", test_name, case_path);
+      $finish;
+    end
     for (int i = 0; i < 8; i++) begin
       rclk_period_fs[i] = longint'(cfg[C_PERIOD_FS + i]);
       rclk_phase_fs[i] = 1000 * longint'(cfg[C_PHASE_PS + i]);

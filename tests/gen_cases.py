@@ -1071,54 +1071,62 @@ def script_fill(script, k):
 # Each lane joins at a marker that ends a hop, while the block that the hop
 # completes waits for its last main sample. The joined lanes then report a
 # full hop until that block starts, so a release in the first cycles after
-# the start sends the old position N/2. The main sample is released at
-# another delay after the marker in each of the seven joins, so that the
-# start falls on both sides of the release.
+# the start sends the old position N/2. The last main sample goes in 44 or
+# 45 core cycles after lane 0's marker slot, which puts the start in the
+# four cycles before the release at this RTL's flag latency. Each lane joins
+# twice, once at each delay, so that a shift of the latency by two cycles
+# either way still leaves one of its joins in that window.
 JOIN_PERIOD = 12 * HOP // 2
 JOIN_ENABLE_LEAD = 20
-JOIN_DELAYS = (41, 42, 43, 44, 45, 46, 47)
+JOIN_LEAVE_AFTER = 16
+JOIN_DELAYS = (44, 45)
 
 
 def script_full_hop_join(script, k):
-    """Lane 0 forms the joined set alone, and lane j joins at marker j,
-    JOIN_PERIOD words later each. A lane sends no marker before its own and
-    is enabled shortly before it, so it never waits at an earlier one. After
+    """Lane 0 forms the joined set alone, and lanes 1 to 7 join one at a
+    marker, JOIN_PERIOD words apart. Then lanes 1 to 7 leave together and
+    join again the same way. A lane sends no marker before its own and is
+    enabled shortly before it, so it never waits at an earlier one. After
     the last join the main stream stops, and every lane must then hold
     exactly ELASTIC_DEPTH entries beyond its full hop without an overflow, as
     in script_fill. A lane that joined one hop out of step holds a hop more
     and overflows first."""
     words_per_hop = HOP // 2
+    joins = [(lane, (lane + r) % 2) for r in range(2) for lane in range(1, LANES)]
 
     def window_end(b):
         return k - BULK_DEFAULT + (b + 1) * HOP
+
+    def held(marker):
+        return marker * JOIN_PERIOD // words_per_hop - 1
 
     script.reset(main_limit=k)
     script.step(STEP_WRITE, A_LANE_ENABLE, value=0x01)
     script.idle(RESET_IDLE)
     script.send(["d" * LOCK_WORDS] * LANES)
     assert script.lock_bits() == 0xFF
-    for j in range(LANES):
-        if j > 0:
-            script.step(STEP_WRITE, A_LANE_ENABLE, value=(2 << j) - 1, after=-JOIN_ENABLE_LEAD)
-        script.send(["m" if i <= j else "d" for i in range(LANES)])
-        # the block of the hop that ends at the next marker waits for its last sample
-        held = (j + 1) * JOIN_PERIOD // words_per_hop - 1
-        if j + 1 < LANES:
-            limit = window_end(held) - 1
+
+    # marker 0 forms the set, and its main step waits for the release so that W0 = K
+    script.send(["m" + "d" * JOIN_PERIOD] + ["d" * (JOIN_PERIOD + 1)] * (LANES - 1))
+    script.step(STEP_MAIN, address=window_end(held(1)) - 1, after=8 - JOIN_PERIOD)
+    for index, (lane, delay) in enumerate(joins):
+        marker = index + 1
+        script.step(STEP_WRITE, A_LANE_ENABLE, value=(2 << lane) - 1, after=-JOIN_ENABLE_LEAD)
+        script.send(["m" if i <= lane else "d" for i in range(LANES)])
+        if marker < len(joins):
+            limit = window_end(held(marker + 1)) - 1
         else:
-            held = LANES * JOIN_PERIOD // words_per_hop
-            limit = window_end(held)
-        if j == 0:
-            # after the release, so that W0 = K
-            script.step(STEP_MAIN, address=limit, after=8)
-        else:
-            script.step(STEP_MAIN, address=limit, value=JOIN_DELAYS[j - 1])
-        if j + 1 < LANES:
+            last = held(marker) + 1
+            limit = window_end(last)
+        script.step(STEP_MAIN, address=limit, value=JOIN_DELAYS[delay])
+        if lane == LANES - 1 and marker < len(joins):
+            script.step(STEP_WRITE, A_LANE_ENABLE, value=0x01, after=JOIN_LEAVE_AFTER)
+        if marker < len(joins):
             script.send(["d" * JOIN_PERIOD] * LANES)
 
-    # After block `held` the next hop fills, ELASTIC_DEPTH entries follow it,
+    # After block `last` the next hop fills, ELASTIC_DEPTH entries follow it,
     # and the word after them passes the last one on.
-    data = (held + 2) * words_per_hop + ELASTIC_DEPTH + 1 - (LANES - 1) * JOIN_PERIOD
+    data = (last + 2) * words_per_hop + ELASTIC_DEPTH + 1 - len(joins) * JOIN_PERIOD
     script.send(["d" * data] * LANES)
     script.idle(60)
     script.step(STEP_READ, A_STATUS, 0x1FF00, 0x1FF00, after=-40)
