@@ -674,6 +674,60 @@ module ral_tb;
     complete_time = now_ps();
   endtask
 
+  // A write with the address phase of a read in its last data-phase cycle,
+  // as a pipelining manager issues them. The read must see the write. The
+  // bus is driven 0.5 ns after each edge and sampled before the next one.
+  task automatic write_then_read(logic [31:0] waddr, logic [31:0] value, logic [31:0] raddr,
+                                 output logic [31:0] data);
+    bit ready;
+    bit error;
+    int waits;
+
+    @(posedge hclk);
+    #0.5;
+    ahb_haddr = waddr;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    ahb_htrans = 2'b10;
+    ahb_hsel = 1'b1;
+    do begin
+      ready = ahb_hready;
+      @(posedge hclk);
+      #0.5;
+    end while (!ready);
+
+    ahb_hwdata = value;
+    ahb_haddr = raddr;
+    ahb_hwrite = 1'b0;
+    waits = 0;
+    do begin
+      ready = ahb_hreadyout;
+      error = ahb_hresp;
+      waits++;
+      @(posedge hclk);
+      #0.5;
+    end while (!ready && waits < 500);
+    if (error)
+      fail($sformatf("pipelined write of %h to %h ended with ERROR", value, waddr));
+
+    ahb_htrans = 2'b00;
+    ahb_hsel = 1'b0;
+    waits = 0;
+    do begin
+      ready = ahb_hreadyout;
+      error = ahb_hresp;
+      data = ahb_hrdata;
+      waits++;
+      @(posedge hclk);
+      #0.5;
+    end while (!ready && waits < 500);
+    if (waits >= 500)
+      fail($sformatf("pipelined access to %h did not end", raddr));
+    if (error)
+      fail($sformatf("read of %h after a pipelined write ended with ERROR", raddr));
+    @(posedge hclk);
+  endtask
+
   task automatic write_reg(logic [31:0] addr, logic [31:0] value);
     logic [31:0] unused;
     bit error;
@@ -1265,6 +1319,15 @@ module ral_tb;
     for (int i = 0; i < 8; i++)
       for (int f = 0; f < 3; f++)
         write_reg(gain_addr(i, f), 32'h0);
+
+    // pipelined write and read of the same register
+    for (int r = 0; r < 6; r++) begin
+      pattern = $urandom();
+      write_then_read(rw_addr[r], pattern, rw_addr[r], value);
+      if (value !== (pattern & rw_mask[r]))
+        fail($sformatf("read of %h in the cycle after a pipelined write of %h: %h", rw_addr[r], pattern, value));
+      write_reg(rw_addr[r], rw_reset[r]);
+    end
 
     // read-only registers ignore writes with OKAY
     for (int r = 0; r < 5; r++) begin
