@@ -1279,8 +1279,8 @@ module ral_tb;
     logic [31:0] rw_reset [6] = '{32'h0, 32'h0, cfg[C_BULK_DEFAULT], cfg[C_DESKEW_DEFAULT], 32'h0, 32'h00202020};
     logic [31:0] ro_addr [5] = '{A_ID, A_STATUS, A_W0, A_BLOCK_COUNT, A_DROP_COUNT};
     logic [31:0] ro_reset [5] = '{ID_VALUE, 32'h0, 32'h0, 32'h0, 32'h0};
-    logic [31:0] unmapped [9] = '{32'h030, 32'h0FC, 32'h10C, 32'h17C, 32'h180, 32'h7FC, 32'h1800, 32'h1FFC,
-                                  32'h3800};
+    logic [31:0] unmapped [11] = '{32'h030, 32'h0FC, 32'h10C, 32'h17C, 32'h180, 32'h7FC, 32'h1800, 32'h1FFC,
+                                   32'h3800, 32'h006, 32'h10A};
     logic [31:0] pattern;
     logic [31:0] overflowed;
     bit error;
@@ -1342,7 +1342,7 @@ module ral_tb;
     expect_reg(32'hFFFF_E000 + A_BULK_DELAY, cfg[C_BULK_DEFAULT], "BULK_DELAY at its alias 0xFFFFE00C");
 
     // ERROR responses
-    for (int u = 0; u < 9; u++) begin
+    for (int u = 0; u < 11; u++) begin
       expect_error(1'b0, unmapped[u], 3'd2, "read of an unmapped address");
       expect_error(1'b1, unmapped[u], 3'd2, "write to an unmapped address");
     end
