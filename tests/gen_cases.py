@@ -518,9 +518,10 @@ def saturate_lane(case, lane, blocks, level=32000):
 
 
 def saturate_twiddle(case, lane, block):
-    """Four full-scale samples in one window of a lane that take the first
-    twiddle of bin group 2 at n = N/8 past 2^17, so that the lane transform's
-    twiddle step saturates. Asserted against the model's transform."""
+    """Four full-scale samples in one window of a lane, at N/8 and the three
+    points N/4 apart from it, that give the first stage's twiddle at
+    e^(-j pi/4) an input of modulus near 2^17.5, so that its step saturates.
+    Asserted against the model's transform."""
     origin = 2 * case.preamble + block * HOP - HOP
     pattern = {0: (32767, 32767), N // 4: (-32768, 32767), N // 2: (-32768, -32768), 3 * N // 4: (32767, -32768)}
     for offset, value in pattern.items():
