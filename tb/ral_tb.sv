@@ -40,11 +40,14 @@ module ral_tb;
   localparam int C_SCRIPT_SLOT = 101;
   localparam int C_STEPS = 102;
   localparam int C_SLOW_FROM = 103;
+  localparam int C_PARAM_LANE = 104;
+  localparam int C_PARAM_ROUNDS = 105;
   localparam int CFG_STEPS = 1200;
 
   localparam int STEP_READ = 0;
   localparam int STEP_WRITE = 1;
   localparam int STEP_RESET = 2;
+  localparam int STEP_MAIN = 3;
 
   // the bench takes N and the register defaults from the case files, which
   // read them from the package, so it builds against a netlist as well
@@ -671,6 +674,60 @@ module ral_tb;
     complete_time = now_ps();
   endtask
 
+  // A write with the address phase of a read in its last data-phase cycle,
+  // as a pipelining manager issues them. The read must see the write. The
+  // bus is driven 0.5 ns after each edge and sampled before the next one.
+  task automatic write_then_read(logic [31:0] waddr, logic [31:0] value, logic [31:0] raddr,
+                                 output logic [31:0] data);
+    bit ready;
+    bit error;
+    int waits;
+
+    @(posedge hclk);
+    #0.5;
+    ahb_haddr = waddr;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    ahb_htrans = 2'b10;
+    ahb_hsel = 1'b1;
+    do begin
+      ready = ahb_hready;
+      @(posedge hclk);
+      #0.5;
+    end while (!ready);
+
+    ahb_hwdata = value;
+    ahb_haddr = raddr;
+    ahb_hwrite = 1'b0;
+    waits = 0;
+    do begin
+      ready = ahb_hreadyout;
+      error = ahb_hresp;
+      waits++;
+      @(posedge hclk);
+      #0.5;
+    end while (!ready && waits < 500);
+    if (error)
+      fail($sformatf("pipelined write of %h to %h ended with ERROR", value, waddr));
+
+    ahb_htrans = 2'b00;
+    ahb_hsel = 1'b0;
+    waits = 0;
+    do begin
+      ready = ahb_hreadyout;
+      error = ahb_hresp;
+      data = ahb_hrdata;
+      waits++;
+      @(posedge hclk);
+      #0.5;
+    end while (!ready && waits < 500);
+    if (waits >= 500)
+      fail($sformatf("pipelined access to %h did not end", raddr));
+    if (error)
+      fail($sformatf("read of %h after a pipelined write ended with ERROR", raddr));
+    @(posedge hclk);
+  endtask
+
   task automatic write_reg(logic [31:0] addr, logic [31:0] value);
     logic [31:0] unused;
     bit error;
@@ -969,6 +1026,34 @@ module ral_tb;
     final_checks();
   endtask
 
+  // Writes to the words of one untracked lane while the loop writes the
+  // other lanes' words. Each must read back at once, wherever it lands
+  // against a loop write on its bus, and no other word may change.
+  bit params_done;
+
+  task automatic untracked_writes(int lane, int rounds);
+    logic [31:0] value;
+    logic [31:0] last [3];
+    longint from;
+
+    params_done = 1'b0;
+    from = cycle;
+    for (int k = 0; k < rounds; k++)
+      for (int f = 0; f < 3; f++) begin
+        value = 32'h9E37_79B9 * 32'(3 * k + f + 1);
+        write_reg(gain_addr(lane, f), value);
+        expect_reg(gain_addr(lane, f), value, $sformatf("lane %0d parameter %0d while the loop writes", lane, f));
+        last[f] = value;
+      end
+    $display("%0.3f ns: %0d parameter writes to lane %0d over %0d core cycles", $realtime, 3 * rounds, lane,
+             cycle - from);
+    for (int i = 0; i < 8; i++)
+      for (int f = 0; f < 3; f++)
+        expect_reg(gain_addr(i, f), (i == lane) ? last[f] : 32'h0,
+                   $sformatf("lane %0d parameter %0d after the writes to lane %0d", i, f, lane));
+    params_done = 1'b1;
+  endtask
+
   task automatic run_no_lanes();
     stop_lanes();
     reset_checker();
@@ -982,6 +1067,14 @@ module ral_tb;
     main_limit = int'(cfg[C_MAIN_COUNT]);
     main_mode = MAIN_PACED;
 
+    params_done = 1'b1;
+    if (cfg[C_PARAM_LANE] != 0) begin
+      wait (got_blocks >= 1);
+      fork
+        untracked_writes(int'(cfg[C_PARAM_LANE]) - 1, int'(cfg[C_PARAM_ROUNDS]));
+      join_none
+    end
+
     // a residual stall of six block periods drops blocks, the main stream goes on
     drop_ok = 1'b1;
     wait (got_blocks >= 12);
@@ -992,6 +1085,7 @@ module ral_tb;
     tready_watch = 1'b0;
     if (dropped == 0)
       fail("a residual stall of six block periods dropped no block");
+    wait (params_done);
     final_checks();
   endtask
 
@@ -1185,8 +1279,8 @@ module ral_tb;
     logic [31:0] rw_reset [6] = '{32'h0, 32'h0, cfg[C_BULK_DEFAULT], cfg[C_DESKEW_DEFAULT], 32'h0, 32'h00202020};
     logic [31:0] ro_addr [5] = '{A_ID, A_STATUS, A_W0, A_BLOCK_COUNT, A_DROP_COUNT};
     logic [31:0] ro_reset [5] = '{ID_VALUE, 32'h0, 32'h0, 32'h0, 32'h0};
-    logic [31:0] unmapped [9] = '{32'h030, 32'h0FC, 32'h10C, 32'h17C, 32'h180, 32'h7FC, 32'h1800, 32'h1FFC,
-                                  32'h3800};
+    logic [31:0] unmapped [11] = '{32'h030, 32'h0FC, 32'h10C, 32'h17C, 32'h180, 32'h7FC, 32'h1800, 32'h1FFC,
+                                   32'h3800, 32'h006, 32'h10A};
     logic [31:0] pattern;
     logic [31:0] overflowed;
     bit error;
@@ -1226,6 +1320,15 @@ module ral_tb;
       for (int f = 0; f < 3; f++)
         write_reg(gain_addr(i, f), 32'h0);
 
+    // pipelined write and read of the same register
+    for (int r = 0; r < 6; r++) begin
+      pattern = $urandom();
+      write_then_read(rw_addr[r], pattern, rw_addr[r], value);
+      if (value !== (pattern & rw_mask[r]))
+        fail($sformatf("read of %h in the cycle after a pipelined write of %h: %h", rw_addr[r], pattern, value));
+      write_reg(rw_addr[r], rw_reset[r]);
+    end
+
     // read-only registers ignore writes with OKAY
     for (int r = 0; r < 5; r++) begin
       ahb_transfer(1'b1, ro_addr[r], 32'hFFFF_FFFF, 3'd2, value, error);
@@ -1239,7 +1342,7 @@ module ral_tb;
     expect_reg(32'hFFFF_E000 + A_BULK_DELAY, cfg[C_BULK_DEFAULT], "BULK_DELAY at its alias 0xFFFFE00C");
 
     // ERROR responses
-    for (int u = 0; u < 9; u++) begin
+    for (int u = 0; u < 11; u++) begin
       expect_error(1'b0, unmapped[u], 3'd2, "read of an unmapped address");
       expect_error(1'b1, unmapped[u], 3'd2, "write to an unmapped address");
     end
@@ -1342,6 +1445,12 @@ module ral_tb;
         end
         STEP_WRITE:
           write_reg(cfg[at + 2], cfg[at + 4]);
+        // the main stream goes on to a new limit some core cycles after the slot
+        STEP_MAIN: begin
+          core_cycles(int'(cfg[at + 4]));
+          main_limit = int'(cfg[at + 2]);
+          main_mode = MAIN_FULL;
+        end
         default: begin
           main_mode = MAIN_OFF;
           pulse_resets(1'b1, 1'b0, 1'b1);
@@ -1524,6 +1633,13 @@ module ral_tb;
     $readmemh({case_path, ".resid.hex"}, resid_mem);
     points = int'(cfg[C_POINTS]);
     hop = points / 2;
+
+    // A missing case file leaves the clock periods unset, and the clocks
+    // would then stop simulated time before the watchdog.
+    if (!(points inside {16, 32, 64})) begin
+      $display("BENCH FAIL: no case for run %s in %s.*.hex", test_name, case_path);
+      $finish;
+    end
     for (int i = 0; i < 8; i++) begin
       rclk_period_fs[i] = longint'(cfg[C_PERIOD_FS + i]);
       rclk_phase_fs[i] = 1000 * longint'(cfg[C_PHASE_PS + i]);

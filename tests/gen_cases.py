@@ -65,6 +65,8 @@ C_DESKEW_DEFAULT = 100
 C_SCRIPT_SLOT = 101
 C_STEPS = 102
 C_SLOW_FROM = 103
+C_PARAM_LANE = 104
+C_PARAM_ROUNDS = 105
 
 # register steps of a scripted segment, five words each
 CFG_STEPS = 1200
@@ -72,6 +74,7 @@ STEPS_MAX = 160
 STEP_READ = 0
 STEP_WRITE = 1
 STEP_RESET = 2
+STEP_MAIN = 3
 
 A_LANE_ENABLE = 0x004
 A_DESKEW = 0x010
@@ -514,6 +517,34 @@ def saturate_lane(case, lane, blocks, level=32000):
             case.tx_samples[lane][2 * case.preamble + t] = (sign * level, 0)
 
 
+def saturate_twiddle(case, lane, block):
+    """Four full-scale samples in one window of a lane, at N/8 and the three
+    points N/4 apart from it, that give the first stage's twiddle at
+    e^(-j pi/4) an input of modulus near 2^17.5, so that its step saturates.
+    Asserted against the model's transform."""
+    origin = 2 * case.preamble + block * HOP - HOP
+    pattern = {0: (32767, 32767), N // 4: (-32768, 32767), N // 2: (-32768, -32768), 3 * N // 4: (32767, -32768)}
+    for offset, value in pattern.items():
+        case.tx_samples[lane][origin + N // 8 + offset] = value
+    window = case.tx_samples[lane][origin:origin + N]
+    limit = 1 << (arith.FFT_W - 1)
+    hits = []
+    multiply = arith.twiddle_multiply
+
+    def probe(z, w):
+        raw = arith.asr(z[0] * w[0] - z[1] * w[1] + 8192, 14), arith.asr(z[0] * w[1] + z[1] * w[0] + 8192, 14)
+        if any(not -limit <= v < limit for v in raw):
+            hits.append(raw)
+        return multiply(z, w)
+
+    arith.twiddle_multiply = probe
+    try:
+        arith.fft_forward(window, N)
+    finally:
+        arith.twiddle_multiply = multiply
+    assert hits, "no twiddle step saturates"
+
+
 def large_gain(case, lane, g_re, g_im, delay=0):
     """A path whose ramp gain has both parts above 1.25 (20,480)."""
     case.leakage(lane, complex(g_re, g_im) * CORDIC_SCALE / 16384, delay)
@@ -556,6 +587,7 @@ def case_deskew_phase():
     case.flags |= F_FREE_FLEX
     case.build_signals()
     saturate_residual(case, 0, (5, 10))
+    saturate_twiddle(case, 0, 2)
     bursts = {}
     for index, i in enumerate(burst_lanes):
         bursts[i] = (14 + 6 * index, 17 + 6 * index)
@@ -781,12 +813,22 @@ def case_skew_ppm():
     report(case)
 
 
+PARAM_LANE = 3
+PARAM_ROUNDS = 12
+
+
 def case_no_lanes():
     # lane traffic covers the same time at every N, against a main stream of fixed length
     case = Case("no_lanes", 111, lane_blocks=464 // HOP, preamble=8, marker_period=64, k=64)
     case.lane_enable = 0xF0
     case.status = 0x0000F
     case.flags = F_STATUS | F_COUNT
+    # No lane is a member, so every C stays 0 and the loop writes the tracked
+    # lanes' words unchanged. The bench writes and reads back the words of the
+    # one untracked lane while those loop writes hold the buses.
+    case.track_enable = 0xFF & ~(1 << PARAM_LANE)
+    case.cfg[C_PARAM_LANE] = PARAM_LANE + 1
+    case.cfg[C_PARAM_ROUNDS] = PARAM_ROUNDS
     case.dead[4] = case.dead[5] = True
     case.bad_headers[6] = case.bad_headers[7] = True
     case.build_signals()
@@ -800,6 +842,7 @@ def case_no_lanes():
     case.build_streams()
     member, lanes = case.joined_lanes([None] * LANES)
     result = case.run_model(member, lanes)
+    assert all(tuple(p) == (0, 0, 0, 0) for p in result.track_params), result.track_params
     case.k = 0
     case.finish(result)
     worst = 0
@@ -1026,6 +1069,75 @@ def script_fill(script, k):
         script.send(["d" * tail] * LANES)
 
 
+# Each lane joins at a marker that ends a hop, while the block that the hop
+# completes waits for its last main sample. The joined lanes then report a
+# full hop until that block starts, so a release in the first cycles after
+# the start sends the old position N/2. The last main sample goes in 44 or
+# 45 core cycles after lane 0's marker slot, which puts the start in the
+# four cycles before the release at this RTL's flag latency. Each lane joins
+# twice, once at each delay, so that a shift of the latency by two cycles
+# either way still leaves one of its joins in that window.
+JOIN_PERIOD = 12 * HOP // 2
+JOIN_ENABLE_LEAD = 20
+JOIN_LEAVE_AFTER = 16
+JOIN_DELAYS = (44, 45)
+
+
+def script_full_hop_join(script, k):
+    """Lane 0 forms the joined set alone, and lanes 1 to 7 join one at a
+    marker, JOIN_PERIOD words apart. Then lanes 1 to 7 leave together and
+    join again the same way. A lane sends no marker before its own and is
+    enabled shortly before it, so it never waits at an earlier one. After
+    the last join the main stream stops, and every lane must then hold
+    exactly ELASTIC_DEPTH entries beyond its full hop without an overflow, as
+    in script_fill. A lane that joined one hop out of step holds a hop more
+    and overflows first."""
+    words_per_hop = HOP // 2
+    joins = [(lane, (lane + r) % 2) for r in range(2) for lane in range(1, LANES)]
+
+    def window_end(b):
+        return k - BULK_DEFAULT + (b + 1) * HOP
+
+    def held(marker):
+        return marker * JOIN_PERIOD // words_per_hop - 1
+
+    script.reset(main_limit=k)
+    script.step(STEP_WRITE, A_LANE_ENABLE, value=0x01)
+    script.idle(RESET_IDLE)
+    script.send(["d" * LOCK_WORDS] * LANES)
+    assert script.lock_bits() == 0xFF
+
+    # marker 0 forms the set, and its main step waits for the release so that W0 = K
+    script.send(["m" + "d" * JOIN_PERIOD] + ["d" * (JOIN_PERIOD + 1)] * (LANES - 1))
+    script.step(STEP_MAIN, address=window_end(held(1)) - 1, after=8 - JOIN_PERIOD)
+    for index, (lane, delay) in enumerate(joins):
+        marker = index + 1
+        script.step(STEP_WRITE, A_LANE_ENABLE, value=(2 << lane) - 1, after=-JOIN_ENABLE_LEAD)
+        script.send(["m" if i <= lane else "d" for i in range(LANES)])
+        if marker < len(joins):
+            limit = window_end(held(marker + 1)) - 1
+        else:
+            last = held(marker) + 1
+            limit = window_end(last)
+        script.step(STEP_MAIN, address=limit, value=JOIN_DELAYS[delay])
+        if lane == LANES - 1 and marker < len(joins):
+            script.step(STEP_WRITE, A_LANE_ENABLE, value=0x01, after=JOIN_LEAVE_AFTER)
+        if marker < len(joins):
+            script.send(["d" * JOIN_PERIOD] * LANES)
+
+    # After block `last` the next hop fills, ELASTIC_DEPTH entries follow it,
+    # and the word after them passes the last one on.
+    data = (last + 2) * words_per_hop + ELASTIC_DEPTH + 1 - len(joins) * JOIN_PERIOD
+    script.send(["d" * data] * LANES)
+    script.idle(60)
+    script.step(STEP_READ, A_STATUS, 0x1FF00, 0x1FF00, after=-40)
+    script.step(STEP_READ, A_W0, 0x3FF, k, after=-40)
+    script.step(STEP_READ, A_ERROR, 0xFF, 0x00, after=-40)
+    script.send(["dd"] * LANES)
+    script.idle(120)
+    script.step(STEP_READ, A_ERROR, 0xFF, 0xFF, after=-80)
+
+
 def case_registers():
     # lanes 0, 1 and 5 join and then overflow
     alive = (0, 1, 5)
@@ -1043,6 +1155,7 @@ def case_registers():
     first = script_self_drop(script, 1, 7, {0: 4, 2: 4, 3: 5, 4: 4, 5: 5, 6: 0})
     second = script_self_drop(script, 0, 5, {1: 4, 2: 12, 3: 5, 4: 12, 6: 4, 7: 4})
     script_fill(script, case.k)
+    script_full_hop_join(script, case.k)
     script.idle(20)
     script.finish()
 
