@@ -87,6 +87,42 @@ module ral_top
     .rst       (core_rst)
   );
 
+  // Core reset distribution
+  // The synchronizer output gates the stream ports only, so that they close
+  // at once. Every unit takes its own registered copy one cycle later, which
+  // keeps the synchronizer's net small. The copies are kept apart in
+  // synthesis, because merged they would rebuild the one large tree.
+  logic band_rst;
+  logic deskew_rst;
+  logic accum_rst;
+  logic track_rst;
+  logic regs_rst;
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    band_rst <= core_rst;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    deskew_rst <= core_rst;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    accum_rst <= core_rst;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    track_rst <= core_rst;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    regs_rst <= core_rst;
+  end
+
   ral_reset_sync u_hclk_reset_sync (
     .clk       (hclk),
     .rst_n     (hrst_n),
@@ -145,14 +181,15 @@ module ral_top
   logic [LANES-1:0]           lane_overflow;
 
   // band registers, one set above each lane
+  (* keep *)
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < LANES; i++) begin
-      lane_core_rst[i] <= core_rst;
+      lane_core_rst[i] <= band_rst;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (band_rst) begin
       lane_frm_start <= '0;
       lane_ramp_wr <= '0;
       lane_res_valid <= '0;
@@ -537,7 +574,7 @@ module ral_top
 
   top_deskew u_deskew (
     .clk               (core_clk),
-    .rst               (core_rst),
+    .rst               (deskew_rst),
     .lane_enable       (lane_enable),
     .deskew_cycles     (deskew_cycles),
     .sts_marker        (sts_marker),
@@ -577,7 +614,7 @@ module ral_top
 
   top_accum u_accum (
     .clk         (core_clk),
-    .rst         (core_rst),
+    .rst         (accum_rst),
     .scan_en     (scan_en),
     .blk_start   (blk_start),
     .leak_shift  (leak_shift),
@@ -597,7 +634,7 @@ module ral_top
 
   top_track u_track (
     .clk             (core_clk),
-    .rst             (core_rst),
+    .rst             (track_rst),
     .scan_en         (scan_en),
     .blk_start       (blk_start),
     .capture_w0      (capture_w0),
@@ -645,7 +682,7 @@ module ral_top
     .ahb_hreadyout  (ahb_hreadyout),
     .ahb_hresp      (ahb_hresp),
     .clk            (core_clk),
-    .rst            (core_rst),
+    .rst            (regs_rst),
     .access_start   (access_start),
     .access_write   (access_write),
     .access_address (access_address),
@@ -656,7 +693,7 @@ module ral_top
 
   top_regs u_regs (
     .clk             (core_clk),
-    .rst             (core_rst),
+    .rst             (regs_rst),
     .access_start    (access_start),
     .access_write    (access_write),
     .access_address  (access_address),

@@ -38,6 +38,40 @@ module top_datapath
 
   localparam int COUNT_W = ALIGN_PTR_W + 3;
 
+  // Unit resets
+  // rst closes the stream ports at once. Each unit is reset from its own
+  // registered copy a cycle later, so no unit hangs on one large tree.
+  logic main_rst;
+  logic align_rst;
+  logic fft_rst;
+  logic combiner_rst;
+  logic resid_rst;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    main_rst <= rst;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    align_rst <= rst;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    fft_rst <= rst;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    combiner_rst <= rst;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    resid_rst <= rst;
+  end
+
   // Main input and alignment buffer
   logic               room_idle;
   logic               room_accept;
@@ -52,7 +86,8 @@ module top_datapath
     .COUNT_W (COUNT_W)
   ) u_main_in (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (main_rst),
+    .port_rst     (rst),
     .main_tdata   (main_tdata),
     .main_tvalid  (main_tvalid),
     .main_tready  (main_tready),
@@ -75,7 +110,7 @@ module top_datapath
     .COUNT_W (COUNT_W)
   ) u_align_buf (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (align_rst),
     .blk_start         (blk_start),
     .blk_lane_timing   (blk_lane_timing),
     .capture_w0        (capture_w0),
@@ -112,7 +147,7 @@ module top_datapath
 
   top_fft u_fft (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (fft_rst),
     .in_valid    (fwd_valid || inv_valid),
     .in_first    (fwd_valid ? fwd_first : inv_first),
     .in_inverse  (!fwd_valid),
@@ -128,7 +163,7 @@ module top_datapath
   // Combiner and residual output
   top_combiner u_combiner (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (combiner_rst),
     .scan_en     (scan_en),
     .blk_start   (blk_start),
     .y_re        (y_re),
@@ -149,7 +184,8 @@ module top_datapath
 
   top_resid_out u_resid_out (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (resid_rst),
+    .port_rst     (rst),
     .scan_en      (scan_en),
     .fft_valid    (fft_valid),
     .fft_first    (fft_first),

@@ -10,6 +10,7 @@ module top_main_in
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               port_rst,
 
   input  logic [31:0]        main_tdata,
   input  logic               main_tvalid,
@@ -33,9 +34,10 @@ module top_main_in
   logic word_done;
 
   // Handshake
-  // Reset forces ready low at once, so no beat moves at the first edge of a
-  // reset even though the flop itself is cleared only at that edge.
-  assign main_tready = ready & ~rst;
+  // The port reset forces ready low at once, so no beat moves at the first
+  // edge of a reset, although rst clears the flop only an edge later. After
+  // a reset ready rises no earlier than the cycle after rst falls.
+  assign main_tready = ready & ~port_rst;
   assign accept = main_tvalid & main_tready;
 
   always_ff @(posedge clk) begin

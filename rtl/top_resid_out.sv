@@ -10,6 +10,7 @@ module top_resid_out
 (
   input  logic             clk,
   input  logic             rst,
+  input  logic             port_rst,
   input  logic             scan_en,
 
   // engine output
@@ -125,11 +126,25 @@ module top_resid_out
   always_ff @(posedge clk) begin
     if (rst) begin
       write_slot <= '0;
-      drop_count <= '0;
     end else if (enter) begin
       write_slot <= (write_slot == 2'(SLOTS - 1)) ? '0 : write_slot + 1'b1;
-    end else if (block_done) begin
-      drop_count <= drop_count + 1'b1;
+    end
+  end
+
+  // Drop counter
+  // The drop is counted a cycle after the decision, so that resid_tready
+  // reaches one flop and not the counter's carry chain.
+  logic dropped;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dropped <= 1'b0;
+      drop_count <= '0;
+    end else begin
+      dropped <= block_done && !room;
+      if (dropped) begin
+        drop_count <= drop_count + 1'b1;
+      end
     end
   end
 
@@ -180,7 +195,7 @@ module top_resid_out
     end
   end
 
-  // Reset drops tvalid at once, like main_tready on the input.
-  assign resid_tvalid = output_valid && !rst;
+  // The port reset drops tvalid at once, like main_tready on the input.
+  assign resid_tvalid = output_valid && !port_rst;
 
 endmodule
