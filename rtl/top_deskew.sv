@@ -41,192 +41,228 @@ module top_deskew
   localparam int IGNORE_CYCLES = 8;
   localparam int SPACING_W = $clog2(MIN_START_SPACING + 1);
 
-  logic [LANES-1:0] waiting;
-  logic [LANES-1:0] listen;
-  logic [LANES-1:0] flag;
-  logic [LANES-1:0] expected;
-  logic [LANES-1:0] joined_flag;
-  logic [LANES-1:0] waiting_flag;
-  logic [LANES-1:0] aged;
-  logic [LANES-1:0] leave;
-  logic [LANES-1:0] release_lanes;
-  logic [LANES-1:0] join_lanes;
-  logic [LANES-1:0] drop_lanes;
-  logic [LANES-1:0] joined_next;
-  logic [LANES-1:0] settled;
-  logic [3:0]       ignore_count [LANES];
-  logic [9:0]       flag_age [LANES];
-  logic [3:0]       start_holdoff;
-  logic [8:0]       window_count;
-  logic             window_open;
-  logic             window_opens;
-  logic             window_expired;
-  logic             release_fire;
-  logic             all_flagged;
-  logic             joined_empty;
-  logic [HOP_POS_W-1:0] reported_pos;
-  logic [HOP_POS_W-1:0] release_pos;
-  logic [SPACING_W-1:0] spacing;
-  logic             members_ready;
-  logic             window_ready;
-  logic             start_fire;
+  // The flags and hop positions come straight from the lane flops, across
+  // up to half the die. Only the release decision and the few flops that
+  // take it directly are computed from them. Every counter and set below
+  // holds its value of the cycle before and is brought up to date from the
+  // central register, so the flags never reach a counter in their own cycle.
 
-  // sets
+  // registered decision
+  logic                 release_fired;
+  logic [LANES-1:0]     joined_before;
+  logic [LANES-1:0]     age_clear;
+  logic [LANES-1:0]     age_step;
+
+  // state brought up to date from the decision
+  logic [LANES-1:0]     waiting;
+  logic [LANES-1:0]     listen;
+  logic [LANES-1:0]     settled;
+  logic [LANES-1:0]     leave;
+  logic [LANES-1:0]     ignore_event;
+  logic [3:0]           ignore_left [LANES];
+  logic [LANES-1:0]     settled_before;
+  logic [9:0]           age_before [LANES];
+  logic [9:0]           flag_age [LANES];
+  logic [LANES-1:0]     age_over;
+  logic                 window_open;
+  logic [8:0]           window_before;
+  logic [8:0]           window_count;
+  logic                 window_expired;
+  logic                 joined_empty;
+  logic [3:0]           holdoff_left;
+  logic [SPACING_W-1:0] spacing_before;
+  logic                 spacing_done;
+  logic                 holdoff_done;
+
+  assign joined = (joined_before & ~frm_drop) | frm_join;
   assign joined_empty = (joined == '0);
   assign waiting = sts_locked & lane_enable & ~joined;
+  assign ignore_event = frm_drop | {LANES{release_fired}};
 
+  // A lane listens again IGNORE_CYCLES cycles after a release or its drop.
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      listen[i] = (ignore_count[i] == 4'd0);
+      listen[i] = !ignore_event[i] && (ignore_left[i] == 4'd0);
     end
   end
 
-  assign flag = sts_marker & listen;
-  assign joined_flag = flag & joined;
-  assign waiting_flag = flag & waiting;
-  assign expected = joined | waiting;
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      if (rst) begin
+        ignore_left[i] <= '0;
+      end else if (ignore_event[i]) begin
+        ignore_left[i] <= 4'(IGNORE_CYCLES - 1);
+      end else if (ignore_left[i] != 4'd0) begin
+        ignore_left[i] <= ignore_left[i] - 4'd1;
+      end
+    end
+  end
+
+  // A new member reports sts_member a few cycles after its join.
+  assign settled = settled_before & ~frm_join;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settled_before <= '0;
+    end else begin
+      for (int i = 0; i < LANES; i++) begin
+        settled_before[i] <= settled[i] || (!ignore_event[i] && ignore_left[i] == 4'd1);
+      end
+    end
+  end
 
   // lanes that leave J at once
   assign leave = joined & (~lane_enable | ~sts_locked | sts_overflow | (~sts_member & settled));
 
-  // waiting lanes too late for a running set
+  // Flag ages count the cycles a waiting lane has shown its flag, up to
+  // DESKEW_CYCLES + 1.
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      aged[i] = waiting_flag[i] & !joined_empty & (flag_age[i] > 10'(deskew_cycles));
+      flag_age[i] = age_clear[i] ? '0 : age_before[i] + 10'(age_step[i]);
+      age_over[i] = flag_age[i] > 10'(deskew_cycles);
     end
   end
 
-  // window and release decision
-  assign window_opens = joined_empty ? (waiting_flag != '0) : (joined_flag != '0);
-  assign window_expired = window_open & (window_count >= deskew_cycles);
-  assign all_flagged = ((expected & ~leave & ~aged & ~flag) == '0);
-  assign release_fire = window_opens & (all_flagged | window_expired);
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      if (rst) begin
+        age_before[i] <= '0;
+        age_step[i] <= 1'b0;
+      end else begin
+        age_before[i] <= flag_age[i];
+        age_step[i] <= flag_age[i] <= 10'(deskew_cycles);
+      end
+    end
+  end
 
+  // window timer
+  assign window_count = window_open ? window_before + 9'd1 : '0;
+  assign window_expired = window_open & (window_count >= deskew_cycles);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_before <= '0;
+    end else begin
+      window_before <= window_count;
+    end
+  end
+
+  // start spacing and the hold-off after a release
+  assign spacing_done = !blk_start && (spacing_before == SPACING_W'(MIN_START_SPACING));
+  assign holdoff_done = !release_fired && (holdoff_left == 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spacing_before <= SPACING_W'(MIN_START_SPACING);
+      holdoff_left <= '0;
+    end else begin
+      if (blk_start) begin
+        spacing_before <= SPACING_W'(2);
+      end else if (spacing_before != SPACING_W'(MIN_START_SPACING)) begin
+        spacing_before <= spacing_before + SPACING_W'(1);
+      end
+      if (release_fired) begin
+        holdoff_left <= 4'(IGNORE_CYCLES - 1);
+      end else if (holdoff_left != 4'd0) begin
+        holdoff_left <= holdoff_left - 4'd1;
+      end
+    end
+  end
+
+  // Masks from registers alone
+  logic [LANES-1:0]     open_mask;
+  logic [LANES-1:0]     aged_mask;
+  logic [LANES-1:0]     need_mask;
+  logic                 need_silent;
+  logic [LANES-1:0]     release_mask;
+  logic [LANES-1:0]     join_mask;
+  logic [LANES-1:0]     joined_listen;
+  logic                 members_ready;
+  logic                 window_ready;
+  logic                 start_ready;
+
+  assign open_mask = listen & (joined_empty ? waiting : joined);
+  assign aged_mask = listen & waiting & age_over & {LANES{!joined_empty}};
+  assign need_mask = (joined | waiting) & ~leave & listen;
+  assign need_silent = (((joined | waiting) & ~leave & ~listen) != '0);
+  assign join_mask = listen & waiting & ~aged_mask;
+  assign release_mask = (listen & joined & ~leave) | join_mask;
+  assign joined_listen = listen & joined;
+
+  assign members_ready = ((joined & ~sts_ready) == '0);
+  assign window_ready = joined_empty ? window_ready_free : window_ready_lane;
+  assign start_ready = members_ready & window_ready & spacing_done & holdoff_done & (leave == '0);
+
+  // Release decision
+  // At the release every flagged lane of J goes on, a joined lane without a
+  // flag leaves, and a flagged waiting lane joins unless it has waited too
+  // long.
+  logic [LANES-1:0]     flagged_joined;
+  logic                 window_opens;
+  logic                 all_flagged;
+  logic                 release_fire;
+  logic                 start_fire;
+  logic [LANES-1:0]     release_lanes;
+  logic [LANES-1:0]     join_lanes;
+  logic [HOP_POS_W-1:0] reported_pos;
+
+  assign flagged_joined = sts_marker & joined_listen;
+  assign window_opens = ((sts_marker & open_mask) != '0);
+  assign all_flagged = !need_silent && ((need_mask & ~sts_marker) == '0);
+  assign release_fire = window_opens & (all_flagged | window_expired);
+  assign start_fire = start_ready & !release_fire;
+  assign release_lanes = sts_marker & release_mask & {LANES{release_fire}};
+  assign join_lanes = sts_marker & join_mask & {LANES{release_fire}};
+
+  // the lowest flagged joined lane reports the position
   always_comb begin
     reported_pos = '0;
     for (int i = LANES - 1; i >= 0; i--) begin
-      if (joined_flag[i]) begin
+      if (flagged_joined[i]) begin
         reported_pos = sts_hop_pos[i*HOP_POS_W +: HOP_POS_W];
       end
     end
   end
 
-  // A full hop reported just after blk_start is mapped to 0 by the lane.
-  assign release_pos = joined_empty ? '0 : reported_pos;
-
-  always_comb begin
-    release_lanes = '0;
-    join_lanes = '0;
-    drop_lanes = leave | aged;
-    if (release_fire) begin
-      release_lanes = (joined_flag & ~leave) | (waiting_flag & ~aged);
-      join_lanes = waiting_flag & ~aged;
-      drop_lanes = leave | aged | (joined & ~joined_flag);
-    end
-  end
-
-  assign joined_next = (joined & ~drop_lanes) | join_lanes;
-
-  // central register
+  // Central register
+  // frm_hop_pos is loaded in every cycle, since a lane reads it only with
+  // frm_join.
   always_ff @(posedge clk) begin
     if (rst) begin
       frm_release <= '0;
       frm_join <= '0;
       frm_drop <= '0;
       frm_hop_pos <= '0;
-      joined <= '0;
+      release_fired <= 1'b0;
       capture_w0 <= 1'b0;
+      window_open <= 1'b0;
+      age_clear <= '1;
+      blk_start <= 1'b0;
+      blk_lane_timing <= 1'b0;
     end else begin
       frm_release <= release_lanes;
       frm_join <= join_lanes;
-      frm_drop <= drop_lanes;
-      if (release_fire) begin
-        frm_hop_pos <= release_pos;
-      end
-      joined <= joined_next;
+      frm_drop <= leave | (sts_marker & aged_mask) | (joined & ~flagged_joined & {LANES{release_fire}});
+      frm_hop_pos <= joined_empty ? '0 : reported_pos;
+      release_fired <= release_fire;
       capture_w0 <= release_fire & joined_empty & (join_lanes != '0);
-    end
-  end
-
-  // window timer
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      window_open <= 1'b0;
-      window_count <= '0;
-    end else begin
       window_open <= window_opens & !release_fire;
-      if (!window_opens || release_fire) begin
-        window_count <= '0;
-      end else begin
-        window_count <= window_count + 9'd1;
-      end
-    end
-  end
-
-  // flag ages and ignore counters
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < LANES; i++) begin
-      if (rst) begin
-        ignore_count[i] <= '0;
-        flag_age[i] <= '0;
-      end else begin
-        if (release_fire || drop_lanes[i]) begin
-          ignore_count[i] <= 4'(IGNORE_CYCLES);
-        end else if (ignore_count[i] != 4'd0) begin
-          ignore_count[i] <= ignore_count[i] - 4'd1;
-        end
-        if (!waiting_flag[i] || release_fire || aged[i]) begin
-          flag_age[i] <= '0;
-        end else if (flag_age[i] <= 10'(deskew_cycles)) begin
-          flag_age[i] <= flag_age[i] + 10'd1;
-        end
-      end
-    end
-  end
-
-  // A new member reports sts_member a few cycles after its join.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      settled <= '0;
-    end else begin
-      for (int i = 0; i < LANES; i++) begin
-        if (join_lanes[i]) begin
-          settled[i] <= 1'b0;
-        end else if (ignore_count[i] == 4'd1) begin
-          settled[i] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  // block start
-  assign members_ready = ((joined & ~sts_ready) == '0);
-  assign window_ready = joined_empty ? window_ready_free : window_ready_lane;
-  assign start_fire = members_ready & window_ready & (spacing == SPACING_W'(MIN_START_SPACING)) & !release_fire & (start_holdoff == 4'd0) & (leave == '0);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      blk_start <= 1'b0;
-      blk_lane_timing <= 1'b0;
-      spacing <= SPACING_W'(MIN_START_SPACING);
-      start_holdoff <= '0;
-      block_count <= '0;
-    end else begin
+      age_clear <= ~(sts_marker & listen & waiting) | (sts_marker & aged_mask) | {LANES{release_fire}};
       blk_start <= start_fire;
       if (start_fire) begin
         blk_lane_timing <= !joined_empty;
       end
-      if (start_fire) begin
-        spacing <= SPACING_W'(1);
-      end else if (spacing != SPACING_W'(MIN_START_SPACING)) begin
-        spacing <= spacing + SPACING_W'(1);
-      end
-      if (release_fire) begin
-        start_holdoff <= 4'(IGNORE_CYCLES);
-      end else if (start_holdoff != 4'd0) begin
-        start_holdoff <= start_holdoff - 4'd1;
-      end
-      if (start_fire) begin
+    end
+  end
+
+  // set and block count of the cycle before
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      joined_before <= '0;
+      block_count <= '0;
+    end else begin
+      joined_before <= joined;
+      if (blk_start) begin
         block_count <= block_count + 32'd1;
       end
     end
