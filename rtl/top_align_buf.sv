@@ -53,10 +53,21 @@ module top_align_buf
   logic [COUNT_W-1:0] free_end;
   logic [COUNT_W-1:0] start_end;
 
-  assign bulk = COUNT_W'(bulk_delay);
+  // A BULK_DELAY write takes effect a cycle late, which no access can see.
+  logic [9:0] bulk_delay_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bulk_delay_q <= 10'(BULK_DELAY_DEFAULT);
+    end else begin
+      bulk_delay_q <= bulk_delay;
+    end
+  end
+
+  assign bulk = COUNT_W'(bulk_delay_q);
   assign lane_end = lane_base - bulk;
   assign free_end = last_end + HOP_STEP;
-  assign start_end = blk_lane_timing ? lane_end : free_end;
+  assign start_end = blk_lane_timing ? lane_end_q : free_end;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -88,12 +99,38 @@ module top_align_buf
     end
   end
 
+  // Registered window bounds
+  // The bounds below lag the window ends by a cycle. At a block start the
+  // lane-timed end has not moved for many cycles, since starts are spaced
+  // and held off after a release. For the room and the free-running start
+  // the ends move forward at a block start, where the lag errs towards
+  // waiting, and backward only at a W0 capture or a new BULK_DELAY, after
+  // which both flags are held low for a cycle.
+  logic [COUNT_W-1:0] lane_end_q;
+  logic [COUNT_W-1:0] free_target;
+  logic [COUNT_W-1:0] next_start;
+  logic               bounds_stale;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bounds_stale <= 1'b1;
+    end else begin
+      bounds_stale <= capture_w0 || (bulk_delay != bulk_delay_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_end_q <= lane_end;
+    free_target <= free_end + bulk;
+    next_start <= (lane_mode ? lane_end : free_end) - WINDOW;
+  end
+
   // Start conditions
   logic signed [COUNT_W-1:0] lane_lead;
   logic signed [COUNT_W-1:0] free_lead;
 
   assign lane_lead = write_count - lane_end;
-  assign free_lead = write_count - free_end - bulk;
+  assign free_lead = write_count - free_target;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -101,7 +138,7 @@ module top_align_buf
       window_ready_free <= 1'b0;
     end else begin
       window_ready_lane <= lane_lead >= 0;
-      window_ready_free <= free_lead >= 0;
+      window_ready_free <= (free_lead >= 0) && !bounds_stale;
     end
   end
 
@@ -137,18 +174,14 @@ module top_align_buf
 
   // Room for the main stream
   // We stop the input before it overwrites the oldest sample of the window
-  // that is being read or of the next one. The room flags are one cycle
-  // late, which only errs on the safe side because a window start moves
-  // backwards only at a W0 capture, by less than the buffer's slack.
-  logic [COUNT_W-1:0]        next_start;
+  // that is being read or of the next one.
   logic signed [COUNT_W-1:0] next_lead;
   logic signed [COUNT_W-1:0] read_lead;
 
-  assign next_start = (lane_mode ? lane_end : free_end) - WINDOW;
   assign next_lead = write_count - next_start;
   assign read_lead = write_count - read_start;
-  assign room_idle = (next_lead <= ROOM_LIMIT) && (!reading || read_lead <= ROOM_LIMIT);
-  assign room_accept = (next_lead < ROOM_LIMIT) && (!reading || read_lead < ROOM_LIMIT);
+  assign room_idle = (next_lead <= ROOM_LIMIT) && (!reading || read_lead <= ROOM_LIMIT) && !bounds_stale;
+  assign room_accept = (next_lead < ROOM_LIMIT) && (!reading || read_lead < ROOM_LIMIT) && !bounds_stale;
 
   // SRAM ports
   // Words alternate between the SRAMs on bit 0 of the word address. The
