@@ -3,14 +3,16 @@
 // in every cycle, so the differences of a burst leave on their own after its
 // last input, and the flags travel beside the data in a line of the same length.
 // With INVERT set, alternate words of the line are held inverted, which saves
-// an inverter a bit with the kit's flop.
+// an inverter a bit with the kit's flop. With IN_REG set, the input and its
+// pairing decision are registered first, which adds one cycle of latency.
 module fft_butterfly
   import ral_pkg::*;
 #(
   parameter int SPAN   = 1,
   parameter int STEP   = 1,
   parameter bit INVERT = 1'b0,
-  parameter bit ROTATE = 1'b0
+  parameter bit ROTATE = 1'b0,
+  parameter bit IN_REG = 1'b0
 )(
   input  logic             clk,
   input  logic             rst,
@@ -39,8 +41,6 @@ module fft_butterfly
   logic               turn;
 
   assign index = in_first ? '0 : count;
-  assign pair = in_valid && index[HALF_BIT];
-  assign turn = ROTATE && pair && index[COUNT_W-1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -48,6 +48,44 @@ module fft_butterfly
     end else if (in_valid) begin
       count <= index + 1'b1;
     end
+  end
+
+  // sample in work
+  logic             valid;
+  logic             first;
+  logic             inverse;
+  logic [FFT_W-1:0] sample_re;
+  logic [FFT_W-1:0] sample_im;
+
+  if (IN_REG) begin : g_in_reg
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid <= 1'b0;
+        first <= 1'b0;
+        inverse <= 1'b0;
+        pair <= 1'b0;
+        turn <= 1'b0;
+      end else begin
+        valid <= in_valid;
+        first <= in_valid && in_first;
+        inverse <= in_inverse;
+        pair <= in_valid && index[HALF_BIT];
+        turn <= ROTATE && in_valid && index[HALF_BIT] && index[COUNT_W-1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      sample_re <= in_re;
+      sample_im <= in_im;
+    end
+  end else begin : g_in_wire
+    assign valid = in_valid;
+    assign first = in_valid && in_first;
+    assign inverse = in_inverse;
+    assign pair = in_valid && index[HALF_BIT];
+    assign turn = ROTATE && pair && index[COUNT_W-1];
+    assign sample_re = in_re;
+    assign sample_im = in_im;
   end
 
   // delay line
@@ -76,9 +114,9 @@ module fft_butterfly
         line_inverse[i] <= 1'b0;
       end
     end else begin
-      line_valid[0] <= in_valid;
-      line_first[0] <= in_valid && in_first;
-      line_inverse[0] <= in_inverse;
+      line_valid[0] <= valid;
+      line_first[0] <= first;
+      line_inverse[0] <= inverse;
       for (int i = 1; i < DEPTH; i++) begin
         line_valid[i] <= line_valid[i-1];
         line_first[i] <= line_first[i-1];
@@ -95,8 +133,8 @@ module fft_butterfly
 
   assign early_re = line_re[DEPTH-1] ^ {FFT_W{INVERT && ((DEPTH - 1) % 2 == 1)}};
   assign early_im = line_im[DEPTH-1] ^ {FFT_W{INVERT && ((DEPTH - 1) % 2 == 1)}};
-  assign late_re = turn ? in_im : in_re;
-  assign late_im = turn ? in_re : in_im;
+  assign late_re = turn ? sample_im : sample_re;
+  assign late_im = turn ? sample_re : sample_im;
 
   // exact sums and differences
   logic signed [FFT_W:0] plus_re;
@@ -119,8 +157,8 @@ module fft_butterfly
   logic signed [FFT_W:0] diff_re;
   logic signed [FFT_W:0] diff_im;
 
-  assign swap_re = turn && in_inverse;
-  assign swap_im = turn && !in_inverse;
+  assign swap_re = turn && inverse;
+  assign swap_im = turn && !inverse;
   assign sum_re = swap_re ? minus_re : plus_re;
   assign sum_im = swap_im ? minus_im : plus_im;
   assign diff_re = swap_re ? plus_re : minus_re;
@@ -137,13 +175,13 @@ module fft_butterfly
     return value[FFT_W-1:0];
   endfunction
 
-  assign head_re = pair ? scale(diff_re, in_inverse) : in_re;
-  assign head_im = pair ? scale(diff_im, in_inverse) : in_im;
+  assign head_re = pair ? scale(diff_re, inverse) : sample_re;
+  assign head_im = pair ? scale(diff_im, inverse) : sample_im;
 
   // output: the sum while pairing, else the difference leaving the line
   always_ff @(posedge clk) begin
-    out_re <= pair ? scale(sum_re, in_inverse) : early_re;
-    out_im <= pair ? scale(sum_im, in_inverse) : early_im;
+    out_re <= pair ? scale(sum_re, inverse) : early_re;
+    out_im <= pair ? scale(sum_im, inverse) : early_im;
   end
 
   always_ff @(posedge clk) begin

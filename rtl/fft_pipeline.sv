@@ -1,13 +1,16 @@
 // Radix-2^2 single-path delay-feedback transform of N points, shared by the
 // lane and top engines. Samples arrive in natural order, one every STEP cycles,
 // and leave in bit-reversed position order at the same rate. Registers at the
-// output pad the path to exactly LATENCY cycles from input to output.
+// output pad the path to exactly LATENCY cycles from input to output. RETIME
+// registers the input of every butterfly and the picked twiddle products,
+// for the engine that runs at one sample a cycle.
 module fft_pipeline
   import ral_pkg::*;
 #(
   parameter int STEP    = 1,
   parameter int LATENCY = 0,
-  parameter bit INVERT  = 1'b0
+  parameter bit INVERT  = 1'b0,
+  parameter bit RETIME  = 1'b0
 )(
   input  logic             clk,
   input  logic             rst,
@@ -29,8 +32,9 @@ module fft_pipeline
   localparam int RADIX2 = LOG_N % 2;
   localparam int BUTTERFLIES = 2 * PAIRS + RADIX2;
   localparam int TWIDDLES = PAIRS - 1 + RADIX2;
-  localparam int TWIDDLE_LATENCY = (STEP == 2) ? 5 : 4;
-  localparam int CORE_LATENCY = 1 + STEP * (N - 1) + BUTTERFLIES + TWIDDLES * TWIDDLE_LATENCY;
+  localparam int TWIDDLE_LATENCY = (STEP == 2) ? 5 : 4 + int'(RETIME);
+  localparam int BUTTERFLY_LATENCY = 1 + int'(RETIME);
+  localparam int CORE_LATENCY = 1 + STEP * (N - 1) + BUTTERFLIES * BUTTERFLY_LATENCY + TWIDDLES * TWIDDLE_LATENCY;
   localparam int PAD = LATENCY - CORE_LATENCY;
   localparam int LINKS = 3 * PAIRS + 2;
 
@@ -83,7 +87,8 @@ module fft_pipeline
       .SPAN   (SEGMENT / 2),
       .STEP   (STEP),
       .INVERT (INVERT),
-      .ROTATE (1'b0)
+      .ROTATE (1'b0),
+      .IN_REG (RETIME)
     ) u_bf2i (
       .clk         (clk),
       .rst         (rst),
@@ -103,7 +108,8 @@ module fft_pipeline
       .SPAN   (SEGMENT / 4),
       .STEP   (STEP),
       .INVERT (INVERT),
-      .ROTATE (1'b1)
+      .ROTATE (1'b1),
+      .IN_REG (RETIME)
     ) u_bf2ii (
       .clk         (clk),
       .rst         (rst),
@@ -139,7 +145,8 @@ module fft_pipeline
       );
     end else if (SEGMENT > 4) begin : g_twiddle
       fft_twiddle #(
-        .POINTS (SEGMENT)
+        .POINTS      (SEGMENT),
+        .PRODUCT_REG (RETIME)
       ) u_twiddle (
         .clk         (clk),
         .rst         (rst),
@@ -169,7 +176,8 @@ module fft_pipeline
       .SPAN   (1),
       .STEP   (STEP),
       .INVERT (INVERT),
-      .ROTATE (1'b0)
+      .ROTATE (1'b0),
+      .IN_REG (RETIME)
     ) u_bf2 (
       .clk         (clk),
       .rst         (rst),

@@ -3,11 +3,13 @@
 // each part of the sample is multiplied by every magnitude with fixed shifts
 // and adds, and the position picks a multiple and a sign for each of the four
 // products. The two products of each part are then summed with rounding,
-// shifted and saturated.
+// shifted and saturated. With PRODUCT_REG set, the picked products are
+// registered before the sum, which adds one cycle of latency.
 module fft_twiddle
   import ral_pkg::*;
 #(
-  parameter int POINTS = 8
+  parameter int POINTS      = 8,
+  parameter bit PRODUCT_REG = 1'b0
 )(
   input  logic             clk,
   input  logic             rst,
@@ -25,7 +27,7 @@ module fft_twiddle
   output logic [FFT_W-1:0] out_im
 );
 
-  localparam int STAGES = 4;
+  localparam int STAGES = 4 + int'(PRODUCT_REG);
   localparam int INDEX_W = $clog2(POINTS);
   localparam int FACTOR_W = 16;
   localparam int PRODUCT_W = FFT_W + FACTOR_W;
@@ -228,30 +230,36 @@ module fft_twiddle
 
   // Complex sum with rounding. A negative product is taken as the inverted
   // multiple plus one, and the ones join the rounding constant.
+  logic [PRODUCT_W-1:0]    re_re;
+  logic [PRODUCT_W-1:0]    im_im;
+  logic [PRODUCT_W-1:0]    re_im;
+  logic [PRODUCT_W-1:0]    im_re;
+  logic [1:0]              ones_re;
+  logic [1:0]              ones_im;
   logic signed [SUM_W-1:0] acc_re;
   logic signed [SUM_W-1:0] acc_im;
 
+  if (PRODUCT_REG) begin : g_product_reg
+    always_ff @(posedge clk) begin
+      re_re <= multiple_re[w_re_q[CODE_W-1:0]] ^ {PRODUCT_W{w_re_q[CODE_W]}};
+      im_im <= multiple_im[w_im_q[CODE_W-1:0]] ^ {PRODUCT_W{!w_im_q[CODE_W]}};
+      re_im <= multiple_re[w_im_q[CODE_W-1:0]] ^ {PRODUCT_W{w_im_q[CODE_W]}};
+      im_re <= multiple_im[w_re_q[CODE_W-1:0]] ^ {PRODUCT_W{w_re_q[CODE_W]}};
+      ones_re <= 2'(w_re_q[CODE_W]) + 2'(!w_im_q[CODE_W]);
+      ones_im <= 2'(w_im_q[CODE_W]) + 2'(w_re_q[CODE_W]);
+    end
+  end else begin : g_product_wire
+    assign re_re = multiple_re[w_re_q[CODE_W-1:0]] ^ {PRODUCT_W{w_re_q[CODE_W]}};
+    assign im_im = multiple_im[w_im_q[CODE_W-1:0]] ^ {PRODUCT_W{!w_im_q[CODE_W]}};
+    assign re_im = multiple_re[w_im_q[CODE_W-1:0]] ^ {PRODUCT_W{w_im_q[CODE_W]}};
+    assign im_re = multiple_im[w_re_q[CODE_W-1:0]] ^ {PRODUCT_W{w_re_q[CODE_W]}};
+    assign ones_re = 2'(w_re_q[CODE_W]) + 2'(!w_im_q[CODE_W]);
+    assign ones_im = 2'(w_im_q[CODE_W]) + 2'(w_re_q[CODE_W]);
+  end
+
   always_ff @(posedge clk) begin
-    logic [PRODUCT_W-1:0] re_re;
-    logic [PRODUCT_W-1:0] im_im;
-    logic [PRODUCT_W-1:0] re_im;
-    logic [PRODUCT_W-1:0] im_re;
-    logic                 minus_re_re;
-    logic                 minus_im_im;
-    logic                 minus_re_im;
-    logic                 minus_im_re;
-    re_re = multiple_re[w_re_q[CODE_W-1:0]];
-    im_im = multiple_im[w_im_q[CODE_W-1:0]];
-    re_im = multiple_re[w_im_q[CODE_W-1:0]];
-    im_re = multiple_im[w_re_q[CODE_W-1:0]];
-    minus_re_re = w_re_q[CODE_W];
-    minus_im_im = !w_im_q[CODE_W];
-    minus_re_im = w_im_q[CODE_W];
-    minus_im_re = w_re_q[CODE_W];
-    acc_re <= SUM_W'($signed(re_re ^ {PRODUCT_W{minus_re_re}})) + SUM_W'($signed(im_im ^ {PRODUCT_W{minus_im_im}}))
-            + SUM_W'(8192 + 32'(minus_re_re) + 32'(minus_im_im));
-    acc_im <= SUM_W'($signed(re_im ^ {PRODUCT_W{minus_re_im}})) + SUM_W'($signed(im_re ^ {PRODUCT_W{minus_im_re}}))
-            + SUM_W'(8192 + 32'(minus_re_im) + 32'(minus_im_re));
+    acc_re <= SUM_W'($signed(re_re)) + SUM_W'($signed(im_im)) + SUM_W'(8192 + 32'(ones_re));
+    acc_im <= SUM_W'($signed(re_im)) + SUM_W'($signed(im_re)) + SUM_W'(8192 + 32'(ones_im));
   end
 
   // shift and saturate

@@ -18,10 +18,15 @@ module top_fft
   output logic [FFT_W-1:0] out_im
 );
 
+  // The registered butterfly inputs and twiddle products fit the fixed
+  // latency only at N = 16, where the pipeline has spare cycles.
+  localparam bit RETIME = (N == 16);
+
   fft_pipeline #(
     .STEP    (1),
     .LATENCY (TOP_FFT_LATENCY),
-    .INVERT  (1'b1)
+    .INVERT  (1'b1),
+    .RETIME  (RETIME)
   ) u_pipeline (
     .clk         (clk),
     .rst         (rst),
