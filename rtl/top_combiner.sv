@@ -41,8 +41,8 @@ module top_combiner
   localparam int LAG_W = $clog2(INVERSE_LAG);
 
   // Y(0) is at the port in cycle LANE_Y_LATENCY + 2 after the start. Its D
-  // is read two cycles later, when the partial sums are two levels up.
-  localparam int BIN_GO = LANE_Y_LATENCY + 2 + 1;
+  // is read a cycle later, when the pair sums are one level up.
+  localparam int BIN_GO = LANE_Y_LATENCY + 2;
   localparam int TIMER_W = $clog2(BIN_GO + 1);
 
   // The inverse reads its R line one cycle and the reorder's latency before
@@ -148,25 +148,34 @@ module top_combiner
 
   assign bin_read = bin_run && !bin_cycle[0];
 
+  logic             compress_valid;
+  logic [LAG_W-1:0] compress_lag;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      compress_valid <= 1'b0;
       subtract_valid <= 1'b0;
     end else begin
-      subtract_valid <= bin_read;
+      compress_valid <= bin_read;
+      subtract_valid <= compress_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    subtract_lag <= bin_lag;
+    compress_lag <= bin_lag;
+    subtract_lag <= compress_lag;
   end
 
   // Lane sum tree
+  // The pair sums are full adds next to their lanes. Further up the tree,
+  // where the wires are long, the sums stay in carry-save form, and the
+  // final carry-propagate add is split over the last two stages.
+  localparam int SUM_W = FFT_W + 4;
+  localparam int LOW_W = SUM_W / 2;
+  localparam int HIGH_W = SUM_W - LOW_W;
+
   logic signed [FFT_W:0]   level1_re [4];
   logic signed [FFT_W:0]   level1_im [4];
-  logic signed [FFT_W+1:0] level2_re [2];
-  logic signed [FFT_W+1:0] level2_im [2];
-  logic signed [FFT_W+2:0] lane_sum_re;
-  logic signed [FFT_W+2:0] lane_sum_im;
 
   for (genvar pair = 0; pair < 4; pair++) begin : g_level1
     logic signed [FFT_W-1:0] even_re;
@@ -185,16 +194,33 @@ module top_combiner
     end
   end
 
-  always_ff @(posedge clk) begin
-    level2_re[0] <= level1_re[0] + level1_re[1];
-    level2_im[0] <= level1_im[0] + level1_im[1];
-    level2_re[1] <= level1_re[2] + level1_re[3];
-    level2_im[1] <= level1_im[2] + level1_im[3];
-  end
+  // 3:2 compressor, exact modulo 2^SUM_W
+  function automatic logic [2*SUM_W-1:0] compress(input logic [SUM_W-1:0] a, input logic [SUM_W-1:0] b,
+                                                   input logic [SUM_W-1:0] c);
+    logic [SUM_W-1:0] sum;
+    logic [SUM_W-1:0] carry;
+    sum = a ^ b ^ c;
+    carry = (a & b) | (a & c) | (b & c);
+    return {carry[SUM_W-2:0], 1'b0, sum};
+  endfunction
+
+  // Four pair sums to two vectors
+  logic [SUM_W-1:0] lane_sum_re [2];
+  logic [SUM_W-1:0] lane_sum_im [2];
+
+  function automatic logic [2*SUM_W-1:0] compress_four(input logic [4*(FFT_W+1)-1:0] parts);
+    logic [2*SUM_W-1:0] first;
+    logic [SUM_W-1:0]   value [4];
+    for (int i = 0; i < 4; i++) begin
+      value[i] = SUM_W'($signed(parts[i*(FFT_W+1) +: FFT_W+1]));
+    end
+    first = compress(value[0], value[1], value[2]);
+    return compress(first[SUM_W-1:0], first[2*SUM_W-1:SUM_W], value[3]);
+  endfunction
 
   always_ff @(posedge clk) begin
-    lane_sum_re <= level2_re[0] + level2_re[1];
-    lane_sum_im <= level2_im[0] + level2_im[1];
+    {lane_sum_re[1], lane_sum_re[0]} <= compress_four({level1_re[3], level1_re[2], level1_re[1], level1_re[0]});
+    {lane_sum_im[1], lane_sum_im[0]} <= compress_four({level1_im[3], level1_im[2], level1_im[1], level1_im[0]});
   end
 
   // D buffers
@@ -245,21 +271,49 @@ module top_combiner
   end
 
   // Residual spectrum
-  logic signed [FFT_W+3:0] difference_re;
-  logic signed [FFT_W+3:0] difference_im;
+  // D - S = D + ~S0 + ~S1 + 2. One 3:2 step leaves a carry vector with a
+  // free bit 0, which takes one of the two ones, and the low add's carry
+  // input takes the other. The low half is added in the first stage and
+  // the high half, with the low carry, in the second.
+  logic [LOW_W:0]          low_re;
+  logic [LOW_W:0]          low_im;
+  logic [2*HIGH_W-1:0]     high_re;
+  logic [2*HIGH_W-1:0]     high_im;
+  logic signed [SUM_W-1:0] difference_re;
+  logic signed [SUM_W-1:0] difference_im;
   logic [FFT_W-1:0]        residual_re;
   logic [FFT_W-1:0]        residual_im;
 
-  function automatic logic [FFT_W-1:0] saturate(input logic signed [FFT_W+3:0] value);
-    if (value[FFT_W+3:FFT_W-1] == '0 || value[FFT_W+3:FFT_W-1] == '1) begin
+  function automatic logic [LOW_W+2*HIGH_W:0] subtract_low(input logic [FFT_W-1:0] d,
+                                                           input logic [SUM_W-1:0] sum0,
+                                                           input logic [SUM_W-1:0] sum1);
+    logic [2*SUM_W-1:0] vectors;
+    logic [SUM_W-1:0]   first;
+    logic [SUM_W-1:0]   second;
+    logic [LOW_W:0]     low;
+    vectors = compress(SUM_W'($signed(d)), ~sum0, ~sum1);
+    first = vectors[SUM_W-1:0];
+    second = vectors[2*SUM_W-1:SUM_W] | SUM_W'(1);
+    low = (LOW_W+1)'(first[LOW_W-1:0]) + (LOW_W+1)'(second[LOW_W-1:0]) + (LOW_W+1)'(1);
+    return {second[SUM_W-1:LOW_W], first[SUM_W-1:LOW_W], low};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    {high_re, low_re} <= subtract_low(d_read[FFT_W-1:0], lane_sum_re[0], lane_sum_re[1]);
+    {high_im, low_im} <= subtract_low(d_read[WORD_W-1:FFT_W], lane_sum_im[0], lane_sum_im[1]);
+  end
+
+  assign difference_re = {high_re[HIGH_W-1:0] + high_re[2*HIGH_W-1:HIGH_W] + HIGH_W'(low_re[LOW_W]), low_re[LOW_W-1:0]};
+  assign difference_im = {high_im[HIGH_W-1:0] + high_im[2*HIGH_W-1:HIGH_W] + HIGH_W'(low_im[LOW_W]), low_im[LOW_W-1:0]};
+
+  function automatic logic [FFT_W-1:0] saturate(input logic signed [SUM_W-1:0] value);
+    if (value[SUM_W-1:FFT_W-1] == '0 || value[SUM_W-1:FFT_W-1] == '1) begin
       saturate = value[FFT_W-1:0];
     end else begin
-      saturate = {value[FFT_W+3], {(FFT_W-1){!value[FFT_W+3]}}};
+      saturate = {value[SUM_W-1], {(FFT_W-1){!value[SUM_W-1]}}};
     end
   endfunction
 
-  assign difference_re = (FFT_W+4)'($signed(d_read[FFT_W-1:0])) - lane_sum_re;
-  assign difference_im = (FFT_W+4)'($signed(d_read[WORD_W-1:FFT_W])) - lane_sum_im;
   assign residual_re = saturate(difference_re);
   assign residual_im = saturate(difference_im);
 
@@ -279,7 +333,9 @@ module top_combiner
   // R lines
   // Like the D lines, each moves with its block's writes and later with the
   // inverse reads, which come after all N writes, and alternate words are
-  // inverted.
+  // inverted. A line is written from the R register, a cycle after R is
+  // sent, so the subtraction drives only that register.
+  logic [LAG_W-1:0]       r_lag;
   logic [INVERSE_LAG-1:0] r_full;
   logic [WORD_W-1:0]      r_head [INVERSE_LAG];
   logic [SLOT_W-1:0]      slot_count;
@@ -287,19 +343,23 @@ module top_combiner
   logic                   inverse_read;
   logic [LOG_N-1:0]       inverse_index;
 
+  always_ff @(posedge clk) begin
+    r_lag <= subtract_lag;
+  end
+
   for (genvar lag = 0; lag < INVERSE_LAG; lag++) begin : g_r_buffer
     logic              line_clk;
     logic [WORD_W-1:0] line [N];
 
     ral_clock_gate u_gate (
       .clk       (clk),
-      .enable    ((subtract_valid && (subtract_lag == LAG_W'(lag))) || (inverse_read && (lag_index == LAG_W'(lag)))),
+      .enable    ((r_valid && (r_lag == LAG_W'(lag))) || (inverse_read && (lag_index == LAG_W'(lag)))),
       .scan_en   (scan_en),
       .gated_clk (line_clk)
     );
 
     always_ff @(posedge line_clk) begin
-      line[N-1] <= ~{residual_im, residual_re};
+      line[N-1] <= ~{r_im, r_re};
       for (int word = 0; word < N - 1; word++) begin
         line[word] <= ~line[word+1];
       end
