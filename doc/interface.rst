@@ -57,7 +57,9 @@ A beat moves when valid and ready are both 1 at a rising edge of
 ``core_clk``. ``main_tready`` is 0 while the core domain is in reset and while
 a write would overwrite an unread window. ``resid_tvalid`` is 0 while the core
 domain is in reset. Both fall in the same cycle that ``core_rst_n`` falls, so
-no beat moves at the first edge of a reset. ``resid_tdata`` is held while
+no beat moves at the first edge of a reset. After the reset, ``main_tready``
+rises at the earliest in the third core_clk cycle after the core reset
+synchronizer releases, once the logic behind it has left reset. ``resid_tdata`` is held while
 ``resid_tvalid`` is 1 and ``resid_tready`` is 0. The residual is a sequence of
 whole blocks of N/2 samples. ``resid_tready`` may stay low for up to two
 blocks without loss. A longer stall drops whole blocks, counted in
@@ -120,8 +122,9 @@ the window and any address from 0x1800 up end with ERROR. The block decodes
 ``ahb_haddr[12:0]``. A read is served in a cycle in which the accumulator SRAM is free,
 outside a block's bin burst, so it can wait up to 2N + 8 core cycles.
 
-A lane disabled in ``LANE_ENABLE`` leaves the joined set at once and does not
-join again until it is enabled.
+``BLOCK_COUNT`` and ``DROP_COUNT`` count a block start or a dropped block in
+the cycle after it. A lane disabled in ``LANE_ENABLE`` leaves the joined set
+at once and does not join again until it is enabled.
 
 Where requests meet
 ===================

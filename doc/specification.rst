@@ -36,8 +36,9 @@ Bin cadence                                one bin every two core cycles
 
 The block length is set to 16 by trial synthesis, which put both levels
 well above their planned sizes at N = 32 (run records, trial synthesis), and
-N = 16 is the nearest to plan. It also leaves the engines seven spare
-pipeline cycles and the top schedule about 13 cycles of margin. The delay
+N = 16 is the nearest to plan. It also leaves the engines spare pipeline
+cycles, five of which the top engine spends on registers inside its stages
+(Transforms), and gives the top schedule about 13 cycles of margin. The delay
 spread covered is then N/2 samples, 32.5 ns. Worked figures below are given
 at N = 32 where the plan gave them, and hold in proportion. The RTL elaborates for N = 16
 to 64, but only N = 16 is verified at the top level with the present
@@ -208,7 +209,11 @@ Release latency
 
 The marker flags leave lane flops in cycle 0. ``top_deskew`` forms the
 release combinationally from the flags and its own state, and registers it in
-one central register in cycle 1. The lane registers it at its input in cycle
+one central register in cycle 1. Only that decision reads the flags in their
+own cycle. The deskew window, the flag ages, the ignore and hold-off counters
+and the joined set keep their values of the cycle before and are brought up
+to date from the central register, which keeps the logic behind the long
+hop from the outer lanes shallow. The lane registers it at its input in cycle
 2 and pops the marker by cycle 4. ``sts_marker``, ``sts_hop_pos``,
 ``frm_release``, ``frm_join``, ``frm_drop`` and ``frm_hop_pos`` are the only
 lane signals that skip the band registers. ``sts_hop_pos`` skips them because
@@ -248,7 +253,11 @@ and leaves as a burst of N bins at the same rate, a fixed number of cycles
 later (``LANE_FFT_LATENCY`` = 2N + 4 log2 N - 6 from the first input to the
 first output in a lane, 2N + 10 at N = 16, ``TOP_FFT_LATENCY`` = N + 16 at the top). Bursts may follow
 one another with any gap, including none, and a stage drains the differences
-that it holds without waiting for the next burst.
+that it holds without waiting for the next burst. At N = 16 the top engine,
+which runs at one sample a cycle, registers the input of every butterfly and
+the selected twiddle products ahead of their sum. These five registers come
+out of the padding that makes up ``TOP_FFT_LATENCY``, so the latency is
+unchanged.
 
 The lane transform and the forward mode of the top engine compute the same
 function F of N complex 16-bit samples x[0..N-1]. It is a decimation-in-
@@ -351,8 +360,10 @@ Combiner
 For each bin position p the top forms
 R(p) = sat_18(D(p) - sum of Y_i(p) over the member lanes), where D is the
 forward transform of the main window and a non-member's Y counts as zero. R
-goes back to every lane in position order and is kept in that order in a
-residual line. The inverse transform's slot reads the line through a
+goes back to every lane in position order and, one cycle later, is kept in
+that order in a residual line. The lane sum is kept in carry-save form up
+the tree, and the one carry-propagating add is split over the last two of
+the ``TOP_COMBINE_DELAY`` stages. The inverse transform's slot reads the line through a
 bit-reversed reorder, so the engine gets R in natural bin order.
 
 Accumulators
@@ -487,7 +498,12 @@ E_b, and main samples between the two are skipped or repeated. The switch back
 to free-running is seamless. ``main_tready`` is low in reset and when writing
 sample w would overwrite a sample of the window being read or of the next
 window, that is w - (E - N) >= 1024 for either window end E. It is
-registered, so it can only err towards stalling. ``BULK_DELAY`` must not
+registered, so it can only err towards stalling. The window bounds behind it
+are registered too, so ``main_tready`` and the free-running start condition
+are held low for the cycle after a W0 capture or a change of
+``BULK_DELAY``, the only events that move a bound backwards. A
+``BULK_DELAY`` write takes effect at the alignment buffer one cycle after it
+reaches the core registers. ``BULK_DELAY`` must not
 exceed 1024 - N (992 at N = 32), or free-running blocks could never start. A main stream that falls more than ``BULK_DELAY`` - N/2
 samples behind the lanes holds block starts back, and the lanes' elastic
 buffers then overflow and flush.
@@ -555,8 +571,18 @@ The three kinds of clock are asynchronous to one another. Each domain has its
 own active-low reset port (``core_rst_n``, ``rrst0_n`` to ``rrst7_n``,
 ``hrst_n``), asserted asynchronously and released through a two-flop reset
 synchronizer in its domain (``ral_reset_sync``). All other flops reset
-synchronously. The lanes get the core reset from the top as the registered
-signal ``core_rst``.
+synchronously.
+
+The core synchronizer's output drives only the stream handshakes and a
+registered copy of the reset for each unit of the top, so that no unit
+hangs on one reset tree across the band. ``main_tready`` and
+``resid_tvalid`` are gated by the synchronizer output and fall at once. The
+units are reset one cycle after the synchronizer asserts and leave reset one
+cycle after it releases. ``main_tready`` can therefore rise at the earliest
+in the third cycle after the release, and no port accepts a transfer while
+the logic behind it is in reset. The lanes get the core reset from the top
+as the registered signal ``core_rst``, one cycle after the top's units, so
+top and lanes keep the relative timing that a single reset would give.
 
 =============  ==================  ============================================
 Reset          Minimum length      What it does alone
@@ -660,7 +686,8 @@ inverted. A chain of L flops returns at ``scan_out`` the bit that entered
 ``test_mode`` bypasses every reset synchronizer, so that the tester controls
 the resets directly. With ``test_mode`` at 1 a domain's reset follows its
 pin: it is asserted while the pin is low and released in the same cycle that
-the pin rises, without the two-flop delay. Nothing else depends on
+the pin rises, without the two-flop delay. The core domain's units follow it
+one cycle later through their registered copies. Nothing else depends on
 ``test_mode``, so with ``scan_en`` at 0 the design otherwise behaves as in
 ``func``.
 

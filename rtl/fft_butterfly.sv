@@ -38,7 +38,6 @@ module fft_butterfly
   logic [COUNT_W-1:0] count;
   logic [COUNT_W-1:0] index;
   logic               pair;
-  logic               turn;
 
   assign index = in_first ? '0 : count;
 
@@ -50,42 +49,63 @@ module fft_butterfly
     end
   end
 
-  // sample in work
-  logic             valid;
-  logic             first;
-  logic             inverse;
-  logic [FFT_W-1:0] sample_re;
-  logic [FFT_W-1:0] sample_im;
+  // Sample in work, the later operand turned by swapping its parts. A
+  // sample that is not paired is never turned, so the turned sample also
+  // serves as the one written to the line.
+  logic                    valid;
+  logic                    first;
+  logic                    inverse;
+  logic                    swap_re;
+  logic                    swap_im;
+  logic signed [FFT_W-1:0] late_re;
+  logic signed [FFT_W-1:0] late_im;
+  logic [FFT_W-1:0]        pass_re;
+  logic [FFT_W-1:0]        pass_im;
 
   if (IN_REG) begin : g_in_reg
+    logic turn_next;
+
+    assign turn_next = ROTATE && in_valid && index[HALF_BIT] && index[COUNT_W-1];
+
     always_ff @(posedge clk) begin
       if (rst) begin
         valid <= 1'b0;
         first <= 1'b0;
         inverse <= 1'b0;
         pair <= 1'b0;
-        turn <= 1'b0;
+        swap_re <= 1'b0;
+        swap_im <= 1'b0;
       end else begin
         valid <= in_valid;
         first <= in_valid && in_first;
         inverse <= in_inverse;
         pair <= in_valid && index[HALF_BIT];
-        turn <= ROTATE && in_valid && index[HALF_BIT] && index[COUNT_W-1];
+        swap_re <= turn_next && in_inverse;
+        swap_im <= turn_next && !in_inverse;
       end
     end
 
     always_ff @(posedge clk) begin
-      sample_re <= in_re;
-      sample_im <= in_im;
+      late_re <= turn_next ? in_im : in_re;
+      late_im <= turn_next ? in_re : in_im;
     end
+
+    assign pass_re = late_re;
+    assign pass_im = late_im;
   end else begin : g_in_wire
+    logic turn;
+
     assign valid = in_valid;
     assign first = in_valid && in_first;
     assign inverse = in_inverse;
     assign pair = in_valid && index[HALF_BIT];
     assign turn = ROTATE && pair && index[COUNT_W-1];
-    assign sample_re = in_re;
-    assign sample_im = in_im;
+    assign swap_re = turn && inverse;
+    assign swap_im = turn && !inverse;
+    assign late_re = turn ? in_im : in_re;
+    assign late_im = turn ? in_re : in_im;
+    assign pass_re = in_re;
+    assign pass_im = in_im;
   end
 
   // delay line
@@ -125,16 +145,12 @@ module fft_butterfly
     end
   end
 
-  // operands, the later one turned by swapping its parts
+  // earlier operand
   logic signed [FFT_W-1:0] early_re;
   logic signed [FFT_W-1:0] early_im;
-  logic signed [FFT_W-1:0] late_re;
-  logic signed [FFT_W-1:0] late_im;
 
   assign early_re = line_re[DEPTH-1] ^ {FFT_W{INVERT && ((DEPTH - 1) % 2 == 1)}};
   assign early_im = line_im[DEPTH-1] ^ {FFT_W{INVERT && ((DEPTH - 1) % 2 == 1)}};
-  assign late_re = turn ? sample_im : sample_re;
-  assign late_im = turn ? sample_re : sample_im;
 
   // exact sums and differences
   logic signed [FFT_W:0] plus_re;
@@ -150,15 +166,11 @@ module fft_butterfly
   // After the swap, -j gives (early.i + late.q, early.q - late.i) for the sum,
   // so the real part keeps its adder and the imaginary part trades sum and
   // difference. +j trades the real part instead.
-  logic                  swap_re;
-  logic                  swap_im;
   logic signed [FFT_W:0] sum_re;
   logic signed [FFT_W:0] sum_im;
   logic signed [FFT_W:0] diff_re;
   logic signed [FFT_W:0] diff_im;
 
-  assign swap_re = turn && inverse;
-  assign swap_im = turn && !inverse;
   assign sum_re = swap_re ? minus_re : plus_re;
   assign sum_im = swap_im ? minus_im : plus_im;
   assign diff_re = swap_re ? plus_re : minus_re;
@@ -175,8 +187,8 @@ module fft_butterfly
     return value[FFT_W-1:0];
   endfunction
 
-  assign head_re = pair ? scale(diff_re, inverse) : sample_re;
-  assign head_im = pair ? scale(diff_im, inverse) : sample_im;
+  assign head_re = pair ? scale(diff_re, inverse) : pass_re;
+  assign head_im = pair ? scale(diff_im, inverse) : pass_im;
 
   // output: the sum while pairing, else the difference leaving the line
   always_ff @(posedge clk) begin

@@ -113,7 +113,7 @@ module top_align_buf
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      bounds_stale <= 1'b1;
+      bounds_stale <= 1'b0;
     end else begin
       bounds_stale <= capture_w0 || (bulk_delay != bulk_delay_q);
     end

@@ -41,7 +41,7 @@ module top_combiner
   localparam int LAG_W = $clog2(INVERSE_LAG);
 
   // Y(0) is at the port in cycle LANE_Y_LATENCY + 2 after the start. Its D
-  // is read a cycle later, when the pair sums are one level up.
+  // is read a cycle later, when the half sums are one level up.
   localparam int BIN_GO = LANE_Y_LATENCY + 2;
   localparam int TIMER_W = $clog2(BIN_GO + 1);
 
@@ -167,32 +167,12 @@ module top_combiner
   end
 
   // Lane sum tree
-  // The pair sums are full adds next to their lanes. Further up the tree,
-  // where the wires are long, the sums stay in carry-save form, and the
-  // final carry-propagate add is split over the last two stages.
+  // The sums stay in carry-save form, so each stage of the tree holds two
+  // full-adder levels and the rest of the cycle is left for the wires from
+  // the lanes. Only the last two stages propagate carries, in two halves.
   localparam int SUM_W = FFT_W + 4;
   localparam int LOW_W = SUM_W / 2;
   localparam int HIGH_W = SUM_W - LOW_W;
-
-  logic signed [FFT_W:0]   level1_re [4];
-  logic signed [FFT_W:0]   level1_im [4];
-
-  for (genvar pair = 0; pair < 4; pair++) begin : g_level1
-    logic signed [FFT_W-1:0] even_re;
-    logic signed [FFT_W-1:0] even_im;
-    logic signed [FFT_W-1:0] odd_re;
-    logic signed [FFT_W-1:0] odd_im;
-
-    assign even_re = y_re[FFT_W*(2*pair)+:FFT_W];
-    assign even_im = y_im[FFT_W*(2*pair)+:FFT_W];
-    assign odd_re = y_re[FFT_W*(2*pair+1)+:FFT_W];
-    assign odd_im = y_im[FFT_W*(2*pair+1)+:FFT_W];
-
-    always_ff @(posedge clk) begin
-      level1_re[pair] <= even_re + odd_re;
-      level1_im[pair] <= even_im + odd_im;
-    end
-  end
 
   // 3:2 compressor, exact modulo 2^SUM_W
   function automatic logic [2*SUM_W-1:0] compress(input logic [SUM_W-1:0] a, input logic [SUM_W-1:0] b,
@@ -204,23 +184,41 @@ module top_combiner
     return {carry[SUM_W-2:0], 1'b0, sum};
   endfunction
 
-  // Four pair sums to two vectors
+  function automatic logic [2*SUM_W-1:0] compress_four(input logic [SUM_W-1:0] a, input logic [SUM_W-1:0] b,
+                                                        input logic [SUM_W-1:0] c, input logic [SUM_W-1:0] d);
+    logic [2*SUM_W-1:0] first;
+    first = compress(a, b, c);
+    return compress(first[SUM_W-1:0], first[2*SUM_W-1:SUM_W], d);
+  endfunction
+
+  function automatic logic [SUM_W-1:0] widen(input logic [FFT_W-1:0] value);
+    return SUM_W'($signed(value));
+  endfunction
+
+  // Four lanes of each half to two vectors
+  logic [SUM_W-1:0] half_sum_re [2][2];
+  logic [SUM_W-1:0] half_sum_im [2][2];
+
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    always_ff @(posedge clk) begin
+      {half_sum_re[half][1], half_sum_re[half][0]} <= compress_four(widen(y_re[FFT_W*(4*half)+:FFT_W]),
+                                                                    widen(y_re[FFT_W*(4*half+1)+:FFT_W]),
+                                                                    widen(y_re[FFT_W*(4*half+2)+:FFT_W]),
+                                                                    widen(y_re[FFT_W*(4*half+3)+:FFT_W]));
+      {half_sum_im[half][1], half_sum_im[half][0]} <= compress_four(widen(y_im[FFT_W*(4*half)+:FFT_W]),
+                                                                    widen(y_im[FFT_W*(4*half+1)+:FFT_W]),
+                                                                    widen(y_im[FFT_W*(4*half+2)+:FFT_W]),
+                                                                    widen(y_im[FFT_W*(4*half+3)+:FFT_W]));
+    end
+  end
+
+  // Both halves to two vectors
   logic [SUM_W-1:0] lane_sum_re [2];
   logic [SUM_W-1:0] lane_sum_im [2];
 
-  function automatic logic [2*SUM_W-1:0] compress_four(input logic [4*(FFT_W+1)-1:0] parts);
-    logic [2*SUM_W-1:0] first;
-    logic [SUM_W-1:0]   value [4];
-    for (int i = 0; i < 4; i++) begin
-      value[i] = SUM_W'($signed(parts[i*(FFT_W+1) +: FFT_W+1]));
-    end
-    first = compress(value[0], value[1], value[2]);
-    return compress(first[SUM_W-1:0], first[2*SUM_W-1:SUM_W], value[3]);
-  endfunction
-
   always_ff @(posedge clk) begin
-    {lane_sum_re[1], lane_sum_re[0]} <= compress_four({level1_re[3], level1_re[2], level1_re[1], level1_re[0]});
-    {lane_sum_im[1], lane_sum_im[0]} <= compress_four({level1_im[3], level1_im[2], level1_im[1], level1_im[0]});
+    {lane_sum_re[1], lane_sum_re[0]} <= compress_four(half_sum_re[0][0], half_sum_re[0][1], half_sum_re[1][0], half_sum_re[1][1]);
+    {lane_sum_im[1], lane_sum_im[0]} <= compress_four(half_sum_im[0][0], half_sum_im[0][1], half_sum_im[1][0], half_sum_im[1][1]);
   end
 
   // D buffers
