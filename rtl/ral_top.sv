@@ -181,10 +181,10 @@ module ral_top
   logic [LANES-1:0]           lane_overflow;
 
   // band registers, one set above each lane
-  (* keep *)
-  always_ff @(posedge core_clk) begin
-    for (int i = 0; i < LANES; i++) begin
-      lane_core_rst[i] <= band_rst;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_reset
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      lane_core_rst[lane] <= band_rst;
     end
   end
 
