@@ -271,8 +271,8 @@ module top_combiner
   // Residual spectrum
   // D - S = D + ~S0 + ~S1 + 2. One 3:2 step leaves a carry vector with a
   // free bit 0, which takes one of the two ones, and the low add's carry
-  // input takes the other. The low half is added in the first stage and
-  // the high half, with the low carry, in the second.
+  // input takes the other. The first stage adds the low half and the high
+  // half for either carry from it, and the second only picks one.
   logic [LOW_W:0]          low_re;
   logic [LOW_W:0]          low_im;
   logic [2*HIGH_W-1:0]     high_re;
@@ -282,27 +282,31 @@ module top_combiner
   logic [FFT_W-1:0]        residual_re;
   logic [FFT_W-1:0]        residual_im;
 
-  function automatic logic [LOW_W+2*HIGH_W:0] subtract_low(input logic [FFT_W-1:0] d,
-                                                           input logic [SUM_W-1:0] sum0,
-                                                           input logic [SUM_W-1:0] sum1);
+  function automatic logic [LOW_W+2*HIGH_W:0] subtract_halves(input logic [FFT_W-1:0] d,
+                                                              input logic [SUM_W-1:0] sum0,
+                                                              input logic [SUM_W-1:0] sum1);
     logic [2*SUM_W-1:0] vectors;
     logic [SUM_W-1:0]   first;
     logic [SUM_W-1:0]   second;
     logic [LOW_W:0]     low;
+    logic [HIGH_W-1:0]  high_carry;
+    logic [HIGH_W-1:0]  high_plain;
     vectors = compress(SUM_W'($signed(d)), ~sum0, ~sum1);
     first = vectors[SUM_W-1:0];
     second = vectors[2*SUM_W-1:SUM_W] | SUM_W'(1);
     low = (LOW_W+1)'(first[LOW_W-1:0]) + (LOW_W+1)'(second[LOW_W-1:0]) + (LOW_W+1)'(1);
-    return {second[SUM_W-1:LOW_W], first[SUM_W-1:LOW_W], low};
+    high_plain = first[SUM_W-1:LOW_W] + second[SUM_W-1:LOW_W];
+    high_carry = first[SUM_W-1:LOW_W] + second[SUM_W-1:LOW_W] + HIGH_W'(1);
+    return {high_carry, high_plain, low};
   endfunction
 
   always_ff @(posedge clk) begin
-    {high_re, low_re} <= subtract_low(d_read[FFT_W-1:0], lane_sum_re[0], lane_sum_re[1]);
-    {high_im, low_im} <= subtract_low(d_read[WORD_W-1:FFT_W], lane_sum_im[0], lane_sum_im[1]);
+    {high_re, low_re} <= subtract_halves(d_read[FFT_W-1:0], lane_sum_re[0], lane_sum_re[1]);
+    {high_im, low_im} <= subtract_halves(d_read[WORD_W-1:FFT_W], lane_sum_im[0], lane_sum_im[1]);
   end
 
-  assign difference_re = {high_re[HIGH_W-1:0] + high_re[2*HIGH_W-1:HIGH_W] + HIGH_W'(low_re[LOW_W]), low_re[LOW_W-1:0]};
-  assign difference_im = {high_im[HIGH_W-1:0] + high_im[2*HIGH_W-1:HIGH_W] + HIGH_W'(low_im[LOW_W]), low_im[LOW_W-1:0]};
+  assign difference_re = {low_re[LOW_W] ? high_re[2*HIGH_W-1:HIGH_W] : high_re[HIGH_W-1:0], low_re[LOW_W-1:0]};
+  assign difference_im = {low_im[LOW_W] ? high_im[2*HIGH_W-1:HIGH_W] : high_im[HIGH_W-1:0], low_im[LOW_W-1:0]};
 
   function automatic logic [FFT_W-1:0] saturate(input logic signed [SUM_W-1:0] value);
     if (value[SUM_W-1:FFT_W-1] == '0 || value[SUM_W-1:FFT_W-1] == '1) begin

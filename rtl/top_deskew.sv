@@ -50,8 +50,9 @@ module top_deskew
   // registered decision
   logic                 release_fired;
   logic [LANES-1:0]     joined_before;
-  logic [LANES-1:0]     age_clear;
+  logic [LANES-1:0]     flag_lost;
   logic [LANES-1:0]     age_step;
+  logic                 window_held;
 
   // state brought up to date from the decision
   logic [LANES-1:0]     waiting;
@@ -118,7 +119,7 @@ module top_deskew
   // DESKEW_CYCLES + 1.
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      flag_age[i] = age_clear[i] ? '0 : age_before[i] + 10'(age_step[i]);
+      flag_age[i] = (flag_lost[i] || release_fired) ? '0 : age_before[i] + 10'(age_step[i]);
       age_over[i] = flag_age[i] > 10'(deskew_cycles);
     end
   end
@@ -136,6 +137,7 @@ module top_deskew
   end
 
   // window timer
+  assign window_open = window_held && !release_fired;
   assign window_count = window_open ? window_before + 9'd1 : '0;
   assign window_expired = window_open & (window_count >= deskew_cycles);
 
@@ -196,8 +198,11 @@ module top_deskew
   // Release decision
   // At the release every flagged lane of J goes on, a joined lane without a
   // flag leaves, and a flagged waiting lane joins unless it has waited too
-  // long.
+  // long. Every term is a wide AND or OR of the flags with masks from
+  // registers, so that the flags pass as few gates as possible.
   logic [LANES-1:0]     flagged_joined;
+  logic [LANES-1:0]     lower_flagged;
+  logic [LANES-1:0]     first_flagged;
   logic                 window_opens;
   logic                 all_flagged;
   logic                 release_fire;
@@ -209,24 +214,35 @@ module top_deskew
   assign flagged_joined = sts_marker & joined_listen;
   assign window_opens = ((sts_marker & open_mask) != '0);
   assign all_flagged = !need_silent && ((need_mask & ~sts_marker) == '0);
-  assign release_fire = window_opens & (all_flagged | window_expired);
+  assign release_fire = window_opens && (all_flagged || window_expired);
   assign start_fire = start_ready & !release_fire;
   assign release_lanes = sts_marker & release_mask & {LANES{release_fire}};
   assign join_lanes = sts_marker & join_mask & {LANES{release_fire}};
 
-  // the lowest flagged joined lane reports the position
+  // The lowest flagged joined lane reports the position, picked one-hot so
+  // that no lane waits on the others' select.
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      lower_flagged[i] = 1'b0;
+      for (int j = 0; j < i; j++) begin
+        lower_flagged[i] = lower_flagged[i] | flagged_joined[j];
+      end
+    end
+  end
+
+  assign first_flagged = flagged_joined & ~lower_flagged;
+
   always_comb begin
     reported_pos = '0;
-    for (int i = LANES - 1; i >= 0; i--) begin
-      if (flagged_joined[i]) begin
-        reported_pos = sts_hop_pos[i*HOP_POS_W +: HOP_POS_W];
-      end
+    for (int i = 0; i < LANES; i++) begin
+      reported_pos = reported_pos | (sts_hop_pos[i*HOP_POS_W +: HOP_POS_W] & {HOP_POS_W{first_flagged[i]}});
     end
   end
 
   // Central register
   // frm_hop_pos is loaded in every cycle, since a lane reads it only with
-  // frm_join.
+  // frm_join, and blk_lane_timing likewise, since it is read only with
+  // blk_start.
   always_ff @(posedge clk) begin
     if (rst) begin
       frm_release <= '0;
@@ -235,8 +251,8 @@ module top_deskew
       frm_hop_pos <= '0;
       release_fired <= 1'b0;
       capture_w0 <= 1'b0;
-      window_open <= 1'b0;
-      age_clear <= '1;
+      window_held <= 1'b0;
+      flag_lost <= '1;
       blk_start <= 1'b0;
       blk_lane_timing <= 1'b0;
     end else begin
@@ -245,13 +261,11 @@ module top_deskew
       frm_drop <= leave | (sts_marker & aged_mask) | (joined & ~flagged_joined & {LANES{release_fire}});
       frm_hop_pos <= joined_empty ? '0 : reported_pos;
       release_fired <= release_fire;
-      capture_w0 <= release_fire & joined_empty & (join_lanes != '0);
-      window_open <= window_opens & !release_fire;
-      age_clear <= ~(sts_marker & listen & waiting) | (sts_marker & aged_mask) | {LANES{release_fire}};
+      capture_w0 <= release_fire & joined_empty & ((sts_marker & join_mask) != '0);
+      window_held <= window_opens;
+      flag_lost <= ~(sts_marker & listen & waiting) | (sts_marker & aged_mask);
       blk_start <= start_fire;
-      if (start_fire) begin
-        blk_lane_timing <= !joined_empty;
-      end
+      blk_lane_timing <= !joined_empty;
     end
   end
 

@@ -133,15 +133,20 @@ module top_resid_out
 
   // Drop counter
   // The drop is counted a cycle after the decision, so that resid_tready
-  // reaches one flop and not the counter's carry chain.
+  // reaches one flop through one gate and not the counter's carry chain.
   logic dropped;
+  logic drop_unless_freed;
+  logic last_on_port;
+
+  assign drop_unless_freed = block_done && (held == 2'd2);
+  assign last_on_port = resid_tvalid && output_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       dropped <= 1'b0;
       drop_count <= '0;
     end else begin
-      dropped <= block_done && !room;
+      dropped <= drop_unless_freed && !(last_on_port && resid_tready);
       if (dropped) begin
         drop_count <= drop_count + 1'b1;
       end
