@@ -174,14 +174,19 @@ module top_align_buf
 
   // Room for the main stream
   // We stop the input before it overwrites the oldest sample of the window
-  // that is being read or of the next one.
+  // that is being read or of the next one. Both flags are kept as nets, so
+  // that the late main_tvalid only selects between them.
   logic signed [COUNT_W-1:0] next_lead;
   logic signed [COUNT_W-1:0] read_lead;
+  (* keep *) logic           room_idle_flag;
+  (* keep *) logic           room_accept_flag;
 
   assign next_lead = write_count - next_start;
   assign read_lead = write_count - read_start;
-  assign room_idle = (next_lead <= ROOM_LIMIT) && (!reading || read_lead <= ROOM_LIMIT) && !bounds_stale;
-  assign room_accept = (next_lead < ROOM_LIMIT) && (!reading || read_lead < ROOM_LIMIT) && !bounds_stale;
+  assign room_idle_flag = (next_lead <= ROOM_LIMIT) && (!reading || read_lead <= ROOM_LIMIT) && !bounds_stale;
+  assign room_accept_flag = (next_lead < ROOM_LIMIT) && (!reading || read_lead < ROOM_LIMIT) && !bounds_stale;
+  assign room_idle = room_idle_flag;
+  assign room_accept = room_accept_flag;
 
   // SRAM ports
   // Words alternate between the SRAMs on bit 0 of the word address. The

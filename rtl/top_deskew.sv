@@ -55,25 +55,25 @@ module top_deskew
   logic                 window_held;
 
   // state brought up to date from the decision
-  logic [LANES-1:0]     waiting;
-  logic [LANES-1:0]     listen;
-  logic [LANES-1:0]     settled;
-  logic [LANES-1:0]     leave;
-  logic [LANES-1:0]     ignore_event;
-  logic [3:0]           ignore_left [LANES];
-  logic [LANES-1:0]     settled_before;
-  logic [9:0]           age_before [LANES];
-  logic [9:0]           flag_age [LANES];
-  logic [LANES-1:0]     age_over;
-  logic                 window_open;
-  logic [8:0]           window_before;
-  logic [8:0]           window_count;
-  logic                 window_expired;
-  logic                 joined_empty;
-  logic [3:0]           holdoff_left;
-  logic [SPACING_W-1:0] spacing_before;
-  logic                 spacing_done;
-  logic                 holdoff_done;
+  logic [LANES-1:0]            waiting;
+  logic [LANES-1:0]            listen;
+  logic [LANES-1:0]            settled;
+  (* keep *) logic [LANES-1:0] leave;
+  logic [LANES-1:0]            ignore_event;
+  logic [3:0]                  ignore_left [LANES];
+  logic [LANES-1:0]            settled_before;
+  logic [9:0]                  age_before [LANES];
+  logic [9:0]                  flag_age [LANES];
+  logic [LANES-1:0]            age_over;
+  logic                        window_open;
+  logic [8:0]                  window_before;
+  logic [8:0]                  window_count;
+  (* keep *) logic             window_expired;
+  (* keep *) logic             joined_empty;
+  logic [3:0]                  holdoff_left;
+  logic [SPACING_W-1:0]        spacing_before;
+  logic                        spacing_done;
+  logic                        holdoff_done;
 
   assign joined = (joined_before & ~frm_drop) | frm_join;
   assign joined_empty = (joined == '0);
@@ -172,16 +172,19 @@ module top_deskew
   end
 
   // Masks from registers alone
-  logic [LANES-1:0]     open_mask;
-  logic [LANES-1:0]     aged_mask;
-  logic [LANES-1:0]     need_mask;
-  logic                 need_silent;
-  logic [LANES-1:0]     release_mask;
-  logic [LANES-1:0]     join_mask;
-  logic [LANES-1:0]     joined_listen;
-  logic                 members_ready;
-  logic                 window_ready;
-  logic                 start_ready;
+  // Synthesis sees the flags arrive at the start of the cycle, so it would
+  // fold the mask logic in behind them. Each mask is kept as a net of its
+  // own, which leaves the flags only the few gates after the masks.
+  (* keep *) logic [LANES-1:0] open_mask;
+  (* keep *) logic [LANES-1:0] aged_mask;
+  (* keep *) logic [LANES-1:0] need_mask;
+  (* keep *) logic             need_silent;
+  (* keep *) logic [LANES-1:0] release_mask;
+  (* keep *) logic [LANES-1:0] join_mask;
+  (* keep *) logic [LANES-1:0] joined_listen;
+  (* keep *) logic             start_ready;
+  logic                        members_ready;
+  logic                        window_ready;
 
   assign open_mask = listen & (joined_empty ? waiting : joined);
   assign aged_mask = listen & waiting & age_over & {LANES{!joined_empty}};

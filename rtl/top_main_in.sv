@@ -51,13 +51,19 @@ module top_main_in
   end
 
   // Write count and packing
+  // The increment is kept as a net of its own, so that main_tvalid, which
+  // arrives late in the cycle, only selects it and does not enter the
+  // carry chain.
+  (* keep *) logic [COUNT_W-1:0] next_count;
+
+  assign next_count = write_count + 1'b1;
   assign word_done = accept & write_count[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_count <= '0;
     end else if (accept) begin
-      write_count <= write_count + 1'b1;
+      write_count <= next_count;
     end
   end
 

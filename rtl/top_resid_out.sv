@@ -134,9 +134,10 @@ module top_resid_out
   // Drop counter
   // The drop is counted a cycle after the decision, so that resid_tready
   // reaches one flop through one gate and not the counter's carry chain.
-  logic dropped;
-  logic drop_unless_freed;
-  logic last_on_port;
+  // The terms beside it are kept as nets, so that the gate stays last.
+  logic            dropped;
+  (* keep *) logic drop_unless_freed;
+  (* keep *) logic last_on_port;
 
   assign drop_unless_freed = block_done && (held == 2'd2);
   assign last_on_port = resid_tvalid && output_last;
