@@ -54,13 +54,17 @@ module top_align_buf
   logic [COUNT_W-1:0] start_end;
 
   // A BULK_DELAY write takes effect a cycle late, which no access can see.
-  logic [9:0] bulk_delay_q;
+  // The delay is also held with the window length added, for the room.
+  logic [9:0]         bulk_delay_q;
+  logic [COUNT_W-1:0] bulk_window;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       bulk_delay_q <= 10'(BULK_DELAY_DEFAULT);
+      bulk_window <= COUNT_W'(BULK_DELAY_DEFAULT + N);
     end else begin
       bulk_delay_q <= bulk_delay;
+      bulk_window <= COUNT_W'(bulk_delay) + WINDOW;
     end
   end
 
@@ -102,10 +106,10 @@ module top_align_buf
   // Registered window bounds
   // The bounds below lag the window ends by a cycle. At a block start the
   // lane-timed end has not moved for many cycles, since starts are spaced
-  // and held off after a release. For the room and the free-running start
-  // the ends move forward at a block start, where the lag errs towards
-  // waiting, and backward only at a W0 capture or a new BULK_DELAY, after
-  // which both flags are held low for a cycle.
+  // and held off after a release. For the room and the start flags the
+  // ends move forward at a block start, where the lag errs towards waiting
+  // and the start spacing covers it, and backward only at a W0 capture or a
+  // new BULK_DELAY, after which the flags are held low for a cycle.
   logic [COUNT_W-1:0] lane_end_q;
   logic [COUNT_W-1:0] free_target;
   logic [COUNT_W-1:0] next_start;
@@ -122,14 +126,14 @@ module top_align_buf
   always_ff @(posedge clk) begin
     lane_end_q <= lane_end;
     free_target <= free_end + bulk;
-    next_start <= (lane_mode ? lane_end : free_end) - WINDOW;
+    next_start <= lane_mode ? lane_base - bulk_window : last_end - HOP_STEP;
   end
 
   // Start conditions
   logic signed [COUNT_W-1:0] lane_lead;
   logic signed [COUNT_W-1:0] free_lead;
 
-  assign lane_lead = write_count - lane_end;
+  assign lane_lead = write_count - lane_end_q;
   assign free_lead = write_count - free_target;
 
   always_ff @(posedge clk) begin
@@ -137,7 +141,7 @@ module top_align_buf
       window_ready_lane <= 1'b0;
       window_ready_free <= 1'b0;
     end else begin
-      window_ready_lane <= lane_lead >= 0;
+      window_ready_lane <= (lane_lead >= 0) && !bounds_stale;
       window_ready_free <= (free_lead >= 0) && !bounds_stale;
     end
   end

@@ -41,8 +41,8 @@ module top_combiner
   localparam int LAG_W = $clog2(INVERSE_LAG);
 
   // Y(0) is at the port in cycle LANE_Y_LATENCY + 2 after the start. Its D
-  // is read a cycle later, when the half sums are one level up.
-  localparam int BIN_GO = LANE_Y_LATENCY + 2;
+  // is read in the same cycle, so that it meets the half sums one level up.
+  localparam int BIN_GO = LANE_Y_LATENCY + 1;
   localparam int TIMER_W = $clog2(BIN_GO + 1);
 
   // The inverse reads its R line one cycle and the reorder's latency before
@@ -148,28 +148,34 @@ module top_combiner
 
   assign bin_read = bin_run && !bin_cycle[0];
 
+  logic             read_valid;
   logic             compress_valid;
+  logic [LAG_W-1:0] read_lag;
   logic [LAG_W-1:0] compress_lag;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      read_valid <= 1'b0;
       compress_valid <= 1'b0;
       subtract_valid <= 1'b0;
     end else begin
-      compress_valid <= bin_read;
+      read_valid <= bin_read;
+      compress_valid <= read_valid;
       subtract_valid <= compress_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    compress_lag <= bin_lag;
+    read_lag <= bin_lag;
+    compress_lag <= read_lag;
     subtract_lag <= compress_lag;
   end
 
   // Lane sum tree
-  // The sums stay in carry-save form, so each stage of the tree holds two
-  // full-adder levels and the rest of the cycle is left for the wires from
-  // the lanes. Only the last two stages propagate carries, in two halves.
+  // The sums stay in carry-save form, so each stage of the tree holds two or
+  // three full-adder levels and the rest of the cycle is left for the wires
+  // from the lanes. Only the third stage propagates carries, in two halves
+  // side by side, and the last picks the high half.
   localparam int SUM_W = FFT_W + 4;
   localparam int LOW_W = SUM_W / 2;
   localparam int HIGH_W = SUM_W - LOW_W;
@@ -210,15 +216,6 @@ module top_combiner
                                                                     widen(y_im[FFT_W*(4*half+2)+:FFT_W]),
                                                                     widen(y_im[FFT_W*(4*half+3)+:FFT_W]));
     end
-  end
-
-  // Both halves to two vectors
-  logic [SUM_W-1:0] lane_sum_re [2];
-  logic [SUM_W-1:0] lane_sum_im [2];
-
-  always_ff @(posedge clk) begin
-    {lane_sum_re[1], lane_sum_re[0]} <= compress_four(half_sum_re[0][0], half_sum_re[0][1], half_sum_re[1][0], half_sum_re[1][1]);
-    {lane_sum_im[1], lane_sum_im[0]} <= compress_four(half_sum_im[0][0], half_sum_im[0][1], half_sum_im[1][0], half_sum_im[1][1]);
   end
 
   // D buffers
@@ -269,10 +266,13 @@ module top_combiner
   end
 
   // Residual spectrum
-  // D - S = D + ~S0 + ~S1 + 2. One 3:2 step leaves a carry vector with a
-  // free bit 0, which takes one of the two ones, and the low add's carry
-  // input takes the other. The first stage adds the low half and the high
-  // half for either carry from it, and the second only picks one.
+  // D - S = D + ~S00 + ~S01 + ~S10 + ~S11 + 4 for the four half vectors.
+  // Three 3:2 steps bring the five operands to two vectors, and each leaves
+  // a carry vector with a free bit 0 that takes one of the ones. The low
+  // add's carry input takes the fourth. The next stage adds the low half and
+  // the high half for either carry from it, and the last only picks one.
+  logic [SUM_W-1:0]        diff_re [2];
+  logic [SUM_W-1:0]        diff_im [2];
   logic [LOW_W:0]          low_re;
   logic [LOW_W:0]          low_im;
   logic [2*HIGH_W-1:0]     high_re;
@@ -282,18 +282,30 @@ module top_combiner
   logic [FFT_W-1:0]        residual_re;
   logic [FFT_W-1:0]        residual_im;
 
-  function automatic logic [LOW_W+2*HIGH_W:0] subtract_halves(input logic [FFT_W-1:0] d,
-                                                              input logic [SUM_W-1:0] sum0,
-                                                              input logic [SUM_W-1:0] sum1);
-    logic [2*SUM_W-1:0] vectors;
-    logic [SUM_W-1:0]   first;
-    logic [SUM_W-1:0]   second;
-    logic [LOW_W:0]     low;
-    logic [HIGH_W-1:0]  high_carry;
-    logic [HIGH_W-1:0]  high_plain;
-    vectors = compress(SUM_W'($signed(d)), ~sum0, ~sum1);
-    first = vectors[SUM_W-1:0];
-    second = vectors[2*SUM_W-1:SUM_W] | SUM_W'(1);
+  function automatic logic [2*SUM_W-1:0] compress_difference(input logic [FFT_W-1:0] d,
+                                                             input logic [SUM_W-1:0] half00,
+                                                             input logic [SUM_W-1:0] half01,
+                                                             input logic [SUM_W-1:0] half10,
+                                                             input logic [SUM_W-1:0] half11);
+    logic [2*SUM_W-1:0] step;
+    step = compress(widen(d), ~half00, ~half01);
+    step = compress(step[SUM_W-1:0], step[2*SUM_W-1:SUM_W] | SUM_W'(1), ~half10);
+    step = compress(step[SUM_W-1:0], step[2*SUM_W-1:SUM_W] | SUM_W'(1), ~half11);
+    return {step[2*SUM_W-1:SUM_W] | SUM_W'(1), step[SUM_W-1:0]};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    {diff_re[1], diff_re[0]} <= compress_difference(d_read[FFT_W-1:0], half_sum_re[0][0], half_sum_re[0][1],
+                                                    half_sum_re[1][0], half_sum_re[1][1]);
+    {diff_im[1], diff_im[0]} <= compress_difference(d_read[WORD_W-1:FFT_W], half_sum_im[0][0], half_sum_im[0][1],
+                                                    half_sum_im[1][0], half_sum_im[1][1]);
+  end
+
+  function automatic logic [LOW_W+2*HIGH_W:0] add_halves(input logic [SUM_W-1:0] first,
+                                                         input logic [SUM_W-1:0] second);
+    logic [LOW_W:0]    low;
+    logic [HIGH_W-1:0] high_carry;
+    logic [HIGH_W-1:0] high_plain;
     low = (LOW_W+1)'(first[LOW_W-1:0]) + (LOW_W+1)'(second[LOW_W-1:0]) + (LOW_W+1)'(1);
     high_plain = first[SUM_W-1:LOW_W] + second[SUM_W-1:LOW_W];
     high_carry = first[SUM_W-1:LOW_W] + second[SUM_W-1:LOW_W] + HIGH_W'(1);
@@ -301,8 +313,8 @@ module top_combiner
   endfunction
 
   always_ff @(posedge clk) begin
-    {high_re, low_re} <= subtract_halves(d_read[FFT_W-1:0], lane_sum_re[0], lane_sum_re[1]);
-    {high_im, low_im} <= subtract_halves(d_read[WORD_W-1:FFT_W], lane_sum_im[0], lane_sum_im[1]);
+    {high_re, low_re} <= add_halves(diff_re[0], diff_re[1]);
+    {high_im, low_im} <= add_halves(diff_im[0], diff_im[1]);
   end
 
   assign difference_re = {low_re[LOW_W] ? high_re[2*HIGH_W-1:HIGH_W] : high_re[HIGH_W-1:0], low_re[LOW_W-1:0]};
