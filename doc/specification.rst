@@ -362,8 +362,8 @@ R(p) = sat_18(D(p) - sum of Y_i(p) over the member lanes), where D is the
 forward transform of the main window and a non-member's Y counts as zero. R
 goes back to every lane in position order and, one cycle later, is kept in
 that order in a residual line. The lane sum is kept in carry-save form up
-the tree, and the one carry-propagating add is split over the last two of
-the ``TOP_COMBINE_DELAY`` stages. The inverse transform's slot reads the line through a
+the tree and D joins it there, so that only the third of the
+``TOP_COMBINE_DELAY`` stages propagates carries. The inverse transform's slot reads the line through a
 bit-reversed reorder, so the engine gets R in natural bin order.
 
 Accumulators
@@ -499,9 +499,9 @@ to free-running is seamless. ``main_tready`` is low in reset and when writing
 sample w would overwrite a sample of the window being read or of the next
 window, that is w - (E - N) >= 1024 for either window end E. It is
 registered, so it can only err towards stalling. The window bounds behind it
-are registered too, so ``main_tready`` and the free-running start condition
-are held low for the cycle after a W0 capture or a change of
-``BULK_DELAY``, the only events that move a bound backwards. A
+are registered too, so ``main_tready`` and both start conditions are held
+low for the cycle after a W0 capture or a change of ``BULK_DELAY``, the only
+events that move a bound backwards. A
 ``BULK_DELAY`` write takes effect at the alignment buffer one cycle after it
 reaches the core registers. ``BULK_DELAY`` must not
 exceed 1024 - N (992 at N = 32), or free-running blocks could never start. A main stream that falls more than ``BULK_DELAY`` - N/2
