@@ -229,6 +229,46 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - \-
      - 11,441
      - `top_place_n16.rst`_
+   * - top run 10
+     - top, 16
+     - detailed placement
+     - -488.6
+     - -383.5
+     - +28.8 (slow)
+     - congestion 1.10 at GP
+     - \-
+     - 11,516
+     - `top_rtl_timing_n16.rst`_
+   * - top run 11
+     - top, 16
+     - detailed placement
+     - -603.9
+     - -466.9
+     - +40.9 (slow)
+     - congestion 1.11 at GP
+     - \-
+     - 11,626
+     - `top_rtl_timing_n16.rst`_
+   * - top run 12
+     - top, 16
+     - detailed placement
+     - -721.0
+     - -602.8
+     - +32.4 (slow)
+     - congestion 1.09 at GP
+     - \-
+     - 11,596
+     - `top_rtl_timing_n16.rst`_
+   * - top run 13
+     - top, 16
+     - detailed placement
+     - -579.6
+     - -400.1
+     - +29.7 (slow)
+     - congestion 1.12 at GP
+     - \-
+     - 11,615
+     - `top_rtl_timing_n16.rst`_
 
 .. _trial_synthesis_n32.rst: trial_synthesis_n32.rst
 .. _lane_place_n32.rst: lane_place_n32.rst
@@ -238,6 +278,7 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
 .. _top_size_n16.rst: top_size_n16.rst
 .. _lane_route_n16.rst: lane_route_n16.rst
 .. _top_place_n16.rst: top_place_n16.rst
+.. _top_rtl_timing_n16.rst: top_rtl_timing_n16.rst
 
 Runs that failed on the way are described in their records: the lane's
 first floorplan (timing repair ran for minutes on a scan-enable path that

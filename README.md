@@ -28,8 +28,8 @@ The design is **not signed off**. Both levels are synthesized at full size
 with scan chains stitched by location. The lane has its clock trees, is
 routed with no detailed-route violation and has a GDS; its views for the top
 and its full sign-off run are not done yet. The top is placed on the lanes' views but
-misses setup by 707 ps and is 14% over its size limit. The bench, mutant and
-top figures come from commit `f47c085`; the lane's flow figures come from run
+misses setup by 580 ps and is 16% over its size limit. The mutant figures
+come from commit `f47c085`, the bench and top figures from `fc62c38`; the lane's flow figures come from run
 11, started at `eb8bb5c`, whose lane RTL and flow settings are those of
 `f47c085`.
 
@@ -40,9 +40,9 @@ top figures come from commit `f47c085`; the lane's flow figures come from run
 | Mutants, all modules / control | 85% / 70% | lane 26 of 30 / 19 of 20, pass; top 25 of 30 (83.3%) / 17 of 20 | `signoff run --only mutants` at both levels |
 | Block length | 16 to 64 | 16 | [trial synthesis](runs/trial_synthesis_n32.rst) |
 | Lane cells | 27,000 planned, 81,000 size limit | 41,233 synthesized (5,611 um2) | lane run 11 |
-| Top own cells | 18,000 planned, 54,000 size limit | 61,798 synthesized (86,132 at first) | [top size](runs/top_size_n16.rst) |
+| Top own cells | 18,000 planned, 54,000 size limit | 62,475 synthesized (86,132 at first, 61,798 before the timing rework) | [top size](runs/top_size_n16.rst), [top run 13](runs/top_rtl_timing_n16.rst) |
 | Lane WNS, slow corner | -45 ps or better | routed: +26.0 ps setup, functional hold met (signoff slack); shift mode misses hold by 204 ps and removal by 219 ps | [lane run 11](runs/lane_route_n16.rst) |
-| Top placed WNS, slow corner | -45 ps or better | -707.5 ps (TNS -1,587 ns), an estimate on the lanes' views | [top run 9](runs/top_place_n16.rst) |
+| Top placed WNS, slow corner | -45 ps or better | -579.6 ps (TNS -400.1 ns), an estimate on the lanes' views | [top run 13](runs/top_rtl_timing_n16.rst) |
 | Lane utilization | 58% | 57.5% routed (6,657 um2 in 11,573 um2 of core) | lane run 11, `scripts/measure/utilization.tcl` |
 | core_clk insertion and skew in the lane | within the 600 ps and 100 ps of the whole | 260.4 ps, skew 30.2 ps at the slow corner, extracted | routed lane run 11, `scripts/measure/clocks.tcl` |
 | rclk insertion and skew | 350 ps, 80 ps | 256.4 ps, skew 53.1 ps at the slow corner, extracted | same |
@@ -53,15 +53,17 @@ top figures come from commit `f47c085`; the lane's flow figures come from run
 
 Open items, each also in `signoff/pending` where the command judges it:
 
-- The top's own logic is 61,798 cells against a size limit of 54,000, after
+- The top's own logic is 62,475 cells against a size limit of 54,000, after
   three rounds of reduction. The tracking loop (about 29,400 cells alone)
   and the accumulator's eight leak units are the largest parts left.
-- The top's placement misses setup by 707 ps, all in its own logic: the
-  ripple-carry drop counter behind `resid_tready` is the worst path, then
-  wide data selected by single flops (`load_leak`, `d_read`), the tracking
-  loop's products, and the release hop from lane 7 into `u_deskew`'s
-  counters. Global placement ends at a weighted congestion of 1.10 around the
-  accumulator SRAMs, where the lane buses meet. These need RTL changes.
+- The top's placement (run 13) misses setup by 580 ps, all in its own
+  logic: the accumulator's `load_leak` select and the tracking loop's sums
+  (TNS -353 ns of -400 ns), then the DFE input stage, which is placed away
+  from the west pins (-177 ps), and the release hop from lane 7 into the
+  deskew's central register (-147 ps). Synthesis maps adders as carry
+  ripples against the full 888.9 ps period, which leaves every adder stage
+  near the period. Global placement ends at a weighted congestion of 1.12
+  around the accumulator SRAMs, where the lane buses meet.
 - Mutants at the top: 25 of 30 (26 needed). The five survivors change
   nothing at any port, as the bench's README works out; a better test is
   still owed for each. Two control survivors in the tracking loop's
