@@ -41,8 +41,8 @@ module top_combiner
   localparam int LAG_W = $clog2(INVERSE_LAG);
 
   // Y(0) is at the port in cycle LANE_Y_LATENCY + 2 after the start. Its D
-  // is read two cycles later, when the partial sums are two levels up.
-  localparam int BIN_GO = LANE_Y_LATENCY + 2 + 1;
+  // is read in the same cycle, so that it meets the half sums one level up.
+  localparam int BIN_GO = LANE_Y_LATENCY + 1;
   localparam int TIMER_W = $clog2(BIN_GO + 1);
 
   // The inverse reads its R line one cycle and the reorder's latency before
@@ -148,53 +148,74 @@ module top_combiner
 
   assign bin_read = bin_run && !bin_cycle[0];
 
+  logic             read_valid;
+  logic             compress_valid;
+  logic [LAG_W-1:0] read_lag;
+  logic [LAG_W-1:0] compress_lag;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      read_valid <= 1'b0;
+      compress_valid <= 1'b0;
       subtract_valid <= 1'b0;
     end else begin
-      subtract_valid <= bin_read;
+      read_valid <= bin_read;
+      compress_valid <= read_valid;
+      subtract_valid <= compress_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    subtract_lag <= bin_lag;
+    read_lag <= bin_lag;
+    compress_lag <= read_lag;
+    subtract_lag <= compress_lag;
   end
 
   // Lane sum tree
-  logic signed [FFT_W:0]   level1_re [4];
-  logic signed [FFT_W:0]   level1_im [4];
-  logic signed [FFT_W+1:0] level2_re [2];
-  logic signed [FFT_W+1:0] level2_im [2];
-  logic signed [FFT_W+2:0] lane_sum_re;
-  logic signed [FFT_W+2:0] lane_sum_im;
+  // The sums stay in carry-save form, so each stage of the tree holds two or
+  // three full-adder levels and the rest of the cycle is left for the wires
+  // from the lanes. Only the third stage propagates carries, in two halves
+  // side by side, and the last picks the high half.
+  localparam int SUM_W = FFT_W + 4;
+  localparam int LOW_W = SUM_W / 2;
+  localparam int HIGH_W = SUM_W - LOW_W;
 
-  for (genvar pair = 0; pair < 4; pair++) begin : g_level1
-    logic signed [FFT_W-1:0] even_re;
-    logic signed [FFT_W-1:0] even_im;
-    logic signed [FFT_W-1:0] odd_re;
-    logic signed [FFT_W-1:0] odd_im;
+  // 3:2 compressor, exact modulo 2^SUM_W
+  function automatic logic [2*SUM_W-1:0] compress(input logic [SUM_W-1:0] a, input logic [SUM_W-1:0] b,
+                                                   input logic [SUM_W-1:0] c);
+    logic [SUM_W-1:0] sum;
+    logic [SUM_W-1:0] carry;
+    sum = a ^ b ^ c;
+    carry = (a & b) | (a & c) | (b & c);
+    return {carry[SUM_W-2:0], 1'b0, sum};
+  endfunction
 
-    assign even_re = y_re[FFT_W*(2*pair)+:FFT_W];
-    assign even_im = y_im[FFT_W*(2*pair)+:FFT_W];
-    assign odd_re = y_re[FFT_W*(2*pair+1)+:FFT_W];
-    assign odd_im = y_im[FFT_W*(2*pair+1)+:FFT_W];
+  function automatic logic [2*SUM_W-1:0] compress_four(input logic [SUM_W-1:0] a, input logic [SUM_W-1:0] b,
+                                                        input logic [SUM_W-1:0] c, input logic [SUM_W-1:0] d);
+    logic [2*SUM_W-1:0] first;
+    first = compress(a, b, c);
+    return compress(first[SUM_W-1:0], first[2*SUM_W-1:SUM_W], d);
+  endfunction
 
+  function automatic logic [SUM_W-1:0] widen(input logic [FFT_W-1:0] value);
+    return SUM_W'($signed(value));
+  endfunction
+
+  // Four lanes of each half to two vectors
+  logic [SUM_W-1:0] half_sum_re [2][2];
+  logic [SUM_W-1:0] half_sum_im [2][2];
+
+  for (genvar half = 0; half < 2; half++) begin : g_half
     always_ff @(posedge clk) begin
-      level1_re[pair] <= even_re + odd_re;
-      level1_im[pair] <= even_im + odd_im;
+      {half_sum_re[half][1], half_sum_re[half][0]} <= compress_four(widen(y_re[FFT_W*(4*half)+:FFT_W]),
+                                                                    widen(y_re[FFT_W*(4*half+1)+:FFT_W]),
+                                                                    widen(y_re[FFT_W*(4*half+2)+:FFT_W]),
+                                                                    widen(y_re[FFT_W*(4*half+3)+:FFT_W]));
+      {half_sum_im[half][1], half_sum_im[half][0]} <= compress_four(widen(y_im[FFT_W*(4*half)+:FFT_W]),
+                                                                    widen(y_im[FFT_W*(4*half+1)+:FFT_W]),
+                                                                    widen(y_im[FFT_W*(4*half+2)+:FFT_W]),
+                                                                    widen(y_im[FFT_W*(4*half+3)+:FFT_W]));
     end
-  end
-
-  always_ff @(posedge clk) begin
-    level2_re[0] <= level1_re[0] + level1_re[1];
-    level2_im[0] <= level1_im[0] + level1_im[1];
-    level2_re[1] <= level1_re[2] + level1_re[3];
-    level2_im[1] <= level1_im[2] + level1_im[3];
-  end
-
-  always_ff @(posedge clk) begin
-    lane_sum_re <= level2_re[0] + level2_re[1];
-    lane_sum_im <= level2_im[0] + level2_im[1];
   end
 
   // D buffers
@@ -245,21 +266,68 @@ module top_combiner
   end
 
   // Residual spectrum
-  logic signed [FFT_W+3:0] difference_re;
-  logic signed [FFT_W+3:0] difference_im;
+  // D - S = D + ~S00 + ~S01 + ~S10 + ~S11 + 4 for the four half vectors.
+  // Three 3:2 steps bring the five operands to two vectors, and each leaves
+  // a carry vector with a free bit 0 that takes one of the ones. The low
+  // add's carry input takes the fourth. The next stage adds the low half and
+  // the high half for either carry from it, and the last only picks one.
+  logic [SUM_W-1:0]        diff_re [2];
+  logic [SUM_W-1:0]        diff_im [2];
+  logic [LOW_W:0]          low_re;
+  logic [LOW_W:0]          low_im;
+  logic [2*HIGH_W-1:0]     high_re;
+  logic [2*HIGH_W-1:0]     high_im;
+  logic signed [SUM_W-1:0] difference_re;
+  logic signed [SUM_W-1:0] difference_im;
   logic [FFT_W-1:0]        residual_re;
   logic [FFT_W-1:0]        residual_im;
 
-  function automatic logic [FFT_W-1:0] saturate(input logic signed [FFT_W+3:0] value);
-    if (value[FFT_W+3:FFT_W-1] == '0 || value[FFT_W+3:FFT_W-1] == '1) begin
+  function automatic logic [2*SUM_W-1:0] compress_difference(input logic [FFT_W-1:0] d,
+                                                             input logic [SUM_W-1:0] half00,
+                                                             input logic [SUM_W-1:0] half01,
+                                                             input logic [SUM_W-1:0] half10,
+                                                             input logic [SUM_W-1:0] half11);
+    logic [2*SUM_W-1:0] step;
+    step = compress(widen(d), ~half00, ~half01);
+    step = compress(step[SUM_W-1:0], step[2*SUM_W-1:SUM_W] | SUM_W'(1), ~half10);
+    step = compress(step[SUM_W-1:0], step[2*SUM_W-1:SUM_W] | SUM_W'(1), ~half11);
+    return {step[2*SUM_W-1:SUM_W] | SUM_W'(1), step[SUM_W-1:0]};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    {diff_re[1], diff_re[0]} <= compress_difference(d_read[FFT_W-1:0], half_sum_re[0][0], half_sum_re[0][1],
+                                                    half_sum_re[1][0], half_sum_re[1][1]);
+    {diff_im[1], diff_im[0]} <= compress_difference(d_read[WORD_W-1:FFT_W], half_sum_im[0][0], half_sum_im[0][1],
+                                                    half_sum_im[1][0], half_sum_im[1][1]);
+  end
+
+  function automatic logic [LOW_W+2*HIGH_W:0] add_halves(input logic [SUM_W-1:0] first,
+                                                         input logic [SUM_W-1:0] second);
+    logic [LOW_W:0]    low;
+    logic [HIGH_W-1:0] high_carry;
+    logic [HIGH_W-1:0] high_plain;
+    low = (LOW_W+1)'(first[LOW_W-1:0]) + (LOW_W+1)'(second[LOW_W-1:0]) + (LOW_W+1)'(1);
+    high_plain = first[SUM_W-1:LOW_W] + second[SUM_W-1:LOW_W];
+    high_carry = first[SUM_W-1:LOW_W] + second[SUM_W-1:LOW_W] + HIGH_W'(1);
+    return {high_carry, high_plain, low};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    {high_re, low_re} <= add_halves(diff_re[0], diff_re[1]);
+    {high_im, low_im} <= add_halves(diff_im[0], diff_im[1]);
+  end
+
+  assign difference_re = {low_re[LOW_W] ? high_re[2*HIGH_W-1:HIGH_W] : high_re[HIGH_W-1:0], low_re[LOW_W-1:0]};
+  assign difference_im = {low_im[LOW_W] ? high_im[2*HIGH_W-1:HIGH_W] : high_im[HIGH_W-1:0], low_im[LOW_W-1:0]};
+
+  function automatic logic [FFT_W-1:0] saturate(input logic signed [SUM_W-1:0] value);
+    if (value[SUM_W-1:FFT_W-1] == '0 || value[SUM_W-1:FFT_W-1] == '1) begin
       saturate = value[FFT_W-1:0];
     end else begin
-      saturate = {value[FFT_W+3], {(FFT_W-1){!value[FFT_W+3]}}};
+      saturate = {value[SUM_W-1], {(FFT_W-1){!value[SUM_W-1]}}};
     end
   endfunction
 
-  assign difference_re = (FFT_W+4)'($signed(d_read[FFT_W-1:0])) - lane_sum_re;
-  assign difference_im = (FFT_W+4)'($signed(d_read[WORD_W-1:FFT_W])) - lane_sum_im;
   assign residual_re = saturate(difference_re);
   assign residual_im = saturate(difference_im);
 
@@ -279,7 +347,9 @@ module top_combiner
   // R lines
   // Like the D lines, each moves with its block's writes and later with the
   // inverse reads, which come after all N writes, and alternate words are
-  // inverted.
+  // inverted. A line is written from the R register, a cycle after R is
+  // sent, so the subtraction drives only that register.
+  logic [LAG_W-1:0]       r_lag;
   logic [INVERSE_LAG-1:0] r_full;
   logic [WORD_W-1:0]      r_head [INVERSE_LAG];
   logic [SLOT_W-1:0]      slot_count;
@@ -287,19 +357,23 @@ module top_combiner
   logic                   inverse_read;
   logic [LOG_N-1:0]       inverse_index;
 
+  always_ff @(posedge clk) begin
+    r_lag <= subtract_lag;
+  end
+
   for (genvar lag = 0; lag < INVERSE_LAG; lag++) begin : g_r_buffer
     logic              line_clk;
     logic [WORD_W-1:0] line [N];
 
     ral_clock_gate u_gate (
       .clk       (clk),
-      .enable    ((subtract_valid && (subtract_lag == LAG_W'(lag))) || (inverse_read && (lag_index == LAG_W'(lag)))),
+      .enable    ((r_valid && (r_lag == LAG_W'(lag))) || (inverse_read && (lag_index == LAG_W'(lag)))),
       .scan_en   (scan_en),
       .gated_clk (line_clk)
     );
 
     always_ff @(posedge line_clk) begin
-      line[N-1] <= ~{residual_im, residual_re};
+      line[N-1] <= ~{r_im, r_re};
       for (int word = 0; word < N - 1; word++) begin
         line[word] <= ~line[word+1];
       end

@@ -10,6 +10,7 @@ module top_main_in
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               port_rst,
 
   input  logic [31:0]        main_tdata,
   input  logic               main_tvalid,
@@ -33,9 +34,10 @@ module top_main_in
   logic word_done;
 
   // Handshake
-  // Reset forces ready low at once, so no beat moves at the first edge of a
-  // reset even though the flop itself is cleared only at that edge.
-  assign main_tready = ready & ~rst;
+  // The port reset forces ready low at once, so no beat moves at the first
+  // edge of a reset, although rst clears the flop only an edge later. After
+  // a reset ready rises no earlier than the cycle after rst falls.
+  assign main_tready = ready & ~port_rst;
   assign accept = main_tvalid & main_tready;
 
   always_ff @(posedge clk) begin
@@ -49,13 +51,19 @@ module top_main_in
   end
 
   // Write count and packing
+  // The increment is kept as a net of its own, so that main_tvalid, which
+  // arrives late in the cycle, only selects it and does not enter the
+  // carry chain.
+  (* keep *) logic [COUNT_W-1:0] next_count;
+
+  assign next_count = write_count + 1'b1;
   assign word_done = accept & write_count[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_count <= '0;
     end else if (accept) begin
-      write_count <= write_count + 1'b1;
+      write_count <= next_count;
     end
   end
 
