@@ -82,7 +82,7 @@ module top_accum
   logic                     load_leak;
   logic                     load_sum;
   logic [LANES*ACC_W-1:0]   held;
-  logic [3:0]               leak_shift_q;
+  logic [3:0]               shift_held [LANES];
   logic [LANES*XSP_W-1:0]   p_im_q;
   logic [LANES*ACC_W-1:0]   update;
 
@@ -97,9 +97,6 @@ module top_accum
     if (rst) begin
       timer_busy <= '0;
       timer_next <= '0;
-      for (int t = 0; t < TIMERS; t++) begin
-        timer[t] <= '0;
-      end
     end else begin
       for (int t = 0; t < TIMERS; t++) begin
         if (blk_start && timer_next == TIMER_INDEX_W'(t)) begin
@@ -129,7 +126,6 @@ module top_accum
     if (rst) begin
       burst_go <= 1'b0;
       burst_active <= 1'b0;
-      phase <= '0;
     end else begin
       burst_go <= (timer_done != '0);
       if (burst_go) begin
@@ -253,30 +249,29 @@ module top_accum
       load_leak <= 1'b0;
       load_sum <= 1'b0;
       c_valid <= 1'b0;
-      read_bin_q <= '0;
-      leak_bin_q <= '0;
-      c_bin <= '0;
     end else begin
       load_read <= rmw_read;
       load_leak <= load_read;
       load_sum <= load_leak;
       c_valid <= load_leak;
-      if (rmw_read) begin
-        read_bin_q <= read_bin;
-      end
-      if (load_read) begin
-        leak_bin_q <= read_bin_q;
-      end
-      if (load_leak) begin
-        c_bin <= leak_bin_q;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rmw_read) begin
+      read_bin_q <= read_bin;
+    end
+    if (load_read) begin
+      leak_bin_q <= read_bin_q;
+    end
+    if (load_leak) begin
+      c_bin <= leak_bin_q;
     end
   end
 
   // The wide registers load only during a burst, so they sit behind clock
   // gates instead of holding through a multiplexer.
   logic read_clk;
-  logic leak_clk;
   logic sum_clk;
 
   ral_clock_gate u_read_gate (
@@ -284,13 +279,6 @@ module top_accum
     .enable    (load_read || load_leak || window_pending),
     .scan_en   (scan_en),
     .gated_clk (read_clk)
-  );
-
-  ral_clock_gate u_leak_gate (
-    .clk       (clk),
-    .enable    (load_leak),
-    .scan_en   (scan_en),
-    .gated_clk (leak_clk)
   );
 
   ral_clock_gate u_sum_gate (
@@ -306,26 +294,26 @@ module top_accum
   end
 
   // Both parts of a bin share one set of leak and sum units, the imaginary
-  // parts a cycle after the real ones with the shift and P sampled then.
-  always_comb begin
+  // parts a cycle after the real ones. Correlations arrive one bin every two
+  // cycles, so the register of imaginary parts loads every cycle and is zero
+  // in each real-part cycle, and the two operands are simply ORed. The leak
+  // shift is sampled a cycle ahead and held over both parts of a bin. Each
+  // lane holds its own copy of it, because one register would drive every
+  // shifter select of the eight units.
+  always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
-      logic [XSP_W-1:0] p;
-      logic [3:0]       s;
-      if (load_leak) begin
-        p = xsp_valid[i] ? xsp_re[i*XSP_W +: XSP_W] : '0;
-        s = leak_shift;
-      end else begin
-        p = p_im_q[i*XSP_W +: XSP_W];
-        s = leak_shift_q;
+      p_im_q[i*XSP_W +: XSP_W] <= xsp_valid[i] ? xsp_im[i*XSP_W +: XSP_W] : '0;
+      if (!load_leak) begin
+        shift_held[i] <= leak_shift;
       end
-      update[i*ACC_W +: ACC_W] = accumulate(held[i*ACC_W +: ACC_W], p, s);
     end
   end
 
-  always_ff @(posedge leak_clk) begin
-    leak_shift_q <= leak_shift;
+  always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      p_im_q[i*XSP_W +: XSP_W] <= xsp_valid[i] ? xsp_im[i*XSP_W +: XSP_W] : '0;
+      logic [XSP_W-1:0] p;
+      p = (xsp_valid[i] ? xsp_re[i*XSP_W +: XSP_W] : '0) | p_im_q[i*XSP_W +: XSP_W];
+      update[i*ACC_W +: ACC_W] = accumulate(held[i*ACC_W +: ACC_W], p, shift_held[i]);
     end
   end
 
@@ -363,20 +351,20 @@ module top_accum
       window_pending <= 1'b0;
       window_held <= 1'b0;
       window_ack <= 1'b0;
-      window_part_q <= 1'b0;
-      window_lane_q <= '0;
-      window_data <= '0;
     end else begin
       window_pending <= window_grant;
       window_held <= window_pending;
       window_ack <= window_held;
-      if (window_grant) begin
-        window_part_q <= window_part;
-        window_lane_q <= window_lane;
-      end
-      if (window_held) begin
-        window_data <= held[window_lane_q*ACC_W +: ACC_W];
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_grant) begin
+      window_part_q <= window_part;
+      window_lane_q <= window_lane;
+    end
+    if (window_held) begin
+      window_data <= held[window_lane_q*ACC_W +: ACC_W];
     end
   end
 
