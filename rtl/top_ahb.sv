@@ -114,9 +114,6 @@ module top_ahb
       request <= 1'b0;
       hreadyout_q <= 1'b0;
       hresp_q <= 1'b0;
-      bus_write <= 1'b0;
-      bus_address <= '0;
-      bus_wdata <= '0;
       ahb_hrdata <= '0;
     end else begin
       case (bus_state)
@@ -190,10 +187,6 @@ module top_ahb
       core_state <= CORE_IDLE;
       acknowledge <= 1'b0;
       access_start <= 1'b0;
-      access_write <= 1'b0;
-      access_address <= '0;
-      access_wdata <= '0;
-      core_rdata <= '0;
       aborted <= 1'b0;
     end else begin
       access_start <= 1'b0;

@@ -139,21 +139,22 @@ module top_regs
   always_ff @(posedge clk) begin
     if (rst) begin
       access_done <= 1'b0;
-      access_rdata <= '0;
       window_req <= 1'b0;
     end else begin
-      access_done <= 1'b0;
+      access_done <= (access_start && !is_window) || window_ack;
       if (access_start && is_window) begin
         window_req <= 1'b1;
-      end else if (access_start) begin
-        access_done <= 1'b1;
-        access_rdata <= is_param ? param_read_data : register_value;
-      end
-      if (window_ack) begin
+      end else if (window_ack) begin
         window_req <= 1'b0;
-        access_done <= 1'b1;
-        access_rdata <= window_data;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_ack) begin
+      access_rdata <= window_data;
+    end else if (access_start) begin
+      access_rdata <= is_param ? param_read_data : register_value;
     end
   end
 

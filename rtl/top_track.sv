@@ -255,7 +255,6 @@ module top_track
   always_ff @(posedge clk) begin
     if (rst) begin
       loop_active <= 1'b0;
-      issue_count <= '0;
     end else if (sums_done) begin
       loop_active <= 1'b1;
       issue_count <= '0;
@@ -500,8 +499,8 @@ module top_track
   logic [31:0] gain_bus;
   logic [31:0] term_bus;
 
-  assign gain_bus_loop = !rst && gain_loop_write;
-  assign term_bus_loop = !rst && term_loop_write;
+  assign gain_bus_loop = gain_loop_write;
+  assign term_bus_loop = term_loop_write;
 
   function automatic logic bus_taken(input logic [1:0] sel);
     bus_taken = (sel == 2'd0) ? gain_bus_loop : term_bus_loop;
@@ -542,13 +541,14 @@ module top_track
   assign register_lane = slot_full ? slot_lane : param_lane;
   assign register_sel = slot_full ? slot_sel : param_sel;
   assign register_immediate = slot_full ? slot_immediate : immediate;
-  assign param_value = rst ? '0 : (slot_full ? slot_data : param_data);
+  assign param_value = slot_full ? slot_data : param_data;
 
   // A dropped write still sends the copy to the lane, as an applied one does.
   assign dirty_write = slot_full ? !slot_busy : (param_write && !slot_load);
 
-  assign gain_bus = gain_bus_loop ? gain_loop_value : param_value;
-  assign term_bus = term_bus_loop ? term_loop_value : param_value;
+  // A core reset clears the copy through the buses and every word's gate.
+  assign gain_bus = rst ? '0 : (gain_bus_loop ? gain_loop_value : param_value);
+  assign term_bus = rst ? '0 : (term_bus_loop ? term_loop_value : param_value);
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_copy
     logic gain_loop;
@@ -617,9 +617,6 @@ module top_track
     if (rst) begin
       entry_busy <= '0;
       entry_next <= '0;
-      for (int t = 0; t < ENTRY_TIMERS; t++) begin
-        entry_timer[t] <= '0;
-      end
     end else begin
       for (int t = 0; t < ENTRY_TIMERS; t++) begin
         if (blk_start && 32'(entry_next) == t) begin
@@ -687,7 +684,6 @@ module top_track
   always_ff @(posedge clk) begin
     if (rst) begin
       send_active <= 1'b0;
-      send_sel <= '0;
     end else if (send_start) begin
       send_active <= 1'b1;
       send_sel <= '0;
@@ -810,24 +806,14 @@ module top_track
     end
   end
 
-  // Shadow writes. The data only matters with ramp_wr, so it is neither
-  // reset nor held.
+  // Shadow writes. Select and data only matter with ramp_wr, so they are
+  // not reset.
   always_ff @(posedge clk) begin
     if (rst) begin
       ramp_wr <= '0;
-      ramp_sel <= '0;
     end else begin
       for (int i = 0; i < LANES; i++) begin
         ramp_wr[i] <= send_active || (dirty[i] != '0);
-        if (send_active) begin
-          ramp_sel[i*2 +: 2] <= send_sel;
-        end else if (dirty[i][0]) begin
-          ramp_sel[i*2 +: 2] <= 2'd0;
-        end else if (dirty[i][1]) begin
-          ramp_sel[i*2 +: 2] <= 2'd1;
-        end else if (dirty[i][2]) begin
-          ramp_sel[i*2 +: 2] <= 2'd2;
-        end
       end
     end
   end
@@ -844,6 +830,7 @@ module top_track
       end else begin
         select = 2'd2;
       end
+      ramp_sel[i*2 +: 2] <= select;
       if (send_active && queue_used) begin
         ramp_data[i*32 +: 32] <= queue_word(select, i);
       end else begin
