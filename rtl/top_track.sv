@@ -42,7 +42,8 @@ module top_track
 );
 
   localparam int S0_W = ACC_W + LOG_N;
-  localparam int S1_W = ACC_W + 2 * LOG_N - 1;
+  // |S1| is below (N^2 / 4) * 2^31, and the ring works modulo its width
+  localparam int S1_W = ACC_W + 2 * LOG_N - 2;
   localparam int PRODUCT_W = S1_W + GAIN_W;
   localparam int ERROR_W = PRODUCT_W + 1;
   localparam int COARSE_W = 32 + 7;
