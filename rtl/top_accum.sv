@@ -82,6 +82,7 @@ module top_accum
   logic                     load_leak;
   logic                     load_sum;
   logic [LANES*ACC_W-1:0]   held;
+  logic [LANES*ACC_W-1:0]   held_n;
   logic [3:0]               shift_held [LANES];
   logic [LANES*XSP_W-1:0]   p_im_q;
   logic [LANES*ACC_W-1:0]   update;
@@ -288,10 +289,13 @@ module top_accum
     .gated_clk (sum_clk)
   );
 
-  // A window read passes the same register a cycle after its SRAM read.
+  // A window read passes the same register a cycle after its SRAM read. The
+  // register holds the word inverted, so its flops give the plain value.
   always_ff @(posedge read_clk) begin
-    held <= (load_read || (window_pending && !window_part_q)) ? read_re : read_im;
+    held_n <= ~((load_read || (window_pending && !window_part_q)) ? read_re : read_im);
   end
+
+  assign held = ~held_n;
 
   // Both parts of a bin share one set of leak and sum units, the imaginary
   // parts a cycle after the real ones. Correlations arrive one bin every two

@@ -66,6 +66,7 @@ module top_ahb
   logic [12:0] bus_address;
   logic [31:0] bus_wdata;
   logic [31:0] core_rdata;
+  logic [31:0] hrdata_n;
   logic        aborted;
 
   // core reset as seen from hclk
@@ -114,7 +115,7 @@ module top_ahb
       request <= 1'b0;
       hreadyout_q <= 1'b0;
       hresp_q <= 1'b0;
-      ahb_hrdata <= '0;
+      hrdata_n <= '1;
     end else begin
       case (bus_state)
         BUS_DATA: begin
@@ -147,7 +148,7 @@ module top_ahb
             bus_state <= BUS_IDLE;
             request <= 1'b0;
             hreadyout_q <= 1'b1;
-            ahb_hrdata <= core_rdata;
+            hrdata_n <= ~core_rdata;
           end
         end
         BUS_ERROR_FIRST: begin
@@ -178,6 +179,8 @@ module top_ahb
   // The port shows ready and OKAY while hrst_n is low, and wait states from
   // its release until the synchronized reset ends. A transfer that a master
   // starts in the first cycle after reset is then held, not lost.
+  // read data is held inverted, as it is in top_regs
+  assign ahb_hrdata = ~hrdata_n;
   assign ahb_hreadyout = hreadyout_q | !hrst_n;
   assign ahb_hresp = hresp_q & hrst_n;
 

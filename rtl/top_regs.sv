@@ -55,6 +55,7 @@ module top_regs
   logic             is_param;
   logic [31:0]      register_value;
   logic             write;
+  logic [31:0]      access_rdata_n;
 
   // decode
   assign is_window = access_address[12:11] != 2'b00;
@@ -150,12 +151,16 @@ module top_regs
     end
   end
 
+  // Read data is held inverted, because top_ahb copies it twice more on its
+  // way to the port, and the kit's flop has only an inverted output.
   always_ff @(posedge clk) begin
     if (window_ack) begin
-      access_rdata <= window_data;
+      access_rdata_n <= ~window_data;
     end else if (access_start) begin
-      access_rdata <= is_param ? param_read_data : register_value;
+      access_rdata_n <= ~(is_param ? param_read_data : register_value);
     end
   end
+
+  assign access_rdata = ~access_rdata_n;
 
 endmodule

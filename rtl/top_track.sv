@@ -85,8 +85,10 @@ module top_track
   logic signed [S0_W-1:0] s0_back [LANES];
   logic signed [S1_W-1:0] s1_front_n [LANES];
   logic signed [S1_W-1:0] s1_back [LANES];
-  logic [S1_W-1:0]        held [ISSUES];
+  logic [S1_W-1:0]        held_n [ISSUES];
   logic                   held_clk;
+  logic                   held_late;
+  logic                   held_late_clk;
 
   // loop
   logic                   loop_active;
@@ -152,8 +154,9 @@ module top_track
   // only with a part, on its own clock gate, and is cleared once the held set
   // has taken it, so its adder needs neither a valid nor a first-bin select.
   // The S1 ring turns every cycle and holds its front inverted, because the
-  // kit's flop has only an inverted output. Held words and queue entries
-  // follow the same rule.
+  // kit's flop has only an inverted output. A word copied from one register
+  // to the next changes polarity for the same reason, as the held words and
+  // queue entries do.
   always_ff @(posedge clk) begin
     if (rst) begin
       second_part <= 1'b0;
@@ -231,9 +234,12 @@ module top_track
 
   // Hold the sums from the last bin, because the next block's first bin can
   // arrive four cycles later. The words are kept in the order that the loop
-  // reads them: lane l's S0.q, S0.i, -S1.i and -S1.q at 4l to 4l+3, the odd
-  // ones inverted. The S0 ring stopped after the last imaginary part, so its
-  // back register holds S0.q.
+  // reads them: lane l's S0.q, S0.i, -S1.i and -S1.q at 4l to 4l+3. Every
+  // word is held inverted and taken from a register that holds it plainly,
+  // so neither side needs an inverter. The S0 ring stopped after the last
+  // imaginary part, so its back register holds S0.q and its front S0.i. The
+  // S1 ring turns on with nothing to add, and its back register holds -S1.q
+  // in the sums_done cycle and -S1.i a cycle later.
   ral_clock_gate u_held_gate (
     .clk       (clk),
     .enable    (sums_done),
@@ -241,12 +247,28 @@ module top_track
     .gated_clk (held_clk)
   );
 
+  always_ff @(posedge clk) begin
+    held_late <= sums_done;
+  end
+
+  ral_clock_gate u_held_late_gate (
+    .clk       (clk),
+    .enable    (held_late),
+    .scan_en   (scan_en),
+    .gated_clk (held_late_clk)
+  );
+
   always_ff @(posedge held_clk) begin
     for (int i = 0; i < LANES; i++) begin
-      held[4*i] <= S1_W'(s0_back[i]);
-      held[4*i+1] <= ~S1_W'(s0_front[i]);
-      held[4*i+2] <= ~s1_front_n[i];
-      held[4*i+3] <= ~s1_back[i];
+      held_n[4*i] <= ~S1_W'(s0_back[i]);
+      held_n[4*i+1] <= ~S1_W'(s0_front[i]);
+      held_n[4*i+3] <= ~s1_back[i];
+    end
+  end
+
+  always_ff @(posedge held_late_clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      held_n[4*i+2] <= ~s1_back[i];
     end
   end
 
@@ -290,7 +312,7 @@ module top_track
 
   // Both products of a lane take the g of its first issue cycle.
   always_ff @(posedge clk) begin
-    operand <= held[issue_count[4:0]] ^ {S1_W{issue_count[0]}};
+    operand <= ~held_n[issue_count[4:0]];
     if (issue_step == 2'd0) begin
       old_gain <= issue_gain;
     end
@@ -808,7 +830,12 @@ module top_track
   end
 
   // Shadow writes. Select and data only matter with ramp_wr, so they are
-  // not reset.
+  // not reset. The select is held inverted, because the band register copies
+  // it again.
+  logic [LANES*2-1:0] ramp_sel_n;
+
+  assign ramp_sel = ~ramp_sel_n;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ramp_wr <= '0;
@@ -831,7 +858,7 @@ module top_track
       end else begin
         select = 2'd2;
       end
-      ramp_sel[i*2 +: 2] <= select;
+      ramp_sel_n[i*2 +: 2] <= ~select;
       if (send_active && queue_used) begin
         ramp_data[i*32 +: 32] <= queue_word(select, i);
       end else begin
