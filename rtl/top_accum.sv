@@ -368,7 +368,12 @@ module top_accum
       window_lane_q <= window_lane;
     end
     if (window_held) begin
-      window_data <= held[window_lane_q*ACC_W +: ACC_W];
+      logic [ACC_W-1:0] word;
+      word = '0;
+      for (int i = 0; i < LANES; i++) begin
+        word = word | ({ACC_W{window_lane_q == 3'(i)}} & held[i*ACC_W +: ACC_W]);
+      end
+      window_data <= word;
     end
   end
 

@@ -86,6 +86,7 @@ module top_track
   logic signed [S1_W-1:0] s1_front_n [LANES];
   logic signed [S1_W-1:0] s1_back [LANES];
   logic [S1_W-1:0]        held_n [ISSUES];
+  logic [S1_W-1:0]        held_late_n [LANES];
   logic                   held_clk;
   logic                   held_late;
   logic                   held_late_clk;
@@ -144,9 +145,7 @@ module top_track
   logic                   send_last;
   logic [SELECTS-1:0]     dirty [LANES];
   logic                   queue_used;
-  lane_words_t            source_gain;
-  lane_words_t            source_phase;
-  lane_words_t            source_slope;
+  lane_words_t            queue_choice;
 
   // S0 and S1 live in two-register rings per lane, so the adder always takes
   // the front register and writes the back one. A bin is added as its real
@@ -268,7 +267,7 @@ module top_track
 
   always_ff @(posedge held_late_clk) begin
     for (int i = 0; i < LANES; i++) begin
-      held_n[4*i+2] <= ~s1_back[i];
+      held_late_n[i] <= ~s1_back[i];
     end
   end
 
@@ -291,7 +290,15 @@ module top_track
 
   assign issue_lane = issue_count[4:2];
   assign issue_step = issue_count[1:0];
-  assign issue_gain = gain[issue_lane];
+  // Wide selects below are written as an OR of words gated by decoded
+  // selects. The flow maps a binary multiplexer tree to about twice the
+  // cells.
+  always_comb begin
+    issue_gain = '0;
+    for (int i = 0; i < LANES; i++) begin
+      issue_gain = issue_gain | ({32{issue_lane == 3'(i)}} & gain[i]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -312,7 +319,12 @@ module top_track
 
   // Both products of a lane take the g of its first issue cycle.
   always_ff @(posedge clk) begin
-    operand <= ~held_n[issue_count[4:0]];
+    logic [S1_W-1:0] word;
+    word = '0;
+    for (int w = 0; w < ISSUES; w++) begin
+      word = word | ({S1_W{issue_count[4:0] == 5'(w)}} & ~((w % 4 == 2) ? held_late_n[w / 4] : held_n[w]));
+    end
+    operand <= word;
     if (issue_step == 2'd0) begin
       old_gain <= issue_gain;
     end
@@ -489,7 +501,14 @@ module top_track
   // lane select and the add take a cycle each. A register write that lands
   // in between is overwritten, as the loop wins.
   always_ff @(posedge clk) begin
-    term_old <= stage_step[WRITE_STAGE-1][1] ? slope[stage_lane[WRITE_STAGE-1]] : phase[stage_lane[WRITE_STAGE-1]];
+    logic [31:0] word;
+    word = '0;
+    for (int i = 0; i < LANES; i++) begin
+      logic here;
+      here = stage_lane[WRITE_STAGE-1] == 3'(i);
+      word = word | ({32{here && stage_step[WRITE_STAGE-1][1]}} & slope[i]) | ({32{here && !stage_step[WRITE_STAGE-1][1]}} & phase[i]);
+    end
+    term_old <= word;
   end
 
   assign term_loop_value = term_old + scaled_error;
@@ -628,11 +647,15 @@ module top_track
   end
 
   always_comb begin
-    case (param_read_sel)
-      2'd0: param_read_data = gain[param_read_lane];
-      2'd1: param_read_data = phase[param_read_lane];
-      default: param_read_data = slope[param_read_lane];
-    endcase
+    param_read_data = '0;
+    for (int i = 0; i < LANES; i++) begin
+      logic here;
+      here = param_read_lane == 3'(i);
+      param_read_data = param_read_data
+                        | ({32{here && param_read_sel == 2'd0}} & gain[i])
+                        | ({32{here && param_read_sel == 2'd1}} & phase[i])
+                        | ({32{here && param_read_sel[1]}} & slope[i]);
+    end
   end
 
   // ramp entry of every block at the lanes
@@ -783,28 +806,25 @@ module top_track
         assign queue_slope[entry] = entry_slope;
       end
 
+      // the word of the head entry that an update sends from the queue
       always_comb begin
         for (int i = 0; i < LANES; i++) begin
-          source_gain[i] = ~queue_gain[head][i];
-          source_phase[i] = ~queue_phase[head][i];
-          source_slope[i] = ~queue_slope[head][i];
+          queue_choice[i] = '0;
+          for (int e = 0; e < QUEUE_DEPTH; e++) begin
+            logic pick;
+            pick = send_active && queue_used && 32'(head) == e;
+            queue_choice[i] = queue_choice[i]
+                              | ({32{pick && send_sel == 2'd0}} & ~queue_gain[e][i])
+                              | ({32{pick && send_sel == 2'd1}} & ~queue_phase[e][i])
+                              | ({32{pick && send_sel == 2'd2}} & ~queue_slope[e][i]);
+          end
         end
       end
     end else begin : g_no_queue
       assign queue_used = 1'b0;
-      assign source_gain = gain;
-      assign source_phase = phase;
-      assign source_slope = slope;
+      assign queue_choice = '{default: '0};
     end
   endgenerate
-
-  function automatic logic [31:0] queue_word(input logic [1:0] select, input int lane);
-    case (select)
-      2'd0: queue_word = source_gain[lane];
-      2'd1: queue_word = source_phase[lane];
-      default: queue_word = source_slope[lane];
-    endcase
-  endfunction
 
   // Before the first release and while no block is in flight, a parameter
   // written over AHB goes to its lane at once.
@@ -860,13 +880,11 @@ module top_track
       end
       ramp_sel_n[i*2 +: 2] <= ~select;
       if (send_active && queue_used) begin
-        ramp_data[i*32 +: 32] <= queue_word(select, i);
+        ramp_data[i*32 +: 32] <= queue_choice[i];
       end else begin
-        case (select)
-          2'd0: ramp_data[i*32 +: 32] <= gain[i];
-          2'd1: ramp_data[i*32 +: 32] <= phase[i];
-          default: ramp_data[i*32 +: 32] <= slope[i];
-        endcase
+        ramp_data[i*32 +: 32] <= ({32{select == 2'd0}} & gain[i])
+                                 | ({32{select == 2'd1}} & phase[i])
+                                 | ({32{select[1]}} & slope[i]);
       end
     end
   end
