@@ -457,7 +457,7 @@ accumulation. While no block has started whose update is still unsent, or before
 first release after a core reset, the top sends a written parameter at once.
 If an AHB write lands while the loop computes that lane, the loop update
 wins. The loop adds the gain step to the g that it read at the lane's first
-issue and the phase or slope step to the value that it read a cycle before
+issue and the phase or slope step to the value that it read two cycles before
 the write, so an AHB write to that word in between is lost. The accumulators
 are cleared by an N-cycle write sweep after a core reset.
 

@@ -71,12 +71,11 @@ module top_track
   // sums
   logic                   second_part;
   logic                   sum_valid;
-  logic                   sum_first;
-  logic                   weight_valid;
-  logic                   weight_first;
-  logic                   weight_even;
-  logic                   weight_last;
-  logic [STEPS-1:0]       weight_step;
+  logic [LOG_N-1:0]       lane_bin [LANES];
+  logic [LANES-1:0]       weight_clear;
+  logic [LANES-1:0]       weight_even;
+  logic [LANES-1:0]       weight_last;
+  logic [STEPS-1:0]       weight_step [LANES];
   logic [2:0]             last_delay;
   logic                   sums_done;
   logic                   s0_clear;
@@ -110,7 +109,6 @@ module top_track
   logic signed [ERROR_W-1:0]   difference;
   logic signed [COARSE_W-1:0]  loop_error;
   logic [2:0]             fine_shift;
-  logic [31:0]            scaled_error;
   logic signed [STEP_W-1:0] gain_step;
   logic signed [STEP_W-1:0] gain_step_q_n;
 
@@ -123,6 +121,7 @@ module top_track
   logic                   term_loop_slope;
   logic [31:0]            term_loop_value;
   logic [31:0]            term_old;
+  logic [31:0]            term_sum;
   logic [31:0]            param_value;
 
   // update bookkeeping
@@ -159,17 +158,14 @@ module top_track
   always_ff @(posedge clk) begin
     if (rst) begin
       second_part <= 1'b0;
-      weight_valid <= 1'b0;
       last_delay <= '0;
     end else begin
       second_part <= c_valid;
-      weight_valid <= sum_valid;
       last_delay <= {last_delay[1:0], c_valid && c_bin == LOG_N'(N - 1)};
     end
   end
 
   assign sum_valid = c_valid || second_part;
-  assign sum_first = (c_bin == '0);
   assign sums_done = last_delay[2];
   assign s0_clear = rst || sums_done;
 
@@ -193,12 +189,29 @@ module top_track
   // the slope difference is taken the other way round. For even p, d(p) is
   // -N/2, for odd p with t trailing ones it is 3 * 2^(LOG_N-1-t), so every
   // bin adds at most two shifted copies of R.
+  //
+  // Each lane keeps its own bin count and weights, so that a weight drives
+  // one lane's ring and not all eight across the band. The counts step after
+  // every imaginary part and wrap after bin N-1, as the bins of a burst come
+  // in order.
   always_ff @(posedge clk) begin
-    weight_first <= sum_first;
-    weight_even <= sum_valid && !c_bin[0];
-    weight_last <= sum_valid && c_bin == LOG_N'(N - 1);
-    for (int m = 0; m < STEPS; m++) begin
-      weight_step[m] <= sum_valid && (c_bin & LOG_N'((2 << (STEPS - m)) - 1)) == LOG_N'((1 << (STEPS - m)) - 1);
+    for (int i = 0; i < LANES; i++) begin
+      if (rst) begin
+        lane_bin[i] <= '0;
+      end else if (second_part) begin
+        lane_bin[i] <= lane_bin[i] + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      weight_clear[i] <= sum_valid && lane_bin[i] == '0;
+      weight_even[i] <= sum_valid && !lane_bin[i][0];
+      weight_last[i] <= sum_valid && lane_bin[i] == LOG_N'(N - 1);
+      for (int m = 0; m < STEPS; m++) begin
+        weight_step[i][m] <= sum_valid && (lane_bin[i] & LOG_N'((2 << (STEPS - m)) - 1)) == LOG_N'((1 << (STEPS - m)) - 1);
+      end
     end
   end
 
@@ -210,22 +223,18 @@ module top_track
       logic [S1_W-1:0]        base;
       logic [S1_W-1:0]        partial;
       logic [S1_W:0]          carry;
+      // at most one weight is set in a cycle
       running = S1_W'(s0_back[i]);
       single = '0;
+      double = ({S1_W{weight_even[i]}} & ~(running <<< STEPS)) | ({S1_W{weight_last[i]}} & running);
       for (int m = 0; m < STEPS; m++) begin
-        single = single | (weight_step[m] ? running <<< m : '0);
-      end
-      if (weight_even) begin
-        double = ~(running <<< STEPS);
-      end else if (weight_last) begin
-        double = running;
-      end else begin
-        double = single <<< 1;
+        single = single | ({S1_W{weight_step[i][m]}} & (running <<< m));
+        double = double | ({S1_W{weight_step[i][m]}} & (running <<< (m + 1)));
       end
       // one row of full adders, the +1 of the even-bin negation in the free carry bit
-      base = (weight_valid && weight_first) ? '0 : ~s1_front_n[i];
+      base = weight_clear[i] ? '0 : ~s1_front_n[i];
       partial = base ^ double ^ single;
-      carry = {S1_W'((base & double) | (base & single) | (double & single)), weight_even};
+      carry = {S1_W'((base & double) | (base & single) | (double & single)), weight_even[i]};
       s1_back[i] <= partial + carry[S1_W-1:0];
       s1_front_n[i] <= ~s1_back[i];
     end
@@ -456,10 +465,6 @@ module top_track
     fine_shift <= shift[2:0];
   end
 
-  always_ff @(posedge clk) begin
-    scaled_error <= 32'(loop_error >>> fine_shift);
-  end
-
   // Gain step from S0.q and then S0.i as they pass the operand register. A
   // step beyond 18 bits saturates the gain all the same, so it is clamped.
   always_ff @(posedge clk) begin
@@ -497,21 +502,26 @@ module top_track
   assign term_loop_write = stage_valid[WRITE_STAGE] && stage_step[WRITE_STAGE][0] && track_enable[stage_lane[WRITE_STAGE]];
   assign term_loop_lane = stage_lane[WRITE_STAGE];
   assign term_loop_slope = stage_step[WRITE_STAGE][1];
-  // The old phase or slope is read a stage ahead of its write, so that the
-  // lane select and the add take a cycle each. A register write that lands
-  // in between is overwritten, as the loop wins.
+  // The old phase or slope is read two stages ahead of its write, so that
+  // the lane select, the fine shift with the add, and the bus to the copy
+  // take a cycle each. A register write that lands in between is
+  // overwritten, as the loop wins.
   always_ff @(posedge clk) begin
     logic [31:0] word;
     word = '0;
     for (int i = 0; i < LANES; i++) begin
       logic here;
-      here = stage_lane[WRITE_STAGE-1] == 3'(i);
-      word = word | ({32{here && stage_step[WRITE_STAGE-1][1]}} & slope[i]) | ({32{here && !stage_step[WRITE_STAGE-1][1]}} & phase[i]);
+      here = stage_lane[WRITE_STAGE-2] == 3'(i);
+      word = word | ({32{here && stage_step[WRITE_STAGE-2][1]}} & slope[i]) | ({32{here && !stage_step[WRITE_STAGE-2][1]}} & phase[i]);
     end
     term_old <= word;
   end
 
-  assign term_loop_value = term_old + scaled_error;
+  always_ff @(posedge clk) begin
+    term_sum <= term_old + 32'(loop_error >>> fine_shift);
+  end
+
+  assign term_loop_value = term_sum;
 
   // Parameter copy. Every word sits behind its own clock gate. The loop and
   // the register writes share one data bus for the gains and one for the
