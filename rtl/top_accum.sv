@@ -303,11 +303,15 @@ module top_accum
   // in each real-part cycle, and the two operands are simply ORed. The leak
   // shift is sampled a cycle ahead and held over both parts of a bin. Each
   // lane holds its own copy of it, because one register would drive every
-  // shifter select of the eight units.
+  // shifter select of the eight units. The copies reset to values of their
+  // own, only so that synthesis keeps them apart; no burst runs before they
+  // have sampled the register.
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
       p_im_q[i*XSP_W +: XSP_W] <= xsp_valid[i] ? xsp_im[i*XSP_W +: XSP_W] : '0;
-      if (!load_leak) begin
+      if (rst) begin
+        shift_held[i] <= 4'(i);
+      end else if (!load_leak) begin
         shift_held[i] <= leak_shift;
       end
     end

@@ -116,24 +116,26 @@ module top_regs
     end
   end
 
-  // read
+  // Read, as an OR of words under decoded selects, which the flow maps to
+  // fewer cells than a multiplexer tree. Offsets past 0x02C read as zero.
   always_comb begin
+    logic [31:0] words [12];
+    words[0] = ID_VALUE;
+    words[1] = 32'(lane_enable);
+    words[2] = 32'(track_enable);
+    words[3] = 32'(bulk_delay);
+    words[4] = 32'(deskew_cycles);
+    words[5] = 32'(leak_shift);
+    words[6] = {10'd0, slope_shift, 2'd0, phase_shift, 2'd0, gain_shift};
+    words[7] = {15'd0, joined != '0, joined, sts_locked};
+    words[8] = 32'(error_flags);
+    words[9] = 32'(w0);
+    words[10] = block_count;
+    words[11] = drop_count;
     register_value = '0;
-    case (access_address[5:2])
-      4'h0: register_value = ID_VALUE;
-      4'h1: register_value = 32'(lane_enable);
-      4'h2: register_value = 32'(track_enable);
-      4'h3: register_value = 32'(bulk_delay);
-      4'h4: register_value = 32'(deskew_cycles);
-      4'h5: register_value = 32'(leak_shift);
-      4'h6: register_value = {10'd0, slope_shift, 2'd0, phase_shift, 2'd0, gain_shift};
-      4'h7: register_value = {15'd0, joined != '0, joined, sts_locked};
-      4'h8: register_value = 32'(error_flags);
-      4'h9: register_value = 32'(w0);
-      4'hA: register_value = block_count;
-      4'hB: register_value = drop_count;
-      default: register_value = '0;
-    endcase
+    for (int k = 0; k < 12; k++) begin
+      register_value = register_value | ({32{access_address[5:2] == 4'(k)}} & words[k]);
+    end
   end
 
   // completion: one cycle for a register, a free SRAM slot for the window
@@ -157,7 +159,7 @@ module top_regs
     if (window_ack) begin
       access_rdata_n <= ~window_data;
     end else if (access_start) begin
-      access_rdata_n <= ~(is_param ? param_read_data : register_value);
+      access_rdata_n <= ~(({32{is_param}} & param_read_data) | ({32{!is_param}} & register_value));
     end
   end
 

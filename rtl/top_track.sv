@@ -55,6 +55,8 @@ module top_track
   localparam int QUEUE_DEPTH = UPDATE_LAG - 2;
   localparam int SELECTS = 3;
   localparam int STEPS = LOG_N - 1;
+  localparam int GROUP_W = 10;
+  localparam int GROUPS = (S1_W + GROUP_W - 1) / GROUP_W;
 
   // tag stages after the issue cycle at which a lane's gain, and its phase
   // or slope, are written
@@ -84,6 +86,10 @@ module top_track
   logic signed [S0_W-1:0] s0_back [LANES];
   logic signed [S1_W-1:0] s1_front_n [LANES];
   logic signed [S1_W-1:0] s1_back [LANES];
+  logic [GROUPS-2:0]      s1_front_carry [LANES];
+  logic [GROUPS-2:0]      s1_back_carry [LANES];
+  logic [GROUPS-2:0]      held_carry [LANES];
+  logic [GROUPS-2:0]      held_late_carry [LANES];
   logic [S1_W-1:0]        held_n [ISSUES];
   logic [S1_W-1:0]        held_late_n [LANES];
   logic                   held_clk;
@@ -215,14 +221,24 @@ module top_track
     end
   end
 
+  // The S1 adder is cut into groups of GROUP_W bits. The carry out of a
+  // group is kept beside the sum and enters the next group at the next
+  // update of the same part, two cycles later, so no carry runs further than
+  // one group in a cycle. A ring word is worth its sum plus its group
+  // carries, and the loop adds the carries as it reads the held word.
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
       logic signed [S1_W-1:0] running;
       logic signed [S1_W-1:0] single;
       logic signed [S1_W-1:0] double;
       logic [S1_W-1:0]        base;
+      logic [GROUPS-2:0]      base_carry;
       logic [S1_W-1:0]        partial;
       logic [S1_W:0]          carry;
+      logic [GROUPS*GROUP_W-1:0] partial_wide;
+      logic [GROUPS*GROUP_W-1:0] carry_wide;
+      logic [GROUPS*GROUP_W-1:0] total_wide;
+      logic [GROUPS-2:0]      total_carry;
       // at most one weight is set in a cycle
       running = S1_W'(s0_back[i]);
       single = '0;
@@ -233,10 +249,24 @@ module top_track
       end
       // one row of full adders, the +1 of the even-bin negation in the free carry bit
       base = weight_clear[i] ? '0 : ~s1_front_n[i];
+      base_carry = weight_clear[i] ? '0 : s1_front_carry[i];
       partial = base ^ double ^ single;
       carry = {S1_W'((base & double) | (base & single) | (double & single)), weight_even[i]};
-      s1_back[i] <= partial + carry[S1_W-1:0];
+      partial_wide = (GROUPS * GROUP_W)'(partial);
+      carry_wide = (GROUPS * GROUP_W)'(carry[S1_W-1:0]);
+      for (int g = 0; g < GROUPS; g++) begin
+        logic [GROUP_W:0] group_sum;
+        group_sum = (GROUP_W + 1)'(partial_wide[g*GROUP_W +: GROUP_W]) + (GROUP_W + 1)'(carry_wide[g*GROUP_W +: GROUP_W])
+                    + (GROUP_W + 1)'((g == 0) ? 1'b0 : base_carry[(g == 0) ? 0 : g - 1]);
+        total_wide[g*GROUP_W +: GROUP_W] = group_sum[GROUP_W-1:0];
+        if (g < GROUPS - 1) begin
+          total_carry[g] = group_sum[GROUP_W];
+        end
+      end
+      s1_back[i] <= total_wide[S1_W-1:0];
+      s1_back_carry[i] <= total_carry;
       s1_front_n[i] <= ~s1_back[i];
+      s1_front_carry[i] <= s1_back_carry[i];
     end
   end
 
@@ -271,12 +301,14 @@ module top_track
       held_n[4*i] <= ~S1_W'(s0_back[i]);
       held_n[4*i+1] <= ~S1_W'(s0_front[i]);
       held_n[4*i+3] <= ~s1_back[i];
+      held_carry[i] <= s1_back_carry[i];
     end
   end
 
   always_ff @(posedge held_late_clk) begin
     for (int i = 0; i < LANES; i++) begin
       held_late_n[i] <= ~s1_back[i];
+      held_late_carry[i] <= s1_back_carry[i];
     end
   end
 
@@ -329,11 +361,22 @@ module top_track
   // Both products of a lane take the g of its first issue cycle.
   always_ff @(posedge clk) begin
     logic [S1_W-1:0] word;
+    logic [GROUPS-2:0] word_carry;
+    logic [S1_W-1:0] spread;
     word = '0;
+    word_carry = '0;
     for (int w = 0; w < ISSUES; w++) begin
       word = word | ({S1_W{issue_count[4:0] == 5'(w)}} & ~((w % 4 == 2) ? held_late_n[w / 4] : held_n[w]));
     end
-    operand <= word;
+    for (int i = 0; i < LANES; i++) begin
+      word_carry = word_carry | ({(GROUPS - 1){issue_count[4:0] == 5'(4 * i + 2)}} & held_late_carry[i])
+                              | ({(GROUPS - 1){issue_count[4:0] == 5'(4 * i + 3)}} & held_carry[i]);
+    end
+    spread = '0;
+    for (int g = 0; g < GROUPS - 1; g++) begin
+      spread[(g + 1) * GROUP_W] = word_carry[g];
+    end
+    operand <= word + spread;
     if (issue_step == 2'd0) begin
       old_gain <= issue_gain;
     end
@@ -879,6 +922,7 @@ module top_track
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
       logic [1:0] select;
+      logic       from_copy;
       if (send_active) begin
         select = send_sel;
       end else if (dirty[i][0]) begin
@@ -889,13 +933,11 @@ module top_track
         select = 2'd2;
       end
       ramp_sel_n[i*2 +: 2] <= ~select;
-      if (send_active && queue_used) begin
-        ramp_data[i*32 +: 32] <= queue_choice[i];
-      end else begin
-        ramp_data[i*32 +: 32] <= ({32{select == 2'd0}} & gain[i])
-                                 | ({32{select == 2'd1}} & phase[i])
-                                 | ({32{select[1]}} & slope[i]);
-      end
+      from_copy = !(send_active && queue_used);
+      ramp_data[i*32 +: 32] <= queue_choice[i]
+                               | ({32{from_copy && select == 2'd0}} & gain[i])
+                               | ({32{from_copy && select == 2'd1}} & phase[i])
+                               | ({32{from_copy && select[1]}} & slope[i]);
     end
   end
 
