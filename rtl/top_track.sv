@@ -60,7 +60,7 @@ module top_track
 
   // tag stages after the issue cycle at which a lane's gain, and its phase
   // or slope, are written
-  localparam int WRITE_STAGE = 4;
+  localparam int WRITE_STAGE = 5;
   localparam int GAIN_STAGE = 1;
 
   typedef logic [31:0] lane_words_t [LANES];
@@ -108,10 +108,10 @@ module top_track
   logic [31:0]            old_gain;
   logic signed [S1_W-1:0] operand;
   logic signed [GAIN_W-1:0] factor;
-  logic [ERROR_W-1:0]   product_sum;
-  logic [ERROR_W-1:0]   product_carry;
-  logic [ERROR_W-1:0]     first_sum;
-  logic [ERROR_W-1:0]     first_carry;
+  logic [PRODUCT_W-1:0]   product_sum;
+  logic [PRODUCT_W-1:0]   product_carry;
+  logic signed [PRODUCT_W-1:0] product;
+  logic signed [PRODUCT_W-1:0] first_product_n;
   logic signed [ERROR_W-1:0]   difference;
   logic signed [COARSE_W-1:0]  loop_error;
   logic [2:0]             fine_shift;
@@ -425,7 +425,7 @@ module top_track
 
   localparam int ROUNDS = rounds_to_two();
 
-  logic [ERROR_W-1:0] rows [ROWS];
+  logic [PRODUCT_W-1:0] rows [ROWS];
   logic [DIGITS-1:0]    negative;
 
   // A digit's row is -2, -1, 0, 1 or 2 times S. A negative row is the
@@ -451,21 +451,21 @@ module top_track
     assign row = magnitude ^ {ROW_W{negative[j]}};
 
     if (j == 0) begin : g_row_first
-      assign rows[j] = ERROR_W'({!row[ROW_W-1], row[ROW_W-2:0]});
+      assign rows[j] = PRODUCT_W'({!row[ROW_W-1], row[ROW_W-2:0]});
     end else begin : g_row_next
-      assign rows[j] = (ERROR_W'({!row[ROW_W-1], row[ROW_W-2:0]}) << (2 * j)) | (ERROR_W'(negative[j-1]) << (2 * j - 2));
+      assign rows[j] = (PRODUCT_W'({!row[ROW_W-1], row[ROW_W-2:0]}) << (2 * j)) | (PRODUCT_W'(negative[j-1]) << (2 * j - 2));
     end
   end
 
-  assign rows[DIGITS] = ERROR_W'(ROW_SIGNS) | (ERROR_W'(negative[DIGITS-1]) << (2 * DIGITS - 2));
+  assign rows[DIGITS] = PRODUCT_W'(ROW_SIGNS) | (PRODUCT_W'(negative[DIGITS-1]) << (2 * DIGITS - 2));
 
   // full-adder tree, three rows into two a round
   always_ff @(posedge clk) begin
-    logic [ERROR_W-1:0] level [ROWS];
-    logic [ERROR_W-1:0] next_level [ROWS];
-    logic [ERROR_W-1:0] a;
-    logic [ERROR_W-1:0] b;
-    logic [ERROR_W-1:0] c;
+    logic [PRODUCT_W-1:0] level [ROWS];
+    logic [PRODUCT_W-1:0] next_level [ROWS];
+    logic [PRODUCT_W-1:0] a;
+    logic [PRODUCT_W-1:0] b;
+    logic [PRODUCT_W-1:0] c;
 
     level = rows;
     next_level = rows;
@@ -490,33 +490,20 @@ module top_track
     product_carry <= level[1];
   end
 
-  // The first product of a term is kept in carry-save form, and the
-  // difference of the two products comes from the four vectors through two
-  // rows of full adders and one carry chain. The tree is one bit wider than
-  // a product, so that the vectors also carry the sign of the difference.
-  // The two negations add 1 each in the free low bits of the carry rows.
   always_ff @(posedge clk) begin
-    first_sum <= product_sum;
-    first_carry <= product_carry;
+    product <= $signed(product_sum + product_carry);
+    first_product_n <= ~product;
   end
 
   always_ff @(posedge clk) begin
-    logic [ERROR_W-1:0] sum_1;
-    logic [ERROR_W-1:0] carry_1;
-    logic [ERROR_W-1:0] sum_2;
-    logic [ERROR_W-1:0] carry_2;
-    sum_1 = first_sum ^ first_carry ^ ~product_sum;
-    carry_1 = (((first_sum & first_carry) | (first_sum & ~product_sum) | (first_carry & ~product_sum)) << 1) | ERROR_W'(1);
-    sum_2 = sum_1 ^ carry_1 ^ ~product_carry;
-    carry_2 = (((sum_1 & carry_1) | (sum_1 & ~product_carry) | (carry_1 & ~product_carry)) << 1) | ERROR_W'(1);
-    difference <= sum_2 + carry_2;
+    difference <= ERROR_W'(~first_product_n) - ERROR_W'(product);
   end
 
   // The shift is split into whole bytes and a remainder over two cycles.
   // Only 32 bits are kept, so the byte-shifted error needs 7 bits more.
   always_ff @(posedge clk) begin
     logic [5:0] shift;
-    shift = stage_step[WRITE_STAGE-2][1] ? slope_shift : phase_shift;
+    shift = stage_step[3][1] ? slope_shift : phase_shift;
     loop_error <= COARSE_W'(difference >>> {shift[5:3], 3'b000});
     fine_shift <= shift[2:0];
   end
