@@ -438,7 +438,7 @@ N = 32 needs two products a cycle in the loop again before it is used.
 
 At the shortest spacing the loop of block b+1 starts three cycles before the
 loop of block b has written its last lane. An update that is still unsent when
-the next loop first writes the copy (lane 0's gain, four cycles after that
+the next loop first writes the copy (lane 0's gain, five cycles after that
 loop starts) is put in the queue in that cycle, unless its last word leaves
 the copy in that same cycle.
 

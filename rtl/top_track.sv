@@ -61,7 +61,7 @@ module top_track
   // tag stages after the issue cycle at which a lane's gain, and its phase
   // or slope, are written
   localparam int WRITE_STAGE = 5;
-  localparam int GAIN_STAGE = 1;
+  localparam int GAIN_STAGE = 2;
 
   typedef logic [31:0] lane_words_t [LANES];
 
@@ -540,7 +540,12 @@ module top_track
   // loop writes to the copy
   assign gain_loop_write = stage_valid[GAIN_STAGE] && (stage_step[GAIN_STAGE] == 2'd1) && track_enable[stage_lane[GAIN_STAGE]];
   assign gain_loop_lane = stage_lane[GAIN_STAGE];
-  assign gain_loop_value = {add_gain(old_gain[31:16], ~gain_step_q_n), add_gain(old_gain[15:0], gain_step)};
+
+  // The new gain is registered a stage ahead of its write, so that the add
+  // and the bus to the eight gain words take a cycle each.
+  always_ff @(posedge clk) begin
+    gain_loop_value <= {add_gain(old_gain[31:16], ~gain_step_q_n), add_gain(old_gain[15:0], gain_step)};
+  end
 
   assign term_loop_write = stage_valid[WRITE_STAGE] && stage_step[WRITE_STAGE][0] && track_enable[stage_lane[WRITE_STAGE]];
   assign term_loop_lane = stage_lane[WRITE_STAGE];
