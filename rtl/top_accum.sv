@@ -83,7 +83,7 @@ module top_accum
   logic                     load_sum;
   logic [LANES*ACC_W-1:0]   held;
   logic [LANES*ACC_W-1:0]   held_n;
-  logic [3:0]               shift_held [2*LANES];
+  logic [3:0]               shift_held [LANES];
   logic [LANES*XSP_W-1:0]   p_im_q;
   logic [LANES*ACC_W-1:0]   update;
 
@@ -302,19 +302,17 @@ module top_accum
   // cycles, so the register of imaginary parts loads every cycle and is zero
   // in each real-part cycle, and the two operands are simply ORed. The leak
   // shift is sampled a cycle ahead and held over both parts of a bin. Each
-  // half of each lane's shifter has its own copy of it, because one register
-  // would drive every shifter select of the eight units. The copies reset to
-  // values of their own, only so that synthesis keeps them apart; no burst
-  // runs before they have sampled the register.
+  // lane holds its own copy of it, because one register would drive every
+  // shifter select of the eight units. The copies reset to values of their
+  // own, only so that synthesis keeps them apart; no burst runs before they
+  // have sampled the register.
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
       p_im_q[i*XSP_W +: XSP_W] <= xsp_valid[i] ? xsp_im[i*XSP_W +: XSP_W] : '0;
-    end
-    for (int k = 0; k < 2 * LANES; k++) begin
       if (rst) begin
-        shift_held[k] <= 4'(k);
+        shift_held[i] <= 4'(i);
       end else if (!load_leak) begin
-        shift_held[k] <= leak_shift;
+        shift_held[i] <= leak_shift;
       end
     end
   end
@@ -323,7 +321,7 @@ module top_accum
     for (int i = 0; i < LANES; i++) begin
       logic [XSP_W-1:0] p;
       p = (xsp_valid[i] ? xsp_re[i*XSP_W +: XSP_W] : '0) | p_im_q[i*XSP_W +: XSP_W];
-      update[i*ACC_W +: ACC_W] = accumulate(held[i*ACC_W +: ACC_W], p, shift_held[2*i], shift_held[2*i+1]);
+      update[i*ACC_W +: ACC_W] = accumulate(held[i*ACC_W +: ACC_W], p, shift_held[i]);
     end
   end
 
@@ -335,19 +333,15 @@ module top_accum
   // the sum with P ahead of the clamp. The three terms go through one row of
   // full adders, with the +1 of the negation in the free carry bit, so that
   // only one carry chain is left.
-  function automatic logic [ACC_W-1:0] accumulate(input logic [ACC_W-1:0] c, input logic [XSP_W-1:0] p, input logic [3:0] s_low, input logic [3:0] s_high);
+  function automatic logic [ACC_W-1:0] accumulate(input logic [ACC_W-1:0] c, input logic [XSP_W-1:0] p, input logic [3:0] s);
     logic [ACC_W:0]        wide;
-    logic [ACC_W:0]        shifted_low;
-    logic [ACC_W:0]        shifted_high;
     logic [ACC_W:0]        leak;
     logic [ACC_W:0]        extended;
     logic [ACC_W:0]        partial;
     logic [ACC_W+1:0]      carry;
     logic signed [ACC_W:0] total;
     wide = {c[ACC_W-1], c};
-    shifted_low = $signed(wide) >>> s_low;
-    shifted_high = $signed(wide) >>> s_high;
-    leak = ~{shifted_high[ACC_W:ACC_W/2+1], shifted_low[ACC_W/2:0]};
+    leak = ~($signed(wide) >>> s);
     extended = (ACC_W + 1)'($signed(p));
     partial = wide ^ leak ^ extended;
     carry = {(wide & leak) | (wide & extended) | (leak & extended), 1'b1};
