@@ -86,10 +86,10 @@ module top_track
   logic signed [S0_W-1:0] s0_back [LANES];
   logic signed [S1_W-1:0] s1_front_n [LANES];
   logic signed [S1_W-1:0] s1_back [LANES];
-  logic [GROUPS-2:0]      s1_front_carry [LANES];
+  logic [GROUPS-2:0]      s1_front_carry_n [LANES];
   logic [GROUPS-2:0]      s1_back_carry [LANES];
-  logic [GROUPS-2:0]      held_carry [LANES];
-  logic [GROUPS-2:0]      held_late_carry [LANES];
+  logic [GROUPS-2:0]      held_carry_n [LANES];
+  logic [GROUPS-2:0]      held_late_carry_n [LANES];
   logic [S1_W-1:0]        held_n [ISSUES];
   logic [S1_W-1:0]        held_late_n [LANES];
   logic                   held_clk;
@@ -249,7 +249,7 @@ module top_track
       end
       // one row of full adders, the +1 of the even-bin negation in the free carry bit
       base = weight_clear[i] ? '0 : ~s1_front_n[i];
-      base_carry = weight_clear[i] ? '0 : s1_front_carry[i];
+      base_carry = weight_clear[i] ? '0 : ~s1_front_carry_n[i];
       partial = base ^ double ^ single;
       carry = {S1_W'((base & double) | (base & single) | (double & single)), weight_even[i]};
       partial_wide = (GROUPS * GROUP_W)'(partial);
@@ -266,7 +266,7 @@ module top_track
       s1_back[i] <= total_wide[S1_W-1:0];
       s1_back_carry[i] <= total_carry;
       s1_front_n[i] <= ~s1_back[i];
-      s1_front_carry[i] <= s1_back_carry[i];
+      s1_front_carry_n[i] <= ~s1_back_carry[i];
     end
   end
 
@@ -301,14 +301,14 @@ module top_track
       held_n[4*i] <= ~S1_W'(s0_back[i]);
       held_n[4*i+1] <= ~S1_W'(s0_front[i]);
       held_n[4*i+3] <= ~s1_back[i];
-      held_carry[i] <= s1_back_carry[i];
+      held_carry_n[i] <= ~s1_back_carry[i];
     end
   end
 
   always_ff @(posedge held_late_clk) begin
     for (int i = 0; i < LANES; i++) begin
       held_late_n[i] <= ~s1_back[i];
-      held_late_carry[i] <= s1_back_carry[i];
+      held_late_carry_n[i] <= ~s1_back_carry[i];
     end
   end
 
@@ -369,8 +369,8 @@ module top_track
       word = word | ({S1_W{issue_count[4:0] == 5'(w)}} & ~((w % 4 == 2) ? held_late_n[w / 4] : held_n[w]));
     end
     for (int i = 0; i < LANES; i++) begin
-      word_carry = word_carry | ({(GROUPS - 1){issue_count[4:0] == 5'(4 * i + 2)}} & held_late_carry[i])
-                              | ({(GROUPS - 1){issue_count[4:0] == 5'(4 * i + 3)}} & held_carry[i]);
+      word_carry = word_carry | ({(GROUPS - 1){issue_count[4:0] == 5'(4 * i + 2)}} & ~held_late_carry_n[i])
+                              | ({(GROUPS - 1){issue_count[4:0] == 5'(4 * i + 3)}} & ~held_carry_n[i]);
     end
     spread = '0;
     for (int g = 0; g < GROUPS - 1; g++) begin
