@@ -93,7 +93,18 @@ module top_accum
   logic                     window_part_q;
   logic [2:0]               window_lane_q;
 
-  // block timers
+  // Block timers. A count runs on while its timer is idle, which is harmless
+  // because only a busy timer ends, and keeps the reset off the counts.
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TIMERS; t++) begin
+      if (blk_start && timer_next == TIMER_INDEX_W'(t)) begin
+        timer[t] <= TIMER_W'(READ_OFFSET - 1);
+      end else begin
+        timer[t] <= timer[t] - TIMER_W'(1);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       timer_busy <= '0;
@@ -102,12 +113,8 @@ module top_accum
       for (int t = 0; t < TIMERS; t++) begin
         if (blk_start && timer_next == TIMER_INDEX_W'(t)) begin
           timer_busy[t] <= 1'b1;
-          timer[t] <= TIMER_W'(READ_OFFSET - 1);
-        end else if (timer_busy[t]) begin
-          timer[t] <= timer[t] - TIMER_W'(1);
-          if (timer_done[t]) begin
-            timer_busy[t] <= 1'b0;
-          end
+        end else if (timer_done[t]) begin
+          timer_busy[t] <= 1'b0;
         end
       end
       if (blk_start) begin

@@ -716,7 +716,18 @@ module top_track
     end
   end
 
-  // ramp entry of every block at the lanes
+  // Ramp entry of every block at the lanes. A count runs on while its timer
+  // is idle, which is harmless because only a busy timer ends.
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < ENTRY_TIMERS; t++) begin
+      if (blk_start && 32'(entry_next) == t) begin
+        entry_timer[t] <= ENTRY_W'(ENTRY_DELAY - 1);
+      end else begin
+        entry_timer[t] <= entry_timer[t] - ENTRY_W'(1);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_busy <= '0;
@@ -725,12 +736,8 @@ module top_track
       for (int t = 0; t < ENTRY_TIMERS; t++) begin
         if (blk_start && 32'(entry_next) == t) begin
           entry_busy[t] <= 1'b1;
-          entry_timer[t] <= ENTRY_W'(ENTRY_DELAY - 1);
-        end else if (entry_busy[t]) begin
-          entry_timer[t] <= entry_timer[t] - ENTRY_W'(1);
-          if (entry_done[t]) begin
-            entry_busy[t] <= 1'b0;
-          end
+        end else if (entry_done[t]) begin
+          entry_busy[t] <= 1'b0;
         end
       end
       if (blk_start) begin
