@@ -237,23 +237,29 @@ alone with the flow's cell set, are:
 =================  ======  ==================================================
 Module             Cells   Largest parts
 =================  ======  ==================================================
-``top_track``      29,386  16 sum rings, held sums, update queue and shadow
-                           data selects, multiplier
-``top_accum``      9,933   eight leak units (shift, add, clamp)
+``top_track``      23,846  16 sum rings, update queue, held sums, shadow data
+                           selects, multiplier
+``top_accum``      10,044  eight leak units (shift, add, clamp)
 ``top_fft``        9,385   four butterflies with delay lines, twiddle
 ``top_combiner``   6,186   D and R lines (2,880 flops), reorder, lane sum tree
 ``top_resid_out``  2,673   three slots and their read multiplexer
 ``top_dfe_pipe``   512     two stages of 256 flops
 =================  ======  ==================================================
 
-The top is therefore still about 14% over its limit. Every flop counts as a
-cell, and the kit's flop has only an inverted output, so a flop whose value
-goes on to another flop without logic costs a second cell unless one of the
-two holds its value inverted. A select in front of an adder costs far more
-than its own gates, because ABC merges it into the adder's carry tree, so we
-clear sums and zero invalid lane bins in registers ahead of the adders
-instead. The run record (Top at N = 16: size of its own logic) gives the
-figures of the earlier rounds.
+The rows for ``top_track`` and ``top_accum`` are after the loop and
+accumulator rework, which brought the whole top to 54,178 cells in the
+synthesis of its first place run, and to 55,154 cells after two changes
+of a few dozen cells each, because ABC works on the flattened top and its
+result moves by about a thousand cells for a change anywhere. Every flop counts as a cell, and the kit's flop has only
+an inverted output, so a flop whose value goes on to another flop, or into
+a select, without logic costs a second cell unless one of the two holds its
+value inverted. A wide select maps to about half the cells when it is
+written as an OR of words under decoded selects rather than as a
+multiplexer tree. A select in front of an adder costs far more than its own
+gates, because ABC merges it into the adder's carry tree, so we clear sums
+and zero invalid lane bins in registers ahead of the adders instead. The
+run records (Top at N = 16: size of its own logic, and Top at N = 16:
+tracking loop and accumulator size) give the figures of each round.
 
 Floorplan
 =========

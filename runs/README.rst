@@ -229,6 +229,36 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - \-
      - 11,441
      - `top_place_n16.rst`_
+   * - top run 10
+     - top, 16
+     - detailed placement
+     - -655.8
+     - -431
+     - +40.5 (slow)
+     - \-
+     - \-
+     - 10,793
+     - `top_loop_n16.rst`_
+   * - top run 11
+     - top, 16
+     - detailed placement
+     - -543.9
+     - -329
+     - +40.9 (slow)
+     - \-
+     - \-
+     - 10,874
+     - `top_loop_n16.rst`_
+   * - top run 12
+     - top, 16
+     - detailed placement
+     - -587.1
+     - -407
+     - +40.9 (slow)
+     - \-
+     - \-
+     - 10,814
+     - `top_loop_n16.rst`_
 
 .. _trial_synthesis_n32.rst: trial_synthesis_n32.rst
 .. _lane_place_n32.rst: lane_place_n32.rst
@@ -238,6 +268,7 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
 .. _top_size_n16.rst: top_size_n16.rst
 .. _lane_route_n16.rst: lane_route_n16.rst
 .. _top_place_n16.rst: top_place_n16.rst
+.. _top_loop_n16.rst: top_loop_n16.rst
 
 Runs that failed on the way are described in their records: the lane's
 first floorplan (timing repair ran for minutes on a scan-enable path that
