@@ -449,8 +449,9 @@ N = 32 needs two products a cycle in the loop again before it is used.
 
 At the shortest spacing the loop of block b+1 starts three cycles before the
 loop of block b has written its last lane. An update that is still unsent when
-the next loop first writes the copy (lane 0's gain, four cycles after that
-loop starts) is put in the queue in that cycle.
+the next loop first writes the copy (lane 0's gain, five cycles after that
+loop starts) is put in the queue in that cycle, unless its last word leaves
+the copy in that same cycle.
 
 Updates count in the order of all blocks, free-running ones included. The
 top writes the update of block b only after the first bin of block
@@ -468,7 +469,7 @@ accumulation. While no block has started whose update is still unsent, or before
 first release after a core reset, the top sends a written parameter at once.
 If an AHB write lands while the loop computes that lane, the loop update
 wins. The loop adds the gain step to the g that it read at the lane's first
-issue and the phase or slope step to the value that it read a cycle before
+issue and the phase or slope step to the value that it read two cycles before
 the write, so an AHB write to that word in between is lost. The accumulators
 are cleared by an N-cycle write sweep after a core reset.
 

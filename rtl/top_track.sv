@@ -42,7 +42,8 @@ module top_track
 );
 
   localparam int S0_W = ACC_W + LOG_N;
-  localparam int S1_W = ACC_W + 2 * LOG_N - 1;
+  // |S1| is below (N^2 / 4) * 2^31, and the ring works modulo its width
+  localparam int S1_W = ACC_W + 2 * LOG_N - 2;
   localparam int PRODUCT_W = S1_W + GAIN_W;
   localparam int ERROR_W = PRODUCT_W + 1;
   localparam int COARSE_W = 32 + 7;
@@ -54,11 +55,13 @@ module top_track
   localparam int QUEUE_DEPTH = UPDATE_LAG - 2;
   localparam int SELECTS = 3;
   localparam int STEPS = LOG_N - 1;
+  localparam int GROUP_W = 10;
+  localparam int GROUPS = (S1_W + GROUP_W - 1) / GROUP_W;
 
   // tag stages after the issue cycle at which a lane's gain, and its phase
   // or slope, are written
   localparam int WRITE_STAGE = 5;
-  localparam int GAIN_STAGE = 1;
+  localparam int GAIN_STAGE = 2;
 
   typedef logic [31:0] lane_words_t [LANES];
 
@@ -70,12 +73,11 @@ module top_track
   // sums
   logic                   second_part;
   logic                   sum_valid;
-  logic                   sum_first;
-  logic                   weight_valid;
-  logic                   weight_first;
-  logic                   weight_even;
-  logic                   weight_last;
-  logic [STEPS-1:0]       weight_step;
+  logic [LOG_N-1:0]       lane_bin [LANES];
+  logic [LANES-1:0]       weight_clear;
+  logic [LANES-1:0]       weight_even;
+  logic [LANES-1:0]       weight_last;
+  logic [STEPS-1:0]       weight_step [LANES];
   logic [2:0]             last_delay;
   logic                   sums_done;
   logic                   s0_clear;
@@ -84,8 +86,15 @@ module top_track
   logic signed [S0_W-1:0] s0_back [LANES];
   logic signed [S1_W-1:0] s1_front_n [LANES];
   logic signed [S1_W-1:0] s1_back [LANES];
-  logic [S1_W-1:0]        held [ISSUES];
+  logic [GROUPS-2:0]      s1_front_carry_n [LANES];
+  logic [GROUPS-2:0]      s1_back_carry [LANES];
+  logic [GROUPS-2:0]      held_carry_n [LANES];
+  logic [GROUPS-2:0]      held_late_carry_n [LANES];
+  logic [S1_W-1:0]        held_n [ISSUES];
+  logic [S1_W-1:0]        held_late_n [LANES];
   logic                   held_clk;
+  logic                   held_late;
+  logic                   held_late_clk;
 
   // loop
   logic                   loop_active;
@@ -106,7 +115,6 @@ module top_track
   logic signed [ERROR_W-1:0]   difference;
   logic signed [COARSE_W-1:0]  loop_error;
   logic [2:0]             fine_shift;
-  logic [31:0]            scaled_error;
   logic signed [STEP_W-1:0] gain_step;
   logic signed [STEP_W-1:0] gain_step_q_n;
 
@@ -119,6 +127,7 @@ module top_track
   logic                   term_loop_slope;
   logic [31:0]            term_loop_value;
   logic [31:0]            term_old;
+  logic [31:0]            term_sum;
   logic [31:0]            param_value;
 
   // update bookkeeping
@@ -141,9 +150,7 @@ module top_track
   logic                   send_last;
   logic [SELECTS-1:0]     dirty [LANES];
   logic                   queue_used;
-  lane_words_t            source_gain;
-  lane_words_t            source_phase;
-  lane_words_t            source_slope;
+  lane_words_t            queue_choice;
 
   // S0 and S1 live in two-register rings per lane, so the adder always takes
   // the front register and writes the back one. A bin is added as its real
@@ -151,22 +158,20 @@ module top_track
   // only with a part, on its own clock gate, and is cleared once the held set
   // has taken it, so its adder needs neither a valid nor a first-bin select.
   // The S1 ring turns every cycle and holds its front inverted, because the
-  // kit's flop has only an inverted output. Held words and queue entries
-  // follow the same rule.
+  // kit's flop has only an inverted output. A word copied from one register
+  // to the next changes polarity for the same reason, as the held words and
+  // queue entries do.
   always_ff @(posedge clk) begin
     if (rst) begin
       second_part <= 1'b0;
-      weight_valid <= 1'b0;
       last_delay <= '0;
     end else begin
       second_part <= c_valid;
-      weight_valid <= sum_valid;
       last_delay <= {last_delay[1:0], c_valid && c_bin == LOG_N'(N - 1)};
     end
   end
 
   assign sum_valid = c_valid || second_part;
-  assign sum_first = (c_bin == '0);
   assign sums_done = last_delay[2];
   assign s0_clear = rst || sums_done;
 
@@ -190,49 +195,89 @@ module top_track
   // the slope difference is taken the other way round. For even p, d(p) is
   // -N/2, for odd p with t trailing ones it is 3 * 2^(LOG_N-1-t), so every
   // bin adds at most two shifted copies of R.
+  //
+  // Each lane keeps its own bin count and weights, so that a weight drives
+  // one lane's ring and not all eight across the band. The counts step after
+  // every imaginary part and wrap after bin N-1, as the bins of a burst come
+  // in order.
   always_ff @(posedge clk) begin
-    weight_first <= sum_first;
-    weight_even <= sum_valid && !c_bin[0];
-    weight_last <= sum_valid && c_bin == LOG_N'(N - 1);
-    for (int m = 0; m < STEPS; m++) begin
-      weight_step[m] <= sum_valid && (c_bin & LOG_N'((2 << (STEPS - m)) - 1)) == LOG_N'((1 << (STEPS - m)) - 1);
+    for (int i = 0; i < LANES; i++) begin
+      if (rst) begin
+        lane_bin[i] <= '0;
+      end else if (second_part) begin
+        lane_bin[i] <= lane_bin[i] + 1'b1;
+      end
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      weight_clear[i] <= sum_valid && lane_bin[i] == '0;
+      weight_even[i] <= sum_valid && !lane_bin[i][0];
+      weight_last[i] <= sum_valid && lane_bin[i] == LOG_N'(N - 1);
+      for (int m = 0; m < STEPS; m++) begin
+        weight_step[i][m] <= sum_valid && (lane_bin[i] & LOG_N'((2 << (STEPS - m)) - 1)) == LOG_N'((1 << (STEPS - m)) - 1);
+      end
+    end
+  end
+
+  // The S1 adder is cut into groups of GROUP_W bits. The carry out of a
+  // group is kept beside the sum and enters the next group at the next
+  // update of the same part, two cycles later, so no carry runs further than
+  // one group in a cycle. A ring word is worth its sum plus its group
+  // carries, and the loop adds the carries as it reads the held word.
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
       logic signed [S1_W-1:0] running;
       logic signed [S1_W-1:0] single;
       logic signed [S1_W-1:0] double;
       logic [S1_W-1:0]        base;
+      logic [GROUPS-2:0]      base_carry;
       logic [S1_W-1:0]        partial;
       logic [S1_W:0]          carry;
+      logic [GROUPS*GROUP_W-1:0] partial_wide;
+      logic [GROUPS*GROUP_W-1:0] carry_wide;
+      logic [GROUPS*GROUP_W-1:0] total_wide;
+      logic [GROUPS-2:0]      total_carry;
+      // at most one weight is set in a cycle
       running = S1_W'(s0_back[i]);
       single = '0;
+      double = ({S1_W{weight_even[i]}} & ~(running <<< STEPS)) | ({S1_W{weight_last[i]}} & running);
       for (int m = 0; m < STEPS; m++) begin
-        single = single | (weight_step[m] ? running <<< m : '0);
-      end
-      if (weight_even) begin
-        double = ~(running <<< STEPS);
-      end else if (weight_last) begin
-        double = running;
-      end else begin
-        double = single <<< 1;
+        single = single | ({S1_W{weight_step[i][m]}} & (running <<< m));
+        double = double | ({S1_W{weight_step[i][m]}} & (running <<< (m + 1)));
       end
       // one row of full adders, the +1 of the even-bin negation in the free carry bit
-      base = (weight_valid && weight_first) ? '0 : ~s1_front_n[i];
+      base = weight_clear[i] ? '0 : ~s1_front_n[i];
+      base_carry = weight_clear[i] ? '0 : ~s1_front_carry_n[i];
       partial = base ^ double ^ single;
-      carry = {S1_W'((base & double) | (base & single) | (double & single)), weight_even};
-      s1_back[i] <= partial + carry[S1_W-1:0];
+      carry = {S1_W'((base & double) | (base & single) | (double & single)), weight_even[i]};
+      partial_wide = (GROUPS * GROUP_W)'(partial);
+      carry_wide = (GROUPS * GROUP_W)'(carry[S1_W-1:0]);
+      for (int g = 0; g < GROUPS; g++) begin
+        logic [GROUP_W:0] group_sum;
+        group_sum = (GROUP_W + 1)'(partial_wide[g*GROUP_W +: GROUP_W]) + (GROUP_W + 1)'(carry_wide[g*GROUP_W +: GROUP_W])
+                    + (GROUP_W + 1)'((g == 0) ? 1'b0 : base_carry[(g == 0) ? 0 : g - 1]);
+        total_wide[g*GROUP_W +: GROUP_W] = group_sum[GROUP_W-1:0];
+        if (g < GROUPS - 1) begin
+          total_carry[g] = group_sum[GROUP_W];
+        end
+      end
+      s1_back[i] <= total_wide[S1_W-1:0];
+      s1_back_carry[i] <= total_carry;
       s1_front_n[i] <= ~s1_back[i];
+      s1_front_carry_n[i] <= ~s1_back_carry[i];
     end
   end
 
   // Hold the sums from the last bin, because the next block's first bin can
   // arrive four cycles later. The words are kept in the order that the loop
-  // reads them: lane l's S0.q, S0.i, -S1.i and -S1.q at 4l to 4l+3, the odd
-  // ones inverted. The S0 ring stopped after the last imaginary part, so its
-  // back register holds S0.q.
+  // reads them: lane l's S0.q, S0.i, -S1.i and -S1.q at 4l to 4l+3. Every
+  // word is held inverted and taken from a register that holds it plainly,
+  // so neither side needs an inverter. The S0 ring stopped after the last
+  // imaginary part, so its back register holds S0.q and its front S0.i. The
+  // S1 ring turns on with nothing to add, and its back register holds -S1.q
+  // in the sums_done cycle and -S1.i a cycle later.
   ral_clock_gate u_held_gate (
     .clk       (clk),
     .enable    (sums_done),
@@ -240,12 +285,30 @@ module top_track
     .gated_clk (held_clk)
   );
 
+  always_ff @(posedge clk) begin
+    held_late <= sums_done;
+  end
+
+  ral_clock_gate u_held_late_gate (
+    .clk       (clk),
+    .enable    (held_late),
+    .scan_en   (scan_en),
+    .gated_clk (held_late_clk)
+  );
+
   always_ff @(posedge held_clk) begin
     for (int i = 0; i < LANES; i++) begin
-      held[4*i] <= S1_W'(s0_back[i]);
-      held[4*i+1] <= ~S1_W'(s0_front[i]);
-      held[4*i+2] <= ~s1_front_n[i];
-      held[4*i+3] <= ~s1_back[i];
+      held_n[4*i] <= ~S1_W'(s0_back[i]);
+      held_n[4*i+1] <= ~S1_W'(s0_front[i]);
+      held_n[4*i+3] <= ~s1_back[i];
+      held_carry_n[i] <= ~s1_back_carry[i];
+    end
+  end
+
+  always_ff @(posedge held_late_clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      held_late_n[i] <= ~s1_back[i];
+      held_late_carry_n[i] <= ~s1_back_carry[i];
     end
   end
 
@@ -255,7 +318,6 @@ module top_track
   always_ff @(posedge clk) begin
     if (rst) begin
       loop_active <= 1'b0;
-      issue_count <= '0;
     end else if (sums_done) begin
       loop_active <= 1'b1;
       issue_count <= '0;
@@ -269,7 +331,15 @@ module top_track
 
   assign issue_lane = issue_count[4:2];
   assign issue_step = issue_count[1:0];
-  assign issue_gain = gain[issue_lane];
+  // Wide selects below are written as an OR of words gated by decoded
+  // selects. The flow maps a binary multiplexer tree to about twice the
+  // cells.
+  always_comb begin
+    issue_gain = '0;
+    for (int i = 0; i < LANES; i++) begin
+      issue_gain = issue_gain | ({32{issue_lane == 3'(i)}} & gain[i]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -290,7 +360,23 @@ module top_track
 
   // Both products of a lane take the g of its first issue cycle.
   always_ff @(posedge clk) begin
-    operand <= held[issue_count[4:0]] ^ {S1_W{issue_count[0]}};
+    logic [S1_W-1:0] word;
+    logic [GROUPS-2:0] word_carry;
+    logic [S1_W-1:0] spread;
+    word = '0;
+    word_carry = '0;
+    for (int w = 0; w < ISSUES; w++) begin
+      word = word | ({S1_W{issue_count[4:0] == 5'(w)}} & ~((w % 4 == 2) ? held_late_n[w / 4] : held_n[w]));
+    end
+    for (int i = 0; i < LANES; i++) begin
+      word_carry = word_carry | ({(GROUPS - 1){issue_count[4:0] == 5'(4 * i + 2)}} & ~held_late_carry_n[i])
+                              | ({(GROUPS - 1){issue_count[4:0] == 5'(4 * i + 3)}} & ~held_carry_n[i]);
+    end
+    spread = '0;
+    for (int g = 0; g < GROUPS - 1; g++) begin
+      spread[(g + 1) * GROUP_W] = word_carry[g];
+    end
+    operand <= word + spread;
     if (issue_step == 2'd0) begin
       old_gain <= issue_gain;
     end
@@ -422,10 +508,6 @@ module top_track
     fine_shift <= shift[2:0];
   end
 
-  always_ff @(posedge clk) begin
-    scaled_error <= 32'(loop_error >>> fine_shift);
-  end
-
   // Gain step from S0.q and then S0.i as they pass the operand register. A
   // step beyond 18 bits saturates the gain all the same, so it is clamped.
   always_ff @(posedge clk) begin
@@ -458,19 +540,36 @@ module top_track
   // loop writes to the copy
   assign gain_loop_write = stage_valid[GAIN_STAGE] && (stage_step[GAIN_STAGE] == 2'd1) && track_enable[stage_lane[GAIN_STAGE]];
   assign gain_loop_lane = stage_lane[GAIN_STAGE];
-  assign gain_loop_value = {add_gain(old_gain[31:16], ~gain_step_q_n), add_gain(old_gain[15:0], gain_step)};
+
+  // The new gain is registered a stage ahead of its write, so that the add
+  // and the bus to the eight gain words take a cycle each.
+  always_ff @(posedge clk) begin
+    gain_loop_value <= {add_gain(old_gain[31:16], ~gain_step_q_n), add_gain(old_gain[15:0], gain_step)};
+  end
 
   assign term_loop_write = stage_valid[WRITE_STAGE] && stage_step[WRITE_STAGE][0] && track_enable[stage_lane[WRITE_STAGE]];
   assign term_loop_lane = stage_lane[WRITE_STAGE];
   assign term_loop_slope = stage_step[WRITE_STAGE][1];
-  // The old phase or slope is read a stage ahead of its write, so that the
-  // lane select and the add take a cycle each. A register write that lands
-  // in between is overwritten, as the loop wins.
+  // The old phase or slope is read two stages ahead of its write, so that
+  // the lane select, the fine shift with the add, and the bus to the copy
+  // take a cycle each. A register write that lands in between is
+  // overwritten, as the loop wins.
   always_ff @(posedge clk) begin
-    term_old <= stage_step[WRITE_STAGE-1][1] ? slope[stage_lane[WRITE_STAGE-1]] : phase[stage_lane[WRITE_STAGE-1]];
+    logic [31:0] word;
+    word = '0;
+    for (int i = 0; i < LANES; i++) begin
+      logic here;
+      here = stage_lane[WRITE_STAGE-2] == 3'(i);
+      word = word | ({32{here && stage_step[WRITE_STAGE-2][1]}} & slope[i]) | ({32{here && !stage_step[WRITE_STAGE-2][1]}} & phase[i]);
+    end
+    term_old <= word;
   end
 
-  assign term_loop_value = term_old + scaled_error;
+  always_ff @(posedge clk) begin
+    term_sum <= term_old + 32'(loop_error >>> fine_shift);
+  end
+
+  assign term_loop_value = term_sum;
 
   // Parameter copy. Every word sits behind its own clock gate. The loop and
   // the register writes share one data bus for the gains and one for the
@@ -500,8 +599,8 @@ module top_track
   logic [31:0] gain_bus;
   logic [31:0] term_bus;
 
-  assign gain_bus_loop = !rst && gain_loop_write;
-  assign term_bus_loop = !rst && term_loop_write;
+  assign gain_bus_loop = gain_loop_write;
+  assign term_bus_loop = term_loop_write;
 
   function automatic logic bus_taken(input logic [1:0] sel);
     bus_taken = (sel == 2'd0) ? gain_bus_loop : term_bus_loop;
@@ -542,13 +641,14 @@ module top_track
   assign register_lane = slot_full ? slot_lane : param_lane;
   assign register_sel = slot_full ? slot_sel : param_sel;
   assign register_immediate = slot_full ? slot_immediate : immediate;
-  assign param_value = rst ? '0 : (slot_full ? slot_data : param_data);
+  assign param_value = slot_full ? slot_data : param_data;
 
   // A dropped write still sends the copy to the lane, as an applied one does.
   assign dirty_write = slot_full ? !slot_busy : (param_write && !slot_load);
 
-  assign gain_bus = gain_bus_loop ? gain_loop_value : param_value;
-  assign term_bus = term_bus_loop ? term_loop_value : param_value;
+  // A core reset clears the copy through the buses and every word's gate.
+  assign gain_bus = rst ? '0 : (gain_bus_loop ? gain_loop_value : param_value);
+  assign term_bus = rst ? '0 : (term_bus_loop ? term_loop_value : param_value);
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_copy
     logic gain_loop;
@@ -605,31 +705,39 @@ module top_track
   end
 
   always_comb begin
-    case (param_read_sel)
-      2'd0: param_read_data = gain[param_read_lane];
-      2'd1: param_read_data = phase[param_read_lane];
-      default: param_read_data = slope[param_read_lane];
-    endcase
+    param_read_data = '0;
+    for (int i = 0; i < LANES; i++) begin
+      logic here;
+      here = param_read_lane == 3'(i);
+      param_read_data = param_read_data
+                        | ({32{here && param_read_sel == 2'd0}} & gain[i])
+                        | ({32{here && param_read_sel == 2'd1}} & phase[i])
+                        | ({32{here && param_read_sel[1]}} & slope[i]);
+    end
   end
 
-  // ramp entry of every block at the lanes
+  // Ramp entry of every block at the lanes. A count runs on while its timer
+  // is idle, which is harmless because only a busy timer ends.
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < ENTRY_TIMERS; t++) begin
+      if (blk_start && 32'(entry_next) == t) begin
+        entry_timer[t] <= ENTRY_W'(ENTRY_DELAY - 1);
+      end else begin
+        entry_timer[t] <= entry_timer[t] - ENTRY_W'(1);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_busy <= '0;
       entry_next <= '0;
-      for (int t = 0; t < ENTRY_TIMERS; t++) begin
-        entry_timer[t] <= '0;
-      end
     end else begin
       for (int t = 0; t < ENTRY_TIMERS; t++) begin
         if (blk_start && 32'(entry_next) == t) begin
           entry_busy[t] <= 1'b1;
-          entry_timer[t] <= ENTRY_W'(ENTRY_DELAY - 1);
-        end else if (entry_busy[t]) begin
-          entry_timer[t] <= entry_timer[t] - ENTRY_W'(1);
-          if (entry_done[t]) begin
-            entry_busy[t] <= 1'b0;
-          end
+        end else if (entry_done[t]) begin
+          entry_busy[t] <= 1'b0;
         end
       end
       if (blk_start) begin
@@ -687,7 +795,6 @@ module top_track
   always_ff @(posedge clk) begin
     if (rst) begin
       send_active <= 1'b0;
-      send_sel <= '0;
     end else if (send_start) begin
       send_active <= 1'b1;
       send_sel <= '0;
@@ -717,10 +824,9 @@ module top_track
       logic push;
       logic pop;
 
-      // An update whose slope goes out in this cycle is already sent. Pushing
-      // it would leave a stale entry that no send pops, and every later
-      // update would then reach the lanes a block late.
-      assign push = loop_first_write && (computed != written + 4'(send_last));
+      // An update whose last word goes out from the copy in this very cycle
+      // is sent, and must not be queued a second time.
+      assign push = loop_first_write && (computed != written) && !(send_last && !queue_used);
       assign pop = send_last && (queue_count != '0);
       assign queue_used = (queue_count != '0);
 
@@ -767,28 +873,25 @@ module top_track
         assign queue_slope[entry] = entry_slope;
       end
 
+      // the word of the head entry that an update sends from the queue
       always_comb begin
         for (int i = 0; i < LANES; i++) begin
-          source_gain[i] = ~queue_gain[head][i];
-          source_phase[i] = ~queue_phase[head][i];
-          source_slope[i] = ~queue_slope[head][i];
+          queue_choice[i] = '0;
+          for (int e = 0; e < QUEUE_DEPTH; e++) begin
+            logic pick;
+            pick = send_active && queue_used && 32'(head) == e;
+            queue_choice[i] = queue_choice[i]
+                              | ({32{pick && send_sel == 2'd0}} & ~queue_gain[e][i])
+                              | ({32{pick && send_sel == 2'd1}} & ~queue_phase[e][i])
+                              | ({32{pick && send_sel == 2'd2}} & ~queue_slope[e][i]);
+          end
         end
       end
     end else begin : g_no_queue
       assign queue_used = 1'b0;
-      assign source_gain = gain;
-      assign source_phase = phase;
-      assign source_slope = slope;
+      assign queue_choice = '{default: '0};
     end
   endgenerate
-
-  function automatic logic [31:0] queue_word(input logic [1:0] select, input int lane);
-    case (select)
-      2'd0: queue_word = source_gain[lane];
-      2'd1: queue_word = source_phase[lane];
-      default: queue_word = source_slope[lane];
-    endcase
-  endfunction
 
   // Before the first release and while no block is in flight, a parameter
   // written over AHB goes to its lane at once.
@@ -813,24 +916,19 @@ module top_track
     end
   end
 
-  // Shadow writes. The data only matters with ramp_wr, so it is neither
-  // reset nor held.
+  // Shadow writes. Select and data only matter with ramp_wr, so they are
+  // not reset. The select is held inverted, because the band register copies
+  // it again.
+  logic [LANES*2-1:0] ramp_sel_n;
+
+  assign ramp_sel = ~ramp_sel_n;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ramp_wr <= '0;
-      ramp_sel <= '0;
     end else begin
       for (int i = 0; i < LANES; i++) begin
         ramp_wr[i] <= send_active || (dirty[i] != '0);
-        if (send_active) begin
-          ramp_sel[i*2 +: 2] <= send_sel;
-        end else if (dirty[i][0]) begin
-          ramp_sel[i*2 +: 2] <= 2'd0;
-        end else if (dirty[i][1]) begin
-          ramp_sel[i*2 +: 2] <= 2'd1;
-        end else if (dirty[i][2]) begin
-          ramp_sel[i*2 +: 2] <= 2'd2;
-        end
       end
     end
   end
@@ -838,6 +936,7 @@ module top_track
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
       logic [1:0] select;
+      logic       from_copy;
       if (send_active) begin
         select = send_sel;
       end else if (dirty[i][0]) begin
@@ -847,15 +946,12 @@ module top_track
       end else begin
         select = 2'd2;
       end
-      if (send_active && queue_used) begin
-        ramp_data[i*32 +: 32] <= queue_word(select, i);
-      end else begin
-        case (select)
-          2'd0: ramp_data[i*32 +: 32] <= gain[i];
-          2'd1: ramp_data[i*32 +: 32] <= phase[i];
-          default: ramp_data[i*32 +: 32] <= slope[i];
-        endcase
-      end
+      ramp_sel_n[i*2 +: 2] <= ~select;
+      from_copy = !(send_active && queue_used);
+      ramp_data[i*32 +: 32] <= queue_choice[i]
+                               | ({32{from_copy && select == 2'd0}} & gain[i])
+                               | ({32{from_copy && select == 2'd1}} & phase[i])
+                               | ({32{from_copy && select[1]}} & slope[i]);
     end
   end
 

@@ -229,7 +229,7 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - \-
      - 11,441
      - `top_place_n16.rst`_
-   * - top run 10
+   * - datapath run 10
      - top, 16
      - detailed placement
      - -488.6
@@ -239,7 +239,7 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - \-
      - 11,516
      - `top_rtl_timing_n16.rst`_
-   * - top run 11
+   * - datapath run 11
      - top, 16
      - detailed placement
      - -603.9
@@ -249,7 +249,7 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - \-
      - 11,626
      - `top_rtl_timing_n16.rst`_
-   * - top run 12
+   * - datapath run 12
      - top, 16
      - detailed placement
      - -721.0
@@ -259,7 +259,7 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - \-
      - 11,596
      - `top_rtl_timing_n16.rst`_
-   * - top run 13
+   * - datapath run 13
      - top, 16
      - detailed placement
      - -579.6
@@ -269,6 +269,36 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - \-
      - 11,615
      - `top_rtl_timing_n16.rst`_
+   * - loop run 10
+     - top, 16
+     - detailed placement
+     - -655.8
+     - -431
+     - +40.5 (slow)
+     - \-
+     - \-
+     - 10,793
+     - `top_loop_n16.rst`_
+   * - loop run 11
+     - top, 16
+     - detailed placement
+     - -543.9
+     - -329
+     - +40.9 (slow)
+     - \-
+     - \-
+     - 10,874
+     - `top_loop_n16.rst`_
+   * - loop run 12
+     - top, 16
+     - detailed placement
+     - -587.1
+     - -407
+     - +40.9 (slow)
+     - \-
+     - \-
+     - 10,814
+     - `top_loop_n16.rst`_
 
 .. _trial_synthesis_n32.rst: trial_synthesis_n32.rst
 .. _lane_place_n32.rst: lane_place_n32.rst
@@ -279,6 +309,7 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
 .. _lane_route_n16.rst: lane_route_n16.rst
 .. _top_place_n16.rst: top_place_n16.rst
 .. _top_rtl_timing_n16.rst: top_rtl_timing_n16.rst
+.. _top_loop_n16.rst: top_loop_n16.rst
 
 Runs that failed on the way are described in their records: the lane's
 first floorplan (timing repair ran for minutes on a scan-enable path that
