@@ -6,6 +6,13 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 export SDC_FILE = $(FLOW_DIR)/sdc/ral_top.func.sdc
 
+# ABC maps against 600 ps, not the 888.9 ps period. Given the bare period it
+# leaves no room for the flops, derate, uncertainty and the band's long wires,
+# and builds ripple adders that miss by 150 to 250 ps once placed. A trial
+# synthesis at 600 ps took the netlist's worst slack from -158 to -59 ps for
+# 1.1% more cells.
+export ABC_CLOCK_PERIOD_IN_PS = 600
+
 # Macros, the kit's SRAMs and the lane's abstract
 PLATFORM_VIEWS = /opt/orfs/flow/platforms/asap7
 LANE_VIEWS ?= $(FLOW_DIR)/../build/ral_lane/abstract
