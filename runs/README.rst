@@ -149,6 +149,16 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - 0
      - 6,657 (57.5%)
      - `lane_route_n16.rst`_
+   * - lane run 12
+     - lane, 16
+     - detailed route
+     - +14.7 at GRT
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 6,719 (58.1%)
+     - `lane_route_n16.rst`_
    * - top run 3
      - top, 16
      - global placement, RSZ-2008
@@ -308,6 +318,7 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
 .. _top_size_n16.rst: top_size_n16.rst
 .. _lane_route_n16.rst: lane_route_n16.rst
 .. _top_place_n16.rst: top_place_n16.rst
+.. _lane_signoff_n16.rst: lane_signoff_n16.rst
 .. _top_rtl_timing_n16.rst: top_rtl_timing_n16.rst
 .. _top_loop_n16.rst: top_loop_n16.rst
 

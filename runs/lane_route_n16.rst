@@ -113,3 +113,46 @@ have 400 ps of minimum input delay against 0 in shift, and the reset pin
 reaches the synchronizer's second stage only through the test-mode bypass.
 Both need a shift-mode hold pass in the flow. The other checks of the
 command have not been run on the routed lane.
+
+Run 12: shift-mode hold and removal in the flow
+===============================================
+
+Run 12 repeated run 11 from synthesis at commit ``2bc345a``, whose flow
+branch of the SDC gives ``rx_data`` and ``rx_valid`` a minimum input delay of
+zero against the rclk pin, and ``rrst_n`` an input delay of zero against rclk
+with its hold and removal checks kept. That is the lowest of the two modes'
+minimums, so the flow's one hold repair now covers shift mode too. Read with
+this SDC on run 11's routed database, the flow saw exactly the sign-off
+misses (removal -219.4 ps at ``u_lane_reset.stage1`` and ``stage2``, hold
+-203.7 ps at ``u_blocklock.word``).
+
+Hold repair after the tree inserted 4,893 buffers, against 3,977 in run 11,
+and took 131 s. Global route had no overflow, setup +14.7 ps and hold
++10.0 ps after repair. Detailed routing took 2 h 38 min at eight threads on a
+shared machine (15.5 GB peak) and was clean after seven iterations::
+
+   iteration   0      1     2    3   4   5   6
+   violations  12551  1082  768  23  4   4   0
+
+The whole run took 3 h 13 min. On the routed database and its extracted
+parasitics, the project's own scripts (``build/measure_r12``) read:
+
+=============================  ===================  ===================
+Measure                        Run 11               Run 12
+=============================  ===================  ===================
+core_clk insertion, skew       260.4 ps, 30.2 ps    260.4 ps, 30.8 ps
+rclk insertion, skew           256.4 ps, 53.1 ps    243.6 ps, 36.9 ps
+Gray write pointer             103.2 ps, 22.2 ps    103.1 ps, 21.8 ps
+Gray read pointer              100.4 ps, 9.7 ps     100.5 ps, 10.2 ps
+Utilization                    57.52%               58.06% (6,718.6 um2)
+SLVT share                     9.3%                 9.1% (4,201 of 46,155)
+=============================  ===================  ===================
+
+The extra hold buffers took the lane from 57.5% to 58.1%, within the
+utilization check's 57.5% to 58.5%. The shift SDC now takes the SerDes side
+against the mean rclk arrival, as sign-off judges the budgets
+(`lane_signoff_n16.rst`_), which is easier than what the flow repaired for.
+Run 12's flow SDC differs from the committed one only there: its rclk scan
+ports were still timed against the rclk pin.
+
+.. _lane_signoff_n16.rst: lane_signoff_n16.rst
