@@ -23,6 +23,9 @@ export RAL_SCAN_FREE = 1
 # without moving the worst slack, so buffers from synthesis are removed
 # instead and timing is repaired on the placed design.
 export REMOVE_ABC_BUFFERS = 1
+# Slew repair keeps a 10% margin. With extracted parasitics, one 115-load
+# net of routed lane run 12 ended 5 ps over the 320 ps limit.
+export SLEW_MARGIN = 10
 export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 
