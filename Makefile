@@ -36,11 +36,11 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth floorplan place ci-place signoff-early check-floorplan check-floorplan-top pictures \
+.PHONY: all synth floorplan place ci-place signoff-early check-floorplan check-floorplan-top pictures picture-top-routed \
   check-floorplan-bad check-flow-stops-bad clean rebuild lane-abstract \
   scan-shift-ral_lane scan-shift-ral_top scan-shift-bad \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place) \
-  ral_lane-cts ral_lane-route ral_lane-finish
+  ral_lane-cts ral_lane-route ral_lane-finish ral_top-cts ral_top-route ral_top-finish
 
 all: place
 
@@ -86,6 +86,12 @@ ral_top-floorplan: lane-abstract
 	$(call orfs,ral_top) floorplan
 ral_top-place: lane-abstract
 	$(call orfs,ral_top) place
+ral_top-cts: lane-abstract
+	$(call orfs,ral_top) cts
+ral_top-route: lane-abstract
+	$(call orfs,ral_top) route
+ral_top-finish: lane-abstract
+	$(call orfs,ral_top) finish
 
 # Lane through global placement, as in CI
 ci-place:
@@ -164,6 +170,12 @@ pictures:
 	DATABASE=$(BUILD)/ral_lane/results/3_3_place_gp.odb IMAGE=doc/images/ral_lane_placed.png PIXELS=500 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_picture.tcl
 	DATABASE=$(BUILD)/ral_top/results/3_5_place_dp.odb IMAGE=doc/images/ral_top_placed.png PIXELS=900 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_picture.tcl
+
+# The routed top, once it has a final database
+picture-top-routed:
+	mkdir -p doc/images
+	DATABASE=$(BUILD)/ral_top/results/6_final.odb IMAGE=doc/images/ral_top_routed.png PIXELS=900 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_picture.tcl
 
 # Measurements that sign-off does not make

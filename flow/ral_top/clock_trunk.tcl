@@ -4,16 +4,14 @@
 # the root buffer sits under the core_clk pin, two buffers at the quarter
 # points, four above lane pairs and one leaf buffer above each lane's
 # core_clk pin. The lanes are equal and abutted, so every branch of a level
-# has the same length. The band's own registers, clock gates and SRAMs hang
-# on a second branch from the root, which the tree builder fills in. Only
-# the nets listed in CTS_ARGS get a tree, so the trunk is not buffered again.
+# has the same length. The band's registers and its clock gates hang on two
+# more branches from the root, which the tree builder fills in. Only the
+# nets listed in CTS_ARGS get a tree, so the trunk is not buffered again.
 
+# ORFS sources this file inside a procedure, so the procedures below look
+# up the block themselves.
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
-set site [lindex [[lindex [$block getRows] 0] getSite] 0]
-set site_width [$site getWidth]
-set row_height [$site getHeight]
-set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 proc clock_master {name} {
   set master [[ord::get_db] findMaster $name]
@@ -25,19 +23,22 @@ proc clock_master {name} {
 
 # Snap to the site and row grid inside the core
 proc on_grid {x y} {
-  set core [$::block getCoreArea]
-  set x [expr {[$core xMin] + int(round(double($x - [$core xMin]) / $::site_width)) * $::site_width}]
-  set y [expr {[$core yMin] + int(round(double($y - [$core yMin]) / $::row_height)) * $::row_height}]
+  set block [ord::get_db_block]
+  set site [[lindex [$block getRows] 0] getSite]
+  set core [$block getCoreArea]
+  set x [expr {[$core xMin] + int(round(double($x - [$core xMin]) / [$site getWidth])) * [$site getWidth]}]
+  set y [expr {[$core yMin] + int(round(double($y - [$core yMin]) / [$site getHeight])) * [$site getHeight]}]
   return [list $x $y]
 }
 
 proc add_clock_buffer {name master_name x y input_net} {
+  set block [ord::get_db_block]
   set master [clock_master $master_name]
-  set inst [odb::dbInst_create $::block $master $name]
+  set inst [odb::dbInst_create $block $master $name]
   lassign [on_grid [expr {$x - [$master getWidth] / 2}] $y] left bottom
   $inst setLocation $left $bottom
-  $inst setPlacementStatus FIRM
-  set output_net [odb::dbNet_create $::block ${name}_out]
+  $inst setPlacementStatus PLACED
+  set output_net [odb::dbNet_create $block ${name}_out]
   $output_net setSigType CLOCK
   foreach iterm [$inst getITerms] {
     switch [[$iterm getMTerm] getName] {
@@ -66,10 +67,16 @@ set lane_top [[[lindex $lanes 0] getBBox] yMax]
 set lane_pins [lmap lane $lanes {$lane findITerm core_clk}]
 set pin_x [lmap iterm $lane_pins {lindex [$iterm getAvgXY] 1}]
 
-# Trunk rows: leaves in the first row above the lanes, the upper levels
-# two rows higher so that their inputs run clear of the leaves
-set leaf_y [expr {$lane_top + $row_height}]
-set trunk_y [expr {$lane_top + 3 * $row_height}]
+# Trunk rows: leaves in the first row above the lanes' halo, the upper
+# levels two rows higher so that their inputs run clear of the leaves
+set leaf_y ""
+foreach row [$block getRows] {
+  set y [[$row getBBox] yMin]
+  if {$y >= $lane_top && ($leaf_y eq "" || $y < $leaf_y)} {
+    set leaf_y $y
+  }
+}
+set trunk_y [expr {$leaf_y + 2 * $row_height}]
 
 # Sinks of the band, before the trunk takes the lane pins
 set band_sinks {}
@@ -79,15 +86,27 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 
-# Root under the pin, in the band's lowest rows at the die's centre
+# Port buffer in the highest row under the pin, so that the port drives
+# almost no wire, and the root below it in the band's lowest rows
+set pin_box [[lindex [$clock_pin getBPins] 0] getBBox]
+set port_y ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] <= [$pin_box xCenter] && [$pin_box xCenter] <= [$box xMax] && ($port_y eq "" || [$box yMin] > $port_y)} {
+    set port_y [$box yMin]
+  }
+}
+set port_net [add_clock_buffer clock_trunk_port BUFx16f_ASAP7_75t_L [$pin_box xCenter] $port_y $clock_net]
 set centre_x [expr {([lindex $pin_x 3] + [lindex $pin_x 4]) / 2}]
-set root_net [add_clock_buffer clock_trunk_root BUFx16f_ASAP7_75t_L $centre_x $trunk_y $clock_net]
+set root_net [add_clock_buffer clock_trunk_root BUFx16f_ASAP7_75t_L $centre_x $trunk_y $port_net]
 
-# Quarter points, lane pairs, then one leaf a lane
+# Halfway repeaters on the two long runs to the quarter points, then the
+# quarter points, lane pairs and one leaf a lane
 set level1 {}
 foreach half {0 1} {
   set x [expr {([lindex $pin_x [expr {4 * $half + 1}]] + [lindex $pin_x [expr {4 * $half + 2}]]) / 2}]
-  lappend level1 [add_clock_buffer clock_trunk_half$half BUFx16f_ASAP7_75t_L $x $trunk_y $root_net]
+  set repeater [add_clock_buffer clock_trunk_mid$half BUFx16f_ASAP7_75t_L [expr {($x + $centre_x) / 2}] $trunk_y $root_net]
+  lappend level1 [add_clock_buffer clock_trunk_half$half BUFx16f_ASAP7_75t_L $x $trunk_y $repeater]
 }
 set level2 {}
 foreach pair {0 1 2 3} {
@@ -101,24 +120,48 @@ foreach index {0 1 2 3 4 5 6 7} {
   $iterm connect $leaf_net
 }
 
-# The band's branch starts at the root, beside the trunk, and its delay is
-# matched to the lanes after the tree is built. SRAM clock pins join the
-# branch only after the tree, since the builder would give them a macro tree
-# of their own that arrives well ahead of the registers.
-set band_net [add_clock_buffer clock_band_root BUFx16f_ASAP7_75t_L $centre_x [expr {$trunk_y + 2 * $row_height}] $root_net]
+# The band's registers hang on four branches, one a quarter of the band,
+# each fed from that quarter's pair buffer. A single tree over the whole
+# band spread its registers over 75 ps. The clock gates get one branch
+# from the port buffer, a stage ahead of the root, since the gated trees
+# below them are the deepest of the band. Every branch is delayed to the
+# lanes' registers after the tree is built. SRAM clock pins join the
+# register branches only after the tree, since the builder would give them
+# a macro tree of their own that arrives well ahead of the registers.
+set band_y [expr {$trunk_y + 2 * $row_height}]
+set register_nets {}
+set quarter_x {}
+foreach pair {0 1 2 3} {
+  set x [expr {([lindex $pin_x [expr {2 * $pair}]] + [lindex $pin_x [expr {2 * $pair + 1}]]) / 2}]
+  lappend quarter_x $x
+  lappend register_nets [add_clock_buffer clock_band_root$pair BUFx16f_ASAP7_75t_L $x $band_y [lindex $level2 $pair]]
+}
+set gate_net [add_clock_buffer clock_gate_root BUFx16f_ASAP7_75t_L [$pin_box xCenter] [expr {$port_y - 2 * $row_height}] $port_net]
 set ::ral_sram_clock_pins {}
 foreach iterm $band_sinks {
+  set master [[$iterm getInst] getMaster]
   $iterm disconnect
-  if {[[[$iterm getInst] getMaster] isBlock]} {
+  if {[$master isBlock]} {
     lappend ::ral_sram_clock_pins $iterm
+  } elseif {[string match ICG* [$master getName]]} {
+    $iterm connect $gate_net
   } else {
-    $iterm connect $band_net
+    # nearest quarter root
+    set x [lindex [$iterm getAvgXY] 1]
+    set quarter 0
+    foreach index {1 2 3} {
+      if {abs($x - [lindex $quarter_x $index]) < abs($x - [lindex $quarter_x $quarter])} {
+        set quarter $index
+      }
+    }
+    $iterm connect [lindex $register_nets $quarter]
   }
 }
-set ::ral_band_clock_net [$band_net getName]
 
-# Trees for the band's branch, every gated net behind it, and hclk
-set tree_nets [list [$band_net getName] hclk]
+# Trees for the band's branches, every gated net behind them, and hclk.
+# The rclk ports each drive one lane pin across the south strip and get no
+# tree.
+set tree_nets [concat [lmap net $register_nets {$net getName}] [list [$gate_net getName] hclk]]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set gated [[$inst findITerm GCLK] getNet]
@@ -127,6 +170,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tree_nets]]
+# The tree builder looks the names up as written in the database, escapes
+# included, so they go as one plain string.
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "]]]
 global_connect
 utl::info FLW 42 "Trunk built to [llength $lanes] lanes; [llength $tree_nets] nets left to the tree builder, [llength $::ral_sram_clock_pins] SRAM clock pins held back."

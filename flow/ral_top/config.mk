@@ -52,6 +52,25 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/ral_top/resize_pre.tcl
 # Scan chain 0 on hclk and 1 to 13 on core_clk, as in the SDC
 export SCAN_CHAINS = hclk 1 core_clk 13
 
+# Clock tree
+# Our own trunk to the lanes and two band branches, balanced to the lanes'
+# registers after the tree. The lane's core_clk registers sit 230 to 260 ps
+# behind its pin at the slow corner (routed lane, extracted), so the band
+# aims at the middle.
+export PRE_CTS_TCL = $(FLOW_DIR)/ral_top/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/ral_top/cts_post.tcl
+export RAL_LANE_INSERTION_PS = 245
+export RAL_SETUP_PASSES = 2
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/ral_top/repair.tcl
+
+# GDS
+# The kit ships no layout for the fakeram SRAMs, so they stay empty cells.
+# The lane's own layout is merged where its views come from a routed lane,
+# and is otherwise an empty cell as well.
+LANE_GDS = $(wildcard $(LANE_VIEWS)/../results/6_final.gds)
+export ADDITIONAL_GDS = $(LANE_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*$(if $(LANE_GDS),,|ral_lane)

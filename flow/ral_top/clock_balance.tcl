@@ -1,0 +1,192 @@
+# SRAM clocks and band delays, after the tree is built
+
+# Register clock pins of the band by the branch that clocks them: a
+# quarter's register branch, or the clock gate whose tree they hang on.
+# Each pin's driver chain is followed up through the tree's buffers.
+set group_of_net [dict create]
+set sinks [dict create]
+set leaves [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {![dict exists $group_of_net $net]} {
+    set group ""
+    set up $net
+    for {set depth 0} {$up ne "NULL" && $depth < 32} {incr depth} {
+      set driver ""
+      foreach candidate [$up getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set name [$driver getName]
+      if {[regexp {^clock_band_root\d$} $name]} {
+        set group $name
+        break
+      }
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        set group $name
+        break
+      }
+      if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set up [[$driver findITerm A] getNet]
+    }
+    dict set group_of_net $net $group
+  }
+  set group [dict get $group_of_net $net]
+  if {$group eq ""} {
+    continue
+  }
+  dict lappend sinks $group $pin
+  if {[string match clock_band_root* $group]} {
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        dict set leaves [$candidate getInst] $net
+      }
+    }
+  }
+}
+set registers [lsort [lsearch -all -inline [dict keys $sinks] clock_band_root*]]
+if {[llength $registers] != 4} {
+  utl::error FLW 43 "Registers found under [llength $registers] of the four band roots; the trunk script has not run."
+}
+
+# Each SRAM gets a copy of the nearest register leaf buffer, fed from the
+# same net and placed at the SRAM's clock pin. On the leaf itself, the
+# SRAM's pin and wire made that leaf the latest of the band.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set index 0
+foreach iterm $::ral_sram_clock_pins {
+  lassign [$iterm getAvgXY] ok x y
+  set best ""
+  set best_distance 0
+  dict for {inst net} $leaves {
+    lassign [$inst getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  set name clock_sram[incr index]
+  set copy [odb::dbInst_create $block [$best getMaster] $name]
+  $copy setLocation [expr {max([$core xMin], min($x, [$core xMax] - [[$best getMaster] getWidth]))}] [[$best getBBox] yMin]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$best findITerm A] getNet]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$copy findITerm Y] connect $net
+  $iterm connect $net
+  utl::info FLW 44 "[[$iterm getInst] getName] clock gets $name beside [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um away."
+}
+global_connect
+
+# Mean rising arrival in ps at the slow corner, the corner that sets the
+# lanes' insertion
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Every branch is delayed to the lanes' registers, which see the trunk's
+# arrival at the lane pin plus the lane's own insertion
+set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == ral_lane"] -filter "lib_pin_name == core_clk"]
+estimate_parasitics -placement
+set target [expr {[mean_arrival $lane_pins] + $::env(RAL_LANE_INSERTION_PS)}]
+
+# Delay buffers go in front of a branch's input pin, one chain a branch:
+# each register branch's root, the gate branch's root for the delay that
+# every gate needs, and each gate's clock pin for the rest.
+set inputs [dict create gates [get_pins clock_gate_root/A]]
+foreach group $registers {
+  dict set inputs $group [get_pins $group/A]
+}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"] {
+  dict set inputs [[[sta::sta_to_db_pin $pin] getInst] getName] $pin
+}
+set delay_cell BUFx2_ASAP7_75t_L
+set added [dict create]
+
+proc add_delays {branch pin count} {
+  upvar 1 added added delay_cell delay_cell
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] ok x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  for {set i 0} {$i < $count} {incr i} {
+    set index [dict incr added $branch]
+    set name clock_delay_[regsub -all {[^A-Za-z0-9]+} $branch _]_$index
+    insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+      -buffer_cell $delay_cell -buffer_name $name -net_name ${name}_net -location $location
+  }
+}
+
+proc branch_gaps {sinks target} {
+  set gaps [dict create]
+  dict for {group pins} $sinks {
+    dict set gaps $group [expr {$target - [mean_arrival $pins]}]
+  }
+  return $gaps
+}
+
+# One buffer first, to measure the delay of a step
+set first [lindex $registers 0]
+set before [mean_arrival [dict get $sinks $first]]
+add_delays $first [dict get $inputs $first] 1
+estimate_parasitics -placement
+set step [expr {[mean_arrival [dict get $sinks $first]] - $before}]
+if {$step < 2.0} {
+  utl::error FLW 45 "A $delay_cell step delays the registers by [format %.1f $step] ps."
+}
+utl::info FLW 46 [format "Lane registers at %.1f ps, band registers of %s at %.1f ps before delays, %.1f ps a step." $target $first $before $step]
+
+# Rounded down first, since a chain is not shortened again, then to the
+# nearest step
+set gaps [branch_gaps $sinks $target]
+set gate_gaps {}
+dict for {group gap} $gaps {
+  if {$group ni $registers} {
+    lappend gate_gaps $gap
+  }
+}
+set common 0
+if {[llength $gate_gaps]} {
+  set common [expr {max(0, int(floor([tcl::mathfunc::min {*}$gate_gaps] / $step)))}]
+  add_delays gates [dict get $inputs gates] $common
+}
+dict for {group gap} $gaps {
+  if {$group ni $registers} {
+    set gap [expr {$gap - $common * $step}]
+  }
+  add_delays $group [dict get $inputs $group] [expr {max(0, int(floor($gap / $step)))}]
+}
+estimate_parasitics -placement
+dict for {group gap} [branch_gaps $sinks $target] {
+  add_delays $group [dict get $inputs $group] [expr {max(0, int(round($gap / $step)))}]
+}
+estimate_parasitics -placement
+
+# Result by branch
+set total 0
+set worst 0.0
+dict for {group gap} [branch_gaps $sinks $target] {
+  set count [expr {[dict exists $added $group] ? [dict get $added $group] : 0}]
+  incr total $count
+  set worst [expr {max($worst, abs($gap))}]
+  puts [format "FLW band branch %-60s %5d sinks %3d delays, %+6.1f ps from the lanes" \
+    $group [llength [dict get $sinks $group]] $count [expr {-$gap}]]
+}
+utl::info FLW 47 [format "Band balanced to %.1f ps with %d delay buffers (%d shared by the gates), worst branch %.1f ps off." \
+  $target [expr {$total + $common}] $common $worst]
