@@ -36,7 +36,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth floorplan place ci-place signoff-early check-floorplan check-floorplan-top pictures picture-top-routed \
+.PHONY: all synth floorplan place ci-place signoff-early check-floorplan check-floorplan-top pictures picture-top \
   check-floorplan-bad check-flow-stops-bad clean rebuild lane-abstract \
   scan-shift-ral_lane scan-shift-ral_top scan-shift-bad \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place) \
@@ -172,11 +172,13 @@ pictures:
 	DATABASE=$(BUILD)/ral_top/results/3_5_place_dp.odb IMAGE=doc/images/ral_top_placed.png PIXELS=900 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_picture.tcl
 
-# The routed top, once it has a final database
-picture-top-routed:
+# The top from its most advanced database after placement, named by stage
+TOP_PICTURE_STAGE = $(firstword $(foreach stage,6_final 5_1_grt 4_cts, \
+  $(if $(wildcard $(BUILD)/ral_top/results/$(stage).odb),$(stage))))
+picture-top:
 	mkdir -p doc/images
-	DATABASE=$(BUILD)/ral_top/results/6_final.odb IMAGE=doc/images/ral_top_routed.png PIXELS=900 \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_picture.tcl
+	DATABASE=$(BUILD)/ral_top/results/$(TOP_PICTURE_STAGE).odb IMAGE=doc/images/ral_top_$(TOP_PICTURE_STAGE).png \
+	  PIXELS=900 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_picture.tcl
 
 # Measurements that sign-off does not make
 include scripts/measure.mk

@@ -65,7 +65,12 @@ export RAL_SETUP_PASSES = 2
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/ral_top/repair.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/ral_top/global_route_pre.tcl
+# The overflow left over the east accumulator SRAM needs a floorplan change.
+# Until then global route keeps its result after the stock 30 extra
+# iterations, so that the rest of the flow runs, and the overflow is judged
+# from its log before detailed routing.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # GDS
 # The kit ships no layout for the fakeram SRAMs, so they stay empty cells.
