@@ -229,6 +229,16 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - \-
      - 11,441
      - `top_place_n16.rst`_
+   * - top run 10
+     - top, 16
+     - global route (overflow)
+     - -684.3 after the tree
+     - -1,578
+     - +10.0
+     - 8,640 at GR
+     - \-
+     - \-
+     - `top_route_n16.rst`_
 
 .. _trial_synthesis_n32.rst: trial_synthesis_n32.rst
 .. _lane_place_n32.rst: lane_place_n32.rst
@@ -238,6 +248,7 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
 .. _top_size_n16.rst: top_size_n16.rst
 .. _lane_route_n16.rst: lane_route_n16.rst
 .. _top_place_n16.rst: top_place_n16.rst
+.. _top_route_n16.rst: top_route_n16.rst
 
 Runs that failed on the way are described in their records: the lane's
 first floorplan (timing repair ran for minutes on a scan-enable path that

@@ -28,7 +28,9 @@ The design is **not signed off**. Both levels are synthesized at full size
 with scan chains stitched by location. The lane has its clock trees, is
 routed with no detailed-route violation and has a GDS; its views for the top
 and its full sign-off run are not done yet. The top is placed on the lanes' views but
-misses setup by 707 ps and is 14% over its size limit. The bench, mutant and
+misses setup by 707 ps and is 14% over its size limit. Its clock tree is
+built (run 10), and its global route overflows over the east accumulator
+SRAM, so it is not detail-routed yet. The bench, mutant and
 top figures come from commit `f47c085`; the lane's flow figures come from run
 11, started at `eb8bb5c`, whose lane RTL and flow settings are those of
 `f47c085`.
@@ -46,7 +48,7 @@ top figures come from commit `f47c085`; the lane's flow figures come from run
 | Lane utilization | 58% | 57.5% routed (6,657 um2 in 11,573 um2 of core) | lane run 11, `scripts/measure/utilization.tcl` |
 | core_clk insertion and skew in the lane | within the 600 ps and 100 ps of the whole | 260.4 ps, skew 30.2 ps at the slow corner, extracted | routed lane run 11, `scripts/measure/clocks.tcl` |
 | rclk insertion and skew | 350 ps, 80 ps | 256.4 ps, skew 53.1 ps at the slow corner, extracted | same |
-| core_clk insertion and skew over the top | 600 ps, 100 ps | not measured, the top has no clock tree yet | |
+| core_clk insertion and skew over the top | 600 ps, 100 ps | after the tree, placement estimate: 604.0 ps, skew 83.9 ps with clock wires at M5's resistance (the flow's estimate); 762.6 ps, 183.8 ps with the platform's stock estimate; no routed figure | [top run 10](runs/top_route_n16.rst), `scripts/measure/clocks.tcl` |
 | Gray pointer bit-to-bit skew | 200 ps | 22.2 ps write pointer, 9.7 ps read pointer (delays up to 103 ps), extracted | routed lane run 11, `scripts/measure/gray.tcl` |
 | Static IR drop | 1% lane, 2% top | not measured | |
 | SLVT share | 35% or less | 9.3% of the lane's cells | lane run 11, `scripts/measure/slvt.tcl` |
@@ -70,9 +72,13 @@ Open items, each also in `signoff/pending` where the command judges it:
   inputs) and removal (-219 ps, the reset bypass) in the shift mode, since
   the flow repairs hold with the functional SDC only. It has no hand-off
   views and no full sign-off run yet (slack, clocks and routing were run); the slow-corner clock, Gray and utilization figures above are the
-  project's own scripts on its extracted database. The top has no clock
-  tree; `flow/ral_top/clock_trunk.tcl` builds the planned trunk to the eight
-  lane pins but has not run in the flow yet.
+  project's own scripts on its extracted database.
+- The top's global route (run 10) ends with about 6,000 of overflow in a
+  40 um column over the east accumulator SRAM and the rows below it, where
+  lane 4's bus meets the east-west traffic to the centre. It needs a
+  floorplan change before detailed routing. The top's clock figures are
+  placement estimates that disagree by 160 ps between the two wire models,
+  so the insertion and skew targets are open until the top is routed.
 - The top's flow SDC takes `hrst_n` to `ahb_hresp` and `ahb_hreadyout` out of
   timing with a written reason; sign-off's timing has not judged it.
 - The scan shift simulation has passed on the placed lane and on a
@@ -112,6 +118,8 @@ Main make targets:
 | `make check-floorplan`, `make check-floorplan-bad` | floorplan and scan plan check, and its planted failures |
 | `make scan-shift-ral_lane`, `make scan-shift-ral_top`, `make scan-shift-bad` | scan shift through every chain of a placed level, and its planted failure |
 | `make ral_lane-finish` | the lane through clock tree, routing and GDS |
+| `make ral_top-cts`, `make ral_top-route`, `make ral_top-finish` | the top through clock tree, routing and GDS |
+| `make picture-top` | picture of the top's most advanced stage after placement |
 | `make measure`, `make measure-bad` | the project's own measurements of the targets that sign-off does not make, and their planted failures |
 | `make rebuild` | everything from a clean build folder |
 
