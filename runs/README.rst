@@ -231,7 +231,7 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - `top_place_n16.rst`_
    * - top run 10
      - top, 16
-     - global route (overflow)
+     - global route (overflow), not saved
      - -684.3 after the tree
      - -1,578
      - +10.0

@@ -207,7 +207,8 @@ Tree, after repair          -684.3        -1,578         +10.0
 The clock-tree database holds 6,340 hold buffers, 450 clock delay buffers,
 23 trunk and branch root buffers and the four SRAM copies. Global route of
 the fourth attempt used 18.45% of the routing resource with 1,058,505 um of
-wire, and ended with the overflow above.
+wire, and ended with the overflow above. Its database was not written
+(below).
 
 What failed or was not checked
 ==============================
@@ -222,9 +223,12 @@ What failed or was not checked
   exist, but only their global-route step has run. The GDS merge leaves the
   fakeram SRAMs as empty cells, since the kit ships no layout for them,
   and the lane too while its views come from a database without a GDS.
-* The global-route step's own repair (``repair_design`` and the bounded
-  timing repair with global-route parasitics) had not finished when this
-  record was written, so no timing is given at global route.
+* The global-route step's own repair did not finish, so there is no
+  global-route database and no timing at global route. ``repair_design``
+  with global-route parasitics had worked through 36,000 of 83,137 nets in
+  24 minutes (217 buffers, 15 resized), slowing down, when the step was
+  stopped to end the run in time. The bounded timing repair and the
+  antenna repair of that step did not run.
 * Clock insertion and skew are placement estimates only, and the two wire
   models disagree by about 160 ps of insertion. The targets of 600 ps and
   100 ps are open until the top is routed and extracted.
