@@ -309,6 +309,16 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - \-
      - 10,814
      - `top_loop_n16.rst`_
+   * - top route run 10
+     - top, 16
+     - global route (overflow), not saved
+     - -684.3 after the tree
+     - -1,578
+     - +10.0
+     - 8,640 at GR
+     - \-
+     - \-
+     - `top_route_n16.rst`_
 
 .. _trial_synthesis_n32.rst: trial_synthesis_n32.rst
 .. _lane_place_n32.rst: lane_place_n32.rst
@@ -321,6 +331,7 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
 .. _lane_signoff_n16.rst: lane_signoff_n16.rst
 .. _top_rtl_timing_n16.rst: top_rtl_timing_n16.rst
 .. _top_loop_n16.rst: top_loop_n16.rst
+.. _top_route_n16.rst: top_route_n16.rst
 
 Runs that failed on the way are described in their records: the lane's
 first floorplan (timing repair ran for minutes on a scan-enable path that
