@@ -319,6 +319,16 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - \-
      - \-
      - `top_route_n16.rst`_
+   * - top run 14
+     - top, 16
+     - detailed placement
+     - -294.7
+     - -120.4
+     - +40.1 (slow)
+     - congestion 1.08 at GP
+     - \-
+     - \-
+     - `top_merged_n16.rst`_
 
 .. _trial_synthesis_n32.rst: trial_synthesis_n32.rst
 .. _lane_place_n32.rst: lane_place_n32.rst
@@ -332,6 +342,12 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
 .. _top_rtl_timing_n16.rst: top_rtl_timing_n16.rst
 .. _top_loop_n16.rst: top_loop_n16.rst
 .. _top_route_n16.rst: top_route_n16.rst
+.. _top_merged_n16.rst: top_merged_n16.rst
+
+Datapath runs 10 to 13 and loop runs 10 to 12 placed two lines of RTL work
+side by side, and top route run 10 took run 9's placement through the clock
+tree to global route; each is numbered in its own record. Top run 14 places
+the merged RTL.
 
 Runs that failed on the way are described in their records: the lane's
 first floorplan (timing repair ran for minutes on a scan-enable path that
