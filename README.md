@@ -10,8 +10,8 @@ hardened lane partitions (`ral_lane`) under a top (`ral_top`) with four SRAMs.
 
 ![routed lane](doc/images/ral_lane_placed.png)
 
-The lane routed (run 11, 92.016 x 126.9 um). The top with its
-eight lanes and four SRAMs, placed in run 9 (740.448 x 200.34 um), is in
+The lane routed (run 12, 92.016 x 126.9 um). The top with its
+eight lanes and four SRAMs, placed in run 14 (740.448 x 200.34 um), is in
 [doc/images/ral_top_placed.png](doc/images/ral_top_placed.png).
 
 The design is described in [doc/specification.rst](doc/specification.rst),
@@ -24,68 +24,75 @@ scripts in [doc/measurements.rst](doc/measurements.rst) and the hand-off in
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at full size
-with scan chains stitched by location. The lane has its clock trees, is
-routed with no detailed-route violation and has a GDS; its views for the top
-and its full sign-off run are not done yet. The top is placed on the lanes' views but
-misses setup by 580 ps and is 16% over its size limit. The mutant figures
-come from commit `f47c085`, the bench and top figures from `fc62c38`; the lane's flow figures come from run
-11, started at `eb8bb5c`, whose lane RTL and flow settings are those of
-`f47c085`.
+The design is **not signed off**, and the RTL is not frozen: the top still
+needs RTL changes for setup and size. Both levels are synthesized at full
+size with scan chains stitched by location. The lane is routed (run 12) with
+its designed clock trees, has a GDS and its views for the top, and its whole
+sign-off run passes but for one net 5 ps over the slew limit. The top is
+placed on the routed lane's views (run 14), misses setup by 295 ps and its
+size limit by 3%, and has a designed clock tree (run 10, on the earlier
+netlist) whose global route overflows, so it has no routed database yet.
+
+Figures by source: RTL, bench, coverage and mutants at commit `0c3935b`
+(the RTL has not changed since); lane run 12 started at `2bc345a` with the
+lane RTL and flow settings of `0c3935b` (the SDC's scan-port budgets and the
+slew margin aside, see [lane run 12](runs/lane_route_n16.rst)); top run 14 at
+`c85cf3f`.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | Transform interval (workload) | 2.29 cycles or less | 2.2884 | bench, `signoff run --only lock,design,bench` |
-| Bench against the reference model | 12 runs pass | 12 of 12 pass, about 11 s | same |
-| Mutants, all modules / control | 85% / 70% | lane 26 of 30 / 19 of 20, pass; top 25 of 30 (83.3%) / 17 of 20 | `signoff run --only mutants` at both levels |
+| Bench against the reference model | 12 runs pass | 12 of 12 pass | same, both levels |
+| Mutants, all modules / control | 85% / 70% | top 26 of 30 / 18 of 20, lane 26 of 30 / 20 of 20, pass | `signoff run --only coverage,mutants` ([testbench README](tb/README.rst)) |
+| Coverage, lines / branches | 90% | top 99.1% / 98.5%, lane 100% / 100%, pass | same |
 | Block length | 16 to 64 | 16 | [trial synthesis](runs/trial_synthesis_n32.rst) |
-| Lane cells | 27,000 planned, 81,000 size limit | 41,233 synthesized (5,611 um2) | lane run 11 |
-| Top own cells | 18,000 planned, 54,000 size limit | 62,475 synthesized (86,132 at first, 61,798 before the timing rework) | [top size](runs/top_size_n16.rst), [top run 13](runs/top_rtl_timing_n16.rst) |
-| Lane WNS, slow corner | -45 ps or better | routed: +26.0 ps setup, functional hold met (signoff slack); shift mode misses hold by 204 ps and removal by 219 ps | [lane run 11](runs/lane_route_n16.rst) |
-| Top placed WNS, slow corner | -45 ps or better | -579.6 ps (TNS -400.1 ns), an estimate on the lanes' views | [top run 13](runs/top_rtl_timing_n16.rst) |
-| Lane utilization | 58% | 57.5% routed (6,657 um2 in 11,573 um2 of core) | lane run 11, `scripts/measure/utilization.tcl` |
-| core_clk insertion and skew in the lane | within the 600 ps and 100 ps of the whole | 260.4 ps, skew 30.2 ps at the slow corner, extracted | routed lane run 11, `scripts/measure/clocks.tcl` |
-| rclk insertion and skew | 350 ps, 80 ps | 256.4 ps, skew 53.1 ps at the slow corner, extracted | same |
-| core_clk insertion and skew over the top | 600 ps, 100 ps | after the tree, placement estimate: 604.0 ps, skew 83.9 ps with clock wires at M5's resistance (the flow's estimate); 762.6 ps, 183.8 ps with the platform's stock estimate; no routed figure | [top run 10](runs/top_route_n16.rst), `scripts/measure/clocks.tcl` |
-| Gray pointer bit-to-bit skew | 200 ps | 22.2 ps write pointer, 9.7 ps read pointer (delays up to 103 ps), extracted | routed lane run 11, `scripts/measure/gray.tcl` |
-| Static IR drop | 1% lane, 2% top | not measured | |
-| SLVT share | 35% or less | 9.3% of the lane's cells | lane run 11, `scripts/measure/slvt.tcl` |
+| Lane cells | 27,000 planned, 81,000 size limit | 41,233 synthesized | lane run 12 |
+| Top own cells | 18,000 planned, 54,000 size limit | 55,455 synthesized (86,132 at first) | [top run 14](runs/top_merged_n16.rst) |
+| Lane timing, slow corner | -45 ps or better | routed and extracted: setup and hold met in both modes at every corner (sign-off slack) | lane run 12, [sign-off](runs/lane_signoff_n16.rst) |
+| Top placed WNS, slow corner | -45 ps or better | -294.7 ps (TNS -120.4 ns), on the lane's views with ideal clocks | [top run 14](runs/top_merged_n16.rst) |
+| Lane utilization | 58% | 58.06% routed (6,718.6 um2 in 11,572.6 um2 of core) | lane run 12, `scripts/measure/utilization.tcl` |
+| core_clk insertion and skew in the lane | within the 600 ps and 100 ps of the whole | 260.4 ps, skew 30.8 ps at the slow corner, extracted | lane run 12, `scripts/measure/clocks.tcl` |
+| rclk insertion and skew | 350 ps, 80 ps | 243.6 ps, skew 36.9 ps at the slow corner, extracted | same |
+| core_clk insertion and skew over the top | 600 ps, 100 ps | after the tree, placement estimate: 604.0 ps, skew 83.9 ps with clock wires at M5's resistance; 762.6 ps, 183.8 ps with the platform's stock estimate; no routed figure | [top route run 10](runs/top_route_n16.rst), `scripts/measure/clocks.tcl` |
+| Gray pointer delay and bit-to-bit skew | 800 ps, 200 ps | write pointer 103.1 ps, 21.8 ps; read pointer 100.5 ps, 10.2 ps, extracted | lane run 12, `scripts/measure/gray.tcl` |
+| Static IR drop | 1% lane, 2% top | lane passes sign-off's `ir` (ideal supplies on its M6 pins); top not measured | lane sign-off |
+| SLVT share | 35% or less | 9.1% of the lane's cells; top not routed | lane run 12, `scripts/measure/slvt.tcl` |
+| Scan shift | every chain | 8 of 8 lane chains on the routed netlist | lane run 12, `make scan-shift-ral_lane` |
 
 Open items, each also in `signoff/pending` where the command judges it:
 
-- The top's own logic is 62,475 cells against a size limit of 54,000, after
-  three rounds of reduction. The tracking loop (about 29,400 cells alone)
-  and the accumulator's eight leak units are the largest parts left.
-- The top's placement (run 13) misses setup by 580 ps, all in its own
-  logic: the accumulator's `load_leak` select and the tracking loop's sums
-  (TNS -353 ns of -400 ns), then the DFE input stage, which is placed away
-  from the west pins (-177 ps), and the release hop from lane 7 into the
-  deskew's central register (-147 ps). Synthesis maps adders as carry
-  ripples against the full 888.9 ps period, which leaves every adder stage
-  near the period. Global placement ends at a weighted congestion of 1.12
-  around the accumulator SRAMs, where the lane buses meet.
-- Mutants at the top: 25 of 30 (26 needed). The five survivors change
-  nothing at any port, as the bench's README works out; a better test is
-  still owed for each. Two control survivors in the tracking loop's
-  register-write slot show that no run makes an AHB write meet a loop write.
-- The routed lane (run 11) misses hold (171 endpoints, -204 ps, SerDes
-  inputs) and removal (-219 ps, the reset bypass) in the shift mode, since
-  the flow repairs hold with the functional SDC only. It has no hand-off
-  views and no full sign-off run yet (slack, clocks and routing were run); the slow-corner clock, Gray and utilization figures above are the
-  project's own scripts on its extracted database.
-- The top's global route (run 10) ends with about 6,000 of overflow in a
-  40 um column over the east accumulator SRAM and the rows below it, where
-  lane 4's bus meets the east-west traffic to the centre. It needs a
+- The top's own logic is 55,455 cells against a size limit of 54,000. The
+  tracking loop (about 23,800 cells) and the accumulator (about 10,000) are
+  the largest parts left.
+- The top's placement (run 14) misses setup by 295 ps. The lanes'
+  correlation outputs reach the accumulator's add from up to 330 um away in
+  one cycle (-295 ps), the DFE input stage is placed away from its west pins
+  (-175 ps), and the leak shifter and a few loop and stream paths miss by 50
+  to 117 ps. A register for the correlations at the accumulator and a
+  region for the DFE west stage are the next changes.
+- The top's global route (route run 10, on the earlier netlist) ends with
+  about 6,000 of overflow in a 40 um column over the east accumulator SRAM,
+  where lane 4's bus meets the east-west traffic to the centre. It needs a
   floorplan change before detailed routing. The top's clock figures are
   placement estimates that disagree by 160 ps between the two wire models,
-  so the insertion and skew targets are open until the top is routed.
+  so its insertion and skew targets are open until it is routed. Its
+  routing, GDS, sign-off, IR drop, SLVT share, flat timing and scan shift
+  all wait for that.
+- The routed lane has 32 pins of one 115-load net 5 ps over the 320 ps slew
+  limit at the slow corner in sign-off's extraction. The flow's slew repair
+  now keeps a 10% margin, which takes effect at the lane's next run.
+- RTL freeze is not declared, since the top's setup and size still need RTL
+  changes.
 - The top's flow SDC takes `hrst_n` to `ahb_hresp` and `ahb_hreadyout` out of
   timing with a written reason; sign-off's timing has not judged it.
-- The scan shift simulation has passed on the placed lane and on a
-  hand-stitched copy of the earlier top; no shift has run through a clock
-  tree or a routed netlist.
 - O2 of the design review (release within four cycles) has no port-level
   check and no flat timing yet; B1 and B2 wait for the top's routing.
+- A lane butterfly's `line_first` reset survives as a control mutant and has
+  not been studied; the testbench README argues the other survivors.
+- `top_align_buf` judges a window ready with the BULK_DELAY of two cycles
+  earlier, so a BULK_DELAY decrease just before a start that waits for the
+  main stream could start a block early. This was found by reading; no run
+  makes the case.
 - The loop's answer is biased by a residual delay after BULK_DELAY (about
   20 to 26 dB of cancellation for one or two samples, 50 dB at zero), as the
   specification notes.
@@ -116,9 +123,12 @@ Main make targets:
 | `make ci-place` | the lane through global placement |
 | `make signoff-early` | early sign-off of both levels |
 | `make check-floorplan`, `make check-floorplan-bad` | floorplan and scan plan check, and its planted failures |
-| `make scan-shift-ral_lane`, `make scan-shift-ral_top`, `make scan-shift-bad` | scan shift through every chain of a placed level, and its planted failure |
+| `make scan-shift-ral_lane`, `make scan-shift-ral_top`, `make scan-shift-bad` | scan shift through every chain of a level's final netlist (`SCAN_STAGE=3_place` for the placed one), and its planted failure |
 | `make ral_lane-finish` | the lane through clock tree, routing and GDS |
 | `make ral_top-cts`, `make ral_top-route`, `make ral_top-finish` | the top through clock tree, routing and GDS |
+| `make lane-views` | the routed lane's LEF, GDS and Liberty at the slow, typical and fast corners, one corner a session, for the top |
+| `make handoff` | the views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
+| `make signoff` | both levels to GDS, then `signoff run` at each level, the own measurements and the scan shifts; fails if any of them fails |
 | `make picture-top` | picture of the top's most advanced stage after placement |
 | `make measure`, `make measure-bad` | the project's own measurements of the targets that sign-off does not make, and their planted failures |
 | `make rebuild` | everything from a clean build folder |
