@@ -81,6 +81,9 @@ Open items, each also in `signoff/pending` where the command judges it:
 - The routed lane has 32 pins of one 115-load net 5 ps over the 320 ps slew
   limit at the slow corner in sign-off's extraction. The flow's slew repair
   now keeps a 10% margin, which takes effect at the lane's next run.
+- `make signoff` and `make handoff` have not run to the end, since the top
+  has no routed database; their lane parts (`make lane-views`, the lane's
+  sign-off and scan shift) have.
 - RTL freeze is not declared, since the top's setup and size still need RTL
   changes.
 - The top's flow SDC takes `hrst_n` to `ahb_hresp` and `ahb_hreadyout` out of
