@@ -55,7 +55,7 @@ slew margin aside, see [lane run 12](runs/lane_route_n16.rst)); top run 14 at
 | rclk insertion and skew | 350 ps, 80 ps | 243.6 ps, skew 36.9 ps at the slow corner, extracted | same |
 | core_clk insertion and skew over the top | 600 ps, 100 ps | after the tree, placement estimate: 604.0 ps, skew 83.9 ps with clock wires at M5's resistance; 762.6 ps, 183.8 ps with the platform's stock estimate; no routed figure | [top route run 10](runs/top_route_n16.rst), `scripts/measure/clocks.tcl` |
 | Gray pointer delay and bit-to-bit skew | 800 ps, 200 ps | write pointer 103.1 ps, 21.8 ps; read pointer 100.5 ps, 10.2 ps, extracted | lane run 12, `scripts/measure/gray.tcl` |
-| Static IR drop | 1% lane, 2% top | lane passes sign-off's `ir` (ideal supplies on its M6 pins); top not measured | lane sign-off |
+| Static IR drop | 1% lane, 2% top | lane 0.38% VSS, 0.35% VDD at 16.25 mW (typical corner, workload run), fed at its 24 M6 pin shapes; top not measured | lane sign-off, `signoff run signoff/ral_lane.toml` |
 | SLVT share | 35% or less | 9.1% of the lane's cells; top not routed | lane run 12, `scripts/measure/slvt.tcl` |
 | Scan shift | every chain | 8 of 8 lane chains on the routed netlist | lane run 12, `make scan-shift-ral_lane` |
 
