@@ -40,7 +40,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   check-floorplan-bad check-flow-stops-bad clean rebuild lane-abstract lane-views handoff signoff \
   scan-shift-ral_lane scan-shift-ral_top scan-shift-bad \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place) \
-  ral_lane-cts ral_lane-route ral_lane-finish ral_top-cts ral_top-route ral_top-finish
+  ral_lane-cts ral_lane-route ral_lane-finish ral_lane-eco ral_lane-eco-finish ral_top-cts ral_top-route ral_top-finish
 
 all: place
 
@@ -61,6 +61,22 @@ ral_lane-route:
 	$(call orfs,ral_lane) route
 ral_lane-finish:
 	$(call orfs,ral_lane) finish
+
+# Slew ECO on the routed lane. The result is a variant's 6_1_fill.odb, which
+# the flow's final report and GDS steps finish into 6_final in LANE_ECO.
+LANE_ECO ?= $(BUILD)/lane_eco
+ral_lane-eco:
+	mkdir -p $(LANE_ECO)/ral_lane/results $(LANE_ECO)/ral_lane/logs
+	DATABASE=$(BUILD)/ral_lane/results/6_1_fill.odb SPEF=$(BUILD)/ral_lane/results/6_final.spef \
+	  SDC=$(BUILD)/ral_lane/results/6_final.sdc OUTPUT=$(LANE_ECO)/ral_lane/results/6_1_fill.odb THREADS=$(NUM_CORES) \
+	  $(OPENROAD) -no_init -exit flow/scripts/eco_slew.tcl > $(LANE_ECO)/ral_lane/logs/eco_slew.log 2>&1
+	cp $(BUILD)/ral_lane/results/6_final.sdc $(LANE_ECO)/ral_lane/results/6_1_fill.sdc
+	cp $(BUILD)/ral_lane/results/1_2_yosys.v $(BUILD)/ral_lane/results/scan_chains.txt $(LANE_ECO)/ral_lane/results/
+	$(MAKE) BUILD=$(LANE_ECO) ral_lane-eco-finish
+
+ral_lane-eco-finish:
+	$(call orfs,ral_lane) do-6_final.sdc do-6_report do-gds
+	cp $(BUILD)/ral_lane/results/6_1_merged.gds $(BUILD)/ral_lane/results/6_final.gds
 
 # The top reads the lane as a macro through views written from the lane's
 # most advanced database, until the routed views exist.
