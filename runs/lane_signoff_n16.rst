@@ -89,3 +89,41 @@ Not run
 Lock, design, bench, coverage and mutants were left to CI and to their own
 runs; rebuilt, levels and record have nothing to compare yet. Goals and faults
 had nothing listed.
+
+Whole sign-off of run 12
+========================
+
+With the crossings entries, the SDC budgets and the loop fix above, routed
+lane run 12 went through the whole command (``signoff run
+signoff/ral_lane.toml -j 4``, 37 minutes). Every check passed but three:
+
+* ``slack`` named the two shift-mode rows of ``signoff/pending`` that no
+  longer failed. Both rows are removed: shift hold and removal now pass at
+  every corner, and the worst setup slack is +32.1 ps.
+* ``electrical``: 32 load pins of one 115-load net (``net3119``, driven by a
+  BUFx10) reach 325 ps at the slow corner (40 at the fast one, 333 ps)
+  against the 320 ps limit, with sign-off's extraction. The flow's own
+  parasitics had passed it. This is listed in ``signoff/pending``, and the
+  flow's slew repair now keeps a 10% margin (``SLEW_MARGIN``) for the next
+  run.
+* ``record`` had no row in ``runs/signoff.csv`` yet. The run was repeated
+  with ``--record``, and its verdict is OPEN on the slew row alone.
+
+Figures of the whole run: 16.25 mW on the workload run at the typical
+corner; static drop 0.38% on VSS and 0.35% on VDD, fed at the 24 M6 pin
+shapes; gate-level simulation of all twelve runs on the synthesized and the
+final netlist from three random starts and all ones; 26 of 30 and 20 of 20
+mutants; 100% of lines and branches; DRC on 36 of 130 windows with 14 rules
+that stock blocks also break left out by the command.
+
+Slew ECO
+========
+
+``make ral_lane-eco`` (``flow/scripts/eco_slew.tcl``) upsizes the drivers of
+nets over 300 ps at the slow corner on the flow's extracted parasitics,
+legalizes, destroys the wires of the six nets whose cells changed or moved,
+and reroutes them between an incremental global route's start and end. On
+run 12 it found the one driver (``place3126``, BUFx10 to BUFx16f). Its
+detailed route then went over the whole lane again rather than the six nets,
+at about ten minutes for each tenth of the first iteration, so it could not
+finish in this session and its result has not been judged.
