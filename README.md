@@ -48,7 +48,7 @@ slew margin aside, see [lane run 12](runs/lane_route_n16.rst)); top run 14 at
 | Block length | 16 to 64 | 16 | [trial synthesis](runs/trial_synthesis_n32.rst) |
 | Lane cells | 27,000 planned, 81,000 size limit | 41,233 synthesized | lane run 12 |
 | Top own cells | 18,000 planned, 54,000 size limit | 55,455 synthesized (86,132 at first) | [top run 14](runs/top_merged_n16.rst) |
-| Lane timing, slow corner | -45 ps or better | routed and extracted: setup and hold met in both modes at every corner (sign-off slack) | lane run 12, [sign-off](runs/lane_signoff_n16.rst) |
+| Lane timing, slow corner | -45 ps or better | routed and extracted: setup +32.1 ps, hold, recovery and removal met in both modes at every corner (sign-off slack) | lane run 12, [sign-off](runs/lane_signoff_n16.rst) |
 | Top placed WNS, slow corner | -45 ps or better | -294.7 ps (TNS -120.4 ns), on the lane's views with ideal clocks | [top run 14](runs/top_merged_n16.rst) |
 | Lane utilization | 58% | 58.06% routed (6,718.6 um2 in 11,572.6 um2 of core) | lane run 12, `scripts/measure/utilization.tcl` |
 | core_clk insertion and skew in the lane | within the 600 ps and 100 ps of the whole | 260.4 ps, skew 30.8 ps at the slow corner, extracted | lane run 12, `scripts/measure/clocks.tcl` |
