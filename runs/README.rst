@@ -349,6 +349,10 @@ side by side, and top route run 10 took run 9's placement through the clock
 tree to global route; each is numbered in its own record. Top run 14 places
 the merged RTL.
 
+``signoff.csv`` is written by ``signoff run --record`` (the lane's whole
+run on routed run 12, verdict OPEN on one slew row); later sign-off runs
+compare their main figures with it.
+
 Runs that failed on the way are described in their records: the lane's
 first floorplan (timing repair ran for minutes on a scan-enable path that
 the SDC timed against rclk), the first scan swap (``swapMaster`` refuses a
