@@ -28,7 +28,8 @@ The design is **not signed off**, and the RTL is not frozen: the top still
 needs RTL changes for setup and size. Both levels are synthesized at full
 size with scan chains stitched by location. The lane is routed (run 12) with
 its designed clock trees, has a GDS and its views for the top, and its whole
-sign-off run passes but for one net 5 ps over the slew limit. The top is
+sign-off run ends SIGNOFF OPEN: every check passes but `electrical`, where
+one net is 5 ps over the slew limit (listed in `signoff/pending`). The top is
 placed on the routed lane's views (run 14), misses setup by 295 ps and its
 size limit by 3%, and has a designed clock tree (run 10, on the earlier
 netlist) whose global route overflows, so it has no routed database yet.
