@@ -12,8 +12,9 @@ The DFE bus crosses the block from west to east.
 Views
 =====
 
-The Makefile's hand-off target writes every view of both levels to
-``build/handoff/``.
+``make handoff`` writes the views of both levels to ``build/handoff/``, from
+their routed databases. The clock-tree and crossing reports stand in each
+level's sign-off folder (``build/signoff/ral_lane``, ``build/signoff/ral_top``).
 
 =======================  ====================  ===============================
 View                     Levels                Corners or modes
@@ -24,8 +25,6 @@ Liberty abstract         ral_lane, ral_top     SS, TT, FF
 Netlist, with scan       ral_lane, ral_top     \-
 SPEF                     ral_lane, ral_top     one RC set (ASAP7 has one)
 SDC                      ral_lane, ral_top     ``func``, ``shift``
-Clock-tree report        ral_lane, ral_top     \-
-Crossing report          ral_lane, ral_top     \-
 =======================  ====================  ===============================
 
 Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
