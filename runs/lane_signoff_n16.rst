@@ -124,6 +124,9 @@ nets over 300 ps at the slow corner on the flow's extracted parasitics,
 legalizes, destroys the wires of the six nets whose cells changed or moved,
 and reroutes them between an incremental global route's start and end. On
 run 12 it found the one driver (``place3126``, BUFx10 to BUFx16f). Its
-detailed route then went over the whole lane again rather than the six nets,
-at about ten minutes for each tenth of the first iteration, so it could not
-finish in this session and its result has not been judged.
+detailed route then went over the whole lane again rather than the six nets:
+the first iteration took 45 minutes at four threads on a shared machine and
+ended with 906 violations, and the run was stopped in the second iteration.
+Its result has not been judged. Detailed routing limited to the touched
+nets (their guides only, the rest held fixed) is the next step for this
+stage.
