@@ -293,15 +293,22 @@ Top band
 
 The band's height is set by the accumulator SRAMs. A fakeram7_64x256 is
 46.8 um tall and sits against the north edge of the band, where the 2.16 um
-die inset serves as its north halo. Below it come its 2 um halo and at least
-12 um of rows for the lane-bus registers and the east-west traffic:
+die inset serves as its north halo. Below it come its 2 um halo and 24 um of
+rows for the lane-bus registers and the east-west traffic:
 
-    46.8 + 2 + 12 = 60.8 um
+    46.8 + 2 + 24 = 72.8 um
 
 The macro placer snaps the SRAM's origin to the M4 grid of its pins, so the
 SRAM is aimed one M4 pitch (0.048 um) low and lands 0.024 um below the
-core's north edge. On the 0.27 um row grid that makes the band 226 rows,
-61.02 um, and leaves 12.2 um of rows below the SRAM's halo.
+core's north edge. On the 0.27 um row grid that makes the band 270 rows,
+72.9 um, and leaves 24.1 um of rows below the SRAM's halo.
+
+The first band had 12 um of rows there (226 rows, 61.02 um). Its global
+route (top route run 10) overflowed by 8,640 in one 40 um column over the
+east accumulator SRAM and the rows below it, where lane 4's bus registers
+sit and the east lanes' traffic and the DFE bus pass to the west. The rows
+below the SRAM carry M2, M4 and M6 but also hold cells, whose pins take
+most of M2, so the band was made 12 um taller.
 
 Die outline
 -----------
@@ -312,11 +319,11 @@ The top's outline follows from the lane's:
 Direction              Parts                                       Size
 =====================  ==========================================  ==========
 Width                  2.16 + 8 x 92.016 + 2.16                    740.448 um
-Height                 2.16 + 8.1 (south strip) + 126.9 + 61.02    200.34 um
+Height                 2.16 + 8.1 (south strip) + 126.9 + 72.9     212.22 um
                        + 2.16
 =====================  ==========================================  ==========
 
-The die is 740.448 x 200.34 um, 3.7:1. Half its width, 370 um, bounds the
+The die is 740.448 x 212.22 um, 3.5:1. Half its width, 370 um, bounds the
 longest hop of the release path, 30 um more than the plan's 340 um. The
 first estimate, with an 84 x 93 um lane, was 676 x 166 um.
 
@@ -334,11 +341,11 @@ LEF, which gives 46.8 / 0.064 = 731 tracks. The 790 wires would fill them to
 Region and layer       Height      Pitch         Tracks
 =====================  ==========  ============  ======
 Over the SRAM, M6      46.8 um     0.064 um      731
-Below the SRAM, M6     14.2 um     0.064 um      221
-Below the SRAM, M4     14.2 um     0.048 um      295
+Below the SRAM, M6     26.1 um     0.064 um      407
+Below the SRAM, M4     26.1 um     0.048 um      543
 =====================  ==========  ============  ======
 
-The 14.2 um below the SRAM is the halo and the rows, since wires may pass
-over the halo. M6 and M4 together offer 1,247 tracks for 790 wires, 63%,
+The 26.1 um below the SRAM is the halo and the rows, since wires may pass
+over the halo. M6 and M4 together offer 1,681 tracks for 790 wires, 47%,
 with M2 in the rows left for local wiring. The global route of the top
 shows whether this holds once the lane-bus registers are placed.

@@ -1,10 +1,15 @@
 include = "signoff/ral_top.limits.toml"
 design = "designs/ral_top.json"
 
+# Results of the top's flow; a second run's folder can be named with
+# -D results=FOLDER
+[vars]
+results = "build/ral_top/results"
+
 [files]
-synth = "build/ral_top/results/1_2_yosys.v"
-odb = "build/ral_top/results/6_final.odb"
-gds = "build/ral_top/results/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"

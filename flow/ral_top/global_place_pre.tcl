@@ -11,3 +11,43 @@ set_dont_touch [get_nets scan_en]
 # scales every net's timing weight against the worst slack. Its timing is
 # off until the tree is built.
 set_disable_timing [get_ports scan_en]
+
+# DFE register columns
+# Left to the placer, the west stage drifted toward the east stage and away
+# from the dfe_in pins, which have only 400 ps of input delay to spare. Each
+# stage is fenced in a column of its own at the plan's x = 120 um and 520 um,
+# so the bus spends 120 um before the west stage, 400 um between the stages
+# and 220 um after the east stage. The columns stand above the lane-bus
+# registers in the band's lowest 12 um. They are made here, since global
+# placement without the pins diverged on them (GPL-0305).
+proc dfe_column {name x bottom pattern} {
+  set block [ord::get_db_block]
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend members $inst
+    }
+  }
+  if {[llength $members] != 256} {
+    utl::error FLW 22 "$name matches [llength $members] registers, not 256."
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu [expr {$x - 3.024}]] [ord::microns_to_dbu $bottom] \
+    [ord::microns_to_dbu [expr {$x + 3.024}]] [ord::microns_to_dbu [expr {$bottom + 29.97}]]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+}
+
+set lane_top 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "ral_lane"} {
+    set lane_top [expr {max($lane_top, [ord::dbu_to_microns [[$inst getBBox] yMax]])}]
+  }
+}
+set core_left [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+set column_bottom [expr {$lane_top + 12.15}]
+dfe_column dfe_west_column [expr {$core_left + 120.096}] $column_bottom {u_dfe_pipe.west_stage*}
+dfe_column dfe_east_column [expr {$core_left + 520.128}] $column_bottom {u_dfe_pipe.east_stage*}
