@@ -64,18 +64,25 @@ ral_lane-finish:
 
 # Slew ECO on the routed lane. The result is a variant's 6_1_fill.odb, which
 # the flow's final report and GDS steps finish into 6_final in LANE_ECO.
+# It reads 6_1_fill.odb, 6_final.spef, 6_final.sdc, 1_2_yosys.v and
+# scan_chains.txt from $(BUILD)/ral_lane/results and writes nothing there, so
+# a routed run kept elsewhere can be linked in file by file:
+#   make ral_lane-eco NUM_CORES=4
+#   signoff run signoff/ral_lane.toml -D results=$(LANE_ECO)/ral_lane/results -j 4 --out build/signoff/ral_lane_eco
 LANE_ECO ?= $(BUILD)/lane_eco
 ral_lane-eco:
-	mkdir -p $(LANE_ECO)/ral_lane/results $(LANE_ECO)/ral_lane/logs
+	mkdir -p $(LANE_ECO)/ral_lane/results $(LANE_ECO)/ral_lane/logs $(LANE_ECO)/ral_lane/objects $(LANE_ECO)/ral_lane/reports
 	DATABASE=$(BUILD)/ral_lane/results/6_1_fill.odb SPEF=$(BUILD)/ral_lane/results/6_final.spef \
-	  SDC=$(BUILD)/ral_lane/results/6_final.sdc OUTPUT=$(LANE_ECO)/ral_lane/results/6_1_fill.odb THREADS=$(NUM_CORES) \
+	  SDC=$(BUILD)/ral_lane/results/6_final.sdc OUTPUT=$(LANE_ECO)/ral_lane/results/6_1_fill.odb \
+	  ECO_WORK=$(LANE_ECO)/ral_lane/objects DRC_REPORT=$(LANE_ECO)/ral_lane/reports/eco_slew_drc.rpt THREADS=$(NUM_CORES) \
 	  $(OPENROAD) -no_init -exit flow/scripts/eco_slew.tcl > $(LANE_ECO)/ral_lane/logs/eco_slew.log 2>&1
 	cp $(BUILD)/ral_lane/results/6_final.sdc $(LANE_ECO)/ral_lane/results/6_1_fill.sdc
 	cp $(BUILD)/ral_lane/results/1_2_yosys.v $(BUILD)/ral_lane/results/scan_chains.txt $(LANE_ECO)/ral_lane/results/
 	$(MAKE) BUILD=$(LANE_ECO) ral_lane-eco-finish
 
 ral_lane-eco-finish:
-	$(call orfs,ral_lane) do-6_final.sdc do-6_report do-gds
+	cp $(BUILD)/ral_lane/results/6_1_fill.sdc $(BUILD)/ral_lane/results/6_final.sdc
+	$(call orfs,ral_lane) do-6_report do-gds
 	cp $(BUILD)/ral_lane/results/6_1_merged.gds $(BUILD)/ral_lane/results/6_final.gds
 
 # The top reads the lane as a macro through views written from the lane's

@@ -1,79 +1,110 @@
-# Slew ECO on a routed level: upsize the buffers that drive nets over the
-# slew target at the slow corner, legalize, and reroute only the touched nets
+# Slew ECO on a routed level: split the loads of nets over the slew target
+# among buffers placed at the loads, then route only the changed nets
 # DATABASE=6_1_fill.odb SPEF=6_final.spef SDC=6_final.sdc OUTPUT=6_1_fill.odb
-#   [SLEW_TARGET=300] [THREADS=4] openroad -no_init -exit eco_slew.tcl
-#
-# The kit's Liberty allows 320 ps. Sign-off extracts its own parasitics, and
-# on routed lane run 12 it read one 115-load net 5 ps over, where the flow's
-# estimate had passed it, so the ECO aims under 300 ps.
+#   [SPEF_FAST=...] [SLEW_TARGET=300] [GROUP_LOADS=40] [DRC_REPORT=...]
+#   [THREADS=4] openroad -no_init -exit eco_slew.tcl
 
 foreach name {DATABASE SPEF SDC OUTPUT} {
   if {![info exists ::env($name)]} {
     utl::error FLW 50 "$name is not set."
   }
 }
-set target [expr {[info exists ::env(SLEW_TARGET)] ? $::env(SLEW_TARGET) : 300}]
-set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+proc setting {name default} {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+set_thread_count [setting THREADS 4]
 
-# Slow corner, the flow's releases of the Liberty
-foreach library [glob /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2\[12\]*.lib*] {
-  read_liberty $library
+# Both corners, with the Vt flavours that the flow uses
+define_corners slow fast
+set platform /opt/orfs/flow/platforms/asap7/lib/NLDM
+foreach {corner code} {slow SS fast FF} {
+  foreach family {AO INVBUF OA SEQ SIMPLE} {
+    foreach flavour {RVT LVT SLVT} {
+      foreach library [glob $platform/asap7sc7p5t_${family}_${flavour}_${code}_nldm_2\[12\]*.lib*] {
+        read_liberty -corner $corner $library
+      }
+    }
+  }
 }
 read_db $::env(DATABASE)
-read_spef $::env(SPEF)
+source /opt/orfs/flow/platforms/asap7/setRC.tcl
+
+read_spef -corner slow $::env(SPEF)
+read_spef -corner fast [setting SPEF_FAST $::env(SPEF)]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-source /opt/orfs/flow/platforms/asap7/setRC.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Drivers of the nets over the target
+proc worst_load_slew {net corner} {
+  set worst 0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    sta::redirect_string_begin
+    report_slews -scenes $corner -digits 2 $pin
+    set line [sta::redirect_string_end]
+    foreach {-> slew} [regexp -all -inline {:([0-9.]+)} $line] {
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
+# Nets over the target at either corner. Liberty allows 320 ps, and the
+# fast corner reads higher than the slow one on long wires.
+set target [setting SLEW_TARGET 300]
 set_max_transition $target [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set report [sta::redirect_string_end]
-set drivers {}
-foreach line [split $report "\n"] {
-  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-    continue
-  }
-  set pin [get_pins -quiet $pin_name]
-  if {$pin eq ""} {
-    continue
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+set nets {}
+foreach corner {slow fast} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes $corner -max_count 100000
+  set report [sta::redirect_string_end]
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+    if {$net ne ""} {
+      dict set nets [get_full_name $net] 1
+    }
   }
 }
-utl::info FLW 51 "[dict size $drivers] drivers of nets over $target ps."
-if {[dict size $drivers] == 0} {
+utl::info FLW 51 "[dict size $nets] nets over $target ps."
+foreach name [dict keys $nets] {
+  set net [get_nets $name]
+  utl::info FLW 52 [format "%s: %d loads, worst load slew %.1f ps slow, %.1f ps fast" $name \
+    [llength [get_pins -of_objects $net -filter "direction == input"]] \
+    [worst_load_slew $net slow] [worst_load_slew $net fast]]
+}
+if {[dict size $nets] == 0} {
   write_db $::env(OUTPUT)
   exit
 }
 
-# Two sizes up within the buffer family of the same threshold
-set ladder {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
-set resized {}
-foreach name [dict keys $drivers] {
-  set inst [$block findInst $name]
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} $master -> size flavour]} {
-    utl::error FLW 52 "$name ($master) drives a net over $target ps and is no buffer."
+proc worst_slack {pins min_max corner} {
+  set paths [find_timing_paths -through $pins -path_delay $min_max -scenes $corner]
+  if {[llength $paths] == 0} {
+    return inf
   }
-  set index [lsearch -exact $ladder $size]
-  set bigger [lindex $ladder [expr {min($index + 2, [llength $ladder] - 1)}]]
-  set new_master [$db findMaster ${bigger}_ASAP7_75t_$flavour]
-  if {$new_master eq "NULL"} {
-    utl::error FLW 53 "No master ${bigger}_ASAP7_75t_$flavour."
-  }
-  utl::info FLW 54 "$name $master -> [$new_master getName]"
-  lappend resized $inst $new_master
+  get_property [lindex $paths 0] slack
 }
 
-# Edit between the incremental global routes
+proc design_slack {min_max} {
+  sta::redirect_string_begin
+  report_worst_slack -$min_max -digits 2
+  lindex [sta::redirect_string_end] end
+}
+
+proc report_timing {label pins} {
+  utl::info FLW 53 [format "%s: setup slow %.1f ps (design %.1f), hold fast %.1f ps (design %.1f)" $label \
+    [worst_slack $pins max slow] [design_slack max] [worst_slack $pins min fast] [design_slack min]]
+}
+
+set load_pins [get_pins -of_objects [get_nets [dict keys $nets]] -filter "direction == input"]
+report_timing "Before" $load_pins
+
+# Fillers out, old cells held, incremental routing open
 set fillers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
@@ -81,41 +112,336 @@ foreach inst [$block getInsts] {
   }
 }
 remove_fillers
-set before {}
+set status {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
+  dict set status [$inst getName] [$inst getPlacementStatus]
 }
 set_routing_layers -signal M2-M6 -clock M4-M6
 global_route -start_incremental
-foreach {inst master} $resized {
-  $inst swapMaster $master
-}
-detailed_placement
 
-# Nets of the resized and the moved cells lose their wires
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set moved [expr {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]}]
-  if {!$moved && [lsearch -exact $resized $inst] < 0} {
+# Loads in groups by location, a buffer at each group but the driver's own.
+# Starting centres are spread by taking the load farthest from those chosen.
+set group_loads [setting GROUP_LOADS 40]
+set units [$block getDbUnitsPerMicron]
+set changed {}
+set inserted {}
+foreach name [dict keys $nets] {
+  set net [$block findNet $name]
+  if {[$net getSigType] eq "CLOCK"} {
+    utl::warn FLW 54 "$name is a clock net and is left to the tree."
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] ok x y
+      lappend loads [list $iterm $x $y]
     }
   }
+  set count [expr {max(2, int(ceil(double([llength $loads]) / $group_loads)))}]
+  if {$driver eq "" || [llength $loads] < 2 * $count} {
+    utl::warn FLW 55 "$name has too few loads to split."
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  if {![string match BUF* [$master getName]]} {
+    set master [$db findMaster BUFx10_ASAP7_75t_L]
+  }
+
+  set centres [list [lrange [lindex $loads 0] 1 2]]
+  while {[llength $centres] < $count} {
+    set far {}
+    set far_distance -1
+    foreach load $loads {
+      lassign $load iterm x y
+      set near inf
+      foreach centre $centres {
+        lassign $centre cx cy
+        set near [expr {min($near, abs($x - $cx) + abs($y - $cy))}]
+      }
+      if {$near > $far_distance} {
+        set far_distance $near
+        set far [list $x $y]
+      }
+    }
+    lappend centres $far
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set groups [lrepeat $count {}]
+    foreach load $loads {
+      lassign $load iterm x y
+      set best 0
+      set best_distance inf
+      for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $centres $index] cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      lset groups $best [concat [lindex $groups $best] [list $load]]
+    }
+    set moved_centres {}
+    foreach group $groups centre $centres {
+      if {[llength $group] == 0} {
+        lappend moved_centres $centre
+        continue
+      }
+      set sx 0
+      set sy 0
+      foreach load $group {
+        set sx [expr {$sx + [lindex $load 1]}]
+        set sy [expr {$sy + [lindex $load 2]}]
+      }
+      lappend moved_centres [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+    }
+    if {$moved_centres eq $centres} {
+      break
+    }
+    set centres $moved_centres
+  }
+
+  # The group nearest the driver stays on it
+  lassign [$driver getAvgXY] ok dx dy
+  set own 0
+  set own_distance inf
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $centres $index] cx cy
+    set distance [expr {abs($dx - $cx) + abs($dy - $cy)}]
+    if {$distance < $own_distance} {
+      set own $index
+      set own_distance $distance
+    }
+  }
+
+  set driver_name [[$driver getInst] getName]
+  dict set changed $name 1
+  for {set index 0} {$index < $count} {incr index} {
+    set group [lindex $groups $index]
+    if {$index == $own || [llength $group] == 0} {
+      continue
+    }
+    set pins [lmap load $group { get_pins [[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName] }]
+    lassign [lindex $centres $index] cx cy
+    set buffer [insert_buffer -net [get_nets $name] -load_pins $pins -buffer_cell [lindex [get_lib_cells [$master getName]] 0] \
+      -location [list [expr {double($cx) / $units}] [expr {double($cy) / $units}]] \
+      -buffer_name eco_slew_${driver_name} -net_name eco_slew_${driver_name}]
+    lappend inserted $buffer
+    utl::info FLW 56 [format "%s: %d loads to %s at (%.1f, %.1f) um" $name [llength $group] [get_full_name $buffer] \
+      [expr {double($cx) / $units}] [expr {double($cy) / $units}]]
+  }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
+foreach buffer $inserted {
+  dict set changed [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]] 1
+}
+
+# Old cells stay where they are
+foreach inst [$block getInsts] {
+  if {[dict exists $status [$inst getName]] && [$inst isPlaced]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {name placement} $status {
+  [$block findInst $name] setPlacementStatus $placement
+}
+
+# SPEF values for the nets that stayed, placement estimates for the changed
+# ones. The estimates come in other units (ps, fF, kohm) and without a name map.
+proc merge_spef {original estimated changed output} {
+  set indices {}
+  set in [open $original]
+  set out [open $output w]
+  set skip 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*(\d+) (\S+)$} $line -> index name] && [dict exists $changed $name]} {
+      dict set indices *$index 1
+    }
+    if {[regexp {^\*D_NET (\S+)} $line -> name]} {
+      set skip [expr {[dict exists $indices $name] || [dict exists $changed $name]}]
+    }
+    if {!$skip} {
+      puts $out $line
+    }
+    if {$skip && [string match {\*END*} $line]} {
+      set skip 0
+    }
+  }
+  close $in
+
+  set in [open $estimated]
+  set copy 0
+  set section ""
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*D_NET (\S+) (\S+)} $line -> name cap]} {
+      set copy [dict exists $changed $name]
+      set line "*D_NET $name [expr {$cap * 1e-3}]"
+    } elseif {$copy && [regexp {^\*(CONN|CAP|RES)} $line -> section]} {
+    } elseif {$copy && $section eq "CAP" && [regexp {^(\d+ .*\s)(\S+)$} $line -> head value]} {
+      set line "$head[expr {$value * 1e-3}]"
+    } elseif {$copy && $section eq "RES" && [regexp {^(\d+ .*\s)(\S+)$} $line -> head value]} {
+      set line "$head[expr {$value * 1e3}]"
+    } elseif {$copy && $section eq "CONN" && [regexp {^(.*\*L )(\S+)(.*)$} $line -> head load tail]} {
+      set line "$head[expr {$load * 1e-3}]$tail"
+    }
+    if {$copy} {
+      puts $out $line
+    }
+    if {[string match {\*END*} $line]} {
+      set copy 0
+      set section ""
+    }
+  }
+  close $in
+  close $out
+}
+
+set work [setting ECO_WORK [file dirname $::env(OUTPUT)]]
+estimate_parasitics -placement -spef_file $work/eco_estimate.spef
+merge_spef $::env(SPEF) $work/eco_estimate_slow.spef $changed $work/eco_slow.spef
+merge_spef [setting SPEF_FAST $::env(SPEF)] $work/eco_estimate_fast.spef $changed $work/eco_fast.spef
+read_spef -corner slow $work/eco_slow.spef
+read_spef -corner fast $work/eco_fast.spef
+
+set load_pins [get_pins -of_objects [get_nets [dict keys $changed]] -filter "direction == input"]
+foreach name [dict keys $changed] {
+  set net [get_nets $name]
+  utl::info FLW 57 [format "%s: %d loads, worst load slew %.1f ps slow, %.1f ps fast" $name \
+    [llength [get_pins -of_objects $net -filter "direction == input"]] \
+    [worst_load_slew $net slow] [worst_load_slew $net fast]]
+}
+report_timing "After" $load_pins
+if {[worst_slack $load_pins max slow] < 0 || [worst_slack $load_pins min fast] < 0} {
+  utl::error FLW 58 "The split nets' paths lose their slack."
+}
+
+# Changed nets lose their wires and are routed alone
+foreach name [dict keys $changed] {
+  set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 55 "[dict size $touched] nets rerouted."
 global_route -end_incremental
-detailed_route -verbose 1 -droute_end_iter 64
+
+# Every other net is held as special for the detailed route, its wire copied
+# into special wires that the router keeps as fixed shapes. The router reads
+# guides of special nets too and rejects them, so those go. It also drops the
+# wires of special nets when it writes back, so each one is detached for the
+# route and attached again after it.
+proc hold_wire {net} {
+  set swire [odb::dbSWire_create $net ROUTED]
+  set wire [$net getWire]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set ndr ""
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode <= $odb::dbWireDecoder_VWIRE} {
+      set layer [$decoder getLayer]
+      set x ""
+    } elseif {$opcode == $odb::dbWireDecoder_RULE} {
+      set ndr [[$decoder getRule] getNonDefaultRule]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set width [$layer getWidth]
+      if {$ndr ne "" && [set rule [$ndr getLayerRule $layer]] ne "NULL"} {
+        set width [$rule getWidth]
+      }
+      set half [expr {$width / 2}]
+      if {$opcode == $odb::dbWireDecoder_POINT} {
+        lassign [$decoder getPoint] next_x next_y
+        set next_ext $half
+      } else {
+        lassign [$decoder getPoint_ext] next_x next_y next_ext
+      }
+      if {$x ne "" && ($x != $next_x || $y != $next_y)} {
+        if {$y == $next_y} {
+          set low [expr {min($x - $ext, $next_x - $next_ext)}]
+          set high [expr {max($x + $ext, $next_x + $next_ext)}]
+          odb::dbSBox_create $swire $layer $low [expr {$y - $half}] $high [expr {$y + $half}] NONE
+        } else {
+          set low [expr {min($y - $ext, $next_y - $next_ext)}]
+          set high [expr {max($y + $ext, $next_y + $next_ext)}]
+          odb::dbSBox_create $swire $layer [expr {$x - $half}] $low [expr {$x + $half}] $high NONE
+        }
+      }
+      set x $next_x
+      set y $next_y
+      set ext $next_ext
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      odb::dbSBox_create $swire [$decoder getVia] $x $y NONE
+      set layer [$decoder getLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      odb::dbSBox_create $swire [$decoder getTechVia] $x $y NONE
+      set layer [$decoder getLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      # getRect has no Tcl binding: the four offsets follow the opcode
+      set index [$decoder getJunctionId]
+      lassign [lmap offset {0 1 2 3} { $wire getData [expr {$index + $offset}] }] x1 y1 x2 y2
+      odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
+    }
+  }
+  return $swire
+}
+
+set held {}
+set held_size 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
+    continue
+  }
+  $net setSpecial
+  $net clearGuides
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    hold_wire $net
+    incr held_size [$wire length]
+    $wire detach
+  }
+  lappend held $net $wire
+}
+utl::info FLW 59 "[dict size $changed] nets to route, [expr {[llength $held] / 2}] held."
+# The router writes back access points of every pin it has seen, and it
+# crashes on the stored ones of held pins (dbITerm::setAccessPoint). Pins of
+# the routed nets get theirs anew.
+foreach point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $point
+}
+set route_options {}
+if {[setting DRC_REPORT ""] ne ""} {
+  lappend route_options -output_drc $::env(DRC_REPORT)
+}
+detailed_route -verbose 1 -droute_end_iter 64 {*}$route_options
+foreach {net wire} $held {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  if {$wire ne "NULL"} {
+    $wire attach $net
+  }
+  $net clearSpecial
+}
+
+# Held wires must come back unchanged
+set size 0
+set open_nets 0
+foreach {net wire} $held {
+  if {[$net getWire] ne "NULL"} {
+    incr size [[$net getWire] length]
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr open_nets
+  }
+}
+utl::info FLW 60 "Held wires: $held_size entries before the route, $size after; $open_nets signal nets without wires."
+if {$size != $held_size || $open_nets > 0} {
+  utl::error FLW 61 "The detailed route changed held wires or left nets open."
+}
 
 filler_placement [dict keys $fillers]
 global_connect
