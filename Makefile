@@ -74,7 +74,7 @@ ral_lane-eco:
 	mkdir -p $(LANE_ECO)/ral_lane/results $(LANE_ECO)/ral_lane/logs $(LANE_ECO)/ral_lane/objects $(LANE_ECO)/ral_lane/reports
 	DATABASE=$(BUILD)/ral_lane/results/6_1_fill.odb SPEF=$(BUILD)/ral_lane/results/6_final.spef \
 	  SDC=$(BUILD)/ral_lane/results/6_final.sdc OUTPUT=$(LANE_ECO)/ral_lane/results/6_1_fill.odb \
-	  ECO_WORK=$(LANE_ECO)/ral_lane/objects DRC_REPORT=$(LANE_ECO)/ral_lane/reports/eco_slew_drc.rpt THREADS=$(NUM_CORES) \
+	  ECO_WORK=$(LANE_ECO)/ral_lane/objects REPORTS=$(LANE_ECO)/ral_lane/reports THREADS=$(NUM_CORES) \
 	  $(OPENROAD) -no_init -exit flow/scripts/eco_slew.tcl > $(LANE_ECO)/ral_lane/logs/eco_slew.log 2>&1
 	cp $(BUILD)/ral_lane/results/6_final.sdc $(LANE_ECO)/ral_lane/results/6_1_fill.sdc
 	cp $(BUILD)/ral_lane/results/1_2_yosys.v $(BUILD)/ral_lane/results/scan_chains.txt $(LANE_ECO)/ral_lane/results/

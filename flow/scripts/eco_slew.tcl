@@ -1,7 +1,7 @@
 # Slew ECO on a routed level: split the loads of nets over the slew target
 # among buffers placed at the loads, then route only the changed nets
 # DATABASE=6_1_fill.odb SPEF=6_final.spef SDC=6_final.sdc OUTPUT=6_1_fill.odb
-#   [SPEF_FAST=...] [SLEW_TARGET=300] [GROUP_LOADS=40] [DRC_REPORT=...]
+#   [SPEF_FAST=...] [SLEW_TARGET=300] [GROUP_LOADS=40] [ECO_WORK=...] [REPORTS=...]
 #   [THREADS=4] openroad -no_init -exit eco_slew.tcl
 
 foreach name {DATABASE SPEF SDC OUTPUT} {
@@ -328,121 +328,77 @@ foreach name [dict keys $changed] {
 }
 global_route -end_incremental
 
-# Every other net is held as special for the detailed route, its wire copied
-# into special wires that the router keeps as fixed shapes. The router reads
-# guides of special nets too and rejects them, so those go. It also drops the
-# wires of special nets when it writes back, so each one is detached for the
-# route and attached again after it.
-proc hold_wire {net} {
-  set swire [odb::dbSWire_create $net ROUTED]
-  set wire [$net getWire]
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set ndr ""
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$opcode <= $odb::dbWireDecoder_VWIRE} {
-      set layer [$decoder getLayer]
-      set x ""
-    } elseif {$opcode == $odb::dbWireDecoder_RULE} {
-      set ndr [[$decoder getRule] getNonDefaultRule]
-    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-      set width [$layer getWidth]
-      if {$ndr ne "" && [set rule [$ndr getLayerRule $layer]] ne "NULL"} {
-        set width [$rule getWidth]
-      }
-      set half [expr {$width / 2}]
-      if {$opcode == $odb::dbWireDecoder_POINT} {
-        lassign [$decoder getPoint] next_x next_y
-        set next_ext $half
-      } else {
-        lassign [$decoder getPoint_ext] next_x next_y next_ext
-      }
-      if {$x ne "" && ($x != $next_x || $y != $next_y)} {
-        if {$y == $next_y} {
-          set low [expr {min($x - $ext, $next_x - $next_ext)}]
-          set high [expr {max($x + $ext, $next_x + $next_ext)}]
-          odb::dbSBox_create $swire $layer $low [expr {$y - $half}] $high [expr {$y + $half}] NONE
-        } else {
-          set low [expr {min($y - $ext, $next_y - $next_ext)}]
-          set high [expr {max($y + $ext, $next_y + $next_ext)}]
-          odb::dbSBox_create $swire $layer [expr {$x - $half}] $low [expr {$x + $half}] $high NONE
-        }
-      }
-      set x $next_x
-      set y $next_y
-      set ext $next_ext
-    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
-      odb::dbSBox_create $swire [$decoder getVia] $x $y NONE
-      set layer [$decoder getLayer]
-    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
-      odb::dbSBox_create $swire [$decoder getTechVia] $x $y NONE
-      set layer [$decoder getLayer]
-    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
-      # getRect has no Tcl binding: the four offsets follow the opcode
-      set index [$decoder getJunctionId]
-      lassign [lmap offset {0 1 2 3} { $wire getData [expr {$index + $offset}] }] x1 y1 x2 y2
-      odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
+# Routes and checks in sessions of their own
+set scripts [file dirname [info script]]
+set work [setting ECO_WORK [file dirname $::env(OUTPUT)]]
+set reports [setting REPORTS $work]
+set threads [setting THREADS 4]
+set database $work/eco_slew_placed.odb
+write_db $database
+
+# The router does not see every rule against held wires (corner spacing was
+# missed on run 12), so the routed region, the pins' box and 2 um around it,
+# is checked with all nets regular. Held nets that a marker names are routed
+# again with the others.
+proc check_nets {database route round} {
+  set block [ord::get_db_block]
+  set region ""
+  dict for {name dummy} $route {
+    set box [[$block findNet $name] getTermBBox]
+    if {$region eq ""} {
+      set region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lassign $region x1 y1 x2 y2
+      set region [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+        [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
     }
   }
-  return $swire
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  lassign $region x1 y1 x2 y2
+  set report $::reports/eco_slew_check_$round.rpt
+  set box [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+  exec env DATABASE=$database BOX=$box REPORT=$report openroad -no_init -no_splash -threads $::threads \
+    -exit $::scripts/eco_check.tcl >@ stdout 2>@ stderr
+
+  # The checker also marks its own tile edges, so only markers that name a
+  # routed net count.
+  set more {}
+  set markers 0
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    set nets [lmap {-> name} [regexp -all -inline {net:(\S+)} $sources] { set name }]
+    if {[llength [lmap name $nets { if {[dict exists $route $name]} { set name } else continue }]] == 0} {
+      continue
+    }
+    incr markers
+    foreach name $nets {
+      if {![[$block findNet $name] isSpecial]} {
+        dict set more $name 1
+      }
+    }
+  }
+  close $file
+  utl::info FLW 62 "Check $round: $markers markers on routed nets."
+  return $more
 }
 
-set held {}
-set held_size 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
-    continue
+set route $changed
+for {set round 1} {$round <= 4} {incr round} {
+  set routed $work/eco_slew_route_$round.odb
+  exec env DATABASE=$database OUTPUT=$routed NETS=[dict keys $route] DRC_REPORT=$reports/eco_slew_drc_$round.rpt \
+    openroad -no_init -no_splash -threads $threads -exit $scripts/eco_route.tcl >@ stdout 2>@ stderr
+  set database $routed
+  set more [check_nets $database $route $round]
+  if {[dict size $more] == 0} {
+    break
   }
-  $net setSpecial
-  $net clearGuides
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    hold_wire $net
-    incr held_size [$wire length]
-    $wire detach
-  }
-  lappend held $net $wire
+  set route [dict merge $route $more]
 }
-utl::info FLW 59 "[dict size $changed] nets to route, [expr {[llength $held] / 2}] held."
-# The router writes back access points of every pin it has seen, and it
-# crashes on the stored ones of held pins (dbITerm::setAccessPoint). Pins of
-# the routed nets get theirs anew.
-foreach point [$block getAccessPoints] {
-  odb::dbAccessPoint_destroy $point
+if {[dict size $more] > 0} {
+  utl::error FLW 63 "Markers are left on the routed nets."
 }
-set route_options {}
-if {[setting DRC_REPORT ""] ne ""} {
-  lappend route_options -output_drc $::env(DRC_REPORT)
-}
-detailed_route -verbose 1 -droute_end_iter 64 {*}$route_options
-foreach {net wire} $held {
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-  if {$wire ne "NULL"} {
-    $wire attach $net
-  }
-  $net clearSpecial
-}
-
-# Held wires must come back unchanged
-set size 0
-set open_nets 0
-foreach {net wire} $held {
-  if {[$net getWire] ne "NULL"} {
-    incr size [[$net getWire] length]
-  }
-}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    incr open_nets
-  }
-}
-utl::info FLW 60 "Held wires: $held_size entries before the route, $size after; $open_nets signal nets without wires."
-if {$size != $held_size || $open_nets > 0} {
-  utl::error FLW 61 "The detailed route changed held wires or left nets open."
-}
-
-filler_placement [dict keys $fillers]
-global_connect
-write_db $::env(OUTPUT)
+exec env DATABASE=$database OUTPUT=$::env(OUTPUT) FILLERS=[dict keys $fillers] \
+  openroad -no_init -no_splash -threads $threads -exit $scripts/eco_route.tcl >@ stdout 2>@ stderr
