@@ -159,6 +159,16 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - 0
      - 6,719 (58.1%)
      - `lane_route_n16.rst`_
+   * - lane run 12, slew ECO
+     - lane, 16
+     - slew ECO, routed
+     - +32.1 extracted
+     - 0
+     - +4.2 extracted
+     - \-
+     - 0
+     - 6,719 (58.1%)
+     - `lane_signoff_n16.rst`_
    * - top run 3
      - top, 16
      - global placement, RSZ-2008
