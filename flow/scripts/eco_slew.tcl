@@ -51,8 +51,8 @@ proc worst_load_slew {net corner} {
   return $worst
 }
 
-# Nets over the target at either corner. Liberty allows 320 ps, and the
-# fast corner reads higher than the slow one on long wires.
+# Nets over the target at either corner. Liberty allows 320 ps, and on
+# run 12 the fast corner read higher than the slow one.
 set target [setting SLEW_TARGET 300]
 set_max_transition $target [current_design]
 set nets {}
@@ -330,7 +330,6 @@ global_route -end_incremental
 
 # Routes and checks in sessions of their own
 set scripts [file dirname [info script]]
-set work [setting ECO_WORK [file dirname $::env(OUTPUT)]]
 set reports [setting REPORTS $work]
 set threads [setting THREADS 4]
 set database $work/eco_slew_placed.odb
