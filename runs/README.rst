@@ -360,7 +360,7 @@ tree to global route; each is numbered in its own record. Top run 14 places
 the merged RTL.
 
 ``signoff.csv`` is written by ``signoff run --record`` (the lane's whole
-run on routed run 12, verdict OPEN on one slew row); later sign-off runs
+run on routed run 12 with the slew ECO, verdict PASS); later sign-off runs
 compare their main figures with it.
 
 Runs that failed on the way are described in their records: the lane's

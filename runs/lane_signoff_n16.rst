@@ -226,6 +226,9 @@ The whole sign-off command then ran on the ECO database::
      -j 4 --out build/signoff/ral_lane_eco
 
 It took 38 minutes and ended with ``SIGNOFF PASS ral_lane: 27 passed``.
+Repeated with ``--record`` (37 minutes), it passed again and wrote its
+figures to ``runs/signoff.csv``: against run 12, the cell area grew from
+6,718.6 to 6,719.0 um2 and the wire from 158,469 to 158,484 um.
 Electrical passed all 13 items, so the slew row is gone from
 ``signoff/pending``. Sign-off's worst slew is now 283.0 ps at the slow
 corner (the SE pin of a clock gate in the correlator) and 274.2 ps at the

@@ -2,7 +2,7 @@ name,figure,value
 ral_lane,bench_sustained_from_ns,1911.1
 ral_lane,bench_sustained_to_ns,4775.2
 ral_lane,bench_transform_interval_cycles,2.2884
-ral_lane,cell_area_um2,6718.61
+ral_lane,cell_area_um2,6719.02
 ral_lane,core_area_um2,11572.6
 ral_lane,die_area_um2,11676.8
 ral_lane,excepted_endpoints,478
@@ -14,4 +14,4 @@ ral_lane,power_mw,16.251
 ral_lane,setup_slack_ns,0.032058
 ral_lane,synth_cells,41233
 ral_lane,timed_endpoints,30069
-ral_lane,wire_length_um,158469
+ral_lane,wire_length_um,158484
