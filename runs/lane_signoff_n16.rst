@@ -194,7 +194,9 @@ The eight neighbours that were routed again include one clock leaf net
 (``clknet_3_2__leaf_u_elastic.g_row[15].row_clk``). The eleven nets end with
 189 um of wire and 591 vias. Filler is then placed again, and
 ``ral_lane-eco-finish`` runs the flow's final report and GDS steps. The
-whole of ``make ral_lane-eco NUM_CORES=4`` took 15 minutes.
+whole of ``make ral_lane-eco NUM_CORES=4`` took 15 minutes. Run again from
+an empty folder with the committed scripts (``LANE_ECO=build/lane_eco_check``),
+it wrote the same DEF and SPEF, apart from their date lines.
 
 Results
 -------
