@@ -159,6 +159,16 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - 0
      - 6,719 (58.1%)
      - `lane_route_n16.rst`_
+   * - lane run 12, slew ECO
+     - lane, 16
+     - slew ECO, routed
+     - +32.1 extracted
+     - 0
+     - +4.2 extracted
+     - \-
+     - 0
+     - 6,719 (58.1%)
+     - `lane_signoff_n16.rst`_
    * - top run 3
      - top, 16
      - global placement, RSZ-2008
@@ -350,7 +360,7 @@ tree to global route; each is numbered in its own record. Top run 14 places
 the merged RTL.
 
 ``signoff.csv`` is written by ``signoff run --record`` (the lane's whole
-run on routed run 12, verdict OPEN on one slew row); later sign-off runs
+run on routed run 12 with the slew ECO, verdict PASS); later sign-off runs
 compare their main figures with it.
 
 Runs that failed on the way are described in their records: the lane's
