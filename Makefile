@@ -70,6 +70,12 @@ ral_lane-finish:
 #   make ral_lane-eco NUM_CORES=4
 #   signoff run signoff/ral_lane.toml -D results=$(LANE_ECO)/ral_lane/results -j 4 --out build/signoff/ral_lane_eco
 LANE_ECO ?= $(BUILD)/lane_eco
+
+# The lane's final database is the ECO's. Its views, sign-off, scan shift,
+# measurements and hand-off read it from here.
+LANE_FINAL = $(LANE_ECO)/ral_lane/results
+$(LANE_FINAL)/6_final.odb: $(BUILD)/ral_lane/results/6_final.odb
+	$(MAKE) ral_lane-eco
 ral_lane-eco:
 	mkdir -p $(LANE_ECO)/ral_lane/results $(LANE_ECO)/ral_lane/logs $(LANE_ECO)/ral_lane/objects $(LANE_ECO)/ral_lane/reports
 	DATABASE=$(BUILD)/ral_lane/results/6_1_fill.odb SPEF=$(BUILD)/ral_lane/results/6_final.spef \
@@ -108,15 +114,15 @@ $(LANE_ABSTRACT)/ral_lane.lef: $(LANE_DATABASE) flow/scripts/write_abstract.tcl 
 # view for each corner, from the extracted parasitics
 LANE_ROUTED_VIEWS = $(BUILD)/ral_lane/views
 lane-views: $(LANE_ROUTED_VIEWS)/ral_lane.lef
-$(LANE_ROUTED_VIEWS)/ral_lane.lef: $(BUILD)/ral_lane/results/6_final.odb flow/scripts/write_abstract.tcl flow/sdc/ral_lane.func.sdc
+$(LANE_ROUTED_VIEWS)/ral_lane.lef: $(LANE_FINAL)/6_final.odb flow/scripts/write_abstract.tcl flow/sdc/ral_lane.func.sdc
 	mkdir -p $(BUILD)/ral_lane/logs
 	for corner in slow typical fast; do \
-	  DATABASE=$(BUILD)/ral_lane/results/6_final.odb SPEF=$(BUILD)/ral_lane/results/6_final.spef \
+	  DATABASE=$(LANE_FINAL)/6_final.odb SPEF=$(LANE_FINAL)/6_final.spef \
 	    OUTPUT=$(LANE_ROUTED_VIEWS) CORNER=$$corner RAL_SCAN_FREE=1 \
 	    $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/scripts/write_abstract.tcl \
 	    > $(BUILD)/ral_lane/logs/views_$$corner.log 2>&1 || exit 1; \
 	done
-	cp $(BUILD)/ral_lane/results/6_final.gds $(LANE_ROUTED_VIEWS)/ral_lane.gds
+	cp $(LANE_FINAL)/6_final.gds $(LANE_ROUTED_VIEWS)/ral_lane.gds
 
 # Hand-off views of both levels from their routed databases: GDS, LEF,
 # Liberty for each corner, netlist, SPEF and the SDC of each mode
@@ -130,9 +136,11 @@ handoff: lane-views $(BUILD)/ral_top/results/6_final.odb
 	    $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/scripts/write_abstract.tcl \
 	    > $(BUILD)/ral_top/logs/handoff_$$corner.log 2>&1 || exit 1; \
 	done
+	cp $(LANE_FINAL)/6_final.v $(HANDOFF)/ral_lane/ral_lane.v
+	cp $(LANE_FINAL)/6_final.spef $(HANDOFF)/ral_lane/ral_lane.spef
+	cp $(BUILD)/ral_top/results/6_final.v $(HANDOFF)/ral_top/ral_top.v
+	cp $(BUILD)/ral_top/results/6_final.spef $(HANDOFF)/ral_top/ral_top.spef
 	for level in ral_lane ral_top; do \
-	  cp $(BUILD)/$$level/results/6_final.v $(HANDOFF)/$$level/$$level.v && \
-	  cp $(BUILD)/$$level/results/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
 	  cp flow/sdc/$$level.func.sdc flow/sdc/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
 	done
 	cp $(BUILD)/ral_top/results/6_final.gds $(HANDOFF)/ral_top/ral_top.gds
@@ -186,15 +194,16 @@ check-floorplan-bad:
 # Scan shift through every chain of the final lane netlist (SCAN_STAGE=3_place
 # for the placed one), about four minutes
 SCAN_STAGE ?= 6_final
+LANE_SCAN_RESULTS = $(if $(filter 6_final,$(SCAN_STAGE)),$(LANE_FINAL),$(BUILD)/ral_lane/results)
 scan-shift-ral_lane:
-	LEVEL=ral_lane DATABASE=$(BUILD)/ral_lane/results/$(SCAN_STAGE).odb PLAN=$(BUILD)/ral_lane/results/scan_chains.txt \
+	LEVEL=ral_lane DATABASE=$(LANE_SCAN_RESULTS)/$(SCAN_STAGE).odb PLAN=$(LANE_SCAN_RESULTS)/scan_chains.txt \
 	  OUT=$(BUILD)/scan_shift/ral_lane scripts/scan_shift.sh
 
 # The top's own chains and every lane's through the lane netlists, about 75
 # minutes and 6 GB in Icarus
 scan-shift-ral_top:
 	LEVEL=ral_top DATABASE=$(BUILD)/ral_top/results/$(SCAN_STAGE).odb PLAN=$(BUILD)/ral_top/results/scan_chains.txt \
-	  LANE_DATABASE=$(BUILD)/ral_lane/results/$(SCAN_STAGE).odb LANE_PLAN=$(BUILD)/ral_lane/results/scan_chains.txt \
+	  LANE_DATABASE=$(LANE_SCAN_RESULTS)/$(SCAN_STAGE).odb LANE_PLAN=$(LANE_SCAN_RESULTS)/scan_chains.txt \
 	  OUT=$(BUILD)/scan_shift/ral_top scripts/scan_shift.sh
 
 # The shift must fail on chain 3 once one of its links is broken
@@ -224,11 +233,12 @@ check-flow-stops-bad:
 # build/signoff/ral_lane and build/signoff/ral_top.
 signoff:
 	$(MAKE) ral_lane-finish
+	$(MAKE) ral_lane-eco
 	$(MAKE) lane-views
 	$(MAKE) ral_top-finish
 	failed=; \
-	$(SIGNOFF) run signoff/ral_lane.toml -j $(NUM_CORES) || failed="$$failed ral_lane"; \
-	$(SIGNOFF) run signoff/ral_top.toml -j $(NUM_CORES) || failed="$$failed ral_top"; \
+	$(SIGNOFF) run signoff/ral_lane.toml -D results=$(LANE_FINAL) -j $(NUM_CORES) --out build/signoff/ral_lane || failed="$$failed ral_lane"; \
+	$(SIGNOFF) run signoff/ral_top.toml -j $(NUM_CORES) --out build/signoff/ral_top || failed="$$failed ral_top"; \
 	$(MAKE) measure || failed="$$failed measure"; \
 	$(MAKE) measure-bad || failed="$$failed measure-bad"; \
 	$(MAKE) scan-shift-ral_lane || failed="$$failed scan-shift-ral_lane"; \
@@ -259,4 +269,5 @@ picture-top:
 	  PIXELS=900 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_picture.tcl
 
 # Measurements that sign-off does not make
+LANE_RESULTS = $(LANE_FINAL)
 include scripts/measure.mk

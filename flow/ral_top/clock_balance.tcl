@@ -126,7 +126,8 @@ proc add_delays {branch pin count} {
   lassign [$iterm getAvgXY] ok x y
   set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   for {set i 0} {$i < $count} {incr i} {
-    set index [dict incr added $branch]
+    dict incr added $branch
+    set index [dict get $added $branch]
     set name clock_delay_[regsub -all {[^A-Za-z0-9]+} $branch _]_$index
     insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] \
       -buffer_cell $delay_cell -buffer_name $name -net_name ${name}_net -location $location

@@ -81,10 +81,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/ral_top/global_route_pre.tcl
 # from its log before detailed routing.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/ral_top/final_report_pre.tcl
+
 # GDS
 # The kit ships no layout for the fakeram SRAMs, so they stay empty cells.
-# The lane's own layout is merged where its views come from a routed lane,
-# and is otherwise an empty cell as well.
-LANE_GDS = $(wildcard $(LANE_VIEWS)/../results/6_final.gds)
+# The lane's own layout is merged from its routed views (the final lane,
+# after its ECO), and is otherwise an empty cell as well.
+LANE_GDS = $(wildcard $(LANE_VIEWS)/../views/ral_lane.gds)
 export ADDITIONAL_GDS = $(LANE_GDS)
 export GDS_ALLOW_EMPTY = fakeram.*$(if $(LANE_GDS),,|ral_lane)

@@ -1,0 +1,104 @@
+=================================================
+Top run 15: taller band, DFE columns, first route
+=================================================
+
+Run 15 takes top run 14's synthesized netlist (55,455 cells, RTL of
+``c85cf3f``, unchanged since) through a new floorplan, the designed clock
+tree and routing. The lanes are read through the views of routed lane
+run 12. Timing figures are the flow's own, both corners loaded, with the
+parasitics of each stage, and rest on the lane's views and on the SRAMs'
+typical-only models, so they are estimates::
+
+   make ral_top-place BUILD=build/top15 NUM_CORES=8
+   make ral_top-cts BUILD=build/top15 NUM_CORES=8
+   make ral_top-route BUILD=build/top15 NUM_CORES=8
+
+Floorplan changes
+=================
+
+Top route run 10 overflowed by 8,640 in one 40 um column under and over
+the east accumulator SRAM, where lane 4's bus registers sit and the east
+lanes' buses and the DFE bus pass to the west. Over the SRAM only M6 runs
+east-west, and the 12 um of rows below it carry M2, M4 and M6 but also
+hold cells whose pins take most of M2. The band is now 270 rows (72.9 um)
+instead of 226, which leaves 24 um of rows below the accumulator SRAMs'
+halo. The die grows from 740.448 x 200.34 um to 740.448 x 212.22 um (3.5:1).
+
+In run 14 the DFE west stage sat away from the ``dfe_in`` pins, toward
+the east stage (-175.1 ps on 512 endpoints). Each stage is now fenced
+during global placement in a 6 um by 30 um column at the plan's x = 120
+and 520 um (``flow/ral_top/global_place_pre.tcl``). Two tool limits
+shaped this:
+
+* With the fences made at the floorplan, global placement without the
+  pins diverged inside them::
+
+     [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+  The same fences served global placement with the pins placed, so they
+  are made just before it.
+
+* The detailed placer's improvement step then stopped on them::
+
+     [ERROR DPL-0400] Detailed improvement internal error: Unable to assign single height cell to segment.
+
+  The fences are removed after global placement
+  (``flow/ral_top/resize_pre.tcl``), and the registers stay in their
+  columns (x = 119.2 to 124.0 um for the west stage after global
+  placement).
+
+Results
+=======
+
+Placement, slow corner, ideal clocks, placement parasitics (OpenSTA
+families script as in run 14):
+
+==========================================  ==========  ==========
+Family, worst slack (ps)                    Run 14      Run 15
+==========================================  ==========  ==========
+xsp_valid -> u_accum.c_value                -294.7      -256.8
+dfe_in -> u_dfe_pipe.west_stage             -175.1      met
+u_accum.shift_held -> u_accum.c_value       -116.6      -219.7
+u_track.issue_count -> u_track.operand      -103.9      -216.4
+lane sts_marker -> u_deskew.frm_hop_pos     -68.3       -254.4
+resid_tready -> u_resid_out.dropped         -77.6       -189.2
+u_track.send_active -> u_track.ramp_data    -49.6       -181.9
+main_tvalid -> u_main_in.word_data          -79.3       -50.3
+==========================================  ==========  ==========
+
+The DFE path is gone from the list, but the band's own paths are longer
+in the taller band: the placer spreads the same cells over 20% more rows,
+and the release hop from lane 6 to ``u_deskew`` and the loop's paths lost
+100 to 190 ps. These are the RTL paths already named in run 14.
+
+Clock tree and global route:
+
+==========================================  ==========  ==========
+Figure                                      Run 10      Run 15
+==========================================  ==========  ==========
+Band delay buffers                          450         467
+Hold buffers after the tree                 6,340       2,764
+Setup after the tree's repair (ps)          -684.3      -297.8
+Setup after global route's repair (ps)      \-          -303.6
+Hold buffers at global route                \-          693
+Global route overflow                       8,640       0
+Global route wire (um)                      1,058,505   1,080,828
+==========================================  ==========  ==========
+
+Global route needed no extra iteration, and took 72 s against about 50
+minutes in run 10::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1571026        450000           28.64%             0 /  0 /  0
+   M3             2046851        272557           13.32%             0 /  0 /  0
+   M4             2123143        583294           27.47%             0 /  0 /  0
+   M5             1557762         51793            3.32%             0 /  0 /  0
+   M6             1528391        296576           19.40%             0 /  0 /  0
+   M7             1044778          1557            0.15%             0 /  0 /  0
+   Total          9871951       1655777           16.77%             0 /  0 /  0
+
+The band's clock branches were aimed at 560.0 ps (lane pins plus 245 ps).
+The residual output's 48 gated branches ended 64 to 82 ps early after the
+script's final rounding, with seven or eight delay buffers each, and the
+loop's gated branches up to 42 ps early. Why the last rounding did not
+close those gaps was not studied in this run.
