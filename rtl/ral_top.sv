@@ -148,9 +148,8 @@ module ral_top
   logic [LANES*FFT_W-1:0]     y_im;
   logic [LANES*FFT_W-1:0]     y_re_n;
   logic [LANES*FFT_W-1:0]     y_im_n;
-  logic [LANES-1:0]           xsp_valid;
-  logic [LANES*XSP_W-1:0]     xsp_re;
-  logic [LANES*XSP_W-1:0]     xsp_im;
+  logic [LANES*XSP_W-1:0]     xsp_p;
+  logic [LANES*XSP_W-1:0]     xsp_im_next;
   logic [LANES-1:0]           sts_marker;
   logic [LANES*HOP_POS_W-1:0] sts_hop_pos;
   logic [LANES-1:0]           sts_ready;
@@ -193,7 +192,6 @@ module ral_top
       lane_frm_start <= '0;
       lane_ramp_wr <= '0;
       lane_res_valid <= '0;
-      xsp_valid <= '0;
       sts_ready <= '0;
       sts_member <= '0;
       sts_locked <= '0;
@@ -202,7 +200,6 @@ module ral_top
       lane_frm_start <= {LANES{blk_start}};
       lane_ramp_wr <= ramp_wr;
       lane_res_valid <= {LANES{r_valid}};
-      xsp_valid <= lane_xsp_valid;
       sts_ready <= lane_ready;
       sts_member <= lane_member;
       sts_locked <= lane_locked;
@@ -215,6 +212,12 @@ module ral_top
   // plain copy would need an inverter a bit on each side. A lane spectrum
   // bin without spec_valid is taken as zero here, so the combiner's sum
   // tree needs no select.
+  //
+  // A lane's correlation leaves here as one 24-bit word a lane, the real
+  // part and in the next cycle the imaginary part, which halves the wires to
+  // the accumulator. The lane holds xsp_re and xsp_im at zero without
+  // xsp_valid and sends a bin every other cycle, so the two parts are ORed
+  // and xsp_valid is not needed.
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < LANES; i++) begin
       lane_ramp_sel[i] <= ramp_sel[i*2 +: 2];
@@ -223,8 +226,8 @@ module ral_top
       lane_res_im_n[i] <= ~r_im;
       y_re_n[i*FFT_W +: FFT_W] <= ~(lane_spec_valid[i] ? lane_spec_re[i] : '0);
       y_im_n[i*FFT_W +: FFT_W] <= ~(lane_spec_valid[i] ? lane_spec_im[i] : '0);
-      xsp_re[i*XSP_W +: XSP_W] <= lane_xsp_re[i];
-      xsp_im[i*XSP_W +: XSP_W] <= lane_xsp_im[i];
+      xsp_im_next[i*XSP_W +: XSP_W] <= lane_xsp_im[i];
+      xsp_p[i*XSP_W +: XSP_W] <= lane_xsp_re[i] | xsp_im_next[i*XSP_W +: XSP_W];
     end
   end
 
@@ -618,9 +621,7 @@ module ral_top
     .scan_en     (scan_en),
     .blk_start   (blk_start),
     .leak_shift  (leak_shift),
-    .xsp_valid   (xsp_valid),
-    .xsp_re      (xsp_re),
-    .xsp_im      (xsp_im),
+    .xsp_p       (xsp_p),
     .window_req  (window_req),
     .window_lane (window_lane),
     .window_part (window_part),

@@ -4,7 +4,8 @@
 // bin p, applies the leak, adds P and writes it back, one read and one write
 // per bin on alternate cycles. The imaginary SRAM runs one cycle behind the
 // real one, so both parts share one read register, one set of leak units and
-// one result register. The register window reads between bursts.
+// one result register. The leak's shift is taken in the SRAM read cycle and
+// the add in the next. The register window reads between bursts.
 
 module top_accum
   import ral_pkg::*;
@@ -16,10 +17,9 @@ module top_accum
   input  logic                   blk_start,
   input  logic [3:0]             leak_shift,
 
-  // correlations from the lanes
-  input  logic [LANES-1:0]       xsp_valid,
-  input  logic [LANES*XSP_W-1:0] xsp_re,
-  input  logic [LANES*XSP_W-1:0] xsp_im,
+  // correlations from the band registers, the real parts of a bin in one
+  // cycle and its imaginary parts in the next, zero in every other cycle
+  input  logic [LANES*XSP_W-1:0] xsp_p,
 
   // register window
   input  logic                   window_req,
@@ -38,9 +38,10 @@ module top_accum
 
   // P(0) reaches this module at this cycle after blk_start: band register to
   // the lanes, the lane's spectrum latency, band register, combiner, band
-  // register, the lane's correlator and the band register back.
+  // register, the lane's correlator and the band register back. It is added
+  // a cycle later, from the register here.
   localparam int P_ARRIVAL = 4 + LANE_Y_LATENCY + TOP_COMBINE_DELAY + LANE_XSP_DELAY;
-  localparam int READ_OFFSET = P_ARRIVAL - 2;
+  localparam int READ_OFFSET = P_ARRIVAL - 1;
   localparam int WRITE_DELAY = 3;
   localparam int BURST_LENGTH = 2 * N + WRITE_DELAY - 1;
   localparam int TIMERS = (READ_OFFSET + MIN_START_SPACING - 1) / MIN_START_SPACING;
@@ -81,10 +82,12 @@ module top_accum
   logic                     load_read;
   logic                     load_leak;
   logic                     load_sum;
+  logic [LANES*ACC_W-1:0]   read_word;
   logic [LANES*ACC_W-1:0]   held;
   logic [LANES*ACC_W-1:0]   held_n;
+  logic [LANES*ACC_W-1:0]   shifted;
   logic [3:0]               shift_held [LANES];
-  logic [LANES*XSP_W-1:0]   p_im_q;
+  logic [LANES*XSP_W-1:0]   p_q;
   logic [LANES*ACC_W-1:0]   update;
 
   logic                     window_grant;
@@ -228,7 +231,9 @@ module top_accum
     end
   end
 
-  assign sram_wdata = clearing ? '0 : c_value;
+  // c_value is zero from reset until the first burst, so the clear sweep
+  // writes it as it stands.
+  assign sram_wdata = c_value;
 
   ral_sram_64x256 u_sram_re (
     .clk        (clk),
@@ -249,8 +254,10 @@ module top_accum
   );
 
   // Read-modify-write pipeline. The real part of bin p is read in cycle R,
-  // its imaginary part in R+1, the leak units take them in R+2 and R+3, and
-  // each part goes back to its SRAM from the result register a cycle later.
+  // its imaginary part in R+1. Each part is registered with its leak shift a
+  // cycle after its read, the sum units take the real part in R+2 and the
+  // imaginary part in R+3, and each part goes back to its SRAM from the
+  // result register a cycle later.
   always_ff @(posedge clk) begin
     if (rst) begin
       load_read <= 1'b0;
@@ -291,56 +298,71 @@ module top_accum
 
   ral_clock_gate u_sum_gate (
     .clk       (clk),
-    .enable    (load_leak || load_sum),
+    .enable    (load_leak || load_sum || rst),
     .scan_en   (scan_en),
     .gated_clk (sum_clk)
   );
 
   // A window read passes the same register a cycle after its SRAM read. The
   // register holds the word inverted, so its flops give the plain value.
+  assign read_word = (load_read || (window_pending && !window_part_q)) ? read_re : read_im;
+
   always_ff @(posedge read_clk) begin
-    held_n <= ~((load_read || (window_pending && !window_part_q)) ? read_re : read_im);
+    held_n <= ~read_word;
   end
 
   assign held = ~held_n;
 
   // Both parts of a bin share one set of leak and sum units, the imaginary
-  // parts a cycle after the real ones. Correlations arrive one bin every two
-  // cycles, so the register of imaginary parts loads every cycle and is zero
-  // in each real-part cycle, and the two operands are simply ORed. The leak
-  // shift is sampled a cycle ahead and held over both parts of a bin. Each
-  // lane holds its own copy of it, because one register would drive every
-  // shifter select of the eight units. The copies reset to values of their
-  // own, only so that synthesis keeps them apart; no burst runs before they
-  // have sampled the register.
+  // parts a cycle after the real ones. The leak shift is sampled ahead of the
+  // real part's read word and held over both parts of a bin. Each lane holds
+  // its own copy of it, because one register would drive every shifter
+  // select of the eight units. The copies reset to values of their own, only
+  // so that synthesis keeps them apart; no burst runs before they have
+  // sampled the register.
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
-      p_im_q[i*XSP_W +: XSP_W] <= xsp_valid[i] ? xsp_im[i*XSP_W +: XSP_W] : '0;
       if (rst) begin
         shift_held[i] <= 4'(i);
-      end else if (!load_leak) begin
+      end else if (!load_read) begin
         shift_held[i] <= leak_shift;
       end
     end
   end
 
+  always_ff @(posedge read_clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      shifted[i*ACC_W +: ACC_W] <= $signed(read_word[i*ACC_W +: ACC_W]) >>> shift_held[i];
+    end
+  end
+
+  // The correlations come from the band registers far across the band, so
+  // they are registered here before the add. The real part of a bin is in
+  // this register together with the real read word in held, the imaginary
+  // part a cycle later.
+  always_ff @(posedge clk) begin
+    p_q <= xsp_p;
+  end
+
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      logic [XSP_W-1:0] p;
-      p = (xsp_valid[i] ? xsp_re[i*XSP_W +: XSP_W] : '0) | p_im_q[i*XSP_W +: XSP_W];
-      update[i*ACC_W +: ACC_W] = accumulate(held[i*ACC_W +: ACC_W], p, shift_held[i]);
+      update[i*ACC_W +: ACC_W] = accumulate(held[i*ACC_W +: ACC_W], shifted[i*ACC_W +: ACC_W], p_q[i*XSP_W +: XSP_W]);
     end
   end
 
   always_ff @(posedge sum_clk) begin
-    c_value <= update;
+    if (rst) begin
+      c_value <= '0;
+    end else begin
+      c_value <= update;
+    end
   end
 
   // C - asr(C, s) stays within 32 bits for every s, so one more bit holds
   // the sum with P ahead of the clamp. The three terms go through one row of
   // full adders, with the +1 of the negation in the free carry bit, so that
   // only one carry chain is left.
-  function automatic logic [ACC_W-1:0] accumulate(input logic [ACC_W-1:0] c, input logic [XSP_W-1:0] p, input logic [3:0] s);
+  function automatic logic [ACC_W-1:0] accumulate(input logic [ACC_W-1:0] c, input logic [ACC_W-1:0] c_shifted, input logic [XSP_W-1:0] p);
     logic [ACC_W:0]        wide;
     logic [ACC_W:0]        leak;
     logic [ACC_W:0]        extended;
@@ -348,7 +370,7 @@ module top_accum
     logic [ACC_W+1:0]      carry;
     logic signed [ACC_W:0] total;
     wide = {c[ACC_W-1], c};
-    leak = ~($signed(wide) >>> s);
+    leak = ~{c_shifted[ACC_W-1], c_shifted};
     extended = (ACC_W + 1)'($signed(p));
     partial = wide ^ leak ^ extended;
     carry = {(wide & leak) | (wide & extended) | (leak & extended), 1'b1};

@@ -14,9 +14,7 @@ module tb_accum_track;
 
   logic                   blk_start;
   logic [3:0]             leak_shift;
-  logic [LANES-1:0]       xsp_valid;
-  logic [LANES*XSP_W-1:0] xsp_re;
-  logic [LANES*XSP_W-1:0] xsp_im;
+  logic [LANES*XSP_W-1:0] xsp_p;
   logic                   window_req;
   logic [2:0]             window_lane;
   logic                   window_part;
@@ -98,12 +96,12 @@ module tb_accum_track;
 
   always @(posedge clk) cycle <= cycle + 1;
 
-  // stimulus on a fixed schedule from each block start
+  // Stimulus on a fixed schedule from each block start. The correlations come
+  // as the band registers send them: the real parts of a bin, the imaginary
+  // parts in the next cycle, and zero for a lane without a valid bin.
   always @(posedge clk) begin
     blk_start <= 1'b0;
-    xsp_valid <= '0;
-    xsp_re <= '0;
-    xsp_im <= '0;
+    xsp_p <= '0;
     for (int b = 0; b < blocks; b++) begin
       if (cycle + 1 == start_cycle[b]) begin
         blk_start <= 1'b1;
@@ -114,9 +112,12 @@ module tb_accum_track;
       for (int p = 0; p < N; p++) begin
         if (cycle + 1 == start_cycle[b] + P_ARRIVAL + 2 * p) begin
           for (int i = 0; i < LANES; i++) begin
-            xsp_valid[i] <= xv[b][p][i];
-            xsp_re[i*XSP_W +: XSP_W] <= xv[b][p][i] ? xr[b][p][i] : 24'h5a5a5a;
-            xsp_im[i*XSP_W +: XSP_W] <= xv[b][p][i] ? xi[b][p][i] : 24'ha5a5a5;
+            xsp_p[i*XSP_W +: XSP_W] <= xv[b][p][i] ? xr[b][p][i] : '0;
+          end
+        end
+        if (cycle + 1 == start_cycle[b] + P_ARRIVAL + 2 * p + 1) begin
+          for (int i = 0; i < LANES; i++) begin
+            xsp_p[i*XSP_W +: XSP_W] <= xv[b][p][i] ? xi[b][p][i] : '0;
           end
         end
       end
