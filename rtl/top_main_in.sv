@@ -67,8 +67,14 @@ module top_main_in
     end
   end
 
+  // The packing registers follow the port while the count points at their
+  // half and stop when the beat is accepted, because the count then moves on.
+  // main_tvalid, which arrives late, so reaches only the count and the flags,
+  // not the 105 data enables. A finished word is taken within two cycles (the
+  // alignment buffer's read never takes its SRAM in two cycles running), so
+  // it is gone before the next odd count can load the word register.
   always_ff @(posedge clk) begin
-    if (accept && !write_count[0]) begin
+    if (!write_count[0]) begin
       first_half <= main_tdata;
     end
   end
@@ -85,7 +91,7 @@ module top_main_in
   end
 
   always_ff @(posedge clk) begin
-    if (word_done) begin
+    if (write_count[0]) begin
       word_data <= {main_tdata, first_half};
       word_address <= write_count[ALIGN_PTR_W-1:1];
     end
