@@ -132,22 +132,26 @@ module top_resid_out
   end
 
   // Drop counter
-  // The drop is counted a cycle after the decision, so that resid_tready
-  // reaches one flop through one gate and not the counter's carry chain.
-  // The terms beside it are kept as nets, so that the gate stays last.
-  logic            dropped;
-  (* keep *) logic drop_unless_freed;
-  (* keep *) logic last_on_port;
+  // The drop is counted a cycle after the decision. A full queue is noted
+  // then, and whether the block went in is read from write_slot, which moves
+  // only when a block enters, so resid_tready reaches no flop of the counter
+  // and the count can sit away from the port.
+  logic       drop_pending;
+  logic [1:0] write_slot_before;
+  logic       dropped;
 
-  assign drop_unless_freed = block_done && (held == 2'd2);
-  assign last_on_port = resid_tvalid && output_last;
+  always_ff @(posedge clk) begin
+    write_slot_before <= write_slot;
+  end
+
+  assign dropped = drop_pending && (write_slot == write_slot_before);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      dropped <= 1'b0;
+      drop_pending <= 1'b0;
       drop_count <= '0;
     end else begin
-      dropped <= drop_unless_freed && !(last_on_port && resid_tready);
+      drop_pending <= block_done && (held == 2'd2);
       if (dropped) begin
         drop_count <= drop_count + 1'b1;
       end
