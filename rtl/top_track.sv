@@ -99,6 +99,7 @@ module top_track
   // loop
   logic                   loop_active;
   logic [5:0]             issue_count;
+  logic [ISSUES-1:0]      issue_word;
   logic [2:0]             issue_lane;
   logic [1:0]             issue_step;
   logic [WRITE_STAGE:0]   stage_valid;
@@ -331,6 +332,14 @@ module top_track
 
   assign issue_lane = issue_count[4:2];
   assign issue_step = issue_count[1:0];
+
+  // The held word of each issue is picked by a one-hot shift register that
+  // runs beside the count, so its select leaves a flop and is not decoded
+  // from the count ahead of the wide select and the carry add. Issues of two
+  // loops never overlap, and the register empties 32 cycles after the last.
+  always_ff @(posedge clk) begin
+    issue_word <= {issue_word[ISSUES-2:0], sums_done};
+  end
   // Wide selects below are written as an OR of words gated by decoded
   // selects. The flow maps a binary multiplexer tree to about twice the
   // cells.
@@ -366,11 +375,11 @@ module top_track
     word = '0;
     word_carry = '0;
     for (int w = 0; w < ISSUES; w++) begin
-      word = word | ({S1_W{issue_count[4:0] == 5'(w)}} & ~((w % 4 == 2) ? held_late_n[w / 4] : held_n[w]));
+      word = word | ({S1_W{issue_word[w]}} & ~((w % 4 == 2) ? held_late_n[w / 4] : held_n[w]));
     end
     for (int i = 0; i < LANES; i++) begin
-      word_carry = word_carry | ({(GROUPS - 1){issue_count[4:0] == 5'(4 * i + 2)}} & ~held_late_carry_n[i])
-                              | ({(GROUPS - 1){issue_count[4:0] == 5'(4 * i + 3)}} & ~held_carry_n[i]);
+      word_carry = word_carry | ({(GROUPS - 1){issue_word[4 * i + 2]}} & ~held_late_carry_n[i])
+                              | ({(GROUPS - 1){issue_word[4 * i + 3]}} & ~held_carry_n[i]);
     end
     spread = '0;
     for (int g = 0; g < GROUPS - 1; g++) begin
