@@ -202,4 +202,8 @@ scan_out       out    8      \-         scan chain outputs, as scan_in
 position order, starting exactly ``LANE_Y_LATENCY`` cycles after the cycle in
 which ``frm_start`` was 1 at the lane port. A lane that is not a member at
 ``frm_start`` sends nothing for that block (``spec_valid`` stays 0, data 0).
-``xsp_*`` follows ``res_*`` in the same order, a fixed number of cycles later.
+``xsp_*`` follows ``res_*`` in the same order, a fixed number of cycles later,
+at most one bin every two cycles. ``xsp_re`` and ``xsp_im`` are 0 in every
+cycle in which ``xsp_valid`` is 0, and the top relies on both rules: its band
+register sends the two parts on one word in consecutive cycles and does not
+read ``xsp_valid``.
