@@ -52,6 +52,7 @@ module top_align_buf
   logic [COUNT_W-1:0] lane_end;
   logic [COUNT_W-1:0] free_end;
   logic [COUNT_W-1:0] start_end;
+  logic [COUNT_W-1:0] lane_end_q;
 
   // A BULK_DELAY write takes effect a cycle late, which no access can see.
   // The delay is also held with the window length added, for the room.
@@ -110,7 +111,6 @@ module top_align_buf
   // ends move forward at a block start, where the lag errs towards waiting
   // and the start spacing covers it, and backward only at a W0 capture or a
   // new BULK_DELAY, after which the flags are held low for a cycle.
-  logic [COUNT_W-1:0] lane_end_q;
   logic [COUNT_W-1:0] free_target;
   logic [COUNT_W-1:0] next_start;
   logic               bounds_stale;
