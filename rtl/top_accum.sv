@@ -87,7 +87,8 @@ module top_accum
   logic [LANES*ACC_W-1:0]   held_n;
   logic [LANES*ACC_W-1:0]   shifted;
   logic [3:0]               shift_held [LANES];
-  logic [LANES*XSP_W-1:0]   p_q;
+  logic [LANES*XSP_W-1:0]   p_n;
+  logic [LANES*ACC_W-1:0]   c_value_n;
   logic [LANES*ACC_W-1:0]   update;
 
   logic                     window_grant;
@@ -339,24 +340,27 @@ module top_accum
   // The correlations come from the band registers far across the band, so
   // they are registered here before the add. The real part of a bin is in
   // this register together with the real read word in held, the imaginary
-  // part a cycle later.
+  // part a cycle later. This register and the result hold their words
+  // inverted, so that the flops pass the plain value on without inverters.
   always_ff @(posedge clk) begin
-    p_q <= xsp_p;
+    p_n <= ~xsp_p;
   end
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      update[i*ACC_W +: ACC_W] = accumulate(held[i*ACC_W +: ACC_W], shifted[i*ACC_W +: ACC_W], p_q[i*XSP_W +: XSP_W]);
+      update[i*ACC_W +: ACC_W] = accumulate(held[i*ACC_W +: ACC_W], shifted[i*ACC_W +: ACC_W], ~p_n[i*XSP_W +: XSP_W]);
     end
   end
 
   always_ff @(posedge sum_clk) begin
     if (rst) begin
-      c_value <= '0;
+      c_value_n <= '1;
     end else begin
-      c_value <= update;
+      c_value_n <= ~update;
     end
   end
+
+  assign c_value = ~c_value_n;
 
   // C - asr(C, s) stays within 32 bits for every s, so one more bit holds
   // the sum with P ahead of the clamp. The three terms go through one row of
