@@ -337,8 +337,21 @@ module top_track
   // runs beside the count, so its select leaves a flop and is not decoded
   // from the count ahead of the wide select and the carry add. Issues of two
   // loops never overlap, and the register empties 32 cycles after the last.
+  // Every odd stage holds its bit inverted, so that no stage needs an
+  // inverter behind the kit's inverting flop.
+  logic [ISSUES-1:0] issue_stage;
+
   always_ff @(posedge clk) begin
-    issue_word <= {issue_word[ISSUES-2:0], sums_done};
+    issue_stage[0] <= sums_done;
+    for (int w = 1; w < ISSUES; w++) begin
+      issue_stage[w] <= ~issue_stage[w-1];
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < ISSUES; w++) begin
+      issue_word[w] = issue_stage[w] ^ w[0];
+    end
   end
   // Wide selects below are written as an OR of words gated by decoded
   // selects. The flow maps a binary multiplexer tree to about twice the
