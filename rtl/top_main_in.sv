@@ -30,23 +30,35 @@ module top_main_in
 );
 
   logic ready;
+  logic ready_if_accepted;
+  logic ready_if_idle;
+  logic accepted;
   logic accept;
   logic word_done;
 
   // Handshake
   // The port reset forces ready low at once, so no beat moves at the first
-  // edge of a reset, although rst clears the flop only an edge later. After
+  // edge of a reset, although rst clears the flops only an edge later. After
   // a reset ready rises no earlier than the cycle after rst falls.
+  //
+  // Ready for the next cycle is the room with or without the beat of this
+  // one. Both flags are registered, and the beat only picks one of them a
+  // cycle later, so that main_tvalid, which arrives late, reaches a single
+  // flop through one gate. Synthesis otherwise folds it into the room
+  // compares.
+  assign ready = accepted ? ready_if_accepted : ready_if_idle;
   assign main_tready = ready & ~port_rst;
   assign accept = main_tvalid & main_tready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ready <= 1'b0;
-    end else if (accept) begin
-      ready <= room_accept;
+      ready_if_accepted <= 1'b0;
+      ready_if_idle <= 1'b0;
+      accepted <= 1'b0;
     end else begin
-      ready <= room_idle;
+      ready_if_accepted <= room_accept;
+      ready_if_idle <= room_idle;
+      accepted <= accept;
     end
   end
 
