@@ -122,8 +122,9 @@ the window and any address from 0x1800 up end with ERROR. The block decodes
 ``ahb_haddr[12:0]``. A read is served in a cycle in which the accumulator SRAM is free,
 outside a block's bin burst, so it can wait up to 2N + 8 core cycles.
 
-``BLOCK_COUNT`` and ``DROP_COUNT`` count a block start or a dropped block in
-the cycle after it. A lane disabled in ``LANE_ENABLE`` leaves the joined set
+``BLOCK_COUNT`` counts a block start in the cycle after it. ``DROP_COUNT``
+counts a dropped block two cycles after the cycle in which it would have
+entered the output FIFO. A lane disabled in ``LANE_ENABLE`` leaves the joined set
 at once and does not join again until it is enabled.
 
 Where requests meet

@@ -132,10 +132,11 @@ module top_resid_out
   end
 
   // Drop counter
-  // The drop is counted a cycle after the decision. A full queue is noted
-  // then, and whether the block went in is read from write_slot, which moves
-  // only when a block enters, so resid_tready reaches no flop of the counter
-  // and the count can sit away from the port.
+  // A full queue is noted a cycle after the decision, and whether the block
+  // went in is read from write_slot, which moves only when a block enters,
+  // so resid_tready reaches no flop of the counter. The drop is registered
+  // once more before the count, which can then sit away from the port, and
+  // is counted two cycles after the decision.
   logic       drop_pending;
   logic [1:0] write_slot_before;
   logic       dropped;
@@ -144,14 +145,14 @@ module top_resid_out
     write_slot_before <= write_slot;
   end
 
-  assign dropped = drop_pending && (write_slot == write_slot_before);
-
   always_ff @(posedge clk) begin
     if (rst) begin
       drop_pending <= 1'b0;
+      dropped <= 1'b0;
       drop_count <= '0;
     end else begin
       drop_pending <= block_done && (held == 2'd2);
+      dropped <= drop_pending && (write_slot == write_slot_before);
       if (dropped) begin
         drop_count <= drop_count + 1'b1;
       end
