@@ -326,6 +326,8 @@ Routing over the accumulator SRAMs
 
 About 790 wires cross each accumulator SRAM from east to west: the DFE bus,
 the lane buses of the far half, R(k), the partial sums and the streams. The
+lane correlations now travel as one 24-bit word a lane, the real part and
+then the imaginary part, which takes 25 wires a lane off the plan's count. The
 SRAM's obstructions stop at M4, and M5 and M7 are vertical, so over the SRAM
 only M6 runs east-west. M6 has a pitch of 0.064 um in the ASAP7 technology
 LEF, which gives 46.8 / 0.064 = 731 tracks. The 790 wires would fill them to
