@@ -216,8 +216,9 @@ module ral_top
   // A lane's correlation leaves here as one 24-bit word a lane, the real
   // part and in the next cycle the imaginary part, which halves the wires to
   // the accumulator. The lane holds xsp_re and xsp_im at zero without
-  // xsp_valid and sends a bin every other cycle, so the two parts are ORed
-  // and xsp_valid is not needed.
+  // xsp_valid and sends a bin every other cycle, so xsp_valid is not needed,
+  // and the two parts are joined by an XOR, which works as an OR here and
+  // takes the held part from the flop's inverted output without an inverter.
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < LANES; i++) begin
       lane_ramp_sel[i] <= ramp_sel[i*2 +: 2];
@@ -227,7 +228,7 @@ module ral_top
       y_re_n[i*FFT_W +: FFT_W] <= ~(lane_spec_valid[i] ? lane_spec_re[i] : '0);
       y_im_n[i*FFT_W +: FFT_W] <= ~(lane_spec_valid[i] ? lane_spec_im[i] : '0);
       xsp_im_next[i*XSP_W +: XSP_W] <= lane_xsp_im[i];
-      xsp_p[i*XSP_W +: XSP_W] <= lane_xsp_re[i] | xsp_im_next[i*XSP_W +: XSP_W];
+      xsp_p[i*XSP_W +: XSP_W] <= lane_xsp_re[i] ^ xsp_im_next[i*XSP_W +: XSP_W];
     end
   end
 
