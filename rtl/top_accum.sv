@@ -4,8 +4,9 @@
 // bin p, applies the leak, adds P and writes it back, one read and one write
 // per bin on alternate cycles. The imaginary SRAM runs one cycle behind the
 // real one, so both parts share one read register, one set of leak units and
-// one result register. The leak's shift is taken in the SRAM read cycle and
-// the add in the next. The register window reads between bursts.
+// one result register. The leak's shift and the row of full adders that
+// joins C, the leak and P work in the SRAM read cycle, and the carry chain
+// and the clamp in the next. The register window reads between bursts.
 
 module top_accum
   import ral_pkg::*;
@@ -38,10 +39,10 @@ module top_accum
 
   // P(0) reaches this module at this cycle after blk_start: band register to
   // the lanes, the lane's spectrum latency, band register, combiner, band
-  // register, the lane's correlator and the band register back. It is added
-  // a cycle later, from the register here.
+  // register, the lane's correlator and the band register back. It is used
+  // a cycle later, from the register here, together with its read word.
   localparam int P_ARRIVAL = 4 + LANE_Y_LATENCY + TOP_COMBINE_DELAY + LANE_XSP_DELAY;
-  localparam int READ_OFFSET = P_ARRIVAL - 1;
+  localparam int READ_OFFSET = P_ARRIVAL;
   localparam int WRITE_DELAY = 3;
   localparam int BURST_LENGTH = 2 * N + WRITE_DELAY - 1;
   localparam int TIMERS = (READ_OFFSET + MIN_START_SPACING - 1) / MIN_START_SPACING;
@@ -83,11 +84,10 @@ module top_accum
   logic                     load_leak;
   logic                     load_sum;
   logic [LANES*ACC_W-1:0]   read_word;
-  logic [LANES*ACC_W-1:0]   held;
-  logic [LANES*ACC_W-1:0]   held_n;
-  logic [LANES*ACC_W-1:0]   shifted;
   logic [3:0]               shift_held [LANES];
   logic [LANES*XSP_W-1:0]   p_n;
+  logic [ACC_W:0]           partial_n [LANES];
+  logic [ACC_W:1]           carry_n [LANES];
   logic [LANES*ACC_W-1:0]   c_value_n;
   logic [LANES*ACC_W-1:0]   update;
 
@@ -255,10 +255,10 @@ module top_accum
   );
 
   // Read-modify-write pipeline. The real part of bin p is read in cycle R,
-  // its imaginary part in R+1. Each part is registered with its leak shift a
-  // cycle after its read, the sum units take the real part in R+2 and the
-  // imaginary part in R+3, and each part goes back to its SRAM from the
-  // result register a cycle later.
+  // its imaginary part in R+1. The full adders take each part in the cycle
+  // after its read, the carry chains the real part in R+2 and the imaginary
+  // part in R+3, and each part goes back to its SRAM from the result register
+  // a cycle later.
   always_ff @(posedge clk) begin
     if (rst) begin
       load_read <= 1'b0;
@@ -292,7 +292,7 @@ module top_accum
 
   ral_clock_gate u_read_gate (
     .clk       (clk),
-    .enable    (load_read || load_leak || window_pending),
+    .enable    (load_read || load_leak),
     .scan_en   (scan_en),
     .gated_clk (read_clk)
   );
@@ -304,15 +304,7 @@ module top_accum
     .gated_clk (sum_clk)
   );
 
-  // A window read passes the same register a cycle after its SRAM read. The
-  // register holds the word inverted, so its flops give the plain value.
   assign read_word = (load_read || (window_pending && !window_part_q)) ? read_re : read_im;
-
-  always_ff @(posedge read_clk) begin
-    held_n <= ~read_word;
-  end
-
-  assign held = ~held_n;
 
   // Both parts of a bin share one set of leak and sum units, the imaginary
   // parts a cycle after the real ones. The leak shift is sampled ahead of the
@@ -331,24 +323,37 @@ module top_accum
     end
   end
 
-  always_ff @(posedge read_clk) begin
-    for (int i = 0; i < LANES; i++) begin
-      shifted[i*ACC_W +: ACC_W] <= $signed(read_word[i*ACC_W +: ACC_W]) >>> shift_held[i];
-    end
-  end
-
   // The correlations come from the band registers far across the band, so
-  // they are registered here before the add. The real part of a bin is in
-  // this register together with the real read word in held, the imaginary
-  // part a cycle later. This register and the result hold their words
-  // inverted, so that the flops pass the plain value on without inverters.
+  // they are registered here before they are used. The real part of a bin is
+  // in this register in the cycle of its real read word, the imaginary part a
+  // cycle later. This register and the result hold their words inverted, so
+  // that the flops pass the plain value on without inverters.
   always_ff @(posedge clk) begin
     p_n <= ~xsp_p;
   end
 
+  // C - asr(C, s) stays within 32 bits for every s, so one more bit holds
+  // the sum with P ahead of the clamp. The three terms go through one row of
+  // full adders in the read cycle, with the +1 of the negation in the free
+  // carry bit, and only the carry chain and the clamp are left for the next.
+  always_ff @(posedge read_clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      logic [ACC_W-1:0] c;
+      logic [ACC_W:0]   wide;
+      logic [ACC_W:0]   leak;
+      logic [ACC_W:0]   extended;
+      c = read_word[i*ACC_W +: ACC_W];
+      wide = {c[ACC_W-1], c};
+      leak = ~($signed(wide) >>> shift_held[i]);
+      extended = (ACC_W + 1)'($signed(~p_n[i*XSP_W +: XSP_W]));
+      partial_n[i] <= ~(wide ^ leak ^ extended);
+      carry_n[i] <= ~((wide[ACC_W-1:0] & leak[ACC_W-1:0]) | (wide[ACC_W-1:0] & extended[ACC_W-1:0]) | (leak[ACC_W-1:0] & extended[ACC_W-1:0]));
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      update[i*ACC_W +: ACC_W] = accumulate(held[i*ACC_W +: ACC_W], shifted[i*ACC_W +: ACC_W], ~p_n[i*XSP_W +: XSP_W]);
+      update[i*ACC_W +: ACC_W] = clamp(~partial_n[i], {~carry_n[i], 1'b1});
     end
   end
 
@@ -362,27 +367,13 @@ module top_accum
 
   assign c_value = ~c_value_n;
 
-  // C - asr(C, s) stays within 32 bits for every s, so one more bit holds
-  // the sum with P ahead of the clamp. The three terms go through one row of
-  // full adders, with the +1 of the negation in the free carry bit, so that
-  // only one carry chain is left.
-  function automatic logic [ACC_W-1:0] accumulate(input logic [ACC_W-1:0] c, input logic [ACC_W-1:0] c_shifted, input logic [XSP_W-1:0] p);
-    logic [ACC_W:0]        wide;
-    logic [ACC_W:0]        leak;
-    logic [ACC_W:0]        extended;
-    logic [ACC_W:0]        partial;
-    logic [ACC_W+1:0]      carry;
+  function automatic logic [ACC_W-1:0] clamp(input logic [ACC_W:0] partial, input logic [ACC_W:0] carry);
     logic signed [ACC_W:0] total;
-    wide = {c[ACC_W-1], c};
-    leak = ~{c_shifted[ACC_W-1], c_shifted};
-    extended = (ACC_W + 1)'($signed(p));
-    partial = wide ^ leak ^ extended;
-    carry = {(wide & leak) | (wide & extended) | (leak & extended), 1'b1};
-    total = $signed(partial + carry[ACC_W:0]);
+    total = $signed(partial + carry);
     if (total[ACC_W] != total[ACC_W-1]) begin
-      accumulate = total[ACC_W] ? {1'b1, {(ACC_W - 1){1'b0}}} : {1'b0, {(ACC_W - 1){1'b1}}};
+      clamp = total[ACC_W] ? {1'b1, {(ACC_W - 1){1'b0}}} : {1'b0, {(ACC_W - 1){1'b1}}};
     end else begin
-      accumulate = total[ACC_W-1:0];
+      clamp = total[ACC_W-1:0];
     end
   endfunction
 
@@ -404,11 +395,11 @@ module top_accum
       window_part_q <= window_part;
       window_lane_q <= window_lane;
     end
-    if (window_held) begin
+    if (window_pending) begin
       logic [ACC_W-1:0] word;
       word = '0;
       for (int i = 0; i < LANES; i++) begin
-        word = word | ({ACC_W{window_lane_q == 3'(i)}} & held[i*ACC_W +: ACC_W]);
+        word = word | ({ACC_W{window_lane_q == 3'(i)}} & read_word[i*ACC_W +: ACC_W]);
       end
       window_data <= word;
     end
