@@ -88,6 +88,7 @@ module top_accum
   logic [LANES*XSP_W-1:0]   p_n;
   logic [ACC_W:0]           partial_n [LANES];
   logic [ACC_W:1]           carry_n [LANES];
+  logic [LANES*ACC_W-1:0]   c_value_n;
   logic [LANES*ACC_W-1:0]   update;
 
   logic                     window_grant;
@@ -231,7 +232,9 @@ module top_accum
     end
   end
 
-  assign sram_wdata = clearing ? '0 : c_value;
+  // c_value is zero from reset until the first burst, so the clear sweep
+  // writes it as it stands.
+  assign sram_wdata = c_value;
 
   ral_sram_64x256 u_sram_re (
     .clk        (clk),
@@ -296,7 +299,7 @@ module top_accum
 
   ral_clock_gate u_sum_gate (
     .clk       (clk),
-    .enable    (load_leak || load_sum),
+    .enable    (load_leak || load_sum || rst),
     .scan_en   (scan_en),
     .gated_clk (sum_clk)
   );
@@ -323,8 +326,8 @@ module top_accum
   // The correlations come from the band registers far across the band, so
   // they are registered here before they are used. The real part of a bin is
   // in this register in the cycle of its real read word, the imaginary part a
-  // cycle later. The register holds the word inverted, so that its flops
-  // take the band's word and pass the plain value on without inverters.
+  // cycle later. This register and the result hold their words inverted, so
+  // that the flops pass the plain value on without inverters.
   always_ff @(posedge clk) begin
     p_n <= ~xsp_p;
   end
@@ -354,12 +357,15 @@ module top_accum
     end
   end
 
-  // The result is held plainly. Its flops' inverted outputs then drive the
-  // clear select beside the SRAMs and the loop's sum adders, which take that
-  // polarity, and the long net to the loop carries no SRAM pin.
   always_ff @(posedge sum_clk) begin
-    c_value <= update;
+    if (rst) begin
+      c_value_n <= '1;
+    end else begin
+      c_value_n <= ~update;
+    end
   end
+
+  assign c_value = ~c_value_n;
 
   function automatic logic [ACC_W-1:0] clamp(input logic [ACC_W:0] partial, input logic [ACC_W:0] carry);
     logic signed [ACC_W:0] total;

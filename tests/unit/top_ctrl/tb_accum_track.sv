@@ -221,6 +221,10 @@ module tb_accum_track;
     start_cycle[0] = 200;
     for (int b = 1; b < blocks; b++) start_cycle[b] = start_cycle[b-1] + spacing[b];
     repeat (4) @(posedge clk);
+    // Released away from the rising edge, like the top's registered reset.
+    // The simulator lets a flop behind a clock gate see a release made by this
+    // process at the same edge, which would load it out of reset a cycle early.
+    @(negedge clk);
     rst <= 0;
     repeat (40) @(posedge clk);
     for (int i = 0; i < LANES; i++) begin
