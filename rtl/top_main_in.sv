@@ -81,10 +81,10 @@ module top_main_in
 
   // The packing registers follow the port while the count points at their
   // half and stop when the beat is accepted, because the count then moves on.
-  // main_tvalid, which arrives late, so reaches only the count and the flags,
-  // not the 105 data enables. A finished word is taken within two cycles (the
-  // alignment buffer's read never takes its SRAM in two cycles running), so
-  // it is gone before the next odd count can load the word register.
+  // So main_tvalid, which arrives late, reaches only the count and the flags
+  // and not the 105 data enables. A finished word waits at most one cycle for
+  // its SRAM (the window read never takes one SRAM in two cycles running), so
+  // it has gone before the next odd count can load the word register.
   always_ff @(posedge clk) begin
     if (!write_count[0]) begin
       first_half <= main_tdata;
