@@ -71,6 +71,9 @@ module top_track
   lane_words_t slope;
 
   // sums
+  logic                   part_valid;
+  logic [LOG_N-1:0]       part_bin;
+  logic [LANES*ACC_W-1:0] part_value;
   logic                   second_part;
   logic                   sum_valid;
   logic [LOG_N-1:0]       lane_bin [LANES];
@@ -162,17 +165,29 @@ module top_track
   // kit's flop has only an inverted output. A word copied from one register
   // to the next changes polarity for the same reason, as the held words and
   // queue entries do.
+  //
+  // The accumulator's results are registered here first, because its result
+  // flops sit beside the SRAMs, too far from the rings for the wire and the
+  // S0 adder in one cycle. The register takes them from the accumulator's
+  // inverted copy without inverters.
+  always_ff @(posedge clk) begin
+    part_bin <= c_bin;
+    part_value <= c_value;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      part_valid <= 1'b0;
       second_part <= 1'b0;
       last_delay <= '0;
     end else begin
-      second_part <= c_valid;
-      last_delay <= {last_delay[1:0], c_valid && c_bin == LOG_N'(N - 1)};
+      part_valid <= c_valid;
+      second_part <= part_valid;
+      last_delay <= {last_delay[1:0], part_valid && part_bin == LOG_N'(N - 1)};
     end
   end
 
-  assign sum_valid = c_valid || second_part;
+  assign sum_valid = part_valid || second_part;
   assign sums_done = last_delay[2];
   assign s0_clear = rst || sums_done;
 
@@ -185,7 +200,7 @@ module top_track
 
   always_ff @(posedge s0_clk) begin
     for (int i = 0; i < LANES; i++) begin
-      s0_back[i] <= s0_clear ? '0 : s0_front[i] + S0_W'($signed(c_value[i*ACC_W +: ACC_W]));
+      s0_back[i] <= s0_clear ? '0 : s0_front[i] + S0_W'($signed(part_value[i*ACC_W +: ACC_W]));
       s0_front[i] <= s0_clear ? '0 : s0_back[i];
     end
   end
