@@ -378,7 +378,8 @@ one 24-bit word, and a second register beside the accumulator adders takes
 that word, so the real part of P(p) is used two cycles after it is at the
 lane port. In that cycle C leaves the SRAM, the leak term asr(C, s) is
 formed, and one row of full adders joins C, the leak term and P. The carry
-chain and the clamp follow in the next cycle.
+chain and the clamp follow in the next cycle, and ``top_track`` registers
+the new values before it adds them to its sums.
 
 For each lane i and bin position p the accumulator holds a complex 32-bit
 C_i(p), zero after a core reset. When P_i(p) of a block is known::
@@ -445,8 +446,8 @@ the first bin of block b + ``UPDATE_LAG`` - 1 has entered it. The loop runs
 on one shared multiplier, one product a cycle and four cycles a lane, so it
 issues for 32 cycles and writes the last lane's slope six cycles after its
 last issue, 38 cycles after the sums are complete. At N = 16 and the shortest
-block spacing, the sums of block b are complete about 120 cycles after its
-``frm_start`` at the top and the loop is done at about 159. The writes then
+block spacing, the sums of block b are complete about 121 cycles after its
+``frm_start`` at the top and the loop is done at about 160. The writes then
 go out at once, because the ramp entry of block b+3 has passed at about 154,
 and they reach the lanes well before block b+4 enters at about 190. At
 N = 32 the writes would reach the lanes a few cycles after the first bin of
