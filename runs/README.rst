@@ -329,6 +329,56 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - \-
      - \-
      - `top_merged_n16.rst`_
+   * - accum run 1
+     - top, 16
+     - detailed placement
+     - -166.9
+     - -55.8
+     - +40.1 (slow)
+     - \-
+     - \-
+     - 13,190 (synthesis)
+     - `top_rtl_timing2_n16.rst`_
+   * - accum run 2
+     - top, 16
+     - detailed placement
+     - -153.5
+     - -57.3
+     - +29.5 (slow)
+     - \-
+     - \-
+     - 13,208 (synthesis)
+     - `top_rtl_timing2_n16.rst`_
+   * - accum run 3
+     - top, 16
+     - detailed placement
+     - -154.0
+     - -45.3
+     - +30.2 (slow)
+     - \-
+     - \-
+     - 13,125 (synthesis)
+     - `top_rtl_timing2_n16.rst`_
+   * - accum run 4
+     - top, 16
+     - detailed placement
+     - -168.6
+     - -38.8
+     - +40.2 (slow)
+     - \-
+     - \-
+     - 13,172 (synthesis)
+     - `top_rtl_timing2_n16.rst`_
+   * - accum run 5
+     - top, 16
+     - detailed placement
+     - -170.7
+     - -48.7
+     - +29.8 (slow)
+     - \-
+     - \-
+     - 13,171 (synthesis)
+     - `top_rtl_timing2_n16.rst`_
 
 .. _trial_synthesis_n32.rst: trial_synthesis_n32.rst
 .. _lane_place_n32.rst: lane_place_n32.rst
@@ -343,11 +393,14 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
 .. _top_loop_n16.rst: top_loop_n16.rst
 .. _top_route_n16.rst: top_route_n16.rst
 .. _top_merged_n16.rst: top_merged_n16.rst
+.. _top_rtl_timing2_n16.rst: top_rtl_timing2_n16.rst
 
 Datapath runs 10 to 13 and loop runs 10 to 12 placed two lines of RTL work
 side by side, and top route run 10 took run 9's placement through the clock
 tree to global route; each is numbered in its own record. Top run 14 places
-the merged RTL.
+the merged RTL. Accumulator runs 1 to 5 place the reworked accumulator,
+loop and stream units on run 14's lane views. The RTL of run 5 is the one
+kept.
 
 ``signoff.csv`` is written by ``signoff run --record`` (the lane's whole
 run on routed run 12, verdict OPEN on one slew row); later sign-off runs
