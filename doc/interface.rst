@@ -122,8 +122,9 @@ the window and any address from 0x1800 up end with ERROR. The block decodes
 ``ahb_haddr[12:0]``. A read is served in a cycle in which the accumulator SRAM is free,
 outside a block's bin burst, so it can wait up to 2N + 8 core cycles.
 
-``BLOCK_COUNT`` and ``DROP_COUNT`` count a block start or a dropped block in
-the cycle after it. A lane disabled in ``LANE_ENABLE`` leaves the joined set
+``BLOCK_COUNT`` counts a block start in the cycle after it. ``DROP_COUNT``
+counts a dropped block two cycles after the cycle in which it would have
+entered the output FIFO. A lane disabled in ``LANE_ENABLE`` leaves the joined set
 at once and does not join again until it is enabled.
 
 Where requests meet
@@ -202,4 +203,8 @@ scan_out       out    8      \-         scan chain outputs, as scan_in
 position order, starting exactly ``LANE_Y_LATENCY`` cycles after the cycle in
 which ``frm_start`` was 1 at the lane port. A lane that is not a member at
 ``frm_start`` sends nothing for that block (``spec_valid`` stays 0, data 0).
-``xsp_*`` follows ``res_*`` in the same order, a fixed number of cycles later.
+``xsp_*`` follows ``res_*`` in the same order, a fixed number of cycles later,
+at most one bin every two cycles. ``xsp_re`` and ``xsp_im`` are 0 in every
+cycle in which ``xsp_valid`` is 0, and the top relies on both rules: its band
+register sends the two parts on one word in consecutive cycles and does not
+read ``xsp_valid``.

@@ -30,23 +30,35 @@ module top_main_in
 );
 
   logic ready;
+  logic ready_if_accepted;
+  logic ready_if_idle;
+  logic accepted;
   logic accept;
   logic word_done;
 
   // Handshake
   // The port reset forces ready low at once, so no beat moves at the first
-  // edge of a reset, although rst clears the flop only an edge later. After
+  // edge of a reset, although rst clears the flops only an edge later. After
   // a reset ready rises no earlier than the cycle after rst falls.
+  //
+  // Ready for the next cycle is the room with or without the beat of this
+  // one. Both flags are registered, and the beat only picks one of them a
+  // cycle later, so that main_tvalid, which arrives late, reaches a single
+  // flop through one gate. Synthesis otherwise folds it into the room
+  // compares.
+  assign ready = accepted ? ready_if_accepted : ready_if_idle;
   assign main_tready = ready & ~port_rst;
   assign accept = main_tvalid & main_tready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ready <= 1'b0;
-    end else if (accept) begin
-      ready <= room_accept;
+      ready_if_accepted <= 1'b0;
+      ready_if_idle <= 1'b0;
+      accepted <= 1'b0;
     end else begin
-      ready <= room_idle;
+      ready_if_accepted <= room_accept;
+      ready_if_idle <= room_idle;
+      accepted <= accept;
     end
   end
 
@@ -67,8 +79,14 @@ module top_main_in
     end
   end
 
+  // The packing registers follow the port while the count points at their
+  // half and stop when the beat is accepted, because the count then moves on.
+  // So main_tvalid, which arrives late, reaches only the count and the flags
+  // and not the 105 data enables. A finished word waits at most one cycle for
+  // its SRAM (the window read never takes one SRAM in two cycles running), so
+  // it has gone before the next odd count can load the word register.
   always_ff @(posedge clk) begin
-    if (accept && !write_count[0]) begin
+    if (!write_count[0]) begin
       first_half <= main_tdata;
     end
   end
@@ -85,7 +103,7 @@ module top_main_in
   end
 
   always_ff @(posedge clk) begin
-    if (word_done) begin
+    if (write_count[0]) begin
       word_data <= {main_tdata, first_half};
       word_address <= write_count[ALIGN_PTR_W-1:1];
     end

@@ -132,22 +132,27 @@ module top_resid_out
   end
 
   // Drop counter
-  // The drop is counted a cycle after the decision, so that resid_tready
-  // reaches one flop through one gate and not the counter's carry chain.
-  // The terms beside it are kept as nets, so that the gate stays last.
-  logic            dropped;
-  (* keep *) logic drop_unless_freed;
-  (* keep *) logic last_on_port;
+  // A full queue is noted a cycle after the decision, and whether the block
+  // went in is read from write_slot, which moves only when a block enters,
+  // so resid_tready reaches no flop of the counter. The drop is registered
+  // once more before the count, which can then sit away from the port, and
+  // is counted two cycles after the decision.
+  logic       drop_pending;
+  logic [1:0] write_slot_before;
+  logic       dropped;
 
-  assign drop_unless_freed = block_done && (held == 2'd2);
-  assign last_on_port = resid_tvalid && output_last;
+  always_ff @(posedge clk) begin
+    write_slot_before <= write_slot;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      drop_pending <= 1'b0;
       dropped <= 1'b0;
       drop_count <= '0;
     end else begin
-      dropped <= drop_unless_freed && !(last_on_port && resid_tready);
+      drop_pending <= block_done && (held == 2'd2);
+      dropped <= drop_pending && (write_slot == write_slot_before);
       if (dropped) begin
         drop_count <= drop_count + 1'b1;
       end

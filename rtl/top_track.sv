@@ -71,6 +71,9 @@ module top_track
   lane_words_t slope;
 
   // sums
+  logic                   part_valid;
+  logic [LOG_N-1:0]       part_bin;
+  logic [LANES*ACC_W-1:0] part_value;
   logic                   second_part;
   logic                   sum_valid;
   logic [LOG_N-1:0]       lane_bin [LANES];
@@ -99,6 +102,7 @@ module top_track
   // loop
   logic                   loop_active;
   logic [5:0]             issue_count;
+  logic [ISSUES-1:0]      issue_word;
   logic [2:0]             issue_lane;
   logic [1:0]             issue_step;
   logic [WRITE_STAGE:0]   stage_valid;
@@ -161,17 +165,29 @@ module top_track
   // kit's flop has only an inverted output. A word copied from one register
   // to the next changes polarity for the same reason, as the held words and
   // queue entries do.
+  //
+  // The accumulator's results are registered here first, because its result
+  // flops sit beside the SRAMs, too far from the rings for the wire and the
+  // S0 adder in one cycle. The register takes them from the accumulator's
+  // inverted copy without inverters.
+  always_ff @(posedge clk) begin
+    part_bin <= c_bin;
+    part_value <= c_value;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      part_valid <= 1'b0;
       second_part <= 1'b0;
       last_delay <= '0;
     end else begin
-      second_part <= c_valid;
-      last_delay <= {last_delay[1:0], c_valid && c_bin == LOG_N'(N - 1)};
+      part_valid <= c_valid;
+      second_part <= part_valid;
+      last_delay <= {last_delay[1:0], part_valid && part_bin == LOG_N'(N - 1)};
     end
   end
 
-  assign sum_valid = c_valid || second_part;
+  assign sum_valid = part_valid || second_part;
   assign sums_done = last_delay[2];
   assign s0_clear = rst || sums_done;
 
@@ -184,7 +200,7 @@ module top_track
 
   always_ff @(posedge s0_clk) begin
     for (int i = 0; i < LANES; i++) begin
-      s0_back[i] <= s0_clear ? '0 : s0_front[i] + S0_W'($signed(c_value[i*ACC_W +: ACC_W]));
+      s0_back[i] <= s0_clear ? '0 : s0_front[i] + S0_W'($signed(part_value[i*ACC_W +: ACC_W]));
       s0_front[i] <= s0_clear ? '0 : s0_back[i];
     end
   end
@@ -331,6 +347,27 @@ module top_track
 
   assign issue_lane = issue_count[4:2];
   assign issue_step = issue_count[1:0];
+
+  // The held word of each issue is picked by a one-hot shift register that
+  // runs beside the count, so its select leaves a flop and is not decoded
+  // from the count ahead of the wide select and the carry add. Issues of two
+  // loops never overlap, and the register empties 32 cycles after the last.
+  // Every odd stage holds its bit inverted, so that no stage needs an
+  // inverter behind the kit's inverting flop.
+  logic [ISSUES-1:0] issue_stage;
+
+  always_ff @(posedge clk) begin
+    issue_stage[0] <= sums_done;
+    for (int w = 1; w < ISSUES; w++) begin
+      issue_stage[w] <= ~issue_stage[w-1];
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < ISSUES; w++) begin
+      issue_word[w] = issue_stage[w] ^ w[0];
+    end
+  end
   // Wide selects below are written as an OR of words gated by decoded
   // selects. The flow maps a binary multiplexer tree to about twice the
   // cells.
@@ -366,11 +403,11 @@ module top_track
     word = '0;
     word_carry = '0;
     for (int w = 0; w < ISSUES; w++) begin
-      word = word | ({S1_W{issue_count[4:0] == 5'(w)}} & ~((w % 4 == 2) ? held_late_n[w / 4] : held_n[w]));
+      word = word | ({S1_W{issue_word[w]}} & ~((w % 4 == 2) ? held_late_n[w / 4] : held_n[w]));
     end
     for (int i = 0; i < LANES; i++) begin
-      word_carry = word_carry | ({(GROUPS - 1){issue_count[4:0] == 5'(4 * i + 2)}} & ~held_late_carry_n[i])
-                              | ({(GROUPS - 1){issue_count[4:0] == 5'(4 * i + 3)}} & ~held_carry_n[i]);
+      word_carry = word_carry | ({(GROUPS - 1){issue_word[4 * i + 2]}} & ~held_late_carry_n[i])
+                              | ({(GROUPS - 1){issue_word[4 * i + 3]}} & ~held_carry_n[i]);
     end
     spread = '0;
     for (int g = 0; g < GROUPS - 1; g++) begin
