@@ -1,3 +1,6 @@
+# Scan chains by location, as at the lane
+source [file dirname [info script]]/../scripts/scan_stitch.tcl
+
 # Scan enable released after global placement
 
 unset_disable_timing [get_ports scan_en]
