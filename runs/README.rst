@@ -389,6 +389,16 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - \-
      - 13,171 (synthesis)
      - `top_rtl_timing2_n16.rst`_
+   * - top run 15
+     - top, 16
+     - routed, GDS
+     - -355.1 extracted
+     - -243.7 extracted
+     - -3.7 extracted (fast)
+     - 0
+     - 0 (router)
+     - \-
+     - `top_route15_n16.rst`_
 
 .. _trial_synthesis_n32.rst: trial_synthesis_n32.rst
 .. _lane_place_n32.rst: lane_place_n32.rst
@@ -404,13 +414,14 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
 .. _top_route_n16.rst: top_route_n16.rst
 .. _top_merged_n16.rst: top_merged_n16.rst
 .. _top_rtl_timing2_n16.rst: top_rtl_timing2_n16.rst
+.. _top_route15_n16.rst: top_route15_n16.rst
 
 Datapath runs 10 to 13 and loop runs 10 to 12 placed two lines of RTL work
 side by side, and top route run 10 took run 9's placement through the clock
 tree to global route; each is numbered in its own record. Top run 14 places
 the merged RTL. Accumulator runs 1 to 5 place the reworked accumulator,
 loop and stream units on run 14's lane views. The RTL of run 5 is the one
-kept.
+kept. Top run 15 takes run 14's netlist through the taller band to GDS.
 
 ``signoff.csv`` is written by ``signoff run --record`` (the lane's whole
 run on routed run 12 with the slew ECO, verdict PASS); later sign-off runs

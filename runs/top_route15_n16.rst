@@ -102,3 +102,47 @@ The residual output's 48 gated branches ended 64 to 82 ps early after the
 script's final rounding, with seven or eight delay buffers each, and the
 loop's gated branches up to 42 ps early. Why the last rounding did not
 close those gaps was not studied in this run.
+
+Detailed route
+==============
+
+Detailed routing was clean after six iterations in 2 h 04 min at eight
+threads (21 GB peak), with 962,738 um of wire and 856,209 vias:
+
+=========================  ==========
+Iteration                  Violations
+=========================  ==========
+0                          47,188
+1                          21,772
+2                          19,012
+3                          175
+4                          15
+5                          0
+=========================  ==========
+
+Most of iteration 2's count were markers waiting for a recheck (16,559,
+mainly on M2 and M3). Antenna repair found no violation, as in global
+route. The kit has no antenna diode, and the sign-off command has no
+antenna rules for it.
+
+The first final report stopped while reading its own SPEF::
+
+   [ERROR STA-1670] /work/main/build/top15/ral_top/results/6_final.spef line 74850, syntax error
+
+The clock balance script had named its 467 delay buffers and their nets
+after a whole Tcl dict instead of a count, so the names held spaces. The
+script now takes the count, and ``flow/ral_top/final_report_pre.tcl``
+replaces any space in a name before extraction (934 names in this run).
+The GDS was then merged again with the lane's layout from the final
+lane views (lane run 12 with its slew ECO).
+
+Scan
+====
+
+The top's own placement hook (``flow/ral_top/global_place_post.tcl``)
+replaces the common one and had left out the scan stitch, so in runs 14
+and 15 the top's 15,151 scan flops are on no chain and its 14 scan_out
+ports are constant. The top's scan shift cannot run on this database. The
+hook now stitches first. Run offline on run 15's global placement, the
+stitch gives one hclk chain of 85 flops and thirteen core_clk chains of
+1,158 to 1,159 flops. The next top run carries the chains.
