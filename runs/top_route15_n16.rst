@@ -146,3 +146,72 @@ ports are constant. The top's scan shift cannot run on this database. The
 hook now stitches first. Run offline on run 15's global placement, the
 stitch gives one hclk chain of 85 flops and thirteen core_clk chains of
 1,158 to 1,159 flops. The next top run carries the chains.
+
+Sign-off
+========
+
+The whole sign-off run of the top was made on run 15's final database,
+from a checkout of ``b4625d9`` (the RTL of run 15), with the final lane
+views (lane run 12 with its slew ECO, whose own sign-off run passes)::
+
+   signoff run signoff/ral_top.toml -D results=build/top15/ral_top/results -j 8 --out build/signoff/ral_top15
+
+=============  ======  ====================================================
+Check          Result  Figure or cause
+=============  ======  ====================================================
+bench          pass    12 runs, 24 items
+equiv, rtl     pass    final netlist against synthesis and RTL
+gatesim        pass    24 items
+coverage       pass
+mutants        pass    25 caught and 1 hung of 30, 17 and 1 of 20
+placement      pass
+grid, ir       pass    0.71% VDD, 0.74% VSS with ideal supplies at the
+                       M7 pin shapes
+power          pass    each lane counts with its own run's 16.25 mW
+lvs, routing   pass    the lanes traced to their pins, the SRAMs as their
+                       LEF pins
+macros         pass
+clocks         fail    21 hclk pins over the 60 ps clock slew at TT
+                       (88.2 ps), on hclk's stock tree
+electrical     fail    196 pins over 320 ps at SS (436 ps worst), 20 at TT,
+                       19 at FF
+slack          fail    setup -355.1 ps at SS (2,032 endpoints, TNS
+                       -243.7 ns), -53.9 ps at TT; hold -3.7 ps at FF on 7
+                       scan links; resid_tvalid output -25.2 ps; in shift
+                       mode core_rst_n to the AHB unit 1.8 to 2.3 ns late
+structure      fail    14 constant scan_out ports and 41 unread inputs
+                       (the chains are missing, above)
+crossings      fail    the reset entry names rrstN_n, which go straight
+                       to the lanes' rrst_n pins
+size           fail    only on its pending row: the size itself passes,
+                       so the row was removed
+=============  ======  ====================================================
+
+The size check counts 1.5 times the planned 36,000 cells, and the top's
+netlist stays within it, so the earlier pending row for size rested on a
+wrong reading of the limit.
+
+Measurements
+============
+
+``make measure`` with run 15's top and the final lane (``make -k`` for the
+parts after the clock script):
+
+==================================  ==============================  ======
+Target                              Figure                          Result
+==================================  ==============================  ======
+core_clk insertion, slow            605.7 ps (600 ps)               miss
+core_clk skew, slow                 89.5 ps (100 ps)                met
+core_clk insertion and skew, fast   393.1 ps, 61.9 ps               met
+Lane pins, slow                     307.3 to 345.3 ps
+SLVT share, top                     9.48% (7,276 of 76,774 cells)   met
+Flat setup, func, slow              -355.1 ps                       miss
+Flat hold, func, slow               -34.1 ps                        miss
+==================================  ==============================  ======
+
+The flat hold miss runs from a lane 1 output register (``spec_im``,
+clocked at 411.1 ps) into the band's lane-bus register ``y_im_n`` (577.3 ps
+before pessimism removal), so the band is balanced later than those lane
+registers by about 166 ps. The top's own timing reads the lane through its
+views and does not show it. The latest core_clk sink is a lane 6 flop,
+behind a lane pin that the trunk reaches at 345.3 ps, 38 ps after lane 0's.
