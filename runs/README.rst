@@ -396,8 +396,8 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - -243.7 extracted
      - -3.7 extracted (fast)
      - 0
-     - 0 (router)
-     - \-
+     - 0 (router), sign-off drc pass
+     - 12,278
      - `top_route15_n16.rst`_
 
 .. _trial_synthesis_n32.rst: trial_synthesis_n32.rst

@@ -30,7 +30,7 @@ lane run 12 with its slew ECO (`make ral_lane-eco`) gives SIGNOFF PASS with
 all 27 checks passing. The top is routed for the first time (run 15): no
 global-route overflow on the taller band, detailed routing clean, GDS with
 the lanes' layout merged, and its whole sign-off run passes placement, grid,
-equivalence, LVS, routing, IR drop, power, corners, macros, gate-level
+equivalence, DRC, LVS, routing, IR drop, power, corners, macros, gate-level
 simulation and the bench, but misses setup by 355 ps and a few other checks
 (below, each in `signoff/pending`).
 
@@ -57,7 +57,7 @@ routed top does not hold the accumulator rework yet.
 | rclk insertion and skew | 350 ps, 80 ps | 243.6 ps, skew 36.9 ps at the slow corner, extracted | same |
 | core_clk insertion and skew over the top | 600 ps, 100 ps | routed and extracted: 605.7 ps, skew 89.5 ps at the slow corner (lane pins at 307.3 to 345.3 ps); 393.1 ps, skew 61.9 ps at the fast corner | [top run 15](runs/top_route15_n16.rst), `make measure` |
 | Gray pointer delay and bit-to-bit skew | 800 ps, 200 ps | write pointer 103.1 ps, 21.8 ps; read pointer 100.5 ps, 10.2 ps, extracted | lane run 12, `scripts/measure/gray.tcl` |
-| Static IR drop | 1% lane, 2% top | lane 0.38% VSS, 0.35% VDD at 16.25 mW (typical corner, workload run), fed at its 24 M6 pin shapes; top: passes sign-off's ir check (figure in the run record) | lane and top sign-off |
+| Static IR drop | 1% lane, 2% top | lane 0.38% VSS, 0.35% VDD at 16.25 mW (typical corner, workload run), fed at its 24 M6 pin shapes; top 0.71% VDD, 0.74% VSS at 198.16 mW with ideal supplies at its M7 pin shapes | lane and top sign-off |
 | SLVT share | 35% or less | lane 9.1%, top 9.48% of cells (7,276 of 76,774) | lane run 12, top run 15, `scripts/measure/slvt.tcl` |
 | Scan shift | every chain | 8 of 8 lane chains on the routed netlist; the top's run 15 has no chains (stitch missing from its hook, fixed since) | lane run 12, `make scan-shift-ral_lane` |
 
