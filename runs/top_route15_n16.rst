@@ -143,7 +143,9 @@ The top's own placement hook (``flow/ral_top/global_place_post.tcl``)
 replaces the common one and had left out the scan stitch, so in runs 14
 and 15 the top's 15,151 scan flops are on no chain and its 14 scan_out
 ports are constant. The top's scan shift cannot run on this database. The
-hook now stitches first. Run offline on run 15's global placement, the
+hook now stitches behind the scan_en port buffer that it inserts (the
+stitch stops without one, FLW-0031, as its first placement in top run 16
+showed). Run offline on run 15's global placement, the
 stitch gives one hclk chain of 85 flops and thirteen core_clk chains of
 1,158 to 1,159 flops. The next top run carries the chains.
 
