@@ -217,10 +217,17 @@ core_clk insertion and skew, fast   393.1 ps, 61.9 ps               met
 Lane pins, slow                     307.3 to 345.3 ps
 SLVT share, top                     9.48% (7,276 of 76,774 cells)   met
 Flat setup, func, slow              -355.1 ps                       miss
-Flat hold, func, slow               -34.1 ps                        miss
+Flat hold, func, slow and fast      -34.1 ps, -34.3 ps              miss
+Flat setup, shift, slow and fast    -2,221.4 ps, -1,803.9 ps        miss
+Flat hold, shift, slow and fast     -137.5 ps, -92.7 ps             miss
 ==================================  ==============================  ======
 
-The flat hold miss runs from a lane 1 output register (``spec_im``,
+In shift mode both misses are the ``core_rst_n`` paths that sign-off also
+reports (setup into the AHB unit's read data, removal at the core reset
+synchronizer). The four-state simulation did not run on this checkout,
+since its RTL (before the accumulator rework) declared ``lane_end_q`` in
+``top_align_buf`` after its first use, which the strict elaboration
+rejects. The func hold miss runs from a lane 1 output register (``spec_im``,
 clocked at 411.1 ps) into the band's lane-bus register ``y_im_n`` (577.3 ps
 before pessimism removal), so the band is balanced later than those lane
 registers by about 166 ps. The top's own timing reads the lane through its
