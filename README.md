@@ -60,6 +60,7 @@ routed top does not hold the accumulator rework yet.
 | Static IR drop | 1% lane, 2% top | lane 0.38% VSS, 0.35% VDD at 16.25 mW (typical corner, workload run), fed at its 24 M6 pin shapes; top 0.71% VDD, 0.74% VSS at 198.16 mW with ideal supplies at its M7 pin shapes | lane and top sign-off |
 | SLVT share | 35% or less | lane 9.1%, top 9.48% of cells (7,276 of 76,774) | lane run 12, top run 15, `scripts/measure/slvt.tcl` |
 | Scan shift | every chain | 8 of 8 lane chains on the routed netlist; the top's run 15 has no chains (stitch missing from its hook, fixed since) | lane run 12, `make scan-shift-ral_lane` |
+| Four-state simulation after reset | no control output unknown | 0 unknown in 2,000 samples (Icarus), at the current RTL | `make measure-xcheck` |
 
 Open items, each also in `signoff/pending` where the command judges it:
 
