@@ -16,34 +16,55 @@ proc scan_port_buffer {block master bterm name} {
   return $buffer
 }
 
-# Port behind a pin, through clock gates, buffers and inverters
+# Port behind a pin, through clock gates, buffers and inverters. The
+# result is kept for each net walked through, since before repair the
+# scan_en net has a load on every scan flop, and walking it again for each
+# of the top's 15,000 flops did not end in six minutes (top run 16).
 proc scan_port_source {iterm} {
+  global scan_source_of_net
+  set walked {}
+  set source ""
   for {set depth 0} {$depth < 64} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
-      return ""
+      break
     }
+    if {[info exists scan_source_of_net($net)]} {
+      set source $scan_source_of_net($net)
+      break
+    }
+    lappend walked $net
+    set port ""
     foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+      set port [$bterm getName]
+      break
+    }
+    if {$port ne ""} {
+      set source $port
+      break
     }
     set driver ""
     foreach candidate [$net getITerms] {
       if {[$candidate isOutputSignal]} {
         set driver [$candidate getInst]
+        break
       }
     }
     if {$driver eq "" || [regexp {^(DFF|SDF|DHL|DLL)} [[$driver getMaster] getName]]} {
-      return ""
+      break
     }
     set iterm [$driver findITerm CLK]
     if {$iterm eq "NULL"} {
       set iterm [$driver findITerm A]
     }
     if {$iterm eq "NULL"} {
-      return ""
+      break
     }
   }
-  return ""
+  foreach net $walked {
+    set scan_source_of_net($net) $source
+  }
+  return $source
 }
 
 # A flop that captures another domain's flop must not end a chain
@@ -109,6 +130,9 @@ proc scan_serpentine {flops down row} {
 set block [ord::get_db_block]
 set row [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set limit $::env(SCAN_CHAIN_LIMIT)
+
+# Sources found by an earlier stitch in this session may be stale
+array unset ::scan_source_of_net
 
 # Port buffers like those on scan_en
 set buffer_master ""
