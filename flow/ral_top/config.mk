@@ -52,6 +52,14 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/ral_top/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 
+# Electrical repair margins
+# In top run 15 sign-off read 196 pins over the 320 ps slew limit at SS
+# (436 ps worst, on long band wires and their placement buffers) after the
+# flow's repair at a 10% margin, and the worst output load stood at 22.97 of
+# 23.04 fF. The top repairs slew to 30% below the limit and load to 10%.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 10
+
 # Placement
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/ral_top/global_place_pre.tcl
