@@ -699,6 +699,10 @@ one cycle later through their registered copies. Nothing else depends on
 ``test_mode``, so with ``scan_en`` at 0 the design otherwise behaves as in
 ``func``.
 
+The tester holds every reset pin high while ``scan_en`` is 1, and applies a
+reset only between shifts. The ``shift`` constraints therefore hold the
+reset pins at 1 by case analysis, and no reset path is timed in that mode.
+
 Floorplan
 =========
 

@@ -23,6 +23,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 set_case_analysis 1 [get_ports scan_en]
 # test mode in this mode, so the reset pins drive the resets directly
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds every reset pin inactive while it shifts (the
+# specification, Scan chains): a reset is applied between shifts, not timed
+# against them. Timed as data, core_rst_n was caught by the 800 ps bound
+# between the core and bus clocks where it resets the AHB unit's registers.
+set_case_analysis 1 [get_ports {core_rst_n hrst_n rrst*_n}]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
