@@ -49,16 +49,31 @@ reason = "AHB address, write data and read data, held stable while the handshake
 
 # Resets
 [[crossing]]
+scheme = "other"
+from = ["rrst*_n"]
+reason = "each rrstN_n pin goes straight to lane N's rrst_n pin; the top has no rclk register, and the lane releases it through its own reset synchronizer, which the lane's sign-off judges"
+
+[[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "hrst_n", "rrst*_n"]
+from = ["core_rst_n", "hrst_n"]
 modes = ["func"]
 reason = "reset pins, each released through a reset synchronizer in its own domain"
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "hrst_n", "rrst*_n"]
+from = ["core_rst_n", "hrst_n"]
 modes = ["shift"]
 reason = "in test mode the reset pins drive the resets directly, under scan control"
+
+# Inputs that the design does not read
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]",
+  "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]",
+  "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]",
+  "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]",
+  "ahb_htrans[0]", "ahb_hburst", "ahb_hprot"]
+reason = "the register map decodes ahb_haddr[12:0] inside the window that ahb_hsel selects; every transfer is taken as single, so htrans[0] (sequential or not) and hburst change nothing; hprot is ignored (interface, Top ports)"
 
 [[inserted]]
 hold = { scan_en = 0 }
