@@ -108,10 +108,13 @@ foreach half {0 1} {
   set repeater [add_clock_buffer clock_trunk_mid$half BUFx16f_ASAP7_75t_L [expr {($x + $centre_x) / 2}] $trunk_y $root_net]
   lappend level1 [add_clock_buffer clock_trunk_half$half BUFx16f_ASAP7_75t_L $x $trunk_y $repeater]
 }
+# The pair buffers drive 120 to 130 um and three loads, as far as the half
+# buffers do, so they are as strong (BUFx12f in run 15, whose latest lane pin
+# was reached at 345 ps and its latest flop at 605.7 ps against 600).
 set level2 {}
 foreach pair {0 1 2 3} {
   set x [expr {([lindex $pin_x [expr {2 * $pair}]] + [lindex $pin_x [expr {2 * $pair + 1}]]) / 2}]
-  lappend level2 [add_clock_buffer clock_trunk_pair$pair BUFx12f_ASAP7_75t_L $x $trunk_y [lindex $level1 [expr {$pair / 2}]]]
+  lappend level2 [add_clock_buffer clock_trunk_pair$pair BUFx16f_ASAP7_75t_L $x $trunk_y [lindex $level1 [expr {$pair / 2}]]]
 }
 foreach index {0 1 2 3 4 5 6 7} {
   set iterm [lindex $lane_pins $index]
