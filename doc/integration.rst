@@ -145,13 +145,13 @@ out the synchronizer flops.
 =========  ======  =====================  ==========================
 Level      Chains  Top ports              Lane ports
 =========  ======  =====================  ==========================
-ral_top    14      ``scan_in[13:0]``,     \-
-                   ``scan_out[13:0]``
-ral_lane   8       bits 14 + 8i to        ``scan_in[7:0]``,
-           each    21 + 8i for lane i     ``scan_out[7:0]``
+ral_top    15      ``scan_in[14:0]``,     \-
+                   ``scan_out[14:0]``
+ral_lane   8       bits 15 + 8i to        ``scan_in[7:0]``,
+           each    22 + 8i for lane i     ``scan_out[7:0]``
 =========  ======  =====================  ==========================
 
-The top has 78 scan inputs and 78 scan outputs. In shift mode
+The top has 79 scan inputs and 79 scan outputs. In shift mode
 ``test_mode`` and ``scan_en`` are held at 1 and every clock (core_clk,
 rclk0 to rclk7 and hclk) runs at 100 MHz. Clock gates are open while
 ``scan_en`` is 1. The clock domain and length of each chain are listed under

@@ -41,12 +41,12 @@ ahb_hreadyout            out    1      hclk       ready out
 ahb_hresp                out    1      hclk       0 OKAY, 1 ERROR
 scan_en                  in     1      \-         scan shift enable
 test_mode                in     1      \-         test mode, 1 in shift
-scan_in                  in     78     \-         scan chain inputs
-scan_out                 out    78     \-         scan chain outputs
+scan_in                  in     79     \-         scan chain inputs
+scan_out                 out    79     \-         scan chain outputs
 =======================  =====  =====  =========  ==============================
 
-``scan_in[13:0]`` and ``scan_out[13:0]`` serve the top's own chains (bit 0 on
-``hclk``, bits 1 to 13 on ``core_clk``), and bits 14 + 8i to 21 + 8i serve the
+``scan_in[14:0]`` and ``scan_out[14:0]`` serve the top's own chains (bit 0 on
+``hclk``, bits 1 to 14 on ``core_clk``), and bits 15 + 8i to 22 + 8i serve the
 chains of lane i. The scan outputs are 0 in the
 RTL and are driven by the chains that the flow stitches.
 

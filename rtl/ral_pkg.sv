@@ -53,9 +53,9 @@ package ral_pkg;
   localparam int BULK_DELAY_DEFAULT = 64;
 
   // scan chains per level: lane 3 rclk and 5 core_clk, top 1 hclk and
-  // 13 core_clk, at most 1,200 flops a chain
+  // 14 core_clk, at most 1,200 flops a chain
   localparam int LANE_SCAN_CHAINS = 8;
-  localparam int TOP_SCAN_CHAINS = 14;
+  localparam int TOP_SCAN_CHAINS = 15;
   localparam int TOP_SCAN_PORTS = TOP_SCAN_CHAINS + LANES * LANE_SCAN_CHAINS;
 
 endpackage

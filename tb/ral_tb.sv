@@ -51,7 +51,7 @@ module ral_tb;
 
   // the bench takes N and the register defaults from the case files, which
   // read them from the package, so it builds against a netlist as well
-  localparam int SCAN_PORTS = 78;
+  localparam int SCAN_PORTS = ral_pkg::TOP_SCAN_PORTS;
   localparam int HOP_MAX = 32;
 
   localparam int F_ACC = 1;

@@ -47,7 +47,7 @@ module xcheck_tb;
   logic [2:0]   ahb_hburst;
   logic [3:0]   ahb_hprot;
   logic [31:0]  ahb_hwdata;
-  logic [75:0]  scan_in;
+  logic [ral_pkg::TOP_SCAN_PORTS-1:0] scan_in;
 
   // control outputs
   logic         main_tready;
@@ -59,7 +59,7 @@ module xcheck_tb;
   logic [31:0]  resid_tdata;
   logic [255:0] dfe_out;
   logic [31:0]  ahb_hrdata;
-  logic [75:0]  scan_out;
+  logic [ral_pkg::TOP_SCAN_PORTS-1:0] scan_out;
 
   ral_top dut (
     .core_clk      (core_clk),

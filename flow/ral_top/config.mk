@@ -66,8 +66,9 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/ral_top/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/ral_top/global_place_post.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/ral_top/resize_pre.tcl
 
-# Scan chain 0 on hclk and 1 to 13 on core_clk, as in the SDC
-export SCAN_CHAINS = hclk 1 core_clk 13
+# Scan chain 0 on hclk and 1 to 14 on core_clk, as in the SDC. The RTL of
+# the accumulator rework has 15,611 core_clk flops, 1,201 a chain on 13.
+export SCAN_CHAINS = hclk 1 core_clk 14
 
 # Clock tree
 # Our own trunk to the lanes and two band branches, balanced to the lanes'

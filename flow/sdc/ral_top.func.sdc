@@ -70,10 +70,10 @@ set_output_delay {*}$bus -max 2000 $ahb_outputs
 set_output_delay {*}$bus -min 0 $ahb_outputs
 
 # Scan chains
-# Top chain 0 holds the hclk flops and chains 1 to 13 the core_clk flops.
+# Top chain 0 holds the hclk flops and chains 1 to 14 the core_clk flops.
 # Lane i's chains 0 to 2 hold its rclk flops and 3 to 7 its core_clk flops,
-# at scan ports 14 + 8i onwards.
-set top_chains 14
+# at scan ports 15 + 8i onwards.
+set top_chains 15
 set lane_chains 8
 set_input_delay {*}$bus -max 800 [get_ports {scan_in[0]}]
 set_input_delay {*}$bus -min 0 [get_ports {scan_in[0]}]

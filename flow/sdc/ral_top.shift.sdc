@@ -38,9 +38,9 @@ set core [at_mean_arrival core_clk]
 set bus [at_mean_arrival hclk]
 set core_inputs [get_ports {main_tdata* main_tvalid resid_tready dfe_in* core_rst_n}]
 set core_outputs [get_ports {main_tready resid_tdata* resid_tvalid dfe_out*}]
-# Top chain 0 is on hclk, top chains 1 to 13 on core_clk, and lane i's
-# chains from port 14 + 8i, 0 to 2 on rclk and 3 to 7 on core_clk
-set top_chains 14
+# Top chain 0 is on hclk, top chains 1 to 14 on core_clk, and lane i's
+# chains from port 15 + 8i, 0 to 2 on rclk and 3 to 7 on core_clk
+set top_chains 15
 set lane_chains 8
 set core_scan_in {}
 set core_scan_out {}
