@@ -40,7 +40,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   check-floorplan-bad check-flow-stops-bad clean rebuild lane-abstract lane-views handoff signoff \
   scan-shift-ral_lane scan-shift-ral_top scan-shift-bad \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place) \
-  ral_lane-cts ral_lane-route ral_lane-finish ral_lane-eco ral_lane-eco-finish ral_top-cts ral_top-route ral_top-finish
+  ral_lane-cts ral_lane-route ral_lane-finish ral_lane-eco ral_lane-eco-finish ral_top-cts ral_top-grt ral_top-route ral_top-finish
 
 all: place
 
@@ -154,6 +154,8 @@ ral_top-place: lane-abstract
 	$(call orfs,ral_top) place
 ral_top-cts: lane-abstract
 	$(call orfs,ral_top) cts
+ral_top-grt: lane-abstract
+	$(call orfs,ral_top) $(CURDIR)/$(BUILD)/ral_top/results/5_1_grt.odb
 ral_top-route: lane-abstract
 	$(call orfs,ral_top) route
 ral_top-finish: lane-abstract

@@ -17,17 +17,27 @@ set moved_count 0
 set leaf_cell BUFx12f_ASAP7_75t_L
 set split_count 0
 set block [ord::get_db_block]
+# The builder names hclk's nets clknet_*hclk (leaf or not, by run); a leaf
+# net is one whose sinks are all registers or clock gates.
 foreach net [$block getNets] {
-  if {![string match clknet_*leaf_hclk [$net getName]]} {
+  if {![string match clknet_*hclk [$net getName]]} {
     continue
   }
   set sinks {}
+  set leaf 1
   foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
     if {[get_property $pin direction] ne "input"} {
       continue
     }
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+    }
+    lassign [$iterm getAvgXY] ok x y
     lappend sinks [list $pin [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  if {!$leaf} {
+    continue
   }
   if {[llength $sinks] == 0} {
     continue
