@@ -16,6 +16,47 @@ proc scan_port_buffer {block master bterm name} {
   return $buffer
 }
 
+# A scan port moved to the north edge above a chain's end, for a level whose
+# scan ports follow the chains (RAL_SCAN_PINS_NORTH). The pin keeps its
+# layer and size, and steps east a track at a time until two free tracks
+# part it from every pin of the same layer on the north edge. Top run 16,
+# which did not use it, had every scan_in of the top's own chains in the
+# north-east corner and every scan_out in the north-west one, since the pin
+# placer saw them unconnected before the stitch.
+proc scan_move_pin {block bterm x} {
+  set bpin [lindex [$bterm getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  set layer [$box getTechLayer]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set die [$block getDieArea]
+  set pitch [$layer getPitch]
+  set x [expr {int([ord::microns_to_dbu $x])}]
+  for {set try 0} {$try < 200} {incr try} {
+    set clear 1
+    foreach other [$block getBTerms] {
+      if {$other eq $bterm} {
+        continue
+      }
+      foreach other_pin [$other getBPins] {
+        foreach other_box [$other_pin getBoxes] {
+          if {[$other_box getTechLayer] eq $layer && [$other_box yMax] >= [$die yMax] - $height \
+            && abs(([$other_box xMin] + [$other_box xMax]) / 2 - $x) < $width + 2 * $pitch} {
+            set clear 0
+          }
+        }
+      }
+    }
+    if {$clear} {
+      break
+    }
+    set x [expr {$x + $pitch}]
+  }
+  place_pin -pin_name [$bterm getName] -layer [$layer getName] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {[$die yMax] - $height / 2}]]] \
+    -pin_size [list [ord::dbu_to_microns $width] [ord::dbu_to_microns $height]] -force_to_die_boundary -placed_status
+}
+
 # Port behind a pin, through clock gates, buffers and inverters. The
 # result is kept for each net walked through, since before repair the
 # scan_en net has a load on every scan flop, and walking it again for each
@@ -235,6 +276,10 @@ foreach {domain chains} $plan {
     set input [$scan_in getNet]
     if {[llength [$input getITerms]]} {
       utl::error FLW 28 "scan_in\[$port\] is already connected."
+    }
+    if {[info exists ::env(RAL_SCAN_PINS_NORTH)] && $::env(RAL_SCAN_PINS_NORTH)} {
+      scan_move_pin $block $scan_in [lindex [lindex $order 0] 1]
+      scan_move_pin $block $scan_out [lindex [lindex $order end] 1]
     }
     set buffer [scan_port_buffer $block $buffer_master $scan_in "scan_in_buffer$port"]
     [$buffer findITerm A] connect $input
