@@ -89,6 +89,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/ral_top/global_route_pre.tcl
 # iterations, so that the rest of the flow runs, and the overflow is judged
 # from its log before detailed routing.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# No repair after global route. In top run 16, with 35 gcells still
+# overflowed by one track at the band's centre, the repair_design that
+# follows global route had worked through 36,000 of 86,000 nets in 21 minutes
+# and was stopped; in run 15 it took 4 minutes. Slew and load are repaired
+# at placement (30% and 10% margins) and hold after the tree; what sign-off
+# still finds is left to the ECO on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/ral_top/final_report_pre.tcl

@@ -2,6 +2,7 @@
 # among buffers placed at the loads, then route only the changed nets
 # DATABASE=6_1_fill.odb SPEF=6_final.spef SDC=6_final.sdc OUTPUT=6_1_fill.odb
 #   [SPEF_FAST=...] [SLEW_TARGET=300] [GROUP_LOADS=40] [ECO_WORK=...] [REPORTS=...]
+#   [MACRO_LIBS_SLOW="a.lib b.lib"] [MACRO_LIBS_FAST=...]
 #   [THREADS=4] openroad -no_init -exit eco_slew.tcl
 
 foreach name {DATABASE SPEF SDC OUTPUT} {
@@ -24,6 +25,12 @@ foreach {corner code} {slow SS fast FF} {
         read_liberty -corner $corner $library
       }
     }
+  }
+}
+# Macros' views at a top: MACRO_LIBS_SLOW and MACRO_LIBS_FAST
+foreach corner {slow fast} {
+  foreach library [setting MACRO_LIBS_[string toupper $corner] {}] {
+    read_liberty -corner $corner $library
   }
 }
 read_db $::env(DATABASE)
