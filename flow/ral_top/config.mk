@@ -66,6 +66,11 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/ral_top/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/ral_top/global_place_post.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/ral_top/resize_pre.tcl
 
+# The top's own scan ports are placed above their chains' ends once the
+# chains are stitched (top run 17; in run 16 the pin placer had put them in
+# the north corners, 700 um from most chains).
+export RAL_SCAN_PINS_NORTH = 1
+
 # Scan chain 0 on hclk and 1 to 14 on core_clk, as in the SDC. The RTL of
 # the accumulator rework has 15,611 core_clk flops, 1,201 a chain on 13.
 export SCAN_CHAINS = hclk 1 core_clk 14
