@@ -24,3 +24,19 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
+
+# Congestion left after the extra iterations
+# The flow's later incremental passes of global route stop on any overflow
+# (GRT-0116), even though the first pass was allowed to keep it. Top run 16
+# kept 35 gcells overflowed by one track at the band's centre and stopped
+# there, so the incremental passes get -allow_congestion too, and detailed
+# routing takes the rest.
+if {[lsearch $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0 && [info commands ral_global_route] eq ""} {
+  rename ::global_route ::ral_global_route
+  proc ::global_route {args} {
+    if {[lsearch $args -end_incremental] >= 0 && [lsearch $args -allow_congestion] < 0} {
+      lappend args -allow_congestion
+    }
+    ::ral_global_route {*}$args
+  }
+}
