@@ -101,6 +101,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # at placement (30% and 10% margins) and hold after the tree; what sign-off
 # still finds is left to the ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The kit has no antenna rules (the flow's check found 0 violations in run
+# 16), and its repair pass after a congested global route left no routes for
+# the estimate that follows.
+export SKIP_ANTENNA_REPAIR = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/ral_top/final_report_pre.tcl

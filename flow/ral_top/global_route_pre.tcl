@@ -40,3 +40,20 @@ if {[lsearch $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0 && [info commands
     ::ral_global_route {*}$args
   }
 }
+
+# With congestion kept, the flow's last estimate from the global routes
+# stopped run 16's second global route (EST-0005, after the incremental
+# pass), so it falls back to placement parasitics there with a warning.
+# That estimate serves only the stage's own reports.
+if {[info commands ral_estimate_parasitics] eq ""} {
+  rename ::estimate_parasitics ::ral_estimate_parasitics
+  proc ::estimate_parasitics {args} {
+    if {[catch {::ral_estimate_parasitics {*}$args} message]} {
+      if {[lsearch $args -global_routing] < 0} {
+        error $message
+      }
+      utl::warn FLW 70 "Parasitics from placement, since the global routes are not available: $message"
+      ::ral_estimate_parasitics -placement
+    }
+  }
+}
