@@ -399,6 +399,26 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - 0 (router), sign-off drc pass
      - 12,278
      - `top_route15_n16.rst`_
+   * - top run 16
+     - top, 16
+     - clock tree (flow); routing in progress
+     - -150.8 after the tree (propagated)
+     - -34.6 after the tree
+     - -50.3 after the tree (flow, both corners)
+     - 35
+     - \-
+     - 13,171 (synthesis)
+     - `top_route16_n16.rst`_
+   * - top run 17
+     - top, 16
+     - detailed placement
+     - -224.7
+     - \-
+     - \-
+     - \-
+     - \-
+     - 13,171 (synthesis)
+     - `top_place17_n16.rst`_
 
 .. _trial_synthesis_n32.rst: trial_synthesis_n32.rst
 .. _lane_place_n32.rst: lane_place_n32.rst
@@ -415,6 +435,8 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
 .. _top_merged_n16.rst: top_merged_n16.rst
 .. _top_rtl_timing2_n16.rst: top_rtl_timing2_n16.rst
 .. _top_route15_n16.rst: top_route15_n16.rst
+.. _top_route16_n16.rst: top_route16_n16.rst
+.. _top_place17_n16.rst: top_place17_n16.rst
 
 Datapath runs 10 to 13 and loop runs 10 to 12 placed two lines of RTL work
 side by side, and top route run 10 took run 9's placement through the clock
@@ -422,6 +444,13 @@ tree to global route; each is numbered in its own record. Top run 14 places
 the merged RTL. Accumulator runs 1 to 5 place the reworked accumulator,
 loop and stream units on run 14's lane views. The RTL of run 5 is the one
 kept. Top run 15 takes run 14's netlist through the taller band to GDS.
+Top run 16 takes the reworked RTL, with fifteen scan chains at the top,
+through the same floorplan, and run 17 repeats its placement with the scan
+ports moved above the chains.
+
+The RTL is frozen at ``8ac4d38``, the RTL of top run 16. A later RTL
+change needs a reason from a report, a review finding or a failing test,
+and its record names it.
 
 ``signoff.csv`` is written by ``signoff run --record`` (the lane's whole
 run on routed run 12 with the slew ECO, verdict PASS); later sign-off runs

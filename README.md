@@ -24,22 +24,25 @@ scripts in [doc/measurements.rst](doc/measurements.rst) and the hand-off in
 
 ## Status
 
-The design is **not signed off**, and the RTL is not frozen: the top still
-needs RTL changes for setup. The lane is signed off: `signoff run` on routed
-lane run 12 with its slew ECO (`make ral_lane-eco`) gives SIGNOFF PASS with
-all 27 checks passing. The top is routed for the first time (run 15): no
-global-route overflow on the taller band, detailed routing clean, GDS with
-the lanes' layout merged, and its whole sign-off run passes placement, grid,
-equivalence, DRC, LVS, routing, IR drop, power, corners, macros, gate-level
-simulation and the bench, but misses setup by 355 ps and a few other checks
-(below, each in `signoff/pending`).
+The design is **not signed off**. The lane is signed off: `signoff run` on
+routed lane run 12 with its slew ECO (`make ral_lane-eco`) gives SIGNOFF
+PASS with all 27 checks passing. The top was routed and signed off once
+(run 15, on the RTL before the accumulator rework), which missed setup by
+355 ps and a few other checks. Top run 16 builds the current RTL with its
+scan chains on the same floorplan; it is through the clock tree, and its
+routing is in progress (runs/top_route16_n16.rst).
+
+**RTL freeze** is declared at `8ac4d38`, the RTL of top run 16: from there
+an RTL change needs a reason from a report, a review finding or a failing
+test. The top's setup still needs such changes (below).
 
 Figures by source: the top's RTL, bench, coverage and mutants at `e983b05`
-(accumulator run 5, merged after top run 15); lane run 12 started at
-`2bc345a` with the lane RTL of `0c3935b`, which has not changed, and its ECO
-stage at `9907fc7`; top run 15 from the netlist of `c85cf3f`'s RTL with the
-flow of `7d9d565` (the final-report rename hook of `b4625d9` added), so the
-routed top does not hold the accumulator rework yet.
+(accumulator run 5; `8ac4d38` adds only the fifteenth top scan port, with
+the bench passing 24 of 24 items on it); lane run 12 started at `2bc345a`
+with the lane RTL of `0c3935b`, which has not changed, and its ECO stage at
+`9907fc7`; top run 15 from the netlist of `c85cf3f`'s RTL with the flow of
+`7d9d565` (the final-report rename hook of `b4625d9` added); top run 16 from
+the RTL of `8ac4d38` with the flow as its record gives.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -51,7 +54,7 @@ routed top does not hold the accumulator rework yet.
 | Lane cells | 27,000 planned, 81,000 size limit | 41,233 synthesized | lane run 12 |
 | Top own cells | 18,000 planned, sign-off's size limit 1.5 times the 36,000 ceiling | 55,455 synthesized in run 15 (55,058 at the current RTL), size check passes | [top run 15](runs/top_route15_n16.rst), [accumulator run 5](runs/top_rtl_timing2_n16.rst) |
 | Lane timing, slow corner | -45 ps or better | routed and extracted: setup +32.1 ps, hold +4.2 ps, recovery and removal met in both modes at every corner (sign-off slack) | lane run 12 with its slew ECO, [sign-off](runs/lane_signoff_n16.rst) |
-| Top WNS, slow corner | -45 ps or better | routed and extracted: setup -355.1 ps (2,032 endpoints), hold -3.7 ps at FF (sign-off slack); placed at the current RTL on the earlier floorplan: -170.7 ps on the DFE west stage, which run 15's floorplan takes off the list, then -86.9 ps on the release hop | [top run 15](runs/top_route15_n16.rst), [accumulator run 5](runs/top_rtl_timing2_n16.rst) |
+| Top WNS, slow corner | -45 ps or better | current RTL after the tree (run 16, propagated clocks, placement parasitics): -150.0 ps, TNS -34.6 ns, on the loop's S0 adder, the top FFT's twiddle multiply, the accumulator's add and the loop's queue; routed and extracted at the older RTL (run 15): setup -355.1 ps, hold -3.7 ps at FF (sign-off slack) | [top run 16](runs/top_route16_n16.rst), [top run 15](runs/top_route15_n16.rst) |
 | Lane utilization | 58% | 58.06% routed (6,718.6 um2 in 11,572.6 um2 of core) | lane run 12, `scripts/measure/utilization.tcl` |
 | core_clk insertion and skew in the lane | within the 600 ps and 100 ps of the whole | 260.4 ps, skew 30.8 ps at the slow corner, extracted | lane run 12, `scripts/measure/clocks.tcl` |
 | rclk insertion and skew | 350 ps, 80 ps | 243.6 ps, skew 36.9 ps at the slow corner, extracted | same |
@@ -59,37 +62,37 @@ routed top does not hold the accumulator rework yet.
 | Gray pointer delay and bit-to-bit skew | 800 ps, 200 ps | write pointer 103.1 ps, 21.8 ps; read pointer 100.5 ps, 10.2 ps, extracted | lane run 12, `scripts/measure/gray.tcl` |
 | Static IR drop | 1% lane, 2% top | lane 0.38% VSS, 0.35% VDD at 16.25 mW (typical corner, workload run), fed at its 24 M6 pin shapes; top 0.71% VDD, 0.74% VSS at 198.16 mW with ideal supplies at its M7 pin shapes | lane and top sign-off |
 | SLVT share | 35% or less | lane 9.1%, top 9.48% of cells (7,276 of 76,774) | lane run 12, top run 15, `scripts/measure/slvt.tcl` |
-| Scan shift | every chain | 8 of 8 lane chains on the routed netlist; the top's run 15 has no chains (stitch missing from its hook, fixed since) | lane run 12, `make scan-shift-ral_lane` |
+| Scan shift | every chain | 8 of 8 lane chains on the routed netlist; the top's chains (1 hclk of 85 flops, 14 core_clk of 1,115 or 1,116) are stitched from run 16 on, and their shift has not run yet | lane run 12, `make scan-shift-ral_lane`; [top run 16](runs/top_route16_n16.rst) |
 | Four-state simulation after reset | no control output unknown | 0 unknown in 2,000 samples (Icarus), at the current RTL | `make measure-xcheck` |
 
 Open items, each also in `signoff/pending` where the command judges it:
 
-- Top setup: the routed top (run 15, RTL before the accumulator rework)
-  misses by 355.1 ps at the slow corner, on the loop's issue select, the
-  accumulator's add after the lanes' correlations and the release hop from
-  the far lanes. The reworked accumulator, loop and stream units (accumulator
-  run 5, now in the RTL) were placed only on the earlier floorplan, where the
-  worst of the top's own logic is -48 to -68 ps and the release hop
-  -86.9 ps. The release hop's single cycle across the top is fixed by the
-  plan, so it needs placement (the release register at the centre, the far
-  lanes' flags) rather than a pipeline stage.
-- Top slew: 196 pins over 320 ps at the slow corner (worst 436 ps). The
-  lane's slew ECO stage has not been run on the top.
-- The top's scan flops are on no chain in run 15 (its placement hook left
-  out the stitch, fixed since), so its scan outputs are constant, its scan
-  inputs unread and its scan shift cannot run; 41 inputs are unread in all,
-  some of them AHB address and control bits that need an entry with a reason.
-- The top's reset crossing entry names the lanes' `rrstN_n` ports, which go
-  straight to the lanes, whose synchronizers the lane's sign-off judges.
-- In shift mode `core_rst_n` reaches the AHB unit's reset synchronizer and
-  read-data registers 1.8 to 2.3 ns late, and `resid_tvalid` misses its
-  output budget by 25 ps from the reset synchronizer.
-- core_clk insertion over the top is 605.7 ps against 600 ps at the slow
-  corner (skew 89.5 ps is met).
+- Top setup: after the tree, run 16 (current RTL) misses by 150 ps at the
+  slow corner with placement parasitics: the loop's S0 adder (-150.0 ps),
+  the top FFT's twiddle multiply (-117.2 ps), the accumulator's add
+  (-116.2 ps), the loop's queue into the ramp data (-106.6 ps) and its
+  operand select (-104.0 ps). Routed top run 15 (older RTL) missed by
+  355.1 ps. These need RTL and placement work under the freeze.
+- Top routing of run 16: global route keeps 35 gcells overflowed by one
+  track at the band's centre; the flow's repairs after global route are
+  skipped (they did not end in 21 minutes), so hold and slew misses that
+  sign-off finds after routing go to an ECO on the routed top, which has not
+  been run there yet.
+- Hold after the tree: 12,933 hold buffers in run 16, mostly on scan links
+  between band branches that the slow-corner balance leaves apart at the
+  fast corner; -50.3 ps remains in the flow's view.
+- The sign-off items of run 15 (slew, hclk clock slew, shift-mode resets,
+  constant scan outputs, unread inputs, the lanes' reset crossing) have
+  fixes in run 16's flow, constraints and configuration, which sign-off has
+  not yet judged on a routed top.
+- core_clk insertion over the top was 605.7 ps against 600 ps at the slow
+  corner in run 15 (skew 89.5 ps is met); run 16's trunk has stronger pair
+  buffers.
+- The top's scan ports: in run 16 the pin placer put them in the north
+  corners; from run 17 they sit above their chains' ends. The top's scan
+  shift has not run.
 - `make signoff` and `make handoff` have not run to the end in one call;
   their parts ran one by one on lane run 12 with its ECO and top run 15.
-- RTL freeze is not declared, since the top's setup still needs RTL and
-  placement work.
 - The top's flow SDC takes `hrst_n` to `ahb_hresp` and `ahb_hreadyout` out of
   timing with a written reason; sign-off's timing has not judged it
   separately.
@@ -107,6 +110,8 @@ Open items, each also in `signoff/pending` where the command judges it:
 - N = 32 and 64 need `INVERSE_LAG` = 3, and N = 32 two products a cycle in
   the tracking loop, before they are used; only N = 16 is built and
   verified.
+- Make decides by file dates, so a stage whose inputs change only in
+  content but not in date is not redone by itself.
 
 ## Building and testing
 
@@ -133,7 +138,7 @@ Main make targets:
 | `make check-floorplan`, `make check-floorplan-bad` | floorplan and scan plan check, and its planted failures |
 | `make scan-shift-ral_lane`, `make scan-shift-ral_top`, `make scan-shift-bad` | scan shift through every chain of a level's final netlist (`SCAN_STAGE=3_place` for the placed one), and its planted failure |
 | `make ral_lane-finish` | the lane through clock tree, routing and GDS |
-| `make ral_top-cts`, `make ral_top-route`, `make ral_top-finish` | the top through clock tree, routing and GDS |
+| `make ral_top-cts`, `make ral_top-grt`, `make ral_top-route`, `make ral_top-finish` | the top through clock tree, global route, routing and GDS |
 | `make ral_lane-eco` | the slew ECO on the routed lane, whose result is the lane's final database for views, sign-off and hand-off |
 | `make lane-views` | the routed lane's LEF, GDS and Liberty at the slow, typical and fast corners, one corner a session, for the top |
 | `make handoff` | the views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
