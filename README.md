@@ -110,6 +110,13 @@ Open items, each also in `signoff/pending` where the command judges it:
 - N = 32 and 64 need `INVERSE_LAG` = 3, and N = 32 two products a cycle in
   the tracking loop, before they are used; only N = 16 is built and
   verified.
+- The lane's views carry no maximum transition on their inputs, so neither
+  the top's flow nor sign-off checks the slew that the top drives into a
+  lane pin. On routed top run 15, lane 7's `frm_join` pin was driven from a
+  BUFx3 340 um away with about 1.4 ns of slew (own session, routed SPEF).
+- An ECO stage for the routed top (slew and hold, on branch `h-topeco`)
+  placed its cells on run 15 but its routing of the changed nets ran about
+  30 minutes an iteration and was stopped; it is not merged.
 - Make decides by file dates, so a stage whose inputs change only in
   content but not in date is not redone by itself.
 
