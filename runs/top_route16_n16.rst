@@ -146,3 +146,37 @@ now skipped at the top (``SKIP_ANTENNA_REPAIR``), and that estimate, which
 serves only the stage's own reports, falls back to placement parasitics
 with a warning. Each of the three global routes took about 30 minutes, so
 the three failures cost about 1 h 40 min of the session.
+
+Detailed routing
+================
+
+Detailed routing started from the third global route at 12 threads
+(21 to 25 GB). It converged far more slowly than run 15's (47,188, 21,772,
+19,012, 175, 15, 0 violations after iterations 0 to 5):
+
+=========  ==========  ============
+Iteration  Violations  Elapsed
+=========  ==========  ============
+0          30,987      about 35 min
+1          13,512      about 32 min
+2          13,033      about 16 min
+3          8,282       about 15 min
+4          7,540       15 min
+=========  ==========  ============
+
+After iteration 4 the misses were shorts and end-of-line keep-outs on M2
+(1,173 and 945) and M4 (724 and 1,116), spacing on M2 to M4, and cut
+spacing on V3 and V4. The wiring sat on M4 (364,539 um), M2 (230,453 um),
+M3 (190,555 um) and M6 (154,271 um), with little on M5 (48,442 um) and M7
+(3,478 um). The run was stopped in iteration 5 at the end of the session,
+so run 16 has no routed database, GDS or sign-off run.
+
+The band's east-west capacity is what binds. Global route's overflow was
+all in a 15 um wide column at the centre (x = 380 to 395 um), where the
+accumulator's read data, the loop's queue and copy clocks, the lanes' hop
+positions and the release bus cross, and the horizontal layers carry
+nearly all the wire. Run 15, with the RTL before the rework and no scan
+chains or hold buffers on chains, routed clean on the same band. The next
+run needs more east-west room at the centre (a taller band, or the
+accumulator's read path kept off the centre), and fewer hold buffers, which
+come from the skew between band branches at the fast corner.

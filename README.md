@@ -29,8 +29,10 @@ routed lane run 12 with its slew ECO (`make ral_lane-eco`) gives SIGNOFF
 PASS with all 27 checks passing. The top was routed and signed off once
 (run 15, on the RTL before the accumulator rework), which missed setup by
 355 ps and a few other checks. Top run 16 builds the current RTL with its
-scan chains on the same floorplan; it is through the clock tree, and its
-routing is in progress (runs/top_route16_n16.rst).
+scan chains on the same floorplan. It went through the clock tree and
+global route, but its detailed routing converged slowly (7,540 violations
+after five iterations, on the band's east-west layers) and was stopped, so
+it has no routed database or sign-off run (runs/top_route16_n16.rst).
 
 **RTL freeze** is declared at `8ac4d38`, the RTL of top run 16: from there
 an RTL change needs a reason from a report, a review finding or a failing
@@ -74,10 +76,12 @@ Open items, each also in `signoff/pending` where the command judges it:
   operand select (-104.0 ps). Routed top run 15 (older RTL) missed by
   355.1 ps. These need RTL and placement work under the freeze.
 - Top routing of run 16: global route keeps 35 gcells overflowed by one
-  track at the band's centre; the flow's repairs after global route are
-  skipped (they did not end in 21 minutes), so hold and slew misses that
-  sign-off finds after routing go to an ECO on the routed top, which has not
-  been run there yet.
+  track in a 15 um column at the band's centre, and detailed routing still
+  had 7,540 violations after five iterations, mostly on M2 and M4. The band
+  needs more east-west room at its centre for the reworked RTL. The flow's
+  repairs after global route are skipped (they did not end in 21 minutes),
+  so hold and slew misses after routing are left to an ECO on the routed
+  top, which has not run there.
 - Hold after the tree: 12,933 hold buffers in run 16, mostly on scan links
   between band branches that the slow-corner balance leaves apart at the
   fast corner; -50.3 ps remains in the flow's view.
