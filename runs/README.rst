@@ -401,12 +401,12 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - `top_route15_n16.rst`_
    * - top run 16
      - top, 16
-     - detailed routing, stopped in iteration 5
+     - detailed routing, stopped in iteration 7
      - -150.8 after the tree (propagated)
      - -34.6 after the tree
      - -50.3 after the tree (flow, both corners)
      - 35
-     - 7,540 after iteration 4
+     - 6,758 after iteration 6
      - 13,171 (synthesis)
      - `top_route16_n16.rst`_
    * - top run 17

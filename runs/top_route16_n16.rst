@@ -162,14 +162,17 @@ Iteration  Violations  Elapsed
 2          13,033      about 16 min
 3          8,282       about 15 min
 4          7,540       15 min
+5          6,968       about 15 min
+6          6,758       about 15 min
 =========  ==========  ============
 
 After iteration 4 the misses were shorts and end-of-line keep-outs on M2
 (1,173 and 945) and M4 (724 and 1,116), spacing on M2 to M4, and cut
 spacing on V3 and V4. The wiring sat on M4 (364,539 um), M2 (230,453 um),
 M3 (190,555 um) and M6 (154,271 um), with little on M5 (48,442 um) and M7
-(3,478 um). The run was stopped in iteration 5 at the end of the session,
-so run 16 has no routed database, GDS or sign-off run.
+(3,478 um). With about 3% fewer violations an iteration from iteration 4
+on, the run was stopped in iteration 7, so run 16 has no routed database,
+GDS or sign-off run.
 
 The band's east-west capacity is what binds. Global route's overflow was
 all in a 15 um wide column at the centre (x = 380 to 395 um), where the

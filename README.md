@@ -30,8 +30,8 @@ PASS with all 27 checks passing. The top was routed and signed off once
 (run 15, on the RTL before the accumulator rework), which missed setup by
 355 ps and a few other checks. Top run 16 builds the current RTL with its
 scan chains on the same floorplan. It went through the clock tree and
-global route, but its detailed routing converged slowly (7,540 violations
-after five iterations, on the band's east-west layers) and was stopped, so
+global route, but its detailed routing converged slowly (6,758 violations
+after seven iterations, on the band's east-west layers) and was stopped, so
 it has no routed database or sign-off run (runs/top_route16_n16.rst).
 
 **RTL freeze** is declared at `8ac4d38`, the RTL of top run 16: from there
