@@ -13,8 +13,7 @@ the stages ran as::
 
    make ral_top-place BUILD=build/top16 NUM_CORES=12
    make ral_top-cts BUILD=build/top16 NUM_CORES=12
-   make ral_top-route BUILD=build/top16 NUM_CORES=12
-   make ral_top-finish BUILD=build/top16 NUM_CORES=12
+   make ral_top-route BUILD=build/top16 NUM_CORES=12   (stopped in detailed routing)
 
 Timing figures of the flow stages are the flow's own, both
 corners loaded, with the parasitics of each stage; they rest on the lane's
