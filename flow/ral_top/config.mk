@@ -29,16 +29,19 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/ral_lane
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/ral_lane_fast.lib
 
 # Outline from the lane's, with eight lanes abutted in a row above an 8.1 um
-# south strip, a 72.9 um band above them, and 2.16 um insets, all on the
-# row and M5 grids. The band is 270 rows, so that 24 um of rows stay free
+# south strip, an 83.7 um band above them, and 2.16 um insets, all on the
+# row and M5 grids. The band is 310 rows, so that 35 um of rows stay free
 # below the accumulator SRAMs and their 2 um halo. With 12 um, global route
 # overflowed under the east accumulator SRAM, where the east lanes' buses
-# and the DFE bus pass it on M2, M4 and M6.
+# and the DFE bus pass it on M2, M4 and M6. With 24 um (a 72.9 um band),
+# the accumulator and loop rework of top run 16 overflowed by one track in
+# a column at the band's centre, where only those rows carry M2 and M4 past
+# the accumulator SRAMs.
 LANE_OUTLINE := $(shell sed -n 's/^export DIE_AREA = //p' $(FLOW_DIR)/ral_lane/config.mk)
 LANE_WIDTH := $(word 3,$(LANE_OUTLINE))
 LANE_HEIGHT := $(word 4,$(LANE_OUTLINE))
 DIE_WIDTH := $(shell python3 -c 'print(round(2 * 2.16 + 8 * $(LANE_WIDTH), 3))')
-DIE_HEIGHT := $(shell python3 -c 'print(round(2 * 2.16 + 8.1 + $(LANE_HEIGHT) + 72.9, 3))')
+DIE_HEIGHT := $(shell python3 -c 'print(round(2 * 2.16 + 8.1 + $(LANE_HEIGHT) + 83.7, 3))')
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 2.16 2.16 $(shell python3 -c 'print(round($(DIE_WIDTH) - 2.16, 3), round($(DIE_HEIGHT) - 2.16, 3))')
 export RAL_SOUTH_STRIP = 8.1
