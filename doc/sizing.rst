@@ -296,22 +296,31 @@ Top band
 
 The band's height is set by the accumulator SRAMs. A fakeram7_64x256 is
 46.8 um tall and sits against the north edge of the band, where the 2.16 um
-die inset serves as its north halo. Below it come its 2 um halo and 24 um of
-rows for the lane-bus registers and the east-west traffic:
+die inset serves as its north halo. Below it come its 2 um halo and about
+35 um of rows for the lane-bus registers and the east-west traffic:
 
-    46.8 + 2 + 24 = 72.8 um
+    46.8 + 2 + 35 = 83.8 um
 
 The macro placer snaps the SRAM's origin to the M4 grid of its pins, so the
 SRAM is aimed one M4 pitch (0.048 um) low and lands 0.024 um below the
-core's north edge. On the 0.27 um row grid that makes the band 270 rows,
-72.9 um, and leaves 24.1 um of rows below the SRAM's halo.
+core's north edge. On the 0.27 um row grid that makes the band 310 rows,
+83.7 um, and leaves 34.9 um of rows below the SRAM's halo.
 
 The first band had 12 um of rows there (226 rows, 61.02 um). Its global
 route (top route run 10) overflowed by 8,640 in one 40 um column over the
 east accumulator SRAM and the rows below it, where lane 4's bus registers
 sit and the east lanes' traffic and the DFE bus pass to the west. The rows
 below the SRAM carry M2, M4 and M6 but also hold cells, whose pins take
-most of M2, so the band was made 12 um taller.
+most of M2, so the band was made 12 um taller (270 rows, 72.9 um).
+
+That band routed the RTL before the accumulator and loop rework clean (top
+run 15). With the reworked RTL and the top's scan chains, global route kept
+35 gcells overflowed by one track in a 15 um column at the band's centre
+(top run 16), between the accumulator SRAMs, where only the rows below the
+SRAMs carry M2 and M4 from one half of the band to the other, and detailed
+routing did not converge. The band was made 10.8 um taller (two M6 strap
+pitches), which gives those layers about 45% more tracks across the centre,
+and global route of top run 18 has no overflow.
 
 Die outline
 -----------
@@ -322,13 +331,15 @@ The top's outline follows from the lane's:
 Direction              Parts                                       Size
 =====================  ==========================================  ==========
 Width                  2.16 + 8 x 92.016 + 2.16                    740.448 um
-Height                 2.16 + 8.1 (south strip) + 126.9 + 72.9     212.22 um
+Height                 2.16 + 8.1 (south strip) + 126.9 + 83.7     223.02 um
                        + 2.16
 =====================  ==========================================  ==========
 
-The die is 740.448 x 212.22 um, 3.5:1. Half its width, 370 um, bounds the
-longest hop of the release path, 30 um more than the plan's 340 um. The
-first estimate, with an 84 x 93 um lane, was 676 x 166 um.
+The die is 740.448 x 223.02 um (165,135 um2), 3.3:1, flatter than the
+plan's 4:1 because the lane came out taller than its first estimate. Half
+its width, 370 um, bounds the longest hop of the release path, 30 um more
+than the plan's 340 um. The first estimate, with an 84 x 93 um lane, was
+676 x 166 um.
 
 Routing over the accumulator SRAMs
 ----------------------------------

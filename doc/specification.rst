@@ -688,6 +688,17 @@ chains take 1.4 um of wire a flop after detailed placement. A flop whose D
 input comes straight from a flop of another domain is never the last of a
 chain.
 
+At the top the chains are reordered once the clock tree is built. Each
+chain keeps its flops and its two ends, and in between it visits the clock
+leaves one after another (west half down, east half up, by the leaves'
+centres) and each leaf's flops from nearest to nearest. A link between two
+leaves misses hold at the fast corner by their skew and the derate on their
+own branches, so it needs delay buffers, and a link inside one leaf does
+not. On the tree of top run 16 the stitch by location changed leaf on
+10,055 of its 15,681 links and hold repair put 9,642 buffers on chain links;
+after the reorder 1,582 links change leaf. The chains then take about 1.6
+times the wire.
+
 The SDFH has only an inverting output, so each flop passes its scan input
 inverted. A chain of L flops returns at ``scan_out`` the bit that entered
 ``scan_in`` L clock edges earlier, inverted when L is odd.

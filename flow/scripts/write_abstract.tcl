@@ -11,7 +11,8 @@ set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "ral_lane"}]
 set flavour [dict get {slow SS typical TT fast FF} $corner]
 
 # The flow's releases of the kit's Liberty (a later SIMPLE_RVT_FF is left out)
-foreach library [glob /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_${flavour}_nldm_2\[12\]*.lib*] {
+set libraries [glob /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_${flavour}_nldm_2\[12\]*.lib*]
+foreach library $libraries {
   read_liberty $library
 }
 
@@ -79,6 +80,31 @@ set view $output/${level}_$corner.lib
 set file [open $view]
 set text [read $file]
 close $file
+
+# Transition limit of the cells behind the pins
+# write_timing_model gives the pins no max_transition, so the slew that the
+# parent drives into an input would be checked by nobody. The view takes
+# the kit's default limit of this corner, which every cell pin of the level
+# carries.
+set kit_limit ""
+foreach library $libraries {
+  set file [open $library rb]
+  if {[string match *.gz $library]} {
+    zlib push gunzip $file
+  }
+  set header [read $file 20000]
+  close $file
+  if {[regexp {default_max_transition\s*:\s*([0-9.]+)} $header -> limit]} {
+    set kit_limit $limit
+    break
+  }
+}
+if {$kit_limit eq ""} {
+  utl::error FLW 33 "No default_max_transition in the kit's $flavour Liberty."
+}
+if {![regsub {(\n\s*time_unit\s*:[^\n]*\n)} $text "\\1  default_max_transition : $kit_limit;\n" text]} {
+  utl::error FLW 34 "$view has no time_unit line."
+}
 dict for {pin value} $constants {
   set start [string first "pin(\"$pin\")" $text]
   set end [string first "direction : output;" $text $start]
