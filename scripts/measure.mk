@@ -148,9 +148,9 @@ $(XCHECK_DIR)/ral_top_rtl.v: designs/ral_top.json $(xcheck_files)
 	  hierarchy -top ral_top; proc; bwmuxmap; write_verilog -noattr $@"
 
 measure-xcheck: $(XCHECK_DIR)/ral_top_rtl.v
-	$(IVERILOG) -g2012 -s xcheck_tb -o $(XCHECK_DIR)/xcheck.vvp tb/xcheck_tb.sv $<
+	$(IVERILOG) -g2012 -s xcheck_tb -o $(XCHECK_DIR)/xcheck.vvp rtl/ral_pkg.sv tb/xcheck_tb.sv $<
 	$(call measure_run,xcheck,$(VVP) -n $(XCHECK_DIR)/xcheck.vvp)
 
 measure-xcheck-bad: $(XCHECK_DIR)/ral_top_rtl.v
-	$(IVERILOG) -g2012 -s xcheck_tb -o $(XCHECK_DIR)/xcheck_bad.vvp tests/cases/xcheck/core_reset_x.sv tb/xcheck_tb.sv $<
+	$(IVERILOG) -g2012 -s xcheck_tb -o $(XCHECK_DIR)/xcheck_bad.vvp rtl/ral_pkg.sv tests/cases/xcheck/core_reset_x.sv tb/xcheck_tb.sv $<
 	$(call measure_planted,xcheck_bad,$(VVP) -n $(XCHECK_DIR)/xcheck_bad.vvp,^XCHECK unknown)
