@@ -378,8 +378,10 @@ one 24-bit word, and a second register beside the accumulator adders takes
 that word, so the real part of P(p) is used two cycles after it is at the
 lane port. In that cycle C leaves the SRAM, the leak term asr(C, s) is
 formed, and one row of full adders joins C, the leak term and P. The carry
-chain and the clamp follow in the next cycle, and ``top_track`` registers
-the new values before it adds them to its sums.
+chain follows in the next cycle. The result register holds the 32-bit sum
+with its overflow and sign, and the clamp is applied on its way to the SRAM
+and to ``top_track``, which registers the new values before it adds them to
+its sums.
 
 For each lane i and bin position p the accumulator holds a complex 32-bit
 C_i(p), zero after a core reset. When P_i(p) of a block is known::

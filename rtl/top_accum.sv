@@ -5,8 +5,9 @@
 // per bin on alternate cycles. The imaginary SRAM runs one cycle behind the
 // real one, so both parts share one read register, one set of leak units and
 // one result register. The leak's shift and the row of full adders that
-// joins C, the leak and P work in the SRAM read cycle, and the carry chain
-// and the clamp in the next. The register window reads between bursts.
+// joins C, the leak and P work in the SRAM read cycle, and the carry chain in
+// the next. The result register holds the sum with its overflow, and the
+// clamp is applied on its way out. The register window reads between bursts.
 
 module top_accum
   import ral_pkg::*;
@@ -89,7 +90,12 @@ module top_accum
   logic [ACC_W:0]           partial_n [LANES];
   logic [ACC_W:1]           carry_n [LANES];
   logic [LANES*ACC_W-1:0]   c_value_n;
+  logic [LANES-1:0]         c_over;
+  logic [LANES-1:0]         c_negative;
   logic [LANES*ACC_W-1:0]   update;
+  logic [LANES-1:0]         update_over;
+  logic [LANES-1:0]         update_negative;
+  logic [LANES-1:0]         read_real;
 
   logic                     window_grant;
   logic                     window_pending;
@@ -285,26 +291,38 @@ module top_accum
     end
   end
 
-  // The wide registers load only during a burst, so they sit behind clock
-  // gates instead of holding through a multiplexer.
-  logic read_clk;
-  logic sum_clk;
+  // The wide registers load only during a burst, so they sit behind a clock
+  // gate instead of holding through a multiplexer. The full-adder row and
+  // the result register share the gate, so that the carry chain between
+  // them starts and ends on one branch of the clock tree. On two gates, in
+  // run 16, the result register's branch arrived about 90 ps before the
+  // row's. Each register then loads in one cycle more than it needs, which
+  // is harmless: the row after its last imaginary part, and the result
+  // before the first real part, when nothing reads it.
+  logic burst_clk;
 
-  ral_clock_gate u_read_gate (
+  ral_clock_gate u_burst_gate (
     .clk       (clk),
-    .enable    (load_read || load_leak),
+    .enable    (load_read || load_leak || load_sum || rst),
     .scan_en   (scan_en),
-    .gated_clk (read_clk)
+    .gated_clk (burst_clk)
   );
 
-  ral_clock_gate u_sum_gate (
-    .clk       (clk),
-    .enable    (load_leak || load_sum || rst),
-    .scan_en   (scan_en),
-    .gated_clk (sum_clk)
-  );
+  // The SRAM select is registered a cycle ahead, one copy a lane, because a
+  // select decoded from the window flags reached all 256 multiplexers late.
+  // A window read needs only its own lane's word, so each copy decodes the
+  // lane as well, which also keeps synthesis from merging the copies.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      read_real[i] <= !rst && (rmw_read || (window_grant && !window_part && window_lane == 3'(i)));
+    end
+  end
 
-  assign read_word = (load_read || (window_pending && !window_part_q)) ? read_re : read_im;
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      read_word[i*ACC_W +: ACC_W] = read_real[i] ? read_re[i*ACC_W +: ACC_W] : read_im[i*ACC_W +: ACC_W];
+    end
+  end
 
   // Both parts of a bin share one set of leak and sum units, the imaginary
   // parts a cycle after the real ones. The leak shift is sampled ahead of the
@@ -336,7 +354,7 @@ module top_accum
   // the sum with P ahead of the clamp. The three terms go through one row of
   // full adders in the read cycle, with the +1 of the negation in the free
   // carry bit, and only the carry chain and the clamp are left for the next.
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge burst_clk) begin
     for (int i = 0; i < LANES; i++) begin
       logic [ACC_W-1:0] c;
       logic [ACC_W:0]   wide;
@@ -351,31 +369,39 @@ module top_accum
     end
   end
 
+  // The sum is registered with its overflow and sign, and the clamp follows
+  // the register, so that the add cycle holds only the carry chain.
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      update[i*ACC_W +: ACC_W] = clamp(~partial_n[i], {~carry_n[i], 1'b1});
+      logic [ACC_W:0] total;
+      total = ~partial_n[i] + {~carry_n[i], 1'b1};
+      update[i*ACC_W +: ACC_W] = total[ACC_W-1:0];
+      update_over[i] = total[ACC_W] != total[ACC_W-1];
+      update_negative[i] = total[ACC_W];
     end
   end
 
-  always_ff @(posedge sum_clk) begin
+  always_ff @(posedge burst_clk) begin
     if (rst) begin
       c_value_n <= '1;
+      c_over <= '0;
+      c_negative <= '0;
     end else begin
       c_value_n <= ~update;
+      c_over <= update_over;
+      c_negative <= update_negative;
     end
   end
 
-  assign c_value = ~c_value_n;
-
-  function automatic logic [ACC_W-1:0] clamp(input logic [ACC_W:0] partial, input logic [ACC_W:0] carry);
-    logic signed [ACC_W:0] total;
-    total = $signed(partial + carry);
-    if (total[ACC_W] != total[ACC_W-1]) begin
-      clamp = total[ACC_W] ? {1'b1, {(ACC_W - 1){1'b0}}} : {1'b0, {(ACC_W - 1){1'b1}}};
-    end else begin
-      clamp = total[ACC_W-1:0];
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      if (c_over[i]) begin
+        c_value[i*ACC_W +: ACC_W] = {c_negative[i], {(ACC_W - 1){!c_negative[i]}}};
+      end else begin
+        c_value[i*ACC_W +: ACC_W] = ~c_value_n[i*ACC_W +: ACC_W];
+      end
     end
-  endfunction
+  end
 
   // window read
   always_ff @(posedge clk) begin
