@@ -448,8 +448,8 @@ the first bin of block b + ``UPDATE_LAG`` - 1 has entered it. The loop runs
 on one shared multiplier, one product a cycle and four cycles a lane, so it
 issues for 32 cycles and writes the last lane's slope six cycles after its
 last issue, 38 cycles after the sums are complete. At N = 16 and the shortest
-block spacing, the sums of block b are complete about 121 cycles after its
-``frm_start`` at the top and the loop is done at about 160. The writes then
+block spacing, the sums of block b are complete about 122 cycles after its
+``frm_start`` at the top and the loop is done at about 161. The writes then
 go out at once, because the ramp entry of block b+3 has passed at about 154,
 and they reach the lanes well before block b+4 enters at about 190. At
 N = 32 the writes would reach the lanes a few cycles after the first bin of

@@ -42,6 +42,8 @@ module top_track
 );
 
   localparam int S0_W = ACC_W + LOG_N;
+  localparam int LOW_W = S0_W / 2;
+  localparam int HIGH_W = S0_W - LOW_W;
   // |S1| is below (N^2 / 4) * 2^31, and the ring works modulo its width
   localparam int S1_W = ACC_W + 2 * LOG_N - 2;
   localparam int PRODUCT_W = S1_W + GAIN_W;
@@ -75,18 +77,26 @@ module top_track
   logic [LOG_N-1:0]       part_bin;
   logic [LANES*ACC_W-1:0] part_value;
   logic                   second_part;
+  logic                   second_late;
   logic                   sum_valid;
+  logic                   sum_late;
   logic [LOG_N-1:0]       lane_bin [LANES];
   logic [LANES-1:0]       weight_clear;
   logic [LANES-1:0]       weight_even;
   logic [LANES-1:0]       weight_last;
   logic [STEPS-1:0]       weight_step [LANES];
-  logic [2:0]             last_delay;
+  logic [3:0]             last_delay;
   logic                   sums_done;
   logic                   s0_clear;
   logic                   s0_clk;
-  logic signed [S0_W-1:0] s0_front [LANES];
-  logic signed [S0_W-1:0] s0_back [LANES];
+  logic [LOW_W-1:0]       s0_low_front [LANES];
+  logic [LOW_W-1:0]       s0_low_back [LANES];
+  logic [LANES-1:0]       s0_carry;
+  logic [ACC_W-LOW_W-1:0] part_high [LANES];
+  logic [HIGH_W-1:0]      s0_high_front [LANES];
+  logic [HIGH_W-1:0]      s0_high_back [LANES];
+  logic signed [S0_W-1:0] s0_new [LANES];
+  logic signed [S0_W-1:0] s0_other [LANES];
   logic signed [S1_W-1:0] s1_front_n [LANES];
   logic signed [S1_W-1:0] s1_back [LANES];
   logic [GROUPS-2:0]      s1_front_carry_n [LANES];
@@ -168,9 +178,15 @@ module top_track
   //
   // The accumulator's results are registered here first, because its result
   // flops sit beside the SRAMs, too far from the rings for the wire and the
-  // S0 adder in one cycle. The register takes them from the accumulator's
-  // inverted copy without inverters.
-  always_ff @(posedge clk) begin
+  // S0 adder in one cycle. This register and both S0 halves share one clock
+  // gate, so that the adders' inputs and outputs hang on one branch of the
+  // clock tree. In run 16 the register sat on a plain branch about 150 ps
+  // later than the ring's gated one. The gate runs from the cycle before the
+  // first part to the cycle after the last, and each half adds only in its
+  // own cycles. The turns around a burst, while a half has nothing to add,
+  // move zeros at the start, and at the end leave both halves in the same
+  // order.
+  always_ff @(posedge s0_clk) begin
     part_bin <= c_bin;
     part_value <= c_value;
   end
@@ -179,29 +195,55 @@ module top_track
     if (rst) begin
       part_valid <= 1'b0;
       second_part <= 1'b0;
+      second_late <= 1'b0;
+      sum_late <= 1'b0;
       last_delay <= '0;
     end else begin
       part_valid <= c_valid;
       second_part <= part_valid;
-      last_delay <= {last_delay[1:0], part_valid && part_bin == LOG_N'(N - 1)};
+      second_late <= second_part;
+      sum_late <= sum_valid;
+      last_delay <= {last_delay[2:0], part_valid && part_bin == LOG_N'(N - 1)};
     end
   end
 
   assign sum_valid = part_valid || second_part;
-  assign sums_done = last_delay[2];
+  assign sums_done = last_delay[3];
   assign s0_clear = rst || sums_done;
 
   ral_clock_gate u_s0_gate (
     .clk       (clk),
-    .enable    (sum_valid || s0_clear),
+    .enable    (c_valid || sum_valid || sum_late || s0_clear),
     .scan_en   (scan_en),
     .gated_clk (s0_clk)
   );
 
   always_ff @(posedge s0_clk) begin
     for (int i = 0; i < LANES; i++) begin
-      s0_back[i] <= s0_clear ? '0 : s0_front[i] + S0_W'($signed(part_value[i*ACC_W +: ACC_W]));
-      s0_front[i] <= s0_clear ? '0 : s0_back[i];
+      logic [LOW_W:0] low_sum;
+      low_sum = (LOW_W + 1)'(s0_low_front[i]) + (LOW_W + 1)'({LOW_W{sum_valid}} & part_value[i*ACC_W +: LOW_W]);
+      s0_low_back[i] <= s0_clear ? '0 : low_sum[LOW_W-1:0];
+      s0_low_front[i] <= s0_clear ? '0 : s0_low_back[i];
+      s0_carry[i] <= !s0_clear && low_sum[LOW_W];
+      part_high[i] <= part_value[i*ACC_W + LOW_W +: ACC_W - LOW_W];
+    end
+  end
+
+  always_ff @(posedge s0_clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      logic [HIGH_W-1:0] high_part;
+      high_part = {HIGH_W{sum_late}} & HIGH_W'($signed(part_high[i]));
+      s0_high_back[i] <= s0_clear ? '0 : s0_high_front[i] + high_part + HIGH_W'(sum_late && s0_carry[i]);
+      s0_high_front[i] <= s0_clear ? '0 : s0_high_back[i];
+    end
+  end
+
+  // The sum that the last part made, and the other part's. After the last
+  // bin these are S0.q and S0.i.
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      s0_new[i] = $signed({s0_high_back[i], s0_low_front[i]});
+      s0_other[i] = $signed({s0_high_front[i], s0_low_back[i]});
     end
   end
 
@@ -213,14 +255,15 @@ module top_track
   // bin adds at most two shifted copies of R.
   //
   // Each lane keeps its own bin count and weights, so that a weight drives
-  // one lane's ring and not all eight across the band. The counts step after
-  // every imaginary part and wrap after bin N-1, as the bins of a burst come
-  // in order.
+  // one lane's ring and not all eight across the band. The S1 ring adds a
+  // part two cycles after the low half of S0 took it, when both halves of
+  // the running sum are known. The counts step a cycle after every imaginary
+  // part and wrap after bin N-1, as the bins of a burst come in order.
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
       if (rst) begin
         lane_bin[i] <= '0;
-      end else if (second_part) begin
+      end else if (second_late) begin
         lane_bin[i] <= lane_bin[i] + 1'b1;
       end
     end
@@ -228,11 +271,11 @@ module top_track
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
-      weight_clear[i] <= sum_valid && lane_bin[i] == '0;
-      weight_even[i] <= sum_valid && !lane_bin[i][0];
-      weight_last[i] <= sum_valid && lane_bin[i] == LOG_N'(N - 1);
+      weight_clear[i] <= sum_late && lane_bin[i] == '0;
+      weight_even[i] <= sum_late && !lane_bin[i][0];
+      weight_last[i] <= sum_late && lane_bin[i] == LOG_N'(N - 1);
       for (int m = 0; m < STEPS; m++) begin
-        weight_step[i][m] <= sum_valid && (lane_bin[i] & LOG_N'((2 << (STEPS - m)) - 1)) == LOG_N'((1 << (STEPS - m)) - 1);
+        weight_step[i][m] <= sum_late && (lane_bin[i] & LOG_N'((2 << (STEPS - m)) - 1)) == LOG_N'((1 << (STEPS - m)) - 1);
       end
     end
   end
@@ -256,7 +299,7 @@ module top_track
       logic [GROUPS*GROUP_W-1:0] total_wide;
       logic [GROUPS-2:0]      total_carry;
       // at most one weight is set in a cycle
-      running = S1_W'(s0_back[i]);
+      running = S1_W'(s0_new[i]);
       single = '0;
       double = ({S1_W{weight_even[i]}} & ~(running <<< STEPS)) | ({S1_W{weight_last[i]}} & running);
       for (int m = 0; m < STEPS; m++) begin
@@ -290,10 +333,9 @@ module top_track
   // arrive four cycles later. The words are kept in the order that the loop
   // reads them: lane l's S0.q, S0.i, -S1.i and -S1.q at 4l to 4l+3. Every
   // word is held inverted and taken from a register that holds it plainly,
-  // so neither side needs an inverter. The S0 ring stopped after the last
-  // imaginary part, so its back register holds S0.q and its front S0.i. The
-  // S1 ring turns on with nothing to add, and its back register holds -S1.q
-  // in the sums_done cycle and -S1.i a cycle later.
+  // so neither side needs an inverter. The S0 halves stopped after the last
+  // imaginary part. The S1 ring turns on with nothing to add, and its back
+  // register holds -S1.q in the sums_done cycle and -S1.i a cycle later.
   ral_clock_gate u_held_gate (
     .clk       (clk),
     .enable    (sums_done),
@@ -314,8 +356,8 @@ module top_track
 
   always_ff @(posedge held_clk) begin
     for (int i = 0; i < LANES; i++) begin
-      held_n[4*i] <= ~S1_W'(s0_back[i]);
-      held_n[4*i+1] <= ~S1_W'(s0_front[i]);
+      held_n[4*i] <= ~S1_W'(s0_new[i]);
+      held_n[4*i+1] <= ~S1_W'(s0_other[i]);
       held_n[4*i+3] <= ~s1_back[i];
       held_carry_n[i] <= ~s1_back_carry[i];
     end
