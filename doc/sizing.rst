@@ -201,7 +201,7 @@ one band register, ``LANE_XSP_DELAY`` and the band register back). Its sum
 is registered two cycles later, after the register beside the adders and the
 row of full adders, and the loop registers the sum once more before its own
 adders, whose high half adds a cycle after the low half. The loop
-runs one product a cycle on one multiplier and needs up to 38 more cycles
+runs one product a cycle on one multiplier and needs up to 39 more cycles
 for the eight lanes, and the writes reach the lanes about 8 cycles after
 that. The top writes no earlier than the entry of
 block b + L - 1 and no later than the entry of block b + L, where L is
@@ -211,9 +211,9 @@ the ramp stage at L(2N + 4) + 2N + 22.
 ====  ==============  ===============  =============  ===========  ===========
 N     ``UPDATE_LAG``  Update at lanes  Entry, b+L-1   Entry, b+L   Lag, cycles
 ====  ==============  ===============  =============  ===========  ===========
-16    4               165              162            198          146
-32    2               229              154            222          146
-64    2               357              282            414          293
+16    4               166              162            198          146
+32    2               230              154            222          146
+64    2               358              282            414          293
 ====  ==============  ===============  =============  ===========  ===========
 
 The last column is ``UPDATE_LAG`` block periods, the time from block b to the
@@ -222,7 +222,7 @@ whose first bin enters at 126. Block b + 3 would also fit at the shortest
 spacing, and the specification takes b + 4, the latest that the 146-cycle
 limit allows. At N = 64 no update can take effect within 146 cycles, because
 the block's own bins take longer, so the limit there is read as two blocks.
-At N = 32 the one-multiplier loop misses block b + 2 by about seven cycles,
+At N = 32 the one-multiplier loop misses block b + 2 by about eight cycles,
 so that length needs two products a cycle again.
 
 Top size

@@ -446,19 +446,19 @@ written to the shadows after the block's last accumulation and before the
 first bin of block b + ``UPDATE_LAG`` enters the ramp stage, and never before
 the first bin of block b + ``UPDATE_LAG`` - 1 has entered it. The loop runs
 on one shared multiplier, one product a cycle and four cycles a lane, so it
-issues for 32 cycles and writes the last lane's slope six cycles after its
-last issue, 38 cycles after the sums are complete. At N = 16 and the shortest
+issues for 32 cycles and writes the last lane's slope seven cycles after its
+last issue, 39 cycles after the sums are complete. At N = 16 and the shortest
 block spacing, the sums of block b are complete about 122 cycles after its
-``frm_start`` at the top and the loop is done at about 161. The writes then
+``frm_start`` at the top and the loop is done at about 162. The writes then
 go out at once, because the ramp entry of block b+3 has passed at about 154,
 and they reach the lanes well before block b+4 enters at about 190. At
 N = 32 the writes would reach the lanes a few cycles after the first bin of
 block b+2 enters the ramp stage (Sizes and margins, Ramp update timing), so
 N = 32 needs two products a cycle in the loop again before it is used.
 
-At the shortest spacing the loop of block b+1 starts three cycles before the
+At the shortest spacing the loop of block b+1 starts four cycles before the
 loop of block b has written its last lane. An update that is still unsent when
-the next loop first writes the copy (lane 0's gain, five cycles after that
+the next loop first writes the copy (lane 0's gain, six cycles after that
 loop starts) is put in the queue in that cycle, unless its last word leaves
 the copy in that same cycle.
 

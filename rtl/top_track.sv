@@ -62,8 +62,8 @@ module top_track
 
   // tag stages after the issue cycle at which a lane's gain, and its phase
   // or slope, are written
-  localparam int WRITE_STAGE = 5;
-  localparam int GAIN_STAGE = 2;
+  localparam int WRITE_STAGE = 6;
+  localparam int GAIN_STAGE = 3;
 
   typedef logic [31:0] lane_words_t [LANES];
 
@@ -392,8 +392,9 @@ module top_track
 
   // The held word of each issue is picked by a one-hot shift register that
   // runs beside the count, so its select leaves a flop and is not decoded
-  // from the count ahead of the wide select and the carry add. Issues of two
-  // loops never overlap, and the register empties 32 cycles after the last.
+  // from the count. The picked word and its group carries are registered
+  // before the carry add. Issues of two loops never overlap, and the
+  // register empties 32 cycles after the last.
   // Every odd stage holds its bit inverted, so that no stage needs an
   // inverter behind the kit's inverting flop.
   logic [ISSUES-1:0] issue_stage;
@@ -438,10 +439,13 @@ module top_track
   end
 
   // Both products of a lane take the g of its first issue cycle.
+  logic [S1_W-1:0]          issue_held;
+  logic [GROUPS-2:0]        issue_carry;
+  logic signed [GAIN_W-1:0] issue_factor;
+
   always_ff @(posedge clk) begin
     logic [S1_W-1:0] word;
     logic [GROUPS-2:0] word_carry;
-    logic [S1_W-1:0] spread;
     word = '0;
     word_carry = '0;
     for (int w = 0; w < ISSUES; w++) begin
@@ -451,19 +455,26 @@ module top_track
       word_carry = word_carry | ({(GROUPS - 1){issue_word[4 * i + 2]}} & ~held_late_carry_n[i])
                               | ({(GROUPS - 1){issue_word[4 * i + 3]}} & ~held_carry_n[i]);
     end
-    spread = '0;
-    for (int g = 0; g < GROUPS - 1; g++) begin
-      spread[(g + 1) * GROUP_W] = word_carry[g];
-    end
-    operand <= word + spread;
+    issue_held <= word;
+    issue_carry <= word_carry;
     if (issue_step == 2'd0) begin
       old_gain <= issue_gain;
     end
     case (issue_step)
-      2'd0: factor <= issue_gain[15:0];
-      2'd3: factor <= old_gain[15:0];
-      default: factor <= old_gain[31:16];
+      2'd0: issue_factor <= issue_gain[15:0];
+      2'd3: issue_factor <= old_gain[15:0];
+      default: issue_factor <= old_gain[31:16];
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    logic [S1_W-1:0] spread;
+    spread = '0;
+    for (int g = 0; g < GROUPS - 1; g++) begin
+      spread[(g + 1) * GROUP_W] = issue_carry[g];
+    end
+    operand <= issue_held + spread;
+    factor <= issue_factor;
   end
 
   // S x g in carry-save form, summed a cycle later. The multiplier recodes
@@ -582,7 +593,7 @@ module top_track
   // Only 32 bits are kept, so the byte-shifted error needs 7 bits more.
   always_ff @(posedge clk) begin
     logic [5:0] shift;
-    shift = stage_step[3][1] ? slope_shift : phase_shift;
+    shift = stage_step[4][1] ? slope_shift : phase_shift;
     loop_error <= COARSE_W'(difference >>> {shift[5:3], 3'b000});
     fine_shift <= shift[2:0];
   end
