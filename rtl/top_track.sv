@@ -55,6 +55,7 @@ module top_track
   localparam int ENTRY_TIMERS = (ENTRY_DELAY + MIN_START_SPACING - 1) / MIN_START_SPACING;
   localparam int ENTRY_W = $clog2(ENTRY_DELAY + 1);
   localparam int QUEUE_DEPTH = UPDATE_LAG - 2;
+  localparam int QUEUE_SLOTS = (QUEUE_DEPTH > 0) ? QUEUE_DEPTH : 1;
   localparam int SELECTS = 3;
   localparam int STEPS = LOG_N - 1;
   localparam int GROUP_W = 10;
@@ -165,13 +166,22 @@ module top_track
   logic [SELECTS-1:0]     dirty [LANES];
   logic                   queue_used;
   lane_words_t            queue_choice;
+  logic                   send_active_next;
+  logic [1:0]             send_sel_next;
+  logic [SELECTS-1:0]     dirty_next [LANES];
+  logic                   queue_used_next;
+  logic [QUEUE_SLOTS-1:0] queue_head_next;
+  logic [2:0]             copy_pick [LANES];
+  logic [3*QUEUE_SLOTS-1:0] queue_pick [LANES];
 
   // S0 and S1 live in two-register rings per lane, so the adder always takes
   // the front register and writes the back one. A bin is added as its real
-  // part and then its imaginary part in the next cycle. The S0 ring turns
-  // only with a part, on its own clock gate, and is cleared once the held set
-  // has taken it, so its adder needs neither a valid nor a first-bin select.
-  // The S1 ring turns every cycle and holds its front inverted, because the
+  // part and then its imaginary part in the next cycle. The S0 ring is split
+  // into a low and a high half, each with its own adder, and the high half
+  // adds a part a cycle after the low half, with the low half's carry, so
+  // that no adder is wider than 18 bits. Both halves are cleared once the
+  // held set has taken them. The S1 ring turns every cycle and holds its
+  // front inverted, because the
   // kit's flop has only an inverted output. A word copied from one register
   // to the next changes polarity for the same reason, as the held words and
   // queue entries do.
@@ -882,18 +892,25 @@ module top_track
   assign send_start = !send_active && (computed != written) && (4'(entries - written) >= 4'(UPDATE_LAG));
   assign send_last = send_active && (send_sel == 2'd2);
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    send_active_next = send_active;
+    send_sel_next = send_sel;
     if (rst) begin
-      send_active <= 1'b0;
+      send_active_next = 1'b0;
     end else if (send_start) begin
-      send_active <= 1'b1;
-      send_sel <= '0;
+      send_active_next = 1'b1;
+      send_sel_next = '0;
     end else if (send_active) begin
-      send_sel <= send_sel + 2'd1;
+      send_sel_next = send_sel + 2'd1;
       if (send_last) begin
-        send_active <= 1'b0;
+        send_active_next = 1'b0;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    send_active <= send_active_next;
+    send_sel <= send_sel_next;
   end
 
   // Older updates wait in a queue when UPDATE_LAG lets several be pending.
@@ -911,6 +928,8 @@ module top_track
       logic [$clog2(QUEUE_DEPTH + 1)-1:0] queue_count;
       logic [INDEX_W-1:0] head;
       logic [INDEX_W-1:0] tail;
+      logic [$clog2(QUEUE_DEPTH + 1)-1:0] queue_count_next;
+      logic [INDEX_W-1:0] head_next;
       logic push;
       logic pop;
 
@@ -920,19 +939,34 @@ module top_track
       assign pop = send_last && (queue_count != '0);
       assign queue_used = (queue_count != '0);
 
-      always_ff @(posedge clk) begin
+      always_comb begin
         if (rst) begin
-          queue_count <= '0;
-          head <= '0;
-          tail <= '0;
+          queue_count_next = '0;
+          head_next = '0;
         end else begin
-          queue_count <= queue_count + push - pop;
+          queue_count_next = queue_count + push - pop;
+          head_next = head;
           if (pop) begin
-            head <= (32'(head) == QUEUE_DEPTH - 1) ? '0 : head + 1'b1;
+            head_next = (32'(head) == QUEUE_DEPTH - 1) ? '0 : head + 1'b1;
           end
-          if (push) begin
-            tail <= (32'(tail) == QUEUE_DEPTH - 1) ? '0 : tail + 1'b1;
-          end
+        end
+      end
+
+      assign queue_used_next = (queue_count_next != '0);
+
+      always_comb begin
+        for (int e = 0; e < QUEUE_DEPTH; e++) begin
+          queue_head_next[e] = (32'(head_next) == e);
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        queue_count <= queue_count_next;
+        head <= head_next;
+        if (rst) begin
+          tail <= '0;
+        end else if (push) begin
+          tail <= (32'(tail) == QUEUE_DEPTH - 1) ? '0 : tail + 1'b1;
         end
       end
 
@@ -968,17 +1002,17 @@ module top_track
         for (int i = 0; i < LANES; i++) begin
           queue_choice[i] = '0;
           for (int e = 0; e < QUEUE_DEPTH; e++) begin
-            logic pick;
-            pick = send_active && queue_used && 32'(head) == e;
             queue_choice[i] = queue_choice[i]
-                              | ({32{pick && send_sel == 2'd0}} & ~queue_gain[e][i])
-                              | ({32{pick && send_sel == 2'd1}} & ~queue_phase[e][i])
-                              | ({32{pick && send_sel == 2'd2}} & ~queue_slope[e][i]);
+                              | ({32{queue_pick[i][3*e]}} & ~queue_gain[e][i])
+                              | ({32{queue_pick[i][3*e+1]}} & ~queue_phase[e][i])
+                              | ({32{queue_pick[i][3*e+2]}} & ~queue_slope[e][i]);
           end
         end
       end
     end else begin : g_no_queue
       assign queue_used = 1'b0;
+      assign queue_used_next = 1'b0;
+      assign queue_head_next = '0;
       assign queue_choice = '{default: '0};
     end
   endgenerate
@@ -987,22 +1021,26 @@ module top_track
   // written over AHB goes to its lane at once.
   assign immediate = !released_once || (started == written);
 
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      dirty_next[i] = dirty[i];
+      if (send_active) begin
+        dirty_next[i] = '0;
+      end else if (dirty[i] != '0) begin
+        dirty_next[i] = dirty[i] & (dirty[i] - 1'b1);
+      end
+      if (dirty_write && register_immediate && register_lane == 3'(i)) begin
+        dirty_next[i][register_sel] = 1'b1;
+      end
+      if (rst) begin
+        dirty_next[i] = '0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int i = 0; i < LANES; i++) begin
-        dirty[i] <= '0;
-      end
-    end else begin
-      for (int i = 0; i < LANES; i++) begin
-        if (send_active) begin
-          dirty[i] <= '0;
-        end else if (dirty[i] != '0) begin
-          dirty[i] <= dirty[i] & (dirty[i] - 1'b1);
-        end
-        if (dirty_write && register_immediate && register_lane == 3'(i)) begin
-          dirty[i][register_sel] <= 1'b1;
-        end
-      end
+    for (int i = 0; i < LANES; i++) begin
+      dirty[i] <= dirty_next[i];
     end
   end
 
@@ -1023,25 +1061,44 @@ module top_track
     end
   end
 
+  function automatic logic [1:0] word_select(input logic active, input logic [1:0] sel, input logic [SELECTS-1:0] flags);
+    if (active) begin
+      word_select = sel;
+    end else if (flags[0]) begin
+      word_select = 2'd0;
+    end else if (flags[1]) begin
+      word_select = 2'd1;
+    end else begin
+      word_select = 2'd2;
+    end
+  endfunction
+
+  // The data selects of each lane are registered a cycle ahead from the next
+  // state of the send and the dirty flags. Decoded in the cycle itself, the
+  // queue's head pointer drove all 256 bits of every entry and reached the
+  // lanes' data registers late.
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
       logic [1:0] select;
-      logic       from_copy;
-      if (send_active) begin
-        select = send_sel;
-      end else if (dirty[i][0]) begin
-        select = 2'd0;
-      end else if (dirty[i][1]) begin
-        select = 2'd1;
-      end else begin
-        select = 2'd2;
+      logic       from_queue;
+      select = word_select(send_active_next, send_sel_next, dirty_next[i]);
+      from_queue = send_active_next && queue_used_next;
+      copy_pick[i] <= {!from_queue && select[1], !from_queue && select == 2'd1, !from_queue && select == 2'd0};
+      for (int e = 0; e < QUEUE_SLOTS; e++) begin
+        for (int k = 0; k < 3; k++) begin
+          queue_pick[i][3*e+k] <= from_queue && queue_head_next[e] && send_sel_next == 2'(k);
+        end
       end
-      ramp_sel_n[i*2 +: 2] <= ~select;
-      from_copy = !(send_active && queue_used);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      ramp_sel_n[i*2 +: 2] <= ~word_select(send_active, send_sel, dirty[i]);
       ramp_data[i*32 +: 32] <= queue_choice[i]
-                               | ({32{from_copy && select == 2'd0}} & gain[i])
-                               | ({32{from_copy && select == 2'd1}} & phase[i])
-                               | ({32{from_copy && select[1]}} & slope[i]);
+                               | ({32{copy_pick[i][0]}} & gain[i])
+                               | ({32{copy_pick[i][1]}} & phase[i])
+                               | ({32{copy_pick[i][2]}} & slope[i]);
     end
   end
 
