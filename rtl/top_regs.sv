@@ -56,6 +56,9 @@ module top_regs
   logic [31:0]      register_value;
   logic             write;
   logic [31:0]      access_rdata_n;
+  logic             register_pending;
+  logic             read_param;
+  logic [11:0]      word_pick;
 
   // decode
   assign is_window = access_address[12:11] != 2'b00;
@@ -116,6 +119,17 @@ module top_regs
     end
   end
 
+  // A register access completes a cycle after it starts, and its read data
+  // is taken then from selects registered in the first cycle, because the
+  // address decode and the word select did not fit in one cycle. The address
+  // holds until the next access.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 12; k++) begin
+      word_pick[k] <= access_address[5:2] == 4'(k);
+    end
+    read_param <= is_param;
+  end
+
   // Read, as an OR of words under decoded selects, which the flow maps to
   // fewer cells than a multiplexer tree. Offsets past 0x02C read as zero.
   always_comb begin
@@ -134,17 +148,19 @@ module top_regs
     words[11] = drop_count;
     register_value = '0;
     for (int k = 0; k < 12; k++) begin
-      register_value = register_value | ({32{access_address[5:2] == 4'(k)}} & words[k]);
+      register_value = register_value | ({32{word_pick[k]}} & words[k]);
     end
   end
 
-  // completion: one cycle for a register, a free SRAM slot for the window
+  // completion: two cycles for a register, a free SRAM slot for the window
   always_ff @(posedge clk) begin
     if (rst) begin
+      register_pending <= 1'b0;
       access_done <= 1'b0;
       window_req <= 1'b0;
     end else begin
-      access_done <= (access_start && !is_window) || window_ack;
+      register_pending <= access_start && !is_window;
+      access_done <= register_pending || window_ack;
       if (access_start && is_window) begin
         window_req <= 1'b1;
       end else if (window_ack) begin
@@ -158,8 +174,8 @@ module top_regs
   always_ff @(posedge clk) begin
     if (window_ack) begin
       access_rdata_n <= ~window_data;
-    end else if (access_start) begin
-      access_rdata_n <= ~(({32{is_param}} & param_read_data) | ({32{!is_param}} & register_value));
+    end else if (register_pending) begin
+      access_rdata_n <= ~(({32{read_param}} & param_read_data) | ({32{!read_param}} & register_value));
     end
   end
 

@@ -804,15 +804,28 @@ module top_track
     assign slope[lane] = slope_word;
   end
 
-  always_comb begin
-    param_read_data = '0;
+  // Register reads take their word a cycle after the address, from a
+  // registered one-hot select, because the decode and the 24-word select
+  // did not fit in the cycle across the band.
+  logic [3*LANES-1:0] read_pick;
+
+  always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
       logic here;
       here = param_read_lane == 3'(i);
+      read_pick[3*i] <= here && param_read_sel == 2'd0;
+      read_pick[3*i+1] <= here && param_read_sel == 2'd1;
+      read_pick[3*i+2] <= here && param_read_sel[1];
+    end
+  end
+
+  always_comb begin
+    param_read_data = '0;
+    for (int i = 0; i < LANES; i++) begin
       param_read_data = param_read_data
-                        | ({32{here && param_read_sel == 2'd0}} & gain[i])
-                        | ({32{here && param_read_sel == 2'd1}} & phase[i])
-                        | ({32{here && param_read_sel[1]}} & slope[i]);
+                        | ({32{read_pick[3*i]}} & gain[i])
+                        | ({32{read_pick[3*i+1]}} & phase[i])
+                        | ({32{read_pick[3*i+2]}} & slope[i]);
     end
   end
 

@@ -259,6 +259,8 @@ module tb_accum_track;
     for (int i = 0; i < LANES; i++) begin
       param_lane <= 3'(i);
       param_sel <= 2'd1;
+      // the copy's word follows the select a cycle later
+      @(posedge clk);
       @(posedge clk);
       #0;
       if (param_read_data !== pp[blocks-1][i]) begin
