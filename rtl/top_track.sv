@@ -192,13 +192,15 @@ module top_track
   // gate, so that the adders' inputs and outputs hang on one branch of the
   // clock tree. In run 16 the register sat on a plain branch about 150 ps
   // later than the ring's gated one. The gate runs from the cycle before the
-  // first part to the cycle after the last, and each half adds only in its
-  // own cycles. The turns around a burst, while a half has nothing to add,
+  // first part to the cycle after the last. The register takes zero in every
+  // turn without a part, so that the turns around a burst add nothing: they
   // move zeros at the start, and at the end leave both halves in the same
-  // order.
+  // order. The zero is applied here, where the long wire from the
+  // accumulator leaves room, and not at the adders, where the valid's fanout
+  // made the worst path of the first placement of this change.
   always_ff @(posedge s0_clk) begin
     part_bin <= c_bin;
-    part_value <= c_value;
+    part_value <= {(LANES * ACC_W){c_valid || part_valid}} & c_value;
   end
 
   always_ff @(posedge clk) begin
@@ -231,19 +233,17 @@ module top_track
   always_ff @(posedge s0_clk) begin
     for (int i = 0; i < LANES; i++) begin
       logic [LOW_W:0] low_sum;
-      low_sum = (LOW_W + 1)'(s0_low_front[i]) + (LOW_W + 1)'({LOW_W{sum_valid}} & part_value[i*ACC_W +: LOW_W]);
+      low_sum = (LOW_W + 1)'(s0_low_front[i]) + (LOW_W + 1)'(part_value[i*ACC_W +: LOW_W]);
       s0_low_back[i] <= s0_clear ? '0 : low_sum[LOW_W-1:0];
       s0_low_front[i] <= s0_clear ? '0 : s0_low_back[i];
-      s0_carry[i] <= !s0_clear && low_sum[LOW_W];
+      s0_carry[i] <= low_sum[LOW_W];
       part_high[i] <= part_value[i*ACC_W + LOW_W +: ACC_W - LOW_W];
     end
   end
 
   always_ff @(posedge s0_clk) begin
     for (int i = 0; i < LANES; i++) begin
-      logic [HIGH_W-1:0] high_part;
-      high_part = {HIGH_W{sum_late}} & HIGH_W'($signed(part_high[i]));
-      s0_high_back[i] <= s0_clear ? '0 : s0_high_front[i] + high_part + HIGH_W'(sum_late && s0_carry[i]);
+      s0_high_back[i] <= s0_clear ? '0 : s0_high_front[i] + HIGH_W'($signed(part_high[i])) + HIGH_W'(s0_carry[i]);
       s0_high_front[i] <= s0_clear ? '0 : s0_high_back[i];
     end
   end
