@@ -665,13 +665,14 @@ Level     Ports  Domain    Flops           Flops a chain
 ral_lane  0-2    rclk      2,448           816
 ral_lane  3-7    core_clk  4,966           993 or 994
 ral_top   0      hclk      85              85
-ral_top   1-14   core_clk  15,611          1,115 or 1,116
+ral_top   1-14   core_clk  15,888          1,134 or 1,135
 ========  =====  ========  ==============  ================================
 
 The flop counts are those of both levels at N = 16 after global placement,
-the top's at top run 16 (after the accumulator and loop rework, which took
-its core_clk flops past 13 times 1,200). A domain needs another port once
-its flops exceed 1,200 times its ports, and the flow stops with a message that
+the top's after the timing rework of its loop and readout (the accumulator
+and loop rework had taken its core_clk flops past 13 times 1,200). A domain
+needs another port once its flops exceed 1,200 times its ports, and the
+flow stops with a message that
 names the number of chains it needs. Eleven core_clk chains would serve the
 top once its core_clk flops are 13,200 or fewer. The lanes' chains reach the
 top's scan ports directly, lane i's at ports 15 + 8i to 22 + 8i.

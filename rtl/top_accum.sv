@@ -295,7 +295,7 @@ module top_accum
   // gate instead of holding through a multiplexer. The full-adder row and
   // the result register share the gate, so that the carry chain between
   // them starts and ends on one branch of the clock tree. On two gates, in
-  // run 16, the result register's branch arrived about 90 ps before the
+  // run 16, the result register's branch arrived about 80 ps before the
   // row's. Each register then loads in one cycle more than it needs, which
   // is harmless: the row after its last imaginary part, and the result
   // before the first real part, when nothing reads it.

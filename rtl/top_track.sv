@@ -190,14 +190,14 @@ module top_track
   // flops sit beside the SRAMs, too far from the rings for the wire and the
   // S0 adder in one cycle. This register and both S0 halves share one clock
   // gate, so that the adders' inputs and outputs hang on one branch of the
-  // clock tree. In run 16 the register sat on a plain branch about 150 ps
+  // clock tree. In run 16 the register sat on a plain branch about 90 ps
   // later than the ring's gated one. The gate runs from the cycle before the
   // first part to the cycle after the last. The register takes zero in every
   // turn without a part, so that the turns around a burst add nothing: they
   // move zeros at the start, and at the end leave both halves in the same
   // order. The zero is applied here, where the long wire from the
-  // accumulator leaves room, and not at the adders, where the valid's fanout
-  // made the worst path of the first placement of this change.
+  // accumulator leaves room, and not at the adders, where the valid would
+  // fan out to every bit of both halves.
   always_ff @(posedge s0_clk) begin
     part_bin <= c_bin;
     part_value <= {(LANES * ACC_W){c_valid || part_valid}} & c_value;
