@@ -378,8 +378,10 @@ one 24-bit word, and a second register beside the accumulator adders takes
 that word, so the real part of P(p) is used two cycles after it is at the
 lane port. In that cycle C leaves the SRAM, the leak term asr(C, s) is
 formed, and one row of full adders joins C, the leak term and P. The carry
-chain and the clamp follow in the next cycle, and ``top_track`` registers
-the new values before it adds them to its sums.
+chain follows in the next cycle. The result register holds the 32-bit sum
+with its overflow and sign, and the clamp is applied on its way to the SRAM
+and to ``top_track``, which registers the new values before it adds them to
+its sums.
 
 For each lane i and bin position p the accumulator holds a complex 32-bit
 C_i(p), zero after a core reset. When P_i(p) of a block is known::
@@ -444,19 +446,19 @@ written to the shadows after the block's last accumulation and before the
 first bin of block b + ``UPDATE_LAG`` enters the ramp stage, and never before
 the first bin of block b + ``UPDATE_LAG`` - 1 has entered it. The loop runs
 on one shared multiplier, one product a cycle and four cycles a lane, so it
-issues for 32 cycles and writes the last lane's slope six cycles after its
-last issue, 38 cycles after the sums are complete. At N = 16 and the shortest
-block spacing, the sums of block b are complete about 121 cycles after its
-``frm_start`` at the top and the loop is done at about 160. The writes then
+issues for 32 cycles and writes the last lane's slope seven cycles after its
+last issue, 39 cycles after the sums are complete. At N = 16 and the shortest
+block spacing, the sums of block b are complete about 122 cycles after its
+``frm_start`` at the top and the loop is done at about 162. The writes then
 go out at once, because the ramp entry of block b+3 has passed at about 154,
 and they reach the lanes well before block b+4 enters at about 190. At
 N = 32 the writes would reach the lanes a few cycles after the first bin of
 block b+2 enters the ramp stage (Sizes and margins, Ramp update timing), so
 N = 32 needs two products a cycle in the loop again before it is used.
 
-At the shortest spacing the loop of block b+1 starts three cycles before the
+At the shortest spacing the loop of block b+1 starts four cycles before the
 loop of block b has written its last lane. An update that is still unsent when
-the next loop first writes the copy (lane 0's gain, five cycles after that
+the next loop first writes the copy (lane 0's gain, six cycles after that
 loop starts) is put in the queue in that cycle, unless its last word leaves
 the copy in that same cycle.
 
@@ -663,13 +665,14 @@ Level     Ports  Domain    Flops           Flops a chain
 ral_lane  0-2    rclk      2,448           816
 ral_lane  3-7    core_clk  4,966           993 or 994
 ral_top   0      hclk      85              85
-ral_top   1-14   core_clk  15,611          1,115 or 1,116
+ral_top   1-14   core_clk  15,888          1,134 or 1,135
 ========  =====  ========  ==============  ================================
 
 The flop counts are those of both levels at N = 16 after global placement,
-the top's at top run 16 (after the accumulator and loop rework, which took
-its core_clk flops past 13 times 1,200). A domain needs another port once
-its flops exceed 1,200 times its ports, and the flow stops with a message that
+the top's after the timing rework of its loop and readout (the accumulator
+and loop rework had taken its core_clk flops past 13 times 1,200). A domain
+needs another port once its flops exceed 1,200 times its ports, and the
+flow stops with a message that
 names the number of chains it needs. Eleven core_clk chains would serve the
 top once its core_clk flops are 13,200 or fewer. The lanes' chains reach the
 top's scan ports directly, lane i's at ports 15 + 8i to 22 + 8i.

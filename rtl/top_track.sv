@@ -42,6 +42,8 @@ module top_track
 );
 
   localparam int S0_W = ACC_W + LOG_N;
+  localparam int LOW_W = S0_W / 2;
+  localparam int HIGH_W = S0_W - LOW_W;
   // |S1| is below (N^2 / 4) * 2^31, and the ring works modulo its width
   localparam int S1_W = ACC_W + 2 * LOG_N - 2;
   localparam int PRODUCT_W = S1_W + GAIN_W;
@@ -53,6 +55,7 @@ module top_track
   localparam int ENTRY_TIMERS = (ENTRY_DELAY + MIN_START_SPACING - 1) / MIN_START_SPACING;
   localparam int ENTRY_W = $clog2(ENTRY_DELAY + 1);
   localparam int QUEUE_DEPTH = UPDATE_LAG - 2;
+  localparam int QUEUE_SLOTS = (QUEUE_DEPTH > 0) ? QUEUE_DEPTH : 1;
   localparam int SELECTS = 3;
   localparam int STEPS = LOG_N - 1;
   localparam int GROUP_W = 10;
@@ -60,8 +63,8 @@ module top_track
 
   // tag stages after the issue cycle at which a lane's gain, and its phase
   // or slope, are written
-  localparam int WRITE_STAGE = 5;
-  localparam int GAIN_STAGE = 2;
+  localparam int WRITE_STAGE = 6;
+  localparam int GAIN_STAGE = 3;
 
   typedef logic [31:0] lane_words_t [LANES];
 
@@ -75,18 +78,26 @@ module top_track
   logic [LOG_N-1:0]       part_bin;
   logic [LANES*ACC_W-1:0] part_value;
   logic                   second_part;
+  logic                   second_late;
   logic                   sum_valid;
+  logic                   sum_late;
   logic [LOG_N-1:0]       lane_bin [LANES];
   logic [LANES-1:0]       weight_clear;
   logic [LANES-1:0]       weight_even;
   logic [LANES-1:0]       weight_last;
   logic [STEPS-1:0]       weight_step [LANES];
-  logic [2:0]             last_delay;
+  logic [3:0]             last_delay;
   logic                   sums_done;
   logic                   s0_clear;
   logic                   s0_clk;
-  logic signed [S0_W-1:0] s0_front [LANES];
-  logic signed [S0_W-1:0] s0_back [LANES];
+  logic [LOW_W-1:0]       s0_low_front [LANES];
+  logic [LOW_W-1:0]       s0_low_back [LANES];
+  logic [LANES-1:0]       s0_carry;
+  logic [ACC_W-LOW_W-1:0] part_high [LANES];
+  logic [HIGH_W-1:0]      s0_high_front [LANES];
+  logic [HIGH_W-1:0]      s0_high_back [LANES];
+  logic signed [S0_W-1:0] s0_new [LANES];
+  logic signed [S0_W-1:0] s0_other [LANES];
   logic signed [S1_W-1:0] s1_front_n [LANES];
   logic signed [S1_W-1:0] s1_back [LANES];
   logic [GROUPS-2:0]      s1_front_carry_n [LANES];
@@ -155,53 +166,94 @@ module top_track
   logic [SELECTS-1:0]     dirty [LANES];
   logic                   queue_used;
   lane_words_t            queue_choice;
+  logic                   send_active_next;
+  logic [1:0]             send_sel_next;
+  logic [SELECTS-1:0]     dirty_next [LANES];
+  logic                   queue_used_next;
+  logic [QUEUE_SLOTS-1:0] queue_head_next;
+  logic [2:0]             copy_pick [LANES];
+  logic [3*QUEUE_SLOTS-1:0] queue_pick [LANES];
 
   // S0 and S1 live in two-register rings per lane, so the adder always takes
   // the front register and writes the back one. A bin is added as its real
-  // part and then its imaginary part in the next cycle. The S0 ring turns
-  // only with a part, on its own clock gate, and is cleared once the held set
-  // has taken it, so its adder needs neither a valid nor a first-bin select.
-  // The S1 ring turns every cycle and holds its front inverted, because the
+  // part and then its imaginary part in the next cycle. The S0 ring is split
+  // into a low and a high half, each with its own adder, and the high half
+  // adds a part a cycle after the low half, with the low half's carry, so
+  // that no adder is wider than 18 bits. Both halves are cleared once the
+  // held set has taken them. The S1 ring turns every cycle and holds its
+  // front inverted, because the
   // kit's flop has only an inverted output. A word copied from one register
   // to the next changes polarity for the same reason, as the held words and
   // queue entries do.
   //
   // The accumulator's results are registered here first, because its result
   // flops sit beside the SRAMs, too far from the rings for the wire and the
-  // S0 adder in one cycle. The register takes them from the accumulator's
-  // inverted copy without inverters.
-  always_ff @(posedge clk) begin
+  // S0 adder in one cycle. This register and both S0 halves share one clock
+  // gate, so that the adders' inputs and outputs hang on one branch of the
+  // clock tree. In run 16 the register sat on a plain branch about 90 ps
+  // later than the ring's gated one. The gate runs from the cycle before the
+  // first part to the cycle after the last. The register takes zero in every
+  // turn without a part, so that the turns around a burst add nothing: they
+  // move zeros at the start, and at the end leave both halves in the same
+  // order. The zero is applied here, where the long wire from the
+  // accumulator leaves room, and not at the adders, where the valid would
+  // fan out to every bit of both halves.
+  always_ff @(posedge s0_clk) begin
     part_bin <= c_bin;
-    part_value <= c_value;
+    part_value <= {(LANES * ACC_W){c_valid || part_valid}} & c_value;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       part_valid <= 1'b0;
       second_part <= 1'b0;
+      second_late <= 1'b0;
+      sum_late <= 1'b0;
       last_delay <= '0;
     end else begin
       part_valid <= c_valid;
       second_part <= part_valid;
-      last_delay <= {last_delay[1:0], part_valid && part_bin == LOG_N'(N - 1)};
+      second_late <= second_part;
+      sum_late <= sum_valid;
+      last_delay <= {last_delay[2:0], part_valid && part_bin == LOG_N'(N - 1)};
     end
   end
 
   assign sum_valid = part_valid || second_part;
-  assign sums_done = last_delay[2];
+  assign sums_done = last_delay[3];
   assign s0_clear = rst || sums_done;
 
   ral_clock_gate u_s0_gate (
     .clk       (clk),
-    .enable    (sum_valid || s0_clear),
+    .enable    (c_valid || sum_valid || sum_late || s0_clear),
     .scan_en   (scan_en),
     .gated_clk (s0_clk)
   );
 
   always_ff @(posedge s0_clk) begin
     for (int i = 0; i < LANES; i++) begin
-      s0_back[i] <= s0_clear ? '0 : s0_front[i] + S0_W'($signed(part_value[i*ACC_W +: ACC_W]));
-      s0_front[i] <= s0_clear ? '0 : s0_back[i];
+      logic [LOW_W:0] low_sum;
+      low_sum = (LOW_W + 1)'(s0_low_front[i]) + (LOW_W + 1)'(part_value[i*ACC_W +: LOW_W]);
+      s0_low_back[i] <= s0_clear ? '0 : low_sum[LOW_W-1:0];
+      s0_low_front[i] <= s0_clear ? '0 : s0_low_back[i];
+      s0_carry[i] <= low_sum[LOW_W];
+      part_high[i] <= part_value[i*ACC_W + LOW_W +: ACC_W - LOW_W];
+    end
+  end
+
+  always_ff @(posedge s0_clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      s0_high_back[i] <= s0_clear ? '0 : s0_high_front[i] + HIGH_W'($signed(part_high[i])) + HIGH_W'(s0_carry[i]);
+      s0_high_front[i] <= s0_clear ? '0 : s0_high_back[i];
+    end
+  end
+
+  // The sum that the last part made, and the other part's. After the last
+  // bin these are S0.q and S0.i.
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      s0_new[i] = $signed({s0_high_back[i], s0_low_front[i]});
+      s0_other[i] = $signed({s0_high_front[i], s0_low_back[i]});
     end
   end
 
@@ -213,14 +265,15 @@ module top_track
   // bin adds at most two shifted copies of R.
   //
   // Each lane keeps its own bin count and weights, so that a weight drives
-  // one lane's ring and not all eight across the band. The counts step after
-  // every imaginary part and wrap after bin N-1, as the bins of a burst come
-  // in order.
+  // one lane's ring and not all eight across the band. The S1 ring adds a
+  // part two cycles after the low half of S0 took it, when both halves of
+  // the running sum are known. The counts step a cycle after every imaginary
+  // part and wrap after bin N-1, as the bins of a burst come in order.
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
       if (rst) begin
         lane_bin[i] <= '0;
-      end else if (second_part) begin
+      end else if (second_late) begin
         lane_bin[i] <= lane_bin[i] + 1'b1;
       end
     end
@@ -228,11 +281,11 @@ module top_track
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
-      weight_clear[i] <= sum_valid && lane_bin[i] == '0;
-      weight_even[i] <= sum_valid && !lane_bin[i][0];
-      weight_last[i] <= sum_valid && lane_bin[i] == LOG_N'(N - 1);
+      weight_clear[i] <= sum_late && lane_bin[i] == '0;
+      weight_even[i] <= sum_late && !lane_bin[i][0];
+      weight_last[i] <= sum_late && lane_bin[i] == LOG_N'(N - 1);
       for (int m = 0; m < STEPS; m++) begin
-        weight_step[i][m] <= sum_valid && (lane_bin[i] & LOG_N'((2 << (STEPS - m)) - 1)) == LOG_N'((1 << (STEPS - m)) - 1);
+        weight_step[i][m] <= sum_late && (lane_bin[i] & LOG_N'((2 << (STEPS - m)) - 1)) == LOG_N'((1 << (STEPS - m)) - 1);
       end
     end
   end
@@ -256,7 +309,7 @@ module top_track
       logic [GROUPS*GROUP_W-1:0] total_wide;
       logic [GROUPS-2:0]      total_carry;
       // at most one weight is set in a cycle
-      running = S1_W'(s0_back[i]);
+      running = S1_W'(s0_new[i]);
       single = '0;
       double = ({S1_W{weight_even[i]}} & ~(running <<< STEPS)) | ({S1_W{weight_last[i]}} & running);
       for (int m = 0; m < STEPS; m++) begin
@@ -290,10 +343,9 @@ module top_track
   // arrive four cycles later. The words are kept in the order that the loop
   // reads them: lane l's S0.q, S0.i, -S1.i and -S1.q at 4l to 4l+3. Every
   // word is held inverted and taken from a register that holds it plainly,
-  // so neither side needs an inverter. The S0 ring stopped after the last
-  // imaginary part, so its back register holds S0.q and its front S0.i. The
-  // S1 ring turns on with nothing to add, and its back register holds -S1.q
-  // in the sums_done cycle and -S1.i a cycle later.
+  // so neither side needs an inverter. The S0 halves stopped after the last
+  // imaginary part. The S1 ring turns on with nothing to add, and its back
+  // register holds -S1.q in the sums_done cycle and -S1.i a cycle later.
   ral_clock_gate u_held_gate (
     .clk       (clk),
     .enable    (sums_done),
@@ -314,8 +366,8 @@ module top_track
 
   always_ff @(posedge held_clk) begin
     for (int i = 0; i < LANES; i++) begin
-      held_n[4*i] <= ~S1_W'(s0_back[i]);
-      held_n[4*i+1] <= ~S1_W'(s0_front[i]);
+      held_n[4*i] <= ~S1_W'(s0_new[i]);
+      held_n[4*i+1] <= ~S1_W'(s0_other[i]);
       held_n[4*i+3] <= ~s1_back[i];
       held_carry_n[i] <= ~s1_back_carry[i];
     end
@@ -350,8 +402,9 @@ module top_track
 
   // The held word of each issue is picked by a one-hot shift register that
   // runs beside the count, so its select leaves a flop and is not decoded
-  // from the count ahead of the wide select and the carry add. Issues of two
-  // loops never overlap, and the register empties 32 cycles after the last.
+  // from the count. The picked word and its group carries are registered
+  // before the carry add. Issues of two loops never overlap, and the
+  // register empties 32 cycles after the last.
   // Every odd stage holds its bit inverted, so that no stage needs an
   // inverter behind the kit's inverting flop.
   logic [ISSUES-1:0] issue_stage;
@@ -396,10 +449,13 @@ module top_track
   end
 
   // Both products of a lane take the g of its first issue cycle.
+  logic [S1_W-1:0]          issue_held;
+  logic [GROUPS-2:0]        issue_carry;
+  logic signed [GAIN_W-1:0] issue_factor;
+
   always_ff @(posedge clk) begin
     logic [S1_W-1:0] word;
     logic [GROUPS-2:0] word_carry;
-    logic [S1_W-1:0] spread;
     word = '0;
     word_carry = '0;
     for (int w = 0; w < ISSUES; w++) begin
@@ -409,19 +465,26 @@ module top_track
       word_carry = word_carry | ({(GROUPS - 1){issue_word[4 * i + 2]}} & ~held_late_carry_n[i])
                               | ({(GROUPS - 1){issue_word[4 * i + 3]}} & ~held_carry_n[i]);
     end
-    spread = '0;
-    for (int g = 0; g < GROUPS - 1; g++) begin
-      spread[(g + 1) * GROUP_W] = word_carry[g];
-    end
-    operand <= word + spread;
+    issue_held <= word;
+    issue_carry <= word_carry;
     if (issue_step == 2'd0) begin
       old_gain <= issue_gain;
     end
     case (issue_step)
-      2'd0: factor <= issue_gain[15:0];
-      2'd3: factor <= old_gain[15:0];
-      default: factor <= old_gain[31:16];
+      2'd0: issue_factor <= issue_gain[15:0];
+      2'd3: issue_factor <= old_gain[15:0];
+      default: issue_factor <= old_gain[31:16];
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    logic [S1_W-1:0] spread;
+    spread = '0;
+    for (int g = 0; g < GROUPS - 1; g++) begin
+      spread[(g + 1) * GROUP_W] = issue_carry[g];
+    end
+    operand <= issue_held + spread;
+    factor <= issue_factor;
   end
 
   // S x g in carry-save form, summed a cycle later. The multiplier recodes
@@ -540,7 +603,7 @@ module top_track
   // Only 32 bits are kept, so the byte-shifted error needs 7 bits more.
   always_ff @(posedge clk) begin
     logic [5:0] shift;
-    shift = stage_step[3][1] ? slope_shift : phase_shift;
+    shift = stage_step[4][1] ? slope_shift : phase_shift;
     loop_error <= COARSE_W'(difference >>> {shift[5:3], 3'b000});
     fine_shift <= shift[2:0];
   end
@@ -741,15 +804,28 @@ module top_track
     assign slope[lane] = slope_word;
   end
 
-  always_comb begin
-    param_read_data = '0;
+  // Register reads take their word a cycle after the address, from a
+  // registered one-hot select, because the decode and the 24-word select
+  // did not fit in the cycle across the band.
+  logic [3*LANES-1:0] read_pick;
+
+  always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
       logic here;
       here = param_read_lane == 3'(i);
+      read_pick[3*i] <= here && param_read_sel == 2'd0;
+      read_pick[3*i+1] <= here && param_read_sel == 2'd1;
+      read_pick[3*i+2] <= here && param_read_sel[1];
+    end
+  end
+
+  always_comb begin
+    param_read_data = '0;
+    for (int i = 0; i < LANES; i++) begin
       param_read_data = param_read_data
-                        | ({32{here && param_read_sel == 2'd0}} & gain[i])
-                        | ({32{here && param_read_sel == 2'd1}} & phase[i])
-                        | ({32{here && param_read_sel[1]}} & slope[i]);
+                        | ({32{read_pick[3*i]}} & gain[i])
+                        | ({32{read_pick[3*i+1]}} & phase[i])
+                        | ({32{read_pick[3*i+2]}} & slope[i]);
     end
   end
 
@@ -829,18 +905,25 @@ module top_track
   assign send_start = !send_active && (computed != written) && (4'(entries - written) >= 4'(UPDATE_LAG));
   assign send_last = send_active && (send_sel == 2'd2);
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    send_active_next = send_active;
+    send_sel_next = send_sel;
     if (rst) begin
-      send_active <= 1'b0;
+      send_active_next = 1'b0;
     end else if (send_start) begin
-      send_active <= 1'b1;
-      send_sel <= '0;
+      send_active_next = 1'b1;
+      send_sel_next = '0;
     end else if (send_active) begin
-      send_sel <= send_sel + 2'd1;
+      send_sel_next = send_sel + 2'd1;
       if (send_last) begin
-        send_active <= 1'b0;
+        send_active_next = 1'b0;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    send_active <= send_active_next;
+    send_sel <= send_sel_next;
   end
 
   // Older updates wait in a queue when UPDATE_LAG lets several be pending.
@@ -858,6 +941,8 @@ module top_track
       logic [$clog2(QUEUE_DEPTH + 1)-1:0] queue_count;
       logic [INDEX_W-1:0] head;
       logic [INDEX_W-1:0] tail;
+      logic [$clog2(QUEUE_DEPTH + 1)-1:0] queue_count_next;
+      logic [INDEX_W-1:0] head_next;
       logic push;
       logic pop;
 
@@ -867,19 +952,34 @@ module top_track
       assign pop = send_last && (queue_count != '0);
       assign queue_used = (queue_count != '0);
 
-      always_ff @(posedge clk) begin
+      always_comb begin
         if (rst) begin
-          queue_count <= '0;
-          head <= '0;
-          tail <= '0;
+          queue_count_next = '0;
+          head_next = '0;
         end else begin
-          queue_count <= queue_count + push - pop;
+          queue_count_next = queue_count + push - pop;
+          head_next = head;
           if (pop) begin
-            head <= (32'(head) == QUEUE_DEPTH - 1) ? '0 : head + 1'b1;
+            head_next = (32'(head) == QUEUE_DEPTH - 1) ? '0 : head + 1'b1;
           end
-          if (push) begin
-            tail <= (32'(tail) == QUEUE_DEPTH - 1) ? '0 : tail + 1'b1;
-          end
+        end
+      end
+
+      assign queue_used_next = (queue_count_next != '0);
+
+      always_comb begin
+        for (int e = 0; e < QUEUE_DEPTH; e++) begin
+          queue_head_next[e] = (32'(head_next) == e);
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        queue_count <= queue_count_next;
+        head <= head_next;
+        if (rst) begin
+          tail <= '0;
+        end else if (push) begin
+          tail <= (32'(tail) == QUEUE_DEPTH - 1) ? '0 : tail + 1'b1;
         end
       end
 
@@ -915,17 +1015,17 @@ module top_track
         for (int i = 0; i < LANES; i++) begin
           queue_choice[i] = '0;
           for (int e = 0; e < QUEUE_DEPTH; e++) begin
-            logic pick;
-            pick = send_active && queue_used && 32'(head) == e;
             queue_choice[i] = queue_choice[i]
-                              | ({32{pick && send_sel == 2'd0}} & ~queue_gain[e][i])
-                              | ({32{pick && send_sel == 2'd1}} & ~queue_phase[e][i])
-                              | ({32{pick && send_sel == 2'd2}} & ~queue_slope[e][i]);
+                              | ({32{queue_pick[i][3*e]}} & ~queue_gain[e][i])
+                              | ({32{queue_pick[i][3*e+1]}} & ~queue_phase[e][i])
+                              | ({32{queue_pick[i][3*e+2]}} & ~queue_slope[e][i]);
           end
         end
       end
     end else begin : g_no_queue
       assign queue_used = 1'b0;
+      assign queue_used_next = 1'b0;
+      assign queue_head_next = '0;
       assign queue_choice = '{default: '0};
     end
   endgenerate
@@ -934,22 +1034,26 @@ module top_track
   // written over AHB goes to its lane at once.
   assign immediate = !released_once || (started == written);
 
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      dirty_next[i] = dirty[i];
+      if (send_active) begin
+        dirty_next[i] = '0;
+      end else if (dirty[i] != '0) begin
+        dirty_next[i] = dirty[i] & (dirty[i] - 1'b1);
+      end
+      if (dirty_write && register_immediate && register_lane == 3'(i)) begin
+        dirty_next[i][register_sel] = 1'b1;
+      end
+      if (rst) begin
+        dirty_next[i] = '0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int i = 0; i < LANES; i++) begin
-        dirty[i] <= '0;
-      end
-    end else begin
-      for (int i = 0; i < LANES; i++) begin
-        if (send_active) begin
-          dirty[i] <= '0;
-        end else if (dirty[i] != '0) begin
-          dirty[i] <= dirty[i] & (dirty[i] - 1'b1);
-        end
-        if (dirty_write && register_immediate && register_lane == 3'(i)) begin
-          dirty[i][register_sel] <= 1'b1;
-        end
-      end
+    for (int i = 0; i < LANES; i++) begin
+      dirty[i] <= dirty_next[i];
     end
   end
 
@@ -970,25 +1074,44 @@ module top_track
     end
   end
 
+  function automatic logic [1:0] word_select(input logic active, input logic [1:0] sel, input logic [SELECTS-1:0] flags);
+    if (active) begin
+      word_select = sel;
+    end else if (flags[0]) begin
+      word_select = 2'd0;
+    end else if (flags[1]) begin
+      word_select = 2'd1;
+    end else begin
+      word_select = 2'd2;
+    end
+  endfunction
+
+  // The data selects of each lane are registered a cycle ahead from the next
+  // state of the send and the dirty flags. Decoded in the cycle itself, the
+  // queue's head pointer drove all 256 bits of every entry and reached the
+  // lanes' data registers late.
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
       logic [1:0] select;
-      logic       from_copy;
-      if (send_active) begin
-        select = send_sel;
-      end else if (dirty[i][0]) begin
-        select = 2'd0;
-      end else if (dirty[i][1]) begin
-        select = 2'd1;
-      end else begin
-        select = 2'd2;
+      logic       from_queue;
+      select = word_select(send_active_next, send_sel_next, dirty_next[i]);
+      from_queue = send_active_next && queue_used_next;
+      copy_pick[i] <= {!from_queue && select[1], !from_queue && select == 2'd1, !from_queue && select == 2'd0};
+      for (int e = 0; e < QUEUE_SLOTS; e++) begin
+        for (int k = 0; k < 3; k++) begin
+          queue_pick[i][3*e+k] <= from_queue && queue_head_next[e] && send_sel_next == 2'(k);
+        end
       end
-      ramp_sel_n[i*2 +: 2] <= ~select;
-      from_copy = !(send_active && queue_used);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      ramp_sel_n[i*2 +: 2] <= ~word_select(send_active, send_sel, dirty[i]);
       ramp_data[i*32 +: 32] <= queue_choice[i]
-                               | ({32{from_copy && select == 2'd0}} & gain[i])
-                               | ({32{from_copy && select == 2'd1}} & phase[i])
-                               | ({32{from_copy && select[1]}} & slope[i]);
+                               | ({32{copy_pick[i][0]}} & gain[i])
+                               | ({32{copy_pick[i][1]}} & phase[i])
+                               | ({32{copy_pick[i][2]}} & slope[i]);
     end
   end
 
