@@ -46,9 +46,15 @@ twiddle ``z_im`` -> ``multiple_im``             569.8    469.0    -100.8   -117.
 ==============================================  =======  =======  =======  =======
 
 Clock arrivals at the register pins and slack are in ps at the slow
-corner. The worst paths launch from leaves at 532 to 570 ps and capture on
-leaves at 466 to 483 ps, so 56 to 101 ps of each miss is skew, within the
-tree's 100 ps budget. Without it every family but S0 would have been
+corner, as the setup check sees them: the launch clock derated late (1.05)
+and the capture clock early (0.95). The worst paths launch from leaves at
+532 to 570 ps and capture on leaves at 466 to 483 ps, so 56 to 101 ps of
+each miss comes from the clock. Most of that is the derate rather than the
+tree's own skew, because a gated branch hangs from the trunk's port buffer
+and a register branch from a pair buffer, so the two share only the port
+buffer and reconvergence gives back 6.8 ps. On the S0 path the arrivals
+without derate are 527.8 ps at launch and 490.7 ps at capture, 37.1 ps of
+skew, and the derate on the two unshared branches adds about 51 ps. Without it every family but S0 would have been
 within 36 ps of meeting. The accumulator's row and result registers sit
 behind two clock gates, whose branches differ by 82 ps on the carry chain,
 and the S0 input register sits on a plain leaf 88 ps later than the
