@@ -83,9 +83,10 @@ close $file
 
 # Transition limit of the cells behind the pins
 # write_timing_model gives the pins no max_transition, so the slew that the
-# parent drives into an input would be checked by nobody. The view takes
-# the kit's default limit of this corner, which every cell pin of the level
-# carries.
+# parent drives into an input would be checked by nobody. Each pin takes the
+# kit's default limit of this corner, which every cell pin of the level
+# carries. OpenSTA does not apply a library's default_max_transition to a
+# macro's pins, so the limit goes on each pin.
 set kit_limit ""
 foreach library $libraries {
   set file [open $library rb]
@@ -102,8 +103,9 @@ foreach library $libraries {
 if {$kit_limit eq ""} {
   utl::error FLW 33 "No default_max_transition in the kit's $flavour Liberty."
 }
-if {![regsub {(\n\s*time_unit\s*:[^\n]*\n)} $text "\\1  default_max_transition : $kit_limit;\n" text]} {
-  utl::error FLW 34 "$view has no time_unit line."
+set pins [regsub -all {direction : (input|output);} $text "&\n      max_transition : $kit_limit;" text]
+if {$pins == 0} {
+  utl::error FLW 34 "$view has no input or output pin."
 }
 dict for {pin value} $constants {
   set start [string first "pin(\"$pin\")" $text]
