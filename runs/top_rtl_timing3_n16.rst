@@ -230,12 +230,51 @@ Checks
   control survivors ``line_first`` and ``term_bus_loop`` in
   ``param_busy``).
 
+After the tree: top run 19
+==========================
+
+Top run 19 takes the RTL of ``48f762a`` (this round, ``bdc3b4a``
+included) through synthesis, placement and the clock tree on run 18's
+floorplan and flow (4 threads)::
+
+   make -o lane-abstract BUILD=build/top19 NUM_CORES=4 ral_top-place
+   make -o lane-abstract BUILD=build/top19 NUM_CORES=4 ral_top-cts
+
+The band was balanced at 565.1 ps with 434 delay buffers, the chains'
+reorder took their leaf changes from 10,628 to 1,663, and the flow's setup
+repair left -91.3 ps on 553 endpoints (run 18: -246.4 ps on 1,052). Hold
+repair (``-allow_setup_violations``) then inserted 6,151 buffers. It put
+chains of up to eight BUFx2 (about 250 ps) on the paths from the low S0
+sums into S1, whose short bits miss hold between the two rings' branches,
+and so undid most of the setup repair there.
+Timed after the stage (``4_cts.odb``, propagated clocks, clock wires at
+M5's resistance, placement parasitics, slow corner), WNS is -185.4 ps and
+TNS -19.6 ns:
+
+==================================================  ==========  =========
+Family                                              Worst (ps)  Endpoints
+==================================================  ==========  =========
+``s0_low_front`` -> ``s1_back``                     -185.4      12
+``s0_low_front`` -> ``s1_back_carry``               -181.7      5
+``weight_even`` -> ``s1_back``                      -108.7      6
+``part_value`` -> ``s0_low_back``                   -86.0       1
+Accumulator SRAM -> ``partial_n``                   -84.9       56
+``operand`` -> ``gain_step``                        -77.4       10
+Accumulator SRAM -> ``carry_n``                     -76.2       40
+Top FFT ``late_re`` -> ``out_re``                   -76.0       16
+==================================================  ==========  =========
+
+Run 18's worst families after the tree (the loop's S0 at -245.0 ps, the
+operand at -168.0 ps, the accumulator's read select at -116.5 ps) are gone.
+What is left is mostly the S1 ring's inputs, where the hold buffers sit,
+and the accumulator's SRAM read.
+
 Not checked
 ===========
 
-* Nothing ran past placement, so no figure after the clock tree is from
-  the changed RTL. The skew table is from run 16.
-* ``bdc3b4a`` (the zero in the input register) was not placed. The S1
+* Run 19 stopped after the clock tree, so no routed or extracted figure is
+  from the changed RTL. The skew table is from run 16.
+* ``bdc3b4a`` (the zero in the input register) was placed only in run 19. The S1
   weights (``weight_*`` to ``s1_back``, -178.0 ps in run 1 against
   -135.8 ps in run 18) and the operand's fanout into the multiplier and the
   gain step (-77.2 and -67.0 ps) were not changed. Neither was among run

@@ -59,12 +59,6 @@ from = ["core_rst_n", "hrst_n"]
 modes = ["func"]
 reason = "reset pins, each released through a reset synchronizer in its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "hrst_n"]
-modes = ["shift"]
-reason = "in test mode the reset pins drive the resets directly, under scan control"
-
 # Inputs that the design does not read
 [[allow]]
 what = "unread_input"

@@ -26,77 +26,74 @@ scripts in [doc/measurements.rst](doc/measurements.rst) and the hand-off in
 
 The design is **not signed off**. The lane is signed off: `signoff run` on
 routed lane run 12 with its slew ECO (`make ral_lane-eco`) gives SIGNOFF
-PASS with all 27 checks passing. The top was routed and signed off once
-(run 15, on the RTL before the accumulator rework), which missed setup by
-355 ps and a few other checks. Top run 16 builds the current RTL with its
-scan chains on the same floorplan. It went through the clock tree and
-global route, but its detailed routing converged slowly (6,758 violations
-after seven iterations, on the band's east-west layers) and was stopped, so
-it has no routed database or sign-off run (runs/top_route16_n16.rst).
+PASS with all 27 checks passing. The top at the frozen RTL is routed clean
+and streamed to GDS (top run 18, runs/top_route18_n16.rst), on a band made
+10.8 um taller and with its scan chains reordered by clock leaf after the
+tree, and `signoff run` has run every check on it in both modes
+(same record). It misses setup by 269 ps, hold by 38 ps
+after routing, 270 slew limits and the core_clk insertion limit, each
+listed in `signoff/pending` and below.
 
-**RTL freeze** is declared at `8ac4d38`, the RTL of top run 16: from there
-an RTL change needs a reason from a report, a review finding or a failing
-test. The top's setup still needs such changes (below).
+**RTL freeze** is declared at `8ac4d38`, the RTL of top runs 16 to 18: from
+there an RTL change needs a reason from a report, a review finding or a
+failing test. The first such change, the third timing round of the top's
+loop, accumulator and register read (`48f762a`, reason: top run 16's
+families after the tree, runs/top_rtl_timing3_n16.rst), is on main and has
+been placed but not routed.
 
-Figures by source: the top's RTL, bench, coverage and mutants at `e983b05`
-(accumulator run 5; `8ac4d38` adds only the fifteenth top scan port, with
-the bench passing 24 of 24 items on it); lane run 12 started at `2bc345a`
-with the lane RTL of `0c3935b`, which has not changed, and its ECO stage at
-`9907fc7`; top run 15 from the netlist of `c85cf3f`'s RTL with the flow of
-`7d9d565` (the final-report rename hook of `b4625d9` added); top run 16 from
-the RTL of `8ac4d38` with the flow as its record gives.
+Figures by source: the lane's RTL of `0c3935b`, which has not changed, lane
+run 12 started at `2bc345a` and its ECO stage at `9907fc7` (views rewritten
+at `17204e9` with the kit's transition limit); top run 18 from the RTL of
+`8ac4d38` with the flow of `8f89584`, signed off with the configuration of
+`de8fa39`; the top's bench, coverage and mutants at `48f762a` (third timing
+round) unless a row names run 18's sign-off.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | Transform interval (workload) | 2.29 cycles or less | 2.2884 | bench, `signoff run --only lock,design,bench` |
 | Bench against the reference model | 12 runs pass | 12 of 12 pass | same, both levels |
-| Mutants, all modules / control | 85% / 70% | top 26 of 30 / 18 of 20, lane 26 of 30 / 20 of 20, pass | `signoff run --only coverage,mutants` ([testbench README](tb/README.rst)) |
-| Coverage, lines / branches | 90% | top 99.34% / 98.78% (accumulator run 5 RTL), lane 100% / 100%, pass | same |
+| Mutants, all modules / control | 85% / 70% | top 26 of 30 / 18 of 20, lane 26 of 30 / 20 of 20, pass, at the third timing round's RTL and at the frozen RTL (run 18's sign-off) | `signoff run --only coverage,mutants` ([testbench README](tb/README.rst)), [third timing round](runs/top_rtl_timing3_n16.rst) |
+| Coverage, lines / branches | 90% | top 99.17% / 98.78% (third timing round's RTL), lane 100% / 100%, pass | same |
 | Block length | 16 to 64 | 16 | [trial synthesis](runs/trial_synthesis_n32.rst) |
 | Lane cells | 27,000 planned, 81,000 size limit | 41,233 synthesized | lane run 12 |
-| Top own cells | 18,000 planned, sign-off's size limit 1.5 times the 36,000 ceiling | 55,455 synthesized in run 15 (55,058 at the current RTL), size check passes | [top run 15](runs/top_route15_n16.rst), [accumulator run 5](runs/top_rtl_timing2_n16.rst) |
+| Top own cells | 18,000 planned, sign-off's size limit 1.5 times the 36,000 ceiling | 55,058 synthesized at the frozen RTL (size check passes in run 18's sign-off), 54,583 at the third timing round | [top run 18](runs/top_route18_n16.rst), [third timing round](runs/top_rtl_timing3_n16.rst) |
 | Lane timing, slow corner | -45 ps or better | routed and extracted: setup +32.1 ps, hold +4.2 ps, recovery and removal met in both modes at every corner (sign-off slack) | lane run 12 with its slew ECO, [sign-off](runs/lane_signoff_n16.rst) |
-| Top WNS, slow corner | -45 ps or better | current RTL after the tree (run 16, propagated clocks, placement parasitics): -150.0 ps, TNS -34.6 ns, on the loop's S0 adder, the top FFT's twiddle multiply, the accumulator's add and the loop's queue; routed and extracted at the older RTL (run 15): setup -355.1 ps, hold -3.7 ps at FF (sign-off slack) | [top run 16](runs/top_route16_n16.rst), [top run 15](runs/top_route15_n16.rst) |
+| Top WNS, slow corner | -45 ps or better | frozen RTL, routed and extracted (run 18, sign-off slack): setup -269.2 ps on 1,350 endpoints, hold -37.8 ps at SS and -23.6 ps at FF; third timing round's RTL after the tree (run 19, propagated clocks, placement parasitics): -185.4 ps, TNS -19.6 ns, on the S1 ring's inputs where hold buffers sit (-91.3 ps before hold repair) | [top run 18](runs/top_route18_n16.rst), [top run 19](runs/top_rtl_timing3_n16.rst) |
 | Lane utilization | 58% | 58.06% routed (6,718.6 um2 in 11,572.6 um2 of core) | lane run 12, `scripts/measure/utilization.tcl` |
 | core_clk insertion and skew in the lane | within the 600 ps and 100 ps of the whole | 260.4 ps, skew 30.8 ps at the slow corner, extracted | lane run 12, `scripts/measure/clocks.tcl` |
 | rclk insertion and skew | 350 ps, 80 ps | 243.6 ps, skew 36.9 ps at the slow corner, extracted | same |
-| core_clk insertion and skew over the top | 600 ps, 100 ps | routed and extracted: 605.7 ps, skew 89.5 ps at the slow corner (lane pins at 307.3 to 345.3 ps); 393.1 ps, skew 61.9 ps at the fast corner | [top run 15](runs/top_route15_n16.rst), `make measure` |
+| core_clk insertion and skew over the top | 600 ps, 100 ps | routed and extracted: 619.5 ps, skew 100.1 ps at the slow corner (lane pins at 299.9 to 348.0 ps, the trunk's west half about 40 ps later); 408.0 ps, skew 88.1 ps at the fast corner | [top run 18](runs/top_route18_n16.rst), `make measure` |
 | Gray pointer delay and bit-to-bit skew | 800 ps, 200 ps | write pointer 103.1 ps, 21.8 ps; read pointer 100.5 ps, 10.2 ps, extracted | lane run 12, `scripts/measure/gray.tcl` |
 | Static IR drop | 1% lane, 2% top | lane 0.38% VSS, 0.35% VDD at 16.25 mW (typical corner, workload run), fed at its 24 M6 pin shapes; top 0.71% VDD, 0.74% VSS at 198.16 mW with ideal supplies at its M7 pin shapes | lane and top sign-off |
-| SLVT share | 35% or less | lane 9.1%, top 9.48% of cells (7,276 of 76,774) | lane run 12, top run 15, `scripts/measure/slvt.tcl` |
-| Scan shift | every chain | 8 of 8 lane chains on the routed netlist; the top's chains (1 hclk of 85 flops, 14 core_clk of 1,115 or 1,116) are stitched from run 16 on, and their shift has not run yet | lane run 12, `make scan-shift-ral_lane`; [top run 16](runs/top_route16_n16.rst) |
+| SLVT share | 35% or less | lane 9.1%, top 7.08% of cells (5,186 of 73,289) | lane run 12, top run 18, `scripts/measure/slvt.tcl` |
+| Scan shift | every chain | 79 of 79 chains with no mismatch on the routed netlists: the top's 15 (1 hclk of 85 flops, 14 core_clk of 1,115 or 1,116, reordered by clock leaf) and the lanes' 64 through their netlists; the lane alone 8 of 8 | top run 18 and lane run 12, `make scan-shift-ral_top`, `make scan-shift-ral_lane` |
 | Four-state simulation after reset | no control output unknown | 0 unknown in 2,000 samples (Icarus), at the current RTL | `make measure-xcheck` |
 
 Open items, each also in `signoff/pending` where the command judges it:
 
-- Top setup: after the tree, run 16 (current RTL) misses by 150 ps at the
-  slow corner with placement parasitics: the loop's S0 adder (-150.0 ps),
-  the top FFT's twiddle multiply (-117.2 ps), the accumulator's add
-  (-116.2 ps), the loop's queue into the ramp data (-106.6 ps) and its
-  operand select (-104.0 ps). Routed top run 15 (older RTL) missed by
-  355.1 ps. These need RTL and placement work under the freeze.
-- Top routing of run 16: global route keeps 35 gcells overflowed by one
-  track in a 15 um column at the band's centre, and detailed routing still
-  had 7,540 violations after five iterations, mostly on M2 and M4. The band
-  needs more east-west room at its centre for the reworked RTL. The flow's
-  repairs after global route are skipped (they did not end in 21 minutes),
-  so hold and slew misses after routing are left to an ECO on the routed
-  top, which has not run there.
-- Hold after the tree: 12,933 hold buffers in run 16, mostly on scan links
-  between band branches that the slow-corner balance leaves apart at the
-  fast corner; -50.3 ps remains in the flow's view.
-- The sign-off items of run 15 (slew, hclk clock slew, shift-mode resets,
-  constant scan outputs, unread inputs, the lanes' reset crossing) have
-  fixes in run 16's flow, constraints and configuration, which sign-off has
-  not yet judged on a routed top.
-- core_clk insertion over the top was 605.7 ps against 600 ps at the slow
-  corner in run 15 (skew 89.5 ps is met); run 16's trunk has stronger pair
-  buffers.
-- The top's scan ports: in run 16 the pin placer put them in the north
-  corners; from run 17 they sit above their chains' ends. The top's scan
-  shift has not run.
-- `make signoff` and `make handoff` have not run to the end in one call;
-  their parts ran one by one on lane run 12 with its ECO and top run 15.
+- Top setup: routed run 18 (frozen RTL) misses by 269.2 ps at the slow
+  corner, on the loop's S1 and S0 rings, the shadow-write head, the
+  accumulator's read select and the release hop. The third RTL timing round
+  (`48f762a`) takes run 18's worst families after the tree away and leaves
+  -91.3 ps after the flow's setup repair (run 19), but hold repair then put
+  up to eight buffers on the paths from the low S0 sums into S1, which
+  reads -185.4 ps after the stage. It has not been routed.
+- The clock tree: about half of each miss between a gated and a register
+  branch is the 5% derate on their unshared paths, because the clock gates'
+  branch leaves the trunk at its port buffer while the register branches
+  leave at the pair buffers, so reconvergence credits only the port buffer.
+  Routed, the trunk's west half reaches its lanes about 40 ps after its east
+  half, and core_clk insertion (619.5 ps) and skew (100.1 ps) are just over
+  their limits. The DFE's east column misses the port skew limit, and nine
+  S0 leaf pins the 60 ps clock slew at TT.
+- Hold, slew and load after routing: the top skips the flow's repairs after
+  global route (they did not end in 21 minutes in run 16), so run 18 misses
+  hold at 502 endpoints (SS), the slew limit at 270 pins and the load limit
+  at one driver. An ECO stage on the routed top has not run; the earlier
+  one (branch `h-topeco`) is not merged.
+- `make signoff` and `make handoff` have not run from a clean checkout in
+  one call; their parts ran one by one on lane run 12 with its ECO and top
+  run 18.
 - The top's flow SDC takes `hrst_n` to `ahb_hresp` and `ahb_hreadyout` out of
   timing with a written reason; sign-off's timing has not judged it
   separately.
@@ -114,15 +111,10 @@ Open items, each also in `signoff/pending` where the command judges it:
 - N = 32 and 64 need `INVERSE_LAG` = 3, and N = 32 two products a cycle in
   the tracking loop, before they are used; only N = 16 is built and
   verified.
-- The lane's views carry no maximum transition on their inputs, so neither
-  the top's flow nor sign-off checks the slew that the top drives into a
-  lane pin. On routed top run 15, lane 7's `frm_join` pin was driven from a
-  BUFx3 340 um away with about 1.4 ns of slew (own session, routed SPEF).
-- An ECO stage for the routed top (slew and hold, on branch `h-topeco`)
-  placed its cells on run 15 but its routing of the changed nets ran about
-  30 minutes an iteration and was stopped; it is not merged.
-- Make decides by file dates, so a stage whose inputs change only in
-  content but not in date is not redone by itself.
+- Make decides by file dates. A stage whose inputs change only in content
+  is not redone by itself, and a newer RTL file makes the flow start the
+  synthesis again even for a routed run's last steps (run 18's finish was
+  run with the flow's own step targets for that reason).
 
 ## Building and testing
 
