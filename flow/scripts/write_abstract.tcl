@@ -84,9 +84,10 @@ close $file
 # Transition limit of the cells behind the pins
 # write_timing_model gives the pins no max_transition, so the slew that the
 # parent drives into an input would be checked by nobody. Each pin takes the
-# kit's default limit of this corner, which every cell pin of the level
-# carries. OpenSTA does not apply a library's default_max_transition to a
-# macro's pins, so the limit goes on each pin.
+# kit's tightest default limit of this corner (the typical SIMPLE files
+# state 4000 ps where the others state 320 ps). OpenSTA does not apply a
+# library's default_max_transition to a macro's pins, so the limit goes on
+# each pin.
 set kit_limit ""
 foreach library $libraries {
   set file [open $library rb]
@@ -95,9 +96,9 @@ foreach library $libraries {
   }
   set header [read $file 20000]
   close $file
-  if {[regexp {default_max_transition\s*:\s*([0-9.]+)} $header -> limit]} {
+  if {[regexp {default_max_transition\s*:\s*([0-9.]+)} $header -> limit]
+      && ($kit_limit eq "" || $limit < $kit_limit)} {
     set kit_limit $limit
-    break
   }
 }
 if {$kit_limit eq ""} {
