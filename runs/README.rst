@@ -419,6 +419,36 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - \-
      - 13,171 (synthesis)
      - `top_place17_n16.rst`_
+   * - top run 18
+     - top, 16
+     - routed, GDS, sign-off
+     - -269.2 extracted
+     - -119.2 extracted
+     - -37.8 extracted (slow), -23.6 (fast)
+     - 0
+     - 0 (router), sign-off drc in its record
+     - 13,171 (synthesis)
+     - `top_route18_n16.rst`_
+   * - timing round 3, run 1
+     - top, 16
+     - detailed placement
+     - -259.6
+     - -15.3
+     - \-
+     - \-
+     - \-
+     - 13,191 (synthesis)
+     - `top_rtl_timing3_n16.rst`_
+   * - top run 19
+     - top, 16
+     - clock tree
+     - -185.4 after the tree (propagated)
+     - -19.6 after the tree
+     - +10.0 after the tree (flow, both corners)
+     - \-
+     - \-
+     - 13,191 (synthesis)
+     - `top_rtl_timing3_n16.rst`_
 
 .. _trial_synthesis_n32.rst: trial_synthesis_n32.rst
 .. _lane_place_n32.rst: lane_place_n32.rst
@@ -437,6 +467,8 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
 .. _top_route15_n16.rst: top_route15_n16.rst
 .. _top_route16_n16.rst: top_route16_n16.rst
 .. _top_place17_n16.rst: top_place17_n16.rst
+.. _top_route18_n16.rst: top_route18_n16.rst
+.. _top_rtl_timing3_n16.rst: top_rtl_timing3_n16.rst
 
 Datapath runs 10 to 13 and loop runs 10 to 12 placed two lines of RTL work
 side by side, and top route run 10 took run 9's placement through the clock
@@ -446,15 +478,21 @@ loop and stream units on run 14's lane views. The RTL of run 5 is the one
 kept. Top run 15 takes run 14's netlist through the taller band to GDS.
 Top run 16 takes the reworked RTL, with fifteen scan chains at the top,
 through the same floorplan, and run 17 repeats its placement with the scan
-ports moved above the chains.
+ports moved above the chains. Top run 18 takes the same RTL through a band
+10.8 um taller, with the chains reordered by clock leaf after the tree, to
+GDS and sign-off. The third timing round places the next RTL once (run 1),
+and top run 19 takes it through the tree on run 18's floorplan.
 
-The RTL is frozen at ``8ac4d38``, the RTL of top run 16. A later RTL
-change needs a reason from a report, a review finding or a failing test,
-and its record names it.
+The RTL is frozen at ``8ac4d38``, the RTL of top runs 16 to 18. A later
+RTL change needs a reason from a report, a review finding or a failing
+test, and its record names it. The third timing round (``48f762a``) is the
+first, with top run 16's families after the tree as its reason.
 
-``signoff.csv`` is written by ``signoff run --record`` (the lane's whole
-run on routed run 12 with the slew ECO, verdict PASS); later sign-off runs
-compare their main figures with it.
+``signoff.csv`` is written by ``signoff run --record``: the lane's rows
+by its whole run on routed run 12 with the slew ECO (verdict PASS), the
+top's by its whole run on routed top run 18 (verdict FAIL, with the misses
+in ``signoff/pending``). Later sign-off runs compare their main figures
+with it.
 
 Runs that failed on the way are described in their records: the lane's
 first floorplan (timing repair ran for minutes on a scan-enable path that

@@ -171,11 +171,26 @@ crossings       fail: the configuration's shift-mode entry for the reset
                 (entry removed since), and a stale pending row
 structure       fail only on two stale pending rows (the scan outputs and
                 unread inputs of run 15 are fixed)
+levels          fail: that checkout had no sign-off run of the lane of
+                its own under ``build/signoff``, so the lane's GDS counted
+                as unjudged
+record          fail only on a stale pending row; 16 figures written to
+                ``runs/signoff.csv``
+drc             pass: 345 of 1,725 windows sampled; 124,953 markers in 18
+                rules that stock blocks break too are not judged
 others          pass: lock, design, bench, size, placement, grid,
                 coverage, equiv, parasitics, corners, macros, gatesim,
                 power, mutants, lvs, ir, routing, rtl, exceptions,
                 constrained, sdc
 ==============  ========================================================
+
+The whole run took 93 minutes at 8 jobs (DRC 5,262 s of it). Its power,
+67.81 mW, left out the lanes' own power, which the power check takes from
+the lane's sign-off run, absent from that checkout. Run again with it
+(``--only power,ir``, ``build/signoff/ral_top18_power``), power is
+197.8 mW at TT on the workload, and IR drop with ideal supplies at the M7
+pin shapes is 0.99% on VDD and 1.00% on VSS in both runs, worst at the
+clock buffer ``clock_sram3`` beside the east accumulator SRAM.
 
 Against run 15 (older RTL, 72.9 um band): the shift-mode reset misses, the
 constant scan outputs and the unread inputs are gone; the worst clock slew
@@ -215,8 +230,30 @@ resid_tready -> u_resid_out.resid_tdata             -198.5      28
 The lane's views of this sign-off carried the kit's 320 ps transition
 limit only as the library's default, which OpenSTA does not apply to a
 macro's pins (a one-instance case with a 1 ns input slew showed no
-violation), so the slew into lane pins was not judged here. The views now
-put the limit on each pin, and the same case fails.
+violation), so the slew into lane pins was not judged. The views now put
+the limit on each pin, and the same case fails.
+
+Re-check, in the same checkout with the sign-off configuration and pending
+rows of this record's commit and the new views::
+
+   signoff run signoff/ral_top.toml --only crossings,structure,electrical,levels -j 8 --out build/signoff/ral_top18_fix
+
+Crossings and structure pass. Electrical now finds 394 pins over the slew
+limit at SS, 124 of them lane inputs (worst 861 ps into lane 7's
+``frm_drop``, then 679 ps into lane 0's ``ramp_data[11]``), on lanes 0, 1,
+6 and 7 for the most part, which the band drives from its centre, and 273
+at FF (45 lane inputs). Its typical view had taken the 4000 ps default of
+the kit's typical SIMPLE files, so TT judged no lane pin; the views now
+take the tightest default of the corner. Levels failed because the lane's
+passing sign-off run predates the RTL package's change for the fifteenth
+top scan port (``8ac4d38``); the lane's RTL files are unchanged since.
+
+The lane's whole sign-off was then run again in that checkout (``signoff
+run signoff/ral_lane.toml -D results=build/lane_eco/ral_lane/results -j 8
+--out build/signoff/ral_lane``, 15 minutes): SIGNOFF PASS, 27 checks. With
+it and the corrected typical view, ``--only electrical,levels`` (``build/
+signoff/ral_top18_fix2``) passes levels and finds 394, 217 and 273 pins over
+the slew limit at SS, TT and FF, and the one load miss.
 
 The scan shift (``make scan-shift-ral_top`` in that checkout, 41 minutes)
 passed all 79 chains on the routed netlists with no mismatch: the top's 15,

@@ -26,7 +26,9 @@ scripts in [doc/measurements.rst](doc/measurements.rst) and the hand-off in
 
 The design is **not signed off**. The lane is signed off: `signoff run` on
 routed lane run 12 with its slew ECO (`make ral_lane-eco`) gives SIGNOFF
-PASS with all 27 checks passing. The top at the frozen RTL is routed clean
+PASS with all 27 checks passing, run again at `de8fa39` after the RTL
+package's change for the top's fifteenth scan port (the lane's own RTL is
+unchanged). The top at the frozen RTL is routed clean
 and streamed to GDS (top run 18, runs/top_route18_n16.rst), on a band made
 10.8 um taller and with its scan chains reordered by clock leaf after the
 tree, and `signoff run` has run every check on it in both modes
@@ -64,10 +66,10 @@ round) unless a row names run 18's sign-off.
 | rclk insertion and skew | 350 ps, 80 ps | 243.6 ps, skew 36.9 ps at the slow corner, extracted | same |
 | core_clk insertion and skew over the top | 600 ps, 100 ps | routed and extracted: 619.5 ps, skew 100.1 ps at the slow corner (lane pins at 299.9 to 348.0 ps, the trunk's west half about 40 ps later); 408.0 ps, skew 88.1 ps at the fast corner | [top run 18](runs/top_route18_n16.rst), `make measure` |
 | Gray pointer delay and bit-to-bit skew | 800 ps, 200 ps | write pointer 103.1 ps, 21.8 ps; read pointer 100.5 ps, 10.2 ps, extracted | lane run 12, `scripts/measure/gray.tcl` |
-| Static IR drop | 1% lane, 2% top | lane 0.38% VSS, 0.35% VDD at 16.25 mW (typical corner, workload run), fed at its 24 M6 pin shapes; top 0.71% VDD, 0.74% VSS at 198.16 mW with ideal supplies at its M7 pin shapes | lane and top sign-off |
+| Static IR drop | 1% lane, 2% top | lane 0.38% VSS, 0.35% VDD at 16.25 mW (typical corner, workload run), fed at its 24 M6 pin shapes; top 0.99% VDD, 1.00% VSS at 197.8 mW with ideal supplies at its M7 pin shapes | lane and top sign-off (top run 18) |
 | SLVT share | 35% or less | lane 9.1%, top 7.08% of cells (5,186 of 73,289) | lane run 12, top run 18, `scripts/measure/slvt.tcl` |
 | Scan shift | every chain | 79 of 79 chains with no mismatch on the routed netlists: the top's 15 (1 hclk of 85 flops, 14 core_clk of 1,115 or 1,116, reordered by clock leaf) and the lanes' 64 through their netlists; the lane alone 8 of 8 | top run 18 and lane run 12, `make scan-shift-ral_top`, `make scan-shift-ral_lane` |
-| Four-state simulation after reset | no control output unknown | 0 unknown in 2,000 samples (Icarus), at the current RTL | `make measure-xcheck` |
+| Four-state simulation after reset | no control output unknown | 0 unknown in 2,000 samples (Icarus), at the RTL of `48f762a` and at the frozen RTL | `make measure-xcheck` |
 
 Open items, each also in `signoff/pending` where the command judges it:
 
