@@ -119,14 +119,16 @@ pass), of the unit tests named in the row, and of the flow runs recorded in
        and 165% of global-route capacity.
      - high
      - A taller band with the accumulator SRAMs against its north edge and
-       24 um of rows below them. The wires use M6 over the SRAMs and M2, M4
+       35 um of rows below them. The wires use M6 over the SRAMs and M2, M4
        and M6 below.
      - global route of the top with no overflow, and its congestion map
        committed
-     - passes: top run 15's global route has no overflow with a 72.9 um
+     - passes: top run 18's global route has no overflow with an 83.7 um
        band, and its detailed route is clean (12 um of rows below the SRAMs
-       overflowed by 8,640 in top route run 10); the run record gives the
-       layer table, and no congestion picture is committed
+       overflowed by 8,640 in top route run 10, and the 72.9 um band that
+       routed run 15 kept 35 gcells of one-track overflow with the reworked
+       RTL in run 16); the run record gives the layer table, and no
+       congestion picture is committed
    * - B2
      - Eight 78 um lanes make 624 um against a 622 um die, and a 46.8 um SRAM
        with its 2 um halo does not fit a 48 um band.

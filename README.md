@@ -10,8 +10,8 @@ hardened lane partitions (`ral_lane`) under a top (`ral_top`) with four SRAMs.
 
 ![routed top](doc/images/ral_top_6_final.png)
 
-The top routed with its eight lanes and four SRAMs (top run 15, 740.448 x
-212.22 um). The routed lane alone (run 12 with its slew ECO, 92.016 x
+The top routed with its eight lanes and four SRAMs (top run 18, 740.448 x
+223.02 um). The routed lane alone (run 12 with its slew ECO, 92.016 x
 126.9 um) is in [doc/images/ral_lane_placed.png](doc/images/ral_lane_placed.png).
 
 The design is described in [doc/specification.rst](doc/specification.rst),
