@@ -28,12 +28,14 @@ The design is **not signed off**. The lane is signed off: `signoff run` on
 routed lane run 12 with its slew ECO (`make ral_lane-eco`) gives SIGNOFF
 PASS with all 27 checks passing, run again at `de8fa39` after the RTL
 package's change for the top's fifteenth scan port (the lane's own RTL is
-unchanged). The top at the frozen RTL is routed clean
-and streamed to GDS (top run 18, runs/top_route18_n16.rst), on a band made
-10.8 um taller and with its scan chains reordered by clock leaf after the
-tree, and `signoff run` has run every check on it in both modes
-(same record). It misses setup by 269 ps, hold by 38 ps
-after routing, 270 slew limits and the core_clk insertion limit, each
+unchanged). The top at the frozen RTL is routed clean and streamed to GDS
+(top run 18, [record](runs/top_route18_n16.rst)), on a band made 10.8 um
+taller and with its scan chains reordered by clock leaf after the tree,
+and `signoff run` has run every check on it in both modes. DRC, LVS, IR
+drop, power, equivalence, gate-level simulation and routing pass. It misses
+setup by 269 ps, hold by 38 ps after routing, the slew limit at 394 pins
+(124 of them lane inputs), one load limit, the port skew on the DFE's east
+column, nine clock slews at TT, and the core_clk insertion limit, each
 listed in `signoff/pending` and below.
 
 **RTL freeze** is declared at `8ac4d38`, the RTL of top runs 16 to 18: from
@@ -45,7 +47,7 @@ been placed but not routed.
 
 Figures by source: the lane's RTL of `0c3935b`, which has not changed, lane
 run 12 started at `2bc345a` and its ECO stage at `9907fc7` (views rewritten
-at `17204e9` with the kit's transition limit); top run 18 from the RTL of
+at `3130f8c` with the kit's transition limit on each pin); top run 18 from the RTL of
 `8ac4d38` with the flow of `8f89584`, signed off with the configuration of
 `de8fa39`; the top's bench, coverage and mutants at `48f762a` (third timing
 round) unless a row names run 18's sign-off.
@@ -90,8 +92,9 @@ Open items, each also in `signoff/pending` where the command judges it:
   S0 leaf pins the 60 ps clock slew at TT.
 - Hold, slew and load after routing: the top skips the flow's repairs after
   global route (they did not end in 21 minutes in run 16), so run 18 misses
-  hold at 502 endpoints (SS), the slew limit at 270 pins and the load limit
-  at one driver. An ECO stage on the routed top has not run; the earlier
+  hold at 502 endpoints (SS), the slew limit at 394 pins (124 of them lane
+  inputs on the outer lanes, worst 861 ps into lane 7's `frm_drop`) and the
+  load limit at one driver. An ECO stage on the routed top has not run; the earlier
   one (branch `h-topeco`) is not merged.
 - `make signoff` and `make handoff` have not run from a clean checkout in
   one call; their parts ran one by one on lane run 12 with its ECO and top
