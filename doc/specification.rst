@@ -1,6 +1,6 @@
-================================
+=================================
 Catalina-RAL design specification
-================================
+=================================
 
 Catalina-RAL removes the leakage of eight co-sited transmitters from one uplink
 receive stream. Each transmitter's own copy arrives on a SerDes lane as 64b/66b
