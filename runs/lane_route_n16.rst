@@ -1,6 +1,6 @@
-=================================================
+===================================================
 Lane clock tree and routing at N = 16, runs 9 to 11
-=================================================
+===================================================
 
 These runs took the lane past placement for the first time, with the
 project's own clock-tree settings (``flow/common.mk``, ``cts_setup.tcl``,
@@ -57,19 +57,19 @@ Run 11 uses the 126.9 um outline sized from run 10's 6,705 um2 (53.0% at
 global placement). It has fewer hold buffers, since the flops are spread
 wider:
 
-=============================  ===========  ===========
-Lane                           Run 10       Run 11
-=============================  ===========  ===========
-Die (um)                       92.0 x 121.8 92.0 x 126.9
-Cells at GP (um2)              6,136        \-
-Hold buffers after the tree    3,961        3,977
-Setup after the tree (ps)      +0.6         +6.3
-Setup at global route (ps)     +1.4         +13.7
-Hold at global route (ps)      +10.0        +10.0
-Routing use, overflow          19.3%, 0     18.6%, 0
-Cells at global route (um2)    6,705        6,657
-Utilization at global route    60.4%        57.5%
-=============================  ===========  ===========
+=============================  ============  ============
+Lane                           Run 10        Run 11
+=============================  ============  ============
+Die (um)                       92.0 x 121.8  92.0 x 126.9
+Cells at GP (um2)              6,136         \-
+Hold buffers after the tree    3,961         3,977
+Setup after the tree (ps)      +0.6          +6.3
+Setup at global route (ps)     +1.4          +13.7
+Hold at global route (ps)      +10.0         +10.0
+Routing use, overflow          19.3%, 0      18.6%, 0
+Cells at global route (um2)    6,705         6,657
+Utilization at global route    60.4%         57.5%
+=============================  ============  ============
 
 Clock figures of run 11 at global route, from ``scripts/measure/clocks.tcl``
 with estimated parasitics: core_clk 332.7 ps of insertion and 47.3 ps of

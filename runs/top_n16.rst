@@ -5,12 +5,12 @@ Top at N = 16: size and first placement
 The top's own logic was synthesized with the flow (``make ral_top-synth``,
 NUM_CORES 5), with the SRAMs and the lanes as macros.
 
-===============  ======  ==========  =====  =====  =====  =====================
-RTL              Total   Sequential  INV    BUF    Other  Logic without buffers
-===============  ======  ==========  =====  =====  =====  =====================
-committed        96,646  15,743      8,708  7,066  65,129 89,580
-reworked         86,519  15,375      9,508  5,913  55,723 80,606
-===============  ======  ==========  =====  =====  =====  =====================
+===============  ======  ==========  =====  =====  ======  =====================
+RTL              Total   Sequential  INV    BUF    Other   Logic without buffers
+===============  ======  ==========  =====  =====  ======  =====================
+committed        96,646  15,743      8,708  7,066  65,129  89,580
+reworked         86,519  15,375      9,508  5,913  55,723  80,606
+===============  ======  ==========  =====  =====  ======  =====================
 
 The rework took the tracking loop's twelve 18x8 products down to two 39x16
 products in byte halves, split its output shift over two cycles, replaced

@@ -1,6 +1,6 @@
-======================================
+=======================================
 Top run 17: scan ports above the chains
-======================================
+=======================================
 
 Run 17 repeats run 16's global and detailed placement from run 16's
 floorplan and pin placement (results up to ``3_2_place_iop`` copied from
