@@ -92,10 +92,12 @@ ral_lane-eco-finish:
 	cp $(BUILD)/ral_lane/results/6_1_merged.gds $(BUILD)/ral_lane/results/6_final.gds
 
 # The top reads the lane as a macro through views written from the lane's
-# most advanced database, until the routed views exist.
+# most advanced database: the final lane after its ECO, or the flow's own
+# stages until that exists.
 LANE_ABSTRACT = $(BUILD)/ral_lane/abstract
 LANE_STAGES = 6_final 5_route 4_cts 3_place 3_3_place_gp
-LANE_DATABASE = $(firstword $(wildcard $(foreach stage,$(LANE_STAGES),$(BUILD)/ral_lane/results/$(stage).odb)) \
+LANE_DATABASE = $(firstword $(wildcard $(LANE_FINAL)/6_final.odb \
+  $(foreach stage,$(LANE_STAGES),$(BUILD)/ral_lane/results/$(stage).odb)) \
   $(BUILD)/ral_lane/results/3_place.odb)
 $(BUILD)/ral_lane/results/3_place.odb:
 	$(call orfs,ral_lane) place
@@ -105,7 +107,7 @@ $(LANE_ABSTRACT)/ral_lane.lef: $(LANE_DATABASE) flow/scripts/write_abstract.tcl 
 	mkdir -p $(BUILD)/ral_lane/logs
 	for corner in slow fast; do \
 	  DATABASE=$(LANE_DATABASE) OUTPUT=$(LANE_ABSTRACT) CORNER=$$corner RAL_SCAN_FREE=1 \
-	    $(if $(findstring 6_final,$(LANE_DATABASE)),SPEF=$(BUILD)/ral_lane/results/6_final.spef) \
+	    $(if $(findstring 6_final,$(LANE_DATABASE)),SPEF=$(dir $(LANE_DATABASE))6_final.spef) \
 	    $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/scripts/write_abstract.tcl \
 	    > $(BUILD)/ral_lane/logs/abstract_$$corner.log 2>&1 || exit 1; \
 	done

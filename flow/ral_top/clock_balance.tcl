@@ -108,9 +108,18 @@ estimate_parasitics -placement
 set target [expr {[mean_arrival $lane_pins] + $::env(RAL_LANE_INSERTION_PS)}]
 
 # Delay buffers go in front of a branch's input pin, one chain a branch:
-# each register branch's root, the gate branch's root for the delay that
-# every gate needs, and each gate's clock pin for the rest.
-set inputs [dict create gates [get_pins clock_gate_root/A]]
+# each register branch's root, each gate branch's root for the delay that
+# every gate of its half needs, and each gate's clock pin for the rest.
+set inputs [dict create]
+set gate_roots {}
+foreach root [lsort [get_cells clock_gate_root*]] {
+  set name [get_full_name $root]
+  lappend gate_roots $name
+  dict set inputs $name [get_pins $name/A]
+}
+if {[llength $gate_roots] != 2} {
+  utl::error FLW 48 "Found [llength $gate_roots] of the two gate roots; the trunk script has not run."
+}
 foreach group $registers {
   dict set inputs $group [get_pins $group/A]
 }
@@ -153,23 +162,51 @@ if {$step < 2.0} {
 }
 utl::info FLW 46 [format "Lane registers at %.1f ps, band registers of %s at %.1f ps before delays, %.1f ps a step." $target $first $before $step]
 
+# The gate root of each gate, found up its clock net
+proc gate_root_of {gate} {
+  set net [[[[ord::get_db_block] findInst $gate] findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[string match clock_gate_root* [$driver getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  utl::error FLW 49 "Clock gate $gate hangs on no gate root."
+}
+
 # Rounded down first, since a chain is not shortened again, then to the
-# nearest step
+# nearest step. The delay that every gate of a half needs goes ahead of its
+# root, where the gates share it.
 set gaps [branch_gaps $sinks $target]
-set gate_gaps {}
+set root_gaps [dict create]
 dict for {group gap} $gaps {
   if {$group ni $registers} {
-    lappend gate_gaps $gap
+    dict lappend root_gaps [gate_root_of $group] $gap
   }
 }
-set common 0
-if {[llength $gate_gaps]} {
-  set common [expr {max(0, int(floor([tcl::mathfunc::min {*}$gate_gaps] / $step)))}]
-  add_delays gates [dict get $inputs gates] $common
+set common [dict create]
+set common_total 0
+foreach root $gate_roots {
+  set count 0
+  if {[dict exists $root_gaps $root]} {
+    set count [expr {max(0, int(floor([tcl::mathfunc::min {*}[dict get $root_gaps $root]] / $step)))}]
+  }
+  dict set common $root $count
+  incr common_total $count
+  add_delays $root [dict get $inputs $root] $count
 }
 dict for {group gap} $gaps {
   if {$group ni $registers} {
-    set gap [expr {$gap - $common * $step}]
+    set gap [expr {$gap - [dict get $common [gate_root_of $group]] * $step}]
   }
   add_delays $group [dict get $inputs $group] [expr {max(0, int(floor($gap / $step)))}]
 }
@@ -190,4 +227,4 @@ dict for {group gap} [branch_gaps $sinks $target] {
     $group [llength [dict get $sinks $group]] $count [expr {-$gap}]]
 }
 utl::info FLW 47 [format "Band balanced to %.1f ps with %d delay buffers (%d shared by the gates), worst branch %.1f ps off." \
-  $target [expr {$total + $common}] $common $worst]
+  $target [expr {$total + $common_total}] $common_total $worst]

@@ -103,9 +103,13 @@ set root_net [add_clock_buffer clock_trunk_root BUFx16f_ASAP7_75t_L $centre_x $t
 # Halfway repeaters on the two long runs to the quarter points, then the
 # quarter points, lane pairs and one leaf a lane
 set level1 {}
+set repeaters {}
+set repeater_x {}
 foreach half {0 1} {
   set x [expr {([lindex $pin_x [expr {4 * $half + 1}]] + [lindex $pin_x [expr {4 * $half + 2}]]) / 2}]
   set repeater [add_clock_buffer clock_trunk_mid$half BUFx16f_ASAP7_75t_L [expr {($x + $centre_x) / 2}] $trunk_y $root_net]
+  lappend repeaters $repeater
+  lappend repeater_x [expr {($x + $centre_x) / 2}]
   lappend level1 [add_clock_buffer clock_trunk_half$half BUFx16f_ASAP7_75t_L $x $trunk_y $repeater]
 }
 # The pair buffers drive 120 to 130 um and three loads, as far as the half
@@ -125,12 +129,15 @@ foreach index {0 1 2 3 4 5 6 7} {
 
 # The band's registers hang on four branches, one a quarter of the band,
 # each fed from that quarter's pair buffer. A single tree over the whole
-# band spread its registers over 75 ps. The clock gates get one branch
-# from the port buffer, a stage ahead of the root, since the gated trees
-# below them are the deepest of the band. Every branch is delayed to the
-# lanes' registers after the tree is built. SRAM clock pins join the
-# register branches only after the tree, since the builder would give them
-# a macro tree of their own that arrives well ahead of the registers.
+# band spread its registers over 75 ps. The clock gates of each half get a
+# branch from that half's repeater, since the gated trees below them are
+# the deepest of the band. With one gate branch from the port buffer (top
+# run 19), a path between a gated and a free register shared only the port
+# buffer, and the 5% derate on the rest of both clock paths cost it about
+# 50 ps of setup and of hold. Every branch is delayed to the lanes'
+# registers after the tree is built. SRAM clock pins join the register
+# branches only after the tree, since the builder would give them a macro
+# tree of their own that arrives well ahead of the registers.
 set band_y [expr {$trunk_y + 2 * $row_height}]
 set register_nets {}
 set quarter_x {}
@@ -139,7 +146,10 @@ foreach pair {0 1 2 3} {
   lappend quarter_x $x
   lappend register_nets [add_clock_buffer clock_band_root$pair BUFx16f_ASAP7_75t_L $x $band_y [lindex $level2 $pair]]
 }
-set gate_net [add_clock_buffer clock_gate_root BUFx16f_ASAP7_75t_L [$pin_box xCenter] [expr {$port_y - 2 * $row_height}] $port_net]
+set gate_nets {}
+foreach half {0 1} {
+  lappend gate_nets [add_clock_buffer clock_gate_root$half BUFx16f_ASAP7_75t_L [lindex $repeater_x $half] $band_y [lindex $repeaters $half]]
+}
 set ::ral_sram_clock_pins {}
 foreach iterm $band_sinks {
   set master [[$iterm getInst] getMaster]
@@ -147,7 +157,7 @@ foreach iterm $band_sinks {
   if {[$master isBlock]} {
     lappend ::ral_sram_clock_pins $iterm
   } elseif {[string match ICG* [$master getName]]} {
-    $iterm connect $gate_net
+    $iterm connect [lindex $gate_nets [expr {[lindex [$iterm getAvgXY] 1] >= $centre_x}]]
   } else {
     # nearest quarter root
     set x [lindex [$iterm getAvgXY] 1]
@@ -164,7 +174,7 @@ foreach iterm $band_sinks {
 # Trees for the band's branches, every gated net behind them, and hclk.
 # The rclk ports each drive one lane pin across the south strip and get no
 # tree.
-set tree_nets [concat [lmap net $register_nets {$net getName}] [list [$gate_net getName] hclk]]
+set tree_nets [concat [lmap net [concat $register_nets $gate_nets] {$net getName}] hclk]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set gated [[$inst findITerm GCLK] getNet]

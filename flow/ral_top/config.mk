@@ -86,7 +86,7 @@ export SCAN_CHAINS = hclk 1 core_clk 14
 export PRE_CTS_TCL = $(FLOW_DIR)/ral_top/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/ral_top/cts_post.tcl
 export RAL_LANE_INSERTION_PS = 245
-export RAL_SETUP_PASSES = 2
+export RAL_SETUP_PASSES = 3
 
 # Routing
 export MIN_ROUTING_LAYER = M2
@@ -97,13 +97,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/ral_top/global_route_pre.tcl
 # iterations, so that the rest of the flow runs, and the overflow is judged
 # from its log before detailed routing.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-# No repair after global route. In top run 16, with 35 gcells still
-# overflowed by one track at the band's centre, the repair_design that
-# follows global route had worked through 36,000 of 86,000 nets in 21 minutes
-# and was stopped; in run 15 it took 4 minutes. Slew and load are repaired
-# at placement (30% and 10% margins) and hold after the tree; what sign-off
-# still finds is left to the ECO on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Slew, load and hold are repaired again on the global routes, since the
+# routed top run 18 had 394 pins over the slew limit at SS (124 of them lane
+# inputs, whose limit the lane's views now carry) and hold misses up to
+# 37.8 ps, with this repair skipped. It had been skipped because in top run
+# 16, with 35 gcells still overflowed at the band's centre, its repair_design
+# ran 21 minutes for 36,000 of 86,000 nets; run 18's global route had no
+# overflow.
+export SKIP_INCREMENTAL_REPAIR = 0
 # The kit has no antenna rules (the flow's check found 0 violations in run
 # 16), and its repair pass after a congested global route left no routes for
 # the estimate that follows.
