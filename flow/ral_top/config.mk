@@ -97,14 +97,17 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/ral_top/global_route_pre.tcl
 # iterations, so that the rest of the flow runs, and the overflow is judged
 # from its log before detailed routing.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-# Slew, load and hold are repaired again on the global routes, since the
-# routed top run 18 had 394 pins over the slew limit at SS (124 of them lane
-# inputs, whose limit the lane's views now carry) and hold misses up to
-# 37.8 ps, with this repair skipped. It had been skipped because in top run
-# 16, with 35 gcells still overflowed at the band's centre, its repair_design
-# ran 21 minutes for 36,000 of 86,000 nets; run 18's global route had no
-# overflow.
-export SKIP_INCREMENTAL_REPAIR = 0
+# No repair after global route. In top run 20 the global routes, with 20
+# gcells left over by one track under the east accumulator SRAM, gave
+# estimates far from the tree stage's: setup -300 ps against -48 ps, and
+# hold -207 ps on scan links inside the loop's S0 gated tree, whose
+# registers the tree had balanced. repair_design took 39 minutes, setup
+# repair 16, and hold repair had done 160 of 2,340 endpoints in 12 minutes
+# when it was stopped. Slew and load are repaired at placement (30% and 10%
+# margins, with the lane pins' limits from the lane's views) and hold after
+# the tree; what sign-off still finds is left to the ECO on the routed
+# database.
+export SKIP_INCREMENTAL_REPAIR = 1
 # The kit has no antenna rules (the flow's check found 0 violations in run
 # 16), and its repair pass after a congested global route left no routes for
 # the estimate that follows.
