@@ -42,8 +42,10 @@ module top_track
 );
 
   localparam int S0_W = ACC_W + LOG_N;
-  localparam int LOW_W = S0_W / 2;
-  localparam int HIGH_W = S0_W - LOW_W;
+  localparam int LOW_W = (S0_W + 2) / 3;
+  localparam int MIDDLE_W = LOW_W;
+  localparam int HIGH_W = S0_W - LOW_W - MIDDLE_W;
+  localparam int PART_HIGH_W = ACC_W - LOW_W - MIDDLE_W;
   // |S1| is below (N^2 / 4) * 2^31, and the ring works modulo its width
   localparam int S1_W = ACC_W + 2 * LOG_N - 2;
   localparam int PRODUCT_W = S1_W + GAIN_W;
@@ -79,8 +81,10 @@ module top_track
   logic [LANES*ACC_W-1:0] part_value;
   logic                   second_part;
   logic                   second_late;
+  logic                   second_later;
   logic                   sum_valid;
   logic                   sum_late;
+  logic                   sum_later;
   logic [LOG_N-1:0]       lane_bin [LANES];
   logic [LANES-1:0]       weight_clear;
   logic [LANES-1:0]       weight_even;
@@ -92,23 +96,33 @@ module top_track
   logic                   s0_clk;
   logic [LOW_W-1:0]       s0_low_front [LANES];
   logic [LOW_W-1:0]       s0_low_back [LANES];
-  logic [LANES-1:0]       s0_carry;
-  logic [ACC_W-LOW_W-1:0] part_high [LANES];
+  logic [LANES-1:0]       s0_low_carry;
+  logic [MIDDLE_W-1:0]    part_middle [LANES];
+  logic [PART_HIGH_W-1:0] part_high_early [LANES];
+  logic [PART_HIGH_W-1:0] part_high [LANES];
+  logic [MIDDLE_W-1:0]    s0_middle_front [LANES];
+  logic [MIDDLE_W-1:0]    s0_middle_back [LANES];
+  logic [LANES-1:0]       s0_middle_carry;
+  logic [HIGH_W-1:0]      s0_high_sum [LANES];
   logic [HIGH_W-1:0]      s0_high_front [LANES];
   logic [HIGH_W-1:0]      s0_high_back [LANES];
-  logic signed [S0_W-1:0] s0_new [LANES];
-  logic signed [S0_W-1:0] s0_other [LANES];
+  logic signed [S0_W-1:0] s0_copy [LANES];
+  logic signed [S0_W-1:0] s0_q [LANES];
+  logic signed [S0_W-1:0] s0_i [LANES];
   logic signed [S1_W-1:0] s1_front_n [LANES];
   logic signed [S1_W-1:0] s1_back [LANES];
   logic [GROUPS-2:0]      s1_front_carry_n [LANES];
   logic [GROUPS-2:0]      s1_back_carry [LANES];
-  logic [GROUPS-2:0]      held_carry_n [LANES];
-  logic [GROUPS-2:0]      held_late_carry_n [LANES];
-  logic [S1_W-1:0]        held_n [ISSUES];
-  logic [S1_W-1:0]        held_late_n [LANES];
+  logic [S1_W-1:0]        held_s0_n [2*LANES];
+  logic [S1_W-1:0]        held_s1_q_n [LANES];
+  logic [S1_W-1:0]        held_s1_i_n [LANES];
+  logic [2*GROUPS-3:0]    held_q_carry_n [LANES];
+  logic [2*GROUPS-3:0]    held_i_carry_n [LANES];
   logic                   held_clk;
   logic                   held_late;
   logic                   held_late_clk;
+  logic                   held_last;
+  logic                   held_last_clk;
 
   // loop
   logic                   loop_active;
@@ -177,27 +191,26 @@ module top_track
   // S0 and S1 live in two-register rings per lane, so the adder always takes
   // the front register and writes the back one. A bin is added as its real
   // part and then its imaginary part in the next cycle. The S0 ring is split
-  // into a low and a high half, each with its own adder, and the high half
-  // adds a part a cycle after the low half, with the low half's carry, so
-  // that no adder is wider than 18 bits. Both halves are cleared once the
-  // held set has taken them. The S1 ring turns every cycle and holds its
-  // front inverted, because the
-  // kit's flop has only an inverted output. A word copied from one register
-  // to the next changes polarity for the same reason, as the held words and
-  // queue entries do.
+  // into a low, a middle and a high piece (12 bits each at N = 16), each with
+  // its own adder, and each piece adds a part a cycle after the piece below,
+  // with that piece's carry. All pieces are cleared once the held set has
+  // taken them. The S1 ring turns every cycle and holds its front inverted,
+  // because the kit's flop has only an inverted output. A word copied from
+  // one register to the next changes polarity for the same reason, as the
+  // held words and queue entries do.
   //
   // The accumulator's results are registered here first, because its result
   // flops sit beside the SRAMs, too far from the rings for the wire and the
-  // S0 adder in one cycle. This register and both S0 halves share one clock
+  // S0 adder in one cycle. This register and the S0 pieces share one clock
   // gate, so that the adders' inputs and outputs hang on one branch of the
   // clock tree. In run 16 the register sat on a plain branch about 90 ps
   // later than the ring's gated one. The gate runs from the cycle before the
-  // first part to the cycle after the last. The register takes zero in every
-  // turn without a part, so that the turns around a burst add nothing: they
-  // move zeros at the start, and at the end leave both halves in the same
+  // first part to the second cycle after the last. The register takes zero in
+  // every turn without a part, so that the turns around a burst add nothing:
+  // they move zeros at the start, and at the end leave all pieces in the same
   // order. The zero is applied here, where the long wire from the
   // accumulator leaves room, and not at the adders, where the valid would
-  // fan out to every bit of both halves.
+  // fan out to every bit of every piece.
   always_ff @(posedge s0_clk) begin
     part_bin <= c_bin;
     part_value <= {(LANES * ACC_W){c_valid || part_valid}} & c_value;
@@ -208,13 +221,17 @@ module top_track
       part_valid <= 1'b0;
       second_part <= 1'b0;
       second_late <= 1'b0;
+      second_later <= 1'b0;
       sum_late <= 1'b0;
+      sum_later <= 1'b0;
       last_delay <= '0;
     end else begin
       part_valid <= c_valid;
       second_part <= part_valid;
       second_late <= second_part;
+      second_later <= second_late;
       sum_late <= sum_valid;
+      sum_later <= sum_late;
       last_delay <= {last_delay[2:0], part_valid && part_bin == LOG_N'(N - 1)};
     end
   end
@@ -225,35 +242,67 @@ module top_track
 
   ral_clock_gate u_s0_gate (
     .clk       (clk),
-    .enable    (c_valid || sum_valid || sum_late || s0_clear),
+    .enable    (c_valid || sum_valid || sum_late || sum_later || s0_clear),
     .scan_en   (scan_en),
     .gated_clk (s0_clk)
   );
 
+  // low piece
   always_ff @(posedge s0_clk) begin
     for (int i = 0; i < LANES; i++) begin
       logic [LOW_W:0] low_sum;
       low_sum = (LOW_W + 1)'(s0_low_front[i]) + (LOW_W + 1)'(part_value[i*ACC_W +: LOW_W]);
       s0_low_back[i] <= s0_clear ? '0 : low_sum[LOW_W-1:0];
       s0_low_front[i] <= s0_clear ? '0 : s0_low_back[i];
-      s0_carry[i] <= low_sum[LOW_W];
-      part_high[i] <= part_value[i*ACC_W + LOW_W +: ACC_W - LOW_W];
+      s0_low_carry[i] <= low_sum[LOW_W];
+      part_middle[i] <= part_value[i*ACC_W + LOW_W +: MIDDLE_W];
+      part_high_early[i] <= part_value[i*ACC_W + LOW_W + MIDDLE_W +: PART_HIGH_W];
+    end
+  end
+
+  // middle piece, a cycle later
+  always_ff @(posedge s0_clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      logic [MIDDLE_W:0] middle_sum;
+      middle_sum = (MIDDLE_W + 1)'(s0_middle_front[i]) + (MIDDLE_W + 1)'(part_middle[i]) + (MIDDLE_W + 1)'(s0_low_carry[i]);
+      s0_middle_back[i] <= s0_clear ? '0 : middle_sum[MIDDLE_W-1:0];
+      s0_middle_front[i] <= s0_clear ? '0 : s0_middle_back[i];
+      s0_middle_carry[i] <= middle_sum[MIDDLE_W];
+      part_high[i] <= part_high_early[i];
+    end
+  end
+
+  // high piece, two cycles later
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      s0_high_sum[i] = s0_high_front[i] + HIGH_W'($signed(part_high[i])) + HIGH_W'(s0_middle_carry[i]);
     end
   end
 
   always_ff @(posedge s0_clk) begin
     for (int i = 0; i < LANES; i++) begin
-      s0_high_back[i] <= s0_clear ? '0 : s0_high_front[i] + HIGH_W'($signed(part_high[i])) + HIGH_W'(s0_carry[i]);
+      s0_high_back[i] <= s0_clear ? '0 : s0_high_sum[i];
       s0_high_front[i] <= s0_clear ? '0 : s0_high_back[i];
     end
   end
 
-  // The sum that the last part made, and the other part's. After the last
-  // bin these are S0.q and S0.i.
+  // S1 reads the running sum from a copy on its own clock, taken as the high
+  // piece adds, when the low piece of the same part is in its front register
+  // and the middle piece in its back one. Read from the S0 pieces directly,
+  // on their gated branch of the tree, the S1 adders' inputs lost the derate
+  // of the two unshared branches and took hold buffers.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      s0_copy[i] <= $signed({s0_high_sum[i], s0_middle_back[i], s0_low_front[i]});
+    end
+  end
+
+  // S0.q and S0.i from the pieces, in the cycle after the last imaginary
+  // part has passed the high piece
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      s0_new[i] = $signed({s0_high_back[i], s0_low_front[i]});
-      s0_other[i] = $signed({s0_high_front[i], s0_low_back[i]});
+      s0_q[i] = $signed({s0_high_back[i], s0_middle_front[i], s0_low_back[i]});
+      s0_i[i] = $signed({s0_high_front[i], s0_middle_back[i], s0_low_front[i]});
     end
   end
 
@@ -266,14 +315,14 @@ module top_track
   //
   // Each lane keeps its own bin count and weights, so that a weight drives
   // one lane's ring and not all eight across the band. The S1 ring adds a
-  // part two cycles after the low half of S0 took it, when both halves of
-  // the running sum are known. The counts step a cycle after every imaginary
+  // part three cycles after the low piece of S0 took it, from the copy of
+  // the running sum. The counts step with the weights of every imaginary
   // part and wrap after bin N-1, as the bins of a burst come in order.
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
       if (rst) begin
         lane_bin[i] <= '0;
-      end else if (second_late) begin
+      end else if (second_later) begin
         lane_bin[i] <= lane_bin[i] + 1'b1;
       end
     end
@@ -281,11 +330,11 @@ module top_track
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
-      weight_clear[i] <= sum_late && lane_bin[i] == '0;
-      weight_even[i] <= sum_late && !lane_bin[i][0];
-      weight_last[i] <= sum_late && lane_bin[i] == LOG_N'(N - 1);
+      weight_clear[i] <= sum_later && lane_bin[i] == '0;
+      weight_even[i] <= sum_later && !lane_bin[i][0];
+      weight_last[i] <= sum_later && lane_bin[i] == LOG_N'(N - 1);
       for (int m = 0; m < STEPS; m++) begin
-        weight_step[i][m] <= sum_late && (lane_bin[i] & LOG_N'((2 << (STEPS - m)) - 1)) == LOG_N'((1 << (STEPS - m)) - 1);
+        weight_step[i][m] <= sum_later && (lane_bin[i] & LOG_N'((2 << (STEPS - m)) - 1)) == LOG_N'((1 << (STEPS - m)) - 1);
       end
     end
   end
@@ -294,7 +343,8 @@ module top_track
   // group is kept beside the sum and enters the next group at the next
   // update of the same part, two cycles later, so no carry runs further than
   // one group in a cycle. A ring word is worth its sum plus its group
-  // carries, and the loop adds the carries as it reads the held word.
+  // carries. The held set runs the carries through the groups as it takes a
+  // word, and the loop adds each group's carry as it reads the word.
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
       logic signed [S1_W-1:0] running;
@@ -309,7 +359,7 @@ module top_track
       logic [GROUPS*GROUP_W-1:0] total_wide;
       logic [GROUPS-2:0]      total_carry;
       // at most one weight is set in a cycle
-      running = S1_W'(s0_new[i]);
+      running = S1_W'(s0_copy[i]);
       single = '0;
       double = ({S1_W{weight_even[i]}} & ~(running <<< STEPS)) | ({S1_W{weight_last[i]}} & running);
       for (int m = 0; m < STEPS; m++) begin
@@ -340,12 +390,13 @@ module top_track
   end
 
   // Hold the sums from the last bin, because the next block's first bin can
-  // arrive four cycles later. The words are kept in the order that the loop
-  // reads them: lane l's S0.q, S0.i, -S1.i and -S1.q at 4l to 4l+3. Every
-  // word is held inverted and taken from a register that holds it plainly,
-  // so neither side needs an inverter. The S0 halves stopped after the last
-  // imaginary part. The S1 ring turns on with nothing to add, and its back
-  // register holds -S1.q in the sums_done cycle and -S1.i a cycle later.
+  // arrive four cycles later. The loop reads lane l's S0.q, S0.i, -S1.i and
+  // -S1.q at issues 4l to 4l+3. Every word is held inverted and taken from a
+  // register that holds it plainly, so neither side needs an inverter. The
+  // S0 pieces stopped after the last imaginary part. The S1 ring, a cycle
+  // behind S0, turns on with nothing to add, and its back register holds
+  // -S1.q in the cycle after sums_done and -S1.i a cycle later, in time for
+  // the loop's third issue.
   ral_clock_gate u_held_gate (
     .clk       (clk),
     .enable    (sums_done),
@@ -355,6 +406,7 @@ module top_track
 
   always_ff @(posedge clk) begin
     held_late <= sums_done;
+    held_last <= held_late;
   end
 
   ral_clock_gate u_held_late_gate (
@@ -364,19 +416,45 @@ module top_track
     .gated_clk (held_late_clk)
   );
 
+  ral_clock_gate u_held_last_gate (
+    .clk       (clk),
+    .enable    (held_last),
+    .scan_en   (scan_en),
+    .gated_clk (held_last_clk)
+  );
+
+  // Carries into groups 1 and up of a held S1 word, two bits a group. A
+  // group can take two, its own kept carry and one that has run through the
+  // group below.
+  function automatic logic [2*GROUPS-3:0] carry_in(input logic [S1_W-1:0] word, input logic [GROUPS-2:0] kept);
+    logic [1:0] into;
+    into = '0;
+    for (int g = 1; g < GROUPS; g++) begin
+      logic [GROUP_W:0] below;
+      below = (GROUP_W + 1)'(word[(g-1)*GROUP_W +: GROUP_W]) + (GROUP_W + 1)'(into);
+      into = 2'(kept[g-1]) + 2'(below[GROUP_W]);
+      carry_in[2*(g-1) +: 2] = into;
+    end
+  endfunction
+
   always_ff @(posedge held_clk) begin
     for (int i = 0; i < LANES; i++) begin
-      held_n[4*i] <= ~S1_W'(s0_new[i]);
-      held_n[4*i+1] <= ~S1_W'(s0_other[i]);
-      held_n[4*i+3] <= ~s1_back[i];
-      held_carry_n[i] <= ~s1_back_carry[i];
+      held_s0_n[2*i] <= ~S1_W'(s0_q[i]);
+      held_s0_n[2*i+1] <= ~S1_W'(s0_i[i]);
     end
   end
 
   always_ff @(posedge held_late_clk) begin
     for (int i = 0; i < LANES; i++) begin
-      held_late_n[i] <= ~s1_back[i];
-      held_late_carry_n[i] <= ~s1_back_carry[i];
+      held_s1_q_n[i] <= ~s1_back[i];
+      held_q_carry_n[i] <= ~carry_in(s1_back[i], s1_back_carry[i]);
+    end
+  end
+
+  always_ff @(posedge held_last_clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      held_s1_i_n[i] <= ~s1_back[i];
+      held_i_carry_n[i] <= ~carry_in(s1_back[i], s1_back_carry[i]);
     end
   end
 
@@ -450,20 +528,21 @@ module top_track
 
   // Both products of a lane take the g of its first issue cycle.
   logic [S1_W-1:0]          issue_held;
-  logic [GROUPS-2:0]        issue_carry;
+  logic [2*GROUPS-3:0]      issue_carry;
   logic signed [GAIN_W-1:0] issue_factor;
 
   always_ff @(posedge clk) begin
     logic [S1_W-1:0] word;
-    logic [GROUPS-2:0] word_carry;
+    logic [2*GROUPS-3:0] word_carry;
     word = '0;
     word_carry = '0;
-    for (int w = 0; w < ISSUES; w++) begin
-      word = word | ({S1_W{issue_word[w]}} & ~((w % 4 == 2) ? held_late_n[w / 4] : held_n[w]));
-    end
     for (int i = 0; i < LANES; i++) begin
-      word_carry = word_carry | ({(GROUPS - 1){issue_word[4 * i + 2]}} & ~held_late_carry_n[i])
-                              | ({(GROUPS - 1){issue_word[4 * i + 3]}} & ~held_carry_n[i]);
+      word = word | ({S1_W{issue_word[4*i]}} & ~held_s0_n[2*i])
+                  | ({S1_W{issue_word[4*i+1]}} & ~held_s0_n[2*i+1])
+                  | ({S1_W{issue_word[4*i+2]}} & ~held_s1_i_n[i])
+                  | ({S1_W{issue_word[4*i+3]}} & ~held_s1_q_n[i]);
+      word_carry = word_carry | ({(2 * GROUPS - 2){issue_word[4*i+2]}} & ~held_i_carry_n[i])
+                              | ({(2 * GROUPS - 2){issue_word[4*i+3]}} & ~held_q_carry_n[i]);
     end
     issue_held <= word;
     issue_carry <= word_carry;
@@ -477,13 +556,17 @@ module top_track
     endcase
   end
 
+  // Each group of the picked word adds its own carry-in, so no carry runs
+  // from one group into the next here.
   always_ff @(posedge clk) begin
-    logic [S1_W-1:0] spread;
-    spread = '0;
-    for (int g = 0; g < GROUPS - 1; g++) begin
-      spread[(g + 1) * GROUP_W] = issue_carry[g];
+    logic [GROUPS*GROUP_W-1:0] held_wide;
+    logic [GROUPS*GROUP_W-1:0] total_wide;
+    held_wide = (GROUPS * GROUP_W)'(issue_held);
+    total_wide = held_wide;
+    for (int g = 1; g < GROUPS; g++) begin
+      total_wide[g*GROUP_W +: GROUP_W] = held_wide[g*GROUP_W +: GROUP_W] + GROUP_W'(issue_carry[2*(g-1) +: 2]);
     end
-    operand <= issue_held + spread;
+    operand <= S1_W'(total_wide);
     factor <= issue_factor;
   end
 
