@@ -42,10 +42,9 @@ module top_track
 );
 
   localparam int S0_W = ACC_W + LOG_N;
-  localparam int LOW_W = (S0_W + 2) / 3;
-  localparam int MIDDLE_W = LOW_W;
-  localparam int HIGH_W = S0_W - LOW_W - MIDDLE_W;
-  localparam int PART_HIGH_W = ACC_W - LOW_W - MIDDLE_W;
+  localparam int PIECES = 4;
+  localparam int PIECE_W = (S0_W + PIECES - 1) / PIECES;
+  localparam int RING_W = PIECES * PIECE_W;
   // |S1| is below (N^2 / 4) * 2^31, and the ring works modulo its width
   localparam int S1_W = ACC_W + 2 * LOG_N - 2;
   localparam int PRODUCT_W = S1_W + GAIN_W;
@@ -60,7 +59,7 @@ module top_track
   localparam int QUEUE_SLOTS = (QUEUE_DEPTH > 0) ? QUEUE_DEPTH : 1;
   localparam int SELECTS = 3;
   localparam int STEPS = LOG_N - 1;
-  localparam int GROUP_W = 10;
+  localparam int GROUP_W = 8;
   localparam int GROUPS = (S1_W + GROUP_W - 1) / GROUP_W;
 
   // tag stages after the issue cycle at which a lane's gain, and its phase
@@ -80,11 +79,9 @@ module top_track
   logic [LOG_N-1:0]       part_bin;
   logic [LANES*ACC_W-1:0] part_value;
   logic                   second_part;
-  logic                   second_late;
-  logic                   second_later;
+  logic [2:0]             second_after;
   logic                   sum_valid;
-  logic                   sum_late;
-  logic                   sum_later;
+  logic [2:0]             sum_after;
   logic [LOG_N-1:0]       lane_bin [LANES];
   logic [LANES-1:0]       weight_clear;
   logic [LANES-1:0]       weight_even;
@@ -93,19 +90,15 @@ module top_track
   logic [3:0]             last_delay;
   logic                   sums_done;
   logic                   s0_clear;
+  logic                   s0_awake;
   logic                   s0_clk;
-  logic [LOW_W-1:0]       s0_low_front [LANES];
-  logic [LOW_W-1:0]       s0_low_back [LANES];
-  logic [LANES-1:0]       s0_low_carry;
-  logic [MIDDLE_W-1:0]    part_middle [LANES];
-  logic [PART_HIGH_W-1:0] part_high_early [LANES];
-  logic [PART_HIGH_W-1:0] part_high [LANES];
-  logic [MIDDLE_W-1:0]    s0_middle_front [LANES];
-  logic [MIDDLE_W-1:0]    s0_middle_back [LANES];
-  logic [LANES-1:0]       s0_middle_carry;
-  logic [HIGH_W-1:0]      s0_high_sum [LANES];
-  logic [HIGH_W-1:0]      s0_high_front [LANES];
-  logic [HIGH_W-1:0]      s0_high_back [LANES];
+  logic [RING_W-1:0]      part_wide [LANES];
+  logic [RING_W-1:0]      part_later [PIECES-1][LANES];
+  logic [PIECE_W:0]       s0_sum [PIECES][LANES];
+  logic [PIECE_W-1:0]     s0_front [PIECES][LANES];
+  logic [PIECE_W-1:0]     s0_back [PIECES][LANES];
+  logic [PIECES-2:0]      s0_carry [LANES];
+  logic [PIECE_W-1:0]     s0_low_late [LANES];
   logic signed [S0_W-1:0] s0_copy [LANES];
   logic signed [S0_W-1:0] s0_q [LANES];
   logic signed [S0_W-1:0] s0_i [LANES];
@@ -191,13 +184,13 @@ module top_track
   // S0 and S1 live in two-register rings per lane, so the adder always takes
   // the front register and writes the back one. A bin is added as its real
   // part and then its imaginary part in the next cycle. The S0 ring is split
-  // into a low, a middle and a high piece (12 bits each at N = 16), each with
-  // its own adder, and each piece adds a part a cycle after the piece below,
-  // with that piece's carry. All pieces are cleared once the held set has
-  // taken them. The S1 ring turns every cycle and holds its front inverted,
-  // because the kit's flop has only an inverted output. A word copied from
-  // one register to the next changes polarity for the same reason, as the
-  // held words and queue entries do.
+  // into four pieces (9 bits each at N = 16), each with its own adder, and
+  // each piece adds a part a cycle after the piece below, with that piece's
+  // carry. All pieces are cleared once the held set has taken them. The S1
+  // ring turns every cycle and holds its front inverted, because the kit's
+  // flop has only an inverted output. A word copied from one register to the
+  // next changes polarity for the same reason, as the held words and queue
+  // entries do.
   //
   // The accumulator's results are registered here first, because its result
   // flops sit beside the SRAMs, too far from the rings for the wire and the
@@ -205,9 +198,9 @@ module top_track
   // gate, so that the adders' inputs and outputs hang on one branch of the
   // clock tree. In run 16 the register sat on a plain branch about 90 ps
   // later than the ring's gated one. The gate runs from the cycle before the
-  // first part to the second cycle after the last. The register takes zero in
-  // every turn without a part, so that the turns around a burst add nothing:
-  // they move zeros at the start, and at the end leave all pieces in the same
+  // first part to the clear after the last. The register takes zero in every
+  // turn without a part, so that the turns around a burst add nothing: they
+  // move zeros at the start, and at the end leave all pieces in the same
   // order. The zero is applied here, where the long wire from the
   // accumulator leaves room, and not at the adders, where the valid would
   // fan out to every bit of every piece.
@@ -220,18 +213,14 @@ module top_track
     if (rst) begin
       part_valid <= 1'b0;
       second_part <= 1'b0;
-      second_late <= 1'b0;
-      second_later <= 1'b0;
-      sum_late <= 1'b0;
-      sum_later <= 1'b0;
+      second_after <= '0;
+      sum_after <= '0;
       last_delay <= '0;
     end else begin
       part_valid <= c_valid;
       second_part <= part_valid;
-      second_late <= second_part;
-      second_later <= second_late;
-      sum_late <= sum_valid;
-      sum_later <= sum_late;
+      second_after <= {second_after[1:0], second_part};
+      sum_after <= {sum_after[1:0], sum_valid};
       last_delay <= {last_delay[2:0], part_valid && part_bin == LOG_N'(N - 1)};
     end
   end
@@ -240,69 +229,69 @@ module top_track
   assign sums_done = last_delay[3];
   assign s0_clear = rst || sums_done;
 
+  // The gate's enable is registered a cycle ahead, all but the
+  // accumulator's valid, because the gate sits near the root of the tree,
+  // where the reset's fanout and an OR of six terms missed its setup.
+  always_ff @(posedge clk) begin
+    s0_awake <= rst || c_valid || sum_valid || sum_after[0] || last_delay[2];
+  end
+
   ral_clock_gate u_s0_gate (
     .clk       (clk),
-    .enable    (c_valid || sum_valid || sum_late || sum_later || s0_clear),
+    .enable    (c_valid || s0_awake),
     .scan_en   (scan_en),
     .gated_clk (s0_clk)
   );
 
-  // low piece
-  always_ff @(posedge s0_clk) begin
-    for (int i = 0; i < LANES; i++) begin
-      logic [LOW_W:0] low_sum;
-      low_sum = (LOW_W + 1)'(s0_low_front[i]) + (LOW_W + 1)'(part_value[i*ACC_W +: LOW_W]);
-      s0_low_back[i] <= s0_clear ? '0 : low_sum[LOW_W-1:0];
-      s0_low_front[i] <= s0_clear ? '0 : s0_low_back[i];
-      s0_low_carry[i] <= low_sum[LOW_W];
-      part_middle[i] <= part_value[i*ACC_W + LOW_W +: MIDDLE_W];
-      part_high_early[i] <= part_value[i*ACC_W + LOW_W + MIDDLE_W +: PART_HIGH_W];
-    end
-  end
-
-  // middle piece, a cycle later
-  always_ff @(posedge s0_clk) begin
-    for (int i = 0; i < LANES; i++) begin
-      logic [MIDDLE_W:0] middle_sum;
-      middle_sum = (MIDDLE_W + 1)'(s0_middle_front[i]) + (MIDDLE_W + 1)'(part_middle[i]) + (MIDDLE_W + 1)'(s0_low_carry[i]);
-      s0_middle_back[i] <= s0_clear ? '0 : middle_sum[MIDDLE_W-1:0];
-      s0_middle_front[i] <= s0_clear ? '0 : s0_middle_back[i];
-      s0_middle_carry[i] <= middle_sum[MIDDLE_W];
-      part_high[i] <= part_high_early[i];
-    end
-  end
-
-  // high piece, two cycles later
+  // Piece k takes the part k cycles after piece 0, from a line of part
+  // registers of which it uses its own bits.
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      s0_high_sum[i] = s0_high_front[i] + HIGH_W'($signed(part_high[i])) + HIGH_W'(s0_middle_carry[i]);
+      part_wide[i] = RING_W'($signed(part_value[i*ACC_W +: ACC_W]));
+      for (int k = 0; k < PIECES; k++) begin
+        logic [PIECE_W-1:0] part;
+        logic               carry;
+        part = (k == 0) ? part_wide[i][0 +: PIECE_W] : part_later[(k == 0) ? 0 : k - 1][i][k*PIECE_W +: PIECE_W];
+        carry = (k == 0) ? 1'b0 : s0_carry[i][(k == 0) ? 0 : k - 1];
+        s0_sum[k][i] = (PIECE_W + 1)'(s0_front[k][i]) + (PIECE_W + 1)'(part) + (PIECE_W + 1)'(carry);
+      end
     end
   end
 
   always_ff @(posedge s0_clk) begin
     for (int i = 0; i < LANES; i++) begin
-      s0_high_back[i] <= s0_clear ? '0 : s0_high_sum[i];
-      s0_high_front[i] <= s0_clear ? '0 : s0_high_back[i];
+      for (int d = 0; d < PIECES - 1; d++) begin
+        part_later[d][i] <= (d == 0) ? part_wide[i] : part_later[(d == 0) ? 0 : d - 1][i];
+      end
+      for (int k = 0; k < PIECES; k++) begin
+        s0_back[k][i] <= s0_clear ? '0 : s0_sum[k][i][PIECE_W-1:0];
+        s0_front[k][i] <= s0_clear ? '0 : s0_back[k][i];
+      end
+      for (int k = 0; k < PIECES - 1; k++) begin
+        s0_carry[i][k] <= s0_sum[k][i][PIECE_W];
+      end
+      s0_low_late[i] <= s0_front[0][i];
     end
   end
 
-  // S1 reads the running sum from a copy on its own clock, taken as the high
-  // piece adds, when the low piece of the same part is in its front register
-  // and the middle piece in its back one. Read from the S0 pieces directly,
-  // on their gated branch of the tree, the S1 adders' inputs lost the derate
-  // of the two unshared branches and took hold buffers.
+  // S1 reads the running sum from a copy on its own clock, taken as the top
+  // piece adds. The part's sum is then in the back register of the piece
+  // below, the front register of the one below that, and for the lowest
+  // piece in a register a cycle behind its front. Read from the S0 pieces
+  // directly, on their gated branch of the tree, the S1 adders' inputs lost
+  // the derate of the two unshared branches and took hold buffers.
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
-      s0_copy[i] <= $signed({s0_high_sum[i], s0_middle_back[i], s0_low_front[i]});
+      s0_copy[i] <= $signed(S0_W'({s0_sum[3][i][PIECE_W-1:0], s0_back[2][i], s0_front[1][i], s0_low_late[i]}));
     end
   end
 
-  // S0.q and S0.i from the pieces, in the cycle after the last imaginary
-  // part has passed the high piece
+  // S0.q and S0.i in the clear cycle, as the top piece adds the last
+  // imaginary part
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      s0_q[i] = $signed({s0_high_back[i], s0_middle_front[i], s0_low_back[i]});
-      s0_i[i] = $signed({s0_high_front[i], s0_middle_back[i], s0_low_front[i]});
+      s0_q[i] = $signed(S0_W'({s0_sum[3][i][PIECE_W-1:0], s0_back[2][i], s0_front[1][i], s0_back[0][i]}));
+      s0_i[i] = $signed(S0_W'({s0_back[3][i], s0_front[2][i], s0_back[1][i], s0_front[0][i]}));
     end
   end
 
@@ -315,14 +304,14 @@ module top_track
   //
   // Each lane keeps its own bin count and weights, so that a weight drives
   // one lane's ring and not all eight across the band. The S1 ring adds a
-  // part three cycles after the low piece of S0 took it, from the copy of
+  // part four cycles after the lowest piece of S0 took it, from the copy of
   // the running sum. The counts step with the weights of every imaginary
   // part and wrap after bin N-1, as the bins of a burst come in order.
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
       if (rst) begin
         lane_bin[i] <= '0;
-      end else if (second_later) begin
+      end else if (second_after[2]) begin
         lane_bin[i] <= lane_bin[i] + 1'b1;
       end
     end
@@ -330,11 +319,11 @@ module top_track
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
-      weight_clear[i] <= sum_later && lane_bin[i] == '0;
-      weight_even[i] <= sum_later && !lane_bin[i][0];
-      weight_last[i] <= sum_later && lane_bin[i] == LOG_N'(N - 1);
+      weight_clear[i] <= sum_after[2] && lane_bin[i] == '0;
+      weight_even[i] <= sum_after[2] && !lane_bin[i][0];
+      weight_last[i] <= sum_after[2] && lane_bin[i] == LOG_N'(N - 1);
       for (int m = 0; m < STEPS; m++) begin
-        weight_step[i][m] <= sum_later && (lane_bin[i] & LOG_N'((2 << (STEPS - m)) - 1)) == LOG_N'((1 << (STEPS - m)) - 1);
+        weight_step[i][m] <= sum_after[2] && (lane_bin[i] & LOG_N'((2 << (STEPS - m)) - 1)) == LOG_N'((1 << (STEPS - m)) - 1);
       end
     end
   end
@@ -393,10 +382,10 @@ module top_track
   // arrive four cycles later. The loop reads lane l's S0.q, S0.i, -S1.i and
   // -S1.q at issues 4l to 4l+3. Every word is held inverted and taken from a
   // register that holds it plainly, so neither side needs an inverter. The
-  // S0 pieces stopped after the last imaginary part. The S1 ring, a cycle
-  // behind S0, turns on with nothing to add, and its back register holds
-  // -S1.q in the cycle after sums_done and -S1.i a cycle later, in time for
-  // the loop's third issue.
+  // S0 words are taken in the clear cycle (sums_done). The S1 ring adds the
+  // last parts in that cycle and the next, so its back register holds -S1.i
+  // a cycle after sums_done, in time for the loop's third issue, and -S1.q a
+  // cycle later.
   ral_clock_gate u_held_gate (
     .clk       (clk),
     .enable    (sums_done),
@@ -446,15 +435,15 @@ module top_track
 
   always_ff @(posedge held_late_clk) begin
     for (int i = 0; i < LANES; i++) begin
-      held_s1_q_n[i] <= ~s1_back[i];
-      held_q_carry_n[i] <= ~carry_in(s1_back[i], s1_back_carry[i]);
+      held_s1_i_n[i] <= ~s1_back[i];
+      held_i_carry_n[i] <= ~carry_in(s1_back[i], s1_back_carry[i]);
     end
   end
 
   always_ff @(posedge held_last_clk) begin
     for (int i = 0; i < LANES; i++) begin
-      held_s1_i_n[i] <= ~s1_back[i];
-      held_i_carry_n[i] <= ~carry_in(s1_back[i], s1_back_carry[i]);
+      held_s1_q_n[i] <= ~s1_back[i];
+      held_q_carry_n[i] <= ~carry_in(s1_back[i], s1_back_carry[i]);
     end
   end
 
