@@ -200,7 +200,7 @@ accumulators about 4N + 51 cycles after the block's start (the last R,
 one band register, ``LANE_XSP_DELAY`` and the band register back). Its sum
 is registered two cycles later, after the register beside the adders and the
 row of full adders, and the loop registers the sum once more before its own
-adders, which add it in three pieces a cycle apart. The weighted sum S1
+adders, which add it in four pieces a cycle apart. The weighted sum S1
 takes each running sum a cycle after its last piece, and its last words are
 held while the loop reads the first lane's S0 words. The loop
 runs one product a cycle on one multiplier and needs up to 39 more cycles

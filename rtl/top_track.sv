@@ -231,7 +231,7 @@ module top_track
 
   // The gate's enable is registered a cycle ahead, all but the
   // accumulator's valid, because the gate sits near the root of the tree,
-  // where the reset's fanout and an OR of six terms missed its setup.
+  // where the reset's fanout and the OR of all the terms missed its setup.
   always_ff @(posedge clk) begin
     s0_awake <= rst || c_valid || sum_valid || sum_after[0] || last_delay[2];
   end
@@ -275,9 +275,9 @@ module top_track
   end
 
   // S1 reads the running sum from a copy on its own clock, taken as the top
-  // piece adds. The part's sum is then in the back register of the piece
-  // below, the front register of the one below that, and for the lowest
-  // piece in a register a cycle behind its front. Read from the S0 pieces
+  // piece adds. With four pieces the part's sum is then in the back register
+  // of the piece below, the front register of the one below that, and for
+  // the lowest piece in a register a cycle behind its front. Read from the S0 pieces
   // directly, on their gated branch of the tree, the S1 adders' inputs lost
   // the derate of the two unshared branches and took hold buffers.
   always_ff @(posedge clk) begin
@@ -380,9 +380,10 @@ module top_track
 
   // Hold the sums from the last bin, because the next block's first bin can
   // arrive four cycles later. The loop reads lane l's S0.q, S0.i, -S1.i and
-  // -S1.q at issues 4l to 4l+3. Every word is held inverted and taken from a
-  // register that holds it plainly, so neither side needs an inverter. The
-  // S0 words are taken in the clear cycle (sums_done). The S1 ring adds the
+  // -S1.q at issues 4l to 4l+3. Every word is held inverted and taken from
+  // registers that hold it plainly, or from the top S0 piece's adder, so
+  // neither side needs an inverter. The S0 words are taken in the clear
+  // cycle (sums_done). The S1 ring adds the
   // last parts in that cycle and the next, so its back register holds -S1.i
   // a cycle after sums_done, in time for the loop's third issue, and -S1.q a
   // cycle later.

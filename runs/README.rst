@@ -449,6 +449,26 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - \-
      - 13,191 (synthesis)
      - `top_rtl_timing3_n16.rst`_
+   * - timing round 4, run 1
+     - top, 16
+     - clock tree
+     - -35.9 after the tree (propagated)
+     - -0.87 after the tree
+     - +10.0 after the tree (flow)
+     - \-
+     - \-
+     - 13,370 (synthesis)
+     - `top_rtl_timing4_n16.rst`_
+   * - timing round 4, run 2
+     - top, 16
+     - clock tree
+     - -0.6 after the tree (propagated)
+     - -0.001 after the tree
+     - +10.0 after the tree (flow)
+     - \-
+     - \-
+     - 13,363 (synthesis)
+     - `top_rtl_timing4_n16.rst`_
 
 .. _trial_synthesis_n32.rst: trial_synthesis_n32.rst
 .. _lane_place_n32.rst: lane_place_n32.rst
@@ -469,6 +489,7 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
 .. _top_place17_n16.rst: top_place17_n16.rst
 .. _top_route18_n16.rst: top_route18_n16.rst
 .. _top_rtl_timing3_n16.rst: top_rtl_timing3_n16.rst
+.. _top_rtl_timing4_n16.rst: top_rtl_timing4_n16.rst
 
 Datapath runs 10 to 13 and loop runs 10 to 12 placed two lines of RTL work
 side by side, and top route run 10 took run 9's placement through the clock
@@ -481,12 +502,15 @@ through the same floorplan, and run 17 repeats its placement with the scan
 ports moved above the chains. Top run 18 takes the same RTL through a band
 10.8 um taller, with the chains reordered by clock leaf after the tree, to
 GDS and sign-off. The third timing round places the next RTL once (run 1),
-and top run 19 takes it through the tree on run 18's floorplan.
+and top run 19 takes it through the tree on run 18's floorplan. The
+fourth timing round places each of its two commits anew and takes it
+through the tree (runs 1 and 2 of its record).
 
 The RTL is frozen at ``8ac4d38``, the RTL of top runs 16 to 18. A later
 RTL change needs a reason from a report, a review finding or a failing
 test, and its record names it. The third timing round (``48f762a``) is the
-first, with top run 16's families after the tree as its reason.
+first, with top run 16's families after the tree as its reason, and the
+fourth (``1c99bd6``) the second, with top run 20b's.
 
 ``signoff.csv`` is written by ``signoff run --record``: the lane's rows
 by its whole run on routed run 12 with the slew ECO (verdict PASS), the

@@ -43,7 +43,10 @@ there an RTL change needs a reason from a report, a review finding or a
 failing test. The first such change, the third timing round of the top's
 loop, accumulator and register read (`48f762a`, reason: top run 16's
 families after the tree, runs/top_rtl_timing3_n16.rst), is on main and has
-been placed but not routed.
+been placed but not routed. The fourth, of the loop's sums and operand
+(`1c99bd6`, reason: top run 20b's loop families after the tree,
+runs/top_rtl_timing4_n16.rst), leaves -0.6 ps after the tree, in the
+loop's multiplier, and has not been routed.
 
 Figures by source: the lane's RTL of `0c3935b`, which has not changed, lane
 run 12 started at `2bc345a` and its ECO stage at `9907fc7` (views rewritten
