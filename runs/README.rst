@@ -449,6 +449,27 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - \-
      - 13,191 (synthesis)
      - `top_rtl_timing3_n16.rst`_
+   * - top runs 20a to 20c
+     - top, 16
+     - clock tree (trials on run 19's placement)
+     - -91.4, -62.3 and -86.0 after the tree (propagated)
+     - -18.4, -0.63 and -16.2 after the tree
+     - +10.0 after the tree (flow)
+     - \-
+     - \-
+     - 13,191 (synthesis)
+     - `top_route20_n16.rst`_
+   * - top run 20
+     - top, 16
+     - global route (detailed route running)
+     - -48.1 after the tree (propagated)
+     - -0.39 after the tree
+     - +10.0 after the tree (flow)
+     - 20 gcells
+     - \-
+     - 13,191 (synthesis)
+     - `top_route20_n16.rst`_
+
    * - timing round 4, run 1
      - top, 16
      - clock tree
@@ -469,7 +490,6 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - \-
      - 13,363 (synthesis)
      - `top_rtl_timing4_n16.rst`_
-
 .. _trial_synthesis_n32.rst: trial_synthesis_n32.rst
 .. _lane_place_n32.rst: lane_place_n32.rst
 .. _lane_timing_n16.rst: lane_timing_n16.rst
@@ -490,6 +510,7 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
 .. _top_route18_n16.rst: top_route18_n16.rst
 .. _top_rtl_timing3_n16.rst: top_rtl_timing3_n16.rst
 .. _top_rtl_timing4_n16.rst: top_rtl_timing4_n16.rst
+.. _top_route20_n16.rst: top_route20_n16.rst
 
 Datapath runs 10 to 13 and loop runs 10 to 12 placed two lines of RTL work
 side by side, and top route run 10 took run 9's placement through the clock
