@@ -40,7 +40,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   check-floorplan-bad check-flow-stops-bad clean rebuild lane-abstract lane-views handoff signoff \
   scan-shift-ral_lane scan-shift-ral_top scan-shift-bad \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place) \
-  ral_lane-cts ral_lane-route ral_lane-finish ral_lane-eco ral_lane-eco-finish ral_top-cts ral_top-grt ral_top-route ral_top-finish
+  ral_lane-cts ral_lane-route ral_lane-finish ral_lane-eco ral_lane-eco-finish ral_top-cts ral_top-grt ral_top-route ral_top-finish \
+  ral_top-eco ral_top-eco-finish
 
 all: place
 
@@ -160,6 +161,41 @@ ral_top-route: lane-abstract
 	$(call orfs,ral_top) route
 ral_top-finish: lane-abstract
 	$(call orfs,ral_top) finish
+
+# Hold, slew and load ECO on the routed top. It reads 6_final.odb (whose
+# names match 6_final.spef, since the final report renames nets), the
+# SPEF, 1_2_yosys.v and scan_chains.txt from $(BUILD)/ral_top/results and
+# the routed lane views, writes a variant's 6_1_fill.odb in TOP_ECO and
+# finishes it there with the flow's final report and GDS steps. Settings of
+# eco_top.tcl go in TOP_ECO_SETTINGS (SLEW_MARGIN=20 HOLD_MARGIN=5 ...).
+#   make ral_top-eco NUM_CORES=4
+#   signoff run signoff/ral_top.toml -D results=$(TOP_ECO)/ral_top/results -j 4 --out build/signoff/ral_top_eco
+TOP_ECO ?= $(BUILD)/top_eco
+TOP_ECO_SPEF ?= $(BUILD)/ral_top/results/6_final.spef
+TOP_ECO_SPEF_FAST ?= $(TOP_ECO_SPEF)
+TOP_ECO_SETTINGS ?=
+TOP_SRAM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
+ral_top-eco:
+	mkdir -p $(TOP_ECO)/ral_top/results $(TOP_ECO)/ral_top/logs $(TOP_ECO)/ral_top/objects $(TOP_ECO)/ral_top/reports
+	DATABASE=$(BUILD)/ral_top/results/6_final.odb SPEF=$(TOP_ECO_SPEF) SPEF_FAST=$(TOP_ECO_SPEF_FAST) \
+	  SDC=flow/sdc/ral_top.func.sdc RAL_SCAN_FREE=1 \
+	  MACRO_LIBS_SLOW="$(TOP_SRAM_LIBS) $(LANE_ROUTED_VIEWS)/ral_lane_slow.lib" \
+	  MACRO_LIBS_FAST="$(TOP_SRAM_LIBS) $(LANE_ROUTED_VIEWS)/ral_lane_fast.lib" \
+	  OUTPUT=$(TOP_ECO)/ral_top/objects/eco_placed.odb NETS=$(TOP_ECO)/ral_top/objects/eco_nets.txt \
+	  ECO_WORK=$(TOP_ECO)/ral_top/objects THREADS=$(NUM_CORES) $(TOP_ECO_SETTINGS) \
+	  $(OPENROAD) -no_init -exit flow/scripts/eco_top.tcl > $(TOP_ECO)/ral_top/logs/eco_top.log 2>&1
+	DATABASE=$(TOP_ECO)/ral_top/objects/eco_placed.odb NETS=$(TOP_ECO)/ral_top/objects/eco_nets.txt \
+	  FILLERS="$$(cat $(TOP_ECO)/ral_top/objects/eco_fillers.txt)" OUTPUT=$(TOP_ECO)/ral_top/results/6_1_fill.odb \
+	  DRC_REPORT=$(TOP_ECO)/ral_top/reports/eco_route_drc.rpt THREADS=$(NUM_CORES) \
+	  $(OPENROAD) -no_init -exit flow/scripts/eco_top_route.tcl > $(TOP_ECO)/ral_top/logs/eco_route.log 2>&1
+	cp $(BUILD)/ral_top/results/6_final.sdc $(TOP_ECO)/ral_top/results/6_1_fill.sdc
+	cp $(BUILD)/ral_top/results/1_2_yosys.v $(BUILD)/ral_top/results/scan_chains.txt $(TOP_ECO)/ral_top/results/
+	$(MAKE) BUILD=$(TOP_ECO) LANE_ABSTRACT=$(LANE_ABSTRACT) ral_top-eco-finish
+
+ral_top-eco-finish:
+	cp $(BUILD)/ral_top/results/6_1_fill.sdc $(BUILD)/ral_top/results/6_final.sdc
+	$(call orfs,ral_top) do-6_report do-gds
+	cp $(BUILD)/ral_top/results/6_1_merged.gds $(BUILD)/ral_top/results/6_final.gds
 
 # Lane through global placement, as in CI
 ci-place:

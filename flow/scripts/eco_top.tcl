@@ -1,0 +1,428 @@
+# Hold, slew and load ECO on the routed top
+# DATABASE=6_final.odb SPEF=6_final.spef SDC=ral_top.func.sdc OUTPUT=eco_placed.odb NETS=eco_nets.txt
+#   [SPEF_FAST=...] [SLEW_MARGIN=5] [CAP_MARGIN=5] [HOLD_MARGIN=5] [HOLD_CELLS="cell slow_ps fast_ps ..."] [HOLD_RESIZE="cell ..."]
+#   [HOLD_RESIZE_NAMES=hold*]
+#   [SETUP_GUARD=10] [SETUP_LOSS=3] [HOLD_ROUNDS=3] [GROUP_DISTANCE=10] [MACRO_LIBS_SLOW=...] [MACRO_LIBS_FAST=...]
+#   [SIGNAL_LAYERS=M2-M7] [CLOCK_LAYERS=M4-M7] [ECO_WORK=...] [THREADS=4] openroad -no_init -exit eco_top.tcl
+
+foreach name {DATABASE SPEF SDC OUTPUT NETS} {
+  if {![info exists ::env($name)]} {
+    utl::error FLW 90 "$name is not set."
+  }
+}
+proc setting {name default} {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+set_thread_count [setting THREADS 4]
+set work [setting ECO_WORK [file dirname $::env(OUTPUT)]]
+
+# Both corners, with the macros' views
+define_corners slow fast
+set platform /opt/orfs/flow/platforms/asap7/lib/NLDM
+foreach {corner code} {slow SS fast FF} {
+  foreach library [glob $platform/asap7sc7p5t_*VT_${code}_nldm_2\[12\]*.lib*] {
+    read_liberty -corner $corner $library
+  }
+  foreach library [setting MACRO_LIBS_[string toupper $corner] {}] {
+    read_liberty -corner $corner $library
+  }
+}
+read_db $::env(DATABASE)
+source /opt/orfs/flow/platforms/asap7/setRC.tcl
+set spef(slow) $::env(SPEF)
+set spef(fast) [setting SPEF_FAST $::env(SPEF)]
+read_spef -corner slow $spef(slow)
+read_spef -corner fast $spef(fast)
+set ::clock_tree_built 1
+source $::env(SDC)
+set_propagated_clock [all_clocks]
+
+set_dont_use [setting DONT_USE {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+proc pin_slack {pin min_max corner} {
+  set paths [find_timing_paths -to $pin -path_delay $min_max -scenes $corner -sort_by_slack]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  get_property [lindex $paths 0] slack
+}
+
+proc through_slack {pin min_max corner} {
+  set paths [find_timing_paths -through $pin -path_delay $min_max -scenes $corner -sort_by_slack]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  get_property [lindex $paths 0] slack
+}
+
+# Worst path to each endpoint under a slack, as a dict of pin names
+proc endpoints_under {min_max corner limit} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay $min_max -scenes $corner -group_path_count 1000000 \
+    -endpoint_path_count 1 -slack_max $limit] {
+    dict set ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  return $ends
+}
+
+proc violations {check corner} {
+  sta::redirect_string_begin
+  report_check_types -$check -violators -scenes $corner -max_count 1000000
+  set report [sta::redirect_string_end]
+  set pins {}
+  set worst 0
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
+      lappend pins $pin
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  list [llength $pins] $worst
+}
+
+proc report_state {label} {
+  foreach corner {slow fast} {
+    lassign [violations max_slew $corner] slews worst_slew
+    lassign [violations max_capacitance $corner] loads worst_load
+    set holds [endpoints_under min $corner 0]
+    set worst_hold [tcl::mathfunc::min 0 {*}[dict values $holds]]
+    utl::info FLW 91 [format "%s, %s: %d slew misses (worst %.1f ps), %d load misses (worst %.2f fF),\
+      %d hold misses (worst %.1f ps), setup %.1f ps" $label $corner $slews $worst_slew $loads $worst_load \
+      [dict size $holds] $worst_hold [get_property [lindex [find_timing_paths -path_delay max -scenes $corner -sort_by_slack] 0] slack]]
+  }
+}
+
+# Nets whose pins changed keep no extracted values. Every net is estimated
+# from placement, and the SPEF without the changed nets is read over it.
+proc refresh_parasitics {changed} {
+  estimate_parasitics -placement
+  set names {}
+  foreach name [dict keys $changed] {
+    dict set names [string map {\\ {}} $name] 1
+  }
+  foreach corner {slow fast} {
+    set kept $::work/eco_kept_$corner.spef
+    set in [open $::spef($corner)]
+    set out [open $kept w]
+    set indices {}
+    set skip 0
+    while {[gets $in line] >= 0} {
+      if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+        if {[dict exists $names [string map {\\ {}} $name]]} {
+          dict set indices *$index 1
+        }
+      } elseif {[regexp {^\*D_NET (\S+)} $line -> name]} {
+        set skip [expr {[dict exists $indices $name] || [dict exists $names [string map {\\ {}} $name]]}]
+      }
+      if {!$skip} {
+        puts $out $line
+      }
+      if {$skip && [string match {\*END*} $line]} {
+        set skip 0
+      }
+    }
+    close $in
+    close $out
+    read_spef -corner $corner $kept
+  }
+}
+
+report_state Before
+
+# Setup of the failing endpoints, which the ECO may not make worse
+set setup_before [endpoints_under max slow 50]
+
+# Cells before any change
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    dict set fillers [[$inst getMaster] getName] 1
+  }
+}
+remove_fillers
+set status {}
+foreach inst [$block getInsts] {
+  dict set status [$inst getName] [$inst getPlacementStatus]
+}
+set_routing_layers -signal [setting SIGNAL_LAYERS M2-M7] -clock [setting CLOCK_LAYERS M4-M7]
+global_route -start_incremental
+
+# Nets on new and resized cells
+proc changed_nets {} {
+  set changed {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::masters $name] && [dict get $::masters $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  return $changed
+}
+
+# Old cells stay where they are, new and resized ones are legalised
+proc place_changed {} {
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::masters $name] && [dict get $::masters $name] eq [[$inst getMaster] getName]
+        && [$inst isPlaced]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {name placement} $::status {
+    set inst [$::block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus $placement
+    }
+  }
+}
+
+# Slew and load
+# repair_design sees placement estimates for the nets that it changes, so
+# it repairs to a small margin under the limits.
+repair_design -slew_margin [setting SLEW_MARGIN 5] -cap_margin [setting CAP_MARGIN 5]
+place_changed
+refresh_parasitics [changed_nets]
+report_state "After slew repair"
+
+# Hold endpoints under the margin at either corner, ports aside, with the
+# picoseconds that each corner needs
+proc hold_needs {margin skipped} {
+  set need {}
+  foreach corner {slow fast} {
+    dict for {name slack} [endpoints_under min $corner $margin] {
+      if {[get_ports -quiet $name] ne "" || [dict exists $skipped $name]} {
+        continue
+      }
+      dict set need $name $corner [expr {$margin - $slack}]
+    }
+  }
+  return $need
+}
+
+proc hold_met {pin margin} {
+  expr {[pin_slack $pin min slow] >= $margin && [pin_slack $pin min fast] >= $margin}
+}
+
+set hold_margin [setting HOLD_MARGIN 5]
+set guard [setting SETUP_GUARD 10]
+set setup_loss [setting SETUP_LOSS 3]
+
+# Hold by resizing
+# Most short paths already pass a hold buffer of the flow's (named hold*,
+# HOLD_RESIZE_NAMES). Such a buffer
+# on the shortest path is swapped for a slower delay cell, the smallest that
+# brings the endpoint to the margin, as long as every path through it keeps
+# its setup slack. HB2xp67 has BUFx2's footprint.
+set hold_resize [setting HOLD_RESIZE {BUFx2_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+set resized_for_hold 0
+dict for {name corners} [hold_needs $hold_margin {}] {
+  set pin [get_pins $name]
+  if {[hold_met $pin $hold_margin]} {
+    continue
+  }
+  set corner [expr {[dict exists $corners fast] && (![dict exists $corners slow] ||
+    [dict get $corners fast] > [dict get $corners slow]) ? "fast" : "slow"}]
+  set path [lindex [find_timing_paths -to $pin -path_delay min -scenes $corner -sort_by_slack] 0]
+  foreach point [lreverse [get_property $path points]] {
+    set driver [get_property $point pin]
+    if {[get_property $driver direction] ne "output" || [get_ports -quiet [get_full_name $driver]] ne ""} {
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    if {![string match [setting HOLD_RESIZE_NAMES hold*] [get_full_name $inst]]} {
+      continue
+    }
+    set cell [get_property $inst ref_name]
+    set index [lsearch -exact $hold_resize $cell]
+    if {$index < 0 || $index == [llength $hold_resize] - 1} {
+      continue
+    }
+    set setup [through_slack $driver max slow]
+    set kept $cell
+    foreach candidate [lrange $hold_resize [expr {$index + 1}] end] {
+      replace_cell [get_full_name $inst] $candidate
+      set after [through_slack $driver max slow]
+      if {$after < $guard && $after < $setup - $setup_loss} {
+        replace_cell [get_full_name $inst] $kept
+        break
+      }
+      set kept $candidate
+      if {[hold_met $pin $hold_margin]} {
+        break
+      }
+    }
+    if {$kept ne $cell} {
+      incr resized_for_hold
+    }
+    if {[hold_met $pin $hold_margin]} {
+      break
+    }
+  }
+}
+utl::info FLW 97 "$resized_for_hold buffers resized for hold."
+place_changed
+refresh_parasitics [changed_nets]
+report_state "After hold resizing"
+
+# Hold by new cells
+# A delay cell goes in front of each endpoint pin still under the margin,
+# or of the first pin back along its shortest path whose setup slack can
+# take the cell. Pins of one net within GROUP_DISTANCE of each other share
+# a cell. HOLD_CELLS lists each cell with its delay at the slow and fast
+# corner in front of a flop's D pin, smallest first.
+set hold_cells [setting HOLD_CELLS {BUFx2_ASAP7_75t_R 37 16 HB2xp67_ASAP7_75t_R 60 27 HB3xp67_ASAP7_75t_R 80 37
+  HB4xp67_ASAP7_75t_R 100 47}]
+set distance [expr {[setting GROUP_DISTANCE 10] * $units}]
+set skipped {}
+set serial 0
+for {set round 1} {$round <= [setting HOLD_ROUNDS 3]} {incr round} {
+  set need [hold_needs $hold_margin $skipped]
+  utl::info FLW 92 "Hold round $round: [dict size $need] endpoints under $hold_margin ps."
+  if {[dict size $need] == 0} {
+    break
+  }
+
+  # Cell and pin for each endpoint
+  set groups {}
+  dict for {name corners} $need {
+    set slow_need [expr {[dict exists $corners slow] ? [dict get $corners slow] : 0}]
+    set fast_need [expr {[dict exists $corners fast] ? [dict get $corners fast] : 0}]
+    set cell ""
+    foreach {candidate slow_delay fast_delay} $hold_cells {
+      set cell $candidate
+      set delay $slow_delay
+      if {$slow_delay >= $slow_need && $fast_delay >= $fast_need} {
+        break
+      }
+    }
+    set pin [get_pins $name]
+    set corner [expr {$fast_need > $slow_need ? "fast" : "slow"}]
+    set points [lreverse [get_property [lindex [find_timing_paths -to $pin -path_delay min -scenes $corner -sort_by_slack] 0] points]]
+    set target ""
+    foreach point $points {
+      set candidate [get_property $point pin]
+      if {[get_property $candidate direction] ne "input" || [get_ports -quiet [get_full_name $candidate]] ne ""} {
+        continue
+      }
+      if {[through_slack $candidate max slow] >= $delay + $guard} {
+        set target $candidate
+        break
+      }
+    }
+    if {$target eq ""} {
+      utl::warn FLW 93 "$name: no pin on its shortest path has setup slack for $cell."
+      dict set skipped $name 1
+      continue
+    }
+    set net [get_full_name [get_nets -of_objects $target]]
+    lassign [[sta::sta_to_db_pin $target] getAvgXY] ok x y
+    dict lappend groups $net [list $target $cell $delay $x $y]
+  }
+
+  # Pins of a net in clusters, the largest cell of each
+  dict for {net pins} $groups {
+    set pins [lsort -integer -index 3 $pins]
+    set clusters {}
+    foreach entry $pins {
+      lassign $entry target cell delay x y
+      set placed 0
+      for {set index 0} {$index < [llength $clusters]} {incr index} {
+        lassign [lindex $clusters $index 0] - - - cx cy
+        if {abs($x - $cx) + abs($y - $cy) <= $distance} {
+          lset clusters $index [concat [lindex $clusters $index] [list $entry]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend clusters [list $entry]
+      }
+    }
+    foreach cluster $clusters {
+      set loads {}
+      set sx 0
+      set sy 0
+      set cell ""
+      set delay -1
+      foreach entry $cluster {
+        lassign $entry target candidate candidate_delay x y
+        lappend loads $target
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        if {$candidate_delay > $delay} {
+          set cell $candidate
+          set delay $candidate_delay
+        }
+      }
+      # One cell must not cost any of its pins their setup
+      set worst [tcl::mathfunc::min {*}[lmap target $loads { through_slack $target max slow }]]
+      if {$worst < $delay + $guard} {
+        set loads [list [lindex $loads 0]]
+      }
+      incr serial
+      insert_buffer -net [get_nets $net] -load_pins $loads -buffer_cell [lindex [get_lib_cells $cell] 0] \
+        -location [list [expr {double($sx) / [llength $cluster] / $units}] [expr {double($sy) / [llength $cluster] / $units}]] \
+        -buffer_name eco_hold_${round}_$serial -net_name eco_hold_${round}_$serial
+    }
+  }
+  place_changed
+  refresh_parasitics [changed_nets]
+  report_state "After hold round $round"
+}
+
+# Setup of each endpoint against its start
+set setup_after [endpoints_under max slow 50]
+set worse 0
+dict for {name slack} $setup_after {
+  set before [expr {[dict exists $setup_before $name] ? [dict get $setup_before $name] : 50}]
+  if {$slack < $before - $setup_loss} {
+    utl::warn FLW 94 [format "%s: setup %.1f ps, from %.1f ps." $name $slack $before]
+    incr worse
+  }
+}
+utl::info FLW 95 "$worse endpoints lost more than $setup_loss ps of setup."
+
+set changed [changed_nets]
+set inserted 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr inserted
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+utl::info FLW 96 "$inserted cells inserted, $resized resized, [dict size $changed] nets changed, [dict size $skipped] endpoints left."
+report_state After
+
+# Changed nets lose their wires and get new guides
+foreach name [dict keys $changed] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -allow_congestion
+
+set file [open $::env(NETS) w]
+puts $file [join [dict keys $changed] "\n"]
+close $file
+set file [open $work/eco_fillers.txt w]
+puts $file [dict keys $fillers]
+close $file
+write_db $::env(OUTPUT)
