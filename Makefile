@@ -41,7 +41,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   scan-shift-ral_lane scan-shift-ral_top scan-shift-bad \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place) \
   ral_lane-cts ral_lane-route ral_lane-finish ral_lane-eco ral_lane-eco-finish ral_top-cts ral_top-grt ral_top-route ral_top-finish \
-  ral_top-eco ral_top-eco-finish
+  ral_top-eco ral_top-eco-route ral_top-eco-finish
 
 all: place
 
@@ -167,7 +167,7 @@ ral_top-finish: lane-abstract
 # SPEF, 1_2_yosys.v and scan_chains.txt from $(BUILD)/ral_top/results and
 # the routed lane views, writes a variant's 6_1_fill.odb in TOP_ECO and
 # finishes it there with the flow's final report and GDS steps. Settings of
-# eco_top.tcl go in TOP_ECO_SETTINGS (SLEW_MARGIN=20 HOLD_MARGIN=5 ...).
+# eco_top.tcl go in TOP_ECO_SETTINGS (SLEW_MARGIN=5 HOLD_MARGIN=5 ...).
 #   make ral_top-eco NUM_CORES=4
 #   signoff run signoff/ral_top.toml -D results=$(TOP_ECO)/ral_top/results -j 4 --out build/signoff/ral_top_eco
 TOP_ECO ?= $(BUILD)/top_eco
@@ -184,6 +184,10 @@ ral_top-eco:
 	  OUTPUT=$(TOP_ECO)/ral_top/objects/eco_placed.odb NETS=$(TOP_ECO)/ral_top/objects/eco_nets.txt \
 	  ECO_WORK=$(TOP_ECO)/ral_top/objects THREADS=$(NUM_CORES) $(TOP_ECO_SETTINGS) \
 	  $(OPENROAD) -no_init -exit flow/scripts/eco_top.tcl > $(TOP_ECO)/ral_top/logs/eco_top.log 2>&1
+	$(MAKE) ral_top-eco-route
+
+# Route, fill and finish of the placed ECO, alone when a route is repeated
+ral_top-eco-route:
 	DATABASE=$(TOP_ECO)/ral_top/objects/eco_placed.odb NETS=$(TOP_ECO)/ral_top/objects/eco_nets.txt \
 	  FILLERS="$$(cat $(TOP_ECO)/ral_top/objects/eco_fillers.txt)" OUTPUT=$(TOP_ECO)/ral_top/results/6_1_fill.odb \
 	  DRC_REPORT=$(TOP_ECO)/ral_top/reports/eco_route_drc.rpt THREADS=$(NUM_CORES) \

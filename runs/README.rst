@@ -429,6 +429,16 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - 0 (router), sign-off drc in its record
      - 13,171 (synthesis)
      - `top_route18_n16.rst`_
+   * - top ECO on run 18
+     - top, 16
+     - ECO placed, detailed route stopped
+     - -269.2 (SPEF and estimates)
+     - \-
+     - 0 misses under 0 ps at both corners (estimates)
+     - \-
+     - 5,656 at 80% of iteration 0
+     - 13,171 (synthesis)
+     - `top_eco18_n16.rst`_
    * - timing round 3, run 1
      - top, 16
      - detailed placement
@@ -469,6 +479,7 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
 .. _top_place17_n16.rst: top_place17_n16.rst
 .. _top_route18_n16.rst: top_route18_n16.rst
 .. _top_rtl_timing3_n16.rst: top_rtl_timing3_n16.rst
+.. _top_eco18_n16.rst: top_eco18_n16.rst
 
 Datapath runs 10 to 13 and loop runs 10 to 12 placed two lines of RTL work
 side by side, and top route run 10 took run 9's placement through the clock
@@ -480,7 +491,8 @@ Top run 16 takes the reworked RTL, with fifteen scan chains at the top,
 through the same floorplan, and run 17 repeats its placement with the scan
 ports moved above the chains. Top run 18 takes the same RTL through a band
 10.8 um taller, with the chains reordered by clock leaf after the tree, to
-GDS and sign-off. The third timing round places the next RTL once (run 1),
+GDS and sign-off, and the top's ECO stage is tried on its routed
+database. The third timing round places the next RTL once (run 1),
 and top run 19 takes it through the tree on run 18's floorplan.
 
 The RTL is frozen at ``8ac4d38``, the RTL of top runs 16 to 18. A later

@@ -1,0 +1,117 @@
+==========================================
+Top ECO on routed top run 18, N = 16
+==========================================
+
+Routed top run 18 (`top_route18_n16.rst`_) skips the flow's repairs after
+global route, so its sign-off left three kinds of electrical and hold
+misses on an otherwise clean layout: hold at 502 endpoints at the slow
+corner (worst -37.8 ps, loop registers and scan links), the slew limit at
+394 pins at the slow corner (124 of them lane inputs, worst 861 ps into
+lane 7's ``frm_drop``) and the load limit at one driver. ``make
+ral_top-eco`` is the stage that repairs them on the routed database. It
+was run on run 18 as::
+
+   make ral_top-eco BUILD=build/top18 TOP_ECO=build/top_eco18 NUM_CORES=4
+
+The stage
+=========
+
+``flow/scripts/eco_top.tcl`` loads the slow and fast corners with the
+SRAM views and the routed lane views (320 ps on every lane pin), reads
+``6_final.spef`` at both corners and the functional SDC with ``scan_en``
+free, so that scan links are timed for hold too. The SPEF that sign-off
+extracted from run 18 is byte for byte the flow's ``6_final.spef``, and
+this session's slack equals sign-off's (-269.19 ps setup at SS, -37.83 ps
+hold at SS, -23.56 ps at FF). It then works in three steps:
+
+#. ``repair_design`` at a 5% slew and load margin.
+#. Hold by resizing: 403 of the 577 endpoints that missed hold at either
+   corner are driven through one of the flow's hold buffers (BUFx2 RVT).
+   Such a buffer on the endpoint's shortest path is swapped for the
+   smallest slower delay cell (HB2xp67, with BUFx2's footprint, then
+   HB3xp67 and HB4xp67) that brings the endpoint to the 5 ps margin at
+   both corners, and only while every path through it keeps its setup
+   slack.
+#. Hold by new cells: a delay cell (BUFx2 RVT or HB2 to HB4) goes in
+   front of each endpoint pin still short, or in front of the first pin
+   back along its shortest path where setup can take it. Loads of one net
+   within 10 um share a cell. Up to three rounds.
+
+After each step the new and resized cells are legalised with every old
+cell locked, the nets they touch are estimated from placement, and the
+SPEF without those nets is read over the estimates. The stage reports the
+slew, load and hold misses left and every endpoint whose setup is more
+than 3 ps worse than before. The changed nets lose their wires, global
+route takes them incrementally, and ``flow/scripts/eco_top_route.tcl``
+runs the detailed route, fill and ``global_connect`` in a session of its
+own and writes the variant's ``6_1_fill.odb``. ``make ral_top-eco-finish``
+then runs the flow's final report and GDS, as the lane's ECO does.
+
+The placed ECO
+==============
+
+From ``build/top_eco18/ral_top/logs/eco_top.log``::
+
+   Before, slow: 394 slew misses (worst -541.0 ps), 0 load misses, 502 hold misses (worst -37.8 ps), setup -269.2 ps
+   Before, fast: 273 slew misses (worst -486.9 ps), 1 load misses (worst -1.06 fF), 357 hold misses (worst -23.6 ps), setup 86.1 ps
+   [INFO RSZ-0038] Inserted 201 buffers in 165 nets.
+   After slew repair, slow: 5 slew misses (worst -2.4 ps), 0 load misses, 502 hold misses (worst -37.8 ps)
+   [INFO FLW-0097] 417 buffers resized for hold.
+   After hold resizing, slow: 243 hold misses (worst -61.5 ps)
+   Hold round 1: 473 endpoints under 5 ps.
+   Hold round 2: 290 endpoints under 5 ps.
+   Hold round 3: 97 endpoints under 5 ps.
+   [INFO FLW-0095] 0 endpoints lost more than 3 ps of setup.
+   [INFO FLW-0096] 1000 cells inserted, 421 resized, 2250 nets changed, 0 endpoints left.
+   After, slow: 5 slew misses (worst -2.4 ps), 0 load misses, 0 hold misses, setup -269.2 ps
+   After, fast: 6 slew misses (worst -3.3 ps), 0 load misses, 0 hold misses, setup 86.1 ps
+
+The session took 29 minutes at four threads, most of it in the hold
+steps' path queries. The largest move in legalisation was 6.2 um.
+
+Too many cells
+--------------
+
+The stage reached hold on placement estimates, but with 799 hold cells
+(432, 272 and 95 in the three rounds) for 577 endpoints, where one cell an
+endpoint was planned. A cell chosen from its delay at a flop's D pin
+(HB2xp67 adds 61 ps at SS and 28 ps at FF there, measured on run 18)
+should have closed most endpoints in one round. What we think happens is
+that the driving net of each endpoint, whose load moves to the new cell,
+is then estimated from placement instead of extracted, and the weak scan
+flops that drive most of these nets (SDFHx1, 81 ps into 5.3 fF extracted)
+get faster by about as much as the cell adds. Hold resizing shows the same
+effect: its swaps were judged on extracted values and met the margin, but
+after the estimate the worst hold read -61.5 ps. This was not checked
+net by net. If it holds, keeping the extracted values of the driving nets
+(their wire barely changes) would take most of the second and third
+rounds away.
+
+Routing
+=======
+
+The first route (``eco_route_1.log``, four threads) read the placed
+database with 2,250 nets without wires. Pin access scanned all 84,164
+instances and took 14 min 8 s, with no pin left without an access point
+(``stdCellPinNoAp = 0``). Iteration 0 then worked through the whole die
+at 20 GB:
+
+=========  ===========  ==========
+Progress   Violations   Elapsed
+=========  ===========  ==========
+10%        484          4 min 16 s
+30%        2,399        15 min 27 s
+50%        3,715        27 min 48 s
+70%        5,600        39 min 37 s
+80%        5,656        42 min 55 s
+=========  ===========  ==========
+
+It then stopped on a pin of a flop that the ECO had not touched::
+
+   [ERROR DRT-1231] Pin u_track.g_queue.g_entry\[1\].entry_phase\[66\]$_DFF_P_/SE does not have access point
+
+The SE pin's net (the scan enable tree) was not among the changed nets.
+We take it that the router reused the access points stored in the
+database for that flop, which sits next to new cells. The route script
+now destroys every stored access point before the route, as the lane's
+route does, so that pin access computes all of them anew.

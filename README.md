@@ -94,8 +94,10 @@ Open items, each also in `signoff/pending` where the command judges it:
   global route (they did not end in 21 minutes in run 16), so run 18 misses
   hold at 502 endpoints (SS), the slew limit at 394 pins (124 of them lane
   inputs on the outer lanes, worst 861 ps into lane 7's `frm_drop`) and the
-  load limit at one driver. An ECO stage on the routed top has not run; the earlier
-  one (branch `h-topeco`) is not merged.
+  load limit at one driver. The top's ECO stage (`make ral_top-eco`)
+  meets them on placement estimates on run 18, with 1,000 new cells and 421
+  resized, but its detailed route has not finished
+  ([record](runs/top_eco18_n16.rst)), so no sign-off has judged it.
 - `make signoff` and `make handoff` have not run from a clean checkout in
   one call; their parts ran one by one on lane run 12 with its ECO and top
   run 18.
@@ -148,6 +150,7 @@ Main make targets:
 | `make ral_lane-finish` | the lane through clock tree, routing and GDS |
 | `make ral_top-cts`, `make ral_top-grt`, `make ral_top-route`, `make ral_top-finish` | the top through clock tree, global route, routing and GDS |
 | `make ral_lane-eco` | the slew ECO on the routed lane, whose result is the lane's final database for views, sign-off and hand-off |
+| `make ral_top-eco` | the hold, slew and load ECO on the routed top, to a variant's GDS in `TOP_ECO` |
 | `make lane-views` | the routed lane's LEF, GDS and Liberty at the slow, typical and fast corners, one corner a session, for the top |
 | `make handoff` | the views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
 | `make signoff` | both levels to GDS, then `signoff run` at each level, the own measurements and the scan shifts; fails if any of them fails |
