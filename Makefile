@@ -41,7 +41,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   scan-shift-ral_lane scan-shift-ral_top scan-shift-bad \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place) \
   ral_lane-cts ral_lane-route ral_lane-finish ral_lane-eco ral_lane-eco-finish ral_top-cts ral_top-grt ral_top-route ral_top-finish \
-  ral_top-eco ral_top-eco-route ral_top-eco-finish
+  ral_top-eco ral_top-eco-route ral_top-eco-release ral_top-eco-finish
 
 all: place
 
@@ -195,6 +195,14 @@ ral_top-eco-route:
 	cp $(BUILD)/ral_top/results/6_final.sdc $(TOP_ECO)/ral_top/results/6_1_fill.sdc
 	cp $(BUILD)/ral_top/results/1_2_yosys.v $(BUILD)/ral_top/results/scan_chains.txt $(TOP_ECO)/ral_top/results/
 	$(MAKE) BUILD=$(TOP_ECO) LANE_ABSTRACT=$(LANE_ABSTRACT) ral_top-eco-finish
+
+# A route that stops on a pin without an access point (DRT-1231) is
+# repeated once that pin's net has lost its wire:
+#   make ral_top-eco-release ral_top-eco-route
+ral_top-eco-release:
+	DATABASE=$(TOP_ECO)/ral_top/objects/eco_placed.odb NETS=$(TOP_ECO)/ral_top/objects/eco_nets.txt \
+	  PINS="$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_ECO)/ral_top/logs/eco_route.log)" \
+	  $(OPENROAD) -no_init -exit flow/scripts/eco_release.tcl > $(TOP_ECO)/ral_top/logs/eco_release.log 2>&1
 
 ral_top-eco-finish:
 	cp $(BUILD)/ral_top/results/6_1_fill.sdc $(BUILD)/ral_top/results/6_final.sdc

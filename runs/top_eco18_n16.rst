@@ -110,8 +110,18 @@ It then stopped on a pin of a flop that the ECO had not touched::
 
    [ERROR DRT-1231] Pin u_track.g_queue.g_entry\[1\].entry_phase\[66\]$_DFF_P_/SE does not have access point
 
-The SE pin's net (the scan enable tree) was not among the changed nets.
-We take it that the router reused the access points stored in the
-database for that flop, which sits next to new cells. The route script
-now destroys every stored access point before the route, as the lane's
-route does, so that pin access computes all of them anew.
+The SE pin's net (``net28911``, a leaf of the scan enable tree) was not
+among the changed nets. A second route with every stored access point
+destroyed first (as the lane's route does) gave the same pin access
+figures in 14 min 49 s and the same counts in iteration 0 (2,311
+violations at 20%, 13 min 13 s), so the router is deterministic here and
+that change was dropped. The second route was stopped there.
+
+The remedy that served on another ASAP7 block is to take the named pin's
+net off its wire and route again. ``make ral_top-eco-release`` reads the
+DRT-1231 pins from the route's log and does that with
+``flow/scripts/eco_release.tcl``, adding the nets to the changed list; on
+a copy of the placed database it released ``net28911`` in 5 s. The route
+after it (``make ral_top-eco-route``) has not run, so we do not know
+whether more such pins follow, and each try costs about an hour at four
+threads before the router reaches that point again.

@@ -15,14 +15,6 @@ utl::info FLW 100 "[llength $nets] changed nets without wires."
 # none. It works through the whole die in its first iteration, however few
 # nets changed.
 
-# Stored access points go, so that every pin gets its own anew. On run 18
-# the router reused those of an old flop beside a new cell, and stopped in
-# its first iteration with DRT-1231 on that flop's SE pin, whose net had
-# not changed.
-foreach point [$block getAccessPoints] {
-  odb::dbAccessPoint_destroy $point
-}
-
 set route_options {}
 if {[info exists ::env(DRC_REPORT)]} {
   lappend route_options -output_drc $::env(DRC_REPORT)
