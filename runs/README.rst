@@ -431,10 +431,10 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - `top_route18_n16.rst`_
    * - top ECO on run 18
      - top, 16
-     - ECO placed, detailed route stopped
+     - ECO placed (twice), detailed route stopped (DRT-1231)
      - -269.2 (SPEF and estimates)
      - \-
-     - 0 misses under 0 ps at both corners (estimates)
+     - 0 misses at both corners (estimates)
      - \-
      - 5,656 at 80% of iteration 0
      - 13,171 (synthesis)

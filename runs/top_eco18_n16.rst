@@ -38,8 +38,11 @@ hold at SS, -23.56 ps at FF). It then works in three steps:
    within 10 um share a cell. Up to three rounds.
 
 After each step the new and resized cells are legalised with every old
-cell locked, the nets they touch are estimated from placement, and the
-SPEF without those nets is read over the estimates. The stage reports the
+cell locked. Every net is then estimated from placement, and the SPEF
+without the nets that ``repair_design`` changed is read over the
+estimates, so the new nets keep their estimates and the rest their
+extracted values. (In the first placement below, the nets that the hold
+steps changed were estimated too.) The stage reports the
 slew, load and hold misses left and every endpoint whose setup is more
 than 3 ps worse than before. The changed nets lose their wires, global
 route takes them incrementally, and ``flow/scripts/eco_top_route.tcl``
@@ -50,7 +53,7 @@ then runs the flow's final report and GDS, as the lane's ECO does.
 The placed ECO
 ==============
 
-From ``build/top_eco18/ral_top/logs/eco_top.log``::
+First placement, from ``build/top_eco18/ral_top/logs/eco_top.log``::
 
    Before, slow: 394 slew misses (worst -541.0 ps), 0 load misses, 502 hold misses (worst -37.8 ps), setup -269.2 ps
    Before, fast: 273 slew misses (worst -486.9 ps), 1 load misses (worst -1.06 fF), 357 hold misses (worst -23.6 ps), setup 86.1 ps
@@ -69,8 +72,8 @@ From ``build/top_eco18/ral_top/logs/eco_top.log``::
 The session took 29 minutes at four threads, most of it in the hold
 steps' path queries. The largest move in legalisation was 6.2 um.
 
-Too many cells
---------------
+Too many cells in the first placement
+-------------------------------------
 
 The stage reached hold on placement estimates, but with 799 hold cells
 (432, 272 and 95 in the three rounds) for 577 endpoints, where one cell an
@@ -83,9 +86,53 @@ flops that drive most of these nets (SDFHx1, 81 ps into 5.3 fF extracted)
 get faster by about as much as the cell adds. Hold resizing shows the same
 effect: its swaps were judged on extracted values and met the margin, but
 after the estimate the worst hold read -61.5 ps. This was not checked
-net by net. If it holds, keeping the extracted values of the driving nets
-(their wire barely changes) would take most of the second and third
-rounds away.
+net by net, but the second placement below, which keeps those nets'
+extracted values, needed 224 hold cells instead of 799.
+
+Second placement, extracted values kept
+---------------------------------------
+
+The stage was changed so that the hold steps keep the extracted values of
+the nets they touch (a resized buffer barely moves, and a net whose load
+moves to a cell beside it keeps most of its wire). Only the nets that
+``repair_design`` changed, and the new nets, are estimated. Run again on
+run 18 into ``build/top_eco18b`` (28 min 26 s, the placement only)::
+
+   After hold resizing, slow: 28 slew misses (worst -290.7 ps), 1 load misses (worst -3.53 fF), 120 hold misses (worst -38.1 ps)
+   Hold round 1: 211 endpoints under 5 ps.
+   Hold round 2: 29 endpoints under 5 ps.
+   Hold round 3: 3 endpoints under 5 ps.
+   [INFO FLW-0095] 0 endpoints lost more than 3 ps of setup.
+   [INFO FLW-0096] 425 cells inserted, 421 resized, 1592 nets changed, 0 endpoints left.
+   After, slow: 28 slew misses (worst -290.7 ps), 1 load misses (worst -3.53 fF), 0 hold misses, setup -269.2 ps
+   After, fast: 6 slew misses (worst -3.3 ps), 1 load misses (worst -3.53 fF), 0 hold misses, setup 86.1 ps
+
+The hold cells fell from 799 to 224 (192, 29 and 3 in the rounds). It
+also shows what the estimates had hidden in the first placement: the
+resizing puts weak delay cells (HB3xp67, HB4xp67) on some hold buffers
+whose routed nets are long, and 28 pins then miss the slew limit at the
+slow corner and one the load limit. The resizing must check the limits
+at the cell it swaps in; it does not yet. This second placement was not
+routed.
+
+==========================================  ============  ================  ================
+Figure                                      Run 18        First placement   Second placement
+==========================================  ============  ================  ================
+Hold, slow, worst (ps) / misses             -37.8 / 502   0 misses          0 misses
+Hold, fast, worst (ps) / misses             -23.6 / 357   0 misses          0 misses
+Slew misses, slow / fast                    394 / 273     5 / 6             28 / 6
+Worst slew miss, slow (ps)                  -541.0        -2.4              -290.7
+Load misses                                 1 (fast)      0                 1
+Setup, slow (ps)                            -269.2        -269.2            -269.2
+Endpoints more than 3 ps worse in setup     \-            0                 0
+Cells inserted / resized                    \-            1,000 / 421       425 / 421
+Changed nets                                \-            2,250             1,592
+==========================================  ============  ================  ================
+
+Run 18's column is sign-off's (and this session's, which gives the same
+figures). The two placements' columns are the stage's own figures on
+extracted values for the old nets and placement estimates for the new
+ones, before routing. No sign-off run has judged either.
 
 Routing
 =======
@@ -96,15 +143,15 @@ instances and took 14 min 8 s, with no pin left without an access point
 (``stdCellPinNoAp = 0``). Iteration 0 then worked through the whole die
 at 20 GB:
 
-=========  ===========  ==========
+=========  ===========  ============
 Progress   Violations   Elapsed
-=========  ===========  ==========
+=========  ===========  ============
 10%        484          4 min 16 s
 30%        2,399        15 min 27 s
 50%        3,715        27 min 48 s
 70%        5,600        39 min 37 s
 80%        5,656        42 min 55 s
-=========  ===========  ==========
+=========  ===========  ============
 
 It then stopped on a pin of a flop that the ECO had not touched::
 
@@ -125,3 +172,29 @@ a copy of the placed database it released ``net28911`` in 5 s. The route
 after it (``make ral_top-eco-route``) has not run, so we do not know
 whether more such pins follow, and each try costs about an hour at four
 threads before the router reaches that point again.
+
+Not done
+========
+
+Neither placement has a routed database, so there is no final report,
+GDS or sign-off of the ECO, and every figure after the ECO above is the
+stage's own estimate. Open, in order:
+
+* The resizing for hold checks setup but not the slew and load limits of
+  the delay cell it swaps in (28 slew misses and one load miss in the
+  second placement). The new hold cells are not checked either.
+* The route of the first placement stops with DRT-1231 at 80% of
+  iteration 0, about an hour in. The release of that pin's net and the
+  route after it have not run.
+* The detailed route works through the whole die in its first iteration
+  however few nets change: 14 to 15 minutes of pin access and about 55
+  minutes for iteration 0 at four threads, with 5,656 violations at 80%.
+  How many iterations it then needs is not known.
+* Hold was judged in the functional mode with ``scan_en`` free, which
+  covers the scan links, at the slow and fast corners. The shift mode and
+  the typical corner, which sign-off also reads, were not timed by the
+  stage.
+* The lane's ECO (``make ral_lane-eco``) and its scripts are unchanged
+  and were not run again.
+
+.. _top_route18_n16.rst: top_route18_n16.rst

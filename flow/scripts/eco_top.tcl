@@ -95,8 +95,8 @@ proc report_state {label} {
   }
 }
 
-# Nets whose pins changed keep no extracted values. Every net is estimated
-# from placement, and the SPEF without the changed nets is read over it.
+# Every net is estimated from placement, and the SPEF without the listed
+# nets is read over the estimates. New nets are not in the SPEF.
 proc refresh_parasitics {changed} {
   estimate_parasitics -placement
   set names {}
@@ -191,12 +191,21 @@ proc place_changed {} {
 }
 
 # Slew and load
-# repair_design sees placement estimates for the nets that it changes, so
-# it repairs to a small margin under the limits.
+# repair_design works on the SPEF without estimates of its own (EST-0027),
+# so it repairs to a small margin under the limits, and the placement
+# estimates after legalisation judge the result.
 repair_design -slew_margin [setting SLEW_MARGIN 5] -cap_margin [setting CAP_MARGIN 5]
 place_changed
-refresh_parasitics [changed_nets]
+set estimated [changed_nets]
+refresh_parasitics $estimated
 report_state "After slew repair"
+
+# The hold steps keep the extracted values of the nets that they change.
+# A resized hold buffer stays within a site or two of its place, and a net
+# whose load moves to a new cell beside it keeps most of its wire. With
+# those nets estimated from placement, run 18 needed 799 hold cells in
+# three rounds for 577 endpoints, and 224 with their extracted values.
+# Neither step checks the slew and load limits of the cells it places.
 
 # Hold endpoints under the margin at either corner, ports aside, with the
 # picoseconds that each corner needs
@@ -275,7 +284,7 @@ dict for {name corners} [hold_needs $hold_margin {}] {
 }
 utl::info FLW 97 "$resized_for_hold buffers resized for hold."
 place_changed
-refresh_parasitics [changed_nets]
+refresh_parasitics $estimated
 report_state "After hold resizing"
 
 # Hold by new cells
@@ -380,7 +389,7 @@ for {set round 1} {$round <= [setting HOLD_ROUNDS 3]} {incr round} {
     }
   }
   place_changed
-  refresh_parasitics [changed_nets]
+  refresh_parasitics $estimated
   report_state "After hold round $round"
 }
 

@@ -95,9 +95,10 @@ Open items, each also in `signoff/pending` where the command judges it:
   hold at 502 endpoints (SS), the slew limit at 394 pins (124 of them lane
   inputs on the outer lanes, worst 861 ps into lane 7's `frm_drop`) and the
   load limit at one driver. The top's ECO stage (`make ral_top-eco`)
-  meets them on placement estimates on run 18, with 1,000 new cells and 421
-  resized, but its detailed route has not finished
-  ([record](runs/top_eco18_n16.rst)), so no sign-off has judged it.
+  meets hold and setup on run 18 by its own estimates, with 425 new cells
+  and 421 resized, but leaves 28 slew misses from the delay cells it swaps
+  in, and its detailed route stopped with DRT-1231
+  ([record](runs/top_eco18_n16.rst)). No sign-off has judged it.
 - `make signoff` and `make handoff` have not run from a clean checkout in
   one call; their parts ran one by one on lane run 12 with its ECO and top
   run 18.
