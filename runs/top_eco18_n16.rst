@@ -20,7 +20,7 @@ The stage
 SRAM views and the routed lane views (320 ps on every lane pin), reads
 ``6_final.spef`` at both corners and the functional SDC with ``scan_en``
 free, so that scan links are timed for hold too. The SPEF that sign-off
-extracted from run 18 is byte for byte the flow's ``6_final.spef``, and
+extracted from run 18 equals the flow's ``6_final.spef`` but for its date line, and
 this session's slack equals sign-off's (-269.19 ps setup at SS, -37.83 ps
 hold at SS, -23.56 ps at FF). It then works in three steps:
 
