@@ -471,7 +471,7 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - `top_route20_n16.rst`_
    * - top run 20
      - top, 16
-     - global route (detailed route running)
+     - global route (detailed route stopped in its first iteration)
      - -48.1 after the tree (propagated)
      - -0.39 after the tree
      - +10.0 after the tree (flow)
@@ -499,7 +499,17 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - \-
      - \-
      - 13,363 (synthesis)
-     - `top_rtl_timing4_n16.rst`_
+     - `top_rtl_timing4_n16.rst`_   * - top run 21
+     - top, 16
+     - global route (detailed route running)
+     - -0.6 after the tree (propagated)
+     - -0.001 after the tree
+     - +10.0 after the tree (flow)
+     - 0
+     - \-
+     - 13,363 (synthesis)
+     - `top_route21_n16.rst`_
+
 .. _trial_synthesis_n32.rst: trial_synthesis_n32.rst
 .. _lane_place_n32.rst: lane_place_n32.rst
 .. _lane_timing_n16.rst: lane_timing_n16.rst
@@ -522,6 +532,7 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
 .. _top_rtl_timing4_n16.rst: top_rtl_timing4_n16.rst
 .. _top_route20_n16.rst: top_route20_n16.rst
 .. _top_eco18_n16.rst: top_eco18_n16.rst
+.. _top_route21_n16.rst: top_route21_n16.rst
 
 Datapath runs 10 to 13 and loop runs 10 to 12 placed two lines of RTL work
 side by side, and top route run 10 took run 9's placement through the clock

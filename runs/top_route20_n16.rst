@@ -12,7 +12,7 @@ would otherwise have rebuilt them from their dates. Commands::
    make BUILD=build/top20 NUM_CORES=2 lane-abstract
    (the flow's make, NUM_CORES=4) do-place do-cts
    (the flow's make, NUM_CORES=4, SKIP_INCREMENTAL_REPAIR=1) do-grt
-   (the flow's make, NUM_CORES=12) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+   (the flow's make, NUM_CORES=12) do-5_2_route (stopped)
 
 Causes and changes
 ==================
@@ -107,5 +107,15 @@ a routed figure. A second global
 route of the same tree without the repair (same settings, 2,958 s in all)
 gives the database that is routed.
 
+
+Detailed route
+==============
+
+Detailed routing of this global route started at 12 threads, beside the
+fourth timing round's runs and top run 21's global route. Its first
+iteration had reached 80% with 25,349 violations after 40 minutes when it
+was stopped, because top run 21, with the fourth timing round's RTL, had
+meanwhile routed globally with no overflow and had ended its tree stage at
+-0.6 ps. Run 20 is therefore not routed, and its record ends here.
 
 .. _top_rtl_timing3_n16.rst: top_rtl_timing3_n16.rst

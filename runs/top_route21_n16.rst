@@ -1,0 +1,38 @@
+==========================================
+Top run 21: the fourth timing round routed
+==========================================
+
+Top run 21 takes the RTL of ``1c99bd6`` (the fourth timing round,
+`top_rtl_timing4_n16.rst`_) through the flow of run 20
+(`top_route20_n16.rst`_): the clock gates on two branches from the trunk's
+repeaters, three full setup passes before a hold repair that keeps setup,
+and the lane views from the final lane. Its synthesis, placement and tree
+are run 2 of the fourth timing round, built with the flow of ``f4307c4``,
+whose tree stage equals main's. Commands::
+
+   make -o lane-abstract BUILD=build/top NUM_CORES=4 ral_top-cts     (run 2 of the timing round)
+   (the flow's make, NUM_CORES=3) do-grt
+   (the flow's make, NUM_CORES=12) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+Placement and tree
+==================
+
+Placement found 893 slew violations and inserted 2,493 buffers. The band
+was balanced at 565.4 ps with 411 delay buffers, the worst branch 23.1 ps
+off. Setup repair started from 538 violating endpoints and left -0.08 ps on
+one (119 s), and hold repair inserted 5,884 buffers. After the stage the
+worst setup slack is -0.6 ps, TNS -0.001 ns (the loop's multiplier), with
+propagated clocks, clock wires at M5's resistance and placement parasitics
+at the slow corner.
+
+Global route
+============
+
+Global route had no overflow after four extra iterations (253 s), where
+run 20, on the RTL before the fourth round and the same floorplan, kept 20
+gcells overflowed after 30 (2,078 s). Pin access took 1,620 s at 3
+threads, beside run 20's detailed route. The flow's repair after global
+route is off (`top_route20_n16.rst`_).
+
+.. _top_rtl_timing4_n16.rst: top_rtl_timing4_n16.rst
+.. _top_route20_n16.rst: top_route20_n16.rst
