@@ -479,7 +479,6 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - \-
      - 13,191 (synthesis)
      - `top_route20_n16.rst`_
-
    * - timing round 4, run 1
      - top, 16
      - clock tree
@@ -499,7 +498,8 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - \-
      - \-
      - 13,363 (synthesis)
-     - `top_rtl_timing4_n16.rst`_   * - top run 21
+     - `top_rtl_timing4_n16.rst`_
+   * - top run 21
      - top, 16
      - global route (detailed route running)
      - -0.6 after the tree (propagated)
