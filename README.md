@@ -40,32 +40,42 @@ listed in `signoff/pending` and below.
 
 **RTL freeze** is declared at `8ac4d38`, the RTL of top runs 16 to 18: from
 there an RTL change needs a reason from a report, a review finding or a
-failing test. The first such change, the third timing round of the top's
-loop, accumulator and register read (`48f762a`, reason: top run 16's
-families after the tree, runs/top_rtl_timing3_n16.rst), is on main and has
-been placed but not routed. The fourth, of the loop's sums and operand
-(`1c99bd6`, reason: top run 20b's loop families after the tree,
-runs/top_rtl_timing4_n16.rst), leaves -0.6 ps after the tree, in the
-loop's multiplier, and has not been routed.
+failing test. Two such changes followed, both timing rounds of the top with
+top runs' families after the clock tree as their reason: the third, of the
+loop, accumulator and register read (`48f762a`,
+[record](runs/top_rtl_timing3_n16.rst)), and the fourth, of the loop's sums
+and operand (`1c99bd6`, [record](runs/top_rtl_timing4_n16.rst)), which is
+main's RTL. Neither changed a port or register outcome.
+
+At main's RTL the top meets timing after the clock tree within 1 ps (top
+run 21, -0.6 ps in the loop's multiplier, with propagated clocks and
+placement parasitics) and routes globally with no overflow. Its detailed
+route and sign-off are in progress in [its record](runs/top_route21_n16.rst).
+The flow of the tree stage changed with it ([top run 20](runs/top_route20_n16.rst)):
+the clock gates hang on two branches from the trunk's repeaters instead of
+one from the port buffer, setup gets three full repair passes, and hold
+repair no longer breaks setup. The top's ECO stage on a routed database
+(`make ral_top-eco`) exists but has not yet finished a route.
 
 Figures by source: the lane's RTL of `0c3935b`, which has not changed, lane
 run 12 started at `2bc345a` and its ECO stage at `9907fc7` (views rewritten
 at `3130f8c` with the kit's transition limit on each pin); top run 18 from the RTL of
 `8ac4d38` with the flow of `8f89584`, signed off with the configuration of
-`de8fa39`; the top's bench, coverage and mutants at `48f762a` (third timing
-round) unless a row names run 18's sign-off.
+`de8fa39`; top run 21 from the RTL of `1c99bd6` with the flow of
+`f4307c4` (up to the tree) and `45329fb` (routing, with no repair after global route); the top's bench,
+coverage and mutants at `1c99bd6` unless a row names run 18's sign-off.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | Transform interval (workload) | 2.29 cycles or less | 2.2884 | bench, `signoff run --only lock,design,bench` |
 | Bench against the reference model | 12 runs pass | 12 of 12 pass | same, both levels |
-| Mutants, all modules / control | 85% / 70% | top 26 of 30 / 18 of 20, lane 26 of 30 / 20 of 20, pass, at the third timing round's RTL and at the frozen RTL (run 18's sign-off) | `signoff run --only coverage,mutants` ([testbench README](tb/README.rst)), [third timing round](runs/top_rtl_timing3_n16.rst) |
-| Coverage, lines / branches | 90% | top 99.17% / 98.78% (third timing round's RTL), lane 100% / 100%, pass | same |
+| Mutants, all modules / control | 85% / 70% | top 26 of 30 / 18 of 20 at the fourth timing round's RTL (no mutant drawn in its new logic) and at the frozen RTL (run 18's sign-off), lane 26 of 30 / 20 of 20, pass | `signoff run --only coverage,mutants` ([testbench README](tb/README.rst)), [fourth timing round](runs/top_rtl_timing4_n16.rst) |
+| Coverage, lines / branches | 90% | top 99.18% / 98.78% (fourth timing round's RTL), lane 100% / 100%, pass | same |
 | Block length | 16 to 64 | 16 | [trial synthesis](runs/trial_synthesis_n32.rst) |
 | Lane cells | 27,000 planned, 81,000 size limit | 41,233 synthesized | lane run 12 |
-| Top own cells | 18,000 planned, sign-off's size limit 1.5 times the 36,000 ceiling | 55,058 synthesized at the frozen RTL (size check passes in run 18's sign-off), 54,583 at the third timing round | [top run 18](runs/top_route18_n16.rst), [third timing round](runs/top_rtl_timing3_n16.rst) |
+| Top own cells | 18,000 planned, sign-off's size limit 1.5 times the 36,000 ceiling | 55,250 synthesized at the fourth timing round's RTL; 55,058 at the frozen RTL (size check passes in run 18's sign-off) | [top run 21](runs/top_route21_n16.rst), [top run 18](runs/top_route18_n16.rst) |
 | Lane timing, slow corner | -45 ps or better | routed and extracted: setup +32.1 ps, hold +4.2 ps, recovery and removal met in both modes at every corner (sign-off slack) | lane run 12 with its slew ECO, [sign-off](runs/lane_signoff_n16.rst) |
-| Top WNS, slow corner | -45 ps or better | frozen RTL, routed and extracted (run 18, sign-off slack): setup -269.2 ps on 1,350 endpoints, hold -37.8 ps at SS and -23.6 ps at FF; third timing round's RTL after the tree (run 19, propagated clocks, placement parasitics): -185.4 ps, TNS -19.6 ns, on the S1 ring's inputs where hold buffers sit (-91.3 ps before hold repair) | [top run 18](runs/top_route18_n16.rst), [top run 19](runs/top_rtl_timing3_n16.rst) |
+| Top WNS, slow corner | -45 ps or better | main's RTL after the tree (run 21, propagated clocks, placement parasitics): -0.6 ps, TNS -0.001 ns; frozen RTL, routed and extracted (run 18, sign-off slack): setup -269.2 ps on 1,350 endpoints, hold -37.8 ps at SS and -23.6 ps at FF | [top run 21](runs/top_route21_n16.rst), [top run 18](runs/top_route18_n16.rst) |
 | Lane utilization | 58% | 58.06% routed (6,718.6 um2 in 11,572.6 um2 of core) | lane run 12, `scripts/measure/utilization.tcl` |
 | core_clk insertion and skew in the lane | within the 600 ps and 100 ps of the whole | 260.4 ps, skew 30.8 ps at the slow corner, extracted | lane run 12, `scripts/measure/clocks.tcl` |
 | rclk insertion and skew | 350 ps, 80 ps | 243.6 ps, skew 36.9 ps at the slow corner, extracted | same |
@@ -78,21 +88,21 @@ round) unless a row names run 18's sign-off.
 
 Open items, each also in `signoff/pending` where the command judges it:
 
-- Top setup: routed run 18 (frozen RTL) misses by 269.2 ps at the slow
-  corner, on the loop's S1 and S0 rings, the shadow-write head, the
-  accumulator's read select and the release hop. The third RTL timing round
-  (`48f762a`) takes run 18's worst families after the tree away and leaves
-  -91.3 ps after the flow's setup repair (run 19), but hold repair then put
-  up to eight buffers on the paths from the low S0 sums into S1, which
-  reads -185.4 ps after the stage. It has not been routed.
-- The clock tree: about half of each miss between a gated and a register
-  branch is the 5% derate on their unshared paths, because the clock gates'
-  branch leaves the trunk at its port buffer while the register branches
-  leave at the pair buffers, so reconvergence credits only the port buffer.
-  Routed, the trunk's west half reaches its lanes about 40 ps after its east
-  half, and core_clk insertion (619.5 ps) and skew (100.1 ps) are just over
-  their limits. The DFE's east column misses the port skew limit, and nine
-  S0 leaf pins the 60 ps clock slew at TT.
+- Top setup: the last routed and signed-off top (run 18) is at the frozen
+  RTL and misses by 269.2 ps at the slow corner. Main's RTL meets after the
+  tree (run 21, -0.6 ps) but has no routed, extracted figure yet. Global
+  route estimates were far from the tree stage's in run 20 (-300 ps against
+  -48 ps at the RTL before the fourth round, with 20 gcells overflowed), so
+  the tree-stage figure is not a routed one.
+- The clock tree: the clock gates now share the trunk down to its repeaters
+  with the registers of their half (run 20c: 1,000 fewer hold buffers and
+  5 ps better setup after the tree than with one gate branch from the port
+  buffer); the 5% derate on the two branches' 400 ps or so below the
+  repeater still costs a gated-to-free path about 40 ps, by arithmetic. Routed run 18's trunk reached its west
+  lanes about 40 ps after its east ones, and core_clk insertion (619.5 ps)
+  and skew (100.1 ps) were just over their limits. The DFE's east column
+  missed the port skew limit, and nine S0 leaf pins the 60 ps clock slew at
+  TT. None of this has been measured on a routed top with the new tree.
 - Hold, slew and load after routing: the top skips the flow's repairs after
   global route (they did not end in 21 minutes in run 16), so run 18 misses
   hold at 502 endpoints (SS), the slew limit at 394 pins (124 of them lane
