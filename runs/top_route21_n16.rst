@@ -25,6 +25,13 @@ worst setup slack is -0.6 ps, TNS -0.001 ns (the loop's multiplier), with
 propagated clocks, clock wires at M5's resistance and placement parasitics
 at the slow corner.
 
+Before the tree, with ideal clocks, the placement reads -150.8 ps on the
+release hop from lane 0 (``sts_marker`` to ``frm_hop_pos``) and -119.7 ps
+from ``resid_tready`` into the output registers. Both are timed against
+the tree's latency: the lane view's clock-to-output holds the lane's own
+insertion, and the port budgets count from the clock arrival at the
+registers, so neither is a figure of the placed logic.
+
 Global route
 ============
 
@@ -33,6 +40,15 @@ run 20, on the RTL before the fourth round and the same floorplan, kept 20
 gcells overflowed after 30 (2,078 s). Pin access took 1,620 s at 3
 threads, beside run 20's detailed route. The flow's repair after global
 route is off (`top_route20_n16.rst`_).
+
+Detailed route
+==============
+
+Detailed routing started at 12 threads, beside run 20's stopped route and
+a CI rehearsal. The violations after each iteration were 31,993, 6,949,
+5,945, 688, 326, 205, 162, 140 and 110, slower to converge than run 18's
+(30,777, 5,751, 3,968, 165, 35, 12, 12, 10 and 0). The first iteration
+took about 50 minutes and the second about 30.
 
 .. _top_rtl_timing4_n16.rst: top_rtl_timing4_n16.rst
 .. _top_route20_n16.rst: top_route20_n16.rst
