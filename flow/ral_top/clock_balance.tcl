@@ -1,5 +1,15 @@
 # SRAM clocks and band delays, after the tree is built
 
+# Instance that drives a net, or "" for a port or an open net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 # Register clock pins of the band by the branch that clocks them: a
 # quarter's register branch, or the clock gate whose tree they hang on.
 # Each pin's driver chain is followed up through the tree's buffers.
@@ -17,12 +27,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     set group ""
     set up $net
     for {set depth 0} {$up ne "NULL" && $depth < 32} {incr depth} {
-      set driver ""
-      foreach candidate [$up getITerms] {
-        if {[$candidate isOutputSignal]} {
-          set driver [$candidate getInst]
-        }
-      }
+      set driver [net_driver $up]
       if {$driver eq ""} {
         break
       }
@@ -48,11 +53,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
   dict lappend sinks $group $pin
   if {[string match clock_band_root* $group]} {
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        dict set leaves [$candidate getInst] $net
-      }
-    }
+    dict set leaves [net_driver $net] $net
   }
 }
 set registers [lsort [lsearch -all -inline [dict keys $sinks] clock_band_root*]]
@@ -166,12 +167,7 @@ utl::info FLW 46 [format "Lane registers at %.1f ps, band registers of %s at %.1
 proc gate_root_of {gate} {
   set net [[[[ord::get_db_block] findInst $gate] findITerm CLK] getNet]
   for {set depth 0} {$depth < 32} {incr depth} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq ""} {
       break
     }
