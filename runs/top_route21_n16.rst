@@ -44,11 +44,20 @@ route is off (`top_route20_n16.rst`_).
 Detailed route
 ==============
 
-Detailed routing started at 12 threads, beside run 20's stopped route and
-a CI rehearsal. The violations after each iteration were 31,993, 6,949,
-5,945, 688, 326, 205, 162, 140 and 110, slower to converge than run 18's
-(30,777, 5,751, 3,968, 165, 35, 12, 12, 10 and 0). The first iteration
-took about 50 minutes and the second about 30.
+Detailed routing ran at 12 threads, beside run 20's stopped route, a
+check run of the tree stage and two CI rehearsals. It converged in 17
+iterations in 2 h 38 min (9,489 s):
+
+============  ====================================================================
+Run           Violations after each iteration
+============  ====================================================================
+run 18        30,777 / 5,751 / 3,968 / 165 / 35 / 12 / 12 / 10 / 0
+run 21        31,993 / 6,949 / 5,945 / 688 / 326 / 205 / 162 / 140 / 110 / 69 / 23
+              / 5 / 3 / 3 / 1 / 1 / 0
+============  ====================================================================
+
+The first iteration took about 50 minutes and the second about 30; run 18
+took 1 h 37 min in all at 12 threads on an idle machine.
 
 .. _top_rtl_timing4_n16.rst: top_rtl_timing4_n16.rst
 .. _top_route20_n16.rst: top_route20_n16.rst
