@@ -501,7 +501,7 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - `top_rtl_timing4_n16.rst`_
    * - top run 21
      - top, 16
-     - detailed route, 0 violations (finish running)
+     - detailed route, 0 violations
      - -0.6 after the tree (propagated)
      - -0.001 after the tree
      - +10.0 after the tree (flow)
