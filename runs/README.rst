@@ -501,12 +501,12 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - `top_rtl_timing4_n16.rst`_
    * - top run 21
      - top, 16
-     - detailed route, 0 violations
-     - -0.6 after the tree (propagated)
-     - -0.001 after the tree
-     - +10.0 after the tree (flow)
+     - routed, GDS, part of sign-off
+     - -153.9 extracted (-0.6 after the tree)
+     - -14.17 extracted
+     - -24.1 extracted (slow), -57.0 (fast)
      - 0
-     - \-
+     - 0 (router)
      - 13,363 (synthesis)
      - `top_route21_n16.rst`_
 

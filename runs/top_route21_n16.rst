@@ -59,5 +59,59 @@ run 21        31,993 / 6,949 / 5,945 / 688 / 326 / 205 / 162 / 140 / 110 / 69 / 
 The first iteration took about 50 minutes and the second about 30; run 18
 took 1 h 37 min in all at 12 threads on an idle machine.
 
+Finish and sign-off
+===================
+
+The flow's finish (fill, final report with extraction, 718 s) and GDS
+followed at 12 threads (``do-finish do-gds``). ``signoff run`` then judged
+the routed database with some checks only::
+
+   signoff run signoff/ral_top.toml -D results=build/top21/ral_top/results \
+     --only corners,parasitics,slack,electrical,clocks,placement -j 8 --out build/signoff/ral_top21
+
+Placement, parasitics and corners pass. Slack and electrical fail, with
+their rows in ``signoff/pending``. The clocks check had not ended when this
+record was written, and DRC, LVS, IR drop, power and the function checks
+were not run on this database.
+
+==========================================  ==============  ==============
+Figure (sign-off, extracted)                Run 18          Run 21
+==========================================  ==============  ==============
+RTL                                         ``8ac4d38``     ``1c99bd6``
+Setup, func, SS (ps)                        -269.2          -153.9
+Setup endpoints missing                     1,350           427
+Hold SS / TT / FF (ps)                      -37.8 / -27.0   -24.1 / -34.3
+                                            / -23.6         / -57.0
+Hold endpoints missing, SS / TT / FF        502 / 401 /     36 / 138 / 305
+                                            345
+Slew misses SS / TT / FF                    394 / 217 /     238 / 71 / 93
+                                            273
+Load misses                                 1               3
+==========================================  ==============  ==============
+
+The worst setup paths start at the accumulator SRAMs' read data (into the
+read window, -153.9 ps, and the accumulator's carry and partial registers,
+about -95 ps), whose timing view is typical only, so these figures are
+estimates, and the loop's queue pick into ``ramp_data`` misses by 86.7 ps.
+The loop's S0 and S1 rings, which decided the fourth timing round, are not
+among the failing paths. The worst hold misses are scan links from the
+loop's held S1 words into its S0 pieces (TT and FF) and from a lane's ramp
+data into the loop's queue (SS). The worst slew is 556.5 ps at ``u_accum.u_burst_gate``'s enable.
+
+The project's own measurements on the same database
+(``make measure-clocks measure-slvt MEASURE_DIR=build/measure21
+TOP_RESULTS=build/top21/ral_top/results``): core_clk insertion 655.1 ps and
+skew 132.9 ps at SS (limits 600 and 100 ps), 435.0 ps and 117.3 ps at FF,
+the latest sink ``u_track.s0_low_late[0][31]`` and the earliest
+``u_track.held_s1_i_n[0][20]``. Run 18 had 619.5 ps and 100.1 ps with one
+gate branch from the port buffer. The tree stage had balanced the band to
+565.4 ps within 23.1 ps on estimates, so the routed tree is slower and
+wider than estimated, as run 20's global-route estimates had suggested;
+which branches moved has not been traced. SLVT is 5.84% of the top's cells
+(4,183).
+
+Not run on this database: DRC, LVS, IR drop, power, the function and logic
+checks, flat timing, the scan shift and the top's ECO stage.
+
 .. _top_rtl_timing4_n16.rst: top_rtl_timing4_n16.rst
 .. _top_route20_n16.rst: top_route20_n16.rst
