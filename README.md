@@ -10,7 +10,7 @@ hardened lane partitions (`ral_lane`) under a top (`ral_top`) with four SRAMs.
 
 ![routed top](doc/images/ral_top_6_final.png)
 
-The top routed with its eight lanes and four SRAMs (top run 18, 740.448 x
+The top routed with its eight lanes and four SRAMs (top run 21, 740.448 x
 223.02 um). The routed lane alone (run 12 with its slew ECO, 92.016 x
 126.9 um) is in [doc/images/ral_lane_placed.png](doc/images/ral_lane_placed.png).
 
@@ -49,20 +49,27 @@ main's RTL. Neither changed a port or register outcome.
 
 At main's RTL the top meets timing after the clock tree within 1 ps (top
 run 21, -0.6 ps in the loop's multiplier, with propagated clocks and
-placement parasitics) and routes globally with no overflow. Its detailed
-route and sign-off are in progress in [its record](runs/top_route21_n16.rst).
-The flow of the tree stage changed with it ([top run 20](runs/top_route20_n16.rst)):
-the clock gates hang on two branches from the trunk's repeaters instead of
-one from the port buffer, setup gets three full repair passes, and hold
-repair no longer breaks setup. The top's ECO stage on a routed database
-(`make ral_top-eco`) exists but has not yet finished a route.
+placement parasitics), routes globally with no overflow and in detail with
+no violation, and is streamed to GDS ([record](runs/top_route21_n16.rst)).
+Sign-off has judged it in part (placement, parasitics, corners, slack and
+electrical): setup misses by 153.9 ps at SS on the accumulator SRAMs' read
+data, whose views are typical only, and 86.7 ps on the loop's queue pick;
+hold by 24.1 ps at SS and 57.0 ps at FF on scan links; the slew limit at 238
+pins and the load limit at 3. Its clock tree is 655.1 ps deep with 132.9 ps
+of skew at SS. The flow of the tree stage changed with it
+([top run 20](runs/top_route20_n16.rst)): the clock gates hang on two
+branches from the trunk's repeaters instead of one from the port buffer,
+setup gets three full repair passes, and hold repair no longer breaks
+setup. The top's ECO stage on a routed database (`make ral_top-eco`)
+exists but has not yet finished a route. The last whole sign-off of the
+top (every check, both modes) is run 18's, at the frozen RTL.
 
 Figures by source: the lane's RTL of `0c3935b`, which has not changed, lane
 run 12 started at `2bc345a` and its ECO stage at `9907fc7` (views rewritten
 at `3130f8c` with the kit's transition limit on each pin); top run 18 from the RTL of
 `8ac4d38` with the flow of `8f89584`, signed off with the configuration of
 `de8fa39`; top run 21 from the RTL of `1c99bd6` with the flow of
-`f4307c4` (up to the tree) and `45329fb` (routing, with no repair after global route); the top's bench,
+`f4307c4` (up to the tree) and `45329fb` (routing, with no repair after global route), judged in part with the sign-off configuration of `8b4addf`; the top's bench,
 coverage and mutants at `1c99bd6` unless a row names run 18's sign-off.
 
 | Target | Goal | Measured | Run |
@@ -75,42 +82,41 @@ coverage and mutants at `1c99bd6` unless a row names run 18's sign-off.
 | Lane cells | 27,000 planned, 81,000 size limit | 41,233 synthesized | lane run 12 |
 | Top own cells | 18,000 planned, sign-off's size limit 1.5 times the 36,000 ceiling | 55,250 synthesized at the fourth timing round's RTL; 55,058 at the frozen RTL (size check passes in run 18's sign-off) | [top run 21](runs/top_route21_n16.rst), [top run 18](runs/top_route18_n16.rst) |
 | Lane timing, slow corner | -45 ps or better | routed and extracted: setup +32.1 ps, hold +4.2 ps, recovery and removal met in both modes at every corner (sign-off slack) | lane run 12 with its slew ECO, [sign-off](runs/lane_signoff_n16.rst) |
-| Top WNS, slow corner | -45 ps or better | main's RTL after the tree (run 21, propagated clocks, placement parasitics): -0.6 ps, TNS -0.001 ns; frozen RTL, routed and extracted (run 18, sign-off slack): setup -269.2 ps on 1,350 endpoints, hold -37.8 ps at SS and -23.6 ps at FF | [top run 21](runs/top_route21_n16.rst), [top run 18](runs/top_route18_n16.rst) |
+| Top WNS, slow corner | -45 ps or better | main's RTL (run 21): -0.6 ps, TNS -0.001 ns after the tree (propagated clocks, placement parasitics); routed and extracted (sign-off slack): setup -153.9 ps on 427 endpoints, hold -24.1 ps at SS and -57.0 ps at FF. Frozen RTL (run 18): setup -269.2 ps, hold -37.8 ps at SS | [top run 21](runs/top_route21_n16.rst), [top run 18](runs/top_route18_n16.rst) |
 | Lane utilization | 58% | 58.06% routed (6,718.6 um2 in 11,572.6 um2 of core) | lane run 12, `scripts/measure/utilization.tcl` |
 | core_clk insertion and skew in the lane | within the 600 ps and 100 ps of the whole | 260.4 ps, skew 30.8 ps at the slow corner, extracted | lane run 12, `scripts/measure/clocks.tcl` |
 | rclk insertion and skew | 350 ps, 80 ps | 243.6 ps, skew 36.9 ps at the slow corner, extracted | same |
-| core_clk insertion and skew over the top | 600 ps, 100 ps | routed and extracted: 619.5 ps, skew 100.1 ps at the slow corner (lane pins at 299.9 to 348.0 ps, the trunk's west half about 40 ps later); 408.0 ps, skew 88.1 ps at the fast corner | [top run 18](runs/top_route18_n16.rst), `make measure` |
+| core_clk insertion and skew over the top | 600 ps, 100 ps | routed and extracted: run 21 655.1 ps, skew 132.9 ps at the slow corner, 435.0 ps and 117.3 ps at the fast; run 18 619.5 ps and 100.1 ps (lane pins at 299.9 to 348.0 ps, the trunk's west half about 40 ps later) | [top run 21](runs/top_route21_n16.rst), [top run 18](runs/top_route18_n16.rst), `make measure-clocks` |
 | Gray pointer delay and bit-to-bit skew | 800 ps, 200 ps | write pointer 103.1 ps, 21.8 ps; read pointer 100.5 ps, 10.2 ps, extracted | lane run 12, `scripts/measure/gray.tcl` |
 | Static IR drop | 1% lane, 2% top | lane 0.38% VSS, 0.35% VDD at 16.25 mW (typical corner, workload run), fed at its 24 M6 pin shapes; top 0.99% VDD, 1.00% VSS at 197.8 mW with ideal supplies at its M7 pin shapes | lane and top sign-off (top run 18) |
-| SLVT share | 35% or less | lane 9.1%, top 7.08% of cells (5,186 of 73,289) | lane run 12, top run 18, `scripts/measure/slvt.tcl` |
+| SLVT share | 35% or less | lane 9.1%, top 5.84% of cells (4,183, run 21; run 18 7.08%) | lane run 12, top runs 21 and 18, `scripts/measure/slvt.tcl` |
 | Scan shift | every chain | 79 of 79 chains with no mismatch on the routed netlists: the top's 15 (1 hclk of 85 flops, 14 core_clk of 1,115 or 1,116, reordered by clock leaf) and the lanes' 64 through their netlists; the lane alone 8 of 8 | top run 18 and lane run 12, `make scan-shift-ral_top`, `make scan-shift-ral_lane` |
 | Four-state simulation after reset | no control output unknown | 0 unknown in 2,000 samples (Icarus), at the RTL of `48f762a` and at the frozen RTL | `make measure-xcheck` |
 
 Open items, each also in `signoff/pending` where the command judges it:
 
-- Top setup: the last routed and signed-off top (run 18) is at the frozen
-  RTL and misses by 269.2 ps at the slow corner. Main's RTL meets after the
-  tree (run 21, -0.6 ps) but has no routed, extracted figure yet. Global
-  route estimates were far from the tree stage's in run 20 (-300 ps against
-  -48 ps at the RTL before the fourth round, with 20 gcells overflowed), so
-  the tree-stage figure is not a routed one.
+- Top setup: routed run 21 (main's RTL) misses by 153.9 ps at SS on 427
+  endpoints, worst on the accumulator SRAMs' read data (typical-only
+  views) and the loop's queue pick into `ramp_data`, although the same
+  database met within 1 ps after the tree. Run 20's global-route estimates
+  had already disagreed with the tree stage's by hundreds of ps.
 - The clock tree: the clock gates now share the trunk down to its repeaters
   with the registers of their half (run 20c: 1,000 fewer hold buffers and
   5 ps better setup after the tree than with one gate branch from the port
-  buffer); the 5% derate on the two branches' 400 ps or so below the
-  repeater still costs a gated-to-free path about 40 ps, by arithmetic. Routed run 18's trunk reached its west
-  lanes about 40 ps after its east ones, and core_clk insertion (619.5 ps)
-  and skew (100.1 ps) were just over their limits. The DFE's east column
-  missed the port skew limit, and nine S0 leaf pins the 60 ps clock slew at
-  TT. None of this has been measured on a routed top with the new tree.
+  buffer). Routed, run 21's core_clk tree is 655.1 ps deep with 132.9 ps of
+  skew at SS (limits 600 and 100 ps), against 565.4 ps within 23.1 ps on the
+  tree stage's estimates; which branches moved has not been traced. Run 18's
+  DFE east column missed the port skew limit and nine S0 leaf pins the
+  60 ps clock slew at TT; sign-off's clocks check has not yet finished on
+  run 21.
 - Hold, slew and load after routing: the top skips the flow's repairs after
-  global route (they did not end in 21 minutes in run 16), so run 18 misses
-  hold at 502 endpoints (SS), the slew limit at 394 pins (124 of them lane
-  inputs on the outer lanes, worst 861 ps into lane 7's `frm_drop`) and the
-  load limit at one driver. The top's ECO stage (`make ral_top-eco`)
-  meets hold and setup on run 18 by its own estimates, with 425 new cells
-  and 421 resized, but leaves 28 slew misses from the delay cells it swaps
-  in, and its detailed route stopped with DRT-1231
+  global route (run 20's took 39 minutes for repair_design alone on
+  estimates far from the tree stage's), so run 21 misses hold at 36
+  endpoints at SS and 305 at FF, the slew limit at 238 pins and the load
+  limit at 3 drivers. The top's ECO stage (`make ral_top-eco`) meets hold
+  and setup on run 18 by its own estimates, with 425 new cells and 421
+  resized, but leaves 28 slew misses from the delay cells it swaps in, and
+  its detailed route stopped with DRT-1231
   ([record](runs/top_eco18_n16.rst)). No sign-off has judged it.
 - `make signoff` and `make handoff` have not run from a clean checkout in
   one call; their parts ran one by one on lane run 12 with its ECO and top
