@@ -110,8 +110,15 @@ wider than estimated, as run 20's global-route estimates had suggested;
 which branches moved has not been traced. SLVT is 5.84% of the top's cells
 (4,183).
 
+Flat timing across both levels (``make measure-flat`` with the same
+folders, lane run 12's ECO netlist and SPEF): func setup -153.9 ps at the
+slow corner, as sign-off's, and +150.6 ps at the fast one; func hold
+-51.8 ps at slow (into ``u_dfe_pipe.west_stage[208]``) and -57.0 ps at
+fast. The shift mode's flat timing and the scan shift simulation were
+still running when this record was written.
+
 Not run on this database: DRC, LVS, IR drop, power, the function and logic
-checks, flat timing, the scan shift and the top's ECO stage.
+checks and the top's ECO stage.
 
 .. _top_rtl_timing4_n16.rst: top_rtl_timing4_n16.rst
 .. _top_route20_n16.rst: top_route20_n16.rst
