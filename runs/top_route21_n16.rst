@@ -69,10 +69,13 @@ the routed database with some checks only::
    signoff run signoff/ral_top.toml -D results=build/top21/ral_top/results \
      --only corners,parasitics,slack,electrical,clocks,placement -j 8 --out build/signoff/ral_top21
 
-Placement, parasitics and corners pass. Slack and electrical fail, with
-their rows in ``signoff/pending``. The clocks check had not ended when this
-record was written, and DRC, LVS, IR drop, power and the function checks
-were not run on this database.
+Placement, parasitics and corners pass. Slack, electrical and clocks fail,
+with their rows in ``signoff/pending``. The clocks check (2,441 s) finds 3
+of 666 port registers over the 44.4 ps port skew at every corner (worst
+``u_track.part_value[233]``, 63.6 ps from the mean at SS; run 18 had 8 on
+the DFE's east column), and 9 clock pins over the 60 ps clock slew at TT
+(worst 89.4 ps at ``u_track.part_value[38]``). DRC, LVS, IR drop, power
+and the function checks were not run on this database.
 
 ==========================================  ==============  ==============
 Figure (sign-off, extracted)                Run 18          Run 21
@@ -114,8 +117,9 @@ Flat timing across both levels (``make measure-flat`` with the same
 folders, lane run 12's ECO netlist and SPEF): func setup -153.9 ps at the
 slow corner, as sign-off's, and +150.6 ps at the fast one; func hold
 -51.8 ps at slow (into ``u_dfe_pipe.west_stage[208]``) and -57.0 ps at
-fast. The shift mode's flat timing and the scan shift simulation were
-still running when this record was written.
+fast; shift hold -60.3 ps at slow (setup +526.7 ps). Shift mode at the
+fast corner and the scan shift simulation were still running when this
+record was written, and were stopped.
 
 Not run on this database: DRC, LVS, IR drop, power, the function and logic
 checks and the top's ECO stage.
