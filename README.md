@@ -51,8 +51,8 @@ At main's RTL the top meets timing after the clock tree within 1 ps (top
 run 21, -0.6 ps in the loop's multiplier, with propagated clocks and
 placement parasitics), routes globally with no overflow and in detail with
 no violation, and is streamed to GDS ([record](runs/top_route21_n16.rst)).
-Sign-off has judged it in part (placement, parasitics, corners, slack and
-electrical): setup misses by 153.9 ps at SS on the accumulator SRAMs' read
+Sign-off has judged it in part (placement, parasitics, corners, slack,
+electrical and clocks): setup misses by 153.9 ps at SS on the accumulator SRAMs' read
 data, whose views are typical only, and 86.7 ps on the loop's queue pick;
 hold by 24.1 ps at SS and 57.0 ps at FF on scan links; the slew limit at 238
 pins and the load limit at 3. Its clock tree is 655.1 ps deep with 132.9 ps
@@ -105,10 +105,10 @@ Open items, each also in `signoff/pending` where the command judges it:
   5 ps better setup after the tree than with one gate branch from the port
   buffer). Routed, run 21's core_clk tree is 655.1 ps deep with 132.9 ps of
   skew at SS (limits 600 and 100 ps), against 565.4 ps within 23.1 ps on the
-  tree stage's estimates; which branches moved has not been traced. Run 18's
-  DFE east column missed the port skew limit and nine S0 leaf pins the
-  60 ps clock slew at TT; sign-off's clocks check has not yet finished on
-  run 21.
+  tree stage's estimates; which branches moved has not been traced.
+  Sign-off's clocks check on run 21 finds 3 of 666 port registers over the
+  44.4 ps port skew (worst `u_track.part_value[233]`, 63.6 ps) and 9 clock
+  pins over the 60 ps clock slew at TT (worst 89.4 ps), all on the loop.
 - Hold, slew and load after routing: the top skips the flow's repairs after
   global route (run 20's took 39 minutes for repair_design alone on
   estimates far from the tree stage's), so run 21 misses hold at 36
