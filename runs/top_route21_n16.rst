@@ -109,20 +109,53 @@ the latest sink ``u_track.s0_low_late[0][31]`` and the earliest
 ``u_track.held_s1_i_n[0][20]``. Run 18 had 619.5 ps and 100.1 ps with one
 gate branch from the port buffer. The tree stage had balanced the band to
 565.4 ps within 23.1 ps on estimates, so the routed tree is slower and
-wider than estimated, as run 20's global-route estimates had suggested;
-which branches moved has not been traced. SLVT is 5.84% of the top's cells
-(4,183).
+wider than estimated, as run 20's global-route estimates had suggested.
+SLVT is 5.84% of the top's cells (4,183).
+
+Where the tree moved
+====================
+
+The clock arrival at every buffer and gate of core_clk's tree was read at
+the slow corner twice, on the tree stage's database with its estimates
+(``set_wire_rc -clock -layer M5``) and on the routed database with its
+SPEF, and compared branch by branch:
+
+==============================================  ==========  ==========
+Point (latest register below it, SS)            Tree stage  Routed
+==============================================  ==========  ==========
+``clock_trunk_pair1`` (west), output            281.5       299.2
+``clock_trunk_pair3`` (east), output            276.3       269.3
+lane 2's ``core_clk`` pin                       321.2       344.7
+lane 7's ``core_clk`` pin                       314.2       308.5
+loop's S0 gate (1,268 registers)                580.5       655.1
+accumulator burst gate (784)                    554.9       610.8
+loop's queue entry 1 gate (768)                 559.6       611.9
+band root 1, ungated (2,428)                    577.4       612.4
+loop's held S1 gate (576, east)                 593.4       592.9
+==============================================  ==========  ==========
+
+The trunk's west half came out 10 to 24 ps later than estimated and its
+east half 6 to 17 ps earlier. The gates below ``clock_gate_root0`` (west)
+grew most, 32 to 75 ps at their latest registers. Their stages with long
+wires grew the most: from ``clkbuf_2_3_0_clock_gate_root0_out``, a BUFx8
+with nine loads and a 62 ps output slew, to the S0 gate's delay cell about
+114 um away, the stage went from 60 to 80 ps, and the S0 leaf stages from
+about 73 to 102 ps. That net's extraction holds 27.2 fF and 3.9 kOhm. The
+gates below ``clock_gate_root1`` (east) came out 8 to 19 ps earlier. Lane
+2's latest flop stands at 344.7 + 260.4 = 605.1 ps, so the insertion limit
+is missed on the lanes too, by the trunk's west half alone.
 
 Flat timing across both levels (``make measure-flat`` with the same
 folders, lane run 12's ECO netlist and SPEF): func setup -153.9 ps at the
 slow corner, as sign-off's, and +150.6 ps at the fast one; func hold
 -51.8 ps at slow (into ``u_dfe_pipe.west_stage[208]``) and -57.0 ps at
-fast; shift hold -60.3 ps at slow (setup +526.7 ps). Shift mode at the
-fast corner and the scan shift simulation were still running when this
-record was written, and were stopped.
+fast; shift hold -60.3 ps at slow (setup +526.7 ps), and -39.5 ps at fast
+(setup +669.4 ps), each worst into ``u_dfe_pipe.west_stage[208]``.
 
-Not run on this database: DRC, LVS, IR drop, power, the function and logic
-checks and the top's ECO stage.
+The scan shift (``make scan-shift-ral_top BUILD=build/top21``, 74 minutes)
+passed all 79 chains with no mismatch on the routed netlists: the top's 15
+(one of 85 hclk flops, 14 of 1,184 or 1,185 core_clk flops) and the lanes'
+64 through the final lane netlist.
 
 .. _top_rtl_timing4_n16.rst: top_rtl_timing4_n16.rst
 .. _top_route20_n16.rst: top_route20_n16.rst
