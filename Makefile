@@ -164,7 +164,7 @@ ral_top-route: lane-abstract
 ral_top-finish: lane-abstract
 	$(call orfs,ral_top) finish
 
-# Hold, slew and load ECO on the routed top. It reads 6_final.odb (whose
+# Clock branch, slew, load and hold ECO on the routed top. It reads 6_final.odb (whose
 # names match 6_final.spef, since the final report renames nets), the
 # SPEF, 1_2_yosys.v and scan_chains.txt from $(BUILD)/ral_top/results and
 # the routed lane views, writes a variant's 6_1_fill.odb in TOP_ECO and
@@ -184,7 +184,7 @@ ral_top-eco:
 	  MACRO_LIBS_SLOW="$(TOP_SRAM_LIBS) $(LANE_ROUTED_VIEWS)/ral_lane_slow.lib" \
 	  MACRO_LIBS_FAST="$(TOP_SRAM_LIBS) $(LANE_ROUTED_VIEWS)/ral_lane_fast.lib" \
 	  OUTPUT=$(TOP_ECO)/ral_top/objects/eco_placed.odb NETS=$(TOP_ECO)/ral_top/objects/eco_nets.txt \
-	  ECO_WORK=$(TOP_ECO)/ral_top/objects THREADS=$(NUM_CORES) $(TOP_ECO_SETTINGS) \
+	  ECO_WORK=$(TOP_ECO)/ral_top/objects ECO_LOG=$(TOP_ECO)/ral_top/logs/eco_top.log THREADS=$(NUM_CORES) $(TOP_ECO_SETTINGS) \
 	  $(OPENROAD) -no_init -exit flow/scripts/eco_top.tcl > $(TOP_ECO)/ral_top/logs/eco_top.log 2>&1
 	$(MAKE) ral_top-eco-route
 

@@ -1,5 +1,6 @@
-# Hold, slew and load ECO on the routed top
+# Clock branch, slew, load and hold ECO on the routed top
 # DATABASE=6_final.odb SPEF=6_final.spef SDC=ral_top.func.sdc OUTPUT=eco_placed.odb NETS=eco_nets.txt
+#   [CLOCK_LATEST=595] [CLOCK_EARLIEST=515] [CLOCK_STRONG=BUFx16f_ASAP7_75t_L] [RESIZE_RETRIES=8] [ECO_LOG=...]
 #   [SPEF_FAST=...] [SLEW_MARGIN=5] [CAP_MARGIN=5] [HOLD_MARGIN=5] [HOLD_CELLS="cell slow_ps fast_ps ..."] [HOLD_RESIZE="cell ..."]
 #   [HOLD_RESIZE_NAMES=hold*]
 #   [SETUP_GUARD=10] [SETUP_LOSS=3] [HOLD_ROUNDS=3] [GROUP_DISTANCE=10] [MACRO_LIBS_SLOW=...] [MACRO_LIBS_FAST=...]
@@ -101,7 +102,9 @@ proc refresh_parasitics {changed} {
   estimate_parasitics -placement
   set names {}
   foreach name [dict keys $changed] {
-    dict set names [string map {\\ {}} $name] 1
+    if {![dict exists $::clock_nets $name]} {
+      dict set names [string map {\\ {}} $name] 1
+    }
   }
   foreach corner {slow fast} {
     set kept $::work/eco_kept_$corner.spef
@@ -132,9 +135,6 @@ proc refresh_parasitics {changed} {
 
 report_state Before
 
-# Setup of the failing endpoints, which the ECO may not make worse
-set setup_before [endpoints_under max slow 50]
-
 # Cells before any change
 set masters {}
 foreach inst [$block getInsts] {
@@ -156,7 +156,7 @@ global_route -start_incremental
 
 # Nets on new and resized cells
 proc changed_nets {} {
-  set changed {}
+  set changed $::clock_nets
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {[dict exists $::masters $name] && [dict get $::masters $name] eq [[$inst getMaster] getName]} {
@@ -190,11 +190,249 @@ proc place_changed {} {
   }
 }
 
+# Clock branches after routing
+# The tree stage balanced the branches on wire estimates. Routed run 21
+# came out up to 70 ps later on the gated branches of the west half, while
+# the east half was close to its estimate. A branch whose latest register
+# is over CLOCK_LATEST first loses delay cells (clock_delay_*) in front of
+# its gate or root, nearest first, as long as its earliest register stays
+# above CLOCK_EARLIEST. Where the cells cannot cover the excess, the small
+# buffers (BUFx8, BUFx12) above the branch and inside it, leaves aside,
+# become BUFx16f.
+#
+# The edited clock nets keep their extracted values. A removed delay cell's
+# load sits beside it, and a resized buffer keeps its wires, so those values
+# stay close. Placement estimates of these nets read 25 to 90 ps early
+# against the extraction in a trial on run 21, which would mislead the
+# setup and hold steps below.
+set clock_nets {}
+set clock_latest [setting CLOCK_LATEST 595]
+set clock_earliest [setting CLOCK_EARLIEST 515]
+set clock_strong [setting CLOCK_STRONG BUFx16f_ASAP7_75t_L]
+
+proc rise_arrival {pin} {
+  get_property $pin arrival_max_rise
+}
+
+proc output_pin {cell} {
+  get_pins -of_objects $cell -filter "direction == output"
+}
+
+proc input_pin {cell} {
+  set name [expr {[string match ICG* [get_property $cell ref_name]] ? "CLK" : "A"}]
+  get_pins -of_objects $cell -filter "lib_pin_name == $name"
+}
+
+proc loads_of {cell} {
+  get_pins -of_objects [get_nets -of_objects [output_pin $cell]] -filter "direction == input"
+}
+
+proc driver_of {cell} {
+  get_cells -quiet -of_objects [get_pins -of_objects [get_nets -of_objects [input_pin $cell]] -filter "direction == output"]
+}
+
+proc is_tree_cell {cell} {
+  regexp {^(ICG|BUF|HB)} [get_property $cell ref_name]
+}
+
+# Latest and earliest register clock pin below a cell of the tree. Scan
+# lockup latches and other level-sensitive pins do not count, as in the
+# insertion and skew figures.
+set register_clocks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set register_clocks [get_full_name $pin] 1
+}
+proc branch_span {cell} {
+  set latest -1e9
+  set earliest 1e9
+  set pending [list $cell]
+  while {[llength $pending] > 0} {
+    set driver [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach pin [loads_of $driver] {
+      set load [get_cells -of_objects $pin]
+      if {[is_tree_cell $load]} {
+        lappend pending $load
+        continue
+      }
+      if {![dict exists $::register_clocks [get_full_name $pin]]} {
+        continue
+      }
+      set arrival [rise_arrival $pin]
+      set latest [expr {max($latest, $arrival)}]
+      set earliest [expr {min($earliest, $arrival)}]
+    }
+  }
+  list $latest $earliest
+}
+
+# Delay cells in front of each gate or root, nearest first
+set chains {}
+set heads {}
+foreach cell [get_cells -quiet clock_delay_*] {
+  set head $cell
+  while {[string match clock_delay_* [get_full_name $head]]} {
+    set loads [loads_of $head]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set head [get_cells -of_objects [lindex $loads 0]]
+  }
+  if {[string match clock_delay_* [get_full_name $head]]} {
+    continue
+  }
+  dict set heads [get_full_name $head] $head
+}
+foreach head [dict keys $heads] {
+  set ordered {}
+  set cell [dict get $heads $head]
+  while {1} {
+    set driver [driver_of $cell]
+    if {$driver eq "" || ![string match clock_delay_* [get_full_name $driver]]} {
+      break
+    }
+    lappend ordered $driver
+    set cell $driver
+  }
+  dict set chains $head $ordered
+}
+
+proc mark_clock_nets {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set ::clock_nets [$net getName] 1
+    }
+  }
+}
+
+# A buffer of the tree leaves it, and its loads join its input net
+proc remove_clock_buffer {cell} {
+  set inst [sta::sta_to_db_inst $cell]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  dict set ::clock_nets [$input getName] 1
+}
+
+proc upsize_clock_buffer {cell} {
+  if {![regexp {^BUFx(8|12)_} [get_property $cell ref_name]]} {
+    return 0
+  }
+  replace_cell $cell $::clock_strong
+  mark_clock_nets [sta::sta_to_db_inst $cell]
+  return 1
+}
+
+set removed 0
+set upsized 0
+dict for {head ordered} $chains {
+  set head_cell [dict get $heads $head]
+  lassign [branch_span $head_cell] latest earliest
+  set excess [expr {$latest - $clock_latest}]
+  if {$excess <= 0} {
+    continue
+  }
+  set taken 0
+  foreach cell $ordered {
+    set delay [expr {[rise_arrival [output_pin $cell]] - [rise_arrival [input_pin $cell]]}]
+    if {$taken >= $excess || $earliest - $taken - $delay < $clock_earliest} {
+      break
+    }
+    remove_clock_buffer $cell
+    set taken [expr {$taken + $delay}]
+    incr removed
+  }
+  set count 0
+  if {$taken < $excess} {
+    set cell [expr {[llength $ordered] > 0 ? [lindex $ordered end] : $head_cell}]
+    while {[set cell [driver_of $cell]] ne "" && [is_tree_cell $cell]} {
+      incr count [upsize_clock_buffer $cell]
+    }
+    set pending [list $head_cell]
+    while {[llength $pending] > 0} {
+      set driver [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      set below {}
+      foreach pin [loads_of $driver] {
+        set load [get_cells -of_objects $pin]
+        if {[is_tree_cell $load]} {
+          lappend below $load
+        }
+      }
+      if {[llength $below] > 0 && $driver ne $head_cell} {
+        incr count [upsize_clock_buffer $driver]
+      }
+      lappend pending {*}$below
+    }
+    incr upsized $count
+  }
+  utl::info FLW 120 [format "%s: latest %.1f ps, earliest %.1f ps, %.1f ps of delay cells removed, %d buffers upsized." \
+    $head $latest $earliest $taken $count]
+}
+utl::info FLW 123 "$removed delay cells removed and $upsized clock buffers upsized."
+refresh_parasitics {}
+dict for {head cell} $heads {
+  lassign [branch_span $cell] latest earliest
+  utl::info FLW 124 [format "%s after: latest %.1f ps, earliest %.1f ps." $head $latest $earliest]
+}
+foreach pin [get_pins -quiet */core_clk] {
+  utl::info FLW 125 [format "%s at %.1f ps." [get_full_name $pin] [rise_arrival $pin]]
+}
+
+# Setup is not repaired here. repair_timing on run 21 stopped with RSZ-0074
+# (a net whose global route reaches one of its two pins) with buffering off
+# too, and it stopped again on the same net once that net and its cells were
+# dont_touch. With the incremental global route opened after it instead,
+# its first threshold-voltage swap crashed in the router's callback
+# (GlobalRouter::addDirtyNet).
+
+# repair_design can stop on such a net as well. That net and its cells are
+# then set dont_touch and the repair goes on from where it stopped, up to
+# RESIZE_RETRIES times. A repair that stops twice on one net is left, and
+# the misses that remain are reported.
+proc resize_with_retries {command} {
+  set held {}
+  for {set try 0} {$try <= [setting RESIZE_RETRIES 8]} {incr try} {
+    if {![catch {uplevel #0 $command} message]} {
+      return
+    }
+    # The error names only its code, and the net is in the log's message
+    set name ""
+    if {$message eq "RSZ-0074" && [info exists ::env(ECO_LOG)]} {
+      set file [open $::env(ECO_LOG)]
+      set text [read $file]
+      close $file
+      foreach {- net} [regexp -all -inline {RSZ-0074\] [^\n]* net '([^']+)'} $text] {
+        set name $net
+      }
+    }
+    if {$name eq "" || [dict exists $held $name]} {
+      utl::warn FLW 127 "[lindex $command 0] stopped ($message) and was left."
+      return
+    }
+    utl::warn FLW 128 "[lindex $command 0] stopped on $name (RSZ-0074), which is set dont_touch with its cells."
+    set_dont_touch [get_nets $name]
+    set_dont_touch [get_cells -of_objects [get_nets $name]]
+    dict set held $name 1
+  }
+  utl::warn FLW 129 "[lindex $command 0] stopped [setting RESIZE_RETRIES 8] times and was left."
+}
+
+# Setup of the failing endpoints, which the later steps may not make worse
+set setup_before [endpoints_under max slow 50]
+
 # Slew and load
-# repair_design works on the SPEF without estimates of its own (EST-0027),
-# so it repairs to a small margin under the limits, and the placement
-# estimates after legalisation judge the result.
-repair_design -slew_margin [setting SLEW_MARGIN 5] -cap_margin [setting CAP_MARGIN 5]
+# repair_design repairs to a small margin under the limits, and the
+# placement estimates after legalisation judge the result.
+resize_with_retries [list repair_design -slew_margin [setting SLEW_MARGIN 5] -cap_margin [setting CAP_MARGIN 5]]
 place_changed
 set estimated [changed_nets]
 refresh_parasitics $estimated

@@ -170,7 +170,7 @@ Main make targets:
 | `make ral_lane-finish` | the lane through clock tree, routing and GDS |
 | `make ral_top-cts`, `make ral_top-grt`, `make ral_top-route`, `make ral_top-finish` | the top through clock tree, global route, routing and GDS |
 | `make ral_lane-eco` | the slew ECO on the routed lane, whose result is the lane's final database for views, sign-off and hand-off |
-| `make ral_top-eco` | the hold, slew and load ECO on the routed top, to a variant's GDS in `TOP_ECO` |
+| `make ral_top-eco` | the clock branch, slew, load and hold ECO on the routed top, to a variant's GDS in `TOP_ECO` |
 | `make lane-views` | the routed lane's LEF, GDS and Liberty at the slow, typical and fast corners, one corner a session, for the top |
 | `make handoff` | the views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
 | `make signoff` | both levels to GDS, then `signoff run` at each level, the own measurements and the scan shifts; fails if any of them fails |
