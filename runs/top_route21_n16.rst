@@ -157,5 +157,49 @@ passed all 79 chains with no mismatch on the routed netlists: the top's 15
 (one of 85 hclk flops, 14 of 1,184 or 1,185 core_clk flops) and the lanes'
 64 through the final lane netlist.
 
+Whole sign-off
+==============
+
+``signoff run`` of every check on run 21, from main at ``d449f93``::
+
+   signoff run signoff/ral_top.toml -D results=build/top21/ral_top/results -j 6 --record \
+     --out build/signoff/ral_top21_full
+
+It took about 2 h 50 min at six jobs beside the ECO session and route, DRC
+10,107 s of it. The result line::
+
+   SIGNOFF FAIL ral_top (not signed off): 25 passed; failed: levels; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+==============  ========================================================
+Check           Result
+==============  ========================================================
+slack           open: setup -153.9 ps at SS in func (427 endpoints),
+                shift setup met; hold -24.1 / -34.3 / -57.0 ps at SS /
+                TT / FF (36 / 138 / 305 endpoints), the same in both
+                modes
+electrical      open: 238 / 71 / 93 slew misses at SS / TT / FF, three
+                drivers over their load limit at every corner
+clocks          open: 3 of 666 port registers over the port skew at every
+                corner (worst ``u_track.part_value[233]``, 63.6 ps at
+                SS), 9 clock pins over 60 ps at TT in both modes
+levels          fail: the lane's sign-off report under
+                ``build/signoff/ral_lane`` predates RTL files that the
+                top's RTL changes touched since, so it counts as stale
+drc             pass: 345 of 1,725 windows sampled; 127,928 markers in 17
+                rules that stock blocks break too are not judged
+ir              pass: 0.78% on VDD and 0.85% on VSS, static, with ideal
+                supplies at the 68 and 69 M7 pin shapes
+power           pass: 198.75 mW at TT on the workload, each lane counted
+                with its own run's 16.25 mW
+others          pass: lock, design, size, bench, structure, placement,
+                grid, crossings, coverage, equiv, parasitics, corners,
+                macros, gatesim, lvs, exceptions, constrained, sdc,
+                routing, rtl, mutants, goals
+==============  ========================================================
+
+The figures went to ``runs/signoff.csv``. The lane's own sign-off was then
+run again at this commit for the levels check (below, in the ECO's
+record).
+
 .. _top_rtl_timing4_n16.rst: top_rtl_timing4_n16.rst
 .. _top_route20_n16.rst: top_route20_n16.rst

@@ -51,25 +51,36 @@ At main's RTL the top meets timing after the clock tree within 1 ps (top
 run 21, -0.6 ps in the loop's multiplier, with propagated clocks and
 placement parasitics), routes globally with no overflow and in detail with
 no violation, and is streamed to GDS ([record](runs/top_route21_n16.rst)).
-Sign-off has judged it in part (placement, parasitics, corners, slack,
-electrical and clocks): setup misses by 153.9 ps at SS on the accumulator SRAMs' read
-data, whose views are typical only, and 86.7 ps on the loop's queue pick;
-hold by 24.1 ps at SS and 57.0 ps at FF on scan links; the slew limit at 238
-pins and the load limit at 3. Its clock tree is 655.1 ps deep with 132.9 ps
-of skew at SS. The flow of the tree stage changed with it
+`signoff run` has run every check on it in both modes: 25 checks pass,
+among them DRC, LVS, IR drop (0.78% VDD, 0.85% VSS), power (198.75 mW),
+equivalence, gate-level simulation and mutants. Setup misses by 153.9 ps
+at SS on the accumulator SRAMs' read data, whose views are typical only,
+and 86.7 ps on the loop's queue pick; hold by 24.1 ps at SS and 57.0 ps at
+FF on scan links; the slew limit at 238 pins and the load limit at 3. Its
+clock tree is 655.1 ps deep with 132.9 ps of skew at SS: traced branch by
+branch, the trunk's west half and the clock gates below it came out 10 to
+75 ps later than the tree stage had estimated, the east half earlier. The
+levels check failed only because the lane's sign-off report predated the
+top's later RTL changes. The flow of the tree stage changed with this run
 ([top run 20](runs/top_route20_n16.rst)): the clock gates hang on two
 branches from the trunk's repeaters instead of one from the port buffer,
 setup gets three full repair passes, and hold repair no longer breaks
-setup. The top's ECO stage on a routed database (`make ral_top-eco`)
-exists but has not yet finished a route. The last whole sign-off of the
-top (every check, both modes) is run 18's, at the frozen RTL.
+setup.
+
+The top's ECO stage (`make ral_top-eco`) now also rebalances the routed
+clock branches. On run 21 it takes delay cells out of thirteen gate and
+root branches and upsizes four buffers of the loop's S0 branch, repairs
+slew and load, and meets hold at SS and FF with 258 new cells and 588
+resized, all on its own estimates ([record](runs/top_eco21_n16.rst)).
+Its setup repair is not in the stage, since repair_timing stopped there
+with RSZ-0074 or crashed in the router's callback.
 
 Figures by source: the lane's RTL of `0c3935b`, which has not changed, lane
 run 12 started at `2bc345a` and its ECO stage at `9907fc7` (views rewritten
 at `3130f8c` with the kit's transition limit on each pin); top run 18 from the RTL of
 `8ac4d38` with the flow of `8f89584`, signed off with the configuration of
 `de8fa39`; top run 21 from the RTL of `1c99bd6` with the flow of
-`f4307c4` (up to the tree) and `45329fb` (routing, with no repair after global route), judged in part with the sign-off configuration of `8b4addf`; the top's bench,
+`f4307c4` (up to the tree) and `45329fb` (routing, with no repair after global route), judged by every check from a checkout of `d449f93`; the top's ECO on run 21 from the stage of `b7298fd`; the top's bench,
 coverage and mutants at `1c99bd6` unless a row names run 18's sign-off.
 
 | Target | Goal | Measured | Run |
@@ -90,7 +101,7 @@ coverage and mutants at `1c99bd6` unless a row names run 18's sign-off.
 | Gray pointer delay and bit-to-bit skew | 800 ps, 200 ps | write pointer 103.1 ps, 21.8 ps; read pointer 100.5 ps, 10.2 ps, extracted | lane run 12, `scripts/measure/gray.tcl` |
 | Static IR drop | 1% lane, 2% top | lane 0.38% VSS, 0.35% VDD at 16.25 mW (typical corner, workload run), fed at its 24 M6 pin shapes; top 0.99% VDD, 1.00% VSS at 197.8 mW with ideal supplies at its M7 pin shapes | lane and top sign-off (top run 18) |
 | SLVT share | 35% or less | lane 9.1%, top 5.84% of cells (4,183, run 21; run 18 7.08%) | lane run 12, top runs 21 and 18, `scripts/measure/slvt.tcl` |
-| Scan shift | every chain | 79 of 79 chains with no mismatch on the routed netlists: the top's 15 (1 hclk of 85 flops, 14 core_clk of 1,115 or 1,116, reordered by clock leaf) and the lanes' 64 through their netlists; the lane alone 8 of 8 | top run 18 and lane run 12, `make scan-shift-ral_top`, `make scan-shift-ral_lane` |
+| Scan shift | every chain | 79 of 79 chains with no mismatch on the routed netlists: the top's 15 (1 hclk of 85 flops, 14 core_clk of 1,184 or 1,185, reordered by clock leaf) and the lanes' 64 through their netlists; the lane alone 8 of 8 | top run 21 (run 18 too) and lane run 12, `make scan-shift-ral_top`, `make scan-shift-ral_lane` |
 | Four-state simulation after reset | no control output unknown | 0 unknown in 2,000 samples (Icarus), at the RTL of `48f762a` and at the frozen RTL | `make measure-xcheck` |
 
 Open items, each also in `signoff/pending` where the command judges it:
