@@ -1,0 +1,103 @@
+==========================================
+Top ECO on routed top run 21, N = 16
+==========================================
+
+Routed top run 21 (`top_route21_n16.rst`_, main's RTL ``1c99bd6``) missed
+hold at 36 endpoints at SS and 305 at FF, the slew limit at 238 pins and
+the load limit at 3 drivers, because the top has no repair after global
+route. Its clock tree came out 655.1 ps deep with 132.9 ps of skew, where
+the tree stage had estimated 565.4 ps within 23.1 ps, and tracing it
+showed the gated branches of the west half 32 to 75 ps later than
+estimated. This run takes the top's ECO stage to that database, with a
+new first step for the clock branches::
+
+   make ral_top-eco BUILD=build/top21 TOP_ECO=build/top_eco21 NUM_CORES=8
+
+Clock branches
+==============
+
+The step reads the routed arrivals (SPEF, slow corner) at every edge-
+triggered register below each clock gate or band root that has delay cells
+(``clock_delay_*``) in front of it. Where the latest one is over 595 ps,
+delay cells are taken out, nearest the gate first, until their own delays
+cover the excess, as long as the branch's earliest register stays above
+515 ps. Where the cells are not enough, the small buffers (BUFx8, BUFx12)
+above the branch and inside it, leaves aside, become BUFx16f::
+
+   [INFO FLW-0120] clock_band_root1: latest 618.2 ps, earliest 572.0 ps, 24.0 ps of delay cells removed, 0 buffers upsized.
+   [INFO FLW-0120] u_accum.u_burst_gate.u_icg: latest 610.8 ps, earliest 577.9 ps, 23.5 ps of delay cells removed, 0 buffers upsized.
+   [INFO FLW-0120] u_track.g_queue.g_entry[1].u_gate.u_icg: latest 611.9 ps, earliest 577.0 ps, 24.1 ps of delay cells removed, 0 buffers upsized.
+   [INFO FLW-0120] u_track.u_s0_gate.u_icg: latest 655.1 ps, earliest 577.7 ps, 41.7 ps of delay cells removed, 4 buffers upsized.
+   [INFO FLW-0123] 13 delay cells removed and 4 clock buffers upsized.
+
+Thirteen gates and roots lost one delay cell each. The loop's S0 gate had
+only one, and its path also got ``clkbuf_2_3_0_clock_gate_root0_out`` and
+the two BUFx8 of its own tree upsized.
+
+The edited clock nets keep their extracted values in the rest of the
+session. A first try estimated them from placement instead, and every
+branch below ``clock_gate_root0`` then read 25 to 90 ps earlier than the
+removed cells account for (the burst gate's latest register 499.4 ps for
+an expected 587), which would have misled the hold steps. Kept extracted,
+a removed cell's input net reads as if its new load sat where the cell
+was. That holds for the twelve cells inside their chains, but the S0
+gate's only delay cell sat at the end of a wire about 114 um long, so the
+session reads the S0 branch early by up to that wire's delay (about 40 to
+55 ps): 576.2 ps at its latest register. A first try also moved the S0
+branch one tree level up; it was dropped for the same reason, since the new
+wire would have had no extracted value.
+
+Setup
+=====
+
+``repair_timing -setup`` was tried three ways and is not in the stage.
+With the incremental global route open (as the stage has it), it stopped
+with::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place18363/Y' and net 'net18362' at grid (408405, 170145): found route to 1 pins, expected 2
+
+first with buffering allowed, then with ``-skip_buffering``, and again on
+the same net after that net and its cells were set dont_touch. With the
+incremental global route opened only after the repairs, its first
+threshold-voltage swap crashed in the router's callback
+(``grt::GlobalRouter::addDirtyNet`` from ``dbInst::swapMaster``). The
+stage's ``repair_design`` is wrapped to set such a net dont_touch and go
+on, which it did not need on run 21.
+
+The placed ECO
+==============
+
+From ``build/top_eco21/ral_top/logs/eco_top.log`` (45 minutes at eight
+threads, most of it in the hold steps' path queries)::
+
+   Before, slow: 238 slew misses (worst -236.5 ps), 3 load misses (worst -3.38 fF), 36 hold misses (worst -24.1 ps), setup -153.9 ps
+   Before, fast: 93 slew misses (worst -35.3 ps), 3 load misses (worst -3.49 fF), 301 hold misses (worst -57.0 ps), setup 170.8 ps
+   [INFO RSZ-0039] Resized 8 instances.
+   [INFO RSZ-0038] Inserted 78 buffers in 83 nets.
+   After slew repair, slow: 0 slew misses (worst 0.0 ps), 0 load misses (worst 0.00 fF), 11 hold misses (worst -32.3 ps), setup -94.6 ps
+   [INFO FLW-0097] 576 buffers resized for hold.
+   Hold round 1: 180 endpoints under 5 ps.
+   Hold round 2: 8 endpoints under 5 ps.
+   Hold round 3: 0 endpoints under 5 ps.
+   [INFO FLW-0095] 0 endpoints lost more than 3 ps of setup.
+   [INFO FLW-0096] 258 cells inserted, 588 resized, 1681 nets changed, 0 endpoints left.
+   After, slow: 0 slew misses (worst 0.0 ps), 0 load misses (worst 0.00 fF), 0 hold misses (worst 0.0 ps), setup -94.6 ps
+   After, fast: 0 slew misses (worst 0.0 ps), 0 load misses (worst 0.00 fF), 0 hold misses (worst 0.0 ps), setup 170.8 ps
+
+Setup went from -153.9 to -94.6 ps at SS on these figures without a setup
+step. The clock branches moved and the slew repair buffered 83 nets; how
+much each gave was not separated. The figures after the slew repair rest on
+placement estimates of the 1,681 changed nets, and on the S0 branch read
+early as above.
+
+Route
+=====
+
+The changed nets lost their wires and got incremental global routes, and
+``flow/scripts/eco_top_route.tcl`` routes them in detail at eight threads.
+Pin access took 6.5 minutes. Iteration 0 worked through the whole die, as
+on run 18, in 35 minutes, and ended with 4,595 violations; iteration 1 was
+at 1,597 at 70%. The route was still running when this section was
+written, so this database has no final report, GDS or sign-off yet.
+
+.. _top_route21_n16.rst: top_route21_n16.rst
