@@ -509,6 +509,16 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - 0 (router)
      - 13,363 (synthesis)
      - `top_route21_n16.rst`_
+   * - top ECO on run 21
+     - top, 16
+     - ECO placed, route running
+     - -94.6 (estimates)
+     - \-
+     - 0 (estimates, slow and fast)
+     - \-
+     - \-
+     - \-
+     - `top_eco21_n16.rst`_
 
 .. _trial_synthesis_n32.rst: trial_synthesis_n32.rst
 .. _lane_place_n32.rst: lane_place_n32.rst
@@ -533,6 +543,7 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
 .. _top_route20_n16.rst: top_route20_n16.rst
 .. _top_eco18_n16.rst: top_eco18_n16.rst
 .. _top_route21_n16.rst: top_route21_n16.rst
+.. _top_eco21_n16.rst: top_eco21_n16.rst
 
 Datapath runs 10 to 13 and loop runs 10 to 12 placed two lines of RTL work
 side by side, and top route run 10 took run 9's placement through the clock
