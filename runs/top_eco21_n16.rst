@@ -94,10 +94,60 @@ Route
 =====
 
 The changed nets lost their wires and got incremental global routes, and
-``flow/scripts/eco_top_route.tcl`` routes them in detail at eight threads.
-Pin access took 6.5 minutes. Iteration 0 worked through the whole die, as
-on run 18, in 35 minutes, and ended with 4,595 violations; iteration 1 was
-at 1,597 at 70%. The route was still running when this section was
-written, so this database has no final report, GDS or sign-off yet.
+``flow/scripts/eco_top_route.tcl`` routed them in detail at eight threads
+in 81 minutes, pin access (6.5 minutes) included. Iteration 0 worked
+through the whole die, as on run 18, in 35 minutes. No pin lost its
+access point this time (no DRT-1231)::
+
+   [INFO FLW-0100] 1681 changed nets without wires.
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 100% with 4595 violations.
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 100% with 443 violations.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+       Completing 100% with 237 violations.
+   [INFO DRT-0195] Start 3rd optimization iteration.
+       Completing 100% with 2 violations.
+   [INFO DRT-0195] Start 4th guides tiles iteration.
+       Completing 100% with 0 violations.
+   [INFO FLW-0101] Detailed route took 81.41666666666667 minutes.
+
+The clock tree after the route
+==============================
+
+The routed ECO's clock arrivals (its own SPEF, slow corner) against run
+21's, at the latest register of each branch:
+
+===============================================  ========  ========
+Branch (latest register, SS, ps)                 Run 21    ECO
+===============================================  ========  ========
+loop's S0 gate (1,268 registers)                 655.1     655.9
+accumulator burst gate (784)                     610.8     622.2
+band root 1, ungated (2,428)                     612.4     596.0
+east accumulator SRAM's clock                    615.7     598.4
+loop's queue entry 1 gate (768)                  611.9     592.9
+combiner R buffer 0 gate (576)                   611.8     592.1
+loop's copy gate ``g_copy[4]`` slope (32)        597.5     604.5
+loop's held S1 gate (576, earliest register)     525.8     526.3
+===============================================  ========  ========
+
+``make measure-clocks`` on the ECO (``MEASURE_DIR=build/measure_eco21``):
+core_clk insertion 655.9 ps and skew 132.6 ps at SS, 446.6 ps and 128.0
+ps at FF (run 21: 655.1 / 132.9 and 435.0 / 117.3). The step did what we
+meant only where the removed delay cell sat inside its chain: band root
+1, the queue entry 1 gate and the combiner's R buffers came 16 to 20 ps
+earlier. Where the removed cell was the only one and sat at the end of a
+long wire, as at the S0 gate, it had been working as a repeater: the gate
+now takes the wire's slow edge itself, and its output came 9 ps later than
+before, not 41.7 ps earlier. The four upsized buffers did not all stay
+upsized: ``clkbuf_2_3_0_clock_gate_root0_out`` is a BUFx8 again in the
+placed ECO, most likely resized back by the slew repair's
+``repair_design`` (8 instances resized), while the S0 tree's own
+``clkbuf_2_1_0`` kept its BUFx16f. That net was also routed again, and its
+slew rose from 62.4 to 70.1 ps, which made the burst gate 11 ps later. Net
+for the whole tree, nothing was gained. The next try has to put a strong
+repeater near the S0 and burst gates (or rebuild that part of the tree
+before routing), keep the clock cells out of ``repair_design``, and judge
+the result on routed values only.
 
 .. _top_route21_n16.rst: top_route21_n16.rst
