@@ -150,4 +150,42 @@ repeater near the S0 and burst gates (or rebuild that part of the tree
 before routing), keep the clock cells out of ``repair_design``, and judge
 the result on routed values only.
 
+Sign-off
+========
+
+``signoff run`` judged the finished ECO with the timing, electrical,
+clock, routing and LVS checks::
+
+   signoff run signoff/ral_top.toml -D results=build/top_eco21/ral_top/results \
+     --only corners,parasitics,slack,electrical,clocks,placement,routing,lvs -j 7 --out build/signoff/ral_top_eco21
+
+==========================================  ==============  ==============
+Figure (sign-off, extracted)                Run 21          ECO
+==========================================  ==============  ==============
+Setup, func, SS (ps)                        -153.9          -183.6
+Setup endpoints missing, TNS (ns)           427, -14.17     353, -18.25
+Hold SS / TT / FF (ps)                      -24.1 / -34.3   -20.5 / -33.1
+                                            / -57.0         / -58.7
+Hold endpoints missing, SS / TT / FF        36 / 138 / 305  23 / 112 / 229
+Slew misses SS / TT / FF                    238 / 71 / 93   22 / 3 / 0
+Load misses SS / TT / FF                    3 / 3 / 3       1 / 1 / 2
+==========================================  ==============  ==============
+
+The slew repair held: 22 pins are left at SS, worst 560.2 ps at the
+input of a new long-wire buffer (``wire32059``). The hold and setup steps
+did not. The session's estimates said hold was met at SS and FF and that
+no endpoint lost more than 3 ps of setup; extracted, hold misses at 229
+endpoints at FF (worst -58.7 ps, again the scan links from the loop's
+held and S1 words into its S0 pieces), and setup is 29.7 ps worse.
+
+Two causes are visible in the reports. The S0 branch, which takes most of
+the hold misses, was read about 50 ps early in the session (the removed
+delay cell that turned out to be a repeater, above), so hold into it looked
+met. On the worst setup path, from the accumulator SRAM's read data into
+the read window, the slew repair put ``wire32044`` (BUFx4f) behind the
+AOI21x1 and ``wire32008`` (BUFx6f) behind the OR4x1; routed, the first now
+drives 36.9 fF, and the BUFx3 after it takes 151.5 ps, so the data path is
+30 ps longer (725 to 755 ps) than in run 21. The new nets were judged on
+placement estimates, which these long nets outran.
+
 .. _top_route21_n16.rst: top_route21_n16.rst
