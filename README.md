@@ -68,12 +68,16 @@ setup gets three full repair passes, and hold repair no longer breaks
 setup.
 
 The top's ECO stage (`make ral_top-eco`) now also rebalances the routed
-clock branches. On run 21 it takes delay cells out of thirteen gate and
-root branches and upsizes four buffers of the loop's S0 branch, repairs
-slew and load, and meets hold at SS and FF with 258 new cells and 588
-resized, all on its own estimates ([record](runs/top_eco21_n16.rst)).
-Its setup repair is not in the stage, since repair_timing stopped there
-with RSZ-0074 or crashed in the router's callback.
+clock branches, and it has run on run 21 to a routed, clean GDS
+([record](runs/top_eco21_n16.rst)). Sign-off's slack, electrical, clock,
+routing and LVS checks on it: slew misses fell from 238 to 22 at SS and
+hold misses from 305 to 229 endpoints at FF, but setup got worse, -183.6
+ps against -153.9, and the clock tree did not move (655.9 ps, 132.6 ps of
+skew). Its hold cells were placed against an S0 branch that the session
+read about 50 ps early, and its slew buffers' long nets outran their
+estimates. Its setup repair is not in the stage, since repair_timing
+stopped there with RSZ-0074 or crashed in the router's callback. Run 21
+stays the top's reference database, with the ECO beside it.
 
 Figures by source: the lane's RTL of `0c3935b`, which has not changed, lane
 run 12 started at `2bc345a` and its ECO stage at `9907fc7` (views rewritten
@@ -93,13 +97,13 @@ coverage and mutants at `1c99bd6` unless a row names run 18's sign-off.
 | Lane cells | 27,000 planned, 81,000 size limit | 41,233 synthesized | lane run 12 |
 | Top own cells | 18,000 planned, sign-off's size limit 1.5 times the 36,000 ceiling | 55,250 synthesized at the fourth timing round's RTL; 55,058 at the frozen RTL (size check passes in run 18's sign-off) | [top run 21](runs/top_route21_n16.rst), [top run 18](runs/top_route18_n16.rst) |
 | Lane timing, slow corner | -45 ps or better | routed and extracted: setup +32.1 ps, hold +4.2 ps, recovery and removal met in both modes at every corner (sign-off slack) | lane run 12 with its slew ECO, [sign-off](runs/lane_signoff_n16.rst) |
-| Top WNS, slow corner | -45 ps or better | main's RTL (run 21): -0.6 ps, TNS -0.001 ns after the tree (propagated clocks, placement parasitics); routed and extracted (sign-off slack): setup -153.9 ps on 427 endpoints, hold -24.1 ps at SS and -57.0 ps at FF. Frozen RTL (run 18): setup -269.2 ps, hold -37.8 ps at SS | [top run 21](runs/top_route21_n16.rst), [top run 18](runs/top_route18_n16.rst) |
+| Top WNS, slow corner | -45 ps or better | main's RTL (run 21): -0.6 ps, TNS -0.001 ns after the tree (propagated clocks, placement parasitics); routed and extracted (sign-off slack): setup -153.9 ps on 427 endpoints, hold -24.1 ps at SS and -57.0 ps at FF; its ECO setup -183.6 ps, hold -20.5 ps at SS and -58.7 ps at FF. Frozen RTL (run 18): setup -269.2 ps, hold -37.8 ps at SS | [top run 21](runs/top_route21_n16.rst), [ECO on run 21](runs/top_eco21_n16.rst), [top run 18](runs/top_route18_n16.rst) |
 | Lane utilization | 58% | 58.06% routed (6,718.6 um2 in 11,572.6 um2 of core) | lane run 12, `scripts/measure/utilization.tcl` |
 | core_clk insertion and skew in the lane | within the 600 ps and 100 ps of the whole | 260.4 ps, skew 30.8 ps at the slow corner, extracted | lane run 12, `scripts/measure/clocks.tcl` |
 | rclk insertion and skew | 350 ps, 80 ps | 243.6 ps, skew 36.9 ps at the slow corner, extracted | same |
-| core_clk insertion and skew over the top | 600 ps, 100 ps | routed and extracted: run 21 655.1 ps, skew 132.9 ps at the slow corner, 435.0 ps and 117.3 ps at the fast; run 18 619.5 ps and 100.1 ps (lane pins at 299.9 to 348.0 ps, the trunk's west half about 40 ps later) | [top run 21](runs/top_route21_n16.rst), [top run 18](runs/top_route18_n16.rst), `make measure-clocks` |
+| core_clk insertion and skew over the top | 600 ps, 100 ps | routed and extracted: run 21 655.1 ps, skew 132.9 ps at the slow corner, 435.0 ps and 117.3 ps at the fast (latest on the loop's S0 gate; lane 2's latest flop alone at 605.1 ps); its ECO 655.9 ps and 132.6 ps, 446.6 ps and 128.0 ps; run 18 619.5 ps and 100.1 ps | [top run 21](runs/top_route21_n16.rst), [ECO on run 21](runs/top_eco21_n16.rst), [top run 18](runs/top_route18_n16.rst), `make measure-clocks` |
 | Gray pointer delay and bit-to-bit skew | 800 ps, 200 ps | write pointer 103.1 ps, 21.8 ps; read pointer 100.5 ps, 10.2 ps, extracted | lane run 12, `scripts/measure/gray.tcl` |
-| Static IR drop | 1% lane, 2% top | lane 0.38% VSS, 0.35% VDD at 16.25 mW (typical corner, workload run), fed at its 24 M6 pin shapes; top 0.99% VDD, 1.00% VSS at 197.8 mW with ideal supplies at its M7 pin shapes | lane and top sign-off (top run 18) |
+| Static IR drop | 1% lane, 2% top | lane 0.38% VSS, 0.35% VDD at 16.25 mW (typical corner, workload run), fed at its 24 M6 pin shapes; top 0.78% VDD, 0.85% VSS at 198.75 mW with ideal supplies at its M7 pin shapes (run 18: 0.99% and 1.00%) | lane and top sign-off (top run 21) |
 | SLVT share | 35% or less | lane 9.1%, top 5.84% of cells (4,183, run 21; run 18 7.08%) | lane run 12, top runs 21 and 18, `scripts/measure/slvt.tcl` |
 | Scan shift | every chain | 79 of 79 chains with no mismatch on the routed netlists: the top's 15 (1 hclk of 85 flops, 14 core_clk of 1,184 or 1,185, reordered by clock leaf) and the lanes' 64 through their netlists; the lane alone 8 of 8 | top run 21 (run 18 too) and lane run 12, `make scan-shift-ral_top`, `make scan-shift-ral_lane` |
 | Four-state simulation after reset | no control output unknown | 0 unknown in 2,000 samples (Icarus), at the RTL of `48f762a` and at the frozen RTL | `make measure-xcheck` |
@@ -109,26 +113,29 @@ Open items, each also in `signoff/pending` where the command judges it:
 - Top setup: routed run 21 (main's RTL) misses by 153.9 ps at SS on 427
   endpoints, worst on the accumulator SRAMs' read data (typical-only
   views) and the loop's queue pick into `ramp_data`, although the same
-  database met within 1 ps after the tree. Run 20's global-route estimates
-  had already disagreed with the tree stage's by hundreds of ps.
-- The clock tree: the clock gates now share the trunk down to its repeaters
-  with the registers of their half (run 20c: 1,000 fewer hold buffers and
-  5 ps better setup after the tree than with one gate branch from the port
-  buffer). Routed, run 21's core_clk tree is 655.1 ps deep with 132.9 ps of
-  skew at SS (limits 600 and 100 ps), against 565.4 ps within 23.1 ps on the
-  tree stage's estimates; which branches moved has not been traced.
-  Sign-off's clocks check on run 21 finds 3 of 666 port registers over the
-  44.4 ps port skew (worst `u_track.part_value[233]`, 63.6 ps) and 9 clock
-  pins over the 60 ps clock slew at TT (worst 89.4 ps), all on the loop.
-- Hold, slew and load after routing: the top skips the flow's repairs after
-  global route (run 20's took 39 minutes for repair_design alone on
-  estimates far from the tree stage's), so run 21 misses hold at 36
-  endpoints at SS and 305 at FF, the slew limit at 238 pins and the load
-  limit at 3 drivers. The top's ECO stage (`make ral_top-eco`) meets hold
-  and setup on run 18 by its own estimates, with 425 new cells and 421
-  resized, but leaves 28 slew misses from the delay cells it swaps in, and
-  its detailed route stopped with DRT-1231
-  ([record](runs/top_eco18_n16.rst)). No sign-off has judged it.
+  database met within 1 ps after the tree. The flow has no setup repair on
+  a routed database: `repair_timing` in the ECO session stopped with
+  RSZ-0074, and crashed in the router's callback once the incremental
+  global route was opened after it.
+- The clock tree: run 21's core_clk tree is 655.1 ps deep with 132.9 ps of
+  skew at SS (limits 600 and 100 ps), against 565.4 ps within 23.1 ps on
+  the tree stage's estimates. The trunk's west half came out 10 to 24 ps
+  late and the gates below it 32 to 75 ps late, worst the loop's S0 gate at
+  the end of a 114 um wire from a BUFx8; lane 2's latest flop is at 605.1
+  ps on the trunk alone. The ECO's clock step took 16 to 20 ps off the
+  branches whose delay cells sat inside a chain but lost as much at the S0
+  and burst gates, so the tree did not move. Sign-off's clocks check on run
+  21 finds 3 of 666 port registers over the 44.4 ps port skew (worst
+  `u_track.part_value[233]`, 63.6 ps) and 9 clock pins over the 60 ps clock
+  slew at TT (worst 89.4 ps), all on the loop.
+- Hold, slew and load after routing: run 21 misses hold at 36 endpoints at
+  SS and 305 at FF, the slew limit at 238 pins and the load limit at 3
+  drivers. Its ECO fixed most of the slew (22 left at SS) but left hold at
+  229 endpoints at FF, because the session read the S0 branch about 50 ps
+  early, and made setup 29.7 ps worse through long nets that its slew
+  buffers drive. A next round needs routed values for the edited clock
+  nets, the clock cells kept out of `repair_design`, and a setup check on
+  the new long nets.
 - `make signoff` and `make handoff` have not run from a clean checkout in
   one call; their parts ran one by one on lane run 12 with its ECO and top
   run 18.
