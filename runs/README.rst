@@ -511,12 +511,12 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - `top_route21_n16.rst`_
    * - top ECO on run 21
      - top, 16
-     - ECO placed, route running
-     - -94.6 (estimates)
+     - ECO routed, GDS, part of sign-off
+     - -183.6 extracted (-94.6 on its estimates)
+     - -18.25 extracted
+     - -20.5 extracted (slow), -58.7 (fast)
      - \-
-     - 0 (estimates, slow and fast)
-     - \-
-     - \-
+     - 0 (router)
      - \-
      - `top_eco21_n16.rst`_
 
