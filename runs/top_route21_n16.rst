@@ -198,8 +198,11 @@ others          pass: lock, design, size, bench, structure, placement,
 ==============  ========================================================
 
 The figures went to ``runs/signoff.csv``. The lane's own sign-off was then
-run again at this commit for the levels check (below, in the ECO's
-record).
+run again on the final lane at main's ``41a4f2d`` (``signoff run
+signoff/ral_lane.toml -D results=build/lane_eco/ral_lane/results -j 4
+--record``): SIGNOFF PASS, 26 checks, with its bench figures rewritten in
+``runs/signoff.csv``. With it, ``--only levels`` on run 21
+(``build/signoff/ral_top21_levels``) passes.
 
 .. _top_rtl_timing4_n16.rst: top_rtl_timing4_n16.rst
 .. _top_route20_n16.rst: top_route20_n16.rst

@@ -26,9 +26,8 @@ scripts in [doc/measurements.rst](doc/measurements.rst) and the hand-off in
 
 The design is **not signed off**. The lane is signed off: `signoff run` on
 routed lane run 12 with its slew ECO (`make ral_lane-eco`) gives SIGNOFF
-PASS with all 27 checks passing, run again at `de8fa39` after the RTL
-package's change for the top's fifteenth scan port (the lane's own RTL is
-unchanged). The top at the frozen RTL is routed clean and streamed to GDS
+PASS, last at `41a4f2d` with 26 checks passing and its figures recorded
+(the lane's own RTL is unchanged since `0c3935b`). The top at the frozen RTL is routed clean and streamed to GDS
 (top run 18, [record](runs/top_route18_n16.rst)), on a band made 10.8 um
 taller and with its scan chains reordered by clock leaf after the tree,
 and `signoff run` has run every check on it in both modes. DRC, LVS, IR
@@ -103,7 +102,7 @@ coverage and mutants at `1c99bd6` unless a row names run 18's sign-off.
 | rclk insertion and skew | 350 ps, 80 ps | 243.6 ps, skew 36.9 ps at the slow corner, extracted | same |
 | core_clk insertion and skew over the top | 600 ps, 100 ps | routed and extracted: run 21 655.1 ps, skew 132.9 ps at the slow corner, 435.0 ps and 117.3 ps at the fast (latest on the loop's S0 gate; lane 2's latest flop alone at 605.1 ps); its ECO 655.9 ps and 132.6 ps, 446.6 ps and 128.0 ps; run 18 619.5 ps and 100.1 ps | [top run 21](runs/top_route21_n16.rst), [ECO on run 21](runs/top_eco21_n16.rst), [top run 18](runs/top_route18_n16.rst), `make measure-clocks` |
 | Gray pointer delay and bit-to-bit skew | 800 ps, 200 ps | write pointer 103.1 ps, 21.8 ps; read pointer 100.5 ps, 10.2 ps, extracted | lane run 12, `scripts/measure/gray.tcl` |
-| Static IR drop | 1% lane, 2% top | lane 0.38% VSS, 0.35% VDD at 16.25 mW (typical corner, workload run), fed at its 24 M6 pin shapes; top 0.78% VDD, 0.85% VSS at 198.75 mW with ideal supplies at its M7 pin shapes (run 18: 0.99% and 1.00%) | lane and top sign-off (top run 21) |
+| Static IR drop | 1% lane, 2% top | lane 0.38% VSS, 0.35% VDD at 16.13 mW (typical corner, workload run), fed at its 24 M6 pin shapes; top 0.78% VDD, 0.85% VSS at 198.75 mW with ideal supplies at its M7 pin shapes (run 18: 0.99% and 1.00%) | lane and top sign-off (top run 21) |
 | SLVT share | 35% or less | lane 9.1%, top 5.84% of cells (4,183, run 21; run 18 7.08%) | lane run 12, top runs 21 and 18, `scripts/measure/slvt.tcl` |
 | Scan shift | every chain | 79 of 79 chains with no mismatch on the routed netlists: the top's 15 (1 hclk of 85 flops, 14 core_clk of 1,184 or 1,185, reordered by clock leaf) and the lanes' 64 through their netlists; the lane alone 8 of 8 | top run 21 (run 18 too) and lane run 12, `make scan-shift-ral_top`, `make scan-shift-ral_lane` |
 | Four-state simulation after reset | no control output unknown | 0 unknown in 2,000 samples (Icarus), at the RTL of `48f762a` and at the frozen RTL | `make measure-xcheck` |
