@@ -169,7 +169,20 @@ Hold SS / TT / FF (ps)                      -24.1 / -34.3   -20.5 / -33.1
 Hold endpoints missing, SS / TT / FF        36 / 138 / 305  23 / 112 / 229
 Slew misses SS / TT / FF                    238 / 71 / 93   22 / 3 / 0
 Load misses SS / TT / FF                    3 / 3 / 3       1 / 1 / 2
+Port skew, worst (SS), registers over       63.6 ps, 3      67.4 ps, 3
+Clock slew at TT, worst, pins over          89.4 ps, 9      88.4 ps, 9
 ==========================================  ==============  ==============
+
+Placement, parasitics, corners, routing and LVS pass. The result line::
+
+   SIGNOFF PARTIAL ral_top (not signed off): 5 passed; open: slack, clocks, electrical; not run: ...
+
+DRC, IR drop, power and the function checks were not run on the ECO.
+Flat timing across both levels on it (``make measure-flat
+MEASURE_DIR=build/measure_eco21``, lane run 12's ECO netlist and SPEF):
+func setup -183.6 ps at slow and +124.3 ps at fast, func hold -40.6 ps at
+slow and -64.6 ps at fast, shift hold -43.4 ps at slow and -28.9 ps at
+fast (run 21: -51.8, -57.0, -60.3 and -39.5 ps).
 
 The slew repair held: 22 pins are left at SS, worst 560.2 ps at the
 input of a new long-wire buffer (``wire32059``). The hold and setup steps
