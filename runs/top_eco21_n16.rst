@@ -201,4 +201,16 @@ drives 36.9 fF, and the BUFx3 after it takes 151.5 ps, so the data path is
 30 ps longer (725 to 755 ps) than in run 21. The new nets were judged on
 placement estimates, which these long nets outran.
 
+Not done
+========
+
+* DRC, IR drop, power, the function and logic checks and the scan shift
+  were not run on the ECO; the routed run 21 has them all.
+* Which of the slew repair's eight resized instances were clock buffers
+  was not checked instance by instance.
+* A second round, with routed values for the edited clock nets, the clock
+  cells kept out of ``repair_design`` and a setup check of the new long
+  nets, was not started: one round costs about 45 minutes of placement,
+  81 minutes of routing and an hour of sign-off at eight threads.
+
 .. _top_route21_n16.rst: top_route21_n16.rst
