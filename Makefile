@@ -41,7 +41,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   scan-shift-ral_lane scan-shift-ral_top scan-shift-bad \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place) \
   ral_lane-cts ral_lane-route ral_lane-finish ral_lane-eco ral_lane-eco-finish ral_top-cts ral_top-grt ral_top-route ral_top-finish \
-  ral_top-eco ral_top-eco-route ral_top-eco-release ral_top-eco-finish
+  ral_top-eco ral_top-eco-route ral_top-eco-release ral_top-eco-finish ral_top-vt
 
 all: place
 
@@ -170,16 +170,19 @@ ral_top-finish: lane-abstract
 # the routed lane views, writes a variant's 6_1_fill.odb in TOP_ECO and
 # finishes it there with the flow's final report and GDS steps. Settings of
 # eco_top.tcl go in TOP_ECO_SETTINGS (SLEW_MARGIN=5 HOLD_MARGIN=5 ...).
+# TOP_ECO_DATABASE takes another database with the same nets, such as the
+# threshold-voltage ECO's 6_1_fill.odb, whose wires and SPEF are the routed top's.
 #   make ral_top-eco NUM_CORES=4
 #   signoff run signoff/ral_top.toml -D results=$(TOP_ECO)/ral_top/results -j 4 --out build/signoff/ral_top_eco
 TOP_ECO ?= $(BUILD)/top_eco
+TOP_ECO_DATABASE ?= $(BUILD)/ral_top/results/6_final.odb
 TOP_ECO_SPEF ?= $(BUILD)/ral_top/results/6_final.spef
 TOP_ECO_SPEF_FAST ?= $(TOP_ECO_SPEF)
 TOP_ECO_SETTINGS ?=
 TOP_SRAM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
 ral_top-eco:
 	mkdir -p $(TOP_ECO)/ral_top/results $(TOP_ECO)/ral_top/logs $(TOP_ECO)/ral_top/objects $(TOP_ECO)/ral_top/reports
-	DATABASE=$(BUILD)/ral_top/results/6_final.odb SPEF=$(TOP_ECO_SPEF) SPEF_FAST=$(TOP_ECO_SPEF_FAST) \
+	DATABASE=$(TOP_ECO_DATABASE) SPEF=$(TOP_ECO_SPEF) SPEF_FAST=$(TOP_ECO_SPEF_FAST) \
 	  SDC=flow/sdc/ral_top.func.sdc RAL_SCAN_FREE=1 \
 	  MACRO_LIBS_SLOW="$(TOP_SRAM_LIBS) $(LANE_ROUTED_VIEWS)/ral_lane_slow.lib" \
 	  MACRO_LIBS_FAST="$(TOP_SRAM_LIBS) $(LANE_ROUTED_VIEWS)/ral_lane_fast.lib" \
@@ -187,6 +190,30 @@ ral_top-eco:
 	  ECO_WORK=$(TOP_ECO)/ral_top/objects ECO_LOG=$(TOP_ECO)/ral_top/logs/eco_top.log THREADS=$(NUM_CORES) $(TOP_ECO_SETTINGS) \
 	  $(OPENROAD) -no_init -exit flow/scripts/eco_top.tcl > $(TOP_ECO)/ral_top/logs/eco_top.log 2>&1
 	$(MAKE) ral_top-eco-route
+
+# Threshold-voltage ECO on a routed top (flow/scripts/eco_vt.tcl): cells on
+# failing setup paths to SL and on failing hold paths to a slower flavour,
+# with no wire moved, judged on the routed database's own extraction. It
+# reads 6_final.odb and the SPEF of each corner from $(BUILD)/ral_top/results
+# (or TOP_VT_SPEF and TOP_VT_SPEF_FAST), writes a variant's 6_1_fill.odb in
+# TOP_VT and finishes it there with the flow's final report and GDS steps.
+#   make ral_top-vt BUILD=build/top_eco TOP_VT=build/top_vt NUM_CORES=4
+TOP_VT ?= $(BUILD)/top_vt
+TOP_VT_SPEF ?= $(BUILD)/ral_top/results/6_final.spef
+TOP_VT_SPEF_FAST ?= $(TOP_VT_SPEF)
+TOP_VT_SETTINGS ?=
+ral_top-vt:
+	mkdir -p $(TOP_VT)/ral_top/results $(TOP_VT)/ral_top/logs $(TOP_VT)/ral_top/objects $(TOP_VT)/ral_top/reports
+	DATABASE=$(BUILD)/ral_top/results/6_final.odb SPEF=$(TOP_VT_SPEF) SPEF_FAST=$(TOP_VT_SPEF_FAST) \
+	  SDC=flow/sdc/ral_top.func.sdc RAL_SCAN_FREE=1 \
+	  MACRO_LIBS_SLOW="$(TOP_SRAM_LIBS) $(LANE_ROUTED_VIEWS)/ral_lane_slow.lib" \
+	  MACRO_LIBS_FAST="$(TOP_SRAM_LIBS) $(LANE_ROUTED_VIEWS)/ral_lane_fast.lib" \
+	  OUTPUT=$(TOP_VT)/ral_top/results/6_1_fill.odb SWAPS=$(TOP_VT)/ral_top/reports/vt_swaps.txt \
+	  THREADS=$(NUM_CORES) $(TOP_VT_SETTINGS) \
+	  $(OPENROAD) -no_init -exit flow/scripts/eco_vt.tcl > $(TOP_VT)/ral_top/logs/eco_vt.log 2>&1
+	cp $(BUILD)/ral_top/results/6_final.sdc $(TOP_VT)/ral_top/results/6_1_fill.sdc
+	cp $(BUILD)/ral_top/results/1_2_yosys.v $(BUILD)/ral_top/results/scan_chains.txt $(TOP_VT)/ral_top/results/
+	$(MAKE) BUILD=$(TOP_VT) LANE_ABSTRACT=$(LANE_ABSTRACT) ral_top-eco-finish
 
 # Route, fill and finish of the placed ECO, alone when a route is repeated
 ral_top-eco-route:

@@ -1,0 +1,243 @@
+# Threshold-voltage ECO on a routed database
+# Swaps logic cells between the kit's R, L and SL flavours, which share one
+# layout but for the threshold implant, so no wire moves and the extracted
+# parasitics stay exact: cells on paths that miss setup at the slow corner
+# go to SL where their hold slack at the fast corner can spare it, and cells
+# on paths that miss hold at the fast corner go to a slower flavour where
+# their setup slack at the slow corner can spare it. Flops, clock gates,
+# clock tree cells and macros keep their masters.
+#
+# DATABASE=6_final.odb SPEF=slow.spef SPEF_FAST=fast.spef SDC=ral_top.func.sdc OUTPUT=6_1_fill.odb
+#   [MACRO_LIBS_SLOW=...] [MACRO_LIBS_FAST=...] [SETUP_TARGET=5] [SETUP_PASSES=6] [HOLD_GUARD=15]
+#   [HOLD_TARGET=5] [SETUP_GUARD=15] [SWAPS=swaps.txt] [THREADS=4] openroad -no_init -exit eco_vt.tcl
+# Times are in ps.
+
+foreach name {DATABASE SPEF SDC OUTPUT} {
+  if {![info exists ::env($name)]} {
+    utl::error FLW 120 "$name is not set."
+  }
+}
+proc setting {name default} {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+set_thread_count [setting THREADS 4]
+
+define_corners slow fast
+set platform /opt/orfs/flow/platforms/asap7/lib/NLDM
+foreach {corner code} {slow SS fast FF} {
+  foreach library [glob $platform/asap7sc7p5t_*VT_${code}_nldm_2\[12\]*.lib*] {
+    read_liberty -corner $corner $library
+  }
+  foreach library [setting MACRO_LIBS_[string toupper $corner] {}] {
+    read_liberty -corner $corner $library
+  }
+}
+read_db $::env(DATABASE)
+source /opt/orfs/flow/platforms/asap7/setRC.tcl
+read_spef -corner slow $::env(SPEF)
+read_spef -corner fast [setting SPEF_FAST $::env(SPEF)]
+set ::clock_tree_built 1
+source $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# The kit's Liberty and the SDC count time in ps.
+set setup_target [setting SETUP_TARGET 5]
+set hold_target [setting HOLD_TARGET 5]
+set hold_guard [setting HOLD_GUARD 15]
+set setup_guard [setting SETUP_GUARD 15]
+set block [ord::get_db_block]
+
+# Flavour of a master, and its name in another flavour
+proc flavour {master} {
+  if {[regexp {^(.+_ASAP7_75t_)(R|L|SL)$} $master -> base code]} {
+    return [list $base $code]
+  }
+  return {}
+}
+
+# Logic cells only: no flop, latch, clock gate, tie cell, macro or clock
+# tree cell
+proc swappable {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    return 0
+  }
+  set name [$master getName]
+  if {[regexp {^(DFF|SDF|DHL|DLL|ICG|TIE|ASYNC|FILL|DECAP|TAP)} $name]} {
+    return 0
+  }
+  if {[flavour $name] eq ""} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  if {[regexp {^(clk|clock_|cts_)} [$inst getName]]} {
+    return 0
+  }
+  return 1
+}
+
+proc worst {min_max corner} {
+  set paths [find_timing_paths -path_delay $min_max -scenes $corner -sort_by_slack]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  get_property [lindex $paths 0] slack
+}
+
+proc through_slack {pin min_max corner} {
+  set paths [find_timing_paths -through $pin -path_delay $min_max -scenes $corner -sort_by_slack]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  get_property [lindex $paths 0] slack
+}
+
+# Failing endpoints as a list of {slack cells}, where cells maps each logic
+# instance on the worst path to its output pin. Path objects last
+# only until the next timing query, so they are read out here.
+proc ends_under {min_max corner limit} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay $min_max -scenes $corner -group_path_count 1000000 \
+    -endpoint_path_count 1 -slack_max $limit -sort_by_slack] {
+    lappend ends [list [get_property $path slack] [path_cells $path]]
+  }
+  return $ends
+}
+
+proc state {label} {
+  set setups [ends_under max slow 0]
+  set holds [ends_under min fast 0]
+  set tns 0
+  foreach end $setups {
+    set tns [expr {$tns + [lindex $end 0]}]
+  }
+  utl::info FLW 121 [format "%s: setup %.1f ps at slow (%d endpoints, TNS %.2f ns), hold %.1f ps at fast (%d endpoints),\
+    hold %.1f ps at slow" $label [worst max slow] [llength $setups] [expr {$tns / 1000}] \
+    [worst min fast] [llength $holds] [worst min slow]]
+}
+
+# Output pin of a logic instance on a path, and the instance
+proc path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[swappable $inst]} {
+      dict set cells [$inst getName] $pin
+    }
+  }
+  return $cells
+}
+
+set swaps {}
+# The instance of an output pin to another flavour
+proc swap {pin code} {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set master [[$inst getMaster] getName]
+  lassign [flavour $master] base from
+  set to ${base}$code
+  if {[llength [get_lib_cells -quiet */$to]] == 0} {
+    return 0
+  }
+  replace_cell [get_cells -of_objects $pin] $to
+  lappend ::swaps [list [$inst getName] $master $to]
+  return 1
+}
+
+state Before
+
+# Setup: every logic cell on a failing path to SL, worst path first, where
+# the hold slack through it at the fast corner is above the guard
+set order {R 0 L 1 SL 2}
+for {set pass 1} {$pass <= [setting SETUP_PASSES 6]} {incr pass} {
+  set paths [ends_under max slow $setup_target]
+  set count 0
+  set seen {}
+  foreach end $paths {
+    dict for {name pin} [lindex $end 1] {
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+      set inst [$block findInst $name]
+      lassign [flavour [[$inst getMaster] getName]] base code
+      if {$code eq "SL"} {
+        continue
+      }
+      if {[through_slack $pin min fast] < $hold_guard} {
+        continue
+      }
+      incr count [swap $pin SL]
+    }
+  }
+  state "Setup pass $pass, $count cells to SL on [llength $paths] endpoints"
+  if {$count == 0} {
+    break
+  }
+}
+
+# Hold: logic cells on failing paths one flavour slower, where the setup
+# slack through them at the slow corner stays above the guard
+for {set pass 1} {$pass <= [setting HOLD_PASSES 3]} {incr pass} {
+  set paths [ends_under min fast $hold_target]
+  set count 0
+  set seen {}
+  foreach end $paths {
+    dict for {name pin} [lindex $end 1] {
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      lassign [flavour $master] base code
+      set slower [dict get {SL L L R R {}} $code]
+      if {$slower eq ""} {
+        continue
+      }
+      if {![swap $pin $slower]} {
+        continue
+      }
+      if {[through_slack $pin max slow] < $setup_guard} {
+        replace_cell [get_cells -of_objects $pin] $master
+        set ::swaps [lrange $::swaps 0 end-1]
+        continue
+      }
+      incr count
+    }
+  }
+  state "Hold pass $pass, $count cells slower on [llength $paths] endpoints"
+  if {$count == 0} {
+    break
+  }
+}
+
+# Cells by flavour, fill and tap cells aside
+set flavours {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [regexp {^(FILL|DECAP|TAP)} [$master getName]]} {
+    continue
+  }
+  set f [flavour [$master getName]]
+  if {$f ne ""} {
+    dict incr flavours [lindex $f 1]
+  }
+}
+utl::info FLW 122 "Logic and sequential cells by flavour after the swaps: $flavours; [llength $swaps] swaps"
+if {[info exists ::env(SWAPS)]} {
+  set out [open $::env(SWAPS) w]
+  foreach swap $swaps {
+    puts $out [join $swap " "]
+  }
+  close $out
+}
+write_db $::env(OUTPUT)
