@@ -1,6 +1,7 @@
 # Clock branch, slew, load and hold ECO on the routed top
 # DATABASE=6_final.odb SPEF=6_final.spef SDC=ral_top.func.sdc OUTPUT=eco_placed.odb NETS=eco_nets.txt
-#   [CLOCK_LATEST=595] [CLOCK_EARLIEST=515] [CLOCK_STRONG=BUFx16f_ASAP7_75t_L] [RESIZE_RETRIES=8] [ECO_LOG=...]
+#   [CLOCK_LATEST=595] [CLOCK_EARLIEST=515] [CLOCK_STRONG=BUFx16f_ASAP7_75t_L] [CLOCK_MOVE=40] [CLOCK_MOVE_PULL=0.25]
+#   [RESIZE_RETRIES=8] [ECO_LOG=...]
 #   [SPEF_FAST=...] [SLEW_MARGIN=5] [CAP_MARGIN=5] [HOLD_MARGIN=5] [HOLD_CELLS="cell slow_ps fast_ps ..."] [HOLD_RESIZE="cell ..."]
 #   [HOLD_RESIZE_NAMES=hold*]
 #   [SETUP_GUARD=10] [SETUP_LOSS=3] [HOLD_ROUNDS=3] [GROUP_DISTANCE=10] [MACRO_LIBS_SLOW=...] [MACRO_LIBS_FAST=...]
@@ -156,7 +157,7 @@ global_route -start_incremental
 
 # Nets on new and resized cells
 proc changed_nets {} {
-  set changed $::clock_nets
+  set changed [dict merge $::clock_nets $::moved_nets]
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {[dict exists $::masters $name] && [dict get $::masters $name] eq [[$inst getMaster] getName]} {
@@ -177,7 +178,7 @@ proc place_changed {} {
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {[dict exists $::masters $name] && [dict get $::masters $name] eq [[$inst getMaster] getName]
-        && [$inst isPlaced]} {
+        && [$inst isPlaced] && ![dict exists $::moved $name]} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -266,6 +267,101 @@ proc branch_span {cell} {
   list $latest $earliest
 }
 
+proc mark_clock_nets {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set ::clock_nets [$net getName] 1
+    }
+  }
+}
+
+# Buffers far from their loads
+# In routed run 21 two buffers of the loop's S0 gated tree sat 71 um east
+# of the leaf buffers that they drive (the latest 14 leaves of the tree).
+# Their nets, 25 fF over 70 um, took 42 ps with 128 ps of slew at the
+# leaves where the placement estimate read 21 ps and 69 ps, and those
+# leaves' registers were the latest of core_clk (up to 655 ps). A buffer
+# of a branch whose latest register is over CLOCK_LATEST, and which stands
+# more than CLOCK_MOVE um from the centre of its loads, moves to that centre,
+# drawn CLOCK_MOVE_PULL of the way back toward its driver. Its input and
+# output nets are routed again. Trunk and delay cells stay. The moved nets
+# are estimated from placement with the platform's clock wire values (51
+# ohm/um, about 2.6 times M5's). On run 21 at the slow corner they put the
+# 70 um net above at 44.5 and 49.8 ps to two of its leaves, against 41.6
+# and 43.2 ps extracted, where M5's values read 20.9 and 23.1 ps. On the
+# trunk's straight nets they read 34 ps against 20 ps extracted.
+set moved {}
+set moved_nets {}
+set above_moved {}
+set move_distance [setting CLOCK_MOVE 40]
+set move_pull [setting CLOCK_MOVE_PULL 0.25]
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+if {$move_distance > 0} {
+  foreach cell [get_cells -quiet clkbuf_*] {
+    if {![regexp {^BUF} [get_property $cell ref_name]]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set output [[$inst findITerm Y] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$output eq "NULL" || $input eq "NULL"} {
+      continue
+    }
+    set sx 0
+    set sy 0
+    set count 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        continue
+      }
+      lassign [inst_centre [$iterm getInst]] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      incr count
+    }
+    set driver ""
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$count == 0 || $driver eq ""} {
+      continue
+    }
+    set cx [expr {$sx / $count}]
+    set cy [expr {$sy / $count}]
+    lassign [inst_centre $inst] x y
+    set distance [expr {(abs($cx - $x) + abs($cy - $y)) / $units}]
+    if {$distance <= $move_distance} {
+      continue
+    }
+    lassign [branch_span $cell] latest earliest
+    if {$latest <= $clock_latest} {
+      continue
+    }
+    lassign [inst_centre $driver] dx dy
+    set tx [expr {$cx + $move_pull * ($dx - $cx)}]
+    set ty [expr {$cy + $move_pull * ($dy - $cy)}]
+    set box [$inst getBBox]
+    $inst setLocation [expr {round($tx - [$box getDX] / 2.0)}] [expr {round($ty - [$box getDY] / 2.0)}]
+    $inst setPlacementStatus PLACED
+    dict set moved [$inst getName] 1
+    dict set moved_nets [$input getName] 1
+    dict set moved_nets [$output getName] 1
+    set up $cell
+    while {[set up [driver_of $up]] ne "" && [is_tree_cell $up]} {
+      dict set above_moved [get_full_name $up] 1
+    }
+    utl::info FLW 130 [format "%s: %.1f um from its %d loads, latest register %.1f ps, moved to (%.1f, %.1f)." \
+      [$inst getName] $distance $count $latest [expr {$tx / $units}] [expr {$ty / $units}]]
+  }
+}
+utl::info FLW 131 "[dict size $moved] clock buffers moved toward their loads."
+
 # Delay cells in front of each gate or root, nearest first
 set chains {}
 set heads {}
@@ -297,15 +393,6 @@ foreach head [dict keys $heads] {
   dict set chains $head $ordered
 }
 
-proc mark_clock_nets {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set ::clock_nets [$net getName] 1
-    }
-  }
-}
-
 # A buffer of the tree leaves it, and its loads join its input net
 proc remove_clock_buffer {cell} {
   set inst [sta::sta_to_db_inst $cell]
@@ -334,6 +421,11 @@ proc upsize_clock_buffer {cell} {
 set removed 0
 set upsized 0
 dict for {head ordered} $chains {
+  # A branch with a moved buffer is left to that move
+  if {[dict exists $above_moved $head]} {
+    utl::info FLW 132 "$head: a buffer below it was moved, its delay cells stay."
+    continue
+  }
   set head_cell [dict get $heads $head]
   lassign [branch_span $head_cell] latest earliest
   set excess [expr {$latest - $clock_latest}]
@@ -378,7 +470,7 @@ dict for {head ordered} $chains {
     $head $latest $earliest $taken $count]
 }
 utl::info FLW 123 "$removed delay cells removed and $upsized clock buffers upsized."
-refresh_parasitics {}
+refresh_parasitics $moved_nets
 dict for {head cell} $heads {
   lassign [branch_span $cell] latest earliest
   utl::info FLW 124 [format "%s after: latest %.1f ps, earliest %.1f ps." $head $latest $earliest]
@@ -432,7 +524,12 @@ set setup_before [endpoints_under max slow 50]
 # Slew and load
 # repair_design repairs to a small margin under the limits, and the
 # placement estimates after legalisation judge the result.
+# The clock tree's cells keep their masters here: in the ECO on run 21 one
+# buffer that the clock step had upsized was back to BUFx8 afterwards.
+set tree_cells [get_cells -quiet {clkbuf_* clock_*}]
+set_dont_touch $tree_cells
 resize_with_retries [list repair_design -slew_margin [setting SLEW_MARGIN 5] -cap_margin [setting CAP_MARGIN 5]]
+unset_dont_touch $tree_cells
 place_changed
 set estimated [changed_nets]
 refresh_parasitics $estimated
