@@ -7,58 +7,16 @@
 #   [SETUP_GUARD=10] [SETUP_LOSS=3] [HOLD_ROUNDS=3] [GROUP_DISTANCE=10] [MACRO_LIBS_SLOW=...] [MACRO_LIBS_FAST=...]
 #   [SIGNAL_LAYERS=M2-M7] [CLOCK_LAYERS=M4-M7] [ECO_WORK=...] [THREADS=4] openroad -no_init -exit eco_top.tcl
 
-foreach name {DATABASE SPEF SDC OUTPUT NETS} {
-  if {![info exists ::env($name)]} {
-    utl::error FLW 90 "$name is not set."
-  }
+source [file join [file dirname [info script]] eco_setup.tcl]
+if {![info exists ::env(NETS)]} {
+  utl::error FLW 90 "NETS is not set."
 }
-proc setting {name default} {
-  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
-}
-set_thread_count [setting THREADS 4]
 set work [setting ECO_WORK [file dirname $::env(OUTPUT)]]
-
-# Both corners, with the macros' views
-define_corners slow fast
-set platform /opt/orfs/flow/platforms/asap7/lib/NLDM
-foreach {corner code} {slow SS fast FF} {
-  foreach library [glob $platform/asap7sc7p5t_*VT_${code}_nldm_2\[12\]*.lib*] {
-    read_liberty -corner $corner $library
-  }
-  foreach library [setting MACRO_LIBS_[string toupper $corner] {}] {
-    read_liberty -corner $corner $library
-  }
-}
-read_db $::env(DATABASE)
-source /opt/orfs/flow/platforms/asap7/setRC.tcl
-set spef(slow) $::env(SPEF)
-set spef(fast) [setting SPEF_FAST $::env(SPEF)]
-read_spef -corner slow $spef(slow)
-read_spef -corner fast $spef(fast)
-set ::clock_tree_built 1
-source $::env(SDC)
-set_propagated_clock [all_clocks]
 
 set_dont_use [setting DONT_USE {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-
-proc pin_slack {pin min_max corner} {
-  set paths [find_timing_paths -to $pin -path_delay $min_max -scenes $corner -sort_by_slack]
-  if {[llength $paths] == 0} {
-    return 1e9
-  }
-  get_property [lindex $paths 0] slack
-}
-
-proc through_slack {pin min_max corner} {
-  set paths [find_timing_paths -through $pin -path_delay $min_max -scenes $corner -sort_by_slack]
-  if {[llength $paths] == 0} {
-    return 1e9
-  }
-  get_property [lindex $paths 0] slack
-}
 
 # Worst path to each endpoint under a slack, as a dict of pin names
 proc endpoints_under {min_max corner limit} {

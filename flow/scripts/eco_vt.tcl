@@ -12,33 +12,7 @@
 #   [HOLD_TARGET=5] [SETUP_GUARD=15] [SWAPS=swaps.txt] [THREADS=4] openroad -no_init -exit eco_vt.tcl
 # Times are in ps.
 
-foreach name {DATABASE SPEF SDC OUTPUT} {
-  if {![info exists ::env($name)]} {
-    utl::error FLW 120 "$name is not set."
-  }
-}
-proc setting {name default} {
-  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
-}
-set_thread_count [setting THREADS 4]
-
-define_corners slow fast
-set platform /opt/orfs/flow/platforms/asap7/lib/NLDM
-foreach {corner code} {slow SS fast FF} {
-  foreach library [glob $platform/asap7sc7p5t_*VT_${code}_nldm_2\[12\]*.lib*] {
-    read_liberty -corner $corner $library
-  }
-  foreach library [setting MACRO_LIBS_[string toupper $corner] {}] {
-    read_liberty -corner $corner $library
-  }
-}
-read_db $::env(DATABASE)
-source /opt/orfs/flow/platforms/asap7/setRC.tcl
-read_spef -corner slow $::env(SPEF)
-read_spef -corner fast [setting SPEF_FAST $::env(SPEF)]
-set ::clock_tree_built 1
-source $::env(SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] eco_setup.tcl]
 
 # The kit's Liberty and the SDC count time in ps.
 set setup_target [setting SETUP_TARGET 5]
@@ -83,14 +57,6 @@ proc swappable {inst} {
 
 proc worst {min_max corner} {
   set paths [find_timing_paths -path_delay $min_max -scenes $corner -sort_by_slack]
-  if {[llength $paths] == 0} {
-    return 1e9
-  }
-  get_property [lindex $paths 0] slack
-}
-
-proc through_slack {pin min_max corner} {
-  set paths [find_timing_paths -through $pin -path_delay $min_max -scenes $corner -sort_by_slack]
   if {[llength $paths] == 0} {
     return 1e9
   }
@@ -154,27 +120,28 @@ proc swap {pin code} {
 
 state Before
 
-# Setup: every logic cell on a failing path to SL, worst path first, where
-# the hold slack through it at the fast corner is above the guard
-set order {R 0 L 1 SL 2}
+# Each logic cell once, in the order of the failing paths, worst first, as
+# a list of {master pin}
+proc failing_cells {paths} {
+  set cells {}
+  foreach end $paths {
+    dict for {name pin} [lindex $end 1] {
+      if {![dict exists $cells $name]} {
+        dict set cells $name [list [[[$::block findInst $name] getMaster] getName] $pin]
+      }
+    }
+  }
+  dict values $cells
+}
+
+# Setup: every logic cell on a failing path to SL where the hold slack
+# through it at the fast corner is above the guard
 for {set pass 1} {$pass <= [setting SETUP_PASSES 6]} {incr pass} {
   set paths [ends_under max slow $setup_target]
   set count 0
-  set seen {}
-  foreach end $paths {
-    dict for {name pin} [lindex $end 1] {
-      if {[dict exists $seen $name]} {
-        continue
-      }
-      dict set seen $name 1
-      set inst [$block findInst $name]
-      lassign [flavour [[$inst getMaster] getName]] base code
-      if {$code eq "SL"} {
-        continue
-      }
-      if {[through_slack $pin min fast] < $hold_guard} {
-        continue
-      }
+  foreach cell [failing_cells $paths] {
+    lassign $cell master pin
+    if {[lindex [flavour $master] 1] ne "SL" && [through_slack $pin min fast] >= $hold_guard} {
       incr count [swap $pin SL]
     }
   }
@@ -184,35 +151,23 @@ for {set pass 1} {$pass <= [setting SETUP_PASSES 6]} {incr pass} {
   }
 }
 
-# Hold: logic cells on failing paths one flavour slower, where the setup
-# slack through them at the slow corner stays above the guard
+# Hold: logic cells on failing paths one flavour slower, put back where the
+# setup slack through them at the slow corner falls under the guard
 for {set pass 1} {$pass <= [setting HOLD_PASSES 3]} {incr pass} {
   set paths [ends_under min fast $hold_target]
   set count 0
-  set seen {}
-  foreach end $paths {
-    dict for {name pin} [lindex $end 1] {
-      if {[dict exists $seen $name]} {
-        continue
-      }
-      dict set seen $name 1
-      set inst [$block findInst $name]
-      set master [[$inst getMaster] getName]
-      lassign [flavour $master] base code
-      set slower [dict get {SL L L R R {}} $code]
-      if {$slower eq ""} {
-        continue
-      }
-      if {![swap $pin $slower]} {
-        continue
-      }
-      if {[through_slack $pin max slow] < $setup_guard} {
-        replace_cell [get_cells -of_objects $pin] $master
-        set ::swaps [lrange $::swaps 0 end-1]
-        continue
-      }
-      incr count
+  foreach cell [failing_cells $paths] {
+    lassign $cell master pin
+    set slower [dict get {SL L L R R {}} [lindex [flavour $master] 1]]
+    if {$slower eq "" || ![swap $pin $slower]} {
+      continue
     }
+    if {[through_slack $pin max slow] < $setup_guard} {
+      replace_cell [get_cells -of_objects $pin] $master
+      set ::swaps [lrange $::swaps 0 end-1]
+      continue
+    }
+    incr count
   }
   state "Hold pass $pass, $count cells slower on [llength $paths] endpoints"
   if {$count == 0} {
