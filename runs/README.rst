@@ -519,6 +519,26 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - 0 (router)
      - \-
      - `top_eco21_n16.rst`_
+   * - threshold-voltage ECO on run 21
+     - top, 16
+     - cells swapped on the routed run, GDS, part of sign-off
+     - -36.6 extracted
+     - -0.48 extracted
+     - -24.1 extracted (slow), -57.0 (fast)
+     - \-
+     - 0 (run 21's routes)
+     - \-
+     - `top_eco22_n16.rst`_
+   * - top ECO 22, on the threshold-voltage ECO
+     - top, 16
+     - ECO placed, route started again after DRT-1231
+     - -17.4 on its estimates
+     - \-
+     - 0 on its estimates
+     - \-
+     - \-
+     - \-
+     - `top_eco22_n16.rst`_
 
 .. _trial_synthesis_n32.rst: trial_synthesis_n32.rst
 .. _lane_place_n32.rst: lane_place_n32.rst
@@ -544,6 +564,7 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
 .. _top_eco18_n16.rst: top_eco18_n16.rst
 .. _top_route21_n16.rst: top_route21_n16.rst
 .. _top_eco21_n16.rst: top_eco21_n16.rst
+.. _top_eco22_n16.rst: top_eco22_n16.rst
 
 Datapath runs 10 to 13 and loop runs 10 to 12 placed two lines of RTL work
 side by side, and top route run 10 took run 9's placement through the clock

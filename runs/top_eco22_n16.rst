@@ -1,0 +1,162 @@
+===================================================================
+Threshold-voltage ECO and a second top ECO on routed run 21, N = 16
+===================================================================
+
+Routed top run 21 (`top_route21_n16.rst`_, main's RTL ``1c99bd6``) stays
+the top's reference database. Its first ECO (`top_eco21_n16.rst`_) fixed
+slew but lost setup, since its only lever on setup was new buffers whose
+nets were judged on placement estimates, and it left the clock tree where
+it was. This record takes run 21 through two new steps, one after the
+other:
+
+1. a threshold-voltage ECO (``make ral_top-vt``, ``flow/scripts/eco_vt.tcl``),
+   which changes no wire, so that its timing is judged on the routed
+   database's own extraction;
+2. the top ECO (``make ral_top-eco``) on that result, with a new clock step
+   that moves buffers standing far from their loads, and the tree's cells
+   kept out of the slew repair.
+
+Threshold-voltage ECO on run 21
+===============================
+
+The kit's R, L and SL cells of one function and size share one layout but
+for the threshold implant, so a swap moves no pin and no wire, and the
+extracted parasitics stay exact. The step swaps logic cells only: flops,
+clock gates, tie and fill cells, macros and every cell on a clock net keep
+their masters. A cell on a path that misses setup at the slow corner (or
+comes within ``SETUP_TARGET``, 5 ps) goes to SL if the hold slack through
+it at the fast corner is at least ``HOLD_GUARD`` (15 ps); the worst path
+goes first, and the pass repeats until nothing changes. A cell on a path
+that misses hold at the fast corner then goes one flavour slower (SL to L,
+L to R) and is put back if the setup slack through it at the slow corner
+falls under ``SETUP_GUARD`` (15 ps). Command::
+
+   make ral_top-vt BUILD=build/top21 TOP_VT=build/top_vt21 NUM_CORES=4
+
+From ``build/top_vt21/ral_top/logs/eco_vt.log`` (8 minutes at four
+threads, the flow's 6_final.spef of run 21 at both corners)::
+
+   Before: setup -153.9 ps at slow (427 endpoints, TNS -14.17 ns), hold -57.0 ps at fast (301 endpoints), hold -24.1 ps at slow
+   Setup pass 1, 1663 cells to SL on 461 endpoints: setup -73.3 ps at slow (33 endpoints, TNS -0.69 ns), ...
+   Setup pass 2, 63 cells to SL on 38 endpoints: setup -65.0 ps at slow (25 endpoints, TNS -0.53 ns), ...
+   Setup pass 3, 12 cells to SL on 28 endpoints: setup -36.6 ps at slow (24 endpoints, TNS -0.49 ns), ...
+   Setup pass 4, 3 cells to SL on 26 endpoints: setup -36.6 ps at slow (24 endpoints, TNS -0.48 ns), ...
+   Setup pass 5, 0 cells to SL on 26 endpoints: ...
+   Hold pass 1, 86 cells slower on 461 endpoints: ..., hold -57.0 ps at fast (282 endpoints), hold -24.1 ps at slow
+   Hold pass 2, 10 cells slower on 424 endpoints: ...
+   Hold pass 3, 0 cells slower on 418 endpoints: ...
+
+1,837 swaps in all: 1,467 R to SL, 274 L to SL, 68 L to R and 28 SL to L.
+The session's starting figures equal sign-off's on run 21 (setup -153.9 ps
+on 427 endpoints, TNS -14.17 ns; hold -24.1 ps at SS). The worst hold
+paths are scan links with no logic cell on them, so the hold swaps moved
+the count of misses (301 to 282 at FF) but not the worst one. The flow's
+final report and GDS followed (``ral_top-eco-finish``, 11 minutes).
+
+``make measure-slvt`` on the result (``build/measure_vt21``): 5,896 SLVT
+cells of 71,581, 8.24% (run 21: 4,183, 5.84%; limit 35%).
+
+Sign-off on it, with the checks that a swap can change::
+
+   signoff run signoff/ral_top.toml -D results=build/top_vt21/ral_top/results \
+     --only corners,parasitics,slack,electrical,placement,routing,lvs -j 4 --out build/signoff/ral_top_vt21
+
+==========================================  ==============  ==============
+Figure (sign-off, extracted)                Run 21          Run 21 + VT
+==========================================  ==============  ==============
+Setup, func, SS (ps)                        -153.9          -36.6
+Setup endpoints missing, TNS (ns)           427, -14.17     24, -0.476
+Hold SS / TT / FF (ps)                      -24.1 / -34.3   -24.1 / -34.3
+                                            / -57.0         / -57.0
+Hold endpoints missing, SS / TT / FF        36 / 138 / 305  36 / 137 / 285
+Slew misses SS / TT / FF                    238 / 71 / 93   179 / 71 / 93
+Load misses SS / TT / FF                    3 / 3 / 3       3 / 3 / 3
+==========================================  ==============  ==============
+
+Placement, parasitics, corners and LVS pass. The clock checks were not run
+on it: no cell of a clock net changed. Of the 24 setup misses, 23 are in
+the FFT's butterfly ``g_pair[1].u_bf2i`` (a 14-stage MAJ carry chain whose
+cells were all SL already, launched at 604.3 ps from band root 1's leaf
+95), and one is the accumulator SRAM's read data into the read window
+(-15.8 ps). The slew misses at SS fell from 238 to 179 because the SL
+drivers have faster edges.
+
+Flat timing across both levels (``make measure-flat
+MEASURE_DIR=build/measure_vt21``, lane run 12's ECO netlist and SPEF):
+func setup -36.6 ps and hold -41.4 ps at slow (run 21: -153.9 and -51.8 ps).
+
+Second top ECO, on the threshold-voltage result
+===============================================
+
+The top ECO stage now has a step that moves clock buffers. Tracing run
+21's tree had shown the latest 14 leaves of the loop's S0 gated tree (the
+latest registers of core_clk, 627 to 655 ps) behind two BUFx16f
+(``clkbuf_3_2__f`` and ``clkbuf_3_3__f`` of ``u_track.s0_clk``) that sat
+61 and 71 um east of the leaf buffers they drive. Read at the slow corner
+on run 21, ``clkbuf_3_3__f``'s net took 41.6 ps to leaf 5 with 128.5 ps
+of slew at the leaf, where the tree stage's estimate (every clock wire at
+M5's resistance) read 20.9 ps and 68.9 ps. The platform's own clock wire
+values (51 ohm/um) read 44.5 ps. The trunk's straight nets, by contrast,
+were close to the M5 estimate (19.9 ps extracted against 17.4 ps).
+
+A buffer of a branch whose latest register is over 595 ps, and which
+stands more than 40 um from the centre of its loads, moves to that centre,
+a quarter of the way back toward its driver; its input and output nets are
+routed again and, in the session, estimated with the platform's clock wire
+values. A branch with a moved buffer keeps its delay cells. The tree's
+cells are dont_touch while ``repair_design`` runs (in the first ECO one
+upsized buffer had come back as a BUFx8). Command::
+
+   make ral_top-eco BUILD=build/top21 TOP_ECO_DATABASE=build/top_vt21/ral_top/results/6_1_fill.odb \
+     TOP_ECO=build/top_eco22 NUM_CORES=8
+
+From ``build/top_eco22/ral_top/logs/eco_top.log`` (15 minutes at eight
+threads)::
+
+   Before, slow: 179 slew misses (worst -236.5 ps), 3 load misses (worst -3.40 fF), 36 hold misses (worst -24.1 ps), setup -36.6 ps
+   Before, fast: 93 slew misses (worst -35.3 ps), 3 load misses (worst -3.52 fF), 282 hold misses (worst -57.0 ps), setup 170.8 ps
+   [INFO FLW-0130] clkbuf_3_2__f_u_track.s0_clk: 61.1 um from its 7 loads, latest register 633.9 ps, moved to (385.9, 195.5).
+   [INFO FLW-0130] clkbuf_3_3__f_u_track.s0_clk: 70.9 um from its 8 loads, latest register 655.1 ps, moved to (381.8, 207.4).
+   [INFO FLW-0132] u_track.u_s0_gate.u_icg: a buffer below it was moved, its delay cells stay.
+   [INFO FLW-0123] 12 delay cells removed and 0 clock buffers upsized.
+   [INFO FLW-0124] u_track.u_s0_gate.u_icg after: latest 613.4 ps, earliest 557.6 ps.
+   After slew repair, slow: 0 slew misses (worst 0.0 ps), 0 load misses (worst 0.00 fF), 18 hold misses (worst -19.7 ps), setup -17.4 ps
+   After slew repair, fast: 0 slew misses (worst 0.0 ps), 0 load misses (worst 0.00 fF), 145 hold misses (worst -31.4 ps), setup 170.8 ps
+   [INFO FLW-0097] 220 buffers resized for hold.
+   Hold round 1: 128 endpoints under 5 ps.
+   Hold round 2: 6 endpoints under 5 ps.
+   Hold round 3: 0 endpoints under 5 ps.
+   [INFO FLW-0095] 19 endpoints lost more than 3 ps of setup.
+   [INFO FLW-0096] 186 cells inserted, 225 resized, 811 nets changed, 0 endpoints left.
+   After, slow: 0 slew misses (worst 0.0 ps), 0 load misses (worst 0.00 fF), 0 hold misses (worst 0.0 ps), setup -17.4 ps
+   After, fast: 0 slew misses (worst 0.0 ps), 0 load misses (worst 0.00 fF), 0 hold misses (worst 0.0 ps), setup 170.8 ps
+
+The twelve delay cells came out of the same branches as in the first ECO
+(band root 1, the burst gate, the queue entry 1 gate, the combiner's R
+buffers and six of the loop's copy gates), 23.5 to 25.5 ps each. After
+the clock step and the slew repair, and before any hold step, the hold
+misses at FF were down from 282 to 145 on the session's figures; the two
+steps' shares were not separated. The 19 endpoints that lost more than 3 ps of
+setup all kept at least 19.8 ps, on the session's estimates.
+
+Route
+=====
+
+The 811 changed nets lost their wires and got incremental global routes,
+and ``flow/scripts/eco_top_route.tcl`` routed them in detail at eight
+threads. Iteration 0 worked through the whole die in about 30 minutes and
+left 3,428 violations, iteration 1 left 285 after another 30, and 59
+minutes in, during iteration 2, the router stopped::
+
+   [ERROR DRT-1231] Pin u_datapath.u_combiner.half_sum_re\[52\]$_DFF_P_/SE does not have access point
+
+The net (``net24809``, a scan-enable branch) was not among the changed
+nets. ``make ral_top-eco-release`` took its wires off as well
+(``[INFO FLW-0111] net24809 of ... released``), and the route was started
+again from the placed ECO at twelve threads::
+
+   make ral_top-eco-release BUILD=build/top21 TOP_ECO=build/top_eco22 NUM_CORES=12
+   make ral_top-eco-route BUILD=build/top21 TOP_ECO=build/top_eco22 NUM_CORES=12
+
+.. _top_route21_n16.rst: top_route21_n16.rst
+.. _top_eco21_n16.rst: top_eco21_n16.rst

@@ -78,12 +78,23 @@ estimates. Its setup repair is not in the stage, since repair_timing
 stopped there with RSZ-0074 or crashed in the router's callback. Run 21
 stays the top's reference database, with the ECO beside it.
 
+A threshold-voltage ECO (`make ral_top-vt`) now repairs setup on a routed
+top without moving a wire: cells on failing setup paths go to SL where
+hold can spare it, and cells on failing hold paths one flavour slower.
+On run 21 it swapped 1,837 cells, and sign-off's slack reads -36.6 ps at
+SS on 24 endpoints instead of -153.9 ps on 427, 23 of them in one FFT
+butterfly's carry chain, whose cells were SL already
+([record](runs/top_eco22_n16.rst)); hold is unchanged (-57.0 ps at FF),
+since its worst paths are scan links with no logic cell. A second top ECO
+on that result moves the two buffers of the loop's S0 tree that stood 61
+and 71 um from their leaves; its route is in progress.
+
 Figures by source: the lane's RTL of `0c3935b`, which has not changed, lane
 run 12 started at `2bc345a` and its ECO stage at `9907fc7` (views rewritten
 at `3130f8c` with the kit's transition limit on each pin); top run 18 from the RTL of
 `8ac4d38` with the flow of `8f89584`, signed off with the configuration of
 `de8fa39`; top run 21 from the RTL of `1c99bd6` with the flow of
-`f4307c4` (up to the tree) and `45329fb` (routing, with no repair after global route), judged by every check from a checkout of `d449f93`; the top's ECO on run 21 from the stage of `b7298fd`; the top's bench,
+`f4307c4` (up to the tree) and `45329fb` (routing, with no repair after global route), judged by every check from a checkout of `d449f93`; the top's ECO on run 21 from the stage of `b7298fd`; the threshold-voltage ECO on run 21 from the stage of `6d42485` (its run predates only that commit's closing cell count in the log), judged by sign-off at `ae5da45`; the top's bench,
 coverage and mutants at `1c99bd6` unless a row names run 18's sign-off.
 
 | Target | Goal | Measured | Run |
@@ -96,14 +107,14 @@ coverage and mutants at `1c99bd6` unless a row names run 18's sign-off.
 | Lane cells | 27,000 planned, 81,000 size limit | 41,233 synthesized | lane run 12 |
 | Top own cells | 18,000 planned, sign-off's size limit 1.5 times the 36,000 ceiling | 55,250 synthesized at the fourth timing round's RTL; 55,058 at the frozen RTL (size check passes in run 18's sign-off) | [top run 21](runs/top_route21_n16.rst), [top run 18](runs/top_route18_n16.rst) |
 | Lane timing, slow corner | -45 ps or better | routed and extracted: setup +32.1 ps, hold +4.2 ps, recovery and removal met in both modes at every corner (sign-off slack) | lane run 12 with its slew ECO, [sign-off](runs/lane_signoff_n16.rst) |
-| Top WNS, slow corner | -45 ps or better | main's RTL (run 21): -0.6 ps, TNS -0.001 ns after the tree (propagated clocks, placement parasitics); routed and extracted (sign-off slack): setup -153.9 ps on 427 endpoints, hold -24.1 ps at SS and -57.0 ps at FF; its ECO setup -183.6 ps, hold -20.5 ps at SS and -58.7 ps at FF. Frozen RTL (run 18): setup -269.2 ps, hold -37.8 ps at SS | [top run 21](runs/top_route21_n16.rst), [ECO on run 21](runs/top_eco21_n16.rst), [top run 18](runs/top_route18_n16.rst) |
+| Top WNS, slow corner | -45 ps or better | main's RTL (run 21): -0.6 ps, TNS -0.001 ns after the tree (propagated clocks, placement parasitics); routed and extracted (sign-off slack): setup -153.9 ps on 427 endpoints, hold -24.1 ps at SS and -57.0 ps at FF; its threshold-voltage ECO setup -36.6 ps on 24 endpoints, hold unchanged; its first ECO setup -183.6 ps, hold -20.5 ps at SS and -58.7 ps at FF. Frozen RTL (run 18): setup -269.2 ps, hold -37.8 ps at SS | [top run 21](runs/top_route21_n16.rst), [threshold-voltage ECO](runs/top_eco22_n16.rst), [ECO on run 21](runs/top_eco21_n16.rst), [top run 18](runs/top_route18_n16.rst) |
 | Lane utilization | 58% | 58.06% routed (6,718.6 um2 in 11,572.6 um2 of core) | lane run 12, `scripts/measure/utilization.tcl` |
 | core_clk insertion and skew in the lane | within the 600 ps and 100 ps of the whole | 260.4 ps, skew 30.8 ps at the slow corner, extracted | lane run 12, `scripts/measure/clocks.tcl` |
 | rclk insertion and skew | 350 ps, 80 ps | 243.6 ps, skew 36.9 ps at the slow corner, extracted | same |
 | core_clk insertion and skew over the top | 600 ps, 100 ps | routed and extracted: run 21 655.1 ps, skew 132.9 ps at the slow corner, 435.0 ps and 117.3 ps at the fast (latest on the loop's S0 gate; lane 2's latest flop alone at 605.1 ps); its ECO 655.9 ps and 132.6 ps, 446.6 ps and 128.0 ps; run 18 619.5 ps and 100.1 ps | [top run 21](runs/top_route21_n16.rst), [ECO on run 21](runs/top_eco21_n16.rst), [top run 18](runs/top_route18_n16.rst), `make measure-clocks` |
 | Gray pointer delay and bit-to-bit skew | 800 ps, 200 ps | write pointer 103.1 ps, 21.8 ps; read pointer 100.5 ps, 10.2 ps, extracted | lane run 12, `scripts/measure/gray.tcl` |
 | Static IR drop | 1% lane, 2% top | lane 0.38% VSS, 0.35% VDD at 16.13 mW (typical corner, workload run), fed at its 24 M6 pin shapes; top 0.78% VDD, 0.85% VSS at 198.75 mW with ideal supplies at its M7 pin shapes (run 18: 0.99% and 1.00%) | lane and top sign-off (top run 21) |
-| SLVT share | 35% or less | lane 9.1%, top 5.84% of cells (4,183, run 21; run 18 7.08%) | lane run 12, top runs 21 and 18, `scripts/measure/slvt.tcl` |
+| SLVT share | 35% or less | lane 9.1%, top 5.84% of cells (4,183, run 21; run 18 7.08%), 8.24% (5,896) after the threshold-voltage ECO | lane run 12, top runs 21 and 18, `scripts/measure/slvt.tcl` |
 | Scan shift | every chain | 79 of 79 chains with no mismatch on the routed netlists: the top's 15 (1 hclk of 85 flops, 14 core_clk of 1,184 or 1,185, reordered by clock leaf) and the lanes' 64 through their netlists; the lane alone 8 of 8 | top run 21 (run 18 too) and lane run 12, `make scan-shift-ral_top`, `make scan-shift-ral_lane` |
 | Four-state simulation after reset | no control output unknown | 0 unknown in 2,000 samples (Icarus), at the RTL of `48f762a` and at the frozen RTL | `make measure-xcheck` |
 
@@ -112,10 +123,12 @@ Open items, each also in `signoff/pending` where the command judges it:
 - Top setup: routed run 21 (main's RTL) misses by 153.9 ps at SS on 427
   endpoints, worst on the accumulator SRAMs' read data (typical-only
   views) and the loop's queue pick into `ramp_data`, although the same
-  database met within 1 ps after the tree. The flow has no setup repair on
-  a routed database: `repair_timing` in the ECO session stopped with
-  RSZ-0074, and crashed in the router's callback once the incremental
-  global route was opened after it.
+  database met within 1 ps after the tree. `repair_timing` cannot run on
+  the routed database (RSZ-0074, or a crash in the router's callback);
+  the threshold-voltage ECO takes its place and leaves -36.6 ps on 24
+  endpoints, 23 of them in the FFT butterfly `g_pair[1].u_bf2i`, whose
+  14-stage carry chain is all SL and is launched from band root 1's
+  latest leaf.
 - The clock tree: run 21's core_clk tree is 655.1 ps deep with 132.9 ps of
   skew at SS (limits 600 and 100 ps), against 565.4 ps within 23.1 ps on
   the tree stage's estimates. The trunk's west half came out 10 to 24 ps
@@ -188,6 +201,7 @@ Main make targets:
 | `make ral_top-cts`, `make ral_top-grt`, `make ral_top-route`, `make ral_top-finish` | the top through clock tree, global route, routing and GDS |
 | `make ral_lane-eco` | the slew ECO on the routed lane, whose result is the lane's final database for views, sign-off and hand-off |
 | `make ral_top-eco` | the clock branch, slew, load and hold ECO on the routed top, to a variant's GDS in `TOP_ECO` |
+| `make ral_top-vt` | the threshold-voltage ECO on a routed top (cells on failing setup paths to SL, on failing hold paths one flavour slower, no wire moved), to a variant's GDS in `TOP_VT` |
 | `make lane-views` | the routed lane's LEF, GDS and Liberty at the slow, typical and fast corners, one corner a session, for the top |
 | `make handoff` | the views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
 | `make signoff` | both levels to GDS, then `signoff run` at each level, the own measurements and the scan shifts; fails if any of them fails |
