@@ -215,19 +215,30 @@ ral_top-vt:
 	cp $(BUILD)/ral_top/results/1_2_yosys.v $(BUILD)/ral_top/results/scan_chains.txt $(TOP_VT)/ral_top/results/
 	$(MAKE) BUILD=$(TOP_VT) LANE_ABSTRACT=$(LANE_ABSTRACT) ral_top-eco-finish
 
-# Route, fill and finish of the placed ECO, alone when a route is repeated
+# Route, fill and finish of the placed ECO, alone when a route is repeated.
+# A route that stops on a pin without an access point (DRT-1231) is
+# started again once that pin's net has lost its wire, up to twice; the
+# stopped route's log is kept as eco_route_N.log.
 ral_top-eco-route:
-	DATABASE=$(TOP_ECO)/ral_top/objects/eco_placed.odb NETS=$(TOP_ECO)/ral_top/objects/eco_nets.txt \
-	  FILLERS="$$(cat $(TOP_ECO)/ral_top/objects/eco_fillers.txt)" OUTPUT=$(TOP_ECO)/ral_top/results/6_1_fill.odb \
-	  DRC_REPORT=$(TOP_ECO)/ral_top/reports/eco_route_drc.rpt THREADS=$(NUM_CORES) \
-	  $(OPENROAD) -no_init -exit flow/scripts/eco_top_route.tcl > $(TOP_ECO)/ral_top/logs/eco_route.log 2>&1
+	for try in 1 2 3; do \
+	  if DATABASE=$(TOP_ECO)/ral_top/objects/eco_placed.odb NETS=$(TOP_ECO)/ral_top/objects/eco_nets.txt \
+	    FILLERS="$$(cat $(TOP_ECO)/ral_top/objects/eco_fillers.txt)" OUTPUT=$(TOP_ECO)/ral_top/results/6_1_fill.odb \
+	    DRC_REPORT=$(TOP_ECO)/ral_top/reports/eco_route_drc.rpt THREADS=$(NUM_CORES) \
+	    $(OPENROAD) -no_init -exit flow/scripts/eco_top_route.tcl > $(TOP_ECO)/ral_top/logs/eco_route.log 2>&1; then \
+	    break; \
+	  fi; \
+	  cp $(TOP_ECO)/ral_top/logs/eco_route.log $(TOP_ECO)/ral_top/logs/eco_route_$$try.log; \
+	  if [ $$try -eq 3 ] || ! grep -q "DRT-1231" $(TOP_ECO)/ral_top/logs/eco_route.log; then \
+	    echo "ECO route failed: $(TOP_ECO)/ral_top/logs/eco_route_$$try.log"; exit 1; \
+	  fi; \
+	  $(MAKE) TOP_ECO=$(TOP_ECO) ral_top-eco-release || exit 1; \
+	done
 	cp $(BUILD)/ral_top/results/6_final.sdc $(TOP_ECO)/ral_top/results/6_1_fill.sdc
 	cp $(BUILD)/ral_top/results/1_2_yosys.v $(BUILD)/ral_top/results/scan_chains.txt $(TOP_ECO)/ral_top/results/
 	$(MAKE) BUILD=$(TOP_ECO) LANE_ABSTRACT=$(LANE_ABSTRACT) ral_top-eco-finish
 
-# A route that stops on a pin without an access point (DRT-1231) is
-# repeated once that pin's net has lost its wire:
-#   make ral_top-eco-release ral_top-eco-route
+# The nets of the pins that the last ECO route found without an access
+# point lose their wires (ral_top-eco-route calls it)
 ral_top-eco-release:
 	DATABASE=$(TOP_ECO)/ral_top/objects/eco_placed.odb NETS=$(TOP_ECO)/ral_top/objects/eco_nets.txt \
 	  PINS="$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_ECO)/ral_top/logs/eco_route.log)" \
