@@ -92,6 +92,13 @@ ral_lane-eco-finish:
 	$(call orfs,ral_lane) do-6_report do-gds
 	cp $(BUILD)/ral_lane/results/6_1_merged.gds $(BUILD)/ral_lane/results/6_final.gds
 
+# The top's final database: the routed top, its threshold-voltage ECO, the
+# top ECO on that result, and a last threshold-voltage pass on the ECO's
+# routes (runs/top_eco22_n16.rst). Its sign-off, scan shift, measurements
+# and hand-off read it from TOP_FINAL.
+TOP_FINAL_WORK = $(BUILD)/top_final
+TOP_FINAL = $(TOP_FINAL_WORK)/vt2/ral_top/results
+
 # The top reads the lane as a macro through views written from the lane's
 # most advanced database: the final lane after its ECO, or the flow's own
 # stages until that exists.
@@ -130,19 +137,19 @@ $(LANE_ROUTED_VIEWS)/ral_lane.lef: $(LANE_FINAL)/6_final.odb flow/scripts/write_
 # Hand-off views of both levels from their routed databases: GDS, LEF,
 # Liberty for each corner, netlist, SPEF and the SDC of each mode
 HANDOFF = $(BUILD)/handoff
-handoff: lane-views $(BUILD)/ral_top/results/6_final.odb
+handoff: lane-views $(TOP_FINAL)/6_final.odb
 	mkdir -p $(HANDOFF)/ral_lane $(HANDOFF)/ral_top $(BUILD)/ral_top/logs
 	cp $(LANE_ROUTED_VIEWS)/ral_lane.lef $(LANE_ROUTED_VIEWS)/ral_lane.gds $(LANE_ROUTED_VIEWS)/ral_lane_*.lib $(HANDOFF)/ral_lane/
 	for corner in slow typical fast; do \
-	  LEVEL=ral_top DATABASE=$(BUILD)/ral_top/results/6_final.odb SPEF=$(BUILD)/ral_top/results/6_final.spef \
+	  LEVEL=ral_top DATABASE=$(TOP_FINAL)/6_final.odb SPEF=$(TOP_FINAL)/6_final.spef \
 	    MACRO_VIEWS=$(LANE_ROUTED_VIEWS) OUTPUT=$(HANDOFF)/ral_top CORNER=$$corner \
 	    $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/scripts/write_abstract.tcl \
 	    > $(BUILD)/ral_top/logs/handoff_$$corner.log 2>&1 || exit 1; \
 	done
 	cp $(LANE_FINAL)/6_final.v $(HANDOFF)/ral_lane/ral_lane.v
 	cp $(LANE_FINAL)/6_final.spef $(HANDOFF)/ral_lane/ral_lane.spef
-	cp $(BUILD)/ral_top/results/6_final.v $(HANDOFF)/ral_top/ral_top.v
-	cp $(BUILD)/ral_top/results/6_final.spef $(HANDOFF)/ral_top/ral_top.spef
+	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/ral_top/ral_top.v
+	cp $(TOP_FINAL)/6_final.spef $(HANDOFF)/ral_top/ral_top.spef
 	for level in ral_lane ral_top; do \
 	  cp flow/sdc/$$level.func.sdc flow/sdc/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
 	done
@@ -249,6 +256,15 @@ ral_top-eco-finish:
 	$(call orfs,ral_top) do-6_report do-gds
 	cp $(BUILD)/ral_top/results/6_1_merged.gds $(BUILD)/ral_top/results/6_final.gds
 
+# The top's final database (ral_top-final below)
+$(TOP_FINAL)/6_final.odb: $(BUILD)/ral_top/results/6_final.odb
+	$(MAKE) ral_top-final
+ral_top-final:
+	$(MAKE) ral_top-vt TOP_VT=$(TOP_FINAL_WORK)/vt1
+	$(MAKE) ral_top-eco TOP_ECO_DATABASE=$(TOP_FINAL_WORK)/vt1/ral_top/results/6_1_fill.odb TOP_ECO=$(TOP_FINAL_WORK)/eco
+	$(MAKE) ral_top-vt BUILD=$(TOP_FINAL_WORK)/eco TOP_VT=$(TOP_FINAL_WORK)/vt2 \
+	  LANE_ROUTED_VIEWS=$(LANE_ROUTED_VIEWS) LANE_ABSTRACT=$(LANE_ABSTRACT)
+
 # Lane through global placement, as in CI
 ci-place:
 	$(call orfs,ral_lane) 3_3_place_gp
@@ -285,6 +301,7 @@ check-floorplan-bad:
 # for the placed one), about four minutes
 SCAN_STAGE ?= 6_final
 LANE_SCAN_RESULTS = $(if $(filter 6_final,$(SCAN_STAGE)),$(LANE_FINAL),$(BUILD)/ral_lane/results)
+TOP_SCAN_RESULTS = $(if $(filter 6_final,$(SCAN_STAGE)),$(TOP_FINAL),$(BUILD)/ral_top/results)
 scan-shift-ral_lane:
 	LEVEL=ral_lane DATABASE=$(LANE_SCAN_RESULTS)/$(SCAN_STAGE).odb PLAN=$(LANE_SCAN_RESULTS)/scan_chains.txt \
 	  OUT=$(BUILD)/scan_shift/ral_lane scripts/scan_shift.sh
@@ -292,7 +309,7 @@ scan-shift-ral_lane:
 # The top's own chains and every lane's through the lane netlists, about 75
 # minutes and 6 GB in Icarus
 scan-shift-ral_top:
-	LEVEL=ral_top DATABASE=$(BUILD)/ral_top/results/$(SCAN_STAGE).odb PLAN=$(BUILD)/ral_top/results/scan_chains.txt \
+	LEVEL=ral_top DATABASE=$(TOP_SCAN_RESULTS)/$(SCAN_STAGE).odb PLAN=$(TOP_SCAN_RESULTS)/scan_chains.txt \
 	  LANE_DATABASE=$(LANE_SCAN_RESULTS)/$(SCAN_STAGE).odb LANE_PLAN=$(LANE_SCAN_RESULTS)/scan_chains.txt \
 	  OUT=$(BUILD)/scan_shift/ral_top scripts/scan_shift.sh
 
@@ -326,9 +343,10 @@ signoff:
 	$(MAKE) ral_lane-eco
 	$(MAKE) lane-views
 	$(MAKE) ral_top-finish
+	$(MAKE) ral_top-final
 	failed=; \
 	$(SIGNOFF) run signoff/ral_lane.toml -D results=$(LANE_FINAL) -j $(NUM_CORES) --out build/signoff/ral_lane || failed="$$failed ral_lane"; \
-	$(SIGNOFF) run signoff/ral_top.toml -j $(NUM_CORES) --out build/signoff/ral_top || failed="$$failed ral_top"; \
+	$(SIGNOFF) run signoff/ral_top.toml -D results=$(TOP_FINAL) -j $(NUM_CORES) --out build/signoff/ral_top || failed="$$failed ral_top"; \
 	$(MAKE) measure || failed="$$failed measure"; \
 	$(MAKE) measure-bad || failed="$$failed measure-bad"; \
 	$(MAKE) scan-shift-ral_lane || failed="$$failed scan-shift-ral_lane"; \
@@ -360,4 +378,5 @@ picture-top:
 
 # Measurements that sign-off does not make
 LANE_RESULTS = $(LANE_FINAL)
+TOP_RESULTS = $(TOP_FINAL)
 include scripts/measure.mk

@@ -531,12 +531,22 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - `top_eco22_n16.rst`_
    * - top ECO 22, on the threshold-voltage ECO
      - top, 16
-     - ECO placed, route started again after DRT-1231
-     - -17.4 on its estimates
+     - ECO routed (second start after DRT-1231), GDS
+     - -80.2 extracted (-17.4 on its estimates)
+     - -0.47 extracted
+     - -3.3 extracted (slow), -31.4 (fast)
      - \-
-     - 0 on its estimates
+     - 0 (router)
      - \-
+     - `top_eco22_n16.rst`_
+   * - final top database (threshold-voltage pass on ECO 22)
+     - top, 16
+     - cells swapped on the routed ECO, GDS, part of sign-off
+     - -29.6 extracted
+     - -0.157 extracted
+     - -3.3 extracted (slow), -31.4 (fast)
      - \-
+     - 0 (ECO 22's routes)
      - \-
      - `top_eco22_n16.rst`_
 

@@ -158,5 +158,129 @@ again from the placed ECO at twelve threads::
    make ral_top-eco-release BUILD=build/top21 TOP_ECO=build/top_eco22 NUM_CORES=12
    make ral_top-eco-route BUILD=build/top21 TOP_ECO=build/top_eco22 NUM_CORES=12
 
+The second route had 812 nets without wires and converged in 58.7
+minutes, pin access included::
+
+   [INFO FLW-0100] 812 changed nets without wires.
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 100% with 3436 violations.
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 100% with 287 violations.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+       Completing 100% with 163 violations.
+   [INFO DRT-0195] Start 3rd optimization iteration.
+       Completing 100% with 10 violations.
+   [INFO DRT-0195] Start 4th guides tiles iteration.
+       Completing 100% with 2 violations.
+   [INFO DRT-0195] Start 5th guides tiles iteration.
+       Completing 100% with 2 violations.
+       Completing 100% with 0 violations.
+   [INFO FLW-0101] Detailed route took 58.733333333333334 minutes.
+
+The Makefile's ECO route now does the release and the second start by
+itself when the router stops with DRT-1231.
+
+The flow's final report and GDS followed (``ral_top-eco-finish``).
+
+The clock tree after the route
+==============================
+
+The routed ECO's clock arrivals (its own SPEF, slow corner, read with the
+same per-buffer dump as in run 21's record) against run 21's:
+
+===============================================  ===============  ===============
+Branch (earliest to latest register, SS, ps)     Run 21           ECO 22
+===============================================  ===============  ===============
+loop's S0 gate (1,268 registers)                 577.7 to 655.1   578.9 to 631.7
+accumulator burst gate (784)                     577.9 to 610.8   559.8 to 592.9
+band root 1, ungated (2,430)                     572.0 to 618.2   554.8 to 601.0
+east accumulator SRAM's clock                    615.7            598.4
+loop's queue entry 1 gate (768)                  577.0 to 611.9   558.1 to 593.5
+combiner R buffer 0 gate (576)                   596.9 to 611.8   577.8 to 592.8
+loop's copy gate ``g_copy[4]`` slope (32)        593.6 to 597.5   575.4 to 579.4
+loop's held gate (576)                           525.8 to 592.9   526.4 to 592.8
+band root 0 (1,928)                              535.6 to 578.9   537.3 to 580.6
+lane 2's ``core_clk`` pin                        344.7            346.6
+===============================================  ===============  ===============
+
+``make measure-clocks`` on the ECO (``MEASURE_DIR=build/measure_eco22``):
+core_clk insertion 631.7 ps and skew 108.4 ps at SS, 412.5 ps and 94.0 ps
+at FF (run 21: 655.1 / 132.9 and 435.0 / 117.3), latest sink
+``u_track.s0_back[0][13]``, earliest ``u_track.held_s1_i_n[0][20]``.
+
+The branches that lost a delay cell came 17 to 19 ps earlier, as meant,
+and the burst gate kept its upstream buffer this time (592.9 ps, where the
+first ECO had made it 622.2). The two moves gained less than the session
+had estimated. ``clkbuf_3_3__f`` now sits beside its leaves, and they
+came 28 ps earlier (leaf 5: 637.2 to 608.7 ps), but the long wire moved to
+its input: ``clkbuf_2_1_0``, a BUFx8 that drives both moved buffers, now
+drives about 40 um with 47.1 ps of slew, and the moved buffers' outputs
+came 32 to 35 ps later than before. Below ``clkbuf_3_2__f`` the leaves
+gained only 1 to 4 ps (leaf 3: 630.3 to 628.1 ps), and they now hold the
+tree's latest register. The next step there is a strong driver for
+``clkbuf_2_1_0``'s net (or a move of that buffer with its two loads),
+judged on routed values again. Lane 2's latest flop stays at about 607 ps
+(its pin at 346.6 ps and the lane's own 260.4 ps), so the trunk's west
+half has to come about 7 ps earlier as well.
+
+Threshold-voltage pass on the routed ECO
+========================================
+
+The ECO's new routes and cells moved setup again, so the threshold-voltage
+step ran once more, on the ECO's own extraction::
+
+   make ral_top-vt BUILD=build/top_eco22 TOP_VT=build/top_vt22 LANE_ROUTED_VIEWS=build/top21/ral_lane/views \
+     LANE_ABSTRACT=build/top21/ral_lane/abstract NUM_CORES=8
+
+From ``build/top_vt22/ral_top/logs/eco_vt.log``::
+
+   Before: setup -80.2 ps at slow (25 endpoints, TNS -0.47 ns), hold -31.4 ps at fast (15 endpoints), hold -3.3 ps at slow
+   Setup pass 1, 73 cells to SL on 35 endpoints: setup -29.6 ps at slow (13 endpoints, TNS -0.16 ns), ...
+   Setup pass 2, 1 cells to SL on 18 endpoints: ...
+   Setup pass 3, 1 cells to SL on 18 endpoints: ...
+   Setup pass 4, 0 cells to SL on 18 endpoints: ...
+   Hold pass 1, 4 cells slower on 44 endpoints: ...
+   Hold pass 2, 0 cells slower on 40 endpoints: ...
+   Logic and sequential cells by flavour after the swaps: SL 5971 R 37604 L 28171; 79 swaps
+
+This database (``build/top_vt22/ral_top/results``) is the top's final
+one. ``make ral_top-final`` now makes the same three steps from the
+routed top into ``$(BUILD)/top_final``, and ``make signoff``, the
+measurements, the scan shift and the hand-off read its result; the
+figures here come from the three commands above, run one by one.
+
+Sign-off
+========
+
+::
+
+   signoff run signoff/ral_top.toml -D results=build/top_vt22/ral_top/results \
+     --only corners,parasitics,slack,electrical,placement,routing,lvs -j 6 --out build/signoff/ral_top_vt22
+
+==========================================  ==============  ==============  ==============
+Figure (sign-off, extracted)                Run 21          Run 21 + VT     Final (ECO 22
+                                                                            + VT)
+==========================================  ==============  ==============  ==============
+Setup, func, SS (ps)                        -153.9          -36.6           -29.6
+Setup endpoints missing, TNS (ns)           427, -14.17     24, -0.476      13, -0.157
+Hold SS / TT / FF (ps)                      -24.1 / -34.3   -24.1 / -34.3   -3.3 / -22.6
+                                            / -57.0         / -57.0         / -31.4
+Hold endpoints missing, SS / TT / FF        36 / 138 / 305  36 / 137 / 285  1 / 4 / 15
+Slew misses SS / TT / FF                    238 / 71 / 93   179 / 71 / 93   11 / 1 / 6
+Load misses SS / TT / FF                    3 / 3 / 3       3 / 3 / 3       1 / 1 / 1
+==========================================  ==============  ==============  ==============
+
+Placement, parasitics, corners and LVS pass on the final database; shift mode
+reads the same slack and electrical figures as func mode. Its setup
+misses are the accumulator SRAM's read data into the read window (-29.6
+ps, one endpoint) and the FFT butterfly ``g_pair`` (-18.3 ps, 12
+endpoints). Its hold misses at FF all end at the loop's S0 registers,
+from the held and S1 words, the accumulator's bin and the scan input. The
+worst (-31.4 ps, ``held_s0_n[1][158]`` to ``s0_back[0][61]``'s scan
+input) ends on leaf 79 below ``clkbuf_3_2__f``, clocked at 626.5 ps (SS),
+where the session had read the whole S0 branch at 613.4 ps at most. The worst slew is 356.0 ps at
+``hold27866/A`` (SS), and the one load miss is ``_66784_/Y`` at 23.3 fF
+against 23.04 fF.
+
 .. _top_route21_n16.rst: top_route21_n16.rst
 .. _top_eco21_n16.rst: top_eco21_n16.rst

@@ -10,8 +10,8 @@ hardened lane partitions (`ral_lane`) under a top (`ral_top`) with four SRAMs.
 
 ![routed top](doc/images/ral_top_6_final.png)
 
-The top routed with its eight lanes and four SRAMs (top run 21, 740.448 x
-223.02 um). The routed lane alone (run 12 with its slew ECO, 92.016 x
+The top routed with its eight lanes and four SRAMs (its final database,
+top run 21 with its ECOs, 740.448 x 223.02 um). The routed lane alone (run 12 with its slew ECO, 92.016 x
 126.9 um) is in [doc/images/ral_lane_placed.png](doc/images/ral_lane_placed.png).
 
 The design is described in [doc/specification.rst](doc/specification.rst),
@@ -80,21 +80,26 @@ stays the top's reference database, with the ECO beside it.
 
 A threshold-voltage ECO (`make ral_top-vt`) now repairs setup on a routed
 top without moving a wire: cells on failing setup paths go to SL where
-hold can spare it, and cells on failing hold paths one flavour slower.
-On run 21 it swapped 1,837 cells, and sign-off's slack reads -36.6 ps at
-SS on 24 endpoints instead of -153.9 ps on 427, 23 of them in one FFT
-butterfly's carry chain, whose cells were SL already
-([record](runs/top_eco22_n16.rst)); hold is unchanged (-57.0 ps at FF),
-since its worst paths are scan links with no logic cell. A second top ECO
-on that result moves the two buffers of the loop's S0 tree that stood 61
-and 71 um from their leaves; its route is in progress.
+hold can spare it, and cells on failing hold paths one flavour slower. On
+run 21 alone it took sign-off's setup from -153.9 ps on 427 endpoints to
+-36.6 ps on 24. The top's **final database** is run 21 through three ECO
+steps, which `make ral_top-final` runs and `make signoff` and `make
+handoff` read: that threshold-voltage ECO, a second top ECO on its result
+(two S0 clock buffers that stood 61 and 71 um from their leaves moved to
+them, twelve delay cells out, slew and hold repaired), and a last
+threshold-voltage pass on the new routes
+([record](runs/top_eco22_n16.rst)). Sign-off on it: setup -29.6 ps on 13
+endpoints, hold -3.3 / -22.6 / -31.4 ps at SS / TT / FF on 1 / 4 / 15
+endpoints (all into the loop's S0 registers), 11 slew misses at SS and one
+load miss; placement, parasitics and corners pass. Its core_clk tree is
+631.7 ps deep with 108.4 ps of skew at SS (94.0 ps at FF).
 
 Figures by source: the lane's RTL of `0c3935b`, which has not changed, lane
 run 12 started at `2bc345a` and its ECO stage at `9907fc7` (views rewritten
 at `3130f8c` with the kit's transition limit on each pin); top run 18 from the RTL of
 `8ac4d38` with the flow of `8f89584`, signed off with the configuration of
 `de8fa39`; top run 21 from the RTL of `1c99bd6` with the flow of
-`f4307c4` (up to the tree) and `45329fb` (routing, with no repair after global route), judged by every check from a checkout of `d449f93`; the top's ECO on run 21 from the stage of `b7298fd`; the threshold-voltage ECO on run 21 from the stage of `6d42485` (its run predates only that commit's closing cell count in the log), judged by sign-off at `ae5da45`; the top's bench,
+`f4307c4` (up to the tree) and `45329fb` (routing, with no repair after global route), judged by every check from a checkout of `d449f93`; the top's ECO on run 21 from the stage of `b7298fd`; the threshold-voltage ECO on run 21 from the stage of `6d42485` (its run predates only that commit's closing cell count in the log), judged by sign-off at `ae5da45`; the final top database from that result, the top ECO of `120e52e` and the threshold-voltage pass of `ae5da45` (its route restarted as `cfb4acf` now does by itself), judged by sign-off and measured at `cfb4acf`; the top's bench,
 coverage and mutants at `1c99bd6` unless a row names run 18's sign-off.
 
 | Target | Goal | Measured | Run |
@@ -107,47 +112,45 @@ coverage and mutants at `1c99bd6` unless a row names run 18's sign-off.
 | Lane cells | 27,000 planned, 81,000 size limit | 41,233 synthesized | lane run 12 |
 | Top own cells | 18,000 planned, sign-off's size limit 1.5 times the 36,000 ceiling | 55,250 synthesized at the fourth timing round's RTL; 55,058 at the frozen RTL (size check passes in run 18's sign-off) | [top run 21](runs/top_route21_n16.rst), [top run 18](runs/top_route18_n16.rst) |
 | Lane timing, slow corner | -45 ps or better | routed and extracted: setup +32.1 ps, hold +4.2 ps, recovery and removal met in both modes at every corner (sign-off slack) | lane run 12 with its slew ECO, [sign-off](runs/lane_signoff_n16.rst) |
-| Top WNS, slow corner | -45 ps or better | main's RTL (run 21): -0.6 ps, TNS -0.001 ns after the tree (propagated clocks, placement parasitics); routed and extracted (sign-off slack): setup -153.9 ps on 427 endpoints, hold -24.1 ps at SS and -57.0 ps at FF; its threshold-voltage ECO setup -36.6 ps on 24 endpoints, hold unchanged; its first ECO setup -183.6 ps, hold -20.5 ps at SS and -58.7 ps at FF. Frozen RTL (run 18): setup -269.2 ps, hold -37.8 ps at SS | [top run 21](runs/top_route21_n16.rst), [threshold-voltage ECO](runs/top_eco22_n16.rst), [ECO on run 21](runs/top_eco21_n16.rst), [top run 18](runs/top_route18_n16.rst) |
+| Top WNS, slow corner | -45 ps or better | main's RTL (run 21): -0.6 ps, TNS -0.001 ns after the tree (propagated clocks, placement parasitics); routed and extracted (sign-off slack): setup -153.9 ps on 427 endpoints, hold -24.1 ps at SS and -57.0 ps at FF; its threshold-voltage ECO setup -36.6 ps on 24 endpoints, hold unchanged; the **final database** setup -29.6 ps on 13 endpoints, hold -3.3 ps at SS and -31.4 ps at FF on 1 and 15 endpoints; run 21's first ECO setup -183.6 ps, hold -20.5 ps at SS and -58.7 ps at FF. Frozen RTL (run 18): setup -269.2 ps, hold -37.8 ps at SS | [top run 21](runs/top_route21_n16.rst), [final database](runs/top_eco22_n16.rst), [ECO on run 21](runs/top_eco21_n16.rst), [top run 18](runs/top_route18_n16.rst) |
 | Lane utilization | 58% | 58.06% routed (6,718.6 um2 in 11,572.6 um2 of core) | lane run 12, `scripts/measure/utilization.tcl` |
 | core_clk insertion and skew in the lane | within the 600 ps and 100 ps of the whole | 260.4 ps, skew 30.8 ps at the slow corner, extracted | lane run 12, `scripts/measure/clocks.tcl` |
 | rclk insertion and skew | 350 ps, 80 ps | 243.6 ps, skew 36.9 ps at the slow corner, extracted | same |
-| core_clk insertion and skew over the top | 600 ps, 100 ps | routed and extracted: run 21 655.1 ps, skew 132.9 ps at the slow corner, 435.0 ps and 117.3 ps at the fast (latest on the loop's S0 gate; lane 2's latest flop alone at 605.1 ps); its ECO 655.9 ps and 132.6 ps, 446.6 ps and 128.0 ps; run 18 619.5 ps and 100.1 ps | [top run 21](runs/top_route21_n16.rst), [ECO on run 21](runs/top_eco21_n16.rst), [top run 18](runs/top_route18_n16.rst), `make measure-clocks` |
+| core_clk insertion and skew over the top | 600 ps, 100 ps | routed and extracted: final database 631.7 ps, skew 108.4 ps at the slow corner, 412.5 ps and 94.0 ps at the fast (latest below the moved S0 buffer `clkbuf_3_2__f`; lane 2's latest flop about 607 ps); run 21 655.1 ps, skew 132.9 ps at the slow corner, 435.0 ps and 117.3 ps at the fast (latest on the loop's S0 gate; lane 2's latest flop alone at 605.1 ps); run 21's first ECO 655.9 ps and 132.6 ps, 446.6 ps and 128.0 ps; run 18 619.5 ps and 100.1 ps | [final database](runs/top_eco22_n16.rst), [top run 21](runs/top_route21_n16.rst), [ECO on run 21](runs/top_eco21_n16.rst), [top run 18](runs/top_route18_n16.rst), `make measure-clocks` |
 | Gray pointer delay and bit-to-bit skew | 800 ps, 200 ps | write pointer 103.1 ps, 21.8 ps; read pointer 100.5 ps, 10.2 ps, extracted | lane run 12, `scripts/measure/gray.tcl` |
 | Static IR drop | 1% lane, 2% top | lane 0.38% VSS, 0.35% VDD at 16.13 mW (typical corner, workload run), fed at its 24 M6 pin shapes; top 0.78% VDD, 0.85% VSS at 198.75 mW with ideal supplies at its M7 pin shapes (run 18: 0.99% and 1.00%) | lane and top sign-off (top run 21) |
-| SLVT share | 35% or less | lane 9.1%, top 5.84% of cells (4,183, run 21; run 18 7.08%), 8.24% (5,896) after the threshold-voltage ECO | lane run 12, top runs 21 and 18, `scripts/measure/slvt.tcl` |
+| SLVT share | 35% or less | lane 9.1%, top 5.84% of cells (4,183, run 21; run 18 7.08%), 8.24% (5,896) after the threshold-voltage ECO, 8.32% (5,971 of 71,755) in the final database | lane run 12, top runs 21 and 18, `scripts/measure/slvt.tcl` |
 | Scan shift | every chain | 79 of 79 chains with no mismatch on the routed netlists: the top's 15 (1 hclk of 85 flops, 14 core_clk of 1,184 or 1,185, reordered by clock leaf) and the lanes' 64 through their netlists; the lane alone 8 of 8 | top run 21 (run 18 too) and lane run 12, `make scan-shift-ral_top`, `make scan-shift-ral_lane` |
 | Four-state simulation after reset | no control output unknown | 0 unknown in 2,000 samples (Icarus), at the RTL of `48f762a` and at the frozen RTL | `make measure-xcheck` |
 
 Open items, each also in `signoff/pending` where the command judges it:
 
-- Top setup: routed run 21 (main's RTL) misses by 153.9 ps at SS on 427
-  endpoints, worst on the accumulator SRAMs' read data (typical-only
-  views) and the loop's queue pick into `ramp_data`, although the same
-  database met within 1 ps after the tree. `repair_timing` cannot run on
-  the routed database (RSZ-0074, or a crash in the router's callback);
-  the threshold-voltage ECO takes its place and leaves -36.6 ps on 24
-  endpoints, 23 of them in the FFT butterfly `g_pair[1].u_bf2i`, whose
-  14-stage carry chain is all SL and is launched from band root 1's
-  latest leaf.
-- The clock tree: run 21's core_clk tree is 655.1 ps deep with 132.9 ps of
-  skew at SS (limits 600 and 100 ps), against 565.4 ps within 23.1 ps on
-  the tree stage's estimates. The trunk's west half came out 10 to 24 ps
-  late and the gates below it 32 to 75 ps late, worst the loop's S0 gate at
-  the end of a 114 um wire from a BUFx8; lane 2's latest flop is at 605.1
-  ps on the trunk alone. The ECO's clock step took 16 to 20 ps off the
-  branches whose delay cells sat inside a chain but lost as much at the S0
-  and burst gates, so the tree did not move. Sign-off's clocks check on run
-  21 finds 3 of 666 port registers over the 44.4 ps port skew (worst
-  `u_track.part_value[233]`, 63.6 ps) and 9 clock pins over the 60 ps clock
-  slew at TT (worst 89.4 ps), all on the loop.
-- Hold, slew and load after routing: run 21 misses hold at 36 endpoints at
-  SS and 305 at FF, the slew limit at 238 pins and the load limit at 3
-  drivers. Its ECO fixed most of the slew (22 left at SS) but left hold at
-  229 endpoints at FF, because the session read the S0 branch about 50 ps
-  early, and made setup 29.7 ps worse through long nets that its slew
-  buffers drive. A next round needs routed values for the edited clock
-  nets, the clock cells kept out of `repair_design`, and a setup check on
-  the new long nets.
+- Top setup: the final database misses by 29.6 ps at SS on 13 endpoints:
+  the accumulator SRAM's read data into the read window (typical-only
+  view) and 12 in the FFT butterfly `g_pair`, whose 14-stage carry chain
+  is all SL. `repair_timing` cannot run on a routed database in this
+  OpenROAD (RSZ-0074, or a crash in the router's callback), so the
+  threshold-voltage ECO stands in; what is left needs sizing or a new
+  route for these paths.
+- The clock tree: core_clk is 631.7 ps deep with 108.4 ps of skew at SS in
+  the final database (limits 600 and 100 ps; run 21 655.1 and 132.9). The
+  latest registers sit below `clkbuf_3_2__f` of the loop's S0 tree, whose
+  move toward its leaves gained only 1 to 4 ps because the long wire moved
+  to the input of both moved buffers (a BUFx8 now drives about 40 um with
+  47 ps of slew); lane 2's latest flop is at about 607 ps on the trunk's
+  west half. The tree stage's estimate (M5's resistance for every clock
+  wire) read branch nets with many loads at half their extracted delay,
+  where the trunk's straight nets matched; a new tree would need that
+  estimate first. Sign-off's clocks check (port skew, clock slew) on the
+  final tree is in its record.
+- Hold, slew and load: the final database misses hold at 1 / 4 / 15
+  endpoints at SS / TT / FF (worst -31.4 ps, into the S0 registers that the
+  ECO read 13 ps early), the slew limit at 11 pins at SS (worst 356.0 ps)
+  and the load limit at one driver (23.3 against 23.04 fF).
+- DRC, IR drop, power, the function checks and the scan shift have not run
+  on the final database; they ran on routed run 21, whose cells and wires
+  it keeps but for the ECOs' 1,916 swaps, 186 new and 225 resized cells
+  and 812 rerouted nets.
 - `make signoff` and `make handoff` have not run from a clean checkout in
   one call; their parts ran one by one on lane run 12 with its ECO and top
   run 18.
@@ -200,11 +203,12 @@ Main make targets:
 | `make ral_lane-finish` | the lane through clock tree, routing and GDS |
 | `make ral_top-cts`, `make ral_top-grt`, `make ral_top-route`, `make ral_top-finish` | the top through clock tree, global route, routing and GDS |
 | `make ral_lane-eco` | the slew ECO on the routed lane, whose result is the lane's final database for views, sign-off and hand-off |
-| `make ral_top-eco` | the clock branch, slew, load and hold ECO on the routed top, to a variant's GDS in `TOP_ECO` |
+| `make ral_top-eco` | the clock branch (delay cells out, buffers far from their loads moved), slew, load and hold ECO on a routed top, to a variant's GDS in `TOP_ECO` |
+| `make ral_top-final` | the top's final database from the routed top: threshold-voltage ECO, top ECO on its result, threshold-voltage pass on the ECO's routes, in `build/top_final` |
 | `make ral_top-vt` | the threshold-voltage ECO on a routed top (cells on failing setup paths to SL, on failing hold paths one flavour slower, no wire moved), to a variant's GDS in `TOP_VT` |
 | `make lane-views` | the routed lane's LEF, GDS and Liberty at the slow, typical and fast corners, one corner a session, for the top |
 | `make handoff` | the views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
-| `make signoff` | both levels to GDS, then `signoff run` at each level, the own measurements and the scan shifts; fails if any of them fails |
+| `make signoff` | both levels to GDS and their final databases (the lane's ECO, the top's `ral_top-final`), then `signoff run` at each level, the own measurements and the scan shifts; fails if any of them fails |
 | `make picture-top` | picture of the top's most advanced stage after placement |
 | `make measure`, `make measure-bad` | the project's own measurements of the targets that sign-off does not make, and their planted failures |
 | `make rebuild` | everything from a clean build folder |
