@@ -270,7 +270,7 @@ Slew misses SS / TT / FF                    238 / 71 / 93   179 / 71 / 93   11 /
 Load misses SS / TT / FF                    3 / 3 / 3       3 / 3 / 3       1 / 1 / 1
 ==========================================  ==============  ==============  ==============
 
-Placement, parasitics, corners and LVS pass on the final database; shift mode
+Placement, parasitics, corners, routing and LVS pass on the final database; shift mode
 reads the same slack and electrical figures as func mode. Its setup
 misses are the accumulator SRAM's read data into the read window (-29.6
 ps, one endpoint) and the FFT butterfly ``g_pair`` (-18.3 ps, 12
@@ -281,6 +281,38 @@ input) ends on leaf 79 below ``clkbuf_3_2__f``, clocked at 626.5 ps (SS),
 where the session had read the whole S0 branch at 613.4 ps at most. The worst slew is 356.0 ps at
 ``hold27866/A`` (SS), and the one load miss is ``_66784_/Y`` at 23.3 fF
 against 23.04 fF.
+
+``make measure-slvt`` on it (``build/measure_vt22``): 5,971 SLVT cells of
+71,755, 8.32%. Flat timing across both levels (``make measure-flat
+MEASURE_DIR=build/measure_vt22``, lane run 12's ECO netlist and SPEF):
+
+======================  ===============  ======================================
+Mode, corner            Setup (ps)       Hold (ps), worst endpoint
+======================  ===============  ======================================
+func, slow              -29.6            -40.6, ``xsp_im_next[148]``
+func, fast              +159.7           -31.4, ``u_track.s0_back[0][61]`` (SI)
+shift, slow             +526.8           -43.3, ``u_dfe_pipe.west_stage[234]``
+shift, fast             +669.4           -28.9, ``xsp_im_next[171]``
+======================  ===============  ======================================
+
+Run 21 read func hold -51.8 ps at slow and -57.0 ps at fast, shift hold
+-60.3 and -39.5 ps. The top-level sign-off does not see the misses on
+``xsp_im_next`` (top registers fed from lane outputs) and on the DFE's west
+stage, which only flat timing shows; they were not studied here.
+
+Not done
+========
+
+* DRC, IR drop, power, the function and logic checks were not run on the
+  final database; routed run 21 has them all. The scan shift on its
+  netlist was started at the end of the session (``make scan-shift-ral_top
+  BUILD=build/top_vt22 LANE_ECO=build/lane_eco
+  TOP_FINAL=build/top_vt22/ral_top/results``).
+* ``make ral_top-final`` has not run as one command; its three steps ran
+  one by one as above, the ECO's route with its restart by hand.
+* The hold misses into the S0 registers and the clock tree's remaining
+  excess need a driver for ``clkbuf_2_1_0``'s net, judged on routed
+  values; the trunk's west half needs about 7 ps for lane 2.
 
 .. _top_route21_n16.rst: top_route21_n16.rst
 .. _top_eco21_n16.rst: top_eco21_n16.rst
