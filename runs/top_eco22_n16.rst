@@ -282,6 +282,15 @@ where the session had read the whole S0 branch at 613.4 ps at most. The worst sl
 ``hold27866/A`` (SS), and the one load miss is ``_66784_/Y`` at 23.3 fF
 against 23.04 fF.
 
+Sign-off's clocks check ran on top ECO 22 before the last pass, whose
+swaps touch no clock net (``signoff run ... -D
+results=build/top_eco22/ral_top/results --only clocks -j 2 --out
+build/signoff/ral_top_eco22_clocks``, 83 minutes): 13 of 16 items pass;
+1 of 666 port registers is over the 44.4 ps port skew at SS in func mode
+only (``u_track.part_value[233]``, 45.6 ps; run 21: 3, 63.6 ps), and 9
+clock pins are over the 60 ps clock slew at TT in both modes (worst 88.3
+ps at ``u_track.part_value[38]``; run 21: 89.4 ps).
+
 ``make measure-slvt`` on it (``build/measure_vt22``): 5,971 SLVT cells of
 71,755, 8.32%. Flat timing across both levels (``make measure-flat
 MEASURE_DIR=build/measure_vt22``, lane run 12's ECO netlist and SPEF):
@@ -304,7 +313,8 @@ Not done
 ========
 
 * DRC, IR drop, power, the function and logic checks were not run on the
-  final database; routed run 21 has them all. The scan shift on its
+  final database; routed run 21 has them all. The clocks check ran on
+  top ECO 22, whose clock tree the final database keeps. The scan shift on its
   netlist was started at the end of the session (``make scan-shift-ral_top
   BUILD=build/top_vt22 LANE_ECO=build/lane_eco
   TOP_FINAL=build/top_vt22/ral_top/results``).

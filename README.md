@@ -141,10 +141,10 @@ Open items, each also in `signoff/pending` where the command judges it:
   west half. The tree stage's estimate (M5's resistance for every clock
   wire) read branch nets with many loads at half their extracted delay,
   where the trunk's straight nets matched; a new tree would need that
-  estimate first. Sign-off's clocks check (port skew, clock slew) has not
-  finished on the final tree; on run 21 it found 3 of 666 port registers
-  over the 44.4 ps port skew and 9 clock pins over the 60 ps clock slew at
-  TT, all on the loop.
+  estimate first. Sign-off's clocks check on the final tree finds 1 of 666
+  port registers over the 44.4 ps port skew (45.6 ps, SS, func only; run
+  21: 3, 63.6 ps) and 9 clock pins over the 60 ps clock slew at TT (worst
+  88.3 ps), all on the loop.
 - Hold, slew and load: the final database misses hold at 1 / 4 / 15
   endpoints at SS / TT / FF (worst -31.4 ps, into the S0 registers that the
   ECO read 13 ps early), the slew limit at 11 pins at SS (worst 356.0 ps)
