@@ -1,10 +1,10 @@
-# Clock branch, slew, load and hold ECO on the routed top
+# Clock branch, slew, load, hold and setup-sizing ECO on the routed top
 # DATABASE=6_final.odb SPEF=6_final.spef SDC=ral_top.func.sdc OUTPUT=eco_placed.odb NETS=eco_nets.txt
 #   [CLOCK_LATEST=595] [CLOCK_EARLIEST=515] [CLOCK_STRONG=BUFx16f_ASAP7_75t_L] [CLOCK_MOVE=40] [CLOCK_MOVE_PULL=0.25]
 #   [RESIZE_RETRIES=8] [ECO_LOG=...]
-#   [SPEF_FAST=...] [SLEW_MARGIN=5] [CAP_MARGIN=5] [HOLD_MARGIN=5] [HOLD_CELLS="cell slow_ps fast_ps ..."] [HOLD_RESIZE="cell ..."]
+#   [SPEF_FAST=...] [SLEW_LIMIT=320] [SLEW_MARGIN=5] [CAP_MARGIN=5] [HOLD_MARGIN=5] [HOLD_CELLS="cell slow_ps fast_ps ..."] [HOLD_RESIZE="cell ..."]
 #   [HOLD_RESIZE_NAMES=hold*]
-#   [SETUP_GUARD=10] [SETUP_LOSS=3] [HOLD_ROUNDS=3] [GROUP_DISTANCE=10] [MACRO_LIBS_SLOW=...] [MACRO_LIBS_FAST=...]
+#   [SETUP_GUARD=10] [SETUP_LOSS=3] [HOLD_ROUNDS=3] [SETUP_TARGET=5] [SETUP_GAIN=0.5] [SETUP_ROUNDS=2] [GROUP_DISTANCE=10] [MACRO_LIBS_SLOW=...] [MACRO_LIBS_FAST=...]
 #   [SIGNAL_LAYERS=M2-M7] [CLOCK_LAYERS=M4-M7] [ECO_WORK=...] [THREADS=4] openroad -no_init -exit eco_top.tcl
 
 source [file join [file dirname [info script]] eco_setup.tcl]
@@ -437,12 +437,13 @@ foreach pin [get_pins -quiet */core_clk] {
   utl::info FLW 125 [format "%s at %.1f ps." [get_full_name $pin] [rise_arrival $pin]]
 }
 
-# Setup is not repaired here. repair_timing on run 21 stopped with RSZ-0074
+# Setup is not repaired by repair_timing here. On run 21 it stopped with RSZ-0074
 # (a net whose global route reaches one of its two pins) with buffering off
 # too, and it stopped again on the same net once that net and its cells were
 # dont_touch. With the incremental global route opened after it instead,
 # its first threshold-voltage swap crashed in the router's callback
-# (GlobalRouter::addDirtyNet).
+# (GlobalRouter::addDirtyNet). The last step below resizes cells on the
+# paths that still miss.
 
 # repair_design can stop on such a net as well. That net and its cells are
 # then set dont_touch and the repair goes on from where it stopped, up to
@@ -685,6 +686,206 @@ for {set round 1} {$round <= [setting HOLD_ROUNDS 3]} {incr round} {
   refresh_parasitics $estimated
   report_state "After hold round $round"
 }
+
+# Larger sizes of a logic cell, of its own function and threshold voltage,
+# smallest first. Flops, clock gates, ties and fillers have none.
+proc larger_sizes {cell} {
+  if {![regexp {^([A-Z0-9]+)x[0-9]+f?_ASAP7_75t_([RLS]+)$} $cell -> base flavour]} {
+    return {}
+  }
+  if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE|FILL|DECAP|TAP)} $base]} {
+    return {}
+  }
+  set width [[[ord::get_db] findMaster $cell] getWidth]
+  set sizes {}
+  foreach name [lsort -unique [lmap lib_cell [get_lib_cells -quiet ${base}x*_ASAP7_75t_$flavour] {get_name $lib_cell}]] {
+    if {![regexp "^${base}x\[0-9\]+f?_ASAP7_75t_${flavour}\$" $name]} {
+      continue
+    }
+    set master [[ord::get_db] findMaster $name]
+    if {$master ne "NULL" && [$master getWidth] > $width} {
+      lappend sizes [list $name [$master getWidth]]
+    }
+  }
+  lmap entry [lsort -integer -index 1 $sizes] {lindex $entry 0}
+}
+proc input_drivers {inst} {
+  set drivers {}
+  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      lappend drivers $driver
+    }
+  }
+  return $drivers
+}
+# Slew by resizing
+# A net that still breaks the slew limit after the steps above, and whose
+# driver is a logic cell, gets the smallest larger size of that driver that
+# brings every pin of the net to SLEW_LIMIT less SLEW_MARGIN percent at both
+# corners; hold through the driver must keep HOLD_MARGIN and every cell that
+# drives one of its inputs its setup slack or SETUP_TARGET. On the database
+# of top ECO 22, repair_design found six of the eleven misses and buffered
+# two nets; the rest, such as an AO21x1 driving 356 ps of slew into a hold
+# buffer, were left. Long wires gain little from this: a BUFx16f became a
+# BUFx24 there for 1 ps.
+set setup_target [setting SETUP_TARGET 5]
+set slew_target [expr {[setting SLEW_LIMIT 320] * (1 - [setting SLEW_MARGIN 5] / 100.0)}]
+proc slew_pins {corner} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes $corner -max_count 1000000
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+proc net_slew {net} {
+  tcl::mathfunc::max 0 {*}[lmap pin [get_pins -of_objects $net] {get_property $pin slew_max}]
+}
+set resized_for_slew 0
+set drivers_done {}
+foreach name [lsort -unique [concat [slew_pins slow] [slew_pins fast]]] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1 || [dict exists $drivers_done [get_full_name $driver]]} {
+    continue
+  }
+  dict set drivers_done [get_full_name $driver] 1
+  set inst [get_cells -of_objects $driver]
+  set cell [get_property $inst ref_name]
+  set sizes [larger_sizes $cell]
+  if {[string match {clkbuf_*} [get_full_name $inst]] || [string match {clock_*} [get_full_name $inst]]
+      || [llength $sizes] == 0} {
+    utl::warn FLW 133 [format "%s: %s (%s) has no larger size here, %.1f ps of slew left." \
+      [get_full_name $net] [get_full_name $inst] $cell [net_slew $net]]
+    continue
+  }
+  set guards {}
+  foreach upstream [input_drivers $inst] {
+    lappend guards $upstream [expr {min([through_slack $upstream max slow], $setup_target)}]
+  }
+  set before [net_slew $net]
+  set best $cell
+  set best_slew $before
+  foreach candidate $sizes {
+    if {[catch {replace_cell [get_full_name $inst] $candidate}]} {
+      continue
+    }
+    set slew [net_slew $net]
+    set kept [expr {$slew < $best_slew
+      && [through_slack $driver min slow] >= $hold_margin && [through_slack $driver min fast] >= $hold_margin}]
+    foreach {upstream guard} $guards {
+      if {$kept && [through_slack $upstream max slow] < $guard} {
+        set kept 0
+      }
+    }
+    if {$kept} {
+      set best $candidate
+      set best_slew $slew
+      if {$slew <= $slew_target} {
+        break
+      }
+    }
+  }
+  replace_cell [get_full_name $inst] $best
+  if {$best ne $cell} {
+    incr resized_for_slew
+  }
+  utl::info FLW 134 [format "%s: %s %s to %s, slew %.1f to %.1f ps." [get_full_name $net] [get_full_name $inst] \
+    $cell $best $before $best_slew]
+}
+utl::info FLW 135 "$resized_for_slew drivers resized for slew."
+place_changed
+report_state "After slew resizing"
+
+# Setup by resizing
+# repair_timing cannot run here (above), so the misses that are left after
+# the clock and hold steps get the sizing move alone: each logic cell on
+# the worst path to an endpoint under SETUP_TARGET tries the larger sizes of
+# its own function and threshold voltage, smallest first, and keeps the one
+# that gives the endpoint the most slack. A size stays only if it gains
+# SETUP_GAIN ps or more, every cell that drives one of its inputs keeps its
+# setup slack or SETUP_TARGET, and hold through the cell keeps HOLD_MARGIN
+# at both corners. A resized cell keeps its place within a site or two and
+# its nets keep their extracted values while this step judges them; their
+# wires are routed again with the other changed nets. Flops, clock gates,
+# macros and the tree's cells keep their masters.
+set setup_gain [setting SETUP_GAIN 0.5]
+set resized_for_setup 0
+for {set round 1} {$round <= [setting SETUP_ROUNDS 2]} {incr round} {
+  set ends [endpoints_under max slow $setup_target]
+  utl::info FLW 98 "Setup round $round: [dict size $ends] endpoints under $setup_target ps."
+  set count 0
+  foreach entry [lsort -real -index 1 [lmap {name slack} $ends {list $name $slack}]] {
+    set pin [get_pins -quiet [lindex $entry 0]]
+    if {$pin eq ""} {
+      continue
+    }
+    # The path's points are read before any cell changes, which leaves them stale
+    set path [lindex [find_timing_paths -to $pin -path_delay max -scenes slow -sort_by_slack] 0]
+    set drivers {}
+    foreach point [get_property $path points] {
+      set driver [get_property $point pin]
+      if {[get_property $driver direction] eq "output" && [get_ports -quiet [get_full_name $driver]] eq ""} {
+        lappend drivers [get_full_name $driver]
+      }
+    }
+    foreach name $drivers {
+      set driver [get_pins $name]
+      set inst [get_cells -of_objects $driver]
+      if {[string match {clkbuf_*} [get_full_name $inst]] || [string match {clock_*} [get_full_name $inst]]} {
+        continue
+      }
+      set cell [get_property $inst ref_name]
+      set sizes [larger_sizes $cell]
+      if {[llength $sizes] == 0} {
+        continue
+      }
+      set before [pin_slack $pin max slow]
+      set guards {}
+      foreach upstream [input_drivers $inst] {
+        lappend guards $upstream [expr {min([through_slack $upstream max slow], $setup_target)}]
+      }
+      set best $cell
+      set best_slack [expr {$before + $setup_gain}]
+      foreach candidate $sizes {
+        if {[catch {replace_cell [get_full_name $inst] $candidate}]} {
+          continue
+        }
+        set slack [pin_slack $pin max slow]
+        set kept [expr {$slack >= $best_slack
+          && [through_slack $driver min slow] >= $hold_margin && [through_slack $driver min fast] >= $hold_margin}]
+        foreach {upstream guard} $guards {
+          if {$kept && [through_slack $upstream max slow] < $guard} {
+            set kept 0
+          }
+        }
+        if {$kept} {
+          set best $candidate
+          set best_slack $slack
+        }
+      }
+      replace_cell [get_full_name $inst] $best
+      if {$best ne $cell} {
+        incr count
+      }
+    }
+  }
+  utl::info FLW 99 "Setup round $round: $count cells resized."
+  incr resized_for_setup $count
+  if {$count == 0} {
+    break
+  }
+}
+place_changed
+report_state "After setup resizing"
 
 # Setup of each endpoint against its start
 set setup_after [endpoints_under max slow 50]
