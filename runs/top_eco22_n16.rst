@@ -309,15 +309,39 @@ Run 21 read func hold -51.8 ps at slow and -57.0 ps at fast, shift hold
 ``xsp_im_next`` (top registers fed from lane outputs) and on the DFE's west
 stage, which only flat timing shows; they were not studied here.
 
+Whole sign-off and scan shift
+=============================
+
+A later session ran every check on this database, from main at
+``eca98e4`` (about 2 hours at six jobs, beside the next ECO's session and
+route; DRC 7,852 s of it)::
+
+   signoff run signoff/ral_top.toml -D results=build/top_vt22/ral_top/results -j 6 \
+     --out build/signoff/ral_top_final_full
+
+The result line::
+
+   SIGNOFF FAIL ral_top (not signed off): 26 passed; failed: record; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+DRC (0 violations on the deck's 345 windows of 1,725), LVS, IR drop
+(0.80% VDD, 0.86% VSS, both worst at ``clock_sram3``), power (197.86 mW at
+TT on the workload run), routing (945,841 um of wire, 0 violations),
+equivalence, the RTL check, gate-level simulation, coverage (99.18% of
+lines, 98.78% of branches), mutants (26 of 30, 18 of 20 in control),
+structure, crossings, size, the SDC checks and levels pass. Slack,
+electrical and clocks are open with the figures above. ``record`` fails
+because ``runs/signoff.csv`` still holds run 21's slack (setup -153.9 ps,
+hold -57.0 ps) against this database's -29.6 and -31.4 ps; the run was
+made without ``--record``.
+
+``make scan-shift-ral_top BUILD=build/top_vt22 LANE_ECO=build/lane_eco
+TOP_FINAL=build/top_vt22/ral_top/results`` on its netlist: 79 of 79
+chains with no mismatch (the top's 15 and the lanes' 64), 53 minutes in
+Icarus.
+
 Not done
 ========
 
-* DRC, IR drop, power, the function and logic checks were not run on the
-  final database; routed run 21 has them all. The clocks check ran on
-  top ECO 22, whose clock tree the final database keeps. The scan shift on its
-  netlist was started at the end of the session (``make scan-shift-ral_top
-  BUILD=build/top_vt22 LANE_ECO=build/lane_eco
-  TOP_FINAL=build/top_vt22/ral_top/results``).
 * ``make ral_top-final`` has not run as one command; its three steps ran
   one by one as above, the ECO's route with its restart by hand.
 * The hold misses into the S0 registers and the clock tree's remaining

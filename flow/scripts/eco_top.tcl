@@ -718,6 +718,27 @@ proc input_drivers {inst} {
   }
   return $drivers
 }
+# Setup slack that each cell driving one of the inputs must keep: its own,
+# or SETUP_TARGET if that is less
+proc upstream_guards {inst} {
+  set guards {}
+  foreach upstream [input_drivers $inst] {
+    lappend guards $upstream [expr {min([through_slack $upstream max slow], $::setup_target)}]
+  }
+  return $guards
+}
+# A new size keeps hold through the cell and the upstream guards
+proc size_kept {driver guards} {
+  if {[through_slack $driver min slow] < $::hold_margin || [through_slack $driver min fast] < $::hold_margin} {
+    return 0
+  }
+  foreach {upstream guard} $guards {
+    if {[through_slack $upstream max slow] < $guard} {
+      return 0
+    }
+  }
+  return 1
+}
 # Slew by resizing
 # A net that still breaks the slew limit after the steps above, and whose
 # driver is a logic cell, gets the smallest larger size of that driver that
@@ -767,10 +788,7 @@ foreach name [lsort -unique [concat [slew_pins slow] [slew_pins fast]]] {
       [get_full_name $net] [get_full_name $inst] $cell [net_slew $net]]
     continue
   }
-  set guards {}
-  foreach upstream [input_drivers $inst] {
-    lappend guards $upstream [expr {min([through_slack $upstream max slow], $setup_target)}]
-  }
+  set guards [upstream_guards $inst]
   set before [net_slew $net]
   set best $cell
   set best_slew $before
@@ -779,14 +797,7 @@ foreach name [lsort -unique [concat [slew_pins slow] [slew_pins fast]]] {
       continue
     }
     set slew [net_slew $net]
-    set kept [expr {$slew < $best_slew
-      && [through_slack $driver min slow] >= $hold_margin && [through_slack $driver min fast] >= $hold_margin}]
-    foreach {upstream guard} $guards {
-      if {$kept && [through_slack $upstream max slow] < $guard} {
-        set kept 0
-      }
-    }
-    if {$kept} {
+    if {$slew < $best_slew && [size_kept $driver $guards]} {
       set best $candidate
       set best_slew $slew
       if {$slew <= $slew_target} {
@@ -849,10 +860,7 @@ for {set round 1} {$round <= [setting SETUP_ROUNDS 2]} {incr round} {
         continue
       }
       set before [pin_slack $pin max slow]
-      set guards {}
-      foreach upstream [input_drivers $inst] {
-        lappend guards $upstream [expr {min([through_slack $upstream max slow], $setup_target)}]
-      }
+      set guards [upstream_guards $inst]
       set best $cell
       set best_slack [expr {$before + $setup_gain}]
       foreach candidate $sizes {
@@ -860,14 +868,7 @@ for {set round 1} {$round <= [setting SETUP_ROUNDS 2]} {incr round} {
           continue
         }
         set slack [pin_slack $pin max slow]
-        set kept [expr {$slack >= $best_slack
-          && [through_slack $driver min slow] >= $hold_margin && [through_slack $driver min fast] >= $hold_margin}]
-        foreach {upstream guard} $guards {
-          if {$kept && [through_slack $upstream max slow] < $guard} {
-            set kept 0
-          }
-        }
-        if {$kept} {
+        if {$slack >= $best_slack && [size_kept $driver $guards]} {
           set best $candidate
           set best_slack $slack
         }
