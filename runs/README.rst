@@ -541,14 +541,34 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - `top_eco22_n16.rst`_
    * - final top database (threshold-voltage pass on ECO 22)
      - top, 16
-     - cells swapped on the routed ECO, GDS, part of sign-off
+     - cells swapped on the routed ECO, GDS, whole sign-off
      - -29.6 extracted
      - -0.157 extracted
      - -3.3 extracted (slow), -31.4 (fast)
      - \-
-     - 0 (ECO 22's routes)
+     - 0 (ECO 22's routes; sign-off DRC 0)
      - \-
      - `top_eco22_n16.rst`_
+   * - top ECO 23, on the final database (not adopted)
+     - top, 16
+     - ECO routed (second start after DRT-1231), GDS
+     - +1.6 extracted (+0.1 on its estimates)
+     - 0
+     - -25.1 extracted (slow), -46.8 (fast)
+     - \-
+     - 0 (router)
+     - \-
+     - `top_eco23_n16.rst`_
+   * - threshold-voltage pass on ECO 23 (not adopted)
+     - top, 16
+     - cells swapped on the routed ECO, GDS, slack and electrical sign-off
+     - +5.9 extracted
+     - 0
+     - -25.1 extracted (slow), -46.8 (fast)
+     - \-
+     - 0 (ECO 23's routes)
+     - \-
+     - `top_eco23_n16.rst`_
 
 .. _trial_synthesis_n32.rst: trial_synthesis_n32.rst
 .. _lane_place_n32.rst: lane_place_n32.rst
@@ -575,6 +595,7 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
 .. _top_route21_n16.rst: top_route21_n16.rst
 .. _top_eco21_n16.rst: top_eco21_n16.rst
 .. _top_eco22_n16.rst: top_eco22_n16.rst
+.. _top_eco23_n16.rst: top_eco23_n16.rst
 
 Datapath runs 10 to 13 and loop runs 10 to 12 placed two lines of RTL work
 side by side, and top route run 10 took run 9's placement through the clock
@@ -602,9 +623,12 @@ fourth (``1c99bd6``) the second, with top run 20b's.
 
 ``signoff.csv`` is written by ``signoff run --record``: the lane's rows
 by its whole run on routed run 12 with the slew ECO (verdict PASS), the
-top's by its whole run on routed top run 18 (verdict FAIL, with the misses
+top's by its whole run on routed top run 21 (verdict FAIL, with the misses
 in ``signoff/pending``). Later sign-off runs compare their main figures
-with it.
+with it. The whole run on the top's final database (ECO 22 with its
+threshold-voltage pass) was made without ``--record``, so its record check
+fails on setup and hold slack, which are better than run 21's; that is
+listed in ``signoff/pending`` until a whole run records them.
 
 Runs that failed on the way are described in their records: the lane's
 first floorplan (timing repair ran for minutes on a scan-enable path that

@@ -92,14 +92,33 @@ threshold-voltage pass on the new routes
 endpoints, hold -3.3 / -22.6 / -31.4 ps at SS / TT / FF on 1 / 4 / 15
 endpoints (all into the loop's S0 registers), 11 slew misses at SS and one
 load miss; placement, parasitics and corners pass. Its core_clk tree is
-631.7 ps deep with 108.4 ps of skew at SS (94.0 ps at FF).
+631.7 ps deep with 108.4 ps of skew at SS (94.0 ps at FF). `signoff run`
+has run every check on it in both modes: 26 pass, among them DRC, LVS, IR
+drop (0.80% VDD, 0.86% VSS), power (197.86 mW), routing, equivalence, the
+RTL check, gate-level simulation, coverage and mutants; slack, electrical
+and clocks are open, and `record` fails because `runs/signoff.csv` still
+holds run 21's slack. The scan shift passes through all 79 chains of its
+netlist.
+
+The top ECO now also resizes cells on the routed database, for slew (the
+driver of a net over the limit) and for setup (the cells of the worst
+path to each failing endpoint), with hold and the upstream setup guarded.
+A third top ECO with those steps ran on the final database
+([record](runs/top_eco23_n16.rst)): after its route and a
+threshold-voltage pass it meets setup (+5.9 ps) and leaves no slew miss.
+Its clock step, though, took delay cells out of four branches and read
+the nets that gained their loads on stale extracted values: the branches
+came out 10 to 39 ps later than read, core_clk 643.0 ps deep with 119.6
+ps of skew, and hold -46.8 ps at FF on 227 endpoints. It is not adopted.
+A fourth top ECO with the clock step off was started on the final database
+at the end of the last session and has no result here.
 
 Figures by source: the lane's RTL of `0c3935b`, which has not changed, lane
 run 12 started at `2bc345a` and its ECO stage at `9907fc7` (views rewritten
 at `3130f8c` with the kit's transition limit on each pin); top run 18 from the RTL of
 `8ac4d38` with the flow of `8f89584`, signed off with the configuration of
 `de8fa39`; top run 21 from the RTL of `1c99bd6` with the flow of
-`f4307c4` (up to the tree) and `45329fb` (routing, with no repair after global route), judged by every check from a checkout of `d449f93`; the top's ECO on run 21 from the stage of `b7298fd`; the threshold-voltage ECO on run 21 from the stage of `6d42485` (its run predates only that commit's closing cell count in the log), judged by sign-off at `ae5da45`; the final top database from that result, the top ECO of `120e52e` and the threshold-voltage pass of `ae5da45` (its route restarted as `cfb4acf` now does by itself), judged by sign-off and measured at `cfb4acf`; the top's bench,
+`f4307c4` (up to the tree) and `45329fb` (routing, with no repair after global route), judged by every check from a checkout of `d449f93`; the top's ECO on run 21 from the stage of `b7298fd`; the threshold-voltage ECO on run 21 from the stage of `6d42485` (its run predates only that commit's closing cell count in the log), judged by sign-off at `ae5da45`; the final top database from that result, the top ECO of `120e52e` and the threshold-voltage pass of `ae5da45` (its route restarted as `cfb4acf` now does by itself), judged by sign-off and measured at `cfb4acf`, and by every check of sign-off, with its scan shift, at `eca98e4`; the third top ECO from the stage of `1552354` (restructured without change of behaviour at `acfaa49`), judged by sign-off's slack and electrical checks and measured at `acfaa49`; the top's bench,
 coverage and mutants at `1c99bd6` unless a row names run 18's sign-off.
 
 | Target | Goal | Measured | Run |
@@ -112,15 +131,15 @@ coverage and mutants at `1c99bd6` unless a row names run 18's sign-off.
 | Lane cells | 27,000 planned, 81,000 size limit | 41,233 synthesized | lane run 12 |
 | Top own cells | 18,000 planned, sign-off's size limit 1.5 times the 36,000 ceiling | 55,250 synthesized at the fourth timing round's RTL; 55,058 at the frozen RTL (size check passes in run 18's sign-off) | [top run 21](runs/top_route21_n16.rst), [top run 18](runs/top_route18_n16.rst) |
 | Lane timing, slow corner | -45 ps or better | routed and extracted: setup +32.1 ps, hold +4.2 ps, recovery and removal met in both modes at every corner (sign-off slack) | lane run 12 with its slew ECO, [sign-off](runs/lane_signoff_n16.rst) |
-| Top WNS, slow corner | -45 ps or better | main's RTL (run 21): -0.6 ps, TNS -0.001 ns after the tree (propagated clocks, placement parasitics); routed and extracted (sign-off slack): setup -153.9 ps on 427 endpoints, hold -24.1 ps at SS and -57.0 ps at FF; its threshold-voltage ECO setup -36.6 ps on 24 endpoints, hold unchanged; the **final database** setup -29.6 ps on 13 endpoints, hold -3.3 ps at SS and -31.4 ps at FF on 1 and 15 endpoints; run 21's first ECO setup -183.6 ps, hold -20.5 ps at SS and -58.7 ps at FF. Frozen RTL (run 18): setup -269.2 ps, hold -37.8 ps at SS | [top run 21](runs/top_route21_n16.rst), [final database](runs/top_eco22_n16.rst), [ECO on run 21](runs/top_eco21_n16.rst), [top run 18](runs/top_route18_n16.rst) |
+| Top WNS, slow corner | -45 ps or better | main's RTL (run 21): -0.6 ps, TNS -0.001 ns after the tree (propagated clocks, placement parasitics); routed and extracted (sign-off slack): setup -153.9 ps on 427 endpoints, hold -24.1 ps at SS and -57.0 ps at FF; its threshold-voltage ECO setup -36.6 ps on 24 endpoints, hold unchanged; the **final database** setup -29.6 ps on 13 endpoints, hold -3.3 ps at SS and -31.4 ps at FF on 1 and 15 endpoints; the third top ECO (not adopted) setup +5.9 ps, hold -25.1 ps at SS and -46.8 ps at FF on 9 and 227 endpoints; run 21's first ECO setup -183.6 ps, hold -20.5 ps at SS and -58.7 ps at FF. Frozen RTL (run 18): setup -269.2 ps, hold -37.8 ps at SS | [top run 21](runs/top_route21_n16.rst), [final database](runs/top_eco22_n16.rst), [third top ECO](runs/top_eco23_n16.rst), [ECO on run 21](runs/top_eco21_n16.rst), [top run 18](runs/top_route18_n16.rst) |
 | Lane utilization | 58% | 58.06% routed (6,718.6 um2 in 11,572.6 um2 of core) | lane run 12, `scripts/measure/utilization.tcl` |
 | core_clk insertion and skew in the lane | within the 600 ps and 100 ps of the whole | 260.4 ps, skew 30.8 ps at the slow corner, extracted | lane run 12, `scripts/measure/clocks.tcl` |
 | rclk insertion and skew | 350 ps, 80 ps | 243.6 ps, skew 36.9 ps at the slow corner, extracted | same |
-| core_clk insertion and skew over the top | 600 ps, 100 ps | routed and extracted: final database 631.7 ps, skew 108.4 ps at the slow corner, 412.5 ps and 94.0 ps at the fast (latest below the moved S0 buffer `clkbuf_3_2__f`; lane 2's latest flop about 607 ps); run 21 655.1 ps, skew 132.9 ps at the slow corner, 435.0 ps and 117.3 ps at the fast (latest on the loop's S0 gate; lane 2's latest flop alone at 605.1 ps); run 21's first ECO 655.9 ps and 132.6 ps, 446.6 ps and 128.0 ps; run 18 619.5 ps and 100.1 ps | [final database](runs/top_eco22_n16.rst), [top run 21](runs/top_route21_n16.rst), [ECO on run 21](runs/top_eco21_n16.rst), [top run 18](runs/top_route18_n16.rst), `make measure-clocks` |
+| core_clk insertion and skew over the top | 600 ps, 100 ps | routed and extracted: final database 631.7 ps, skew 108.4 ps at the slow corner, 412.5 ps and 94.0 ps at the fast (latest below the moved S0 buffer `clkbuf_3_2__f`; lane 2's latest flop about 607 ps); run 21 655.1 ps, skew 132.9 ps at the slow corner, 435.0 ps and 117.3 ps at the fast (latest on the loop's S0 gate; lane 2's latest flop alone at 605.1 ps); run 21's first ECO 655.9 ps and 132.6 ps, 446.6 ps and 128.0 ps; the third top ECO (not adopted) 643.0 ps and 119.6 ps, 428.2 ps and 109.6 ps; run 18 619.5 ps and 100.1 ps | [final database](runs/top_eco22_n16.rst), [third top ECO](runs/top_eco23_n16.rst), [top run 21](runs/top_route21_n16.rst), [ECO on run 21](runs/top_eco21_n16.rst), [top run 18](runs/top_route18_n16.rst), `make measure-clocks` |
 | Gray pointer delay and bit-to-bit skew | 800 ps, 200 ps | write pointer 103.1 ps, 21.8 ps; read pointer 100.5 ps, 10.2 ps, extracted | lane run 12, `scripts/measure/gray.tcl` |
-| Static IR drop | 1% lane, 2% top | lane 0.38% VSS, 0.35% VDD at 16.13 mW (typical corner, workload run), fed at its 24 M6 pin shapes; top 0.78% VDD, 0.85% VSS at 198.75 mW with ideal supplies at its M7 pin shapes (run 18: 0.99% and 1.00%) | lane and top sign-off (top run 21) |
-| SLVT share | 35% or less | lane 9.1%, top 5.84% of cells (4,183, run 21; run 18 7.08%), 8.24% (5,896) after the threshold-voltage ECO, 8.32% (5,971 of 71,755) in the final database | lane run 12, top runs 21 and 18, `scripts/measure/slvt.tcl` |
-| Scan shift | every chain | 79 of 79 chains with no mismatch on the routed netlists: the top's 15 (1 hclk of 85 flops, 14 core_clk of 1,184 or 1,185, reordered by clock leaf) and the lanes' 64 through their netlists; the lane alone 8 of 8 | top run 21 (run 18 too) and lane run 12, `make scan-shift-ral_top`, `make scan-shift-ral_lane` |
+| Static IR drop | 1% lane, 2% top | lane 0.38% VSS, 0.35% VDD at 16.13 mW (typical corner, workload run), fed at its 24 M6 pin shapes; top final database 0.80% VDD, 0.86% VSS at 197.86 mW with ideal supplies at its M7 pin shapes (run 21: 0.78% and 0.85% at 198.75 mW; run 18: 0.99% and 1.00%) | lane and top sign-off ([final database](runs/top_eco22_n16.rst)) |
+| SLVT share | 35% or less | lane 9.1%, top 5.84% of cells (4,183, run 21; run 18 7.08%), 8.24% (5,896) after the threshold-voltage ECO, 8.32% (5,971 of 71,755) in the final database, 8.26% in the third top ECO | lane run 12, top runs 21 and 18, `scripts/measure/slvt.tcl` |
+| Scan shift | every chain | 79 of 79 chains with no mismatch on the routed netlists: the top's 15 (1 hclk of 85 flops, 14 core_clk of 1,184 or 1,185, reordered by clock leaf) and the lanes' 64 through their netlists; the lane alone 8 of 8 | the final top database (run 21 and run 18 too) and lane run 12, `make scan-shift-ral_top`, `make scan-shift-ral_lane` |
 | Four-state simulation after reset | no control output unknown | 0 unknown in 2,000 samples (Icarus), at the RTL of `48f762a` and at the frozen RTL | `make measure-xcheck` |
 
 Open items, each also in `signoff/pending` where the command judges it:
@@ -149,13 +168,22 @@ Open items, each also in `signoff/pending` where the command judges it:
   endpoints at SS / TT / FF (worst -31.4 ps, into the S0 registers that the
   ECO read 13 ps early), the slew limit at 11 pins at SS (worst 356.0 ps)
   and the load limit at one driver (23.3 against 23.04 fF).
-- DRC, IR drop, power, the function checks and the scan shift have not run
-  on the final database; they ran on routed run 21, whose cells and wires
-  it keeps but for the ECOs' 1,916 swaps, 186 new and 225 resized cells
-  and 812 rerouted nets.
+- Sign-off's `record` check fails on the final database: `runs/signoff.csv`
+  holds run 21's whole run, and the final database's whole run was made
+  without `--record` (its setup and hold slack are better than run 21's).
+- The top ECO's clock step removes delay cells and reads the nets that gain
+  their loads on their old extracted values, which have no wire to the new
+  load; in the third top ECO the branches came out 10 to 39 ps later than
+  read. Until it estimates those nets, a top ECO should run with the clock
+  step off (`CLOCK_LATEST` above every arrival, `CLOCK_MOVE=0`).
+- Six flops of the loop's S0 leaf 77, at the end of a long branch of its
+  net, read 94 to 95 ps of clock slew at SS; the worst clock slew pin at
+  TT in sign-off is one of them. No step splits such a leaf yet.
 - `make signoff` and `make handoff` have not run from a clean checkout in
   one call; their parts ran one by one on lane run 12 with its ECO and top
-  run 18.
+  run 18. `make ral_top-final` has not run as one command either, and it
+  runs the top ECO as it stands now, with the resizing steps that ECO 22
+  did not have, so its result would differ from the final database's.
 - The top's flow SDC takes `hrst_n` to `ahb_hresp` and `ahb_hreadyout` out of
   timing with a written reason; sign-off's timing has not judged it
   separately.
@@ -205,7 +233,7 @@ Main make targets:
 | `make ral_lane-finish` | the lane through clock tree, routing and GDS |
 | `make ral_top-cts`, `make ral_top-grt`, `make ral_top-route`, `make ral_top-finish` | the top through clock tree, global route, routing and GDS |
 | `make ral_lane-eco` | the slew ECO on the routed lane, whose result is the lane's final database for views, sign-off and hand-off |
-| `make ral_top-eco` | the clock branch (delay cells out, buffers far from their loads moved), slew, load and hold ECO on a routed top, to a variant's GDS in `TOP_ECO` |
+| `make ral_top-eco` | the clock branch (delay cells out, buffers far from their loads moved), slew, load and hold ECO on a routed top, then slew and setup by resizing, to a variant's GDS in `TOP_ECO` |
 | `make ral_top-final` | the top's final database from the routed top: threshold-voltage ECO, top ECO on its result, threshold-voltage pass on the ECO's routes, in `build/top_final` |
 | `make ral_top-vt` | the threshold-voltage ECO on a routed top (cells on failing setup paths to SL, on failing hold paths one flavour slower, no wire moved), to a variant's GDS in `TOP_VT` |
 | `make lane-views` | the routed lane's LEF, GDS and Liberty at the slow, typical and fast corners, one corner a session, for the top |
