@@ -159,11 +159,19 @@ proc place_changed {} {
 # buffers (BUFx8, BUFx12) above the branch and inside it, leaves aside,
 # become BUFx16f.
 #
-# The edited clock nets keep their extracted values. A removed delay cell's
-# load sits beside it, and a resized buffer keeps its wires, so those values
-# stay close. Placement estimates of these nets read 25 to 90 ps early
-# against the extraction in a trial on run 21, which would mislead the
-# setup and hold steps below.
+# The edited clock nets keep their extracted values. A resized buffer keeps
+# its wires, so those values stay close. A removed delay cell's loads join
+# its input net, whose extracted values have no wire to them, so the new
+# pin reads as if it sat at the driver. That held in the second top ECO,
+# where the removed cells stood in chains, but not in the third: the S0
+# gate's one delay cell stood beside the gate at the end of a long wire
+# from a net that feeds other gates too, and the routed S0 branch came out
+# 10 ps later, and those other gates 30 to 39 ps later, where the session
+# read 71 ps earlier (runs/top_eco23_n16.rst). Placement estimates of
+# these nets read 25 to 90 ps early against the extraction in a trial on
+# run 21. Until the merged nets get an estimate of their own, run the step
+# only where that has been checked; CLOCK_LATEST above every arrival and
+# CLOCK_MOVE=0 turn it off.
 set clock_nets {}
 set clock_latest [setting CLOCK_LATEST 595]
 set clock_earliest [setting CLOCK_EARLIEST 515]
