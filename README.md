@@ -24,6 +24,24 @@ scripts in [doc/measurements.rst](doc/measurements.rst) and the hand-off in
 
 ## Status
 
+In short:
+
+- The lane is signed off (SIGNOFF PASS, 26 checks, at `41a4f2d`).
+- The top is not. Its final database (routed run 21 and three ECO steps,
+  `make ral_top-final`) went through every check of `signoff run` at
+  `eca98e4`: 26 pass; slack is open (setup -29.6 ps on 13 endpoints, hold
+  -31.4 ps at FF on 15), electrical is open (11 slew pins, 1 load), clocks
+  is open (1 port register over its port skew, 9 clock pins over the clock
+  slew at TT), and `record` fails because the recorded figures are run
+  21's.
+- The project's own measurements: the core_clk tree misses its limits
+  (631.7 ps deep, 108.4 ps of skew at SS, against 600 and 100 ps); rclk,
+  the Gray pointers, lane utilization, SLVT share and the scan shift pass,
+  and so did the four-state check at the RTL of `48f762a`; flat timing
+  misses setup and hold.
+- The RTL is frozen at `8ac4d38`, with two changes since, each with its
+  reason; main's RTL is `1c99bd6`.
+
 The design is **not signed off**. The lane is signed off: `signoff run` on
 routed lane run 12 with its slew ECO (`make ral_lane-eco`) gives SIGNOFF
 PASS, last at `41a4f2d` with 26 checks passing and its figures recorded
