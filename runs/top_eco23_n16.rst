@@ -194,8 +194,14 @@ What follows
   beside a gate; until then a top ECO runs with the clock step off
   (``CLOCK_LATEST`` above every arrival, ``CLOCK_MOVE=0``).
 * A fourth top ECO with the clock step off was started on ECO 22's final
-  database at the end of this session (``build/top_eco24``); it has no
-  result in this record.
+  database (``build/top_eco24``); it has no result in this record. Its
+  first start stopped after its hold steps with a Tcl parse error
+  ("extra characters after close-brace" at line 785) two minutes after
+  ``eco_top.tcl`` had been edited under it (a comment, 8 lines longer, in
+  an earlier part), and the same code had parsed in a session on its own.
+  This reads as the session taking its script command by command from the
+  file, so a script must not change under a running session; it was not
+  tested further. It was started again with the script unchanged.
 * The worst of the clock pins over the 60 ps clock slew at TT in
   sign-off (``u_track.part_value[38]``) is one of six flops of the S0
   tree's leaf 77 that sit at the end of a long branch of its net: 93.7 to
