@@ -569,6 +569,16 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - 0 (ECO 23's routes)
      - \-
      - `top_eco23_n16.rst`_
+   * - top ECO 24, clock step off, with its threshold-voltage pass
+     - top, 16
+     - ECO routed, GDS, slack and electrical sign-off
+     - -8.6 extracted (-7.0 on its estimates)
+     - -0.044 extracted
+     - met at every corner
+     - \-
+     - 0 (router)
+     - \-
+     - `top_eco24_n16.rst`_
 
 .. _trial_synthesis_n32.rst: trial_synthesis_n32.rst
 .. _lane_place_n32.rst: lane_place_n32.rst
@@ -596,6 +606,7 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
 .. _top_eco21_n16.rst: top_eco21_n16.rst
 .. _top_eco22_n16.rst: top_eco22_n16.rst
 .. _top_eco23_n16.rst: top_eco23_n16.rst
+.. _top_eco24_n16.rst: top_eco24_n16.rst
 
 Datapath runs 10 to 13 and loop runs 10 to 12 placed two lines of RTL work
 side by side, and top route run 10 took run 9's placement through the clock

@@ -193,8 +193,9 @@ What follows
   clock wire values, as the move step does) or keep delay cells that stand
   beside a gate; until then a top ECO runs with the clock step off
   (``CLOCK_LATEST`` above every arrival, ``CLOCK_MOVE=0``).
-* A fourth top ECO with the clock step off was started on ECO 22's final
-  database (``build/top_eco24``); it has no result in this record. Its
+* A fourth top ECO with the clock step off ran on ECO 22's final
+  database (`top_eco24_n16.rst`_): after its route and threshold-voltage
+  pass, setup -8.6 ps on 7 endpoints, hold met, no slew miss. Its
   first start stopped after its hold steps with a Tcl parse error
   ("extra characters after close-brace" at line 785) two minutes after
   ``eco_top.tcl`` had been edited under it (a comment, 8 lines longer, in
@@ -211,3 +212,4 @@ What follows
   would serve them; no step does that yet.
 
 .. _top_eco22_n16.rst: top_eco22_n16.rst
+.. _top_eco24_n16.rst: top_eco24_n16.rst

@@ -1,0 +1,59 @@
+============================================================
+Fourth top ECO, clock step off, on ECO 22's final database
+============================================================
+
+The third top ECO (`top_eco23_n16.rst`_) met setup but lost hold, since
+its clock step misread its own edits. This one runs the same stage on the
+same database (``build/top_vt22``) with the clock step off, so that the
+hold steps and the sizing steps work against the routed clock tree as it
+is::
+
+   make ral_top-eco BUILD=build/top_vt22 TOP_ECO=build/top_eco24 TOP_ECO_SETTINGS="CLOCK_MOVE=0 CLOCK_LATEST=100000" \
+     LANE_ROUTED_VIEWS=build/top21/ral_lane/views LANE_ABSTRACT=build/top21/ral_lane/abstract NUM_CORES=8
+   make ral_top-vt BUILD=build/top_eco24 TOP_VT=build/top_vt24 LANE_ROUTED_VIEWS=build/top21/ral_lane/views \
+     LANE_ABSTRACT=build/top21/ral_lane/abstract NUM_CORES=8
+   signoff run signoff/ral_top.toml -D results=build/top_vt24/ral_top/results \
+     --only corners,parasitics,slack,electrical,placement,routing,lvs -j 8 --out build/signoff/ral_top_vt24
+
+The script was that of ``acfaa49`` (its first start had stopped, see the
+third ECO's record). From ``build/top_eco24/ral_top/logs/eco_top.log``::
+
+   [INFO FLW-0123] 0 delay cells removed and 0 clock buffers upsized.
+   [INFO FLW-0097] 28 buffers resized for hold.
+   [INFO FLW-0135] 4 drivers resized for slew.
+   Setup round 1: 18 endpoints under 5 ps.  23 cells resized.
+   [INFO FLW-0096] 21 cells inserted, 55 resized, 160 nets changed, 0 endpoints left.
+   After, slow: 0 slew misses (worst 0.0 ps), 0 load misses (worst 0.00 fF), 0 hold misses (worst 0.0 ps), setup -7.0 ps
+   After, fast: 6 slew misses (worst -4.2 ps), 0 load misses (worst 0.00 fF), 0 hold misses (worst 0.0 ps), setup 175.3 ps
+
+The route took 62.7 minutes at eight threads for 160 nets (679, 73, 33,
+7, 1, 1 and 0 violations), with no DRT-1231. The threshold-voltage pass
+then read setup -8.6 ps at slow on 7 endpoints and hold +4.7 ps at fast
+and +5.1 ps at slow, and swapped nothing.
+
+==========================================  ==================  ==================
+Figure (sign-off, extracted)                ECO 22's final      ECO 24 + VT
+                                            database
+==========================================  ==================  ==================
+Setup, func, SS (ps)                        -29.6 (13)          -8.6 (7, TNS
+                                                                -0.044 ns)
+Hold SS / TT / FF (ps)                      -3.3 / -22.6        met in both modes
+                                            / -31.4             at every corner
+Slew misses SS / TT / FF                    11 / 1 / 6          0 / 0 / 0
+Load misses SS / TT / FF                    1 / 1 / 1           1 / 1 / 1
+==========================================  ==================  ==================
+
+Placement, parasitics and corners pass; routing and LVS had not finished
+when this was written. The setup misses are all in the FFT butterfly
+``g_pair[1].u_bf2i`` (``late_im[2]`` to ``out_im``), launched from band
+root 1 and captured under band root 2. The load miss is the same driver
+(``_66784_/Y``). The clock tree is ECO 22's, untouched (the clocks check
+and the clock measurements were not run on it).
+
+Not done: the whole sign-off, the scan shift and the measurements on this
+database; it is not the top's final database yet. If those pass as the
+slack and electrical checks did, it becomes the final one, and
+``make ral_top-final`` needs this ECO and its threshold-voltage pass as
+its fourth and fifth steps.
+
+.. _top_eco23_n16.rst: top_eco23_n16.rst

@@ -128,15 +128,19 @@ Its clock step, though, took delay cells out of four branches and read
 the nets that gained their loads on stale extracted values: the branches
 came out 10 to 39 ps later than read, core_clk 643.0 ps deep with 119.6
 ps of skew, and hold -46.8 ps at FF on 227 endpoints. It is not adopted.
-A fourth top ECO with the clock step off was started on the final database
-at the end of the last session and has no result here.
+A fourth top ECO with the clock step off, on the final database
+([record](runs/top_eco24_n16.rst)), is the best top so far on sign-off's
+slack and electrical checks: setup -8.6 ps on 7 endpoints of the FFT
+butterfly, hold met at every corner, no slew miss, the one load miss. It
+has not had the whole sign-off, the scan shift or the measurements, so it
+is not yet the final database.
 
 Figures by source: the lane's RTL of `0c3935b`, which has not changed, lane
 run 12 started at `2bc345a` and its ECO stage at `9907fc7` (views rewritten
 at `3130f8c` with the kit's transition limit on each pin); top run 18 from the RTL of
 `8ac4d38` with the flow of `8f89584`, signed off with the configuration of
 `de8fa39`; top run 21 from the RTL of `1c99bd6` with the flow of
-`f4307c4` (up to the tree) and `45329fb` (routing, with no repair after global route), judged by every check from a checkout of `d449f93`; the top's ECO on run 21 from the stage of `b7298fd`; the threshold-voltage ECO on run 21 from the stage of `6d42485` (its run predates only that commit's closing cell count in the log), judged by sign-off at `ae5da45`; the final top database from that result, the top ECO of `120e52e` and the threshold-voltage pass of `ae5da45` (its route restarted as `cfb4acf` now does by itself), judged by sign-off and measured at `cfb4acf`, and by every check of sign-off, with its scan shift, at `eca98e4`; the third top ECO from the stage of `1552354` (restructured without change of behaviour at `acfaa49`), judged by sign-off's slack and electrical checks and measured at `acfaa49`; the top's bench,
+`f4307c4` (up to the tree) and `45329fb` (routing, with no repair after global route), judged by every check from a checkout of `d449f93`; the top's ECO on run 21 from the stage of `b7298fd`; the threshold-voltage ECO on run 21 from the stage of `6d42485` (its run predates only that commit's closing cell count in the log), judged by sign-off at `ae5da45`; the final top database from that result, the top ECO of `120e52e` and the threshold-voltage pass of `ae5da45` (its route restarted as `cfb4acf` now does by itself), judged by sign-off and measured at `cfb4acf`, and by every check of sign-off, with its scan shift, at `eca98e4`; the third top ECO from the stage of `1552354` (restructured without change of behaviour at `acfaa49`), judged by sign-off's slack and electrical checks and measured at `acfaa49`; the fourth top ECO from the stage of `acfaa49`, judged by sign-off's slack and electrical checks at `5b2f568`; the top's bench,
 coverage and mutants at `1c99bd6` unless a row names run 18's sign-off.
 
 | Target | Goal | Measured | Run |
@@ -149,7 +153,7 @@ coverage and mutants at `1c99bd6` unless a row names run 18's sign-off.
 | Lane cells | 27,000 planned, 81,000 size limit | 41,233 synthesized | lane run 12 |
 | Top own cells | 18,000 planned, sign-off's size limit 1.5 times the 36,000 ceiling | 55,250 synthesized at the fourth timing round's RTL; 55,058 at the frozen RTL (size check passes in run 18's sign-off) | [top run 21](runs/top_route21_n16.rst), [top run 18](runs/top_route18_n16.rst) |
 | Lane timing, slow corner | -45 ps or better | routed and extracted: setup +32.1 ps, hold +4.2 ps, recovery and removal met in both modes at every corner (sign-off slack) | lane run 12 with its slew ECO, [sign-off](runs/lane_signoff_n16.rst) |
-| Top WNS, slow corner | -45 ps or better | main's RTL (run 21): -0.6 ps, TNS -0.001 ns after the tree (propagated clocks, placement parasitics); routed and extracted (sign-off slack): setup -153.9 ps on 427 endpoints, hold -24.1 ps at SS and -57.0 ps at FF; its threshold-voltage ECO setup -36.6 ps on 24 endpoints, hold unchanged; the **final database** setup -29.6 ps on 13 endpoints, hold -3.3 ps at SS and -31.4 ps at FF on 1 and 15 endpoints; the third top ECO (not adopted) setup +5.9 ps, hold -25.1 ps at SS and -46.8 ps at FF on 9 and 227 endpoints; run 21's first ECO setup -183.6 ps, hold -20.5 ps at SS and -58.7 ps at FF. Frozen RTL (run 18): setup -269.2 ps, hold -37.8 ps at SS | [top run 21](runs/top_route21_n16.rst), [final database](runs/top_eco22_n16.rst), [third top ECO](runs/top_eco23_n16.rst), [ECO on run 21](runs/top_eco21_n16.rst), [top run 18](runs/top_route18_n16.rst) |
+| Top WNS, slow corner | -45 ps or better | main's RTL (run 21): -0.6 ps, TNS -0.001 ns after the tree (propagated clocks, placement parasitics); routed and extracted (sign-off slack): setup -153.9 ps on 427 endpoints, hold -24.1 ps at SS and -57.0 ps at FF; its threshold-voltage ECO setup -36.6 ps on 24 endpoints, hold unchanged; the **final database** setup -29.6 ps on 13 endpoints, hold -3.3 ps at SS and -31.4 ps at FF on 1 and 15 endpoints; the third top ECO (not adopted) setup +5.9 ps, hold -25.1 ps at SS and -46.8 ps at FF on 9 and 227 endpoints; the fourth top ECO setup -8.6 ps on 7 endpoints, hold met; run 21's first ECO setup -183.6 ps, hold -20.5 ps at SS and -58.7 ps at FF. Frozen RTL (run 18): setup -269.2 ps, hold -37.8 ps at SS | [top run 21](runs/top_route21_n16.rst), [final database](runs/top_eco22_n16.rst), [third top ECO](runs/top_eco23_n16.rst), [fourth top ECO](runs/top_eco24_n16.rst), [ECO on run 21](runs/top_eco21_n16.rst), [top run 18](runs/top_route18_n16.rst) |
 | Lane utilization | 58% | 58.06% routed (6,718.6 um2 in 11,572.6 um2 of core) | lane run 12, `scripts/measure/utilization.tcl` |
 | core_clk insertion and skew in the lane | within the 600 ps and 100 ps of the whole | 260.4 ps, skew 30.8 ps at the slow corner, extracted | lane run 12, `scripts/measure/clocks.tcl` |
 | rclk insertion and skew | 350 ps, 80 ps | 243.6 ps, skew 36.9 ps at the slow corner, extracted | same |
