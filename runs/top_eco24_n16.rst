@@ -39,12 +39,15 @@ Setup, func, SS (ps)                        -29.6 (13)          -8.6 (7, TNS
                                                                 -0.044 ns)
 Hold SS / TT / FF (ps)                      -3.3 / -22.6        met in both modes
                                             / -31.4             at every corner
+                                                                (worst +1.6)
 Slew misses SS / TT / FF                    11 / 1 / 6          0 / 0 / 0
 Load misses SS / TT / FF                    1 / 1 / 1           1 / 1 / 1
 ==========================================  ==================  ==================
 
-Placement, parasitics and corners pass; routing and LVS had not finished
-when this was written. The setup misses are all in the FFT butterfly
+Placement, parasitics, corners, routing (0 violations, 945,760 um of
+wire) and LVS pass; the worst hold slack is +1.6 ps. Electrical fails, not
+only open, because the pending slew row has nothing under it on this
+database. The setup misses are all in the FFT butterfly
 ``g_pair[1].u_bf2i`` (``late_im[2]`` to ``out_im``), launched from band
 root 1 and captured under band root 2. The load miss is the same driver
 (``_66784_/Y``). The clock tree is ECO 22's, untouched (the clocks check
