@@ -1,7 +1,7 @@
 # Clock branch, slew, load, hold and setup-sizing ECO on the routed top
 # DATABASE=6_final.odb SPEF=6_final.spef SDC=ral_top.func.sdc OUTPUT=eco_placed.odb NETS=eco_nets.txt
 #   [CLOCK_LATEST=595] [CLOCK_EARLIEST=515] [CLOCK_STRONG=BUFx16f_ASAP7_75t_L] [CLOCK_MOVE=40] [CLOCK_MOVE_PULL=0.25]
-#   [RESIZE_RETRIES=8] [ECO_LOG=...]
+#   [RESIZE_RETRIES=8] [ECO_LOG=...] [SLEW_SIZING=1]
 #   [SPEF_FAST=...] [SLEW_LIMIT=320] [SLEW_MARGIN=5] [CAP_MARGIN=5] [HOLD_MARGIN=5] [HOLD_CELLS="cell slow_ps fast_ps ..."] [HOLD_RESIZE="cell ..."]
 #   [HOLD_RESIZE_NAMES=hold*]
 #   [SETUP_GUARD=10] [SETUP_LOSS=3] [HOLD_ROUNDS=3] [SETUP_TARGET=5] [SETUP_GAIN=0.5] [SETUP_ROUNDS=2] [GROUP_DISTANCE=10] [MACRO_LIBS_SLOW=...] [MACRO_LIBS_FAST=...]
@@ -757,6 +757,9 @@ proc size_kept {driver guards} {
 # two nets; the rest, such as an AO21x1 driving 356 ps of slew into a hold
 # buffer, were left. Long wires gain little from this: a BUFx16f became a
 # BUFx24 there for 1 ps.
+# SLEW_SIZING=0 turns the step off, and SETUP_ROUNDS=0 the setup sizing
+# below: the top's final database takes its first top ECO without them, as
+# it was made before they were written.
 set setup_target [setting SETUP_TARGET 5]
 set slew_target [expr {[setting SLEW_LIMIT 320] * (1 - [setting SLEW_MARGIN 5] / 100.0)}]
 proc slew_pins {corner} {
@@ -776,7 +779,8 @@ proc net_slew {net} {
 }
 set resized_for_slew 0
 set drivers_done {}
-foreach name [lsort -unique [concat [slew_pins slow] [slew_pins fast]]] {
+set slew_sizing_pins [expr {[setting SLEW_SIZING 1] ? [lsort -unique [concat [slew_pins slow] [slew_pins fast]]] : {}}]
+foreach name $slew_sizing_pins {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
     continue
