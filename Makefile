@@ -96,7 +96,7 @@ ral_lane-eco-finish:
 # top ECO on that result (without the sizing steps, which came later), a
 # threshold-voltage pass on the ECO's routes (runs/top_eco22_n16.rst), a
 # second top ECO with its clock step off and a last threshold-voltage pass
-# (runs/top_eco24_n16.rst). Its sign-off, scan shift, measurements and
+# that may swap flops as well (runs/top_eco24_n16.rst). Its sign-off, scan shift, measurements and
 # hand-off read it from TOP_FINAL.
 TOP_FINAL_WORK = $(BUILD)/top_final
 TOP_FINAL = $(TOP_FINAL_WORK)/vt3/ral_top/results
@@ -264,13 +264,13 @@ $(TOP_FINAL)/6_final.odb: $(BUILD)/ral_top/results/6_final.odb
 ral_top-final:
 	$(MAKE) ral_top-vt TOP_VT=$(TOP_FINAL_WORK)/vt1
 	$(MAKE) ral_top-eco TOP_ECO_DATABASE=$(TOP_FINAL_WORK)/vt1/ral_top/results/6_1_fill.odb TOP_ECO=$(TOP_FINAL_WORK)/eco \
-	  TOP_ECO_SETTINGS="SLEW_SIZING=0 SETUP_ROUNDS=0"
+	  TOP_ECO_SETTINGS="SLEW_SIZING=0 LOAD_SIZING=0 SETUP_ROUNDS=0"
 	$(MAKE) ral_top-vt BUILD=$(TOP_FINAL_WORK)/eco TOP_VT=$(TOP_FINAL_WORK)/vt2 \
 	  LANE_ROUTED_VIEWS=$(LANE_ROUTED_VIEWS) LANE_ABSTRACT=$(LANE_ABSTRACT)
 	$(MAKE) ral_top-eco BUILD=$(TOP_FINAL_WORK)/vt2 TOP_ECO=$(TOP_FINAL_WORK)/eco2 \
-	  TOP_ECO_SETTINGS="CLOCK_MOVE=0 CLOCK_LATEST=100000" \
+	  TOP_ECO_SETTINGS="CLOCK_MOVE=0 CLOCK_LATEST=100000 LOAD_SIZING=0" \
 	  LANE_ROUTED_VIEWS=$(LANE_ROUTED_VIEWS) LANE_ABSTRACT=$(LANE_ABSTRACT)
-	$(MAKE) ral_top-vt BUILD=$(TOP_FINAL_WORK)/eco2 TOP_VT=$(TOP_FINAL_WORK)/vt3 \
+	$(MAKE) ral_top-vt BUILD=$(TOP_FINAL_WORK)/eco2 TOP_VT=$(TOP_FINAL_WORK)/vt3 TOP_VT_SETTINGS="VT_FLOPS=1" \
 	  LANE_ROUTED_VIEWS=$(LANE_ROUTED_VIEWS) LANE_ABSTRACT=$(LANE_ABSTRACT)
 
 # Lane through global placement, as in CI

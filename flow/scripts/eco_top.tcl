@@ -1,7 +1,7 @@
 # Clock branch, slew, load, hold and setup-sizing ECO on the routed top
 # DATABASE=6_final.odb SPEF=6_final.spef SDC=ral_top.func.sdc OUTPUT=eco_placed.odb NETS=eco_nets.txt
 #   [CLOCK_LATEST=595] [CLOCK_EARLIEST=515] [CLOCK_STRONG=BUFx16f_ASAP7_75t_L] [CLOCK_MOVE=40] [CLOCK_MOVE_PULL=0.25]
-#   [RESIZE_RETRIES=8] [ECO_LOG=...] [SLEW_SIZING=1]
+#   [RESIZE_RETRIES=8] [ECO_LOG=...] [SLEW_SIZING=1] [LOAD_SIZING=1]
 #   [SPEF_FAST=...] [SLEW_LIMIT=320] [SLEW_MARGIN=5] [CAP_MARGIN=5] [HOLD_MARGIN=5] [HOLD_CELLS="cell slow_ps fast_ps ..."] [HOLD_RESIZE="cell ..."]
 #   [HOLD_RESIZE_NAMES=hold*]
 #   [SETUP_GUARD=10] [SETUP_LOSS=3] [HOLD_ROUNDS=3] [SETUP_TARGET=5] [SETUP_GAIN=0.5] [SETUP_ROUNDS=2] [GROUP_DISTANCE=10] [MACRO_LIBS_SLOW=...] [MACRO_LIBS_FAST=...]
@@ -28,9 +28,22 @@ proc endpoints_under {min_max corner limit} {
   return $ends
 }
 
+# On ECO 22's database, report_check_types -max_capacitance -violators
+# printed nothing, while the same check without -violators listed one pin
+# as VIOLATED (0.26 fF over at the slow corner), so the ECO steps had
+# counted no load miss there; for loads the worst thousand pins are read
+# instead.
 proc violations {check corner} {
+  lassign [violating_pins $check $corner] pins worst
+  list [llength $pins] $worst
+}
+proc violating_pins {check corner} {
   sta::redirect_string_begin
-  report_check_types -$check -violators -scenes $corner -max_count 1000000
+  if {$check eq "max_capacitance"} {
+    report_check_types -max_capacitance -scenes $corner -max_count 1000
+  } else {
+    report_check_types -$check -violators -scenes $corner -max_count 1000000
+  }
   set report [sta::redirect_string_end]
   set pins {}
   set worst 0
@@ -40,7 +53,7 @@ proc violations {check corner} {
       set worst [expr {min($worst, $slack)}]
     }
   }
-  list [llength $pins] $worst
+  list $pins $worst
 }
 
 proc report_state {label} {
@@ -757,9 +770,9 @@ proc size_kept {driver guards} {
 # two nets; the rest, such as an AO21x1 driving 356 ps of slew into a hold
 # buffer, were left. Long wires gain little from this: a BUFx16f became a
 # BUFx24 there for 1 ps.
-# SLEW_SIZING=0 turns the step off, and SETUP_ROUNDS=0 the setup sizing
-# below: the top's final database takes its first top ECO without them, as
-# it was made before they were written.
+# SLEW_SIZING=0 turns the step off, LOAD_SIZING=0 the load sizing and
+# SETUP_ROUNDS=0 the setup sizing below: the top's final database takes its
+# first top ECOs without the steps that were written after them.
 set setup_target [setting SETUP_TARGET 5]
 set slew_target [expr {[setting SLEW_LIMIT 320] * (1 - [setting SLEW_MARGIN 5] / 100.0)}]
 proc slew_pins {corner} {
@@ -827,6 +840,53 @@ foreach name $slew_sizing_pins {
 utl::info FLW 135 "$resized_for_slew drivers resized for slew."
 place_changed
 report_state "After slew resizing"
+
+# Load by resizing
+# A logic cell's output that is still over its load limit at either corner
+# takes the smallest larger size of its own function and flavour that has
+# it under the limit at both, with the guards of the slew step. On the
+# databases of top ECOs 22 and 24 one AOI21x1 drove a 60 um wire into a
+# buffer, 23.3 fF against 23.04 fF, and no step had seen it (see
+# violating_pins above).
+proc load_pins {} {
+  lsort -unique [concat [lindex [violating_pins max_capacitance slow] 0] [lindex [violating_pins max_capacitance fast] 0]]
+}
+set resized_for_load 0
+foreach name [expr {[setting LOAD_SIZING 1] ? [load_pins] : {}}] {
+  set driver [get_pins -quiet $name]
+  if {$driver eq "" || [get_property $driver direction] ne "output"} {
+    continue
+  }
+  set inst [get_cells -of_objects $driver]
+  set cell [get_property $inst ref_name]
+  set sizes [larger_sizes $cell]
+  if {[string match {clkbuf_*} [get_full_name $inst]] || [string match {clock_*} [get_full_name $inst]]
+      || [llength $sizes] == 0} {
+    utl::warn FLW 136 [format "%s (%s) has no larger size here; its load stays over the limit." \
+      $name $cell]
+    continue
+  }
+  set guards [upstream_guards $inst]
+  set best $cell
+  foreach candidate $sizes {
+    if {[catch {replace_cell [get_full_name $inst] $candidate}]} {
+      continue
+    }
+    if {[lsearch -exact [load_pins] $name] < 0 && [size_kept $driver $guards]} {
+      set best $candidate
+      break
+    }
+  }
+  replace_cell [get_full_name $inst] $best
+  if {$best ne $cell} {
+    incr resized_for_load
+  }
+  utl::info FLW 137 [format "%s: %s to %s, %s." $name $cell $best \
+    [expr {$best eq $cell ? "no size brought it under the limit" : "under the limit at both corners"}]]
+}
+utl::info FLW 138 "$resized_for_load drivers resized for load."
+place_changed
+report_state "After load resizing"
 
 # Setup by resizing
 # repair_timing cannot run here (above), so the misses that are left after

@@ -4,12 +4,16 @@
 # parasitics stay exact: cells on paths that miss setup at the slow corner
 # go to SL where their hold slack at the fast corner can spare it, and cells
 # on paths that miss hold at the fast corner go to a slower flavour where
-# their setup slack at the slow corner can spare it. Flops, clock gates,
-# clock tree cells and macros keep their masters.
+# their setup slack at the slow corner can spare it. Clock gates, clock
+# tree cells and macros keep their masters, and so do flops unless
+# VT_FLOPS=1: then a flop that launches a path missing setup goes to SL as
+# well, where the hold slack through its output at the fast corner and the
+# hold and setup slack at its own data pin can spare it (a flop's flavour
+# also changes its setup and hold times and its clock pin's load).
 #
 # DATABASE=6_final.odb SPEF=slow.spef SPEF_FAST=fast.spef SDC=ral_top.func.sdc OUTPUT=6_1_fill.odb
 #   [MACRO_LIBS_SLOW=...] [MACRO_LIBS_FAST=...] [SETUP_TARGET=5] [SETUP_PASSES=6] [HOLD_GUARD=15]
-#   [HOLD_TARGET=5] [SETUP_GUARD=15] [SWAPS=swaps.txt] [THREADS=4] openroad -no_init -exit eco_vt.tcl
+#   [HOLD_TARGET=5] [SETUP_GUARD=15] [VT_FLOPS=0] [SWAPS=swaps.txt] [THREADS=4] openroad -no_init -exit eco_vt.tcl
 # Times are in ps.
 
 source [file join [file dirname [info script]] eco_setup.tcl]
@@ -19,6 +23,7 @@ set setup_target [setting SETUP_TARGET 5]
 set hold_target [setting HOLD_TARGET 5]
 set hold_guard [setting HOLD_GUARD 15]
 set setup_guard [setting SETUP_GUARD 15]
+set vt_flops [setting VT_FLOPS 0]
 set block [ord::get_db_block]
 
 # Flavour of a master, and its name in another flavour
@@ -29,15 +34,22 @@ proc flavour {master} {
   return {}
 }
 
-# Logic cells only: no flop, latch, clock gate, tie cell, macro or clock
-# tree cell
+# Logic cells, and flops with VT_FLOPS=1: no latch, clock gate, tie cell,
+# macro or clock tree cell
+proc is_flop {inst} {
+  regexp {^(DFF|SDF)} [[$inst getMaster] getName]
+}
 proc swappable {inst} {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE"} {
     return 0
   }
   set name [$master getName]
-  if {[regexp {^(DFF|SDF|DHL|DLL|ICG|TIE|ASYNC|FILL|DECAP|TAP)} $name]} {
+  set flop [is_flop $inst]
+  if {$flop && !$::vt_flops} {
+    return 0
+  }
+  if {!$flop && [regexp {^(DFF|SDF|DHL|DLL|ICG|TIE|ASYNC|FILL|DECAP|TAP)} $name]} {
     return 0
   }
   if {[flavour $name] eq ""} {
@@ -45,7 +57,7 @@ proc swappable {inst} {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && !($flop && [[$iterm getMTerm] getSigType] eq "CLOCK")} {
       return 0
     }
   }
@@ -141,9 +153,27 @@ for {set pass 1} {$pass <= [setting SETUP_PASSES 6]} {incr pass} {
   set count 0
   foreach cell [failing_cells $paths] {
     lassign $cell master pin
-    if {[lindex [flavour $master] 1] ne "SL" && [through_slack $pin min fast] >= $hold_guard} {
-      incr count [swap $pin SL]
+    if {[lindex [flavour $master] 1] eq "SL" || [through_slack $pin min fast] < $hold_guard} {
+      continue
     }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![is_flop $inst]} {
+      incr count [swap $pin SL]
+      continue
+    }
+    # A flop's own data pin keeps HOLD_TARGET at the fast corner and its
+    # setup slack, or SETUP_TARGET if that is less, at the slow corner
+    set data [get_pins -quiet [$inst getName]/D]
+    set setup_before [expr {$data eq "" ? 1e9 : min([pin_slack $data max slow], $setup_target)}]
+    if {![swap $pin SL]} {
+      continue
+    }
+    if {$data ne "" && ([pin_slack $data min fast] < $hold_target || [pin_slack $data max slow] < $setup_before)} {
+      replace_cell [get_cells -of_objects $pin] $master
+      set ::swaps [lrange $::swaps 0 end-1]
+      continue
+    }
+    incr count
   }
   state "Setup pass $pass, $count cells to SL on [llength $paths] endpoints"
   if {$count == 0} {
@@ -158,6 +188,9 @@ for {set pass 1} {$pass <= [setting HOLD_PASSES 3]} {incr pass} {
   set count 0
   foreach cell [failing_cells $paths] {
     lassign $cell master pin
+    if {[is_flop [[sta::sta_to_db_pin $pin] getInst]]} {
+      continue
+    }
     set slower [dict get {SL L L R R {}} [lindex [flavour $master] 1]]
     if {$slower eq "" || ![swap $pin $slower]} {
       continue
