@@ -60,3 +60,39 @@ slack and electrical checks did, it becomes the final one, and
 its fourth and fifth steps.
 
 .. _top_eco23_n16.rst: top_eco23_n16.rst
+
+Threshold-voltage pass with flops
+=================================
+
+The seven endpoints that the fourth ECO left under setup all start at one
+flop, ``g_pair[1].u_bf2i.late_im[2]``, an SDFHx1 of the L flavour, clocked
+at 587.0 ps under band root 1 and captured at 487.3 ps under band root 2.
+A probe on the database with its own extraction read the worst of them at
+-8.6 ps with the flop as it was, +8.4 ps with the same flop in SL and +16.2
+ps as an SDFHx4 in SL. ``flow/scripts/eco_vt.tcl`` may now swap flops too
+(``VT_FLOPS=1``, ``21d0564``): a flop that launches a failing setup path
+goes to SL where the hold slack through its output at the fast corner
+keeps the guard and its own data pin keeps its hold and setup. The pass on
+this ECO's routes (the fifth step of ``make ral_top-final``)::
+
+   make ral_top-vt BUILD=build/top_eco24 TOP_VT=build/top_vt25 TOP_VT_SETTINGS="VT_FLOPS=1" \
+     LANE_ROUTED_VIEWS=build/top21/ral_lane/views LANE_ABSTRACT=build/top21/ral_lane/abstract NUM_CORES=4
+
+From ``build/top_vt25/ral_top/logs/eco_vt.log`` (3 minutes)::
+
+   Before: setup -8.6 ps at slow (7 endpoints, TNS -0.04 ns), hold 4.7 ps at fast (0 endpoints), hold 5.1 ps at slow
+   Setup pass 1, 1 cells to SL on 9 endpoints: setup 5.4 ps at slow (0 endpoints, TNS 0.00 ns), hold 4.7 ps at fast (0 endpoints), hold 5.1 ps at slow
+   Logic and sequential cells by flavour after the swaps: SL 5972 R 37624 L 28171; 1 swaps
+
+The one swap is that flop (SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL).
+Sign-off's slack, electrical, parasitics and corners checks on it, from
+main at ``21d0564`` (``build/signoff/ral_top_vt25``)::
+
+   signoff run signoff/ral_top.toml -D results=build/top_vt25/ral_top/results \
+     --only corners,parasitics,slack,electrical -j 4 --out build/signoff/ral_top_vt25
+
+Slack passes in both modes at every corner (setup +5.4 ps, hold +1.6 ps);
+its only failing item was the pending slack row, which then had nothing
+under it and was taken out (``91a24ff``). Electrical is open on the one
+load miss (``_66784_/Y``, 23.30 / 23.34 / 23.42 fF at SS / TT / FF against
+23.04 fF); corners and parasitics pass.

@@ -35,6 +35,30 @@ set ::clock_tree_built 1
 source $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# Margins for the lane's timing views, for the ECO's own judgement only
+# The views give one table per arc and pin, and flat timing of both
+# levels' netlists and parasitics (scripts/measure/flat_timing.tcl) reads
+# the lane boundary less kindly than they do: on the final top database,
+# a lane output's clock-to-output at the slow corner came 47 ps earlier
+# than the view's, derated, and a lane input's setup 22 ps tighter.
+# LANE_EARLY_DERATE scales the views' delay arcs on early paths (hold at
+# the top's registers that lane outputs feed), and LANE_SETUP_UNCERTAINTY
+# replaces the SDC's setup uncertainty, in ps, at the lanes' core_clk pins
+# (setup of the lanes' inputs). Both are off unless set; sign-off's SDC
+# has neither.
+set lane_early_derate [setting LANE_EARLY_DERATE {}]
+if {$lane_early_derate ne ""} {
+  set_timing_derate -early -cell_delay $lane_early_derate [get_lib_cells */ral_lane]
+}
+set lane_setup_uncertainty [setting LANE_SETUP_UNCERTAINTY {}]
+if {$lane_setup_uncertainty ne ""} {
+  set lane_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == ral_lane" *] -filter "name == core_clk"]
+  if {[llength $lane_clock_pins] != 8} {
+    utl::error FLW 89 "[llength $lane_clock_pins] lane core_clk pins, eight expected."
+  }
+  set_clock_uncertainty -setup $lane_setup_uncertainty $lane_clock_pins
+}
+
 # Worst slack of the paths through a pin, and to a pin, at one corner
 proc through_slack {pin min_max corner} {
   set paths [find_timing_paths -through $pin -path_delay $min_max -scenes $corner -sort_by_slack]

@@ -844,7 +844,8 @@ report_state "After slew resizing"
 # Load by resizing
 # A logic cell's output that is still over its load limit at either corner
 # takes the smallest larger size of its own function and flavour that has
-# it under the limit at both, with the guards of the slew step. On the
+# it under the limit at both, with the guards of the slew step, or else a
+# buffer beside it for all its loads (LOAD_BUFFER, of the driver's flavour). On the
 # databases of top ECOs 22 and 24 one AOI21x1 drove a 60 um wire into a
 # buffer, 23.3 fF against 23.04 fF, and no step had seen it (see
 # violating_pins above).
@@ -859,16 +860,13 @@ foreach name [expr {[setting LOAD_SIZING 1] ? [load_pins] : {}}] {
   }
   set inst [get_cells -of_objects $driver]
   set cell [get_property $inst ref_name]
-  set sizes [larger_sizes $cell]
-  if {[string match {clkbuf_*} [get_full_name $inst]] || [string match {clock_*} [get_full_name $inst]]
-      || [llength $sizes] == 0} {
-    utl::warn FLW 136 [format "%s (%s) has no larger size here; its load stays over the limit." \
-      $name $cell]
+  if {[string match {clkbuf_*} [get_full_name $inst]] || [string match {clock_*} [get_full_name $inst]]} {
+    utl::warn FLW 136 "$name is a clock tree cell's; its load stays over the limit."
     continue
   }
   set guards [upstream_guards $inst]
   set best $cell
-  foreach candidate $sizes {
+  foreach candidate [larger_sizes $cell] {
     if {[catch {replace_cell [get_full_name $inst] $candidate}]} {
       continue
     }
@@ -880,12 +878,36 @@ foreach name [expr {[setting LOAD_SIZING 1] ? [load_pins] : {}}] {
   replace_cell [get_full_name $inst] $best
   if {$best ne $cell} {
     incr resized_for_load
+    utl::info FLW 137 "$name: $cell to $best, under the limit at both corners."
+    continue
   }
-  utl::info FLW 137 [format "%s: %s to %s, %s." $name $cell $best \
-    [expr {$best eq $cell ? "no size brought it under the limit" : "under the limit at both corners"}]]
+  # No size of its own does it (an AOI21x1 has none larger in the kit): a
+  # buffer of the driver's flavour beside the driver takes every load,
+  # where the setup slack through the driver can pay for it
+  regexp {_ASAP7_75t_([RLS]+)$} $cell -> flavour
+  set buffer [string map [list FLAVOUR $flavour] [setting LOAD_BUFFER BUFx4f_ASAP7_75t_FLAVOUR]]
+  set net [get_nets -of_objects $driver]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set slack [through_slack $driver max slow]
+  if {$slack < $setup_target + [setting LOAD_BUFFER_DELAY 25]} {
+    utl::warn FLW 136 [format "%s: no larger size, and %.1f ps of setup through it is too little for a buffer." $name $slack]
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok x y
+  incr resized_for_load
+  insert_buffer -net $net -load_pins $loads -buffer_cell [lindex [get_lib_cells */$buffer] 0] \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+    -buffer_name eco_load_$resized_for_load -net_name eco_load_$resized_for_load
+  utl::info FLW 137 [format "%s: no larger size; %s eco_load_%d beside it takes its %d loads (%.1f ps of setup through it before)." \
+    $name $buffer $resized_for_load [llength $loads] $slack]
 }
-utl::info FLW 138 "$resized_for_load drivers resized for load."
+utl::info FLW 138 "$resized_for_load drivers resized or buffered for load."
 place_changed
+if {$resized_for_load > 0} {
+  # the buffered nets' wires now belong to the new nets, which have none yet
+  set estimated [changed_nets]
+  refresh_parasitics $estimated
+}
 report_state "After load resizing"
 
 # Setup by resizing
