@@ -93,19 +93,36 @@ Clock insertion and skew
 The requirements (Targets) allow core_clk 600 ps of insertion from the pin to
 any flop, partitions included, with 100 ps of skew across all instances and
 the top, and rclk 350 ps from the partition pin with 80 ps of skew.
-``scripts/measure/clocks.tcl`` reads a level's database with its SPEF and
-propagated clocks, one corner a session, and takes the latest rising arrival
-at every edge-triggered register's clock pin, so the SDC's 5% late derate is
-included. Insertion is the latest arrival, and skew is the latest less the
-earliest. On the lane, core_clk and rclk are measured from the lane's own
-pins. At the top, each lane's flops stand at its ``core_clk`` pin's arrival
-plus the lane's own earliest and latest insertion from the lane run of the
-same corner, and these join the top's own flops for one insertion and one
-skew. The lane's own figures include the driving cell that its SDC puts on
-``core_clk``, which the top's arrival at the pin already covers, so the sum is
-pessimistic by that cell's delay. ``make measure-clocks`` runs the lane first and the top second, at the
-slow and fast corners. The planted case puts fourteen buffers in front of one
-core_clk flop of the lane.
+``scripts/measure/clocks.tcl`` measures the lane alone: it reads the lane's
+database with its SPEF and propagated clocks, one corner a session, and
+takes the latest rising arrival at every edge-triggered register's clock
+pin of core_clk and of rclk, less the arrival just inside the clock's pin
+(at the loads of the port's net), which holds the driving cell that the
+lane's SDC puts on its inputs. ``scripts/measure/clocks_flat.tcl`` measures
+core_clk over the top and its eight lanes as one flat design in OpenSTA,
+with the loading of the flat timing below: every register's clock pin,
+the lanes' own included, less the arrival just inside the top's
+``core_clk`` pin. A lane's registers are thus timed through its own netlist
+and SPEF with its clock pin driven by the top's tree. Both take the
+corner's delays without the SDC's on-chip-variation derates. Insertion is
+the latest arrival, and skew is the latest less the earliest; the flat run
+also prints each lane's earliest and latest register. ``make
+measure-clocks`` runs the lane and then the flat top, at the slow and fast
+corners. The planted case puts fourteen buffers in front of one core_clk
+flop of the lane; the lane's run must miss, and the flat run with that
+lane's netlist and estimated parasitics in all eight places must miss with
+one of those flops as its latest register.
+
+Before ``clocks_flat.tcl``, the top's figure was the
+top's own registers at their derated arrivals, joined by each lane's pin
+arrival plus the lane's own earliest and latest insertion from its run
+alone. That sum counted the lane's port driving cell (about 57 ps at the
+slow corner, with a 120 ps input slew that slows the lane's first buffer
+as well) and the 5% late derate, so it put the lanes' registers about 100
+ps later than flat timing does: on the final top database it read 631.7
+ps of insertion and 108.3 ps of skew at the slow corner, where the flat
+measurement reads 592.1 ps and 170.3 ps, the lanes' registers from 421.7
+to 485.9 ps.
 
 Flat timing
 ===========

@@ -81,25 +81,36 @@ measure-gray-bad:
 	$(call measure_planted,gray_bad,$(call measure_timing,ral_lane,$(MEASURE_DIR)/cases/gray_slow_bit.odb,slow,) \
 	  PARASITICS=estimated $(measure_openroad) scripts/measure/gray.tcl,^MISS gray .*write_gray_sync skew)
 
-# Clock insertion and skew, the lane alone and then the top with the lane's
-# figures of the same corner. Every run goes ahead, and the target fails at
-# the end if any missed.
+# Clock insertion and skew, the lane alone (scripts/measure/clocks.tcl) and
+# the top with its eight lanes as one flat design
+# (scripts/measure/clocks_flat.tcl), each corner. Every run goes ahead, and
+# the target fails at the end if any missed.
 measure-clocks:
 	failed=; \
 	$(foreach corner,$(MEASURE_CORNERS),\
 	  $(call measure_run,clocks_ral_lane_$(corner),$(call measure_timing,ral_lane,$(LANE_DB),$(corner),$(LANE_SPEF)) \
 	    $(measure_openroad) scripts/measure/clocks.tcl) || failed=1;) \
 	$(foreach corner,$(MEASURE_CORNERS),\
-	  $(call measure_run,clocks_ral_top_$(corner),$(call measure_timing,ral_top,$(TOP_DB),$(corner),$(TOP_SPEF)) \
-	    LANE_FIGURES=$(MEASURE_DIR)/clocks_ral_lane_$(corner).log $(measure_openroad) scripts/measure/clocks.tcl) || failed=1;) \
+	  $(call measure_run,clocks_ral_top_$(corner),CORNER=$(corner) TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) \
+	    TOP_SPEF=$(TOP_SPEF) LANE_SPEF=$(LANE_SPEF) PARASITICS=$(MEASURE_PARASITICS) CLOCKS=$(MEASURE_CLOCKS) \
+	    $(STA) -no_init -no_splash -exit -threads $(MEASURE_THREADS) scripts/measure/clocks_flat.tcl) || failed=1;) \
 	[ -z "$$failed" ]
 
-# One core_clk flop behind fourteen buffers
+# One core_clk flop behind fourteen buffers: the lane alone must miss, and
+# so must the flat top with that lane's netlist in all eight places, its
+# late flop the latest register
 measure-clocks-bad:
 	$(call plant,buffer_chain.tcl,clock_late_flop,DATABASE=$(LANE_DB) \
 	  INSTANCE='u_framer.*sample*' PIN=CLK BUFFERS=14)
 	$(call measure_planted,clocks_bad,$(call measure_timing,ral_lane,$(MEASURE_DIR)/cases/clock_late_flop.odb,slow,) \
 	  PARASITICS=estimated CLOCKS=propagated $(measure_openroad) scripts/measure/clocks.tcl,^MISS clocks core_clk)
+	DATABASE=$(MEASURE_DIR)/cases/clock_late_flop.odb NETLIST=$(MEASURE_DIR)/cases/clock_late_flop.v \
+	  SPEF=$(MEASURE_DIR)/cases/clock_late_flop.spef $(measure_openroad) scripts/measure/lane_views.tcl \
+	  > $(MEASURE_DIR)/cases/clock_late_flop_views.log 2>&1
+	$(call measure_planted,clocks_flat_bad,CORNER=slow TOP_NETLIST=$(TOP_NETLIST) \
+	  LANE_NETLIST=$(MEASURE_DIR)/cases/clock_late_flop.v LANE_SPEF=$(MEASURE_DIR)/cases/clock_late_flop.spef \
+	  PARASITICS=estimated CLOCKS=propagated $(STA) -no_init -no_splash -exit -threads $(MEASURE_THREADS) \
+	  scripts/measure/clocks_flat.tcl,^FIGURE clocks clock core_clk latest_sink u_lane[0-7]/u_framer.*sample.*/CLK)
 
 # Flat timing, each mode and corner in a session of its own, all of them
 # run before the target fails

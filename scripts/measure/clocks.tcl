@@ -1,22 +1,40 @@
-# Clock insertion and skew of core_clk and rclk, one corner
+# Clock insertion and skew of core_clk and rclk in the lane, one corner
 # LEVEL=ral_lane DATABASE=ral_lane.odb CORNER=slow SPEF=ral_lane.spef openroad -no_init -exit scripts/measure/clocks.tcl
-# LEVEL=ral_top ... LANE_FIGURES=lane_clocks_slow.log adds each lane's own insertion to its pin's arrival
+# Insertion counts from the lane's clock pin: the arrival just inside the
+# pin (at the loads of the port's net), which holds the SDC's driving cell,
+# is taken off each register's arrival. Delays are the corner's, without
+# the SDC's on-chip-variation derates. The top, with its lanes, is measured
+# flat by clocks_flat.tcl.
 
 set measure clocks
 source [file dirname [info script]]/timing_setup.tcl
 if {$clocks ne "propagated"} {
   measure_fail "clock insertion needs propagated clocks"
 }
+if {$level ne "ral_lane"} {
+  measure_fail "the top is measured by clocks_flat.tcl"
+}
+unset_timing_derate
+
+# Arrival just inside a clock's port, at the loads of the net of its name
+proc port_arrival {port} {
+  set arrivals [lmap pin [get_pins -quiet -of_objects [get_nets -quiet $port]] {
+    get_property $pin arrival_max_rise
+  }]
+  if {[llength $arrivals] == 0} {
+    measure_fail "nothing on the net of port $port"
+  }
+  tcl::mathfunc::min {*}$arrivals
+}
 
 # Latest rising arrival at each register clock pin of a clock. Every flop
 # takes the rising edge, and each clock's edge is at 0.
 proc sink_arrivals {clock} {
+  set origin [port_arrival $clock]
+  puts [format "FIGURE clocks clock %s port_arrival_ps %.1f" $clock $origin]
   set arrivals {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq "ral_lane"} {
-      continue
-    }
-    lappend arrivals [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+    lappend arrivals [list [expr {[get_property $pin arrival_max_rise] - $origin}] [get_full_name $pin]]
   }
   return [lsort -real -index 0 $arrivals]
 }
@@ -45,36 +63,8 @@ proc report_clock {clock arrivals insertion_limit skew_limit} {
 }
 
 set misses 0
-if {$level eq "ral_lane"} {
-  incr misses [report_clock core_clk [sink_arrivals core_clk] 600 100]
-  incr misses [report_clock rclk [sink_arrivals rclk] 350 80]
-} else {
-  # Each lane's flops stand at its core_clk pin's arrival plus the lane's
-  # own earliest and latest insertion from its run at this corner.
-  if {![info exists ::env(LANE_FIGURES)] || ![file exists $::env(LANE_FIGURES)]} {
-    measure_fail "no lane figures (LANE_FIGURES) for corner $corner"
-  }
-  set file [open $::env(LANE_FIGURES)]
-  set text [read $file]
-  close $file
-  if {![regexp -line "^FIGURE clocks corner $corner$" $text]
-      || ![regexp -line {^FIGURE clocks clock core_clk sinks \d+ insertion_ps (\S+) earliest_ps (\S+)} $text -> lane_latest lane_earliest]} {
-    measure_fail "$::env(LANE_FIGURES) has no core_clk figures of corner $corner"
-  }
-  set arrivals [sink_arrivals core_clk]
-  set lanes [get_cells -filter "ref_name == ral_lane"]
-  if {[llength $lanes] != 8} {
-    measure_fail "[llength $lanes] lane instances, eight expected"
-  }
-  foreach lane $lanes {
-    set name [get_full_name $lane]
-    set pin_arrival [get_property [get_pins $name/core_clk] arrival_max_rise]
-    puts [format "FIGURE clocks lane %s core_clk_pin_ps %.1f" $name $pin_arrival]
-    lappend arrivals [list [expr {$pin_arrival + $lane_earliest}] "$name (earliest flop)"]
-    lappend arrivals [list [expr {$pin_arrival + $lane_latest}] "$name (latest flop)"]
-  }
-  incr misses [report_clock core_clk [lsort -real -index 0 $arrivals] 600 100]
-}
+incr misses [report_clock core_clk [sink_arrivals core_clk] 600 100]
+incr misses [report_clock rclk [sink_arrivals rclk] 350 80]
 
 if {$misses} {
   measure_fail "$misses bounds missed"
