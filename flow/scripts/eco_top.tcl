@@ -458,6 +458,57 @@ foreach pin [get_pins -quiet */core_clk] {
   utl::info FLW 125 [format "%s at %.1f ps." [get_full_name $pin] [rise_arrival $pin]]
 }
 
+# Lane clock pins
+# The tree stage balanced the top's registers to each lane's core_clk pin
+# arrival plus the lane's own insertion from its run alone, which counted
+# the lane's port driving cell and the late derate: flat over both levels,
+# the final top database had the lanes' registers at 421.7 to 485.9 ps at
+# the slow corner, without derates, and the top's up to 592.1 ps, so
+# core_clk had 170.3 ps of skew (scripts/measure/clocks_flat.tcl). It is
+# also why flat timing found hold misses from lane outputs into the top and
+# setup misses from the top into lane inputs that the lane's views hide.
+# LANE_CLOCK_DELAY gives each lane the delay to add at its pin, in ps at the
+# slow corner ("u_lane0 82 u_lane1 81 ..."): a chain of LANE_DELAY_CELL
+# cells, LANE_DELAY_STEP ps each, goes in front of the pin, beside it. The
+# chain's nets and the net that fed the pin are estimated from placement
+# and routed again as clock nets.
+set lane_delay_cell [setting LANE_DELAY_CELL BUFx2_ASAP7_75t_L]
+set lane_delay_step [setting LANE_DELAY_STEP 19]
+set lane_delay_cells 0
+if {[setting LANE_CLOCK_DELAY {}] ne ""} {
+  # the estimates stand in while cells go in (see the load step below)
+  estimate_parasitics -placement
+}
+foreach {lane delay} [setting LANE_CLOCK_DELAY {}] {
+  set pin [get_pins -quiet $lane/core_clk]
+  if {$pin eq ""} {
+    utl::error FLW 140 "LANE_CLOCK_DELAY names $lane, which has no core_clk pin."
+  }
+  set before [rise_arrival $pin]
+  set count [expr {max(0, round(double($delay) / $lane_delay_step))}]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+  for {set index 1} {$index <= $count} {incr index} {
+    set net [get_nets -of_objects $pin]
+    dict set moved_nets [get_full_name $net] 1
+    set name clock_delay_[string map {/ _} $lane]_$index
+    insert_buffer -net $net -load_pins [list $pin] -buffer_cell [lindex [get_lib_cells */$lane_delay_cell] 0] \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name $name -net_name $name
+    set new_net [$block findNet $name]
+    $new_net setSigType CLOCK
+    dict set moved_nets $name 1
+    incr lane_delay_cells
+  }
+  utl::info FLW 141 [format "%s/core_clk: %d %s in front of it for %.1f ps, at %.1f ps before." \
+    $lane $count $lane_delay_cell $delay $before]
+}
+if {$lane_delay_cells > 0} {
+  place_changed
+  refresh_parasitics $moved_nets
+  foreach pin [get_pins -quiet */core_clk] {
+    utl::info FLW 142 [format "%s at %.1f ps after the lane delay cells." [get_full_name $pin] [rise_arrival $pin]]
+  }
+}
+
 # Setup is not repaired by repair_timing here. On run 21 it stopped with RSZ-0074
 # (a net whose global route reaches one of its two pins) with buffering off
 # too, and it stopped again on the same net once that net and its cells were
@@ -895,6 +946,9 @@ foreach name [expr {[setting LOAD_SIZING 1] ? [load_pins] : {}}] {
   }
   lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok x y
   incr resized_for_load
+  # insert_buffer stops (EST-0104) on parasitics that were read before the
+  # last legalisation; the estimates stand in until the refresh below
+  estimate_parasitics -placement
   insert_buffer -net $net -load_pins $loads -buffer_cell [lindex [get_lib_cells */$buffer] 0] \
     -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
     -buffer_name eco_load_$resized_for_load -net_name eco_load_$resized_for_load
