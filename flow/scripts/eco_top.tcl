@@ -493,9 +493,10 @@ foreach {lane delay} [setting LANE_CLOCK_DELAY {}] {
     set name clock_delay_[string map {/ _} $lane]_$index
     insert_buffer -net $net -load_pins [list $pin] -buffer_cell [lindex [get_lib_cells */$lane_delay_cell] 0] \
       -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name $name -net_name $name
-    set new_net [$block findNet $name]
+    # the net that now reaches the pin, whatever name insert_buffer gave it
+    set new_net [[sta::sta_to_db_pin $pin] getNet]
     $new_net setSigType CLOCK
-    dict set moved_nets $name 1
+    dict set moved_nets [$new_net getName] 1
     incr lane_delay_cells
   }
   utl::info FLW 141 [format "%s/core_clk: %d %s in front of it for %.1f ps, at %.1f ps before." \
