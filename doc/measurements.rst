@@ -219,7 +219,10 @@ Case                        Result
 SLVT swap                   36.00%, over 35%
 Utilization, placed lane    59.23%, outside 57.5% to 58.5%
 Gray, slow write bit        write pointer skew 338.8 ps, over 200 ps
-Clock, late lane flop       core_clk insertion 670.2 ps, skew 373.2 ps
+Clock, late lane flop       lane alone: core_clk skew 347.4 ps (from the pin,
+                            no derate; before: insertion 670.2 ps, skew 373.2
+                            ps); flat top: skew 345.0 ps, latest register a
+                            planted lane flop (``b262cf7``)
 Flat, late lane flop        setup -2,873.0 ps at that flop
 Flat, no lane SPEF          fails, no file
 Reset X check, core reset   2,000 of 2,000 samples unknown

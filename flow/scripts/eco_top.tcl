@@ -950,6 +950,7 @@ foreach name [expr {[setting LOAD_SIZING 1] ? [load_pins] : {}}] {
   # insert_buffer stops (EST-0104) on parasitics that were read before the
   # last legalisation; the estimates stand in until the refresh below
   estimate_parasitics -placement
+  dict set estimated [get_full_name $net] 1
   insert_buffer -net $net -load_pins $loads -buffer_cell [lindex [get_lib_cells */$buffer] 0] \
     -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
     -buffer_name eco_load_$resized_for_load -net_name eco_load_$resized_for_load
@@ -959,8 +960,11 @@ foreach name [expr {[setting LOAD_SIZING 1] ? [load_pins] : {}}] {
 utl::info FLW 138 "$resized_for_load drivers resized or buffered for load."
 place_changed
 if {$resized_for_load > 0} {
-  # the buffered nets' wires now belong to the new nets, which have none yet
-  set estimated [changed_nets]
+  # A buffered net's wire now belongs to the new net, which has none yet,
+  # so the driver's net is estimated too. The other nets keep their values
+  # as in the hold steps (ECO 28 estimated every changed net here, and 31
+  # endpoints that the hold steps had left met at the fast corner read
+  # under zero).
   refresh_parasitics $estimated
 }
 report_state "After load resizing"
