@@ -62,12 +62,5 @@ if {$parasitics eq "estimated"} {
 }
 
 # Constraints of the mode
-unset -nocomplain ::env(RAL_SCAN_FREE)
-set ::clock_tree_built [expr {$clocks eq "propagated"}]
-read_sdc $sdc
-if {$clocks eq "propagated"} {
-  set_propagated_clock [all_clocks]
-} else {
-  puts "NOTE $measure: ideal clocks, for development before the clock tree"
-}
+source [file join [file dirname [info script]] constraints.tcl]
 

@@ -63,14 +63,7 @@ if {$parasitics eq "spef"} {
 } elseif {$parasitics ne "estimated"} {
   measure_fail "unknown parasitics $parasitics"
 }
-unset -nocomplain ::env(RAL_SCAN_FREE)
-set ::clock_tree_built [expr {$clocks eq "propagated"}]
-read_sdc $sdc
-if {$clocks eq "propagated"} {
-  set_propagated_clock [all_clocks]
-} else {
-  puts "NOTE $measure: ideal clocks, for development before the clock tree"
-}
+source [file join [file dirname [info script]] constraints.tcl]
 
 if {$parasitics eq "estimated"} {
   source $flow_home/platforms/asap7/setRC.tcl

@@ -27,18 +27,17 @@ scripts in [doc/measurements.rst](doc/measurements.rst) and the hand-off in
 In short:
 
 - The lane is signed off (SIGNOFF PASS, 26 checks, at `41a4f2d`).
-- The top is not. Its final database (routed run 21 and three ECO steps,
+- The top is not. Its final database (routed run 21 and five ECO steps,
   `make ral_top-final`) went through every check of `signoff run` at
-  `eca98e4`: 26 pass; slack is open (setup -29.6 ps on 13 endpoints, hold
-  -31.4 ps at FF on 15), electrical is open (11 slew pins, 1 load), clocks
-  is open (1 port register over its port skew, 9 clock pins over the clock
-  slew at TT), and `record` fails because the recorded figures are run
-  21's.
-- The project's own measurements: the core_clk tree misses its limits
-  (631.7 ps deep, 108.4 ps of skew at SS, against 600 and 100 ps); rclk,
-  the Gray pointers, lane utilization, SLVT share and the scan shift pass,
-  and so did the four-state check at the RTL of `48f762a`; flat timing
-  misses setup and hold.
+  `91a24ff`: FULL_SUMMARY
+- The project's own measurements: core_clk, measured flat over the top and
+  its lanes, is 592.1 ps deep (limit 600, met) with 170.3 ps of skew at SS
+  (limit 100): the lanes' registers are clocked about 100 ps before the
+  top's. Flat timing misses setup by 16.3 ps into a lane input and hold by
+  43.3 ps, both at the lane boundary, which sign-off times through the
+  lanes' views and passes. rclk, the Gray pointers, lane utilization, SLVT
+  share and the scan shift pass, and so did the four-state check at the
+  RTL of `48f762a`.
 - The RTL is frozen at `8ac4d38`, with two changes since, each with its
   reason; main's RTL is `1c99bd6`.
 
@@ -100,47 +99,55 @@ A threshold-voltage ECO (`make ral_top-vt`) now repairs setup on a routed
 top without moving a wire: cells on failing setup paths go to SL where
 hold can spare it, and cells on failing hold paths one flavour slower. On
 run 21 alone it took sign-off's setup from -153.9 ps on 427 endpoints to
--36.6 ps on 24. The top's **final database** is run 21 through three ECO
-steps, which `make ral_top-final` runs and `make signoff` and `make
-handoff` read: that threshold-voltage ECO, a second top ECO on its result
-(two S0 clock buffers that stood 61 and 71 um from their leaves moved to
-them, twelve delay cells out, slew and hold repaired), and a last
-threshold-voltage pass on the new routes
-([record](runs/top_eco22_n16.rst)). Sign-off on it: setup -29.6 ps on 13
-endpoints, hold -3.3 / -22.6 / -31.4 ps at SS / TT / FF on 1 / 4 / 15
-endpoints (all into the loop's S0 registers), 11 slew misses at SS and one
-load miss; placement, parasitics and corners pass. Its core_clk tree is
-631.7 ps deep with 108.4 ps of skew at SS (94.0 ps at FF). `signoff run`
-has run every check on it in both modes: 26 pass, among them DRC, LVS, IR
-drop (0.80% VDD, 0.86% VSS), power (197.86 mW), routing, equivalence, the
-RTL check, gate-level simulation, coverage and mutants; slack, electrical
-and clocks are open, and `record` fails because `runs/signoff.csv` still
-holds run 21's slack. The scan shift passes through all 79 chains of its
-netlist.
+-36.6 ps on 24. A second top ECO on that result (two S0 clock buffers
+that stood 61 and 71 um from their leaves moved to them, twelve delay
+cells out, slew and hold repaired) and a threshold-voltage pass on its
+routes left setup -29.6 ps on 13 endpoints and hold -31.4 ps at FF
+([record](runs/top_eco22_n16.rst)); `signoff run` passed 26 checks on it.
 
-The top ECO now also resizes cells on the routed database, for slew (the
-driver of a net over the limit) and for setup (the cells of the worst
+The top ECO then learned to resize cells on the routed database, for slew
+(the driver of a net over the limit) and for setup (the cells of the worst
 path to each failing endpoint), with hold and the upstream setup guarded.
-A third top ECO with those steps ran on the final database
-([record](runs/top_eco23_n16.rst)): after its route and a
-threshold-voltage pass it meets setup (+5.9 ps) and leaves no slew miss.
-Its clock step, though, took delay cells out of four branches and read
+A third top ECO with those steps ([record](runs/top_eco23_n16.rst)) met
+setup, but its clock step took delay cells out of four branches and read
 the nets that gained their loads on stale extracted values: the branches
-came out 10 to 39 ps later than read, core_clk 643.0 ps deep with 119.6
-ps of skew, and hold -46.8 ps at FF on 227 endpoints. It is not adopted.
-A fourth top ECO with the clock step off, on the final database
-([record](runs/top_eco24_n16.rst)), is the best top so far on sign-off's
-slack and electrical checks: setup -8.6 ps on 7 endpoints of the FFT
-butterfly, hold met at every corner, no slew miss, the one load miss. It
-has not had the whole sign-off, the scan shift or the measurements, so it
-is not yet the final database.
+came out 10 to 39 ps later than read and hold fell to -46.8 ps at FF. It
+is not adopted. A fourth top ECO with the clock step off
+([record](runs/top_eco24_n16.rst)) left setup -8.6 ps on 7 endpoints, all
+launched by one flop of the FFT butterfly, and met hold at every corner
+with no slew miss. The threshold-voltage pass may now swap flops as well
+(`VT_FLOPS=1`): on that ECO's routes it put the one flop in SL, and
+sign-off's slack check passes (setup +5.4 ps, hold +1.6 ps).
+
+The top's **final database** is therefore run 21 through five steps, which
+`make ral_top-final` runs and `make signoff` and `make handoff` read: the
+threshold-voltage ECO, top ECO 22, a threshold-voltage pass, top ECO 24
+with its clock step off, and a threshold-voltage pass with flops
+(`build/top_vt25` in the records). `signoff run` has run every check on it
+in both modes, from main at `91a24ff` with `--record`: FULL_DETAIL The
+scan shift passes through all 79 chains of its netlist.
+
+Flat over both levels the lane boundary reads worse than sign-off's view
+of it ([record](runs/top_flat_clocks_n16.rst)). The lanes' registers are
+clocked 421.7 to 485.9 ps after the top's pin at SS and the top's up to
+592.1 ps, so core_clk has 170.3 ps of skew (113.6 ps at FF): the tree
+stage balanced the top's registers to each lane's pin arrival plus the
+lane's insertion from its run alone, which counted the lane's port driving
+cell and the late derate, about 100 ps too much. The project's clock
+measurement had made the same sum and read 631.7 ps and 108.3 ps; it is
+now flat (`scripts/measure/clocks_flat.tcl`). The lane's views also read
+a lane output about 47 ps later than flat timing does, so sign-off passes
+the lane-output hold paths that flat timing misses by up to 40.6 ps.
+Two top ECOs aimed at this: one with margins on the lanes' views for its
+own judgement stopped in its load step (fixed since), and one with delay
+cells in front of the lane pins (ECO 28) ECO28_SUMMARY
 
 Figures by source: the lane's RTL of `0c3935b`, which has not changed, lane
 run 12 started at `2bc345a` and its ECO stage at `9907fc7` (views rewritten
 at `3130f8c` with the kit's transition limit on each pin); top run 18 from the RTL of
 `8ac4d38` with the flow of `8f89584`, signed off with the configuration of
 `de8fa39`; top run 21 from the RTL of `1c99bd6` with the flow of
-`f4307c4` (up to the tree) and `45329fb` (routing, with no repair after global route), judged by every check from a checkout of `d449f93`; the top's ECO on run 21 from the stage of `b7298fd`; the threshold-voltage ECO on run 21 from the stage of `6d42485` (its run predates only that commit's closing cell count in the log), judged by sign-off at `ae5da45`; the final top database from that result, the top ECO of `120e52e` and the threshold-voltage pass of `ae5da45` (its route restarted as `cfb4acf` now does by itself), judged by sign-off and measured at `cfb4acf`, and by every check of sign-off, with its scan shift, at `eca98e4`; the third top ECO from the stage of `1552354` (restructured without change of behaviour at `acfaa49`), judged by sign-off's slack and electrical checks and measured at `acfaa49`; the fourth top ECO from the stage of `acfaa49`, judged by sign-off's slack and electrical checks at `5b2f568`; the top's bench,
+`f4307c4` (up to the tree) and `45329fb` (routing, with no repair after global route), judged by every check from a checkout of `d449f93`; the top's ECO on run 21 from the stage of `b7298fd`; the threshold-voltage ECO on run 21 from the stage of `6d42485` (its run predates only that commit's closing cell count in the log), judged by sign-off at `ae5da45`; the final top database from that result, the top ECO of `120e52e` and the threshold-voltage pass of `ae5da45` (its route restarted as `cfb4acf` now does by itself), judged by sign-off and measured at `cfb4acf`, and by every check of sign-off, with its scan shift, at `eca98e4`; the third top ECO from the stage of `1552354` (restructured without change of behaviour at `acfaa49`), judged by sign-off's slack and electrical checks and measured at `acfaa49`; the fourth top ECO from the stage of `acfaa49`, judged by sign-off's slack and electrical checks at `5b2f568`; the final top database from that ECO and the threshold-voltage pass of `21d0564` (with flops), judged by sign-off's slack, electrical, parasitics and corners checks and scan-shifted at `21d0564`, by every check of sign-off at `91a24ff`, and measured at `21d0564` (SLVT share, flat timing) and `942c958` (clocks, flat); the top's bench,
 coverage and mutants at `1c99bd6` unless a row names run 18's sign-off.
 
 | Target | Goal | Measured | Run |
@@ -153,46 +160,43 @@ coverage and mutants at `1c99bd6` unless a row names run 18's sign-off.
 | Lane cells | 27,000 planned, 81,000 size limit | 41,233 synthesized | lane run 12 |
 | Top own cells | 18,000 planned, sign-off's size limit 1.5 times the 36,000 ceiling | 55,250 synthesized at the fourth timing round's RTL; 55,058 at the frozen RTL (size check passes in run 18's sign-off) | [top run 21](runs/top_route21_n16.rst), [top run 18](runs/top_route18_n16.rst) |
 | Lane timing, slow corner | -45 ps or better | routed and extracted: setup +32.1 ps, hold +4.2 ps, recovery and removal met in both modes at every corner (sign-off slack) | lane run 12 with its slew ECO, [sign-off](runs/lane_signoff_n16.rst) |
-| Top WNS, slow corner | -45 ps or better | main's RTL (run 21): -0.6 ps, TNS -0.001 ns after the tree (propagated clocks, placement parasitics); routed and extracted (sign-off slack): setup -153.9 ps on 427 endpoints, hold -24.1 ps at SS and -57.0 ps at FF; its threshold-voltage ECO setup -36.6 ps on 24 endpoints, hold unchanged; the **final database** setup -29.6 ps on 13 endpoints, hold -3.3 ps at SS and -31.4 ps at FF on 1 and 15 endpoints; the third top ECO (not adopted) setup +5.9 ps, hold -25.1 ps at SS and -46.8 ps at FF on 9 and 227 endpoints; the fourth top ECO setup -8.6 ps on 7 endpoints, hold met; run 21's first ECO setup -183.6 ps, hold -20.5 ps at SS and -58.7 ps at FF. Frozen RTL (run 18): setup -269.2 ps, hold -37.8 ps at SS | [top run 21](runs/top_route21_n16.rst), [final database](runs/top_eco22_n16.rst), [third top ECO](runs/top_eco23_n16.rst), [fourth top ECO](runs/top_eco24_n16.rst), [ECO on run 21](runs/top_eco21_n16.rst), [top run 18](runs/top_route18_n16.rst) |
+| Top WNS, slow corner | -45 ps or better | routed and extracted (sign-off slack), the **final database**: setup +5.4 ps, hold +1.6 ps, met in both modes at every corner; flat over both levels: setup -16.3 ps into `u_lane7/res_valid_in`, hold -40.6 ps at SS and -28.9 ps at FF, at the lane boundary (see the flat timing row); history: ECO 22's database setup -29.6 ps on 13 endpoints, hold -31.4 ps at FF; the fourth top ECO -8.6 ps on 7 endpoints before its flop pass; the third top ECO (not adopted) +5.9 ps with hold -46.8 ps at FF; run 21 -153.9 ps on 427 endpoints (-0.6 ps after the tree with placement parasitics); run 18 at the frozen RTL -269.2 ps | [final database](runs/top_eco24_n16.rst), [ECO 22](runs/top_eco22_n16.rst), [third top ECO](runs/top_eco23_n16.rst), [top run 21](runs/top_route21_n16.rst), [top run 18](runs/top_route18_n16.rst) |
 | Lane utilization | 58% | 58.06% routed (6,718.6 um2 in 11,572.6 um2 of core) | lane run 12, `scripts/measure/utilization.tcl` |
-| core_clk insertion and skew in the lane | within the 600 ps and 100 ps of the whole | 260.4 ps, skew 30.8 ps at the slow corner, extracted | lane run 12, `scripts/measure/clocks.tcl` |
-| rclk insertion and skew | 350 ps, 80 ps | 243.6 ps, skew 36.9 ps at the slow corner, extracted | same |
-| core_clk insertion and skew over the top | 600 ps, 100 ps | routed and extracted: final database 631.7 ps, skew 108.4 ps at the slow corner, 412.5 ps and 94.0 ps at the fast (latest below the moved S0 buffer `clkbuf_3_2__f`; lane 2's latest flop about 607 ps); run 21 655.1 ps, skew 132.9 ps at the slow corner, 435.0 ps and 117.3 ps at the fast (latest on the loop's S0 gate; lane 2's latest flop alone at 605.1 ps); run 21's first ECO 655.9 ps and 132.6 ps, 446.6 ps and 128.0 ps; the third top ECO (not adopted) 643.0 ps and 119.6 ps, 428.2 ps and 109.6 ps; run 18 619.5 ps and 100.1 ps | [final database](runs/top_eco22_n16.rst), [third top ECO](runs/top_eco23_n16.rst), [top run 21](runs/top_route21_n16.rst), [ECO on run 21](runs/top_eco21_n16.rst), [top run 18](runs/top_route18_n16.rst), `make measure-clocks` |
+| core_clk insertion and skew in the lane | within the 600 ps and 100 ps of the whole | 191.6 ps from the lane's pin, skew 29.3 ps at the slow corner, extracted, without derates (115.3 ps and 22.0 ps at the fast); read with the port's driving cell and derates before: 260.4 ps and 30.8 ps | lane run 12, `scripts/measure/clocks.tcl` ([flat clocks](runs/top_flat_clocks_n16.rst)) |
+| rclk insertion and skew | 350 ps, 80 ps | 197.1 ps from the lane's pin, skew 35.1 ps at the slow corner, extracted, without derates (117.1 ps and 20.8 ps at the fast); before: 243.6 ps and 36.9 ps | same |
+| core_clk insertion and skew over the top | 600 ps, 100 ps | flat over the top and its lanes, from the pin, without derates: final database 592.1 ps and **170.3 ps of skew** at SS (lanes' registers 421.7 to 485.9 ps), 387.8 ps and 113.6 ps at FF; the earlier sum of lane figures and pin arrivals, with derates, read 631.7 ps and 108.3 ps on the same tree, and 655.1 ps and 132.9 ps on run 21 | [flat clocks](runs/top_flat_clocks_n16.rst), `make measure-clocks` (`scripts/measure/clocks_flat.tcl`) |
 | Gray pointer delay and bit-to-bit skew | 800 ps, 200 ps | write pointer 103.1 ps, 21.8 ps; read pointer 100.5 ps, 10.2 ps, extracted | lane run 12, `scripts/measure/gray.tcl` |
 | Static IR drop | 1% lane, 2% top | lane 0.38% VSS, 0.35% VDD at 16.13 mW (typical corner, workload run), fed at its 24 M6 pin shapes; top final database 0.80% VDD, 0.86% VSS at 197.86 mW with ideal supplies at its M7 pin shapes (run 21: 0.78% and 0.85% at 198.75 mW; run 18: 0.99% and 1.00%) | lane and top sign-off ([final database](runs/top_eco22_n16.rst)) |
-| SLVT share | 35% or less | lane 9.1%, top 5.84% of cells (4,183, run 21; run 18 7.08%), 8.24% (5,896) after the threshold-voltage ECO, 8.32% (5,971 of 71,755) in the final database, 8.26% in the third top ECO | lane run 12, top runs 21 and 18, `scripts/measure/slvt.tcl` |
-| Scan shift | every chain | 79 of 79 chains with no mismatch on the routed netlists: the top's 15 (1 hclk of 85 flops, 14 core_clk of 1,184 or 1,185, reordered by clock leaf) and the lanes' 64 through their netlists; the lane alone 8 of 8 | the final top database (run 21 and run 18 too) and lane run 12, `make scan-shift-ral_top`, `make scan-shift-ral_lane` |
+| SLVT share | 35% or less | lane 9.1%, top 5.84% of cells (4,183, run 21; run 18 7.08%), 8.24% (5,896) after the threshold-voltage ECO, 8.32% (5,972 of 71,776) in the final database (ECO 22's database 8.32%, 5,971 of 71,755), 8.26% in the third top ECO | lane run 12, top runs 21 and 18, `scripts/measure/slvt.tcl` |
+| Scan shift | every chain | 79 of 79 chains with no mismatch on the routed netlists: the top's 15 (1 hclk of 85 flops, 14 core_clk of 1,184 or 1,185, reordered by clock leaf) and the lanes' 64 through their netlists; the lane alone 8 of 8 | the final top database (ECO 22's database, run 21 and run 18 too) and lane run 12, `make scan-shift-ral_top`, `make scan-shift-ral_lane` |
 | Four-state simulation after reset | no control output unknown | 0 unknown in 2,000 samples (Icarus), at the RTL of `48f762a` and at the frozen RTL | `make measure-xcheck` |
 
 Open items, each also in `signoff/pending` where the command judges it:
 
-- Top setup: the final database misses by 29.6 ps at SS on 13 endpoints:
-  the accumulator SRAM's read data into the read window (typical-only
-  view) and 12 in the FFT butterfly `g_pair`, whose 14-stage carry chain
-  is all SL. `repair_timing` cannot run on a routed database in this
-  OpenROAD (RSZ-0074, or a crash in the router's callback), so the
-  threshold-voltage ECO stands in; what is left needs sizing or a new
-  route for these paths.
-- The clock tree: core_clk is 631.7 ps deep with 108.4 ps of skew at SS in
-  the final database (limits 600 and 100 ps; run 21 655.1 and 132.9). The
-  latest registers sit below `clkbuf_3_2__f` of the loop's S0 tree, whose
-  move toward its leaves gained only 1 to 4 ps because the long wire moved
-  to the input of both moved buffers (a BUFx8 now drives about 40 um with
-  47 ps of slew); lane 2's latest flop is at about 607 ps on the trunk's
-  west half. The tree stage's estimate (M5's resistance for every clock
-  wire) read branch nets with many loads at half their extracted delay,
-  where the trunk's straight nets matched; a new tree would need that
-  estimate first. Sign-off's clocks check on the final tree finds 1 of 666
-  port registers over the 44.4 ps port skew (45.6 ps, SS, func only; run
-  21: 3, 63.6 ps) and 9 clock pins over the 60 ps clock slew at TT (worst
-  88.3 ps), all on the loop.
-- Hold, slew and load: the final database misses hold at 1 / 4 / 15
-  endpoints at SS / TT / FF (worst -31.4 ps, into the S0 registers that the
-  ECO read 13 ps early), the slew limit at 11 pins at SS (worst 356.0 ps)
-  and the load limit at one driver (23.3 against 23.04 fF).
-- Sign-off's `record` check fails on the final database: `runs/signoff.csv`
-  holds run 21's whole run, and the final database's whole run was made
-  without `--record` (its setup and hold slack are better than run 21's).
+- The clock tree: core_clk, measured flat, has 170.3 ps of skew at SS in
+  the final database (113.6 ps at FF; limit 100 ps), with 592.1 ps of
+  insertion (limit 600 ps): the lanes' registers stand at 421.7 to 485.9
+  ps, about 100 ps before the top's, because the tree stage balanced the
+  top to lane insertions that counted the lane's port driving cell and
+  the late derate. Delay cells in front of the lane pins (ECO 28,
+  [record](runs/top_flat_clocks_n16.rst)) would move the lanes; they cost
+  setup on the paths from the lanes' `sts_marker` into the deskew, which
+  sign-off's view of the lanes reads 45 ps later than flat timing does.
+  The tree's latest registers sit below `clkbuf_3_2__f` of the loop's S0
+  tree. Sign-off's clocks check finds CLOCKS_DETAIL
+- Flat timing over both levels misses at the lane boundary, where sign-off
+  reads the lanes through their views and passes: setup -16.3 ps into
+  `u_lane7/res_valid_in` and hold -40.6 ps at `xsp_im_next[148]` at SS,
+  hold -28.9 ps at FF, shift hold -43.3 ps at SS. The lanes' early clock
+  above is the cause; the views' own reading of the boundary (a lane output
+  47 ps later than flat) hides it from sign-off, and why the view's arcs
+  come out that late was not found.
+- Load: the final database has one driver over its load limit
+  (`_66784_/Y`, an AOI21x1 with no larger size in the kit, 23.3 against
+  23.04 fF). The ECO steps had not seen it, since the load check's
+  `-violators` report printed nothing for it; the top ECO now reads the
+  check without it and buffers such a driver (ECO 28 did, to no miss on its
+  own reading), which no adopted database has yet.
 - The top ECO's clock step removes delay cells and reads the nets that gain
   their loads on their old extracted values, which have no wire to the new
   load; in the third top ECO the branches came out 10 to 39 ps later than
@@ -203,9 +207,11 @@ Open items, each also in `signoff/pending` where the command judges it:
   TT in sign-off is one of them. No step splits such a leaf yet.
 - `make signoff` and `make handoff` have not run from a clean checkout in
   one call; their parts ran one by one on lane run 12 with its ECO and top
-  run 18. `make ral_top-final` has not run as one command either, and it
-  runs the top ECO as it stands now, with the resizing steps that ECO 22
-  did not have, so its result would differ from the final database's.
+  run 18. `make ral_top-final` has not run as one command either: its five
+  steps ran one by one, and it turns off the ECO steps that were written
+  after each of its ECOs ran (`SLEW_SIZING=0 LOAD_SIZING=0 SETUP_ROUNDS=0`
+  for ECO 22, `LOAD_SIZING=0` for ECO 24); the steps' other code has
+  changed since, so a rebuild may not match the final database.
 - The top's flow SDC takes `hrst_n` to `ahb_hresp` and `ahb_hreadyout` out of
   timing with a written reason; sign-off's timing has not judged it
   separately.
