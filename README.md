@@ -29,7 +29,9 @@ In short:
 - The lane is signed off (SIGNOFF PASS, 26 checks, at `41a4f2d`).
 - The top is not. Its final database (routed run 21 and five ECO steps,
   `make ral_top-final`) went through every check of `signoff run` at
-  `91a24ff`: FULL_SUMMARY
+  `91a24ff`; its slack check passes (setup +5.4 ps, hold +1.6 ps), electrical
+  is open on one load miss and clocks on the tree's port skew and clock
+  slew; the run's last checks had not ended at this commit.
 - The project's own measurements: core_clk, measured flat over the top and
   its lanes, is 592.1 ps deep (limit 600, met) with 170.3 ps of skew at SS
   (limit 100): the lanes' registers are clocked about 100 ps before the
@@ -124,7 +126,8 @@ The top's **final database** is therefore run 21 through five steps, which
 threshold-voltage ECO, top ECO 22, a threshold-voltage pass, top ECO 24
 with its clock step off, and a threshold-voltage pass with flops
 (`build/top_vt25` in the records). `signoff run` has run every check on it
-in both modes, from main at `91a24ff` with `--record`: FULL_DETAIL The
+in both modes, from main at `91a24ff` with `--record`; its last checks had
+not ended at this commit. The
 scan shift passes through all 79 chains of its netlist.
 
 Flat over both levels the lane boundary reads worse than sign-off's view
@@ -140,7 +143,7 @@ a lane output about 47 ps later than flat timing does, so sign-off passes
 the lane-output hold paths that flat timing misses by up to 40.6 ps.
 Two top ECOs aimed at this: one with margins on the lanes' views for its
 own judgement stopped in its load step (fixed since), and one with delay
-cells in front of the lane pins (ECO 28) ECO28_SUMMARY
+cells in front of the lane pins (ECO 28) was being routed at this commit.
 
 Figures by source: the lane's RTL of `0c3935b`, which has not changed, lane
 run 12 started at `2bc345a` and its ECO stage at `9907fc7` (views rewritten
@@ -183,7 +186,8 @@ Open items, each also in `signoff/pending` where the command judges it:
   setup on the paths from the lanes' `sts_marker` into the deskew, which
   sign-off's view of the lanes reads 45 ps later than flat timing does.
   The tree's latest registers sit below `clkbuf_3_2__f` of the loop's S0
-  tree. Sign-off's clocks check finds CLOCKS_DETAIL
+  tree. Sign-off's clocks check on the final database is open on the same items
+  as on ECO 22's: port skew and clock slew at TT.
 - Flat timing over both levels misses at the lane boundary, where sign-off
   reads the lanes through their views and passes: setup -16.3 ps into
   `u_lane7/res_valid_in` and hold -40.6 ps at `xsp_im_next[148]` at SS,
