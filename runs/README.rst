@@ -579,6 +579,36 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - 0 (router)
      - \-
      - `top_eco24_n16.rst`_
+   * - final top database (threshold-voltage pass with flops on ECO 24)
+     - top, 16
+     - one flop swapped on the routed ECO, GDS, whole sign-off
+     - +5.4 extracted
+     - 0
+     - +1.6 extracted, met at every corner
+     - \-
+     - 0 (ECO 24's routes)
+     - \-
+     - `top_eco24_n16.rst`_
+   * - top ECO 27, lane-boundary margins (stopped)
+     - top, 16
+     - ECO steps, stopped in the load step (EST-0104)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `top_flat_clocks_n16.rst`_
+   * - top ECO 28, delay cells in front of the lane pins
+     - top, 16
+     - ECO steps, routed (GDS and sign-off to follow)
+     - -52.1 on its estimates
+     - \-
+     - -12.5 on its estimates (fast)
+     - \-
+     - \-
+     - \-
+     - `top_flat_clocks_n16.rst`_
 
 .. _trial_synthesis_n32.rst: trial_synthesis_n32.rst
 .. _lane_place_n32.rst: lane_place_n32.rst
@@ -607,6 +637,7 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
 .. _top_eco22_n16.rst: top_eco22_n16.rst
 .. _top_eco23_n16.rst: top_eco23_n16.rst
 .. _top_eco24_n16.rst: top_eco24_n16.rst
+.. _top_flat_clocks_n16.rst: top_flat_clocks_n16.rst
 
 Datapath runs 10 to 13 and loop runs 10 to 12 placed two lines of RTL work
 side by side, and top route run 10 took run 9's placement through the clock

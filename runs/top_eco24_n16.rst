@@ -96,3 +96,48 @@ its only failing item was the pending slack row, which then had nothing
 under it and was taken out (``91a24ff``). Electrical is open on the one
 load miss (``_66784_/Y``, 23.30 / 23.34 / 23.42 fF at SS / TT / FF against
 23.04 fF); corners and parasitics pass.
+
+Whole sign-off, scan shift and measurements: the final top database
+====================================================================
+
+This database (``build/top_vt25``) is the top's final one: ``make
+ral_top-final`` makes it in five steps, the last two being this ECO with
+``CLOCK_MOVE=0 CLOCK_LATEST=100000 LOAD_SIZING=0`` and the
+threshold-voltage pass with ``VT_FLOPS=1`` (``6c4f646``, ``21d0564``).
+Every check of sign-off, from main at ``91a24ff`` (2.3 hours at six
+jobs, beside other runs; DRC 8,278 s of it)::
+
+   signoff run signoff/ral_top.toml -D results=build/top_vt25/ral_top/results -j 6 --record \
+     --out build/signoff/ral_top_vt25_full
+
+(A first start at ``21d0564`` was stopped after 25 minutes: the pending
+list still held the slack row, which then had nothing under it.) The
+result line::
+
+   SIGNOFF OPEN ral_top (not signed off): 27 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Slack (setup +5.4 ps, hold +1.6 ps, both modes, every corner), DRC (0
+violations on the deck's 345 windows of 1,725), LVS, IR drop (0.795% VDD,
+0.864% VSS, both worst at ``clock_sram3``), power (197.9 mW at TT on the
+workload run), routing (945,760 um of wire, 0 violations), equivalence,
+the RTL check, gate-level simulation, coverage (99.18% of lines, 98.78% of
+branches), mutants (26 of 30, 18 of 20 in control), structure, crossings,
+size, the SDC checks, parasitics, corners and levels pass. Electrical is
+open on ``_66784_/Y`` (23.3 / 23.34 / 23.42 fF at SS / TT / FF against
+23.04 fF) and clocks on ``u_track.part_value[233]``'s port skew (45.6 ps
+against 44.4 ps, SS, func) and 9 clock pins over the 60 ps clock slew at
+TT (worst 88.3 ps at ``u_track.part_value[38]``), the items of ECO 22's
+database, all on the pending list. ``record`` wrote the run's 16 figures
+to ``runs/signoff.csv``.
+
+``make scan-shift-ral_top BUILD=build/top_vt25 LANE_ECO=build/lane_eco
+TOP_FINAL=build/top_vt25/ral_top/results`` at ``21d0564``: 79 of 79 chains
+with no mismatch (the top's 15, the lanes' 64), 51 minutes.
+
+``make -k measure-slvt measure-clocks measure-flat MEASURE_DIR=build/measure_vt25``
+at ``21d0564``: SLVT share 8.32% of the top's cells (5,972 of 71,776) and
+9.10% of the lane's; flat timing and the clock figures of that run are in
+`top_flat_clocks_n16.rst`_, which also gives the flat clock measurement
+that replaced the one of that run.
+
+.. _top_flat_clocks_n16.rst: top_flat_clocks_n16.rst

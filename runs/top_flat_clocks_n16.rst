@@ -17,7 +17,9 @@ shift      slow      +526.8                               -43.3, ``u_dfe_pipe.we
 shift      fast      +669.4                               -28.9, ``xsp_im_next[171]``
 =========  ========  ===================================  =========================================
 
-Sign-off's slack check on the same database reads +6.1 ps of setup into
+The shift-mode hold miss at the slow corner starts at the input port
+``dfe_in[234]``, not at a lane; sign-off passes it as well, and that
+difference was not studied. Sign-off's slack check on the same database reads +6.1 ps of setup into
 ``u_lane7/res_valid`` and +13.2 ps of hold at ``xsp_im_next[148]`` (the
 vt24 run, whose nets these are).
 

@@ -29,15 +29,19 @@ In short:
 - The lane is signed off (SIGNOFF PASS, 26 checks, at `41a4f2d`).
 - The top is not. Its final database (routed run 21 and five ECO steps,
   `make ral_top-final`) went through every check of `signoff run` at
-  `91a24ff`; its slack check passes (setup +5.4 ps, hold +1.6 ps), electrical
-  is open on one load miss and clocks on the tree's port skew and clock
-  slew; the run's last checks had not ended at this commit.
+  `91a24ff` with `--record`: **SIGNOFF OPEN**, 27 checks pass, among them
+  slack (setup +5.4 ps, hold +1.6 ps in both modes at every corner), DRC,
+  LVS, IR drop and routing; electrical is open on one load miss and clocks
+  on one port-skew register and nine clock-slew pins at TT, each listed in
+  `signoff/pending`.
 - The project's own measurements: core_clk, measured flat over the top and
   its lanes, is 592.1 ps deep (limit 600, met) with 170.3 ps of skew at SS
   (limit 100): the lanes' registers are clocked about 100 ps before the
   top's. Flat timing misses setup by 16.3 ps into a lane input and hold by
-  43.3 ps, both at the lane boundary, which sign-off times through the
-  lanes' views and passes. rclk, the Gray pointers, lane utilization, SLVT
+  40.6 ps into a register that a lane output feeds, where sign-off times
+  the lanes through their views and passes, and hold by 43.3 ps in shift
+  mode from the port `dfe_in[234]`, which sign-off also passes (not
+  studied). rclk, the Gray pointers, lane utilization, SLVT
   share and the scan shift pass, and so did the four-state check at the
   RTL of `48f762a`.
 - The RTL is frozen at `8ac4d38`, with two changes since, each with its
@@ -126,8 +130,16 @@ The top's **final database** is therefore run 21 through five steps, which
 threshold-voltage ECO, top ECO 22, a threshold-voltage pass, top ECO 24
 with its clock step off, and a threshold-voltage pass with flops
 (`build/top_vt25` in the records). `signoff run` has run every check on it
-in both modes, from main at `91a24ff` with `--record`; its last checks had
-not ended at this commit. The
+in both modes, from main at `91a24ff` with `--record`
+(`build/signoff/ral_top_vt25_full`, 2.3 hours at six jobs, DRC 8,278 s of
+it): SIGNOFF OPEN, 27 checks pass, among them slack (setup +5.4 ps, hold
++1.6 ps), DRC (0 violations on the deck's 345 windows of 1,725), LVS, IR
+drop (0.80% VDD, 0.86% VSS), power (197.9 mW), routing (945,760 um of
+wire, 0 violations), equivalence, the RTL check, gate-level simulation,
+coverage (99.18% / 98.78%) and mutants (26 of 30, 18 of 20); electrical
+is open on the one load miss and clocks on the port-skew register and the
+clock slew at TT (the tree is ECO 22's), both on the pending list; the
+figures are recorded in `runs/signoff.csv`. The
 scan shift passes through all 79 chains of its netlist.
 
 Flat over both levels the lane boundary reads worse than sign-off's view
@@ -169,7 +181,7 @@ coverage and mutants at `1c99bd6` unless a row names run 18's sign-off.
 | rclk insertion and skew | 350 ps, 80 ps | 197.1 ps from the lane's pin, skew 35.1 ps at the slow corner, extracted, without derates (117.1 ps and 20.8 ps at the fast); before: 243.6 ps and 36.9 ps | same |
 | core_clk insertion and skew over the top | 600 ps, 100 ps | flat over the top and its lanes, from the pin, without derates: final database 592.1 ps and **170.3 ps of skew** at SS (lanes' registers 421.7 to 485.9 ps), 387.8 ps and 113.6 ps at FF; the earlier sum of lane figures and pin arrivals, with derates, read 631.7 ps and 108.3 ps on the same tree, and 655.1 ps and 132.9 ps on run 21 | [flat clocks](runs/top_flat_clocks_n16.rst), `make measure-clocks` (`scripts/measure/clocks_flat.tcl`) |
 | Gray pointer delay and bit-to-bit skew | 800 ps, 200 ps | write pointer 103.1 ps, 21.8 ps; read pointer 100.5 ps, 10.2 ps, extracted | lane run 12, `scripts/measure/gray.tcl` |
-| Static IR drop | 1% lane, 2% top | lane 0.38% VSS, 0.35% VDD at 16.13 mW (typical corner, workload run), fed at its 24 M6 pin shapes; top final database 0.80% VDD, 0.86% VSS at 197.86 mW with ideal supplies at its M7 pin shapes (run 21: 0.78% and 0.85% at 198.75 mW; run 18: 0.99% and 1.00%) | lane and top sign-off ([final database](runs/top_eco22_n16.rst)) |
+| Static IR drop | 1% lane, 2% top | lane 0.38% VSS, 0.35% VDD at 16.13 mW (typical corner, workload run), fed at its 24 M6 pin shapes; top final database 0.80% VDD, 0.86% VSS at 197.9 mW with ideal supplies at its M7 pin shapes (ECO 22's database the same to two digits at 197.86 mW; run 21: 0.78% and 0.85% at 198.75 mW; run 18: 0.99% and 1.00%) | lane and top sign-off ([final database](runs/top_eco24_n16.rst)) |
 | SLVT share | 35% or less | lane 9.1%, top 5.84% of cells (4,183, run 21; run 18 7.08%), 8.24% (5,896) after the threshold-voltage ECO, 8.32% (5,972 of 71,776) in the final database (ECO 22's database 8.32%, 5,971 of 71,755), 8.26% in the third top ECO | lane run 12, top runs 21 and 18, `scripts/measure/slvt.tcl` |
 | Scan shift | every chain | 79 of 79 chains with no mismatch on the routed netlists: the top's 15 (1 hclk of 85 flops, 14 core_clk of 1,184 or 1,185, reordered by clock leaf) and the lanes' 64 through their netlists; the lane alone 8 of 8 | the final top database (ECO 22's database, run 21 and run 18 too) and lane run 12, `make scan-shift-ral_top`, `make scan-shift-ral_lane` |
 | Four-state simulation after reset | no control output unknown | 0 unknown in 2,000 samples (Icarus), at the RTL of `48f762a` and at the frozen RTL | `make measure-xcheck` |
@@ -191,10 +203,11 @@ Open items, each also in `signoff/pending` where the command judges it:
 - Flat timing over both levels misses at the lane boundary, where sign-off
   reads the lanes through their views and passes: setup -16.3 ps into
   `u_lane7/res_valid_in` and hold -40.6 ps at `xsp_im_next[148]` at SS,
-  hold -28.9 ps at FF, shift hold -43.3 ps at SS. The lanes' early clock
-  above is the cause; the views' own reading of the boundary (a lane output
+  hold -28.9 ps at FF. The lanes' early clock above is the cause; the views' own reading of the boundary (a lane output
   47 ps later than flat) hides it from sign-off, and why the view's arcs
-  come out that late was not found.
+  come out that late was not found. Shift mode misses hold by 43.3 ps at
+  SS from the input port `dfe_in[234]` into the DFE's west stage, which
+  sign-off passes; that difference was not studied.
 - Load: the final database has one driver over its load limit
   (`_66784_/Y`, an AOI21x1 with no larger size in the kit, 23.3 against
   23.04 fF). The ECO steps had not seen it, since the load check's
