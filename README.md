@@ -50,15 +50,17 @@ In short:
 The design is **not signed off**. The lane is signed off: `signoff run` on
 routed lane run 12 with its slew ECO (`make ral_lane-eco`) gives SIGNOFF
 PASS, last at `41a4f2d` with 26 checks passing and its figures recorded
-(the lane's own RTL is unchanged since `0c3935b`). The top at the frozen RTL is routed clean and streamed to GDS
-(top run 18, [record](runs/top_route18_n16.rst)), on a band made 10.8 um
-taller and with its scan chains reordered by clock leaf after the tree,
-and `signoff run` has run every check on it in both modes. DRC, LVS, IR
-drop, power, equivalence, gate-level simulation and routing pass. It misses
-setup by 269 ps, hold by 38 ps after routing, the slew limit at 394 pins
-(124 of them lane inputs), one load limit, the port skew on the DFE's east
-column, nine clock slews at TT, and the core_clk insertion limit, each
-listed in `signoff/pending` and below.
+(the lane's own RTL is unchanged since `0c3935b`). The top's final
+database gives SIGNOFF OPEN (below), and the project's own flat
+measurements miss the core_clk skew and the lane boundary's timing. The
+history of the top follows. At the frozen RTL it was routed clean and
+streamed to GDS (top run 18, [record](runs/top_route18_n16.rst)), on a
+band made 10.8 um taller and with its scan chains reordered by clock leaf
+after the tree; `signoff run` then passed DRC, LVS, IR drop, power,
+equivalence, gate-level simulation and routing, and missed setup by 269
+ps, hold by 38 ps, the slew limit at 394 pins, one load limit, the port
+skew on the DFE's east column, nine clock slews at TT and the core_clk
+insertion limit.
 
 **RTL freeze** is declared at `8ac4d38`, the RTL of top runs 16 to 18: from
 there an RTL change needs a reason from a report, a review finding or a
