@@ -599,14 +599,14 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - \-
      - \-
      - `top_flat_clocks_n16.rst`_
-   * - top ECO 28, delay cells in front of the lane pins
+   * - top ECO 28, delay cells in front of the lane pins, with its threshold-voltage pass (not adopted)
      - top, 16
-     - ECO steps, routed (GDS and sign-off to follow)
-     - -52.1 on its estimates
+     - ECO routed, GDS, slack, electrical, routing and LVS sign-off, flat measurements
+     - -48.3 extracted (flat +1.3)
+     - -0.178 extracted
+     - -9.1 extracted (fast; flat -1.1)
      - \-
-     - -12.5 on its estimates (fast)
-     - \-
-     - \-
+     - 0 (router)
      - \-
      - `top_flat_clocks_n16.rst`_
 

@@ -120,6 +120,59 @@ lane outputs launch later, and the paths from the lanes' ``sts_marker`` to
 the final database (the only lane-output paths under 150 ps). At the fast
 corner 38 hold endpoints fell under zero (worst -26.2 ps).
 
-ECO28_RESULT
+The ECO's steps then (from the same log): hold 41 endpoints under 5 ps
+at fast, cleared in its rounds; the load step put a BUFx4f in SL beside
+``_66784_`` (no load miss left on its own reading, but its refresh
+estimated every changed net, and 31 fast-corner hold endpoints that the
+hold steps had left met read under zero; the step now estimates only the
+buffered net, ``67aca17``, not run since); setup sizing took -91.7 ps to
+-52.1 ps; 111 cells inserted, 23 resized, 214 nets changed. The route:
+59.5 minutes of detailed routing at eight threads, 0 violations. The
+threshold-voltage pass with flops (``build/top_vt28``) read setup -67.8 ps
+on 14 endpoints before and -48.3 ps on 4 after 212 swaps, hold -8.2 ps at
+fast on 23.
+
+Sign-off's corners, parasitics, slack, electrical, routing and LVS checks
+on it (``build/signoff/ral_top_vt28``, from ``67dbe6b``): the load miss is
+gone (electrical fails only on the pending row that then had nothing
+under it), routing and LVS pass, and slack fails: setup -48.3 ps at SS on
+4 endpoints, from ``u_lane0/sts_marker`` to ``u_deskew.frm_hop_pos``, and
+hold -1.7 / -4.2 / -9.1 ps at SS / TT / FF on 5 / 7 / 27 endpoints, all
+from the ports ``dfe_in`` into ``u_dfe_pipe.west_stage``, whose input
+delays the SDC counts from the mean clock arrival of the port registers.
+The flat clock measurement (``make -k measure-clocks measure-flat
+MEASURE_DIR=build/measure_vt28``, from ``67dbe6b``):
+
+==================================  ==================  ==================
+Figure                              Slow                Fast
+==================================  ==================  ==================
+core_clk insertion, flat            592.5 ps            387.9 ps
+core_clk skew, flat                 102.8 ps            89.0 ps (met)
+lanes' registers, flat              520.0 to 575.4 ps   \
+==================================  ==================  ==================
+
+The lanes now sit inside the top's spread; what is left of the skew at the
+slow corner is the top's own, from ``u_track.held_s1_i_n[0][20]`` at 489.7
+ps to ``u_track.s0_back[0][13]`` at 592.5 ps. Flat timing of it, from the same run:
+
+=========  ========  ===================================  =========================================
+Mode       Corner    Setup (ps)                           Hold (ps)
+=========  ========  ===================================  =========================================
+func       slow      +1.3, ``resid_tdata[12]``            +5.2, ``u_dfe_pipe.west_stage[234]``
+func       fast      +174.0                               -1.1, ``u_dfe_pipe.west_stage[65]``
+shift      slow      +526.8                               +4.1, ``u_dfe_pipe.west_stage[234]``
+shift      fast      SHIFT_FAST_SETUP                     SHIFT_FAST_HOLD
+=========  ========  ===================================  =========================================
+
+Flat, the lane boundary no longer misses: the ``sts_marker`` paths that
+sign-off reads at -48.3 ps meet, and so do the lane-output holds and the
+lane-input setup of the final database. What is left flat is hold from
+the ``dfe_in`` ports into the DFE's west stage at the fast corner.
+
+ECO 28 is not adopted: sign-off's slack fails. The lane delay costs the
+``sts_marker`` paths the setup they had, on sign-off's view of the lanes,
+which reads a lane output about 45 ps later than flat timing; a next
+attempt needs that path shortened or its capture clock later, and the
+``dfe_in`` port budgets looked at, before the delay cells go in.
 
 .. _top_eco24_n16.rst: top_eco24_n16.rst

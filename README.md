@@ -157,7 +157,14 @@ a lane output about 47 ps later than flat timing does, so sign-off passes
 the lane-output hold paths that flat timing misses by up to 40.6 ps.
 Two top ECOs aimed at this: one with margins on the lanes' views for its
 own judgement stopped in its load step (fixed since), and one with delay
-cells in front of the lane pins (ECO 28) was being routed at this commit.
+cells in front of the lane pins (ECO 28) routed clean: flat, it takes
+core_clk's skew to 102.8 ps at SS and 89.0 ps at FF, and func timing at
+SS to +1.3 ps of setup and +5.2 ps of hold, with one flat miss left (hold
+-1.1 ps at FF from the `dfe_in` ports). Sign-off, reading the lanes
+through their views, fails it on setup (-48.3 ps, the lanes'
+`sts_marker` into the deskew) and on hold from the same ports, so it is
+not adopted; the views' late reading of a lane output is what stands
+between it and the final database.
 
 Figures by source: the lane's RTL of `0c3935b`, which has not changed, lane
 run 12 started at `2bc345a` and its ECO stage at `9907fc7` (views rewritten
@@ -196,9 +203,11 @@ Open items, each also in `signoff/pending` where the command judges it:
   ps, about 100 ps before the top's, because the tree stage balanced the
   top to lane insertions that counted the lane's port driving cell and
   the late derate. Delay cells in front of the lane pins (ECO 28,
-  [record](runs/top_flat_clocks_n16.rst)) would move the lanes; they cost
-  setup on the paths from the lanes' `sts_marker` into the deskew, which
-  sign-off's view of the lanes reads 45 ps later than flat timing does.
+  [record](runs/top_flat_clocks_n16.rst)) move the lanes (flat skew 102.8
+  ps at SS, the rest being the top's own spread, and 89.0 ps at FF); they
+  cost setup on the paths from the lanes' `sts_marker` into the deskew,
+  which flat timing meets and sign-off's view of the lanes, reading a lane
+  output about 45 ps later, does not.
   The tree's latest registers sit below `clkbuf_3_2__f` of the loop's S0
   tree. Sign-off's clocks check on the final database is open on the same items
   as on ECO 22's: port skew and clock slew at TT.
