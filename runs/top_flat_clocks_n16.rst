@@ -161,13 +161,14 @@ Mode       Corner    Setup (ps)                           Hold (ps)
 func       slow      +1.3, ``resid_tdata[12]``            +5.2, ``u_dfe_pipe.west_stage[234]``
 func       fast      +174.0                               -1.1, ``u_dfe_pipe.west_stage[65]``
 shift      slow      +526.8                               +4.1, ``u_dfe_pipe.west_stage[234]``
-shift      fast      SHIFT_FAST_SETUP                     SHIFT_FAST_HOLD
+shift      fast      +669.4                               -0.7, ``u_dfe_pipe.west_stage[65]``
 =========  ========  ===================================  =========================================
 
 Flat, the lane boundary no longer misses: the ``sts_marker`` paths that
 sign-off reads at -48.3 ps meet, and so do the lane-output holds and the
 lane-input setup of the final database. What is left flat is hold from
-the ``dfe_in`` ports into the DFE's west stage at the fast corner.
+the ``dfe_in`` ports into the DFE's west stage at the fast corner in
+both modes (-1.1 and -0.7 ps).
 
 ECO 28 is not adopted: sign-off's slack fails. The lane delay costs the
 ``sts_marker`` paths the setup they had, on sign-off's view of the lanes,

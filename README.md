@@ -160,7 +160,7 @@ own judgement stopped in its load step (fixed since), and one with delay
 cells in front of the lane pins (ECO 28) routed clean: flat, it takes
 core_clk's skew to 102.8 ps at SS and 89.0 ps at FF, and func timing at
 SS to +1.3 ps of setup and +5.2 ps of hold, with one flat miss left (hold
--1.1 ps at FF from the `dfe_in` ports). Sign-off, reading the lanes
+-1.1 ps at FF from the `dfe_in` ports, -0.7 ps in shift mode). Sign-off, reading the lanes
 through their views, fails it on setup (-48.3 ps, the lanes'
 `sts_marker` into the deskew) and on hold from the same ports, so it is
 not adopted; the views' late reading of a lane output is what stands
@@ -171,7 +171,7 @@ run 12 started at `2bc345a` and its ECO stage at `9907fc7` (views rewritten
 at `3130f8c` with the kit's transition limit on each pin); top run 18 from the RTL of
 `8ac4d38` with the flow of `8f89584`, signed off with the configuration of
 `de8fa39`; top run 21 from the RTL of `1c99bd6` with the flow of
-`f4307c4` (up to the tree) and `45329fb` (routing, with no repair after global route), judged by every check from a checkout of `d449f93`; the top's ECO on run 21 from the stage of `b7298fd`; the threshold-voltage ECO on run 21 from the stage of `6d42485` (its run predates only that commit's closing cell count in the log), judged by sign-off at `ae5da45`; the final top database from that result, the top ECO of `120e52e` and the threshold-voltage pass of `ae5da45` (its route restarted as `cfb4acf` now does by itself), judged by sign-off and measured at `cfb4acf`, and by every check of sign-off, with its scan shift, at `eca98e4`; the third top ECO from the stage of `1552354` (restructured without change of behaviour at `acfaa49`), judged by sign-off's slack and electrical checks and measured at `acfaa49`; the fourth top ECO from the stage of `acfaa49`, judged by sign-off's slack and electrical checks at `5b2f568`; the final top database from that ECO and the threshold-voltage pass of `21d0564` (with flops), judged by sign-off's slack, electrical, parasitics and corners checks and scan-shifted at `21d0564`, by every check of sign-off at `91a24ff`, and measured at `21d0564` (SLVT share, flat timing) and `942c958` (clocks, flat); the top's bench,
+`f4307c4` (up to the tree) and `45329fb` (routing, with no repair after global route), judged by every check from a checkout of `d449f93`; the top's ECO on run 21 from the stage of `b7298fd`; the threshold-voltage ECO on run 21 from the stage of `6d42485` (its run predates only that commit's closing cell count in the log), judged by sign-off at `ae5da45`; the final top database from that result, the top ECO of `120e52e` and the threshold-voltage pass of `ae5da45` (its route restarted as `cfb4acf` now does by itself), judged by sign-off and measured at `cfb4acf`, and by every check of sign-off, with its scan shift, at `eca98e4`; the third top ECO from the stage of `1552354` (restructured without change of behaviour at `acfaa49`), judged by sign-off's slack and electrical checks and measured at `acfaa49`; the fourth top ECO from the stage of `acfaa49`, judged by sign-off's slack and electrical checks at `5b2f568`; the final top database from that ECO and the threshold-voltage pass of `21d0564` (with flops), judged by sign-off's slack, electrical, parasitics and corners checks and scan-shifted at `21d0564`, by every check of sign-off at `91a24ff`, and measured at `21d0564` (SLVT share, flat timing) and `942c958` (clocks, flat); top ECO 28 from the stage of `942c958` with its threshold-voltage pass of `21d0564`, judged by sign-off's slack, electrical, routing and LVS checks and measured (clocks and flat timing) at `67dbe6b`; the top's bench,
 coverage and mutants at `1c99bd6` unless a row names run 18's sign-off.
 
 | Target | Goal | Measured | Run |
