@@ -5,6 +5,7 @@
 #   [SPEF_FAST=...] [SLEW_LIMIT=320] [SLEW_MARGIN=5] [CAP_MARGIN=5] [HOLD_MARGIN=5] [HOLD_CELLS="cell slow_ps fast_ps ..."] [HOLD_RESIZE="cell ..."]
 #   [HOLD_RESIZE_NAMES=hold*]
 #   [SETUP_GUARD=10] [SETUP_LOSS=3] [HOLD_ROUNDS=3] [SETUP_TARGET=5] [SETUP_GAIN=0.5] [SETUP_ROUNDS=2] [GROUP_DISTANCE=10] [MACRO_LIBS_SLOW=...] [MACRO_LIBS_FAST=...]
+#   [LANE_CLOCK_DELAY="u_lane0 82 ..."] [LANE_DELAY_LAST=cell] [CLOCK_PIN_DELAY="pattern ps ..."] [CLOCK_SPLIT="leaf um ..."] [CLOCK_UPSIZE="buffer ..."]
 #   [SIGNAL_LAYERS=M2-M7] [CLOCK_LAYERS=M4-M7] [ECO_WORK=...] [THREADS=4] openroad -no_init -exit eco_top.tcl
 
 source [file join [file dirname [info script]] eco_setup.tcl]
@@ -474,39 +475,156 @@ foreach pin [get_pins -quiet */core_clk] {
 # and routed again as clock nets.
 set lane_delay_cell [setting LANE_DELAY_CELL BUFx2_ASAP7_75t_L]
 set lane_delay_step [setting LANE_DELAY_STEP 19]
+# The cell next to a lane pin drives the lane's clock input, 14.5 fF in its
+# view: in ECO 28 a BUFx2 there gave the pin 96 ps of slew at the slow
+# corner in sign-off. LANE_DELAY_LAST names a stronger cell for that place.
+set lane_delay_last [setting LANE_DELAY_LAST ""]
 set lane_delay_cells 0
-if {[setting LANE_CLOCK_DELAY {}] ne ""} {
+if {[setting LANE_CLOCK_DELAY {}] ne "" || [setting CLOCK_PIN_DELAY {}] ne "" || [setting CLOCK_SPLIT {}] ne ""} {
   # the estimates stand in while cells go in (see the load step below)
   estimate_parasitics -placement
+}
+# A chain of delay cells in front of clock pins of one net, beside their
+# centre; the chain's nets and the net that fed the pins are estimated from
+# placement and routed again as clock nets
+proc delay_chain {label pins delay {last_cell ""}} {
+  global lane_delay_cell lane_delay_step moved_nets units
+  set first [lindex $pins 0]
+  set net [get_full_name [get_nets -of_objects $first]]
+  foreach pin $pins {
+    if {[get_full_name [get_nets -of_objects $pin]] ne $net} {
+      utl::error FLW 143 "$label: [get_full_name $pin] is not on $net."
+    }
+  }
+  set before [rise_arrival $first]
+  set count [expr {max(0, round(double($delay) / $lane_delay_step))}]
+  set sx 0.0
+  set sy 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set location [list [expr {$sx / [llength $pins] / $units}] [expr {$sy / [llength $pins] / $units}]]
+  for {set index 1} {$index <= $count} {incr index} {
+    set net [get_nets -of_objects $first]
+    dict set moved_nets [get_full_name $net] 1
+    set name clock_delay_${label}_$index
+    set cell [expr {$index == $count && $last_cell ne "" ? $last_cell : $lane_delay_cell}]
+    insert_buffer -net $net -load_pins $pins -buffer_cell [lindex [get_lib_cells */$cell] 0] \
+      -location $location -buffer_name $name -net_name $name
+    # the net that now reaches the pins, whatever name insert_buffer gave it
+    set new_net [[sta::sta_to_db_pin $first] getNet]
+    $new_net setSigType CLOCK
+    dict set moved_nets [$new_net getName] 1
+  }
+  utl::info FLW 141 [format "%s: %d cells (%s, the last %s) in front of %d clock pins for %.1f ps, at %.1f ps before." \
+    $label $count $lane_delay_cell [expr {$last_cell ne "" ? $last_cell : $lane_delay_cell}] [llength $pins] $delay $before]
+  return $count
 }
 foreach {lane delay} [setting LANE_CLOCK_DELAY {}] {
   set pin [get_pins -quiet $lane/core_clk]
   if {$pin eq ""} {
     utl::error FLW 140 "LANE_CLOCK_DELAY names $lane, which has no core_clk pin."
   }
-  set before [rise_arrival $pin]
-  set count [expr {max(0, round(double($delay) / $lane_delay_step))}]
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
-  for {set index 1} {$index <= $count} {incr index} {
-    set net [get_nets -of_objects $pin]
-    dict set moved_nets [get_full_name $net] 1
-    set name clock_delay_[string map {/ _} $lane]_$index
-    insert_buffer -net $net -load_pins [list $pin] -buffer_cell [lindex [get_lib_cells */$lane_delay_cell] 0] \
-      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name $name -net_name $name
-    # the net that now reaches the pin, whatever name insert_buffer gave it
-    set new_net [[sta::sta_to_db_pin $pin] getNet]
-    $new_net setSigType CLOCK
-    dict set moved_nets [$new_net getName] 1
-    incr lane_delay_cells
-  }
-  utl::info FLW 141 [format "%s/core_clk: %d %s in front of it for %.1f ps, at %.1f ps before." \
-    $lane $count $lane_delay_cell $delay $before]
+  incr lane_delay_cells [delay_chain [string map {/ _} $lane] [list $pin] $delay $lane_delay_last]
 }
-if {$lane_delay_cells > 0} {
+
+# Register clock pins
+# CLOCK_PIN_DELAY gives pin patterns and the delay to add in front of the
+# pins that each matches, in ps at the slow corner ("{u_deskew.frm_hop_pos*/CLK} 50"):
+# the matched pins of each clock net get a chain of their own, as above.
+# It moves a few registers later, where a path into them from a lane misses
+# setup once the lanes' pins are delayed.
+set pin_groups 0
+foreach {pattern delay} [setting CLOCK_PIN_DELAY {}] {
+  set by_net {}
+  foreach pin [get_pins -quiet $pattern] {
+    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  if {[dict size $by_net] == 0} {
+    utl::error FLW 144 "CLOCK_PIN_DELAY: $pattern matches no pin."
+  }
+  dict for {net pins} $by_net {
+    incr pin_groups
+    incr lane_delay_cells [delay_chain pins$pin_groups $pins $delay]
+  }
+}
+
+# Far loads of a clock leaf
+# CLOCK_SPLIT lists leaf buffers, each with a distance in um: the clock pins
+# of its net farther than that from the buffer move to a new buffer of the
+# same master, fed from the leaf's input net and placed at their centre. On
+# the final top database the loop's S0 leaf 77 drove six registers 42 to 49
+# um west of it and ten 15 to 27 um east; the western six had 86 to 88 ps of
+# clock slew at TT, over sign-off's 60 ps.
+set splits 0
+foreach {leaf distance} [setting CLOCK_SPLIT {}] {
+  set inst [$block findInst $leaf]
+  if {$inst eq "NULL"} {
+    utl::error FLW 145 "CLOCK_SPLIT names $leaf, which is no instance."
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  lassign [inst_centre $inst] bx by
+  set far {}
+  set sx 0.0
+  set sy 0.0
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    lassign [inst_centre [$iterm getInst]] x y
+    if {(abs($x - $bx) + abs($y - $by)) / $units > $distance} {
+      lappend far $iterm
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+  }
+  if {[llength $far] == 0} {
+    utl::error FLW 146 "$leaf: no load farther than $distance um."
+  }
+  set master [$inst getMaster]
+  set name ${leaf}_far
+  set new [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$new findITerm A] connect $input
+  [$new findITerm Y] connect $net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set cx [expr {$sx / [llength $far]}]
+  set cy [expr {$sy / [llength $far]}]
+  $new setLocation [expr {round($cx - [$master getWidth] / 2.0)}] [expr {round($cy - [$master getHeight] / 2.0)}]
+  $new setPlacementStatus PLACED
+  foreach changed [list $input $output $net] {
+    dict set moved_nets [$changed getName] 1
+  }
+  incr splits
+  utl::info FLW 147 [format "%s: %d of its loads farther than %.1f um moved to %s at (%.1f, %.1f)." \
+    $leaf [llength $far] $distance $name [expr {$cx / $units}] [expr {$cy / $units}]]
+}
+
+# Clock buffers named in CLOCK_UPSIZE become CLOCK_STRONG. A resized buffer
+# keeps its wires, and its nets their extracted values. On the final top
+# database the port register u_track.part_value[233] was 45.6 ps from the
+# port registers' mean at SS (sign-off's bound 44.4 ps), behind the S0
+# tree's BUFx8 clkbuf_2_1_0 and BUFx12 leaf 10.
+foreach name [setting CLOCK_UPSIZE {}] {
+  set cell [get_cells -quiet $name]
+  if {$cell eq "" || ![upsize_clock_buffer $cell]} {
+    utl::error FLW 148 "CLOCK_UPSIZE: $name is no BUFx8 or BUFx12 clock buffer."
+  }
+  utl::info FLW 149 "$name is now $clock_strong."
+}
+
+if {$lane_delay_cells > 0 || $splits > 0} {
   place_changed
   refresh_parasitics $moved_nets
   foreach pin [get_pins -quiet */core_clk] {
-    utl::info FLW 142 [format "%s at %.1f ps after the lane delay cells." [get_full_name $pin] [rise_arrival $pin]]
+    utl::info FLW 142 [format "%s at %.1f ps after the clock pin steps." [get_full_name $pin] [rise_arrival $pin]]
   }
 }
 
