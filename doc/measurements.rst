@@ -131,9 +131,22 @@ The requirements (Verification and sign-off) ask for flat timing across the
 hierarchy, which sign-off leaves out because it times the top with the lane's
 Liberty abstract. ``scripts/measure/flat_timing.tcl`` runs in OpenSTA
 (``sta``), one mode and corner a session. It reads the lane's and the top's
-netlists, links the top with its eight lanes flat, reads the lane's SPEF
-under each lane instance and the top's SPEF, and reads the mode's SDC of the
-top. The lane's crossings between its rclk and core_clk are bounded in the
+netlists, links the top with its eight lanes flat, reads the top's SPEF and
+then the lane's SPEF under each lane instance, and reads the mode's SDC of
+the top. A net that crosses a lane's boundary is in both SPEFs; read the
+other way round, OpenSTA left those nets without wire capacitance (2,029
+partially annotated drivers), so the boundary read fast: the lane pin's
+clock net had 3.3 to 4.5 fF of pins and no wire, against 10.5 fF of wire in
+this order. The run counts the partially annotated drivers and fails on any
+(``45b1ff9`` and later; the figures in the records before it come from the
+other order). The SDC's port budgets count from the register nearest the
+mean clock arrival; sign-off takes that mean over the top's own registers,
+since it reads the lanes as macros, so the flat run leaves the lanes'
+registers out of it, in a copy of the SDC changed only there
+(``scripts/measure/constraints.tcl``). With the lanes' registers in the mean,
+the ``dfe_in`` ports' minimum input delays counted from a register about 60
+ps earlier than in sign-off, which read as a shift-mode hold miss of 43.3 ps
+from ``dfe_in[234]`` on the final top database that sign-off did not have. The lane's crossings between its rclk and core_clk are bounded in the
 lane's own SDC, which the top's cannot name, so the script adds the same
 ``set_max_delay -ignore_clock_latency 800`` and hold false paths for each
 lane, with that lane's rclk taken from the clock that reaches its ``rclk``
@@ -142,8 +155,10 @@ on either below zero. A missing SPEF fails the run. Before routing,
 ``make measure-flat-views`` writes the lane's netlist and an estimated SPEF
 from its placed database, and ``MEASURE_PARASITICS=estimated`` then lets the top go
 without parasitics. The planted cases put 120 buffers in front of one lane
-flop, which must become the worst setup endpoint and fail, and run without
-the lane's SPEF, which must fail.
+flop, which must become the worst setup endpoint and fail, run without
+the lane's SPEF, which must fail, and read the lanes' SPEFs before the top's
+(``LANES_FIRST=1``, for that case only), which must fail on the partially
+annotated drivers.
 
 Reset X check
 =============
@@ -225,5 +240,8 @@ Clock, late lane flop       lane alone: core_clk skew 347.4 ps (from the pin,
                             planted lane flop (``b262cf7``)
 Flat, late lane flop        setup -2,873.0 ps at that flop
 Flat, no lane SPEF          fails, no file
+Flat, lane SPEFs first      fails, 2,029 drivers with partially annotated
+                            nets (``build/measure_s26bad``, top
+                            ``build/top_vt25``)
 Reset X check, core reset   2,000 of 2,000 samples unknown
 ==========================  ===================================================

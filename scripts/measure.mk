@@ -134,7 +134,9 @@ measure-flat:
 	[ -z "$$failed" ]
 
 # A lane flop behind 120 buffers must become the worst setup endpoint and
-# fail, and a run without the lane's SPEF cannot time and so fails.
+# fail, a run without the lane's SPEF cannot time and so fails, and one that
+# reads the lanes' SPEFs before the top's leaves the nets across the lane
+# boundary partly annotated and fails.
 measure-flat-bad:
 	$(call plant,buffer_chain.tcl,flat_late_flop,DATABASE=$(LANE_DB) \
 	  INSTANCE='u_framer.*sample*' PIN=D BUFFERS=120)
@@ -147,6 +149,9 @@ measure-flat-bad:
 	$(call measure_planted,flat_bad_spef,\
 	  $(call measure_flat,func,slow,$(TOP_NETLIST),$(LANE_NETLIST),$(TOP_SPEF),$(MEASURE_DIR)/cases/no_such.spef),\
 	  FAIL: no file .*no_such.spef)
+	$(call measure_planted,flat_bad_annotation,\
+	  LANES_FIRST=1 $(call measure_flat,func,slow,$(TOP_NETLIST),$(LANE_NETLIST),$(TOP_SPEF),$(LANE_SPEF)),\
+	  FAIL: [1-9][0-9]* drivers with partially annotated nets)
 
 # Four-state reset check of the top's RTL. Icarus cannot read every form in
 # the RTL, so Yosys elaborates it first, without optimization.

@@ -46,9 +46,22 @@ if {[llength $lanes] != 8} {
   measure_fail "[llength $lanes] lane instances, eight expected"
 }
 
-# Parasitics, the lane's under each instance
-foreach lane $lanes {
-  read_spef -path [get_full_name $lane] $::env(LANE_SPEF)
+# The lanes' registers stay out of the port budgets' mean (constraints.tcl)
+set flat_instances [lmap lane $lanes {get_full_name $lane}]
+
+# Parasitics: the top's first, then the lane's under each instance
+# A net that crosses a lane's boundary is in both SPEFs. Read in the other
+# order, OpenSTA left such nets without wire capacitance (2,029 partially
+# annotated drivers on top ECO 28's database: the lane pin's clock net read
+# 3.3 to 4.5 fF of pins and no wire, against 10.5 fF of wire this way, and
+# u_lane0/sts_marker 1.2 fF against 8.3 fF), so the lane boundary read fast.
+# LANES_FIRST=1 reads them in the other order, for the planted case only.
+set lanes_first [expr {[info exists ::env(LANES_FIRST)] && $::env(LANES_FIRST)}]
+if {$lanes_first} {
+  puts "NOTE $measure: lane SPEFs read before the top's, a planted case"
+  foreach lane $lanes {
+    read_spef -path [get_full_name $lane] $::env(LANE_SPEF)
+  }
 }
 if {[info exists ::env(TOP_SPEF)] && [file exists $::env(TOP_SPEF)]} {
   read_spef $::env(TOP_SPEF)
@@ -57,8 +70,24 @@ if {[info exists ::env(TOP_SPEF)] && [file exists $::env(TOP_SPEF)]} {
 } else {
   measure_fail "no SPEF of the top (TOP_SPEF)"
 }
+if {!$lanes_first} {
+  foreach lane $lanes {
+    read_spef -path [get_full_name $lane] $::env(LANE_SPEF)
+  }
+}
 if {$parasitics eq "estimated"} {
   puts "NOTE $measure: lane parasitics estimated from placement, for development before routing"
+}
+# Drivers with some of their nets' loads unannotated
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  measure_fail "report_parasitic_annotation gave no count of partially annotated drivers"
+}
+puts "FIGURE $measure parasitics partially_unannotated_drivers $partial"
+if {$parasitics ne "estimated" && $partial > 0} {
+  measure_fail "$partial drivers with partially annotated nets"
 }
 
 # Constraints of the mode
