@@ -138,7 +138,7 @@ other way round, OpenSTA left those nets without wire capacitance (2,029
 partially annotated drivers), so the boundary read fast: the lane pin's
 clock net had 3.3 to 4.5 fF of pins and no wire, against 10.5 fF of wire in
 this order. The run counts the partially annotated drivers and fails on any
-(``45b1ff9`` and later; the figures in the records before it come from the
+(``52e8a1c`` and later; the figures in the records before it come from the
 other order). The SDC's port budgets count from the register nearest the
 mean clock arrival; sign-off takes that mean over the top's own registers,
 since it reads the lanes as macros, so the flat run leaves the lanes'
