@@ -106,6 +106,19 @@ proc refresh_parasitics {changed} {
   }
 }
 
+# Nets named like an instance
+# OpenSTA reads the SPEF of such a net without its loads (ECO 29's leaf
+# splits named the new net like its buffer: the four nets' loads read as
+# unannotated in sta, and annotated once the nets were renamed). Such a net
+# takes the suffix _net.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL" && [$block findNet ${name}_net] eq "NULL"} {
+    $net rename ${name}_net
+    utl::info FLW 150 "Net $name, named like an instance, renamed ${name}_net."
+  }
+}
+
 report_state Before
 
 # Cells before any change
@@ -587,7 +600,7 @@ foreach {leaf distance} [setting CLOCK_SPLIT {}] {
   set master [$inst getMaster]
   set name ${leaf}_far
   set new [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$new findITerm A] connect $input
   [$new findITerm Y] connect $net
