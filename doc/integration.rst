@@ -32,6 +32,17 @@ The SRAMs have only a typical Liberty view, so every figure on a path through
 them is an estimate. Every timing exception in the SDC carries its reason in
 a comment beside it.
 
+The Liberty abstracts come from OpenSTA's ``write_timing_model``, one
+corner a session, from an SDC without driving cells. Each arc holds the
+nominal late path: the writer takes no derate, so the parent's derates
+apply once, and one table serves both analyses. A parent therefore reads
+hold from a block's output about 28 ps later than the block's own early
+path at SS (lane output ``xsp_im[20]``: 314.97 ps in the view at 1.44 fF,
+0.95 times that in the parent, against 271.5 ps derated early in the lane
+alone), and the setup arcs at the inputs lack the block's own derates.
+Flat timing over both levels (``make measure-flat``) covers both; the
+project's flat figures are in the README.
+
 Clocks and resets
 =================
 
