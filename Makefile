@@ -95,11 +95,14 @@ ral_lane-eco-finish:
 # The top's final database: the routed top, its threshold-voltage ECO, the
 # top ECO on that result (without the sizing steps, which came later), a
 # threshold-voltage pass on the ECO's routes (runs/top_eco22_n16.rst), a
-# second top ECO with its clock step off and a last threshold-voltage pass
-# that may swap flops as well (runs/top_eco24_n16.rst). Its sign-off, scan shift, measurements and
-# hand-off read it from TOP_FINAL.
+# second top ECO with its clock step off and a threshold-voltage pass that
+# may swap flops as well (runs/top_eco24_n16.rst), a third top ECO on the
+# clock tree and the lanes' clock pins with its pass, and a fourth for the
+# hold that the third's route left, with its pass (runs/top_eco29_n16.rst).
+# Its sign-off, scan shift, measurements and hand-off read it from
+# TOP_FINAL.
 TOP_FINAL_WORK = $(BUILD)/top_final
-TOP_FINAL = $(TOP_FINAL_WORK)/vt3/ral_top/results
+TOP_FINAL = $(TOP_FINAL_WORK)/vt5/ral_top/results
 
 # The top reads the lane as a macro through views written from the lane's
 # most advanced database: the final lane after its ECO, or the flow's own
@@ -272,6 +275,29 @@ ral_top-final:
 	  LANE_ROUTED_VIEWS=$(LANE_ROUTED_VIEWS) LANE_ABSTRACT=$(LANE_ABSTRACT)
 	$(MAKE) ral_top-vt BUILD=$(TOP_FINAL_WORK)/eco2 TOP_VT=$(TOP_FINAL_WORK)/vt3 TOP_VT_SETTINGS="VT_FLOPS=1" \
 	  LANE_ROUTED_VIEWS=$(LANE_ROUTED_VIEWS) LANE_ABSTRACT=$(LANE_ABSTRACT)
+	$(MAKE) ral_top-eco BUILD=$(TOP_FINAL_WORK)/vt3 TOP_ECO=$(TOP_FINAL_WORK)/eco3 \
+	  TOP_ECO_SETTINGS='$(TOP_ECO3_SETTINGS)' \
+	  LANE_ROUTED_VIEWS=$(LANE_ROUTED_VIEWS) LANE_ABSTRACT=$(LANE_ABSTRACT)
+	$(MAKE) ral_top-vt BUILD=$(TOP_FINAL_WORK)/eco3 TOP_VT=$(TOP_FINAL_WORK)/vt4 TOP_VT_SETTINGS="VT_FLOPS=1" \
+	  LANE_ROUTED_VIEWS=$(LANE_ROUTED_VIEWS) LANE_ABSTRACT=$(LANE_ABSTRACT)
+	$(MAKE) ral_top-eco BUILD=$(TOP_FINAL_WORK)/vt4 TOP_ECO=$(TOP_FINAL_WORK)/eco4 \
+	  TOP_ECO_SETTINGS="CLOCK_MOVE=0 CLOCK_LATEST=100000 SLEW_SIZING=0 LOAD_SIZING=0 SETUP_ROUNDS=0" \
+	  LANE_ROUTED_VIEWS=$(LANE_ROUTED_VIEWS) LANE_ABSTRACT=$(LANE_ABSTRACT)
+	$(MAKE) ral_top-vt BUILD=$(TOP_FINAL_WORK)/eco4 TOP_VT=$(TOP_FINAL_WORK)/vt5 TOP_VT_SETTINGS="VT_FLOPS=1" \
+	  LANE_ROUTED_VIEWS=$(LANE_ROUTED_VIEWS) LANE_ABSTRACT=$(LANE_ABSTRACT)
+
+# The third top ECO of ral_top-final (top ECO 29b in runs/top_eco29_n16.rst):
+# far loads of four clock leaves split off for the clock slew at TT, two S0
+# buffers upsized for the port skew, and delay cells at the lanes' core_clk
+# pins, at u_deskew.frm_hop_pos's clock pins and at the u_track held gates'
+# clock pins for the core_clk skew measured flat; its load step buffers the
+# one load miss. The fourth (ECO 30 there) repairs the hold that the third's
+# route left on scan links.
+TOP_ECO3_SETTINGS = CLOCK_MOVE=0 CLOCK_LATEST=100000 \
+  CLOCK_SPLIT="clkbuf_leaf_77_u_track.s0_clk 35 clkbuf_leaf_3_u_track.held_late_clk 40 clkbuf_leaf_13_u_track.s0_clk 40 clkbuf_leaf_3_u_track.held_clk 40" \
+  CLOCK_UPSIZE="clkbuf_2_1_0_u_track.s0_clk clkbuf_leaf_10_u_track.s0_clk" \
+  LANE_CLOCK_DELAY="u_lane0 82 u_lane1 81 u_lane2 65 u_lane3 68 u_lane4 84 u_lane5 85 u_lane6 98 u_lane7 98" \
+  LANE_DELAY_LAST=BUFx6f_ASAP7_75t_L CLOCK_PIN_DELAY="u_deskew.frm_hop_pos*/CLK 38 u_track.u_held*gate.u_icg/CLK 19"
 
 # Lane through global placement, as in CI
 ci-place:
