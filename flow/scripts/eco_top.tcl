@@ -293,6 +293,29 @@ proc inst_centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
+
+# The loads on a buffer's output net farther than distance um from it
+# (every load for a negative distance), and their centre in database units
+proc loads_beyond {inst distance} {
+  set output [[$inst findITerm Y] getNet]
+  lassign [inst_centre $inst] bx by
+  set loads {}
+  set sx 0.0
+  set sy 0.0
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    lassign [inst_centre [$iterm getInst]] x y
+    if {(abs($x - $bx) + abs($y - $by)) / $::units > $distance} {
+      lappend loads $iterm
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+  }
+  set count [expr {max(1, [llength $loads])}]
+  list $loads [expr {$sx / $count}] [expr {$sy / $count}]
+}
 if {$move_distance > 0} {
   foreach cell [get_cells -quiet clkbuf_*] {
     if {![regexp {^BUF} [get_property $cell ref_name]]} {
@@ -304,18 +327,8 @@ if {$move_distance > 0} {
     if {$output eq "NULL" || $input eq "NULL"} {
       continue
     }
-    set sx 0
-    set sy 0
-    set count 0
-    foreach iterm [$output getITerms] {
-      if {[$iterm getInst] eq $inst} {
-        continue
-      }
-      lassign [inst_centre [$iterm getInst]] x y
-      set sx [expr {$sx + $x}]
-      set sy [expr {$sy + $y}]
-      incr count
-    }
+    lassign [loads_beyond $inst -1] loads cx cy
+    set count [llength $loads]
     set driver ""
     foreach iterm [$input getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -325,8 +338,6 @@ if {$move_distance > 0} {
     if {$count == 0 || $driver eq ""} {
       continue
     }
-    set cx [expr {$sx / $count}]
-    set cy [expr {$sy / $count}]
     lassign [inst_centre $inst] x y
     set distance [expr {(abs($cx - $x) + abs($cy - $y)) / $units}]
     if {$distance <= $move_distance} {
@@ -579,21 +590,7 @@ foreach {leaf distance} [setting CLOCK_SPLIT {}] {
   }
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
-  lassign [inst_centre $inst] bx by
-  set far {}
-  set sx 0.0
-  set sy 0.0
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] eq $inst} {
-      continue
-    }
-    lassign [inst_centre [$iterm getInst]] x y
-    if {(abs($x - $bx) + abs($y - $by)) / $units > $distance} {
-      lappend far $iterm
-      set sx [expr {$sx + $x}]
-      set sy [expr {$sy + $y}]
-    }
-  }
+  lassign [loads_beyond $inst $distance] far cx cy
   if {[llength $far] == 0} {
     utl::error FLW 146 "$leaf: no load farther than $distance um."
   }
@@ -608,8 +605,6 @@ foreach {leaf distance} [setting CLOCK_SPLIT {}] {
     $iterm disconnect
     $iterm connect $net
   }
-  set cx [expr {$sx / [llength $far]}]
-  set cy [expr {$sy / [llength $far]}]
   $new setLocation [expr {round($cx - [$master getWidth] / 2.0)}] [expr {round($cy - [$master getHeight] / 2.0)}]
   $new setPlacementStatus PLACED
   foreach changed [list $input $output $net] {
