@@ -609,6 +609,36 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - 0 (router)
      - \-
      - `top_flat_clocks_n16.rst`_
+   * - top ECO 29a, clock-leaf splits and S0 upsizes, with its threshold-voltage pass (not taken further)
+     - top, 16
+     - ECO routed, GDS
+     - +5.4 (flow's extraction)
+     - 0
+     - -4.7 (flow's extraction, fast, 7 scan links)
+     - \-
+     - 0 (router)
+     - \-
+     - `top_eco29_n16.rst`_
+   * - top ECO 29b, 29a's changes and delay cells at the lane pins, frm_hop_pos and the held gates, with its threshold-voltage pass
+     - top, 16
+     - ECO routed, GDS, corners, parasitics, slack, electrical and clocks sign-off, flat measurements
+     - +5.3 extracted (flat +5.3)
+     - 0
+     - -3.75 extracted (fast, 4 scan links; flat +3.9 at slow)
+     - \-
+     - 0 (router)
+     - \-
+     - `top_eco29_n16.rst`_
+   * - top ECO 30, hold on 29b's routes, with its threshold-voltage pass: the final top database
+     - top, 16
+     - ECO routed, GDS, every sign-off check but DRC and the RTL-only ones, flat measurements, scan shift
+     - +5.3 extracted (flat +5.3)
+     - 0
+     - +2.5 extracted (fast; flat +2.5)
+     - \-
+     - 0 (router)
+     - \-
+     - `top_eco29_n16.rst`_
 
 .. _trial_synthesis_n32.rst: trial_synthesis_n32.rst
 .. _lane_place_n32.rst: lane_place_n32.rst
@@ -638,6 +668,7 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
 .. _top_eco23_n16.rst: top_eco23_n16.rst
 .. _top_eco24_n16.rst: top_eco24_n16.rst
 .. _top_flat_clocks_n16.rst: top_flat_clocks_n16.rst
+.. _top_eco29_n16.rst: top_eco29_n16.rst
 
 Datapath runs 10 to 13 and loop runs 10 to 12 placed two lines of RTL work
 side by side, and top route run 10 took run 9's placement through the clock

@@ -27,23 +27,20 @@ scripts in [doc/measurements.rst](doc/measurements.rst) and the hand-off in
 In short:
 
 - The lane is signed off (SIGNOFF PASS, 26 checks, at `41a4f2d`).
-- The top is not. Its final database (routed run 21 and five ECO steps,
-  `make ral_top-final`) went through every check of `signoff run` at
-  `91a24ff` with `--record`: **SIGNOFF OPEN**, 27 checks pass, among them
-  slack (setup +5.4 ps, hold +1.6 ps in both modes at every corner), DRC,
-  LVS, IR drop and routing; electrical is open on one load miss and clocks
-  on one port-skew register and nine clock-slew pins at TT, each listed in
-  `signoff/pending`.
-- The project's own measurements: core_clk, measured flat over the top and
-  its lanes, is 592.1 ps deep (limit 600, met) with 170.3 ps of skew at SS
-  (limit 100): the lanes' registers are clocked about 100 ps before the
-  top's. Flat timing misses setup by 16.3 ps into a lane input and hold by
-  40.6 ps into a register that a lane output feeds, where sign-off times
-  the lanes through their views and passes, and hold by 43.3 ps in shift
-  mode from the port `dfe_in[234]`, which sign-off also passes (not
-  studied). rclk, the Gray pointers, lane utilization, SLVT
-  share and the scan shift pass, and so did the four-state check at the
-  RTL of `48f762a`.
+- The top is not signed off. Its final database is now routed run 21
+  through seven ECO steps (`make ral_top-final`, records up to
+  [top ECO 29 and 30](runs/top_eco29_n16.rst)). On it, from the
+  configuration of `4251e83`, sign-off's layout and timing checks pass
+  (22 checks: slack, setup +5.3 ps and hold +2.5 ps in both modes at every corner; clocks, port skew 34.3 ps and clock slew 57.6 ps at TT; electrical, parasitics, corners, routing with 945,784 um of wire and no violation, LVS, IR drop 0.80% / 0.87%, power 198.0 mW, equivalence, the RTL check, gate-level simulation, structure, crossings, sdc, constrained, exceptions, placement, grid, macros, size and levels); DRC, the RTL-only checks (bench, coverage, mutants, the
+  sources) and the record were not run on it, so there is no verdict yet.
+  The last whole run (`--record`) is the previous final database's at
+  `91a24ff`: SIGNOFF OPEN, 27 checks passed, open on the three items that
+  these two ECOs cleared (one load miss, port skew, clock slew at TT).
+- The project's own measurements on it: core_clk measured flat over the top
+  and its lanes is 587.9 ps deep with 85.6 ps of skew at SS (limits 600 and
+  100 ps, met; 384.2 ps and 75.7 ps at FF); flat timing over both levels meets setup and hold in both modes at both corners (worst hold +2.5 ps, func at FF). rclk,
+  the Gray pointers, lane utilization, SLVT share (top 8.31%), the scan shift (79 of 79 chains) and
+  the four-state check pass.
 - The RTL is frozen at `8ac4d38`, with two changes since, each with its
   reason; main's RTL is `1c99bd6`.
 
@@ -51,9 +48,10 @@ The design is **not signed off**. The lane is signed off: `signoff run` on
 routed lane run 12 with its slew ECO (`make ral_lane-eco`) gives SIGNOFF
 PASS, last at `41a4f2d` with 26 checks passing and its figures recorded
 (the lane's own RTL is unchanged since `0c3935b`). The top's final
-database gives SIGNOFF OPEN (below), and the project's own flat
-measurements miss the core_clk skew and the lane boundary's timing. The
-history of the top follows. At the frozen RTL it was routed clean and
+database passes every sign-off check that has run on it (22, SIGNOFF
+PARTIAL) and every target of the project's own measurements; DRC and a
+whole run with `--record` are still to come (below). The history of the
+top follows. At the frozen RTL it was routed clean and
 streamed to GDS (top run 18, [record](runs/top_route18_n16.rst)), on a
 band made 10.8 um taller and with its scan chains reordered by clock leaf
 after the tree; `signoff run` then passed DRC, LVS, IR drop, power,
@@ -127,7 +125,7 @@ with no slew miss. The threshold-voltage pass may now swap flops as well
 (`VT_FLOPS=1`): on that ECO's routes it put the one flop in SL, and
 sign-off's slack check passes (setup +5.4 ps, hold +1.6 ps).
 
-The top's **final database** is therefore run 21 through five steps, which
+The previous final database was run 21 through five steps, which
 `make ral_top-final` runs and `make signoff` and `make handoff` read: the
 threshold-voltage ECO, top ECO 22, a threshold-voltage pass, top ECO 24
 with its clock step off, and a threshold-voltage pass with flops
@@ -166,12 +164,32 @@ through their views, fails it on setup (-48.3 ps, the lanes'
 not adopted; the views' late reading of a lane output is what stands
 between it and the final database.
 
+Three probes then placed the difference ([record](runs/top_eco29_n16.rst)).
+The view writer takes no derate, so a lane view holds the nominal late path
+and the top's derates apply once; it reads hold from a lane output about 28
+ps late and lacks the lane's derates in its input setup arcs (now stated in
+the [integration notes](doc/integration.rst)). The project's flat timing
+read the nets across a lane boundary without wire, since it read the lanes'
+SPEFs before the top's (now the other way round, and a partly annotated
+driver fails the run), and counted its port budgets from a mean that
+included the lanes' registers (now the top's own, as in sign-off; that
+was the flat-only `dfe_in` miss). And the top's own registers spread over
+103.2 ps, between the loop's held trees and its S0 tree, so the lanes alone
+could not close the skew. Top ECO 29b therefore splits four far-reaching
+clock leaves, upsizes two S0 buffers, delays the lanes' core_clk pins (a
+BUFx6f next to each pin), the deskew's `frm_hop_pos` by two delay cells and
+the loop's held gates by one, and buffers the load miss; ECO 30 repairs the
+hold that its route left on scan links. That result is the top's **final
+database** (`make ral_top-final`, now seven steps; `build/top_vt30` in the
+records): sign-off's checks on it pass wherever they ran (22 checks; SIGNOFF PARTIAL, since DRC, the RTL-only checks and the record were not run on it), and flat, core_clk has
+85.6 ps of skew at SS and timing meets setup (+5.3 ps) and hold (+2.5 ps at FF) in func mode.
+
 Figures by source: the lane's RTL of `0c3935b`, which has not changed, lane
 run 12 started at `2bc345a` and its ECO stage at `9907fc7` (views rewritten
 at `3130f8c` with the kit's transition limit on each pin); top run 18 from the RTL of
 `8ac4d38` with the flow of `8f89584`, signed off with the configuration of
 `de8fa39`; top run 21 from the RTL of `1c99bd6` with the flow of
-`f4307c4` (up to the tree) and `45329fb` (routing, with no repair after global route), judged by every check from a checkout of `d449f93`; the top's ECO on run 21 from the stage of `b7298fd`; the threshold-voltage ECO on run 21 from the stage of `6d42485` (its run predates only that commit's closing cell count in the log), judged by sign-off at `ae5da45`; the final top database from that result, the top ECO of `120e52e` and the threshold-voltage pass of `ae5da45` (its route restarted as `cfb4acf` now does by itself), judged by sign-off and measured at `cfb4acf`, and by every check of sign-off, with its scan shift, at `eca98e4`; the third top ECO from the stage of `1552354` (restructured without change of behaviour at `acfaa49`), judged by sign-off's slack and electrical checks and measured at `acfaa49`; the fourth top ECO from the stage of `acfaa49`, judged by sign-off's slack and electrical checks at `5b2f568`; the final top database from that ECO and the threshold-voltage pass of `21d0564` (with flops), judged by sign-off's slack, electrical, parasitics and corners checks and scan-shifted at `21d0564`, by every check of sign-off at `91a24ff`, and measured at `21d0564` (SLVT share, flat timing) and `942c958` (clocks, flat); top ECO 28 from the stage of `942c958` with its threshold-voltage pass of `21d0564`, judged by sign-off's slack, electrical, routing and LVS checks and measured (clocks and flat timing) at `67dbe6b`; the top's bench,
+`f4307c4` (up to the tree) and `45329fb` (routing, with no repair after global route), judged by every check from a checkout of `d449f93`; the top's ECO on run 21 from the stage of `b7298fd`; the threshold-voltage ECO on run 21 from the stage of `6d42485` (its run predates only that commit's closing cell count in the log), judged by sign-off at `ae5da45`; the final top database from that result, the top ECO of `120e52e` and the threshold-voltage pass of `ae5da45` (its route restarted as `cfb4acf` now does by itself), judged by sign-off and measured at `cfb4acf`, and by every check of sign-off, with its scan shift, at `eca98e4`; the third top ECO from the stage of `1552354` (restructured without change of behaviour at `acfaa49`), judged by sign-off's slack and electrical checks and measured at `acfaa49`; the fourth top ECO from the stage of `acfaa49`, judged by sign-off's slack and electrical checks at `5b2f568`; the final top database from that ECO and the threshold-voltage pass of `21d0564` (with flops), judged by sign-off's slack, electrical, parasitics and corners checks and scan-shifted at `21d0564`, by every check of sign-off at `91a24ff`, and measured at `21d0564` (SLVT share, flat timing) and `942c958` (clocks, flat); top ECO 28 from the stage of `942c958` with its threshold-voltage pass of `21d0564`, judged by sign-off's slack, electrical, routing and LVS checks and measured (clocks and flat timing) at `67dbe6b`; top ECOs 29a and 29b from the stage of `ca2b1eb` with their threshold-voltage passes, 29b judged by sign-off's corners, parasitics, slack, electrical and clocks checks at `053ae67` and measured (flat, on a copy with its four split nets renamed) with the scripts of `d3234c7`; the final top database from 29b's result, top ECO 30 from the stage of `053ae67` and its threshold-voltage pass, judged by 22 checks of sign-off at `4251e83`, measured (clocks, flat timing, SLVT share) and scan-shifted at `4251e83`; the flat figures of the previous final database with the corrected flat scripts at `52e8a1c`; the top's bench,
 coverage and mutants at `1c99bd6` unless a row names run 18's sign-off.
 
 | Target | Goal | Measured | Run |
@@ -184,62 +202,42 @@ coverage and mutants at `1c99bd6` unless a row names run 18's sign-off.
 | Lane cells | 27,000 planned, 81,000 size limit | 41,233 synthesized | lane run 12 |
 | Top own cells | 18,000 planned, sign-off's size limit 1.5 times the 36,000 ceiling | 55,250 synthesized at the fourth timing round's RTL; 55,058 at the frozen RTL (size check passes in run 18's sign-off) | [top run 21](runs/top_route21_n16.rst), [top run 18](runs/top_route18_n16.rst) |
 | Lane timing, slow corner | -45 ps or better | routed and extracted: setup +32.1 ps, hold +4.2 ps, recovery and removal met in both modes at every corner (sign-off slack) | lane run 12 with its slew ECO, [sign-off](runs/lane_signoff_n16.rst) |
-| Top WNS, slow corner | -45 ps or better | routed and extracted (sign-off slack), the **final database**: setup +5.4 ps, hold +1.6 ps, met in both modes at every corner; flat over both levels: setup -16.3 ps into `u_lane7/res_valid_in`, hold -40.6 ps at SS and -28.9 ps at FF, at the lane boundary (see the flat timing row); history: ECO 22's database setup -29.6 ps on 13 endpoints, hold -31.4 ps at FF; the fourth top ECO -8.6 ps on 7 endpoints before its flop pass; the third top ECO (not adopted) +5.9 ps with hold -46.8 ps at FF; run 21 -153.9 ps on 427 endpoints (-0.6 ps after the tree with placement parasitics); run 18 at the frozen RTL -269.2 ps | [final database](runs/top_eco24_n16.rst), [ECO 22](runs/top_eco22_n16.rst), [third top ECO](runs/top_eco23_n16.rst), [top run 21](runs/top_route21_n16.rst), [top run 18](runs/top_route18_n16.rst) |
+| Top WNS, slow corner | -45 ps or better | routed and extracted (sign-off slack), the **final database** (ECO 30 on 29b): setup +5.3 ps, hold +4.8 ps at SS and +2.5 ps at FF, met in both modes at every corner; flat over both levels: setup +5.3 ps, hold +4.8 ps at SS and +2.5 ps at FF in func mode, shift mode hold +8.0 ps at SS and +4.6 ps at FF; history: the previous final database (ECO 24 with its flop pass) setup +5.4 ps, hold +1.6 ps, flat (read then without the boundary nets' wire) setup -16.3 ps, hold -40.6 ps; ECO 22's database setup -29.6 ps on 13 endpoints, hold -31.4 ps at FF; the third top ECO (not adopted) +5.9 ps with hold -46.8 ps at FF; run 21 -153.9 ps on 427 endpoints (-0.6 ps after the tree with placement parasitics); run 18 at the frozen RTL -269.2 ps | [final database](runs/top_eco29_n16.rst), [ECO 24](runs/top_eco24_n16.rst), [ECO 22](runs/top_eco22_n16.rst), [third top ECO](runs/top_eco23_n16.rst), [top run 21](runs/top_route21_n16.rst), [top run 18](runs/top_route18_n16.rst) |
 | Lane utilization | 58% | 58.06% routed (6,718.6 um2 in 11,572.6 um2 of core) | lane run 12, `scripts/measure/utilization.tcl` |
 | core_clk insertion and skew in the lane | within the 600 ps and 100 ps of the whole | 191.6 ps from the lane's pin, skew 29.3 ps at the slow corner, extracted, without derates (115.3 ps and 22.0 ps at the fast); read with the port's driving cell and derates before: 260.4 ps and 30.8 ps | lane run 12, `scripts/measure/clocks.tcl` ([flat clocks](runs/top_flat_clocks_n16.rst)) |
 | rclk insertion and skew | 350 ps, 80 ps | 197.1 ps from the lane's pin, skew 35.1 ps at the slow corner, extracted, without derates (117.1 ps and 20.8 ps at the fast); before: 243.6 ps and 36.9 ps | same |
-| core_clk insertion and skew over the top | 600 ps, 100 ps | flat over the top and its lanes, from the pin, without derates: final database 592.1 ps and **170.3 ps of skew** at SS (lanes' registers 421.7 to 485.9 ps), 387.8 ps and 113.6 ps at FF; the earlier sum of lane figures and pin arrivals, with derates, read 631.7 ps and 108.3 ps on the same tree, and 655.1 ps and 132.9 ps on run 21 | [flat clocks](runs/top_flat_clocks_n16.rst), `make measure-clocks` (`scripts/measure/clocks_flat.tcl`) |
+| core_clk insertion and skew over the top | 600 ps, 100 ps | flat over the top and its lanes, from the pin, without derates: final database 587.9 ps and 85.6 ps of skew at SS (lanes' registers 537.1 to 587.9 ps, the top's from 502.3 ps), 384.2 ps and 75.7 ps at FF, met; sign-off's tree skew over the top's own registers 77.5 ps; the previous final database 592.1 ps and 170.3 ps (lanes' registers 421.7 to 485.9 ps, read then without the boundary nets' wire), run 21 655.1 ps and 132.9 ps by the earlier sum of lane figures and pin arrivals | [final database](runs/top_eco29_n16.rst), [flat clocks](runs/top_flat_clocks_n16.rst), `make measure-clocks` (`scripts/measure/clocks_flat.tcl`) |
 | Gray pointer delay and bit-to-bit skew | 800 ps, 200 ps | write pointer 103.1 ps, 21.8 ps; read pointer 100.5 ps, 10.2 ps, extracted | lane run 12, `scripts/measure/gray.tcl` |
-| Static IR drop | 1% lane, 2% top | lane 0.38% VSS, 0.35% VDD at 16.13 mW (typical corner, workload run), fed at its 24 M6 pin shapes; top final database 0.80% VDD, 0.86% VSS at 197.9 mW with ideal supplies at its M7 pin shapes (ECO 22's database the same to two digits at 197.86 mW; run 21: 0.78% and 0.85% at 198.75 mW; run 18: 0.99% and 1.00%) | lane and top sign-off ([final database](runs/top_eco24_n16.rst)) |
-| SLVT share | 35% or less | lane 9.1%, top 5.84% of cells (4,183, run 21; run 18 7.08%), 8.24% (5,896) after the threshold-voltage ECO, 8.32% (5,972 of 71,776) in the final database (ECO 22's database 8.32%, 5,971 of 71,755), 8.26% in the third top ECO | lane run 12, top runs 21 and 18, `scripts/measure/slvt.tcl` |
-| Scan shift | every chain | 79 of 79 chains with no mismatch on the routed netlists: the top's 15 (1 hclk of 85 flops, 14 core_clk of 1,184 or 1,185, reordered by clock leaf) and the lanes' 64 through their netlists; the lane alone 8 of 8 | the final top database (ECO 22's database, run 21 and run 18 too) and lane run 12, `make scan-shift-ral_top`, `make scan-shift-ral_lane` |
+| Static IR drop | 1% lane, 2% top | lane 0.38% VSS, 0.35% VDD at 16.13 mW (typical corner, workload run), fed at its 24 M6 pin shapes; top final database 0.80% VDD, 0.87% VSS at 198.0 mW with ideal supplies at its M7 pin shapes (the previous final database 0.80% and 0.86% at 197.9 mW; ECO 22's database the same to two digits at 197.86 mW; run 21: 0.78% and 0.85% at 198.75 mW; run 18: 0.99% and 1.00%) | lane and top sign-off ([final database](runs/top_eco29_n16.rst)) |
+| SLVT share | 35% or less | lane 9.1%, top 5.84% of cells (4,183, run 21; run 18 7.08%), 8.24% (5,896) after the threshold-voltage ECO, 8.31% (5,977 of 71,912) in the final database, 8.32% (5,972 of 71,776) in the previous one (ECO 22's database 8.32%, 5,971 of 71,755), 8.26% in the third top ECO | lane run 12, top runs 21 and 18, `scripts/measure/slvt.tcl` |
+| Scan shift | every chain | 79 of 79 chains with no mismatch on the routed netlists: the top's 15 (1 hclk of 85 flops, 14 core_clk of 1,184 or 1,185, reordered by clock leaf) and the lanes' 64 through their netlists; the lane alone 8 of 8 | the final top database (ECO 30 on 29b; the previous final database, ECO 22's database, run 21 and run 18 too) and lane run 12, `make scan-shift-ral_top`, `make scan-shift-ral_lane` |
 | Four-state simulation after reset | no control output unknown | 0 unknown in 2,000 samples (Icarus), at the RTL of `48f762a` and at the frozen RTL | `make measure-xcheck` |
 
 Open items, each also in `signoff/pending` where the command judges it:
 
-- The clock tree: core_clk, measured flat, has 170.3 ps of skew at SS in
-  the final database (113.6 ps at FF; limit 100 ps), with 592.1 ps of
-  insertion (limit 600 ps): the lanes' registers stand at 421.7 to 485.9
-  ps, about 100 ps before the top's, because the tree stage balanced the
-  top to lane insertions that counted the lane's port driving cell and
-  the late derate. Delay cells in front of the lane pins (ECO 28,
-  [record](runs/top_flat_clocks_n16.rst)) move the lanes (flat skew 102.8
-  ps at SS, the rest being the top's own spread, and 89.0 ps at FF); they
-  cost setup on the paths from the lanes' `sts_marker` into the deskew,
-  which flat timing meets and sign-off's view of the lanes, reading a lane
-  output about 45 ps later, does not.
-  The tree's latest registers sit below `clkbuf_3_2__f` of the loop's S0
-  tree. Sign-off's clocks check on the final database is open on the same items
-  as on ECO 22's: port skew and clock slew at TT.
-- Flat timing over both levels misses at the lane boundary, where sign-off
-  reads the lanes through their views and passes: setup -16.3 ps into
-  `u_lane7/res_valid_in` and hold -40.6 ps at `xsp_im_next[148]` at SS,
-  hold -28.9 ps at FF. The lanes' early clock above is the cause; the views' own reading of the boundary (a lane output
-  47 ps later than flat) hides it from sign-off, and why the view's arcs
-  come out that late was not found. Shift mode misses hold by 43.3 ps at
-  SS from the input port `dfe_in[234]` into the DFE's west stage, which
-  sign-off passes; that difference was not studied.
-- Load: the final database has one driver over its load limit
-  (`_66784_/Y`, an AOI21x1 with no larger size in the kit, 23.3 against
-  23.04 fF). The ECO steps had not seen it, since the load check's
-  `-violators` report printed nothing for it; the top ECO now reads the
-  check without it and buffers such a driver (ECO 28 did, to no miss on its
-  own reading), which no adopted database has yet.
+- The final database has no whole sign-off run: DRC (2.3 hours on the
+  previous one) and the RTL-only checks were not run on it, and its figures
+  are not in `runs/signoff.csv`. Its hold margin is thin (+2.5 ps at FF in
+  sign-off), and its clock slew at TT 57.6 ps against 60 ps on ECO 29b's
+  database, which its ECO 30 did not touch.
+- The lane views hold only the nominal late path (see the integration
+  notes): sign-off at the top reads hold from a lane output about 28 ps
+  late and setup into a lane input without the lane's derates. Flat timing
+  covers both; no view is written with early arcs.
 - The top ECO's clock step removes delay cells and reads the nets that gain
   their loads on their old extracted values, which have no wire to the new
   load; in the third top ECO the branches came out 10 to 39 ps later than
   read. Until it estimates those nets, a top ECO should run with the clock
   step off (`CLOCK_LATEST` above every arrival, `CLOCK_MOVE=0`).
-- Six flops of the loop's S0 leaf 77, at the end of a long branch of its
-  net, read 94 to 95 ps of clock slew at SS; the worst clock slew pin at
-  TT in sign-off is one of them. No step splits such a leaf yet.
 - `make signoff` and `make handoff` have not run from a clean checkout in
   one call; their parts ran one by one on lane run 12 with its ECO and top
-  run 18. `make ral_top-final` has not run as one command either: its five
+  run 18. `make ral_top-final` has not run as one command either: its seven
   steps ran one by one, and it turns off the ECO steps that were written
   after each of its ECOs ran (`SLEW_SIZING=0 LOAD_SIZING=0 SETUP_ROUNDS=0`
   for ECO 22, `LOAD_SIZING=0` for ECO 24); the steps' other code has
-  changed since, so a rebuild may not match the final database.
+  changed since (ECO 29b named its split nets like their buffers, which
+  the script now avoids and ECO 30 renamed), so a rebuild may not match the
+  final database.
 - The top's flow SDC takes `hrst_n` to `ahb_hresp` and `ahb_hreadyout` out of
   timing with a written reason; sign-off's timing has not judged it
   separately.
