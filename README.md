@@ -142,10 +142,11 @@ clock slew at TT (the tree is ECO 22's), both on the pending list; the
 figures are recorded in `runs/signoff.csv`. The
 scan shift passes through all 79 chains of its netlist.
 
-Flat over both levels the lane boundary reads worse than sign-off's view
-of it ([record](runs/top_flat_clocks_n16.rst)). The lanes' registers are
+On that previous final database, flat over both levels the lane boundary
+read worse than sign-off's view of it
+([record](runs/top_flat_clocks_n16.rst)). The lanes' registers were
 clocked 421.7 to 485.9 ps after the top's pin at SS and the top's up to
-592.1 ps, so core_clk has 170.3 ps of skew (113.6 ps at FF): the tree
+592.1 ps, so core_clk had 170.3 ps of skew (113.6 ps at FF): the tree
 stage balanced the top's registers to each lane's pin arrival plus the
 lane's insertion from its run alone, which counted the lane's port driving
 cell and the late derate, about 100 ps too much. The project's clock
