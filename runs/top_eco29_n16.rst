@@ -220,14 +220,18 @@ Figure                              Slow                Fast
 core_clk insertion, flat            587.9 ps            384.2 ps
 core_clk skew, flat                 85.6 ps             75.7 ps
 latest register                     lane 3's framer     lane 3's ramp
-earliest register                   ``u_dfe_pipe``      ``u_track.held_s1``
-                                    ``.west_stage[224]``  ``_i_n[0][20]``
+earliest register                   the DFE's west      the loop's held
+                                    stage               late tree
 lane alone: core_clk                191.6 ps, 29.3 ps   115.3 ps, 22.0 ps
 lane alone: rclk                    197.1 ps, 35.1 ps   117.1 ps, 20.8 ps
 flat func setup / hold              +5.3 / +4.8 ps      +168.5 / +2.5 ps
 flat shift setup / hold             +526.8 / +8.0 ps    +669.4 / +4.6 ps
-SLVT share, top                     8.31% (5,977 of 71,912 cells)
 ==================================  ==================  ==================
+
+The top's SLVT share is 8.31% (5,977 of 71,912 cells).
+
+The earliest registers are ``u_dfe_pipe.west_stage[224]`` at SS and
+``u_track.held_s1_i_n[0][20]`` at FF.
 
 The scan shift on its netlist (``make scan-shift-ral_top``, from
 ``4251e83``, 51 minutes): 79 of 79 chains, no mismatch.
