@@ -10,6 +10,18 @@ export TMPDIR = /tmp
 # Generated files, one folder a level
 BUILD ?= build
 
+# Sources keep the date of their content (scripts/content_dates.py), so that
+# a checkout laid anew over a kept build folder redoes only the steps whose
+# inputs changed in content. The outermost make does it once.
+ifeq ($(MAKELEVEL),0)
+ifeq ($(filter clean,$(MAKECMDGOALS)),)
+CONTENT_DATES := $(shell python3 scripts/content_dates.py $(BUILD)/content_dates.json)
+ifneq ($(.SHELLSTATUS),0)
+$(error scripts/content_dates.py failed: $(CONTENT_DATES))
+endif
+endif
+endif
+
 LEVELS = ral_lane ral_top
 
 # Yosys maps plain flops to DFFHQx4, which has no scan twin. The platform
@@ -306,8 +318,8 @@ ci-place:
 # Constraints and taps before routing: the lane on its placed database and
 # the top on its netlist
 signoff-early:
-	$(SIGNOFF) run signoff/ral_lane.toml --early $(BUILD)/ral_lane/results/3_3_place_gp.odb --out build/signoff/early_lane
-	$(SIGNOFF) run signoff/ral_top.toml --early $(BUILD)/ral_top/results/1_2_yosys.v --out build/signoff/early_top
+	$(SIGNOFF) run signoff/ral_lane.toml --early $(BUILD)/ral_lane/results/3_3_place_gp.odb --out $(BUILD)/signoff/early_lane
+	$(SIGNOFF) run signoff/ral_top.toml --early $(BUILD)/ral_top/results/1_2_yosys.v --out $(BUILD)/signoff/early_top
 
 # Floorplan and scan plan of the placed lane
 check-floorplan:
@@ -379,8 +391,8 @@ signoff:
 	$(MAKE) ral_top-finish
 	$(MAKE) ral_top-final
 	failed=; \
-	$(SIGNOFF) run signoff/ral_lane.toml -D results=$(LANE_FINAL) -j $(NUM_CORES) --out build/signoff/ral_lane || failed="$$failed ral_lane"; \
-	$(SIGNOFF) run signoff/ral_top.toml -D results=$(TOP_FINAL) -j $(NUM_CORES) --out build/signoff/ral_top || failed="$$failed ral_top"; \
+	$(SIGNOFF) run signoff/ral_lane.toml -D results=$(LANE_FINAL) -j $(NUM_CORES) --out $(BUILD)/signoff/ral_lane || failed="$$failed ral_lane"; \
+	$(SIGNOFF) run signoff/ral_top.toml -D results=$(TOP_FINAL) -j $(NUM_CORES) --out $(BUILD)/signoff/ral_top || failed="$$failed ral_top"; \
 	$(MAKE) measure || failed="$$failed measure"; \
 	$(MAKE) measure-bad || failed="$$failed measure-bad"; \
 	$(MAKE) scan-shift-ral_lane || failed="$$failed scan-shift-ral_lane"; \

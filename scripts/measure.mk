@@ -6,17 +6,18 @@ YOSYS ?= yosys
 IVERILOG ?= iverilog
 VVP ?= vvp
 MEASURE_THREADS ?= 2
+BUILD ?= build
 
-MEASURE_DIR ?= build/measure
-LANE_RESULTS ?= build/ral_lane/results
-TOP_RESULTS ?= build/ral_top/results
+MEASURE_DIR ?= $(BUILD)/measure
+LANE_RESULTS ?= $(BUILD)/ral_lane/results
+TOP_RESULTS ?= $(BUILD)/ral_top/results
 LANE_DB ?= $(LANE_RESULTS)/6_final.odb
 TOP_DB ?= $(TOP_RESULTS)/6_final.odb
 LANE_SPEF ?= $(LANE_RESULTS)/6_final.spef
 TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
 TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
-LANE_VIEWS ?= build/ral_lane/abstract
+LANE_VIEWS ?= $(BUILD)/ral_lane/abstract
 
 # Development runs before routing: MEASURE_PARASITICS=estimated, and
 # MEASURE_CLOCKS=ideal before the clock tree

@@ -256,10 +256,11 @@ Open items, each also in `signoff/pending` where the command judges it:
 - N = 32 and 64 need `INVERSE_LAG` = 3, and N = 32 two products a cycle in
   the tracking loop, before they are used; only N = 16 is built and
   verified.
-- Make decides by file dates. A stage whose inputs change only in content
-  is not redone by itself, and a newer RTL file makes the flow start the
-  synthesis again even for a routed run's last steps (run 18's finish was
-  run with the flow's own step targets for that reason).
+- Steps follow their inputs' content since `scripts/content_dates.py`,
+  but only from the first `make` that records them: the present build
+  folder's results were made under file dates, and some of its inputs
+  changed after its runs (the shared flow settings, for instance, after
+  lane run 12), so a `make` of the lane's steps here would redo them.
 
 ## Building and testing
 
@@ -272,7 +273,7 @@ The test command, which CI runs on a clean checkout:
 
     .ci/run
 
-It runs `signoff run --only lock,design,bench` (and mutants) at both levels,
+It runs the dates script's self-test, `signoff run --only lock,design,bench` (and mutants) at both levels,
 the lane through global placement with the flow's stops, the floorplan check
 and its bad case, and `signoff run --early` on both levels.
 
@@ -289,7 +290,7 @@ Main make targets:
 | `make ral_top-cts`, `make ral_top-grt`, `make ral_top-route`, `make ral_top-finish` | the top through clock tree, global route, routing and GDS |
 | `make ral_lane-eco` | the slew ECO on the routed lane, whose result is the lane's final database for views, sign-off and hand-off |
 | `make ral_top-eco` | the clock branch (delay cells out, buffers far from their loads moved), slew, load and hold ECO on a routed top, then slew and setup by resizing, to a variant's GDS in `TOP_ECO` |
-| `make ral_top-final` | the top's final database from the routed top: threshold-voltage ECO, top ECO on its result, threshold-voltage pass on the ECO's routes, in `build/top_final` |
+| `make ral_top-final` | the top's final database from the routed top in seven steps: the threshold-voltage ECO, then three top ECOs on its result and a fourth, each followed by a threshold-voltage pass on its routes, in `build/top_final` |
 | `make ral_top-vt` | the threshold-voltage ECO on a routed top (cells on failing setup paths to SL, on failing hold paths one flavour slower, no wire moved), to a variant's GDS in `TOP_VT` |
 | `make lane-views` | the routed lane's LEF, GDS and Liberty at the slow, typical and fast corners, one corner a session, for the top |
 | `make handoff` | the views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
@@ -299,6 +300,15 @@ Main make targets:
 | `make rebuild` | everything from a clean build folder |
 
 A second run of a level can sit beside the first with `BUILD=folder`.
+
+Steps are redone when their inputs change in content, not in date: the
+outermost `make` first runs `scripts/content_dates.py`, which keeps each
+tracked file's hash and date in `$(BUILD)/content_dates.json`, gives a file
+with unchanged content its recorded date back and moves a changed file's
+date past the recorded one. A checkout laid anew over a kept build folder
+therefore redoes only what its changes reach. `python3
+scripts/content_dates.py --self-test` checks the three cases (CI runs it);
+with the restore taken out of a scratch copy it fails, as it must.
 
 `build/` holds every generated file and is not committed. The reference
 model's self-test is `python3 model/selftest.py`, and the unit tests are
