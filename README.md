@@ -244,8 +244,12 @@ Open items, each also in `signoff/pending` where the command judges it:
   separately.
 - O2 of the design review (release within four cycles) has no port-level
   check; flat timing of the routed levels is in the top's run record.
-- A lane butterfly's `line_first` reset survives as a control mutant and has
-  not been studied; the testbench README argues the other survivors.
+- The surviving mutants stay in the figures. A lane butterfly's
+  `line_first` reset (a control mutant) is proved unable to change an
+  output under the specification's reset of 40 cycles or more
+  (`tests/unit/mutants/run.sh`, k-induction, with its one-cycle-reset
+  case failing as it must); the testbench README argues the other
+  survivors by reading.
 - `top_align_buf` judges a window ready with the BULK_DELAY of two cycles
   earlier, so a BULK_DELAY decrease just before a start that waits for the
   main stream could start a block early. This was found by reading; no run
