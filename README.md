@@ -277,7 +277,8 @@ The test command, which CI runs on a clean checkout:
 
     .ci/run
 
-It runs the dates script's self-test, `signoff run --only lock,design,bench` (and mutants) at both levels,
+It runs the dates script's self-test, the proof of the surviving butterfly
+mutant (`tests/unit/mutants/run.sh`), `signoff run --only lock,design,bench` (and mutants) at both levels,
 the lane through global placement with the flow's stops, the floorplan check
 and its bad case, and `signoff run --early` on both levels.
 
