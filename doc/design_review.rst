@@ -42,7 +42,11 @@ pass), of the unit tests named in the row, and of the flow runs recorded in
        flop, lane flop, with each hop at most about 340 um.
      - testbench assertion that the release is registered at every lane input
        within four cycles of the last flag, and both hops in flat timing
-     - open: no port-level check; flat timing not run
+     - passes: ``tests/unit/release/run.sh`` binds a release latency
+       check into the top bench (four runs, every release registered by
+       its lane two cycles after its flag; a copy with a band register on
+       ``frm_release`` fails it); flat timing over both levels of the final
+       top database, which includes both hops, meets setup and hold
    * - O3
      - Residual bins arrive bit-reversed at one every two cycles, but the
        shared engine reads natural order at one a cycle, and D leaves the

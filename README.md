@@ -242,8 +242,6 @@ Open items, each also in `signoff/pending` where the command judges it:
 - The top's flow SDC takes `hrst_n` to `ahb_hresp` and `ahb_hreadyout` out of
   timing with a written reason; sign-off's timing has not judged it
   separately.
-- O2 of the design review (release within four cycles) has no port-level
-  check; flat timing of the routed levels is in the top's run record.
 - The surviving mutants stay in the figures. A lane butterfly's
   `line_first` reset (a control mutant) is proved unable to change an
   output under the specification's reset of 40 cycles or more
@@ -278,7 +276,8 @@ The test command, which CI runs on a clean checkout:
     .ci/run
 
 It runs the dates script's self-test, the proof of the surviving butterfly
-mutant (`tests/unit/mutants/run.sh`), `signoff run --only lock,design,bench` (and mutants) at both levels,
+mutant (`tests/unit/mutants/run.sh`), the release latency check of design
+review O2 (`tests/unit/release/run.sh`), `signoff run --only lock,design,bench` (and mutants) at both levels,
 the lane through global placement with the flow's stops, the floorplan check
 and its bad case, and `signoff run --early` on both levels.
 
