@@ -248,10 +248,14 @@ Open items, each also in `signoff/pending` where the command judges it:
   (`tests/unit/mutants/run.sh`, k-induction, with its one-cycle-reset
   case failing as it must); the testbench README argues the other
   survivors by reading.
-- `top_align_buf` judges a window ready with the BULK_DELAY of two cycles
-  earlier, so a BULK_DELAY decrease just before a start that waits for the
-  main stream could start a block early. This was found by reading; no run
-  makes the case.
+- **Listed miss, failing test** `tests/unit/top/run_align_bulk.sh`: the
+  alignment buffer judges a lane-timed window ready with the BULK_DELAY of
+  two cycles earlier, so a BULK_DELAY decrease in the cycle before a start
+  is decided lets the block start on the new window end before the main
+  stream has reached it (case `decrease_next`: a start at write count 308
+  with the window ending at 358, so 50 unwritten samples are read). The
+  bench's other three cases pass. The frozen RTL and the final databases
+  carry it; CI runs the test as a listed miss.
 - The loop's answer is biased by a residual delay after BULK_DELAY (about
   20 to 26 dB of cancellation for one or two samples, 50 dB at zero), as the
   specification notes.
@@ -277,7 +281,8 @@ The test command, which CI runs on a clean checkout:
 
 It runs the dates script's self-test, the proof of the surviving butterfly
 mutant (`tests/unit/mutants/run.sh`), the release latency check of design
-review O2 (`tests/unit/release/run.sh`), `signoff run --only lock,design,bench` (and mutants) at both levels,
+review O2 (`tests/unit/release/run.sh`), the alignment buffer's BULK_DELAY
+bench as a listed miss (it fails, see the open items), `signoff run --only lock,design,bench` (and mutants) at both levels,
 the lane through global placement with the flow's stops, the floorplan check
 and its bad case, and `signoff run --early` on both levels.
 
