@@ -11,7 +11,8 @@
 //   increase       BULK_DELAY raised to 150 while the stream waits at 280
 //   decrease_same  the stream at 308; BULK_DELAY lowered to 50 (end 358) in
 //                  the cycle in which the start is decided
-//   decrease_next  the same, with the start decided one cycle later
+//   decrease_next  the same, with the start decided one cycle later; the
+//                  stream then steps on to the new end
 module tb_align_bulk;
   import ral_pkg::*;
 
@@ -124,7 +125,13 @@ module tb_align_bulk;
     bulk_delay = 10'd50;
     cycles(1);
     armed = 1'b1;
-    cycles(20);
+    cycles(5);
+    // the stream then steps on to the new end
+    for (int w = 309; w <= 362; w++) begin
+      write_count = 13'(w);
+      cycles(5);
+    end
+    cycles(10);
 
     if (starts != 4) begin
       $display("ERROR: %0d block starts, 4 expected", starts);
