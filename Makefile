@@ -53,7 +53,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   scan-shift-ral_lane scan-shift-ral_top scan-shift-bad \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place) \
   ral_lane-cts ral_lane-route ral_lane-finish ral_lane-eco ral_lane-eco-finish ral_top-cts ral_top-grt ral_top-route ral_top-finish \
-  ral_top-eco ral_top-eco-route ral_top-eco-release ral_top-eco-finish ral_top-vt
+  ral_top-eco ral_top-eco-route ral_top-eco-release ral_top-eco-finish ral_top-vt ral_top-eco-function
 
 all: place
 
@@ -260,6 +260,24 @@ ral_top-eco-route:
 	cp $(BUILD)/ral_top/results/6_final.sdc $(TOP_ECO)/ral_top/results/6_1_fill.sdc
 	cp $(BUILD)/ral_top/results/1_2_yosys.v $(BUILD)/ral_top/results/scan_chains.txt $(TOP_ECO)/ral_top/results/
 	$(MAKE) BUILD=$(TOP_ECO) LANE_ABSTRACT=$(LANE_ABSTRACT) ral_top-eco-finish
+
+# Functional ECO on a routed top (flow/scripts/eco_align_ready.tcl): the
+# alignment buffer's start flags held low in the cycle in which a W0
+# capture or a new BULK_DELAY arrives, as the RTL now has it. It reads
+# TOP_ECO_DATABASE, routes and finishes in TOP_ECO like ral_top-eco, and
+# gives the result the synthesized netlist of the present RTL (TOP_RESYNTH),
+# against which sign-off's equivalence check compares it. The step stops on
+# a top that already has the change.
+TOP_RESYNTH ?= $(BUILD)/top_resynth
+$(TOP_RESYNTH)/ral_top/results/1_2_yosys.v: $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ral_top.json"))["files"]))')
+	$(MAKE) ral_top-synth BUILD=$(TOP_RESYNTH)
+ral_top-eco-function: $(TOP_RESYNTH)/ral_top/results/1_2_yosys.v
+	mkdir -p $(TOP_ECO)/ral_top/results $(TOP_ECO)/ral_top/logs $(TOP_ECO)/ral_top/objects $(TOP_ECO)/ral_top/reports
+	DATABASE=$(TOP_ECO_DATABASE) OUTPUT=$(TOP_ECO)/ral_top/objects/eco_placed.odb NETS=$(TOP_ECO)/ral_top/objects/eco_nets.txt \
+	  ECO_WORK=$(TOP_ECO)/ral_top/objects $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/scripts/eco_align_ready.tcl \
+	  > $(TOP_ECO)/ral_top/logs/eco_align_ready.log 2>&1
+	$(MAKE) ral_top-eco-route
+	cp $(TOP_RESYNTH)/ral_top/results/1_2_yosys.v $(TOP_ECO)/ral_top/results/1_2_yosys.v
 
 # The nets of the pins that the last ECO route found without an access
 # point lose their wires (ral_top-eco-route calls it)

@@ -511,7 +511,9 @@ window, that is w - (E - N) >= 1024 for either window end E. It is
 registered, so it can only err towards stalling. The window bounds behind it
 are registered too, so ``main_tready`` and both start conditions are held
 low for the cycle after a W0 capture or a change of ``BULK_DELAY``, the only
-events that move a bound backwards. A
+events that move a bound backwards, and the start conditions also in the
+cycle in which the change arrives, since a block that they start reads the
+new window end. A
 ``BULK_DELAY`` write takes effect at the alignment buffer one cycle after it
 reaches the core registers. ``BULK_DELAY`` must not
 exceed 1024 - N (992 at N = 32), or free-running blocks could never start. A main stream that falls more than ``BULK_DELAY`` - N/2

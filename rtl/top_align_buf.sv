@@ -110,16 +110,22 @@ module top_align_buf
   // and held off after a release. For the room and the start flags the
   // ends move forward at a block start, where the lag errs towards waiting
   // and the start spacing covers it, and backward only at a W0 capture or a
-  // new BULK_DELAY, after which the flags are held low for a cycle.
+  // new BULK_DELAY, after which the flags are held low for a cycle. The
+  // start flags are also held low in the cycle in which such a change
+  // arrives: a flag registered then is judged on the old window end, while
+  // the block that it would start two cycles later reads the new one.
   logic [COUNT_W-1:0] free_target;
   logic [COUNT_W-1:0] next_start;
+  logic               bounds_change;
   logic               bounds_stale;
+
+  assign bounds_change = capture_w0 || (bulk_delay != bulk_delay_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       bounds_stale <= 1'b0;
     end else begin
-      bounds_stale <= capture_w0 || (bulk_delay != bulk_delay_q);
+      bounds_stale <= bounds_change;
     end
   end
 
@@ -141,8 +147,8 @@ module top_align_buf
       window_ready_lane <= 1'b0;
       window_ready_free <= 1'b0;
     end else begin
-      window_ready_lane <= (lane_lead >= 0) && !bounds_stale;
-      window_ready_free <= (free_lead >= 0) && !bounds_stale;
+      window_ready_lane <= (lane_lead >= 0) && !bounds_stale && !bounds_change;
+      window_ready_free <= (free_lead >= 0) && !bounds_stale && !bounds_change;
     end
   end
 
