@@ -1,7 +1,8 @@
 # Functional ECO on the routed top: the alignment buffer's start flags held
 # low in the cycle in which a W0 capture or a new BULK_DELAY arrives
 # (top_align_buf, "Registered window bounds"; the RTL change that the unit
-# bench tests/unit/top/tb_align_bulk.sv called for).
+# bench tests/unit/top/tb_align_bulk.sv called for). Two cells: an
+# inverter and an AND2.
 # DATABASE=6_final.odb OUTPUT=eco_placed.odb NETS=eco_nets.txt [ECO_WORK=...]
 #   openroad -no_init -exit eco_align_ready.tcl
 #
@@ -10,11 +11,13 @@
 # not reset and (capture_w0 or a changed BULK_DELAY). The new next state is
 # the old one and not bounds_stale's next state: the reset term appears in
 # both, so
-#   ready_next = old_ready_next AND NOT stale_next
-# One inverter on bounds_stale's D net and one AND2 in front of each flag's
-# D pin make it. The step stops unless it finds that structure, so it is
-# not applied twice, nor to a top synthesized from the present RTL, which
-# has the change already.
+#   ready_next = AND3(not reset, not bounds_stale AND NOT stale_next, lead >= 0)
+# The AND3's input from bounds_stale's QN moves to a new net, an AND2 of
+# that QN and an inverter on bounds_stale's D net. The lead input, which
+# carries the flags' critical path (7.7 ps of setup at the slow corner for
+# window_ready_lane on the final database), is left alone. The step stops
+# unless it finds that structure, so it is not applied twice, nor to a top
+# synthesized from the present RTL, which has the change already.
 
 foreach name {DATABASE OUTPUT NETS} {
   if {![info exists ::env($name)]} {
@@ -98,7 +101,7 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 
-set changed [dict create [$stale_next getName] 1]
+set changed [dict create [$stale_next getName] 1 [$stale_qn getName] 1]
 set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_R] eco_align_bounds_change_n]
 set change_n [odb::dbNet_create $block eco_align_bounds_change_n_net]
 [$inverter findITerm A] connect $stale_next
@@ -106,19 +109,23 @@ set change_n [odb::dbNet_create $block eco_align_bounds_change_n_net]
 place_near $inverter $stale
 dict set changed [$change_n getName] 1
 
+set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] eco_align_bounds_quiet]
+set quiet [odb::dbNet_create $block eco_align_bounds_quiet_net]
+[$gate findITerm A] connect $stale_qn
+[$gate findITerm B] connect $change_n
+[$gate findITerm Y] connect $quiet
+place_near $gate $stale
+dict set changed [$quiet getName] 1
+
 foreach {name flop next} $flags {
-  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] eco_align_${name}_hold]
-  set new_next [odb::dbNet_create $block eco_align_${name}_next]
-  set d [$flop findITerm D]
-  $d disconnect
-  $d connect $new_next
-  [$gate findITerm A] connect $next
-  [$gate findITerm B] connect $change_n
-  [$gate findITerm Y] connect $new_next
-  place_near $gate $flop
-  dict set changed [$next getName] 1
-  dict set changed [$new_next getName] 1
-  utl::info FLW 116 "$name: D now from [$gate getName], old next state [$next getName] and [$change_n getName]."
+  set and3 [driver $next]
+  foreach iterm [$and3 getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq [$stale_qn getName]} {
+      $iterm disconnect
+      $iterm connect $quiet
+      utl::info FLW 116 "$name: [$and3 getName]/[[$iterm getMTerm] getName] now from [$quiet getName] (bounds_stale's QN and not its next state)."
+    }
+  }
 }
 global_connect
 
@@ -135,7 +142,7 @@ dict for {name placement} $status {
     $inst setPlacementStatus $placement
   }
 }
-foreach name {eco_align_bounds_change_n eco_align_window_ready_lane_hold eco_align_window_ready_free_hold} {
+foreach name {eco_align_bounds_change_n eco_align_bounds_quiet} {
   set inst [$block findInst $name]
   utl::info FLW 117 "$name at [expr {[lindex [$inst getLocation] 0] / 1000.0}] [expr {[lindex [$inst getLocation] 1] / 1000.0}] um."
 }
