@@ -109,12 +109,14 @@ ral_lane-eco-finish:
 # threshold-voltage pass on the ECO's routes (runs/top_eco22_n16.rst), a
 # second top ECO with its clock step off and a threshold-voltage pass that
 # may swap flops as well (runs/top_eco24_n16.rst), a third top ECO on the
-# clock tree and the lanes' clock pins with its pass, and a fourth for the
-# hold that the third's route left, with its pass (runs/top_eco29_n16.rst).
+# clock tree and the lanes' clock pins with its pass, a fourth for the
+# hold that the third's route left, with its pass (runs/top_eco29_n16.rst),
+# and the functional ECO of the alignment buffer's start flags
+# (runs/top_eco31_n16.rst).
 # Its sign-off, scan shift, measurements and hand-off read it from
 # TOP_FINAL.
 TOP_FINAL_WORK = $(BUILD)/top_final
-TOP_FINAL = $(TOP_FINAL_WORK)/vt5/ral_top/results
+TOP_FINAL = $(TOP_FINAL_WORK)/eco5/ral_top/results
 
 # The top reads the lane as a macro through views written from the lane's
 # most advanced database: the final lane after its ECO, or the flow's own
@@ -314,6 +316,8 @@ ral_top-final:
 	  TOP_ECO_SETTINGS="CLOCK_MOVE=0 CLOCK_LATEST=100000 SLEW_SIZING=0 LOAD_SIZING=0 SETUP_ROUNDS=0" \
 	  LANE_ROUTED_VIEWS=$(LANE_ROUTED_VIEWS) LANE_ABSTRACT=$(LANE_ABSTRACT)
 	$(MAKE) ral_top-vt BUILD=$(TOP_FINAL_WORK)/eco4 TOP_VT=$(TOP_FINAL_WORK)/vt5 TOP_VT_SETTINGS="VT_FLOPS=1" \
+	  LANE_ROUTED_VIEWS=$(LANE_ROUTED_VIEWS) LANE_ABSTRACT=$(LANE_ABSTRACT)
+	$(MAKE) ral_top-eco-function BUILD=$(TOP_FINAL_WORK)/vt5 TOP_ECO=$(TOP_FINAL_WORK)/eco5 TOP_RESYNTH=$(BUILD)/top_resynth \
 	  LANE_ROUTED_VIEWS=$(LANE_ROUTED_VIEWS) LANE_ABSTRACT=$(LANE_ABSTRACT)
 
 # The third top ECO of ral_top-final (top ECO 29b in runs/top_eco29_n16.rst):
