@@ -218,7 +218,11 @@ Open items, each also in `signoff/pending` where the command judges it:
 
 - The final database has no whole sign-off run: DRC (2.3 hours on the
   previous one) and the RTL-only checks were not run on it, and its figures
-  are not in `runs/signoff.csv`. Its hold margin is thin (+2.5 ps at FF in
+  are not in `runs/signoff.csv`. A whole run from `a7c97f6` stopped after
+  47 minutes when the build disk filled (sdc, exceptions, constrained,
+  clocks and rtl ended in ERROR for that reason; the 18 checks that had
+  ended passed, bench, coverage, mutants, equiv, gatesim, lvs, ir, power
+  and slack among them), so it gives no verdict. Its hold margin is thin (+2.5 ps at FF in
   sign-off), and its clock slew at TT 57.6 ps against 60 ps on ECO 29b's
   database, which its ECO 30 did not touch.
 - The lane views hold only the nominal late path (see the integration
