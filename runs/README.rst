@@ -629,7 +629,7 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - 0 (router)
      - \-
      - `top_eco29_n16.rst`_
-   * - top ECO 30, hold on 29b's routes, with its threshold-voltage pass: the final top database
+   * - top ECO 30, hold on 29b's routes, with its threshold-voltage pass
      - top, 16
      - ECO routed, GDS, every sign-off check but DRC and the RTL-only ones, flat measurements, scan shift
      - +5.3 extracted (flat +5.3)
@@ -639,6 +639,16 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - 0 (router)
      - \-
      - `top_eco29_n16.rst`_
+   * - top ECO 31, functional ECO of the alignment buffer's start flags on ECO 30: the final top database
+     - top, 16
+     - ECO routed, GDS, every sign-off check (@RUNS_VERDICT@), flat measurements, scan shift
+     - +5.3 extracted (flat +5.3)
+     - 0
+     - +2.5 extracted (fast; flat +2.5)
+     - \-
+     - @RUNS_DRC@
+     - \-
+     - `top_eco31_n16.rst`_
 
 .. _trial_synthesis_n32.rst: trial_synthesis_n32.rst
 .. _lane_place_n32.rst: lane_place_n32.rst
@@ -669,6 +679,7 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
 .. _top_eco24_n16.rst: top_eco24_n16.rst
 .. _top_flat_clocks_n16.rst: top_flat_clocks_n16.rst
 .. _top_eco29_n16.rst: top_eco29_n16.rst
+.. _top_eco31_n16.rst: top_eco31_n16.rst
 
 Datapath runs 10 to 13 and loop runs 10 to 12 placed two lines of RTL work
 side by side, and top route run 10 took run 9's placement through the clock
@@ -691,17 +702,16 @@ tree (runs 1 and 2 of its record), and top run 21 routes its second.
 The RTL is frozen at ``8ac4d38``, the RTL of top runs 16 to 18. A later
 RTL change needs a reason from a report, a review finding or a failing
 test, and its record names it. The third timing round (``48f762a``) is the
-first, with top run 16's families after the tree as its reason, and the
-fourth (``1c99bd6``) the second, with top run 20b's.
+first, with top run 16's families after the tree as its reason, the
+fourth (``1c99bd6``) the second, with top run 20b's, and the alignment
+buffer's start flags (``52e78d7``) the third, with its failing unit bench
+as the reason (top ECO 31).
 
 ``signoff.csv`` is written by ``signoff run --record``: the lane's rows
-by its whole run on routed run 12 with the slew ECO (verdict PASS), the
-top's by its whole run on routed top run 21 (verdict FAIL, with the misses
-in ``signoff/pending``). Later sign-off runs compare their main figures
-with it. The whole run on the top's final database (ECO 22 with its
-threshold-voltage pass) was made without ``--record``, so its record check
-fails on setup and hold slack, which are better than run 21's; that is
-listed in ``signoff/pending`` until a whole run records them.
+by its whole run on routed run 12 with the slew ECO (verdict PASS, last
+from ``3a628b7`` with the changed alignment buffer in its bench), the
+top's by its whole run on the final database, top ECO 31 (@CSV_VERDICT@).
+Later sign-off runs compare their main figures with it.
 
 Runs that failed on the way are described in their records: the lane's
 first floorplan (timing repair ran for minutes on a scan-enable path that

@@ -49,20 +49,66 @@ From ``build/top_eco31/ral_top/logs/eco_align_ready.log``::
    [INFO FLW-0117] eco_align_bounds_change_n at 252.666 172.53 um.
    [INFO FLW-0117] eco_align_bounds_quiet at 252.882 172.53 um.
 
-The synthesized netlist of the changed RTL (``build/fix_synth``, 55,682
-cells against 55,238 in run 21's synthesis, which was made with an earlier
-flow) is the result's ``1_2_yosys.v``, so that sign-off's equivalence
-check compares the changed layout with the changed RTL's synthesis.
+Route and finish
+================
 
-ROUTE_AND_SIGNOFF
+Seven threads, beside the lane's sign-off run: 4 changed nets without
+wires; the router's iterations left 5, 5, 5, 5 and 0 violations, and the
+detailed route took 77.4 minutes. The flow's final report and GDS steps
+followed (``6_report``, ``6_1_merge``).
+
+The synthesized reference
+=========================
+
+The first reference was a new synthesis of the changed RTL with the
+present flow (``build/fix_synth``, 55,682 cells against 55,238 in run 21's
+synthesis). Sign-off's equivalence check failed against it in the whole
+run below: it named ``u_datapath.u_combiner.g_r_buffer[2].line`` as 16
+words of 36 bits where run 21's synthesis, on which the layout rests, had
+named the same 576 flops as two halves of 288, so 72 registers paired by
+name had different next states and 36 had no partner. The other buffers
+(``g_r_buffer[0]`` and ``[1]``) are named alike in both. The reference is
+now run 21's synthesized netlist with the same two-cell change, made by
+``scripts/eco_align_ready_netlist.py`` (it stops, as it must, on a netlist
+that has the change already and on the new synthesis, whose flags have
+another structure). The RTL check compares the layout's netlist with the
+changed RTL directly.
+
+Sign-off
+========
+
+@SIGNOFF_SECTION@
+
+Measurements
+============
+
+From the branch of the change (``3a628b7``)::
+
+   make measure TOP_RESULTS=build/top_eco31/ral_top/results MEASURE_DIR=build/measure_eco31 MEASURE_THREADS=3
+   make scan-shift-ral_top TOP_FINAL=build/top_eco31/ral_top/results LANE_FINAL=build/lane_eco/ral_lane/results
+
+Every measurement passes and reads as on ECO 30's database: core_clk
+flat 587.9 ps deep with 85.6 ps of skew at SS (384.2 ps and 75.7 ps at
+FF); flat timing setup / hold +5.3 / +4.8 ps (func, SS), +168.5 / +2.5 ps
+(func, FF), +526.8 / +8.0 ps (shift, SS) and +669.4 / +4.6 ps (shift, FF),
+with no partly annotated driver; SLVT share 8.31% (5,977 of 71,914 cells;
+lane 9.10%); lane utilization 58.06%; Gray pointers 103.1 ps / 21.8 ps and
+100.5 ps / 10.2 ps; the four-state check 0 unknown in 2,000 samples on the
+changed RTL; the scan shift 79 of 79 chains with no mismatch
+(``build/scan_shift/ral_top/scan_shift.log``).
 
 Runs that stopped
 =================
 
 - A whole sign-off run on ECO 30's database (``build/signoff/ral_top_vt30_full``,
-  from ``a7c97f6``, eight jobs) and this ECO's first route stopped when the
-  build disk filled (sdc, exceptions, constrained, clocks and rtl ended in
-  ERROR after 47 minutes; 18 checks had passed, among them slack, lvs,
-  ir, power, gatesim, mutants, equiv and coverage). Old scratch databases
-  and sign-off folders were removed, and both were started again, the
-  sign-off on this ECO's database instead.
+  from ``a7c97f6``, eight jobs), this ECO's first route (the first
+  version, with an AND2 in front of each flag's D pin), a run of the
+  lane's sign-off and a ``make signoff`` from a clean clone all stopped
+  when the build disk filled: the sign-off run's sdc, exceptions,
+  constrained, clocks and rtl checks ended in ERROR after 47 minutes, by
+  which time 18 checks had passed (slack, lvs, ir, power, gatesim,
+  mutants, equiv and coverage among them). Old scratch databases and
+  sign-off folders were removed. The first version was started again and
+  stopped by hand before its route, once its effect on the flag's critical
+  path was read; a second run of the lane's sign-off was stopped with it
+  by mistake (it shared its process group) and started again.

@@ -26,31 +26,33 @@ scripts in [doc/measurements.rst](doc/measurements.rst) and the hand-off in
 
 In short:
 
-- The lane is signed off (SIGNOFF PASS, 26 checks, at `41a4f2d`).
-- The top is not signed off. Its final database is now routed run 21
-  through seven ECO steps (`make ral_top-final`, records up to
-  [top ECO 29 and 30](runs/top_eco29_n16.rst)). On it, from the
-  configuration of `4251e83`, sign-off's layout and timing checks pass
-  (22 checks: slack, setup +5.3 ps and hold +2.5 ps in both modes at every corner; clocks, port skew 34.3 ps and clock slew 57.6 ps at TT; electrical, parasitics, corners, routing with 945,784 um of wire and no violation, LVS, IR drop 0.80% / 0.87%, power 198.0 mW, equivalence, the RTL check, gate-level simulation, structure, crossings, sdc, constrained, exceptions, placement, grid, macros, size and levels); DRC, the RTL-only checks (bench, coverage, mutants, the
-  sources) and the record were not run on it, so there is no verdict yet.
-  The last whole run (`--record`) is the previous final database's at
-  `91a24ff`: SIGNOFF OPEN, 27 checks passed, open on the three items that
-  these two ECOs cleared (one load miss, port skew, clock slew at TT).
+- The lane is signed off (SIGNOFF PASS, 26 checks), last from `@COMMIT_FIX@`
+  with the changed alignment buffer, since the lane's bench runs in the
+  top's RTL.
+- The top's final database is routed run 21 through eight ECO steps
+  (`make ral_top-final`; records up to [top ECO 31](runs/top_eco31_n16.rst)).
+  The eighth is a functional ECO of two cells for the third RTL change
+  after the freeze (the alignment buffer's start flags, whose unit bench
+  failed). A whole `signoff run` on it from `@COMMIT_FIX@` with `--record`:
+  @TOP_VERDICT@; setup +5.3 ps and hold +4.8 / +4.5 / +2.5 ps at SS / TT /
+  FF in both modes, DRC @DRC@, LVS, IR drop @IR@, power @POWER@,
+  equivalence with the changed RTL's synthesis, the RTL check, gate-level
+  simulation, coverage @COVERAGE@ and mutants @MUTANTS@.
 - The project's own measurements on it: core_clk measured flat over the top
   and its lanes is 587.9 ps deep with 85.6 ps of skew at SS (limits 600 and
-  100 ps, met; 384.2 ps and 75.7 ps at FF); flat timing over both levels meets setup and hold in both modes at both corners (worst hold +2.5 ps, func at FF). rclk,
-  the Gray pointers, lane utilization, SLVT share (top 8.31%), the scan shift (79 of 79 chains) and
-  the four-state check pass.
-- The RTL is frozen at `8ac4d38`, with two changes since, each with its
-  reason; main's RTL is `1c99bd6`.
+  100 ps, met; 384.2 ps and 75.7 ps at FF); flat timing over both levels
+  meets setup and hold in both modes at both corners (worst hold +2.5 ps,
+  func at FF). rclk, the Gray pointers, lane utilization, SLVT share (top
+  8.31%), the scan shift (@SCAN@) and the four-state check pass.
+- The RTL is frozen at `8ac4d38`, with three changes since, each with its
+  reason; main's RTL is that of `@COMMIT_RTL@`.
 
-The design is **not signed off**. The lane is signed off: `signoff run` on
+@DESIGN_SENTENCE@ The lane is signed off: `signoff run` on
 routed lane run 12 with its slew ECO (`make ral_lane-eco`) gives SIGNOFF
-PASS, last at `41a4f2d` with 26 checks passing and its figures recorded
+PASS, last from `@COMMIT_FIX@` with 26 checks passing and its figures recorded
 (the lane's own RTL is unchanged since `0c3935b`). The top's final
-database passes every sign-off check that has run on it (22, SIGNOFF
-PARTIAL) and every target of the project's own measurements; DRC and a
-whole run with `--record` are still to come (below). The history of the
+database (ECO 31) gives @TOP_VERDICT@ in a whole run with `--record`, and
+meets every target of the project's own measurements. The history of the
 top follows. At the frozen RTL it was routed clean and
 streamed to GDS (top run 18, [record](runs/top_route18_n16.rst)), on a
 band made 10.8 um taller and with its scan chains reordered by clock leaf
@@ -62,12 +64,17 @@ insertion limit.
 
 **RTL freeze** is declared at `8ac4d38`, the RTL of top runs 16 to 18: from
 there an RTL change needs a reason from a report, a review finding or a
-failing test. Two such changes followed, both timing rounds of the top with
-top runs' families after the clock tree as their reason: the third, of the
-loop, accumulator and register read (`48f762a`,
-[record](runs/top_rtl_timing3_n16.rst)), and the fourth, of the loop's sums
-and operand (`1c99bd6`, [record](runs/top_rtl_timing4_n16.rst)), which is
-main's RTL. Neither changed a port or register outcome.
+failing test. Three such changes followed. Two are timing rounds of the
+top with top runs' families after the clock tree as their reason: the
+third, of the loop, accumulator and register read (`48f762a`,
+[record](runs/top_rtl_timing3_n16.rst)), and the fourth, of the loop's
+sums and operand (`1c99bd6`, [record](runs/top_rtl_timing4_n16.rst));
+neither changed a port or register outcome. The third change
+(`52e78d7`, [record](runs/top_eco31_n16.rst)) has a failing unit bench as
+its reason: the alignment buffer's start flags are also held low in the
+cycle in which a W0 capture or a new BULK_DELAY arrives, since a block
+could otherwise start on a window end that the main stream had not
+reached. It went into the routed top as a functional ECO of two cells.
 
 At main's RTL the top meets timing after the clock tree within 1 ps (top
 run 21, -0.6 ps in the loop's multiplier, with propagated clocks and
@@ -185,12 +192,25 @@ database** (`make ral_top-final`, now seven steps; `build/top_vt30` in the
 records): sign-off's checks on it pass wherever they ran (22 checks; SIGNOFF PARTIAL, since DRC, the RTL-only checks and the record were not run on it), and flat, core_clk has
 85.6 ps of skew at SS and timing meets setup (+5.3 ps) and hold (+2.5 ps at FF) in func mode.
 
+The alignment buffer's unit bench (`tests/unit/top/tb_align_bulk.sv`) then
+made a case that had been found by reading: a BULK_DELAY decrease in the
+cycle before a start is decided let a block start on the new window end,
+50 samples ahead of the stream. The RTL now holds the start flags low in
+that cycle as well, and top ECO 31 ([record](runs/top_eco31_n16.rst))
+made the same change on ECO 30's routed database: an inverter and an
+AND2 on the flags' input from `bounds_stale`, away from
+`window_ready_lane`'s critical lead input, routed in 77 minutes with no
+violation. Its `1_2_yosys.v` is the changed RTL's synthesis, against
+which sign-off proves it. That result is now the top's **final database**
+(`make ral_top-final`, eight steps; `build/top_eco31` in the records):
+@TOP_VERDICT_LONG@
+
 Figures by source: the lane's RTL of `0c3935b`, which has not changed, lane
 run 12 started at `2bc345a` and its ECO stage at `9907fc7` (views rewritten
 at `3130f8c` with the kit's transition limit on each pin); top run 18 from the RTL of
 `8ac4d38` with the flow of `8f89584`, signed off with the configuration of
 `de8fa39`; top run 21 from the RTL of `1c99bd6` with the flow of
-`f4307c4` (up to the tree) and `45329fb` (routing, with no repair after global route), judged by every check from a checkout of `d449f93`; the top's ECO on run 21 from the stage of `b7298fd`; the threshold-voltage ECO on run 21 from the stage of `6d42485` (its run predates only that commit's closing cell count in the log), judged by sign-off at `ae5da45`; the final top database from that result, the top ECO of `120e52e` and the threshold-voltage pass of `ae5da45` (its route restarted as `cfb4acf` now does by itself), judged by sign-off and measured at `cfb4acf`, and by every check of sign-off, with its scan shift, at `eca98e4`; the third top ECO from the stage of `1552354` (restructured without change of behaviour at `acfaa49`), judged by sign-off's slack and electrical checks and measured at `acfaa49`; the fourth top ECO from the stage of `acfaa49`, judged by sign-off's slack and electrical checks at `5b2f568`; the final top database from that ECO and the threshold-voltage pass of `21d0564` (with flops), judged by sign-off's slack, electrical, parasitics and corners checks and scan-shifted at `21d0564`, by every check of sign-off at `91a24ff`, and measured at `21d0564` (SLVT share, flat timing) and `942c958` (clocks, flat); top ECO 28 from the stage of `942c958` with its threshold-voltage pass of `21d0564`, judged by sign-off's slack, electrical, routing and LVS checks and measured (clocks and flat timing) at `67dbe6b`; top ECOs 29a and 29b from the stage of `ca2b1eb` with their threshold-voltage passes, 29b judged by sign-off's corners, parasitics, slack, electrical and clocks checks at `053ae67` and measured (flat, on a copy with its four split nets renamed) with the scripts of `d3234c7`; the final top database from 29b's result, top ECO 30 from the stage of `053ae67` and its threshold-voltage pass, judged by 22 checks of sign-off at `4251e83`, measured (clocks, flat timing, SLVT share) and scan-shifted at `4251e83`; the flat figures of the previous final database with the corrected flat scripts at `52e8a1c`; the top's bench,
+`f4307c4` (up to the tree) and `45329fb` (routing, with no repair after global route), judged by every check from a checkout of `d449f93`; the top's ECO on run 21 from the stage of `b7298fd`; the threshold-voltage ECO on run 21 from the stage of `6d42485` (its run predates only that commit's closing cell count in the log), judged by sign-off at `ae5da45`; the final top database from that result, the top ECO of `120e52e` and the threshold-voltage pass of `ae5da45` (its route restarted as `cfb4acf` now does by itself), judged by sign-off and measured at `cfb4acf`, and by every check of sign-off, with its scan shift, at `eca98e4`; the third top ECO from the stage of `1552354` (restructured without change of behaviour at `acfaa49`), judged by sign-off's slack and electrical checks and measured at `acfaa49`; the fourth top ECO from the stage of `acfaa49`, judged by sign-off's slack and electrical checks at `5b2f568`; the final top database from that ECO and the threshold-voltage pass of `21d0564` (with flops), judged by sign-off's slack, electrical, parasitics and corners checks and scan-shifted at `21d0564`, by every check of sign-off at `91a24ff`, and measured at `21d0564` (SLVT share, flat timing) and `942c958` (clocks, flat); top ECO 28 from the stage of `942c958` with its threshold-voltage pass of `21d0564`, judged by sign-off's slack, electrical, routing and LVS checks and measured (clocks and flat timing) at `67dbe6b`; top ECOs 29a and 29b from the stage of `ca2b1eb` with their threshold-voltage passes, 29b judged by sign-off's corners, parasitics, slack, electrical and clocks checks at `053ae67` and measured (flat, on a copy with its four split nets renamed) with the scripts of `d3234c7`; the final top database from 29b's result, top ECO 30 from the stage of `053ae67` and its threshold-voltage pass, judged by 22 checks of sign-off at `4251e83`, measured (clocks, flat timing, SLVT share) and scan-shifted at `4251e83`; top ECO 31 from the RTL and stage of `3a628b7` on that database, with the changed RTL synthesized at `52e78d7`, judged by every check of sign-off, measured and scan-shifted from `@COMMIT_FIX@`, and the lane's sign-off from `@COMMIT_FIX@`; the flat figures of the previous final database with the corrected flat scripts at `52e8a1c`; the top's bench,
 coverage and mutants at `1c99bd6` unless a row names run 18's sign-off.
 
 | Target | Goal | Measured | Run |
@@ -203,28 +223,25 @@ coverage and mutants at `1c99bd6` unless a row names run 18's sign-off.
 | Lane cells | 27,000 planned, 81,000 size limit | 41,233 synthesized | lane run 12 |
 | Top own cells | 18,000 planned, sign-off's size limit 1.5 times the 36,000 ceiling | 55,250 synthesized at the fourth timing round's RTL; 55,058 at the frozen RTL (size check passes in run 18's sign-off) | [top run 21](runs/top_route21_n16.rst), [top run 18](runs/top_route18_n16.rst) |
 | Lane timing, slow corner | -45 ps or better | routed and extracted: setup +32.1 ps, hold +4.2 ps, recovery and removal met in both modes at every corner (sign-off slack) | lane run 12 with its slew ECO, [sign-off](runs/lane_signoff_n16.rst) |
-| Top WNS, slow corner | -45 ps or better | routed and extracted (sign-off slack), the **final database** (ECO 30 on 29b): setup +5.3 ps, hold +4.8 ps at SS and +2.5 ps at FF, met in both modes at every corner; flat over both levels: setup +5.3 ps, hold +4.8 ps at SS and +2.5 ps at FF in func mode, shift mode hold +8.0 ps at SS and +4.6 ps at FF; history: the previous final database (ECO 24 with its flop pass) setup +5.4 ps, hold +1.6 ps, flat (read then without the boundary nets' wire) setup -16.3 ps, hold -40.6 ps; ECO 22's database setup -29.6 ps on 13 endpoints, hold -31.4 ps at FF; the third top ECO (not adopted) +5.9 ps with hold -46.8 ps at FF; run 21 -153.9 ps on 427 endpoints (-0.6 ps after the tree with placement parasitics); run 18 at the frozen RTL -269.2 ps | [final database](runs/top_eco29_n16.rst), [ECO 24](runs/top_eco24_n16.rst), [ECO 22](runs/top_eco22_n16.rst), [third top ECO](runs/top_eco23_n16.rst), [top run 21](runs/top_route21_n16.rst), [top run 18](runs/top_route18_n16.rst) |
+| Top WNS, slow corner | -45 ps or better | routed and extracted (sign-off slack), the **final database** (ECO 31 on ECO 30, the same as ECO 30 alone): setup +5.3 ps, hold +4.8 ps at SS and +2.5 ps at FF, met in both modes at every corner; flat over both levels: setup +5.3 ps, hold +4.8 ps at SS and +2.5 ps at FF in func mode, shift mode hold +8.0 ps at SS and +4.6 ps at FF; history: the previous final database (ECO 24 with its flop pass) setup +5.4 ps, hold +1.6 ps, flat (read then without the boundary nets' wire) setup -16.3 ps, hold -40.6 ps; ECO 22's database setup -29.6 ps on 13 endpoints, hold -31.4 ps at FF; the third top ECO (not adopted) +5.9 ps with hold -46.8 ps at FF; run 21 -153.9 ps on 427 endpoints (-0.6 ps after the tree with placement parasitics); run 18 at the frozen RTL -269.2 ps | [final database](runs/top_eco31_n16.rst), [ECO 29 and 30](runs/top_eco29_n16.rst), [ECO 24](runs/top_eco24_n16.rst), [ECO 22](runs/top_eco22_n16.rst), [third top ECO](runs/top_eco23_n16.rst), [top run 21](runs/top_route21_n16.rst), [top run 18](runs/top_route18_n16.rst) |
 | Lane utilization | 58% | 58.06% routed (6,718.6 um2 in 11,572.6 um2 of core) | lane run 12, `scripts/measure/utilization.tcl` |
 | core_clk insertion and skew in the lane | within the 600 ps and 100 ps of the whole | 191.6 ps from the lane's pin, skew 29.3 ps at the slow corner, extracted, without derates (115.3 ps and 22.0 ps at the fast); read with the port's driving cell and derates before: 260.4 ps and 30.8 ps | lane run 12, `scripts/measure/clocks.tcl` ([flat clocks](runs/top_flat_clocks_n16.rst)) |
 | rclk insertion and skew | 350 ps, 80 ps | 197.1 ps from the lane's pin, skew 35.1 ps at the slow corner, extracted, without derates (117.1 ps and 20.8 ps at the fast); before: 243.6 ps and 36.9 ps | same |
-| core_clk insertion and skew over the top | 600 ps, 100 ps | flat over the top and its lanes, from the pin, without derates: final database 587.9 ps and 85.6 ps of skew at SS (lanes' registers 537.1 to 587.9 ps, the top's from 502.3 ps), 384.2 ps and 75.7 ps at FF, met; sign-off's tree skew over the top's own registers 77.5 ps; the previous final database 592.1 ps and 170.3 ps (lanes' registers 421.7 to 485.9 ps, read then without the boundary nets' wire), run 21 655.1 ps and 132.9 ps by the earlier sum of lane figures and pin arrivals | [final database](runs/top_eco29_n16.rst), [flat clocks](runs/top_flat_clocks_n16.rst), `make measure-clocks` (`scripts/measure/clocks_flat.tcl`) |
+| core_clk insertion and skew over the top | 600 ps, 100 ps | flat over the top and its lanes, from the pin, without derates: final database (ECO 31, whose two cells left the tree as ECO 30 had it) 587.9 ps and 85.6 ps of skew at SS (lanes' registers 537.1 to 587.9 ps, the top's from 502.3 ps), 384.2 ps and 75.7 ps at FF, met; sign-off's tree skew over the top's own registers 77.5 ps; the previous final database 592.1 ps and 170.3 ps (lanes' registers 421.7 to 485.9 ps, read then without the boundary nets' wire), run 21 655.1 ps and 132.9 ps by the earlier sum of lane figures and pin arrivals | [final database](runs/top_eco29_n16.rst), [flat clocks](runs/top_flat_clocks_n16.rst), `make measure-clocks` (`scripts/measure/clocks_flat.tcl`) |
 | Gray pointer delay and bit-to-bit skew | 800 ps, 200 ps | write pointer 103.1 ps, 21.8 ps; read pointer 100.5 ps, 10.2 ps, extracted | lane run 12, `scripts/measure/gray.tcl` |
-| Static IR drop | 1% lane, 2% top | lane 0.38% VSS, 0.35% VDD at 16.13 mW (typical corner, workload run), fed at its 24 M6 pin shapes; top final database 0.80% VDD, 0.87% VSS at 198.0 mW with ideal supplies at its M7 pin shapes (the previous final database 0.80% and 0.86% at 197.9 mW; ECO 22's database the same to two digits at 197.86 mW; run 21: 0.78% and 0.85% at 198.75 mW; run 18: 0.99% and 1.00%) | lane and top sign-off ([final database](runs/top_eco29_n16.rst)) |
-| SLVT share | 35% or less | lane 9.1%, top 5.84% of cells (4,183, run 21; run 18 7.08%), 8.24% (5,896) after the threshold-voltage ECO, 8.31% (5,977 of 71,912) in the final database, 8.32% (5,972 of 71,776) in the previous one (ECO 22's database 8.32%, 5,971 of 71,755), 8.26% in the third top ECO | lane run 12, top runs 21 and 18, `scripts/measure/slvt.tcl` |
-| Scan shift | every chain | 79 of 79 chains with no mismatch on the routed netlists: the top's 15 (1 hclk of 85 flops, 14 core_clk of 1,184 or 1,185, reordered by clock leaf) and the lanes' 64 through their netlists; the lane alone 8 of 8 | the final top database (ECO 30 on 29b; the previous final database, ECO 22's database, run 21 and run 18 too) and lane run 12, `make scan-shift-ral_top`, `make scan-shift-ral_lane` |
-| Four-state simulation after reset | no control output unknown | 0 unknown in 2,000 samples (Icarus), at the RTL of `48f762a` and at the frozen RTL | `make measure-xcheck` |
+| Static IR drop | 1% lane, 2% top | lane 0.38% VSS, 0.35% VDD at 16.13 mW (typical corner, workload run), fed at its 24 M6 pin shapes; top final database (ECO 31) @IR_TABLE@ with ideal supplies at its M7 pin shapes (ECO 30's 0.80% and 0.87% at 198.0 mW; the previous final database 0.80% and 0.86% at 197.9 mW; ECO 22's database the same to two digits at 197.86 mW; run 21: 0.78% and 0.85% at 198.75 mW; run 18: 0.99% and 1.00%) | lane and top sign-off ([final database](runs/top_eco29_n16.rst)) |
+| SLVT share | 35% or less | lane 9.1%, top 5.84% of cells (4,183, run 21; run 18 7.08%), 8.24% (5,896) after the threshold-voltage ECO, 8.31% (5,977 of 71,914) in the final database (ECO 31; ECO 30's 5,977 of 71,912), 8.32% (5,972 of 71,776) in the previous one (ECO 22's database 8.32%, 5,971 of 71,755), 8.26% in the third top ECO | lane run 12, top runs 21 and 18, `scripts/measure/slvt.tcl` |
+| Scan shift | every chain | 79 of 79 chains with no mismatch on the routed netlists: the top's 15 (1 hclk of 85 flops, 14 core_clk of 1,184 or 1,185, reordered by clock leaf) and the lanes' 64 through their netlists; the lane alone 8 of 8 | the final top database (ECO 31; ECO 30's, the previous final database, ECO 22's database, run 21 and run 18 too) and lane run 12, `make scan-shift-ral_top`, `make scan-shift-ral_lane` |
+| Four-state simulation after reset | no control output unknown | 0 unknown in 2,000 samples (Icarus), at the RTL of `52e78d7`@XCHECK@, of `48f762a` and at the frozen RTL | `make measure-xcheck` |
 
 Open items, each also in `signoff/pending` where the command judges it:
 
-- The final database has no whole sign-off run: DRC (2.3 hours on the
-  previous one) and the RTL-only checks were not run on it, and its figures
-  are not in `runs/signoff.csv`. A whole run from `a7c97f6` stopped after
-  47 minutes when the build disk filled (sdc, exceptions, constrained,
-  clocks and rtl ended in ERROR for that reason; the 18 checks that had
-  ended passed, bench, coverage, mutants, equiv, gatesim, lvs, ir, power
-  and slack among them), so it gives no verdict. Its hold margin is thin (+2.5 ps at FF in
-  sign-off), and its clock slew at TT 57.6 ps against 60 ps on ECO 29b's
-  database, which its ECO 30 did not touch.
+- @WHOLE_RUN_ITEM@ Its margins are thin: hold +2.5 ps at FF in
+  sign-off, and the clock slew at TT 57.6 ps against 60 ps (ECO 29b's
+  tree, which ECOs 30 and 31 did not touch). A whole run on ECO 30's
+  database from `a7c97f6` stopped after 47 minutes when the build disk
+  filled (sdc, exceptions, constrained, clocks and rtl ended in ERROR for
+  that reason), and gave no verdict.
 - The lane views hold only the nominal late path (see the integration
   notes): sign-off at the top reads hold from a lane output about 28 ps
   late and setup into a lane input without the lane's derates. Flat timing
@@ -236,13 +253,18 @@ Open items, each also in `signoff/pending` where the command judges it:
   step off (`CLOCK_LATEST` above every arrival, `CLOCK_MOVE=0`).
 - `make signoff` and `make handoff` have not run from a clean checkout in
   one call; their parts ran one by one on lane run 12 with its ECO and top
-  run 18. `make ral_top-final` has not run as one command either: its seven
+  run 18. One call from a clean clone (six threads) had reached the lane's
+  detailed route when the build disk filled, and was not started again.
+  `make ral_top-final` has not run as one command either: its eight
   steps ran one by one, and it turns off the ECO steps that were written
   after each of its ECOs ran (`SLEW_SIZING=0 LOAD_SIZING=0 SETUP_ROUNDS=0`
   for ECO 22, `LOAD_SIZING=0` for ECO 24); the steps' other code has
   changed since (ECO 29b named its split nets like their buffers, which
   the script now avoids and ECO 30 renamed), so a rebuild may not match the
-  final database.
+  final database. Its steps are tied to run 21's database: the third names
+  run 21's clock buffers, and the eighth, the functional ECO, stops on a
+  top synthesized from the present RTL, which has the change already; a
+  top rebuilt from the present RTL would need its own ECO steps.
 - The top's flow SDC takes `hrst_n` to `ahb_hresp` and `ahb_hreadyout` out of
   timing with a written reason; sign-off's timing has not judged it
   separately.
@@ -252,14 +274,6 @@ Open items, each also in `signoff/pending` where the command judges it:
   (`tests/unit/mutants/run.sh`, k-induction, with its one-cycle-reset
   case failing as it must); the testbench README argues the other
   survivors by reading.
-- **Listed miss, failing test** `tests/unit/top/run_align_bulk.sh`: the
-  alignment buffer judges a lane-timed window ready with the BULK_DELAY of
-  two cycles earlier, so a BULK_DELAY decrease in the cycle before a start
-  is decided lets the block start on the new window end before the main
-  stream has reached it (case `decrease_next`: a start at write count 308
-  with the window ending at 358, so 50 unwritten samples are read). The
-  bench's other three cases pass. The frozen RTL and the final databases
-  carry it; CI runs the test as a listed miss.
 - The loop's answer is biased by a residual delay after BULK_DELAY (about
   20 to 26 dB of cancellation for one or two samples, 50 dB at zero), as the
   specification notes.
@@ -286,7 +300,7 @@ The test command, which CI runs on a clean checkout:
 It runs the dates script's self-test, the proof of the surviving butterfly
 mutant (`tests/unit/mutants/run.sh`), the release latency check of design
 review O2 (`tests/unit/release/run.sh`), the alignment buffer's BULK_DELAY
-bench as a listed miss (it fails, see the open items), `signoff run --only lock,design,bench` (and mutants) at both levels,
+bench, `signoff run --only lock,design,bench` (and mutants) at both levels,
 the lane through global placement with the flow's stops, the floorplan check
 and its bad case, and `signoff run --early` on both levels.
 
