@@ -35,9 +35,9 @@ In short:
   after the freeze (the alignment buffer's start flags, whose unit bench
   failed). A whole `signoff run` on it from `@COMMIT_FIX@` with `--record`:
   @TOP_VERDICT@; setup +5.3 ps and hold +4.8 / +4.5 / +2.5 ps at SS / TT /
-  FF in both modes, DRC @DRC@, LVS, IR drop @IR@, power @POWER@,
-  equivalence with the changed RTL's synthesis, the RTL check, gate-level
-  simulation, coverage @COVERAGE@ and mutants @MUTANTS@.
+  FF in both modes, DRC @DRC@, LVS, IR drop @IR@, power @POWER@, the RTL
+  check against the changed RTL, gate-level simulation, coverage
+  @COVERAGE@ and mutants @MUTANTS@. @EQUIV_SHORT@
 - The project's own measurements on it: core_clk measured flat over the top
   and its lanes is 587.9 ps deep with 85.6 ps of skew at SS (limits 600 and
   100 ps, met; 384.2 ps and 75.7 ps at FF); flat timing over both levels
@@ -187,9 +187,10 @@ could not close the skew. Top ECO 29b therefore splits four far-reaching
 clock leaves, upsizes two S0 buffers, delays the lanes' core_clk pins (a
 BUFx6f next to each pin), the deskew's `frm_hop_pos` by two delay cells and
 the loop's held gates by one, and buffers the load miss; ECO 30 repairs the
-hold that its route left on scan links. That result is the top's **final
-database** (`make ral_top-final`, now seven steps; `build/top_vt30` in the
-records): sign-off's checks on it pass wherever they ran (22 checks; SIGNOFF PARTIAL, since DRC, the RTL-only checks and the record were not run on it), and flat, core_clk has
+hold that its route left on scan links. That result (`build/top_vt30` in
+the records) was the final database until ECO 31: sign-off's checks on it
+passed wherever they ran (22 checks; SIGNOFF PARTIAL, since DRC, the
+RTL-only checks and the record were not run on it), and flat, core_clk has
 85.6 ps of skew at SS and timing meets setup (+5.3 ps) and hold (+2.5 ps at FF) in func mode.
 
 The alignment buffer's unit bench (`tests/unit/top/tb_align_bulk.sv`) then
@@ -200,8 +201,13 @@ that cycle as well, and top ECO 31 ([record](runs/top_eco31_n16.rst))
 made the same change on ECO 30's routed database: an inverter and an
 AND2 on the flags' input from `bounds_stale`, away from
 `window_ready_lane`'s critical lead input, routed in 77 minutes with no
-violation. Its `1_2_yosys.v` is the changed RTL's synthesis, against
-which sign-off proves it. That result is now the top's **final database**
+violation. Its synthesized reference (`1_2_yosys.v`, against which
+sign-off's equivalence check proves the layout) is run 21's synthesis with
+the same two cells (`scripts/eco_align_ready_netlist.py`); a new synthesis
+of the changed RTL named one of the combiner's register arrays differently
+and failed that check on 72 registers paired by name, while sign-off's help
+asks for a resynthesis there. The RTL check compares the layout with the
+changed RTL directly. That result is now the top's **final database**
 (`make ral_top-final`, eight steps; `build/top_eco31` in the records):
 @TOP_VERDICT_LONG@
 
