@@ -77,7 +77,52 @@ changed RTL directly.
 Sign-off
 ========
 
-@SIGNOFF_SECTION@
+From the branch of the change (``3a628b7``), eight jobs, with the first
+reference (the new synthesis) in ``1_2_yosys.v``::
+
+   signoff run signoff/ral_lane.toml -D results=build/lane_eco/ral_lane/results -j 4 --record --out build/signoff/ral_lane
+   signoff run signoff/ral_top.toml -D results=build/top_eco31/ral_top/results -j 8 --record --out build/signoff/ral_top_eco31_full
+
+The lane's whole run (its bench and gate-level runs use the top's RTL):
+SIGNOFF PASS, 26 checks, figures as recorded before. The top's, 96
+minutes, DRC 5,679 s of it::
+
+   SIGNOFF FAIL ral_top (not signed off): 28 passed; failed: equiv; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... synth_cells=55682 ... cell_area_um2=12180 wire_length_um=9.4581e+05 power_mw=197.97 period_ns=0.8889
+            setup_slack_ns=0.005334 hold_slack_ns=0.002533 timed_endpoints=71446 exceptions=16 excepted_endpoints=350
+
+===============================  ===============================================
+Check                            Result
+===============================  ===============================================
+slack                            setup +5.3 ps (func, SS); hold +4.8 / +4.5 /
+                                 +2.5 ps at SS / TT / FF, in both modes
+clocks                           port skew 34.3 ps (limit 44.4), clock slew
+                                 57.6 ps at TT (limit 60)
+electrical                       0 pins over; worst slew 304.2 ps (limit 320)
+ir                               0.80% VDD, 0.87% VSS (limit 2%)
+power                            198 mW, workload at TT
+drc                              258 rules on 345 of 1,725 windows, no marker
+                                 judged
+routing, lvs                     0 violations, 0 opens; GDS matches the database
+rtl                              17,023 of 17,023 registers' next states equal
+                                 to the changed RTL
+equiv                            FAIL: 72 of 16,683 registers' next states
+                                 differ from the new synthesis, 36 without
+                                 partner (``g_r_buffer[2].line``)
+coverage, mutants                99.18% / 98.78%; 26 of 30, 18 of 20
+levels                           the lane's run says PASS
+===============================  ===============================================
+
+With run 21's synthesis and the same two cells as the reference
+(``build/top_eco31_ref``, the other files linked to ECO 31's)::
+
+   signoff run signoff/ral_top.toml -D results=build/top_eco31_ref/ral_top/results --only equiv,size -j 4 --out build/signoff/ral_top_eco31_equiv
+   PASS  equiv        6 of 6 items passed, 45 s
+   SIGNOFF PARTIAL ral_top (not signed off): 2 passed; not run: ...
+
+That reference is now ECO 31's ``1_2_yosys.v``. A whole run with it
+(``build/signoff/ral_top_eco31_full2``, twelve jobs) was started after
+these; its result is not part of this record.
 
 Measurements
 ============

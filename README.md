@@ -26,32 +26,32 @@ scripts in [doc/measurements.rst](doc/measurements.rst) and the hand-off in
 
 In short:
 
-- The lane is signed off (SIGNOFF PASS, 26 checks), last from `@COMMIT_FIX@`
+- The lane is signed off (SIGNOFF PASS, 26 checks), last from `3a628b7`
   with the changed alignment buffer, since the lane's bench runs in the
   top's RTL.
 - The top's final database is routed run 21 through eight ECO steps
   (`make ral_top-final`; records up to [top ECO 31](runs/top_eco31_n16.rst)).
   The eighth is a functional ECO of two cells for the third RTL change
   after the freeze (the alignment buffer's start flags, whose unit bench
-  failed). A whole `signoff run` on it from `@COMMIT_FIX@` with `--record`:
-  @TOP_VERDICT@; setup +5.3 ps and hold +4.8 / +4.5 / +2.5 ps at SS / TT /
-  FF in both modes, DRC @DRC@, LVS, IR drop @IR@, power @POWER@, the RTL
+  failed). A whole `signoff run` on it from `3a628b7` with `--record`:
+  SIGNOFF FAIL, on the equivalence check alone (28 checks passed); setup +5.3 ps and hold +4.8 / +4.5 / +2.5 ps at SS / TT /
+  FF in both modes, DRC (258 rules on 345 of the die's 1,725 windows), LVS, IR drop 0.80% / 0.87%, power 198.0 mW, the RTL
   check against the changed RTL, gate-level simulation, coverage
-  @COVERAGE@ and mutants @MUTANTS@. @EQUIV_SHORT@
+  99.18% / 98.78% and mutants 26 of 30 / 18 of 20. The equivalence check failed against its first reference, a new synthesis of the changed RTL that names one combiner register array differently (72 registers paired by name); against run 21's synthesis with the same two cells it passes (`--only equiv,size`, 6 of 6), and the next whole run uses that reference.
 - The project's own measurements on it: core_clk measured flat over the top
   and its lanes is 587.9 ps deep with 85.6 ps of skew at SS (limits 600 and
   100 ps, met; 384.2 ps and 75.7 ps at FF); flat timing over both levels
   meets setup and hold in both modes at both corners (worst hold +2.5 ps,
   func at FF). rclk, the Gray pointers, lane utilization, SLVT share (top
-  8.31%), the scan shift (@SCAN@) and the four-state check pass.
+  8.31%), the scan shift (79 of 79 chains) and the four-state check pass.
 - The RTL is frozen at `8ac4d38`, with three changes since, each with its
-  reason; main's RTL is that of `@COMMIT_RTL@`.
+  reason; main's RTL is that of `52e78d7`.
 
-@DESIGN_SENTENCE@ The lane is signed off: `signoff run` on
+The design is **not signed off**. The lane is signed off: `signoff run` on
 routed lane run 12 with its slew ECO (`make ral_lane-eco`) gives SIGNOFF
-PASS, last from `@COMMIT_FIX@` with 26 checks passing and its figures recorded
+PASS, last from `3a628b7` with 26 checks passing and its figures recorded
 (the lane's own RTL is unchanged since `0c3935b`). The top's final
-database (ECO 31) gives @TOP_VERDICT@ in a whole run with `--record`, and
+database (ECO 31) gives SIGNOFF FAIL, on the equivalence check alone (28 checks passed) in a whole run with `--record`, and
 meets every target of the project's own measurements. The history of the
 top follows. At the frozen RTL it was routed clean and
 streamed to GDS (top run 18, [record](runs/top_route18_n16.rst)), on a
@@ -209,14 +209,14 @@ and failed that check on 72 registers paired by name, while sign-off's help
 asks for a resynthesis there. The RTL check compares the layout with the
 changed RTL directly. That result is now the top's **final database**
 (`make ral_top-final`, eight steps; `build/top_eco31` in the records):
-@TOP_VERDICT_LONG@
+a whole `signoff run` from `3a628b7` with `--record` passed 28 checks, DRC, LVS, IR drop, power, routing, clocks (port skew 34.3 ps, clock slew 57.6 ps at TT), electrical, slack (setup +5.3 ps, hold +2.5 ps at FF), the RTL check against the changed RTL (17,023 of 17,023 registers), gate-level simulation, coverage, mutants and levels among them, and failed on equivalence with its first reference only (SIGNOFF FAIL); with run 21's synthesis and the same two cells as the reference, equivalence and size pass (SIGNOFF PARTIAL). Flat, core_clk has 85.6 ps of skew at SS and timing meets setup and hold in both modes at both corners, as on ECO 30's database.
 
 Figures by source: the lane's RTL of `0c3935b`, which has not changed, lane
 run 12 started at `2bc345a` and its ECO stage at `9907fc7` (views rewritten
 at `3130f8c` with the kit's transition limit on each pin); top run 18 from the RTL of
 `8ac4d38` with the flow of `8f89584`, signed off with the configuration of
 `de8fa39`; top run 21 from the RTL of `1c99bd6` with the flow of
-`f4307c4` (up to the tree) and `45329fb` (routing, with no repair after global route), judged by every check from a checkout of `d449f93`; the top's ECO on run 21 from the stage of `b7298fd`; the threshold-voltage ECO on run 21 from the stage of `6d42485` (its run predates only that commit's closing cell count in the log), judged by sign-off at `ae5da45`; the final top database from that result, the top ECO of `120e52e` and the threshold-voltage pass of `ae5da45` (its route restarted as `cfb4acf` now does by itself), judged by sign-off and measured at `cfb4acf`, and by every check of sign-off, with its scan shift, at `eca98e4`; the third top ECO from the stage of `1552354` (restructured without change of behaviour at `acfaa49`), judged by sign-off's slack and electrical checks and measured at `acfaa49`; the fourth top ECO from the stage of `acfaa49`, judged by sign-off's slack and electrical checks at `5b2f568`; the final top database from that ECO and the threshold-voltage pass of `21d0564` (with flops), judged by sign-off's slack, electrical, parasitics and corners checks and scan-shifted at `21d0564`, by every check of sign-off at `91a24ff`, and measured at `21d0564` (SLVT share, flat timing) and `942c958` (clocks, flat); top ECO 28 from the stage of `942c958` with its threshold-voltage pass of `21d0564`, judged by sign-off's slack, electrical, routing and LVS checks and measured (clocks and flat timing) at `67dbe6b`; top ECOs 29a and 29b from the stage of `ca2b1eb` with their threshold-voltage passes, 29b judged by sign-off's corners, parasitics, slack, electrical and clocks checks at `053ae67` and measured (flat, on a copy with its four split nets renamed) with the scripts of `d3234c7`; the final top database from 29b's result, top ECO 30 from the stage of `053ae67` and its threshold-voltage pass, judged by 22 checks of sign-off at `4251e83`, measured (clocks, flat timing, SLVT share) and scan-shifted at `4251e83`; top ECO 31 from the RTL and stage of `3a628b7` on that database, with the changed RTL synthesized at `52e78d7`, judged by every check of sign-off, measured and scan-shifted from `@COMMIT_FIX@`, and the lane's sign-off from `@COMMIT_FIX@`; the flat figures of the previous final database with the corrected flat scripts at `52e8a1c`; the top's bench,
+`f4307c4` (up to the tree) and `45329fb` (routing, with no repair after global route), judged by every check from a checkout of `d449f93`; the top's ECO on run 21 from the stage of `b7298fd`; the threshold-voltage ECO on run 21 from the stage of `6d42485` (its run predates only that commit's closing cell count in the log), judged by sign-off at `ae5da45`; the final top database from that result, the top ECO of `120e52e` and the threshold-voltage pass of `ae5da45` (its route restarted as `cfb4acf` now does by itself), judged by sign-off and measured at `cfb4acf`, and by every check of sign-off, with its scan shift, at `eca98e4`; the third top ECO from the stage of `1552354` (restructured without change of behaviour at `acfaa49`), judged by sign-off's slack and electrical checks and measured at `acfaa49`; the fourth top ECO from the stage of `acfaa49`, judged by sign-off's slack and electrical checks at `5b2f568`; the final top database from that ECO and the threshold-voltage pass of `21d0564` (with flops), judged by sign-off's slack, electrical, parasitics and corners checks and scan-shifted at `21d0564`, by every check of sign-off at `91a24ff`, and measured at `21d0564` (SLVT share, flat timing) and `942c958` (clocks, flat); top ECO 28 from the stage of `942c958` with its threshold-voltage pass of `21d0564`, judged by sign-off's slack, electrical, routing and LVS checks and measured (clocks and flat timing) at `67dbe6b`; top ECOs 29a and 29b from the stage of `ca2b1eb` with their threshold-voltage passes, 29b judged by sign-off's corners, parasitics, slack, electrical and clocks checks at `053ae67` and measured (flat, on a copy with its four split nets renamed) with the scripts of `d3234c7`; the final top database from 29b's result, top ECO 30 from the stage of `053ae67` and its threshold-voltage pass, judged by 22 checks of sign-off at `4251e83`, measured (clocks, flat timing, SLVT share) and scan-shifted at `4251e83`; top ECO 31 from the RTL and stage of `3a628b7` on that database, with the changed RTL synthesized at `52e78d7`, judged by every check of sign-off, measured and scan-shifted from `3a628b7`, and the lane's sign-off from `3a628b7`; the flat figures of the previous final database with the corrected flat scripts at `52e8a1c`; the top's bench,
 coverage and mutants at `1c99bd6` unless a row names run 18's sign-off.
 
 | Target | Goal | Measured | Run |
@@ -235,14 +235,14 @@ coverage and mutants at `1c99bd6` unless a row names run 18's sign-off.
 | rclk insertion and skew | 350 ps, 80 ps | 197.1 ps from the lane's pin, skew 35.1 ps at the slow corner, extracted, without derates (117.1 ps and 20.8 ps at the fast); before: 243.6 ps and 36.9 ps | same |
 | core_clk insertion and skew over the top | 600 ps, 100 ps | flat over the top and its lanes, from the pin, without derates: final database (ECO 31, whose two cells left the tree as ECO 30 had it) 587.9 ps and 85.6 ps of skew at SS (lanes' registers 537.1 to 587.9 ps, the top's from 502.3 ps), 384.2 ps and 75.7 ps at FF, met; sign-off's tree skew over the top's own registers 77.5 ps; the previous final database 592.1 ps and 170.3 ps (lanes' registers 421.7 to 485.9 ps, read then without the boundary nets' wire), run 21 655.1 ps and 132.9 ps by the earlier sum of lane figures and pin arrivals | [final database](runs/top_eco29_n16.rst), [flat clocks](runs/top_flat_clocks_n16.rst), `make measure-clocks` (`scripts/measure/clocks_flat.tcl`) |
 | Gray pointer delay and bit-to-bit skew | 800 ps, 200 ps | write pointer 103.1 ps, 21.8 ps; read pointer 100.5 ps, 10.2 ps, extracted | lane run 12, `scripts/measure/gray.tcl` |
-| Static IR drop | 1% lane, 2% top | lane 0.38% VSS, 0.35% VDD at 16.13 mW (typical corner, workload run), fed at its 24 M6 pin shapes; top final database (ECO 31) @IR_TABLE@ with ideal supplies at its M7 pin shapes (ECO 30's 0.80% and 0.87% at 198.0 mW; the previous final database 0.80% and 0.86% at 197.9 mW; ECO 22's database the same to two digits at 197.86 mW; run 21: 0.78% and 0.85% at 198.75 mW; run 18: 0.99% and 1.00%) | lane and top sign-off ([final database](runs/top_eco29_n16.rst)) |
+| Static IR drop | 1% lane, 2% top | lane 0.38% VSS, 0.35% VDD at 16.13 mW (typical corner, workload run), fed at its 24 M6 pin shapes; top final database (ECO 31) 0.80% VDD, 0.87% VSS at 198.0 mW with ideal supplies at its M7 pin shapes (ECO 30's 0.80% and 0.87% at 198.0 mW; the previous final database 0.80% and 0.86% at 197.9 mW; ECO 22's database the same to two digits at 197.86 mW; run 21: 0.78% and 0.85% at 198.75 mW; run 18: 0.99% and 1.00%) | lane and top sign-off ([final database](runs/top_eco29_n16.rst)) |
 | SLVT share | 35% or less | lane 9.1%, top 5.84% of cells (4,183, run 21; run 18 7.08%), 8.24% (5,896) after the threshold-voltage ECO, 8.31% (5,977 of 71,914) in the final database (ECO 31; ECO 30's 5,977 of 71,912), 8.32% (5,972 of 71,776) in the previous one (ECO 22's database 8.32%, 5,971 of 71,755), 8.26% in the third top ECO | lane run 12, top runs 21 and 18, `scripts/measure/slvt.tcl` |
 | Scan shift | every chain | 79 of 79 chains with no mismatch on the routed netlists: the top's 15 (1 hclk of 85 flops, 14 core_clk of 1,184 or 1,185, reordered by clock leaf) and the lanes' 64 through their netlists; the lane alone 8 of 8 | the final top database (ECO 31; ECO 30's, the previous final database, ECO 22's database, run 21 and run 18 too) and lane run 12, `make scan-shift-ral_top`, `make scan-shift-ral_lane` |
-| Four-state simulation after reset | no control output unknown | 0 unknown in 2,000 samples (Icarus), at the RTL of `52e78d7`@XCHECK@, of `48f762a` and at the frozen RTL | `make measure-xcheck` |
+| Four-state simulation after reset | no control output unknown | 0 unknown in 2,000 samples (Icarus), at the RTL of `52e78d7` (the changed alignment buffer), of `48f762a` and at the frozen RTL | `make measure-xcheck` |
 
 Open items, each also in `signoff/pending` where the command judges it:
 
-- @WHOLE_RUN_ITEM@ Its margins are thin: hold +2.5 ps at FF in
+- The final database (ECO 31) has no whole sign-off run that passes: its whole run from `3a628b7` failed on the equivalence check alone, against a reference that a new synthesis named differently; with the reference of the same structure, equivalence passes on its own (`--only equiv,size`), and a whole run with it was started but has not ended. Its margins are thin: hold +2.5 ps at FF in
   sign-off, and the clock slew at TT 57.6 ps against 60 ps (ECO 29b's
   tree, which ECOs 30 and 31 did not touch). A whole run on ECO 30's
   database from `a7c97f6` stopped after 47 minutes when the build disk
