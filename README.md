@@ -223,8 +223,8 @@ coverage and mutants at `1c99bd6` unless a row names run 18's sign-off.
 |---|---|---|---|
 | Transform interval (workload) | 2.29 cycles or less | 2.2884 | bench, `signoff run --only lock,design,bench` |
 | Bench against the reference model | 12 runs pass | 12 of 12 pass | same, both levels |
-| Mutants, all modules / control | 85% / 70% | top 26 of 30 / 18 of 20 at the fourth timing round's RTL (no mutant drawn in its new logic) and at the frozen RTL (run 18's sign-off), lane 26 of 30 / 20 of 20, pass | `signoff run --only coverage,mutants` ([testbench README](tb/README.rst)), [fourth timing round](runs/top_rtl_timing4_n16.rst) |
-| Coverage, lines / branches | 90% | top 99.18% / 98.78% (fourth timing round's RTL), lane 100% / 100%, pass | same |
+| Mutants, all modules / control | 85% / 70% | top 26 of 30 / 18 of 20 at the changed alignment buffer's RTL (ECO 31's whole run), at the fourth timing round's RTL (no mutant drawn in its new logic) and at the frozen RTL (run 18's sign-off), lane 26 of 30 / 20 of 20, pass | `signoff run --only coverage,mutants` ([testbench README](tb/README.rst)), [fourth timing round](runs/top_rtl_timing4_n16.rst) |
+| Coverage, lines / branches | 90% | top 99.18% / 98.78% (fourth timing round's RTL, and the same at the changed alignment buffer's), lane 100% / 100%, pass | same |
 | Block length | 16 to 64 | 16 | [trial synthesis](runs/trial_synthesis_n32.rst) |
 | Lane cells | 27,000 planned, 81,000 size limit | 41,233 synthesized | lane run 12 |
 | Top own cells | 18,000 planned, sign-off's size limit 1.5 times the 36,000 ceiling | 55,250 synthesized at the fourth timing round's RTL; 55,058 at the frozen RTL (size check passes in run 18's sign-off) | [top run 21](runs/top_route21_n16.rst), [top run 18](runs/top_route18_n16.rst) |
