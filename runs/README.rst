@@ -641,7 +641,7 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - `top_eco29_n16.rst`_
    * - top ECO 31, functional ECO of the alignment buffer's start flags on ECO 30: the final top database
      - top, 16
-     - ECO routed, GDS, every sign-off check (SIGNOFF FAIL on equivalence alone with the first reference; equivalence passes with the reference of the same structure), flat measurements, scan shift
+     - ECO routed, GDS, every sign-off check (SIGNOFF PASS with the reference of the same structure; FAIL on equivalence alone with the first), flat measurements, scan shift
      - +5.3 extracted (flat +5.3)
      - 0
      - +2.5 extracted (fast; flat +2.5)
@@ -710,7 +710,7 @@ as the reason (top ECO 31).
 ``signoff.csv`` is written by ``signoff run --record``: the lane's rows
 by its whole run on routed run 12 with the slew ECO (verdict PASS, last
 from ``3a628b7`` with the changed alignment buffer in its bench), the
-top's by its whole run on the final database, top ECO 31 (verdict FAIL on the equivalence check alone, with the first reference; see its record).
+top's by its whole run on the final database, top ECO 31 (verdict PASS, the second whole run; see its record).
 Later sign-off runs compare their main figures with it.
 
 Runs that failed on the way are described in their records: the lane's

@@ -28,6 +28,6 @@ ral_top,max_delays_ns,0.8
 ral_top,period_ns,0.8889
 ral_top,power_mw,197.973
 ral_top,setup_slack_ns,0.005334
-ral_top,synth_cells,55682
+ral_top,synth_cells,55240
 ral_top,timed_endpoints,71446
 ral_top,wire_length_um,945807

@@ -120,9 +120,11 @@ With run 21's synthesis and the same two cells as the reference
    PASS  equiv        6 of 6 items passed, 45 s
    SIGNOFF PARTIAL ral_top (not signed off): 2 passed; not run: ...
 
-That reference is now ECO 31's ``1_2_yosys.v``. A whole run with it
-(``build/signoff/ral_top_eco31_full2``, twelve jobs) was started after
-these; its result is not part of this record.
+That reference is now ECO 31's ``1_2_yosys.v``. A whole run with it, from
+``6f6b3b7`` with twelve jobs (``build/signoff/ral_top_eco31_full2``, DRC
+4450 s)::
+
+   SIGNOFF PASS ral_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Measurements
 ============
