@@ -143,6 +143,11 @@ Parameter write while blocks run               Takes effect in ``top_track``
 LEAK_SHIFT or LOOP_SHIFT write while blocks    Used from the next bin or the
 run                                            next update; a block can mix
                                                old and new values.
+TRACK_ENABLE write while blocks run            An update under way can take
+                                               the old or the new value word
+                                               by word, in the loop's order
+                                               (a lane's gain before its
+                                               phase and slope).
 LANE_ENABLE clears a joined lane               The lane leaves J at once.
 BULK_DELAY write while J is not empty          Used for the next block's
                                                window; the residual jumps.

@@ -118,10 +118,6 @@ holds block starts back. It must also stay below 1024 - N, less whatever
 burst the main source may send ahead, or ``main_tready`` falls in normal
 operation.
 
-A window that reaches back before main sample 0 reads whatever the buffer
-holds, so a release from an empty set needs W0 of at least ``BULK_DELAY`` +
-N/2, which is 80 samples (326 ns) at the defaults.
-
 For example, at the default of 64 and N = 32 the main stream can fall 48
 samples (195 ns) behind before it holds a block, and it can run
 1024 - 32 - 64 = 928 samples (3.78 us) ahead before ``main_tready`` falls.

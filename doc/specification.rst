@@ -158,7 +158,10 @@ marker. The core-side reader works as follows:
 * A waiting lane drops its marker on its own when its buffer, as the reader
   sees it, holds ``ELASTIC_DEPTH`` - 4 entries or more, and waits for the next
   one. This comes before an overflow. A member never drops a marker on its
-  own.
+  own. A lane out of J stops at each marker and drops it this way also while
+  it is disabled by ``LANE_ENABLE``. Enabled again while J is empty, it can
+  form J at the marker at its head with up to that many entries behind it,
+  and other lanes join once that backlog has drained.
 * ``frm_drop`` makes the lane leave the joined set at any time and pops a
   marker only if one is at the head, so the top also uses it for
   ``LANE_ENABLE``. ``frm_release`` with no marker at the head is ignored, and
@@ -182,7 +185,9 @@ follows:
 
 The release fires in the cycle in which every lane of J and of the waiting
 set shows its flag, or when the window has run for ``DESKEW_CYCLES`` cycles,
-whichever is first. At the release:
+whichever is first, and only in a cycle in which a lane that may open the
+window shows its flag. Either a flagged member goes on, or J is empty and
+the release is one from an empty set. At the release:
 
 * every flagged lane of J is released;
 * a joined lane without a flag leaves J (``frm_drop``);
@@ -203,6 +208,24 @@ a cycle in which a member leaves J. A lane without lock, in reset, disabled
 by ``LANE_ENABLE`` or with an elastic-buffer fault leaves J at once. It counts
 as a member of every block that started while it was in J, and its spectrum
 counts as zero from the next block start.
+
+Markers carry no count, so the flags of two markers can only be told apart
+when they are further apart than the skew between lanes plus the window.
+Markers on every lane must be further apart than the greatest skew between
+lanes plus ``DESKEW_CYCLES`` core cycles, which is 2 x ``DESKEW_CYCLES``
+(27 data blocks at the default of 120) for lanes within the window; closer
+markers are not allowed. With closer markers a lane later than
+``DESKEW_CYCLES`` can join at the first marker while J waits at the second,
+then stop alone at its second and drop every other lane.
+
+An enabled, locked lane that never lines up with J holds every release for
+the whole window. The joined lanes make up a held start only at the
+difference between the block period and the 2N + 4 cycle minimum spacing,
+0.62 cycles a block at N = 16 (5.2 at N = 32, 14.5 at N = 64). At N = 16 the
+markers must then be at least ``DESKEW_CYCLES`` / 0.62 blocks apart (194
+blocks, 776 data blocks at the default of 120), or the joined lanes fall
+further behind at every marker until they overflow. Otherwise such a lane
+must be disabled in ``LANE_ENABLE``.
 
 Release latency
 ---------------
@@ -418,9 +441,17 @@ keeps its parameters.
 
 The gain loop moves g by about sum|Z|^2 / 2^(30 + GAIN_SHIFT) of the error
 each block. With the two-block update lag it is stable while that factor is
-below 1 and does not ring below 0.25. For lanes at about 4,000 rms per part,
-GAIN_SHIFT = 2 with PHASE_SHIFT = SLOPE_SHIFT = 0 settles in a few tens of
-blocks, and every 3 dB more lane power needs one more step of GAIN_SHIFT.
+below 1 and does not ring below 0.25. For lanes at about 4,000 rms per part
+whose spectrum fills the band, GAIN_SHIFT = 2, PHASE_SHIFT = 4 and
+SLOPE_SHIFT = 6 settle the loop. The slope needs more shift than the phase
+because S1 weights C by k(p), up to N/2. In the reference model, three such
+lanes leaking through gains of 0.3 to 0.6 at zero delay after
+``BULK_DELAY`` settle with these settings within 300 blocks at N = 16, and
+with PHASE_SHIFT = SLOPE_SHIFT = 0 they are hardly cancelled and the slope
+keeps jumping. Those smaller shifts (GAIN_SHIFT = 2 with PHASE_SHIFT = SLOPE_SHIFT
+= 0) settle in a few tens of blocks only for one lane band-limited to 0.2 of
+the sample rate, as in the model's self-test. Every 3 dB more lane power
+needs one more step of GAIN_SHIFT.
 
 Note that the correlation covers the whole window, including the half that
 overlap-save discards. A lane whose delay after ``BULK_DELAY`` is d samples
@@ -499,8 +530,9 @@ circular. The write count w counts accepted samples from 0 after a core reset.
   the main sample W0 - ``BULK_DELAY`` + t lines up with lane sample t. A block
   cannot start before w >= E_b.
 * While J is empty, blocks are free-running. The window end advances by N/2
-  a block from the last one (or from E = N after a core reset), and a block
-  starts when w >= E + ``BULK_DELAY``. The lane spectra are then zero and the
+  a block from the last one, and a block starts when w >= E +
+  ``BULK_DELAY``. The first block after a core reset has E = N (main
+  samples 0 to N-1). The lane spectra are then zero and the
   residual is the main stream itself.
 
 At the switch from free-running to lane timing, the window jumps to the new
@@ -604,13 +636,19 @@ core_rst_n     40 core_clk cycles  Clears the core domain of top and lanes,
                                    Flushes every elastic buffer, empties J.
                                    ``main_tready`` and ``resid_tvalid`` fall
                                    at once. AHB accesses end with ERROR.
-rrstN_n        4 rclkN cycles      Clears lane N's lock and write side; the
-                                   lane leaves J and its buffer is flushed.
+rrstN_n        4 rclkN cycles      Clears lane N's lock and write side and
+                                   sets its slip offset to 0; the lane
+                                   leaves J and its buffer is flushed.
                                    Other lanes run on.
 hrst_n         4 hclk cycles       Clears the AHB interface. A core access in
                                    flight may or may not take effect. Core
                                    registers keep their values.
 =============  ==================  ============================================
+
+``rclkN`` must run while lane N is enabled. The lane's rclk side resets
+synchronously, so without its clock lane N's bits in ``STATUS`` are
+undefined, and a lane that reads as locked while enabled holds every
+release.
 
 The 40-cycle minimum of ``core_rst_n`` covers four hclk cycles, so the AHB
 side always sees a core reset and aborts its request before the core leaves
