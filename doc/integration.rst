@@ -69,7 +69,8 @@ Each Gray pointer bus between rclk and core_clk has at most 800 ps of delay
 and 200 ps of bit-to-bit skew, both measured on the routed database.
 
 Every reset is active low, asserted asynchronously and released through a
-two-flop synchronizer in its own domain. Each reset must be held for at
+two-flop synchronizer in its own domain. ``hrst_n`` must in addition be
+released on an hclk edge (Port timing). Each reset must be held for at
 least the length below.
 
 ============  ===================  ==========================================
@@ -105,9 +106,17 @@ Residual          ``resid_*``                      east   core_clk  400 ps      
 DFE               ``dfe_in``, ``dfe_out``          west,  core_clk  400 ps       400 ps
                                                    east
 AHB-Lite          ``ahb_h*``                       north  hclk      2.0 ns       2.0 ns
+AHB reset         ``hrst_n``                       north  hclk      800 ps       \-
+                                                                    (release)
 Scan              ``scan_in``, ``scan_out``        north  each      20% of the   20% of the
                                                                     period       period
 ================  ===============================  =====  ========  ===========  ===========
+
+``hrst_n`` may fall at any time, but it must rise on an hclk edge and reach
+our pin within 800 ps of it, as AHB-Lite requires of HRESETn. Its rise takes
+``ahb_hreadyout`` low through a gate in the block within the same cycle, so
+that a transfer started in the first cycle is held. That path is timed
+against hclk with the 2.0 ns output budget, leaving it 1,080 ps.
 
 The lane pins of ``laneN_data`` and ``laneN_valid`` sit within lane N's
 span of the south edge. The 0.5 ns minimum launch is the hold side of the

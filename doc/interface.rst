@@ -77,9 +77,9 @@ with ERROR, and an access in flight when the core reset begins ends with
 ERROR, unless its OKAY response is already on the bus (``ahb_hreadyout`` at
 1), in which case it completes with OKAY and its write has taken effect
 before the reset. While ``hrst_n`` is low, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is
-OKAY, and no transfer is taken. From the rise of ``hrst_n`` until the reset
-synchronizer releases, ``ahb_hreadyout`` is 0, so a transfer started in the
-first cycle is held rather than lost. Accesses that begin within two hclk
+OKAY, and no transfer is taken. ``hrst_n`` rises on an hclk edge. From that
+edge until the reset synchronizer releases, ``ahb_hreadyout`` is 0, so a
+transfer started in the first cycle is held rather than lost. Accesses that begin within two hclk
 cycles after ``core_rst_n`` rises still end with ERROR. If ``hrst_n`` drops a
 request that the core has not yet acknowledged, the core finishes the access,
 so a write may have taken effect. Writes to read-only registers are ignored
@@ -119,12 +119,14 @@ Offset  Name             Type  Fields                                 Reset
 The accumulator window is read at 0x800 + 4*(512*r + 64*i + p), with r = 0
 for the real part and 1 for the imaginary part. A read with p >= N, a write to
 the window and any address from 0x1800 up end with ERROR. The block decodes
-``ahb_haddr[12:0]``. A read is served in a cycle in which the accumulator SRAM is free,
-outside a block's bin burst, so it can wait up to 2N + 8 core cycles.
+``ahb_haddr[12:0]``. A read is served in a cycle in which a block's bin burst
+uses neither accumulator SRAM. At the shortest block spacing that is one
+cycle a block, and a read is answered within 2N + 8 core cycles of its
+request reaching the core domain.
 
 ``BLOCK_COUNT`` counts a block start in the cycle after it. ``DROP_COUNT``
-counts a dropped block two cycles after the cycle in which it would have
-entered the output FIFO. A lane disabled in ``LANE_ENABLE`` leaves the joined set
+counts a dropped block two cycles after it is dropped, which is the first
+cycle of the next block's inverse output. A lane disabled in ``LANE_ENABLE`` leaves the joined set
 at once and does not join again until it is enabled.
 
 Where requests meet

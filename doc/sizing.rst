@@ -38,8 +38,11 @@ Note that at N = 16 a held start is paid back very slowly. One entry of
 backlog (9.16 cycles) takes about 15 blocks to drain, so the backlog of a
 full deskew wait (120 cycles) takes about 193 blocks, 6.3 us, to clear.
 
-The 9.24 free cycles of each block at N = 32 serve the accumulator read
-window on AHB, which can wait up to 2N + 8 cycles for a free slot.
+A block's burst uses one accumulator SRAM or both for 2N + 3 cycles, so
+6.24 cycles of each block period at N = 32 (1.62 at N = 16, and exactly one
+at the shortest start spacing) leave both free. They serve the accumulator
+read window on AHB, which waits at most 2N + 3 cycles for one and is
+answered within 2N + 8.
 
 Elastic buffer
 ==============
@@ -162,10 +165,17 @@ last read of block b, which it does by about five cycles at N = 16.
 Output FIFO
 -----------
 
-A block gives N/2 residual samples. The N/2-word reorder buffer puts them in
-time order, and the output FIFO holds two blocks, N words. ``resid_tready``
-can therefore stay low for two block periods (146 cycles, 130 ns at N = 32)
-before a block is dropped.
+A block gives N/2 residual samples. They are written in bit-reversed order
+into one of three N/2-word slots, which serve as the reorder buffer and as
+the output FIFO of two blocks. A block that finishes while two blocks wait
+for the port stays in the third slot, and it is dropped only when the next
+block's inverse output starts to overwrite that slot, about 3T - N cycles
+after the first of the three finished (T is the block period). The oldest
+block needs N/2 cycles to leave once ``resid_tready`` rises, so
+``resid_tready`` can stay low for about 3T - 3N/2 cycles at the worst phase
+before a block is dropped: 84 cycles at N = 16 and about 170 at N = 32,
+against two block periods of 73 and 146 cycles (unit bench
+``tests/unit/resid_out``).
 
 Correlator FIFO
 ---------------

@@ -416,6 +416,10 @@ zero. With s = 0 the accumulator holds the last block's P. The real parts of
 all eight lanes are one 256-bit word of one SRAM at address p, the imaginary
 parts one word of the other, lane i in bits 32i+31:32i.
 
+A register window read takes a cycle in which no burst uses either SRAM,
+because the window shares the read word with the burst. At the shortest
+block spacing this is the cycle before the burst's first read.
+
 Tracking loop
 =============
 
@@ -560,8 +564,11 @@ last N/2 (time indices N/2 to N-1) are the block's residual samples. They are
 put in time order in one of three N/2-word slots, which serve as the reorder
 buffer and as an output FIFO of two blocks that drives the AXI4-Stream
 output, one sample a beat. A block enters the FIFO in the cycle after its last
-kept sample and is dropped if the FIFO then holds two blocks, counting a
-block whose last sample has not left the port. ``DROP_COUNT`` counts the
+kept sample if the FIFO holds fewer than two blocks, counting a block whose
+last sample has not left the port. Otherwise it waits in its slot and enters
+in the cycle in which the last sample of the oldest block leaves the port. A
+block still waiting when the next block's inverse output begins is dropped,
+because that output is written into the same slot. ``DROP_COUNT`` counts the
 drops, so the output is always a sequence of whole blocks. After a core reset
 the inverse slots of the first ``INVERSE_LAG`` blocks are idle, and the
 residual of the last ``INVERSE_LAG`` blocks stays in the R buffers until

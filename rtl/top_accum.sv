@@ -192,8 +192,12 @@ module top_accum
     end
   end
 
-  // window reads only outside a burst
-  assign window_grant = window_req && !window_pending && !window_held && !window_ack && !clearing && !burst_active && !burst_go && (timer_done == '0);
+  // A window read takes a cycle in which the burst uses neither SRAM, since
+  // the window and the burst share the read word and its select. A burst
+  // uses an SRAM in every cycle from burst_go to its last imaginary write,
+  // the last cycle of burst_active. At the shortest start spacing the
+  // timer_done cycle is then the only free cycle of a block.
+  assign window_grant = window_req && !window_pending && !window_held && !window_ack && !clearing && !burst_active && !burst_go;
 
   // SRAM ports
   always_comb begin

@@ -2,8 +2,9 @@
 // sends them out as AXI4-Stream beats. The kept samples arrive at the odd
 // output positions in bit-reversed time order and are written straight into
 // one of three N/2-word slots at their time index. A filled slot enters the
-// two-block output queue if the queue has room, otherwise the block is dropped
-// and counted, so the queue never holds part of a block.
+// two-block output queue when the queue has room. Otherwise it waits in its
+// slot and is dropped and counted if the next inverse begins first, so the
+// queue never holds part of a block.
 
 module top_resid_out
   import ral_pkg::*;
@@ -106,10 +107,15 @@ module top_resid_out
   // Queue of whole blocks
   // held counts filled slots until their last sample has left the port, and
   // ready_slots counts those not yet fully moved into the output register.
+  // A block that finishes while two are held waits in the write slot. The
+  // next inverse writes that slot from its second sample, so a block still
+  // waiting at that inverse's first sample is dropped.
   logic                 transfer;
   logic                 output_last;
   logic                 slot_freed;
   logic                 room;
+  logic                 inverse_start;
+  logic                 waiting;
   logic                 enter;
   logic [1:0]           held;
   logic [1:0]           ready_slots;
@@ -121,7 +127,16 @@ module top_resid_out
   assign transfer = resid_tvalid && resid_tready;
   assign slot_freed = transfer && output_last;
   assign room = (held != 2'd2) || slot_freed;
-  assign enter = block_done && room;
+  assign inverse_start = inverse_out && fft_first;
+  assign enter = (block_done || waiting) && room;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting <= 1'b0;
+    end else begin
+      waiting <= (block_done || waiting) && !room && !inverse_start;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -132,11 +147,12 @@ module top_resid_out
   end
 
   // Drop counter
-  // A full queue is noted a cycle after the decision, and whether the block
-  // went in is read from write_slot, which moves only when a block enters,
-  // so resid_tready reaches no flop of the counter. The drop is registered
-  // once more before the count, which can then sit away from the port, and
-  // is counted two cycles after the decision.
+  // A block still waiting at the next inverse's start is noted a cycle after
+  // the decision, and whether it went in is read from write_slot, which
+  // moves only when a block enters, so resid_tready reaches no flop of the
+  // counter. The drop is registered once more before the count, which can
+  // then sit away from the port, and is counted two cycles after the
+  // decision.
   logic       drop_pending;
   logic [1:0] write_slot_before;
   logic       dropped;
@@ -151,7 +167,7 @@ module top_resid_out
       dropped <= 1'b0;
       drop_count <= '0;
     end else begin
-      drop_pending <= block_done && (held == 2'd2);
+      drop_pending <= waiting && inverse_start;
       dropped <= drop_pending && (write_slot == write_slot_before);
       if (dropped) begin
         drop_count <= drop_count + 1'b1;

@@ -134,14 +134,22 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
 # Resets
-# Each reset pin is asserted asynchronously and released through a reset
-# synchronizer in its own domain, so it has no clock. Each is bounded like
-# the crossings.
-set_max_delay 800 -ignore_clock_latency -from [get_ports {core_rst_n hrst_n rrst*_n}]
+# core_rst_n and each rrstN_n are asserted asynchronously and released
+# through a reset synchronizer in their own domain, so they have no clock.
+# Each is bounded like the crossings.
+set_max_delay 800 -ignore_clock_latency -from [get_ports {core_rst_n rrst*_n}]
 # asynchronous inputs, no hold relation
-set_false_path -hold -from [get_ports {core_rst_n hrst_n rrst*_n}]
-# hrst_n also forces HREADYOUT high and HRESP low through a gate, so that
-# the slave answers at once in reset. It is the bus's own reset, so the
-# master does not sample these forced values against hclk, and the bus's
-# 2 ns output delay does not apply to them.
-set_false_path -from [get_ports hrst_n] -to [get_ports {ahb_hreadyout ahb_hresp}]
+set_false_path -hold -from [get_ports {core_rst_n rrst*_n}]
+# hrst_n is asserted asynchronously but released on an hclk edge, as AHB-Lite
+# has it, and its rise must take HREADYOUT low through a gate before the
+# master's next edge. Its release is therefore timed as hclk data, with a
+# reset pin's input budget of a fifth of the period.
+set_input_delay {*}$bus -max 800 [get_ports hrst_n]
+set_input_delay {*}$bus -min 0 [get_ports hrst_n]
+# The reset synchronizer is built to take a release close to an hclk edge,
+# so its removal check is void.
+set_false_path -hold -from [get_ports hrst_n] -to [all_registers]
+# The gate forces HREADYOUT high and HRESP low while hrst_n is low, so that
+# the slave answers at once in reset. The fall holds the master in the same
+# reset, so nothing samples the forced values then.
+set_false_path -fall_from [get_ports hrst_n] -to [get_ports {ahb_hreadyout ahb_hresp}]

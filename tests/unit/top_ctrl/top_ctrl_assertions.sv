@@ -8,6 +8,11 @@ module accum_assertions (
   input logic sram_im_enable,
   input logic sram_im_write,
   input logic burst_active,
+  input logic clearing,
+  input logic rmw_read,
+  input logic rmw_write,
+  input logic rmw_read_im,
+  input logic rmw_write_im,
   input logic window_grant
 );
 
@@ -26,7 +31,11 @@ module accum_assertions (
   no_two_reads_im: assert property (@(posedge clk) disable iff (rst) burst_active && im_read |=> !im_read);
   no_two_writes_im: assert property (@(posedge clk) disable iff (rst) burst_active && im_write |=> !im_write);
   im_follows_re: assert property (@(posedge clk) disable iff (rst) burst_active && re_read |=> im_read);
-  window_outside_burst: assert property (@(posedge clk) disable iff (rst) window_grant |-> !burst_active && !im_read && !im_write);
+
+  // Checked against the burst's own accesses, since the window's read is an
+  // SRAM read as well. The window shares the read word and its select with
+  // the burst, so it needs both SRAMs free.
+  window_outside_burst: assert property (@(posedge clk) disable iff (rst) window_grant |-> !clearing && !rmw_read && !rmw_write && !rmw_read_im && !rmw_write_im);
 
 endmodule
 
