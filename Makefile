@@ -53,7 +53,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   scan-shift-ral_lane scan-shift-ral_top scan-shift-bad \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place) \
   ral_lane-cts ral_lane-route ral_lane-finish ral_lane-eco ral_lane-eco-finish ral_top-cts ral_top-grt ral_top-route ral_top-finish \
-  ral_top-eco ral_top-eco-route ral_top-eco-release ral_top-eco-finish ral_top-vt ral_top-eco-function
+  ral_top-eco ral_top-eco-route ral_top-eco-release ral_top-eco-finish ral_top-vt
 
 all: place
 
@@ -104,19 +104,15 @@ ral_lane-eco-finish:
 	$(call orfs,ral_lane) do-6_report do-gds
 	cp $(BUILD)/ral_lane/results/6_1_merged.gds $(BUILD)/ral_lane/results/6_final.gds
 
-# The top's final database: the routed top, its threshold-voltage ECO, the
-# top ECO on that result (without the sizing steps, which came later), a
-# threshold-voltage pass on the ECO's routes (runs/top_eco22_n16.rst), a
-# second top ECO with its clock step off and a threshold-voltage pass that
-# may swap flops as well (runs/top_eco24_n16.rst), a third top ECO on the
-# clock tree and the lanes' clock pins with its pass, a fourth for the
-# hold that the third's route left, with its pass (runs/top_eco29_n16.rst),
-# and the functional ECO of the alignment buffer's start flags
-# (runs/top_eco31_n16.rst).
+# The top's final database: the routed top, its threshold-voltage ECO
+# (cells on failing setup paths to SL, on failing hold paths slower), a top
+# ECO on that result with its clock step off (slew, load and hold, then
+# slew and setup by resizing) and a threshold-voltage pass on the ECO's
+# routes that may swap flops as well. No step names a cell of one run.
 # Its sign-off, scan shift, measurements and hand-off read it from
 # TOP_FINAL.
 TOP_FINAL_WORK = $(BUILD)/top_final
-TOP_FINAL = $(TOP_FINAL_WORK)/eco5/ral_top/results
+TOP_FINAL = $(TOP_FINAL_WORK)/vt2/ral_top/results
 
 # The top reads the lane as a macro through views written from the lane's
 # most advanced database: the final lane after its ECO, or the flow's own
@@ -263,24 +259,6 @@ ral_top-eco-route:
 	cp $(BUILD)/ral_top/results/1_2_yosys.v $(BUILD)/ral_top/results/scan_chains.txt $(TOP_ECO)/ral_top/results/
 	$(MAKE) BUILD=$(TOP_ECO) LANE_ABSTRACT=$(LANE_ABSTRACT) ral_top-eco-finish
 
-# Functional ECO on a routed top (flow/scripts/eco_align_ready.tcl): the
-# alignment buffer's start flags held low in the cycle in which a W0
-# capture or a new BULK_DELAY arrives, as the RTL now has it. It reads
-# TOP_ECO_DATABASE, routes and finishes in TOP_ECO like ral_top-eco, and
-# gives the result a synthesized reference with the same change
-# (scripts/eco_align_ready_netlist.py on the routed top's 1_2_yosys.v),
-# against which sign-off's equivalence check compares it; a new synthesis
-# of the present RTL named one of the combiner's register arrays
-# differently (runs/top_eco31_n16.rst). The step stops on a top that
-# already has the change.
-ral_top-eco-function:
-	mkdir -p $(TOP_ECO)/ral_top/results $(TOP_ECO)/ral_top/logs $(TOP_ECO)/ral_top/objects $(TOP_ECO)/ral_top/reports
-	DATABASE=$(TOP_ECO_DATABASE) OUTPUT=$(TOP_ECO)/ral_top/objects/eco_placed.odb NETS=$(TOP_ECO)/ral_top/objects/eco_nets.txt \
-	  ECO_WORK=$(TOP_ECO)/ral_top/objects $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/scripts/eco_align_ready.tcl \
-	  > $(TOP_ECO)/ral_top/logs/eco_align_ready.log 2>&1
-	$(MAKE) ral_top-eco-route
-	python3 scripts/eco_align_ready_netlist.py $(BUILD)/ral_top/results/1_2_yosys.v $(TOP_ECO)/ral_top/results/1_2_yosys.v
-
 # The nets of the pins that the last ECO route found without an access
 # point lose their wires (ral_top-eco-route calls it)
 ral_top-eco-release:
@@ -299,39 +277,9 @@ $(TOP_FINAL)/6_final.odb: $(BUILD)/ral_top/results/6_final.odb
 ral_top-final:
 	$(MAKE) ral_top-vt TOP_VT=$(TOP_FINAL_WORK)/vt1
 	$(MAKE) ral_top-eco TOP_ECO_DATABASE=$(TOP_FINAL_WORK)/vt1/ral_top/results/6_1_fill.odb TOP_ECO=$(TOP_FINAL_WORK)/eco \
-	  TOP_ECO_SETTINGS="SLEW_SIZING=0 LOAD_SIZING=0 SETUP_ROUNDS=0"
-	$(MAKE) ral_top-vt BUILD=$(TOP_FINAL_WORK)/eco TOP_VT=$(TOP_FINAL_WORK)/vt2 \
+	  TOP_ECO_SETTINGS="CLOCK_MOVE=0 CLOCK_LATEST=100000"
+	$(MAKE) ral_top-vt BUILD=$(TOP_FINAL_WORK)/eco TOP_VT=$(TOP_FINAL_WORK)/vt2 TOP_VT_SETTINGS="VT_FLOPS=1" \
 	  LANE_ROUTED_VIEWS=$(LANE_ROUTED_VIEWS) LANE_ABSTRACT=$(LANE_ABSTRACT)
-	$(MAKE) ral_top-eco BUILD=$(TOP_FINAL_WORK)/vt2 TOP_ECO=$(TOP_FINAL_WORK)/eco2 \
-	  TOP_ECO_SETTINGS="CLOCK_MOVE=0 CLOCK_LATEST=100000 LOAD_SIZING=0" \
-	  LANE_ROUTED_VIEWS=$(LANE_ROUTED_VIEWS) LANE_ABSTRACT=$(LANE_ABSTRACT)
-	$(MAKE) ral_top-vt BUILD=$(TOP_FINAL_WORK)/eco2 TOP_VT=$(TOP_FINAL_WORK)/vt3 TOP_VT_SETTINGS="VT_FLOPS=1" \
-	  LANE_ROUTED_VIEWS=$(LANE_ROUTED_VIEWS) LANE_ABSTRACT=$(LANE_ABSTRACT)
-	$(MAKE) ral_top-eco BUILD=$(TOP_FINAL_WORK)/vt3 TOP_ECO=$(TOP_FINAL_WORK)/eco3 \
-	  TOP_ECO_SETTINGS='$(TOP_ECO3_SETTINGS)' \
-	  LANE_ROUTED_VIEWS=$(LANE_ROUTED_VIEWS) LANE_ABSTRACT=$(LANE_ABSTRACT)
-	$(MAKE) ral_top-vt BUILD=$(TOP_FINAL_WORK)/eco3 TOP_VT=$(TOP_FINAL_WORK)/vt4 TOP_VT_SETTINGS="VT_FLOPS=1" \
-	  LANE_ROUTED_VIEWS=$(LANE_ROUTED_VIEWS) LANE_ABSTRACT=$(LANE_ABSTRACT)
-	$(MAKE) ral_top-eco BUILD=$(TOP_FINAL_WORK)/vt4 TOP_ECO=$(TOP_FINAL_WORK)/eco4 \
-	  TOP_ECO_SETTINGS="CLOCK_MOVE=0 CLOCK_LATEST=100000 SLEW_SIZING=0 LOAD_SIZING=0 SETUP_ROUNDS=0" \
-	  LANE_ROUTED_VIEWS=$(LANE_ROUTED_VIEWS) LANE_ABSTRACT=$(LANE_ABSTRACT)
-	$(MAKE) ral_top-vt BUILD=$(TOP_FINAL_WORK)/eco4 TOP_VT=$(TOP_FINAL_WORK)/vt5 TOP_VT_SETTINGS="VT_FLOPS=1" \
-	  LANE_ROUTED_VIEWS=$(LANE_ROUTED_VIEWS) LANE_ABSTRACT=$(LANE_ABSTRACT)
-	$(MAKE) ral_top-eco-function BUILD=$(TOP_FINAL_WORK)/vt5 TOP_ECO=$(TOP_FINAL_WORK)/eco5 \
-	  LANE_ROUTED_VIEWS=$(LANE_ROUTED_VIEWS) LANE_ABSTRACT=$(LANE_ABSTRACT)
-
-# The third top ECO of ral_top-final (top ECO 29b in runs/top_eco29_n16.rst):
-# far loads of four clock leaves split off for the clock slew at TT, two S0
-# buffers upsized for the port skew, and delay cells at the lanes' core_clk
-# pins, at u_deskew.frm_hop_pos's clock pins and at the u_track held gates'
-# clock pins for the core_clk skew measured flat; its load step buffers the
-# one load miss. The fourth (ECO 30 there) repairs the hold that the third's
-# route left on scan links.
-TOP_ECO3_SETTINGS = CLOCK_MOVE=0 CLOCK_LATEST=100000 \
-  CLOCK_SPLIT="clkbuf_leaf_77_u_track.s0_clk 35 clkbuf_leaf_3_u_track.held_late_clk 40 clkbuf_leaf_13_u_track.s0_clk 40 clkbuf_leaf_3_u_track.held_clk 40" \
-  CLOCK_UPSIZE="clkbuf_2_1_0_u_track.s0_clk clkbuf_leaf_10_u_track.s0_clk" \
-  LANE_CLOCK_DELAY="u_lane0 82 u_lane1 81 u_lane2 65 u_lane3 68 u_lane4 84 u_lane5 85 u_lane6 98 u_lane7 98" \
-  LANE_DELAY_LAST=BUFx6f_ASAP7_75t_L CLOCK_PIN_DELAY="u_deskew.frm_hop_pos*/CLK 38 u_track.u_held*gate.u_icg/CLK 19"
 
 # Lane through global placement, as in CI
 ci-place:

@@ -104,7 +104,8 @@ with the loading of the flat timing below: every register's clock pin,
 the lanes' own included, less the arrival just inside the top's
 ``core_clk`` pin. A lane's registers are thus timed through its own netlist
 and SPEF with its clock pin driven by the top's tree. Both take the
-corner's delays without the SDC's on-chip-variation derates. Insertion is
+corner's delays with the SDC's 5% late derate, the conditions that the
+requirements give for every target. Insertion is
 the latest arrival, and skew is the latest less the earliest; the flat run
 also prints each lane's earliest and latest register. ``make
 measure-clocks`` runs the lane and then the flat top, at the slow and fast
@@ -113,16 +114,6 @@ flop of the lane; the lane's run must miss, and the flat run with that
 lane's netlist and estimated parasitics in all eight places must miss with
 one of those flops as its latest register.
 
-Before ``clocks_flat.tcl``, the top's figure was the
-top's own registers at their derated arrivals, joined by each lane's pin
-arrival plus the lane's own earliest and latest insertion from its run
-alone. That sum counted the lane's port driving cell (about 57 ps at the
-slow corner, with a 120 ps input slew that slows the lane's first buffer
-as well) and the 5% late derate, so it put the lanes' registers about 100
-ps later than flat timing does: on the final top database it read 631.7
-ps of insertion and 108.3 ps of skew at the slow corner, where the flat
-measurement reads 592.1 ps and 170.3 ps, the lanes' registers from 421.7
-to 485.9 ps.
 
 Flat timing
 ===========

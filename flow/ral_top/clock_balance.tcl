@@ -106,7 +106,19 @@ proc mean_arrival {pins} {
 # arrival at the lane pin plus the lane's own insertion
 set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == ral_lane"] -filter "lib_pin_name == core_clk"]
 estimate_parasitics -placement
-set target [expr {[mean_arrival $lane_pins] + $::env(RAL_LANE_INSERTION_PS)}]
+set lane_clock $::env(LANE_VIEWS)/ral_lane_clock.txt
+if {![file exists $lane_clock]} {
+  utl::error FLW 151 "$lane_clock is missing; the top's tree needs views of a lane with its clock tree."
+}
+set file [open $lane_clock]
+set lane_insertion ""
+regexp -line {^core_clk_mean_insertion_ps\s+([0-9.]+)$} [read $file] -> lane_insertion
+close $file
+if {$lane_insertion eq ""} {
+  utl::error FLW 152 "No core_clk_mean_insertion_ps in $lane_clock."
+}
+set target [expr {[mean_arrival $lane_pins] + $lane_insertion}]
+utl::info FLW 153 [format "Lane insertion %.1f ps from its views, target %.1f ps." $lane_insertion $target]
 
 # Delay buffers go in front of a branch's input pin, one chain a branch:
 # each register branch's root, each gate branch's root for the delay that

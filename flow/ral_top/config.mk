@@ -80,12 +80,12 @@ export SCAN_CHAINS = hclk 1 core_clk 14
 
 # Clock tree
 # Our own trunk to the lanes and two band branches, balanced to the lanes'
-# registers after the tree. The lane's core_clk registers sit 230 to 260 ps
-# behind its pin at the slow corner (routed lane, extracted), so the band
-# aims at the middle.
+# registers after the tree. The band aims at the lanes' mean register
+# arrival, which the lane's views state from its routed database
+# (ral_lane_clock.txt, written with the slow view).
 export PRE_CTS_TCL = $(FLOW_DIR)/ral_top/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/ral_top/cts_post.tcl
-export RAL_LANE_INSERTION_PS = 245
+export LANE_VIEWS
 export RAL_SETUP_PASSES = 3
 
 # Routing

@@ -58,6 +58,33 @@ if {$tree} {
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $output/$level.lef
 }
+
+# Lane clock insertion for the top's tree
+# The top balances its own registers to the lanes' registers, so it needs
+# the lane's core_clk insertion from its pin, with the SDC's derates as the
+# top's tree stage reads its own arrivals. The arrival just inside the pin
+# is taken off the mean register arrival.
+if {$level eq "ral_lane" && $corner eq "slow"} {
+  file delete $output/${level}_clock.txt
+}
+if {$level eq "ral_lane" && $corner eq "slow" && $tree} {
+  set origin [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects [get_nets core_clk]] {
+    get_property $pin arrival_max_rise
+  }]]
+  set arrivals [lmap pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    expr {[get_property $pin arrival_max_rise] - $origin}
+  }]
+  if {[llength $arrivals] == 0} {
+    utl::error FLW 154 "No core_clk register in the lane."
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set file [open $output/${level}_clock.txt w]
+  puts $file [format "core_clk_mean_insertion_ps %.1f" $mean]
+  puts $file [format "core_clk_earliest_ps %.1f" [tcl::mathfunc::min {*}$arrivals]]
+  puts $file [format "core_clk_latest_ps %.1f" [tcl::mathfunc::max {*}$arrivals]]
+  close $file
+  utl::info FLW 155 [format "Lane core_clk insertion from its pin %.1f ps on the mean of %d registers." $mean [llength $arrivals]]
+}
 write_timing_model -library_name ${level}_$corner $output/${level}_$corner.lib
 
 # Tied outputs

@@ -2,9 +2,9 @@
 # LEVEL=ral_lane DATABASE=ral_lane.odb CORNER=slow SPEF=ral_lane.spef openroad -no_init -exit scripts/measure/clocks.tcl
 # Insertion counts from the lane's clock pin: the arrival just inside the
 # pin (at the loads of the port's net), which holds the SDC's driving cell,
-# is taken off each register's arrival. Delays are the corner's, without
-# the SDC's on-chip-variation derates. The top, with its lanes, is measured
-# flat by clocks_flat.tcl.
+# is taken off each register's arrival. Delays are the corner's with the
+# SDC's late on-chip-variation derate, the conditions of the targets. The
+# top, with its lanes, is measured flat by clocks_flat.tcl.
 
 set measure clocks
 source [file dirname [info script]]/timing_setup.tcl
@@ -14,7 +14,6 @@ if {$clocks ne "propagated"} {
 if {$level ne "ral_lane"} {
   measure_fail "the top is measured by clocks_flat.tcl"
 }
-unset_timing_derate
 
 # Arrival just inside a clock's port, at the loads of the net of its name
 proc port_arrival {port} {

@@ -5,10 +5,11 @@
 # Insertion counts from the top's core_clk pin to the clock pin of every
 # register, the lanes' own included: the arrival just inside the pin (at
 # the loads of the port's net), which holds the SDC's driving cell, is
-# taken off each register's arrival. Delays are the corner's, without the
-# SDC's on-chip-variation derates. A lane's registers are timed through its
-# own netlist and parasitics, so the lane's clock pin is driven by the
-# top's tree as it is, not by the driving cell of the lane's own runs.
+# taken off each register's arrival. Delays are the corner's with the SDC's
+# late on-chip-variation derate, the conditions of the targets. A lane's
+# registers are timed through its own netlist and parasitics, so the lane's
+# clock pin is driven by the top's tree as it is, not by the driving cell
+# of the lane's own runs.
 # PARASITICS=estimated is for the planted case and development runs only.
 
 proc measure_fail {message} {
@@ -22,7 +23,6 @@ source [file join [file dirname [info script]] flat_setup.tcl]
 if {$clocks ne "propagated"} {
   measure_fail "clock insertion needs propagated clocks"
 }
-unset_timing_derate
 
 set loads [get_pins -quiet -of_objects [get_nets -quiet core_clk]]
 if {[llength $loads] == 0} {
