@@ -176,16 +176,16 @@ Joined set and release
 
 The top keeps the joined set J and the waiting set, the lanes that are locked,
 enabled by ``LANE_ENABLE`` and not joined. ``top_deskew`` opens a deskew
-window of ``DESKEW_CYCLES`` core cycles (120 by default: 24 samples, one rclk
-slot and a synchronizer cycle) as
-follows:
+window of W core cycles, where W is ``DESKEW_CYCLES`` (120 by default: 24
+samples, one rclk slot and a synchronizer cycle) capped at 225 at N = 16 and
+32, with no cap at N = 64. It opens as follows:
 
 * While J is not empty, only the flag of a joined lane opens the window.
 * While J is empty, the flag of any waiting lane opens it.
 
 The release fires in the cycle in which every lane of J and of the waiting
-set shows its flag, or when the window has run for ``DESKEW_CYCLES`` cycles,
-whichever is first, and only in a cycle in which a lane that may open the
+set shows its flag, or when the window has run for W cycles, whichever is
+first, and only in a cycle in which a lane that may open the
 window shows its flag. Either a flagged member goes on, or J is empty and
 the release is one from an empty set. At the release:
 
@@ -193,39 +193,48 @@ the release is one from an empty set. At the release:
 * a joined lane without a flag leaves J (``frm_drop``);
 * a flagged waiting lane joins (``frm_release`` with ``frm_join``), except
   that while J is not empty a waiting lane that has shown its flag for more
-  than ``DESKEW_CYCLES`` cycles is dropped instead. Such a lane is dropped as
+  than W cycles is dropped instead. Such a lane is dropped as
   soon as that age is reached, without waiting for a window;
 * the hop position sent with ``frm_join`` is the position reported by the
   flagged joined lanes (``sts_hop_pos``), or 0 when J was empty.
 
 After a release the top ignores the flags for eight cycles, so a flag that has
 not yet fallen is not counted twice, and a lane's own flag is also ignored for
-eight cycles after a ``frm_drop``. The release fires at the latest
-``DESKEW_CYCLES`` cycles after the window opens, and a waiting lane whose flag
-first showed in cycle F is dropped in cycle F + ``DESKEW_CYCLES`` + 1. A block
+eight cycles after a ``frm_drop``. The release fires at the latest W cycles
+after the window opens, and a waiting lane whose flag first showed in cycle F
+is dropped in cycle F + W + 1. A block
 does not start in the cycle of a release, in the eight cycles after it, or in
 a cycle in which a member leaves J. A lane without lock, in reset, disabled
 by ``LANE_ENABLE`` or with an elastic-buffer fault leaves J at once. It counts
 as a member of every block that started while it was in J, and its spectrum
 counts as zero from the next block start.
 
+The cap keeps a waiting lane's marker at the head until the release reaches
+it. The lane drops its marker on its own at ``ELASTIC_DEPTH`` - 4 entries as
+its reader sees them. It holds its marker when it flags, and an idle slot can
+bring one entry early, so the drop can come ``ELASTIC_DEPTH`` - 6 entries of
+9.154 cycles (two samples at +100 ppm) after the flag, less two cycles of
+pointer synchronization, which is 236 cycles at a depth of 32. The release
+reaches the lane W + 3 cycles after it stopped, and a flag can be ignored for
+eight cycles, so W is at most 225. At a depth of 64 the same sum gives 517,
+above the register's range.
+
 Markers carry no count, so the flags of two markers can only be told apart
 when they are further apart than the skew between lanes plus the window.
 Markers on every lane must be further apart than the greatest skew between
-lanes plus ``DESKEW_CYCLES`` core cycles, which is 2 x ``DESKEW_CYCLES``
-(27 data blocks at the default of 120) for lanes within the window; closer
-markers are not allowed. With closer markers a lane later than
-``DESKEW_CYCLES`` can join at the first marker while J waits at the second,
-then stop alone at its second and drop every other lane.
+lanes plus W core cycles, which is 2W (27 data blocks at the default of 120)
+for lanes within the window. Closer markers are not allowed. With closer
+markers a lane later than W can join at the first marker while J waits at
+the second, then stop alone at its second and drop every other lane.
 
 An enabled, locked lane that never lines up with J holds every release for
 the whole window. The joined lanes make up a held start only at the
 difference between the block period and the 2N + 4 cycle minimum spacing,
 0.62 cycles a block at N = 16 (5.2 at N = 32, 14.5 at N = 64). At N = 16 the
-markers must then be at least ``DESKEW_CYCLES`` / 0.62 blocks apart (194
-blocks, 776 data blocks at the default of 120), or the joined lanes fall
-further behind at every marker until they overflow. Otherwise such a lane
-must be disabled in ``LANE_ENABLE``.
+markers must then be at least W / 0.62 blocks apart (194 blocks, 776 data
+blocks at the default of 120), or the joined lanes fall further behind at
+every marker until they overflow. Otherwise such a lane must be disabled in
+``LANE_ENABLE``.
 
 Release latency
 ---------------

@@ -1,8 +1,9 @@
 // Deskew and block start. We keep the joined set J and, at each alignment
-// marker, wait up to DESKEW_CYCLES for the flags of every joined and waiting
-// lane, then release, join or drop each lane from one central register. Block
-// starts are issued when every member holds a full hop, the main window is
-// ready and MIN_START_SPACING cycles have passed since the last start.
+// marker, wait up to DESKEW_CYCLES (capped at WINDOW_LIMIT) for the flags of
+// every joined and waiting lane, then release, join or drop each lane from one
+// central register. Block starts are issued when every member holds a full
+// hop, the main window is ready and MIN_START_SPACING cycles have passed since
+// the last start.
 
 module top_deskew
   import ral_pkg::*;
@@ -41,6 +42,17 @@ module top_deskew
   localparam int IGNORE_CYCLES = 8;
   localparam int SPACING_W = $clog2(MIN_START_SPACING + 1);
 
+  // Deskew window cap
+  // A waiting lane pops its marker on its own once its reader sees
+  // ELASTIC_DEPTH - 4 entries, as early as ELASTIC_DEPTH - 6 entries of 9.154
+  // cycles (two samples at +100 ppm) after its flag, less two cycles of
+  // pointer synchronization. A longer window would end with no flag left to
+  // release, so it is capped with room for the three cycles to the lane's pop
+  // and for IGNORE_CYCLES: 225 cycles at a depth of 32, no cap at 64.
+  localparam int ENTRY_MILLICYCLES = 9154;
+  localparam int WINDOW_LIMIT = (ELASTIC_DEPTH - 6) * ENTRY_MILLICYCLES / 1000 - 2 - 3 - IGNORE_CYCLES;
+  localparam int WINDOW_MAX = (WINDOW_LIMIT < 511) ? WINDOW_LIMIT : 511;
+
   // The flags and hop positions come straight from the lane flops, across
   // up to half the die. Only the release decision and the few flops that
   // take it directly are computed from them. Every counter and set below
@@ -53,6 +65,9 @@ module top_deskew
   logic [LANES-1:0]     flag_lost;
   logic [LANES-1:0]     age_step;
   logic                 window_held;
+
+  // effective deskew window
+  logic [8:0]           window_limit;
 
   // state brought up to date from the decision
   logic [LANES-1:0]            waiting;
@@ -115,12 +130,17 @@ module top_deskew
   // lanes that leave J at once
   assign leave = joined & (~lane_enable | ~sts_locked | sts_overflow | (~sts_member & settled));
 
+  // window cap, registered off the flag path
+  always_ff @(posedge clk) begin
+    window_limit <= (deskew_cycles > 9'(WINDOW_MAX)) ? 9'(WINDOW_MAX) : deskew_cycles;
+  end
+
   // Flag ages count the cycles a waiting lane has shown its flag, up to
-  // DESKEW_CYCLES + 1.
+  // window_limit + 1.
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       flag_age[i] = (flag_lost[i] || release_fired) ? '0 : age_before[i] + 10'(age_step[i]);
-      age_over[i] = flag_age[i] > 10'(deskew_cycles);
+      age_over[i] = flag_age[i] > 10'(window_limit);
     end
   end
 
@@ -131,7 +151,7 @@ module top_deskew
         age_step[i] <= 1'b0;
       end else begin
         age_before[i] <= flag_age[i];
-        age_step[i] <= flag_age[i] <= 10'(deskew_cycles);
+        age_step[i] <= flag_age[i] <= 10'(window_limit);
       end
     end
   end
@@ -139,7 +159,7 @@ module top_deskew
   // window timer
   assign window_open = window_held && !release_fired;
   assign window_count = window_open ? window_before + 9'd1 : '0;
-  assign window_expired = window_open & (window_count >= deskew_cycles);
+  assign window_expired = window_open & (window_count >= window_limit);
 
   always_ff @(posedge clk) begin
     if (rst) begin
