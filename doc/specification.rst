@@ -157,7 +157,8 @@ marker. The core-side reader works as follows:
   it was a member.
 * A waiting lane drops its marker on its own when its buffer, as the reader
   sees it, holds ``ELASTIC_DEPTH`` - 4 entries or more, and waits for the next
-  one. This comes before an overflow. A member never drops a marker on its
+  one. This comes before an overflow, so the drop does not set the lane's
+  bit in ``ERROR``. A member never drops a marker on its
   own. A lane out of J stops at each marker and drops it this way also while
   it is disabled by ``LANE_ENABLE``. Enabled again while J is empty, it can
   form J at the marker at its head with up to that many entries behind it,

@@ -985,50 +985,82 @@ def script_lock_windows(script):
     script.step(STEP_READ, A_STATUS, 0xFF, 0x00, after=-30)
 
 
-# A waiting lane drops its marker at ELASTIC_DEPTH - 4 entries. The window
-# runs DESKEW_CYCLES from the first flag, because a locked lane without a
-# marker never shows its flag. It is set so that the opener ends about 2.5
-# entries above the drop level, and a lane whose marker follows by four words
-# about 1.5 below it (265 cycles at a depth of 32).
+# A waiting lane drops its marker on its own at ELASTIC_DEPTH - 4 entries.
+# The deskew window W is DESKEW_CYCLES capped at 225 cycles below N = 64, so
+# a waiting lane that flags within the window is still at its marker when the
+# release reaches it.
 DROP_LEVEL = ELASTIC_DEPTH - 4
-DESKEW_WINDOW = int(round((DROP_LEVEL + 1.45) * RCLK_FS * 1e-6 / CORE_NS))
+DESKEW_CAP = 225 if N < 64 else None
 DESKEW_MAX = 511
 
+# Every round first has each lane pass a marker while disabled. The lanes are
+# enabled DISABLED_WORDS words after that marker and the round's first marker
+# follows ENABLE_LEAD words later, so that a lane's two markers are further
+# apart than the round's largest skew plus W. A word reaches the buffer about
+# six slots after the bench sends it (the specification gives no figure), so
+# the enable comes about seven words after the drop.
+DISABLED_WORDS = DROP_LEVEL + 12
+ENABLE_LEAD = 16
 
-def script_self_drop(script, opener, silent, offsets):
-    """offsets[i] is the number of words by which lane i's marker follows the
-    opener's. The expected joined set takes the level that each lane reaches
-    before the release, one entry a word from its marker on."""
-    assert DESKEW_WINDOW <= DESKEW_MAX
+
+def deskew_window(deskew):
+    return deskew if DESKEW_CAP is None else min(deskew, DESKEW_CAP)
+
+
+def script_deskew_round(script, deskew, opener, silent, offsets, enable=0xFF):
+    """A locked lane that sends no marker (silent) keeps the window that the
+    opener's flag opens running for the whole of W. offsets[i] is the number
+    of words by which lane i's marker follows the opener's. A lane whose flag
+    shows by the end of the window and whose level stays below DROP_LEVEL,
+    one entry a word from its marker on, joins. A later lane stays out. A
+    lane left out of enable drops its marker on its own after the release."""
+    assert deskew <= DESKEW_MAX
     script.reset()
-    script.step(STEP_WRITE, A_DESKEW, value=DESKEW_WINDOW)
-    script.step(STEP_WRITE, A_LANE_ENABLE, value=0xFF)
+    script.step(STEP_WRITE, A_DESKEW, value=deskew)
     script.idle(RESET_IDLE)
-    entries = DESKEW_WINDOW * CORE_NS / (RCLK_FS * 1e-6)
+    script.send(["d" * LOCK_WORDS] * LANES)
+    assert script.lock_bits() == 0xFF
+
+    # disabled lanes stop at the marker, neither open the window nor join,
+    # and drop it at DROP_LEVEL entries without an overflow
+    probe = DROP_LEVEL // 2
+    script.send(["m" + "d" * probe] * LANES)
+    script.step(STEP_READ, A_STATUS, 0x1FFFF, 0xFF)
+    script.send(["d" * (DISABLED_WORDS - 1 - probe)] * LANES)
+    script.step(STEP_WRITE, A_LANE_ENABLE, value=enable)
+
+    window = deskew_window(deskew)
+    entries = window * CORE_NS / (RCLK_FS * 1e-6)
     joined = 0
     kinds = []
-    # The opener gets words enough to pass the drop level before the release,
-    # and no lane gets more than the words that the blocks up to the main
-    # stream's end and a full hop take, so the joined lanes never overflow.
+    # No lane gets more words after its marker than the blocks up to the
+    # main stream's end and a full hop take, so the joined lanes never
+    # overflow. The opener's words last past the end of the window.
     after = HOP // 2 * (BULK_DEFAULT // HOP + 1)
-    assert after > DROP_LEVEL + 4
+    assert after > entries + 1.2 and after > DROP_LEVEL + 4
+    assert DISABLED_WORDS + ENABLE_LEAD > max(offsets.values()) + entries + 1.2
     for i in range(LANES):
         if i == silent:
-            kinds.append("d" * (101 + after))
+            kinds.append("d" * (ENABLE_LEAD + 1 + after))
             continue
         offset = 0 if i == opener else offsets[i]
+        assert 0 <= offset < after
+        kinds.append("d" * (ENABLE_LEAD + offset) + "m" + "d" * (after - offset))
+        if not enable & (1 << i):
+            # dropped on its own with J not empty
+            assert i != opener and after - offset >= DROP_LEVEL + 2
+            assert offset + DROP_LEVEL - 1 > entries + 1.2
+            continue
         level = entries - offset + 1
-        # one entry of margin each way for the flag and level latencies
-        assert abs(level - DROP_LEVEL) > 1.2, (i, level)
-        if level < DROP_LEVEL:
+        # one entry of margin each way for the flag and level latencies, at
+        # the end of the window and at the drop level
+        assert abs(level - 1) > 1.2 and abs(level - DROP_LEVEL) > 1.2, (i, level)
+        if 1 < level < DROP_LEVEL:
             joined |= 1 << i
-        kinds.append("d" * (100 + offset) + "m" + "d" * (after - offset))
     script.send(kinds)
-    script.idle(40)
-    script.step(STEP_READ, A_STATUS, 0x1FF00, 0x10000 | (joined << 8), after=-30)
-    # whether a dropped marker sets ERROR is left open, so only the joined
-    # lanes are judged
-    script.step(STEP_READ, A_ERROR, joined, 0, after=-30)
+    script.idle(50)
+    script.step(STEP_READ, A_STATUS, 0x1FFFF, 0x10000 | (joined << 8) | 0xFF, after=-30)
+    script.step(STEP_READ, A_ERROR, 0xFF, 0x00, after=-30)
     return joined
 
 
@@ -1152,8 +1184,11 @@ def case_registers():
     # scripted limits of the lanes, seen through STATUS and ERROR
     script = Script(case)
     script_lock_windows(script)
-    first = script_self_drop(script, 1, 7, {0: 4, 2: 4, 3: 5, 4: 4, 5: 5, 6: 0})
-    second = script_self_drop(script, 0, 5, {1: 4, 2: 12, 3: 5, 4: 12, 6: 4, 7: 4})
+    rounds = [
+        script_deskew_round(script, 265, 1, 7, {0: 1, 2: 2, 3: 0, 4: 27, 5: 2, 6: 23}),
+        script_deskew_round(script, DESKEW_MAX, 0, 5, {1: 27, 2: 23, 3: 1, 4: 0, 6: 1, 7: 2}),
+        script_deskew_round(script, 200, 2, 3, {0: 4, 1: 20, 4: 0, 5: 1, 6: 24, 7: 20}, enable=0xFE),
+    ]
     script_fill(script, case.k)
     script_full_hop_join(script, case.k)
     script.idle(20)
@@ -1162,7 +1197,7 @@ def case_registers():
     member, lanes = case.joined_lanes([0 if i in alive else None for i in range(LANES)])
     case.finish(case.run_model(member, lanes))
     print(f"{case.name:13s} slots {case.slots}, script from slot {script.first}, {len(script.steps)} steps, "
-          f"self-drop rounds join {first:02x} and {second:02x}")
+          f"deskew rounds join {' '.join(f'{r:02x}' for r in rounds)}")
 
 
 def main():
