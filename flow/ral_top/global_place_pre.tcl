@@ -51,3 +51,65 @@ set core_left [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
 set column_bottom [expr {$lane_top + 12.15}]
 dfe_column dfe_west_column [expr {$core_left + 120.096}] $column_bottom {u_dfe_pipe.west_stage*}
 dfe_column dfe_east_column [expr {$core_left + 520.128}] $column_bottom {u_dfe_pipe.east_stage*}
+
+# Release decision at the centre
+# The marker flags and hop positions of every lane reach the central release
+# registers in the cycle they leave the lane, with 533 ps of it for the top.
+# Left to the placer, the hop-position select gates sat beside the east
+# lanes' pins, and the path from lane 0 ran out there and back (about
+# 790 ps in the top after the tree). The release registers and every gate
+# between those lane pins and them are fenced below the accumulator SRAMs
+# at the band's centre, where the plan puts top_deskew.
+proc sequential {inst} {
+  regexp {^(DFF|SDF|ICG|DHL|DLL|ral_lane|fakeram)} [[$inst getMaster] getName]
+}
+
+set block [ord::get_db_block]
+set nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ral_lane"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {($pin eq "sts_marker" || [string match sts_hop_pos* $pin]) && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+}
+set members [dict create]
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [dict exists $members [$inst getName]]} {
+      continue
+    }
+    if {[sequential $inst]} {
+      if {[string match u_deskew.* [$inst getName]]} {
+        dict set members [$inst getName] $inst
+      }
+      continue
+    }
+    dict set members [$inst getName] $inst
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+}
+if {[dict size $members] < 100} {
+  utl::error FLW 156 "The release decision has only [dict size $members] cells."
+}
+
+set centre [expr {($core_left + [ord::dbu_to_microns [[$block getCoreArea] xMax]]) / 2}]
+set region [odb::dbRegion_create $block release_centre]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [ord::microns_to_dbu [expr {$centre - 20}]] [ord::microns_to_dbu $column_bottom] \
+  [ord::microns_to_dbu [expr {$centre + 20}]] [ord::microns_to_dbu [expr {$column_bottom + 18}]]
+set group [odb::dbGroup_create $region release_centre]
+dict for {name inst} $members {
+  $group addInst $inst
+}
+utl::info FLW 157 "[dict size $members] cells of the release decision fenced at x = [format %.1f $centre] um."
