@@ -130,8 +130,8 @@ foreach root [lsort [get_cells clock_gate_root*]] {
   lappend gate_roots $name
   dict set inputs $name [get_pins $name/A]
 }
-if {[llength $gate_roots] != 2} {
-  utl::error FLW 48 "Found [llength $gate_roots] of the two gate roots; the trunk script has not run."
+if {[llength $gate_roots] < 2} {
+  utl::error FLW 48 "Found [llength $gate_roots] gate roots, fewer than the two shared ones; the trunk script has not run."
 }
 foreach group $registers {
   dict set inputs $group [get_pins $group/A]

@@ -150,14 +150,33 @@ set gate_nets {}
 foreach half {0 1} {
   lappend gate_nets [add_clock_buffer clock_gate_root$half BUFx16f_ASAP7_75t_L [lindex $repeater_x $half] $band_y [lindex $repeaters $half]]
 }
+
+# A gate of more than 512 registers gets four levels of tree below it. On
+# the shared gate branch such a gate came out the band's latest (the loop's
+# s0 gate 86 ps behind the lanes' registers in top run 22, which no delay
+# can take back), so each gets a root of its own beside it, fed from its
+# half's repeater, and skips the shared branch's two levels.
+set large_gate 512
+set direct_roots 0
 set ::ral_sram_clock_pins {}
 foreach iterm $band_sinks {
-  set master [[$iterm getInst] getMaster]
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
   $iterm disconnect
   if {[$master isBlock]} {
     lappend ::ral_sram_clock_pins $iterm
   } elseif {[string match ICG* [$master getName]]} {
-    $iterm connect [lindex $gate_nets [expr {[lindex [$iterm getAvgXY] 1] >= $centre_x}]]
+    set half [expr {[lindex [$iterm getAvgXY] 1] >= $centre_x}]
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL" && [llength [$gated getITerms]] - 1 > $large_gate} {
+      lassign [$iterm getAvgXY] ok x y
+      set name clock_gate_root[expr {2 + $direct_roots}]
+      incr direct_roots
+      $iterm connect [add_clock_buffer $name BUFx16f_ASAP7_75t_L $x [expr {$y - $row_height}] [lindex $repeaters $half]]
+      utl::info FLW 158 "[$inst getName] ([expr {[llength [$gated getITerms]] - 1}] sinks) gets $name of its own."
+    } else {
+      $iterm connect [lindex $gate_nets $half]
+    }
   } else {
     # nearest quarter root
     set x [lindex [$iterm getAvgXY] 1]
