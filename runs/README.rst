@@ -649,6 +649,16 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - 0 (router), sign-off drc passes
      - \-
      - `top_eco31_n16.rst`_
+   * - lane run 13, slew ECO
+     - lane, 16
+     - detailed route, GDS, sign-off (PASS)
+     - +36.5 extracted
+     - 0
+     - +0.1 extracted (slow)
+     - 0
+     - 0
+     - 6,729 (58.1%)
+     - `lane_route13_n16.rst`_
 
 .. _trial_synthesis_n32.rst: trial_synthesis_n32.rst
 .. _lane_place_n32.rst: lane_place_n32.rst
@@ -680,6 +690,7 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
 .. _top_flat_clocks_n16.rst: top_flat_clocks_n16.rst
 .. _top_eco29_n16.rst: top_eco29_n16.rst
 .. _top_eco31_n16.rst: top_eco31_n16.rst
+.. _lane_route13_n16.rst: lane_route13_n16.rst
 
 Datapath runs 10 to 13 and loop runs 10 to 12 placed two lines of RTL work
 side by side, and top route run 10 took run 9's placement through the clock
@@ -708,8 +719,8 @@ buffer's start flags (``52e78d7``) the third, with its failing unit bench
 as the reason (top ECO 31).
 
 ``signoff.csv`` is written by ``signoff run --record``: the lane's rows
-by its whole run on routed run 12 with the slew ECO (verdict PASS, last
-from ``3a628b7`` with the changed alignment buffer in its bench), the
+by its whole run on routed run 13 with the slew ECO (verdict PASS, from
+``973598d``), the
 top's by its whole run on the final database, top ECO 31 (verdict PASS, the second whole run; see its record).
 Later sign-off runs compare their main figures with it.
 

@@ -2,19 +2,19 @@ name,figure,value
 ral_lane,bench_sustained_from_ns,2007.1
 ral_lane,bench_sustained_to_ns,4871.2
 ral_lane,bench_transform_interval_cycles,2.2884
-ral_lane,cell_area_um2,6719.02
+ral_lane,cell_area_um2,6728.64
 ral_lane,core_area_um2,11572.6
 ral_lane,die_area_um2,11676.8
 ral_lane,excepted_endpoints,478
 ral_lane,exceptions,14
-ral_lane,hold_slack_ns,0.004228
+ral_lane,hold_slack_ns,8.7e-05
 ral_lane,max_delays_ns,0.8
 ral_lane,period_ns,0.8889
-ral_lane,power_mw,16.127
-ral_lane,setup_slack_ns,0.032058
-ral_lane,synth_cells,41233
+ral_lane,power_mw,16.1564
+ral_lane,setup_slack_ns,0.036451
+ral_lane,synth_cells,41346
 ral_lane,timed_endpoints,30069
-ral_lane,wire_length_um,158484
+ral_lane,wire_length_um,158040
 ral_top,bench_sustained_from_ns,2007.1
 ral_top,bench_sustained_to_ns,4871.2
 ral_top,bench_transform_interval_cycles,2.2884
