@@ -99,7 +99,7 @@ Offset  Name             Type  Fields                                 Reset
 0x008   TRACK_ENABLE     RW    7:0 tracking loop enable per lane      0x00
 0x00C   BULK_DELAY       RW    9:0 main delay in samples              64
 0x010   DESKEW_CYCLES    RW    8:0 deskew window in core cycles,      120
-                               used up to 225 below N = 64
+                               used up to a cap
 0x014   LEAK_SHIFT       RW    3:0 accumulator leak shift s           0
 0x018   LOOP_SHIFT       RW    5:0 GAIN_SHIFT, 13:8 PHASE_SHIFT,      0x00202020
                                21:16 SLOPE_SHIFT
@@ -126,10 +126,12 @@ cycle a block, and a read is answered within 2N + 8 core cycles of its
 request reaching the core domain.
 
 ``DESKEW_CYCLES`` reads back as written. The window used is the smaller of
-the register and 225 cycles at N = 16 and 32, so that a waiting lane is
-released before it drops its marker on its own (specification, Joined set
-and release). At N = 64 every value is used. A write takes effect one cycle
-later.
+the register and a cap, so that a waiting lane is released before it drops
+its marker on its own and a member's buffer holds the whole wait
+(specification, Joined set and release). At N = 16 the cap is 225 cycles
+while no lane is joined and 123 while lanes are joined (225 and 86 at
+N = 32, none and 306 at N = 64). A write takes effect one cycle later, and
+the cap follows a change of the joined set one cycle later.
 
 ``BLOCK_COUNT`` counts a block start in the cycle after it. ``DROP_COUNT``
 counts a dropped block two cycles after it is dropped, which is the first

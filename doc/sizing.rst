@@ -67,10 +67,12 @@ of two because the pointers are Gray coded.
   own. The link carries 122.88 M words/s in 125 MHz slots, so 1.7% of the
   slots are idle, and a word that waits for a slot shifts the occupancy by at
   most one entry.
-* Deskew window (12 entries). The earliest joined lane may run 24 samples
-  ahead of the latest, and at a marker the joined lanes wait up to the same
-  window for a lane that is joining. The window opens at the first joined
-  flag, so the skew and the wait share the same 24 samples.
+* Lane skew (12 entries). The earliest joined lane may run 24 samples
+  ahead of the latest. The members flag together, paced by the latest, so
+  the earliest holds its lead when the window opens and keeps filling while
+  the members wait. While J runs the window is capped so that the lead, a
+  hop, the two slot entries and the wait fit the buffer (specification,
+  Joined set and release).
 
 ====================================  =====  =====  =====
 Term, in entries                      N=16   N=32   N=64
@@ -79,7 +81,7 @@ One block, N/4                        4      8      16
 Framer's lead                         1      1      1
 Pointer synchronization               4      4      4
 Idle and marker slots                 2      2      2
-Deskew window, 24 samples             12     12     12
+Lane skew, 24 samples                 12     12     12
 Sum                                   23     27     35
 ``ELASTIC_DEPTH``                     32     32     64
 Simulated worst occupancy             16     16     16

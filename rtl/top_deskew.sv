@@ -1,7 +1,7 @@
 // Deskew and block start. We keep the joined set J and, at each alignment
-// marker, wait up to DESKEW_CYCLES (capped at WINDOW_LIMIT) for the flags of
-// every joined and waiting lane, then release, join or drop each lane from one
-// central register. Block starts are issued when every member holds a full
+// marker, wait up to DESKEW_CYCLES (capped) for the flags of every joined and
+// waiting lane, then release, join or drop each lane from one central
+// register. Block starts are issued when every member holds a full
 // hop, the main window is ready and MIN_START_SPACING cycles have passed since
 // the last start.
 
@@ -42,7 +42,7 @@ module top_deskew
   localparam int IGNORE_CYCLES = 8;
   localparam int SPACING_W = $clog2(MIN_START_SPACING + 1);
 
-  // Deskew window cap
+  // Deskew window caps
   // A waiting lane pops its marker on its own once its reader sees
   // ELASTIC_DEPTH - 4 entries, as early as ELASTIC_DEPTH - 6 entries of 9.154
   // cycles (two samples at +100 ppm) after its flag, less two cycles of
@@ -52,6 +52,17 @@ module top_deskew
   localparam int ENTRY_MILLICYCLES = 9154;
   localparam int WINDOW_LIMIT = (ELASTIC_DEPTH - 6) * ENTRY_MILLICYCLES / 1000 - 2 - 3 - IGNORE_CYCLES;
   localparam int WINDOW_MAX = (WINDOW_LIMIT < 511) ? WINDOW_LIMIT : 511;
+
+  // While J runs, the members flag together, paced by the latest one, and
+  // hold their markers until the release. The earliest member then holds its
+  // lead of up to 24 samples (SKEW_ENTRIES) and a hop, and fills for the
+  // whole window, so the window is capped to what is left of its buffer less
+  // the idle and marker slots, and the five cycles from its stop to the
+  // window and from the release back to it: 123 cycles at N = 16, 86 at 32
+  // and 306 at 64.
+  localparam int SKEW_ENTRIES = 12;
+  localparam int MEMBER_LIMIT = (ELASTIC_DEPTH - SKEW_ENTRIES - HOP / 2 - 2) * ENTRY_MILLICYCLES / 1000 - 5;
+  localparam int MEMBER_MAX = (MEMBER_LIMIT < WINDOW_MAX) ? MEMBER_LIMIT : WINDOW_MAX;
 
   // The flags and hop positions come straight from the lane flops, across
   // up to half the die. Only the release decision and the few flops that
@@ -131,8 +142,12 @@ module top_deskew
   assign leave = joined & (~lane_enable | ~sts_locked | sts_overflow | (~sts_member & settled));
 
   // window cap, registered off the flag path
+  logic [8:0] window_max;
+
+  assign window_max = joined_empty ? 9'(WINDOW_MAX) : 9'(MEMBER_MAX);
+
   always_ff @(posedge clk) begin
-    window_limit <= (deskew_cycles > 9'(WINDOW_MAX)) ? 9'(WINDOW_MAX) : deskew_cycles;
+    window_limit <= (deskew_cycles > window_max) ? window_max : deskew_cycles;
   end
 
   // Flag ages count the cycles a waiting lane has shown its flag, up to

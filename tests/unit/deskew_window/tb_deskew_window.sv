@@ -1,4 +1,5 @@
-// Deskew window against the waiting lanes' own marker drop
+// Deskew window against the waiting lanes' own marker drop and the members'
+// elastic buffers
 
 module tb_deskew_window;
   import ral_pkg::*;
@@ -37,6 +38,18 @@ module tb_deskew_window;
   localparam int  OUTLIER = 5;
   localparam logic [LANES-1:0] ALIGNED = ~(LANES'(1) << OUTLIER);
 
+  // Held members
+  // The markers are 1,498 data blocks apart, 374 blocks at N = 16, so that the
+  // start held by a 225-cycle window is paid back at 0.62 cycles a block
+  // before the next marker.
+  localparam real FAST_ENTRY_CYCLES = ENTRY_CYCLES / 1.0001;
+  localparam int  HELD_MARKER_ENTRIES = 1_498;
+  localparam int  HELD_MARKERS = 6;
+  localparam int  ENABLE_DELAY = 2_000;
+  localparam int  UNALIGNED = 4;
+  localparam logic [LANES-1:0] HELD_MEMBERS = ~(LANES'(1) << UNALIGNED);
+  localparam real MEMBER_LEADS [LANES] = '{21.0, 15.4, 15.0, 12.4, 0.0, 6.6, 6.2, 19.0};
+
   int marker_period;
   int marker_phase [LANES];
   int drop_after;
@@ -68,6 +81,22 @@ module tb_deskew_window;
     end
   end
 
+  // Member occupancy
+  // A member stops at its marker holding its lead over the latest member
+  // (lead / 2 entries) and, at worst, a full hop. Its writer goes on at
+  // +100 ppm until the marker pops. Only the held-members case checks it.
+  bit               hold_check = 1'b0;
+  real              member_lead [LANES];
+  real              occupancy [LANES];
+  logic [LANES-1:0] overflow;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      occupancy[i] = member_lead[i] / 2.0 + real'(N / 4) + real'(cycle - stop_cycle[i]) / FAST_ENTRY_CYCLES;
+      overflow[i] = hold_check && member[i] && at_marker[i] && occupancy[i] > real'(ELASTIC_DEPTH);
+    end
+  end
+
   // event counts of one case
   int     errors = 0;
   int     case_errors;
@@ -78,6 +107,10 @@ module tb_deskew_window;
   longint first_join [LANES];
   longint first_stop;
   longint first_release;
+  int     overflows [LANES];
+  int     member_releases [LANES];
+  int     top_drops [LANES];
+  longint longest_stop;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -88,16 +121,28 @@ module tb_deskew_window;
       drop_in <= '0;
       sts_marker <= '0;
       sts_member <= '0;
+      sts_overflow <= '0;
     end else begin
       release_in <= frm_release;
       join_in <= frm_join;
       drop_in <= frm_drop;
       sts_marker <= at_marker;
       sts_member <= member;
+      sts_overflow <= overflow;
       for (int i = 0; i < LANES; i++) begin
-        if (pop[i]) begin
+        // An overflow flushes the buffer, and the marker with it.
+        if (overflow[i]) begin
+          at_marker[i] <= 1'b0;
+          overflows[i]++;
+          $display("ERROR at %0d: lane %0d overflows with %.2f entries, %0d cycles after it stopped at its marker",
+                   cycle, i, occupancy[i], cycle - stop_cycle[i]);
+          case_errors++;
+        end else if (pop[i]) begin
           at_marker[i] <= 1'b0;
           if (!release_in[i] && !drop_in[i]) own_drops[i]++;
+          if (release_in[i] && member[i]) member_releases[i]++;
+          if (drop_in[i] && !member[i]) top_drops[i]++;
+          if (release_in[i] && cycle - stop_cycle[i] > longest_stop) longest_stop = cycle - stop_cycle[i];
         end else if (marker_due[i] && !at_marker[i]) begin
           at_marker[i] <= 1'b1;
           stop_cycle[i] = cycle + 1;
@@ -109,7 +154,7 @@ module tb_deskew_window;
           case_errors++;
         end
 
-        if (drop_in[i]) begin
+        if (drop_in[i] || overflow[i]) begin
           member[i] <= 1'b0;
         end else if (at_marker[i] && release_in[i] && join_in[i]) begin
           member[i] <= 1'b1;
@@ -191,11 +236,89 @@ module tb_deskew_window;
     errors += case_errors;
   endtask
 
+  // Held members: J forms from the aligned lanes with the unaligned lane
+  // disabled, which is enabled ENABLE_DELAY cycles later with its markers half
+  // a marker period away. From then on it holds every release of J for the
+  // whole window, and the members write on behind their markers.
+  task automatic run_member_hold(input int window, input real greatest_lead, input int drop);
+    longint formed;
+    longint finish;
+    real    peak;
+    int     overflow_count;
+
+    rst <= 1'b1;
+    lane_enable <= '0;
+    sts_locked <= '0;
+    deskew_cycles <= 9'(window);
+    drop_after = drop;
+    marker_period = int'(HELD_MARKER_ENTRIES * ENTRY_CYCLES);
+    for (int i = 0; i < LANES; i++) begin
+      marker_phase[i] = i == UNALIGNED ? FIRST_MARKER + marker_period / 2 : FIRST_MARKER;
+      member_lead[i] = i == 0 ? greatest_lead : MEMBER_LEADS[i];
+      own_drops[i] = 0;
+      joins[i] = 0;
+      member_drops[i] = 0;
+      markers[i] = 0;
+      first_join[i] = -1;
+      overflows[i] = 0;
+      member_releases[i] = 0;
+      top_drops[i] = 0;
+    end
+    first_stop = -1;
+    first_release = -1;
+    longest_stop = 0;
+    case_errors = 0;
+    hold_check = 1'b1;
+    repeat (4) @(posedge clk);
+    case_start = cycle;
+    rst <= 1'b0;
+    lane_enable <= HELD_MEMBERS;
+    sts_locked <= '1;
+
+    // J forms at the first marker
+    while (joined != HELD_MEMBERS && cycle < case_start + FIRST_MARKER + marker_period / 2) @(posedge clk);
+    formed = cycle;
+    repeat (ENABLE_DELAY) @(posedge clk);
+    lane_enable <= '1;
+
+    finish = case_start + FIRST_MARKER + HELD_MARKERS * marker_period + 1_000;
+    while (cycle < finish) @(posedge clk);
+
+    // The members go on at every marker and the unaligned lane is aged out
+    // at each of its own.
+    check(joined == HELD_MEMBERS, $sformatf("DESKEW_CYCLES %0d, members held: joined %02x, expected %02x",
+                                            window, joined, HELD_MEMBERS));
+    for (int i = 0; i < LANES; i++) begin
+      if (HELD_MEMBERS[i]) begin
+        check(joins[i] == 1 && first_join[i] >= 0 && first_join[i] <= formed,
+              $sformatf("lane %0d: %0d joins, first at %0d", i, joins[i], first_join[i]));
+        check(member_drops[i] == 0, $sformatf("lane %0d dropped as a member %0d times", i, member_drops[i]));
+        check(member_releases[i] == markers[i] - 1 && member_releases[i] >= HELD_MARKERS,
+              $sformatf("lane %0d released as a member at %0d of %0d markers", i, member_releases[i], markers[i]));
+      end else begin
+        check(joins[i] == 0, $sformatf("lane %0d joined %0d times", i, joins[i]));
+        check(top_drops[i] == markers[i] && markers[i] >= HELD_MARKERS,
+              $sformatf("lane %0d aged out at %0d of %0d markers", i, top_drops[i], markers[i]));
+      end
+      check(own_drops[i] == 0, $sformatf("lane %0d dropped %0d of %0d markers on its own", i, own_drops[i], markers[i]));
+    end
+
+    overflow_count = 0;
+    foreach (overflows[i]) overflow_count += overflows[i];
+    peak = greatest_lead / 2.0 + real'(N / 4) + real'(longest_stop) / FAST_ENTRY_CYCLES;
+    $display("%s DESKEW_CYCLES %0d, members held, lead up to %.1f samples: joined %02x, %0d overflows, stops up to %0d cycles (%.1f entries at that lead), lane %0d aged out at %0d of %0d markers",
+             case_errors == 0 ? "ok  " : "FAIL", window, greatest_lead, joined, overflow_count, longest_stop, peak,
+             UNALIGNED, top_drops[UNALIGNED], markers[UNALIGNED]);
+    hold_check = 1'b0;
+    errors += case_errors;
+  endtask
+
   // Self-drop delays from the stop at a marker: the paced one takes the
   // ELASTIC_DEPTH - 5 entries after the marker at the sample rate, and the
   // early one counts an entry brought forward by an idle slot and two cycles
   // of pointer synchronization.
   int windows [6] = '{120, 180, 256, 300, 400, 511};
+  int held_windows [7] = '{247, 120, 180, 256, 300, 400, 511};
   int paced;
   int early;
 
@@ -208,6 +331,10 @@ module tb_deskew_window;
       run_case(windows[w], paced, 1'b0, "paced");
       run_case(windows[w], early, 1'b0, "early");
       run_case(windows[w], early, 1'b1, "early");
+    end
+    foreach (held_windows[w]) begin
+      run_member_hold(held_windows[w], 21.0, early);
+      run_member_hold(held_windows[w], 24.0, early);
     end
     $display("%s tb_deskew_window: %0d errors", errors == 0 ? "PASS" : "FAIL", errors);
     if (errors != 0) $fatal(1, "tb_deskew_window failed");

@@ -74,9 +74,6 @@ Open items, each also in `signoff/pending` where a check judges it:
 - `make signoff` has not run from a clean checkout in one call.
 - The lane views hold only the nominal late path (see the integration
   notes); flat timing covers it.
-- The deskew window cap protects waiting lanes only. A member holds its
-  marker, and a 225-cycle wait on top of a held-start backlog of N/4
-  entries can overflow a member's buffer.
 - The surviving mutants stay in the figures; the butterfly's `line_first`
   reset is proved unable to change an output under the specification's
   reset (`tests/unit/mutants/run.sh`).
