@@ -178,8 +178,8 @@ Joined set and release
 The top keeps the joined set J and the waiting set, the lanes that are locked,
 enabled by ``LANE_ENABLE`` and not joined. ``top_deskew`` opens a deskew
 window of W core cycles, where W is ``DESKEW_CYCLES`` (120 by default: 24
-samples, one rclk slot and a synchronizer cycle) capped at 225 at N = 16 and
-32, with no cap at N = 64. It opens as follows:
+samples, one rclk slot and a synchronizer cycle) capped as below. It opens as
+follows:
 
 * While J is not empty, only the flag of a joined lane opens the window.
 * While J is empty, the flag of any waiting lane opens it.
@@ -217,8 +217,30 @@ bring one entry early, so the drop can come ``ELASTIC_DEPTH`` - 6 entries of
 9.154 cycles (two samples at +100 ppm) after the flag, less two cycles of
 pointer synchronization, which is 236 cycles at a depth of 32. The release
 reaches the lane W + 3 cycles after it stopped, and a flag can be ignored for
-eight cycles, so W is at most 225. At a depth of 64 the same sum gives 517,
-above the register's range.
+eight cycles, so W is at most 225 while J is empty. At a depth of 64 the same
+sum gives 517, above the register's range.
+
+While J is not empty the cap also keeps the members' buffers from
+overflowing. The members flag together, paced by the latest one, and hold
+their markers until the release, so the earliest member stops with its lead
+of up to 24 samples (12 entries) and up to a hop (N/4 entries) behind its
+marker and fills for the whole window. It has ``ELASTIC_DEPTH`` less those
+and the two idle and marker slots, 14 entries at N = 16, and five cycles go
+from its stop to the window and from the release back to it. W is therefore
+at most 14 x 9.154 - 5 = 123 cycles while J is not empty. The caps are:
+
+=====  ==============  ==================
+N      J empty         J not empty
+=====  ==============  ==================
+16     225             123
+32     225             86
+64     none (511)      306
+=====  ==============  ==================
+
+At N = 16 the cap of 123 covers the default window, so a lane up to 24
+samples behind the latest member still joins. At N = 32 a lane joins a
+running J only within 86 cycles of the members' flags, about 17 samples
+behind the latest member less the slot and the synchronizer cycle.
 
 Markers carry no count, so the flags of two markers can only be told apart
 when they are further apart than the skew between lanes plus the window.
@@ -786,8 +808,27 @@ alignment SRAMs in the west, the engine, the combiner root, the two
 accumulator SRAMs against the north edge, ``top_track`` and ``top_deskew`` in
 the centre, the residual output in the east, and the two DFE register columns
 at about x = 120 um and x = 520 um. The band's lowest 12 um holds the top-side
-register of each lane bus directly above its lane. Sizes and margins follow
-from trial synthesis and are recorded with the runs.
+register of each lane bus directly above its lane. The release decision of
+``top_deskew`` (the release registers and the gates between the lanes'
+``sts_marker`` and ``sts_hop_pos`` pins and them) is fenced in a 40 x 18 um
+region below the accumulator SRAMs at the band's centre, so that every
+lane's hop to it is at most half the die. Sizes and margins follow from
+trial synthesis and are recorded with the runs.
+
+The core_clk tree is our own down to the lane pins and the roots of the
+band's branches. A port buffer under the pin feeds a root at the centre, two
+halfway repeaters, two quarter-point buffers, four buffers above lane pairs
+and a leaf above each lane's ``core_clk`` pin, so every lane sees the same
+trunk. The band's registers hang on four branches fed from the pair
+buffers, one a quarter. The clock gates of each half share a branch from
+that half's repeater, except that a gate of more than 512 registers gets a
+root buffer of its own beside it, fed from the same repeater, so that the
+deep tree below it does not make it the band's latest branch. The tree
+builder fills in the branches. Delay buffers then bring the mean arrival of
+every branch to the lanes' registers, which is the arrival at the lane pins
+plus the lane's mean core_clk insertion from its pin. That insertion is
+written beside the lane's views from its routed database, with the same
+derates as the top's own arrivals.
 
 The top is fed at points on its M7 supply straps that stand for the hub's
 grid. The points are set in the top's sign-off configuration and listed in
