@@ -239,10 +239,11 @@ ral_top-vt:
 
 # Route, fill and finish of the placed ECO, alone when a route is repeated.
 # A route that stops on a pin without an access point (DRT-1231) is
-# started again once that pin's net has lost its wire, up to twice; the
-# stopped route's log is kept as eco_route_N.log.
+# started again once that pin's net has lost its wire; the stopped route's
+# log is kept as eco_route_N.log. Each stop names one pin, and run 22's ECO
+# stopped on three different scan pins in three tries, so it gets eight.
 ral_top-eco-route:
-	for try in 1 2 3; do \
+	for try in 1 2 3 4 5 6 7 8; do \
 	  if DATABASE=$(TOP_ECO)/ral_top/objects/eco_placed.odb NETS=$(TOP_ECO)/ral_top/objects/eco_nets.txt \
 	    FILLERS="$$(cat $(TOP_ECO)/ral_top/objects/eco_fillers.txt)" OUTPUT=$(TOP_ECO)/ral_top/results/6_1_fill.odb \
 	    DRC_REPORT=$(TOP_ECO)/ral_top/reports/eco_route_drc.rpt THREADS=$(NUM_CORES) \
@@ -250,7 +251,7 @@ ral_top-eco-route:
 	    break; \
 	  fi; \
 	  cp $(TOP_ECO)/ral_top/logs/eco_route.log $(TOP_ECO)/ral_top/logs/eco_route_$$try.log; \
-	  if [ $$try -eq 3 ] || ! grep -q "DRT-1231" $(TOP_ECO)/ral_top/logs/eco_route.log; then \
+	  if [ $$try -eq 8 ] || ! grep -q "DRT-1231" $(TOP_ECO)/ral_top/logs/eco_route.log; then \
 	    echo "ECO route failed: $(TOP_ECO)/ral_top/logs/eco_route_$$try.log"; exit 1; \
 	  fi; \
 	  $(MAKE) TOP_ECO=$(TOP_ECO) ral_top-eco-release || exit 1; \

@@ -822,8 +822,9 @@ and a leaf above each lane's ``core_clk`` pin, so every lane sees the same
 trunk. The band's registers hang on four branches fed from the pair
 buffers, one a quarter. The clock gates of each half share a branch from
 that half's repeater, except that a gate of more than 512 registers gets a
-root buffer of its own beside it, fed from the same repeater, so that the
-deep tree below it does not make it the band's latest branch. The tree
+root buffer of its own beside it, so that the deep tree below it does not
+make it the band's latest branch. Those roots hang on a feed buffer beside
+the repeater, which keeps their long wires off the trunk. The tree
 builder fills in the branches. Delay buffers then bring the mean arrival of
 every branch to the lanes' registers, which is the arrival at the lane pins
 plus the lane's mean core_clk insertion from its pin. That insertion is
