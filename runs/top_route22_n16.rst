@@ -87,14 +87,14 @@ Clocks on the routed database
 ``make measure-clocks`` on the routed top (``build/measure_run22``), flat
 over the top and its lanes at the slow corner with the 5% late derate:
 
-============================  ==========  ==========
-Figure                        Measured    Limit
-============================  ==========  ==========
-core_clk insertion            571.9 ps    600 ps
-core_clk skew                 118.1 ps    100 ps
+============================  ==================  ==========
+Figure                        Measured            Limit
+============================  ==================  ==========
+core_clk insertion            571.9 ps            600 ps
+core_clk skew                 118.1 ps            100 ps
 Lanes' registers              492.5 to 568.8 ps
 Top's registers               453.8 ps up
-============================  ==========  ==========
+============================  ==================  ==========
 
 The routed tree is not the tree the stage balanced. Read branch by branch
 on the routed database, the west gate root's input arrives at 267.3 ps and

@@ -147,15 +147,21 @@ foreach pair {0 1 2 3} {
   lappend register_nets [add_clock_buffer clock_band_root$pair BUFx16f_ASAP7_75t_L $x $band_y [lindex $level2 $pair]]
 }
 set gate_nets {}
+set feed_nets {}
 foreach half {0 1} {
   lappend gate_nets [add_clock_buffer clock_gate_root$half BUFx16f_ASAP7_75t_L [lindex $repeater_x $half] $band_y [lindex $repeaters $half]]
+  lappend feed_nets [add_clock_buffer clock_gate_feed$half BUFx16f_ASAP7_75t_L [lindex $repeater_x $half] \
+    [expr {$band_y + 2 * $row_height}] [lindex $repeaters $half]]
 }
 
 # A gate of more than 512 registers gets four levels of tree below it. On
 # the shared gate branch such a gate came out the band's latest (the loop's
 # s0 gate 86 ps behind the lanes' registers in top run 22, which no delay
-# can take back), so each gets a root of its own beside it, fed from its
-# half's repeater, and skips the shared branch's two levels.
+# can take back), so each gets a root of its own beside it and skips the
+# shared branch's two levels. The roots hang on a feed buffer beside the
+# half's repeater. Wired to the repeater itself, their long net made the
+# west repeater 74 ps slower than the east one once routed, and the west
+# lanes with it.
 set large_gate 512
 set direct_roots 0
 set ::ral_sram_clock_pins {}
@@ -172,7 +178,7 @@ foreach iterm $band_sinks {
       lassign [$iterm getAvgXY] ok x y
       set name clock_gate_root[expr {2 + $direct_roots}]
       incr direct_roots
-      $iterm connect [add_clock_buffer $name BUFx16f_ASAP7_75t_L $x [expr {$y - $row_height}] [lindex $repeaters $half]]
+      $iterm connect [add_clock_buffer $name BUFx16f_ASAP7_75t_L $x [expr {$y - $row_height}] [lindex $feed_nets $half]]
       utl::info FLW 158 "[$inst getName] ([expr {[llength [$gated getITerms]] - 1}] sinks) gets $name of its own."
     } else {
       $iterm connect [lindex $gate_nets $half]
