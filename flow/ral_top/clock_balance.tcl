@@ -218,9 +218,22 @@ dict for {group gap} $gaps {
   }
   add_delays $group [dict get $inputs $group] [expr {max(0, int(floor($gap / $step)))}]
 }
-estimate_parasitics -placement
-dict for {group gap} [branch_gaps $sinks $target] {
-  add_delays $group [dict get $inputs $group] [expr {max(0, int(round($gap / $step)))}]
+# Then one buffer at a time to each branch that is still more than half a
+# step early. A buffer in front of a small gate delays it less than the
+# measured step, and one rounding pass left 32-register gates of the loop
+# 15 to 20 ps early.
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  set late 0
+  dict for {group gap} [branch_gaps $sinks $target] {
+    if {$gap > $step / 2} {
+      add_delays $group [dict get $inputs $group] 1
+      incr late
+    }
+  }
+  if {$late == 0} {
+    break
+  }
 }
 estimate_parasitics -placement
 

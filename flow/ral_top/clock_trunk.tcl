@@ -151,7 +151,7 @@ set feed_nets {}
 foreach half {0 1} {
   lappend gate_nets [add_clock_buffer clock_gate_root$half BUFx16f_ASAP7_75t_L [lindex $repeater_x $half] $band_y [lindex $repeaters $half]]
   lappend feed_nets [add_clock_buffer clock_gate_feed$half BUFx16f_ASAP7_75t_L [lindex $repeater_x $half] \
-    [expr {$band_y + 2 * $row_height}] [lindex $repeaters $half]]
+    [expr {$band_y + 2 * $row_height}] $root_net]
 }
 
 # A gate of more than 512 registers gets four levels of tree below it. On
@@ -159,9 +159,10 @@ foreach half {0 1} {
 # s0 gate 86 ps behind the lanes' registers in top run 22, which no delay
 # can take back), so each gets a root of its own beside it and skips the
 # shared branch's two levels. The roots hang on a feed buffer beside the
-# half's repeater. Wired to the repeater itself, their long net made the
-# west repeater 74 ps slower than the east one once routed, and the west
-# lanes with it.
+# half's repeater, fed from the root as the repeater is. Wired to the
+# repeater itself, their long net made the west repeater 74 ps slower than
+# the east one once routed, and the west lanes with it. Behind the
+# repeater, the feed put the s0 gate 40.7 ps behind the lanes.
 set large_gate 512
 set direct_roots 0
 set ::ral_sram_clock_pins {}
