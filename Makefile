@@ -275,10 +275,13 @@ ral_top-eco-finish:
 # The top's final database (ral_top-final below)
 $(TOP_FINAL)/6_final.odb: $(BUILD)/ral_top/results/6_final.odb
 	$(MAKE) ral_top-final
+# The ECO aims 10 ps over hold: in run 23's, routing its changed nets took
+# the fast corner's worst hold from the -1.0 ps that it read to -5.8 ps.
+TOP_FINAL_ECO_SETTINGS ?= CLOCK_MOVE=0 CLOCK_LATEST=100000 HOLD_MARGIN=10
 ral_top-final:
 	$(MAKE) ral_top-vt TOP_VT=$(TOP_FINAL_WORK)/vt1
 	$(MAKE) ral_top-eco TOP_ECO_DATABASE=$(TOP_FINAL_WORK)/vt1/ral_top/results/6_1_fill.odb TOP_ECO=$(TOP_FINAL_WORK)/eco \
-	  TOP_ECO_SETTINGS="CLOCK_MOVE=0 CLOCK_LATEST=100000"
+	  TOP_ECO_SETTINGS="$(TOP_FINAL_ECO_SETTINGS)"
 	$(MAKE) ral_top-vt BUILD=$(TOP_FINAL_WORK)/eco TOP_VT=$(TOP_FINAL_WORK)/vt2 TOP_VT_SETTINGS="VT_FLOPS=1" \
 	  LANE_ROUTED_VIEWS=$(LANE_ROUTED_VIEWS) LANE_ABSTRACT=$(LANE_ABSTRACT)
 

@@ -75,6 +75,30 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and chains are stitched after placement"
 
+# The loop's first carry group adds no carry of its own (carry_in in the
+# loop unit), so its carry into group 1 is at most 1 and bit 1 is always 0.
+[[retimed]]
+registers = [
+  "u_track.issue_carry[1]",
+  "u_track.held_i_carry_n[0][1]",
+  "u_track.held_i_carry_n[1][1]",
+  "u_track.held_i_carry_n[2][1]",
+  "u_track.held_i_carry_n[3][1]",
+  "u_track.held_i_carry_n[4][1]",
+  "u_track.held_i_carry_n[5][1]",
+  "u_track.held_i_carry_n[6][1]",
+  "u_track.held_i_carry_n[7][1]",
+  "u_track.held_q_carry_n[0][1]",
+  "u_track.held_q_carry_n[1][1]",
+  "u_track.held_q_carry_n[2][1]",
+  "u_track.held_q_carry_n[3][1]",
+  "u_track.held_q_carry_n[4][1]",
+  "u_track.held_q_carry_n[5][1]",
+  "u_track.held_q_carry_n[6][1]",
+  "u_track.held_q_carry_n[7][1]",
+]
+reason = "Synthesis removes these flops, which hold 0 (issue_carry[1]) or 1 (the held copies) from their first load on: the first group of carry_in adds no carry of its own, so its carry into group 1 is at most 1 and bit 1 is 0. Before that first load the RTL copies hold any value, so what they feed rests on the random runs."
+
 # Coverage exclusions
 [[coverage.exclude]]
 module = "fft_twiddle_rom"

@@ -17,6 +17,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 600
 PLATFORM_VIEWS = /opt/orfs/flow/platforms/asap7
 LANE_VIEWS ?= $(FLOW_DIR)/../build/ral_lane/abstract
 export SYNTH_BLACKBOXES = ral_lane
+# Memories of the RTL become flops named by word and bit before synthesis
+# (flow/synth/memories.tcl)
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth/memories.tcl
 export ADDITIONAL_LEFS = $(PLATFORM_VIEWS)/lef/fakeram_256x64.lef \
   $(PLATFORM_VIEWS)/lef/fakeram7_64x256.lef \
   $(LANE_VIEWS)/ral_lane.lef

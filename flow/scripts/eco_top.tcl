@@ -953,6 +953,39 @@ proc size_kept {driver guards} {
 # first top ECOs without the steps that were written after them.
 set setup_target [setting SETUP_TARGET 5]
 set slew_target [expr {[setting SLEW_LIMIT 320] * (1 - [setting SLEW_MARGIN 5] / 100.0)}]
+# A buffer of the driver's flavour (LOAD_BUFFER) beside a driver takes
+# every load of its net, where the setup slack through the driver can pay
+# for it. Returns 1 when it went in.
+set load_buffers 0
+proc buffer_loads {driver reason} {
+  global units setup_target estimated load_buffers
+  set name [get_full_name $driver]
+  set inst [get_cells -of_objects $driver]
+  set cell [get_property $inst ref_name]
+  if {![regexp {_ASAP7_75t_([RLS]+)$} $cell -> flavour]} {
+    return 0
+  }
+  set buffer [string map [list FLAVOUR $flavour] [setting LOAD_BUFFER BUFx4f_ASAP7_75t_FLAVOUR]]
+  set net [get_nets -of_objects $driver]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set slack [through_slack $driver max slow]
+  if {$slack < $setup_target + [setting LOAD_BUFFER_DELAY 25]} {
+    utl::warn FLW 136 [format "%s: no larger size, and %.1f ps of setup through it is too little for a buffer." $name $slack]
+    return 0
+  }
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok x y
+  incr load_buffers
+  # insert_buffer stops (EST-0104) on parasitics that were read before the
+  # last legalisation; the estimates stand in until the refresh below
+  estimate_parasitics -placement
+  dict set estimated [get_full_name $net] 1
+  insert_buffer -net $net -load_pins $loads -buffer_cell [lindex [get_lib_cells */$buffer] 0] \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+    -buffer_name eco_${reason}_$load_buffers -net_name eco_${reason}_$load_buffers
+  utl::info FLW 137 [format "%s: no larger size; %s eco_%s_%d beside it takes its %d loads (%.1f ps of setup through it before)." \
+    $name $buffer $reason $load_buffers [llength $loads] $slack]
+  return 1
+}
 proc slew_pins {corner} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators -scenes $corner -max_count 1000000
@@ -985,8 +1018,19 @@ foreach name $slew_sizing_pins {
   set inst [get_cells -of_objects $driver]
   set cell [get_property $inst ref_name]
   set sizes [larger_sizes $cell]
-  if {[string match {clkbuf_*} [get_full_name $inst]] || [string match {clock_*} [get_full_name $inst]]
-      || [llength $sizes] == 0} {
+  if {[string match {clkbuf_*} [get_full_name $inst]] || [string match {clock_*} [get_full_name $inst]]} {
+    utl::warn FLW 133 [format "%s: %s (%s) is a clock tree cell, %.1f ps of slew left." \
+      [get_full_name $net] [get_full_name $inst] $cell [net_slew $net]]
+    continue
+  }
+  if {[llength $sizes] == 0} {
+    # A hold buffer (HB2xp67 and the like) has no larger size: a buffer
+    # beside it takes its loads and drives the wire (top run 23's final
+    # database kept hold32506/Y at 517.8 ps of slew, against 320 ps)
+    if {[setting SLEW_BUFFER 1] && [buffer_loads $driver slew]} {
+      incr resized_for_slew
+      continue
+    }
     utl::warn FLW 133 [format "%s: %s (%s) has no larger size here, %.1f ps of slew left." \
       [get_full_name $net] [get_full_name $inst] $cell [net_slew $net]]
     continue
@@ -1015,8 +1059,12 @@ foreach name $slew_sizing_pins {
   utl::info FLW 134 [format "%s: %s %s to %s, slew %.1f to %.1f ps." [get_full_name $net] [get_full_name $inst] \
     $cell $best $before $best_slew]
 }
-utl::info FLW 135 "$resized_for_slew drivers resized for slew."
+utl::info FLW 135 "$resized_for_slew drivers resized or buffered for slew."
 place_changed
+if {$load_buffers > 0} {
+  # as after the load step below
+  refresh_parasitics $estimated
+}
 report_state "After slew resizing"
 
 # Load by resizing
@@ -1060,28 +1108,10 @@ foreach name [expr {[setting LOAD_SIZING 1] ? [load_pins] : {}}] {
     continue
   }
   # No size of its own does it (an AOI21x1 has none larger in the kit): a
-  # buffer of the driver's flavour beside the driver takes every load,
-  # where the setup slack through the driver can pay for it
-  regexp {_ASAP7_75t_([RLS]+)$} $cell -> flavour
-  set buffer [string map [list FLAVOUR $flavour] [setting LOAD_BUFFER BUFx4f_ASAP7_75t_FLAVOUR]]
-  set net [get_nets -of_objects $driver]
-  set loads [get_pins -of_objects $net -filter "direction == input"]
-  set slack [through_slack $driver max slow]
-  if {$slack < $setup_target + [setting LOAD_BUFFER_DELAY 25]} {
-    utl::warn FLW 136 [format "%s: no larger size, and %.1f ps of setup through it is too little for a buffer." $name $slack]
-    continue
+  # buffer beside the driver takes every load
+  if {[buffer_loads $driver load]} {
+    incr resized_for_load
   }
-  lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok x y
-  incr resized_for_load
-  # insert_buffer stops (EST-0104) on parasitics that were read before the
-  # last legalisation; the estimates stand in until the refresh below
-  estimate_parasitics -placement
-  dict set estimated [get_full_name $net] 1
-  insert_buffer -net $net -load_pins $loads -buffer_cell [lindex [get_lib_cells */$buffer] 0] \
-    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-    -buffer_name eco_load_$resized_for_load -net_name eco_load_$resized_for_load
-  utl::info FLW 137 [format "%s: no larger size; %s eco_load_%d beside it takes its %d loads (%.1f ps of setup through it before)." \
-    $name $buffer $resized_for_load [llength $loads] $slack]
 }
 utl::info FLW 138 "$resized_for_load drivers resized or buffered for load."
 place_changed
