@@ -659,6 +659,26 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - 0
      - 6,729 (58.1%)
      - `lane_route13_n16.rst`_
+   * - top run 22
+     - top, 16
+     - routed, GDS; its final steps stopped in the ECO route (DRT-1231)
+     - -119.3 extracted (-41.6 after the tree)
+     - \-
+     - -50.1 extracted (fast)
+     - 0
+     - 0 (router)
+     - \-
+     - `top_route22_n16.rst`_
+   * - top run 23
+     - top, 16
+     - routed, GDS, final steps, whole sign-off (FAIL: rtl, slack, clocks, electrical, levels)
+     - -124.5 extracted (-9.9 after the tree); +5.1 on the final database
+     - \-
+     - -35.7 extracted (fast); -2.4 on the final database (fast)
+     - 0
+     - 0 (router)
+     - 13,438 (synthesis)
+     - `top_route23_n16.rst`_
 
 .. _trial_synthesis_n32.rst: trial_synthesis_n32.rst
 .. _lane_place_n32.rst: lane_place_n32.rst
@@ -691,6 +711,8 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
 .. _top_eco29_n16.rst: top_eco29_n16.rst
 .. _top_eco31_n16.rst: top_eco31_n16.rst
 .. _lane_route13_n16.rst: lane_route13_n16.rst
+.. _top_route22_n16.rst: top_route22_n16.rst
+.. _top_route23_n16.rst: top_route23_n16.rst
 
 Datapath runs 10 to 13 and loop runs 10 to 12 placed two lines of RTL work
 side by side, and top route run 10 took run 9's placement through the clock
