@@ -48,7 +48,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth floorplan place ci-place signoff-early check-floorplan check-floorplan-top pictures picture-top \
+.PHONY: all ral_top-final-eco ral_top-final-slew synth floorplan place ci-place signoff-early check-floorplan check-floorplan-top pictures picture-top \
   check-floorplan-bad check-flow-stops-bad clean rebuild lane-abstract lane-views handoff signoff \
   scan-shift-ral_lane scan-shift-ral_top scan-shift-bad \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place) \
@@ -112,7 +112,7 @@ ral_lane-eco-finish:
 # Its sign-off, scan shift, measurements and hand-off read it from
 # TOP_FINAL.
 TOP_FINAL_WORK = $(BUILD)/top_final
-TOP_FINAL = $(TOP_FINAL_WORK)/vt2/ral_top/results
+TOP_FINAL = $(TOP_FINAL_WORK)/slew/ral_top/results
 
 # The top reads the lane as a macro through views written from the lane's
 # most advanced database: the final lane after its ECO, or the flow's own
@@ -277,13 +277,54 @@ $(TOP_FINAL)/6_final.odb: $(BUILD)/ral_top/results/6_final.odb
 	$(MAKE) ral_top-final
 # The ECO aims 10 ps over hold: in run 23's, routing its changed nets took
 # the fast corner's worst hold from the -1.0 ps that it read to -5.8 ps.
-TOP_FINAL_ECO_SETTINGS ?= CLOCK_MOVE=0 CLOCK_LATEST=100000 HOLD_MARGIN=10
+# The clock settings name top run 24's cells (runs/top_route24_n16.rst),
+# read on its first threshold-voltage step: leaves of the combiner's
+# r_buffer trees with loads 55 to 95 um away (113.4 ps of clock slew at TT
+# in sign-off) and the loop's s0 leaf 5, whose far port register
+# part_value[69] came 60.4 ps after the port registers' mean (44.4 ps
+# allowed), give their far loads to a buffer of their own; the FFT
+# twiddle's z and im_re registers, which launch the multiplier paths that
+# missed setup by up to 52 ps, take their clock one buffer earlier; and
+# the capturing registers still short get one or two delay cells.
+TW = u_datapath.u_fft.u_pipeline.g_pair?0?.g_twiddle.u_twiddle
+RB = clkbuf_leaf_NUM_u_datapath.u_combiner.g_r_buffer[INDEX].line_clk
+TOP_FINAL_ECO_SETTINGS ?= CLOCK_MOVE=0 CLOCK_LATEST=100000 HOLD_MARGIN=10 \
+  CLOCK_SPLIT='$(subst NUM,4,$(subst INDEX,0,$(RB))) 40 $(subst NUM,6,$(subst INDEX,1,$(RB))) 40 \
+    $(subst NUM,4,$(subst INDEX,2,$(RB))) 50 $(subst NUM,20,$(subst INDEX,1,$(RB))) 40 \
+    $(subst NUM,32,$(subst INDEX,1,$(RB))) 45 $(subst NUM,17,$(subst INDEX,1,$(RB))) 45 \
+    clkbuf_leaf_5_u_track.s0_clk 30' \
+  CLOCK_PIN_EARLY='$(TW).z_*/CLK $(TW).im_re*/CLK' \
+  CLOCK_PIN_DELAY='$(TW).multiple_im?98?*/CLK 38 $(TW).multiple_im?97?*/CLK 38 $(TW).multiple_im?96?*/CLK 38 \
+    $(TW).multiple_im?95?*/CLK 19 $(TW).multiple_re?97?*/CLK 19 $(TW).multiple_re?98?*/CLK 19 \
+    u_accum.c_value_n?124?*/CLK 19 u_accum.c_value_n?125?*/CLK 19 u_accum.c_value_n?62?*/CLK 19 \
+    u_accum.c_negative?1?*/CLK 19 u_accum.c_negative?3?*/CLK 19 u_accum.c_over?1?*/CLK 19 u_accum.c_over?3?*/CLK 19'
 ral_top-final:
 	$(MAKE) ral_top-vt TOP_VT=$(TOP_FINAL_WORK)/vt1
+	$(MAKE) ral_top-final-eco
+# The final database's ECO and second threshold-voltage step, on the first step's result
+ral_top-final-eco:
 	$(MAKE) ral_top-eco TOP_ECO_DATABASE=$(TOP_FINAL_WORK)/vt1/ral_top/results/6_1_fill.odb TOP_ECO=$(TOP_FINAL_WORK)/eco \
 	  TOP_ECO_SETTINGS="$(TOP_FINAL_ECO_SETTINGS)"
 	$(MAKE) ral_top-vt BUILD=$(TOP_FINAL_WORK)/eco TOP_VT=$(TOP_FINAL_WORK)/vt2 TOP_VT_SETTINGS="VT_FLOPS=1" \
 	  LANE_ROUTED_VIEWS=$(LANE_ROUTED_VIEWS) LANE_ABSTRACT=$(LANE_ABSTRACT)
+	$(MAKE) ral_top-final-slew
+
+# Last step: the lane's slew ECO (loads of a net over the slew target split
+# among buffers at the loads) on the second threshold-voltage step's
+# result. On top run 24 the ECO above left the 111 loads of a
+# residual-output select net on one BUFx24, at 421.6 ps of slew.
+TOP_FINAL_VT2 = $(TOP_FINAL_WORK)/vt2/ral_top/results
+ral_top-final-slew:
+	mkdir -p $(TOP_FINAL_WORK)/slew/ral_top/results $(TOP_FINAL_WORK)/slew/ral_top/logs $(TOP_FINAL_WORK)/slew/ral_top/objects $(TOP_FINAL_WORK)/slew/ral_top/reports
+	DATABASE=$(TOP_FINAL_VT2)/6_1_fill.odb SPEF=$(TOP_FINAL_VT2)/6_final.spef SDC=$(TOP_FINAL_VT2)/6_final.sdc \
+	  OUTPUT=$(TOP_FINAL_WORK)/slew/ral_top/results/6_1_fill.odb SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 \
+	  MACRO_LIBS_SLOW="$(TOP_SRAM_LIBS) $(LANE_ROUTED_VIEWS)/ral_lane_slow.lib" \
+	  MACRO_LIBS_FAST="$(TOP_SRAM_LIBS) $(LANE_ROUTED_VIEWS)/ral_lane_fast.lib" \
+	  ECO_WORK=$(TOP_FINAL_WORK)/slew/ral_top/objects REPORTS=$(TOP_FINAL_WORK)/slew/ral_top/reports THREADS=$(NUM_CORES) \
+	  $(OPENROAD) -no_init -exit flow/scripts/eco_slew.tcl > $(TOP_FINAL_WORK)/slew/ral_top/logs/eco_slew.log 2>&1
+	cp $(TOP_FINAL_VT2)/6_final.sdc $(TOP_FINAL_WORK)/slew/ral_top/results/6_1_fill.sdc
+	cp $(TOP_FINAL_VT2)/1_2_yosys.v $(TOP_FINAL_VT2)/scan_chains.txt $(TOP_FINAL_WORK)/slew/ral_top/results/
+	$(MAKE) BUILD=$(TOP_FINAL_WORK)/slew LANE_ABSTRACT=$(LANE_ABSTRACT) ral_top-eco-finish
 
 # Lane through global placement, as in CI
 ci-place:

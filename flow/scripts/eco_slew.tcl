@@ -2,7 +2,7 @@
 # among buffers placed at the loads, then route only the changed nets
 # DATABASE=6_1_fill.odb SPEF=6_final.spef SDC=6_final.sdc OUTPUT=6_1_fill.odb
 #   [SPEF_FAST=...] [SLEW_TARGET=300] [GROUP_LOADS=40] [ECO_WORK=...] [REPORTS=...]
-#   [MACRO_LIBS_SLOW="a.lib b.lib"] [MACRO_LIBS_FAST=...]
+#   [MACRO_LIBS_SLOW="a.lib b.lib"] [MACRO_LIBS_FAST=...] [SIGNAL_LAYERS=M2-M6] [CLOCK_LAYERS=M4-M6]
 #   [THREADS=4] openroad -no_init -exit eco_slew.tcl
 
 foreach name {DATABASE SPEF SDC OUTPUT} {
@@ -123,7 +123,7 @@ set status {}
 foreach inst [$block getInsts] {
   dict set status [$inst getName] [$inst getPlacementStatus]
 }
-set_routing_layers -signal M2-M6 -clock M4-M6
+set_routing_layers -signal [setting SIGNAL_LAYERS M2-M6] -clock [setting CLOCK_LAYERS M4-M6]
 global_route -start_incremental
 
 # Loads in groups by location, a buffer at each group but the driver's own.

@@ -6,6 +6,7 @@
 #   [HOLD_RESIZE_NAMES=hold*]
 #   [SETUP_GUARD=10] [SETUP_LOSS=3] [HOLD_ROUNDS=3] [SETUP_TARGET=5] [SETUP_GAIN=0.5] [SETUP_ROUNDS=2] [GROUP_DISTANCE=10] [MACRO_LIBS_SLOW=...] [MACRO_LIBS_FAST=...]
 #   [LANE_CLOCK_DELAY="u_lane0 82 ..."] [LANE_DELAY_LAST=cell] [CLOCK_PIN_DELAY="pattern ps ..."] [CLOCK_SPLIT="leaf um ..."] [CLOCK_UPSIZE="buffer ..."]
+#   [CLOCK_PIN_EARLY="pattern ..."]
 #   [SIGNAL_LAYERS=M2-M7] [CLOCK_LAYERS=M4-M7] [ECO_WORK=...] [THREADS=4] openroad -no_init -exit eco_top.tcl
 
 source [file join [file dirname [info script]] eco_setup.tcl]
@@ -504,7 +505,8 @@ set lane_delay_step [setting LANE_DELAY_STEP 19]
 # corner in sign-off. LANE_DELAY_LAST names a stronger cell for that place.
 set lane_delay_last [setting LANE_DELAY_LAST ""]
 set lane_delay_cells 0
-if {[setting LANE_CLOCK_DELAY {}] ne "" || [setting CLOCK_PIN_DELAY {}] ne "" || [setting CLOCK_SPLIT {}] ne ""} {
+if {[setting LANE_CLOCK_DELAY {}] ne "" || [setting CLOCK_PIN_DELAY {}] ne "" || [setting CLOCK_SPLIT {}] ne ""
+    || [setting CLOCK_PIN_EARLY {}] ne ""} {
   # the estimates stand in while cells go in (see the load step below)
   estimate_parasitics -placement
 }
@@ -575,6 +577,48 @@ foreach {pattern delay} [setting CLOCK_PIN_DELAY {}] {
   }
 }
 
+# Clock pins a leaf earlier
+# CLOCK_PIN_EARLY gives pin patterns: each matched register clock pin moves
+# from its leaf buffer's net to the net that feeds that buffer, and so takes
+# its clock one buffer earlier. It is for the launching registers of paths
+# that miss setup where their own data pins have slack to spare: on top run
+# 24 the FFT twiddle's z and im registers (722 to 757 ps and 573 ps of
+# setup at their own data pins) launched the multiplier paths that missed
+# by up to 52 ps after the first threshold-voltage step, while a delay at
+# the capturing registers would have taken core_clk's insertion further
+# over 600 ps. Both nets are estimated from placement and routed again as
+# clock nets.
+set early_pins 0
+foreach pattern [setting CLOCK_PIN_EARLY {}] {
+  set pins [get_pins -quiet $pattern]
+  if {[llength $pins] == 0} {
+    utl::error FLW 171 "CLOCK_PIN_EARLY: $pattern matches no pin."
+  }
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set leaf_net [$iterm getNet]
+    set leaf ""
+    foreach candidate [$leaf_net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set leaf [$candidate getInst]
+      }
+    }
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+      utl::error FLW 172 "CLOCK_PIN_EARLY: [get_full_name $pin] is not driven by a clock buffer."
+    }
+    set feed [[$leaf findITerm A] getNet]
+    set before [rise_arrival $pin]
+    $iterm disconnect
+    $iterm connect $feed
+    $feed setSigType CLOCK
+    dict set moved_nets [$leaf_net getName] 1
+    dict set moved_nets [$feed getName] 1
+    incr early_pins
+    utl::info FLW 173 [format "%s: from %s to %s, at %.1f ps before." [get_full_name $pin] [$leaf_net getName] \
+      [$feed getName] $before]
+  }
+}
+
 # Far loads of a clock leaf
 # CLOCK_SPLIT lists leaf buffers, each with a distance in um: the clock pins
 # of its net farther than that from the buffer move to a new buffer of the
@@ -585,6 +629,11 @@ foreach {pattern delay} [setting CLOCK_PIN_DELAY {}] {
 set splits 0
 foreach {leaf distance} [setting CLOCK_SPLIT {}] {
   set inst [$block findInst $leaf]
+  if {$inst eq "NULL"} {
+    # the database escapes the brackets of flattened names
+    set leaf [string map {[ \\[ ] \\]} $leaf]
+    set inst [$block findInst $leaf]
+  }
   if {$inst eq "NULL"} {
     utl::error FLW 145 "CLOCK_SPLIT names $leaf, which is no instance."
   }
@@ -628,7 +677,7 @@ foreach name [setting CLOCK_UPSIZE {}] {
   utl::info FLW 149 "$name is now $clock_strong."
 }
 
-if {$lane_delay_cells > 0 || $splits > 0} {
+if {$lane_delay_cells > 0 || $splits > 0 || $early_pins > 0} {
   place_changed
   refresh_parasitics $moved_nets
   foreach pin [get_pins -quiet */core_clk] {
