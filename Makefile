@@ -258,7 +258,7 @@ ral_top-eco-route:
 	done
 	cp $(BUILD)/ral_top/results/6_final.sdc $(TOP_ECO)/ral_top/results/6_1_fill.sdc
 	cp $(BUILD)/ral_top/results/1_2_yosys.v $(BUILD)/ral_top/results/scan_chains.txt $(TOP_ECO)/ral_top/results/
-	$(MAKE) BUILD=$(TOP_ECO) LANE_ABSTRACT=$(LANE_ABSTRACT) ral_top-eco-finish
+	$(MAKE) BUILD=$(TOP_ECO) LANE_ABSTRACT=$(LANE_ABSTRACT) TOP_ECO_SETTINGS= ral_top-eco-finish
 
 # The nets of the pins that the last ECO route found without an access
 # point lose their wires (ral_top-eco-route calls it)
