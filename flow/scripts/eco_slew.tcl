@@ -134,6 +134,14 @@ set changed {}
 set inserted {}
 foreach name [dict keys $nets] {
   set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    # the database escapes the brackets of flattened names
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL"} {
+    utl::warn FLW 65 "$name is not found in the database and is left."
+    continue
+  }
   if {[$net getSigType] eq "CLOCK"} {
     utl::warn FLW 54 "$name is a clock net and is left to the tree."
     continue
@@ -236,7 +244,7 @@ foreach name [dict keys $nets] {
     lassign [lindex $centres $index] cx cy
     set buffer [insert_buffer -net [get_nets $name] -load_pins $pins -buffer_cell [lindex [get_lib_cells [$master getName]] 0] \
       -location [list [expr {double($cx) / $units}] [expr {double($cy) / $units}]] \
-      -buffer_name eco_slew_${driver_name} -net_name eco_slew_${driver_name}]
+      -buffer_name eco_slew_${driver_name} -net_name eco_slew_${driver_name}_net]
     lappend inserted $buffer
     utl::info FLW 56 [format "%s: %d loads to %s at (%.1f, %.1f) um" $name [llength $group] [get_full_name $buffer] \
       [expr {double($cx) / $units}] [expr {double($cy) / $units}]]
