@@ -174,48 +174,37 @@ the two. The planted case leaves ``core_rst_n`` unknown throughout.
 Results so far
 ==============
 
-No database is routed yet, so these figures come from development runs with
-``make measure-*`` and none stands for the final design. The lane figures are
-from its database after the clock tree (``4_1_cts.odb``) with parasitics
-estimated from placement, unless the row says otherwise. The top's figures
-are from its placed database and its synthesized netlist, built on an earlier
-lane abstract and without a clock tree.
+``make -k measure`` at ``70bf6d9`` (``build/measure``) read the lane's
+final database, routed run 13 with its slew ECO, and top run 24's final
+database (``build/top_final/slew``); the row of routed run 24 comes from
+``make measure-clocks`` on its first threshold-voltage step
+(``build/measure_run24``). Clock figures are at the slow corner
+with the SDC's 5% late derate unless the row says otherwise.
 
 ==================================  =====================================  =======
 Measure                             Figure                                 Verdict
 ==================================  =====================================  =======
-SLVT, lane                          11.31% (4,757 of 42,058 cells)         pass
-SLVT, top                           8.13% (7,470 of 91,882 cells)          pass
-Lane utilization, global placement  58.23% (6,134 of 10,534 um2)           pass
-Lane utilization                    61.09% (6,435 of 10,534 um2)           fail
-Gray skew, write pointer, slow      18.5 ps (delay 96.6 ps)                pass
-Gray skew, read pointer, slow       7.9 ps (delay 93.7 ps)                 pass
-Lane core_clk, slow / fast          336.5 / 223.0 ps, skew 39.5 / 38.5 ps  pass
-Lane rclk, slow / fast              274.4 / 164.6 ps, skew 39.8 / 34.4 ps  pass
-Top core_clk                        not a measure, the top has no tree     fail
-Flat, func, slow / fast             setup -1,260.6 / -1,229.0 ps           fail
-                                    hold -12.4 / -15.2 ps
-Flat, shift, slow / fast            setup -1,528.1 / -1,366.2 ps           fail
-                                    hold -23.3 / -20.2 ps
+SLVT, lane                          9.96% (4,601 of 46,195 cells)          pass
+SLVT, top                           8.75% (run 24's final database)        pass
+Lane utilization                    58.14% (6,728.6 of 11,572.6 um2)       pass
+Gray, write pointer                 105.8 ps, skew 20.3 ps                 pass
+Gray, read pointer                  100.7 ps, skew 9.3 ps                  pass
+Lane core_clk, alone                201.9 ps, skew 32.3 ps (fast 118.8,    pass
+                                    21.2)
+Lane rclk                           210.0 ps, skew 25.6 ps (fast 128.0,    pass
+                                    19.7)
+Top core_clk, routed run 24         619.9 ps, skew 167.5 ps (fast 441.5,   fail
+                                    148.0)
+Top core_clk, final                 not read: the netlist declares one     fail
+                                    name twice (see the run record)
+Flat timing, final                  not read, as above                     fail
 Reset X check                       0 unknown in 2,000 samples             pass
 ==================================  =====================================  =======
-
-The lane's utilization grows from 58.2% at global placement to 61.1% after
-the clock tree and its repairs, so the lane misses the plan's figure. The
-flat runs used the lane's netlist and estimated SPEF from the same database,
-the top's synthesized netlist without parasitics, and ideal clocks. Their
-worst setup paths are crossings bounded by a reset's ``set_max_delay 800``
-that meet a port budget of 2,000 ps: ``hrst_n`` to the output ``ahb_hresp``
-in ``func``, and ``core_rst_n``, whose ``shift`` input delay is 2,000 ps, to
-the AHB read-data registers. Both lie in the top's own logic, so the top's
-sign-off will see them too. The worst hold paths run from ports into
-registers with no port buffer yet (``dfe_in`` to the first DFE stage, and
-``hrst_n`` to its synchronizer in ``shift``).
 
 Planted cases
 =============
 
-``make measure-bad`` was run on the same lane database and netlists, and
+``make measure-bad`` was run on an earlier development database of the lane and its netlists, not on run 13, and
 every planted case failed with its planted cause. The utilization case was
 also run on the placed lane, where the measure itself passes.
 

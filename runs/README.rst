@@ -679,6 +679,16 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - 0 (router)
      - 13,438 (synthesis)
      - `top_route23_n16.rst`_
+   * - top run 24
+     - top, 16
+     - routed, GDS, five final steps, whole sign-off (FAIL: slack, clocks, electrical, and eight netlist checks that could not read the netlist)
+     - -103.9 extracted (-93.5 after the tree); -22.2 on the final database
+     - \-
+     - -42.3 extracted (fast); -26.3 on the final database (fast)
+     - 0
+     - 0 (router), sign-off drc passes
+     - 13,394 (synthesis)
+     - `top_route24_n16.rst`_
 
 .. _trial_synthesis_n32.rst: trial_synthesis_n32.rst
 .. _lane_place_n32.rst: lane_place_n32.rst
@@ -713,6 +723,7 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
 .. _lane_route13_n16.rst: lane_route13_n16.rst
 .. _top_route22_n16.rst: top_route22_n16.rst
 .. _top_route23_n16.rst: top_route23_n16.rst
+.. _top_route24_n16.rst: top_route24_n16.rst
 
 Datapath runs 10 to 13 and loop runs 10 to 12 placed two lines of RTL work
 side by side, and top route run 10 took run 9's placement through the clock

@@ -1,0 +1,161 @@
+=========================================================
+Top run 24: the top synthesized with named memory flops
+=========================================================
+
+Why
+===
+
+Run 23's final database failed sign-off's rtl check because synthesis
+had widened the RTL's memories and named their flops after the widened
+words (its record). From ``646e848`` the top's synthesis maps the RTL's
+memories to flops named by word and bit before the coarse passes
+(``flow/synth/memories.tcl``), and the loop's 17 constant carry flops that
+synthesis removes are listed under ``[[retimed]]``. The RTL, the lane (run
+13 with its slew ECO and views) and the floorplan are unchanged::
+
+   make ral_top-place NUM_CORES=10
+   make ral_top-cts NUM_CORES=10
+   make ral_top-finish NUM_CORES=12
+   make ral_top-vt TOP_VT=build/top_final/vt1 NUM_CORES=8
+   make ral_top-final-eco NUM_CORES=12
+   make ral_top-final-slew NUM_CORES=12
+
+Synthesis
+=========
+
+``signoff run --only rtl`` on the synthesized netlist (its
+``1_synth.odb`` as the final database) before placement: 7 of 7 items
+passed, with 9 of 54,100 compare points resting on the random runs
+(two FFT twiddle registers that the proof did not settle and the seven
+``u_track.operand`` bits that the listed carry flops feed). Without the
+list, the same run failed on those seven bits alone. A first try that read
+the RTL with ``--no-implicit-memories`` named the arrays' flops as flat
+vectors, and the check paired 882 registers wrongly; it was dropped.
+
+Synthesis gave 55,889 cells (13,393.7 um2), against run 23's 13,438.4 um2.
+
+Tree and route
+==============
+
+The tree stage: lane insertion 172.2 ps from its views, target 502.6 ps,
+188 delay buffers, every branch within 12.0 ps of the target. Setup after
+the tree and its repair was -93.5 ps (32 endpoints, the FFT twiddle's
+``multiple_im[98]``), against -9.9 ps in run 23 on nearly the same
+netlist and floorplan; the twiddle's registers sit as in run 23 (10 to 90%
+of them within x = 163 to 231 um), and the paths are 26 cells deep with
+their launching and capturing registers on different band roots.
+5,502 hold buffers.
+
+Global route had no overflow (1,112,923 um). Detailed routing took 42
+minutes at twelve threads, to 0 violations in 7 iterations (29,434 /
+4,924 / 3,618 / 146 / 8 / 1 / 0).
+
+The routed database
+===================
+
+The first threshold-voltage step read -103.9 ps of setup (339 endpoints)
+and -42.3 ps of hold at the fast corner, and ended at -52.3 ps (19
+endpoints, TNS -0.43 ns) with 1,910 swaps. The 19 endpoints were the
+twiddle's multiplier and accumulator registers and seven accumulator
+result registers. Their launching registers (the twiddle's ``z`` and
+``im_re``) had 573 to 757 ps of setup at their own data pins, and the
+capturing registers 150 to 617 ps on the paths they launch.
+
+``make measure-clocks`` on that database (``build/measure_run24``), flat at
+the slow corner with the 5% late derate: core_clk insertion 619.9 ps and
+skew 167.5 ps, both missed; the latest registers are the combiner's
+``r_buffer[0]`` lines. ``signoff run --only clocks,electrical`` on the
+routed database (``build/signoff/routed24``): 113.4 ps of clock slew at TT
+on 32 pins of the r_buffer trees (60 ps allowed), whose leaves had loads
+55 to 95 um away, and ``u_track.part_value[69]`` 60.4 ps after the port
+registers' mean (44.4 ps allowed), at the far end of the s0 tree's leaf 5;
+195 signal pins over the slew limit, which the ECO's repair takes.
+
+The final steps
+===============
+
+The ECO (``make ral_top-final-eco``) took those findings as settings: the
+seven leaves give their far loads to a buffer of their own, the 69
+``z`` and ``im_re`` registers take their clock one buffer earlier
+(``CLOCK_PIN_EARLY``, new), and thirteen capturing registers get one or two
+delay cells. A delay of 50 ps at the capturing registers alone would have
+put them near 600 ps before the derate. On its estimates setup went from
+-52.3 ps to -20.2 ps after the clock steps and to -17.1 ps after sizing;
+hold met at both corners; it inserted 702 cells and resized 1,118. It left
+one net over the slew limit: a residual-output select with 111 loads on
+one BUFx24 (421.6 ps), for which the fifth step runs the lane's slew ECO.
+
+The ECO's route stopped three times on a pin without an access point
+(DRT-1231: ``u_track.g_queue.g_entry[0].entry_gain[231]/SE``,
+``u_track.part_later[0][21]/SE``, ``u_accum.partial_n[1][28]/D``); each
+time those nets lost their wires and it started again, and the fourth try
+routed to 0 violations in 25 minutes. Its GDS step then stopped: the clock
+settings, quoted lists, reached the flow's make through MAKEFLAGS ("No
+rule to make target '40'"). ``70bf6d9`` clears them for that step, and the
+GDS was written from the same routed database.
+
+The second threshold-voltage step read the routed ECO at -38.5 ps of setup
+(12 endpoints) and -26.3 ps of hold at the fast corner (23 endpoints),
+where the ECO had read -17.1 ps and hold met on its estimates, and ended at
+-22.2 ps with 122 swaps; no swap could take the hold misses. Read on that
+database (``build/scratch/ends_vt2.log``): setup misses at the twiddle's
+``acc_im[33]`` (-22.2 ps) and ``acc_im[34]`` (-20.1 ps), ``acc_re[31]``
+(-2.2 ps) and ``multiple_re[97]`` (-1.6 ps); the hold misses are scan
+links and data pins of the combiner's r_buffer lines (worst
+``g_r_buffer[0].line[10][11]/SI``, -26.3 ps), whose leaves the ECO had
+split. The estimates of the moved clock nets were wrong by up to 21 ps of
+setup and 26 ps of hold on the routed result, in the same direction as
+runs 22 and 23's tree estimates.
+
+The first try of the fifth step stopped on a net named with brackets that
+the database escapes (``u_datapath.u_combiner.y_im[33]``); the step now
+looks the name up escaped too, and ran again.
+
+Sign-off
+========
+
+The fifth step split three nets (the select net's 111 loads among three
+buffers, 28.4 ps of slew at the worst load) and routed them clean in three
+checks. ``signoff run signoff/ral_top.toml -D
+results=build/top_final/slew/ral_top/results -j 10 --record --out
+build/signoff/ral_top`` (45 minutes)::
+
+   SIGNOFF FAIL ral_top (not signed off): 18 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, parasitics, slack, clocks, electrical
+
+=============  =============================================================
+Check          Finding
+=============  =============================================================
+slack          setup -22.2 ps at SS (``re_im[0]`` to ``acc_im[33]``, 4
+               endpoints); hold -26.3 ps at FF (22 endpoints) and -3.1 ps
+               at TT, ``u_track.slot_sel[1]`` to the r_buffer lines' scan
+               inputs
+clocks         clock slew 102.7 ps at TT on 18 pins of the loop's held_s0
+               tree (60 ps allowed); port skew passes
+electrical     ``place18365/A`` 320.1 ps of slew at SS (320 allowed)
+rtl, equiv,    the netlist written from the database could not be read:
+structure,     the slew step named its buffer and the buffer's net
+crossings,     ``eco_slew_place2701738065`` alike (``7050c3e`` names such
+gatesim,       nets ``*_net``); parasitics reads that net without its
+power, ir,     values
+parasitics
+=============  =============================================================
+
+DRC (on 345 of 1,725 windows), LVS, routing, SDC, exceptions, constrained,
+corners, macros, bench, coverage, mutants (26 of 30, 18 of 20), levels and
+goals pass. The figures that ``--record`` wrote to ``signoff.csv`` were
+not kept: that file stays with the last signed-off top database.
+
+``make -k measure`` (``build/measure``): SLVT share 8.75%, the reset
+four-state check 0 unknown in 2,000 samples; the flat clock and timing
+measures failed on the same netlist (one driver with a partly annotated
+net), and the scan shift could not compile it. The layout picture in the
+README is this database's.
+
+What is left
+============
+
+The top needs another ECO round on this database: the hold misses on the
+r_buffer lines and the twiddle's setup, with the moved clock nets judged on
+extraction rather than placement estimates, then the slew step with the
+net names of ``7050c3e``, and sign-off again. The tree's skew and insertion
+misses need the trunk change named in run 23's record.

@@ -11,8 +11,8 @@ hardened lane partitions (`ral_lane`) under a top (`ral_top`) with four SRAMs.
 ![routed top](doc/images/ral_top_6_final.png)
 
 The top routed with its eight lanes and four SRAMs (740.448 x 223.02 um),
-drawn from the previous top database, ECO 31 of top run 21. The routed lane
-alone (92.016 x 126.9 um) is in
+drawn from top run 24's final database (`build/top_final/slew`). The
+routed lane alone (92.016 x 126.9 um) is in
 [doc/images/ral_lane_placed.png](doc/images/ral_lane_placed.png).
 
 The design is described in [doc/specification.rst](doc/specification.rst),
@@ -27,51 +27,89 @@ scripts in [doc/measurements.rst](doc/measurements.rst) and the hand-off in
 
 The RTL is frozen at `8ac4d38`; every later change has a report, a review
 finding or a failing test as its reason and is named in
-[runs/](runs/README.rst). The latest four came from failing unit benches
-(`b7a9ae6`, `992d897`): an accumulator window read that was never served
-at the shortest block spacing, a residual block dropped in a stall of two
-block periods, a deskew window longer than a waiting lane can hold its
-marker, and an SDC exception that left the release of `hrst_n` untimed at
-the AHB response ports. The lane's RTL has not changed since `0c3935b`.
+[runs/](runs/README.rst). The latest five came from failing unit benches
+(`b7a9ae6`, `992d897`, `d370307`): an accumulator window read that was
+never served at the shortest block spacing, a residual block dropped in a
+stall of two block periods, a deskew window longer than a waiting lane can
+hold its marker, a deskew window longer than a joined lane's buffer can
+hold behind its marker while J runs, and an SDC exception that left the
+release of `hrst_n` untimed at the AHB response ports. The lane's RTL has
+not changed since `0c3935b`.
 
-Neither level is signed off at main's RTL. Both are being laid out again
-from this checkout: lane run 13 is routed with its slew ECO, and top run 22
-takes main's RTL through a tree that aims at the lanes' measured insertion
-and a placement that fences the release decision at the band's centre.
-Their figures and verdicts are in the table below where they exist.
+The lane is signed off at main's RTL: lane run 13 with its slew ECO,
+SIGNOFF PASS (26 checks), run again on the same database at `9caddba`
+after the top's deskew unit changed ([record](runs/lane_route13_n16.rst)).
 
-The previous top database, ECO 31 of top run 21, was signed off
-(SIGNOFF PASS, 29 checks, from `6f6b3b7`) at the RTL of `52e78d7`, before
-these four changes. Its eight ECO steps run at `a01d65b` (`make
-ral_top-final` there). Their scripts stay in `flow/scripts/` and `scripts/`
-outside the present build, since two of them name run 21's cells or repeat
-an RTL change that main now has. Its records are
-[top ECO 31](runs/top_eco31_n16.rst) and those before it.
+The top is laid out from this checkout as top run 24
+([record](runs/top_route24_n16.rst)): synthesis with the RTL's memories
+mapped to flops named by word and bit, placement, the tree aimed at the
+lanes' measured insertion, routing, and `make ral_top-final`'s five steps
+(threshold-voltage ECO, a top ECO whose clock settings name run 24's
+cells, its route, a second threshold-voltage step that may swap flops, and
+the slew ECO). Its whole sign-off (`signoff run signoff/ral_top.toml -D
+results=build/top_final/slew/ral_top/results -j 10 --record`, from `70bf6d9`
+with the slew step's name lookup of `7050c3e`) ends SIGNOFF FAIL: 18
+checks pass (DRC, LVS, routing, SDC, exceptions, bench, coverage, mutants,
+levels among them); setup misses by 22.2 ps on 4 endpoints of the FFT
+twiddle's accumulator, hold by 26.3 ps at FF on 22 scan links and data
+pins of the combiner's r_buffer lines (3.1 ps at TT), clock slew reaches
+102.7 ps at TT on 18 pins of the loop's held_s0 tree, one pin is 0.1 ps
+over the slew limit, and the netlist checks (rtl, equiv, structure,
+crossings, gatesim, power, IR, parasitics) could not read the netlist,
+because the last step named one buffer and its net alike (`7050c3e` names
+such nets `*_net`; not rerun). **The top is not signed off.**
+
+The top before it, run 23, failed sign-off on the rtl check, because
+synthesis had widened memories and named their flops after the widened
+words; that is why the top was synthesized again ([record](runs/top_route23_n16.rst)).
+The database signed off before the latest RTL changes, ECO 31 of top run
+21 (SIGNOFF PASS from `6f6b3b7`, RTL of `52e78d7`), has its eight ECO steps
+at `a01d65b`; those scripts stay in `flow/scripts/` and `scripts/` outside
+the present build, since two of them name run 21's cells or repeat an RTL
+change that main now has.
+
+Figures below come from commit `7050c3e` unless the row names
+another run.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | Transform interval (workload) | 2.29 cycles or less | 2.2884 | bench, `signoff run --only lock,design,bench` |
 | Bench against the reference model | 12 runs pass | 12 of 12 pass at main's RTL | same, both levels |
 | Coverage, lines / branches | 90% | top 99.18% / 98.79%, lane 100% / 100%, at main's RTL | `signoff run --only coverage` ([testbench README](tb/README.rst)) |
-| Mutants, all modules / control | 85% / 70% | top 26 of 30 / 18 of 20 and lane 26 of 30 / 20 of 20 at the RTL of `52e78d7`; not yet run at main's RTL | `signoff run --only mutants` |
+| Mutants, all modules / control | 85% / 70% | top 26 of 30 / 18 of 20, lane 26 of 30 / 20 of 20, at main's RTL | `signoff run --only mutants`, and the whole runs |
 | Outline | about 4:1 | 3.32:1 (740.448 x 223.02 um), missed: the lane came out 126.9 um tall at 58% utilization against the plan's 93 um, and the band needs 83.7 um for routing ([sizing](doc/sizing.rst)) | floorplan, `flow/ral_top/config.mk` |
-| Lane utilization | 58% | 58.06% (lane run 12) | `scripts/measure/utilization.tcl` |
-| core_clk insertion and skew over the top | 600 ps, 100 ps at SS with 5% OCV | not measured with the derate on a routed top; ECO 31 read 587.9 ps and 85.6 ps without it (about 617 ps with the 5% late derate), so the insertion target was missed there | `scripts/measure/clocks_flat.tcl` |
-| rclk insertion and skew | 350 ps, 80 ps | 197.1 ps, 35.1 ps without the derate (lane run 12) | `scripts/measure/clocks.tcl` |
-| Gray pointer delay and bit-to-bit skew | 800 ps, 200 ps | 103.1 ps, 21.8 ps write; 100.5 ps, 10.2 ps read (lane run 12) | `scripts/measure/gray.tcl` |
-| Static IR drop | 1% lane, 2% top | lane 0.38% / 0.35% (run 12); top 0.80% / 0.87% (ECO 31) | sign-off |
-| SLVT share | 35% or less | lane 9.1% (run 12), top 8.31% (ECO 31) | `scripts/measure/slvt.tcl` |
-| Scan shift | every chain | 79 of 79 (ECO 31 and lane run 12) | `make scan-shift-ral_top`, `make scan-shift-ral_lane` |
-| Four-state simulation after reset | no control output unknown | 0 unknown in 2,000 samples at the RTL of `52e78d7` | `make measure-xcheck` |
+| Lane utilization | 58% | 58.14% (lane run 13) | `scripts/measure/utilization.tcl` |
+| core_clk insertion and skew over the top | 600 ps, 100 ps at SS with 5% OCV | missed: 619.9 ps and 167.5 ps on routed run 24 before its final steps (`build/measure_run24`); 587.6 ps and 134.1 ps on run 23's final database; not measured on run 24's final database, whose netlist the flat measure could not read (one name declared twice) | `scripts/measure/clocks_flat.tcl` |
+| rclk insertion and skew | 350 ps, 80 ps | 210.0 ps, 25.6 ps at SS with the derate (lane run 13) | `scripts/measure/clocks.tcl` |
+| Gray pointer delay and bit-to-bit skew | 800 ps, 200 ps | 105.8 ps, 20.3 ps write; 100.7 ps, 9.3 ps read (lane run 13) | `scripts/measure/gray.tcl` |
+| Static IR drop | 1% lane, 2% top | lane 0.44% VDD / 0.41% VSS (run 13); top not read on run 24's final database (the check could not read its netlist); 0.80% / 0.87% on ECO 31 | sign-off |
+| SLVT share | 35% or less | lane 9.96% (run 13), top 8.75% (run 24's final database) | `scripts/measure/slvt.tcl` |
+| Scan shift | every chain | lane 8 of 8 (run 13), top not run on run 24's final database (its netlist declares one name twice); 79 of 79 on run 23's | `make scan-shift-ral_top`, `make scan-shift-ral_lane` |
+| Four-state simulation after reset | no control output unknown | 0 unknown in 2,000 samples at main's RTL | `make measure-xcheck` |
 
 Open items, each also in `signoff/pending` where a check judges it:
 
-- Top run 22 at main's RTL has to be routed, taken through `make
-  ral_top-final`, signed off and measured.
-- The core_clk insertion with the 5% late derate has not been measured on a
-  routed top; on ECO 31 it was about 617 ps by scaling.
+- The top is not signed off: run 24's final database misses setup (-22.2
+  ps, FFT twiddle accumulator), hold (-26.3 ps at FF, r_buffer scan links
+  and data pins, whose leaves the ECO split) and clock slew at TT (102.7
+  ps, held_s0 tree), and its netlist could not be read by the netlist
+  checks. The ECO's placement estimates of the clock nets that it moved
+  were off by up to 26 ps against the routed result. Listed in
+  `signoff/pending`.
+- core_clk insertion (619.9 ps) and skew (167.5 ps) at SS with the 5% late
+  derate miss 600 ps and 100 ps on routed run 24.
+- The core_clk tree misses the skew target: the tree stage balances every
+  branch within 12 ps of its target on placement estimates, but the routed
+  trunk's long single-driver wires and the r_buffer and s0 gated trees
+  spread the registers' arrivals further than the estimate shows (run 23's
+  record); shorter trunk segments or a wide rule on the upper layers are
+  the next change to the tree.
 - The outline is 3.32:1 against about 4:1.
-- `make signoff` has not run from a clean checkout in one call.
+- `make signoff` has not run from a clean checkout in one call, and `make
+  ral_top-final`'s ECO settings name run 24's cells: a rebuild at other
+  thread counts than the record's (10 for placement and tree, 12 for
+  routing and the final steps, 8 for the first threshold-voltage step)
+  places differently and needs them read again.
 - The lane views hold only the nominal late path (see the integration
   notes); flat timing covers it.
 - The surviving mutants stay in the figures; the butterfly's `line_first`
@@ -117,7 +155,7 @@ Main make targets:
 | `make ral_top-cts`, `make ral_top-grt`, `make ral_top-route`, `make ral_top-finish` | the top through clock tree, global route, routing and GDS |
 | `make ral_lane-eco` | the slew ECO on the routed lane, whose result is the lane's final database for views, sign-off and hand-off |
 | `make ral_top-eco` | the clock branch (delay cells out, buffers far from their loads moved), slew, load and hold ECO on a routed top, then slew and setup by resizing, to a variant's GDS in `TOP_ECO` |
-| `make ral_top-final` | the top's final database from the routed top in three steps: the threshold-voltage ECO, a top ECO with its clock step off, and a threshold-voltage pass that may swap flops, in `build/top_final` |
+| `make ral_top-final` | the top's final database from the routed top in five steps: the threshold-voltage ECO, a top ECO with run 24's clock settings (`TOP_FINAL_ECO_SETTINGS`) and its route, a threshold-voltage pass that may swap flops, and the slew ECO, in `build/top_final` (`make ral_top-final-eco` and `make ral_top-final-slew` start at the second and fifth) |
 | `make ral_top-vt` | the threshold-voltage ECO on a routed top (cells on failing setup paths to SL, on failing hold paths one flavour slower, no wire moved), to a variant's GDS in `TOP_VT` |
 | `make lane-views` | the routed lane's LEF, GDS and Liberty at the slow, typical and fast corners, one corner a session, for the top |
 | `make handoff` | the views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
