@@ -108,11 +108,12 @@ ral_lane-eco-finish:
 # (cells on failing setup paths to SL, on failing hold paths slower), a top
 # ECO on that result with its clock step off (slew, load and hold, then
 # slew and setup by resizing) and a threshold-voltage pass on the ECO's
-# routes that may swap flops as well. No step names a cell of one run.
-# Its sign-off, scan shift, measurements and hand-off read it from
+# routes that may swap flops as well, the lane's slew ECO, a second top
+# ECO judged on the slew step's extraction and a last threshold-voltage
+# pass. Its sign-off, scan shift, measurements and hand-off read it from
 # TOP_FINAL.
 TOP_FINAL_WORK = $(BUILD)/top_final
-TOP_FINAL = $(TOP_FINAL_WORK)/slew/ral_top/results
+TOP_FINAL = $(TOP_FINAL_WORK)/vt3/ral_top/results
 
 # The top reads the lane as a macro through views written from the lane's
 # most advanced database: the final lane after its ECO, or the flow's own
@@ -325,6 +326,30 @@ ral_top-final-slew:
 	cp $(TOP_FINAL_VT2)/6_final.sdc $(TOP_FINAL_WORK)/slew/ral_top/results/6_1_fill.sdc
 	cp $(TOP_FINAL_VT2)/1_2_yosys.v $(TOP_FINAL_VT2)/scan_chains.txt $(TOP_FINAL_WORK)/slew/ral_top/results/
 	$(MAKE) BUILD=$(TOP_FINAL_WORK)/slew LANE_ABSTRACT=$(LANE_ABSTRACT) ral_top-eco-finish
+	$(MAKE) ral_top-final-eco2
+
+# Second top ECO on the slew step's routed result, where every clock net
+# that the first ECO moved has its extracted values, then a third
+# threshold-voltage step. The settings name top run 24's cells, read on the
+# slew step's database (runs/top_route24_n16.rst): the hold misses of the
+# combiner's r_buffer lines (-26.3 ps at FF, 585 ps or more of setup at the
+# same pins) need only the hold step; the S0 leaf 78, the held leaves 2
+# and 35 and two long-wire buffers of the r_buffer trees drive clock pins
+# 50 to 96 um away at 62 to 103 ps of clock slew at TT, and those loads
+# get buffers of their own, one a cluster; the FFT twiddle's acc_im[33]
+# and acc_im[34] (-22.2 and -20.1 ps of setup from five launching
+# registers, 309 and 265 ps of setup downstream) and acc_re[31] (-2.2 ps,
+# 172 ps downstream) take their clock one or two delay cells later.
+TOP_FINAL_SLEW = $(TOP_FINAL_WORK)/slew/ral_top/results
+TOP_FINAL_ECO2_SETTINGS ?= CLOCK_MOVE=0 CLOCK_LATEST=100000 HOLD_MARGIN=12 CLOCK_SPLIT_CLUSTER=40 \
+  CLOCK_SPLIT='clkbuf_leaf_78_u_track.s0_clk 55 clkbuf_leaf_2_u_track.held_clk 45 clkbuf_leaf_35_u_track.held_clk 40 \
+    wire31548 40 wire31549 40' \
+  CLOCK_PIN_DELAY='$(TW).acc_im?33?*/CLK 38 $(TW).acc_im?34?*/CLK 38 $(TW).acc_re?31?*/CLK 19'
+ral_top-final-eco2:
+	$(MAKE) ral_top-eco TOP_ECO_DATABASE=$(TOP_FINAL_SLEW)/6_final.odb TOP_ECO_SPEF=$(TOP_FINAL_SLEW)/6_final.spef \
+	  TOP_ECO=$(TOP_FINAL_WORK)/eco2 TOP_ECO_SETTINGS="$(TOP_FINAL_ECO2_SETTINGS)"
+	$(MAKE) ral_top-vt BUILD=$(TOP_FINAL_WORK)/eco2 TOP_VT=$(TOP_FINAL_WORK)/vt3 TOP_VT_SETTINGS="VT_FLOPS=1" \
+	  LANE_ROUTED_VIEWS=$(LANE_ROUTED_VIEWS) LANE_ABSTRACT=$(LANE_ABSTRACT)
 
 # Lane through global placement, as in CI
 ci-place:

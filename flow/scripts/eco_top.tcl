@@ -6,7 +6,7 @@
 #   [HOLD_RESIZE_NAMES=hold*]
 #   [SETUP_GUARD=10] [SETUP_LOSS=3] [HOLD_ROUNDS=3] [SETUP_TARGET=5] [SETUP_GAIN=0.5] [SETUP_ROUNDS=2] [GROUP_DISTANCE=10] [MACRO_LIBS_SLOW=...] [MACRO_LIBS_FAST=...]
 #   [LANE_CLOCK_DELAY="u_lane0 82 ..."] [LANE_DELAY_LAST=cell] [CLOCK_PIN_DELAY="pattern ps ..."] [CLOCK_SPLIT="leaf um ..."] [CLOCK_UPSIZE="buffer ..."]
-#   [CLOCK_PIN_EARLY="pattern ..."]
+#   [CLOCK_PIN_EARLY="pattern ..."] [CLOCK_SPLIT_CLUSTER=um]
 #   [SIGNAL_LAYERS=M2-M7] [CLOCK_LAYERS=M4-M7] [ECO_WORK=...] [THREADS=4] openroad -no_init -exit eco_top.tcl
 
 source [file join [file dirname [info script]] eco_setup.tcl]
@@ -626,6 +626,36 @@ foreach pattern [setting CLOCK_PIN_EARLY {}] {
 # the final top database the loop's S0 leaf 77 drove six registers 42 to 49
 # um west of it and ten 15 to 27 um east; the western six had 86 to 88 ps of
 # clock slew at TT, over sign-off's 60 ps.
+# With CLOCK_SPLIT_CLUSTER set (um), the far loads fall into clusters, a
+# load joining the first cluster whose first load is within that distance,
+# and each cluster gets a buffer of its own at its centre. On top run 24's
+# final database the loop's S0 leaf 78 at x = 380 um drove four registers
+# 64 um west of it and nine 63 to 79 um east (89 to 93 ps of clock slew at
+# TT); one buffer at the centre of both groups would sit between them.
+set split_cluster [setting CLOCK_SPLIT_CLUSTER {}]
+proc split_clusters {loads} {
+  global split_cluster units
+  if {$split_cluster eq ""} {
+    return [list $loads]
+  }
+  set clusters {}
+  foreach iterm $loads {
+    lassign [inst_centre [$iterm getInst]] x y
+    set placed 0
+    for {set index 0} {$index < [llength $clusters]} {incr index} {
+      lassign [inst_centre [[lindex $clusters $index 0] getInst]] cx cy
+      if {(abs($x - $cx) + abs($y - $cy)) / $units <= $split_cluster} {
+        lset clusters $index [concat [lindex $clusters $index] [list $iterm]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend clusters [list $iterm]
+    }
+  }
+  return $clusters
+}
 set splits 0
 foreach {leaf distance} [setting CLOCK_SPLIT {}] {
   set inst [$block findInst $leaf]
@@ -639,29 +669,43 @@ foreach {leaf distance} [setting CLOCK_SPLIT {}] {
   }
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
-  lassign [loads_beyond $inst $distance] far cx cy
+  lassign [loads_beyond $inst $distance] far
   if {[llength $far] == 0} {
     utl::error FLW 146 "$leaf: no load farther than $distance um."
   }
   set master [$inst getMaster]
-  set name ${leaf}_far
-  set new [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$new findITerm A] connect $input
-  [$new findITerm Y] connect $net
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $net
+  set serial 0
+  foreach cluster [split_clusters $far] {
+    set cx 0.0
+    set cy 0.0
+    foreach iterm $cluster {
+      lassign [inst_centre [$iterm getInst]] x y
+      set cx [expr {$cx + $x}]
+      set cy [expr {$cy + $y}]
+    }
+    set cx [expr {$cx / [llength $cluster]}]
+    set cy [expr {$cy / [llength $cluster]}]
+    # the first cluster keeps the name that an unclustered split gives
+    set name [expr {$serial == 0 ? "${leaf}_far" : "${leaf}_far$serial"}]
+    incr serial
+    set new [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$new findITerm A] connect $input
+    [$new findITerm Y] connect $net
+    foreach iterm $cluster {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $new setLocation [expr {round($cx - [$master getWidth] / 2.0)}] [expr {round($cy - [$master getHeight] / 2.0)}]
+    $new setPlacementStatus PLACED
+    foreach changed [list $input $output $net] {
+      dict set moved_nets [$changed getName] 1
+    }
+    incr splits
+    utl::info FLW 147 [format "%s: %d of its loads farther than %.1f um moved to %s at (%.1f, %.1f)." \
+      $leaf [llength $cluster] $distance $name [expr {$cx / $units}] [expr {$cy / $units}]]
   }
-  $new setLocation [expr {round($cx - [$master getWidth] / 2.0)}] [expr {round($cy - [$master getHeight] / 2.0)}]
-  $new setPlacementStatus PLACED
-  foreach changed [list $input $output $net] {
-    dict set moved_nets [$changed getName] 1
-  }
-  incr splits
-  utl::info FLW 147 [format "%s: %d of its loads farther than %.1f um moved to %s at (%.1f, %.1f)." \
-    $leaf [llength $far] $distance $name [expr {$cx / $units}] [expr {$cy / $units}]]
 }
 
 # Clock buffers named in CLOCK_UPSIZE become CLOCK_STRONG. A resized buffer
