@@ -109,11 +109,11 @@ ral_lane-eco-finish:
 # ECO on that result with its clock step off (slew, load and hold, then
 # slew and setup by resizing) and a threshold-voltage pass on the ECO's
 # routes that may swap flops as well, the lane's slew ECO, a second top
-# ECO judged on the slew step's extraction and a last threshold-voltage
-# pass. Its sign-off, scan shift, measurements and hand-off read it from
-# TOP_FINAL.
+# ECO judged on the slew step's extraction, a threshold-voltage pass and
+# the ECO's hold steps on that result. Its sign-off, scan shift,
+# measurements and hand-off read it from TOP_FINAL.
 TOP_FINAL_WORK = $(BUILD)/top_final
-TOP_FINAL = $(TOP_FINAL_WORK)/vt3/ral_top/results
+TOP_FINAL = $(TOP_FINAL_WORK)/eco3/ral_top/results
 
 # The top reads the lane as a macro through views written from the lane's
 # most advanced database: the final lane after its ECO, or the flow's own
@@ -350,6 +350,18 @@ ral_top-final-eco2:
 	  TOP_ECO=$(TOP_FINAL_WORK)/eco2 TOP_ECO_SETTINGS="$(TOP_FINAL_ECO2_SETTINGS)"
 	$(MAKE) ral_top-vt BUILD=$(TOP_FINAL_WORK)/eco2 TOP_VT=$(TOP_FINAL_WORK)/vt3 TOP_VT_SETTINGS="VT_FLOPS=1" \
 	  LANE_ROUTED_VIEWS=$(LANE_ROUTED_VIEWS) LANE_ABSTRACT=$(LANE_ABSTRACT)
+	$(MAKE) ral_top-final-eco3
+
+# Last step: the top ECO's hold steps alone on the third threshold-voltage
+# step's routed result. On top run 24 the second ECO had moved two
+# r_buffer[0] registers to the new buffer beside them (wire31548_far),
+# read their hold on placement estimates and met it, and the routed
+# result missed it by 20.2 ps at FF with 689 ps of setup at the same pins.
+TOP_FINAL_VT3 = $(TOP_FINAL_WORK)/vt3/ral_top/results
+TOP_FINAL_ECO3_SETTINGS ?= CLOCK_MOVE=0 CLOCK_LATEST=100000 HOLD_MARGIN=10
+ral_top-final-eco3:
+	$(MAKE) ral_top-eco TOP_ECO_DATABASE=$(TOP_FINAL_VT3)/6_final.odb TOP_ECO_SPEF=$(TOP_FINAL_VT3)/6_final.spef \
+	  TOP_ECO=$(TOP_FINAL_WORK)/eco3 TOP_ECO_SETTINGS="$(TOP_FINAL_ECO3_SETTINGS)"
 
 # Lane through global placement, as in CI
 ci-place:
