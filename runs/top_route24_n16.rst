@@ -19,6 +19,14 @@ synthesis removes are listed under ``[[retimed]]``. The RTL, the lane (run
    make ral_top-vt TOP_VT=build/top_final/vt1 NUM_CORES=8
    make ral_top-final-eco NUM_CORES=12
    make ral_top-final-slew NUM_CORES=12
+   make ral_top-final-slew NUM_CORES=12
+   make ral_top-final-eco2 NUM_CORES=12
+   make ral_top-final-eco3 NUM_CORES=12
+
+The last three calls ran the slew step again with the net names of
+``7050c3e`` (at ``6e9618a``), the second ECO and the third
+threshold-voltage step (at ``d3a2cb2``) and the hold ECO (at
+``cfd7ba5``), described below; ``make ral_top-final`` now runs them all.
 
 Synthesis
 =========
@@ -151,11 +159,50 @@ measures failed on the same netlist (one driver with a partly annotated
 net), and the scan shift could not compile it. The layout picture in the
 README is this database's.
 
-What is left
-============
+The second ECO round
+====================
 
-The top needs another ECO round on this database: the hold misses on the
-r_buffer lines and the twiddle's setup, with the moved clock nets judged on
-extraction rather than placement estimates, then the slew step with the
-net names of ``7050c3e``, and sign-off again. The tree's skew and insertion
-misses need the trunk change named in run 23's record.
+The slew step ran again with ``*_net`` names on the same second
+threshold-voltage database. ``signoff run --only
+rtl,equiv,structure,crossings`` and ``--only gatesim,power,ir,parasitics``
+on its result (``build/signoff/ral_top_slew_net``, ``_net2``) passed every
+item but the stale pending rows, which were then removed.
+
+Read on that database with its own extraction
+(``build/scratch/diag30.tcl``, ``diag_tt.tcl``): the 23 hold misses at FF
+were all r_buffer scan links and data pins with 585 ps or more of setup at
+the same pins; the 18 clock pins over 60 ps of slew at TT hung on five
+nets whose loads sat 50 to 96 um from their driver (the S0 leaf 78 with
+four loads 64 um west and eight 73 to 79 um east, the held leaves 2 and
+35, and two long-wire buffers of the r_buffer[0] and [2] trees); the
+setup misses at ``acc_im[33]`` and ``acc_im[34]`` came from five launching
+registers (``re_im[0]``, ``re_im[1]``, ``ones_im[0]``, ``ones_im[1]``,
+``im_re[0]``), while the two registers had 309 and 265 ps of setup on the
+paths they launch, so their own clock was the place to act; an SL flop in
+their place would have gained 4.3 ps.
+
+The second ECO (``TOP_FINAL_ECO2_SETTINGS``): the five nets' far loads
+move to buffers of their own, one a cluster (``CLOCK_SPLIT_CLUSTER``, new,
+so that the S0 leaf's two groups got a buffer each), ``acc_im[33]`` and
+``acc_im[34]`` take two delay cells and ``acc_re[31]`` one, and the hold
+margin is 12 ps. On its estimates: setup -2.4 ps after the clock steps,
+3.0 ps after sizing; hold met at both corners after three rounds (375, 21
+and 4 endpoints under the margin); 405 cells inserted, 223 resized. Its
+route took one try, 25.5 minutes, to 0 violations.
+
+The third threshold-voltage step read the routed result at 4.0 ps of
+setup and -20.2 ps of hold at FF on three endpoints, and ended at 5.1 ps
+with 17 swaps. The three misses are the two ``g_r_buffer[0]`` registers
+that the ECO moved to ``wire31548_far`` (``line[14][20]`` and
+``line[12][20]``, scan link and data pin): their new clock came later on
+the route than on the estimate, and they keep 689 ps of setup.
+``signoff run --only slack,clocks,electrical`` on that database
+(``build/signoff/ral_top_vt3``): clocks pass (clock slew 55.0 ps at TT,
+port skew 33.6 ps against 44.4), electrical passes, and slack fails only
+on those three hold endpoints (-20.2 ps at FF); setup passes at every
+corner.
+
+The hold ECO (``make ral_top-final-eco3``, the ECO with its clock steps
+off and a 10 ps hold margin, on the extracted third step) inserted 14
+cells and resized 66.
+
