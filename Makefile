@@ -53,7 +53,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   scan-shift-ral_lane scan-shift-ral_top scan-shift-bad \
   $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place) \
   ral_lane-cts ral_lane-route ral_lane-finish ral_lane-eco ral_lane-eco-finish ral_top-cts ral_top-grt ral_top-route ral_top-finish \
-  ral_top-eco ral_top-eco-route ral_top-eco-release ral_top-eco-finish ral_top-vt
+  ral_top-eco ral_top-eco-route ral_top-eco-release ral_top-eco-finish ral_top-vt ral_top-final ral_top-final-eco2 ral_top-final-eco3
 
 all: place
 

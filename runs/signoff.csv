@@ -18,16 +18,16 @@ ral_lane,wire_length_um,158040
 ral_top,bench_sustained_from_ns,2007.1
 ral_top,bench_sustained_to_ns,4871.2
 ral_top,bench_transform_interval_cycles,2.2884
-ral_top,cell_area_um2,12180.2
+ral_top,cell_area_um2,12645.1
 ral_top,core_area_um2,160991
 ral_top,die_area_um2,165135
-ral_top,excepted_endpoints,350
-ral_top,exceptions,16
-ral_top,hold_slack_ns,0.002533
+ral_top,excepted_endpoints,342
+ral_top,exceptions,17
+ral_top,hold_slack_ns,0.00863
 ral_top,max_delays_ns,0.8
 ral_top,period_ns,0.8889
-ral_top,power_mw,197.973
-ral_top,setup_slack_ns,0.005334
-ral_top,synth_cells,55240
-ral_top,timed_endpoints,71446
-ral_top,wire_length_um,945807
+ral_top,power_mw,198.579
+ral_top,setup_slack_ns,0.005145
+ral_top,synth_cells,55877
+ral_top,timed_endpoints,71483
+ral_top,wire_length_um,979291
