@@ -174,9 +174,9 @@ the two. The planted case leaves ``core_rst_n`` unknown throughout.
 Results so far
 ==============
 
-``make -k measure`` at ``70bf6d9`` (``build/measure``) read the lane's
+``make -k measure`` at ``c091932`` (``build/measure``) read the lane's
 final database, routed run 13 with its slew ECO, and top run 24's final
-database (``build/top_final/slew``); the row of routed run 24 comes from
+database (``build/top_final/eco3``); the row of routed run 24 comes from
 ``make measure-clocks`` on its first threshold-voltage step
 (``build/measure_run24``). Clock figures are at the slow corner
 with the SDC's 5% late derate unless the row says otherwise.
@@ -185,7 +185,7 @@ with the SDC's 5% late derate unless the row says otherwise.
 Measure                             Figure                                 Verdict
 ==================================  =====================================  =======
 SLVT, lane                          9.96% (4,601 of 46,195 cells)          pass
-SLVT, top                           8.75% (run 24's final database)        pass
+SLVT, top                           8.72% (6,783 of 77,767 cells)          pass
 Lane utilization                    58.14% (6,728.6 of 11,572.6 um2)       pass
 Gray, write pointer                 105.8 ps, skew 20.3 ps                 pass
 Gray, read pointer                  100.7 ps, skew 9.3 ps                  pass
@@ -195,9 +195,15 @@ Lane rclk                           210.0 ps, skew 25.6 ps (fast 128.0,    pass
                                     19.7)
 Top core_clk, routed run 24         619.9 ps, skew 167.5 ps (fast 441.5,   fail
                                     148.0)
-Top core_clk, final                 not read: the netlist declares one     fail
-                                    name twice (see the run record)
-Flat timing, final                  not read, as above                     fail
+Top core_clk, final                 656.7 ps, skew 204.4 ps (fast 478.0,   fail
+                                    184.5); latest sinks two
+                                    r_buffer[0] registers behind the
+                                    second ECO's split buffer, lanes'
+                                    registers 479.3 to 548.1 ps
+Flat timing, final, func            setup 5.1 ps (SS), 166.2 ps (FF);      pass
+                                    hold 12.4 ps (SS), 4.8 ps (FF)
+Flat timing, final, shift           setup 575.0 ps (SS), 686.0 ps (FF);    pass
+                                    hold 18.1 ps (SS), 6.4 ps (FF)
 Reset X check                       0 unknown in 2,000 samples             pass
 ==================================  =====================================  =======
 

@@ -681,10 +681,10 @@ parasitics unless the stage says otherwise. Area is standard-cell area.
      - `top_route23_n16.rst`_
    * - top run 24
      - top, 16
-     - routed, GDS, five final steps, whole sign-off (FAIL: slack, clocks, electrical, and eight netlist checks that could not read the netlist)
-     - -103.9 extracted (-93.5 after the tree); -22.2 on the final database
+     - routed, GDS, eight final steps, whole sign-off of the final database: SIGNOFF PASS (29 checks); an earlier final database of five steps failed (slack, clocks, electrical, and eight netlist checks that could not read its netlist)
+     - -103.9 extracted (-93.5 after the tree); +5.1 on the final database
      - \-
-     - -42.3 extracted (fast); -26.3 on the final database (fast)
+     - -42.3 extracted (fast); +8.6 on the final database (fast)
      - 0
      - 0 (router), sign-off drc passes
      - 13,394 (synthesis)

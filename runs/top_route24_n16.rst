@@ -119,8 +119,8 @@ The first try of the fifth step stopped on a net named with brackets that
 the database escapes (``u_datapath.u_combiner.y_im[33]``); the step now
 looks the name up escaped too, and ran again.
 
-Sign-off
-========
+Sign-off of the five-step database
+==================================
 
 The fifth step split three nets (the select net's 111 loads among three
 buffers, 28.4 ps of slew at the worst load) and routed them clean in three
@@ -204,5 +204,56 @@ corner.
 
 The hold ECO (``make ral_top-final-eco3``, the ECO with its clock steps
 off and a 10 ps hold margin, on the extracted third step) inserted 14
-cells and resized 66.
+cells and resized 66, with hold met at both corners and setup at 5.1 ps on
+its own reading; its route took one try, 26 minutes, to 0 violations.
+
+Sign-off of the final database
+==============================
+
+``signoff run signoff/ral_top.toml -D
+results=build/top_final/eco3/ral_top/results -j 10 --record --out
+build/signoff/ral_top`` from ``c091932`` (58 minutes, the DRC deck most of
+it)::
+
+   SIGNOFF PASS ral_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=============  =============================================================
+Check          Figure
+=============  =============================================================
+slack          setup +5.1 ps at SS (``u_bf2ii.line_re[3][0]`` to
+               ``line_re[0][10]``), hold +8.6 ps at FF
+               (``u_accum.p_n[144]`` to ``partial_n[6][0]``), +12.0 ps at
+               TT; shift mode setup +575.0 ps
+clocks         clock slew 55.0 ps at TT (60 allowed), core_clk port skew
+               33.6 ps at SS (44.4 allowed)
+electrical     every pin within its slew and load limits at every corner
+ir             0.73% VDD, 0.69% VSS (2% allowed)
+power          198.6 mW (TT, the workload run)
+drc            the deck on 345 of the die's 1,725 windows, GDS and database
+               alike
+=============  =============================================================
+
+LVS, routing, rtl (9 of 54,100 compare points on random runs, as in
+synthesis), equivalence, structure, crossings, gate-level simulation,
+coverage, mutants (26 of 30, 18 of 20), SDC, exceptions, constrained,
+corners, parasitics, macros, placement, levels and goals pass.
+``runs/signoff.csv`` holds the figures that ``--record`` wrote.
+
+``make scan-shift-ral_top`` on its netlist: 79 of 79 chains, no
+mismatch. ``make -k measure`` (``build/measure``): SLVT 8.72% at the top;
+flat timing passes in both modes at both corners (func setup 5.1 ps at SS,
+hold 4.8 ps at FF); the four-state check reads 0 unknown in 2,000
+samples; flat core_clk misses with 656.7 ps of insertion and 204.4 ps of
+skew at SS with the 5% late derate (478.0 ps and 184.5 ps at FF), the
+latest sinks being the two r_buffer[0] registers that the second ECO gave
+``wire31548_far``. The layout picture in the README is this database's.
+
+What is left
+============
+
+core_clk's insertion and skew (656.7 ps and 204.4 ps against 600 ps and
+100 ps) need the trunk change named in run 23's record; the split of
+``wire31548`` added a buffer stage in front of its two registers and made
+them the latest sinks, 36.8 ps after the routed top's latest. The
+settings of the final steps name this run's cells.
 

@@ -11,7 +11,7 @@ hardened lane partitions (`ral_lane`) under a top (`ral_top`) with four SRAMs.
 ![routed top](doc/images/ral_top_6_final.png)
 
 The top routed with its eight lanes and four SRAMs (740.448 x 223.02 um),
-drawn from top run 24's final database (`build/top_final/slew`). The
+drawn from top run 24's final database (`build/top_final/eco3`). The
 routed lane alone (92.016 x 126.9 um) is in
 [doc/images/ral_lane_placed.png](doc/images/ral_lane_placed.png).
 
@@ -41,23 +41,22 @@ SIGNOFF PASS (26 checks), run again on the same database at `9caddba`
 after the top's deskew unit changed ([record](runs/lane_route13_n16.rst)).
 
 The top is laid out from this checkout as top run 24
-([record](runs/top_route24_n16.rst)): synthesis with the RTL's memories
-mapped to flops named by word and bit, placement, the tree aimed at the
-lanes' measured insertion, routing, and `make ral_top-final`'s five steps
-(threshold-voltage ECO, a top ECO whose clock settings name run 24's
-cells, its route, a second threshold-voltage step that may swap flops, and
-the slew ECO). Its whole sign-off (`signoff run signoff/ral_top.toml -D
-results=build/top_final/slew/ral_top/results -j 10 --record`, from `70bf6d9`
-with the slew step's name lookup of `7050c3e`) ends SIGNOFF FAIL: 18
-checks pass (DRC, LVS, routing, SDC, exceptions, bench, coverage, mutants,
-levels among them); setup misses by 22.2 ps on 4 endpoints of the FFT
-twiddle's accumulator, hold by 26.3 ps at FF on 22 scan links and data
-pins of the combiner's r_buffer lines (3.1 ps at TT), clock slew reaches
-102.7 ps at TT on 18 pins of the loop's held_s0 tree, one pin is 0.1 ps
-over the slew limit, and the netlist checks (rtl, equiv, structure,
-crossings, gatesim, power, IR, parasitics) could not read the netlist,
-because the last step named one buffer and its net alike (`7050c3e` names
-such nets `*_net`; not rerun). **The top is not signed off.**
+([record](runs/top_route24_n16.rst)) and **signed off**: synthesis with the
+RTL's memories mapped to flops named by word and bit, placement, the tree
+aimed at the lanes' measured insertion, routing, and `make
+ral_top-final`'s eight steps (a threshold-voltage ECO; a top ECO whose clock
+settings name run 24's cells, and its route; a second threshold-voltage
+step that may swap flops; the slew ECO; a second top ECO, judged on the
+slew step's extraction, that splits clock leaves with far loads and delays
+the FFT twiddle's failing accumulator registers; a third threshold-voltage
+step; and the ECO's hold steps alone). Its whole sign-off (`signoff run
+signoff/ral_top.toml -D results=build/top_final/eco3/ral_top/results -j 10
+--record`, from `c091932`) ends SIGNOFF PASS with 29 checks passed: setup
++5.1 ps at SS, hold +8.6 ps at FF, clock slew 55.0 ps at TT, DRC (the
+deck on 345 of the die's 1,725 windows, as sign-off draws them), LVS, IR
+drop 0.73% / 0.69%, 198.6 mW, rtl, equivalence, gate-level simulation,
+coverage and mutants among them. The core_clk insertion and skew that the
+project measures itself still miss (open items).
 
 The top before it, run 23, failed sign-off on the rtl check, because
 synthesis had widened memories and named their flops after the widened
@@ -68,8 +67,8 @@ at `a01d65b`; those scripts stay in `flow/scripts/` and `scripts/` outside
 the present build, since two of them name run 21's cells or repeat an RTL
 change that main now has.
 
-Figures below come from commit `7050c3e` unless the row names
-another run.
+Figures below come from commit `c091932` (top run 24's final database,
+`build/top_final/eco3`, and lane run 13) unless the row names another run.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -79,25 +78,25 @@ another run.
 | Mutants, all modules / control | 85% / 70% | top 26 of 30 / 18 of 20, lane 26 of 30 / 20 of 20, at main's RTL | `signoff run --only mutants`, and the whole runs |
 | Outline | about 4:1 | 3.32:1 (740.448 x 223.02 um), missed: the lane came out 126.9 um tall at 58% utilization against the plan's 93 um, and the band needs 83.7 um for routing ([sizing](doc/sizing.rst)) | floorplan, `flow/ral_top/config.mk` |
 | Lane utilization | 58% | 58.14% (lane run 13) | `scripts/measure/utilization.tcl` |
-| core_clk insertion and skew over the top | 600 ps, 100 ps at SS with 5% OCV | missed: 619.9 ps and 167.5 ps on routed run 24 before its final steps (`build/measure_run24`); 587.6 ps and 134.1 ps on run 23's final database; not measured on run 24's final database, whose netlist the flat measure could not read (one name declared twice) | `scripts/measure/clocks_flat.tcl` |
+| core_clk insertion and skew over the top | 600 ps, 100 ps at SS with 5% OCV | missed: 656.7 ps and 204.4 ps on run 24's final database (`build/measure`; the latest sinks are the two r_buffer[0] registers that the second ECO gave a clock buffer of their own, the earliest a top register at 452.3 ps); 619.9 ps and 167.5 ps on routed run 24 before its final steps (`build/measure_run24`) | `scripts/measure/clocks_flat.tcl` |
 | rclk insertion and skew | 350 ps, 80 ps | 210.0 ps, 25.6 ps at SS with the derate (lane run 13) | `scripts/measure/clocks.tcl` |
 | Gray pointer delay and bit-to-bit skew | 800 ps, 200 ps | 105.8 ps, 20.3 ps write; 100.7 ps, 9.3 ps read (lane run 13) | `scripts/measure/gray.tcl` |
-| Static IR drop | 1% lane, 2% top | lane 0.44% VDD / 0.41% VSS (run 13); top not read on run 24's final database (the check could not read its netlist); 0.80% / 0.87% on ECO 31 | sign-off |
-| SLVT share | 35% or less | lane 9.96% (run 13), top 8.75% (run 24's final database) | `scripts/measure/slvt.tcl` |
-| Scan shift | every chain | lane 8 of 8 (run 13), top not run on run 24's final database (its netlist declares one name twice); 79 of 79 on run 23's | `make scan-shift-ral_top`, `make scan-shift-ral_lane` |
+| Static IR drop | 1% lane, 2% top | lane 0.44% VDD / 0.41% VSS (run 13); top 0.73% / 0.69% (run 24's final database) | sign-off |
+| SLVT share | 35% or less | lane 9.96% (run 13), top 8.72% (run 24's final database) | `scripts/measure/slvt.tcl` |
+| Scan shift | every chain | lane 8 of 8 (run 13), top 79 of 79 with no mismatch (run 24's final database) | `make scan-shift-ral_top`, `make scan-shift-ral_lane` |
 | Four-state simulation after reset | no control output unknown | 0 unknown in 2,000 samples at main's RTL | `make measure-xcheck` |
 
 Open items, each also in `signoff/pending` where a check judges it:
 
-- The top is not signed off: run 24's final database misses setup (-22.2
-  ps, FFT twiddle accumulator), hold (-26.3 ps at FF, r_buffer scan links
-  and data pins, whose leaves the ECO split) and clock slew at TT (102.7
-  ps, held_s0 tree), and its netlist could not be read by the netlist
-  checks. The ECO's placement estimates of the clock nets that it moved
-  were off by up to 26 ps against the routed result. Listed in
-  `signoff/pending`.
-- core_clk insertion (619.9 ps) and skew (167.5 ps) at SS with the 5% late
-  derate miss 600 ps and 100 ps on routed run 24.
+- core_clk insertion (656.7 ps) and skew (204.4 ps) at SS with the 5% late
+  derate miss 600 ps and 100 ps on run 24's final database (619.9 ps and
+  167.5 ps on the routed top before its final steps; the second ECO's
+  split of a long-wire clock buffer made two r_buffer[0] registers the
+  latest sinks). Listed in `signoff/pending`.
+- The top ECO judges the clock nets that it moves on placement estimates,
+  which were off by up to 26 ps of hold against the routed result in both
+  of run 24's ECO rounds; the hold ECO after the third threshold-voltage
+  step repairs what remains, on extraction.
 - The core_clk tree misses the skew target: the tree stage balances every
   branch within 12 ps of its target on placement estimates, but the routed
   trunk's long single-driver wires and the r_buffer and s0 gated trees
@@ -106,10 +105,11 @@ Open items, each also in `signoff/pending` where a check judges it:
   the next change to the tree.
 - The outline is 3.32:1 against about 4:1.
 - `make signoff` has not run from a clean checkout in one call, and `make
-  ral_top-final`'s ECO settings name run 24's cells: a rebuild at other
-  thread counts than the record's (10 for placement and tree, 12 for
-  routing and the final steps, 8 for the first threshold-voltage step)
-  places differently and needs them read again.
+  ral_top-final`'s ECO settings name run 24's cells (`wire31548` and
+  `wire31549` among them, buffers that the flow's own repair named): a
+  rebuild at other thread counts than the record's (10 for placement and
+  tree, 12 for routing and the final steps, 8 for the first
+  threshold-voltage step) places differently and needs them read again.
 - The lane views hold only the nominal late path (see the integration
   notes); flat timing covers it.
 - The surviving mutants stay in the figures; the butterfly's `line_first`
@@ -155,7 +155,7 @@ Main make targets:
 | `make ral_top-cts`, `make ral_top-grt`, `make ral_top-route`, `make ral_top-finish` | the top through clock tree, global route, routing and GDS |
 | `make ral_lane-eco` | the slew ECO on the routed lane, whose result is the lane's final database for views, sign-off and hand-off |
 | `make ral_top-eco` | the clock branch (delay cells out, buffers far from their loads moved), slew, load and hold ECO on a routed top, then slew and setup by resizing, to a variant's GDS in `TOP_ECO` |
-| `make ral_top-final` | the top's final database from the routed top in five steps: the threshold-voltage ECO, a top ECO with run 24's clock settings (`TOP_FINAL_ECO_SETTINGS`) and its route, a threshold-voltage pass that may swap flops, and the slew ECO, in `build/top_final` (`make ral_top-final-eco` and `make ral_top-final-slew` start at the second and fifth) |
+| `make ral_top-final` | the top's final database from the routed top in eight steps: the threshold-voltage ECO, a top ECO with run 24's clock settings (`TOP_FINAL_ECO_SETTINGS`) and its route, a threshold-voltage pass that may swap flops, the slew ECO, a second top ECO on the slew step's extraction (`TOP_FINAL_ECO2_SETTINGS`), a third threshold-voltage pass and the ECO's hold steps alone (`TOP_FINAL_ECO3_SETTINGS`), in `build/top_final`, the last in `build/top_final/eco3` (`make ral_top-final-eco`, `-slew`, `-eco2` and `-eco3` start at the second, fifth, sixth and eighth) |
 | `make ral_top-vt` | the threshold-voltage ECO on a routed top (cells on failing setup paths to SL, on failing hold paths one flavour slower, no wire moved), to a variant's GDS in `TOP_VT` |
 | `make lane-views` | the routed lane's LEF, GDS and Liberty at the slow, typical and fast corners, one corner a session, for the top |
 | `make handoff` | the views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
